@@ -1,0 +1,77 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 30000                      # ceiling: twice the top's own 15,000
+
+[limits]
+ir_drop_pct = 1.1                  # top share of 1.6% at 1.0x peak power (2% at 1.25x)
+
+[routing]
+top_layer = "TopMetal1"            # TopMetal1 only outside partitions
+top_supply_layer = "TopMetal2"     # TopMetal2 carries power only
+
+# CLOCKS
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 50.0                   # scan shift at 20 MHz
+uncertainty_ns = [0.05, 0.21]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 7.1428                 # 140 MHz
+uncertainty_ns = [0.05, 0.21]
+
+[[timing.clock]]
+name = ["rp_clk", "tp_tck"]
+modes = ["func", "shift"]
+period_ns = 50.0                   # 20 MHz, asynchronous to clk and to each other
+uncertainty_ns = [0.05, 0.21]
+
+[[timing.clock]]
+name = ["*"]
+uncertainty_ns = [0.05, 0.21]      # any generated clock
+
+# PORTS
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[timing.port]]
+name = ["fe_*"]
+modes = ["func"]
+input_pct = [0.0, 65.0]            # 4.64 ns at 140 MHz
+output_pct = [0.0, 65.0]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[timing.port]]
+name = ["dm_*"]
+modes = ["func"]
+input_pct = [0.0, 40.0]            # 2.86 ns at 140 MHz
+output_pct = [0.0, 40.0]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[timing.port]]
+name = ["rp_*", "tp_*"]
+modes = ["func"]
+input_pct = [0.0, 50.0]            # 25 ns at 20 MHz
+output_pct = [0.0, 50.0]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+driver = "sg13g2_buf_4"            # clock and reset inputs
+load_ff = 20.0
+
+# THROUGHPUT
+[[goal]]
+figure = "bench_beam_msps"         # FIGURE beam_msps from the workload run
+min = 8.75
