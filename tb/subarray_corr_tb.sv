@@ -16,6 +16,7 @@ module subarray_corr_tb;
   localparam int FLAG_DROP     = 1;    // sample expected to be dropped as an overrun
   localparam int FLAG_RESTART  = 2;    // configuration write that restarts the warm-up
   localparam int FLAG_TRAFFIC  = 4;    // memory test with samples streaming
+  localparam int FLAG_EARLY    = 8;    // sample placed the delay before the interval ends
 
   localparam int KIND_CORR     = 1;
   localparam int KIND_RESTART  = 2;
@@ -259,6 +260,11 @@ module subarray_corr_tb;
     int delay;
     word  = stim[index];
     delay = int'(word[67:52]);
+    if (word[75:72] == 4'(OP_SAMPLE) && (int'(word[71:68]) & FLAG_EARLY) != 0) begin
+      if (interval - delay > 1)
+        return last_sample_time + interval - delay;
+      return last_sample_time + 1;
+    end
     if (word[75:72] == 4'(OP_SAMPLE) && delay == 0) begin
       if (last_sample_time + interval > last_op_time + 1)
         return last_sample_time + interval;
