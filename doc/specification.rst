@@ -1,0 +1,754 @@
+=========================
+compass-acq specification
+=========================
+
+compass-acq finds the handover preamble in the four subarray sample streams of the
+terminal's flat-panel array, refines its frequency and then tracks it. Each subarray
+delivers four beams, one beam-sample every four cycles of the 140 MHz clock, so each
+beam runs at 8.75 Msps (one sample every 16 cycles). The front end cannot be stalled,
+and every partition must take one beam-sample every four cycles without pause.
+
+The block is built in two levels. The partition ``subarray_corr`` serves one subarray.
+It is hardened once and placed four times. The top ``compass_acq`` holds the four
+copies and everything they share: the oscillator, the combiner and detector, the
+capture and refinement, the tracking loop, the result stream, the register port and
+the test access port. Everything runs on ``clk`` (140 MHz, 7.1428 ns), apart from the
+register port and the test access port, which run at 20 MHz.
+
+The ports, registers and records are given in the Interface specification. This
+document gives the arithmetic, the schedules, the floorplan and clocking, and the
+derivation of the main sizes and margins.
+
+Names
+=====
+
+The names below are used by the RTL, the constraints, the flow and the sign-off limits.
+
+=================================  ==================================================
+Item                               Name
+=================================  ==================================================
+top module                         ``compass_acq``
+partition module                   ``subarray_corr``
+partition instances                ``u_subarray0`` (NW, R0), ``u_subarray1`` (SW, MX),
+                                   ``u_subarray2`` (NE, MY), ``u_subarray3`` (SE, R180)
+clocks (SDC name = port)           ``clk``, ``rp_clk``, ``tp_tck``
+resets                             ``rst_n``, ``rp_rst_n``, ``tp_trst_n``
+modes                              ``func``, ``shift``
+top port prefixes                  ``fe_`` (west), ``dm_`` (east), ``rp_`` and ``tp_``
+                                   (south)
+sizing parameter                   ``N_LANES`` on ``subarray_corr``, legal 1 to 4
+partition SRAMs                    ``u_lag_ram``, ``u_psum_ram0``, ``u_psum_ram1``
+                                   (RM_IHPSG13_2P_256x32_c2_bm_bist)
+top SRAMs                          ``u_capture_ram0``, ``u_capture_ram1``
+                                   (RM_IHPSG13_1P_256x32_c2_bm_bist)
+wrappers                           ``sram_2p_256x32``, ``sram_1p_256x32``,
+                                   ``clock_gate``, ``sync_cell``, ``reset_sync``
+throughput figure                  ``FIGURE beam_msps X`` from the workload run
+=================================  ==================================================
+
+Partition subarray_corr
+=======================
+
+Data path
+---------
+
+A beam-sample passes the following stages. Every partition input is registered at the
+boundary and every output comes straight from a register.
+
+=====================  ===========================  ====================================
+Stage                  Unit                         Work
+=====================  ===========================  ====================================
+input registers        port boundary                sample, beam, valid, phasor, cfg bus
+derotator              ``derotator``                sample times phasor, one 32-bit word
+lag line               ``lag_line``, ``u_lag_ram``  read x[n-L], then write x[n]
+differential product   ``diff_product``             d[n] = x[n] conj(x[n-L]), shifted
+tap history            ``tap_history``              last 16 d per beam (32 at N_LANES = 4)
+segment lanes          ``segment_lane`` x N_LANES   one segment sum per lane per cycle
+partial sums           ``psum_engine``,             T_s[n] = y_s[n] + T_s+1[n-16]
+                       ``u_psum_ram0/1``
+coefficient store      ``coeff_store``              128 two-bit codes
+warm-up                ``warmup_ctrl``              sample count per beam since restart
+memory test            ``mbist_engine``             March C- on the three SRAMs
+output registers       port boundary                ``corr_*``, ``in_overrun``,
+                                                    ``mbist_*``
+=====================  ===========================  ====================================
+
+Arithmetic
+----------
+
+All arithmetic is two's complement and bit-exact with the reference model
+(``model/compass_model.py``). ``sat16`` clamps to [-32768, 32767], and ``>>>`` is an
+arithmetic shift right. Each beam b keeps its own sample index n, counted from 0 at the
+last restart.
+
+Derotator. The sample s and the phasor p have 12-bit I and Q. The product is rounded
+to a 16-bit word per component::
+
+    x_I = (sI*pI - sQ*pQ + 128) >>> 8
+    x_Q = (sI*pQ + sQ*pI + 128) >>> 8
+
+It cannot overflow, because no phasor component reaches -2048 (the table holds
+round(2047 cos) and -round(2047 sin)). The 32-bit lag word is {x_I, x_Q}.
+
+Lag line. For L = LAG (1 to 64), x[n-L] is read from ``u_lag_ram`` at
+{beam, (wp_b - L) mod 64} and x[n] is written at {beam, wp_b}, where wp_b is n mod 64.
+If n < L the read data is replaced by zero.
+
+Differential product. With xL = x[n-L], the 33-bit products are::
+
+    v_I = x_I*xL_I + x_Q*xL_Q
+    v_Q = x_Q*xL_I - x_I*xL_Q
+    d   = sat16((v + (SHIFT > 0 ? 2^(SHIFT-1) : 0)) >>> SHIFT)    per component
+
+SHIFT is 0 to 31. A full-scale noise input and a weak preamble need different shifts,
+which is why SHIFT is a register and why every saturation is reported.
+
+Coefficients. c[k], k = 0..127, is a two-bit code. COEFF[i] bits [2j+1:2j] hold
+c[16i+j]. The code rotates d by a multiple of 90 degrees::
+
+    rot(0, d) = ( d_I,  d_Q)
+    rot(1, d) = (-d_Q,  d_I)
+    rot(2, d) = (-d_I, -d_Q)
+    rot(3, d) = ( d_Q, -d_I)
+
+Segments (N_LANES 1 to 3). The tap history holds the last 16 d of each beam, with
+d[m] = 0 for m < 0 since the restart. For s = 0..7::
+
+    y_s[n] = sum over j = 0..15 of rot(c[16s+j], d[n-j])        (21 bits)
+    T_8    = 0
+    T_s[n] = sat16(y_s[n] + T_s+1[n-16])                        per component
+    T_s[m] = 0 for m < 0
+
+Unrolled, T_0[n] is the sum of rot(c[k], d[n-k]) over k = 0..127, so c[k] pairs with
+d[n-k]. For a preamble of symbol codes pre[0..127] and lag L, the matching
+coefficients are c[k] = (pre[127-k-L] - pre[127-k]) mod 4 for 127-k >= L and 0
+otherwise, and the correlation peaks on the preamble's last sample.
+
+Segments (N_LANES = 4). Lanes work in pairs on 32-tap segments s = 0..3 over a
+32-deep tap history::
+
+    y_s[n] = sum over j = 0..31 of rot(c[32s+j], d[n-j])
+    T_4    = 0
+    T_s[n] = sat16(y_s[n] + T_s+1[n-32])
+
+Output. ``corr_iq`` = T_0[n] with I in [31:16] and Q in [15:0]. ``corr_valid``
+pulses for n >= L + 127, when the whole 128-tap window holds data written since the
+restart. ``corr_clip`` is set with it when d[n] or any T_s[n] of this beam-sample
+saturated.
+
+Word widths
+-----------
+
+=====================  ===============  =============================================
+Quantity               Width            Note
+=====================  ===============  =============================================
+sample, phasor         12 + 12          two's complement
+derotated x            16 + 16          one lag word
+product v              33 + 33          before the shift
+d                      16 + 16          saturated
+segment sum y_s        21 + 21          16 or 32 taps of 16 bits
+partial sum T_s        16 + 16          saturated, one SRAM word
+correlation T_0        16 + 16          ``corr_iq``
+combined C             18 + 18          sum of four partitions
+magnitude P            32 unsigned      ((C_I >>> 2)^2 + (C_Q >>> 2)^2)
+noise floor F_b        32 unsigned
+NCO phase, freq, rate  24 each
+lag products R(m)      40 + 40          refinement
+angle sum S            19               refinement
+=====================  ===============  =============================================
+
+Restart and warm-up
+-------------------
+
+The lag words and partial sums hold stale data after a reset, after a change of lag,
+shift or coefficients, and after a memory test. Rather than clear the SRAMs, each
+partition restarts every beam's sample index n on any of these events:
+
+* reset (``rst_n``),
+* an accepted cfg write (LAG, SHIFT or COEFF; a LAG write of 0 or above 64 is
+  ignored and restarts nothing),
+* the end of a memory test.
+
+A restart sets n to 0 for all four beams and clears the tap history. Until a beam has
+written L lag words, its lag reads return zero. Until it has written 16 partial sums
+per segment (32 at N_LANES = 4), its partial-sum reads return zero. This is the same
+as starting from cleared memories, and it keeps unknown SRAM contents out of every
+sum in simulation. ``corr_valid`` stays low for the first L + 127 samples of each
+beam, so the longest warm-up is 191 beam-samples (3,056 cycles at four beams).
+
+The count saturates above 191, and only its low six bits (the lag write pointer) wrap.
+
+Overrun
+-------
+
+A sample that arrives fewer than K cycles after the previous accepted one is dropped,
+and ``in_overrun`` pulses for one cycle. K is the schedule length of the next section.
+The dropped sample does not advance n.
+
+Partial-sum schedule
+--------------------
+
+One beam-sample occupies K cycles of the lanes. Slot cycle c = 0..K-1 counts from the
+cycle in which the sample's d enters the lanes. In each slot a lane computes one
+segment, and the partial-sum engine reads T_s+1[n-16] in the slot where segment s
+starts and writes T_s[n] (s >= 1) later.
+
+``u_psum_ram0`` holds T_1 to T_3 at address {beam[1:0], s-1 [1:0], n mod 16 [3:0]}.
+``u_psum_ram1`` holds T_4 to T_7 at {beam, s-4, n mod 16}. T_0 is not stored. Port A of
+each two-port SRAM only reads and port B only writes. The read of T_s[n-16] and the
+write of T_s[n] use one address, so every write follows the read of its address by at
+least two cycles, and no cycle ever reads and writes one address.
+
+At N_LANES = 2 (K = 4) lane 0 computes s = 3, 2, 1, 0 and lane 1 s = 7, 6, 5, 4. Segment
+7 needs no read, so in slot 0 the read port of ``u_psum_ram1`` serves lane 0's read of
+T_4. Each SRAM then sees at most one read and one write per cycle.
+
+====  ==============  ==============  ================  ================
+slot  lane 0          lane 1          ram0 port A read  ram1 port A read
+====  ==============  ==============  ================  ================
+0     s = 3           s = 7           none              T_4[n-16]
+1     s = 2           s = 6           T_3[n-16]         T_7[n-16]
+2     s = 1           s = 5           T_2[n-16]         T_6[n-16]
+3     s = 0           s = 4           T_1[n-16]         T_5[n-16]
+====  ==============  ==============  ================  ================
+
+The schedules for every N_LANES:
+
+========  ==  ===================================  ================  =============  ============
+N_LANES   K   segments per slot c                  reads per sample  rate per beam  tap history
+========  ==  ===================================  ================  =============  ============
+1         8   lane 0: s = 7-c                      7                 4.375 Msps     16
+2         4   lane 0: s = 3-c, lane 1: s = 7-c     7                 8.75 Msps      16
+3         4   as N_LANES = 2                       7                 8.75 Msps      16
+4         2   pair 0: s = 1-c, pair 1: s = 3-c     3                 17.5 Msps      32
+========  ==  ===================================  ================  =============  ============
+
+* N_LANES = 1 reads T_7 to T_1 in slots 1 to 7 and takes one beam-sample per eight
+  cycles, so it cannot keep up with this front end.
+* N_LANES = 3 builds the N_LANES = 2 hardware. A beam-sample needs seven reads, and
+  two single-read SRAMs give only six read slots in three cycles, so a third lane can
+  never be fed.
+* At N_LANES = 4 lanes 0 and 1 form pair 0 and lanes 2 and 3 pair 1, each on 32-tap
+  segments. ``u_psum_ram0`` holds T_1 at {beam, 0, n mod 32} and ``u_psum_ram1`` holds
+  T_2 and T_3 at {beam, s-2, n mod 32}. Slot 0 reads T_2[n-32] for pair 0, slot 1 reads
+  T_1[n-32] and T_3[n-32].
+
+Each lane adds 4.375 Msps per beam. The planned size is N_LANES = 2, the smallest
+setting that sustains 8.75 Msps per beam.
+
+SRAM read margin and input hold
+-------------------------------
+
+At the slow corner (1.08 V, 125 C) the two-port macro's read data leaves about 5.3 ns
+after its clock at typical input slew and load. The read path then has::
+
+    7.143 - 0.21 (uncertainty) - 5.3 x 1.05 (access, derated) = 1.37 ns
+
+Less the capture register's setup (about 0.15 ns) and the derate on the clock paths
+(about 0.1 ns), about 1.1 ns is left for the wire. Every SRAM output therefore goes
+straight into a register placed at its pins, with no logic between, and arithmetic on
+read data starts in the next cycle.
+
+Every SRAM input is driven from a register. The data and bit-mask inputs need up to
+1.03 ns of hold at the slow corner with fast slews, and the address up to 0.85 ns,
+while a scan flop's clock-to-output is about 0.4 ns. We budget one or two
+``sg13g2_dlygate4sd3_1`` (16.3 um2) per data and address input, which is about
+10,000 um2 per partition. Bit-mask inputs that nothing needs are tied, so they need
+no delay cells, and the DLY pins are tied to 1 as the macro requires.
+
+Memory test
+-----------
+
+``mbist_engine`` runs March C- on the three SRAMs through their BIST ports, with
+backgrounds 0x00000000 and 0xFFFFFFFF::
+
+    up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)
+
+Writes use port B and reads port A. The macro forbids any access in the cycle before
+and the cycle after its BIST enable changes. The engine therefore holds the functional
+enables low from one cycle before ``BIST_EN`` rises to one cycle after it falls, issues
+no BIST access in those cycles, and the wrappers assert the rule in simulation. While
+the test runs, ``corr_valid`` stays low and arriving samples are ignored. The end of
+the test restarts the warm-up. ``mbist_fail`` bits are sticky: [0] ``u_lag_ram``,
+[1] ``u_psum_ram0``, [2] ``u_psum_ram1``.
+
+Top compass_acq
+===============
+
+=================  =========================================================================
+Unit               Work
+=================  =========================================================================
+``fe_pocket``      capture registers for the four sample buses, launch registers for
+                   ``fe_bsel_*``, at the west channel mouth
+``sample_fanout``  one register stage per partition in the spine, and the raw samples
+                   for capture
+``nco``            phase, frequency and rate update in one cycle, phasor table and
+                   phasor register
+``phasor_fanout``  one register stage per partition, equal in all four
+``combiner``       sum of the four correlations, magnitude, noise floor per beam,
+                   threshold, peak search, beam select
+``capture``        writes 128 samples per subarray of the selected beam into the
+                   capture SRAMs
+``refine``         phase-slope frequency estimate over lags 1 to 8
+``track_loop``     frequency and rate loop driving ``nco``, loaded from ``refine``
+``result_stream``  64-bit records on ``dm_*``, valid/ready slice in the spine, skid
+                   buffer at the east pins
+``reg_port``       rp_clk handshake into the clk register file
+``tap_ctrl``       JTAG-style TAP for memory-test control and status
+``mbist_ctrl``     starts the four partition engines and its own on the capture SRAMs,
+                   collects done and fail for all 14 SRAMs
+=================  =========================================================================
+
+Phasor broadcast
+----------------
+
+The four partitions must see one phasor at one latency, or the beams would not add
+coherently in the combiner. Equal latency comes from equal register counts, not from
+equal wires. From the NCO's phasor register to the derotated-sample register there
+are five cycles in every partition:
+
+1. the top's broadcast register in ``phasor_fanout``,
+2. the partition's input register,
+3. the first multiplier stage,
+4. the second multiplier stage,
+5. the derotated-sample register.
+
+The limit is seven. The sample takes the same number of stages from the pins to the
+partition's input register (``fe_pocket``, ``sample_fanout``), so ``in_phasor`` and
+``in_iq`` are registered in the same cycle at every partition.
+
+Oscillator
+----------
+
+``nco`` holds phase, freq and rate (24 bits each). Every cycle phase += freq. Every
+16th cycle (a tick) freq += rate. The units are 2^24 per turn per cycle, so::
+
+    1 freq LSB = 140 MHz / 2^24 = 8.345 Hz
+    1 rate LSB = 8.345 Hz per 16 cycles = 73.0 kHz/s
+
+The phasor is round(2047 cos(2 pi a/256)) and -round(2047 sin(2 pi a/256)) with
+a = phase[23:16]. The table is generated by ``model/gen_phasor_rom.py`` and committed
+with its generator as ``rtl/phasor_rom.sv``. A register write to NCO_FREQ or NCO_RATE
+loads the state. A loop update adds fstep to freq and rstep to rate. It never falls in
+a tick cycle and waits one cycle if it would.
+
+Combiner and detection
+----------------------
+
+The combiner follows partition 0's ``corr_valid`` and ``corr_beam``. If another
+partition's ``corr_valid`` differs in that cycle, STATUS.ALIGN_ERR is set and stays set
+until CLEAR. For each combined correlation::
+
+    C = sum over k of corr_k                         (18-bit I and Q)
+    P = (C_I >>> 2)^2 + (C_Q >>> 2)^2                (32-bit unsigned)
+
+Each beam b keeps a noise floor F_b (32 bits) and a seed count S_b (0 to 16). The first
+16 valid correlations of a beam seed the floor and can never be a detection, so a floor
+of zero never fires::
+
+    if S_b < 16:  F_b = (S_b == 0) ? P : F_b + ((P - F_b) >>> 4);  S_b += 1
+    else:         hit = P*16 > F_b*THRESHOLD                       (40-bit compare)
+                  if not hit: F_b = F_b + ((P - F_b) >>> ALPHA)
+
+The difference P - F_b is signed and the shift arithmetic, so the floor moves both ways.
+A hit does not update the floor.
+
+The combiner restarts (every F_b and S_b cleared, peak search idle, hits disarmed) on
+every restart of the partitions (reset, accepted LAG, SHIFT or COEFF write, end of a
+memory test) and at the start of a memory test. The floor is therefore always seeded
+from correlations computed with the present shift, lag and coefficients. A floor seeded
+before a SHIFT change of 3 would sit 64 times too low.
+
+Peak search runs only while CTRL.SEARCH_EN is set. A hit while idle starts tracking with
+best = (P, beam, n). While tracking, a hit with a larger P replaces best. Tracking ends
+after 32 combined correlations (any beam) without a replacement, and gives a detection
+event with the best beam, P and n_peak. n_peak is the beam's raw sample index of the best
+correlation (16 bits), n = corr_count + L + 127, where corr_count counts that beam's
+combined correlations since the restart.
+
+On a detection event:
+
+* If capture or refinement is busy (armed, capturing, refining, or its REF record not
+  yet taken by the stream), or a memory test is running, DET_IGNORED is incremented and
+  nothing else happens.
+* Otherwise ``fe_bsel_valid`` pulses with ``fe_bsel_beam`` = beam, a DET record is
+  offered, and if CTRL.CAPTURE_EN is set the capture is armed for that beam with
+  start = (n_peak + CAP_DELAY) mod 2^16.
+
+Capture timing
+--------------
+
+The beam is known only after the preamble's last sample has passed, and holding every
+beam's last 128 samples of all four subarrays would take 4 x 4 x 128 = 2,048 words
+against the 512 of the two capture SRAMs. So a detection arms the capture of the same
+beam's next preamble.
+
+The capture counts the raw samples of the armed beam (16-bit index n, restarted with the
+partitions). When n equals start it writes that sample and the next 127 samples of the
+beam from each subarray. ``u_capture_ram0`` takes subarrays 0 and 1 at word address
+{sub[0], idx[6:0]}, and ``u_capture_ram1`` subarrays 2 and 3. A word is
+{8'b0, iq[23:0]}. Both subarrays of a pair deliver in the same cycle to a single-port
+SRAM, so the odd subarray passes through a holding register and is written one cycle
+later.
+
+Because the correlation peaks on the preamble's last sample, a preamble repeated every
+F beam-samples is captured from its first sample with::
+
+    CAP_DELAY = F - 127
+
+The detection event follows the peak by at most 32 combined correlations and a few
+pipeline cycles, which is well under 64 samples of any beam. CAP_DELAY must be at least
+64, so that start is still ahead when the capture is armed. A smaller value can wait a
+full wrap of the 16-bit index (65,536 samples).
+
+Refinement
+----------
+
+After the 128th sample the refinement runs on the captured words. The preamble symbol
+is pre[n] = rot(code_n, (1, 0)) with code_n from PRE (0 = 1, 1 = j, 2 = -1, 3 = -j),
+and the modulation is removed from each 12-bit sample::
+
+    z_k[n] = rot((4 - code_n) mod 4, x_k[n])                       (13 bits)
+    R(m)   = sum over k = 0..3, n = m..127 of z_k[n] conj(z_k[n-m]),  m = 1..8  (40 bits)
+    theta_m = cordic_angle(R(m))                                   (2^16 per turn)
+    S      = sum of theta_m                                        (19 bits)
+    f_est  = (S*455 + 512) >>> 10                                  (24 bits)
+
+theta_m is the phase advance over m beam-samples, so the frequency per beam-sample is
+S / (1 + 2 + ... + 8) = S/36 in 2^16 per turn. One beam-sample is 16 cycles, so in NCO
+units::
+
+    f_est = S/36 x 2^8/16 = 4S/9 ~ S x 455/1024
+
+``cordic_angle(I, Q)`` pre-shifts by the least k in 0 to 18 with ``abs(I >>> k)`` and
+``abs(Q >>> k)`` below 2^21 (k = 18 when none is), takes x = I >>> k and y = Q >>> k as 24-bit
+values, folds x < 0 onto the right half plane (x = -x, y = -y, z = 0x8000), and runs
+15 steps::
+
+    if y >= 0: (x, y, z) = (x + (y >>> i), y - (x >>> i), z + A_i)
+    else:      (x, y, z) = (x - (y >>> i), y + (x >>> i), z - A_i)
+    A_i = round(atan(2^-i) x 65536 / (2 pi)),  i = 0..14
+
+The result z is a 16-bit signed angle. When the refinement is done, a REF record is
+offered, and if CTRL.LOOP_EN is set the loop loads freq = f_est and rate = 0.
+
+The start of a memory test aborts an armed or running capture and refinement. No REF
+record is offered and the loop is not loaded, because the capture SRAMs then hold the
+march pattern. A detection is accepted again after the test ends.
+
+Tracking loop
+-------------
+
+The loop's error input is the quadrature part of the selected beam's combined
+correlation, sign-corrected by its in-phase part. The differential correlation's angle
+is the residual frequency times the lag, so for small errors its Q component is a
+frequency discriminator. On each hit of the selected beam (``fe_bsel_beam``) with
+CTRL.LOOP_EN set::
+
+    e     = sat16(((C_I >= 0) ? C_Q : -C_Q) >>> 2)
+    fstep = e >>> KF        (sign-extended to 24 bits)
+    rstep = e >>> KR
+
+KF and KR come from LOOP_GAIN (reset 8 and 14). Every REPORT_DIV updates (0 = never)
+a LOOP record is offered with the state after the update.
+
+Result stream
+-------------
+
+Records are 64 bits (formats in the Interface specification). The front end cannot
+stall, so the stream cannot stall the producers. Each record type has a holding
+register:
+
+* DET waits until sent. A further DET while one waits is dropped and DROP_DET is
+  incremented.
+* REF waits until sent. The busy rule keeps a second REF from being produced.
+* LOOP is replaced by a newer one while it waits, and DROP_LOOP is incremented.
+
+When several wait, DET goes first, then REF, then LOOP. A full valid/ready slice in
+the spine and a two-entry skid buffer at the east pins carry the records out. The
+output follows AXI-stream rules, so ``dm_valid`` and ``dm_data`` hold while
+``dm_ready`` is low.
+
+Clocks, resets and modes
+========================
+
+=========  ==========  =========  =================================================
+Clock      Frequency   Period     Domain
+=========  ==========  =========  =================================================
+clk        140 MHz     7.1428 ns  data path, registers, combiner, NCO, mbist_ctrl
+rp_clk     20 MHz      50 ns      register-port side of ``reg_port``
+tp_tck     20 MHz      50 ns      ``tap_ctrl``
+=========  ==========  =========  =================================================
+
+The three clocks are asynchronous to each other. Every crossing goes through
+``sync_cell`` (two flops):
+
+* the register-port handshake (rp_clk to clk and back), with address and data held
+  stable while the request is up,
+* the memory-test request and status between ``tp_tck`` and ``clk``, with the same
+  scheme,
+* each domain's reset state into the domains it talks to.
+
+Each reset asserts asynchronously and releases synchronously in its own domain through
+``reset_sync`` (two flops). The top's synchronized clk reset drives the partitions'
+``rst_n``. In test mode every synchronized reset is held inactive.
+
+A reset of one side alone must not replay or tear a transfer, and no port accepts a
+transfer while the logic behind it is in reset. The rp side holds a flag ``clk_up`` in a
+reset synchronizer of its own domain. The clk domain's reset clears it asynchronously,
+and it is released over two rp_clk edges. Because the clear is asynchronous, even a
+reset shorter than an rp_clk period, or one that comes while the TAP clock is stopped,
+is seen by the other side. The rp side's internal request is ``rp_req`` gated by
+``clk_up``, so it is always withdrawn before it is raised again. The clk side acts only
+on a request that it has seen low since its own reset ended, once per request high
+phase. A transfer in flight when the clk domain is reset is therefore performed once,
+after that reset. The TAP side of the memory-test handshake follows the same rules.
+The outcome in each phase is tabulated in the Interface specification.
+
+In ``func``, ``tp_scan_en`` and ``tp_test_mode`` are 0. In ``shift``, both are 1 and all
+three clocks run at 20 MHz. ``tp_tdo`` is launched on the rising edge of ``tp_tck``,
+because a falling-edge launch at 25 ns cannot meet a 25 ns output budget in a 50 ns
+period.
+
+Clock tree and insertion delay
+------------------------------
+
+Port budgets are referred to the clock at the ``clk`` pin, so the insertion delay to a
+port register comes out of the time left inside. The ``fe_bsel_*`` launch registers sit
+at the middle of the west edge, about 3.1 mm by route from a clock pin under the spine,
+and a tree balanced with the registers inside the partitions would reach them late. We
+therefore take an early branch off the clock root for the ``fe_`` pocket and balance it
+on its own. The ``clk`` pin sits on the south edge at the west side of the spine, so the
+branch runs north along the spine's west side and then along the west channel to the
+pocket.
+
+The clock tree must keep to these insertion delays (pin to register clock pin):
+
+=========================================  ===========  ===========
+Branch                                     slow corner  fast corner
+=========================================  ===========  ===========
+early branch to the ``fe_`` pocket         1.3 ns       0.6 ns
+main tree to spine registers               2.0 ns       0.9 ns
+partition's own tree (pin to register)     1.0 ns       0.45 ns
+main tree to the partitions' ``clk`` pins  1.0 ns       0.45 ns
+=========================================  ===========  ===========
+
+The fast-corner figures follow the cell delays, which are about 2.2 times faster at the
+fast corner. With 1.3 ns on the early branch, ``fe_bsel_*`` keeps 2.29 - 1.3 = 0.99 ns
+for clock-to-output, the output buffer and the derate. The ``fe_`` inputs have a
+minimum input delay of zero, so their hold repair at the fast corner needs up to the
+early branch's 0.6 ns plus 0.05 ns of uncertainty, placed at the pocket inputs.
+
+These are the plan's budgets. The insertion delays reached are read from the first run
+with a built clock tree and recorded with that run.
+
+Test
+====
+
+Every flip-flop is a scan flip-flop, and every register bank with an enable has a
+``clock_gate`` (sg13g2_slgcp_1, with its test enable from the scan enable).
+Asynchronous resets are held off in test mode. A chain never mixes clock domains, so no
+lock-up latches are needed and the three shift clocks stay asynchronous.
+
+==========================  ======  ===================================
+Level                       Chains  Clock
+==========================  ======  ===================================
+``subarray_corr`` (each)    6       clk
+``compass_acq`` own         4       clk
+``compass_acq`` own         1       rp_clk
+``compass_acq`` own         1       tp_tck
+==========================  ======  ===================================
+
+Chains are balanced and at most about 1,000 flops long. The partition declares its
+chains in its RTL and ties ``scan_out`` low, and the flow stitches them. The top maps
+the 30 chains to ``tp_scan_in``/``tp_scan_out`` as given in the Interface
+specification.
+
+The memory test covers all 14 SRAMs. It is started and read over the TAP and must be
+shown passing in a simulation of the final netlists of both levels together.
+
+Floorplan
+=========
+
+Partition size
+--------------
+
+The partition is square and its routed utilization (cells other than fill, decap and
+tap, plus SRAMs, over the core) is 54%. At N_LANES = 2 the plan estimates 17,000 cells,
+about 350,000 um2 with scan flops. The clock tree, timing repair and SRAM hold cells add
+15 to 20% after synthesis, so the core is sized from 1.2 times the synthesized cell
+area::
+
+    SRAM area  = 3 x 702.83 x 136.97 um     =   288,800 um2
+    core area  = (1.2 x 350,000 + 288,800) / 0.54 = 1,312,600 um2
+    side P     = sqrt(1,312,600)              ~ 1,150 um
+
+Sizing from the synthesized area alone would give P of about 1,100 um and a routed
+utilization near 60%. The factor is confirmed on the first run with a built clock tree,
+and the outline is set from the synthesized area at RTL freeze. The figures above are
+the plan's estimates until then.
+
+Inside the partition (drawn at R0, pins east), the three SRAMs stand against the west
+edge with their long side horizontal:
+
+* ``u_psum_ram0`` at the north edge, pins down,
+* the lane band (lanes, tap history, partial-sum engine),
+* ``u_psum_ram1`` mirrored, pins up,
+* the front band (derotator, lag line, differential product),
+* ``u_lag_ram`` mirrored at the south edge, pins up.
+
+Each SRAM faces the logic that uses it, and only the new d word of each beam-sample
+crosses from the front band to the lane band. Putting the tap history on the far side
+of ``u_psum_ram1`` would send sixteen taps (some 500 wires) round the macro every
+cycle. The SRAMs take 703 um of the 1,150 um width, so the east 400 um is free of
+macros and holds the port registers. All partition pins are on the east edge.
+
+Die outline
+-----------
+
+::
+
+     north: VDD/VSS taps at W/6, W/2, 5W/6
+     +-----------+--------------------+-----------+
+     | u_sub0 R0 |                    | u_sub2 MY |
+     |     pins> |       spine        | <pins     |
+     +-----------+  nco, combiner     +-----------+
+     west channel   capture, refine     east channel
+     fe_ pocket >   loop, registers     > dm_ pocket
+     +-----------+  tap, mbist        +-----------+
+     | u_sub1 MX |                    | u_sub3 R180
+     |     pins> |                    | <pins     |
+     +-----------+--------------------+-----------+
+     south: clk, rp_, tp_, resets under the spine; taps at W/6, W/2, 5W/6
+
+The die is a 3:2 rectangle, wide side horizontal. Two partitions are stacked in each
+column with a 40 um channel between them, and a 100 um margin on every side holds the
+core ring and the pin access::
+
+    H = 2P + 40 + 2 x 100 = 2 x 1,150 + 240 = 2,540 um
+    W = 1.5 H                              = 3,810 um
+    spine width = W - 2P - 2 x 100         = 1,310 um
+
+The spine holds the top's own logic (planned 15,000 cells) and the two capture SRAMs
+(416.64 x 118.78 um each), well below its area. The mirrored placements put every
+partition pin on the edge that faces the spine, at the same distance from the spine's
+centre line in all four.
+
+Channels
+--------
+
+Partitions use Metal1 to TopMetal1, so no top route crosses a partition, and the
+front-end buses reach the spine through the west channel. The horizontal layers
+Metal3 and Metal5 both have a 0.42 um pitch::
+
+    tracks per layer = 40 um / 0.42 um = 95
+    tracks in all    = 2 x 95 = 190
+
+The channel carries 4 x (24 + 2 + 1) = 108 sample inputs, 3 beam-select outputs, the
+early clock branch with its shields, the pocket's reset and scan nets: about 120 nets.
+Rails with via stacks to the grid would take about a quarter of the tracks and leave
+too few after the router's usual adjustments. So the pocket rows stand only at the
+channel's west end, and the rest of the channel has a placement blockage, no rails and
+no via stacks, and its own global-route adjustment. The ``fe_`` pins spread along the
+west edge on both sides of the channel mouth. The result stream (66 nets) crosses the
+east channel the same way.
+
+Power
+=====
+
+The partition grid is Metal1 rails, Metal5 horizontal straps (which also cross the
+SRAMs' Metal4 supply pins) and TopMetal1 vertical straps, which are the partition's
+supply pins. Metal5 straps take at most a quarter of its tracks over the SRAMs.
+
+VDD and VSS each enter the top at six TopMetal2 taps, three on the north edge and three
+on the south, at W/6, W/2 and 5W/6 (635, 1,905 and 3,175 um), from a core ring of
+TopMetal2 along the north and south and TopMetal1 along the west and east. TopMetal2
+runs only horizontally, in straps that alternate VDD and VSS across the whole die and
+drop through TopVia2 onto the partitions' TopMetal1 straps and the spine's grid.
+North-south current flows on TopMetal1 where the top owns it: wide vertical straps
+through the spine and the ring's west and east sides. A vertical TopMetal2 trunk is
+not possible, because over a partition it would cross the other rail's horizontal
+straps on the same layer.
+
+IR-drop split
+-------------
+
+The margin is 2% static drop per rail at 1.25 times the peak workload's power. Static
+drop is linear in current, so at the workload's own power the limit is::
+
+    2% / 1.25 = 1.6%
+
+The drops of the two levels add. A partition is fed at its TopMetal1 pins over its
+whole area and is expected to stay well under 0.2%, while the top carries all current
+from two edges. We give the partition 0.5% and the top 1.1%, both at 1.0 times the
+peak workload's power. The combined drop is the top's drop at the partition's pins plus
+the partition's own drop.
+
+Current density is held to 70% of the DC limit at 1.25 times that power on every strap
+and via. Most current enters at the W/2 taps on the spine's axis, so each tap and its
+TopVia2 array are sized for that limit. The peak workload is the testbench's workload
+run: full-scale noise on all four beams at full rate in every partition, and at the top
+also tracking and a refinement. The power and drop figures come from the sign-off run
+and are recorded with it.
+
+Timing
+======
+
+The corners are the PDK's slow (1.08 V, 125 C), typical and fast ones, with 5% derates.
+Setup uncertainty is 0.21 ns and hold uncertainty 0.05 ns in both modes. The time left
+inside for a port is the period less the outside budget and the setup uncertainty.
+
+=====================  =====================  ==========================================
+Interface              Budget outside         Left inside at the slow corner
+=====================  =====================  ==========================================
+``fe_`` in and out     65% of 7.1428 ns       7.143 - 4.643 - 0.21 = 2.29 ns to or
+                       = 4.643 ns             from the pocket registers
+``dm_`` in and out     40% = 2.857 ns         7.143 - 2.857 - 0.21 = 4.07 ns to or
+                                              from the skid buffer
+``rp_``, ``tp_``       50% of 50 ns = 25 ns   25 - 0.21 = 24.8 ns
+top to partition       registered both sides  one cycle per hop
+=====================  =====================  ==========================================
+
+The minimum input and output delay is zero on every port.
+
+Partition port budget
+---------------------
+
+Every partition input is captured by a boundary register and every output comes from
+one, and the spine registers that drive and receive them face the partition's pins.
+The longest top-side path is a spine register to the far end of a pin group, about
+600 um of buffered wire, with about 0.4 ns of clock-to-output and up to 0.3 ns of skew
+between the top's tree and the partition's own. That is about 1.2 ns with derates, so we
+give each side half the cycle:
+
+=========================  ===============  ================================
+Partition ports            Budget outside   Left inside (slow corner)
+=========================  ===============  ================================
+data inputs and outputs    50% = 3.571 ns   7.143 - 3.571 - 0.21 = 3.36 ns
+``rst_n``                  40% = 2.857 ns   4.07 ns for the reset tree
+``scan_*`` (shift mode)    50% of 50 ns     24.8 ns
+``test_mode``              static
+=========================  ===============  ================================
+
+``rst_n`` comes from the top's reset synchronizer and fans out to every flop in the
+partition, so it gets the larger share inside. The top itself closes on the partition's
+timing model, not on this budget.
+
+Size
+====
+
+======================  =================  =========================================
+Item                    Plan               Note
+======================  =================  =========================================
+``subarray_corr``       17,000 cells       at N_LANES = 2, about 350,000 um2
+``compass_acq`` own     15,000 cells
+unique                  32,000 cells
+placed                  83,000 cells       4 x 17,000 + 15,000
+SRAMs                   14                 12 two-port, 2 single-port
+partition side          1,150 um
+die                     3,810 x 2,540 um
+======================  =================  =========================================
+
+These are the plan's estimates. N_LANES is set within 1 to 4 to come nearest the
+partition's planned size while sustaining 8.75 Msps per beam, and function is never
+padded or cut to reach a count.
