@@ -12,16 +12,13 @@ the compass-acq specification.
 Clocks
 ======
 
-=========  ==========  =========================================  ===================
-Clock      Frequency   Use                                        Pin
-=========  ==========  =========================================  ===================
-``clk``    140 MHz     everything except the two slow ports       south, west side
-                                                                  of the spine
-``rp_clk`` 20 MHz      register port                              south, under the
-                                                                  spine
-``tp_tck`` 20 MHz      test access port, and scan shift          south, under the
-                                                                  spine
-=========  ==========  =========================================  ===================
+===========  ==========  ========================================  =================================
+Clock        Frequency   Use                                       Pin
+===========  ==========  ========================================  =================================
+``clk``      140 MHz     everything except the two slow ports      south edge, west side of the spine
+``rp_clk``   20 MHz      register port                             south edge, under the spine
+``tp_tck``   20 MHz      test access port and scan shift           south edge, under the spine
+===========  ==========  ========================================  =================================
 
 The three clocks are asynchronous to each other, and the block needs no phase relation
 between them. All crossings are inside the block. In ``shift`` mode all three run at
