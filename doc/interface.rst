@@ -144,10 +144,12 @@ Address    Name              Access  Reset         Fields
                                                    [8] mbist fail (any SRAM)
 0x0A       DET_IGNORED       RO      0             [15:0] detections ignored while busy,
                                                    saturating
-0x0B       DROP_DET          RO      0             DET records dropped
-0x0C       DROP_LOOP         RO      0             LOOP records replaced
-0x0D       CLIP_COUNT        RO      0             ``corr_clip`` pulses of all partitions
-0x0E       OVERRUN           RO      0             ``in_overrun`` pulses of all partitions
+0x0B       DROP_DET          RO      0             [15:0] DET records dropped, saturating
+0x0C       DROP_LOOP         RO      0             [15:0] LOOP records replaced, saturating
+0x0D       CLIP_COUNT        RO      0             [31:0] ``corr_clip`` pulses of all
+                                                   partitions, saturating
+0x0E       OVERRUN           RO      0             [31:0] ``in_overrun`` pulses of all
+                                                   partitions, saturating
 0x0F       CLEAR             WO                    any write clears 0x0A to 0x0E and ALIGN_ERR
 0x10-0x17  COEFF0..7         RW      0             correlation codes, c[16i+j] at [2j+1:2j]
 0x18-0x1F  PRE0..7           RW      0             preamble codes, same packing
@@ -159,9 +161,11 @@ Address    Name              Access  Reset         Fields
 
 Writes to LAG, SHIFT and COEFF are forwarded on the partitions' cfg bus in the cycle
 after they are accepted, and each restarts the partitions' warm-up and the combiner.
-A write that stores the same value still restarts. Writes to THRESHOLD and ALPHA take
-effect at the next comparison and restart nothing. CAP_DELAY is read when the capture
-is armed, and PRE when the refinement starts.
+A write that stores the same value still restarts. Such a write is accepted one cycle
+later when a sample would reach the partitions in the next cycle, so a restart never
+meets a sample. Writes to THRESHOLD and ALPHA take effect at the next comparison and
+restart nothing. CAP_DELAY is read when the capture is armed. PRE is read sample by
+sample while the refinement runs.
 
 Result records
 ==============
@@ -211,8 +215,10 @@ acknowledge is still seen, and ``rp_ack`` is low while ``clk_up`` is low. The cl
 acts only on a request that it has seen low since its own reset ended, once per request
 high phase.
 
-A transfer takes about two ``clk`` cycles and four ``rp_clk`` cycles from ``rp_req`` to
-``rp_ack`` and the same again for the release.
+``rp_ack`` rises about four ``rp_clk`` cycles after ``rp_req`` and falls on the first
+``rp_clk`` edge that sees ``rp_req`` low. A new request is taken once the old
+acknowledge has cleared, about two ``rp_clk`` cycles later. ``rp_rdata`` is loaded in
+the cycle ``rp_ack`` rises and holds until the next transfer's acknowledge.
 
 Reset of one domain alone
 -------------------------
@@ -241,9 +247,11 @@ The master is taken to run on ``rp_clk`` and to be reset with ``rp_rst_n``.
        value read after the reset.
      - The access has been performed. The clk side drops its acknowledge when it sees
        the request low, and ``rp_ack`` stays low.
-   * - ``rp_ack`` seen, ``rp_req`` still high
-     - ``rp_ack`` falls. The transfer is complete from the master's view, and a write
-       is undone by the reset.
+   * - ``rp_ack`` high, ``rp_req`` still high
+     - ``rp_ack`` falls at once. If ``rp_req`` is low by the time ``clk_up`` is set
+       again, the transfer ends there, and a write is undone by the reset. If
+       ``rp_req`` is still high then, the transfer is performed once more after the
+       reset and ``rp_ack`` rises again.
      - ``rp_ack`` falls. The transfer is complete.
    * - release (``rp_req`` low, ``rp_ack`` high)
      - ``rp_ack`` falls. Nothing is replayed.
@@ -378,9 +386,11 @@ state or SRAM in one cycle, or where the order is free.
      - Cannot happen. The peak search gives at most one event per cycle.
    * - Detection while capture or refinement is busy or its REF waits
      - DET_IGNORED increments. No beam select, no record, no arming.
-   * - Detection while a memory test runs, or in its first cycle
-     - DET_IGNORED increments, as above. The start of the test also restarts the
-       combiner.
+   * - Detection while a memory test runs
+     - Cannot happen, because the test holds the combiner cleared. An event in the
+       cycle the test starts is counted in DET_IGNORED, as above.
+   * - CTRL.SEARCH_EN cleared while a peak search is tracking
+     - The search is abandoned without a detection event.
    * - Detection while a DET record waits (CAPTURE_EN clear)
      - Beam select happens. The new DET is dropped and DROP_DET increments.
    * - DET offered in the cycle the waiting DET is sent

@@ -165,8 +165,8 @@ shift or coefficients, and after a memory test. Rather than clear the SRAMs, eac
 partition restarts every beam's sample index n on any of these events:
 
 * reset (``rst_n``),
-* an accepted cfg write (LAG, SHIFT or COEFF; a LAG write of 0 or above 64 is
-  ignored and restarts nothing),
+* an accepted cfg write (LAG, SHIFT or COEFF; a LAG write whose bits [6:0] are 0 or
+  above 64 is ignored and restarts nothing),
 * the end of a memory test.
 
 A restart sets n to 0 for all four beams and clears the tap history. Until a beam has
@@ -357,7 +357,11 @@ The combiner restarts (every F_b and S_b cleared, peak search idle, hits disarme
 every restart of the partitions (reset, accepted LAG, SHIFT or COEFF write, end of a
 memory test) and at the start of a memory test. The floor is therefore always seeded
 from correlations computed with the present shift, lag and coefficients. A floor seeded
-before a SHIFT change of 3 would sit 64 times too low.
+before a SHIFT change of 3 would sit 64 times too low. Correlations of samples taken
+before a restart can still leave the partitions for some tens of cycles, so the
+combiner drops every correlation and holds its state clear for 64 cycles after a
+restart and throughout a memory test. The shortest warm-up is 128 samples of a beam,
+far longer.
 
 Peak search runs only while CTRL.SEARCH_EN is set. A hit while idle starts tracking with
 best = (P, beam, n). While tracking, a hit with a larger P replaces best. Tracking ends
