@@ -402,3 +402,451 @@ def refine(captured, pre_words_list):
     """Frequency estimate (f_est in NCO units, S) from captured[subarray][n] 24-bit samples."""
     f_est, total, _, _ = refine_detail(captured, pre_words_list)
     return f_est, total
+
+
+# RESULT RECORDS
+
+RECORD_DET = 1
+RECORD_REF = 2
+RECORD_LOOP = 3
+
+
+def det_record(beam, power, n_peak):
+    """DET record: beam, P[31:0] in bits [47:16], n_peak in [15:0]."""
+    return (RECORD_DET << 60) | ((beam & 3) << 58) | ((power & MASK32) << 16) | (n_peak & MASK16)
+
+
+def ref_record(beam, f_est, total):
+    """REF record: beam, f_est in [47:24], S[15:0] in [15:0]."""
+    return (RECORD_REF << 60) | ((beam & 3) << 58) | ((f_est & MASK24) << 24) | (total & MASK16)
+
+
+def loop_record(beam, freq, rate):
+    """LOOP record: selected beam, freq in [47:24], rate in [23:0]."""
+    return (RECORD_LOOP << 60) | ((beam & 3) << 58) | ((freq & MASK24) << 24) | (rate & MASK24)
+
+
+def decode_record(word):
+    """Split a record into a dict of its fields (signed where the field is signed)."""
+    kind = (word >> 60) & 0xF
+    fields = {"type": kind, "beam": (word >> 58) & 3}
+    if kind == RECORD_DET:
+        fields["power"] = (word >> 16) & MASK32
+        fields["n_peak"] = word & MASK16
+    elif kind == RECORD_REF:
+        fields["f_est"] = to_signed(word >> 24, 24)
+        fields["s"] = to_signed(word, 16)
+    elif kind == RECORD_LOOP:
+        fields["freq"] = to_signed(word >> 24, 24)
+        fields["rate"] = to_signed(word, 24)
+    return fields
+
+
+# TOP
+
+REGISTERS = {
+    "ID": 0x00, "CTRL": 0x01, "LAG": 0x02, "SHIFT": 0x03, "THRESHOLD": 0x04, "ALPHA": 0x05,
+    "CAP_DELAY": 0x06, "LOOP_GAIN": 0x07, "REPORT_DIV": 0x08, "STATUS": 0x09,
+    "DET_IGNORED": 0x0A, "DROP_DET": 0x0B, "DROP_LOOP": 0x0C, "CLIP_COUNT": 0x0D,
+    "OVERRUN": 0x0E, "CLEAR": 0x0F, "NCO_FREQ": 0x20, "NCO_RATE": 0x21,
+}
+REGISTERS.update({f"COEFF{i}": 0x10 + i for i in range(8)})
+REGISTERS.update({f"PRE{i}": 0x18 + i for i in range(8)})
+REGISTERS.update({f"CORR_COUNT{i}": 0x24 + i for i in range(4)})
+REGISTER_NAMES = {number: name for name, number in REGISTERS.items()}
+
+ID_VALUE = 0xC0A50002
+CTRL_SEARCH_EN = 1
+CTRL_CAPTURE_EN = 2
+CTRL_LOOP_EN = 4
+
+# settable fields and their masks
+FIELD_MASKS = {
+    "CTRL": 0x7, "LAG": 0x7F, "SHIFT": 0x1F, "THRESHOLD": 0xFF, "ALPHA": 0xF,
+    "CAP_DELAY": 0xFFFF, "LOOP_GAIN": 0x1F1F, "REPORT_DIV": 0xFF,
+}
+FIELD_RESETS = {
+    "CTRL": 0, "LAG": 16, "SHIFT": 8, "THRESHOLD": 0x40, "ALPHA": 6,
+    "CAP_DELAY": 0x1000, "LOOP_GAIN": 0x0E08, "REPORT_DIV": 16,
+}
+
+
+class Top:
+    """Model of compass_acq at beam-sample granularity, with four Partitions and the registers.
+
+    Each push_samples call is one lockstep beam-sample on the four buses, cycles_per_push clk
+    cycles after the previous one. The model is bit-exact while NCO_FREQ and NCO_RATE are 0
+    and the loop is off, so that every phasor is (2047, 0). Otherwise it is approximate,
+    because the phasor of each sample depends on the RTL's cycle alignment. Event timing is
+    also at beam-sample granularity: register writes, memory-test start and end, and the
+    refinement result (refine_delay pushes after the 128th captured sample) fall between
+    beam-samples, and stream_slots records fit between the holding registers and the pins.
+    """
+
+    def __init__(self, n_lanes=2, cycles_per_push=4, refine_delay=0, stream_slots=3):
+        """Top after reset."""
+        self.n_lanes = n_lanes
+        self.partitions = [Partition(n_lanes) for _ in range(4)]
+        self.cycles_per_push = cycles_per_push
+        self.refine_delay = refine_delay
+        self.stream_slots = stream_slots
+        self.fields = dict(FIELD_RESETS)
+        self.coeff = [0] * 8
+        self.pre = [0] * 8
+        self.det_ignored = 0
+        self.drop_det = 0
+        self.drop_loop = 0
+        self.clip_count = 0
+        self.overrun = 0
+        self.align_err = False
+        self.selected_beam = 0
+        self.mbist_busy = False
+        self.mbist_done = False
+        self.mbist_fail = 0
+
+        # oscillator
+        self.phase = 0
+        self.freq = 0
+        self.rate = 0
+        self.cycle = 0
+        self.since_accepted = 1 << 30
+
+        # loop
+        self.loop_updates = 0
+
+        # capture and refinement
+        self.capture_state = "idle"
+        self.capture_beam = 0
+        self.capture_start = 0
+        self.capture_index = 0
+        self.refine_wait = 0
+        self.captured = [[0] * 128 for _ in range(4)]
+        self.capture_ram = [[0] * 256 for _ in range(2)]
+        self.last_refine = None
+
+        # stream
+        self.held = {"det": None, "ref": None, "loop": None}
+        self.pipeline = []
+        self.dm_ready = True
+
+        self.last_combined = None
+        self.raw_count = [0] * 4
+        self.restart_combiner()
+
+    # REGISTERS
+
+    def write(self, addr, value):
+        """Register write as performed in the clk domain (writes to LAG, SHIFT, COEFF restart)."""
+        value &= MASK32
+        name = REGISTER_NAMES.get(addr)
+        if name in ("CTRL", "THRESHOLD", "ALPHA", "CAP_DELAY", "LOOP_GAIN", "REPORT_DIV"):
+            self.fields[name] = value & FIELD_MASKS[name]
+        elif name == "LAG":
+            if 1 <= value <= 64:
+                self.fields["LAG"] = value
+                self._forward(0, value)
+        elif name == "SHIFT":
+            self.fields["SHIFT"] = value & 0x1F
+            self._forward(1, value)
+        elif name is not None and name.startswith("COEFF"):
+            index = addr - 0x10
+            self.coeff[index] = value
+            self._forward(8 + index, value)
+        elif name is not None and name.startswith("PRE"):
+            self.pre[addr - 0x18] = value
+        elif name == "CLEAR":
+            self.det_ignored = 0
+            self.drop_det = 0
+            self.drop_loop = 0
+            self.clip_count = 0
+            self.overrun = 0
+            self.align_err = False
+        elif name == "NCO_FREQ":
+            self.freq = value & MASK24
+        elif name == "NCO_RATE":
+            self.rate = value & MASK24
+
+    def read(self, addr):
+        """Register read; unlisted addresses read 0."""
+        if addr == REGISTERS["ID"]:
+            return ID_VALUE
+        if addr == REGISTERS["STATUS"]:
+            return self.status()
+        if 0x01 <= addr <= 0x08:
+            return self.fields[REGISTER_NAMES[addr]]
+        if addr == REGISTERS["DET_IGNORED"]:
+            return self.det_ignored
+        if addr == REGISTERS["DROP_DET"]:
+            return self.drop_det
+        if addr == REGISTERS["DROP_LOOP"]:
+            return self.drop_loop
+        if addr == REGISTERS["CLIP_COUNT"]:
+            return self.clip_count
+        if addr == REGISTERS["OVERRUN"]:
+            return self.overrun
+        if 0x10 <= addr <= 0x17:
+            return self.coeff[addr - 0x10]
+        if 0x18 <= addr <= 0x1F:
+            return self.pre[addr - 0x18]
+        if addr == REGISTERS["NCO_FREQ"]:
+            return self.freq
+        if addr == REGISTERS["NCO_RATE"]:
+            return self.rate
+        if 0x24 <= addr <= 0x27:
+            return self.corr_count[addr - 0x24]
+        return 0
+
+    def status(self):
+        """STATUS register value."""
+        return (self.selected_beam
+                | (self.capture_state == "armed") << 2
+                | (self.capture_state == "capturing") << 3
+                | (self.capture_state == "refining") << 4
+                | self.align_err << 5
+                | self.mbist_busy << 6
+                | self.mbist_done << 7
+                | (self.mbist_fail != 0) << 8)
+
+    def _forward(self, cfg_addr, value):
+        """Forward an accepted write to the four partitions and restart with them."""
+        for partition in self.partitions:
+            partition.cfg_write(cfg_addr, value)
+        self.restart_partitions_side()
+
+    # RESTARTS
+
+    def restart_partitions_side(self):
+        """Top side of a partition restart: raw sample counters and the combiner."""
+        self.raw_count = [0] * 4
+        self.restart_combiner()
+
+    def restart_combiner(self):
+        """Combiner restart: floors, seed counts, peak search and correlation counts."""
+        self.floor = [0] * 4
+        self.seeds = [0] * 4
+        self.corr_count = [0] * 4
+        self.peak = None
+
+    # MEMORY TEST
+
+    def mbist_start(self):
+        """Memory test start: combiner restart, capture and refinement aborted without a record."""
+        if self.mbist_busy:
+            return
+        self.mbist_busy = True
+        self.mbist_done = False
+        self.mbist_fail = 0
+        for partition in self.partitions:
+            partition.start_test()
+        self.restart_combiner()
+        self.capture_state = "idle"
+        self.refine_wait = 0
+
+    def mbist_end(self, fail=0):
+        """Memory test end with its fail bits: the partitions and the combiner restart."""
+        self.mbist_busy = False
+        self.mbist_done = True
+        self.mbist_fail = fail
+        for partition in self.partitions:
+            partition.end_test()
+        self.restart_partitions_side()
+
+    # OSCILLATOR
+
+    def current_phasor(self):
+        """Phasor word of the present NCO phase."""
+        return PHASOR_TABLE[(self.phase >> 16) & 0xFF]
+
+    def advance(self, cycles):
+        """Run the NCO for a number of clk cycles (rate added every 16th cycle)."""
+        for _ in range(cycles):
+            self.phase = (self.phase + self.freq) & MASK24
+            self.cycle += 1
+            if self.cycle % CYCLES_PER_BEAM_SAMPLE == 0:
+                self.freq = (self.freq + self.rate) & MASK24
+        self.since_accepted += cycles
+
+    # SAMPLES
+
+    def push_samples(self, beam, iq_words, cycles=None):
+        """One lockstep beam-sample on the four buses; returns the events it causes.
+
+        Events are ("bsel", beam), ("record", word), ("detect", beam, P, n_peak) and
+        ("ignored", beam, P, n_peak). A sample closer than the partition's cycles per sample to
+        the last accepted one is dropped by the partitions and counted in OVERRUN, but still
+        counted by the capture.
+        """
+        events = []
+        beam &= 3
+        gap = self.cycles_per_push if cycles is None else cycles
+        phasor_word = self.current_phasor()
+
+        # capture
+        n_raw = self.raw_count[beam]
+        self.raw_count[beam] = (n_raw + 1) & MASK16
+        self._capture(beam, n_raw, iq_words, events)
+
+        # partitions
+        outputs = [None] * 4
+        if self.since_accepted < self.partitions[0].cycles_per_sample:
+            self.overrun += 4
+        else:
+            self.since_accepted = 0
+            outputs = [p.push(beam, word, phasor_word) for p, word in zip(self.partitions, iq_words)]
+        self.last_combined = None
+        if any((out is None) != (outputs[0] is None) for out in outputs):
+            self.align_err = True
+        if outputs[0] is not None:
+            self._combine(outputs, events)
+
+        self.advance(gap)
+        self._advance_stream(events)
+        return events
+
+    def _capture(self, beam, n_raw, iq_words, events):
+        """Capture of the armed beam and the refinement countdown."""
+        if self.capture_state == "refining":
+            if self.refine_wait > 0:
+                self.refine_wait -= 1
+            if self.refine_wait == 0:
+                self._finish_refinement()
+        if beam != self.capture_beam:
+            return
+        if self.capture_state == "armed" and n_raw == self.capture_start:
+            self.capture_state = "capturing"
+            self.capture_index = 0
+        if self.capture_state != "capturing":
+            return
+        index = self.capture_index
+        for subarray, word in enumerate(iq_words):
+            self.captured[subarray][index] = word & MASK24
+            self.capture_ram[subarray >> 1][((subarray & 1) << 7) | index] = word & MASK24
+        self.capture_index += 1
+        if self.capture_index == PREAMBLE_LENGTH:
+            self.capture_state = "refining"
+            self.refine_wait = self.refine_delay
+            if self.refine_wait == 0:
+                self._finish_refinement()
+
+    def _finish_refinement(self):
+        """Refinement result: REF record, and the loop load when LOOP_EN."""
+        f_est, total = refine(self.captured, self.pre)
+        self.last_refine = (f_est, total)
+        self.capture_state = "idle"
+        self._offer("ref", ref_record(self.capture_beam, f_est, total))
+        if self.fields["CTRL"] & CTRL_LOOP_EN:
+            self.freq = f_est & MASK24
+            self.rate = 0
+
+    def _combine(self, outputs, events):
+        """Combiner, noise floor, track loop and peak search for one set of correlations."""
+        beam = outputs[0][0]
+        c_i = sum(out[1] for out in outputs if out is not None)
+        c_q = sum(out[2] for out in outputs if out is not None)
+        self.clip_count = (self.clip_count + sum(1 for out in outputs if out and out[3])) & MASK32
+        power = ((c_i >> 2) ** 2 + (c_q >> 2) ** 2) & MASK32
+        n = (self.corr_count[beam] + self.fields["LAG"] + 127) & MASK16
+        self.corr_count[beam] = (self.corr_count[beam] + 1) & MASK32
+
+        # noise floor and threshold
+        hit = False
+        if self.seeds[beam] < 16:
+            if self.seeds[beam] == 0:
+                self.floor[beam] = power
+            else:
+                self.floor[beam] += (power - self.floor[beam]) >> 4
+            self.seeds[beam] += 1
+        else:
+            hit = power * 16 > self.floor[beam] * self.fields["THRESHOLD"]
+            if not hit:
+                self.floor[beam] += (power - self.floor[beam]) >> self.fields["ALPHA"]
+        self.last_combined = (beam, c_i, c_q, power, hit)
+
+        # track loop
+        ctrl = self.fields["CTRL"]
+        if hit and beam == self.selected_beam and ctrl & CTRL_LOOP_EN:
+            self._loop_update(c_i, c_q)
+
+        # peak search
+        if not ctrl & CTRL_SEARCH_EN:
+            return
+        if self.peak is None:
+            if hit:
+                self.peak = [power, beam, n, 0]
+            return
+        if hit and power > self.peak[0]:
+            self.peak = [power, beam, n, 0]
+            return
+        self.peak[3] += 1
+        if self.peak[3] == 32:
+            best_power, best_beam, n_peak, _ = self.peak
+            self.peak = None
+            self._detect(best_beam, best_power, n_peak, events)
+
+    def _loop_update(self, c_i, c_q):
+        """One track-loop step from a hit of the selected beam."""
+        error = sat16((c_q if c_i >= 0 else -c_q) >> 2)
+        gain = self.fields["LOOP_GAIN"]
+        self.freq = (self.freq + (error >> (gain & 0x1F))) & MASK24
+        self.rate = (self.rate + (error >> ((gain >> 8) & 0x1F))) & MASK24
+        divider = self.fields["REPORT_DIV"]
+        if divider == 0:
+            return
+        self.loop_updates += 1
+        if self.loop_updates >= divider:
+            self.loop_updates = 0
+            self._offer("loop", loop_record(self.selected_beam, self.freq, self.rate))
+
+    def _detect(self, beam, power, n_peak, events):
+        """Detection event: beam select, DET record and capture arming, or DET_IGNORED."""
+        busy = (self.capture_state != "idle" or self.held["ref"] is not None or self.mbist_busy)
+        if busy:
+            self.det_ignored = min(self.det_ignored + 1, MASK16)
+            events.append(("ignored", beam, power, n_peak))
+            return
+        events.append(("detect", beam, power, n_peak))
+        self.selected_beam = beam
+        events.append(("bsel", beam))
+        self._offer("det", det_record(beam, power, n_peak))
+        if self.fields["CTRL"] & CTRL_CAPTURE_EN:
+            self.capture_state = "armed"
+            self.capture_beam = beam
+            self.capture_start = (n_peak + self.fields["CAP_DELAY"]) & MASK16
+
+    # STREAM
+
+    def _offer(self, kind, word):
+        """Offer a record to its holding register under that register's rule."""
+        if kind == "det" and self.held["det"] is not None:
+            self.drop_det = (self.drop_det + 1) & MASK32
+            return
+        if kind == "loop" and self.held["loop"] is not None:
+            self.drop_loop = (self.drop_loop + 1) & MASK32
+        self.held[kind] = word
+
+    def _advance_stream(self, events):
+        """Move held records into the stream in priority order and send them while dm_ready."""
+        while True:
+            for kind in ("det", "ref", "loop"):
+                if len(self.pipeline) < self.stream_slots and self.held[kind] is not None:
+                    self.pipeline.append(self.held[kind])
+                    self.held[kind] = None
+            if self.dm_ready and self.pipeline:
+                events.append(("record", self.pipeline.pop(0)))
+                continue
+            if self.dm_ready and any(word is not None for word in self.held.values()):
+                # a stream without slots sends straight from the holding registers
+                for kind in ("det", "ref", "loop"):
+                    if self.held[kind] is not None:
+                        events.append(("record", self.held[kind]))
+                        self.held[kind] = None
+                        break
+                continue
+            return
+
+    def set_ready(self, ready):
+        """Set dm_ready; returns the records sent at once."""
+        self.dm_ready = ready
+        events = []
+        self._advance_stream(events)
+        return events

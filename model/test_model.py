@@ -301,5 +301,345 @@ class Refinement(unittest.TestCase):
         self.assertGreater(abs(complex(*right[0])), 10 * abs(complex(*wrong[0])))
 
 
+# TOP
+
+REG = model.REGISTERS
+LAG = 16
+FRAME = 320
+FIRST = 300
+OFFSET_HZ = 25e3
+NOISE = 300
+
+
+def configured_top(codes, ctrl, refine_delay=0):
+    """Top set up for the preamble codes at LAG 16, SHIFT 16 and the highest threshold."""
+    top = model.Top(refine_delay=refine_delay)
+    top.write(REG["LAG"], LAG)
+    top.write(REG["SHIFT"], 16)
+    for index, word in enumerate(model.coeff_words_for(codes, LAG)):
+        top.write(REG["COEFF0"] + index, word)
+    for index, word in enumerate(model.pre_words(codes)):
+        top.write(REG["PRE0"] + index, word)
+    top.write(REG["THRESHOLD"], 0xFF)
+    top.write(REG["CAP_DELAY"], FRAME - 127)
+    top.write(REG["CTRL"], ctrl)
+    return top
+
+
+def run_frames(top, codes, length, amplitudes, seed, beam=2, hook=None):
+    """Four beams of noise with preamble frames every FRAME samples on one beam.
+
+    Returns the events as (n, beam, event) and the words sent, sent[beam][n][subarray].
+    """
+    rng = random.Random(seed)
+    frames = {}
+    for number, amplitude in enumerate(amplitudes):
+        start = FIRST + number * FRAME
+        frames[start] = [model.tone_preamble(codes, amplitude, OFFSET_HZ, 0.4 + subarray, start=start)
+                         for subarray in range(4)]
+    log = []
+    sent = [[] for _ in range(4)]
+    for n in range(length):
+        for lane in range(4):
+            words = []
+            for subarray in range(4):
+                value = model.noise_complex(rng, NOISE)
+                for start, preamble in frames.items():
+                    if lane == beam and start <= n < start + 128:
+                        value += preamble[subarray][n - start]
+                words.append(model.to_iq24(value))
+            sent[lane].append(words)
+            if hook:
+                hook(top, n, lane)
+            for event in top.push_samples(lane, words):
+                log.append((n, lane, event))
+    return log, sent
+
+
+def kinds(log, kind):
+    return [entry for entry in log if entry[2][0] == kind]
+
+
+def records(log):
+    return [model.decode_record(entry[2][1]) for entry in kinds(log, "record")]
+
+
+class TopModel(unittest.TestCase):
+
+    @classmethod
+    def setUpClass(cls):
+        cls.codes = model.preamble_codes(7)
+        cls.top = configured_top(cls.codes, model.CTRL_SEARCH_EN | model.CTRL_CAPTURE_EN)
+        cls.log, cls.sent = run_frames(cls.top, cls.codes, FIRST + FRAME + 200, [400, 1200], seed=2)
+
+    def test_register_reset_values(self):
+        top = model.Top()
+        expected = {"ID": 0xC0A50002, "CTRL": 0, "LAG": 16, "SHIFT": 8, "THRESHOLD": 0x40, "ALPHA": 6,
+                    "CAP_DELAY": 0x1000, "LOOP_GAIN": 0x0E08, "REPORT_DIV": 16, "STATUS": 0,
+                    "NCO_FREQ": 0, "NCO_RATE": 0, "COEFF3": 0, "PRE7": 0, "CORR_COUNT2": 0}
+        for name, value in expected.items():
+            self.assertEqual(top.read(REG[name]), value, name)
+        self.assertEqual(top.read(0x22), 0)
+        self.assertEqual(top.read(0xFF), 0)
+
+    def test_register_fields_and_lag_rule(self):
+        top = model.Top()
+        top.write(REG["LOOP_GAIN"], 0xFFFFFFFF)
+        self.assertEqual(top.read(REG["LOOP_GAIN"]), 0x1F1F)
+        top.write(REG["SHIFT"], 0x25)
+        self.assertEqual(top.read(REG["SHIFT"]), 5)
+        self.assertEqual(top.partitions[3].shift, 5)
+        for value in (0, 65, 0x90, 0x101):
+            top.write(REG["LAG"], value)
+            self.assertEqual(top.read(REG["LAG"]), 16)
+        top.write(REG["LAG"], 64)
+        self.assertEqual([p.lag for p in top.partitions], [64] * 4)
+        top.write(REG["ID"], 0)
+        self.assertEqual(top.read(REG["ID"]), 0xC0A50002)
+        top.write(REG["NCO_FREQ"], 0x1234567)
+        self.assertEqual(top.read(REG["NCO_FREQ"]), 0x234567)
+
+    def test_phasor_is_unity_while_the_oscillator_is_idle(self):
+        top = model.Top()
+        for n in range(50):
+            top.push_samples(n % 4, [0] * 4)
+        self.assertEqual(top.current_phasor(), model.pack_iq(2047, 0))
+        top.write(REG["NCO_FREQ"], 0x100)
+        phase = top.phase
+        top.push_samples(0, [0] * 4)
+        self.assertEqual(top.phase, phase + 4 * 0x100)
+
+    def test_noise_alone_detects_nothing(self):
+        top = configured_top(self.codes, model.CTRL_SEARCH_EN | model.CTRL_CAPTURE_EN)
+        log, _ = run_frames(top, self.codes, 400, [], seed=3)
+        self.assertEqual(log, [])
+        self.assertEqual([top.read(REG["CORR_COUNT0"] + b) for b in range(4)], [400 - LAG - 127] * 4)
+        self.assertEqual(top.read(REG["STATUS"]), 0)
+
+    def test_preamble_detected_on_its_beam_at_its_last_sample(self):
+        detections = kinds(self.log, "detect")
+        self.assertEqual(detections[0][2][1], 2)
+        self.assertEqual(detections[0][2][3], FIRST + 127)
+        self.assertEqual(kinds(self.log, "bsel")[0][2], ("bsel", 2))
+        det = records(self.log)[0]
+        self.assertEqual((det["type"], det["beam"], det["n_peak"]), (1, 2, FIRST + 127))
+        self.assertEqual(det["power"], detections[0][2][2])
+
+    def test_capture_holds_the_next_preamble(self):
+        start = FIRST + FRAME
+        for subarray in range(4):
+            ram = self.top.capture_ram[subarray >> 1]
+            for index in range(128):
+                self.assertEqual(ram[((subarray & 1) << 7) | index], self.sent[2][start + index][subarray])
+
+    def test_refined_frequency(self):
+        # A 1200 over noise 300 per component gives about 0.8 kHz rms, so 4 kHz is five sigma
+        start = FIRST + FRAME
+        captured = [[self.sent[2][start + n][subarray] for n in range(128)] for subarray in range(4)]
+        f_est, total = model.refine(captured, model.pre_words(self.codes))
+        ref = [r for r in records(self.log) if r["type"] == model.RECORD_REF]
+        self.assertEqual(len(ref), 1)
+        self.assertEqual((ref[0]["beam"], ref[0]["f_est"], ref[0]["s"]), (2, f_est, model.to_signed(total, 16)))
+        self.assertLess(abs(model.nco_to_hz(f_est) - OFFSET_HZ), 4000)
+        self.assertEqual(self.top.read(REG["NCO_FREQ"]), 0)
+
+    def test_second_frame_arms_the_next_capture(self):
+        self.assertEqual(kinds(self.log, "detect")[1][2][3], FIRST + FRAME + 127)
+        self.assertEqual(self.top.read(REG["STATUS"]) & 0x1F, 0x6)
+        self.assertEqual(self.top.capture_start, FIRST + 2 * FRAME)
+
+    def test_detection_during_refinement_is_ignored(self):
+        top = configured_top(self.codes, model.CTRL_SEARCH_EN | model.CTRL_CAPTURE_EN, refine_delay=64)
+        log, _ = run_frames(top, self.codes, FIRST + FRAME + 200, [400, 400], seed=2)
+        self.assertEqual(len(kinds(log, "detect")), 1)
+        self.assertEqual(kinds(log, "ignored")[0][2][3], FIRST + FRAME + 127)
+        self.assertEqual(top.read(REG["DET_IGNORED"]), 1)
+        self.assertEqual([r["type"] for r in records(log)], [model.RECORD_DET, model.RECORD_REF])
+        top.write(REG["CLEAR"], 1)
+        self.assertEqual(top.read(REG["DET_IGNORED"]), 0)
+
+    def test_memory_test_aborts_capture(self):
+        def start_test(top, n, lane):
+            if n == FIRST + FRAME + 50 and lane == 0:
+                top.mbist_start()
+                self.assertEqual(top.read(REG["STATUS"]) & 0x5C, 0x40)
+            if n == FIRST + FRAME + 100 and lane == 0:
+                top.mbist_end()
+
+        top = configured_top(self.codes, model.CTRL_SEARCH_EN | model.CTRL_CAPTURE_EN | model.CTRL_LOOP_EN)
+        log, _ = run_frames(top, self.codes, FIRST + FRAME + 400, [400, 400], seed=2, hook=start_test)
+        self.assertEqual([r["type"] for r in records(log)], [model.RECORD_DET])
+        self.assertEqual(top.read(REG["NCO_FREQ"]), 0)
+        self.assertEqual(top.read(REG["STATUS"]) & 0xDC, 0x80)
+        self.assertEqual(top.read(REG["CORR_COUNT1"]), 300 - LAG - 127)
+
+    def test_shift_write_restarts_the_combiner(self):
+        def change_shift(top, n, lane):
+            if n == 250 and lane == 0:
+                top.write(REG["SHIFT"], 13)
+            if n == 250 + LAG + 127 + 1 and lane == 0:
+                self.assertEqual(top.seeds, [1, 1, 1, 1])
+                self.assertEqual(top.read(REG["CORR_COUNT3"]), 1)
+
+        top = configured_top(self.codes, model.CTRL_SEARCH_EN | model.CTRL_CAPTURE_EN)
+        log, _ = run_frames(top, self.codes, 250 + LAG + 127 + 60, [], seed=4, hook=change_shift)
+        self.assertEqual(log, [])
+
+    def test_floor_seed_and_update(self):
+        top = model.Top()
+        top.write(REG["ALPHA"], 2)
+        top.write(REG["THRESHOLD"], 32)
+        powers = [1000, 3000, 500] + [800] * 13 + [1599, 1601, 100]
+        for power in powers:
+            c_i = 4 * math.isqrt(power)
+            top._combine([(0, c_i, 0, False)] + [(0, 0, 0, False)] * 3, [])
+        floor = 0
+        for index, power in enumerate([math.isqrt(p) ** 2 for p in powers]):
+            if index == 0:
+                floor = power
+            elif index < 16:
+                floor = floor + ((power - floor) >> 4)
+            elif not power * 16 > floor * 32:
+                floor = floor + ((power - floor) >> 2)
+        self.assertEqual(top.floor[0], floor)
+        self.assertEqual(top.seeds[0], 16)
+
+    def test_loop_loads_the_refined_frequency_and_steps(self):
+        top = configured_top(self.codes, model.CTRL_SEARCH_EN | model.CTRL_CAPTURE_EN | model.CTRL_LOOP_EN,
+                             refine_delay=1)
+        top.write(REG["REPORT_DIV"], 1)
+        state = {"before": 0, "refine": None, "expected": [], "loads": 0}
+
+        # The hook runs before each push, so it judges the previous push against the
+        # oscillator state saved before that push (the rate only acts after the update).
+        def follow(top, n=None, lane=None):
+            base = state["before"]
+            if top.last_refine is not state["refine"]:
+                state["refine"] = top.last_refine
+                base = top.last_refine[0]
+                state["loads"] += 1
+            combined = top.last_combined
+            if combined and combined[4] and combined[0] == top.selected_beam:
+                c_i, c_q = combined[1], combined[2]
+                error = max(-32768, min(32767, (c_q if c_i >= 0 else -c_q) // 4))
+                state["expected"].append(model.to_signed(base + error // 2 ** 8, 24))
+            elif base != state["before"]:
+                self.assertEqual((top.read(REG["NCO_FREQ"]), top.read(REG["NCO_RATE"])),
+                                 (base & model.MASK24, 0))
+            state["before"] = top.freq
+
+        log, _ = run_frames(top, self.codes, FIRST + FRAME + 160, [400, 1200], seed=2, hook=follow)
+        follow(top)
+        self.assertEqual(state["loads"], 1)
+        loops = [r["freq"] for r in records(log) if r["type"] == model.RECORD_LOOP]
+        self.assertGreater(len(loops), 2)
+        self.assertEqual(loops, state["expected"])
+
+    def seeded_top(self, threshold=32, floor=16):
+        top = model.Top()
+        top.write(REG["CTRL"], model.CTRL_SEARCH_EN)
+        top.write(REG["THRESHOLD"], threshold)
+        top.seeds = [16] * 4
+        top.floor = [floor] * 4
+        return top
+
+    def test_threshold_is_strict(self):
+        top = self.seeded_top()
+        top._combine([(0, 16, 16, False)] + [(0, 0, 0, False)] * 3, [])
+        self.assertEqual(top.last_combined[3:], (32, False))
+        top._combine([(1, 20, 12, False)] + [(1, 0, 0, False)] * 3, [])
+        self.assertEqual(top.last_combined[3:], (34, True))
+
+    def test_peak_search_ends_after_32_correlations(self):
+        top = self.seeded_top(threshold=16, floor=1000)
+        events = []
+        top._combine([(1, 4 * 100, 0, False)] + [(1, 0, 0, False)] * 3, events)
+        top._combine([(3, 4 * 100, 0, False)] + [(3, 0, 0, False)] * 3, events)
+        for step in range(30):
+            top._combine([(step % 4, 0, 0, False)] * 4, events)
+        self.assertEqual(events, [])
+        top._combine([(0, 0, 0, False)] * 4, events)
+        self.assertEqual(events[0], ("detect", 1, 10000, (LAG + 127) & 0xFFFF))
+
+    def test_larger_hit_restarts_the_peak_window(self):
+        top = self.seeded_top(threshold=16, floor=1000)
+        events = []
+        top._combine([(1, 4 * 100, 0, False)] + [(1, 0, 0, False)] * 3, events)
+        for step in range(20):
+            top._combine([(0, 0, 0, False)] * 4, events)
+        top._combine([(2, 4 * 101, 0, False)] + [(2, 0, 0, False)] * 3, events)
+        for step in range(31):
+            top._combine([(0, 0, 0, False)] * 4, events)
+        self.assertEqual(events, [])
+        top._combine([(0, 0, 0, False)] * 4, events)
+        self.assertEqual(events[0], ("detect", 2, 10201, LAG + 127))
+
+    def test_one_loop_step(self):
+        top = model.Top()
+        top.write(REG["CTRL"], model.CTRL_LOOP_EN)
+        top.write(REG["LOOP_GAIN"], 0x0A03)
+        top.write(REG["REPORT_DIV"], 2)
+        top.seeds = [16] * 4
+        top.floor = [1] * 4
+        top.selected_beam = 1
+        top._combine([(1, -4000, 1000, False)] * 4, [])
+        error = -(4 * 1000) >> 2
+        self.assertEqual(top.read(REG["NCO_FREQ"]), (error >> 3) & model.MASK24)
+        self.assertEqual(top.read(REG["NCO_RATE"]), (error >> 10) & model.MASK24)
+        self.assertEqual(top.held["loop"], None)
+        top._combine([(0, -4000, 1000, False)] * 4, [])
+        self.assertEqual(top.read(REG["NCO_FREQ"]), (error >> 3) & model.MASK24)
+        top._combine([(1, 4000, 40000, False)] * 4, [])
+        self.assertEqual(top.freq, ((error >> 3) + (32767 >> 3)) & model.MASK24)
+        self.assertEqual(model.decode_record(top.held["loop"])["freq"], (error >> 3) + (32767 >> 3))
+        before = top.freq
+        top._combine([(1, 0, 1000, False)] + [(1, 0, 0, False)] * 3, [])
+        self.assertEqual(top.freq, (before + ((1000 >> 2) >> 3)) & model.MASK24)
+
+    def test_stream_holding_rules(self):
+        top = model.Top(stream_slots=0)
+        top.dm_ready = False
+        top._offer("loop", model.loop_record(0, 1, 1))
+        top._offer("det", model.det_record(1, 5, 6))
+        top._offer("det", model.det_record(2, 7, 8))
+        top._offer("ref", model.ref_record(3, -9, 10))
+        top._offer("loop", model.loop_record(0, 2, 2))
+        self.assertEqual((top.read(REG["DROP_DET"]), top.read(REG["DROP_LOOP"])), (1, 1))
+        sent = [model.decode_record(event[1]) for event in top.set_ready(True)]
+        self.assertEqual(sent, [{"type": 1, "beam": 1, "power": 5, "n_peak": 6},
+                                {"type": 2, "beam": 3, "f_est": -9, "s": 10},
+                                {"type": 3, "beam": 0, "freq": 2, "rate": 2}])
+
+    def test_held_ref_blocks_detection(self):
+        top = model.Top(stream_slots=1)
+        top.write(REG["CTRL"], model.CTRL_SEARCH_EN | model.CTRL_CAPTURE_EN)
+        top.dm_ready = False
+        top._offer("det", model.det_record(1, 5, 6))
+        top._advance_stream([])
+        top._offer("ref", model.ref_record(1, 0, 0))
+        events = []
+        top._detect(2, 100, 7, events)
+        self.assertEqual(events, [("ignored", 2, 100, 7)])
+        self.assertEqual(top.read(REG["DET_IGNORED"]), 1)
+        top.set_ready(True)
+        top._detect(2, 100, 7, events)
+        self.assertEqual(events[-2:], [("detect", 2, 100, 7), ("bsel", 2)])
+        self.assertEqual(top.read(REG["STATUS"]) & 7, 6)
+
+    def test_overrun_and_clip_counts(self):
+        top = model.Top()
+        top.write(REG["LAG"], 1)
+        top.write(REG["SHIFT"], 0)
+        for n in range(130):
+            top.push_samples(0, [model.pack_iq(2047, 2047)] * 4, cycles=16)
+        self.assertEqual(top.read(REG["CLIP_COUNT"]), 4 * (130 - 128))
+        top.push_samples(1, [0] * 4, cycles=3)
+        top.push_samples(2, [0] * 4)
+        self.assertEqual(top.read(REG["OVERRUN"]), 4)
+        self.assertEqual(top.partitions[0].count[2], 0)
+        top.write(REG["CLEAR"], 0)
+        self.assertEqual((top.read(REG["CLIP_COUNT"]), top.read(REG["OVERRUN"])), (0, 0))
+
+
 if __name__ == "__main__":
     unittest.main()
