@@ -30,8 +30,11 @@ module subarray_corr_tb;
   localparam int LAG_RESET     = 16;
   localparam int TAPS          = 128;
 
-  // Outputs of samples issued up to this many cycles before a reset or a memory test start
-  // may be lost, because they are still in the pipeline when it is cleared or held.
+  localparam int RESTART_CFG   = 0;
+  localparam int RESTART_RESET = 1;
+  localparam int RESTART_MBIST = 2;
+
+  // Leftover expected entries of a restart are settled this many cycles after it.
   localparam int CUT_WINDOW    = 96;
 
   localparam int DRAIN_CYCLES  = 512;
@@ -105,13 +108,16 @@ module subarray_corr_tb;
   int          sample_index  [0:STIM_DEPTH-1];
   int          sample_lag    [0:STIM_DEPTH-1];
   int          restart_cycle [0:RESTART_DEPTH-1];
+  int          restart_kind  [0:RESTART_DEPTH-1];
 
   // BENCH STATE
   int  cycle = 0;
   int  errors = 0;
   int  op_ptr = 0;
   int  last_op_time = 0;
+  bit  started = 1'b0;
   int  last_sample_time = -1000;
+  int  last_sample_op = -1;
   int  last_progress = 0;
   bit  stimulus_done = 1'b0;
   int  drain_start = 0;
@@ -131,6 +137,7 @@ module subarray_corr_tb;
   int  mbist_start_cycle = 0;
   int  mbist_duration = -1;
   int  filler_beam = 0;
+  int  filler_count = 0;
   logic [31:0] filler_state = 32'h1234_5678;
 
   int  drops_flagged = 0;
@@ -232,6 +239,11 @@ module subarray_corr_tb;
     int now;
     now = cycle + 1;
 
+    if (!started) begin
+      started = 1'b1;
+      last_op_time = now - 1;
+    end
+
     if (!finished) begin
       monitor_outputs();
       settle_restarts(now, 1'b0);
@@ -309,6 +321,7 @@ module subarray_corr_tb;
           in_iq     <= word[47:24];
           in_phasor <= word[23:0];
           last_sample_time = now;
+          last_sample_op = op_ptr;
           last_in_beam = int'(word[49:48]);
           if ((flags & FLAG_DROP) != 0) begin
             drops_flagged++;
@@ -328,7 +341,7 @@ module subarray_corr_tb;
           if ((flags & FLAG_RESTART) != 0) begin
             if (word[51:48] == 4'd0)
               lag_now = int'(word[31:0]);
-            note_restart(now);
+            note_restart(now, RESTART_CFG);
           end
           last_op_time = now;
         end
@@ -339,7 +352,7 @@ module subarray_corr_tb;
           rst_n <= 1'b0;
           reset_release = now + int'(word[31:0]);
           lag_now = LAG_RESET;
-          note_restart(now);
+          note_restart(now, RESTART_RESET);
           last_op_time = reset_release - 1;
         end
         OP_MBIST: begin
@@ -352,7 +365,7 @@ module subarray_corr_tb;
           filler_beam = (last_in_beam + 1) % 4;
           if (mbist_traffic && mbist_duration < 0)
             fail("a memory test with traffic needs an idle one before it to time it");
-          note_restart(now);
+          note_restart(now, RESTART_MBIST);
           last_op_time = now;
           op_ptr++;
           return;
@@ -365,17 +378,38 @@ module subarray_corr_tb;
     end
   endtask
 
-  task automatic note_restart(input int now);
+  // A sample in the cycle of a restart is the first of the new run.
+  task automatic note_restart(input int now, input int kind);
+    int beam;
     if (restarts_issued >= RESTART_DEPTH) begin
       fail("too many restarts in one case");
       return;
     end
     restart_cycle[restarts_issued] = now;
+    restart_kind[restarts_issued] = kind;
     restarts_issued++;
     for (int b = 0; b < 4; b++)
       beam_count[b] = 0;
+    if (last_sample_time == now && last_sample_op >= 0 && sample_index[last_sample_op] >= 0) begin
+      beam = int'(stim[last_sample_op][49:48]);
+      sample_index[last_sample_op] = 0;
+      sample_lag[last_sample_op] = lag_now;
+      beam_count[beam] = 1;
+    end
     last_beam = -1;
   endtask
+
+  // Last cycle in which an output of a sample from before restart r may leave. Samples
+  // still in the pipeline are discarded: a write takes effect in its own cycle, a reset
+  // from the edge at which rst_n is first seen low. A memory test start has no such rule,
+  // so its leftovers may leave or not (corr_valid is checked low while busy).
+  function automatic int last_leftover_cycle(input int r);
+    case (restart_kind[r])
+      RESTART_CFG:   return restart_cycle[r];
+      RESTART_RESET: return restart_cycle[r] - 1;
+      default:       return restart_cycle[r] + CUT_WINDOW;
+    endcase
+  endfunction
 
   // MEMORY TEST
   task automatic mbist_step(input int now);
@@ -388,7 +422,9 @@ module subarray_corr_tb;
         fail($sformatf("memory test reports fail %b", mbist_fail));
       if (mbist_duration < 0)
         mbist_duration = now - mbist_start_cycle;
-      $display("memory test: done after %0d cycles, fail %b", now - mbist_start_cycle, mbist_fail);
+      $display("memory test: done after %0d cycles, fail %b, %0d samples sent during it",
+               now - mbist_start_cycle, mbist_fail, filler_count);
+      filler_count = 0;
       for (int b = 0; b < 4; b++)
         beam_count[b] = 0;
       last_beam = -1;
@@ -417,6 +453,7 @@ module subarray_corr_tb;
       in_iq     <= noise[23:0];
       in_phasor <= 24'h7ff000;
       filler_beam = (filler_beam + 1) % 4;
+      filler_count++;
       last_sample_time = now;
     end
   endtask
@@ -435,7 +472,9 @@ module subarray_corr_tb;
         markers_passed++;
       end else if (entry[63:60] == 4'(KIND_CORR) || entry[63:60] == 4'(KIND_PEAK)) begin
         source = int'(entry[59:40]);
-        if (issue_cycle[source] < restart_cycle[markers_passed] - CUT_WINDOW)
+        if ((latency >= 0 && issue_cycle[source] + latency <= last_leftover_cycle(markers_passed)
+             && restart_kind[markers_passed] != RESTART_MBIST)
+            || (latency < 0 && issue_cycle[source] < restart_cycle[markers_passed] - CUT_WINDOW))
           fail($sformatf("missing correlation of op %0d (beam %0d) before restart %0d",
                          source, entry[37:36], markers_passed));
         else
@@ -536,6 +575,10 @@ module subarray_corr_tb;
       expect_ptr++;
       return;
     end
+
+    if (markers_passed < restarts_issued && cycle > last_leftover_cycle(markers_passed))
+      fail($sformatf("correlation of op %0d left after restart %0d, where it should be discarded",
+                     source, markers_passed));
 
     this_latency = cycle - issue_cycle[source];
     if (latency < 0) begin

@@ -89,17 +89,22 @@ class Case:
         return model.to_iq24(value)
 
     # OPERATIONS
-    def sample(self, drop=False, early=0):
-        """Next beam-sample in the sequence; a dropped one repeats the beam of the next."""
+    def sample(self, drop=False, early=0, delay=0, write=None):
+        """Next beam-sample in the sequence; a dropped one repeats the beam of the next.
+
+        early places it that many cycles before the interval ends, delay that many cycles
+        after the previous operation, and write adds a cfg write in the same cycle.
+        """
         beam = self.beam
         iq = self._signal(beam, self.position[beam])
         phasor = model.phasor(self.angle)
-        flags = 0
-        delay = 0
-        if drop:
-            flags = FLAG_DROP | FLAG_EARLY
+        flags = FLAG_DROP if drop else 0
+        if early:
+            flags |= FLAG_EARLY
             delay = early
         index = self._op(OP_SAMPLE, flags, delay, beam, (iq << 24) | phasor)
+        if write is not None:
+            self.cfg(write[0], write[1], delay=0)
         if drop:
             return
         peak = (beam, self.position[beam]) in self.peaks
@@ -277,6 +282,10 @@ def case_reconfigure():
     # coefficient change in mid-traffic
     case.cfg(ADDR_COEFF + 3, 0x5A5A_0F0F, delay=2)
     case.samples(4 * 190)
+
+    # a sample in the cycle of a restart starts the new run, whatever its spacing
+    case.sample(early=2, write=(ADDR_LAG, 40))
+    case.samples(4 * 180)
     return case
 
 
@@ -342,7 +351,14 @@ def case_first_cycle():
     # a sample in the first cycle after reset
     case.reset(delay=2)
     case.restart_positions()
+    case.sample(delay=1)
     case.samples(4 * 170)
+
+    # a sample and a configuration write together in the first cycle after reset
+    case.reset(delay=3)
+    case.restart_positions()
+    case.sample(delay=1, write=(ADDR_LAG, 2))
+    case.samples(4 * 140)
     return case
 
 
