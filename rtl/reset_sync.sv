@@ -1,0 +1,25 @@
+// Reset synchronizer with asynchronous assertion and release over two edges.
+module reset_sync (
+    input  logic clk,
+    input  logic arst_n,
+    input  logic test_mode,
+    output logic rst_n
+);
+
+    logic       clear_n;
+    logic [1:0] stage;
+
+    // Scan test drives every flop, so the reset is held off in test mode.
+    assign clear_n = arst_n | test_mode;
+
+    always_ff @(posedge clk or negedge clear_n) begin
+        if (!clear_n) begin
+            stage <= 2'b00;
+        end else begin
+            stage <= {stage[0], 1'b1};
+        end
+    end
+
+    assign rst_n = stage[1] | test_mode;
+
+endmodule
