@@ -396,7 +396,6 @@ module subarray_corr_tb;
       sample_lag[last_sample_op] = lag_now;
       beam_count[beam] = 1;
     end
-    last_beam = -1;
   endtask
 
   // Last cycle in which an output of a sample from before restart r may leave. Samples
@@ -427,7 +426,6 @@ module subarray_corr_tb;
       filler_count = 0;
       for (int b = 0; b < 4; b++)
         beam_count[b] = 0;
-      last_beam = -1;
       mbist_waiting = 1'b0;
       last_progress = cycle;
       last_op_time = now;
@@ -470,6 +468,7 @@ module subarray_corr_tb;
       if (entry[63:60] == 4'(KIND_RESTART)) begin
         expect_ptr++;
         markers_passed++;
+        last_beam = -1;
       end else if (entry[63:60] == 4'(KIND_CORR) || entry[63:60] == 4'(KIND_PEAK)) begin
         source = int'(entry[59:40]);
         if ((latency >= 0 && issue_cycle[source] + latency <= last_leftover_cycle(markers_passed)
@@ -505,7 +504,7 @@ module subarray_corr_tb;
     if (corr_valid && !rst_n)
       fail("corr_valid during reset");
     if (corr_valid && mbist_busy)
-      fail("corr_valid during the memory test");
+      fail($sformatf("corr_valid during the memory test, started in cycle %0d", last_start_cycle));
     if (mbist_busy && mbist_done)
       fail("mbist_busy and mbist_done both high");
     if (mbist_busy && !prev_busy && cycle - last_start_cycle > 8)
@@ -556,6 +555,7 @@ module subarray_corr_tb;
     while (entry[63:60] == 4'(KIND_RESTART) && markers_passed < restarts_issued) begin
       expect_ptr++;
       markers_passed++;
+      last_beam = -1;
       entry = expect_mem[expect_ptr];
     end
 

@@ -301,6 +301,11 @@ def case_memory_test():
     case.memory_test(traffic=True, delay=1)
     case.idle(3)
     case.samples(4 * 200)
+
+    # started three cycles after a sample, so that an output is due in the cycle after the start
+    case.memory_test(traffic=True, delay=3)
+    case.idle(5)
+    case.samples(4 * 180)
     return case
 
 
