@@ -15,7 +15,7 @@ capture and refinement, the tracking loop, the result stream, the register port 
 the test access port. Everything runs on ``clk`` (140 MHz, 7.1428 ns), apart from the
 register port and the test access port, which run at 20 MHz.
 
-The ports, registers and records are given in the Interface specification. This
+The ports, registers and records are given in the compass-acq interface. This
 document gives the arithmetic, the schedules, the floorplan and clocking, and the
 derivation of the main sizes and margins.
 
@@ -76,8 +76,8 @@ output registers       port boundary                ``corr_*``, ``in_overrun``,
 Arithmetic
 ----------
 
-All arithmetic is two's complement and bit-exact with the reference model
-(``model/compass_model.py``). ``sat16`` clamps to [-32768, 32767], and ``>>>`` is an
+All arithmetic is two's complement and bit-exact with the reference model in
+``model/``. ``sat16`` clamps to [-32768, 32767], and ``>>>`` is an
 arithmetic shift right. Each beam b keeps its own sample index n, counted from 0 at the
 last restart.
 
@@ -236,6 +236,96 @@ N_LANES   K   segments per slot c                  reads per sample  rate per be
 Each lane adds 4.375 Msps per beam. The planned size is N_LANES = 2, the smallest
 setting that sustains 8.75 Msps per beam.
 
+Access cycles
+-------------
+
+Cycle 0 is the cycle in which ``in_valid`` is high at the partition pins. An access in
+cycle t has its enable and address at the SRAM pins during cycle t and is taken by the
+macro at the edge that ends cycle t. Read data is in the output register from cycle
+t+2. These cycles hold for every N_LANES:
+
+================================================  =====
+Event                                             Cycle
+================================================  =====
+input register (sample, phasor)                   1
+``in_overrun`` for a dropped sample               2
+first multiplier stage                            2
+second multiplier stage                           3
+``u_lag_ram`` read x[n-L] at {beam, n-L mod 64}   3
+derotated-sample register                         4
+``u_lag_ram`` write x[n] at {beam, n mod 64}      4
+d[n] register                                     9
+first slot (c = 0)                                10
+================================================  =====
+
+In general, segment s of lane group g runs in slot c = (g+1)K - 1 - s, reads T_s+1 in
+cycle 10 + c and writes T_s[n] (s >= 1) in cycle 13 + c. ``corr_valid`` is high in
+cycle 13 + K. Every partial-sum read comes two cycles before the write of the same
+word.
+
+N_LANES = 2 and 3 (K = 4):
+
+=================  ===============  =====
+Access             SRAM             Cycle
+=================  ===============  =====
+read T_4[n-16]     ``u_psum_ram1``  10
+read T_3[n-16]     ``u_psum_ram0``  11
+read T_7[n-16]     ``u_psum_ram1``  11
+read T_2[n-16]     ``u_psum_ram0``  12
+read T_6[n-16]     ``u_psum_ram1``  12
+read T_1[n-16]     ``u_psum_ram0``  13
+read T_5[n-16]     ``u_psum_ram1``  13
+write T_3[n]       ``u_psum_ram0``  13
+write T_7[n]       ``u_psum_ram1``  13
+write T_2[n]       ``u_psum_ram0``  14
+write T_6[n]       ``u_psum_ram1``  14
+write T_1[n]       ``u_psum_ram0``  15
+write T_5[n]       ``u_psum_ram1``  15
+write T_4[n]       ``u_psum_ram1``  16
+``corr_valid``                      17
+=================  ===============  =====
+
+N_LANES = 1 (K = 8):
+
+=================  ===============  =====
+Access             SRAM             Cycle
+=================  ===============  =====
+read T_7[n-16]     ``u_psum_ram1``  11
+read T_6[n-16]     ``u_psum_ram1``  12
+read T_5[n-16]     ``u_psum_ram1``  13
+read T_4[n-16]     ``u_psum_ram1``  14
+read T_3[n-16]     ``u_psum_ram0``  15
+read T_2[n-16]     ``u_psum_ram0``  16
+read T_1[n-16]     ``u_psum_ram0``  17
+write T_7[n]       ``u_psum_ram1``  13
+write T_6[n]       ``u_psum_ram1``  14
+write T_5[n]       ``u_psum_ram1``  15
+write T_4[n]       ``u_psum_ram1``  16
+write T_3[n]       ``u_psum_ram0``  17
+write T_2[n]       ``u_psum_ram0``  18
+write T_1[n]       ``u_psum_ram0``  19
+``corr_valid``                      21
+=================  ===============  =====
+
+N_LANES = 4 (K = 2):
+
+=================  ===============  =====
+Access             SRAM             Cycle
+=================  ===============  =====
+read T_2[n-32]     ``u_psum_ram1``  10
+read T_1[n-32]     ``u_psum_ram0``  11
+read T_3[n-32]     ``u_psum_ram1``  11
+write T_1[n]       ``u_psum_ram0``  13
+write T_3[n]       ``u_psum_ram1``  13
+write T_2[n]       ``u_psum_ram1``  14
+``corr_valid``                      15
+=================  ===============  =====
+
+Accepted beam-samples are at least K cycles apart, so the reads of one beam-sample and
+those of the next never share a cycle on one port, and neither do the writes. An
+address is read and then written two cycles later by one beam-sample, and it is not
+touched again until the same beam's sample 16 (32 at N_LANES = 4) later.
+
 SRAM read margin and input hold
 -------------------------------
 
@@ -269,7 +359,10 @@ and the cycle after its BIST enable changes. The engine therefore holds the func
 enables low from one cycle before ``BIST_EN`` rises to one cycle after it falls, issues
 no BIST access in those cycles, and the wrappers assert the rule in simulation. While
 the test runs, ``corr_valid`` stays low and arriving samples are ignored. The end of
-the test restarts the warm-up. ``mbist_fail`` bits are sticky: [0] ``u_lag_ram``,
+the test restarts the warm-up. In the engine, ``BIST_EN`` rises two cycles after busy
+and falls two cycles after the last access, and busy stays up one cycle longer. A run
+makes one access per cycle, ten per word, so it takes 2,560 cycles plus the five of
+entry and exit. ``mbist_fail`` bits are sticky: [0] ``u_lag_ram``,
 [1] ``u_psum_ram0``, [2] ``u_psum_ram1``.
 
 Top compass_acq
@@ -313,9 +406,11 @@ are five cycles in every partition:
 4. the second multiplier stage,
 5. the derotated-sample register.
 
-The limit is seven. The sample takes the same number of stages from the pins to the
-partition's input register (``fe_pocket``, ``sample_fanout``), so ``in_phasor`` and
-``in_iq`` are registered in the same cycle at every partition.
+The limit is seven. The sample takes two stages from the ``fe_`` pins to the partition
+pins (``fe_pocket``, ``sample_fanout``), and the phasor takes two from the NCO's phase
+register (the phasor register and ``phasor_fanout``). A sample on the ``fe_`` pins in
+cycle t is therefore derotated with the phasor of the NCO phase held in cycle t, in all
+four partitions.
 
 Oscillator
 ----------
@@ -459,7 +554,7 @@ a LOOP record is offered with the state after the update.
 Result stream
 -------------
 
-Records are 64 bits (formats in the Interface specification). The front end cannot
+Records are 64 bits (formats in the compass-acq interface, Result records). The front end cannot
 stall, so the stream cannot stall the producers. Each record type has a holding
 register:
 
@@ -507,7 +602,8 @@ is seen by the other side. The rp side's internal request is ``rp_req`` gated by
 on a request that it has seen low since its own reset ended, once per request high
 phase. A transfer in flight when the clk domain is reset is therefore performed once,
 after that reset. The TAP side of the memory-test handshake follows the same rules.
-The outcome in each phase is tabulated in the Interface specification.
+The outcome in each phase is tabulated in the compass-acq interface (Register port,
+Reset of one domain alone).
 
 In ``func``, ``tp_scan_en`` and ``tp_test_mode`` are 0. In ``shift``, both are 1 and all
 three clocks run at 20 MHz. ``tp_tdo`` is launched on the rising edge of ``tp_tck``,
@@ -565,8 +661,8 @@ Level                       Chains  Clock
 
 Chains are balanced and at most about 1,000 flops long. The partition declares its
 chains in its RTL and ties ``scan_out`` low, and the flow stitches them. The top maps
-the 30 chains to ``tp_scan_in``/``tp_scan_out`` as given in the Interface
-specification.
+the 30 chains to ``tp_scan_in``/``tp_scan_out`` as given in the compass-acq interface
+(Scan map).
 
 The memory test covers all 14 SRAMs. It is started and read over the TAP and must be
 shown passing in a simulation of the final netlists of both levels together.
