@@ -7,7 +7,9 @@ ordinary operation, then limits, errors and mode changes, then the budgets. Only
 that could be shown with a failing case were kept. A second pass over the plan added
 four cases (S1 to S4). Every finding below led to a change of the plan, and the
 specification holds the result. The last column names the testbench run, assertion or
-sign-off check that covers the finding.
+sign-off check that covers the finding. Bench runs are named by their ``+test`` value in
+the partition testbench and the top testbench. Whether each has passed is recorded with
+the runs, and a finding whose check has not run is still open there.
 
 Serious
 =======
@@ -28,9 +30,9 @@ Serious
      - A detection selects the beam and arms the capture of that beam's next preamble,
        timed from the peak and CAP_DELAY. Capture and refinement are one-shot, and a
        detection while they are busy is counted and ignored.
-     - Top run with a repeated preamble with Doppler on one beam: captured words and
-       f_est against the model, and a detection during refinement counted in
-       DET_IGNORED.
+     - Top bench ``capture``: a repeated preamble with Doppler on one beam, the
+       captured words and f_est against the model, and a detection during refinement
+       counted in DET_IGNORED.
    * - R2
      - ``rst_n`` released in mid-traffic at L = 64. The lag words and partial sums hold
        old data for L + 127 = 191 beam-samples. In simulation the SRAM's X enters the
@@ -40,9 +42,10 @@ Serious
        end of a memory test. Read data is forced to zero until written, ``corr_valid``
        stays low for L + 127 samples, and the combiner seeds each floor from 16 valid
        correlations before it arms detection.
-     - Runs with a reset in mid-traffic and a preamble inside the warm-up, noise only
-       with no detection, and a lag change in mid-traffic. The four-state simulation
-       (no control output unknown after reset).
+     - Partition bench ``reset_warmup`` and ``reconfigure``, top bench ``warmup`` (reset
+       in mid-traffic with a preamble inside the warm-up, noise only with no detection,
+       lag change in mid-traffic). The four-state simulation (no control output unknown
+       after reset).
    * - R3
      - At L = 64 the lag SRAM reads and writes {beam, wp} in one cycle. The macro has no
        conflict handling, and its model returns the old word, so no simulation would
@@ -50,8 +53,9 @@ Serious
      - The read of x[n-L] is issued at least one cycle before the write of x[n]. Both
        two-port wrappers assert that no cycle reads and writes one address. LAG accepts
        1 to 64 only.
-     - Partition runs at L = 1 and L = 64. The wrapper assertion, seen to fail once on
-       a colliding schedule.
+     - Partition bench ``lag_limits`` (L = 1 and L = 64). The ``no_collision``
+       assertion of ``sram_2p_256x32``, which must be seen to fail once on a colliding
+       schedule.
    * - R4
      - An rp read is in flight when ``rst_n`` pulses. Out of reset the clk side sees the
        request still high and performs the access again while the rp side samples the
@@ -61,8 +65,9 @@ Serious
        ``rp_ack`` low while clk is in reset and re-issues its request afterwards. The
        clk side acts only on a request it has seen low since its reset ended. The TAP
        side follows the same rules.
-     - Top runs with ``rst_n``, ``rp_rst_n`` and ``tp_trst_n`` each asserted alone in
-       each phase of a transfer, and an access in the first cycle after each reset.
+     - Top bench ``resets``: ``rst_n``, ``rp_rst_n`` and ``tp_trst_n`` each alone in each
+       phase of a register-port and a memory-test transfer, and an access in the first
+       cycle after each reset.
    * - R5
      - A memory test started over the TAP while samples stream switches BIST enable
        with functional accesses on the SRAMs. The first March write is lost and a good
@@ -72,8 +77,9 @@ Serious
        rises to one cycle after it falls and issues no BIST access in those cycles.
        ``corr_valid`` is low during the test and the warm-up restarts after it. The
        wrappers assert the rule.
-     - Top run that starts the memory test over the TAP in mid-traffic and checks the
-       correlations after it. The wrapper assertion.
+     - Top bench ``mbist`` (started over the TAP in mid-traffic, correlations checked
+       after it) and partition bench ``memory_test``. The BIST-switch assertions of
+       both SRAM wrappers.
    * - R6
      - A VDD trunk at W/6 on vertical TopMetal2 over two partitions is crossed on the
        same layer by a VSS strap that must reach the partition's VSS straps. Over a
@@ -111,9 +117,9 @@ Serious
      - Each domain's reset clears its reset-state synchronizer in the other domain
        asynchronously, and the flag is released over two edges of that domain's clock.
        The request is then always withdrawn before it is raised again.
-     - Top runs with a ``rst_n`` pulse shorter than an rp_clk period during a register
-       write, and with a ``rst_n`` pulse while ``tp_tck`` is stopped during a
-       memory-test request. Each checks that the transfer completes once.
+     - Top bench ``resets``: a 15 ns ``rst_n`` pulse between two rp_clk edges during a
+       register write, and a ``rst_n`` pulse while ``tp_tck`` is stopped in each phase
+       of a memory-test request. Each checks that the transfer completes once.
    * - S2
      - The 2.29 ns inside budget of ``fe_bsel_*`` assumes no clock insertion delay. The
        clock pin is under the spine, about 3.1 mm from the pocket, and a tree balanced
@@ -133,8 +139,8 @@ Serious
      - The combiner restarts (floors, seed counts and peak search cleared, hits
        disarmed) with every restart of the partitions and at the start of a memory test,
        and seeds again from the first correlations valid in all four partitions.
-     - Top run that lowers SHIFT in mid-traffic after the floors are seeded, and
-       raises it again, checking against the model that no noise detection occurs.
+     - Top bench ``shift``: SHIFT changed in mid-traffic after the floors are seeded,
+       checked against the model, with no detection on noise.
    * - S4
      - A memory test is started over the TAP while the refinement reads the capture
        SRAMs. The reads return march data, the refinement still sends a REF record and
@@ -143,8 +149,8 @@ Serious
      - The start of a memory test aborts an armed or running capture and refinement with
        no record and no loop load. A detection is accepted again only after the test
        ends. The BIST-enable access rule applies to the capture SRAMs too.
-     - Top run that starts the memory test during refinement and during capture,
-       checking that no REF record leaves and NCO_FREQ keeps its value.
+     - Top bench ``mbist`` (its abort case): a memory test started during capture and
+       during refinement, with no REF record and NCO_FREQ unchanged.
 
 Minor
 =====
@@ -167,25 +173,26 @@ Minor
        more than two reads per cycle, one lane needs eight cycles per beam-sample.
      - A schedule for every N_LANES within one read and one write per SRAM per cycle.
        N_LANES = 3 builds the two-lane hardware.
-     - CI job that elaborates and synthesizes N_LANES = 1 to 4 and simulates each at the
-       rate it supports.
+     - CI job that elaborates and synthesizes N_LANES = 1 to 4, and the partition bench
+       run at each N_LANES at the rate it supports.
    * - m3
      - A registered ready in the spine loses a record when ``dm_ready`` drops during
        back-to-back records, and a long ``dm_ready`` low has nowhere to keep them.
      - A full valid/ready slice, a holding register per record type with stated rules,
        and dropped-record counts.
-     - Runs with ``dm_ready`` toggled during back-to-back records and held low through a
-       detection and refinement.
+     - Top bench ``stream``: ``dm_ready`` toggled during back-to-back records and held
+       low through a detection and refinement.
    * - m4
      - A TDO launched on the falling edge at 25 ns must arrive by 24.79 ns.
      - ``tp_tdo`` is launched on the rising edge.
-     - Sign-off timing of ``tp_tdo`` in both modes, and the TAP run sampling it before
-       the rising edge.
+     - Sign-off timing of ``tp_tdo`` in both modes, and top bench ``tap`` sampling it
+       before the rising edge.
    * - m5
      - With a fixed shift, full-scale noise overflows 16 bits while a weak preamble
        rounds to zero.
      - A programmable SHIFT, saturation of d and every T_s, and a clip count.
-     - A full-scale noise run and a weak-preamble run against the model.
+     - Partition bench ``workload`` (full-scale noise) and ``clip_peak`` (weak
+       preamble and clipping) against the model.
    * - m6
      - Scan chains across three asynchronous shift clocks need lock-up latches that only
        work on clocks sharing edges.
