@@ -143,12 +143,15 @@ class Partition:
         self.taps = [[(0, 0)] * self.segment_length for _ in range(4)]
 
     def cfg_write(self, addr, data):
-        """One write on the cfg bus (0 LAG, 1 SHIFT, 8..15 COEFF); returns True if it restarted."""
+        """One write on the cfg bus (0 LAG, 1 SHIFT, 8..15 COEFF); returns True if it restarted.
+
+        A LAG write is accepted when wdata[6:0] is 1 to 64.
+        """
         data &= MASK32
         if addr == 0:
-            if not 1 <= data <= 64:
+            if not 1 <= data & 0x7F <= 64:
                 return False
-            self.lag = data
+            self.lag = data & 0x7F
         elif addr == 1:
             self.shift = data & 31
         elif 8 <= addr <= 15:
@@ -509,7 +512,6 @@ class Top:
         self.freq = 0
         self.rate = 0
         self.cycle = 0
-        self.since_accepted = 1 << 30
 
         # loop
         self.loop_updates = 0
@@ -530,8 +532,7 @@ class Top:
         self.dm_ready = True
 
         self.last_combined = None
-        self.raw_count = [0] * 4
-        self.restart_combiner()
+        self.restart_partitions_side()
 
     # REGISTERS
 
@@ -542,8 +543,8 @@ class Top:
         if name in ("CTRL", "THRESHOLD", "ALPHA", "CAP_DELAY", "LOOP_GAIN", "REPORT_DIV"):
             self.fields[name] = value & FIELD_MASKS[name]
         elif name == "LAG":
-            if 1 <= value <= 64:
-                self.fields["LAG"] = value
+            if 1 <= value & 0x7F <= 64:
+                self.fields["LAG"] = value & 0x7F
                 self._forward(0, value)
         elif name == "SHIFT":
             self.fields["SHIFT"] = value & 0x1F
@@ -618,6 +619,7 @@ class Top:
     def restart_partitions_side(self):
         """Top side of a partition restart: raw sample counters and the combiner."""
         self.raw_count = [0] * 4
+        self.since_accepted = 1 << 30
         self.restart_combiner()
 
     def restart_combiner(self):
@@ -669,7 +671,7 @@ class Top:
     # SAMPLES
 
     def push_samples(self, beam, iq_words, cycles=None):
-        """One lockstep beam-sample on the four buses; returns the events it causes.
+        """One lockstep beam-sample, cycles after the previous one; returns the events it causes.
 
         Events are ("bsel", beam), ("record", word), ("detect", beam, P, n_peak) and
         ("ignored", beam, P, n_peak). A sample closer than the partition's cycles per sample to
@@ -678,7 +680,7 @@ class Top:
         """
         events = []
         beam &= 3
-        gap = self.cycles_per_push if cycles is None else cycles
+        self.advance(self.cycles_per_push if cycles is None else cycles)
         phasor_word = self.current_phasor()
 
         # capture
@@ -689,7 +691,7 @@ class Top:
         # partitions
         outputs = [None] * 4
         if self.since_accepted < self.partitions[0].cycles_per_sample:
-            self.overrun += 4
+            self.overrun = min(self.overrun + 4, MASK32)
         else:
             self.since_accepted = 0
             outputs = [p.push(beam, word, phasor_word) for p, word in zip(self.partitions, iq_words)]
@@ -699,7 +701,6 @@ class Top:
         if outputs[0] is not None:
             self._combine(outputs, events)
 
-        self.advance(gap)
         self._advance_stream(events)
         return events
 
@@ -743,7 +744,7 @@ class Top:
         beam = outputs[0][0]
         c_i = sum(out[1] for out in outputs if out is not None)
         c_q = sum(out[2] for out in outputs if out is not None)
-        self.clip_count = (self.clip_count + sum(1 for out in outputs if out and out[3])) & MASK32
+        self.clip_count = min(self.clip_count + sum(1 for out in outputs if out and out[3]), MASK32)
         power = ((c_i >> 2) ** 2 + (c_q >> 2) ** 2) & MASK32
         n = (self.corr_count[beam] + self.fields["LAG"] + 127) & MASK16
         self.corr_count[beam] = (self.corr_count[beam] + 1) & MASK32
@@ -767,8 +768,9 @@ class Top:
         if hit and beam == self.selected_beam and ctrl & CTRL_LOOP_EN:
             self._loop_update(c_i, c_q)
 
-        # peak search
+        # peak search, abandoned while SEARCH_EN is clear
         if not ctrl & CTRL_SEARCH_EN:
+            self.peak = None
             return
         if self.peak is None:
             if hit:
@@ -791,6 +793,7 @@ class Top:
         self.rate = (self.rate + (error >> ((gain >> 8) & 0x1F))) & MASK24
         divider = self.fields["REPORT_DIV"]
         if divider == 0:
+            self.loop_updates = 0
             return
         self.loop_updates += 1
         if self.loop_updates >= divider:
@@ -818,10 +821,10 @@ class Top:
     def _offer(self, kind, word):
         """Offer a record to its holding register under that register's rule."""
         if kind == "det" and self.held["det"] is not None:
-            self.drop_det = (self.drop_det + 1) & MASK32
+            self.drop_det = min(self.drop_det + 1, MASK16)
             return
         if kind == "loop" and self.held["loop"] is not None:
-            self.drop_loop = (self.drop_loop + 1) & MASK32
+            self.drop_loop = min(self.drop_loop + 1, MASK16)
         self.held[kind] = word
 
     def _advance_stream(self, events):

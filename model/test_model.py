@@ -145,12 +145,14 @@ class PartitionModel(unittest.TestCase):
         partition = model.Partition()
         for _ in range(20):
             partition.push(0, model.pack_iq(1, 1), UNITY)
-        for value in (0, 65, 127, 0x101):
+        for value in (0, 65, 127, 0x80, 0x141):
             self.assertFalse(partition.cfg_write(0, value))
             self.assertEqual(partition.lag, 16)
             self.assertEqual(partition.count[0], 20)
         self.assertTrue(partition.cfg_write(0, 64))
         self.assertEqual(partition.count[0], 0)
+        self.assertTrue(partition.cfg_write(0, 0x101))
+        self.assertEqual(partition.lag, 1)
         partition.push(0, model.pack_iq(1, 1), UNITY)
         self.assertTrue(partition.cfg_write(1, 3))
         self.assertEqual(partition.count[0], 0)
@@ -389,10 +391,11 @@ class TopModel(unittest.TestCase):
         top.write(REG["SHIFT"], 0x25)
         self.assertEqual(top.read(REG["SHIFT"]), 5)
         self.assertEqual(top.partitions[3].shift, 5)
-        for value in (0, 65, 0x90, 0x101):
+        for value in (0, 65, 0x80, 0x141):
             top.write(REG["LAG"], value)
             self.assertEqual(top.read(REG["LAG"]), 16)
-        top.write(REG["LAG"], 64)
+        top.write(REG["LAG"], 0x140)
+        self.assertEqual(top.read(REG["LAG"]), 64)
         self.assertEqual([p.lag for p in top.partitions], [64] * 4)
         top.write(REG["ID"], 0)
         self.assertEqual(top.read(REG["ID"]), 0xC0A50002)
@@ -511,7 +514,7 @@ class TopModel(unittest.TestCase):
         state = {"before": 0, "refine": None, "expected": [], "loads": 0}
 
         # The hook runs before each push, so it judges the previous push against the
-        # oscillator state saved before that push (the rate only acts after the update).
+        # oscillator state saved before that push, plus the rate of the ticks ahead of it.
         def follow(top, n=None, lane=None):
             base = state["before"]
             if top.last_refine is not state["refine"]:
@@ -526,7 +529,8 @@ class TopModel(unittest.TestCase):
             elif base != state["before"]:
                 self.assertEqual((top.read(REG["NCO_FREQ"]), top.read(REG["NCO_RATE"])),
                                  (base & model.MASK24, 0))
-            state["before"] = top.freq
+            ticks = (top.cycle + 4) // 16 - top.cycle // 16
+            state["before"] = top.freq + ticks * model.to_signed(top.rate, 24)
 
         log, _ = run_frames(top, self.codes, FIRST + FRAME + 160, [400, 1200], seed=2, hook=follow)
         follow(top)
@@ -573,6 +577,31 @@ class TopModel(unittest.TestCase):
         self.assertEqual(events, [])
         top._combine([(0, 0, 0, False)] * 4, events)
         self.assertEqual(events[0], ("detect", 2, 10201, LAG + 127))
+
+    def test_clearing_search_abandons_the_peak(self):
+        top = self.seeded_top(threshold=16, floor=1000)
+        events = []
+        top._combine([(1, 4 * 100, 0, False)] + [(1, 0, 0, False)] * 3, events)
+        top.write(REG["CTRL"], 0)
+        top._combine([(0, 0, 0, False)] * 4, events)
+        top.write(REG["CTRL"], model.CTRL_SEARCH_EN)
+        for step in range(40):
+            top._combine([(0, 0, 0, False)] * 4, events)
+        self.assertEqual(events, [])
+
+    def test_counters_saturate(self):
+        top = model.Top(stream_slots=0)
+        top.dm_ready = False
+        top.drop_det = 0xFFFE
+        top._offer("det", model.det_record(0, 1, 1))
+        for _ in range(3):
+            top._offer("det", model.det_record(0, 1, 1))
+        self.assertEqual(top.read(REG["DROP_DET"]), 0xFFFF)
+        top.det_ignored = 0xFFFE
+        top.capture_state = "armed"
+        for _ in range(2):
+            top._detect(0, 1, 1, [])
+        self.assertEqual(top.read(REG["DET_IGNORED"]), 0xFFFF)
 
     def test_one_loop_step(self):
         top = model.Top()
@@ -636,7 +665,12 @@ class TopModel(unittest.TestCase):
         top.push_samples(1, [0] * 4, cycles=3)
         top.push_samples(2, [0] * 4)
         self.assertEqual(top.read(REG["OVERRUN"]), 4)
-        self.assertEqual(top.partitions[0].count[2], 0)
+        self.assertEqual(top.partitions[0].count[1], 0)
+        self.assertEqual(top.partitions[0].count[2], 1)
+        top.write(REG["SHIFT"], 1)
+        top.push_samples(3, [0] * 4, cycles=1)
+        self.assertEqual(top.read(REG["OVERRUN"]), 4)
+        self.assertEqual(top.partitions[0].count[3], 1)
         top.write(REG["CLEAR"], 0)
         self.assertEqual((top.read(REG["CLIP_COUNT"]), top.read(REG["OVERRUN"])), (0, 0))
 
