@@ -277,7 +277,7 @@ rising edge. ``tp_tdo`` is a register loaded on the rising edge with bit 0 of th
 register as it is after that edge, while the next state is Shift-IR or Shift-DR, and 0
 otherwise. A tester samples ``tp_tdo`` just before each rising edge.
 
-The instruction register has 4 bits and resets to IDCODE.
+The instruction register has 4 bits and resets to IDCODE. Capture-IR loads 0001.
 
 ============  ================  =====  =========================================================
 Code          Instruction       DR     Description
@@ -314,7 +314,11 @@ scheme is the register port's, with ``tp_tck`` in place of ``rp_clk``: a flag in
 ``tp_tck`` edges, and the clk side acts only on a request it has seen low since its own
 reset ended. Done, busy and the 14 fail bits cross into ``tp_tck`` through
 synchronizers and are captured by MBIST_STATUS. They are static while read, except at
-the end of a run, when done and busy may be captured one cycle apart.
+the end of a run. The fail bits settle one ``clk`` cycle before done rises, so a status
+that shows done never shows stale fail bits, but done and busy may be captured one
+cycle apart. A run requested while one is busy is acknowledged and ignored. While the
+clk domain is in reset the TAP side keeps a requested run pending, withdraws the
+request and raises it again when the clk domain is back.
 
 .. list-table::
    :header-rows: 1
