@@ -818,21 +818,22 @@ Every partition input is captured by a boundary register and every output comes 
 one, and the spine registers that drive and receive them face the partition's pins.
 The longest top-side path is a spine register to the far end of a pin group, about
 600 um of buffered wire, with about 0.4 ns of clock-to-output and up to 0.3 ns of skew
-between the top's tree and the partition's own. That is about 1.2 ns with derates, so we
-give each side half the cycle:
+between the top's tree and the partition's own, so about 1.3 ns with derates. The
+partition's side is a pin and a buffer in front of a register placed at the pins. The
+top's wires are known only after its own placement, so it gets the larger share:
 
-=========================  ===============  ================================
-Partition ports            Budget outside   Left inside (slow corner)
-=========================  ===============  ================================
-data inputs and outputs    50% = 3.571 ns   7.143 - 3.571 - 0.21 = 3.36 ns
-``rst_n``                  40% = 2.857 ns   4.07 ns for the reset tree
-``scan_*`` (shift mode)    50% of 50 ns     24.8 ns
-``test_mode``              static
-=========================  ===============  ================================
+=========================  ======================  ====================================
+Partition ports            Budget outside          Left inside (slow corner)
+=========================  ======================  ====================================
+every input and output     60% = 4.286 ns          7.143 - 4.286 - 0.21 = 2.65 ns
+(``func``)
+every input and output     60% of 50 ns = 30 ns    19.8 ns
+(``shift``)
+=========================  ======================  ====================================
 
-``rst_n`` comes from the top's reset synchronizer and fans out to every flop in the
-partition, so it gets the larger share inside. The top itself closes on the partition's
-timing model, not on this budget.
+The minimum delay is zero. ``rst_n`` has the same budget, so the partition's reset tree
+must reach every flop within 2.65 ns at the slow corner. The top itself closes on the
+partition's timing model, not on this budget.
 
 Size
 ====
