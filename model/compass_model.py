@@ -660,7 +660,7 @@ class Top:
         return PHASOR_TABLE[(self.phase >> 16) & 0xFF]
 
     def advance(self, cycles):
-        """Run the NCO for a number of clk cycles (rate added every 16th cycle)."""
+        """Run the NCO for a number of clk cycles (rate added on every 16th cycle since reset)."""
         for _ in range(cycles):
             self.phase = (self.phase + self.freq) & MASK24
             self.cycle += 1
@@ -673,8 +673,9 @@ class Top:
     def push_samples(self, beam, iq_words, cycles=None):
         """One lockstep beam-sample, cycles after the previous one; returns the events it causes.
 
-        Events are ("bsel", beam), ("record", word), ("detect", beam, P, n_peak) and
-        ("ignored", beam, P, n_peak). A sample closer than the partition's cycles per sample to
+        Events are ("detect", beam, P, n_peak) and ("ignored", beam, P, n_peak) for each
+        detection event, ("bsel", beam) for a beam-select update, and ("record", word) for a
+        record that leaves on dm_data. A sample closer than the partition's cycles per sample to
         the last accepted one is dropped by the partitions and counted in OVERRUN, but still
         counted by the capture.
         """
