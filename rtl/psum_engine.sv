@@ -99,16 +99,20 @@ module psum_engine #(
         clip[2:1] <= clip[1:0];
     end
 
-    // Tap j of sample n is d[n-j], which is zero before the restart.
+    // Tap j of sample n is d[n-j], which counts as zero before the restart.
+    logic [DEPTH-1:1] older_valid;
+
     always_ff @(posedge clk) begin
         if (start) begin
             emit[0] <= in_count >= 8'(lag) + 8'd127;
             clip[0] <= in_clip;
-            for (int j = 0; j < DEPTH; j++) begin
-                tap_valid[j] <= in_count >= 8'(j);
+            for (int j = 1; j < DEPTH; j++) begin
+                older_valid[j] <= in_count >= 8'(j);
             end
         end
     end
+
+    assign tap_valid = {older_valid, 1'b1};
 
     assign slot_beam = beam[0];
 
