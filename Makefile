@@ -1,0 +1,59 @@
+include tools/flow.mk
+include flow/subarray_corr/config.mk
+-include flow/compass_acq/rules.mk
+
+PART_OUT   = build/flow_part
+SYNTH_OUT  = $(PART_OUT)/synth
+FLOW_COMMON = flow/common/sg13g2.tcl
+
+.DELETE_ON_ERROR:
+
+.PHONY: synth floorplan place abstract image ci-partition check-floorplan early-partition clean-partition FORCE
+
+# CONTENT STAMPS
+# A stage runs again when the content of its inputs changes, not their dates. The
+# stamp is rewritten only when the hash of the inputs and settings differs.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@F) changed"; fi
+endef
+
+# SYNTHESIS
+$(SYNTH_OUT)/inputs.sha: FORCE
+	$(call content_stamp,$(PART_RTL) $(PART_SDC) tools/synth.tcl,$(PART_DESIGN) N_LANES=$(PART_LANES) $(PART_MACROS))
+
+$(SYNTH_OUT)/synth.v: $(SYNTH_OUT)/inputs.sha
+	rm -rf $(SYNTH_OUT)/stages $(SYNTH_OUT)/hints $(SYNTH_OUT)/run.json
+	SYNTH_TOP=$(PART_DESIGN) SYNTH_RTL="$(PART_RTL)" SYNTH_PARAMS="N_LANES=$(PART_LANES)" \
+	SYNTH_MACROS="$(PART_MACROS)" SYNTH_SDC=$(PART_SDC) SYNTH_OUT=$(SYNTH_OUT) \
+	$(SYNTH_RUN) > $(SYNTH_OUT)/synth.log 2>&1 || { tail -20 $(SYNTH_OUT)/synth.log; exit 1; }
+	@grep FLOW-040 $(SYNTH_OUT)/synth.log || true
+
+synth: $(SYNTH_OUT)/synth.v
+
+# FLOORPLAN: macros, pins, scan swap, power grid
+$(PART_OUT)/floorplan.sha: $(SYNTH_OUT)/synth.v FORCE
+	$(call content_stamp,$(SYNTH_OUT)/synth.v $(PART_SDC) $(FLOW_COMMON) flow/subarray_corr/floorplan.tcl,)
+
+$(PART_OUT)/2_floorplan.odb: $(PART_OUT)/floorplan.sha
+	FLOW_OUT=$(PART_OUT) NETLIST=$(SYNTH_OUT)/synth.v SDC=$(PART_SDC) \
+	$(PNR_RUN) flow/subarray_corr/floorplan.tcl > $(PART_OUT)/floorplan.log 2>&1 || { tail -20 $(PART_OUT)/floorplan.log; exit 1; }
+	@grep '^FLOORPLAN' $(PART_OUT)/floorplan.log
+
+floorplan: $(PART_OUT)/2_floorplan.odb
+
+# PLACEMENT: first placement, scan chains, timing-driven placement, repair
+$(PART_OUT)/place.sha: $(PART_OUT)/2_floorplan.odb FORCE
+	$(call content_stamp,$(PART_OUT)/2_floorplan.odb $(PART_SDC) $(FLOW_COMMON) flow/subarray_corr/place.tcl,seed=$(PART_SEED))
+
+$(PART_OUT)/3_place.odb: $(PART_OUT)/place.sha
+	FLOW_OUT=$(PART_OUT) SDC=$(PART_SDC) PLACE_SEED=$(PART_SEED) \
+	$(PNR_RUN) flow/subarray_corr/place.tcl > $(PART_OUT)/place.log 2>&1 || { tail -20 $(PART_OUT)/place.log; exit 1; }
+	@grep '^PLACE' $(PART_OUT)/place.log
+	@cat $(PART_OUT)/reports/place_summary.txt
+
+place: $(PART_OUT)/3_place.odb
+
+clean-partition:
+	rm -rf $(PART_OUT)
