@@ -2,7 +2,9 @@
 compass-acq integration
 =======================
 
-compass-acq is a hard macro of 3,810 x 2,540 um (the plan's outline) in IHP SG13G2. It
+compass-acq is a hard macro in IHP SG13G2, planned at 3,810 x 2,540 um. The outline is
+fixed at RTL freeze, and the partition's first synthesis points to about
+4,200 x 2,800 um (compass-acq specification, Die outline). It
 takes four subarray sample buses on its west edge, sends 64-bit result records to the
 demodulator on its east edge, and has its register port, test port, clocks and resets
 on its south edge. These notes cover what the chip needs to provide around it. The
@@ -116,8 +118,8 @@ Power
 =====
 
 VDD and VSS each enter at six TopMetal2 pins from the block's core ring, three on the
-north edge and three on the south, centred at W/6, W/2 and 5W/6 (635, 1,905 and
-3,175 um from the west edge). The chip must connect every one of the twelve pins. The
+north edge and three on the south, centred at W/6, W/2 and 5W/6 of the die width W
+(635, 1,905 and 3,175 um from the west edge at the planned width). The chip must connect every one of the twelve pins. The
 block's grid is sized with the taps at W/2 carrying most of the current, so a missing
 W/2 tap is not covered by the margin.
 

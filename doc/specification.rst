@@ -686,7 +686,18 @@ area::
 Sizing from the synthesized area alone would give P of about 1,100 um and a routed
 utilization near 60%. The factor is confirmed on the first run with a built clock tree,
 and the outline is set from the synthesized area at RTL freeze. The figures above are
-the plan's estimates until then.
+the plan's estimates.
+
+The partition's first synthesis at N_LANES = 2 measured 25,245 cells and, after the
+scan swap, 460,270 um2 of cells, 31% above the plan. The floorplan script applies the
+same rule to it::
+
+    core area = (1.2 x 460,270 + 288,800) / 0.54 = 1,557,600 um2
+    side P    = 1,248 um, rounded up to whole 30.24 um steps = 1,270.08 um
+
+The step is a whole number of sites (0.48 um) and rows (3.78 um). With 3.36 um margins
+on the west and east the partition is 1,276.80 um square. The cell count is pending at
+RTL freeze, and the die below is derived from the plan's P.
 
 Inside the partition (drawn at R0, pins east), the three SRAMs stand against the west
 edge with their long side horizontal:
@@ -722,12 +733,17 @@ Die outline
      south: clk, rp_, tp_, resets under the spine; taps at W/6, W/2, 5W/6
 
 The die is a 3:2 rectangle, wide side horizontal. Two partitions are stacked in each
-column with a 40 um channel between them, and a 100 um margin on every side holds the
-core ring and the pin access::
+column with a channel of 95 Metal3 tracks (39.9 um) between them, and a margin of about
+100 um on every side (27 rows north and south, 209 sites west and east) holds the core
+ring and the pin access::
 
-    H = 2P + 40 + 2 x 100 = 2 x 1,150 + 240 = 2,540 um
-    W = 1.5 H                              = 3,810 um
-    spine width = W - 2P - 2 x 100         = 1,310 um
+    H = 2P + 39.9 + 2 x 100 = 2 x 1,150 + 239.9 = 2,540 um
+    W = 1.5 H                                  = 3,810 um
+    spine width = W - 2P - 2 x 100             = 1,310 um
+
+The floorplan script takes P from the partition's abstract and rounds H to whole rows
+and W to whole sites. With the first synthesis's partition of 1,276.80 um the same
+rule gives about 4,200 x 2,800 um and a spine of about 1,450 um.
 
 The spine holds the top's own logic (planned 15,000 cells) and the two capture SRAMs
 (416.64 x 118.78 um each), well below its area. The mirrored placements put every
@@ -739,9 +755,9 @@ Channels
 
 Partitions use Metal1 to TopMetal1, so no top route crosses a partition, and the
 front-end buses reach the spine through the west channel. The horizontal layers
-Metal3 and Metal5 both have a 0.42 um pitch::
+Metal3 and Metal5 both have a 0.42 um pitch, and the channel may be at most 40 um::
 
-    tracks per layer = 40 um / 0.42 um = 95
+    tracks per layer = floor(40 um / 0.42 um) = 95   (channel 95 x 0.42 = 39.9 um)
     tracks in all    = 2 x 95 = 190
 
 The channel carries 4 x (24 + 2 + 1) = 108 sample inputs, 3 beam-select outputs, the
@@ -838,18 +854,20 @@ partition's timing model, not on this budget.
 Size
 ====
 
-======================  =================  =========================================
-Item                    Plan               Note
-======================  =================  =========================================
-``subarray_corr``       17,000 cells       at N_LANES = 2, about 350,000 um2
-``compass_acq`` own     15,000 cells
-unique                  32,000 cells
-placed                  83,000 cells       4 x 17,000 + 15,000
-SRAMs                   14                 12 two-port, 2 single-port
-partition side          1,150 um
-die                     3,810 x 2,540 um
-======================  =================  =========================================
+======================  =================  ===================================
+Item                    Plan               First synthesis (N_LANES = 2)
+======================  =================  ===================================
+``subarray_corr``       17,000 cells       25,245 cells
+partition cell area     350,000 um2        460,270 um2 after the scan swap
+``compass_acq`` own     15,000 cells       not yet counted
+unique                  32,000 cells       not yet counted
+placed                  83,000 cells       not yet counted
+SRAMs                   14                 14 (12 two-port, 2 single-port)
+partition side          1,150 um           1,276.80 um
+die                     3,810 x 2,540 um   about 4,200 x 2,800 um (derived)
+======================  =================  ===================================
 
-These are the plan's estimates. N_LANES is set within 1 to 4 to come nearest the
-partition's planned size while sustaining 8.75 Msps per beam, and function is never
-padded or cut to reach a count.
+The plan column holds estimates. N_LANES is set within 1 to 4 to come nearest the
+partition's planned size while sustaining 8.75 Msps per beam. N_LANES = 1 cannot
+sustain it, so N_LANES = 2 is the nearest legal setting even though it is 48% above
+the planned count. Function is never padded or cut to reach a count.
