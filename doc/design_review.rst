@@ -126,8 +126,8 @@ Serious
        with the partitions' internal trees could take 1.8 ns, leaving 0.49 ns for
        clock-to-output and the output buffer. The miss shows only after the top's clock
        tree is built.
-     - An early clock branch for the ``fe_`` pocket, limited to 1.3 ns at the slow
-       corner, with the ``clk`` pin at the west side of the spine. Insertion-delay
+     - An early clock branch for the ``fe_bsel_*`` launch registers, limited to 1.3 ns
+       at the slow corner, with the ``clk`` pin at the west end of the spine. Insertion-delay
        budgets per corner for the partitions and the top.
      - Sign-off timing of the ``fe_`` ports at the slow and fast corners after the
        clock tree, and the insertion delays of the clock-tree run against the budget.

@@ -31,17 +31,17 @@ Port budgets are referred to the clock at the ``clk`` pin. The block's clock tre
 built to these insertion delays, which are the plan's budgets until the clock-tree run
 records the values reached:
 
-=========================================  ===========  ===========
-Branch                                     slow corner  fast corner
-=========================================  ===========  ===========
-early branch to the ``fe_`` pocket         1.3 ns       0.6 ns
-main tree to the spine registers           2.0 ns       0.9 ns
-=========================================  ===========  ===========
+==============================================  ===========  ===========
+Branch                                          slow corner  fast corner
+==============================================  ===========  ===========
+early branch to the ``fe_bsel_*`` launch flops  1.3 ns       0.6 ns
+main tree to top registers                      2.0 ns       0.9 ns
+==============================================  ===========  ===========
 
 The Liberty view gives the ``fe_`` and ``dm_`` timing at the pins with these insertion
-delays included, so the chip's tree needs no allowance of its own for them. Only the
-``fe_`` pocket talks to the outside at 140 MHz with a tight budget, which is why it has
-its own branch.
+delays included, so the chip's tree needs no allowance of its own for them. The
+beam-select outputs have the tightest budget at 140 MHz, which is why their launch
+flops have their own branch.
 
 Resets
 ======

@@ -613,31 +613,34 @@ period.
 Clock tree and insertion delay
 ------------------------------
 
-Port budgets are referred to the clock at the ``clk`` pin, so the insertion delay to a
-port register comes out of the time left inside. The ``fe_bsel_*`` launch registers sit
-at the middle of the west edge, about 3.1 mm by route from a clock pin under the spine,
-and a tree balanced with the registers inside the partitions would reach them late. We
-therefore take an early branch off the clock root for the ``fe_`` pocket and balance it
-on its own. The ``clk`` pin sits on the south edge at the west side of the spine, so the
-branch runs north along the spine's west side and then along the west channel to the
-pocket.
+Port budgets are referred to the clock at the ``clk`` pin, so the insertion delay to an
+output's launch register comes out of the time left inside. The ``fe_bsel_*`` launch
+registers sit at the middle of the west edge, about 3.1 mm by route from a clock pin
+under the spine, and a tree balanced with the registers inside the partitions would
+reach them late. We therefore clock these three flops from an early branch taken off
+the clock root and balanced on its own. ``fe_pocket`` keeps them apart from the capture
+registers for that reason. The ``clk`` pin sits on the south edge at the west end of the
+spine, so the branch runs north along the spine's west side and then along the west
+channel to the pocket.
 
 The clock tree must keep to these insertion delays (pin to register clock pin):
 
-=========================================  ===========  ===========
-Branch                                     slow corner  fast corner
-=========================================  ===========  ===========
-early branch to the ``fe_`` pocket         1.3 ns       0.6 ns
-main tree to spine registers               2.0 ns       0.9 ns
-partition's own tree (pin to register)     1.0 ns       0.45 ns
-main tree to the partitions' ``clk`` pins  1.0 ns       0.45 ns
-=========================================  ===========  ===========
+==============================================  ===========  ===========
+Branch                                          slow corner  fast corner
+==============================================  ===========  ===========
+early branch to the ``fe_bsel_*`` launch flops  1.3 ns       0.6 ns
+main tree to top registers                      2.0 ns       0.9 ns
+main tree to the partitions' ``clk`` pins       1.0 ns       0.45 ns
+partition's own tree (pin to register)          1.0 ns       0.45 ns
+==============================================  ===========  ===========
 
 The fast-corner figures follow the cell delays, which are about 2.2 times faster at the
 fast corner. With 1.3 ns on the early branch, ``fe_bsel_*`` keeps 2.29 - 1.3 = 0.99 ns
-for clock-to-output, the output buffer and the derate. The ``fe_`` inputs have a
-minimum input delay of zero, so their hold repair at the fast corner needs up to the
-early branch's 0.6 ns plus 0.05 ns of uncertainty, placed at the pocket inputs.
+for clock-to-output, the output buffer and the derate. The ``fe_`` capture registers
+stay on the main tree, where a late clock only adds to their setup margin. Their
+minimum input delay is zero, so their hold repair at the fast corner needs up to the
+main tree's 0.9 ns plus 0.05 ns of uncertainty, placed at the pocket inputs. The
+``dm_`` outputs keep 4.07 - 2.0 = 2.07 ns on the main tree and need no early branch.
 
 These are the plan's budgets. The insertion delays reached are read from the first run
 with a built clock tree and recorded with that run.
@@ -760,8 +763,9 @@ Metal3 and Metal5 both have a 0.42 um pitch, and the channel may be at most 40 u
     tracks per layer = floor(40 um / 0.42 um) = 95   (channel 95 x 0.42 = 39.9 um)
     tracks in all    = 2 x 95 = 190
 
-The channel carries 4 x (24 + 2 + 1) = 108 sample inputs, 3 beam-select outputs, the
-early clock branch with its shields, the pocket's reset and scan nets: about 120 nets.
+The channel carries 4 x (24 + 2 + 1) = 108 registered samples, 3 beam-select nets,
+two clock nets (the main tree and the early branch) with their shields, and the
+pocket's reset and scan nets, about 120 nets in all.
 Rails with via stacks to the grid would take about a quarter of the tracks and leave
 too few after the router's usual adjustments. So the pocket rows stand only at the
 channel's west end, and the rest of the channel has a placement blockage, no rails and
