@@ -54,8 +54,9 @@ Front end
 The four sample buses run in lockstep. A valid sample arrives on all four in the same
 cycle with the same beam tag, at most once every four cycles (at N_LANES = 2). There is
 no backpressure. A sample that arrives less than four cycles after the previous one is
-dropped by the partitions and counted in OVERRUN. A cycle in which the partitions'
-valid outputs disagree sets STATUS.ALIGN_ERR.
+dropped by every partition, so OVERRUN increases by four. Samples that arrive during a
+memory test are discarded in the spine and counted nowhere. A cycle in which the
+partitions' valid outputs disagree sets STATUS.ALIGN_ERR.
 
 ``fe_bsel_valid`` pulses for one cycle when a detection selects a beam, and
 ``fe_bsel_beam`` changes in the same cycle and holds until the next pulse.
@@ -384,8 +385,9 @@ state or SRAM in one cycle, or where the order is free.
    * - LAG write of 0 or above 64
      - Ignored. LAG keeps its value, and nothing restarts.
    * - LAG, SHIFT or COEFF write while the capture is armed or running
-     - The partitions and combiner restart, and so does the capture's sample index. The
-       armed start is kept and is reached counting from the restart.
+     - The partitions and combiner restart, and so does the capture's sample index. An
+       armed start is kept and is reached counting from the restart. A running capture
+       goes on, because it stores raw samples.
    * - Two detection events in one cycle
      - Cannot happen. The peak search gives at most one event per cycle.
    * - Detection while capture or refinement is busy or its REF waits
