@@ -150,6 +150,9 @@ SPEF                   extracted parasitics of the top and of each partition
 SDC                    the block's constraints for ``func`` and ``shift``
 =====================  ==========================================================
 
+The views are written from the routed databases of both levels. The flow ends at
+placement so far, so none of them has been produced yet.
+
 The SRAM macros are RM_IHPSG13_2P_256x32_c2_bm_bist (12) and
 RM_IHPSG13_1P_256x32_c2_bm_bist (2) from the PDK. Their timing views at the slow and
 fast corners come from the PDK's SRAM library, and a figure that depends on them is

@@ -165,7 +165,7 @@ shift or coefficients, and after a memory test. Rather than clear the SRAMs, eac
 partition restarts every beam's sample index n on any of these events:
 
 * reset (``rst_n``),
-* an accepted cfg write (LAG, SHIFT or COEFF; a LAG write whose bits [6:0] are 0 or
+* an accepted cfg write to LAG, SHIFT or COEFF (a LAG write whose bits [6:0] are 0 or
   above 64 is ignored and restarts nothing),
 * the end of a memory test.
 
