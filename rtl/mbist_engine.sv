@@ -19,8 +19,8 @@ module mbist_engine (
     // Elements: up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0),
     // up(r0). Reads go to port A and writes to port B, one access per cycle.
     // bist_en rises two cycles after busy and falls two cycles after the last
-    // access, and busy stays up one cycle longer, so no access of either kind
-    // falls in the cycle before or after a change of bist_en.
+    // access, and busy stays up for two more cycles, so no access of either
+    // kind falls in the cycle before or after a change of bist_en.
     typedef enum logic [1:0] {
         IDLE,
         ENTER,
