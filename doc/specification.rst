@@ -360,9 +360,9 @@ enables low from one cycle before ``BIST_EN`` rises to one cycle after it falls,
 no BIST access in those cycles, and the wrappers assert the rule in simulation. While
 the test runs, ``corr_valid`` stays low and arriving samples are ignored. The end of
 the test restarts the warm-up. In the engine, ``BIST_EN`` rises two cycles after busy
-and falls two cycles after the last access, and busy stays up one cycle longer. A run
-makes one access per cycle, ten per word, so it takes 2,560 cycles plus the five of
-entry and exit. ``mbist_fail`` bits are sticky: [0] ``u_lag_ram``,
+and falls two cycles after the last access, and busy stays up two cycles longer. A run
+makes one access per cycle, ten per word, so it takes 2,560 cycles plus six of entry
+and exit. ``mbist_fail`` bits are sticky: [0] ``u_lag_ram``,
 [1] ``u_psum_ram0``, [2] ``u_psum_ram1``.
 
 Top compass_acq
@@ -416,7 +416,7 @@ Oscillator
 ----------
 
 ``nco`` holds phase, freq and rate (24 bits each). Every cycle phase += freq. Every
-16th cycle (a tick) freq += rate. The units are 2^24 per turn per cycle, so::
+16th cycle counted from reset (a tick) freq += rate. The units are 2^24 per turn per cycle, so::
 
     1 freq LSB = 140 MHz / 2^24 = 8.345 Hz
     1 rate LSB = 8.345 Hz per 16 cycles = 73.0 kHz/s
