@@ -119,7 +119,8 @@ Power
 
 VDD and VSS each enter at six TopMetal2 pins from the block's core ring, three on the
 north edge and three on the south, centred at W/6, W/2 and 5W/6 of the die width W
-(635, 1,905 and 3,175 um from the west edge at the planned width). The chip must connect every one of the twelve pins. The
+(635, 1,905 and 3,175 um from the west edge at the planned width). The chip must
+connect every one of the twelve pins. The
 block's grid is sized with the taps at W/2 carrying most of the current, so a missing
 W/2 tap is not covered by the margin.
 
