@@ -409,6 +409,10 @@ def refine(captured, pre_words_list):
 
 # RESULT RECORDS
 
+# A preamble's partial correlations rise over 128 samples of its beam, so the
+# search waits that long (four beams interleaved) before it takes the best one.
+PEAK_HOLD = 512
+
 RECORD_DET = 1
 RECORD_REF = 2
 RECORD_LOOP = 3
@@ -781,7 +785,7 @@ class Top:
             self.peak = [power, beam, n, 0]
             return
         self.peak[3] += 1
-        if self.peak[3] == 32:
+        if self.peak[3] == PEAK_HOLD:
             best_power, best_beam, n_peak, _ = self.peak
             self.peak = None
             self._detect(best_beam, best_power, n_peak, events)

@@ -372,7 +372,7 @@ class TopModel(unittest.TestCase):
     def setUpClass(cls):
         cls.codes = model.preamble_codes(7)
         cls.top = configured_top(cls.codes, model.CTRL_SEARCH_EN | model.CTRL_CAPTURE_EN)
-        cls.log, cls.sent = run_frames(cls.top, cls.codes, FIRST + FRAME + 200, [400, 1200], seed=2)
+        cls.log, cls.sent = run_frames(cls.top, cls.codes, FIRST + FRAME + 300, [400, 1200], seed=2)
 
     def test_register_reset_values(self):
         top = model.Top()
@@ -452,8 +452,8 @@ class TopModel(unittest.TestCase):
         self.assertEqual(self.top.capture_start, FIRST + 2 * FRAME)
 
     def test_detection_during_refinement_is_ignored(self):
-        top = configured_top(self.codes, model.CTRL_SEARCH_EN | model.CTRL_CAPTURE_EN, refine_delay=64)
-        log, _ = run_frames(top, self.codes, FIRST + FRAME + 200, [400, 400], seed=2)
+        top = configured_top(self.codes, model.CTRL_SEARCH_EN | model.CTRL_CAPTURE_EN, refine_delay=600)
+        log, _ = run_frames(top, self.codes, FIRST + FRAME + 300, [400, 400], seed=2)
         self.assertEqual(len(kinds(log, "detect")), 1)
         self.assertEqual(kinds(log, "ignored")[0][2][3], FIRST + FRAME + 127)
         self.assertEqual(top.read(REG["DET_IGNORED"]), 1)
@@ -554,12 +554,12 @@ class TopModel(unittest.TestCase):
         top._combine([(1, 20, 12, False)] + [(1, 0, 0, False)] * 3, [])
         self.assertEqual(top.last_combined[3:], (34, True))
 
-    def test_peak_search_ends_after_32_correlations(self):
+    def test_peak_search_ends_after_the_hold(self):
         top = self.seeded_top(threshold=16, floor=1000)
         events = []
         top._combine([(1, 4 * 100, 0, False)] + [(1, 0, 0, False)] * 3, events)
         top._combine([(3, 4 * 100, 0, False)] + [(3, 0, 0, False)] * 3, events)
-        for step in range(30):
+        for step in range(model.PEAK_HOLD - 2):
             top._combine([(step % 4, 0, 0, False)] * 4, events)
         self.assertEqual(events, [])
         top._combine([(0, 0, 0, False)] * 4, events)
@@ -572,7 +572,7 @@ class TopModel(unittest.TestCase):
         for step in range(20):
             top._combine([(0, 0, 0, False)] * 4, events)
         top._combine([(2, 4 * 101, 0, False)] + [(2, 0, 0, False)] * 3, events)
-        for step in range(31):
+        for step in range(model.PEAK_HOLD - 1):
             top._combine([(0, 0, 0, False)] * 4, events)
         self.assertEqual(events, [])
         top._combine([(0, 0, 0, False)] * 4, events)
@@ -585,7 +585,7 @@ class TopModel(unittest.TestCase):
         top.write(REG["CTRL"], 0)
         top._combine([(0, 0, 0, False)] * 4, events)
         top.write(REG["CTRL"], model.CTRL_SEARCH_EN)
-        for step in range(40):
+        for step in range(model.PEAK_HOLD + 8):
             top._combine([(0, 0, 0, False)] * 4, events)
         self.assertEqual(events, [])
 
