@@ -1,5 +1,3 @@
-# gatesyn tools/synth.tcl
-# Reads its inputs from the environment that tools/flow.mk exports.
 set top      $env(SYNTH_TOP)
 set rtl      $env(SYNTH_RTL)
 set sdc      $env(SYNTH_SDC)
@@ -7,10 +5,12 @@ set out      $env(SYNTH_OUT)
 set params   [expr {[info exists env(SYNTH_PARAMS)] ? $env(SYNTH_PARAMS) : ""}]
 set macros   [expr {[info exists env(SYNTH_MACROS)] ? $env(SYNTH_MACROS) : ""}]
 
+# Cells come from the flow platform's copy of the kit, as in layout and sign-off.
 set kit      $env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set cell_lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
+set cell_lib $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
 
 file mkdir $out
 set_thread_count 4
@@ -30,6 +30,7 @@ foreach macro $macros {
 # Plain flops only, so that the layout swaps every one for its scan twin. The
 # test-enabled latch is the only clock gate.
 set_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill* sg13g2_decap*}
+unset_dont_use sg13g2_slgcp_1
 
 # DESIGN
 set_register_policy keep
