@@ -1,8 +1,10 @@
 # KIT
+# Cells and technology come from the flow platform's copy of the kit, which is
+# what sign-off reads. The SRAM views come from the kit itself.
 set kit_dir      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set tech_lef     $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef     $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set tech_lef     $platform_dir/lef/sg13g2_tech.lef
+set cell_lef     $platform_dir/lef/sg13g2_stdcell.lef
 set sram_master  RM_IHPSG13_2P_256x32_c2_bm_bist
 
 # The SRAM's fast view is characterized at -55 C, the cells' at -40 C.
@@ -10,13 +12,13 @@ set corner_cells {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m40
 set corner_srams {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m55C}
 
 proc read_kit {role macros} {
-  global kit_dir tech_lef cell_lef corner_cells corner_srams
+  global kit_dir platform_dir tech_lef cell_lef corner_cells corner_srams
   read_lef $tech_lef
   read_lef $cell_lef
   foreach macro $macros {
     read_lef $kit_dir/sg13g2_sram/lef/$macro.lef
   }
-  read_liberty $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $corner_cells $role].lib
+  read_liberty $platform_dir/lib/sg13g2_stdcell_[dict get $corner_cells $role].lib
   foreach macro $macros {
     read_liberty $kit_dir/sg13g2_sram/lib/${macro}_[dict get $corner_srams $role].lib
   }
@@ -29,7 +31,7 @@ proc make_kit_tracks {} {
   foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
   }
-  make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+  make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
   make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 }
 
