@@ -49,6 +49,11 @@ module reg_port (
     logic        take_rdata;
     logic        acknowledge;
     logic [31:0] read_hold;
+    logic        raise;
+    logic        bus_hold_clk;
+    logic        write_held;
+    logic [7:0]  addr_held;
+    logic [31:0] wdata_held;
 
     sync_cell u_ack_sync (
         .clk   (rp_clk),
@@ -71,12 +76,29 @@ module reg_port (
             done <= 1'b1;
         end else if (done) begin
             done <= rp_req;
-        end else if (!request) begin
-            request <= rp_req && !ack_seen;
+        end else if (raise) begin
+            request <= 1'b1;
         end
     end
 
     assign rp_ack = done && clk_up;
+
+    // The bus is held in rp_clk flops from the edge that raises the request,
+    // so that only flops cross into clk.
+    assign raise = clk_up && !take_rdata && !done && !request && rp_req && !ack_seen;
+
+    clock_gate u_rp_bus_gate (
+        .clk         (rp_clk),
+        .enable      (raise),
+        .test_enable (test_enable),
+        .gated_clk   (bus_hold_clk)
+    );
+
+    always_ff @(posedge bus_hold_clk) begin
+        write_held <= rp_write;
+        addr_held <= rp_addr;
+        wdata_held <= rp_wdata;
+    end
 
     clock_gate u_rp_rdata_gate (
         .clk         (rp_clk),
@@ -127,8 +149,8 @@ module reg_port (
         end
     end
 
-    // The master holds address and data while rp_req is high, and the
-    // request rises only after rp_req, so the bus is stable when start is.
+    // The held bus is stable from before the request rises until after
+    // the acknowledge, so it is stable whenever start is.
     clock_gate u_bus_gate (
         .clk         (clk),
         .enable      (start),
@@ -137,9 +159,9 @@ module reg_port (
     );
 
     always_ff @(posedge bus_clk) begin
-        access_write <= rp_write;
-        access_addr <= rp_addr;
-        access_wdata <= rp_wdata;
+        access_write <= write_held;
+        access_addr <= addr_held;
+        access_wdata <= wdata_held;
     end
 
     clock_gate u_hold_gate (
