@@ -57,3 +57,23 @@ place: $(PART_OUT)/3_place.odb
 
 clean-partition:
 	rm -rf $(PART_OUT)
+
+# ABSTRACT FOR THE TOP
+# LEF with the TopMetal1 supply pins, and one timing view per corner, each from its
+# own session and from an SDC without driving cells.
+PART_VIEWS      = $(PART_OUT)/views
+PART_VIEW_STAGE = 3_place
+PART_VIEW_LEF   = $(PART_VIEWS)/subarray_corr.lef
+PART_VIEW_LIBS  = $(foreach corner,slow typical fast,$(PART_VIEWS)/subarray_corr_$(corner).lib)
+
+$(PART_VIEWS)/views.sdc: $(PART_SDC)
+	@mkdir -p $(@D)
+	sed '/set_driving_cell/d' $< > $@
+
+$(PART_VIEWS)/subarray_corr_%.lib: $(PART_OUT)/$(PART_VIEW_STAGE).odb $(PART_VIEWS)/views.sdc flow/subarray_corr/abstract.tcl
+	FLOW_OUT=$(PART_OUT) VIEW_OUT=$(PART_VIEWS) VIEW_STAGE=$(PART_VIEW_STAGE) VIEW_CORNER=$* VIEW_SDC=$(PART_VIEWS)/views.sdc \
+	$(PNR_RUN) flow/subarray_corr/abstract.tcl > $(PART_VIEWS)/$*.log 2>&1 || { tail -20 $(PART_VIEWS)/$*.log; exit 1; }
+
+$(PART_VIEW_LEF): $(PART_VIEWS)/subarray_corr_slow.lib
+
+abstract: $(PART_VIEW_LIBS) $(PART_VIEW_LEF)
