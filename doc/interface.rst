@@ -208,7 +208,8 @@ The register port uses a four-phase handshake on ``rp_clk``:
    ``rp_ack`` low.
 
 Inside, an rp_clk flop (the internal request) follows ``rp_req`` and is synchronized
-into ``clk``. The clk side performs the access, then raises its acknowledge, which is
+into ``clk``. On the edge that raises it, the port also captures ``rp_addr``,
+``rp_write`` and ``rp_wdata`` in rp_clk flops, so only flops cross into ``clk``. The clk side performs the access, then raises its acknowledge, which is
 synchronized back into ``rp_clk``. A flop ``clk_up`` in the rp_clk domain is cleared
 asynchronously by the clk domain's reset and set on the second rp_clk edge after that
 reset ends. The internal request is held low while ``clk_up`` is low or while an
