@@ -1,0 +1,136 @@
+set stage_in 2_pins
+source [file join [file dirname [info script]] load.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} { expr {$value / double($::dbu)} }
+proc box_um {inst} {
+    set box [[$::block findInst $inst] getBBox]
+    lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { um $value }
+}
+set core [$block getCoreArea]
+set core_x0 [um [$core xMin]]
+set core_y0 [um [$core yMin]]
+set die_w [um [[$block getDieArea] xMax]]
+set die_h [um [[$block getDieArea] yMax]]
+lassign [box_um u_subarray1] - - spine_x0 channel_y0
+lassign [box_um u_subarray0] - channel_y1
+lassign [box_um u_subarray3] spine_x1
+
+# SIZES
+# The peak power is an estimate until a workload run exists: 200 mW at the typical
+# corner, of which the twelve partition SRAMs take about 66 mW (Liberty read and write
+# energy at the schedule's access rate), some 20,000 scan flops 80 mW and the logic,
+# clock tree and capture RAMs the rest. At 1.25 times that, each rail carries 0.21 A.
+# Limits are 70% of the technology LEF's DCCURRENTDENSITY: TopMetal2 11.2 mA/um,
+# TopMetal1 10.5 mA/um, TopVia2 7 mA and TopVia1 0.98 mA a cut. The top's share of
+# the drop is 1.1% of 1.2 V, 13.2 mV.
+#
+# Ring: a W/2 tap is taken to carry half a rail (105 mA), split both ways along the
+# ring, so 4.7 um of TopMetal2 would do; 20 um keeps the ring's own drop small.
+# Spine: the north and south halves each carry half a rail down TopMetal1 to loads
+# spread along 1,270 um, so the drop is I/2 x 0.021 ohm/sq x 1270 / (2 W). W = 200 um
+# a rail keeps it to 7 mV: ten straps of 20 um, 32% of the spine's TopMetal1.
+# Straps: TopMetal2 pairs of 10 um at a 100 um pitch carry a partition's 47 mA over
+# eleven straps a rail, 0.9 mV from both ends. One pair sits in each channel, so the
+# pockets get both rails without any via in the rest of the channel.
+set ring_width 20.0
+set ring_spacing 5.0
+set ring_offset 10.0
+set spine_width 20.0
+set spine_straps 10
+set strap_width 10.0
+set strap_spacing 10.0
+set strap_pitch 100.0
+set tap_length 30.0
+
+# GLOBAL CONNECTIONS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -inst_pattern {u_capture_ram.*} -pin_pattern {^VDD!$|^VDDARRAY!$}
+add_global_connection -net VSS -inst_pattern {u_capture_ram.*} -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
+add_pdn_ring -grid top -layers {TopMetal2 TopMetal1} -widths $ring_width -spacings $ring_spacing \
+    -core_offsets $ring_offset
+add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
+
+set spine_pitch [expr {($spine_x1 - $spine_x0) / $spine_straps}]
+add_pdn_stripe -grid top -layer TopMetal1 -width $spine_width -spacing [expr {$spine_pitch / 2 - $spine_width}] \
+    -pitch $spine_pitch -offset [expr {$spine_x0 - $core_x0 + $spine_pitch / 4}] \
+    -number_of_straps $spine_straps -extend_to_core_ring
+
+set channel_mid [expr {($channel_y0 + $channel_y1) / 2}]
+set strap_offset [expr {fmod($channel_mid - $strap_spacing / 2 - $strap_width / 2 - $core_y0, $strap_pitch)}]
+add_pdn_stripe -grid top -layer TopMetal2 -width $strap_width -spacing $strap_spacing \
+    -pitch $strap_pitch -offset $strap_offset -extend_to_core_ring
+
+add_pdn_connect -grid top -layers {Metal1 TopMetal1}
+add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
+
+# POCKET STRAPS
+# The pocket rails also reach the ring's west and east sides, but over 400 um of
+# Metal1 that alone drops several millivolts, so TopMetal1 pairs join them to the
+# channel's TopMetal2 pair every 100 um.
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[um [$box yMin]] < $channel_y0 || [um [$box yMax]] > $channel_y1} continue
+    lappend pocket_x [list [um [$box xMin]] [um [$box xMax]]]
+}
+foreach pocket [lsort -unique $pocket_x] {
+    lassign $pocket x0 x1
+    add_pdn_stripe -grid top -layer TopMetal1 -width $strap_width -spacing $strap_spacing \
+        -pitch $strap_pitch -offset [expr {$x0 - $core_x0 + 20.0}] \
+        -number_of_straps [expr {int(ceil(($x1 - $x0 - 40.0) / $strap_pitch))}]
+}
+
+# PARTITIONS
+# Each partition's TopMetal1 straps are its supply pins; the top's TopMetal2 straps drop
+# onto them through TopVia2 and nothing else.
+define_pdn_grid -name partitions -macro -cells {subarray_corr} -grid_over_boundary
+add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
+
+# CAPTURE RAMS
+# Their supplies run upright on Metal4, so Metal5 straps cross them and join the spine's
+# TopMetal1. The straps take a fifth of the Metal5 tracks over the RAMs.
+define_pdn_grid -name rams -macro -cells {RM_IHPSG13_1P_256x32_c2_bm_bist} -halo 2
+add_pdn_stripe -grid rams -layer Metal5 -width 2.0 -pitch 20.0 -offset 4.0
+add_pdn_connect -grid rams -layers {Metal4 Metal5}
+add_pdn_connect -grid rams -layers {Metal5 TopMetal1}
+
+pdngen
+
+# TAPS
+# Six supply pins a rail on the ring's TopMetal2, at W/6, W/2 and 5W/6 of its north
+# and south sides.
+set top_layer [[ord::get_db_tech] findLayer TopMetal2]
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set bterm [$block findBTerm $net_name]
+    if {$bterm eq "NULL"} { set bterm [odb::dbBTerm_create $net $net_name] }
+    $bterm setSigType [$net getSigType]
+    $bterm setIoType INOUT
+    $bterm setSpecial
+    foreach wire [$net getSWires] {
+        foreach shape [$wire getWires] {
+            if {[$shape getTechLayer] ne $top_layer} continue
+            set y0 [um [$shape yMin]]
+            set y1 [um [$shape yMax]]
+            if {$y0 > $core_y0 && $y1 < $die_h - $core_y0} continue
+            if {[um [$shape xMax]] - [um [$shape xMin]] < $die_w / 2} continue
+            foreach fraction {1 3 5} {
+                set x [expr {$die_w * $fraction / 6}]
+                set pin [odb::dbBPin_create $bterm]
+                odb::dbBox_create $pin $top_layer \
+                    [expr {round(($x - $tap_length / 2) * $dbu)}] [$shape yMin] \
+                    [expr {round(($x + $tap_length / 2) * $dbu)}] [$shape yMax]
+                $pin setPlacementStatus FIRM
+            }
+        }
+    }
+}
+
+save_stage 3_pdn
