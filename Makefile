@@ -77,3 +77,22 @@ $(PART_VIEWS)/subarray_corr_%.lib: $(PART_OUT)/$(PART_VIEW_STAGE).odb $(PART_VIE
 $(PART_VIEW_LEF): $(PART_VIEWS)/subarray_corr_slow.lib
 
 abstract: $(PART_VIEW_LIBS) $(PART_VIEW_LEF)
+
+# CHECKS
+# The placed partition against the floorplan and scan targets, and the early
+# sign-off run of its constraints on the placed DEF.
+check-floorplan: $(PART_OUT)/3_place.odb
+	CHECK_DESIGN=$(PART_OUT)/3_place.odb $(PNR_RUN) scripts/check_floorplan.tcl > $(PART_OUT)/check_floorplan.log 2>&1; \
+	status=$$?; grep -E '^(ok|FAIL|CHECK|Error)' $(PART_OUT)/check_floorplan.log; exit $$status
+
+early-partition: $(PART_OUT)/3_place.odb
+	signoff run signoff/subarray_corr.toml --early $(PART_OUT)/3_place.def --out $(PART_OUT)/signoff_early -j 4
+
+ci-partition: place check-floorplan early-partition
+
+# PICTURE
+$(PART_OUT)/place.png: $(PART_OUT)/3_place.odb flow/subarray_corr/image.tcl
+	IMAGE_DEF=$(PART_OUT)/3_place.def IMAGE_PNG=$@ IMAGE_RESOLUTION=2.0 \
+	$(IMAGE_RUN) flow/subarray_corr/image.tcl > $(PART_OUT)/image.log 2>&1 || { tail -20 $(PART_OUT)/image.log; exit 1; }
+
+image: $(PART_OUT)/place.png

@@ -4,12 +4,11 @@ read_lef $cell_lef
 read_lef $kit_dir/sg13g2_sram/lef/$sram_master.lef
 read_def $::env(IMAGE_DEF)
 
-gui::set_display_controls "Layers/*" visible false
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
-  gui::set_display_controls "Layers/$layer" visible true
+# The picture is of the cells: the grid's wires are dropped from this session.
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial]} continue
+  foreach wire [$net getSWires] {
+    odb::dbSWire_destroy $wire
+  }
 }
-gui::set_display_controls "Layers/TopMetal1" visible true
-gui::set_display_controls "Nets/Signal" visible false
-gui::set_display_controls "Nets/Clock" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
 save_image -resolution $::env(IMAGE_RESOLUTION) $::env(IMAGE_PNG)

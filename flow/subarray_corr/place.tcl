@@ -95,10 +95,23 @@ write_db $out/3_1_global.odb
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# CHECKS
+# Illegal cells or macros, a supply that does not reach every cell and SRAM, and
+# gaps in the constraints stop the flow here.
 check_placement -verbose
+check_power_grid -net VDD
+check_power_grid -net VSS
+file mkdir $out/reports
+check_setup -verbose > $out/reports/place_check_setup.rpt
+set report [open $out/reports/place_check_setup.rpt]
+set gaps [string trim [read $report]]
+close $report
+if {$gaps ne ""} {
+  error "the constraints leave gaps:\n$gaps"
+}
 
 # REPORTS
-file mkdir $out/reports
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $out/reports/place_setup.rpt
 report_checks -path_delay min -group_path_count 10 -digits 3 > $out/reports/place_hold.rpt
