@@ -22,7 +22,7 @@
     "files": ["tb/subarray_corr_tb.sv"],
     "inc": [],
     "data": ["tests/cases/subarray_corr"],
-    "seconds": 40,
+    "seconds": 1,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

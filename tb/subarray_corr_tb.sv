@@ -2,10 +2,7 @@
 
 module subarray_corr_tb;
 
-  // STIMULUS AND EXPECTED FORMATS
-  // Stimulus line: op _ flags _ delay _ arg _ payload[47:24] _ payload[23:0]
-  // Expected line: kind _ source op _ beam _ clip _ I _ Q
-
+  // CASE FILE CODES
   localparam int OP_SAMPLE = 1;
   localparam int OP_CFG    = 2;
   localparam int OP_IDLE   = 3;
@@ -34,9 +31,8 @@ module subarray_corr_tb;
   localparam int RESTART_RESET = 1;
   localparam int RESTART_MBIST = 2;
 
-  // Leftover expected entries of a restart are settled this many cycles after it.
-  localparam int CUT_WINDOW    = 96;
-
+  // LIMITS
+  localparam int CUT_WINDOW    = 96;   // leftovers of a restart are settled this late
   localparam int DRAIN_CYCLES  = 512;
   localparam int STALL_LIMIT   = 60000;
   localparam int CYCLE_LIMIT   = 1500000;
@@ -340,7 +336,7 @@ module subarray_corr_tb;
           cfg_wdata <= word[31:0];
           if ((flags & FLAG_RESTART) != 0) begin
             if (word[51:48] == 4'd0)
-              lag_now = int'(word[31:0]);
+              lag_now = int'(word[6:0]);
             note_restart(now, RESTART_CFG);
           end
           last_op_time = now;

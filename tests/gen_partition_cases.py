@@ -265,18 +265,26 @@ def case_reconfigure():
     case.configure(16, 13, model.coeff_words_for(codes, 16))
     case.samples(4 * 180 + 1)
 
-    # illegal lags change nothing
+    # rejected lags and unused addresses change nothing
     case.cfg(ADDR_LAG, 0, delay=2)
     case.samples(4 * 10 + 2)
     case.cfg(ADDR_LAG, 65, delay=3)
-    case.samples(4 * 30 + 3)
+    case.samples(4 * 10 + 3)
+    case.cfg(ADDR_LAG, 0xFFFF_FF80, delay=1)
+    case.samples(4 * 10 + 1)
+    case.cfg(ADDR_LAG, 0x0000_00C1, delay=2)
+    case.samples(4 * 10 + 1)
+    for addr in range(2, 8):
+        case.cfg(addr, 0xFFFF_FFFF, delay=2)
+        case.samples(4 * 2 + 1)
+    case.samples(4 * 10)
 
-    # lag change in mid-traffic
-    case.cfg(ADDR_LAG, 48, delay=2)
+    # lag change in mid-traffic, upper bits ignored
+    case.cfg(ADDR_LAG, 0x0000_0FB0, delay=2)
     case.samples(4 * 200 + 1)
 
-    # shift change in mid-traffic
-    case.cfg(ADDR_SHIFT, 10, delay=1)
+    # shift change in mid-traffic, upper bits ignored
+    case.cfg(ADDR_SHIFT, 0xFFFF_FFEA, delay=1)
     case.samples(4 * 190)
 
     # coefficient change in mid-traffic
