@@ -458,6 +458,7 @@ module compass_acq (
 
     sram_1p_256x32 u_capture_ram0 (
         .clk       (clk),
+        .rst_n     (reset_n),
         .men       (ram_men),
         .wen       (ram_wen),
         .ren       (ram_ren),
@@ -474,6 +475,7 @@ module compass_acq (
 
     sram_1p_256x32 u_capture_ram1 (
         .clk       (clk),
+        .rst_n     (reset_n),
         .men       (ram_men),
         .wen       (ram_wen),
         .ren       (ram_ren),

@@ -26,7 +26,11 @@ module mbist_ctrl (
     logic armed;
     logic run_start;
 
-    sync_cell u_req_sync (
+    // The synchronizer resets high, so that only a low that has really
+    // crossed arms the clk side after its reset.
+    sync_cell #(
+        .RESET_VALUE (1'b1)
+    ) u_req_sync (
         .clk   (clk),
         .rst_n (rst_n),
         .d     (tap_request),

@@ -55,7 +55,11 @@ module reg_port (
     logic [7:0]  addr_held;
     logic [31:0] wdata_held;
 
-    sync_cell u_ack_sync (
+    // Reset high, so that no request is raised before the clk side's
+    // acknowledge has been seen low.
+    sync_cell #(
+        .RESET_VALUE (1'b1)
+    ) u_ack_sync (
         .clk   (rp_clk),
         .rst_n (rp_reset_n),
         .d     (acknowledge),
@@ -120,7 +124,11 @@ module reg_port (
     logic        bus_clk;
     logic        hold_clk;
 
-    sync_cell u_req_sync (
+    // The synchronizer resets high, so that only a low that has really
+    // crossed arms the clk side after its reset.
+    sync_cell #(
+        .RESET_VALUE (1'b1)
+    ) u_req_sync (
         .clk   (clk),
         .rst_n (rst_n),
         .d     (request),

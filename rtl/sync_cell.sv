@@ -1,6 +1,7 @@
 // Two-flop synchronizer into the clock of its destination.
 module sync_cell #(
-    parameter int WIDTH = 1             // above 1 only for quasi-static bits
+    parameter int               WIDTH = 1,          // above 1 only for quasi-static bits
+    parameter logic [WIDTH-1:0] RESET_VALUE = '0
 ) (
     input  logic             clk,
     input  logic             rst_n,
@@ -12,8 +13,8 @@ module sync_cell #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            meta <= '0;
-            q <= '0;
+            meta <= RESET_VALUE;
+            q <= RESET_VALUE;
         end else begin
             meta <= d;
             q <= meta;

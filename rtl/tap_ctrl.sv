@@ -171,7 +171,11 @@ module tap_ctrl (
 
     assign run_update = (state == UPDATE_DR) && (instruction == IR_MBIST_START) && dr_shift[0];
 
-    sync_cell u_ack_sync (
+    // Reset high, so that no request is raised before the clk side's
+    // acknowledge has been seen low.
+    sync_cell #(
+        .RESET_VALUE (1'b1)
+    ) u_ack_sync (
         .clk   (tp_tck),
         .rst_n (tap_reset_n),
         .d     (mbist_acknowledge),
