@@ -137,6 +137,34 @@ foreach inst $srams {
   }
 }
 
+# TAP HISTORY
+# The taps stay in the lane band, beside or above psum_ram1, so that only the new
+# d word crosses from the front band. None may sit west of psum_ram1's east end
+# and below its top edge, where its wires would run round the SRAM.
+set middle [lsearch -inline -glob [lmap inst $srams {$inst getName}] *psum_ram1*]
+if {$middle eq ""} {
+  fail "tap history: no psum_ram1 to measure against"
+} else {
+  set box [[$block findInst $middle] getBBox]
+  set taps 0
+  set astray 0
+  foreach inst $cells {
+    if {![string match *tap_history* [$inst getName]]} continue
+    incr taps
+    set cb [$inst getBBox]
+    if {[$cb yMin] < [$box yMax] && [$cb xMin] < [$box xMax]} {
+      incr astray
+    }
+  }
+  if {!$taps} {
+    fail "tap history: no cell of it found"
+  } elseif {$astray} {
+    fail "tap history: $astray of $taps cells in the front band"
+  } else {
+    pass "tap history: $taps cells, none in the front band"
+  }
+}
+
 # PINS
 # Signals on Metal3 on the east edge, supplies on TopMetal1 only.
 set misplaced 0
