@@ -179,7 +179,8 @@ module combiner (
     logic [3:0][4:0]    seeds;
     logic [31:0]        floor_now;
     logic [4:0]         seeds_now;
-    logic [15:0]        count_now;
+    logic [31:0]        count_now;
+    logic [31:0]        count_next;
     logic               check_valid;
     logic [1:0]         check_beam;
     logic [31:0]        check_power;
@@ -194,14 +195,15 @@ module combiner (
 
     assign floor_now = floors[power_beam];
     assign seeds_now = seeds[power_beam];
-    assign count_now = corr_count[power_beam][15:0];
+    assign count_now = corr_count[power_beam];
+    assign count_next = clearing ? 32'd0 : count_now + 32'd1;
 
     always_ff @(posedge clk) begin
         check_beam <= power_beam;
         check_power <= power;
         check_floor <= floor_now;
         check_seeds <= seeds_now;
-        check_index <= count_now + 16'(lag) + 16'd127;
+        check_index <= count_now[15:0] + 16'(lag) + 16'd127;
         check_diff <= signed'({1'b0, power}) - signed'({1'b0, floor_now});
         check_scaled_low <= floor_now * threshold[3:0];
         check_scaled_high <= floor_now * threshold[7:4];
@@ -233,10 +235,8 @@ module combiner (
         always_ff @(posedge count_clk or negedge rst_n) begin
             if (!rst_n) begin
                 count_value <= 32'd0;
-            end else if (clearing) begin
-                count_value <= 32'd0;
             end else begin
-                count_value <= count_value + 32'd1;
+                count_value <= count_next;
             end
         end
 

@@ -198,15 +198,15 @@ module refine (
     // PRODUCT PIPELINE
     // z[n] times conj(z[n-m]), with each real product split at bit 7 of the
     // second factor and the halves added in the next stage.
+    logic                    operand_slot;      // one slot per lag, in lag order
+    logic                    operand_first;     // first sample, which starts the sums
     logic                    operand_valid;
-    logic [2:0]              operand_lag;
     logic signed [12:0]      operand_a_i;
     logic signed [12:0]      operand_a_q;
     logic signed [12:0]      operand_b_i;
     logic signed [12:0]      operand_b_q;
 
     always_ff @(posedge clk) begin
-        operand_lag <= phase;
         operand_a_i <= current_i;
         operand_a_q <= current_q;
         operand_b_i <= history_i[phase];
@@ -215,8 +215,12 @@ module refine (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            operand_slot <= 1'b0;
+            operand_first <= 1'b0;
             operand_valid <= 1'b0;
         end else begin
+            operand_slot <= (state == ACCUMULATE) && (step != 10'd0) && !abort;
+            operand_first <= (step == 10'd1);
             operand_valid <= (state == ACCUMULATE) && (step != 10'd0) && (current_n > 7'(phase)) && !abort;
         end
     end
@@ -231,8 +235,9 @@ module refine (
     assign b_i_low = signed'({1'b0, operand_b_i[6:0]});
     assign b_q_low = signed'({1'b0, operand_b_q[6:0]});
 
+    logic                    partial_slot;
+    logic                    partial_first;
     logic                    partial_valid;
-    logic [2:0]              partial_lag;
     logic signed [18:0]      ii_high;
     logic signed [19:0]      ii_low;
     logic signed [18:0]      qq_high;
@@ -243,7 +248,6 @@ module refine (
     logic signed [19:0]      iq_low;
 
     always_ff @(posedge clk) begin
-        partial_lag <= operand_lag;
         ii_high <= operand_a_i * b_i_high;
         ii_low <= operand_a_i * b_i_low;
         qq_high <= operand_a_q * b_q_high;
@@ -256,68 +260,71 @@ module refine (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            partial_slot <= 1'b0;
+            partial_first <= 1'b0;
             partial_valid <= 1'b0;
         end else begin
+            partial_slot <= operand_slot && !abort;
+            partial_first <= operand_first;
             partial_valid <= operand_valid && !abort;
         end
     end
 
+    logic                    product_slot;
+    logic                    product_first;
     logic                    product_valid;
-    logic [2:0]              product_lag;
     logic signed [27:0]      product_i;
     logic signed [27:0]      product_q;
 
     always_ff @(posedge clk) begin
-        product_lag <= partial_lag;
         product_i <= (28'(ii_high) <<< 7) + 28'(ii_low) + (28'(qq_high) <<< 7) + 28'(qq_low);
         product_q <= (28'(qi_high) <<< 7) + 28'(qi_low) - (28'(iq_high) <<< 7) - 28'(iq_low);
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            product_slot <= 1'b0;
+            product_first <= 1'b0;
             product_valid <= 1'b0;
         end else begin
+            product_slot <= partial_slot && !abort;
+            product_first <= partial_first;
             product_valid <= partial_valid && !abort;
         end
     end
 
     // ACCUMULATORS
-    logic [7:0][39:0]   sum_i;
-    logic [7:0][39:0]   sum_q;
-    logic [2:0]         sum_select;
-    logic signed [39:0] selected_i;
-    logic signed [39:0] selected_q;
-    logic signed [39:0] next_i;
-    logic signed [39:0] next_q;
-    logic               clear_sums;
+    // The eight sums turn as a ring, one place per product slot, so the sum
+    // of the slot's lag is always at the head. Eight slots per sample bring
+    // every sum back to its place, and the CORDIC turns it once per lag.
+    // The first sample's slots start the sums afresh.
+    logic [7:0][79:0]   ring;
+    logic signed [39:0] head_i;
+    logic signed [39:0] head_q;
+    logic signed [39:0] base_i;
+    logic signed [39:0] base_q;
+    logic signed [39:0] addend_i;
+    logic signed [39:0] addend_q;
+    logic [79:0]        head_next;
+    logic               ring_clk;
 
-    assign clear_sums = (state == CLEAR);
-    assign sum_select = product_valid ? product_lag : lag_index;
-    assign selected_i = sum_i[sum_select];
-    assign selected_q = sum_q[sum_select];
-    assign next_i = selected_i + 40'(product_i);
-    assign next_q = selected_q + 40'(product_q);
+    assign head_i = ring[0][79:40];
+    assign head_q = ring[0][39:0];
+    assign base_i = product_first ? 40'sd0 : head_i;
+    assign base_q = product_first ? 40'sd0 : head_q;
+    assign addend_i = product_valid ? 40'(product_i) : 40'sd0;
+    assign addend_q = product_valid ? 40'(product_q) : 40'sd0;
+    assign head_next = product_slot ? {base_i + addend_i, base_q + addend_q} : ring[0];
 
-    for (genvar m = 0; m < 8; m++) begin : g_sum
-        logic sum_clk;
+    clock_gate u_ring_gate (
+        .clk         (clk),
+        .enable      (product_slot || state == LOAD),
+        .test_enable (test_enable),
+        .gated_clk   (ring_clk)
+    );
 
-        clock_gate u_sum_gate (
-            .clk         (clk),
-            .enable      (clear_sums || (product_valid && product_lag == 3'(m))),
-            .test_enable (test_enable),
-            .gated_clk   (sum_clk)
-        );
-
-        logic [39:0] value_i;
-        logic [39:0] value_q;
-
-        always_ff @(posedge sum_clk) begin
-            value_i <= clear_sums ? 40'd0 : next_i;
-            value_q <= clear_sums ? 40'd0 : next_q;
-        end
-
-        assign sum_i[m] = value_i;
-        assign sum_q[m] = value_q;
+    always_ff @(posedge ring_clk) begin
+        ring <= {head_next, ring[7:1]};
     end
 
     // CORDIC
@@ -379,8 +386,8 @@ module refine (
     always_ff @(posedge clk) begin
         case (state)
             LOAD: begin
-                work_x <= selected_i;
-                work_y <= selected_q;
+                work_x <= head_i;
+                work_y <= head_q;
                 shift <= 5'd0;
             end
             NORMALIZE: begin
