@@ -96,3 +96,7 @@ $(PART_OUT)/place.png: $(PART_OUT)/3_place.odb flow/subarray_corr/image.tcl
 	$(IMAGE_RUN) flow/subarray_corr/image.tcl > $(PART_OUT)/image.log 2>&1 || { tail -20 $(PART_OUT)/image.log; exit 1; }
 
 image: $(PART_OUT)/place.png
+
+# The committed picture is a reduced copy of the full one.
+runs/subarray_corr_place.png: $(PART_OUT)/place.png
+	convert $< -resize 560x560 -colors 32 PNG8:$@

@@ -87,6 +87,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   puts "PLACE scan chain $chain: [llength $order] flops"
 }
 
+# PORT BUFFERS
+# Every port gets a buffer of its own, so that the top sees one cell load at each
+# input and every output is driven by a cell sized for the top's wire.
+buffer_ports
+
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -skip_initial_place -density $density -random_seed $seed
 write_db $out/3_1_global.odb
