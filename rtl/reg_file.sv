@@ -49,19 +49,29 @@ module reg_file (
 
     // ACCESS
     // A write that restarts the partitions waits one cycle when a sample is
-    // about to reach them, so that a restart never meets a sample.
-    logic [4:0]  shift;
+    // about to reach them, so that a restart never meets a sample. It waits
+    // no longer, so a front end that breaks its spacing cannot stall the port.
+    logic [4:0]   shift;
     logic [255:0] coeff;
-    logic        lag_valid;
-    logic        forwarded;
-    logic        write;
+    logic         lag_valid;
+    logic         forwarded;
+    logic         write;
+    logic         waited;
 
     assign lag_valid = (access_wdata[6:0] != 7'd0) && (access_wdata[6:0] <= 7'd64);
     assign forwarded = access_write && ((access_addr == 8'h02 && lag_valid)
                                         || access_addr == 8'h03
                                         || access_addr[7:3] == 5'b00010);
-    assign access_done = access_valid && !(forwarded && sample_ahead);
+    assign access_done = access_valid && !(forwarded && sample_ahead && !waited);
     assign write = access_done && access_write;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            waited <= 1'b0;
+        end else begin
+            waited <= access_valid && !access_done;
+        end
+    end
 
     // CONFIGURATION BUS
     always_ff @(posedge clk or negedge rst_n) begin
