@@ -1,7 +1,11 @@
 # The mode comes from the sign-off run. The flow runs without one, so scan_en and
 # test_mode stay free there and shift paths are repaired alongside functional ones.
 set mode flow
-if {[info exists ::env(SIGNOFF_MODE)]} { set mode $::env(SIGNOFF_MODE) }
+if {[info exists ::SIGNOFF_MODE]} {
+    set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
 
 # CLOCKS
 set clk_period [expr {$mode eq "shift" ? 50.0 : 7.1428}]
@@ -22,11 +26,15 @@ set_timing_derate -late 1.05 -net_delay
 # MODES
 switch $mode {
     func {
+        # Scan enable is low in functional operation.
         set_case_analysis 0 [get_ports tp_scan_en]
+        # Test mode is low, so the synchronized resets act.
         set_case_analysis 0 [get_ports tp_test_mode]
     }
     shift {
+        # Every flop takes its scan input while shifting.
         set_case_analysis 1 [get_ports tp_scan_en]
+        # Resets are held off and clock gates open while shifting.
         set_case_analysis 1 [get_ports tp_test_mode]
     }
 }

@@ -85,16 +85,22 @@ cut_rows
 # rows, so no rails or via stacks take its tracks, and a placement blockage. Each pocket
 # is as long as its cells need at half density with scan flops in place of plain ones.
 # Its rows keep one row clear of the partitions, so that no rail runs along their edges.
-set fe_pocket_cells {u_fe_pocket.*}
-set dm_pocket_cells {u_result_stream.g_stage\[1\].*}
+# Stage 1 of the result stream is the east skid buffer: bits 64 to 127 of the packed
+# stage data, valid bit 1 and that stage's clock gates. Names hold escaped brackets.
+set fe_pocket_cells {^u_fe_pocket\.}
+set dm_pocket_cells {^u_result_stream\.((main|skid)_(data\\?\[(6[4-9]|[7-9][0-9]|1[01][0-9]|12[0-7])\\?\]|valid\\?\[1\\?\])|g_stage\\?\[1\\?\]\.)}
 set channel_y0 [expr {$core_y0 + $side}]
 set channel_y1 $north_y
 set scan_master [[ord::get_db] findMaster sg13g2_sdfrbpq_1]
+proc pocket_cells {pattern} {
+    set cells [lsearch -all -inline -regexp -index 0 [lmap inst [$::block getInsts] { list [$inst getName] $inst }] $pattern]
+    if {![llength $cells]} { error "no cell matches the pocket pattern $pattern" }
+    lmap entry $cells { lindex $entry 1 }
+}
 proc pocket_length {pattern} {
     set area 0.0
-    foreach inst [get_cells $pattern] {
-        set master [[odb::dbInst_getMaster [sta::sta_to_db_inst $inst]] getName]
-        set master [[ord::get_db] findMaster $master]
+    foreach inst [pocket_cells $pattern] {
+        set master [$inst getMaster]
         if {[$master isSequential]} { set master $::scan_master }
         set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
     }
@@ -141,7 +147,7 @@ foreach {region_name pattern pocket} [list fe_pocket $fe_pocket_cells $fe_pocket
     $region setRegionType INCLUSIVE
     odb::dbBox_create $region {*}[lmap value [list [lindex $pocket 0] $channel_y0 [lindex $pocket 1] $channel_y1] { expr {round($value * $dbu)} }]
     set group [odb::dbGroup_create $region $region_name]
-    foreach inst [get_cells $pattern] { $group addInst [sta::sta_to_db_inst $inst] }
+    foreach inst [pocket_cells $pattern] { $group addInst $inst }
 }
 
 save_stage 1_floorplan

@@ -75,9 +75,11 @@ add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 # The pocket rails also reach the ring's west and east sides, but over 400 um of
 # Metal1 that alone drops several millivolts, so TopMetal1 pairs join them to the
 # channel's TopMetal2 pair every 100 um.
+set core_x1 [um [$core xMax]]
 foreach row [$block getRows] {
     set box [$row getBBox]
     if {[um [$box yMin]] < $channel_y0 || [um [$box yMax]] > $channel_y1} continue
+    if {[um [$box xMin]] > $core_x0 + 0.01 && [um [$box xMax]] < $core_x1 - 0.01} continue
     lappend pocket_x [list [um [$box xMin]] [um [$box xMax]]]
 }
 foreach pocket [lsort -unique $pocket_x] {

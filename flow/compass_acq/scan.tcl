@@ -56,7 +56,7 @@ proc chain_order {cells} {
     lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
 }
 proc first_stage {inst} {
-    regexp {(^|\.)(meta|stage\[0\])(\$|\[|_|$)} [$inst getName]
+    regexp {(^|\.)(meta|stage\\?\[0\\?\])(\$|\\?\[|_|$)} [$inst getName]
 }
 proc port_net {name} {
     set bterm [$::block findBTerm $name]

@@ -1,0 +1,65 @@
+include tools/top_flow.mk
+
+TOP_OUT       = build/flow_top
+TOP_SYNTH_OUT = $(TOP_OUT)/synth
+TOP_SDC       = constraints/compass_acq.sdc
+TOP_SRAM      = RM_IHPSG13_1P_256x32_c2_bm_bist
+TOP_STAGES    = floorplan pins pdn scan place
+TOP_FLOW      = flow/compass_acq
+
+# The partition enters as the abstract and timing views of its placed run.
+TOP_PART_VIEWS ?= build/flow_part/views
+TOP_PART_LEF   ?= $(TOP_PART_VIEWS)/subarray_corr.lef
+TOP_PART_SLOW  ?= $(TOP_PART_VIEWS)/subarray_corr_slow.lib
+TOP_PART_FAST  ?= $(TOP_PART_VIEWS)/subarray_corr_fast.lib
+
+# Synthesis reads every file of the design but the partition's own module.
+TOP_RTL := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if not f.endswith("/subarray_corr.sv")))' 2>/dev/null)
+
+TOP_ENV = FLOW_OUT=$(TOP_OUT) TOP_NETLIST=$(TOP_SYNTH_OUT)/synth.v TOP_SDC=$(TOP_SDC) \
+          PART_LEF=$(TOP_PART_LEF) PART_LIB_SLOW=$(TOP_PART_SLOW) PART_LIB_FAST=$(TOP_PART_FAST)
+
+.PHONY: top-synth top-place top-image top-check-floorplan top-early clean-top
+
+# SYNTHESIS
+$(TOP_SYNTH_OUT)/inputs.sha: FORCE
+	@test -n "$(TOP_RTL)" || { echo "design.json lists no RTL"; exit 1; }
+	$(call content_stamp,$(TOP_RTL) $(TOP_SDC) $(TOP_PART_SLOW) $(TOP_PART_LEF) tools/top_synth.tcl,$(TOP_SRAM))
+
+$(TOP_SYNTH_OUT)/synth.v: $(TOP_SYNTH_OUT)/inputs.sha
+	rm -rf $(TOP_SYNTH_OUT)/stages $(TOP_SYNTH_OUT)/run.json
+	SYNTH_TOP=compass_acq SYNTH_RTL="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) SYNTH_OUT=$(TOP_SYNTH_OUT) \
+	SYNTH_MACROS=$(TOP_SRAM) SYNTH_BLOCKS="$(TOP_PART_SLOW) $(TOP_PART_LEF)" \
+	$(TOP_SYNTH_RUN) > $(TOP_SYNTH_OUT)/synth.log 2>&1 || { tail -20 $(TOP_SYNTH_OUT)/synth.log; exit 1; }
+	@grep FLOW-040 $(TOP_SYNTH_OUT)/synth.log || true
+
+top-synth: $(TOP_SYNTH_OUT)/synth.v
+
+# LAYOUT STAGES
+# Each stage reads the database of the one before and writes its own with a DEF.
+$(TOP_OUT)/1_floorplan.odb: $(TOP_SYNTH_OUT)/synth.v $(TOP_SDC) $(TOP_PART_LEF) $(TOP_PART_SLOW) $(TOP_PART_FAST) \
+                            $(TOP_FLOW)/load.tcl $(TOP_FLOW)/floorplan.tcl
+$(TOP_OUT)/2_pins.odb: $(TOP_OUT)/1_floorplan.odb $(TOP_FLOW)/pins.tcl
+$(TOP_OUT)/3_pdn.odb: $(TOP_OUT)/2_pins.odb $(TOP_FLOW)/pdn.tcl
+$(TOP_OUT)/4_scan.odb: $(TOP_OUT)/3_pdn.odb $(TOP_FLOW)/scan.tcl
+$(TOP_OUT)/5_place.odb: $(TOP_OUT)/4_scan.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW)/routing.tcl
+
+$(TOP_OUT)/%.odb:
+	$(TOP_ENV) $(PNR_RUN) $(TOP_FLOW)/$(word 2,$(subst _, ,$*)).tcl > $(TOP_OUT)/$*.log 2>&1 \
+	    || { tail -20 $(TOP_OUT)/$*.log; exit 1; }
+
+top-place: $(TOP_OUT)/5_place.odb
+
+# CHECKS AND PICTURE
+top-check-floorplan: $(TOP_OUT)/5_place.odb
+	python3 scripts/check_top_floorplan.py $(TOP_OUT)/5_place.def $(TOP_PART_LEF) $(TOP_FLOW)/routing.tcl
+
+top-early: $(TOP_OUT)/5_place.odb
+	signoff run signoff/compass_acq.toml --early $(TOP_OUT)/5_place.def
+
+top-image: $(TOP_OUT)/5_place.odb
+	PART_LEF=$(TOP_PART_LEF) PICTURE_DEF=$(TOP_OUT)/5_place.def PICTURE_PNG=$(TOP_OUT)/place.png \
+	$(IMAGE_RUN) $(TOP_FLOW)/picture.tcl > $(TOP_OUT)/picture.log 2>&1 || { tail -20 $(TOP_OUT)/picture.log; exit 1; }
+
+clean-top:
+	rm -rf $(TOP_OUT)/*.odb $(TOP_OUT)/*.def $(TOP_OUT)/*.log $(TOP_SYNTH_OUT)
