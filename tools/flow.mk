@@ -29,3 +29,8 @@ tool-versions:
 	@printf '%-10s ' $(IMAGE_TOOL); $(IMAGE_TOOL) -version 2>&1 | head -1
 
 .PHONY: tool-versions
+
+# EQUIVALENCE
+# tools/equiv.sh writes the reference from the RTL and the job file, and passes
+# the checker's exit code on: only 0 is a proof.
+EQUIV_RUN     = tools/equiv.sh
