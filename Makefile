@@ -8,7 +8,7 @@ FLOW_COMMON = flow/common/sg13g2.tcl
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan place abstract image ci-partition check-floorplan early-partition clean-partition FORCE
+.PHONY: synth floorplan place abstract image ci-partition check-floorplan equiv-partition early-partition clean-partition FORCE
 
 # CONTENT STAMPS
 # A stage runs again when the content of its inputs changes, not their dates. The
@@ -88,7 +88,7 @@ check-floorplan: $(PART_OUT)/3_place.odb
 early-partition: $(PART_OUT)/3_place.odb
 	signoff run signoff/subarray_corr.toml --early $(PART_OUT)/3_place.def --out $(PART_OUT)/signoff_early -j 4
 
-ci-partition: place check-floorplan early-partition
+ci-partition: place check-floorplan equiv-partition early-partition
 
 # PICTURE
 $(PART_OUT)/place.png: $(PART_OUT)/3_place.odb flow/subarray_corr/image.tcl
@@ -100,3 +100,16 @@ image: $(PART_OUT)/place.png
 # The committed picture is a reduced copy of the full one.
 runs/subarray_corr_place.png: $(PART_OUT)/place.png
 	convert $< -resize 560x560 -colors 32 PNG8:$@
+
+# EQUIVALENCE
+# The placed netlist, without the scan outputs that the RTL ties low, is proved
+# equal to the RTL with scan_en held low.
+$(PART_OUT)/3_place_function.v: $(PART_OUT)/3_place.odb flow/subarray_corr/netlist.tcl
+	FLOW_OUT=$(PART_OUT) NETLIST_STAGE=3_place $(PNR_RUN) flow/subarray_corr/netlist.tcl > $(PART_OUT)/netlist.log 2>&1 \
+	    || { tail -20 $(PART_OUT)/netlist.log; exit 1; }
+
+equiv-partition: $(PART_OUT)/3_place_function.v
+	EQUIV_DIR=$(PART_OUT)/equiv EQUIV_TOP=$(PART_DESIGN) EQUIV_RTL="$(PART_RTL)" \
+	EQUIV_NETLIST=$(PART_OUT)/3_place_function.v EQUIV_HINTS=$(SYNTH_OUT)/hints \
+	EQUIV_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach macro,$(PART_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)" \
+	EQUIV_REMOVE_PORTS=scan_out EQUIV_CONSTANTS='{scan_en: 0}' $(EQUIV_RUN)
