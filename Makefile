@@ -7,6 +7,7 @@ SYNTH_OUT  = $(PART_OUT)/synth
 FLOW_COMMON = flow/common/sg13g2.tcl
 
 .DELETE_ON_ERROR:
+.DEFAULT_GOAL := ci-partition
 
 .PHONY: synth floorplan place abstract image ci-partition check-floorplan equiv-partition early-partition clean-partition FORCE
 

@@ -95,6 +95,7 @@ buffer_ports
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -skip_initial_place -density $density -random_seed $seed
 write_db $out/3_1_global.odb
+write_def $out/3_1_global.def
 
 # REPAIR
 estimate_parasitics -placement
