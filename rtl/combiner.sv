@@ -320,7 +320,7 @@ module combiner (
 
     // PEAK SEARCH
     logic        tracking;
-    logic [4:0]  since_best;
+    logic [8:0]  since_best;                   // one preamble of four interleaved beams
     logic        replace;
     logic        search_end;
     logic        best_clk;
@@ -328,21 +328,21 @@ module combiner (
 
     assign searching = search_enable && !clearing;
     assign replace = searching && hit_valid && (!tracking || found_power > det_power);
-    assign search_end = searching && found_valid && tracking && !replace && (since_best == 5'd31);
+    assign search_end = searching && found_valid && tracking && !replace && (since_best == 9'd511);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             tracking <= 1'b0;
-            since_best <= 5'd0;
+            since_best <= 9'd0;
         end else if (!searching) begin
             tracking <= 1'b0;
-            since_best <= 5'd0;
+            since_best <= 9'd0;
         end else if (replace) begin
             tracking <= 1'b1;
-            since_best <= 5'd0;
+            since_best <= 9'd0;
         end else if (found_valid && tracking) begin
             tracking <= !search_end;
-            since_best <= since_best + 5'd1;
+            since_best <= since_best + 9'd1;
         end
     end
 
