@@ -460,7 +460,7 @@ far longer.
 
 Peak search runs only while CTRL.SEARCH_EN is set. A hit while idle starts tracking with
 best = (P, beam, n). While tracking, a hit with a larger P replaces best. Tracking ends
-after 32 combined correlations (any beam) without a replacement, and gives a detection
+after 512 combined correlations (any beam) without a replacement, and gives a detection
 event with the best beam, P and n_peak. n_peak is the beam's raw sample index of the best
 correlation (16 bits), n = corr_count + L + 127, where corr_count counts that beam's
 combined correlations since the restart.
@@ -495,9 +495,13 @@ F beam-samples is captured from its first sample with::
 
     CAP_DELAY = F - 127
 
-The detection event follows the peak by at most 32 combined correlations and a few
-pipeline cycles, which is well under 64 samples of any beam. CAP_DELAY must be at least
-64, so that start is still ahead when the capture is armed. A smaller value can wait a
+The hold of 512 combined correlations is one preamble length of four interleaved beams.
+A shorter hold takes a strong preamble too early: its partial correlations cross the
+threshold while it enters the window, and in the model a hold of 32 ended the search
+about 90 samples before the true peak, so the capture missed the next preamble. The
+detection event follows the peak by the hold (128 samples of each beam while four
+beams stream) and a few pipeline cycles. CAP_DELAY must be at least 160, so that start
+is still ahead when the capture is armed. A smaller value can wait a
 full wrap of the 16-bit index (65,536 samples).
 
 Refinement
