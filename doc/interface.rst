@@ -136,7 +136,7 @@ Address    Name              Access  Reset         Fields
 0x04       THRESHOLD         RW      0x40          [7:0], a hit is P > F x THRESHOLD / 16
 0x05       ALPHA             RW      6             [3:0] noise-floor shift
 0x06       CAP_DELAY         RW      0x1000        [15:0] capture start after the peak, in
-                                                   samples of the beam, at least 64
+                                                   samples of the beam, at least 160
 0x07       LOOP_GAIN         RW      0x0E08        [4:0] KF, [12:8] KR
 0x08       REPORT_DIV        RW      16            [7:0] loop updates per LOOP record, 0 = none
 0x09       STATUS            RO                    [1:0] selected beam, [2] capture armed,
