@@ -14,6 +14,7 @@ module subarray_corr_tb;
   localparam int FLAG_RESTART  = 2;    // configuration write that restarts the warm-up
   localparam int FLAG_TRAFFIC  = 4;    // memory test with samples streaming
   localparam int FLAG_EARLY    = 8;    // sample placed the delay before the interval ends
+  localparam int FLAG_NO_WAIT  = 8;    // memory test left running (a reset follows)
 
   localparam int KIND_CORR     = 1;
   localparam int KIND_RESTART  = 2;
@@ -45,6 +46,7 @@ module subarray_corr_tb;
   real   period_ns;
   int    interval;
   int    lanes;
+  string case_root;
   string case_dir;
   string expect_name;
 
@@ -137,6 +139,8 @@ module subarray_corr_tb;
   logic [31:0] filler_state = 32'h1234_5678;
 
   int  drops_flagged = 0;
+  int  drops_pending = 0;
+  int  drops_cut = 0;
   int  last_drop_cycle = -1000;
   int  overrun_count = 0;
 
@@ -150,6 +154,7 @@ module subarray_corr_tb;
   logic [2:0] prev_fail = '0;
   int  last_start_cycle = -1000;
   int  busy_fall_cycle = -1000;
+  int  busy_due_cycle = -1;
 
   int  outputs_seen = 0;
   int  clips_seen = 0;
@@ -185,7 +190,9 @@ module subarray_corr_tb;
     if (!$value$plusargs("lanes=%d", lanes))
       lanes = 0;
 
-    case_dir = {"tests/cases/subarray_corr/", test_name};
+    if (!$value$plusargs("cases=%s", case_root))
+      case_root = "tests/cases/subarray_corr";
+    case_dir = {case_root, "/", test_name};
     expect_name = (lanes == 4) ? "expect_lanes4.hex" : "expect.hex";
 
     for (int i = 0; i < STIM_DEPTH; i++)
@@ -226,6 +233,15 @@ module subarray_corr_tb;
                      last_progress, op_ptr, expect_ptr));
       finish_run();
     end
+  end
+
+  // RESET ASSERTION
+  // Every output register clears as soon as rst_n falls, before the next clock edge.
+  always @(negedge rst_n) begin
+    #(period_ns / 8.0);
+    if (!rst_n && (corr_valid || in_overrun || mbist_busy || mbist_done || mbist_fail != 3'b000))
+      fail($sformatf("outputs not cleared by rst_n: corr_valid %b in_overrun %b busy %b done %b fail %b",
+                     corr_valid, in_overrun, mbist_busy, mbist_done, mbist_fail));
   end
 
   // MAIN LOOP
@@ -321,6 +337,7 @@ module subarray_corr_tb;
           last_in_beam = int'(word[49:48]);
           if ((flags & FLAG_DROP) != 0) begin
             drops_flagged++;
+            drops_pending++;
             last_drop_cycle = now;
             sample_index[op_ptr] = -1;
           end else begin
@@ -346,6 +363,9 @@ module subarray_corr_tb;
         end
         OP_RESET: begin
           rst_n <= 1'b0;
+          drops_cut += drops_pending;
+          drops_pending = 0;
+          busy_due_cycle = -1;
           reset_release = now + int'(word[31:0]);
           lag_now = LAG_RESET;
           note_restart(now, RESTART_RESET);
@@ -354,8 +374,9 @@ module subarray_corr_tb;
         OP_MBIST: begin
           mbist_start <= 1'b1;
           last_start_cycle = now;
+          busy_due_cycle = now + 8;
           mbist_start_cycle = now;
-          mbist_waiting = 1'b1;
+          mbist_waiting = (flags & FLAG_NO_WAIT) == 0;
           mbist_busy_seen = 1'b0;
           mbist_traffic = (flags & FLAG_TRAFFIC) != 0;
           filler_beam = (last_in_beam + 1) % 4;
@@ -505,9 +526,13 @@ module subarray_corr_tb;
       fail("mbist_busy and mbist_done both high");
     if (mbist_busy && !prev_busy && cycle - last_start_cycle > 8)
       fail("mbist_busy rose without a start");
-    if (!mbist_busy && rst_n && mbist_waiting && !mbist_busy_seen && cycle - last_start_cycle > 8)
+    if (mbist_busy)
+      busy_due_cycle = -1;
+    if (busy_due_cycle >= 0 && cycle > busy_due_cycle) begin
       fail("mbist_busy not high within 8 cycles of mbist_start");
-    if (prev_busy && !mbist_busy)
+      busy_due_cycle = -1;
+    end
+    if (prev_busy && !mbist_busy && rst_n)
       busy_fall_cycle = cycle;
     if (rst_n && !mbist_busy && !mbist_done && cycle - busy_fall_cycle == 2)
       fail("mbist_done not high after mbist_busy fell");
@@ -519,8 +544,10 @@ module subarray_corr_tb;
       fail("in_overrun high for two cycles");
     if (in_overrun) begin
       overrun_count++;
-      if (cycle - last_drop_cycle > 8 || cycle < last_drop_cycle)
+      if (drops_pending == 0 || cycle - last_drop_cycle > 8 || cycle < last_drop_cycle)
         fail("in_overrun without a sample closer than the interval");
+      else
+        drops_pending--;
     end
 
     prev_valid   = corr_valid;
@@ -656,9 +683,9 @@ module subarray_corr_tb;
     end
     if (missing > 0)
       fail($sformatf("%0d expected correlations never arrived", missing));
-    if (overrun_count != drops_flagged)
-      fail($sformatf("in_overrun pulsed %0d times for %0d samples closer than the interval",
-                     overrun_count, drops_flagged));
+    if (overrun_count + drops_cut != drops_flagged)
+      fail($sformatf("in_overrun pulsed %0d times for %0d samples closer than the interval (%0d cut by reset)",
+                     overrun_count, drops_flagged, drops_cut));
     if (mbist_waiting)
       fail("run ended inside a memory test");
     check_peaks();

@@ -24,6 +24,7 @@ FLAG_DROP = 1
 FLAG_RESTART = 2
 FLAG_TRAFFIC = 4
 FLAG_EARLY = 8
+FLAG_NO_WAIT = 8
 
 KIND_CORR = 1
 KIND_RESTART = 2
@@ -156,11 +157,14 @@ class Case:
             self.partitions[file_name] = model.Partition(lanes)
         self._marker()
 
-    def memory_test(self, traffic, delay=1):
-        self._op(OP_MBIST, FLAG_TRAFFIC if traffic else 0, delay)
+    def memory_test(self, traffic, delay=1, wait=True):
+        """Start a memory test; unless wait is False the bench waits for its end."""
+        flags = (FLAG_TRAFFIC if traffic else 0) | (0 if wait else FLAG_NO_WAIT)
+        self._op(OP_MBIST, flags, delay)
         for partition in self.partitions.values():
             partition.start_test()
-            partition.end_test()
+            if wait:
+                partition.end_test()
         self._marker()
 
     def restart_positions(self):
@@ -241,8 +245,9 @@ def case_reset_warmup():
     case.add_preamble(beam=2, start=40, codes=codes, amplitude=500.0)
     case.samples(4 * 200 + 1)
 
-    # reset values after a reset in mid-traffic, a preamble inside the warm-up
-    case.reset(delay=2)
+    # reset values after a reset in mid-traffic, a preamble inside the warm-up; the reset
+    # falls in a cycle where an output leaves
+    case.reset(delay=1)
     case.restart_positions()
     case.add_preamble(beam=1, start=0, codes=codes, amplitude=500.0, peak=False)
     case.samples(4 * 220 + 2)
@@ -310,6 +315,14 @@ def case_memory_test():
     case.idle(3)
     case.samples(4 * 200)
 
+    # a reset abandons a running test, and the next one runs in full
+    case.memory_test(traffic=False, delay=2, wait=False)
+    case.idle(400)
+    case.reset()
+    case.memory_test(traffic=False, delay=3)
+    case.configure(24, 14, model.coeff_words_for(codes, 24), delay=4)
+    case.samples(4 * 200)
+
     # started three cycles after a sample, so that an output is due in the cycle after the start
     case.memory_test(traffic=True, delay=3)
     case.idle(5)
@@ -348,6 +361,13 @@ def case_overrun():
         case.sample(drop=True, early=early)
         case.samples(4 * 10 + early)
     case.samples(4 * 20)
+
+    # resets in the cycles around an overrun pulse
+    for delay in (1, 2, 3):
+        case.sample(drop=True, early=1)
+        case.reset(delay=delay)
+        case.configure(8, 15, model.coeff_words_for(codes, 8))
+        case.samples(4 * 140)
     return case
 
 
