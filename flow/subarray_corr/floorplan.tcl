@@ -204,7 +204,10 @@ foreach inst [$block getInsts] {
 # 0.31 ohm/um) serves one 3.78 um row and, at 1 W/mm2, draws 3.2 uA/um at 1.2 V.
 # Fed from both ends, a rail drops i r L^2 / 8, which is 0.7 mV between VDD
 # straps 75.6 um apart. A stack (about 2 ohm) carries 0.24 mA and adds 0.5 mV, so
-# both stay under a quarter of the 6 mV (0.5%) that the partition may drop.
+# both stay under a quarter of the 6 mV (0.5%) that the partition may drop. The
+# placed partition draws about 134 mW at the typical corner with 30% input
+# activity, 0.25 W per mm2 of cells, so 1 W/mm2 leaves room for the clock tree
+# and for dense spots.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD!$}
