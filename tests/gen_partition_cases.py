@@ -1,8 +1,11 @@
 #!/usr/bin/env python3
 import argparse
+import filecmp
 import os
 import random
+import shutil
 import sys
+import tempfile
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
@@ -442,10 +445,16 @@ stimulus line of the sample, beam, clip, I, Q.
 
 
 def main():
+    global CASE_ROOT
     parser = argparse.ArgumentParser(description="Write the subarray_corr bench cases.")
     parser.add_argument("names", nargs="*", help="cases to write (default all)")
+    parser.add_argument("--check", action="store_true",
+                        help="compare with the committed files instead of writing them")
     args = parser.parse_args()
 
+    committed = CASE_ROOT
+    if args.check:
+        CASE_ROOT = tempfile.mkdtemp()
     os.makedirs(CASE_ROOT, exist_ok=True)
     with open(os.path.join(CASE_ROOT, "README.rst"), "w") as handle:
         handle.write(README)
@@ -455,7 +464,20 @@ def main():
         ratio = peak_ratio(case)
         note = "" if ratio is None else f", weakest peak {ratio:.1f} times the strongest other"
         print(f"{name}: {ops} operations, {outputs} correlations, {clipped} clipped{note}")
-    return 0
+
+    if not args.check:
+        return 0
+    differ = []
+    for folder, _, files in os.walk(CASE_ROOT):
+        for file_name in files:
+            fresh = os.path.join(folder, file_name)
+            relative = os.path.relpath(fresh, CASE_ROOT)
+            if not filecmp.cmp(fresh, os.path.join(committed, relative), shallow=False):
+                differ.append(relative)
+    shutil.rmtree(CASE_ROOT)
+    for relative in differ:
+        print(f"{relative} differs from the generator output", file=sys.stderr)
+    return 1 if differ else 0
 
 
 if __name__ == "__main__":
