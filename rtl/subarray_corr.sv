@@ -118,8 +118,10 @@ module subarray_corr #(
     logic       accept;
     logic [7:0] count;
 
+    // The start request flushes too: busy rises a cycle later, and an output
+    // already due in that cycle must not leave during the test.
     assign restart = cfg_accepted | mbist_finished;
-    assign flush = restart | mbist_busy;
+    assign flush = restart | mbist_busy | start_request;
     assign accept = sample_valid & ~mbist_busy & (restart | spacing == 3'd0);
 
     always_ff @(posedge clk or negedge rst_n) begin
