@@ -18,30 +18,35 @@ lassign [box_um u_subarray0] - channel_y1
 lassign [box_um u_subarray3] spine_x1
 
 # SIZES
-# The peak power is an estimate until a workload run exists: 200 mW at the typical
-# corner, of which the twelve partition SRAMs take about 66 mW (Liberty read and write
-# energy at the schedule's access rate), some 20,000 scan flops 80 mW and the logic,
-# clock tree and capture RAMs the rest. At 1.25 times that, each rail carries 0.21 A.
+# The peak power is an estimate until a workload run exists. Each partition draws
+# about 134 mW at the typical corner with 30% input activity (its placed run), and
+# the top's own cells 73 mW at placement with the same activity, plus some 25 mW for
+# its clock tree: about 0.64 W. At 1.25 times that, each rail carries 0.67 A.
 # Limits are 70% of the technology LEF's DCCURRENTDENSITY: TopMetal2 11.2 mA/um,
-# TopMetal1 10.5 mA/um, TopVia2 7 mA and TopVia1 0.98 mA a cut. The top's share of
-# the drop is 1.1% of 1.2 V, 13.2 mV.
+# TopMetal1 10.5 mA/um, TopVia2 7 mA and TopVia1 0.98 mA a cut. The top may drop
+# 1.1% at the workload's power, which is 1.375% (16.5 mV) at 1.25 times.
 #
-# Ring: a W/2 tap is taken to carry half a rail (105 mA), split both ways along the
-# ring, so 4.7 um of TopMetal2 would do; 20 um keeps the ring's own drop small.
-# Spine: the north and south halves each carry half a rail down TopMetal1 to loads
-# spread along 1,270 um, so the drop is I/2 x 0.021 ohm/sq x 1270 / (2 W). W = 200 um
-# a rail keeps it to 7 mV: ten straps of 20 um, 32% of the spine's TopMetal1.
-# Straps: TopMetal2 pairs of 10 um at a 100 um pitch carry a partition's 47 mA over
-# eleven straps a rail, 0.9 mV from both ends. One pair sits in each channel, so the
-# pockets get both rails without any via in the rest of the channel.
-set ring_width 20.0
+# Ring: a W/2 tap is taken to carry half a rail (335 mA), split both ways, so the
+# ring needs 15 um of TopMetal2; 40 um also carries the west and east sides' share
+# and fits the 100 um margin with both rails.
+# Spine: each half carries up to half a rail down TopMetal1 to loads spread along
+# 1,300 um, so the drop is I x 0.021 ohm/sq x 1300 / (2 W). Twenty straps of 20 um a
+# rail (W = 400 um) keep it to 11.4 mV and take 55% of the spine's TopMetal1, under
+# its 70% density limit with room for signals. Both rails have a strap within 12 um
+# of each spine edge, where the partitions' interface buffers crowd.
+# Straps: TopMetal2 pairs of 30 um at a 100 um pitch (60% of the layer) carry a
+# partition's 140 mA over thirteen straps a rail, 0.9 mV from both ends.
+# Pockets: TopMetal1 pairs of 10 um every 100 um join the pocket rails to the
+# TopMetal2 straps over the channel.
+set ring_width 40.0
 set ring_spacing 5.0
 set ring_offset 10.0
 set spine_width 20.0
-set spine_straps 10
-set strap_width 10.0
+set spine_straps 20
+set strap_width 30.0
 set strap_spacing 10.0
 set strap_pitch 100.0
+set pocket_width 10.0
 set tap_length 30.0
 
 # GLOBAL CONNECTIONS
@@ -58,9 +63,10 @@ add_pdn_ring -grid top -layers {TopMetal2 TopMetal1} -widths $ring_width -spacin
     -core_offsets $ring_offset
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 
-set spine_pitch [expr {($spine_x1 - $spine_x0) / $spine_straps}]
-add_pdn_stripe -grid top -layer TopMetal1 -width $spine_width -spacing [expr {$spine_pitch / 2 - $spine_width}] \
-    -pitch $spine_pitch -offset [expr {$spine_x0 - $core_x0 + $spine_pitch / 4}] \
+set spine_edge [expr {$spine_width / 2 + 12.0}]
+set spine_step [expr {floor(($spine_x1 - $spine_x0 - 2 * $spine_edge) / (2 * $spine_straps - 1) / 0.01) * 0.01}]
+add_pdn_stripe -grid top -layer TopMetal1 -width $spine_width -spacing [expr {$spine_step - $spine_width}] \
+    -pitch [expr {2 * $spine_step}] -offset [expr {$spine_x0 + $spine_edge - $core_x0}] \
     -number_of_straps $spine_straps -extend_to_core_ring
 
 set channel_mid [expr {($channel_y0 + $channel_y1) / 2}]
@@ -73,8 +79,7 @@ add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
 # POCKET STRAPS
 # The pocket rails also reach the ring's west and east sides, but over 400 um of
-# Metal1 that alone drops several millivolts, so TopMetal1 pairs join them to the
-# channel's TopMetal2 pair every 100 um.
+# Metal1 that alone drops several millivolts.
 set core_x1 [um [$core xMax]]
 foreach row [$block getRows] {
     set box [$row getBBox]
@@ -84,9 +89,9 @@ foreach row [$block getRows] {
 }
 foreach pocket [lsort -unique $pocket_x] {
     lassign $pocket x0 x1
-    add_pdn_stripe -grid top -layer TopMetal1 -width $strap_width -spacing $strap_spacing \
-        -pitch $strap_pitch -offset [expr {$x0 - $core_x0 + 20.0}] \
-        -number_of_straps [expr {int(ceil(($x1 - $x0 - 40.0) / $strap_pitch))}]
+    add_pdn_stripe -grid top -layer TopMetal1 -width $pocket_width -spacing $pocket_width \
+        -pitch $strap_pitch -offset [expr {$x0 - $core_x0 + 15.0}] \
+        -number_of_straps [expr {int(floor(($x1 - $x0 - 40.0) / $strap_pitch)) + 1}]
 }
 
 # PARTITIONS

@@ -5,12 +5,9 @@ read_lef $kit_dir/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 read_lef $::env(PART_LEF)
 read_def $::env(PICTURE_DEF)
 
-# Supply wires would hide the cells, so only the ring and top straps are drawn.
-set options {}
-foreach {control value} {
-    "Nets/Power" false "Nets/Ground" false "Nets/Signal" false "Nets/Clock" false
-    "Misc/Instances/Names" false "Instances/Physical/*" false
-} {
-    lappend options -display_option [list $control $value]
+# The picture is of the cells, so the grid's wires are dropped from this session.
+foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} continue
+    foreach wire [$net getSWires] { odb::dbSWire_destroy $wire }
 }
-save_image -width 900 {*}$options $::env(PICTURE_PNG)
+save_image -resolution 2.2 $::env(PICTURE_PNG)

@@ -8,6 +8,30 @@ source [file join [file dirname [info script]] routing.tcl]
 remove_buffers
 buffer_ports -inputs -outputs
 
+# POCKETS
+# The pocket registers and their port buffers are placed inside their fences and
+# then fixed. The fences go, so that repair buffers on their paths may stand beside
+# them: a fence keeps every other cell out, and timing alone drew the registers
+# into the spine.
+set block [ord::get_db_block]
+foreach {group_name pattern} {fe_pocket fe_* dm_pocket dm_*} {
+    set group [$block findGroup $group_name]
+    foreach port [get_ports $pattern] {
+        foreach iterm [[[$block findBTerm [get_full_name $port]] getNet] getITerms] {
+            $group addInst [$iterm getInst]
+        }
+    }
+}
+global_placement -density 0.6 -random_seed 7
+detailed_placement
+foreach group_name {fe_pocket dm_pocket} {
+    set group [$block findGroup $group_name]
+    foreach inst [$group getInsts] { $inst setPlacementStatus FIRM }
+    set region [$group getRegion]
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+}
+
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -density 0.6 -random_seed 7
 estimate_parasitics -placement

@@ -57,9 +57,12 @@ top-check-floorplan: $(TOP_OUT)/5_place.odb
 top-early: $(TOP_OUT)/5_place.odb
 	signoff run signoff/compass_acq.toml --early $(TOP_OUT)/5_place.def
 
+# The picture is drawn at 2.2 um a pixel, which is the coarsest that still shows
+# standard cells, and then reduced to a small file for the run records.
 top-image: $(TOP_OUT)/5_place.odb
 	PART_LEF=$(TOP_PART_LEF) PICTURE_DEF=$(TOP_OUT)/5_place.def PICTURE_PNG=$(TOP_OUT)/place.png \
 	$(IMAGE_RUN) $(TOP_FLOW)/picture.tcl > $(TOP_OUT)/picture.log 2>&1 || { tail -20 $(TOP_OUT)/picture.log; exit 1; }
+	convert $(TOP_OUT)/place.png -resize 1000x -colors 16 -strip runs/compass_acq_place.png
 
 clean-top:
 	rm -rf $(TOP_OUT)/*.odb $(TOP_OUT)/*.def $(TOP_OUT)/*.log $(TOP_SYNTH_OUT)
