@@ -5,3 +5,6 @@ part_lanes_2,1130053,subarray_corr N_LANES=2,synthesis,,,,,,400525,25019,,part_s
 part_lanes_3,1130053,subarray_corr N_LANES=3,synthesis,,,,,,400525,25019,,part_synth_1.rst
 part_lanes_4,1130053,subarray_corr N_LANES=4,synthesis,,,,,,640177,39352,,part_synth_1.rst
 part_place_1,1130053,subarray_corr N_LANES=2,placement,0.201,0.000,-0.582,0,not run,490704,28684,0.483,part_place_1.rst
+top_synth_1,77dc98f,compass_acq,synthesis,,,,,,367813,19935,,top_place_1.rst
+top_place_1,36ba888,compass_acq,placement,0.285,0.000,,not run,not run,,,,top_place_1.rst
+top_place_2,77dc98f,compass_acq,placement,0.623,0.000,-0.529,0,not run,456837,23178,0.681,top_place_1.rst
