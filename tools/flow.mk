@@ -10,8 +10,11 @@ SYNTH_RUN     = $(SYNTH_TOOL) --run-record $(SYNTH_OUT)/run.json tools/synth.tcl
 # LAYOUT
 # The stage scripts are plain OpenROAD Tcl. The layout tool stops on the first
 # error of a script, so a stage that fails leaves no database behind.
+# Options and commands that only this tool has are kept in pnr_hooks/, which the
+# stage scripts source by name through PNR_HOOKS.
 PNR_TOOL     ?= laypnr
-PNR_RUN       = $(PNR_TOOL) -exit
+PNR_HOOKS    ?= tools/pnr_hooks
+PNR_RUN       = PNR_HOOKS=$(PNR_HOOKS) $(PNR_TOOL) -exit
 
 # PICTURES
 # The layout tool draws no pictures; OpenROAD reads the DEF instead.
