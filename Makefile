@@ -9,7 +9,7 @@ FLOW_COMMON = flow/common/sg13g2.tcl
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := ci-partition
 
-.PHONY: synth floorplan place abstract image ci-partition check-floorplan equiv-partition early-partition clean-partition FORCE
+.PHONY: synth floorplan place cts grt route final gds abstract image ci-partition check-floorplan equiv-partition early-partition clean-partition FORCE
 
 # CONTENT STAMPS
 # A stage runs again when the content of its inputs changes, not their dates. The
@@ -56,6 +56,42 @@ $(PART_OUT)/3_place.odb: $(PART_OUT)/place.sha
 
 place: $(PART_OUT)/3_place.odb
 
+# CLOCK TREE TO FINAL DATABASE
+# Each stage reads the database of the one before and writes its own. A stage
+# stops the flow when its result should not go on: an overflow or a setup miss
+# on the global routes stops before detailed routing.
+PART_STAGE_ENV = FLOW_OUT=$(PART_OUT) SDC=$(PART_SDC) ROUTE_SEED=$(PART_ROUTE_SEED)
+
+define part_stage
+$(PART_OUT)/$(1).sha: $(PART_OUT)/$(2).odb FORCE
+	$$(call content_stamp,$(PART_OUT)/$(2).odb $(PART_SDC) $(FLOW_COMMON) flow/subarray_corr/$(3).tcl,$(4))
+
+$(PART_OUT)/$(5).odb: $(PART_OUT)/$(1).sha
+	$(PART_STAGE_ENV) $(PNR_RUN) flow/subarray_corr/$(3).tcl > $(PART_OUT)/$(3).log 2>&1 || { tail -20 $(PART_OUT)/$(3).log; exit 1; }
+	@grep -E '^(CTS|GRT|ROUTE|FINAL) ' $(PART_OUT)/$(3).log || true
+endef
+
+$(eval $(call part_stage,cts,3_place,cts,,4_cts))
+$(eval $(call part_stage,grt,4_cts,grt,,5_1_grt))
+$(eval $(call part_stage,route,5_1_grt,route,seed=$(PART_ROUTE_SEED),5_2_route))
+$(eval $(call part_stage,final,5_2_route,finish,,6_final))
+
+cts: $(PART_OUT)/4_cts.odb
+grt: $(PART_OUT)/5_1_grt.odb
+route: $(PART_OUT)/5_2_route.odb
+final: $(PART_OUT)/6_final.odb
+
+# GDS
+# The final DEF with the drawn cells and SRAMs, streamed by KLayout.
+PART_GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+$(PART_OUT)/6_final.gds: $(PART_OUT)/6_final.odb flow/subarray_corr/gds.py
+	$(PART_GDS_PYTHON) flow/subarray_corr/gds.py $(PART_OUT)/6_final.def $@ $(PART_DESIGN) > $(PART_OUT)/gds.log 2>&1 \
+	    || { tail -20 $(PART_OUT)/gds.log; exit 1; }
+	@grep '^GDS' $(PART_OUT)/gds.log
+
+gds: $(PART_OUT)/6_final.gds
+
 clean-partition:
 	rm -rf $(PART_OUT)
 
@@ -63,7 +99,7 @@ clean-partition:
 # LEF with the TopMetal1 supply pins, and one timing view per corner, each from its
 # own session and from an SDC without driving cells.
 PART_VIEWS      = $(PART_OUT)/views
-PART_VIEW_STAGE = 3_place
+PART_VIEW_STAGE = 6_final
 PART_VIEW_LEF   = $(PART_VIEWS)/subarray_corr.lef
 PART_VIEW_LIBS  = $(foreach corner,slow typical fast,$(PART_VIEWS)/subarray_corr_$(corner).lib)
 

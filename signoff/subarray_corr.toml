@@ -45,4 +45,5 @@ reason = "scan chains are stitched after placement"
 
 [files]
 synth = "build/flow_part/synth/synth.v"
-def = "build/flow_part/3_place.def"
+def = "build/flow_part/6_final.def"
+gds = "build/flow_part/6_final.gds"

@@ -45,3 +45,42 @@ proc set_kit_layer_adjustments {} {
   set_global_routing_layer_adjustment Metal4 0.15
   set_global_routing_layer_adjustment Metal5 0.15
 }
+
+# Several corners in one session, for hold repair against the fast corner while
+# setup is kept at the slow one.
+proc read_kit_corners {roles macros} {
+  global kit_dir platform_dir tech_lef cell_lef corner_cells corner_srams
+  define_corners {*}$roles
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach macro $macros {
+    read_lef $kit_dir/sg13g2_sram/lef/$macro.lef
+  }
+  foreach role $roles {
+    read_liberty -corner $role $platform_dir/lib/sg13g2_stdcell_[dict get $corner_cells $role].lib
+    foreach macro $macros {
+      read_liberty -corner $role $kit_dir/sg13g2_sram/lib/${macro}_[dict get $corner_srams $role].lib
+    }
+  }
+}
+
+# SUPPLY CONNECTIONS
+# Cells added after the grid (diodes, decap, fill) join VDD and VSS by these rules.
+proc connect_kit_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD!$}
+  add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDDARRAY!$}
+  add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS!$}
+  global_connect
+}
+
+# TOOL HOOKS
+# Options and checks that only the layout tool has live in its own folder.
+proc tool_hook {name} {
+  set file $::env(PNR_HOOKS)/$name.tcl
+  if {![file exists $file]} {
+    error "no hook $file"
+  }
+  uplevel 1 [list source $file]
+}

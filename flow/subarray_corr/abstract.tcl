@@ -9,9 +9,10 @@ set_thread_count 4
 # would otherwise be counted into every arc.
 read_kit $role [list $sram_master]
 read_db $out/$::env(VIEW_STAGE).odb
+set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 
 write_timing_model -library_name subarray_corr_$role $views/subarray_corr_$role.lib
 

@@ -1,0 +1,53 @@
+source flow/common/sg13g2.tcl
+set out $::env(FLOW_OUT)
+set sdc $::env(SDC)
+set_thread_count 4
+
+read_kit_corners {slow fast} [list $sram_master]
+read_db $out/3_place.odb
+read_sdc $sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal Metal1-Metal5 -clock Metal2-Metal5
+set_kit_layer_adjustments
+estimate_parasitics -placement
+
+# CLOCK TREE
+# Liberty limits every IHP cell to a fanout of 8, clock cells too, so the leaf
+# clusters stop at 8 sinks. The skew bound keeps the registers on port paths well
+# inside the 2% of the period that the port budgets allow around the mean.
+set clock_skew_limit 0.15
+set cts_args {-sink_clustering_size 8 -apply_ndr half}
+tool_hook cts
+clock_tree_synthesis {*}$cts_args
+file mkdir $out/reports
+report_cts -out_file $out/reports/cts.rpt
+
+# The port budgets count from the tree's mean arrival, so the constraints are read
+# again now that the tree exists.
+set ::clock_tree_built 1
+read_sdc $sdc
+estimate_parasitics -placement
+report_clock_skew -digits 3 > $out/reports/cts_skew.rpt
+
+# SETUP
+repair_timing -setup -setup_margin 0.05
+detailed_placement
+
+# HOLD
+# Hold is repaired with both corners loaded. The SRAM data, address and enable
+# inputs need the larger margin: 0.1 ns, since a smaller one left misses there.
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $out/reports/cts_setup.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 3 > $out/reports/cts_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/cts_drv.rpt
+report_clock_skew -digits 3 >> $out/reports/cts_skew.rpt
+puts "CTS wns_ns [format %.3f [worst_slack -max]] tns_ns [format %.3f [total_negative_slack -max]] hold_ns [format %.3f [worst_slack -min]]"
+
+write_db $out/4_cts.odb
+write_def $out/4_cts.def
