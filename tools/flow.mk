@@ -7,6 +7,9 @@
 SYNTH_TOOL   ?= gatesyn
 SYNTH_RUN     = $(SYNTH_TOOL) --run-record $(SYNTH_OUT)/run.json tools/synth.tcl
 
+# Summary line of a synthesis log: cells, registers, area and estimated slack.
+SYNTH_SUMMARY = grep -F '[FLOW-040]'
+
 # LAYOUT
 # The stage scripts are plain OpenROAD Tcl. The layout tool stops on the first
 # error of a script, so a stage that fails leaves no database behind.
