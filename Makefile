@@ -29,7 +29,7 @@ $(SYNTH_OUT)/synth.v: $(SYNTH_OUT)/inputs.sha
 	SYNTH_TOP=$(PART_DESIGN) SYNTH_RTL="$(PART_RTL)" SYNTH_PARAMS="N_LANES=$(PART_LANES)" \
 	SYNTH_MACROS="$(PART_MACROS)" SYNTH_SDC=$(PART_SDC) SYNTH_OUT=$(SYNTH_OUT) \
 	$(SYNTH_RUN) > $(SYNTH_OUT)/synth.log 2>&1 || { tail -20 $(SYNTH_OUT)/synth.log; exit 1; }
-	@grep FLOW-040 $(SYNTH_OUT)/synth.log || true
+	@$(SYNTH_SUMMARY) $(SYNTH_OUT)/synth.log || true
 
 synth: $(SYNTH_OUT)/synth.v
 
