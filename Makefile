@@ -9,7 +9,7 @@ FLOW_COMMON = flow/common/sg13g2.tcl
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := ci-partition
 
-.PHONY: synth floorplan place cts grt route final gds abstract image ci-partition check-floorplan equiv-partition early-partition clean-partition FORCE
+.PHONY: synth floorplan place cts grt route final gds abstract image ci-partition check-floorplan check-final check-clock check-current equiv-partition early-partition clean-partition FORCE
 
 # CONTENT STAMPS
 # A stage runs again when the content of its inputs changes, not their dates. The
@@ -60,7 +60,7 @@ place: $(PART_OUT)/3_place.odb
 # Each stage reads the database of the one before and writes its own. A stage
 # stops the flow when its result should not go on: an overflow or a setup miss
 # on the global routes stops before detailed routing.
-PART_STAGE_ENV = FLOW_OUT=$(PART_OUT) SDC=$(PART_SDC) ROUTE_SEED=$(PART_ROUTE_SEED)
+PART_STAGE_ENV = FLOW_OUT=$(PART_OUT) SDC=$(PART_SDC) ROUTE_SEED=$(PART_ROUTE_SEED) CLOCK_SKEW=$(PART_CLOCK_SKEW)
 
 define part_stage
 $(PART_OUT)/$(1).sha: $(PART_OUT)/$(2).odb FORCE
@@ -71,7 +71,7 @@ $(PART_OUT)/$(5).odb: $(PART_OUT)/$(1).sha
 	@grep -E '^(CTS|GRT|ROUTE|FINAL) ' $(PART_OUT)/$(3).log || true
 endef
 
-$(eval $(call part_stage,cts,3_place,cts,,4_cts))
+$(eval $(call part_stage,cts,3_place,cts,skew=$(PART_CLOCK_SKEW),4_cts))
 $(eval $(call part_stage,grt,4_cts,grt,,5_1_grt))
 $(eval $(call part_stage,route,5_1_grt,route,seed=$(PART_ROUTE_SEED),5_2_route))
 $(eval $(call part_stage,final,5_2_route,finish,,6_final))
@@ -121,6 +121,22 @@ abstract: $(PART_VIEW_LIBS) $(PART_VIEW_LEF)
 check-floorplan: $(PART_OUT)/3_place.odb
 	CHECK_DESIGN=$(PART_OUT)/3_place.odb $(PNR_RUN) scripts/check_floorplan.tcl > $(PART_OUT)/check_floorplan.log 2>&1; \
 	status=$$?; grep -E '^(ok|FAIL|CHECK|Error)' $(PART_OUT)/check_floorplan.log; exit $$status
+
+# The routed partition against the same floorplan targets, utilization counted
+# without fill and decap.
+check-final: $(PART_OUT)/6_final.odb
+	CHECK_DESIGN=$(PART_OUT)/6_final.odb $(PNR_RUN) scripts/check_floorplan.tcl > $(PART_OUT)/check_final.log 2>&1; \
+	status=$$?; grep -E '^(ok|FAIL|CHECK|Error)' $(PART_OUT)/check_final.log; exit $$status
+
+# Skew, SRAM clock pins and insertion delay of the routed tree at each corner,
+# against the views that the top reads.
+check-clock: $(PART_VIEW_LIBS)
+	@status=0; for corner in slow typical fast; do \
+	  CHECK_DESIGN=$(PART_OUT)/6_final.odb CHECK_CORNER=$$corner CHECK_SKEW=$(PART_CLOCK_SKEW) \
+	  CHECK_VIEW=$(PART_VIEWS)/subarray_corr_$$corner.lib CHECK_SDC=$(PART_VIEWS)/views.sdc \
+	  $(PNR_RUN) scripts/check_clock_tree.tcl > $(PART_OUT)/check_clock_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(ok|FAIL|CHECK|Error)' $(PART_OUT)/check_clock_$$corner.log; \
+	done; exit $$status
 
 early-partition: $(PART_OUT)/3_place.odb
 	signoff run signoff/subarray_corr.toml --early $(PART_OUT)/3_place.def --out $(PART_OUT)/signoff_early -j 4

@@ -51,11 +51,18 @@ if {[$die dx] != [$die dy] || [$core dx] != [$core dy]} {
 }
 
 # UTILIZATION
-# The core is sized for 54% after the clock tree and repair. A placed design
-# above that has no room left; one far below it has a core that is too large.
+# The core is sized for 54% of the routed partition: cells other than fill, decap
+# and tap, plus SRAMs, over the core. A design above that has no room left; one
+# far below it has a core that is too large. Fill and decap are both SPACER cells
+# in the kit's LEF.
 set cell_area 0.0
 set sram_area 0.0
+set spacers 0
 foreach inst $cells {
+  if {[[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP}} {
+    incr spacers
+    continue
+  }
   set box [$inst getBBox]
   set cell_area [expr {$cell_area + [um [$box dx]] * [um [$box dy]]}]
 }
@@ -67,7 +74,7 @@ set utilization [expr {($cell_area + $sram_area) / ([um [$core dx]] * [um [$core
 if {$utilization > 0.54 || $utilization < 0.54 / 1.25} {
   fail [format "utilization %.3f outside 0.432 to 0.540" $utilization]
 } else {
-  pass [format "utilization %.3f" $utilization]
+  pass [format "utilization %.3f, cells %.0f um2 and SRAMs %.0f um2, %d fill, decap and tap cells left out" $utilization $cell_area $sram_area $spacers]
 }
 
 # SRAMS
@@ -209,18 +216,37 @@ if {$lowest eq "NULL" || $highest eq "NULL"} {
 } else {
   pass "signal layers Metal1 to Metal5"
 }
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set shape [odb::dbWirePathShape]
+set above 0
+set routed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} continue
-    set layer [[$shape getTechLayer] getName]
-    if {$layer in {TopMetal1 TopMetal2}} {
-      fail "net [$net getName] is routed on $layer"
-      break
+  incr routed
+  set layers {}
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    lappend layers [[$path cget -layer] getName]
+    while {[$paths getNextShape $shape]} {
+      lappend layers [[$shape cget -layer] getName]
     }
   }
+  foreach layer [lsort -unique $layers] {
+    if {$layer in {TopMetal1 TopMetal2}} {
+      if {$above < 5} {
+        puts "     net [$net getName] on $layer"
+      }
+      incr above
+    }
+  }
+}
+if {$above} {
+  fail "routing: $above nets with wires above Metal5"
+} elseif {$routed} {
+  pass "routing: $routed nets, all on Metal5 and below"
 }
 
 # SCAN CHAINS

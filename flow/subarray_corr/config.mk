@@ -5,3 +5,4 @@ PART_SDC      = constraints/subarray_corr.sdc
 PART_SEED     = 1
 PART_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/subarray_corr.json"))["files"]))')
 PART_ROUTE_SEED = 1
+PART_CLOCK_SKEW = 0.15

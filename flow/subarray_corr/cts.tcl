@@ -15,7 +15,7 @@ estimate_parasitics -placement
 # Liberty limits every IHP cell to a fanout of 8, clock cells too, so the leaf
 # clusters stop at 8 sinks. The skew bound keeps the registers on port paths well
 # inside the 2% of the period that the port budgets allow around the mean.
-set clock_skew_limit 0.15
+set clock_skew_limit $::env(CLOCK_SKEW)
 set cts_args {-sink_clustering_size 8 -apply_ndr half}
 tool_hook cts
 clock_tree_synthesis {*}$cts_args
