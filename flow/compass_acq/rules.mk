@@ -19,7 +19,7 @@ TOP_RTL := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(
 TOP_ENV = FLOW_OUT=$(TOP_OUT) TOP_NETLIST=$(TOP_SYNTH_OUT)/synth.v TOP_SDC=$(TOP_SDC) \
           PART_LEF=$(TOP_PART_LEF) PART_LIB_SLOW=$(TOP_PART_SLOW) PART_LIB_FAST=$(TOP_PART_FAST)
 
-.PHONY: top-synth top-place top-image top-check-floorplan top-early clean-top
+.PHONY: top-synth top-place top-cts top-image top-check-floorplan top-early clean-top
 
 # SYNTHESIS
 $(TOP_SYNTH_OUT)/inputs.sha: FORCE
@@ -31,24 +31,34 @@ $(TOP_SYNTH_OUT)/synth.v: $(TOP_SYNTH_OUT)/inputs.sha
 	SYNTH_TOP=compass_acq SYNTH_RTL="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) SYNTH_OUT=$(TOP_SYNTH_OUT) \
 	SYNTH_MACROS=$(TOP_SRAM) SYNTH_BLOCKS="$(TOP_PART_SLOW) $(TOP_PART_LEF)" \
 	$(TOP_SYNTH_RUN) > $(TOP_SYNTH_OUT)/synth.log 2>&1 || { tail -20 $(TOP_SYNTH_OUT)/synth.log; exit 1; }
-	@grep FLOW-040 $(TOP_SYNTH_OUT)/synth.log || true
+	@$(SYNTH_SUMMARY) $(TOP_SYNTH_OUT)/synth.log || true
 
 top-synth: $(TOP_SYNTH_OUT)/synth.v
 
 # LAYOUT STAGES
 # Each stage reads the database of the one before and writes its own with a DEF.
-$(TOP_OUT)/1_floorplan.odb: $(TOP_SYNTH_OUT)/synth.v $(TOP_SDC) $(TOP_PART_LEF) $(TOP_PART_SLOW) $(TOP_PART_FAST) \
-                            $(TOP_FLOW)/load.tcl $(TOP_FLOW)/floorplan.tcl
-$(TOP_OUT)/2_pins.odb: $(TOP_OUT)/1_floorplan.odb $(TOP_FLOW)/pins.tcl
-$(TOP_OUT)/3_pdn.odb: $(TOP_OUT)/2_pins.odb $(TOP_FLOW)/pdn.tcl
-$(TOP_OUT)/4_scan.odb: $(TOP_OUT)/3_pdn.odb $(TOP_FLOW)/scan.tcl
-$(TOP_OUT)/5_place.odb: $(TOP_OUT)/4_scan.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW)/routing.tcl
+# A stage runs again when the content of its inputs changes, not their dates.
+TOP_COMMON = $(TOP_SDC) $(TOP_PART_LEF) $(TOP_PART_SLOW) $(TOP_PART_FAST) $(TOP_FLOW)/load.tcl flow/common/sg13g2.tcl
 
-$(TOP_OUT)/%.odb:
-	$(TOP_ENV) $(PNR_RUN) $(TOP_FLOW)/$(word 2,$(subst _, ,$*)).tcl > $(TOP_OUT)/$*.log 2>&1 \
-	    || { tail -20 $(TOP_OUT)/$*.log; exit 1; }
+# top_stage: stage, script, input, further inputs, settings
+define top_stage
+$(TOP_OUT)/$(1).sha: $(3) FORCE
+	$$(call content_stamp,$(3) $$(TOP_COMMON) $(TOP_FLOW)/$(2).tcl $(4),$(5))
+
+$(TOP_OUT)/$(1).odb: $(TOP_OUT)/$(1).sha
+	$$(TOP_ENV) $$(PNR_RUN) $(TOP_FLOW)/$(2).tcl > $(TOP_OUT)/$(1).log 2>&1 || { tail -20 $(TOP_OUT)/$(1).log; exit 1; }
+	@grep -E '^(PLACE|CTS|GRT|ROUTE|FINAL|ECO) ' $(TOP_OUT)/$(1).log || true
+endef
+
+$(eval $(call top_stage,1_floorplan,floorplan,$(TOP_SYNTH_OUT)/synth.v,,))
+$(eval $(call top_stage,2_pins,pins,$(TOP_OUT)/1_floorplan.odb,,))
+$(eval $(call top_stage,3_pdn,pdn,$(TOP_OUT)/2_pins.odb,,))
+$(eval $(call top_stage,4_scan,scan,$(TOP_OUT)/3_pdn.odb,,))
+$(eval $(call top_stage,5_place,place,$(TOP_OUT)/4_scan.odb,$(TOP_FLOW)/routing.tcl,))
+$(eval $(call top_stage,6_cts,cts,$(TOP_OUT)/5_place.odb,$(TOP_FLOW)/routing.tcl $(PNR_HOOKS)/cts.tcl,))
 
 top-place: $(TOP_OUT)/5_place.odb
+top-cts: $(TOP_OUT)/6_cts.odb
 
 # CHECKS AND PICTURE
 top-check-floorplan: $(TOP_OUT)/5_place.odb
@@ -65,4 +75,4 @@ top-image: $(TOP_OUT)/5_place.odb
 	convert $(TOP_OUT)/place.png -resize 1000x -colors 16 -strip runs/compass_acq_place.png
 
 clean-top:
-	rm -rf $(TOP_OUT)/*.odb $(TOP_OUT)/*.def $(TOP_OUT)/*.log $(TOP_SYNTH_OUT)
+	rm -rf $(TOP_OUT)/*.odb $(TOP_OUT)/*.def $(TOP_OUT)/*.log $(TOP_OUT)/*.sha $(TOP_SYNTH_OUT)
