@@ -8,10 +8,10 @@ CHECK_PART_DIR ?= build/flow_part
 CHECK_TOP_DIR ?= build/flow_top
 
 # NETLISTS
-# The top's layout tool writes no netlist beside its stages, so one is written
-# here from the latest database.
-CHECK_TOP_DB ?= $(lastword $(wildcard $(CHECK_TOP_DIR)/5_place.odb $(CHECK_TOP_DIR)/6_final.odb))
-CHECK_PART_NETLIST ?= $(lastword $(wildcard $(CHECK_PART_DIR)/3_place.v $(CHECK_PART_DIR)/6_final.v))
+# The latest stage of each level. The top's flow writes no netlist beside its
+# stages, so one is written here from its latest database.
+CHECK_TOP_DB ?= $(lastword $(sort $(wildcard $(CHECK_TOP_DIR)/[0-9]_*.odb)))
+CHECK_PART_NETLIST ?= $(lastword $(sort $(filter-out %_function.v,$(wildcard $(CHECK_PART_DIR)/[0-9]_*.v))))
 CHECK_TOP_NETLIST ?= $(CHECKS_OUT)/netlist/compass_acq.v
 
 $(CHECKS_OUT)/netlist/compass_acq.v: $(CHECK_TOP_DB) scripts/write_netlist.tcl
@@ -20,7 +20,7 @@ $(CHECKS_OUT)/netlist/compass_acq.v: $(CHECK_TOP_DB) scripts/write_netlist.tcl
 	NETLIST_DB=$(CHECK_TOP_DB) NETLIST_OUT=$@ $(PNR_RUN) scripts/write_netlist.tcl > $(@D)/write.log 2>&1 \
 	    || { tail -5 $(@D)/write.log; exit 1; }
 
-.PHONY: own-checks check-scan-shift check-scan-partition check-scan-top check-reset-x
+.PHONY: own-checks check-scan-shift check-scan-partition check-scan-top check-reset-x check-mbist-netlist
 
 # SCAN SHIFT
 check-scan-partition:
@@ -35,5 +35,13 @@ check-scan-shift: check-scan-partition check-scan-top
 check-reset-x:
 	scripts/reset_x.sh $(CHECKS_OUT)/reset_x
 
+# MEMORY TEST OF THE NETLISTS
+# A clean run, then one run for each planted fault (SRAM:VALUE, in the order of
+# MBIST_STATUS), which must fail that SRAM alone.
+CHECK_MBIST_FAULTS ?= 7:1 12:0
+
+check-mbist-netlist: $(CHECK_TOP_NETLIST)
+	scripts/mbist_netlist.sh $(CHECKS_OUT)/mbist $(CHECK_PART_NETLIST) $(CHECK_TOP_NETLIST) $(CHECK_MBIST_FAULTS)
+
 # ALL
-own-checks: check-scan-shift check-reset-x
+own-checks: check-scan-shift check-reset-x check-mbist-netlist
