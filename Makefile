@@ -138,6 +138,15 @@ check-clock: $(PART_VIEW_LIBS)
 	  grep -E '^(ok|FAIL|CHECK|Error)' $(PART_OUT)/check_clock_$$corner.log; \
 	done; exit $$status
 
+# Current density on every strap and via at 1.25 times the workload's power, from
+# the current files of the whole sign-off run on the final DEF.
+PART_SIGNOFF_OUT ?= build/signoff/subarray_corr_full
+
+check-current:
+	CHECK_DESIGN=$(PART_OUT)/6_final.def CHECK_CURRENTS=$(PART_SIGNOFF_OUT)/ir \
+	$(PNR_RUN) scripts/check_current_density.tcl > $(PART_OUT)/check_current.log 2>&1; \
+	status=$$?; grep -E '^(ok|FAIL|CHECK|Error|     )' $(PART_OUT)/check_current.log; exit $$status
+
 early-partition: $(PART_OUT)/3_place.odb
 	signoff run signoff/subarray_corr.toml --early $(PART_OUT)/3_place.def --out $(PART_OUT)/signoff_early -j 4
 
@@ -148,10 +157,17 @@ $(PART_OUT)/place.png: $(PART_OUT)/3_place.odb flow/subarray_corr/image.tcl
 	IMAGE_DEF=$(PART_OUT)/3_place.def IMAGE_PNG=$@ IMAGE_RESOLUTION=2.0 \
 	$(IMAGE_RUN) flow/subarray_corr/image.tcl > $(PART_OUT)/image.log 2>&1 || { tail -20 $(PART_OUT)/image.log; exit 1; }
 
-image: $(PART_OUT)/place.png
+$(PART_OUT)/route.png: $(PART_OUT)/6_final.odb flow/subarray_corr/image.tcl
+	IMAGE_DEF=$(PART_OUT)/6_final.def IMAGE_PNG=$@ IMAGE_RESOLUTION=2.0 \
+	$(IMAGE_RUN) flow/subarray_corr/image.tcl > $(PART_OUT)/image_route.log 2>&1 || { tail -20 $(PART_OUT)/image_route.log; exit 1; }
 
-# The committed picture is a reduced copy of the full one.
+image: $(PART_OUT)/place.png $(PART_OUT)/route.png
+
+# The committed pictures are reduced copies of the full ones.
 runs/subarray_corr_place.png: $(PART_OUT)/place.png
+	convert $< -resize 560x560 -colors 32 PNG8:$@
+
+runs/subarray_corr_route.png: $(PART_OUT)/route.png
 	convert $< -resize 560x560 -colors 32 PNG8:$@
 
 # EQUIVALENCE
