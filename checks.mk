@@ -20,7 +20,8 @@ $(CHECKS_OUT)/netlist/compass_acq.v: $(CHECK_TOP_DB) scripts/write_netlist.tcl
 	NETLIST_DB=$(CHECK_TOP_DB) NETLIST_OUT=$@ $(PNR_RUN) scripts/write_netlist.tcl > $(@D)/write.log 2>&1 \
 	    || { tail -5 $(@D)/write.log; exit 1; }
 
-.PHONY: own-checks check-scan-shift check-scan-partition check-scan-top check-reset-x check-mbist-netlist
+.PHONY: own-checks check-scan-shift check-scan-partition check-scan-top check-reset-x check-mbist-netlist \
+        check-flat-timing check-clock-budget check-ir-em
 
 # SCAN SHIFT
 check-scan-partition:
@@ -43,5 +44,52 @@ CHECK_MBIST_FAULTS ?= 7:1 12:0
 check-mbist-netlist: $(CHECK_TOP_NETLIST)
 	scripts/mbist_netlist.sh $(CHECKS_OUT)/mbist $(CHECK_PART_NETLIST) $(CHECK_TOP_NETLIST) $(CHECK_MBIST_FAULTS)
 
+# SIGN-OFF RUNS
+# Parasitics and supply currents come from each level's sign-off run. Until a
+# run has extracted its parasitics, its level is timed with wires estimated
+# from its latest database, and the output says so.
+CHECK_PART_SIGNOFF ?= build/signoff/subarray_corr
+CHECK_TOP_SIGNOFF ?= build/signoff/compass_acq
+CHECK_PART_DB ?= $(lastword $(sort $(wildcard $(CHECK_PART_DIR)/[0-9]_*.odb)))
+CHECK_TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+
+part_extracted = $(wildcard $(CHECK_PART_SIGNOFF)/parasitics/*.spef)
+top_extracted = $(wildcard $(CHECK_TOP_SIGNOFF)/parasitics/*.spef)
+CHECK_PART_PARASITICS ?= $(if $(part_extracted),$(CHECK_PART_SIGNOFF)/parasitics,$(CHECK_PART_DB))
+CHECK_TOP_PARASITICS ?= $(if $(top_extracted),$(CHECK_TOP_SIGNOFF)/parasitics,$(CHECK_TOP_DB))
+CHECK_PART_TIMED ?= $(if $(part_extracted),$(CHECK_PART_SIGNOFF)/layout/final.v,$(CHECK_PART_NETLIST))
+CHECK_TOP_TIMED ?= $(if $(top_extracted),$(CHECK_TOP_SIGNOFF)/layout/final.v,$(CHECK_TOP_NETLIST))
+
+# FLAT TIMING AND CLOCK TREE
+# One session per corner times both modes and measures the clock arrivals, which
+# the clock check holds to the insertion budgets.
+check-flat-timing: $(CHECK_TOP_NETLIST)
+	PNR_RUN="$(PNR_RUN)" scripts/flat_timing.sh $(CHECKS_OUT)/flat \
+	    $(CHECK_PART_TIMED) $(CHECK_PART_PARASITICS) $(CHECK_TOP_TIMED) $(CHECK_TOP_PARASITICS)
+
+# The clock check reads the logs of the flat timing session, which own-checks
+# has just run, so it does not run it again.
+CHECK_CLOCK_AFTER ?= check-flat-timing
+
+check-clock-budget: $(CHECK_CLOCK_AFTER)
+	python3 scripts/clock_budget.py $(CHECKS_OUT)/flat/slow.log $(CHECKS_OUT)/flat/fast.log
+
+# COMBINED IR DROP AND CURRENT DENSITY
+$(CHECKS_OUT)/power/%_shapes.csv: FORCE
+	@mkdir -p $(@D)
+	SHAPES_DB=$(if $(filter top,$*),$(CHECK_TOP_DB),$(CHECK_PART_DB)) SHAPES_CSV=$@ \
+	$(PNR_RUN) scripts/pg_shapes.tcl > $(@D)/$*_shapes.log 2>&1 || { tail -5 $(@D)/$*_shapes.log; exit 1; }
+
+check-ir-em: $(CHECKS_OUT)/power/partition_shapes.csv $(CHECKS_OUT)/power/top_shapes.csv
+	python3 scripts/ir_em.py --tech-lef $(CHECK_TECH_LEF) \
+	    --partition-ir $(CHECK_PART_SIGNOFF)/ir --partition-shapes $(CHECKS_OUT)/power/partition_shapes.csv \
+	    --top-ir $(CHECK_TOP_SIGNOFF)/ir --top-shapes $(CHECKS_OUT)/power/top_shapes.csv
+
 # ALL
-own-checks: check-scan-shift check-reset-x check-mbist-netlist
+# Every check runs, and the target fails if any of them failed.
+OWN_CHECKS = check-scan-partition check-scan-top check-reset-x check-mbist-netlist \
+             check-flat-timing check-clock-budget check-ir-em
+
+own-checks:
+	@failed=""; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check CHECK_CLOCK_AFTER= || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "OWN-CHECKS FAIL$$failed"; exit 1; fi; echo "OWN-CHECKS PASS"
