@@ -1,7 +1,7 @@
 # The project's own checks, beside sign-off. Each prints one PASS or FAIL line
 # and stops make on a failure. The netlists are the latest of each level by
 # default, and can be given on the command line, for example
-# make check-scan-shift CHECK_TOP_NETLIST=build/flow_top/6_final.v
+# make check-scan-shift CHECK_TOP_NETLIST=build/flow_top/9_final.v
 
 CHECKS_OUT ?= build/checks
 CHECK_PART_DIR ?= build/flow_part
