@@ -1,6 +1,7 @@
 include tools/flow.mk
 include flow/subarray_corr/config.mk
 -include flow/compass_acq/rules.mk
+include checks.mk
 
 PART_OUT   = build/flow_part
 SYNTH_OUT  = $(PART_OUT)/synth
@@ -182,3 +183,11 @@ equiv-partition: $(PART_OUT)/3_place_function.v
 	EQUIV_NETLIST=$(PART_OUT)/3_place_function.v EQUIV_HINTS=$(SYNTH_OUT)/hints \
 	EQUIV_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach macro,$(PART_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)" \
 	EQUIV_REMOVE_PORTS=scan_out EQUIV_CONSTANTS='{scan_en: 0}' $(EQUIV_RUN)
+
+# CONTINUOUS INTEGRATION
+# The test command of a landing: model, benches and mutants at both levels, the
+# N_LANES job, the partition through placement with its checks and the top's
+# placement with its early sign-off.
+.PHONY: ci
+ci:
+	scripts/ci.sh
