@@ -30,20 +30,24 @@ lassign [box_um u_subarray3] spine_x1
 # ring needs 15 um of TopMetal2; 40 um also carries the west and east sides' share
 # and fits the 100 um margin with both rails.
 # Spine: each half carries up to half a rail down TopMetal1 to loads spread along
-# 1,300 um, so the drop is I x 0.021 ohm/sq x 1300 / (2 W). Twenty straps of 20 um a
-# rail (W = 400 um) keep it to 11.4 mV and take 55% of the spine's TopMetal1, under
-# its 70% density limit with room for signals. Both rails have a strap within 12 um
-# of each spine edge, where the partitions' interface buffers crowd.
-# Straps: TopMetal2 pairs of 30 um at a 100 um pitch (60% of the layer) carry a
+# 1,300 um, so the drop is I x 0.021 ohm/sq x 1300 / (2 W). Twenty straps of 24 um a
+# rail (W = 480 um) keep it to 9.5 mV and take 66% of the spine's TopMetal1, which
+# leaves room for signals. Both rails have a strap within 12 um of each spine edge,
+# where the partitions' interface buffers crowd.
+# Straps: TopMetal2 pairs of 32 um at a 100 um pitch (64% of the layer) carry a
 # partition's 140 mA over thirteen straps a rail, 0.9 mV from both ends.
-# Pockets: TopMetal1 pairs of 10 um every 100 um join the pocket rails to the
-# TopMetal2 straps over the channel.
+# Pockets: TopMetal1 pairs of 10 um, spread at most 100 um apart from one end of
+# each pocket to the other, join the pocket rails to the TopMetal2 straps over the
+# channel.
+# A static analysis of the routed top put the largest share of the drop on the
+# spine's straps and on the ring between a tap and the spine's corners, so the
+# spine and the TopMetal2 straps were widened from 20 and 30 um.
 set ring_width 40.0
 set ring_spacing 5.0
 set ring_offset 10.0
-set spine_width 20.0
+set spine_width 24.0
 set spine_straps 20
-set strap_width 30.0
+set strap_width 32.0
 set strap_spacing 10.0
 set strap_pitch 100.0
 set pocket_width 10.0
@@ -87,11 +91,14 @@ foreach row [$block getRows] {
     if {[um [$box xMin]] > $core_x0 + 0.01 && [um [$box xMax]] < $core_x1 - 0.01} continue
     lappend pocket_x [list [um [$box xMin]] [um [$box xMax]]]
 }
+set pocket_inset 10.0
 foreach pocket [lsort -unique $pocket_x] {
     lassign $pocket x0 x1
+    set span [expr {$x1 - $x0 - 2 * $pocket_inset - 3 * $pocket_width}]
+    set count [expr {int(ceil($span / $strap_pitch)) + 1}]
     add_pdn_stripe -grid top -layer TopMetal1 -width $pocket_width -spacing $pocket_width \
-        -pitch $strap_pitch -offset [expr {$x0 - $core_x0 + 15.0}] \
-        -number_of_straps [expr {int(floor(($x1 - $x0 - 40.0) / $strap_pitch)) + 1}]
+        -pitch [expr {floor($span / ($count - 1) / 0.01) * 0.01}] -offset [expr {$x0 - $core_x0 + $pocket_inset}] \
+        -number_of_straps $count
 }
 
 # PARTITIONS
@@ -109,6 +116,45 @@ add_pdn_connect -grid rams -layers {Metal4 Metal5}
 add_pdn_connect -grid rams -layers {Metal5 TopMetal1}
 
 pdngen
+
+# The RAM grid stretches its Metal5 straps to the spine straps that overlap a RAM's
+# sides, and its vias there break TopVia1 cut rules at the straps' ends. The rows
+# end 10 um from a RAM, and the rails' via stacks to those spine straps break
+# Metal5 spacing against the stretched straps. So the Metal5 straps stop 1 um past
+# each RAM, and every via below TopMetal2 that reaches beyond that goes, with the
+# stacks' Metal5 fill. The RAMs keep the spine straps that cross them, and the
+# rails the stacks of the other straps along their rows.
+set lower_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+set removed 0
+foreach ram [list [$block findInst u_capture_ram0.u_macro] [$block findInst u_capture_ram1.u_macro]] {
+    set box [$ram getBBox]
+    set left [expr {[$box xMin] - $dbu}]
+    set right [expr {[$box xMax] + $dbu}]
+    set y0 [expr {[$box yMin] - 12 * $dbu}]
+    set y1 [expr {[$box yMax] + 12 * $dbu}]
+    foreach net_name {VDD VSS} {
+        foreach wire [[$block findNet $net_name] getSWires] {
+            foreach shape [$wire getWires] {
+                if {[$shape yMax] < $y0 || [$shape yMin] > $y1} continue
+                if {[$shape xMax] < $left - 13 * $dbu || [$shape xMin] > $right + 13 * $dbu} continue
+                if {[$shape xMin] >= $left && [$shape xMax] <= $right} continue
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} { set via [$shape getBlockVia] }
+                    if {[[$via getBottomLayer] getName] ni $lower_layers} continue
+                } elseif {[$shape getWireShapeType] ne "DRCFILL"} {
+                    if {[$shape getTechLayer] ne $metal5 || [$shape xMin] >= [$box xMax] || [$shape xMax] <= [$box xMin]} continue
+                    odb::dbSBox_create $wire $metal5 [expr {max([$shape xMin], $left)}] [$shape yMin] \
+                        [expr {min([$shape xMax], $right)}] [$shape yMax] STRIPE
+                }
+                odb::dbSBox_destroy $shape
+                incr removed
+            }
+        }
+    }
+}
+puts "grid shapes removed or cut back beside the RAMs: $removed"
 
 # TAPS
 # Six supply pins a rail on the ring's TopMetal2, at W/6, W/2 and 5W/6 of its north
