@@ -44,23 +44,22 @@ proc register_latency {corner} {
 # further up, so that they are clocked ahead of the mean. Port registers must stay
 # within 0.5 ns of the mean at every corner, and at the fast corner the outputs'
 # 0.305 ns of hold leaves 0.25 ns less a margin. The tap moves up the path from
-# the flops' leaf until the slow corner is at least 0.3 ns early.
+# the flops' leaf, and the buffer is sized down, until the slow corner lies in the
+# window below.
 set bsel_flops [lmap name {{u_fe_pocket.bsel_valid$_DFF_PP0_} {u_fe_pocket.bsel_beam[0]$_DFFE_PP0P_} {u_fe_pocket.bsel_beam[1]$_DFFE_PP0P_}} {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} { error "no fe_bsel launch flop $name" }
     set inst
 }]
-set bsel_early_min 0.30
-set bsel_early_slow_max 0.50
+set bsel_early {0.30 0.45}
 set bsel_early_fast_max 0.22
 set mean_slow [register_latency slow]
 set mean_fast [register_latency fast]
 set leaf_net [[[lindex $bsel_flops 0] findITerm CLK] getNet]
 
-set branch_master [[ord::get_db] findMaster sg13g2_buf_16]
 set branch_net [odb::dbNet_create $block fe_bsel_clk]
 $branch_net setSigType CLOCK
-set branch_buffer [odb::dbInst_create $block $branch_master fe_bsel_clkbuf]
+set branch_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] fe_bsel_clkbuf]
 [$branch_buffer findITerm X] connect $branch_net
 foreach flop $bsel_flops {
     set pin [$flop findITerm CLK]
@@ -75,21 +74,25 @@ while {!$placed} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
-    if {$driver eq ""} { error "fe_bsel branch: no tap on the path to the clock root is early enough" }
+    if {$driver eq ""} { error "fe_bsel branch: no tap on the path to the clock root fits" }
     set net [[$driver findITerm A] getNet]
     if {[llength [$net getITerms]] >= 8} continue
     [$branch_buffer findITerm A] disconnect
     [$branch_buffer findITerm A] connect $net
     $branch_buffer setLocation {*}[$driver getLocation]
     $branch_buffer setPlacementStatus PLACED
-    estimate_parasitics -placement
-    set early_slow [expr {$mean_slow - [arrival [[lindex $bsel_flops 0] getName]/CLK slow]}]
-    set early_fast [expr {$mean_fast - [arrival [[lindex $bsel_flops 0] getName]/CLK fast]}]
-    puts "fe_bsel tap [$net getName]: [format %.3f $early_slow] ns early at slow, [format %.3f $early_fast] ns at fast"
-    if {$early_slow >= $bsel_early_min} { set placed 1 }
-}
-if {$early_slow > $bsel_early_slow_max || $early_fast > $bsel_early_fast_max} {
-    error "fe_bsel branch is [format %.3f $early_slow] ns early at slow and [format %.3f $early_fast] ns at fast"
+    foreach size {16 8 4 2} {
+        $branch_buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_$size]
+        estimate_parasitics -placement
+        set early_slow [expr {$mean_slow - [arrival [[lindex $bsel_flops 0] getName]/CLK slow]}]
+        set early_fast [expr {$mean_fast - [arrival [[lindex $bsel_flops 0] getName]/CLK fast]}]
+        puts "fe_bsel tap [$net getName], buf_$size: [format %.3f $early_slow] ns early at slow, [format %.3f $early_fast] ns at fast"
+        if {$early_slow < [lindex $bsel_early 0]} break
+        if {$early_slow <= [lindex $bsel_early 1] && $early_fast <= $bsel_early_fast_max} {
+            set placed 1
+            break
+        }
+    }
 }
 connect_kit_supplies
 detailed_placement

@@ -19,7 +19,7 @@ TOP_RTL := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(
 TOP_ENV = FLOW_OUT=$(TOP_OUT) TOP_NETLIST=$(TOP_SYNTH_OUT)/synth.v TOP_SDC=$(TOP_SDC) \
           PART_LEF=$(TOP_PART_LEF) PART_LIB_SLOW=$(TOP_PART_SLOW) PART_LIB_FAST=$(TOP_PART_FAST)
 
-.PHONY: top-synth top-place top-cts top-image top-check-floorplan top-early clean-top
+.PHONY: top-synth top-place top-cts top-grt top-route top-final top-gds top-image top-check-floorplan top-early clean-top
 
 # SYNTHESIS
 $(TOP_SYNTH_OUT)/inputs.sha: FORCE
@@ -56,9 +56,30 @@ $(eval $(call top_stage,3_pdn,pdn,$(TOP_OUT)/2_pins.odb,,))
 $(eval $(call top_stage,4_scan,scan,$(TOP_OUT)/3_pdn.odb,,))
 $(eval $(call top_stage,5_place,place,$(TOP_OUT)/4_scan.odb,$(TOP_FLOW)/routing.tcl,))
 $(eval $(call top_stage,6_cts,cts,$(TOP_OUT)/5_place.odb,$(TOP_FLOW)/routing.tcl $(PNR_HOOKS)/cts.tcl,))
+$(eval $(call top_stage,7_grt,grt,$(TOP_OUT)/6_cts.odb,$(TOP_FLOW)/routing.tcl,))
+$(eval $(call top_stage,8_route,route,$(TOP_OUT)/7_grt.odb,,))
+$(eval $(call top_stage,9_final,finish,$(TOP_OUT)/8_route.odb,$(PNR_HOOKS)/finish.tcl,))
+
+# GDS
+# The final DEF with the drawn cells, the capture RAMs and the partition's routed
+# GDS, streamed by KLayout.
+TOP_PART_GDS   ?= build/flow_part/6_final.gds
+TOP_GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+$(TOP_OUT)/gds.sha: $(TOP_OUT)/9_final.odb FORCE
+	$(call content_stamp,$(TOP_OUT)/9_final.def $(TOP_PART_GDS) $(TOP_PART_LEF) $(TOP_FLOW)/gds.py,)
+
+$(TOP_OUT)/9_final.gds: $(TOP_OUT)/gds.sha
+	$(TOP_GDS_PYTHON) $(TOP_FLOW)/gds.py $(TOP_OUT)/9_final.def $@ compass_acq $(TOP_PART_LEF) $(TOP_PART_GDS) > $(TOP_OUT)/gds.log 2>&1 \
+	    || { tail -20 $(TOP_OUT)/gds.log; exit 1; }
+	@grep '^GDS' $(TOP_OUT)/gds.log
 
 top-place: $(TOP_OUT)/5_place.odb
 top-cts: $(TOP_OUT)/6_cts.odb
+top-grt: $(TOP_OUT)/7_grt.odb
+top-route: $(TOP_OUT)/8_route.odb
+top-final: $(TOP_OUT)/9_final.odb
+top-gds: $(TOP_OUT)/9_final.gds
 
 # CHECKS AND PICTURE
 top-check-floorplan: $(TOP_OUT)/5_place.odb
