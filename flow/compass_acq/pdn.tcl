@@ -30,10 +30,12 @@ lassign [box_um u_subarray3] spine_x1
 # ring needs 15 um of TopMetal2; 40 um also carries the west and east sides' share
 # and fits the 100 um margin with both rails.
 # Spine: each half carries up to half a rail down TopMetal1 to loads spread along
-# 1,300 um, so the drop is I x 0.021 ohm/sq x 1300 / (2 W). Twenty straps of 24 um a
-# rail (W = 480 um) keep it to 9.5 mV and take 66% of the spine's TopMetal1, which
-# leaves room for signals. Both rails have a strap within 12 um of each spine edge,
-# where the partitions' interface buffers crowd.
+# 1,300 um, so the drop is I x 0.021 ohm/sq x 1300 / (2 W). Twenty straps of 22 um a
+# rail (W = 440 um) keep it to 10.3 mV and take 61% of the spine's TopMetal1, which
+# leaves room for signals under the layer's 70% density. The outermost straps stand
+# 2 um inside the spine's edges, where the partitions' interface buffers crowd, so
+# that the 40 um of rows between a RAM and the spine's edge hold a strap of each
+# rail.
 # Straps: TopMetal2 pairs of 32 um at a 100 um pitch (64% of the layer) carry a
 # partition's 140 mA over thirteen straps a rail, 0.9 mV from both ends.
 # Pockets: TopMetal1 pairs of 10 um, spread at most 100 um apart from one end of
@@ -45,7 +47,7 @@ lassign [box_um u_subarray3] spine_x1
 set ring_width 40.0
 set ring_spacing 5.0
 set ring_offset 10.0
-set spine_width 24.0
+set spine_width 22.0
 set spine_straps 20
 set strap_width 32.0
 set strap_spacing 10.0
@@ -67,7 +69,7 @@ add_pdn_ring -grid top -layers {TopMetal2 TopMetal1} -widths $ring_width -spacin
     -core_offsets $ring_offset
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 
-set spine_edge [expr {$spine_width / 2 + 12.0}]
+set spine_edge [expr {$spine_width / 2 + 2.0}]
 set spine_step [expr {floor(($spine_x1 - $spine_x0 - 2 * $spine_edge) / (2 * $spine_straps - 1) / 0.01) * 0.01}]
 add_pdn_stripe -grid top -layer TopMetal1 -width $spine_width -spacing [expr {$spine_step - $spine_width}] \
     -pitch [expr {2 * $spine_step}] -offset [expr {$spine_x0 + $spine_edge - $core_x0}] \
@@ -118,33 +120,30 @@ add_pdn_connect -grid rams -layers {Metal5 TopMetal1}
 pdngen
 
 # The RAM grid stretches its Metal5 straps to the spine straps that overlap a RAM's
-# sides, and its vias there break TopVia1 cut rules at the straps' ends. The rows
-# end 10 um from a RAM, and the rails' via stacks to those spine straps break
-# Metal5 spacing against the stretched straps. So the Metal5 straps stop 1 um past
-# each RAM, and every via below TopMetal2 that reaches beyond that goes, with the
-# stacks' Metal5 fill. The RAMs keep the spine straps that cross them, and the
-# rails the stacks of the other straps along their rows.
-set lower_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+# sides, over the row ends 10 um away. There its vias to TopMetal1 break TopVia1
+# cut rules against the rails' via stacks, and the straps break Metal5 spacing
+# against the stacks' fill. So the straps stop 1 um past each RAM and their vias
+# beyond go. The RAMs keep the spine straps that cross them, and the rails keep
+# their stacks.
 set metal5 [[ord::get_db_tech] findLayer Metal5]
 set removed 0
 foreach ram [list [$block findInst u_capture_ram0.u_macro] [$block findInst u_capture_ram1.u_macro]] {
     set box [$ram getBBox]
     set left [expr {[$box xMin] - $dbu}]
     set right [expr {[$box xMax] + $dbu}]
-    set y0 [expr {[$box yMin] - 12 * $dbu}]
-    set y1 [expr {[$box yMax] + 12 * $dbu}]
     foreach net_name {VDD VSS} {
         foreach wire [[$block findNet $net_name] getSWires] {
             foreach shape [$wire getWires] {
-                if {[$shape yMax] < $y0 || [$shape yMin] > $y1} continue
+                if {[$shape yMax] < [$box yMin] || [$shape yMin] > [$box yMax]} continue
                 if {[$shape xMax] < $left - 13 * $dbu || [$shape xMin] > $right + 13 * $dbu} continue
                 if {[$shape xMin] >= $left && [$shape xMax] <= $right} continue
                 if {[$shape isVia]} {
                     set via [$shape getTechVia]
                     if {$via eq "NULL"} { set via [$shape getBlockVia] }
-                    if {[[$via getBottomLayer] getName] ni $lower_layers} continue
-                } elseif {[$shape getWireShapeType] ne "DRCFILL"} {
-                    if {[$shape getTechLayer] ne $metal5 || [$shape xMin] >= [$box xMax] || [$shape xMax] <= [$box xMin]} continue
+                    if {[$via getBottomLayer] ne $metal5 || [$shape getDY] < 1.5 * $dbu} continue
+                } else {
+                    if {[$shape getTechLayer] ne $metal5 || [$shape getWireShapeType] ne "STRIPE"} continue
+                    if {[$shape xMin] >= [$box xMax] || [$shape xMax] <= [$box xMin]} continue
                     odb::dbSBox_create $wire $metal5 [expr {max([$shape xMin], $left)}] [$shape yMin] \
                         [expr {min([$shape xMax], $right)}] [$shape yMax] STRIPE
                 }
