@@ -1,0 +1,1353 @@
+`timescale 1ns/1ps
+
+module compass_acq_tb;
+
+  // REGISTER MAP
+  localparam logic [7:0] ID          = 8'h00;
+  localparam logic [7:0] CTRL        = 8'h01;
+  localparam logic [7:0] LAG         = 8'h02;
+  localparam logic [7:0] SHIFT       = 8'h03;
+  localparam logic [7:0] THRESHOLD   = 8'h04;
+  localparam logic [7:0] ALPHA       = 8'h05;
+  localparam logic [7:0] CAP_DELAY   = 8'h06;
+  localparam logic [7:0] LOOP_GAIN   = 8'h07;
+  localparam logic [7:0] REPORT_DIV  = 8'h08;
+  localparam logic [7:0] STATUS      = 8'h09;
+  localparam logic [7:0] DET_IGNORED = 8'h0A;
+  localparam logic [7:0] DROP_DET    = 8'h0B;
+  localparam logic [7:0] DROP_LOOP   = 8'h0C;
+  localparam logic [7:0] CLIP_COUNT  = 8'h0D;
+  localparam logic [7:0] OVERRUN     = 8'h0E;
+  localparam logic [7:0] CLEAR       = 8'h0F;
+  localparam logic [7:0] COEFF0      = 8'h10;
+  localparam logic [7:0] PRE0        = 8'h18;
+  localparam logic [7:0] NCO_FREQ    = 8'h20;
+  localparam logic [7:0] NCO_RATE    = 8'h21;
+  localparam logic [7:0] CORR_COUNT0 = 8'h24;
+
+  localparam logic [31:0] ID_VALUE = 32'hC0A5_0002;
+  localparam logic [31:0] IDCODE   = 32'h1C0A_5001;
+
+  localparam logic [2:0] SEARCH_EN  = 3'b001;
+  localparam logic [2:0] CAPTURE_EN = 3'b010;
+  localparam logic [2:0] LOOP_EN    = 3'b100;
+
+  localparam logic [31:0] ST_ARMED     = 32'h0000_0004;
+  localparam logic [31:0] ST_CAPTURING = 32'h0000_0008;
+  localparam logic [31:0] ST_REFINING  = 32'h0000_0010;
+  localparam logic [31:0] ST_ALIGN_ERR = 32'h0000_0020;
+  localparam logic [31:0] ST_MBIST     = 32'h0000_01C0;
+
+  localparam logic [3:0] IR_IDCODE       = 4'b0001;
+  localparam logic [3:0] IR_BYPASS       = 4'b1111;
+  localparam logic [3:0] IR_MBIST_START  = 4'b1000;
+  localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
+
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_LOW    = 1;
+  localparam int READY_TOGGLE = 2;
+  localparam int READY_RANDOM = 3;
+
+  localparam int RECORD_DET  = 1;
+  localparam int RECORD_REF  = 2;
+  localparam int RECORD_LOOP = 3;
+
+  // RUN SETTINGS
+  string   test_name = "workload";
+  string   case_root = "tests/cases/compass_acq";
+  realtime clk_period = 7.1428;
+  realtime rp_period = 50.0;
+  realtime tck_period = 50.0;
+  realtime rp_phase = 13.0;
+  realtime tck_phase = 31.0;
+  bit      rp_locked = 1'b0;       // rp_clk made from clk, seven cycles per period
+  bit      tck_enable = 1'b1;
+  realtime watchdog_us = 4000.0;
+  int      errors = 0;
+
+  // CLOCKS AND RESETS
+  logic clk = 1'b0;
+  logic rp_clk = 1'b0;
+  logic tp_tck = 1'b0;
+  logic rst_n = 1'b1;
+  logic rp_rst_n = 1'b1;
+  logic tp_trst_n = 1'b1;
+
+  longint unsigned cycle = 0;
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // DUT
+  logic [23:0] fe_iq[4];
+  logic [1:0]  fe_beam[4];
+  logic        fe_valid[4];
+  logic        fe_bsel_valid;
+  logic [1:0]  fe_bsel_beam;
+  logic [63:0] dm_data;
+  logic        dm_valid;
+  logic        dm_ready;
+  logic        rp_req;
+  logic        rp_write;
+  logic [7:0]  rp_addr;
+  logic [31:0] rp_wdata;
+  logic        rp_ack;
+  logic [31:0] rp_rdata;
+  logic        tp_tms;
+  logic        tp_tdi;
+  logic        tp_tdo;
+  logic [29:0] tp_scan_out;
+
+  compass_acq dut (
+    .clk           (clk),
+    .rp_clk        (rp_clk),
+    .tp_tck        (tp_tck),
+    .rst_n         (rst_n),
+    .rp_rst_n      (rp_rst_n),
+    .tp_trst_n     (tp_trst_n),
+    .fe_sa0_iq     (fe_iq[0]),
+    .fe_sa0_beam   (fe_beam[0]),
+    .fe_sa0_valid  (fe_valid[0]),
+    .fe_sa1_iq     (fe_iq[1]),
+    .fe_sa1_beam   (fe_beam[1]),
+    .fe_sa1_valid  (fe_valid[1]),
+    .fe_sa2_iq     (fe_iq[2]),
+    .fe_sa2_beam   (fe_beam[2]),
+    .fe_sa2_valid  (fe_valid[2]),
+    .fe_sa3_iq     (fe_iq[3]),
+    .fe_sa3_beam   (fe_beam[3]),
+    .fe_sa3_valid  (fe_valid[3]),
+    .fe_bsel_valid (fe_bsel_valid),
+    .fe_bsel_beam  (fe_bsel_beam),
+    .dm_data       (dm_data),
+    .dm_valid      (dm_valid),
+    .dm_ready      (dm_ready),
+    .rp_req        (rp_req),
+    .rp_write      (rp_write),
+    .rp_addr       (rp_addr),
+    .rp_wdata      (rp_wdata),
+    .rp_ack        (rp_ack),
+    .rp_rdata      (rp_rdata),
+    .tp_tms        (tp_tms),
+    .tp_tdi        (tp_tdi),
+    .tp_tdo        (tp_tdo),
+    .tp_scan_en    (1'b0),
+    .tp_test_mode  (1'b0),
+    .tp_scan_in    (30'd0),
+    .tp_scan_out   (tp_scan_out)
+  );
+
+  rp_master u_rp (
+    .clk   (rp_clk),
+    .rst_n (rp_rst_n),
+    .req   (rp_req),
+    .write (rp_write),
+    .addr  (rp_addr),
+    .wdata (rp_wdata),
+    .ack   (rp_ack),
+    .rdata (rp_rdata)
+  );
+
+  jtag_driver u_jtag (
+    .tck    (tp_tck),
+    .trst_n (tp_trst_n),
+    .tms    (tp_tms),
+    .tdi    (tp_tdi),
+    .tdo    (tp_tdo)
+  );
+
+  dm_sink u_sink (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .data  (dm_data),
+    .valid (dm_valid),
+    .ready (dm_ready)
+  );
+
+  // ERROR REPORTING
+  task automatic fail(input string message);
+    $display("ERROR %0.1f ns: %s", $realtime, message);
+    errors++;
+  endtask
+
+  function automatic int total_errors();
+    return errors + u_rp.errors + u_jtag.errors + u_sink.errors;
+  endfunction
+
+  task automatic finish_bench();
+    int n = total_errors();
+    $display("cycles %0d, records %0d, beam selections %0d", cycle, u_sink.records.size(), bsel_log.size());
+    if (n == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d errors)", n);
+    $finish;
+  endtask
+
+  // FRONT-END DRIVER
+  // Samples queue up here and leave one per four cycles on all four buses together. With the queue
+  // empty and noise on, the driver makes its own samples, overlaid by a preamble on one beam.
+  logic [97:0] sample_queue[$];
+  int          presented = 0;             // queued samples presented so far
+  int          sample_gap = 4;
+  int          slot_wait = 0;
+  bit          noise_on = 1'b0;
+  int          noise_shift = 0;           // 0 for full scale
+  logic [1:0]  noise_beam = 2'd0;
+  int          beam_count[4];             // bench-made samples per beam
+  logic [31:0] noise_state[4] = '{32'h1234_5678, 32'h9ABC_DEF1, 32'h0F1E_2D3C, 32'h4B5A_6978};
+  bit          overlay_on = 1'b0;
+  int          overlay_beam = 2;
+  int          overlay_period = 256;
+  int          overlay_offset = 200;
+  int          overlay_first = 0;         // first bench-made sample of the beam that may hold a preamble
+  int          overlay_count = 0;         // preambles sent
+  logic [95:0] preamble[128];
+
+  function automatic logic [31:0] xorshift(input logic [31:0] s);
+    logic [31:0] x = s;
+    x ^= x << 13;
+    x ^= x >> 17;
+    x ^= x << 5;
+    return x;
+  endfunction
+
+  function automatic logic [11:0] noise_component(input logic [31:0] r, input int shift);
+    logic signed [11:0] v = r[11:0];
+    return v >>> shift;
+  endfunction
+
+  function automatic logic [97:0] noise_sample(input logic [1:0] beam);
+    logic [97:0] s;
+    s[97:96] = beam;
+    for (int k = 0; k < 4; k++) begin
+      noise_state[k] = xorshift(noise_state[k]);
+      s[24*k +: 24] = {noise_component(noise_state[k], noise_shift),
+                       noise_component(noise_state[k] >> 16, noise_shift)};
+    end
+    return s;
+  endfunction
+
+  logic        next_valid = 1'b0;
+  logic [97:0] next_sample = '0;
+
+  always @(posedge clk) begin
+    logic [97:0] s;
+    bit          send;
+    send = 1'b0;
+    if (slot_wait > 0) begin
+      slot_wait <= slot_wait - 1;
+    end
+    else if (sample_queue.size() > 0) begin
+      s = sample_queue.pop_front();
+      send = 1'b1;
+      presented <= presented + 1;
+    end
+    else if (noise_on) begin
+      int n;
+      n = beam_count[noise_beam];
+      s = noise_sample(noise_beam);
+      if (overlay_on && noise_beam == overlay_beam && n >= overlay_first
+          && (n - overlay_offset) % overlay_period < 128 && n >= overlay_offset) begin
+        s[95:0] = preamble[(n - overlay_offset) % overlay_period];
+        if ((n - overlay_offset) % overlay_period == 127) overlay_count <= overlay_count + 1;
+      end
+      beam_count[noise_beam] <= n + 1;
+      noise_beam <= noise_beam + 2'd1;
+      send = 1'b1;
+    end
+    next_valid <= send;
+    if (send) begin
+      next_sample <= s;
+      slot_wait <= sample_gap - 1;
+    end
+  end
+
+  // Bench outputs change on the falling edge, clear of the block's sampling.
+  always @(negedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      fe_valid[k] <= next_valid;
+      fe_beam[k] <= next_sample[97:96];
+      fe_iq[k] <= next_sample[24*k +: 24];
+    end
+  end
+
+  initial begin
+    for (int k = 0; k < 4; k++) begin
+      fe_valid[k] = 1'b0;
+      fe_beam[k] = 2'd0;
+      fe_iq[k] = 24'd0;
+      beam_count[k] = 0;
+    end
+  end
+
+  task automatic wait_cycles(input int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  task automatic wait_queue_empty();
+    while (sample_queue.size() > 0 || slot_wait > 0) @(posedge clk);
+  endtask
+
+  // BEAM-SELECT MONITOR
+  logic [1:0] bsel_log[$];
+  logic [1:0] bsel_last = 2'd0;
+  int         settled = 0;                 // clk cycles since rst_n was released
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settled <= 0;
+      bsel_last <= 2'd0;
+    end
+    else begin
+      settled <= settled + 1;
+      if (settled > 4) begin
+        if ($isunknown({fe_bsel_valid, fe_bsel_beam, dm_valid})) fail("unknown level on fe_bsel or dm_valid");
+        if (fe_bsel_valid === 1'b1) begin
+          bsel_log.push_back(fe_bsel_beam);
+          bsel_last <= fe_bsel_beam;
+        end
+        else if (fe_bsel_beam !== bsel_last) begin
+          fail($sformatf("fe_bsel_beam moved to %0d without fe_bsel_valid", fe_bsel_beam));
+          bsel_last <= fe_bsel_beam;
+        end
+      end
+    end
+  end
+
+  // RESET PULSES
+  // The resets start high and the clocks run for a few periods before they assert, so that every
+  // reset synchronizer output rises first and its assertion is an edge for every asynchronous reset,
+  // including flops behind a gated clock that never ticks in reset.
+  task automatic reset_all();
+    #(170.0);
+    rst_n = 1'b0;
+    rp_rst_n = 1'b0;
+    tp_trst_n = 1'b0;
+    #(200.0);
+    rst_n = 1'b1;
+    #(37.0);
+    rp_rst_n = 1'b1;
+    #(19.0);
+    tp_trst_n = 1'b1;
+    wait_cycles(8);
+    repeat (3) @(posedge rp_clk);
+    u_jtag.idle(2);
+  endtask
+
+  // REGISTER SHORTHANDS
+  task automatic reg_write(input logic [7:0] a, input logic [31:0] d);
+    u_rp.write_reg(a, d);
+  endtask
+
+  task automatic reg_read(input logic [7:0] a, output logic [31:0] d);
+    u_rp.read_reg(a, d);
+  endtask
+
+  task automatic reg_check(input logic [7:0] a, input logic [31:0] expected, input string what);
+    logic [31:0] d;
+    u_rp.read_reg(a, d);
+    if (d !== expected) fail($sformatf("%s: register 0x%02h reads 0x%08h, expected 0x%08h", what, a, d, expected));
+  endtask
+
+  task automatic reg_check_masked(input logic [7:0] a, input logic [31:0] mask, input logic [31:0] expected,
+                                  input string what);
+    logic [31:0] d;
+    u_rp.read_reg(a, d);
+    if ((d & mask) !== (expected & mask))
+      fail($sformatf("%s: register 0x%02h reads 0x%08h, expected 0x%08h under mask 0x%08h", what, a, d, expected,
+                     mask));
+  endtask
+
+  task automatic reg_check_range(input logic [7:0] a, input int width, input longint lo, input longint hi,
+                                 input string what);
+    logic [31:0] d;
+    longint      v;
+    u_rp.read_reg(a, d);
+    v = width == 32 ? longint'($signed(d)) : longint'($signed(d << (32 - width))) >>> (32 - width);
+    if ($isunknown(d) || v < lo || v > hi)
+      fail($sformatf("%s: register 0x%02h reads %0d, expected %0d..%0d", what, a, v, lo, hi));
+  endtask
+
+  // TAP SHORTHANDS
+  task automatic tap_ir(input logic [3:0] code);
+    logic [3:0] unused;
+    u_jtag.shift_ir(code, unused);
+  endtask
+
+  task automatic tap_status(output logic [15:0] status);
+    logic [63:0] out;
+    tap_ir(IR_MBIST_STATUS);
+    u_jtag.shift_dr(16, 64'd0, out);
+    status = out[15:0];
+  endtask
+
+  // Loads MBIST_START into the IR so that a later start costs only a DR scan.
+  task automatic mbist_arm();
+    tap_ir(IR_MBIST_START);
+  endtask
+
+  task automatic mbist_go();
+    logic [63:0] unused;
+    u_jtag.shift_dr(1, 64'd1, unused);
+  endtask
+
+  // Polls MBIST_STATUS until the run is done and checks that all 14 memories passed. Done is sticky
+  // from the last run, so the run must also have been seen busy.
+  task automatic mbist_wait(input string what, input bit expect_pass, input bit busy_seen = 1'b0);
+    logic [15:0] status;
+    int          polls = 0;
+    tap_ir(IR_MBIST_STATUS);
+    forever begin
+      logic [63:0] out;
+      u_jtag.shift_dr(16, 64'd0, out);
+      status = out[15:0];
+      if (status[1]) busy_seen = 1'b1;
+      if (status[0] && !status[1]) break;
+      polls++;
+      if (polls == 400) begin
+        fail($sformatf("%s: memory test not done after %0d status reads (0x%04h)", what, polls, status));
+        return;
+      end
+    end
+    if (!busy_seen) fail($sformatf("%s: memory test never seen busy", what));
+    if (expect_pass && status[15:2] !== 14'd0)
+      fail($sformatf("%s: memory test failed, MBIST_STATUS 0x%04h", what, status));
+    $display("%s: memory test done after %0d status reads, MBIST_STATUS 0x%04h", what, polls, status);
+  endtask
+
+  task automatic mbist_run(input string what);
+    mbist_arm();
+    mbist_go();
+    mbist_wait(what, 1'b1);
+  endtask
+
+  // RECORD HELPERS
+  function automatic string record_text(input logic [63:0] r);
+    case (r[63:60])
+      RECORD_DET:  return $sformatf("DET beam %0d P 0x%08h n_peak %0d", r[59:58], {r[47:24], r[23:16]}, r[15:0]);
+      RECORD_REF:  return $sformatf("REF beam %0d f_est %0d S %0d", r[59:58], $signed(r[47:24]), $signed(r[15:0]));
+      RECORD_LOOP: return $sformatf("LOOP beam %0d freq %0d rate %0d", r[59:58], $signed(r[47:24]),
+                                    $signed(r[23:0]));
+      default:     return $sformatf("unknown record 0x%016h", r);
+    endcase
+  endfunction
+
+  function automatic int count_type(input int first, input int kind);
+    int n = 0;
+    for (int i = first; i < u_sink.records.size(); i++) if (u_sink.records[i][63:60] == kind) n++;
+    return n;
+  endfunction
+
+  task automatic wait_records(input int count, input int timeout, input string what);
+    int n = 0;
+    while (u_sink.records.size() < count) begin
+      @(posedge clk);
+      n++;
+      if (n == timeout) begin
+        fail($sformatf("%s: %0d records after %0d cycles, expected %0d", what, u_sink.records.size(), n, count));
+        return;
+      end
+    end
+  endtask
+
+  // CASE FILES
+  // A case folder holds samples.hex, actions.hex, records.hex, bsel.hex and params.hex, each with its
+  // entry count first. They are written by tests/gen_top_cases.py from the reference model.
+  localparam int MAX_SAMPLES = 40000;
+  localparam int MAX_ACTIONS = 1024;
+  localparam int MAX_RECORDS = 256;
+
+  logic [99:0]  case_samples[MAX_SAMPLES + 1];
+  logic [159:0] case_actions[MAX_ACTIONS + 1];
+  logic [127:0] case_records[MAX_RECORDS + 1];
+  logic [7:0]   case_bsel[MAX_RECORDS + 1];
+  logic [31:0]  case_params[64];
+  logic [95:0]  case_preamble[129];
+  int           n_samples;
+  int           n_actions;
+  int           n_records;
+  int           n_bsel;
+
+  task automatic load_case(input string name);
+    string dir = {case_root, "/", name};
+    $readmemh({dir, "/samples.hex"}, case_samples);
+    $readmemh({dir, "/actions.hex"}, case_actions);
+    $readmemh({dir, "/records.hex"}, case_records);
+    $readmemh({dir, "/bsel.hex"}, case_bsel);
+    $readmemh({dir, "/params.hex"}, case_params);
+    $readmemh({dir, "/preamble.hex"}, case_preamble);
+    n_samples = int'(case_samples[0]);
+    n_actions = int'(case_actions[0]);
+    n_records = int'(case_records[0]);
+    n_bsel = int'(case_bsel[0]);
+    if ($isunknown(case_params[0]) || n_samples > MAX_SAMPLES || n_actions > MAX_ACTIONS
+        || n_records > MAX_RECORDS || n_bsel > MAX_RECORDS || int'(case_preamble[0]) != 128)
+      fail($sformatf("case %s: files missing or too long", name));
+    for (int i = 0; i < 128; i++) preamble[i] = case_preamble[i + 1];
+    $display("case %s: %0d samples, %0d actions, %0d records, %0d beam selections", name, n_samples, n_actions,
+             n_records, n_bsel);
+  endtask
+
+  function automatic logic [31:0] param(input int index);
+    return case_params[index + 1];
+  endfunction
+
+  // RECORD COMPARISON
+  int records_base = 0;                      // sink records before the case started
+  int bsel_base = 0;
+
+  task automatic compare_records(input int count, input string what);
+    for (int i = 0; i < count; i++) begin
+      logic [63:0] mask = case_records[i + 1][127:64];
+      logic [63:0] expected = case_records[i + 1][63:0];
+      logic [63:0] seen;
+      if (records_base + i >= u_sink.records.size()) begin
+        fail($sformatf("%s: record %0d missing, expected %s", what, i, record_text(expected)));
+        continue;
+      end
+      seen = u_sink.records[records_base + i];
+      if ((seen & mask) !== (expected & mask))
+        fail($sformatf("%s: record %0d is %s, expected %s", what, i, record_text(seen), record_text(expected)));
+    end
+  endtask
+
+  task automatic compare_bsel(input int count, input string what);
+    for (int i = 0; i < count; i++) begin
+      if (bsel_base + i >= bsel_log.size()) begin
+        fail($sformatf("%s: beam selection %0d missing, expected beam %0d", what, i, case_bsel[i + 1]));
+        continue;
+      end
+      if (bsel_log[bsel_base + i] !== case_bsel[i + 1][1:0])
+        fail($sformatf("%s: beam selection %0d is beam %0d, expected %0d", what, i, bsel_log[bsel_base + i],
+                       case_bsel[i + 1]));
+    end
+  endtask
+
+  // Records from first on must be the first ones of the count expected from there, and with
+  // count_drops DROP_DET must account for the others.
+  int prefix_from = -1;
+
+  task automatic check_prefix(input int first, input int count, input bit count_drops, input string what);
+    int          seen = u_sink.records.size() - records_base - first;
+    logic [31:0] drops;
+    prefix_from = first;
+    if (seen < 1 || seen > count) fail($sformatf("%s: %0d records, expected 1 to %0d", what, seen, count));
+    for (int i = 0; i < seen && i < count; i++) begin
+      logic [63:0] mask = case_records[first + i + 1][127:64];
+      logic [63:0] expected = case_records[first + i + 1][63:0];
+      logic [63:0] r = u_sink.records[records_base + first + i];
+      if ((r & mask) !== (expected & mask))
+        fail($sformatf("%s: record %0d is %s, expected %s", what, first + i, record_text(r), record_text(expected)));
+    end
+    if (count_drops) begin
+      reg_read(DROP_DET, drops);
+      $display("%s: %0d of %0d DET records sent, DROP_DET %0d", what, seen, count, drops);
+      if (drops == 0 || int'(drops) + seen != count)
+        fail($sformatf("%s: DROP_DET %0d with %0d of %0d DET records sent", what, drops, seen, count));
+    end
+  endtask
+
+  // Checks one field of a record against a range, for values that the model gives only within a tolerance.
+  task automatic check_record_field(input int index, input int field, input int lo, input int hi, input string what);
+    logic [63:0] r;
+    longint      v;
+    if (records_base + index >= u_sink.records.size()) begin
+      fail($sformatf("%s: record %0d missing for a field check", what, index));
+      return;
+    end
+    r = u_sink.records[records_base + index];
+    case (field)
+      0: v = r[63:60];
+      1: v = r[59:58];
+      2: v = {r[47:24], r[23:16]};
+      3: v = r[15:0];
+      4: v = $signed(r[47:24]);
+      5: v = $signed(r[15:0]);
+      default: v = 0;
+    endcase
+    if (v < lo || v > hi)
+      fail($sformatf("%s: record %0d (%s) field %0d is %0d, expected %0d..%0d", what, index, record_text(r), field,
+                     v, lo, hi));
+  endtask
+
+  // SCRIPT PLAYER
+  // Samples and actions run side by side. An action waits until its sample index has been presented. A
+  // drained action also stops the samples there and lets the pipeline empty first, so that the model's
+  // sample boundary holds. The others run while samples keep flowing.
+  localparam int OP_WRITE   = 1;
+  localparam int OP_READ    = 2;
+  localparam int OP_RANGE   = 3;
+  localparam int OP_RECORDS = 4;
+  localparam int OP_FIELD   = 5;
+  localparam int OP_RESET   = 6;
+  localparam int OP_READY   = 7;
+  localparam int OP_POLL    = 8;
+  localparam int OP_ARM     = 9;
+  localparam int OP_MBIST   = 10;
+  localparam int OP_IDLE    = 11;
+  localparam int OP_BSEL    = 12;
+  localparam int OP_NOTE    = 13;
+  localparam int OP_PREFIX  = 14;
+
+  localparam int DRAIN_CYCLES = 256;
+
+  int gate = 0;
+  int pushed = 0;
+
+  task automatic push_samples();
+    for (int i = 0; i < n_samples; i++) begin
+      while (i >= gate || sample_queue.size() >= 4) @(posedge clk);
+      sample_queue.push_back(case_samples[i + 1][97:0]);
+      pushed = i + 1;
+    end
+  endtask
+
+  function automatic int next_gate(input int from);
+    for (int j = from; j < n_actions; j++)
+      if (case_actions[j + 1][112]) return int'(case_actions[j + 1][159:128]);
+    return n_samples;
+  endfunction
+
+  // Resets the clk domain in mid-traffic. Bench noise keeps the buses busy through the reset and stops
+  // before the release, so that no sample meets the release of the reset synchronizer.
+  task automatic pulse_rst_n(input int cycles);
+    bit keep_noise = noise_on;
+    #(clk_period * 0.37);
+    rst_n = 1'b0;
+    noise_on = 1'b1;
+    wait_cycles(cycles);
+    noise_on = keep_noise;
+    wait_cycles(8);
+    #(clk_period * 0.21);
+    rst_n = 1'b1;
+    wait_cycles(12);
+  endtask
+
+  task automatic run_actions(input string what);
+    for (int j = 0; j < n_actions; j++) begin
+      logic [159:0] a = case_actions[j + 1];
+      int           at = int'(a[159:128]);
+      int           op = int'(a[127:120]);
+      bit           drain = a[112];
+      int           index = int'(a[111:96]);
+      logic [31:0]  a0 = a[95:64];
+      logic [31:0]  a1 = a[63:32];
+      logic [31:0]  a2 = a[31:0];
+      string        where = $sformatf("%s action %0d at sample %0d", what, j, at);
+      gate = drain ? at : next_gate(j + 1);
+      while (presented < at) @(posedge clk);
+      if (drain) begin
+        wait_queue_empty();
+        if (op != OP_RESET) wait_cycles(DRAIN_CYCLES);
+      end
+      case (op)
+        OP_WRITE:   reg_write(a0[7:0], a2);
+        OP_READ:    reg_check_masked(a0[7:0], a1, a2, where);
+        OP_RANGE:   reg_check_range(a0[7:0], index == 0 ? 32 : index, longint'($signed(a1)), longint'($signed(a2)),
+                                    where);
+        OP_RECORDS: begin
+          wait_records(records_base + int'(a2), int'(a1), where);
+          compare_records(int'(a2), where);
+        end
+        OP_FIELD:   check_record_field(index, int'(a0), int'($signed(a1)), int'($signed(a2)), where);
+        OP_RESET:   pulse_rst_n(int'(a2));
+        OP_READY:   u_sink.set_mode(int'(a2));
+        OP_POLL: begin
+          logic [31:0] d;
+          int          polls = 0;
+          forever begin
+            reg_read(a0[7:0], d);
+            if ((d & a1) == a2) break;
+            polls++;
+            if (polls == index) begin
+              fail($sformatf("%s: register 0x%02h never reached 0x%08h under mask 0x%08h (last 0x%08h)", where, a0,
+                             a2, a1, d));
+              break;
+            end
+          end
+        end
+        OP_ARM:     mbist_arm();
+        OP_MBIST: begin
+          mbist_go();
+          mbist_wait(where, 1'b1);
+        end
+        OP_IDLE:    wait_cycles(int'(a2));
+        OP_BSEL:    compare_bsel(int'(a2), where);
+        OP_NOTE:    $display("%s: step %0d", what, a2);
+        OP_PREFIX:  check_prefix(int'(a1), int'(a2), index == 1, where);
+        default:    fail($sformatf("%s: unknown operation %0d", where, op));
+      endcase
+      if (drain) gate = next_gate(j + 1);
+    end
+    gate = n_samples;
+  endtask
+
+  task automatic run_case(input string name);
+    prefix_from = -1;
+    records_base = u_sink.records.size();
+    bsel_base = bsel_log.size();
+    load_case(name);
+    presented = 0;
+    pushed = 0;
+    gate = next_gate(0);
+    fork
+      push_samples();
+      run_actions(name);
+    join
+    wait_queue_empty();
+    wait_cycles(DRAIN_CYCLES);
+    compare_records(prefix_from < 0 ? n_records : prefix_from, {name, " end"});
+    compare_bsel(n_bsel, {name, " end"});
+    if (prefix_from < 0 ? u_sink.records.size() - records_base != n_records
+                        : u_sink.records.size() - records_base > n_records) begin
+      fail($sformatf("%s: %0d records in all, expected %0d", name, u_sink.records.size() - records_base,
+                     n_records));
+      for (int i = records_base; i < u_sink.records.size(); i++) $display("  record %0d: %s", i - records_base,
+                                                                          record_text(u_sink.records[i]));
+    end
+    if (bsel_log.size() - bsel_base != n_bsel)
+      fail($sformatf("%s: %0d beam selections in all, expected %0d", name, bsel_log.size() - bsel_base, n_bsel));
+  endtask
+
+  // COMMON END CHECKS
+  task automatic check_clean(input string what);
+    reg_check(OVERRUN, 32'd0, {what, ": OVERRUN"});
+    reg_check_masked(STATUS, ST_ALIGN_ERR, 32'd0, {what, ": STATUS.ALIGN_ERR"});
+  endtask
+
+  // Sets up the bench-made traffic of a case (noise level, preamble beam, framing) from its parameters.
+  task automatic setup_noise_from_params();
+    noise_shift = int'(param(0));
+    overlay_beam = int'(param(1));
+    overlay_period = int'(param(2));
+    overlay_offset = int'(param(3));
+  endtask
+
+  task automatic write_setup(input string what);
+    // The setup actions of an SV-driven case are plain register writes.
+    for (int j = 0; j < n_actions; j++) begin
+      logic [159:0] a = case_actions[j + 1];
+      if (int'(a[127:120]) == OP_WRITE) reg_write(a[71:64], a[31:0]);
+      else fail($sformatf("%s: setup action %0d is not a write", what, j));
+    end
+  endtask
+
+  // REGISTER DEFAULTS AND FIELDS
+  task automatic test_registers();
+    logic [7:0] unlisted[6] = '{8'h22, 8'h23, 8'h28, 8'h3F, 8'h80, 8'hFF};
+
+    reg_check(ID, ID_VALUE, "ID");
+    reg_check(CTRL, 32'h0, "CTRL reset");
+    reg_check(LAG, 32'd16, "LAG reset");
+    reg_check(SHIFT, 32'd8, "SHIFT reset");
+    reg_check(THRESHOLD, 32'h40, "THRESHOLD reset");
+    reg_check(ALPHA, 32'd6, "ALPHA reset");
+    reg_check(CAP_DELAY, 32'h1000, "CAP_DELAY reset");
+    reg_check(LOOP_GAIN, 32'h0E08, "LOOP_GAIN reset");
+    reg_check(REPORT_DIV, 32'd16, "REPORT_DIV reset");
+    reg_check(STATUS, 32'h0, "STATUS reset");
+    for (int a = DET_IGNORED; a <= OVERRUN; a++) reg_check(a, 32'h0, "counter reset");
+    for (int i = 0; i < 8; i++) reg_check(COEFF0 + i, 32'h0, "COEFF reset");
+    for (int i = 0; i < 8; i++) reg_check(PRE0 + i, 32'h0, "PRE reset");
+    reg_check(NCO_FREQ, 32'h0, "NCO_FREQ reset");
+    reg_check(NCO_RATE, 32'h0, "NCO_RATE reset");
+    for (int b = 0; b < 4; b++) reg_check(CORR_COUNT0 + b, 32'h0, "CORR_COUNT reset");
+    foreach (unlisted[i]) reg_check(unlisted[i], 32'h0, "unlisted address");
+
+    // field widths
+    reg_write(CTRL, 32'hFFFF_FFFF);
+    reg_check(CTRL, 32'h7, "CTRL field");
+    reg_write(CTRL, 32'h0);
+    reg_write(SHIFT, 32'hFFFF_FFFF);
+    reg_check(SHIFT, 32'h1F, "SHIFT field");
+    reg_write(THRESHOLD, 32'hFFFF_FFFF);
+    reg_check(THRESHOLD, 32'hFF, "THRESHOLD field");
+    reg_write(ALPHA, 32'hFFFF_FFFF);
+    reg_check(ALPHA, 32'hF, "ALPHA field");
+    reg_write(CAP_DELAY, 32'hFFFF_FFFF);
+    reg_check(CAP_DELAY, 32'hFFFF, "CAP_DELAY field");
+    reg_write(LOOP_GAIN, 32'hFFFF_FFFF);
+    reg_check(LOOP_GAIN, 32'h1F1F, "LOOP_GAIN fields");
+    reg_write(REPORT_DIV, 32'hFFFF_FFFF);
+    reg_check(REPORT_DIV, 32'hFF, "REPORT_DIV field");
+    for (int i = 0; i < 8; i++) reg_write(COEFF0 + i, 32'h9E37_79B9 * (i + 1));
+    for (int i = 0; i < 8; i++) reg_write(PRE0 + i, 32'h7F4A_7C15 * (i + 3));
+    for (int i = 0; i < 8; i++) reg_check(COEFF0 + i, 32'h9E37_79B9 * (i + 1), "COEFF word");
+    for (int i = 0; i < 8; i++) reg_check(PRE0 + i, 32'h7F4A_7C15 * (i + 3), "PRE word");
+    reg_write(NCO_FREQ, 32'hFFAB_CDEF);
+    reg_check(NCO_FREQ, 32'hABCDEF, "NCO_FREQ field");
+    reg_write(NCO_FREQ, 32'h0);
+    reg_write(NCO_RATE, 32'h0012_3456);
+    reg_check(NCO_RATE, 32'h123456, "NCO_RATE field");
+    reg_write(NCO_RATE, 32'h0);
+    reg_write(NCO_FREQ, 32'h0);
+    reg_check(NCO_FREQ, 32'h0, "NCO_FREQ reload");
+
+    // lag limits
+    reg_write(LAG, 32'd64);
+    reg_check(LAG, 32'd64, "LAG 64");
+    reg_write(LAG, 32'd1);
+    reg_check(LAG, 32'd1, "LAG 1");
+    reg_write(LAG, 32'd0);
+    reg_check(LAG, 32'd1, "LAG write of 0 ignored");
+    reg_write(LAG, 32'd65);
+    reg_check(LAG, 32'd1, "LAG write of 65 ignored");
+    reg_write(LAG, 32'd127);
+    reg_check(LAG, 32'd1, "LAG write of 127 ignored");
+
+    // read-only and unlisted addresses
+    reg_write(ID, 32'h0);
+    reg_check(ID, ID_VALUE, "ID after a write");
+    reg_write(STATUS, 32'hFFFF_FFFF);
+    reg_check(STATUS, 32'h0, "STATUS after a write");
+    for (int a = DET_IGNORED; a <= OVERRUN; a++) begin
+      reg_write(a, 32'hFFFF);
+      reg_check(a, 32'h0, "counter after a write");
+    end
+    reg_write(CORR_COUNT0, 32'h1234);
+    reg_check(CORR_COUNT0, 32'h0, "CORR_COUNT after a write");
+    foreach (unlisted[i]) begin
+      reg_write(unlisted[i], 32'hFFFF_FFFF);
+      reg_check(unlisted[i], 32'h0, "unlisted address after a write");
+    end
+
+    // restore
+    reg_write(LAG, 32'd16);
+    reg_write(SHIFT, 32'd8);
+    reg_write(THRESHOLD, 32'h40);
+    reg_write(ALPHA, 32'd6);
+    reg_write(CAP_DELAY, 32'h1000);
+    reg_write(LOOP_GAIN, 32'h0E08);
+    reg_write(REPORT_DIV, 32'd16);
+    for (int i = 0; i < 8; i++) reg_write(COEFF0 + i, 32'h0);
+    for (int i = 0; i < 8; i++) reg_write(PRE0 + i, 32'h0);
+  endtask
+
+  // TAP AND REGISTERS
+  task automatic test_tap();
+    logic [63:0] out;
+    logic [15:0] status;
+    logic [3:0]  bypass_codes[4] = '{IR_BYPASS, 4'b0000, 4'b0101, 4'b1110};
+
+    // IDCODE is selected by the reset
+    u_jtag.idle(2);
+    u_jtag.shift_dr(32, 64'd0, out);
+    if (out[31:0] !== IDCODE) fail($sformatf("IDCODE after tp_trst_n is 0x%08h", out[31:0]));
+    tap_ir(IR_IDCODE);
+    u_jtag.shift_dr(64, 64'h0000_0000_A5C3_5A3C, out);
+    if (out[31:0] !== IDCODE) fail($sformatf("IDCODE after an IR scan is 0x%08h", out[31:0]));
+    if (out[63:32] !== 32'hA5C3_5A3C) fail($sformatf("IDCODE register passes 0x%08h, expected 0xA5C35A3C", out[63:32]));
+
+    // BYPASS and the codes that select it
+    foreach (bypass_codes[i]) begin
+      logic [3:0] code = bypass_codes[i];
+      tap_ir(code);
+      u_jtag.shift_dr(9, 64'h0B2, out);
+      if (out[8:0] !== {8'hB2, 1'b0}) fail($sformatf("IR %04b: bypass returns 0x%03h, expected 0x164", code, out[8:0]));
+    end
+
+    // test-logic reset through TMS
+    u_jtag.reset_tap();
+    u_jtag.shift_dr(32, 64'd0, out);
+    if (out[31:0] !== IDCODE) fail($sformatf("IDCODE after a TMS reset is 0x%08h", out[31:0]));
+
+    test_registers();
+
+    // memory test on an idle block
+    tap_status(status);
+    if (status !== 16'h0000) fail($sformatf("MBIST_STATUS before any run is 0x%04h", status));
+    mbist_run("idle memory test");
+    tap_status(status);
+    if (status !== 16'h0001) fail($sformatf("MBIST_STATUS after a passing run is 0x%04h", status));
+    reg_check(STATUS, 32'h80, "STATUS after a passing memory test");
+
+    // an Update-DR of 0 starts nothing
+    mbist_arm();
+    u_jtag.shift_dr(1, 64'd0, out);
+    u_jtag.idle(20);
+    tap_status(status);
+    if (status !== 16'h0001) fail($sformatf("MBIST_STATUS after a start of 0 is 0x%04h", status));
+
+    // tp_trst_n selects IDCODE again
+    tap_ir(IR_BYPASS);
+    #(7.0);
+    tp_trst_n = 1'b0;
+    #(60.0);
+    tp_trst_n = 1'b1;
+    u_jtag.leave_reset();
+    u_jtag.shift_dr(32, 64'd0, out);
+    if (out[31:0] !== IDCODE) fail($sformatf("IDCODE after tp_trst_n in BYPASS is 0x%08h", out[31:0]));
+    check_clean("tap");
+  endtask
+
+  // RESETS OF ONE DOMAIN ALONE
+  // Register port phases: 0 request up before the acknowledge, 1 acknowledge up before the master has seen
+  // it, 2 request down with the acknowledge still up.
+  function automatic string reset_name(input int which);
+    string names[3] = '{"rst_n", "rp_rst_n", "tp_trst_n"};
+    return names[which];
+  endfunction
+
+  task automatic pulse_reset(input int which, input realtime width);
+    case (which)
+      0: rst_n = 1'b0;
+      1: rp_rst_n = 1'b0;
+      default: tp_trst_n = 1'b0;
+    endcase
+    #(width);
+    case (which)
+      0: rst_n = 1'b1;
+      1: rp_rst_n = 1'b1;
+      default: tp_trst_n = 1'b1;
+    endcase
+  endtask
+
+  task automatic rp_reset_case(input int which, input int phase, input bit wr, input realtime width);
+    string       what = $sformatf("%s in phase %0d of a %s", reset_name(which), phase, wr ? "write" : "read");
+    logic [31:0] value = 32'h60 + 32'(which * 16 + phase * 4) + 32'(wr);
+    logic [31:0] data;
+    logic [31:0] after;
+    bit          ok;
+
+    reg_write(THRESHOLD, 32'h40);
+    u_rp.raise(wr, wr ? THRESHOLD : ID, value);
+    case (phase)
+      0: begin
+        @(posedge rp_clk);
+        #(17.0);
+      end
+      1: begin
+        @(posedge rp_ack);
+        #(5.0);
+      end
+      default: begin
+        u_rp.wait_ack(ok, data);
+        if (!ok) fail({what, ": no acknowledge before the reset"});
+        if (!wr && data !== ID_VALUE) fail($sformatf("%s: read 0x%08h before the reset", what, data));
+        u_rp.drop();
+        #(10.0);
+        if (rp_ack !== 1'b1) fail({what, ": acknowledge already low, phase not reached"});
+      end
+    endcase
+    pulse_reset(which, width);
+
+    if (which == 0) begin
+      // the master carries on and the port completes the transfer once, after the reset
+      if (phase < 2) begin
+        u_rp.wait_ack(ok, data);
+        if (!ok) fail({what, ": transfer not completed after the reset"});
+        else if (!wr && data !== ID_VALUE) fail($sformatf("%s: read returned 0x%08h", what, data));
+        u_rp.drop();
+      end
+      u_rp.wait_ack_low(ok);
+      if (!ok) fail({what, ": acknowledge did not fall"});
+      reg_read(THRESHOLD, after);
+      if (after !== ((wr && phase < 2) ? value : 32'h40))
+        fail($sformatf("%s: THRESHOLD is 0x%08h after the transfer, expected 0x%08h", what, after,
+                       (wr && phase < 2) ? value : 32'h40));
+    end
+    else begin
+      // the master is reset with its port and starts a new transfer at the first rp_clk edge
+      if (!u_rp.aborted) fail({what, ": master not reset"});
+      reg_read(THRESHOLD, after);
+      if (wr && phase == 0 ? (after !== value && after !== 32'h40) : after !== (wr ? value : 32'h40))
+        fail($sformatf("%s: first read after the reset returns THRESHOLD = 0x%08h", what, after));
+    end
+
+    reg_write(THRESHOLD, 32'h5A);
+    reg_check(THRESHOLD, 32'h5A, {what, ": write after the reset"});
+    reg_check(ID, ID_VALUE, {what, ": ID after the reset"});
+  endtask
+
+  // Memory-test handshake phases: 0 just after Update-DR, 1 after the clk side has started, 2 after the
+  // request has fallen. The third kind stops tp_tck across a clk reset.
+  realtime mbist_time_ns = 0.0;
+
+  task automatic expect_no_run(input string what, input realtime span);
+    logic [15:0] status;
+    realtime     end_time = $realtime + span;
+    while ($realtime < end_time) begin
+      tap_status(status);
+      if (status[1]) begin
+        fail($sformatf("%s: memory test running again (MBIST_STATUS 0x%04h)", what, status));
+        return;
+      end
+    end
+  endtask
+
+  task automatic tap_reset_case(input int which, input int phase);
+    string       what = $sformatf("%s in phase %0d of a memory-test start", which == 1 ? reset_name(2) :
+                                  which == 2 ? {reset_name(0), " with tp_tck stopped"} : reset_name(0), phase);
+    logic [15:0] status;
+    realtime     delay = phase == 0 ? 3.0 : phase == 1 ? 95.0 : 400.0;
+
+    mbist_arm();
+    mbist_go();
+    if (which == 2) begin
+      // one more edge raises the request even where Update-DR sets it a cycle late
+      @(posedge tp_tck);
+      tck_enable = 1'b0;
+    end
+    #(delay);
+    if (which == 2) begin
+      pulse_reset(0, 200.0);
+      #(1000.0);
+      tck_enable = 1'b1;
+      u_jtag.idle(4);
+    end
+    else begin
+      pulse_reset(which == 0 ? 0 : 2, which == 0 ? 120.0 : 60.0);
+      if (which == 1) u_jtag.leave_reset();
+    end
+
+    if (which == 0 && phase == 2) begin
+      // the reset aborted the run and nothing starts it again
+      tap_status(status);
+      if (status !== 16'h0000) fail($sformatf("%s: MBIST_STATUS 0x%04h after the reset", what, status));
+      expect_no_run(what, mbist_time_ns * 1.5);
+    end
+    else if (which == 1 && phase == 0) begin
+      // the TAP side forgot the request, which the clk side may or may not have taken
+      tap_status(status);
+      if (status[1]) mbist_wait(what, 1'b1, 1'b1);
+      expect_no_run(what, mbist_time_ns * 1.5);
+    end
+    else begin
+      mbist_wait(what, 1'b1);
+      expect_no_run(what, mbist_time_ns * 1.5);
+    end
+    check_clean(what);
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] data;
+    logic [15:0] status;
+    realtime     start;
+    bit          ok;
+
+    // one clean memory test gives the run length
+    start = $realtime;
+    mbist_run("reference memory test");
+    mbist_time_ns = $realtime - start;
+
+    // register port
+    for (int which = 0; which < 2; which++)
+      for (int phase = 0; phase < 3; phase++)
+        for (int wr = 0; wr < 2; wr++) rp_reset_case(which, phase, wr[0], 120.0);
+
+    // a 15 ns clk reset between two rp_clk edges during a write
+    rp_reset_case(0, 0, 1'b1, 15.0);
+    rp_reset_case(0, 1, 1'b1, 15.0);
+
+    // a request while the clk domain is held in reset waits for it
+    #(3.0);
+    rst_n = 1'b0;
+    u_rp.raise(1'b1, THRESHOLD, 32'h77);
+    repeat (40) begin
+      @(posedge rp_clk);
+      if (rp_ack !== 1'b0) fail("rp_ack raised while rst_n is low");
+    end
+    rst_n = 1'b1;
+    u_rp.wait_ack(ok, data);
+    if (!ok) fail("write held over a clk reset not completed");
+    u_rp.drop();
+    u_rp.wait_ack_low(ok);
+    reg_check(THRESHOLD, 32'h77, "write held over a clk reset");
+
+    // memory-test handshake
+    for (int which = 0; which < 2; which++)
+      for (int phase = 0; phase < 3; phase++) tap_reset_case(which, phase);
+    tap_reset_case(2, 0);
+    tap_reset_case(2, 1);
+
+    // a memory-test start while the clk domain is held in reset waits for it
+    #(3.0);
+    rst_n = 1'b0;
+    mbist_arm();
+    mbist_go();
+    u_jtag.idle(40);
+    tap_status(status);
+    if (status !== 16'h0000) fail($sformatf("MBIST_STATUS 0x%04h while rst_n is low", status));
+    rst_n = 1'b1;
+    mbist_wait("memory test requested during a clk reset", 1'b1);
+    expect_no_run("memory test requested during a clk reset", mbist_time_ns * 1.5);
+
+    // the first tp_tck cycle after tp_trst_n
+    @(negedge tp_tck);
+    tp_trst_n = 1'b0;
+    #(30.0);
+    tp_trst_n = 1'b1;
+    u_jtag.leave_reset();
+    u_jtag.shift_dr(32, 64'd0, data);
+    if (data !== IDCODE) fail($sformatf("IDCODE read at once after tp_trst_n is 0x%08h", data));
+  endtask
+
+  // THROUGHPUT WINDOW
+  // rp_clk runs at exactly seven clk cycles here, and every read of the closing set is raised a whole
+  // number of 16 rp_clk periods after its opening read. Both reads of a beam then sample the counter at
+  // the same point of the four-beam schedule, so the count difference has no edge error.
+  int rp_edges = 0;
+  always @(posedge rp_clk) rp_edges <= rp_edges + 1;
+
+  task automatic read_at_edge(input int edge_number, input logic [7:0] a, output logic [31:0] d,
+                              output longint unsigned at_cycle);
+    bit ok;
+    while (rp_edges < edge_number - 1) @(posedge rp_clk);
+    u_rp.raise(1'b0, a, 32'd0);
+    at_cycle = cycle;
+    u_rp.wait_ack(ok, d);
+    u_rp.drop();
+    u_rp.wait_ack_low(ok);
+  endtask
+
+  task automatic measure_throughput(input int window_edges, output real beam_msps);
+    logic [31:0]     c0[4];
+    logic [31:0]     c1[4];
+    longint unsigned t0[4];
+    longint unsigned t1[4];
+    int              first = rp_edges + 4;
+    beam_msps = 1.0e9;
+    for (int b = 0; b < 4; b++) read_at_edge(first + 16 * b, CORR_COUNT0 + b, c0[b], t0[b]);
+    for (int b = 0; b < 4; b++) read_at_edge(first + window_edges + 16 * b, CORR_COUNT0 + b, c1[b], t1[b]);
+    for (int b = 0; b < 4; b++) begin
+      real elapsed_ns = real'(t1[b] - t0[b]) * clk_period;
+      real msps = real'(c1[b] - c0[b]) / elapsed_ns * 1000.0;
+      $display("beam %0d: %0d correlations in %0d cycles, %0.4f Msps", b, c1[b] - c0[b], t1[b] - t0[b], msps);
+      if (msps < beam_msps) beam_msps = msps;
+    end
+  endtask
+
+  // PEAK WORKLOAD
+  task automatic test_workload();
+    real         beam_msps;
+    int          first_record;
+    int          n_det;
+    int          n_ref;
+    int          n_loop;
+    int          f_applied;
+    int          f_tolerance;
+    logic [31:0] freq;
+
+    load_case("workload");
+    write_setup("workload");
+    setup_noise_from_params();
+    f_applied = int'($signed(param(4)));
+    f_tolerance = int'(param(5));
+    first_record = u_sink.records.size();
+    overlay_on = 1'b1;
+    noise_on = 1'b1;
+
+    // warm-up and floor seeding on all beams
+    wait_cycles(16 * int'(param(6)));
+    measure_throughput(16 * int'(param(7)), beam_msps);
+    $display("FIGURE beam_msps %0.4f", beam_msps);
+    if (beam_msps < 8.75) fail($sformatf("lowest beam rate %0.4f Msps, below 8.75", beam_msps));
+    wait_cycles(16 * int'(param(9)));
+
+    noise_on = 1'b0;
+    wait_queue_empty();
+    wait_cycles(DRAIN_CYCLES);
+
+    n_det = count_type(first_record, RECORD_DET);
+    n_ref = count_type(first_record, RECORD_REF);
+    n_loop = count_type(first_record, RECORD_LOOP);
+    $display("workload: %0d preambles, %0d DET, %0d REF, %0d LOOP records", overlay_count, n_det, n_ref, n_loop);
+    for (int i = first_record; i < u_sink.records.size(); i++) begin
+      logic [63:0] r = u_sink.records[i];
+      if (r[59:58] != overlay_beam[1:0]) fail($sformatf("workload: record on another beam: %s", record_text(r)));
+      if (r[63:60] == RECORD_REF && ($signed(r[47:24]) < f_applied - f_tolerance
+                                     || $signed(r[47:24]) > f_applied + f_tolerance))
+        fail($sformatf("workload: %s, applied offset %0d", record_text(r), f_applied));
+    end
+    if (n_det < 1 || n_ref < 1 || n_loop < 1) fail("workload: expected a detection, a refinement and loop reports");
+    if (u_sink.records.size() > first_record && u_sink.records[first_record][63:60] != RECORD_DET)
+      fail("workload: first record is not the detection");
+    if (bsel_log.size() < 1 || bsel_log[0] !== overlay_beam[1:0]) fail("workload: beam select did not follow");
+    reg_check_range(NCO_FREQ, 24, longint'(f_applied) - longint'(param(8)), longint'(f_applied) + longint'(param(8)),
+                    "workload: tracked frequency");
+    check_clean("workload");
+  endtask
+
+  // MODEL-DRIVEN CASES
+  task automatic test_capture();
+    run_case("capture");
+    check_clean("capture");
+  endtask
+
+  task automatic test_warmup();
+    run_case("warmup");
+    check_clean("warmup");
+  endtask
+
+  task automatic test_shift();
+    run_case("shift");
+    check_clean("shift");
+  endtask
+
+  // MEMORY TEST IN MID-TRAFFIC
+  task automatic test_mbist();
+    logic [31:0] count;
+    logic [31:0] status;
+    int          first_record;
+    int          first_bsel;
+    int          start;
+
+    load_case("mbist");
+    write_setup("mbist");
+    setup_noise_from_params();
+    noise_on = 1'b1;
+    wait_cycles(16 * int'(param(6)));
+    reg_read(CORR_COUNT0, count);
+    if (count == 0) fail("mbist: no correlations before the memory test");
+
+    mbist_run("memory test in mid-traffic");
+    reg_read(CORR_COUNT0, count);
+    if (count !== 32'd0) fail($sformatf("mbist: CORR_COUNT0 is %0d just after the test, warm-up not restarted", count));
+    reg_read(STATUS, status);
+    if (status[8:6] !== 3'b010) fail($sformatf("mbist: STATUS 0x%08h after the test", status));
+
+    // correlations resume and a preamble is found again
+    wait_cycles(16 * int'(param(6)));
+    reg_read(CORR_COUNT0, count);
+    if (count < 16) fail($sformatf("mbist: CORR_COUNT0 is %0d after the warm-up", count));
+    first_record = u_sink.records.size();
+    first_bsel = bsel_log.size();
+    overlay_offset = beam_count[overlay_beam] + 8;
+    overlay_first = overlay_offset;
+    overlay_on = 1'b1;
+    wait_records(first_record + 1, 16 * 4 * 400, "mbist: detection after the test");
+    overlay_on = 1'b0;
+    noise_on = 1'b0;
+    wait_queue_empty();
+    wait_cycles(DRAIN_CYCLES);
+    if (u_sink.records.size() > first_record) begin
+      logic [63:0] r = u_sink.records[first_record];
+      if (r[63:60] != RECORD_DET || r[59:58] != overlay_beam[1:0] || {r[47:24], r[23:16]} < param(5))
+        fail($sformatf("mbist: %s after the test", record_text(r)));
+    end
+    if (bsel_log.size() != first_bsel + 1 || bsel_log[first_bsel] !== overlay_beam[1:0])
+      fail("mbist: beam select after the test");
+    check_clean("mbist");
+
+    // a memory test during capture and during refinement
+    run_case("mbist_abort");
+    check_clean("mbist_abort");
+  endtask
+
+  // RESULT STREAM BACKPRESSURE
+  task automatic test_stream();
+    int first_record;
+    int first_bsel;
+    int flushed;
+    logic [31:0] drop_det;
+    logic [31:0] drop_loop;
+
+    run_case("stream");
+
+    // loop reports against a stalled and a toggling stream
+    load_case("stream_loop");
+    write_setup("stream_loop");
+    reg_write(CLEAR, 32'd1);
+    setup_noise_from_params();
+    first_record = u_sink.records.size();
+    first_bsel = bsel_log.size();
+    overlay_offset = beam_count[overlay_beam] + int'(param(3));
+    overlay_first = overlay_offset;
+    overlay_on = 1'b1;
+    noise_on = 1'b1;
+    u_sink.set_mode(READY_TOGGLE);
+    while (overlay_count < 2) @(posedge clk);
+    u_sink.set_mode(READY_LOW);
+    while (overlay_count < 9) @(posedge clk);
+    wait_cycles(16 * 4 * 160);
+    flushed = u_sink.records.size();
+    u_sink.set_mode(READY_RANDOM);
+    wait_cycles(64);
+    flushed = u_sink.records.size() - flushed;
+    if (flushed < 2 || flushed > 6)
+      fail($sformatf("stream: %0d records released after a long stall, expected 2 to 6", flushed));
+    while (overlay_count < 11) @(posedge clk);
+    wait_cycles(16 * 4 * 160);
+    noise_on = 1'b0;
+    overlay_on = 1'b0;
+    wait_queue_empty();
+    wait_cycles(DRAIN_CYCLES);
+    u_sink.set_mode(READY_ALWAYS);
+    wait_cycles(16);
+
+    reg_read(DROP_DET, drop_det);
+    reg_read(DROP_LOOP, drop_loop);
+    $display("stream: %0d DET and %0d LOOP records, %0d beam selections, DROP_DET %0d, DROP_LOOP %0d",
+             count_type(first_record, RECORD_DET), count_type(first_record, RECORD_LOOP),
+             bsel_log.size() - first_bsel, drop_det, drop_loop);
+    if (count_type(first_record, RECORD_DET) + int'(drop_det) != bsel_log.size() - first_bsel)
+      fail("stream: DET records and DROP_DET do not add up to the detections");
+    if (drop_det == 0) fail("stream: no DET dropped during the stall");
+    if (drop_loop == 0) fail("stream: no LOOP report replaced during the stall");
+    if (count_type(first_record, RECORD_LOOP) == 0) fail("stream: no LOOP record");
+    if (count_type(first_record, RECORD_REF) != 0) fail("stream: REF record without capture");
+    for (int i = first_record; i < u_sink.records.size(); i++)
+      if (u_sink.records[i][59:58] != overlay_beam[1:0])
+        fail($sformatf("stream: %s on another beam", record_text(u_sink.records[i])));
+    if (u_sink.low_cycles_with_valid == 0) fail("stream: no record ever waited on dm_ready");
+    check_clean("stream");
+  endtask
+
+  // WATCHDOG
+  initial begin
+    void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    #(watchdog_us * 1000.0);
+    $display("ERROR watchdog expired after %0.1f us in test %s", watchdog_us, test_name);
+    $display("BENCH FAIL (watchdog)");
+    $finish;
+  end
+
+  // MAIN
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", case_root));
+    void'($value$plusargs("rp_ns=%f", rp_period));
+    void'($value$plusargs("tck_ns=%f", tck_period));
+    if (!$value$plusargs("period_ns=%f", clk_period)) $display("note: +period_ns missing, clk at 7.1428 ns");
+    rp_locked = test_name == "workload";
+    u_jtag.half_period = tck_period / 2.0;
+    $display("test %s: clk %0.4f ns, rp_clk %0.4f ns, tp_tck %0.4f ns", test_name, clk_period,
+             rp_locked ? 7.0 * clk_period : rp_period, tck_period);
+
+    fork
+      forever #(clk_period / 2.0) clk = ~clk;
+      begin
+        if (rp_locked) begin
+          @(posedge clk);
+          forever begin
+            repeat (7) @(clk);
+            rp_clk = ~rp_clk;
+          end
+        end
+        else begin
+          #(rp_phase);
+          forever #(rp_period / 2.0) rp_clk = ~rp_clk;
+        end
+      end
+      begin
+        #(tck_phase);
+        forever begin
+          #(tck_period / 2.0);
+          if (tck_enable || tp_tck) tp_tck = ~tp_tck;
+        end
+      end
+    join_none
+
+    reset_all();
+    case (test_name)
+      "workload": test_workload();
+      "capture":  test_capture();
+      "warmup":   test_warmup();
+      "resets":   test_resets();
+      "mbist":    test_mbist();
+      "stream":   test_stream();
+      "tap":      test_tap();
+      "shift":    test_shift();
+      default:    fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_bench();
+  end
+
+endmodule

@@ -1,0 +1,623 @@
+#!/usr/bin/env python3
+import argparse
+import filecmp
+import math
+import os
+import random
+import shutil
+import sys
+import tempfile
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import compass_model as model  # noqa: E402
+
+CASE_ROOT = os.path.join(ROOT, "tests", "cases", "compass_acq")
+
+REG = model.REGISTERS
+MASK32 = 0xFFFFFFFF
+MASK64 = (1 << 64) - 1
+
+# ACTION CODES
+OP_WRITE = 1
+OP_READ = 2
+OP_RANGE = 3
+OP_RECORDS = 4
+OP_FIELD = 5
+OP_RESET = 6
+OP_READY = 7
+OP_POLL = 8
+OP_ARM = 9
+OP_MBIST = 10
+OP_IDLE = 11
+OP_BSEL = 12
+OP_NOTE = 13
+OP_PREFIX = 14
+
+DRAIN = 1
+
+READY_ALWAYS = 0
+READY_LOW = 1
+READY_TOGGLE = 2
+READY_RANDOM = 3
+
+FIELD_TYPE = 0
+FIELD_BEAM = 1
+FIELD_POWER = 2
+FIELD_N_PEAK = 3
+FIELD_F_EST = 4
+FIELD_S = 5
+
+# record masks
+MASK_NO_PEAK = MASK64 & ~0xFFFF
+MASK_BEAM_ONLY = 0xF << 60 | 3 << 58
+
+STATUS_ARMED = 1 << 2
+STATUS_CAPTURING = 1 << 3
+STATUS_REFINING = 1 << 4
+
+RECORD_TIMEOUT = 40000          # clk cycles
+F_TOLERANCE = 300               # refined frequency against the applied offset, NCO units (2.5 kHz)
+NOISE = 150.0                   # per component, for detection cases
+STRONG = 900.0                  # preamble amplitude
+WEAK = 60.0                     # a preamble that never crosses the threshold
+FULL_SCALE = 900.0              # per component, clipped to 12 bits
+
+
+class TopCase:
+    """Samples, register actions and expected records of one bench case."""
+
+    def __init__(self, name, seed, refine_delay=0):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.top = model.Top(refine_delay=refine_delay)
+        self.refine_delay = refine_delay
+        self.samples = []
+        self.actions = []
+        self.records = []
+        self.bsel = []
+        self.params = []
+        self.preamble_words = [[0] * 4 for _ in range(128)]
+        self.beam = 0
+        self.index = [0] * 4
+        self.sub_phase = [self.rng.uniform(0, 2 * math.pi) for _ in range(4)]
+        self.noise = 0.0
+        self.scheduled = []
+        self.events = []
+        self.codes = model.preamble_codes(seed)
+
+    # ACTIONS
+    def action(self, op, flags=0, index=0, a0=0, a1=0, a2=0):
+        self.actions.append((len(self.samples), op, flags, index, a0 & MASK32, a1 & MASK32, a2 & MASK32))
+
+    def write(self, name, value, drain=True):
+        self.action(OP_WRITE, DRAIN if drain else 0, a0=REG[name], a2=value)
+        self.top.write(REG[name], value)
+
+    def read(self, name, mask=MASK32):
+        self.action(OP_READ, DRAIN, a0=REG[name], a1=mask, a2=self.top.read(REG[name]))
+
+    def read_range(self, name, low, high, width=32, drain=True):
+        self.action(OP_RANGE, DRAIN if drain else 0, index=width if width < 32 else 0, a0=REG[name],
+                    a1=low, a2=high)
+
+    def expect_records(self, drain=False, timeout=RECORD_TIMEOUT):
+        self.action(OP_RECORDS, DRAIN if drain else 0, a1=timeout, a2=len(self.records))
+
+    def field(self, record, field, low, high):
+        self.action(OP_FIELD, index=record, a0=field, a1=low, a2=high)
+
+    def note(self, step):
+        self.action(OP_NOTE, a2=step)
+
+    def configure(self, lag, shift, threshold, ctrl, cap_delay=None, extra=()):
+        self.write("LAG", lag)
+        self.write("SHIFT", shift)
+        self.write("THRESHOLD", threshold)
+        for index, word in enumerate(model.coeff_words_for(self.codes, lag)):
+            self.write(f"COEFF{index}", word)
+        for index, word in enumerate(model.pre_words(self.codes)):
+            self.write(f"PRE{index}", word)
+        if cap_delay is not None:
+            self.write("CAP_DELAY", cap_delay)
+        for name, value in extra:
+            self.write(name, value)
+        self.write("CTRL", ctrl)
+
+    # SIGNAL
+    def schedule(self, beam, start, amplitude, offset_hz=0.0):
+        """A preamble on a beam from its sample index start (counted from the case start)."""
+        phase = self.rng.uniform(0, 2 * math.pi)
+        tone = model.tone_preamble(self.codes, amplitude, offset_hz, phase, start)
+        self.scheduled.append((beam, start, tone))
+
+    def sample_words(self, beam, n):
+        words = []
+        for subarray in range(4):
+            value = 0j
+            if self.noise > 0:
+                value += model.noise_complex(self.rng, self.noise)
+            for pre_beam, start, tone in self.scheduled:
+                if pre_beam == beam and start <= n < start + 128:
+                    value += tone[n - start] * complex(math.cos(self.sub_phase[subarray]),
+                                                       math.sin(self.sub_phase[subarray]))
+            words.append(model.to_iq24(value))
+        return words
+
+    def push(self, beam, words):
+        self.samples.append((beam, words))
+        for event in self.top.push_samples(beam, words):
+            if event[0] == "record":
+                self.records.append((MASK64, event[1]))
+            elif event[0] == "bsel":
+                self.bsel.append(event[1])
+            else:
+                self.events.append((len(self.samples), event))
+
+    def stream(self, steps):
+        """Steps of the four-beam round robin."""
+        for _ in range(steps):
+            beam = self.beam
+            self.push(beam, self.sample_words(beam, self.index[beam]))
+            self.index[beam] += 1
+            self.beam = (beam + 1) & 3
+
+    def stream_to(self, beam, n):
+        """Stream until beam has had n samples."""
+        while self.index[beam] < n:
+            self.stream(1)
+
+    def relax_records(self, first, mask):
+        for number in range(first, len(self.records)):
+            self.records[number] = (mask, self.records[number][1])
+
+    # RESULTS
+    def ref_fields(self):
+        out = []
+        for _, word in self.records:
+            fields = model.decode_record(word)
+            if fields["type"] == model.RECORD_REF:
+                out.append(fields)
+        return out
+
+    def check_refined(self, offset_hz, count=None):
+        """FIELD actions holding the first count REF records to the applied offset."""
+        applied = model.hz_to_nco(offset_hz)
+        tolerance = F_TOLERANCE
+        checked = 0
+        for number, (_, word) in enumerate(self.records):
+            fields = model.decode_record(word)
+            if fields["type"] != model.RECORD_REF or (count is not None and checked == count):
+                continue
+            checked += 1
+            if abs(fields["f_est"] - applied) > tolerance:
+                raise ValueError(f"{self.name}: model f_est {fields['f_est']} is off {applied} by more than "
+                                 f"{tolerance}")
+            self.field(number, FIELD_F_EST, applied - tolerance, applied + tolerance)
+        return applied, tolerance
+
+    def write_files(self, root):
+        folder = os.path.join(root, self.name)
+        os.makedirs(folder, exist_ok=True)
+        with open(os.path.join(folder, "samples.hex"), "w") as handle:
+            handle.write(f"{len(self.samples):025x}\n")
+            for beam, words in self.samples:
+                handle.write(f"{beam:x}_" + "_".join(f"{word:06x}" for word in reversed(words)) + "\n")
+        with open(os.path.join(folder, "actions.hex"), "w") as handle:
+            handle.write(f"{len(self.actions):040x}\n")
+            for at, op, flags, index, a0, a1, a2 in self.actions:
+                handle.write(f"{at:08x}_{op:02x}_{flags:02x}_{index:04x}_{a0:08x}_{a1:08x}_{a2:08x}\n")
+        with open(os.path.join(folder, "records.hex"), "w") as handle:
+            handle.write(f"{len(self.records):032x}\n")
+            for mask, word in self.records:
+                handle.write(f"{mask:016x}_{word:016x}\n")
+        with open(os.path.join(folder, "bsel.hex"), "w") as handle:
+            handle.write(f"{len(self.bsel):02x}\n")
+            for beam in self.bsel:
+                handle.write(f"{beam:02x}\n")
+        with open(os.path.join(folder, "params.hex"), "w") as handle:
+            handle.write(f"{len(self.params):08x}\n")
+            for value in self.params:
+                handle.write(f"{value & MASK32:08x}\n")
+        with open(os.path.join(folder, "preamble.hex"), "w") as handle:
+            handle.write(f"{128:024x}\n")
+            for words in self.preamble_words:
+                handle.write("_".join(f"{word:06x}" for word in reversed(words)) + "\n")
+
+    def summary(self):
+        kinds = {}
+        for _, word in self.records:
+            kind = model.decode_record(word)["type"]
+            kinds[kind] = kinds.get(kind, 0) + 1
+        ignored = sum(1 for _, event in self.events if event[0] == "ignored")
+        return (f"{len(self.samples)} samples, {len(self.actions)} actions, DET {kinds.get(1, 0)}, "
+                f"REF {kinds.get(2, 0)}, LOOP {kinds.get(3, 0)}, ignored {ignored}, beam selections "
+                f"{len(self.bsel)}")
+
+
+def preamble_table(case, amplitude, offset_hz):
+    """Noise-free preamble words for the bench's own traffic, one phase per subarray."""
+    tone = model.tone_preamble(case.codes, amplitude, offset_hz, case.rng.uniform(0, 2 * math.pi))
+    table = []
+    for n in range(128):
+        table.append([model.to_iq24(tone[n] * complex(math.cos(case.sub_phase[k]), math.sin(case.sub_phase[k])))
+                      for k in range(4)])
+    return table
+
+
+def clean_peak_power(case, lag, shift, amplitude, offset_hz=0.0):
+    """P of a noise-free preamble at its last sample, for the bench's lower bound."""
+    top = model.Top()
+    top.write(REG["LAG"], lag)
+    top.write(REG["SHIFT"], shift)
+    for index, word in enumerate(model.coeff_words_for(case.codes, lag)):
+        top.write(REG["COEFF0"] + index, word)
+    best = 0
+    for n in range(lag + 128 + 64):
+        for beam in range(4):
+            words = [0] * 4
+            if beam == 0 and 64 <= n < 192:
+                words = case.preamble_words[n - 64]
+            top.push_samples(beam, words)
+            if beam == 0 and top.last_combined is not None:
+                best = max(best, top.last_combined[3])
+    return best
+
+
+# CASES
+
+def case_capture():
+    """Detection, beam select, capture of the next preamble and refinement (no loop)."""
+    frame = 320
+    offset_hz = 40e3
+    case = TopCase("capture", 11)
+    case.noise = NOISE
+    case.configure(16, 18, 0xC0, model.CTRL_SEARCH_EN | model.CTRL_CAPTURE_EN, cap_delay=frame - 127)
+    for start in (200, 200 + frame, 200 + 2 * frame):
+        case.schedule(2, start, STRONG, offset_hz)
+
+    # a weaker preamble on beam 1 is detected while beam 2 is being captured
+    case.schedule(1, 370, 0.6 * STRONG, -15e3)
+
+    case.stream_to(2, 200 + frame + 130)
+    case.expect_records(drain=True)
+    case.stream_to(2, 200 + 2 * frame + 130)
+    case.expect_records(drain=True)
+    case.stream_to(2, 200 + 2 * frame + 300)
+    case.check_refined(offset_hz)
+    for name in ("DET_IGNORED", "DROP_DET", "DROP_LOOP", "CLIP_COUNT", "OVERRUN", "STATUS"):
+        case.read(name)
+    for beam in range(4):
+        case.read(f"CORR_COUNT{beam}")
+    return case
+
+
+def case_warmup():
+    """Reset in mid-traffic with a preamble in the warm-up, noise alone, lag changes to 64 and 1."""
+    case = TopCase("warmup", 23)
+    case.noise = NOISE
+    ctrl = model.CTRL_SEARCH_EN
+    case.configure(16, 18, 0xFF, ctrl)
+
+    # noise alone
+    case.stream(4 * 260)
+    for beam in range(4):
+        case.read(f"CORR_COUNT{beam}")
+    case.expect_records()
+
+    # reset in mid-traffic, set up again, a preamble inside the warm-up
+    case.action(OP_RESET, DRAIN, a2=20)
+    case.top = model.Top()
+    case.configure(16, 18, 0xFF, ctrl)
+    start = case.index[3] + 8
+    case.schedule(3, start, STRONG)
+    case.stream_to(3, start + 300)
+    case.read("STATUS")
+    for beam in range(4):
+        case.read(f"CORR_COUNT{beam}")
+    case.expect_records()
+
+    # lag 64, then a preamble after the warm-up
+    case.configure(64, 18, 0xFF, ctrl)
+    start = case.index[0] + 64 + 127 + 40
+    case.schedule(0, start, STRONG)
+    case.stream_to(0, start + 128 + 200)
+    case.expect_records()
+
+    # lag 1
+    case.configure(1, 18, 0xFF, ctrl)
+    start = case.index[1] + 1 + 127 + 40
+    case.schedule(1, start, STRONG)
+    case.stream_to(1, start + 128 + 200)
+    case.expect_records()
+    for beam in range(4):
+        case.read(f"CORR_COUNT{beam}")
+
+    # a lag change while samples flow: the restart lands within the handshake, so the count is a range
+    case.write("LAG", 16, drain=False)
+    case.stream(4 * 400)
+    expected = case.top.read(REG["CORR_COUNT0"])
+    case.read_range("CORR_COUNT0", expected - 16, expected)
+    case.read("LAG")
+    case.expect_records()
+    return case
+
+
+def case_shift():
+    """Clipping at full scale, a weak preamble at a larger shift, and a shift change on seeded floors."""
+    case = TopCase("shift", 37)
+    ctrl = model.CTRL_SEARCH_EN
+
+    # full-scale noise, small shift
+    case.noise = FULL_SCALE
+    case.configure(16, 8, 0xFF, ctrl)
+    case.stream(4 * 300)
+    case.read("CLIP_COUNT")
+    case.read("OVERRUN")
+    case.expect_records()
+    case.write("CLEAR", 1)
+    case.read("CLIP_COUNT")
+
+    # weak preamble in noise
+    case.noise = 2 * NOISE
+    case.configure(16, 16, 0xC0, ctrl)
+    start = case.index[2] + 200
+    case.schedule(2, start, 200)
+    case.stream_to(2, start + 128 + 200)
+    case.expect_records()
+
+    # floors seeded at shift 19, then shift 16: the combiner seeds again, so noise stays below threshold
+    case.write("THRESHOLD", 0xFF)
+    case.write("SHIFT", 19)
+    case.stream(4 * 400)
+    case.write("SHIFT", 16)
+    case.stream(4 * 400)
+    case.expect_records()
+
+    # the same change while samples flow
+    case.write("SHIFT", 19, drain=False)
+    case.stream(4 * 400)
+    case.write("SHIFT", 16, drain=False)
+    case.stream(4 * 400)
+    case.read("CLIP_COUNT")
+    case.read("SHIFT")
+    case.expect_records()
+    return case
+
+
+def case_stream():
+    """Records held by dm_ready through a detection and a refinement, and DET drops."""
+    frame = 320
+    offset_hz = 25e3
+    case = TopCase("stream", 41)
+    case.noise = NOISE
+    case.configure(16, 18, 0xC0, model.CTRL_SEARCH_EN | model.CTRL_CAPTURE_EN, cap_delay=frame - 127)
+    for start in (200, 200 + frame):
+        case.schedule(2, start, STRONG, offset_hz)
+    case.schedule(0, 200 + frame + 150, STRONG)
+
+    # Ready is low through the detection, the capture, the refinement and two more detections. The
+    # capture is switched off once it runs, and the samples wait for the refinement to end, whose
+    # length the model does not give.
+    case.stream_to(2, 150)
+    case.action(OP_READY, a2=READY_LOW)
+    case.top.set_ready(False)
+    case.stream_to(2, 200 + frame + 8)
+    case.write("CTRL", model.CTRL_SEARCH_EN)
+    case.stream_to(2, 200 + frame + 130)
+    case.action(OP_POLL, DRAIN, index=400, a0=REG["STATUS"], a1=0x1C, a2=0)
+    case.stream_to(0, 200 + frame + 150 + 128 + 200)
+    case.action(OP_READY, a2=READY_RANDOM)
+    for event in case.top.set_ready(True):
+        if event[0] == "record":
+            case.records.append((MASK64, event[1]))
+    case.stream(4 * 20)
+    case.expect_records()
+    case.check_refined(offset_hz, count=1)
+    case.read("DET_IGNORED")
+
+    # Eight detections against a stalled stream with the capture off. The specification leaves the
+    # number of records between the holding registers and the pins open, so the bench takes the
+    # records that come out as a prefix of the model's and checks that DROP_DET counts the rest.
+    case.write("CTRL", model.CTRL_SEARCH_EN)
+    case.write("CLEAR", 1)
+    case.action(OP_READY, a2=READY_LOW)
+    first = len(case.records)
+    base = max(case.index)
+    for number, beam in enumerate((1, 3, 0, 2, 1, 3, 0, 2)):
+        case.schedule(beam, base + 40 + 300 * number, STRONG)
+    case.stream(4 * (8 * 300 + 200))
+    case.action(OP_READY, DRAIN, a2=READY_TOGGLE)
+    case.action(OP_IDLE, a2=400)
+    case.action(OP_PREFIX, index=1, a1=first, a2=len(case.records) - first)
+    case.action(OP_READY, a2=READY_ALWAYS)
+    case.read("DET_IGNORED")
+    return case
+
+
+def case_mbist_abort():
+    """A memory test in the capture and in the refinement gives no REF and no loop load."""
+    frame = 400
+    offset_hz = 40e3
+    test_samples = 200
+    search = model.CTRL_SEARCH_EN | model.CTRL_CAPTURE_EN
+    case = TopCase("mbist_abort", 53, refine_delay=64)
+    case.noise = NOISE
+    case.configure(16, 18, 0xFF, search, cap_delay=frame - 127, extra=(("LOOP_GAIN", 0x1F1F), ("REPORT_DIV", 0)))
+
+    # Strong preambles are detected with the loop off. The captured ones are too weak to hit, so
+    # that the loop, switched on for the capture, sees no update and only a load could move it.
+    for number, amplitude in ((0, STRONG), (1, WEAK), (2, STRONG), (3, WEAK), (5, STRONG), (6, WEAK)):
+        case.schedule(2, 200 + number * frame, amplitude, offset_hz)
+    case.action(OP_ARM)
+
+    # detection, then a test during the capture
+    case.stream_to(2, 200 + 128 + 145)
+    case.expect_records()
+    case.write("CTRL", search | model.CTRL_LOOP_EN)
+    case.stream_to(2, 200 + frame + 8)
+    case.action(OP_POLL, index=200, a0=REG["STATUS"], a1=STATUS_CAPTURING, a2=STATUS_CAPTURING)
+    case.action(OP_MBIST)
+    case.action(OP_ARM)
+    case.top.mbist_start()
+    case.stream(4 * test_samples)
+    case.top.mbist_end()
+    case.read_range("NCO_FREQ", 0, 0, width=24, drain=False)
+    case.read_range("NCO_RATE", 0, 0, width=24, drain=False)
+    case.write("CTRL", search)
+    first_restarted = len(case.records)
+
+    # detection after the test, then a test during the refinement
+    case.stream_to(2, 200 + 2 * frame + 128 + 145)
+    case.write("CTRL", search | model.CTRL_LOOP_EN)
+    case.stream_to(2, 200 + 3 * frame + 127)
+    case.action(OP_POLL, index=200, a0=REG["STATUS"], a1=STATUS_REFINING, a2=STATUS_REFINING)
+    case.action(OP_MBIST)
+    case.stream(4 * 4)
+    case.top.mbist_start()
+    case.stream(4 * test_samples)
+    case.top.mbist_end()
+    case.read_range("NCO_FREQ", 0, 0, width=24, drain=False)
+    case.read_range("NCO_RATE", 0, 0, width=24, drain=False)
+    case.write("CTRL", search)
+
+    # a whole capture and refinement loads the loop
+    case.stream_to(2, 200 + 5 * frame + 128 + 145)
+    case.write("CTRL", search | model.CTRL_LOOP_EN)
+    case.stream_to(2, 200 + 6 * frame + 128 + 40)
+    case.expect_records(drain=True)
+
+    # the memory tests moved the sample index by an amount the model does not know
+    case.relax_records(first_restarted, MASK_NO_PEAK)
+    refs = case.ref_fields()
+    if len(refs) != 1 or case.top.freq != refs[0]["f_est"] & 0xFFFFFF or case.top.rate != 0:
+        raise ValueError(f"{case.name}: the model does not end with one loop load and no update")
+    case.read("NCO_FREQ")
+    case.read("NCO_RATE")
+    case.read("DET_IGNORED")
+    case.read("STATUS", mask=0x1F)
+    return case
+
+
+def case_workload():
+    """Bench-made traffic: full-scale noise, a preamble every frame on beam 2, loop on."""
+    frame = 320
+    offset_hz = 30e3
+    case = TopCase("workload", 67)
+    case.configure(16, 20, 0xC0, 0x7, cap_delay=frame - 127, extra=(("REPORT_DIV", 1),))
+    case.preamble_words = preamble_table(case, 1400, offset_hz)
+    applied = model.hz_to_nco(offset_hz)
+    case.params = [0, 2, frame, 200, applied, F_TOLERANCE, 180, 120, 2 * F_TOLERANCE, 260]
+    return case
+
+
+def case_mbist():
+    """Bench-made traffic around a memory test in mid-traffic."""
+    case = TopCase("mbist", 71)
+    case.configure(16, 18, 0xC0, model.CTRL_SEARCH_EN)
+    case.preamble_words = preamble_table(case, STRONG, 0.0)
+    power = clean_peak_power(case, 16, 18, STRONG)
+    case.params = [2, 1, 100000, 0, 0, power // 2, 200]
+    return case
+
+
+def case_stream_loop():
+    """Bench-made traffic for loop reports against a stalled stream."""
+    case = TopCase("stream_loop", 79)
+    case.configure(16, 18, 0xC0, model.CTRL_SEARCH_EN | model.CTRL_LOOP_EN, extra=(("REPORT_DIV", 1),))
+    case.preamble_words = preamble_table(case, STRONG, 5e3)
+    case.params = [2, 2, 280, 180]
+    return case
+
+
+CASES = {
+    "capture": case_capture,
+    "warmup": case_warmup,
+    "shift": case_shift,
+    "stream": case_stream,
+    "mbist_abort": case_mbist_abort,
+    "workload": case_workload,
+    "mbist": case_mbist,
+    "stream_loop": case_stream_loop,
+}
+
+README = """\
+Bench cases of compass_acq
+==========================
+
+Every file in this folder is generated by tests/gen_top_cases.py from the reference model.
+Do not edit them by hand: change the generator and run it again.
+
+Each case folder holds ``samples.hex``, ``actions.hex``, ``records.hex``, ``bsel.hex``,
+``params.hex`` and ``preamble.hex``, read with ``$readmemh``. The first line of each is the
+number of entries that follow. Fields are separated by underscores.
+
+Sample line: beam, then the 24-bit words of subarrays 3, 2, 1 and 0.
+
+Action line: sample index, operation, flags, index, a0, a1, a2. An action starts once the
+samples before its index have been presented. With flag 1 the samples stop there and the
+pipeline drains first, which is where the model puts the action.
+
+=========  ====  =================================================================
+operation  code  meaning
+=========  ====  =================================================================
+write      1     register a0 = a2
+read       2     register a0 under mask a1 must read a2
+range      3     register a0 (signed, index bits wide, 32 when 0) lies in a1..a2
+records    4     wait up to a1 cycles for a2 records, then compare them
+field      5     field a0 of record index lies in a1..a2 (signed)
+reset      6     rst_n low for a2 cycles in mid-traffic
+ready      7     dm_ready pattern a2 (0 high, 1 low, 2 toggling, 3 random)
+poll       8     read register a0 until it matches a2 under mask a1, at most index reads
+arm        9     load MBIST_START into the TAP's instruction register
+mbist      10    start a memory test and wait until it passes
+idle       11    wait a2 cycles
+bsel       12    compare the first a2 beam selections
+note       13    print step a2
+prefix     14    the records from a1 on are the first of the a2 expected from there, and
+                 with index 1 DROP_DET makes up the rest
+=========  ====  =================================================================
+
+Record line: mask, then the expected record. Fields: 0 type, 1 beam, 2 P, 3 n_peak, 4 f_est,
+5 S. Cases that the bench drives with its own traffic keep their settings in ``params.hex``
+and the preamble of every subarray in ``preamble.hex``.
+"""
+
+
+def main():
+    global CASE_ROOT
+    parser = argparse.ArgumentParser(description="Write the compass_acq bench cases.")
+    parser.add_argument("names", nargs="*", help="cases to write (default all)")
+    parser.add_argument("--check", action="store_true",
+                        help="compare with the committed files instead of writing them")
+    args = parser.parse_args()
+
+    committed = CASE_ROOT
+    if args.check:
+        CASE_ROOT = tempfile.mkdtemp()
+    os.makedirs(CASE_ROOT, exist_ok=True)
+    with open(os.path.join(CASE_ROOT, "README.rst"), "w") as handle:
+        handle.write(README)
+    for name in args.names or CASES:
+        case = CASES[name]()
+        case.write_files(CASE_ROOT)
+        print(f"{name}: {case.summary()}")
+
+    if not args.check:
+        return 0
+    differ = []
+    for folder, _, files in os.walk(CASE_ROOT):
+        for file_name in files:
+            fresh = os.path.join(folder, file_name)
+            relative = os.path.relpath(fresh, CASE_ROOT)
+            if not filecmp.cmp(fresh, os.path.join(committed, relative), shallow=False):
+                differ.append(relative)
+    shutil.rmtree(CASE_ROOT)
+    for relative in differ:
+        print(f"{relative} differs from the generator output", file=sys.stderr)
+    return 1 if differ else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
