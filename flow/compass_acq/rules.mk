@@ -19,7 +19,8 @@ TOP_RTL := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(
 TOP_ENV = FLOW_OUT=$(TOP_OUT) TOP_NETLIST=$(TOP_SYNTH_OUT)/synth.v TOP_SDC=$(TOP_SDC) \
           PART_LEF=$(TOP_PART_LEF) PART_LIB_SLOW=$(TOP_PART_SLOW) PART_LIB_FAST=$(TOP_PART_FAST)
 
-.PHONY: top-synth top-place top-cts top-grt top-route top-final top-gds top-image top-check-floorplan top-early clean-top
+.PHONY: top-synth top-place top-cts top-grt top-route top-final top-gds top-image top-check-floorplan top-early clean-top \
+        top-check-phasor top-congestion top-route-image ci-top
 
 # SYNTHESIS
 $(TOP_SYNTH_OUT)/inputs.sha: FORCE
@@ -87,6 +88,39 @@ top-check-floorplan: $(TOP_OUT)/5_place.odb
 
 top-early: $(TOP_OUT)/5_place.odb
 	signoff run signoff/compass_acq.toml --early $(TOP_OUT)/5_place.def
+
+# Every phasor path from the NCO to a partition holds two registers: the phasor
+# register and the partition's broadcast register.
+TOP_CHECK_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(TOP_SRAM)_slow_1p08V_125C.lib $(TOP_PART_SLOW)
+
+top-check-phasor: $(TOP_OUT)/9_final.odb
+	python3 scripts/check_phasor_depth.py $(TOP_OUT)/9_final.v 2 $(TOP_CHECK_LIBS)
+
+# The global route's demand and overfull gcells, drawn from the route guides.
+top-congestion: $(TOP_OUT)/7_grt.odb
+	python3 scripts/congestion_picture.py $(TOP_OUT)/7_grt.def $(TOP_PART_LEF) $(TOP_OUT)/reports/grt.guide \
+	    $(TOP_OUT)/reports/grt_congestion.rpt $(TOP_OUT)/congestion.ppm
+	convert $(TOP_OUT)/congestion.ppm -resize 1000x -colors 32 -strip PNG8:runs/compass_acq_congestion.png
+
+# The routed top without the grid's wires, for the run records.
+top-route-image: $(TOP_OUT)/9_final.odb
+	PART_LEF=$(TOP_PART_LEF) PICTURE_DEF=$(TOP_OUT)/9_final.def PICTURE_PNG=$(TOP_OUT)/route.png \
+	$(IMAGE_RUN) $(TOP_FLOW)/picture.tcl > $(TOP_OUT)/picture.log 2>&1 || { tail -20 $(TOP_OUT)/picture.log; exit 1; }
+	convert $(TOP_OUT)/route.png -resize 1000x -colors 16 -strip runs/compass_acq_route.png
+
+# CI
+# Synthesis, placement and the floorplan and phasor checks of the top against the
+# partition's placed views, in folders of their own so that the routed top and the
+# partition's hand-off views stay, and the early sign-off run on the placed DEF.
+TOP_CI_OUT   = $(TOP_OUT)/ci
+TOP_CI_VIEWS = $(TOP_CI_OUT)/part_views
+
+ci-top:
+	$(MAKE) place abstract PART_VIEW_STAGE=3_place PART_VIEWS=$(TOP_CI_VIEWS)
+	$(MAKE) top-check-floorplan TOP_OUT=$(TOP_CI_OUT) TOP_PART_VIEWS=$(TOP_CI_VIEWS)
+	python3 scripts/check_phasor_depth.py $(TOP_CI_OUT)/synth/synth.v 2 $(subst $(TOP_PART_SLOW),$(TOP_CI_VIEWS)/subarray_corr_slow.lib,$(TOP_CHECK_LIBS))
+	signoff run signoff/compass_acq.toml --early $(TOP_CI_OUT)/5_place.def --out $(TOP_OUT)/signoff_early -j 4
 
 # The picture is drawn at 2.2 um a pixel, which is the coarsest that still shows
 # standard cells, and then reduced to a small file for the run records.
