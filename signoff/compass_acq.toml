@@ -24,7 +24,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "subarray_corr"
 lef = "build/flow_part/views/subarray_corr.lef"
-gds = "build/flow_part/views/subarray_corr.gds"
+gds = "build/flow_part/6_final.gds"
 lib = { slow = "build/flow_part/views/subarray_corr_slow.lib", typical = "build/flow_part/views/subarray_corr_typical.lib", fast = "build/flow_part/views/subarray_corr_fast.lib" }
 
 # SCAN
@@ -84,6 +84,16 @@ from = ["u_reg_port.read_hold"]
 to = ["u_reg_port.rp_rdata"]
 reason = "read data is held in clk flops from before the acknowledge rises; rp_clk loads it when the acknowledge synchronizer shows it"
 
+# POWER
+# The supply enters at six taps a rail on the ring's TopMetal2, at W/6, W/2 and 5W/6
+# of its north and south sides (VDD on the inner ring, VSS on the outer).
+[power]
+sources.VDD = [["TopMetal2", 700.24, 2728.92], ["TopMetal2", 2100.72, 2728.92], ["TopMetal2", 3501.20, 2728.92],
+               ["TopMetal2", 700.24, 72.06], ["TopMetal2", 2100.72, 72.06], ["TopMetal2", 3501.20, 72.06]]
+sources.VSS = [["TopMetal2", 700.24, 2773.92], ["TopMetal2", 2100.72, 2773.92], ["TopMetal2", 3501.20, 2773.92],
+               ["TopMetal2", 700.24, 27.06], ["TopMetal2", 2100.72, 27.06], ["TopMetal2", 3501.20, 27.06]]
+
 [files]
 synth = "build/flow_top/synth/synth.v"
-def = "build/flow_top/5_place.def"
+def = "build/flow_top/9_final.def"
+gds = "build/flow_top/9_final.gds"

@@ -1,20 +1,9 @@
 include tools/top_flow.mk
+include flow/compass_acq/config.mk
 
 TOP_OUT       = build/flow_top
 TOP_SYNTH_OUT = $(TOP_OUT)/synth
-TOP_SDC       = constraints/compass_acq.sdc
-TOP_SRAM      = RM_IHPSG13_1P_256x32_c2_bm_bist
-TOP_STAGES    = floorplan pins pdn scan place
 TOP_FLOW      = flow/compass_acq
-
-# The partition enters as the abstract and timing views of its placed run.
-TOP_PART_VIEWS ?= build/flow_part/views
-TOP_PART_LEF   ?= $(TOP_PART_VIEWS)/subarray_corr.lef
-TOP_PART_SLOW  ?= $(TOP_PART_VIEWS)/subarray_corr_slow.lib
-TOP_PART_FAST  ?= $(TOP_PART_VIEWS)/subarray_corr_fast.lib
-
-# Synthesis reads every file of the design but the partition's own module.
-TOP_RTL := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if not f.endswith("/subarray_corr.sv")))' 2>/dev/null)
 
 TOP_ENV = FLOW_OUT=$(TOP_OUT) TOP_NETLIST=$(TOP_SYNTH_OUT)/synth.v TOP_SDC=$(TOP_SDC) \
           PART_LEF=$(TOP_PART_LEF) PART_LIB_SLOW=$(TOP_PART_SLOW) PART_LIB_FAST=$(TOP_PART_FAST)
@@ -29,7 +18,7 @@ $(TOP_SYNTH_OUT)/inputs.sha: FORCE
 
 $(TOP_SYNTH_OUT)/synth.v: $(TOP_SYNTH_OUT)/inputs.sha
 	rm -rf $(TOP_SYNTH_OUT)/stages $(TOP_SYNTH_OUT)/run.json
-	SYNTH_TOP=compass_acq SYNTH_RTL="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) SYNTH_OUT=$(TOP_SYNTH_OUT) \
+	SYNTH_TOP=$(TOP_DESIGN) SYNTH_RTL="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) SYNTH_OUT=$(TOP_SYNTH_OUT) \
 	SYNTH_MACROS=$(TOP_SRAM) SYNTH_BLOCKS="$(TOP_PART_SLOW) $(TOP_PART_LEF)" \
 	$(TOP_SYNTH_RUN) > $(TOP_SYNTH_OUT)/synth.log 2>&1 || { tail -20 $(TOP_SYNTH_OUT)/synth.log; exit 1; }
 	@$(SYNTH_SUMMARY) $(TOP_SYNTH_OUT)/synth.log || true
@@ -64,14 +53,13 @@ $(eval $(call top_stage,9_final,finish,$(TOP_OUT)/8_route.odb,$(PNR_HOOKS)/finis
 # GDS
 # The final DEF with the drawn cells, the capture RAMs and the partition's routed
 # GDS, streamed by KLayout.
-TOP_PART_GDS   ?= build/flow_part/6_final.gds
 TOP_GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 $(TOP_OUT)/gds.sha: $(TOP_OUT)/9_final.odb FORCE
 	$(call content_stamp,$(TOP_OUT)/9_final.def $(TOP_PART_GDS) $(TOP_PART_LEF) $(TOP_FLOW)/gds.py,)
 
 $(TOP_OUT)/9_final.gds: $(TOP_OUT)/gds.sha
-	$(TOP_GDS_PYTHON) $(TOP_FLOW)/gds.py $(TOP_OUT)/9_final.def $@ compass_acq $(TOP_PART_LEF) $(TOP_PART_GDS) > $(TOP_OUT)/gds.log 2>&1 \
+	$(TOP_GDS_PYTHON) $(TOP_FLOW)/gds.py $(TOP_OUT)/9_final.def $@ $(TOP_DESIGN) $(TOP_PART_LEF) $(TOP_PART_GDS) > $(TOP_OUT)/gds.log 2>&1 \
 	    || { tail -20 $(TOP_OUT)/gds.log; exit 1; }
 	@grep '^GDS' $(TOP_OUT)/gds.log
 
