@@ -64,7 +64,7 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/compass_model.py",
-  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"],
+  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist", "subarray_corr"],
   "platform": "ihp-sg13g2",
   "flow": {"config": "flow/compass_acq/config.mk", "sdc": ["constraints/compass_acq.sdc"]},
   "goal": {"figure": "bench_beam_msps", "claimed": null},

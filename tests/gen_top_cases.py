@@ -147,6 +147,7 @@ class TopCase:
 
     def push(self, beam, words):
         self.samples.append((beam, words))
+        last_refine = self.top.last_refine
         for event in self.top.push_samples(beam, words):
             if event[0] == "record":
                 self.records.append((MASK64, event[1]))
@@ -154,6 +155,11 @@ class TopCase:
                 self.bsel.append(event[1])
             else:
                 self.events.append((len(self.samples), event))
+
+        # The specification gives no length for the refinement, so the samples wait where the
+        # model ends it until the block's STATUS shows it ended too.
+        if self.top.last_refine is not last_refine:
+            self.action(OP_POLL, DRAIN, index=400, a0=REG["STATUS"], a1=STATUS_REFINING, a2=0)
 
     def stream(self, steps):
         """Steps of the four-beam round robin."""
@@ -271,21 +277,24 @@ def case_capture():
     """Detection, beam select, capture of the next preamble and refinement (no loop)."""
     frame = 320
     offset_hz = 40e3
-    case = TopCase("capture", 11)
+    case = TopCase("capture", 11, refine_delay=128)
     case.noise = NOISE
     case.configure(16, 18, 0xC0, model.CTRL_SEARCH_EN | model.CTRL_CAPTURE_EN, cap_delay=frame - 127)
     for start in (200, 200 + frame, 200 + 2 * frame):
-        case.schedule(2, start, STRONG, offset_hz)
+        case.schedule(2, start, 0.85 * STRONG, offset_hz)
 
-    # a weaker preamble on beam 1 is detected while beam 2 is being captured
-    case.schedule(1, 370, 0.6 * STRONG, -15e3)
+    # A stronger preamble on beam 1 peaks while beam 2's next preamble is captured, so the search
+    # ends on it about eight samples after the capture. The refinement reads 512 captured words and
+    # is still running then, and the model holds it for 32 samples of each beam.
+    case.schedule(1, 400, STRONG, -15e3)
 
-    case.stream_to(2, 200 + frame + 130)
+    # the samples wait for each refinement, whose length the model does not give
+    case.stream_to(2, 200 + frame + 180)
     case.expect_records(drain=True)
-    case.stream_to(2, 200 + 2 * frame + 130)
+    case.stream_to(2, 200 + 2 * frame + 180)
     case.expect_records(drain=True)
-    case.stream_to(2, 200 + 2 * frame + 300)
-    case.check_refined(offset_hz)
+    case.stream_to(2, 200 + 2 * frame + 350)
+    case.check_refined(offset_hz, count=1)
     for name in ("DET_IGNORED", "DROP_DET", "DROP_LOOP", "CLIP_COUNT", "OVERRUN", "STATUS"):
         case.read(name)
     for beam in range(4):
@@ -398,15 +407,12 @@ def case_stream():
     case.schedule(0, 200 + frame + 150, STRONG)
 
     # Ready is low through the detection, the capture, the refinement and two more detections. The
-    # capture is switched off once it runs, and the samples wait for the refinement to end, whose
-    # length the model does not give.
+    # capture is switched off once it runs.
     case.stream_to(2, 150)
     case.action(OP_READY, a2=READY_LOW)
     case.top.set_ready(False)
     case.stream_to(2, 200 + frame + 8)
     case.write("CTRL", model.CTRL_SEARCH_EN)
-    case.stream_to(2, 200 + frame + 130)
-    case.action(OP_POLL, DRAIN, index=400, a0=REG["STATUS"], a1=0x1C, a2=0)
     case.stream_to(0, 200 + frame + 150 + 128 + 200)
     case.action(OP_READY, a2=READY_RANDOM)
     for event in case.top.set_ready(True):
