@@ -154,9 +154,12 @@ module compass_acq_tb;
     .tdo    (tp_tdo)
   );
 
+  // Outputs are judged only once the first reset has acted, since the block starts from any state.
+  logic judged = 1'b0;
+
   dm_sink u_sink (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (rst_n && judged),
     .data  (dm_data),
     .valid (dm_valid),
     .ready (dm_ready)
@@ -295,7 +298,7 @@ module compass_acq_tb;
       settled <= 0;
       bsel_last <= 2'd0;
     end
-    else begin
+    else if (judged) begin
       settled <= settled + 1;
       if (settled > 4) begin
         if ($isunknown({fe_bsel_valid, fe_bsel_beam, dm_valid})) fail("unknown level on fe_bsel or dm_valid");
@@ -322,6 +325,7 @@ module compass_acq_tb;
     tp_trst_n = 1'b0;
     #(200.0);
     rst_n = 1'b1;
+    judged = 1'b1;
     #(37.0);
     rp_rst_n = 1'b1;
     #(19.0);
