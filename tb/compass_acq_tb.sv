@@ -186,7 +186,7 @@ module compass_acq_tb;
   // FRONT-END DRIVER
   // Samples queue up here and leave one per four cycles on all four buses together. With the queue
   // empty and noise on, the driver makes its own samples, overlaid by a preamble on one beam.
-  logic [97:0] sample_queue[$];
+  logic [98:0] sample_queue[$];
   int          presented = 0;             // queued samples presented so far
   int          sample_gap = 4;
   int          slot_wait = 0;
@@ -234,11 +234,12 @@ module compass_acq_tb;
     logic [97:0] s;
     bit          send;
     send = 1'b0;
-    if (slot_wait > 0) begin
+    // A queued sample marked early (bit 98) leaves three cycles after the previous one.
+    if (slot_wait > 1 || (slot_wait == 1 && !(sample_queue.size() > 0 && sample_queue[0][98]))) begin
       slot_wait <= slot_wait - 1;
     end
     else if (sample_queue.size() > 0) begin
-      s = sample_queue.pop_front();
+      s = sample_queue.pop_front()[97:0];
       send = 1'b1;
       presented <= presented + 1;
     end
@@ -598,7 +599,7 @@ module compass_acq_tb;
   task automatic push_samples();
     for (int i = 0; i < n_samples; i++) begin
       while (i >= gate || sample_queue.size() >= 4) @(posedge clk);
-      sample_queue.push_back(case_samples[i + 1][97:0]);
+      sample_queue.push_back(case_samples[i + 1][98:0]);
       pushed = i + 1;
     end
   endtask
@@ -1127,7 +1128,7 @@ module compass_acq_tb;
     int          n_loop;
     int          f_applied;
     int          f_tolerance;
-    logic [31:0] freq;
+    bit          loaded = 1'b0;
 
     load_case("workload");
     write_setup("workload");
@@ -1159,6 +1160,10 @@ module compass_acq_tb;
       if (r[63:60] == RECORD_REF && ($signed(r[47:24]) < f_applied - f_tolerance
                                      || $signed(r[47:24]) > f_applied + f_tolerance))
         fail($sformatf("workload: %s, applied offset %0d", record_text(r), f_applied));
+      if (r[63:60] == RECORD_REF) loaded = 1'b1;
+      if (r[63:60] == RECORD_LOOP && loaded && ($signed(r[47:24]) < f_applied - int'(param(8))
+                                                || $signed(r[47:24]) > f_applied + int'(param(8))))
+        fail($sformatf("workload: %s after the loop load, applied offset %0d", record_text(r), f_applied));
     end
     if (n_det < 1 || n_ref < 1 || n_loop < 1) fail("workload: expected a detection, a refinement and loop reports");
     if (u_sink.records.size() > first_record && u_sink.records[first_record][63:60] != RECORD_DET)

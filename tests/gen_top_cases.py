@@ -145,10 +145,10 @@ class TopCase:
             words.append(model.to_iq24(value))
         return words
 
-    def push(self, beam, words):
-        self.samples.append((beam, words))
+    def push(self, beam, words, early=False):
+        self.samples.append((beam, words, early))
         last_refine = self.top.last_refine
-        for event in self.top.push_samples(beam, words):
+        for event in self.top.push_samples(beam, words, 3 if early else None):
             if event[0] == "record":
                 self.records.append((MASK64, event[1]))
             elif event[0] == "bsel":
@@ -161,11 +161,11 @@ class TopCase:
         if self.top.last_refine is not last_refine:
             self.action(OP_POLL, DRAIN, index=400, a0=REG["STATUS"], a1=STATUS_REFINING, a2=0)
 
-    def stream(self, steps):
-        """Steps of the four-beam round robin."""
-        for _ in range(steps):
+    def stream(self, steps, early_at=None):
+        """Steps of the four-beam round robin; step early_at comes three cycles after the last."""
+        for step in range(steps):
             beam = self.beam
-            self.push(beam, self.sample_words(beam, self.index[beam]))
+            self.push(beam, self.sample_words(beam, self.index[beam]), step == early_at)
             self.index[beam] += 1
             self.beam = (beam + 1) & 3
 
@@ -208,8 +208,8 @@ class TopCase:
         os.makedirs(folder, exist_ok=True)
         with open(os.path.join(folder, "samples.hex"), "w") as handle:
             handle.write(f"{len(self.samples):025x}\n")
-            for beam, words in self.samples:
-                handle.write(f"{beam:x}_" + "_".join(f"{word:06x}" for word in reversed(words)) + "\n")
+            for beam, words, early in self.samples:
+                handle.write(f"{beam | early << 2:x}_" + "_".join(f"{word:06x}" for word in reversed(words)) + "\n")
         with open(os.path.join(folder, "actions.hex"), "w") as handle:
             handle.write(f"{len(self.actions):040x}\n")
             for at, op, flags, index, a0, a1, a2 in self.actions:
@@ -358,15 +358,19 @@ def case_shift():
     case = TopCase("shift", 37)
     ctrl = model.CTRL_SEARCH_EN
 
-    # full-scale noise, small shift
+    # full-scale noise, small shift, and one sample too early for the partitions
     case.noise = FULL_SCALE
     case.configure(16, 8, 0xFF, ctrl)
-    case.stream(4 * 300)
+    case.stream(4 * 300, early_at=4 * 250 + 1)
     case.read("CLIP_COUNT")
     case.read("OVERRUN")
+    case.read("STATUS")
+    for beam in range(4):
+        case.read(f"CORR_COUNT{beam}")
     case.expect_records()
     case.write("CLEAR", 1)
     case.read("CLIP_COUNT")
+    case.read("OVERRUN")
 
     # weak preamble in noise
     case.noise = 2 * NOISE
@@ -559,7 +563,8 @@ Each case folder holds ``samples.hex``, ``actions.hex``, ``records.hex``, ``bsel
 ``params.hex`` and ``preamble.hex``, read with ``$readmemh``. The first line of each is the
 number of entries that follow. Fields are separated by underscores.
 
-Sample line: beam, then the 24-bit words of subarrays 3, 2, 1 and 0.
+Sample line: beam (plus 4 for a sample sent three cycles after the previous one), then the
+24-bit words of subarrays 3, 2, 1 and 0.
 
 Action line: sample index, operation, flags, index, a0, a1, a2. An action starts once the
 samples before its index have been presented. With flag 1 the samples stop there and the
