@@ -16,7 +16,6 @@ module compass_acq_tb;
   localparam logic [7:0] DET_IGNORED = 8'h0A;
   localparam logic [7:0] DROP_DET    = 8'h0B;
   localparam logic [7:0] DROP_LOOP   = 8'h0C;
-  localparam logic [7:0] CLIP_COUNT  = 8'h0D;
   localparam logic [7:0] OVERRUN     = 8'h0E;
   localparam logic [7:0] CLEAR       = 8'h0F;
   localparam logic [7:0] COEFF0      = 8'h10;
@@ -28,15 +27,7 @@ module compass_acq_tb;
   localparam logic [31:0] ID_VALUE = 32'hC0A5_0002;
   localparam logic [31:0] IDCODE   = 32'h1C0A_5001;
 
-  localparam logic [2:0] SEARCH_EN  = 3'b001;
-  localparam logic [2:0] CAPTURE_EN = 3'b010;
-  localparam logic [2:0] LOOP_EN    = 3'b100;
-
-  localparam logic [31:0] ST_ARMED     = 32'h0000_0004;
-  localparam logic [31:0] ST_CAPTURING = 32'h0000_0008;
-  localparam logic [31:0] ST_REFINING  = 32'h0000_0010;
   localparam logic [31:0] ST_ALIGN_ERR = 32'h0000_0020;
-  localparam logic [31:0] ST_MBIST     = 32'h0000_01C0;
 
   localparam logic [3:0] IR_IDCODE       = 4'b0001;
   localparam logic [3:0] IR_BYPASS       = 4'b1111;
@@ -587,20 +578,16 @@ module compass_acq_tb;
   localparam int OP_ARM     = 9;
   localparam int OP_MBIST   = 10;
   localparam int OP_IDLE    = 11;
-  localparam int OP_BSEL    = 12;
-  localparam int OP_NOTE    = 13;
   localparam int OP_PREFIX  = 14;
 
   localparam int DRAIN_CYCLES = 256;
 
   int gate = 0;
-  int pushed = 0;
 
   task automatic push_samples();
     for (int i = 0; i < n_samples; i++) begin
       while (i >= gate || sample_queue.size() >= 4) @(posedge clk);
       sample_queue.push_back(case_samples[i + 1][98:0]);
-      pushed = i + 1;
     end
   endtask
 
@@ -674,8 +661,6 @@ module compass_acq_tb;
           mbist_wait(where, 1'b1);
         end
         OP_IDLE:    wait_cycles(int'(a2));
-        OP_BSEL:    compare_bsel(int'(a2), where);
-        OP_NOTE:    $display("%s: step %0d", what, a2);
         OP_PREFIX:  check_prefix(int'(a1), int'(a2), index == 1, where);
         default:    fail($sformatf("%s: unknown operation %0d", where, op));
       endcase
@@ -690,7 +675,6 @@ module compass_acq_tb;
     bsel_base = bsel_log.size();
     load_case(name);
     presented = 0;
-    pushed = 0;
     gate = next_gate(0);
     fork
       push_samples();

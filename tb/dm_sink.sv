@@ -12,7 +12,6 @@ module dm_sink (
 
   ready_mode_t  mode = READY_ALWAYS;
   logic [63:0]  records[$];
-  realtime      record_times[$];
   int           errors = 0;
   int           low_cycles_with_valid = 0;   // cycles where a record waited on ready
   logic [31:0]  lfsr = 32'h1234_5679;
@@ -58,7 +57,6 @@ module dm_sink (
           errors++;
         end
         records.push_back(data);
-        record_times.push_back($realtime);
       end
       if (valid && !ready) low_cycles_with_valid++;
       held_valid <= valid && !ready;

@@ -16,7 +16,6 @@ module jtag_driver (
   tap_state_t state = TLR;
   realtime    half_period = 25.0;   // set by the bench to half the applied tp_tck period
   int         errors = 0;
-  int         edges = 0;
 
   initial begin
     tms = 1'b1;
@@ -65,7 +64,6 @@ module jtag_driver (
     end
     @(posedge tck);
     if (trst_n) state = next_state(state, m);
-    edges++;
   endtask
 
   task automatic reset_tap();

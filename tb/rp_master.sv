@@ -13,11 +13,7 @@ module rp_master (
 
   int  timeout_cycles = 400;   // rp_clk cycles per phase
   int  errors = 0;
-  int  transfers = 0;
   bit  aborted;                // set when rp_rst_n cut the last transfer
-  realtime t_req;              // request raised
-  realtime t_ack;              // acknowledge seen
-  realtime t_done;             // acknowledge seen low again
 
   initial begin
     req = 1'b0;
@@ -34,7 +30,6 @@ module rp_master (
   end
 
   // PROTOCOL CHECKS
-  logic ack_d;
   always @(posedge clk) begin
     if (!rst_n && ack === 1'b1) begin
       $display("ERROR %0.1f ns: rp: rp_ack high while rp_rst_n is low", $realtime);
@@ -44,7 +39,6 @@ module rp_master (
       $display("ERROR %0.1f ns: rp: rp_ack unknown", $realtime);
       errors++;
     end
-    ack_d <= ack;
   end
 
   // PHASES
@@ -58,7 +52,6 @@ module rp_master (
     addr = a;
     wdata = d;
     req = 1'b1;
-    t_req = $realtime;
   endtask
 
   task automatic wait_ack(output bit ok, output logic [31:0] data);
@@ -70,7 +63,6 @@ module rp_master (
       if (aborted) return;
       if (ack === 1'b1 && req === 1'b1) begin
         data = rdata;
-        t_ack = $realtime;
         ok = 1'b1;
         return;
       end
@@ -97,7 +89,6 @@ module rp_master (
       @(posedge clk);
       if (aborted) return;
       if (ack === 1'b0) begin
-        t_done = $realtime;
         ok = 1'b1;
         return;
       end
@@ -122,7 +113,6 @@ module rp_master (
     drop();
     wait_ack_low(ok_low);
     ok = ok_low;
-    if (ok) transfers++;
   endtask
 
   task automatic write_reg(input logic [7:0] a, input logic [31:0] d);

@@ -31,8 +31,6 @@ OP_POLL = 8
 OP_ARM = 9
 OP_MBIST = 10
 OP_IDLE = 11
-OP_BSEL = 12
-OP_NOTE = 13
 OP_PREFIX = 14
 
 DRAIN = 1
@@ -107,9 +105,6 @@ class TopCase:
 
     def field(self, record, field, low, high):
         self.action(OP_FIELD, index=record, a0=field, a1=low, a2=high)
-
-    def note(self, step):
-        self.action(OP_NOTE, a2=step)
 
     def configure(self, lag, shift, threshold, ctrl, cap_delay=None, extra=()):
         self.write("LAG", lag)
@@ -584,8 +579,6 @@ poll       8     read register a0 until it matches a2 under mask a1, at most ind
 arm        9     load MBIST_START into the TAP's instruction register
 mbist      10    start a memory test and wait until it passes
 idle       11    wait a2 cycles
-bsel       12    compare the first a2 beam selections
-note       13    print step a2
 prefix     14    the records from a1 on are the first of the a2 expected from there, and
                  with index 1 DROP_DET makes up the rest
 =========  ====  =================================================================
