@@ -814,12 +814,14 @@ module compass_acq_tb;
     logic [63:0] out;
     logic [15:0] status;
     logic [3:0]  bypass_codes[4] = '{IR_BYPASS, 4'b0000, 4'b0101, 4'b1110};
+    logic [3:0]  captured_ir;
 
     // IDCODE is selected by the reset
     u_jtag.idle(2);
     u_jtag.shift_dr(32, 64'd0, out);
     if (out[31:0] !== IDCODE) fail($sformatf("IDCODE after tp_trst_n is 0x%08h", out[31:0]));
-    tap_ir(IR_IDCODE);
+    u_jtag.shift_ir(IR_IDCODE, captured_ir);
+    if (captured_ir !== 4'b0001) fail($sformatf("Capture-IR loads %04b, expected 0001", captured_ir));
     u_jtag.shift_dr(64, 64'h0000_0000_A5C3_5A3C, out);
     if (out[31:0] !== IDCODE) fail($sformatf("IDCODE after an IR scan is 0x%08h", out[31:0]));
     if (out[63:32] !== 32'hA5C3_5A3C) fail($sformatf("IDCODE register passes 0x%08h, expected 0xA5C35A3C", out[63:32]));
