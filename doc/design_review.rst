@@ -5,7 +5,7 @@ compass-acq design review
 The plan was reviewed before design work by working concrete cases through it:
 ordinary operation, then limits, errors and mode changes, then the budgets. Only faults
 that could be shown with a failing case were kept. A second pass over the plan added
-four cases (S1 to S4). Every finding below led to a change of the plan, and the
+four cases (S1 to S4), and the reference model added S5. Every finding below led to a change of the plan, and the
 specification holds the result. The last column names the testbench run, assertion or
 sign-off check that covers the finding. Bench runs are named by their ``+test`` value in
 the partition testbench and the top testbench. Whether each has passed is recorded with
@@ -151,6 +151,17 @@ Serious
        ends. The BIST-enable access rule applies to the capture SRAMs too.
      - Top bench ``mbist`` (its abort case): a memory test started during capture and
        during refinement, with no REF record and NCO_FREQ unchanged.
+   * - S5
+     - Found by the reference model after the plan was fixed. A preamble of amplitude
+       900 over noise of 150 crosses the highest threshold while it enters the
+       correlation window. With the search ending 32 combined correlations (8 samples
+       of each beam) after the last larger hit, it ended at n = 334 instead of 427, the
+       capture missed the next preamble and f_est came out at -254 kHz.
+     - The search waits 512 combined correlations, one preamble length of four
+       interleaved beams, after the last larger hit. CAP_DELAY must then be at least
+       160 so that the capture start is still ahead when the capture is armed.
+     - Model test of the peak hold, and top bench ``capture`` and ``workload`` with the
+       exact DET records and captured preamble.
 
 Minor
 =====
