@@ -274,7 +274,9 @@ Test access port
 ================
 
 The TAP follows the usual JTAG state machine on ``tp_tck``. ``tp_trst_n`` resets it to
-Test-Logic-Reset, as do five cycles with ``tp_tms`` high. ``tp_tdi`` is sampled on the
+Test-Logic-Reset, as do five cycles with ``tp_tms`` high. ``tp_trst_n`` is released
+over two ``tp_tck`` edges inside the block, and the TAP ignores ``tp_tms`` on those two
+edges, so a tester holds ``tp_tms`` high for them. ``tp_tdi`` is sampled on the
 rising edge. ``tp_tdo`` is a register loaded on the rising edge with bit 0 of the shift
 register as it is after that edge, while the next state is Shift-IR or Shift-DR, and 0
 otherwise. A tester samples ``tp_tdo`` just before each rising edge.

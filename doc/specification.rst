@@ -535,6 +535,12 @@ values, folds x < 0 onto the right half plane (x = -x, y = -y, z = 0x8000), and 
 The result z is a 16-bit signed angle. When the refinement is done, a REF record is
 offered, and if CTRL.LOOP_EN is set the loop loads freq = f_est and rate = 0.
 
+The refinement reads one captured word every 8 cycles and forms one complex product a
+cycle, so R(1) to R(8) take 513 x 8 = 4,104 cycles. The sequential CORDIC then takes
+18 + k_m cycles for each lag. From the capture's last write to the REF record that is
+4,255 + (k_1 + ... + k_8) cycles, between 4,255 and 4,399, about 266 beam-samples of
+a beam. A detection in that time is counted in DET_IGNORED.
+
 The start of a memory test aborts an armed or running capture and refinement. No REF
 record is offered and the loop is not loaded, because the capture SRAMs then hold the
 march pattern. A detection is accepted again after the test ends.
@@ -568,7 +574,9 @@ register:
 * LOOP is replaced by a newer one while it waits, and DROP_LOOP is incremented.
 
 When several wait, DET goes first, then REF, then LOOP. A full valid/ready slice in
-the spine and a two-entry skid buffer at the east pins carry the records out. The
+the spine and a two-entry skid buffer at the east pins carry the records out. Together
+they hold four records, so while ``dm_ready`` is low four records can wait beyond the
+holding registers. The
 output follows AXI-stream rules, so ``dm_valid`` and ``dm_data`` hold while
 ``dm_ready`` is low.
 
