@@ -10,7 +10,7 @@ FLOW_COMMON = flow/common/sg13g2.tcl
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := ci-partition
 
-.PHONY: synth floorplan place cts grt route final gds abstract image ci-partition check-floorplan check-final check-clock check-current equiv-partition early-partition clean-partition FORCE
+.PHONY: synth floorplan place cts grt route eco final gds abstract image ci-partition check-floorplan check-final check-clock check-current check-sram-hold equiv-partition early-partition clean-partition FORCE
 
 # CONTENT STAMPS
 # A stage runs again when the content of its inputs changes, not their dates. The
@@ -60,7 +60,8 @@ place: $(PART_OUT)/3_place.odb
 # CLOCK TREE TO FINAL DATABASE
 # Each stage reads the database of the one before and writes its own. A stage
 # stops the flow when its result should not go on: an overflow or a setup miss
-# on the global routes stops before detailed routing.
+# on the global routes stops before detailed routing. The ECO stage pads the SRAM
+# inputs that extraction finds short of hold, before fill.
 PART_STAGE_ENV = FLOW_OUT=$(PART_OUT) SDC=$(PART_SDC) ROUTE_SEED=$(PART_ROUTE_SEED) CLOCK_SKEW=$(PART_CLOCK_SKEW)
 
 define part_stage
@@ -69,17 +70,19 @@ $(PART_OUT)/$(1).sha: $(PART_OUT)/$(2).odb FORCE
 
 $(PART_OUT)/$(5).odb: $(PART_OUT)/$(1).sha
 	$(PART_STAGE_ENV) $(PNR_RUN) flow/subarray_corr/$(3).tcl > $(PART_OUT)/$(3).log 2>&1 || { tail -20 $(PART_OUT)/$(3).log; exit 1; }
-	@grep -E '^(CTS|GRT|ROUTE|FINAL) ' $(PART_OUT)/$(3).log || true
+	@grep -E '^(CTS|GRT|ROUTE|ECO|FINAL) ' $(PART_OUT)/$(3).log || true
 endef
 
 $(eval $(call part_stage,cts,3_place,cts,skew=$(PART_CLOCK_SKEW),4_cts))
 $(eval $(call part_stage,grt,4_cts,grt,,5_1_grt))
 $(eval $(call part_stage,route,5_1_grt,route,seed=$(PART_ROUTE_SEED),5_2_route))
-$(eval $(call part_stage,final,5_2_route,finish,,6_final))
+$(eval $(call part_stage,eco,5_2_route,eco,seed=$(PART_ROUTE_SEED),5_3_eco))
+$(eval $(call part_stage,final,5_3_eco,finish,,6_final))
 
 cts: $(PART_OUT)/4_cts.odb
 grt: $(PART_OUT)/5_1_grt.odb
 route: $(PART_OUT)/5_2_route.odb
+eco: $(PART_OUT)/5_3_eco.odb
 final: $(PART_OUT)/6_final.odb
 
 # GDS
@@ -147,6 +150,14 @@ check-current:
 	CHECK_DESIGN=$(PART_OUT)/6_final.def CHECK_CURRENTS=$(PART_SIGNOFF_OUT)/ir \
 	$(PNR_RUN) scripts/check_current_density.tcl > $(PART_OUT)/check_current.log 2>&1; \
 	status=$$?; grep -E '^(ok|FAIL|CHECK|Error|     )' $(PART_OUT)/check_current.log; exit $$status
+
+# Hold into every SRAM input at the fast corner, on the parasitics of the same run.
+PART_SRAM_HOLD = 0.1
+
+check-sram-hold:
+	CHECK_DESIGN=$(PART_OUT)/6_final.odb CHECK_SPEF=$(PART_SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef \
+	CHECK_MARGIN=$(PART_SRAM_HOLD) $(PNR_RUN) scripts/check_sram_hold.tcl > $(PART_OUT)/check_sram_hold.log 2>&1; \
+	status=$$?; grep -E '^(ok|FAIL|CHECK|Error|     )' $(PART_OUT)/check_sram_hold.log; exit $$status
 
 early-partition: $(PART_OUT)/3_place.odb
 	signoff run signoff/subarray_corr.toml --early $(PART_OUT)/3_place.def --out $(PART_OUT)/signoff_early -j 4

@@ -3,7 +3,7 @@ set out $::env(FLOW_OUT)
 set_thread_count 4
 
 read_kit_corners {slow fast} [list $sram_master]
-read_db $out/5_2_route.odb
+read_db $out/5_3_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl

@@ -1,0 +1,95 @@
+source flow/common/sg13g2.tcl
+set out $::env(FLOW_OUT)
+set_thread_count 4
+
+read_kit_corners {slow fast} [list $sram_master]
+read_db $out/5_2_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $platform_dir/setRC.tcl
+set_routing_layers -signal Metal1-Metal5 -clock Metal2-Metal5
+set_kit_layer_adjustments
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+set block [ord::get_db_block]
+
+# SRAM INPUT HOLD
+# Hold into the SRAMs is held to 0.1 ns at the fast corner, and the repair before
+# routing aims at that on estimated wires. Extracted, some inputs come out up to
+# 25 ps short, and sign-off reads another 10 ps less. Each input below 0.13 ns on
+# the extracted wires gets a cell in front of its pin: a buffer (about 30 ps at
+# the fast corner) for a small gap, a delay cell (about 0.12 ns, 0.3 ns at the
+# slow corner) for a larger one where setup has 1 ns to spare.
+set hold_target 0.13
+set setup_keep 0.5
+set padded {}
+foreach pin [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "direction == input"] {
+  set hold [get_property $pin slack_min]
+  if {$hold eq "" || $hold eq "INF" || $hold >= $hold_target} continue
+  set setup [get_property $pin slack_max]
+  if {$setup eq "INF"} {
+    set setup 100.0
+  }
+  if {$setup < $setup_keep} {
+    puts "ECO skipped [get_full_name $pin]: hold [format %.3f $hold] ns, setup [format %.3f $setup] ns"
+    continue
+  }
+  set cell [expr {$hold_target - $hold > 0.03 && $setup > 1.0 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_1"}]
+  lappend padded [list [get_full_name $pin] $cell]
+}
+set cells {}
+foreach entry $padded {
+  dict incr cells [lindex $entry 1]
+}
+puts "ECO SRAM inputs under $hold_target ns hold: [llength $padded] ($cells)"
+
+# Cells that stand stay where they are, so that only the new buffers are placed.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+global_route -start_incremental
+set touched {}
+foreach entry $padded {
+  lassign $entry name cell
+  set pin [get_pins $name]
+  set net [get_nets -of_objects $pin]
+  lappend touched [get_full_name $net]
+  set buffer [insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name sram_hold -net_name sram_hold]
+  lappend touched [get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]]
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+foreach name [lsort -unique $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $out/reports/eco_drc.rpt -or_seed $::env(ROUTE_SEED) \
+  -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
+set antennas [check_antennas -report_file $out/reports/eco_antenna.rpt]
+puts "ECO antenna violations $antennas"
+
+write_db $out/5_3_eco.odb
+
+# REPORTS
+# Extraction comes after the database is written, since it drops the router's
+# patches.
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+set worst 1.0
+foreach pin [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "direction == input"] {
+  set hold [get_property $pin slack_min]
+  if {$hold ne "" && $hold ne "INF"} {
+    set worst [expr {min($worst, $hold)}]
+  }
+}
+puts "ECO SRAM input hold_ns [format %.3f $worst]"
+puts "ECO wns_ns [format %.3f [worst_slack -max]] hold_ns [format %.3f [worst_slack -min]]"
