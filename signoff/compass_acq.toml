@@ -88,10 +88,10 @@ reason = "read data is held in clk flops from before the acknowledge rises; rp_c
 # The supply enters at six taps a rail on the ring's TopMetal2, at W/6, W/2 and 5W/6
 # of its north and south sides (VDD on the inner ring, VSS on the outer).
 [power]
-sources.VDD = [["TopMetal2", 700.24, 2728.92], ["TopMetal2", 2100.72, 2728.92], ["TopMetal2", 3501.20, 2728.92],
-               ["TopMetal2", 700.24, 72.06], ["TopMetal2", 2100.72, 72.06], ["TopMetal2", 3501.20, 72.06]]
-sources.VSS = [["TopMetal2", 700.24, 2773.92], ["TopMetal2", 2100.72, 2773.92], ["TopMetal2", 3501.20, 2773.92],
-               ["TopMetal2", 700.24, 27.06], ["TopMetal2", 2100.72, 27.06], ["TopMetal2", 3501.20, 27.06]]
+sources.VDD = [["TopMetal2", 700.24, 2723.92], ["TopMetal2", 2100.72, 2723.92], ["TopMetal2", 3501.20, 2723.92],
+               ["TopMetal2", 700.24, 77.06], ["TopMetal2", 2100.72, 77.06], ["TopMetal2", 3501.20, 77.06]]
+sources.VSS = [["TopMetal2", 700.24, 2758.92], ["TopMetal2", 2100.72, 2758.92], ["TopMetal2", 3501.20, 2758.92],
+               ["TopMetal2", 700.24, 42.06], ["TopMetal2", 2100.72, 42.06], ["TopMetal2", 3501.20, 42.06]]
 
 [files]
 synth = "build/flow_top/synth/synth.v"

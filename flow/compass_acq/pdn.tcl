@@ -27,8 +27,9 @@ lassign [box_um u_subarray3] spine_x1
 # 1.1% at the workload's power, which is 1.375% (16.5 mV) at 1.25 times.
 #
 # Ring: a W/2 tap is taken to carry half a rail (335 mA), split both ways, so the
-# ring needs 15 um of TopMetal2; 40 um also carries the west and east sides' share
-# and fits the 100 um margin with both rails.
+# ring needs 15 um of TopMetal2. It is 30 um wide, which also carries the west and
+# east sides' share: the kit wants slits in TopMetal1 and TopMetal2 wider than that
+# (Slt.c).
 # Spine: each half carries up to half a rail down TopMetal1 to loads spread along
 # 1,300 um, so the drop is I x 0.021 ohm/sq x 1300 / (2 W). Twenty straps of 22 um a
 # rail (W = 440 um) keep it to 10.3 mV and take 61% of the spine's TopMetal1, which
@@ -36,20 +37,21 @@ lassign [box_um u_subarray3] spine_x1
 # 2 um inside the spine's edges, where the partitions' interface buffers crowd, so
 # that the 40 um of rows between a RAM and the spine's edge hold a strap of each
 # rail.
-# Straps: TopMetal2 pairs of 32 um at a 100 um pitch (64% of the layer) carry a
-# partition's 140 mA over thirteen straps a rail, 0.9 mV from both ends.
+# Straps: TopMetal2 pairs of 30 um at a 100 um pitch (60% of the layer), the widest
+# without slits, carry a partition's 140 mA over thirteen straps a rail, 0.9 mV from
+# both ends.
 # Pockets: TopMetal1 pairs of 10 um, spread at most 100 um apart from one end of
 # each pocket to the other, join the pocket rails to the TopMetal2 straps over the
 # channel.
 # A static analysis of the routed top put the largest share of the drop on the
 # spine's straps and on the ring between a tap and the spine's corners, so the
-# spine and the TopMetal2 straps were widened from 20 and 30 um.
-set ring_width 40.0
+# spine straps were widened from 20 um.
+set ring_width 30.0
 set ring_spacing 5.0
 set ring_offset 10.0
 set spine_width 22.0
 set spine_straps 20
-set strap_width 32.0
+set strap_width 30.0
 set strap_spacing 10.0
 set strap_pitch 100.0
 set pocket_width 10.0
