@@ -1285,6 +1285,17 @@ module compass_acq_tb;
     check_clean("stream");
   endtask
 
+  // POWER-ON RESET
+  // A short rst_n pulse before the first clock edge clears the reset
+  // synchronizers, so that the SRAM wrappers' assertions are not judged on the
+  // random state of the first cycles. reset_all still gives every reset its edge.
+  initial begin
+    #(0.1);
+    rst_n = 1'b0;
+    #(0.8);
+    rst_n = 1'b1;
+  end
+
   // WATCHDOG
   initial begin
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
