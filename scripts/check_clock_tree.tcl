@@ -22,7 +22,7 @@ read_db $design
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
 source $platform_dir/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+tool_hook extract
 set block [ord::get_db_block]
 
 # The latency of a clock pin's rising edge, midway between early and late.

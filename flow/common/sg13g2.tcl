@@ -6,6 +6,7 @@ set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set tech_lef     $platform_dir/lef/sg13g2_tech.lef
 set cell_lef     $platform_dir/lef/sg13g2_stdcell.lef
 set sram_master  RM_IHPSG13_2P_256x32_c2_bm_bist
+set extraction_rules $platform_dir/rcx_patterns.rules
 
 # The SRAM's fast view is characterized at -55 C, the cells' at -40 C.
 set corner_cells {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m40C}

@@ -12,7 +12,7 @@ read_db $out/$::env(VIEW_STAGE).odb
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 source $platform_dir/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+tool_hook extract
 
 write_timing_model -library_name subarray_corr_$role $views/subarray_corr_$role.lib
 

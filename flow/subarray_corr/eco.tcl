@@ -9,7 +9,7 @@ read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
 set_routing_layers -signal Metal1-Metal5 -clock Metal2-Metal5
 set_kit_layer_adjustments
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+tool_hook extract
 set block [ord::get_db_block]
 
 # SRAM INPUT HOLD
@@ -83,7 +83,7 @@ write_db $out/5_3_eco.odb
 # REPORTS
 # Extraction comes after the database is written, since it drops the router's
 # patches.
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+tool_hook extract
 set worst 1.0
 foreach pin [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "direction == input"] {
   set hold [get_property $pin slack_min]

@@ -67,6 +67,8 @@ for number, name in metals.items():
 save = db.SaveLayoutOptions()
 save.format = "GDS2"
 save.write_context_info = False
+# No time stamps, so that the same DEF always streams to the same file.
+save.gds2_write_timestamps = False
 layout.write(gds_file, save)
 print(f"GDS {gds_file}: top {top}, {layout.cells()} cells, {moved} labels moved")
 for name, (shapes, texts) in pins.items():
