@@ -490,7 +490,7 @@ class Top:
     beam-samples, and stream_slots records fit between the holding registers and the pins.
     """
 
-    def __init__(self, n_lanes=2, cycles_per_push=4, refine_delay=0, stream_slots=3):
+    def __init__(self, n_lanes=2, cycles_per_push=4, refine_delay=0, stream_slots=4):
         """Top after reset."""
         self.n_lanes = n_lanes
         self.partitions = [Partition(n_lanes) for _ in range(4)]

@@ -516,30 +516,6 @@ module compass_acq_tb;
     end
   endtask
 
-  // Records from first on must be the first ones of the count expected from there, and with
-  // count_drops DROP_DET must account for the others.
-  int prefix_from = -1;
-
-  task automatic check_prefix(input int first, input int count, input bit count_drops, input string what);
-    int          seen = u_sink.records.size() - records_base - first;
-    logic [31:0] drops;
-    prefix_from = first;
-    if (seen < 1 || seen > count) fail($sformatf("%s: %0d records, expected 1 to %0d", what, seen, count));
-    for (int i = 0; i < seen && i < count; i++) begin
-      logic [63:0] mask = case_records[first + i + 1][127:64];
-      logic [63:0] expected = case_records[first + i + 1][63:0];
-      logic [63:0] r = u_sink.records[records_base + first + i];
-      if ((r & mask) !== (expected & mask))
-        fail($sformatf("%s: record %0d is %s, expected %s", what, first + i, record_text(r), record_text(expected)));
-    end
-    if (count_drops) begin
-      reg_read(DROP_DET, drops);
-      $display("%s: %0d of %0d DET records sent, DROP_DET %0d", what, seen, count, drops);
-      if (drops == 0 || int'(drops) + seen != count)
-        fail($sformatf("%s: DROP_DET %0d with %0d of %0d DET records sent", what, drops, seen, count));
-    end
-  endtask
-
   // Checks one field of a record against a range, for values that the model gives only within a tolerance.
   task automatic check_record_field(input int index, input int field, input int lo, input int hi, input string what);
     logic [63:0] r;
@@ -578,7 +554,6 @@ module compass_acq_tb;
   localparam int OP_ARM     = 9;
   localparam int OP_MBIST   = 10;
   localparam int OP_IDLE    = 11;
-  localparam int OP_PREFIX  = 14;
 
   localparam int DRAIN_CYCLES = 256;
 
@@ -661,7 +636,6 @@ module compass_acq_tb;
           mbist_wait(where, 1'b1);
         end
         OP_IDLE:    wait_cycles(int'(a2));
-        OP_PREFIX:  check_prefix(int'(a1), int'(a2), index == 1, where);
         default:    fail($sformatf("%s: unknown operation %0d", where, op));
       endcase
       if (drain) gate = next_gate(j + 1);
@@ -670,7 +644,6 @@ module compass_acq_tb;
   endtask
 
   task automatic run_case(input string name);
-    prefix_from = -1;
     records_base = u_sink.records.size();
     bsel_base = bsel_log.size();
     load_case(name);
@@ -682,10 +655,9 @@ module compass_acq_tb;
     join
     wait_queue_empty();
     wait_cycles(DRAIN_CYCLES);
-    compare_records(prefix_from < 0 ? n_records : prefix_from, {name, " end"});
+    compare_records(n_records, {name, " end"});
     compare_bsel(n_bsel, {name, " end"});
-    if (prefix_from < 0 ? u_sink.records.size() - records_base != n_records
-                        : u_sink.records.size() - records_base > n_records) begin
+    if (u_sink.records.size() - records_base != n_records) begin
       fail($sformatf("%s: %0d records in all, expected %0d", name, u_sink.records.size() - records_base,
                      n_records));
       for (int i = records_base; i < u_sink.records.size(); i++) $display("  record %0d: %s", i - records_base,
@@ -1162,6 +1134,11 @@ module compass_acq_tb;
 
   // MODEL-DRIVEN CASES
   task automatic test_capture();
+    run_case("loop");
+    check_clean("loop");
+
+    // the loop leaves the oscillator running, and the capture case starts from reset
+    pulse_rst_n(20);
     run_case("capture");
     check_clean("capture");
   endtask
@@ -1282,6 +1259,15 @@ module compass_acq_tb;
       if (u_sink.records[i][59:58] != overlay_beam[1:0])
         fail($sformatf("stream: %s on another beam", record_text(u_sink.records[i])));
     if (u_sink.low_cycles_with_valid == 0) fail("stream: no record ever waited on dm_ready");
+
+    // a reset in mid-traffic clears the oscillator and the drop counters
+    reg_write(NCO_RATE, 32'h0000_0123);
+    reg_check(NCO_RATE, 32'h0000_0123, "stream: NCO_RATE before the reset");
+    pulse_rst_n(20);
+    reg_check(NCO_RATE, 32'h0, "stream: NCO_RATE after a reset");
+    reg_check(NCO_FREQ, 32'h0, "stream: NCO_FREQ after a reset");
+    reg_check(DROP_DET, 32'h0, "stream: DROP_DET after a reset");
+    reg_check(DROP_LOOP, 32'h0, "stream: DROP_LOOP after a reset");
     check_clean("stream");
   endtask
 

@@ -31,7 +31,6 @@ OP_POLL = 8
 OP_ARM = 9
 OP_MBIST = 10
 OP_IDLE = 11
-OP_PREFIX = 14
 
 DRAIN = 1
 
@@ -429,22 +428,52 @@ def case_stream():
     case.check_refined(offset_hz, count=1)
     case.read("DET_IGNORED")
 
-    # Eight detections against a stalled stream with the capture off. The specification leaves the
-    # number of records between the holding registers and the pins open, so the bench takes the
-    # records that come out as a prefix of the model's and checks that DROP_DET counts the rest.
+    # Eight detections against a stalled stream with the capture off. Four DET records wait
+    # beyond the holding register, a fifth waits in it, and DROP_DET counts the other three.
     case.write("CTRL", model.CTRL_SEARCH_EN)
     case.write("CLEAR", 1)
     case.action(OP_READY, a2=READY_LOW)
-    first = len(case.records)
+    case.top.set_ready(False)
     base = max(case.index)
     for number, beam in enumerate((1, 3, 0, 2, 1, 3, 0, 2)):
         case.schedule(beam, base + 40 + 300 * number, STRONG)
     case.stream(4 * (8 * 300 + 200))
+    case.read("DROP_DET")
     case.action(OP_READY, DRAIN, a2=READY_TOGGLE)
+    for event in case.top.set_ready(True):
+        if event[0] == "record":
+            case.records.append((MASK64, event[1]))
     case.action(OP_IDLE, a2=400)
-    case.action(OP_PREFIX, index=1, a1=first, a2=len(case.records) - first)
+    case.expect_records()
     case.action(OP_READY, a2=READY_ALWAYS)
+    case.read("DROP_DET")
     case.read("DET_IGNORED")
+    return case
+
+
+def case_loop():
+    """Loop updates from the hits of a turned preamble on the selected beam, compared exactly."""
+    frame = 320
+    case = TopCase("loop", 89)
+    case.noise = NOISE
+    case.configure(16, 18, 0xFF, model.CTRL_SEARCH_EN | model.CTRL_LOOP_EN,
+                   extra=(("LOOP_GAIN", 0x1F09), ("REPORT_DIV", 1)))
+
+    # At 68 kHz the lag-16 products turn by about 45 degrees, so each hit has a positive error
+    # and C_Q carries bits up to 14. KF = 9 keeps bit 9 of the error in freq, and KR = 31 leaves
+    # rate at 0. The small frequency keeps the oscillator phase below 2^16 until the second
+    # detection, so every phasor is (2047, 0) and the model is exact.
+    for start in (200, 200 + frame):
+        case.schedule(2, start, 800, 68e3)
+    case.stream_to(2, 200 + frame + 128 + 140)
+    case.expect_records()
+    case.read("NCO_FREQ")
+    case.read("NCO_RATE")
+    case.read("DROP_LOOP")
+
+    updates = [event for _, event in case.records if model.decode_record(event)["type"] == model.RECORD_LOOP]
+    if len(updates) < 2 or not 0 < case.top.freq < 32 or case.top.rate != 0:
+        raise ValueError(f"{case.name}: expected loop updates with a small positive frequency")
     return case
 
 
@@ -548,6 +577,7 @@ CASES = {
     "warmup": case_warmup,
     "shift": case_shift,
     "stream": case_stream,
+    "loop": case_loop,
     "mbist_abort": case_mbist_abort,
     "workload": case_workload,
     "mbist": case_mbist,
@@ -586,8 +616,6 @@ poll       8     read register a0 until it matches a2 under mask a1, at most ind
 arm        9     load MBIST_START into the TAP's instruction register
 mbist      10    start a memory test and wait until it passes
 idle       11    wait a2 cycles
-prefix     14    the records from a1 on are the first of the a2 expected from there, and
-                 with index 1 DROP_DET makes up the rest
 =========  ====  =================================================================
 
 Record line: mask, then the expected record. Fields: 0 type, 1 beam, 2 P, 3 n_peak, 4 f_est,
