@@ -427,6 +427,11 @@ state or SRAM in one cycle, or where the order is free.
        configuration keep their values.
    * - Partition: sample in the cycle of a restart
      - The sample is accepted as the first of the new run (n = 0), whatever its spacing.
+   * - Partition: samples at the end of a memory test
+     - The restart falls in the first cycle in which ``mbist_busy`` is low. The sample in
+       the input register then was presented one cycle earlier, so a sample presented in
+       the last cycle with ``mbist_busy`` high is the first of the new run (n = 0). Samples
+       presented in earlier cycles of the test are ignored and do not pulse ``in_overrun``.
    * - Partition: two samples closer than K cycles
      - The second is dropped and ``in_overrun`` pulses.
    * - Partition: read and write of one SRAM address in one cycle

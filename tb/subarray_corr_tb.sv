@@ -11,6 +11,7 @@ module subarray_corr_tb;
   localparam int OP_END    = 15;
 
   localparam int FLAG_DROP     = 1;    // sample expected to be dropped as an overrun
+  localparam int FLAG_AT_END   = 1;    // next sample in the last cycle of the memory test
   localparam int FLAG_RESTART  = 2;    // configuration write that restarts the warm-up
   localparam int FLAG_TRAFFIC  = 4;    // memory test with samples streaming
   localparam int FLAG_EARLY    = 8;    // sample placed the delay before the interval ends
@@ -131,6 +132,8 @@ module subarray_corr_tb;
 
   bit  mbist_waiting = 1'b0;
   bit  mbist_traffic = 1'b0;
+  bit  mbist_at_end = 1'b0;
+  int  mbist_close_cycle = -1;
   bit  mbist_busy_seen = 1'b0;
   int  mbist_start_cycle = 0;
   int  mbist_duration = -1;
@@ -269,6 +272,16 @@ module subarray_corr_tb;
         reset_release = -1;
       end
 
+      if (mbist_close_cycle >= 0 && now == mbist_close_cycle + 1) begin
+        if (mbist_busy || !mbist_done || mbist_fail != 3'b000)
+          fail($sformatf("memory test not ended as timed: busy %b done %b fail %b", mbist_busy,
+                         mbist_done, mbist_fail));
+        $display("memory test: done after %0d cycles, fail %b, %0d samples sent during it, next sample in its last cycle",
+                 now - mbist_start_cycle, mbist_fail, filler_count);
+        filler_count = 0;
+        mbist_close_cycle = -1;
+      end
+
       if (mbist_waiting)
         mbist_step(now);
       else if (!stimulus_done)
@@ -379,8 +392,9 @@ module subarray_corr_tb;
           mbist_waiting = (flags & FLAG_NO_WAIT) == 0;
           mbist_busy_seen = 1'b0;
           mbist_traffic = (flags & FLAG_TRAFFIC) != 0;
+          mbist_at_end = (flags & FLAG_AT_END) != 0;
           filler_beam = (last_in_beam + 1) % 4;
-          if (mbist_traffic && mbist_duration < 0)
+          if ((mbist_traffic || mbist_at_end) && mbist_duration < 0)
             fail("a memory test with traffic needs an idle one before it to time it");
           note_restart(now, RESTART_MBIST);
           last_op_time = now;
@@ -432,6 +446,39 @@ module subarray_corr_tb;
     logic [31:0] noise;
     if (mbist_busy)
       mbist_busy_seen = 1'b1;
+
+    // The test ends in cycle start + duration, as timed by the first one. A sample one cycle
+    // earlier is still ignored, and the next case sample goes in the last cycle in which
+    // mbist_busy reads high, where it must be taken as the first of the new run.
+    if (mbist_at_end && mbist_duration > 0 && now == mbist_start_cycle + mbist_duration - 2) begin
+      if (!mbist_busy)
+        fail("mbist_busy low two cycles before the end that the first memory test gave");
+      filler_state = filler_state ^ (filler_state << 13);
+      filler_state = filler_state ^ (filler_state >> 17);
+      filler_state = filler_state ^ (filler_state << 5);
+      in_valid  <= 1'b1;
+      in_beam   <= 2'(filler_beam);
+      in_iq     <= filler_state[23:0];
+      in_phasor <= 24'h7ff000;
+      filler_count++;
+      return;
+    end
+    if (mbist_at_end && mbist_duration > 0 && now == mbist_start_cycle + mbist_duration - 1) begin
+      if (!mbist_busy)
+        fail("mbist_busy low before the last cycle that the first memory test gave");
+      for (int b = 0; b < 4; b++)
+        beam_count[b] = 0;
+      mbist_waiting = 1'b0;
+      mbist_at_end = 1'b0;
+      mbist_close_cycle = now;
+      last_sample_time = now - interval;
+      last_op_time = now - 1;
+      last_progress = cycle;
+      issue_ops(now);
+      if (last_sample_time != now)
+        fail("no sample for the last cycle of the memory test");
+      return;
+    end
 
     if (mbist_busy_seen && !mbist_busy && mbist_done) begin
       if (mbist_fail != 3'b000)

@@ -24,6 +24,7 @@ OP_MBIST = 5
 OP_END = 15
 
 FLAG_DROP = 1
+FLAG_AT_END = 1
 FLAG_RESTART = 2
 FLAG_TRAFFIC = 4
 FLAG_EARLY = 8
@@ -160,9 +161,13 @@ class Case:
             self.partitions[file_name] = model.Partition(lanes)
         self._marker()
 
-    def memory_test(self, traffic, delay=1, wait=True):
-        """Start a memory test; unless wait is False the bench waits for its end."""
-        flags = (FLAG_TRAFFIC if traffic else 0) | (0 if wait else FLAG_NO_WAIT)
+    def memory_test(self, traffic, delay=1, wait=True, at_end=False):
+        """Start a memory test; unless wait is False the bench waits for its end.
+
+        With at_end the next sample goes in the last cycle in which mbist_busy is high.
+        """
+        flags = ((FLAG_TRAFFIC if traffic else 0) | (0 if wait else FLAG_NO_WAIT)
+                 | (FLAG_AT_END if at_end else 0))
         self._op(OP_MBIST, flags, delay)
         for partition in self.partitions.values():
             partition.start_test()
@@ -330,6 +335,10 @@ def case_memory_test():
     case.memory_test(traffic=True, delay=3)
     case.idle(5)
     case.samples(4 * 180)
+
+    # the sample in the last cycle of a test is the first of the new run
+    case.memory_test(traffic=True, delay=2, at_end=True)
+    case.samples(4 * 180)
     return case
 
 
@@ -437,7 +446,9 @@ The delay counts cycles after the previous operation. A sample with delay 0 foll
 previous sample by the interval (+interval, default 4 cycles). Flags: 1 the sample must be
 dropped as an overrun, 2 the write restarts the warm-up, 4 samples stream during the memory
 test, 8 the sample comes the delay in cycles before the interval ends (at least one cycle
-after the previous sample).
+after the previous sample). On a memory test, flag 1 puts the next sample in the last cycle
+in which ``mbist_busy`` is high, after a bench-made sample one cycle earlier, and flag 8
+leaves the test running.
 
 Expected line: kind (1 correlation, 2 restart, 3 preamble peak, f end), index of the
 stimulus line of the sample, beam, clip, I, Q.
