@@ -395,6 +395,7 @@ module compass_acq_tb;
       u_jtag.shift_dr(16, 64'd0, out);
       status = out[15:0];
       if (status[1]) busy_seen = 1'b1;
+      if (status[1] && status[0]) fail($sformatf("%s: done still set while the test runs (0x%04h)", what, status));
       if (status[0] && !status[1]) break;
       polls++;
       if (polls == 400) begin
