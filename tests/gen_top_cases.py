@@ -459,9 +459,9 @@ def case_loop():
     case.configure(16, 18, 0xFF, model.CTRL_SEARCH_EN | model.CTRL_LOOP_EN,
                    extra=(("LOOP_GAIN", 0x1F09), ("REPORT_DIV", 1)))
 
-    # At 68 kHz the lag-16 products turn by about 45 degrees, so each hit has a positive error
-    # and C_Q carries bits up to 14. KF = 9 keeps bit 9 of the error in freq, and KR = 31 leaves
-    # rate at 0. The small frequency keeps the oscillator phase below 2^16 until the second
+    # At 68 kHz the lag-16 products turn by about 45 degrees, so every hit has a positive error
+    # of up to about 12,000 and C_Q is large. KF = 9 keeps bit 9 of the error (bit 11 of C_Q) in
+    # freq, and KR = 31 leaves rate at 0. The small frequency keeps the oscillator phase below 2^16 until the second
     # detection, so every phasor is (2047, 0) and the model is exact.
     for start in (200, 200 + frame):
         case.schedule(2, start, 800, 68e3)
