@@ -87,6 +87,7 @@ for index in list(layout.layer_indexes()):
 save = db.SaveLayoutOptions()
 save.format = "GDS2"
 save.write_context_info = False
+save.gds2_write_timestamps = False
 layout.write(gds_file, save)
 print(f"GDS {gds_file}: top {top}, {layout.cells()} cells, {merged} shared cells merged, {moved} labels moved")
 for number, name in metals.items():
