@@ -703,16 +703,23 @@ utilization near 60%. The factor is confirmed on the first run with a built cloc
 and the outline is set from the synthesized area at RTL freeze. The figures above are
 the plan's estimates.
 
-The partition's first synthesis at N_LANES = 2 measured 25,245 cells and, after the
-scan swap, 460,270 um2 of cells, 31% above the plan. The floorplan script applies the
-same rule to it::
+The partition's synthesis at N_LANES = 2 gives 25,021 cells and, after the scan swap,
+457,858 um2 of cells, 31% above the plan. The first layout applied the plan's factor of
+1.2 and rounded the side up to whole 30.24 um steps, which gave a 1,270.08 um core and
+a routed utilization of 49.3% (run part_eco_1). The step is a whole number of sites
+(0.48 um) and rows (3.78 um).
 
-    core area = (1.2 x 460,270 + 288,800) / 0.54 = 1,557,600 um2
-    side P    = 1,248 um, rounded up to whole 30.24 um steps = 1,270.08 um
+The outline is set at RTL freeze from the growth measured on that routed partition,
+from 457,875 um2 of scan-swapped cells to 506,011 um2 of routed cells (clock tree,
+repair and SRAM hold cells), a factor of 1.10::
 
-The step is a whole number of sites (0.48 um) and rows (3.78 um). With 3.36 um margins
-on the west and east the partition is 1,276.80 um square. The cell count is pending at
-RTL freeze, and the die below is derived from the plan's P.
+    core area = (1.10 x 457,858 + 288,800) / 0.54 = 1,467,500 um2
+    side P    = 1,211.4 um, nearest 30.24 um step = 1,209.60 um
+
+The nearest step is taken, not the next one up, because one step moves the
+utilization by about 2.6 points. With 3.36 um margins on the west and east the
+partition is 1,216.32 um square, and the routed partition at this outline reaches
+54.2% (run part_route_2).
 
 Inside the partition (drawn at R0, pins east), the three SRAMs stand against the west
 edge with their long side horizontal:
@@ -757,8 +764,8 @@ ring and the pin access::
     spine width = W - 2P - 2 x 100             = 1,310 um
 
 The floorplan script takes P from the partition's abstract and rounds H to whole rows
-and W to whole sites. With the first synthesis's partition of 1,276.80 um the same
-rule gives about 4,200 x 2,800 um and a spine of about 1,450 um.
+and W to whole sites. With the frozen partition of 1,216.32 um the same rule gives a
+die of 4,020.00 x 2,680.02 um and a spine of about 1,380 um.
 
 The spine holds the top's own logic (planned 15,000 cells) and the two capture SRAMs
 (416.64 x 118.78 um each), well below its area. The mirrored placements put every

@@ -52,9 +52,9 @@ if {[$die dx] != [$die dy] || [$core dx] != [$core dy]} {
 
 # UTILIZATION
 # The core is sized for 54% of the routed partition: cells other than fill, decap
-# and tap, plus SRAMs, over the core. A design above that has no room left; one
-# far below it has a core that is too large. Fill and decap are both SPACER cells
-# in the kit's LEF.
+# and tap, plus SRAMs, over the core. Fill and decap are both SPACER cells in the
+# kit's LEF. The side steps by 30.24 um, which moves the figure by about 2.6
+# points, so one point either side of 54% is accepted.
 set cell_area 0.0
 set sram_area 0.0
 set spacers 0
@@ -71,8 +71,8 @@ foreach inst $srams {
   set sram_area [expr {$sram_area + [um [$box dx]] * [um [$box dy]]}]
 }
 set utilization [expr {($cell_area + $sram_area) / ([um [$core dx]] * [um [$core dy]])}]
-if {$utilization > 0.54 || $utilization < 0.54 / 1.25} {
-  fail [format "utilization %.3f outside 0.432 to 0.540" $utilization]
+if {$utilization > 0.55 || $utilization < 0.53} {
+  fail [format "utilization %.3f outside 0.530 to 0.550" $utilization]
 } else {
   pass [format "utilization %.3f, cells %.0f um2 and SRAMs %.0f um2, %d fill, decap and tap cells left out" $utilization $cell_area $sram_area $spacers]
 }
@@ -261,9 +261,10 @@ proc driver_of {net} {
   }
   return NULL
 }
+# Hold repair puts delay cells on scan paths too.
 proc is_repeater {inst} {
   set master [[$inst getMaster] getName]
-  expr {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]}
+  expr {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] || [string match sg13g2_dlygate* $master]}
 }
 # The flops and ports behind a net, seen through buffers and inverters, each with
 # the number of inversions on the way.

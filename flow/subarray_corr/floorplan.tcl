@@ -21,8 +21,10 @@ set scan_twin {
 }
 
 # CORE SIZE
-# Cells are counted as they will be after the scan swap. The factor of 1.2 covers
-# the clock tree, timing repair and the hold cells at the SRAM inputs.
+# Cells are counted as they will be after the scan swap. The growth of 1.10 is
+# measured from the scan-swapped synthesis to the routed partition (run
+# part_eco_1: 457,875 to 506,011 um2) and covers the clock tree, timing repair
+# and the hold cells at the SRAM inputs.
 set cell_area 0.0
 set sram_area 0.0
 set srams {}
@@ -39,12 +41,12 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set growth 1.2
+set growth 1.10
 set utilization 0.54
 # One side steps by 30.24 um, a whole number of sites (0.48 um) and of rows (3.78 um).
 set step 30.24
 set side [expr {sqrt(($growth * $cell_area + $sram_area) / $utilization)}]
-set side [expr {ceil($side / $step) * $step}]
+set side [expr {round($side / $step) * $step}]
 # A margin keeps rails and SRAM straps off the die edge, where they would become
 # pins. It is 7 sites on the west and east and one row at the bottom, so the core
 # sits on the site and row grids, and the die stays square.
