@@ -202,3 +202,35 @@ equiv-partition: $(PART_OUT)/3_place_function.v
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# SIGN-OFF
+# Both levels from a clean checkout to GDS, ECOs included, the partition's whole
+# sign-off run, then the top's, which reads the partition's report, and the
+# project's own checks on the signed-off layouts.
+.PHONY: signoff handoff
+signoff: gds abstract top-gds
+	signoff run signoff/subarray_corr.toml --out build/signoff/subarray_corr_full
+	signoff run signoff/compass_acq.toml --out build/signoff/compass_acq_full
+	$(MAKE) --no-print-directory own-checks
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty per corner, routed netlist, SPEF per corner and SDC of both
+# levels, taken from the signed-off layouts and sign-off's own extraction.
+HANDOFF = build/handoff
+handoff:
+	@for file in $(PART_OUT)/6_final.gds $(PART_VIEW_LEF) $(PART_VIEW_LIBS) build/flow_top/9_final.gds \
+	    build/signoff/subarray_corr_full/layout/final.v build/signoff/compass_acq_full/layout/final.v; do \
+	  test -s $$file || { echo "missing $$file: run make signoff first"; exit 1; }; done
+	@test -n "$(wildcard build/signoff/compass_acq_full/parasitics/*.spef)" || { echo "no SPEF of the top: run make signoff first"; exit 1; }
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/subarray_corr $(HANDOFF)/compass_acq
+	cp $(PART_OUT)/6_final.gds $(HANDOFF)/subarray_corr/subarray_corr.gds
+	cp $(PART_VIEW_LEF) $(PART_VIEW_LIBS) $(HANDOFF)/subarray_corr/
+	cp build/signoff/subarray_corr_full/layout/final.v $(HANDOFF)/subarray_corr/subarray_corr.v
+	cp build/signoff/subarray_corr_full/parasitics/*.spef $(HANDOFF)/subarray_corr/
+	cp $(PART_SDC) constraints/subarray_corr_func.sdc constraints/subarray_corr_shift.sdc $(HANDOFF)/subarray_corr/
+	cp build/flow_top/9_final.gds $(HANDOFF)/compass_acq/compass_acq.gds
+	cp build/signoff/compass_acq_full/layout/final.v $(HANDOFF)/compass_acq/compass_acq.v
+	cp build/signoff/compass_acq_full/parasitics/*.spef $(HANDOFF)/compass_acq/
+	cp $(TOP_SDC) $(HANDOFF)/compass_acq/
+	@ls -R $(HANDOFF)

@@ -48,8 +48,8 @@ check-mbist-netlist: $(CHECK_TOP_NETLIST)
 # Parasitics and supply currents come from each level's sign-off run. Until a
 # run has extracted its parasitics, its level is timed with wires estimated
 # from its latest database, and the output says so.
-CHECK_PART_SIGNOFF ?= build/signoff/subarray_corr
-CHECK_TOP_SIGNOFF ?= build/signoff/compass_acq
+CHECK_PART_SIGNOFF ?= build/signoff/subarray_corr_full
+CHECK_TOP_SIGNOFF ?= build/signoff/compass_acq_full
 CHECK_PART_DB ?= $(lastword $(sort $(wildcard $(CHECK_PART_DIR)/[0-9]_*.odb)))
 CHECK_TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 

@@ -119,3 +119,22 @@ top-image: $(TOP_OUT)/5_place.odb
 
 clean-top:
 	rm -rf $(TOP_OUT)/*.odb $(TOP_OUT)/*.def $(TOP_OUT)/*.log $(TOP_OUT)/*.sha $(TOP_SYNTH_OUT)
+
+# HAND-OFF VIEWS OF THE BLOCK
+# LEF abstract and one timing model per corner of the whole block, each in a
+# session of its own from an SDC without driving cells, in the functional mode.
+TOP_VIEWS     = $(TOP_OUT)/views
+TOP_VIEW_LIBS = $(foreach corner,slow typical fast,$(TOP_VIEWS)/compass_acq_$(corner).lib)
+
+$(TOP_VIEWS)/views.sdc: $(TOP_SDC)
+	@mkdir -p $(@D)
+	sed '/set_driving_cell/d' $< > $@
+
+$(TOP_VIEWS)/compass_acq_%.lib: $(TOP_OUT)/9_final.odb $(TOP_VIEWS)/views.sdc $(TOP_FLOW)/abstract.tcl
+	SIGNOFF_MODE=func FLOW_OUT=$(TOP_OUT) VIEW_OUT=$(TOP_VIEWS) VIEW_CORNER=$* VIEW_SDC=$(TOP_VIEWS)/views.sdc \
+	PART_LEF=$(TOP_PART_LEF) PART_VIEWS=$(TOP_PART_VIEWS) \
+	$(PNR_RUN) $(TOP_FLOW)/abstract.tcl > $(TOP_VIEWS)/$*.log 2>&1 || { tail -20 $(TOP_VIEWS)/$*.log; exit 1; }
+
+$(TOP_VIEWS)/compass_acq.lef: $(TOP_VIEWS)/compass_acq_slow.lib
+
+top-abstract: $(TOP_VIEW_LIBS) $(TOP_VIEWS)/compass_acq.lef
