@@ -11,3 +11,5 @@ top_place_2,77dc98f,compass_acq,placement,0.623,0.000,-0.529,0,not run,456837,23
 part_route_1,c1b35e1,subarray_corr N_LANES=2,routed,0.310,0.000,0.086,0,0,505452,29584,0.492,part_route_1.rst
 part_signoff_1,c1b35e1,subarray_corr N_LANES=2,sign-off,0.200,,0.077,,0,505452,29584,0.492,part_route_1.rst
 part_eco_1,c1b35e1,subarray_corr N_LANES=2,sign-off,0.200,,0.085,,0,506011,29647,0.493,part_eco_1.rst
+top_cts_1,c1b35e1,compass_acq,clock tree,0.607,0.000,0.100,,,,,,top_route_1.rst
+top_route_1,c1b35e1,compass_acq,final,0.285,0.000,0.061,0,0,,,,top_route_1.rst
