@@ -201,8 +201,17 @@ checks, gatesim and coverage included, and stopped during DRC without a verdict
 The LVS item, and the levels check that would follow, wait for a whole run of
 the partition on its GDS as streamed now without time stamps (signoff/pending).
 Its setup slack is +0.113 ns and hold +0.046 ns (from the quick run on the same
-layout). DRC of the final grid is open: the kit's deck part that found the Slt.c
-markers was run again by hand on the final GDS, see below.
+layout). DRC of the final grid is open. A second attempt at the kit's deck part
+that holds the Slt.c rules, run alone on the final GDS, also ended without a
+report. The project's slit check (``make top-check-slits``) finds no TopMetal1
+or TopMetal2 wider than 30 um in the final GDS, and found a 32 um strap planted
+in a copy of it::
+
+    MISS TopMetal2 wider than 30 um at (2000,1300;2100,1333.81)
+    SLITS FAIL: 1 shapes need slits
+
+It covers only the width that Slt.c judges; the rest of the deck stays to be run
+on the final GDS.
 
 Checks
 ------

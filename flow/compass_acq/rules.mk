@@ -9,7 +9,7 @@ TOP_ENV = FLOW_OUT=$(TOP_OUT) TOP_NETLIST=$(TOP_SYNTH_OUT)/synth.v TOP_SDC=$(TOP
           PART_LEF=$(TOP_PART_LEF) PART_LIB_SLOW=$(TOP_PART_SLOW) PART_LIB_FAST=$(TOP_PART_FAST)
 
 .PHONY: top-synth top-place top-cts top-grt top-route top-final top-gds top-image top-check-floorplan top-early clean-top \
-        top-check-phasor top-congestion top-route-image ci-top
+        top-check-phasor top-check-slits top-congestion top-route-image ci-top
 
 # SYNTHESIS
 $(TOP_SYNTH_OUT)/inputs.sha: FORCE
@@ -84,6 +84,10 @@ TOP_CHECK_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V
 
 top-check-phasor: $(TOP_OUT)/9_final.odb
 	python3 scripts/check_phasor_depth.py $(TOP_OUT)/9_final.v 2 $(TOP_CHECK_LIBS)
+
+# TopMetal1 and TopMetal2 stay within the 30 um that the kit allows without slits.
+top-check-slits: $(TOP_OUT)/9_final.gds
+	$(TOP_GDS_PYTHON) scripts/check_top_slits.py $(TOP_OUT)/9_final.gds $(TOP_DESIGN)
 
 # The global route's demand and overfull gcells, drawn from the route guides.
 top-congestion: $(TOP_OUT)/7_grt.odb
