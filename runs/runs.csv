@@ -13,3 +13,5 @@ part_signoff_1,c1b35e1,subarray_corr N_LANES=2,sign-off,0.200,,0.077,,0,505452,2
 part_eco_1,c1b35e1,subarray_corr N_LANES=2,sign-off,0.200,,0.085,,0,506011,29647,0.493,part_eco_1.rst
 top_cts_1,c1b35e1,compass_acq,clock tree,0.607,0.000,0.100,,,,,,top_route_1.rst
 top_route_1,c1b35e1,compass_acq,final,0.285,0.000,0.061,0,0,,,,top_route_1.rst
+top_signoff_1,c1b35e1,compass_acq,sign-off,0.317,,0.047,0,59,485878,,,top_route_1.rst
+top_signoff_2,c1b35e1,compass_acq,sign-off,0.113,,0.046,0,not run,,,,top_route_1.rst
