@@ -4,15 +4,13 @@ SRAM input hold after routing
 The routed partition of part_route_1 passed sign-off hold at every corner, but
 its SRAM inputs kept less than the 0.1 ns of hold that we hold them to at the
 fast corner. Hold was repaired with a 0.1 ns margin after the tree and again at
-global route, both on estimated wires. The extracted wires of the routed
-database are slower on the launching side than those estimates, so some of the
-margin was lost. Sign-off's parasitics of the first whole run gave::
-
-    SRAM inputs 924, under 0.1 ns hold: 39, worst 0.076849
-
-The worst were the BIST address inputs of u_lag_ram (``B_BIST_ADDR[5]``,
-0.077 ns), driven from ``u_mbist.bist_addr`` through two rebuffers, and the
-data inputs of u_psum_ram0.
+global route, both on estimated wires. On the extracted wires of the routed
+database these paths came out with less hold slack than on the estimates, so
+some of the margin was lost. With sign-off's parasitics of the first whole run, 39 of the
+303 timed SRAM inputs had less than 0.1 ns. The worst were the BIST address
+inputs of u_lag_ram (``B_BIST_ADDR[5]``, 0.077 ns), driven from
+``u_mbist.bist_addr`` through two rebuffers, and the data inputs of
+u_psum_ram0.
 
 Fix
 ---
@@ -66,9 +64,9 @@ worst via 3.7% of the limit) and ``check-sram-hold`` passed on the new database
 and run. The recorded figures in runs/signoff.csv are those of the first run,
 which the second matched within the record check's 2%.
 
-The worst hold end of the partition is now the reset input into
-u_coeff_store (0.091 ns at the fast corner), which is a port path and not an
-SRAM input.
+The worst hold end of the partition is now a scan input port into the tap
+history (``scan_in[3]``, 0.086 ns at the fast corner in both modes), a port path
+and not an SRAM input.
 
 Check
 -----
