@@ -119,6 +119,7 @@ class Shapes:
     def __init__(self, path):
         self.wires = defaultdict(list)    # (net, layer, bucket) -> boxes
         self.vias = defaultdict(list)     # (net, bottom, top, bucket) -> (box, cuts)
+        self.pads = defaultdict(list)     # (net, layer, bucket) -> boxes of vias that land on the layer
         self.macros = []
         count = 0
         for line, row in read_csv(path, SHAPES_HEADER):
@@ -135,6 +136,8 @@ class Shapes:
                     raise CheckError(f"{path}:{line}: a via with no cuts")
                 for bucket in self.buckets(box):
                     self.vias[(row[0], row[2], row[3], bucket)].append((box, cuts))
+                    self.pads[(row[0], row[2], bucket)].append(box)
+                    self.pads[(row[0], row[3], bucket)].append(box)
             else:
                 raise CheckError(f"{path}:{line}: unknown kind {row[1]}")
         if not count:
@@ -164,6 +167,13 @@ class Shapes:
                 return sum(found)
         return None
 
+    def pad_width(self, net, layer, x0, y0, x1, y1):
+        """Width of the metal pad of a via stack that holds the segment, or None."""
+        bucket = (int(x0 // BUCKET), int(y0 // BUCKET))
+        widths = [min(box[2] - box[0], box[3] - box[1]) for box in self.pads.get((net, layer, bucket), [])
+                  if self.inside(box, x0, y0) and self.inside(box, x1, y1)]
+        return max(widths) if widths else None
+
     def in_macro(self, x, y):
         return any(self.inside(box, x, y) for box in self.macros)
 
@@ -189,6 +199,9 @@ def densities(ir_dir, net, shapes, layers, scale):
             if layer is None or layer["limit"] is None:
                 raise CheckError(f"{path}:{line}: no DCCURRENTDENSITY for {row[0]}")
             width = shapes.wire_width(net, row[0], x0, y0, x1, y1)
+            if width is None:
+                # The middle layers of a via stack are only the vias' own pads.
+                width = shapes.pad_width(net, row[0], x0, y0, x1, y1)
             if width is None:
                 if shapes.in_macro(x0, y0) and shapes.in_macro(x1, y1):
                     in_macros += 1
