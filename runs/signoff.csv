@@ -1,14 +1,28 @@
 name,figure,value
+compass_acq,bench_beam_msps,8.7501
+compass_acq,cell_area_um2,481966
+compass_acq,core_area_um2,9.45635e+06
+compass_acq,die_area_um2,1.07737e+07
+compass_acq,excepted_endpoints,398
+compass_acq,exceptions,14
+compass_acq,hold_slack_ns,0.061292
+compass_acq,max_delays_ns,7
+compass_acq,period_ns,7.1428
+compass_acq,power_mw,206.792
+compass_acq,setup_slack_ns,0.304814
+compass_acq,synth_cells,19940
+compass_acq,timed_endpoints,20807
+compass_acq,wire_length_um,2.48887e+06
 subarray_corr,bench_beam_msps,8.751
-subarray_corr,cell_area_um2,505452
-subarray_corr,core_area_um2,1.6131e+06
-subarray_corr,die_area_um2,1.63022e+06
+subarray_corr,cell_area_um2,503514
+subarray_corr,core_area_um2,1.46313e+06
+subarray_corr,die_area_um2,1.47943e+06
 subarray_corr,excepted_endpoints,0
 subarray_corr,exceptions,4
-subarray_corr,hold_slack_ns,0.076643
+subarray_corr,hold_slack_ns,0.079634
 subarray_corr,period_ns,7.1428
-subarray_corr,power_mw,45.8377
-subarray_corr,setup_slack_ns,0.200441
+subarray_corr,power_mw,46.0506
+subarray_corr,setup_slack_ns,0.177101
 subarray_corr,synth_cells,25021
 subarray_corr,timed_endpoints,17238
-subarray_corr,wire_length_um,1.55585e+06
+subarray_corr,wire_length_um,1.61456e+06
