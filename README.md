@@ -70,7 +70,6 @@ report, a review or a failing test.
 - The top's DRC ran with the kit's main rules only, as a release does for blocks
   over 10,000 cells; with the extra rules it ran past an hour. The partition's ran
   with them.
-- The CI run takes about 14 minutes from a clean checkout (aim 20).
 - The top bench compares the loop and oscillator with the model exactly only
   while the oscillator phase stays small, and the refined frequency against the
   applied offset only within a tolerance.
