@@ -228,3 +228,6 @@ Checks
   partition's placed views, passed the floorplan and phasor checks and gave
   SIGNOFF PARTIAL on the early run, in about two minutes with the partition
   already placed.
+
+The LVS and levels rows named above were cleared by run top_route_2, in which the
+partition's whole run signs off the same GDS that the top names.

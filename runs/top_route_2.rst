@@ -35,3 +35,9 @@ runs kept the extra rules. Flow figures: clock tree at the slow corner 2.14 ns t
 the spine's registers, 1.05 to 1.16 ns to the partitions' clk pins, 1.76 ns to the
 ``fe_bsel`` launch flops. Flat timing across the hierarchy (own check) gave
 +0.177 ns setup at the slow corner and +0.249 ns hold at the fast corner.
+
+The project's slit check (``make top-check-slits``) on this run's GDS found no
+TopMetal1 or TopMetal2 shape wider than 30 um (572 and 54 merged shapes). The
+grid's drop margin rests on the workload's measured 0.21 W: at the placement's
+earlier 0.75 W estimate the final grid would drop about 1.55% on VSS, because the
+30 um ring carries less than the 40 um one did.

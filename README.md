@@ -73,6 +73,9 @@ report, a review or a failing test.
 - The top bench compares the loop and oscillator with the model exactly only
   while the oscillator phase stays small, and the refined frequency against the
   applied offset only within a tolerance.
+- The top's grid meets its drop share at the workload's measured 0.21 W; at the
+  placement's earlier 0.75 W estimate it would drop about 1.55% on VSS, so a
+  heavier workload needs a wider ring, which must then be slotted.
 - Weaknesses seen and left alone: after an overrun (a front end that breaks the
   four-cycle spacing) the capture's sample index counts the dropped sample while
   the partitions do not, so n_peak and the capture start drift apart by one; one
