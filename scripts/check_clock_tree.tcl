@@ -71,9 +71,9 @@ if {$skew > $skew_limit} {
 }
 
 # SRAMS
-# Each SRAM's clock pins hang on the register tree: the net above their leaf
-# buffer also leads, through buffers, to register clock pins. The tree clocks them a little early for
-# their read path, which sign-off allows up to 3% of the period from the mean.
+# Each SRAM's clock pins hang on the register tree. The tree clocks them a little
+# early for their read path, which sign-off allows up to 3% of the period from
+# the mean.
 set period [get_property [get_clocks clk] period]
 set window [expr {0.03 * $period}]
 proc reaches_registers {net depth} {
@@ -86,13 +86,49 @@ proc reaches_registers {net depth} {
     }
     if {$depth > 0 && [string match sg13g2_buf_* $master]} {
       set out [[$inst findITerm X] getNet]
-      if {$out ne "NULL" && [reaches_registers $out [expr {$depth - 1}]]} {
-        return 1
-      }
+    } elseif {$depth > 0 && $master eq "sg13g2_slgcp_1" && [[$iterm getMTerm] getName] eq "CLK"} {
+      set out [[$inst findITerm GCLK] getNet]
+    } else {
+      continue
+    }
+    if {$out ne "NULL" && [reaches_registers $out [expr {$depth - 1}]]} {
+      return 1
     }
   }
   return 0
 }
+
+# The first net above the leaf with more than one load is where the SRAM's
+# branch leaves the tree. It must lead to registers too, and lie below the root
+# buffer, or the SRAMs would have a tree of their own.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+proc load_count {net} {
+  llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]
+}
+proc shares_branch {net} {
+  while {[load_count $net] == 1} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  set depth 0
+  set above $net
+  while {[set driver [driver_of $above]] ne "NULL" && [incr depth] < 64} {
+    set input [expr {[$driver findITerm A] ne "NULL" ? [$driver findITerm A] : [$driver findITerm CLK]}]
+    set above [$input getNet]
+  }
+  expr {$depth >= 2 && [reaches_registers $net 8]}
+}
+
 set srams 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -107,12 +143,17 @@ foreach inst [$block getInsts] {
         set driver [$iterm getInst]
       }
     }
-    set shared [expr {$driver ne "NULL" && [reaches_registers [[$driver findITerm A] getNet] 8]}]
+    set shared [expr {$driver ne "NULL" && [shares_branch [[$driver findITerm A] getNet]]}]
+    set good 1
     if {abs($time - $mean) > $window} {
       fail [format "%s/%s at %.3f ns, over %.3f ns from the registers' mean" [$inst getName] $name $time $window]
-    } elseif {!$shared} {
-      fail "[$inst getName]/$name: its leaf shares no parent with register leaves"
-    } else {
+      set good 0
+    }
+    if {!$shared} {
+      fail "[$inst getName]/$name: its branch leaves the tree at the root or leads to no register"
+      set good 0
+    }
+    if {$good} {
       pass [format "%s/%s at %.3f ns on the register tree, %+.3f ns from the mean" [$inst getName] $name $time [expr {$time - $mean}]]
     }
   }
