@@ -92,3 +92,28 @@ Not checked
 - The delay cells add up to 0.3 ns at the slow corner on BIST and data paths
   whose setup slack exceeds 1 ns. Their setup is judged by sign-off's slack
   check only.
+
+At the frozen outline
+---------------------
+
+On the smaller core of part_route_2 the ECO stage padded 112 pins and read
+0.113 ns as the worst SRAM input hold on its own extraction, but
+``make check-sram-hold`` on that run's parasitics failed::
+
+         u_psum_ram0.u_macro/B_BIST_DIN[23] 0.084 ns
+         u_psum_ram0.u_macro/B_BIST_DIN[26] 0.086 ns
+    FAIL 7 of 303 SRAM inputs under 0.1 ns of hold at the fast corner
+
+The flow's extraction is nominal, and sign-off times the fast corner with 0.88
+times the capacitance. That gap was 9 ps on the first layout and 29 ps on this
+one, more than the 0.03 ns that the target kept above 0.1 ns. The target is now
+0.16 ns. On a copy of part_route_2's routed database the stage then padded 162
+pins (50 buffers and 112 delay cells), and sign-off's slack check on the result
+passed with the setup slack unchanged (+0.177 ns). ``make check-sram-hold`` on
+those parasitics passed (303 inputs at 0.1 ns or more), and the utilization
+stayed at 0.542.
+
+The shared build and the whole sign-off runs of both levels were not redone
+with the new target, so part_route_2's layout still misses the check by up to
+16 ps. The row ``sram_hold`` in signoff/pending stands for it until the
+partition and then the top are rebuilt and signed off again.

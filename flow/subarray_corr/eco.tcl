@@ -15,11 +15,13 @@ set block [ord::get_db_block]
 # SRAM INPUT HOLD
 # Hold into the SRAMs is held to 0.1 ns at the fast corner, and the repair before
 # routing aims at that on estimated wires. Extracted, some inputs come out up to
-# 25 ps short, and sign-off reads another 10 ps less. Each input below 0.13 ns on
-# the extracted wires gets a cell in front of its pin: a buffer (about 30 ps at
-# the fast corner) for a small gap, a delay cell (about 0.12 ns, 0.3 ns at the
-# slow corner) for a larger one where setup has 1 ns to spare.
-set hold_target 0.13
+# 25 ps short. This extraction is nominal, while sign-off times the fast corner
+# with 0.88 times the capacitance, which read up to 29 ps less again, so the
+# target here is 0.16 ns. Each input below it gets a cell in front of its pin: a
+# buffer (about 30 ps at the fast corner) for a small gap, a delay cell (about
+# 0.12 ns, 0.3 ns at the slow corner) for a larger one where setup has 1 ns to
+# spare.
+set hold_target 0.16
 set setup_keep 0.5
 set padded {}
 foreach pin [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "direction == input"] {
