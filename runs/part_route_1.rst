@@ -142,6 +142,15 @@ Checks
 
       FAIL insertion delay 1.079 ns outside the view's 0.399 to 0.487 ns
 
+  On part_route_2's tree two SRAMs hang two buffers below a branch that reaches
+  its registers through clock gates, which the first version of the check did
+  not follow. It now climbs through single-load buffers and descends through
+  clock gates, and fails when the branch leaves the tree at the root. With
+  u_lag_ram's clock pins moved to a buffer of their own on the clock port::
+
+      FAIL u_lag_ram.u_macro/A_CLK at 0.082 ns, over 0.214 ns from the registers' mean
+      FAIL u_lag_ram.u_macro/A_CLK: its branch leaves the tree at the root or leads to no register
+
 - ``make check-current`` passed on the sign-off run's current files. The worst
   strap is a Metal1 rail at 18.4% of its limit (VDD) and the worst via 3.7%
   (TopVia1), at 1.25 times the workload's 45.8 mW. With every current multiplied
