@@ -23,9 +23,13 @@ The whole `signoff` runs of the partition (run part_route_2) and then of the top
 on the RTL frozen at commit c1b35e1 and the scripts of commit 5d5f3a1, at the
 outline derived at RTL freeze (specification, Floorplan). The figures below come
 from those two runs (runs/signoff.csv, runs/signoff_reports.rst) and from the
-project's own checks on the same layouts. One own check, the clock insertion
-budget, fails and is listed under Open items, so the design as a whole is not yet
-signed off.
+project's own checks on the same layouts. Two own checks, the clock insertion
+budget and the 0.1 ns hold margin at the SRAM inputs, fail and are listed under
+Open items, so the design as a whole is not yet signed off.
+
+Since those runs, commit f0c9acc raised the partition's SRAM hold ECO target from
+0.13 to 0.16 ns. The next `make` therefore reruns the partition from its ECO stage,
+and both levels must be signed off again on that layout.
 
 RTL freeze is declared at commit c1b35e1. Later RTL changes need a reason from a
 report, a review or a failing test.
@@ -56,6 +60,12 @@ report, a review or a failing test.
   sign-off. The 1.3 ns budget of the fe_bsel branch conflicts with sign-off's rule
   that port registers beside macros sit within 0.5 ns of the mean arrival, and the
   budgets need to be set again from the routed trees.
+- On the signed-off partition 7 of 303 SRAM inputs have less than the project's
+  0.1 ns hold margin at the fast corner (worst 0.084 ns; signoff/pending, row
+  sram_hold). Sign-off's own hold check passes (+0.080 ns). The ECO aimed 0.13 ns on
+  nominal wires, and sign-off's fast corner reads up to 29 ps less; the ECO now aims
+  0.16 ns, which cleared the check on a copy of the routed database with setup
+  unchanged, but the layouts have not been rebuilt with it.
 - The block is larger than planned at N_LANES = 2: 25,021 cells a partition
   (+47%) and 19,940 of the top's own (+33%). N_LANES = 1 comes nearest 17,000 but
   cannot sustain 8.75 Msps per beam (runs/lanes.rst). Nothing was padded or cut.
