@@ -76,7 +76,22 @@ endef
 $(eval $(call part_stage,cts,3_place,cts,skew=$(PART_CLOCK_SKEW),4_cts))
 $(eval $(call part_stage,grt,4_cts,grt,,5_1_grt))
 $(eval $(call part_stage,route,5_1_grt,route,seed=$(PART_ROUTE_SEED),5_2_route))
-$(eval $(call part_stage,eco,5_2_route,eco,seed=$(PART_ROUTE_SEED),5_3_eco))
+
+# Two rounds of the SRAM hold ECO, each in a session of its own, because a pin
+# whose neighbour on the same net was padded can come out shorter once that net
+# is routed again.
+define part_eco
+$(PART_OUT)/eco_$(1).sha: $(PART_OUT)/$(2).odb FORCE
+	$$(call content_stamp,$(PART_OUT)/$(2).odb $(PART_SDC) $(FLOW_COMMON) flow/subarray_corr/eco.tcl,seed=$(PART_ROUTE_SEED))
+
+$(PART_OUT)/$(3).odb: $(PART_OUT)/eco_$(1).sha
+	$(PART_STAGE_ENV) ECO_IN=$(2) ECO_OUT=$(3) ECO_ROUND=$(1) $(PNR_RUN) flow/subarray_corr/eco.tcl > $(PART_OUT)/eco_$(1).log 2>&1 \
+	    || { tail -20 $(PART_OUT)/eco_$(1).log; exit 1; }
+	@grep -E '^ECO ' $(PART_OUT)/eco_$(1).log || true
+endef
+
+$(eval $(call part_eco,1,5_2_route,5_3_eco_1))
+$(eval $(call part_eco,2,5_3_eco_1,5_3_eco))
 $(eval $(call part_stage,final,5_3_eco,finish,,6_final))
 
 cts: $(PART_OUT)/4_cts.odb

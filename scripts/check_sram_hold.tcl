@@ -22,10 +22,14 @@ read_spef $spef
 set pins [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "direction == input"]
 set timed 0
 set short {}
+set worst {}
 foreach pin $pins {
   set slack [get_property $pin slack_min]
   if {$slack eq "" || $slack eq "INF"} continue
   incr timed
+  if {$worst eq "" || $slack < [lindex $worst 0]} {
+    set worst [list $slack [get_full_name $pin]]
+  }
   if {$slack < $margin} {
     lappend short [list $slack [get_full_name $pin]]
   }
@@ -43,5 +47,6 @@ if {[llength $short]} {
   puts "CHECK SRAM HOLD FAIL: 1"
   exit 1
 }
+puts [format "ok   worst SRAM input %s at %.3f ns" [lindex $worst 1] [lindex $worst 0]]
 puts "ok   $timed SRAM inputs with $margin ns of hold or more at the fast corner"
 puts "CHECK SRAM HOLD PASS"

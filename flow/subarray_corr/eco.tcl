@@ -3,25 +3,70 @@ set out $::env(FLOW_OUT)
 set_thread_count 4
 
 read_kit_corners {slow fast} [list $sram_master]
-read_db $out/5_2_route.odb
+read_db $out/$::env(ECO_IN).odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
 set_routing_layers -signal Metal1-Metal5 -clock Metal2-Metal5
 set_kit_layer_adjustments
-tool_hook extract
+
+# EXTRACTION AS SIGN-OFF READS IT
+# The flow's own extraction keeps the technology's via resistances and times
+# every corner on nominal wires, which read hold into the SRAMs about 20 ps more
+# generous than sign-off's fast corner. Here the wires are extracted with the
+# same rules and cut resistances (ohms a cut) and the corners read one nominal
+# SPEF with sign-off's capacitance scale (0.88 fast, 1.12 slow).
+set signoff_cut_ohms {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+set signoff_cap_scale {slow 1.12 typical 1.0 fast 0.88}
+
+proc read_signoff_parasitics {folder roles} {
+  global extraction_rules signoff_cut_ohms signoff_cap_scale
+  set tech [ord::get_db_tech]
+  set kept {}
+  dict for {layer ohms} $signoff_cut_ohms {
+    set cut [$tech findLayer $layer]
+    dict set kept $layer [$cut getResistance]
+    $cut setResistance $ohms
+  }
+  file mkdir $folder
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef $folder/nominal.spef
+  dict for {layer ohms} $kept {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+  foreach role $roles {
+    set scale [dict get $signoff_cap_scale $role]
+    set input [open $folder/nominal.spef]
+    set output [open $folder/$role.spef w]
+    while {[gets $input line] >= 0} {
+      if {[string match {\*C_UNIT *} $line]} {
+        set line "*C_UNIT $scale PF"
+      }
+      puts $output $line
+    }
+    close $input
+    close $output
+    if {[llength $roles] > 1} {
+      read_spef -corner $role $folder/$role.spef
+    } else {
+      read_spef $folder/$role.spef
+    }
+  }
+}
+
+read_signoff_parasitics $out/eco_$::env(ECO_ROUND)_parasitics {slow fast}
 set block [ord::get_db_block]
 
 # SRAM INPUT HOLD
-# Hold into the SRAMs is held to 0.1 ns at the fast corner, and the repair before
-# routing aims at that on estimated wires. Extracted, some inputs come out up to
-# 25 ps short. This extraction is nominal, while sign-off times the fast corner
-# with 0.88 times the capacitance, which read up to 29 ps less again, so the
-# target here is 0.16 ns. Each input below it gets a cell in front of its pin: a
-# buffer (about 30 ps at the fast corner) for a small gap, a delay cell (about
-# 0.12 ns, 0.3 ns at the slow corner) for a larger one where setup has 1 ns to
-# spare.
-set hold_target 0.16
+# Hold into the SRAMs is held to 0.1 ns at the fast corner on sign-off's
+# parasitics, and the repair before routing aims at that on estimated wires.
+# Measured here as sign-off extracts, some inputs still come out short. Each input
+# under 0.12 ns gets a cell in front of its pin: a buffer (about 30 ps at the fast
+# corner) for a small gap, a delay cell (about 0.12 ns, 0.3 ns at the slow corner)
+# for a larger one where setup has 1 ns to spare. The 20 ps over the margin cover
+# the new cells' wires, which are routed after this measurement.
+set hold_target 0.12
 set setup_keep 0.5
 set padded {}
 foreach pin [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "direction == input"] {
@@ -44,48 +89,51 @@ foreach entry $padded {
 }
 puts "ECO SRAM inputs under $hold_target ns hold: [llength $padded] ($cells)"
 
-# Cells that stand stay where they are, so that only the new buffers are placed.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# A round that finds every input at its target leaves the layout as it is.
+if {[llength $padded]} {
+  # Cells that stand stay where they are, so that only the new buffers are placed.
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
+
+  global_route -start_incremental
+  set touched {}
+  foreach entry $padded {
+    lassign $entry name cell
+    set pin [get_pins $name]
+    set net [get_nets -of_objects $pin]
+    lappend touched [get_full_name $net]
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name sram_hold -net_name sram_hold]
+    lappend touched [get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]]
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $out/reports/eco_$::env(ECO_ROUND)_drc.rpt -or_seed $::env(ROUTE_SEED) \
+    -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
+  set antennas [check_antennas -report_file $out/reports/eco_$::env(ECO_ROUND)_antenna.rpt]
+  puts "ECO antenna violations $antennas"
 }
 
-global_route -start_incremental
-set touched {}
-foreach entry $padded {
-  lassign $entry name cell
-  set pin [get_pins $name]
-  set net [get_nets -of_objects $pin]
-  lappend touched [get_full_name $net]
-  set buffer [insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name sram_hold -net_name sram_hold]
-  lappend touched [get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]]
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-foreach name [lsort -unique $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental
-detailed_route -output_drc $out/reports/eco_drc.rpt -or_seed $::env(ROUTE_SEED) \
-  -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
-set antennas [check_antennas -report_file $out/reports/eco_antenna.rpt]
-puts "ECO antenna violations $antennas"
-
-write_db $out/5_3_eco.odb
+write_db $out/$::env(ECO_OUT).odb
 
 # REPORTS
 # Extraction comes after the database is written, since it drops the router's
 # patches.
-tool_hook extract
+read_signoff_parasitics $out/eco_$::env(ECO_ROUND)_parasitics {slow fast}
 set worst 1.0
 foreach pin [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "direction == input"] {
   set hold [get_property $pin slack_min]
