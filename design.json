@@ -59,7 +59,8 @@
       "+test=mbist",
       "+test=stream",
       "+test=tap",
-      "+test=shift"
+      "+test=shift",
+      "+test=overrun"
     ]
   },
   "spec": "doc/specification.rst",

@@ -193,6 +193,8 @@ module compass_acq_tb;
   int          overlay_first = 0;         // first bench-made sample of the beam that may hold a preamble
   int          overlay_count = 0;         // preambles sent
   logic [95:0] preamble[128];
+  bit          history_on = 1'b0;
+  logic [95:0] beam_history[int];         // bench-made samples of the preamble beam, by count
 
   function automatic logic [31:0] xorshift(input logic [31:0] s);
     logic [31:0] x = s;
@@ -243,6 +245,7 @@ module compass_acq_tb;
         s[95:0] = preamble[(n - overlay_offset) % overlay_period];
         if ((n - overlay_offset) % overlay_period == 127) overlay_count <= overlay_count + 1;
       end
+      if (history_on && noise_beam == overlay_beam) beam_history[n] = s[95:0];
       beam_count[noise_beam] <= n + 1;
       noise_beam <= noise_beam + 2'd1;
       send = 1'b1;
@@ -278,6 +281,15 @@ module compass_acq_tb;
 
   task automatic wait_queue_empty();
     while (sample_queue.size() > 0 || slot_wait > 0) @(posedge clk);
+  endtask
+
+  // Sends one extra sample of a beam three cycles after a bench-made one, which the partitions drop.
+  // It is left out of the beam's count, so the overlay stays framed in the samples they accept.
+  task automatic send_early(input logic [1:0] beam);
+    int sent = presented;
+    @(negedge clk iff next_valid);
+    sample_queue.push_back({1'b1, noise_sample(beam)});
+    while (presented == sent) @(posedge clk);
   endtask
 
   // BEAM-SELECT MONITOR
@@ -1272,6 +1284,193 @@ module compass_acq_tb;
     check_clean("stream");
   endtask
 
+  // REFINEMENT REFERENCE
+  // S and f_est of a 128-sample window, worked out as the refinement does, so that a REF record
+  // shows which samples were captured.
+  int          cordic_table[15];
+  logic [95:0] window[128];
+  logic [31:0] pre_words[8];
+
+  initial
+    for (int i = 0; i < 15; i++)
+      cordic_table[i] = int'($floor($atan(1.0 / (2.0 ** i)) * 65536.0 / (2.0 * 3.14159265358979) + 0.5));
+
+  function automatic longint wrap(input longint v, input int bits);
+    return (v <<< (64 - bits)) >>> (64 - bits);
+  endfunction
+
+  function automatic longint magnitude(input longint v);
+    return v < 0 ? -v : v;
+  endfunction
+
+  function automatic int cordic_angle(input longint i, input longint q);
+    int     k = 0;
+    longint x;
+    longint y;
+    longint z = 0;
+    while (k < 18 && (magnitude(i >>> k) >= (64'sd1 << 21) || magnitude(q >>> k) >= (64'sd1 << 21))) k++;
+    x = wrap(i >>> k, 24);
+    y = wrap(q >>> k, 24);
+    if (x < 0) begin
+      x = wrap(-x, 24);
+      y = wrap(-y, 24);
+      z = 'h8000;
+    end
+    for (int step = 0; step < 15; step++) begin
+      longint next_x;
+      longint next_y;
+      if (y >= 0) begin
+        next_x = x + (y >>> step);
+        next_y = y - (x >>> step);
+        z += cordic_table[step];
+      end
+      else begin
+        next_x = x - (y >>> step);
+        next_y = y + (x >>> step);
+        z -= cordic_table[step];
+      end
+      x = wrap(next_x, 24);
+      y = wrap(next_y, 24);
+    end
+    return int'(wrap(z, 16));
+  endfunction
+
+  // Refines window[] with the preamble codes in pre_words[].
+  task automatic refine_window(output int s, output int f_est);
+    longint z_i[4][128];
+    longint z_q[4][128];
+    longint total = 0;
+    for (int k = 0; k < 4; k++)
+      for (int n = 0; n < 128; n++) begin
+        longint i = longint'($signed(window[n][24*k+12 +: 12]));
+        longint q = longint'($signed(window[n][24*k +: 12]));
+        case ((4 - int'(pre_words[n / 16][2*(n % 16) +: 2])) % 4)
+          0: begin z_i[k][n] = i;  z_q[k][n] = q;  end
+          1: begin z_i[k][n] = -q; z_q[k][n] = i;  end
+          2: begin z_i[k][n] = -i; z_q[k][n] = -q; end
+          default: begin z_i[k][n] = q; z_q[k][n] = -i; end
+        endcase
+      end
+    for (int m = 1; m <= 8; m++) begin
+      longint r_i = 0;
+      longint r_q = 0;
+      for (int k = 0; k < 4; k++)
+        for (int n = m; n < 128; n++) begin
+          r_i += z_i[k][n] * z_i[k][n-m] + z_q[k][n] * z_q[k][n-m];
+          r_q += z_q[k][n] * z_i[k][n-m] - z_i[k][n] * z_q[k][n-m];
+        end
+      total += cordic_angle(wrap(r_i, 40), wrap(r_q, 40));
+    end
+    total = wrap(total, 19);
+    s = int'(total);
+    f_est = int'(wrap((total * 455 + 512) >>> 10, 24));
+  endtask
+
+  // CAPTURE AFTER AN OVERRUN
+  // A preamble repeats every frame on one beam and CAP_DELAY is the frame less 127. One sample of that
+  // beam comes three cycles early between the detection and the next preamble, and the partitions drop
+  // it. The capture must still start at the next preamble's first sample, counted in the samples that
+  // the partitions take, so the REF record must carry S and f_est of exactly those 128 samples.
+  task automatic test_overrun();
+    localparam int HOLD_SAMPLES = 128;
+    int          first_record;
+    int          det_at = -1;
+    int          ref_at = -1;
+    int          frame;
+    int          first;
+    int          s_expected;
+    int          f_expected;
+    int          f_applied;
+    int          f_tolerance;
+    int          waited = 0;
+    logic [31:0] status;
+    logic [63:0] r;
+
+    load_case("workload");
+    write_setup("workload");
+    reg_write(CTRL, 32'h3);
+    setup_noise_from_params();
+    frame = overlay_period;
+    first = overlay_offset + frame;
+    f_applied = int'($signed(param(4)));
+    f_tolerance = int'(param(5));
+    reg_check(CAP_DELAY, 32'(frame - 127), "overrun: CAP_DELAY");
+    for (int i = 0; i < 8; i++) reg_read(PRE0 + i, pre_words[i]);
+    for (int n = 0; n < 128; n++) window[n] = preamble[n];
+    refine_window(s_expected, f_expected);
+    $display("overrun: capture expected from beam %0d sample %0d, S %0d, f_est %0d", overlay_beam, first,
+             s_expected, f_expected);
+    if (f_expected < f_applied - f_tolerance || f_expected > f_applied + f_tolerance)
+      fail($sformatf("overrun: reference f_est %0d of the preamble is off the applied %0d", f_expected, f_applied));
+
+    // detection of the first preamble
+    first_record = u_sink.records.size();
+    history_on = 1'b1;
+    overlay_on = 1'b1;
+    noise_on = 1'b1;
+    wait_records(first_record + 1, 16 * (overlay_offset + 128 + HOLD_SAMPLES + 64), "overrun: detection");
+    if (u_sink.records.size() > first_record) begin
+      r = u_sink.records[first_record];
+      $display("overrun: %s at beam sample %0d", record_text(r), beam_count[overlay_beam]);
+      if (r[63:60] != RECORD_DET || r[59:58] != overlay_beam[1:0])
+        fail($sformatf("overrun: first record %s", record_text(r)));
+      if (r[15:0] != 16'(overlay_offset + 127))
+        fail($sformatf("overrun: n_peak %0d is not the preamble's last sample %0d", r[15:0], overlay_offset + 127));
+    end
+
+    // the early sample, ahead of the capture start
+    send_early(overlay_beam[1:0]);
+    $display("overrun: early sample of beam %0d sent after beam sample %0d", overlay_beam, beam_count[overlay_beam]);
+    if (beam_count[overlay_beam] >= first - 8) fail("overrun: early sample too close to the capture start");
+    reg_check(OVERRUN, 32'd4, "overrun: OVERRUN after the early sample");
+    reg_read(STATUS, status);
+    if (status[4:2] !== 3'b001) fail($sformatf("overrun: STATUS 0x%08h, capture not armed", status));
+
+    // capture of the second preamble and its refinement
+    while (overlay_count < 2) @(posedge clk);
+    overlay_on = 1'b0;
+    while (count_type(first_record, RECORD_REF) == 0 && waited < 16 * 600) begin
+      @(posedge clk);
+      waited++;
+    end
+    noise_on = 1'b0;
+    wait_queue_empty();
+    wait_cycles(DRAIN_CYCLES);
+
+    for (int i = first_record; i < u_sink.records.size(); i++)
+      if (u_sink.records[i][63:60] == RECORD_REF && ref_at < 0) ref_at = i;
+    if (ref_at < 0) fail("overrun: no REF record");
+    else begin
+      int s_seen;
+      int f_seen;
+      r = u_sink.records[ref_at];
+      s_seen = int'($signed(r[15:0]));
+      f_seen = int'($signed(r[47:24]));
+      $display("overrun: %s", record_text(r));
+      if (r[59:58] != overlay_beam[1:0] || s_seen != int'(16'(s_expected)) || f_seen != f_expected) begin
+        fail($sformatf("overrun: %s, expected S %0d and f_est %0d of the window from sample %0d", record_text(r),
+                       $signed(16'(s_expected)), f_expected, first));
+        // name the window that was taken, if it is a shifted one
+        for (int shift = -3; shift <= 3; shift++) begin
+          int s_shifted;
+          int f_shifted;
+          if (shift == 0) continue;
+          for (int n = 0; n < 128; n++) window[n] = beam_history[first + shift + n];
+          refine_window(s_shifted, f_shifted);
+          if (int'(16'(s_shifted)) == s_seen && f_shifted == f_seen)
+            $display("overrun: the REF record matches the window from sample %0d, %0d from the preamble's first",
+                     first + shift, shift);
+        end
+      end
+      if (f_seen < f_applied - f_tolerance || f_seen > f_applied + f_tolerance)
+        fail($sformatf("overrun: f_est %0d off the applied offset %0d by more than %0d", f_seen, f_applied,
+                       f_tolerance));
+    end
+    reg_check(OVERRUN, 32'd4, "overrun: OVERRUN at the end");
+    reg_check_masked(STATUS, ST_ALIGN_ERR, 32'd0, "overrun: STATUS.ALIGN_ERR");
+    history_on = 1'b0;
+  endtask
+
   // POWER-ON RESET
   // A short rst_n pulse before the first clock edge clears the reset
   // synchronizers, so that the SRAM wrappers' assertions are not judged on the
@@ -1338,6 +1537,7 @@ module compass_acq_tb;
       "stream":   test_stream();
       "tap":      test_tap();
       "shift":    test_shift();
+      "overrun":  test_overrun();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
