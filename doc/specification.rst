@@ -625,37 +625,147 @@ period.
 Clock tree and insertion delay
 ------------------------------
 
-Port budgets are referred to the clock at the ``clk`` pin, so the insertion delay to an
-output's launch register comes out of the time left inside. The ``fe_bsel_*`` launch
-registers sit at the middle of the west edge, about 3.1 mm by route from a clock pin
-under the spine, and a tree balanced with the registers inside the partitions would
-reach them late. We therefore clock these three flops from an early branch taken off
-the clock root and balanced on its own. ``fe_pocket`` keeps them apart from the capture
-registers for that reason. The ``clk`` pin sits on the south edge at the west end of the
-spine, so the branch runs north along the spine's west side and then along the west
-channel to the pocket.
+One tree from the ``clk`` pin clocks both levels. The pin sits on the south edge at the
+west end of the spine. The partition's timing view carries its inner latency as
+clock-tree arcs, and the top's tree reaches each partition's ``clk`` pin that much
+earlier than its own registers, so that the registers of both levels are clocked
+together. The three ``fe_bsel_*`` launch flops hang on a branch of their own, which taps
+the tree above their leaf and runs north along the spine's west side and then along the
+west channel to the pocket. ``fe_pocket`` keeps them apart from the capture registers
+for that reason.
 
-The clock tree must keep to these insertion delays (pin to register clock pin):
+Port budgets count from the mean clock arrival at the level's own registers. The
+constraints take the register nearest that mean as the reference of every port delay,
+as sign-off requires, so the insertion delay itself is not spent from any port budget.
+A tree costs a port or a hop in two ways only:
 
-==============================================  ===========  ===========
-Branch                                          slow corner  fast corner
-==============================================  ===========  ===========
-early branch to the ``fe_bsel_*`` launch flops  1.3 ns       0.6 ns
-main tree to top registers                      2.0 ns       0.9 ns
-main tree to the partitions' ``clk`` pins       1.0 ns       0.45 ns
-partition's own tree (pin to register)          1.0 ns       0.45 ns
-==============================================  ===========  ===========
+* through the offset of a register from the mean, and
+* through the 5% derates, which charge 1.05 L - 0.95 L = 0.1 L on every part L of the
+  two clock paths that the ends of a path do not share.
 
-The fast-corner figures follow the cell delays, which are about 2.2 times faster at the
-fast corner. With 1.3 ns on the early branch, ``fe_bsel_*`` keeps 2.29 - 1.3 = 0.99 ns
-for clock-to-output, the output buffer and the derate. The ``fe_`` capture registers
-stay on the main tree, where a late clock only adds to their setup margin. Their
-minimum input delay is zero, so their hold repair at the fast corner needs up to the
-main tree's 0.9 ns plus 0.05 ns of uncertainty, placed at the pocket inputs. The
-``dm_`` outputs keep 4.07 - 2.0 = 2.07 ns on the main tree and need no early branch.
+The timer credits the shared part on outputs timed against the reference register, but
+not on inputs, so an input is charged 10% of the whole tree. The chip must balance its
+tree to the block's insertion delay, which the block's timing views carry as clock-tree
+arcs, as the top does for the partitions.
 
-These are the plan's budgets. The insertion delays reached are read from the first run
-with a built clock tree and recorded with that run.
+Path figures
+~~~~~~~~~~~~
+
+The delays below are those of the cells on each protected path, from the kit's slow
+(1.08 V, 125 C) and fast (1.32 V, -40 C) Liberty, with the derates, a clock slew of
+0.12 ns and wire at 0.173 fF/um. Slow figures are late and fast ones early, in ns, and
+the cells are named without their ``sg13g2_`` prefix.
+
+===============================  =============================================  =====  =====
+Path                             Cells and loads                                slow   fast
+===============================  =============================================  =====  =====
+``fe_bsel_*`` flop to its pin    sdfrbpq_1 into 61 fF (port buffer, enable      1.006  0.351
+                                 mux, next scan input, 300 um), buf_4 into
+                                 20 fF and 200 um
+pin to pocket register, with     buf_4 driver, 200 um, buf_4, 50 um, sdfrbpq_1  0.529  0.145
+setup or less hold
+pin to partition port register   the same with 400 um to the register           0.639  0.145
+spine register to partition pin  sdfrbpq_1 into 50 um and a port buffer         0.364  0.149
+partition pin to spine           50 um, sdfrbpq_1                               0.314  0.082
+register, with setup or less
+hold
+delay cell                       dlygate4sd3_1 into 5 fF                        0.669  0.269
+===============================  =============================================  =====  =====
+
+The placed top read 1.185 ns for the ``fe_bsel_*`` path at the slow corner and 0.355 ns
+at the fast corner, with ideal clocks (run top_place_1). The larger slow figure moves
+none of the results below.
+
+Derivation
+~~~~~~~~~~
+
+B, M, P and I are insertion delays midway between early and late, as the flat timing
+session reports them: B at the ``fe_bsel_*`` flops, M the mean of the top's own
+registers, P at a partition's ``clk`` pin and I the partition's own tree to its mean.
+T is 7.1428 ns, and the setup and hold uncertainties are 0.21 and 0.05 ns.
+
+The ``fe_bsel_*`` outputs and sign-off bound the branch against the mean:
+
+* Setup at the slow corner: 1.05 B + 1.006 <= 0.35 T - 0.21 + 0.95 M = 2.290 + 0.95 M.
+  The branch may lag the mean by (1.284 - 0.1 M) / 1.05, about 1.0 ns at M = 2.2 ns.
+* Hold at the fast corner: 0.95 B + 0.351 >= 1.05 M + 0.05, that is
+  1.05 M - 0.95 B <= 0.301. The branch may lead the mean by (0.301 - 0.1 M) / 0.95,
+  0.21 ns at M = 1.0 ns. The same hold allows 0.58 ns at the slow corner. The outputs
+  could take delay cells for more, but these cost at the slow corner about what the
+  lead gains there, so the branch keeps to the hold that its outputs have as drawn.
+  The timer's credit for the path that the branch shares with the reference only
+  widens this.
+* Sign-off holds every register on a port path within 0.5 ns of the mean at every
+  corner, the allowance beside macros, measured midway between early and late over the
+  level's own registers. This binds both sides at the slow corner and the lag at the
+  fast corner.
+
+Every other boundary path is charged 0.1 L of a tree L at both corners. Once 0.1 L
+passes the hold room h that the path has as drawn at the fast corner, the flow adds
+delay cells, and these cost 2.49 times as much at the slow corner. The tree may grow
+until they and the slow corner's own charge fill the setup room S::
+
+    0.1 L_slow + 2.49 (0.1 L_fast - h) <= S,   L_slow = 2.2 L_fast
+    L_fast <= (S + 2.49 h) / 0.469
+
+The ratio 2.2 is that of the kit's clock buffers between the corners. Both ends of each
+path are taken at the mean, which the tree aims for. The hops count the partition's
+side from its own port budget, which its sign-off holds, and give the top 1.2 ns for
+its wire and repeaters.
+
+=================================  ==  ================================  =====  ======  ======
+Path                               L   S at the slow corner              h      L fast  L slow
+=================================  ==  ================================  =====  ======  ======
+``fe_sa*`` into the pocket         M   2.290 - 0.529 = 1.761             0.095  4.26    9.37
+``dm_ready`` into the skid buffer  M   4.076 - 0.529 = 3.546             0.095  8.07    17.75
+skid buffer to ``dm_*``            M   4.076 - 1.006 = 3.070             0.301  8.15    17.92
+spine to partition                 P   0.6 T - 0.364 - 1.2 = 2.721       0.149  6.60    14.51
+partition to spine                 P   0.6 T - 1.2 - 0.314 = 2.771       0.083  6.35    13.97
+partition pin to its register      I   0.4 T - 0.21 - 0.639 = 2.008      0.095  4.79    10.53
+=================================  ==  ================================  =====  ======  ======
+
+As drawn, the ``fe_sa*`` inputs and the partition's inputs need delay cells once their
+tree passes 0.95 ns at the fast corner, and the partition outputs into the spine once P
+passes 0.83 ns. The flow's 0.1 ns hold margin adds them on these inputs in any case.
+
+Budgets
+~~~~~~~
+
+The clock trees must keep to these budgets:
+
+==============================  ============  ======================  ==========================
+Budget                          slow corner   fast corner             Binding path
+==============================  ============  ======================  ==========================
+``fe_bsel_*`` flops ahead of M  0.50 ns       (0.301 - 0.1 M) / 0.95  sign-off window (slow),
+                                                                      ``fe_bsel_*`` hold (fast)
+``fe_bsel_*`` flops behind M    0.50 ns       0.50 ns                 sign-off window
+top's own registers             9.3 ns        4.2 ns                  ``fe_sa*`` into the pocket
+main tree to the partitions'    13.9 ns       6.3 ns                  partition to spine
+``clk`` pins
+partition's own tree (pin to    10.5 ns       4.7 ns                  partition pin to its
+register)                                                             register
+==============================  ============  ======================  ==========================
+
+The clock check holds the routed trees of both levels to this table at both corners. It
+takes the latest register of each group, which is never earlier than the group's mean,
+and reads the ``fe_bsel_*`` hold from the early and late arrivals as the timer gives
+them, without the credit for the shared path. The flat timing session reports the
+register nearest the top's own mean as M.
+
+These budgets replace the plan's, which took the port budgets to count from the ``clk``
+pin. The branch is now held to the mean on both sides instead of to 1.3 ns at the slow
+corner and 0.6 ns at the fast one. At a mean of 2.2 ns the plan's 1.3 ns would put it
+0.9 ns ahead, outside the sign-off window, and at the fast corner its hold allows about
+0.2 ns of lead. The budgets on the trees themselves are far looser than the plan's
+(2.0 and 0.9 ns for the top's registers, 1.0 and 0.45 ns for the partitions' pins and
+for their own trees), because with the ports counted from the mean only the derates see
+the insertion delay. Were the ports counted from the ``clk`` pin, the ``fe_bsel_*``
+outputs alone would allow B <= (2.290 - 1.006) / 1.05 = 1.22 ns at the slow corner, and
+with the sign-off window the top's mean could not pass 1.72 ns.
+
+Register-to-register paths inside each level pay the same 10% on the part of the tree
+that their two registers do not share. Each level's own timing closes with it, and the
+budgets above do not cover it. The insertion delays reached are recorded with each run.
 
 Test
 ====

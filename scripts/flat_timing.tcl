@@ -98,6 +98,21 @@ proc report_group {label pins} {
         $corner $label [llength $pins] $earliest $latest $high [expr {$high - $low}]]
 }
 
+# The register nearest the mean of a group stands for that mean, as the reference
+# of the port budgets does.
+proc nearest_to_mean {pins} {
+    set middles [lmap pin $pins { lassign [arrival $pin] early late; expr {($early + $late) / 2} }]
+    set mean [expr {[tcl::mathop::+ {*}$middles] / [llength $middles]}]
+    set gap Inf
+    foreach pin $pins middle $middles {
+        if {abs($middle - $mean) < $gap} {
+            set gap [expr {abs($middle - $mean)}]
+            set nearest $pin
+        }
+    }
+    return $nearest
+}
+
 proc clock_groups {} {
     global partitions
     set branch [get_fanin -to [get_ports {fe_bsel_valid fe_bsel_beam*}] -startpoints_only]
@@ -115,6 +130,9 @@ proc clock_groups {} {
     }
     report_group early_branch [get_pins $branch]
     report_group top_tree $top
+    # The top's sign-off takes its mean over its own registers alone, the partitions
+    # being macros there.
+    report_group top_reference [list [nearest_to_mean [concat $top [get_pins $branch]]]]
     set all $top
     foreach instance $partitions {
         report_group $instance/clk [get_pins -of_objects [get_nets $instance/clk]]
