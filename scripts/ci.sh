@@ -25,6 +25,7 @@ step model python3 model/test_model.py
 step phasor-rom python3 model/gen_phasor_rom.py --check
 step partition-cases python3 tests/gen_partition_cases.py --check
 step top-cases python3 tests/gen_top_cases.py --check
+step clock-budget python3 scripts/test_clock_budget.py
 
 # FUNCTION: design, bench and mutants at both levels, the partition first
 step signoff-partition signoff run signoff/subarray_corr.toml --only lock,design,bench,mutants --out "$out/signoff_partition" -j 8
