@@ -229,23 +229,176 @@ signoff: gds abstract top-gds
 	$(MAKE) --no-print-directory own-checks
 
 # HAND-OFF VIEWS
-# GDS, LEF, Liberty per corner, routed netlist, SPEF per corner and SDC of both
-# levels, taken from the signed-off layouts and sign-off's own extraction.
-HANDOFF = build/handoff
-handoff:
-	@for file in $(PART_OUT)/6_final.gds $(PART_VIEW_LEF) $(PART_VIEW_LIBS) build/flow_top/9_final.gds \
-	    build/signoff/subarray_corr_full/layout/final.v build/signoff/compass_acq_full/layout/final.v; do \
-	  test -s $$file || { echo "missing $$file: run make signoff first"; exit 1; }; done
-	@test -n "$(wildcard build/signoff/compass_acq_full/parasitics/*.spef)" || { echo "no SPEF of the top: run make signoff first"; exit 1; }
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/subarray_corr $(HANDOFF)/compass_acq
-	cp $(PART_OUT)/6_final.gds $(HANDOFF)/subarray_corr/subarray_corr.gds
-	cp $(PART_VIEW_LEF) $(PART_VIEW_LIBS) $(HANDOFF)/subarray_corr/
-	cp build/signoff/subarray_corr_full/layout/final.v $(HANDOFF)/subarray_corr/subarray_corr.v
-	cp build/signoff/subarray_corr_full/parasitics/*.spef $(HANDOFF)/subarray_corr/
-	cp $(PART_SDC) constraints/subarray_corr_func.sdc constraints/subarray_corr_shift.sdc $(HANDOFF)/subarray_corr/
-	cp build/flow_top/9_final.gds $(HANDOFF)/compass_acq/compass_acq.gds
-	cp build/signoff/compass_acq_full/layout/final.v $(HANDOFF)/compass_acq/compass_acq.v
-	cp build/signoff/compass_acq_full/parasitics/*.spef $(HANDOFF)/compass_acq/
-	cp $(TOP_SDC) $(HANDOFF)/compass_acq/
-	@ls -R $(HANDOFF)
+# GDS, LEF, Liberty per corner and mode, routed netlist, SPEF per corner and SDC by
+# mode of both levels, from the signed-off layouts and sign-off's own extraction.
+# Nothing here rebuilds a layout: the inputs are copied in when their content
+# changed, and a missing one stops the target. Each timing model is written in a
+# session of its own from the handed-off netlist and SPEF of its corner, the top's
+# with the partition's model of the same corner and mode in each instance.
+HANDOFF              ?= build/handoff
+HANDOFF_PART_SIGNOFF ?= build/signoff/subarray_corr_full
+HANDOFF_TOP_SIGNOFF  ?= build/signoff/compass_acq_full
+HANDOFF_PART_GDS     ?= $(PART_OUT)/6_final.gds
+HANDOFF_PART_LEF     ?= $(PART_VIEW_LEF)
+HANDOFF_TOP_DIR      ?= build/flow_top
+HANDOFF_WORK          = $(HANDOFF)/work
+HANDOFF_LEVELS        = subarray_corr compass_acq
+HANDOFF_MODES         = func shift
+HANDOFF_CORNERS       = slow typical fast
+HANDOFF_SPEF_NAMES    = slow:slow_1p08V_125C typical:typ_1p20V_25C fast:fast_1p32V_m40C
+handoff_spef_name     = $(patsubst $(1):%,%,$(filter $(1):%,$(HANDOFF_SPEF_NAMES)))
+handoff_signoff       = $(if $(filter compass_acq,$(1)),$(HANDOFF_TOP_SIGNOFF),$(HANDOFF_PART_SIGNOFF))
+
+.PHONY: handoff-views handoff-compare
+
+# COPIES
+# handoff_copy: target, source
+define handoff_copy
+$(1): FORCE
+	@test -s $(2) || { echo "missing $(2): run make signoff first"; exit 1; }
+	@mkdir -p $$(@D)
+	@cmp -s $(2) $$@ || { cp $(2) $$@; echo "handoff: $$@ from $(2)"; }
+endef
+
+$(eval $(call handoff_copy,$(HANDOFF)/subarray_corr/subarray_corr.gds,$(HANDOFF_PART_GDS)))
+$(eval $(call handoff_copy,$(HANDOFF)/subarray_corr/subarray_corr.lef,$(HANDOFF_PART_LEF)))
+$(eval $(call handoff_copy,$(HANDOFF)/compass_acq/compass_acq.gds,$(HANDOFF_TOP_DIR)/9_final.gds))
+$(foreach level,$(HANDOFF_LEVELS),\
+  $(eval $(call handoff_copy,$(HANDOFF)/$(level)/$(level).v,$(call handoff_signoff,$(level))/layout/final.v))\
+  $(foreach corner,$(HANDOFF_CORNERS),\
+    $(eval $(call handoff_copy,$(HANDOFF)/$(level)/$(level)_$(corner).spef,$(call handoff_signoff,$(level))/parasitics/$(call handoff_spef_name,$(corner)).spef))))
+
+# CONSTRAINTS
+# Each mode as sign-off reads it: whole for the hand-off, and without driving cells
+# and derates for the views, whose arcs would otherwise take both in.
+define handoff_sdc
+$(HANDOFF)/$(1)/$(1)_$(2).sdc: signoff/$(1).toml $(wildcard constraints/$(1)*.sdc) scripts/mode_sdc.py
+	@mkdir -p $$(@D)
+	python3 scripts/mode_sdc.py signoff/$(1).toml $(2) $$@
+
+$(HANDOFF_WORK)/$(1)_$(2)_%.sdc: signoff/$(1).toml $(wildcard constraints/$(1)*.sdc) scripts/mode_sdc.py
+	@mkdir -p $$(@D)
+	python3 scripts/mode_sdc.py --form $$* signoff/$(1).toml $(2) $$@
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(level),$(mode)))))
+
+# TIMING MODELS
+# handoff_lib: level, mode, corner, further inputs, further settings
+define handoff_lib
+$(HANDOFF)/$(1)/$(1)_$(2)_$(3).lib: $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_$(3).spef \
+    $(HANDOFF_WORK)/$(1)_$(2)_views.sdc flow/$(1)/abstract.tcl $(FLOW_COMMON) $(4)
+	@mkdir -p $(HANDOFF_WORK)
+	@start=$$$$(date +%s); \
+	VIEW_OUT=$$(@D) VIEW_CORNER=$(3) VIEW_MODE=$(2) VIEW_SDC=$(HANDOFF_WORK)/$(1)_$(2)_views.sdc \
+	VIEW_NETLIST=$(HANDOFF)/$(1)/$(1).v VIEW_SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef $(5) \
+	$$(PNR_RUN) flow/$(1)/abstract.tcl > $(HANDOFF_WORK)/$(1)_$(2)_$(3).log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/$(1)_$(2)_$(3).log; exit 1; }; \
+	echo "handoff: $$@ in $$$$(( $$$$(date +%s) - start )) s"
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_lib,subarray_corr,$(mode),$(corner),,))\
+  $(eval $(call handoff_lib,compass_acq,$(mode),$(corner),$(HANDOFF)/subarray_corr/subarray_corr_$(mode)_$(corner).lib $(HANDOFF)/subarray_corr/subarray_corr.lef,\
+    PART_LEF=$(HANDOFF)/subarray_corr/subarray_corr.lef VIEW_PART_LIB=$(HANDOFF)/subarray_corr/subarray_corr_$(mode)_$(corner).lib))))
+
+# The top's abstract, with its supply pins, from the final database.
+$(HANDOFF_WORK)/top_db.sha: FORCE
+	@test -s $(HANDOFF_TOP_DIR)/9_final.odb || { echo "missing $(HANDOFF_TOP_DIR)/9_final.odb: run make signoff first"; exit 1; }
+	$(call content_stamp,$(HANDOFF_TOP_DIR)/9_final.odb $(HANDOFF)/subarray_corr/subarray_corr.lef flow/compass_acq/abstract.tcl,)
+
+$(HANDOFF)/compass_acq/compass_acq.lef: $(HANDOFF_WORK)/top_db.sha $(HANDOFF)/subarray_corr/subarray_corr.lef
+	@start=$$(date +%s); \
+	FLOW_OUT=$(HANDOFF_TOP_DIR) VIEW_OUT=$(@D) VIEW_CORNER=slow VIEW_LEF=$@ \
+	PART_LEF=$(HANDOFF)/subarray_corr/subarray_corr.lef \
+	$(PNR_RUN) flow/compass_acq/abstract.tcl > $(HANDOFF_WORK)/compass_acq_lef.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/compass_acq_lef.log; exit 1; }; \
+	echo "handoff: $@ in $$(( $$(date +%s) - start )) s"
+
+HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/$(level).gds $(HANDOFF)/$(level)/$(level).lef \
+                  $(HANDOFF)/$(level)/$(level).v $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/$(level)_$(corner).spef) \
+                  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level)/$(level)_$(mode).sdc \
+                    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/$(level)_$(mode)_$(corner).lib)))
+
+handoff-views: $(HANDOFF_FILES)
+
+# MODELS AGAINST THE ROUTED NETLISTS
+# Setup, hold and clock-to-output at every port, from each level's models and from
+# its routed netlists with their SPEF, under the views' constraints on both sides,
+# at the slow and fast corners in both modes. HANDOFF_COMPARE_FORM=driven puts the
+# driving cells back on the data inputs, where a model's input pin, a lumped
+# capacitance, loads the driver more than the routed net does.
+# The tolerance of 20 ps is a tenth of the 0.21 ns setup uncertainty and under half
+# the 0.05 ns hold uncertainty, so a model within it moves no sign-off margin.
+# The top's resets are measured and not judged: their only constraint is a max
+# delay that ignores clock latency, which the model's recovery arcs contain.
+HANDOFF_TOLERANCE       ?= 0.020
+HANDOFF_ESTIMATE_subarray_corr ?=
+HANDOFF_ESTIMATE_compass_acq   ?=
+HANDOFF_COMPARE_FORM    ?= views
+HANDOFF_COMPARE_CORNERS  = slow fast
+HANDOFF_GROUPS_subarray_corr = $(foreach mode,$(HANDOFF_MODES),--groups $(mode)=cfg,corr,in,mbist,scan)
+HANDOFF_GROUPS_compass_acq   = $(foreach mode,$(HANDOFF_MODES),--groups $(mode)=fe,dm,rp,tp) \
+                               --unjudged rst_n --unjudged rp_rst_n --unjudged tp_trst_n
+
+handoff_compare_args = --level $(1) --out $(HANDOFF_WORK)/compare_$(1) --tolerance $(HANDOFF_TOLERANCE) \
+    $(foreach corner,$(HANDOFF_COMPARE_CORNERS),--corner $(corner)) $(HANDOFF_GROUPS_$(1)) \
+    $(foreach mode,$(HANDOFF_MODES),--sdc $(mode)=$(HANDOFF_WORK)/$(1)_$(mode)_$(HANDOFF_COMPARE_FORM).sdc \
+      $(foreach corner,$(HANDOFF_COMPARE_CORNERS),--model $(corner):$(mode)=$(HANDOFF)/$(1)/$(1)_$(mode)_$(corner).lib)) \
+    $(foreach corner,$(HANDOFF_COMPARE_CORNERS),--spef $(corner)=$(HANDOFF)/$(1)/$(1)_$(corner).spef) \
+    $(if $(HANDOFF_ESTIMATE_$(1)),--estimate "$(HANDOFF_ESTIMATE_$(1))")
+
+HANDOFF_COMPARE_INPUTS = $(filter %.lib %.v %.spef,$(HANDOFF_FILES)) \
+    $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(level)_$(mode)_$(HANDOFF_COMPARE_FORM).sdc))
+
+handoff-compare: $(HANDOFF_COMPARE_INPUTS)
+	@status=0; \
+	PNR_RUN="$(PNR_RUN)" python3 scripts/compare_timing_model.py $(call handoff_compare_args,subarray_corr) \
+	    --netlist $(HANDOFF)/subarray_corr/subarray_corr.v > $(HANDOFF_WORK)/compare_subarray_corr.txt 2>&1 || status=1; \
+	PNR_RUN="$(PNR_RUN)" python3 scripts/compare_timing_model.py $(call handoff_compare_args,compass_acq) \
+	    --netlist $(HANDOFF)/subarray_corr/subarray_corr.v --netlist $(HANDOFF)/compass_acq/compass_acq.v \
+	    --part-cell subarray_corr $(foreach corner,$(HANDOFF_COMPARE_CORNERS),--part-spef $(corner)=$(HANDOFF)/subarray_corr/subarray_corr_$(corner).spef) \
+	    > $(HANDOFF_WORK)/compare_compass_acq.txt 2>&1 || status=1; \
+	for level in $(HANDOFF_LEVELS); do \
+	  grep '^TIMING-MODEL ' $(HANDOFF_WORK)/compare_$$level.txt || { echo "TIMING-MODEL $$level FAIL no summary in $(HANDOFF_WORK)/compare_$$level.txt"; status=1; }; \
+	done; exit $$status
+
+# The comparison must fail on the partition's slow model with one clock-to-output
+# table scaled by 1.05, on a missing model, on a line the session did not write
+# and on a port group that the block lacks.
+handoff-compare-test: $(HANDOFF_COMPARE_INPUTS)
+	PNR_RUN="$(PNR_RUN)" python3 scripts/test_compare_timing_model.py --level subarray_corr \
+	    --netlist $(HANDOFF)/subarray_corr/subarray_corr.v --spef $(HANDOFF)/subarray_corr/subarray_corr_slow.spef \
+	    --model $(HANDOFF)/subarray_corr/subarray_corr_func_slow.lib --sdc $(HANDOFF_WORK)/subarray_corr_func_$(HANDOFF_COMPARE_FORM).sdc \
+	    --groups cfg,corr,in,mbist,scan --pin 'corr_iq[3]' --tolerance $(HANDOFF_TOLERANCE) --out $(HANDOFF_WORK)/compare_test
+
+.PHONY: handoff-compare-test
+
+# ABSTRACTS AND THE MERGED GDS
+# Every port of the netlist has a pin, every routing layer is obstructed, and the
+# supply pins are the partition's TopMetal1 straps and the top's six TopMetal2 taps
+# a rail at the sources that sign-off's power check uses. The top's GDS holds the
+# handed-off partition, shape for shape, in every instance.
+HANDOFF_LEF_subarray_corr = --obstructed Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1 \
+                            --supply VDD:TopMetal1:0 --supply VSS:TopMetal1:0
+HANDOFF_LEF_compass_acq   = --obstructed Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1,TopMetal2 \
+                            --supply VDD:TopMetal2:6 --supply VSS:TopMetal2:6 --sources signoff/compass_acq.toml
+
+handoff-check-layout: $(filter %.lef %.v %.gds,$(HANDOFF_FILES))
+	@mkdir -p $(HANDOFF_WORK)
+	@status=0; \
+	$(foreach level,$(HANDOFF_LEVELS),python3 scripts/check_lef_abstract.py $(HANDOFF)/$(level)/$(level).lef \
+	    $(HANDOFF)/$(level)/$(level).v $(level) $(HANDOFF_LEF_$(level)) > $(HANDOFF_WORK)/lef_$(level).txt 2>&1 || status=1; \
+	  grep '^LEF-ABSTRACT ' $(HANDOFF_WORK)/lef_$(level).txt || { echo "LEF-ABSTRACT $(level) FAIL no summary"; status=1; };) \
+	$(PART_GDS_PYTHON) scripts/check_merged_gds.py $(HANDOFF)/compass_acq/compass_acq.gds compass_acq \
+	    $(HANDOFF)/subarray_corr/subarray_corr.gds subarray_corr > $(HANDOFF_WORK)/merged_gds.txt 2>&1 || status=1; \
+	grep '^MERGED-GDS ' $(HANDOFF_WORK)/merged_gds.txt || { echo "MERGED-GDS FAIL no summary"; status=1; }; \
+	exit $$status
+
+.PHONY: handoff-check-layout
+
+handoff: handoff-views
+	@status=0; \
+	$(MAKE) --no-print-directory handoff-check-layout || status=1; \
+	$(MAKE) --no-print-directory handoff-compare || status=1; \
+	ls -l $(HANDOFF)/subarray_corr $(HANDOFF)/compass_acq; exit $$status
