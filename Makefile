@@ -303,7 +303,7 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
     PART_LEF=$(HANDOFF)/subarray_corr/subarray_corr.lef VIEW_PART_LIB=$(HANDOFF)/subarray_corr/subarray_corr_$(mode)_$(corner).lib))))
 
 # The top's abstract, with its supply pins, from the final database.
-$(HANDOFF_WORK)/top_db.sha: FORCE
+$(HANDOFF_WORK)/top_db.sha: $(HANDOFF)/subarray_corr/subarray_corr.lef FORCE
 	@test -s $(HANDOFF_TOP_DIR)/9_final.odb || { echo "missing $(HANDOFF_TOP_DIR)/9_final.odb: run make signoff first"; exit 1; }
 	$(call content_stamp,$(HANDOFF_TOP_DIR)/9_final.odb $(HANDOFF)/subarray_corr/subarray_corr.lef flow/compass_acq/abstract.tcl,)
 
