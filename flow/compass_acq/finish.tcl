@@ -16,7 +16,7 @@ write_verilog $out/9_final.v
 
 # REPORTS
 # Extracted with the platform's rules, for the record only.
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+tool_hook extract
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $out/reports/final_setup.rpt
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 3 > $out/reports/final_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/final_drv.rpt
