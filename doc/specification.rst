@@ -987,20 +987,48 @@ partition's timing model, not on this budget.
 Size
 ====
 
-======================  =================  ===================================
-Item                    Plan               First synthesis (N_LANES = 2)
-======================  =================  ===================================
-``subarray_corr``       17,000 cells       25,245 cells
-partition cell area     350,000 um2        460,270 um2 after the scan swap
-``compass_acq`` own     15,000 cells       not yet counted
-unique                  32,000 cells       not yet counted
-placed                  83,000 cells       not yet counted
-SRAMs                   14                 14 (12 two-port, 2 single-port)
-partition side          1,150 um           1,276.80 um
-die                     3,810 x 2,540 um   about 4,200 x 2,800 um (derived)
-======================  =================  ===================================
+The measured figures come from the layout runs part_route_2 and top_route_2 of the
+last signed-off build, on the RTL of commit c1b35e1 at N_LANES = 2. Placed counts
+leave out fill and decap cells. The scan-swapped area is the floorplan's figure for
+the same netlist (Partition size).
 
-The plan column holds estimates. N_LANES is set within 1 to 4 to come nearest the
-partition's planned size while sustaining 8.75 Msps per beam. N_LANES = 1 cannot
-sustain it, so N_LANES = 2 is the nearest legal setting even though it is 48% above
-the planned count. Function is never padded or cut to reach a count.
+======================  =================  ==========================================
+Item                    Plan               Measured (part_route_2, top_route_2)
+======================  =================  ==========================================
+``subarray_corr``       17,000 cells       25,021 synthesized, 29,595 placed
+partition cell area     350,000 um2        457,858 um2 after the scan swap,
+                                           503,514 um2 routed
+``compass_acq`` own     15,000 cells       19,940 synthesized, 25,250 placed
+unique                  32,000 cells       44,961 synthesized, 54,845 placed
+placed                  83,000 cells       143,630 (4 x 29,595 + 25,250)
+SRAMs                   14                 14 (12 two-port, 2 single-port)
+partition side          1,150 um           1,216.32 um die, 1,209.60 um core,
+                                           54.2% routed utilization
+die                     3,810 x 2,540 um   4,020.00 x 2,680.02 um
+======================  =================  ==========================================
+
+The block places 143,630 cells, 73% more than the plan's 83,000. Synthesis accounts
+for 120,024 of them (4 x 25,021 + 19,940) and layout for the rest.
+
+The partition's synthesis is 8,021 cells (47%) over the plan. Most of the excess is
+the tap history and the tap select, as the synthesis record part_synth_1 counts them.
+The tap history keeps 16 words of 32 bits for each of four beams in flops (2,048
+registers). The 16 taps of the current beam are chosen from the four beams' flops
+in front of the lanes (3,282 a22oi cells). The top's own synthesis is 4,940 cells (33%) over the
+plan. Its split was not recorded.
+
+Layout adds 4,574 cells to each partition (18%) and 5,310 to the top (27%). These
+are clock-tree buffers, buffers from design and timing repair and at the ports, hold
+buffers and delay cells, antenna diodes, and the tie cells that repair splits for
+flops without a reset. The scan swap replaces each flop with a scan flop, which
+adds area but no cells. The split of part_route_2 was not recorded.
+On the partition's first layout the clock tree had 680 buffers, placement repair
+added 606 tie cells, 249 hold buffers went in after the tree and at global routing,
+and the SRAM hold ECO added 63 cells (runs part_synth_1, part_route_1 and
+part_eco_1).
+
+N_LANES is set within 1 to 4 to come nearest the partition's planned size while
+sustaining 8.75 Msps per beam. N_LANES = 1 cannot sustain it, and N_LANES = 3 builds
+the two-lane hardware (Partial-sum schedule). N_LANES = 2 is therefore the nearest
+setting, although it is 47% above the planned count. Nothing was padded or cut to
+reach a count.
