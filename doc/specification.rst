@@ -225,16 +225,20 @@ N_LANES   K   segments per slot c                  reads per sample  rate per be
 
 * N_LANES = 1 reads T_7 to T_1 in slots 1 to 7 and takes one beam-sample per eight
   cycles, so it cannot keep up with this front end.
-* N_LANES = 3 builds the N_LANES = 2 hardware. A beam-sample needs seven reads, and
-  two single-read SRAMs give only six read slots in three cycles, so a third lane can
-  never be fed.
+* N_LANES = 3 builds the N_LANES = 2 hardware and gains no rate over it: K = 4,
+  8.75 Msps per beam and the same synthesized cells (run record N_LANES 1 to 4).
+  Each partial-sum SRAM has one read port (A) and one write port (B). A
+  beam-sample reads T_1 to T_7 of n-16 and writes T_1 to T_7 of n, so the two SRAMs
+  need at least four cycles for its seven reads and seven writes, which two lanes
+  already take. Three lanes would finish the eight segments in three cycles, where
+  the ports give only six reads and six writes.
 * At N_LANES = 4 lanes 0 and 1 form pair 0 and lanes 2 and 3 pair 1, each on 32-tap
   segments. ``u_psum_ram0`` holds T_1 at {beam, 0, n mod 32} and ``u_psum_ram1`` holds
   T_2 and T_3 at {beam, s-2, n mod 32}. Slot 0 reads T_2[n-32] for pair 0, slot 1 reads
   T_1[n-32] and T_3[n-32].
 
-Each lane adds 4.375 Msps per beam. The planned size is N_LANES = 2, the smallest
-setting that sustains 8.75 Msps per beam.
+At N_LANES = 1, 2 and 4 each lane adds 4.375 Msps per beam. The planned size is
+N_LANES = 2, the smallest setting that sustains 8.75 Msps per beam.
 
 Access cycles
 -------------

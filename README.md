@@ -69,6 +69,11 @@ report, a review or a failing test.
 - The block is larger than planned at N_LANES = 2: 25,021 cells a partition
   (+47%) and 19,940 of the top's own (+33%). N_LANES = 1 comes nearest 17,000 but
   cannot sustain 8.75 Msps per beam (runs/lanes.rst). Nothing was padded or cut.
+- N_LANES = 3 builds the two-lane hardware, so it gains no rate over N_LANES = 2
+  (8.75 Msps per beam, the same cells). Each of the two partial-sum SRAMs has one
+  read port and one write port, and a beam-sample reads and writes the seven stored
+  partial sums T_1 to T_7, so no schedule takes a beam-sample in fewer than the
+  four cycles that two lanes already reach (specification, Partial-sum schedule).
 - Mutant survivors, each answered in the bench where a port-level test could
   reach it: the partition's warm-up zeroing of read data (lag_line.sv:73,
   psum_engine.sv:110) changes corr_iq only while corr_valid is low; the memory-test
