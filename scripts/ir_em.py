@@ -241,26 +241,35 @@ def main():
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--partition-ir", required=True, help="the partition's sign-off ir folder")
     parser.add_argument("--partition-shapes", required=True)
-    parser.add_argument("--top-ir", required=True, help="the top's sign-off ir folder")
-    parser.add_argument("--top-shapes", required=True)
+    parser.add_argument("--top-ir", help="the top's sign-off ir folder; without it and --top-shapes the "
+                                         "partition is read alone and the check fails")
+    parser.add_argument("--top-shapes")
     parser.add_argument("--instances", default="u_subarray0 u_subarray1 u_subarray2 u_subarray3")
     parser.add_argument("--drop-limit-pct", type=float, default=1.6)
     parser.add_argument("--density-scale", type=float, default=1.25)
     parser.add_argument("--density-fraction", type=float, default=0.70)
     args = parser.parse_args()
+    if (args.top_ir is None) != (args.top_shapes is None):
+        parser.error("give --top-ir and --top-shapes together")
+    with_top = args.top_ir is not None
 
     failures = []
     try:
         layers = read_limits(args.tech_lef)
+        limits = {layer["name"]: layer for layer in layers}
 
         # COMBINED DROP PER RAIL
         instances = set(args.instances.split())
-        supply = supply_voltage(args.top_ir, "VDD")
-        if abs(supply_voltage(args.partition_ir, "VDD") - supply) > 1e-6:
+        supply = supply_voltage(args.partition_ir, "VDD")
+        if with_top and abs(supply_voltage(args.top_ir, "VDD") - supply) > 1e-6:
             raise CheckError("the two runs have different supply voltages")
         for net in RAILS:
-            top_drop, top_where = drops(args.top_ir, net, supply, instances)
             own_drop, own_where = drops(args.partition_ir, net, supply)
+            if not with_top:
+                print(f"drop {net}: partition {1000 * own_drop:.2f} mV ({own_where}), "
+                      f"{100 * own_drop / supply:.3f}% of {supply:.2f} V, no top given")
+                continue
+            top_drop, top_where = drops(args.top_ir, net, supply, instances)
             total = 100.0 * (top_drop + own_drop) / supply
             print(f"drop {net}: top at the partition pins {1000 * top_drop:.2f} mV ({top_where}), "
                   f"partition {1000 * own_drop:.2f} mV ({own_where}), "
@@ -269,17 +278,24 @@ def main():
                 failures.append(f"{net} combined drop {total:.3f}%")
 
         # CURRENT DENSITY AT THE SCALED POWER
-        for level, ir_dir, shapes_path in (("partition", args.partition_ir, args.partition_shapes),
-                                           ("top", args.top_ir, args.top_shapes)):
+        levels = [("partition", args.partition_ir, args.partition_shapes)]
+        if with_top:
+            levels.append(("top", args.top_ir, args.top_shapes))
+        for level, ir_dir, shapes_path in levels:
             shapes = Shapes(shapes_path)
             for net in RAILS:
                 worst, segments, in_macros, cell_pins = densities(ir_dir, net, shapes, layers, args.density_scale)
                 print(f"density {level} {net}: {segments} segments, left out {in_macros} on macro pins "
                       f"and {cell_pins} in cells' Metal1 pins")
                 for name, (ratio, place) in sorted(worst.items(), key=lambda item: -item[1][0]):
-                    print(f"    {name:10s} {100 * ratio:6.2f}% of the limit at {args.density_scale}x, worst {place}")
+                    limit = limits[name]["limit"]
+                    unit = "mA a cut" if limits[name]["type"] == "CUT" else "mA/um"
+                    print(f"    {name:10s} {100 * ratio:6.2f}% of the limit at {args.density_scale}x "
+                          f"({ratio * limit:.4g} of {limit:g} {unit}), worst {place}")
                     if ratio > args.density_fraction:
                         failures.append(f"{level} {net} {name} at {100 * ratio:.1f}% of its limit")
+        if not with_top:
+            failures.append("the top was not given, so the combined drop and the top's current density are unchecked")
     except CheckError as error:
         print(f"IR-EM FAIL {error}" + "".join(f"; {failure}" for failure in failures))
         return 1
