@@ -75,3 +75,8 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_beam_msps"         # FIGURE beam_msps from the workload run
 min = 8.75
+
+# OUTLINE (RTL freeze)
+[[goal]]
+figure = "die_area_um2"            # 4,020.00 x 2,680.02 um, 3:2 around four 1,216.32 um partitions
+max = 10773700

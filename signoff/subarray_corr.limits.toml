@@ -30,3 +30,8 @@ uncertainty_ns = [0.05, 0.21]      # any generated clock
 [[goal]]
 figure = "bench_beam_msps"         # FIGURE beam_msps from the workload run
 min = 8.75
+
+# OUTLINE (RTL freeze)
+[[goal]]
+figure = "die_area_um2"            # 1,216.32 um square: 54% routed utilization at N_LANES = 2
+max = 1479500
