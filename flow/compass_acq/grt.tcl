@@ -77,6 +77,21 @@ repair_antennas sg13g2_antennanp -ratio_margin 20
 detailed_placement
 check_placement -verbose
 connect_kit_supplies
+global_route -congestion_iterations 100 -congestion_report_file $congestion_report
+
+# SECOND REPAIR
+# The diodes and the new routes can leave a long read-mux net with a weak driver
+# short of setup (one such path lost 0.15 ns here), so setup is repaired once more
+# on the final global routes.
+estimate_parasitics -global_routing
+if {[worst_slack -max] < 0.02} {
+  repair_timing -setup -setup_margin 0.02
+  repair_timing -hold -hold_margin 0.1
+  detailed_placement
+  check_placement -verbose
+  connect_kit_supplies
+  global_route -congestion_iterations 100 -congestion_report_file $congestion_report
+}
 global_route -congestion_iterations 100 -congestion_report_file $congestion_report -guide_file $out/reports/grt.guide
 
 # REPORTS
