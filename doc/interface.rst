@@ -54,9 +54,10 @@ Front end
 The four sample buses run in lockstep. A valid sample arrives on all four in the same
 cycle with the same beam tag, at most once every four cycles (at N_LANES = 2). There is
 no backpressure. A sample that arrives less than four cycles after the previous one is
-dropped by every partition, so OVERRUN increases by four. Samples that arrive during a
-memory test are discarded in the spine and counted nowhere. A cycle in which the
-partitions' valid outputs disagree sets STATUS.ALIGN_ERR.
+dropped by every partition, so OVERRUN increases by four, and the capture does not count
+it either. Samples that arrive during a memory test are discarded in the spine and
+counted nowhere. A cycle in which the partitions' valid outputs disagree sets
+STATUS.ALIGN_ERR.
 
 ``fe_bsel_valid`` pulses for one cycle when a detection selects a beam, and
 ``fe_bsel_beam`` changes in the same cycle and holds until the next pulse.
@@ -137,7 +138,7 @@ Address    Name              Access  Reset         Fields
 0x05       ALPHA             RW      6             [3:0] noise-floor shift
 0x06       CAP_DELAY         RW      0x1000        [15:0] capture start after the peak, in
                                                    samples of the beam, at least 160
-0x07       LOOP_GAIN         RW      0x0E08        [4:0] KF, [12:8] KR
+0x07       LOOP_GAIN         RW      0x0108        [4:0] KF, [12:8] KR
 0x08       REPORT_DIV        RW      16            [7:0] loop updates per LOOP record, 0 = none
 0x09       STATUS            RO                    [1:0] selected beam, [2] capture armed,
                                                    [3] capturing, [4] refining, [5] ALIGN_ERR,
@@ -154,8 +155,11 @@ Address    Name              Access  Reset         Fields
 0x0F       CLEAR             WO                    any write clears 0x0A to 0x0E and ALIGN_ERR
 0x10-0x17  COEFF0..7         RW      0             correlation codes, c[16i+j] at [2j+1:2j]
 0x18-0x1F  PRE0..7           RW      0             preamble codes, same packing
-0x20       NCO_FREQ          RW      0             [23:0], a read returns the live value
-0x21       NCO_RATE          RW      0             [23:0], a read returns the live value
+0x20       NCO_FREQ          RW      0             [23:0] freq, 8.3447 Hz per LSB, a write clears
+                                                   the fraction below it, a read returns the
+                                                   live value
+0x21       NCO_RATE          RW      0             [23:0] rate, signed, 0.2720 Hz/s per LSB, a
+                                                   read returns the live value
 0x24-0x27  CORR_COUNT0..3    RO      0             [31:0] combined correlations of beam b
                                                    since the restart, wrapping
 =========  ================  ======  ============  =================================================
@@ -183,11 +187,13 @@ REF         2        beam           0        f_est       {8'b0, S[15:0]}
 LOOP        3        selected beam  0        freq        rate
 ==========  =======  =============  =======  ==========  ========================
 
-* DET is offered with each accepted detection. n_peak is the beam's raw sample index of
-  the peak correlation since the restart, modulo 2^16.
+* DET is offered with each accepted detection. n_peak is the beam's sample index of the
+  peak correlation since the restart, counted over the samples that the partitions accept,
+  modulo 2^16.
 * REF is offered when a refinement ends. f_est is in NCO units (2^24 per turn per clk
   cycle), and S is the angle sum in 2^16 per turn.
-* LOOP is offered every REPORT_DIV loop updates, with freq and rate after the update.
+* LOOP is offered every REPORT_DIV loop updates, with freq and rate after the update, in
+  the units of NCO_FREQ and NCO_RATE.
 
 Each type has one holding register. A DET waits until sent, and a DET offered while one
 waits is dropped and counted in DROP_DET. A REF waits until sent. A LOOP record offered
@@ -373,6 +379,9 @@ state or SRAM in one cycle, or where the order is free.
      - The load wins, and the update is lost.
    * - Loop update in a tick cycle
      - Cannot happen. The update waits one cycle.
+   * - Hit of the selected beam within 4,096 cycles after a refinement load or an
+       NCO_FREQ write
+     - No loop update. An NCO_RATE write holds nothing.
    * - NCO_FREQ read while the oscillator updates
      - The value before the update of that cycle is returned.
    * - CLEAR in the cycle a counter increments or ALIGN_ERR is set
@@ -390,7 +399,7 @@ state or SRAM in one cycle, or where the order is free.
    * - LAG, SHIFT or COEFF write while the capture is armed or running
      - The partitions and combiner restart, and so does the capture's sample index. An
        armed start is kept and is reached counting from the restart. A running capture
-       goes on, because it stores raw samples.
+       goes on, because it counts its window position apart from the index.
    * - Two detection events in one cycle
      - Cannot happen. The peak search gives at most one event per cycle.
    * - Detection while capture or refinement is busy or its REF waits

@@ -9,6 +9,13 @@ MASK16 = 0xFFFF
 MASK24 = 0xFFFFFF
 MASK32 = 0xFFFFFFFF
 
+# oscillator and loop
+FREQ_FRACTION_BITS = 24
+PHASE_FRACTION_BITS = 8
+RATE_TICK_CYCLES = 256
+RATE_STEP_SHIFT = 8
+LOOP_HOLD_CYCLES = 4096
+
 
 # WORD HELPERS
 
@@ -79,6 +86,19 @@ def hz_to_nco(hz):
 def nco_to_hz(value):
     """NCO units (24-bit word or signed integer) to Hz."""
     return to_signed(value, 24) * CLK_HZ / (1 << 24)
+
+
+RATE_LSB_HZ_PER_S = CLK_HZ / (1 << (24 + FREQ_FRACTION_BITS)) * CLK_HZ / RATE_TICK_CYCLES
+
+
+def rate_to_hz_per_s(value):
+    """Rate state (24-bit word or signed integer) to Hz/s."""
+    return to_signed(value, 24) * RATE_LSB_HZ_PER_S
+
+
+def hz_per_s_to_rate(hz_per_s):
+    """Doppler rate in Hz/s to rate units, rounded, as a signed integer."""
+    return round_half_up(hz_per_s / RATE_LSB_HZ_PER_S)
 
 
 # PHASOR TABLE
@@ -296,6 +316,12 @@ def coeff_codes_for(pre_codes, lag):
     return codes
 
 
+def periodic_coeff_codes_for(pre_codes, lag):
+    """Coefficient codes for a preamble repeated back to back: the taps that straddle its start
+    pair it with the end of the previous copy."""
+    return [(pre_codes[(127 - k - lag) % 128] - pre_codes[127 - k]) % 4 for k in range(128)]
+
+
 def coeff_words_for(pre_codes, lag):
     """COEFF0..7 words matching the preamble's differential sequence at lag (see coeff_codes_for)."""
     return pack_codes(coeff_codes_for(pre_codes, lag))
@@ -324,6 +350,18 @@ def tone_preamble(codes, amplitude, offset_hz, phase=0.0, start=0):
     for index, code in enumerate(codes):
         n = start + index
         angle = 2 * math.pi * offset_hz * n / BEAM_RATE_HZ + phase + code * math.pi / 2
+        out.append(amplitude * complex(math.cos(angle), math.sin(angle)))
+    return out
+
+
+def ramp_preamble(codes, amplitude, offset_hz, ramp_hz_per_s, phase, start, count):
+    """Samples start..start+count-1 of the preamble repeated back to back, at the Doppler
+    offset_hz + ramp_hz_per_s t with t = n / 8.75 MHz."""
+    out = []
+    for n in range(start, start + count):
+        t = n / BEAM_RATE_HZ
+        doppler_phase = 2 * math.pi * (offset_hz * t + 0.5 * ramp_hz_per_s * t * t)
+        angle = doppler_phase + phase + codes[n % 128] * math.pi / 2
         out.append(amplitude * complex(math.cos(angle), math.sin(angle)))
     return out
 
@@ -474,7 +512,7 @@ FIELD_MASKS = {
 }
 FIELD_RESETS = {
     "CTRL": 0, "LAG": 16, "SHIFT": 8, "THRESHOLD": 0x40, "ALPHA": 6,
-    "CAP_DELAY": 0x1000, "LOOP_GAIN": 0x0E08, "REPORT_DIV": 16,
+    "CAP_DELAY": 0x1000, "LOOP_GAIN": 0x0108, "REPORT_DIV": 16,
 }
 
 
@@ -514,11 +552,13 @@ class Top:
         # oscillator
         self.phase = 0
         self.freq = 0
+        self.freq_fraction = 0
         self.rate = 0
         self.cycle = 0
 
         # loop
         self.loop_updates = 0
+        self.loop_hold_end = 0
 
         # capture and refinement
         self.capture_state = "idle"
@@ -568,6 +608,8 @@ class Top:
             self.align_err = False
         elif name == "NCO_FREQ":
             self.freq = value & MASK24
+            self.freq_fraction = 0
+            self.loop_hold_end = self.cycle + LOOP_HOLD_CYCLES
         elif name == "NCO_RATE":
             self.rate = value & MASK24
 
@@ -621,8 +663,8 @@ class Top:
     # RESTARTS
 
     def restart_partitions_side(self):
-        """Top side of a partition restart: raw sample counters and the combiner."""
-        self.raw_count = [0] * 4
+        """Top side of a partition restart: the capture's sample counts and the combiner."""
+        self.sample_count = [0] * 4
         self.since_accepted = 1 << 30
         self.restart_combiner()
 
@@ -661,15 +703,24 @@ class Top:
 
     def current_phasor(self):
         """Phasor word of the present NCO phase."""
-        return PHASOR_TABLE[(self.phase >> 16) & 0xFF]
+        return PHASOR_TABLE[(self.phase >> (16 + PHASE_FRACTION_BITS)) & 0xFF]
+
+    def add_to_freq(self, step):
+        """Add a signed step in units of the lowest fraction bit to {freq, fraction}, wrapping."""
+        total = (self.freq << FREQ_FRACTION_BITS) + self.freq_fraction + step
+        self.freq = (total >> FREQ_FRACTION_BITS) & MASK24
+        self.freq_fraction = total & ((1 << FREQ_FRACTION_BITS) - 1)
 
     def advance(self, cycles):
-        """Run the NCO for a number of clk cycles (rate added on every 16th cycle since reset)."""
+        """Run the NCO for a number of clk cycles (rate added on every 256th cycle since reset)."""
+        phase_mask = (1 << (24 + PHASE_FRACTION_BITS)) - 1
         for _ in range(cycles):
-            self.phase = (self.phase + self.freq) & MASK24
+            increment = ((self.freq << PHASE_FRACTION_BITS)
+                         | self.freq_fraction >> (FREQ_FRACTION_BITS - PHASE_FRACTION_BITS))
+            self.phase = (self.phase + increment) & phase_mask
             self.cycle += 1
-            if self.cycle % CYCLES_PER_BEAM_SAMPLE == 0:
-                self.freq = (self.freq + self.rate) & MASK24
+            if self.cycle % RATE_TICK_CYCLES == 0:
+                self.add_to_freq(to_signed(self.rate, 24))
         self.since_accepted += cycles
 
     # SAMPLES
@@ -680,26 +731,25 @@ class Top:
         Events are ("detect", beam, P, n_peak) and ("ignored", beam, P, n_peak) for each
         detection event, ("bsel", beam) for a beam-select update, and ("record", word) for a
         record that leaves on dm_data. A sample closer than the partition's cycles per sample to
-        the last accepted one is dropped by the partitions and counted in OVERRUN, but still
-        counted by the capture.
+        the last accepted one is dropped by the partitions and counted in OVERRUN, and the
+        capture neither counts nor stores it.
         """
         events = []
         beam &= 3
         self.advance(self.cycles_per_push if cycles is None else cycles)
         phasor_word = self.current_phasor()
+        self._refine_countdown()
 
-        # capture
-        n_raw = self.raw_count[beam]
-        self.raw_count[beam] = (n_raw + 1) & MASK16
-        self._capture(beam, n_raw, iq_words, events)
-
-        # partitions
+        accepted = self.since_accepted >= self.partitions[0].cycles_per_sample
         outputs = [None] * 4
-        if self.since_accepted < self.partitions[0].cycles_per_sample:
-            self.overrun = min(self.overrun + 4, MASK32)
-        else:
+        if accepted:
             self.since_accepted = 0
+            index = self.sample_count[beam]
+            self.sample_count[beam] = (index + 1) & MASK16
+            self._capture(beam, index, iq_words)
             outputs = [p.push(beam, word, phasor_word) for p, word in zip(self.partitions, iq_words)]
+        else:
+            self.overrun = min(self.overrun + 4, MASK32)
         self.last_combined = None
         if any((out is None) != (outputs[0] is None) for out in outputs):
             self.align_err = True
@@ -709,24 +759,27 @@ class Top:
         self._advance_stream(events)
         return events
 
-    def _capture(self, beam, n_raw, iq_words, events):
-        """Capture of the armed beam and the refinement countdown."""
+    def _refine_countdown(self):
+        """Refinement result refine_delay pushes after the last captured sample."""
         if self.capture_state == "refining":
             if self.refine_wait > 0:
                 self.refine_wait -= 1
             if self.refine_wait == 0:
                 self._finish_refinement()
+
+    def _capture(self, beam, index, iq_words):
+        """Capture of the armed beam; index is the beam's count of accepted samples."""
         if beam != self.capture_beam:
             return
-        if self.capture_state == "armed" and n_raw == self.capture_start:
+        if self.capture_state == "armed" and index == self.capture_start:
             self.capture_state = "capturing"
             self.capture_index = 0
         if self.capture_state != "capturing":
             return
-        index = self.capture_index
+        position = self.capture_index
         for subarray, word in enumerate(iq_words):
-            self.captured[subarray][index] = word & MASK24
-            self.capture_ram[subarray >> 1][((subarray & 1) << 7) | index] = word & MASK24
+            self.captured[subarray][position] = word & MASK24
+            self.capture_ram[subarray >> 1][((subarray & 1) << 7) | position] = word & MASK24
         self.capture_index += 1
         if self.capture_index == PREAMBLE_LENGTH:
             self.capture_state = "refining"
@@ -742,7 +795,9 @@ class Top:
         self._offer("ref", ref_record(self.capture_beam, f_est, total))
         if self.fields["CTRL"] & CTRL_LOOP_EN:
             self.freq = f_est & MASK24
+            self.freq_fraction = 0
             self.rate = 0
+            self.loop_hold_end = self.cycle + LOOP_HOLD_CYCLES
 
     def _combine(self, outputs, events):
         """Combiner, noise floor, track loop and peak search for one set of correlations."""
@@ -770,7 +825,7 @@ class Top:
 
         # track loop
         ctrl = self.fields["CTRL"]
-        if hit and beam == self.selected_beam and ctrl & CTRL_LOOP_EN:
+        if hit and beam == self.selected_beam and ctrl & CTRL_LOOP_EN and self.cycle >= self.loop_hold_end:
             self._loop_update(c_i, c_q)
 
         # peak search, abandoned while SEARCH_EN is clear
@@ -794,8 +849,8 @@ class Top:
         """One track-loop step from a hit of the selected beam."""
         error = sat16((c_q if c_i >= 0 else -c_q) >> 2)
         gain = self.fields["LOOP_GAIN"]
-        self.freq = (self.freq + (error >> (gain & 0x1F))) & MASK24
-        self.rate = (self.rate + (error >> ((gain >> 8) & 0x1F))) & MASK24
+        self.add_to_freq((error << FREQ_FRACTION_BITS) >> (gain & 0x1F))
+        self.rate = (self.rate + ((error << RATE_STEP_SHIFT) >> ((gain >> 8) & 0x1F))) & MASK24
         divider = self.fields["REPORT_DIV"]
         if divider == 0:
             self.loop_updates = 0

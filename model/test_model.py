@@ -2,6 +2,7 @@
 import math
 import os
 import random
+import statistics
 import sys
 import unittest
 
@@ -35,6 +36,11 @@ def reference_correlation(samples, phasors, lag, shift, codes):
             total += d[n - k] * (1j ** codes[k])
         out.append((int(total.real), int(total.imag)))
     return out
+
+
+def frequency_hz(top):
+    """Oscillator frequency in Hz with its fraction."""
+    return (model.to_signed(top.freq, 24) + top.freq_fraction / 2 ** 24) * model.CLK_HZ / 2 ** 24
 
 
 def run_beam(partition, beam, samples, phasors=None):
@@ -377,7 +383,7 @@ class TopModel(unittest.TestCase):
     def test_register_reset_values(self):
         top = model.Top()
         expected = {"ID": 0xC0A50002, "CTRL": 0, "LAG": 16, "SHIFT": 8, "THRESHOLD": 0x40, "ALPHA": 6,
-                    "CAP_DELAY": 0x1000, "LOOP_GAIN": 0x0E08, "REPORT_DIV": 16, "STATUS": 0,
+                    "CAP_DELAY": 0x1000, "LOOP_GAIN": 0x0108, "REPORT_DIV": 16, "STATUS": 0,
                     "NCO_FREQ": 0, "NCO_RATE": 0, "COEFF3": 0, "PRE7": 0, "CORR_COUNT2": 0}
         for name, value in expected.items():
             self.assertEqual(top.read(REG[name]), value, name)
@@ -410,7 +416,7 @@ class TopModel(unittest.TestCase):
         top.write(REG["NCO_FREQ"], 0x100)
         phase = top.phase
         top.push_samples(0, [0] * 4)
-        self.assertEqual(top.phase, phase + 4 * 0x100)
+        self.assertEqual(top.phase, phase + 4 * (0x100 << 8))
 
     def test_noise_alone_detects_nothing(self):
         top = configured_top(self.codes, model.CTRL_SEARCH_EN | model.CTRL_CAPTURE_EN)
@@ -445,6 +451,32 @@ class TopModel(unittest.TestCase):
         self.assertEqual((ref[0]["beam"], ref[0]["f_est"], ref[0]["s"]), (2, f_est, model.to_signed(total, 16)))
         self.assertLess(abs(model.nco_to_hz(f_est) - OFFSET_HZ), 4000)
         self.assertEqual(self.top.read(REG["NCO_FREQ"]), 0)
+
+    def test_overrun_after_detection_keeps_the_capture_start(self):
+        # A spurious sample three cycles after one of beam 2's, between the detection and the next
+        # preamble: the partitions drop it, so the capture must not count it either.
+        extra = []
+
+        def spurious_sample(top, n, lane):
+            if n == FIRST + 127 + 150 and lane == 3:
+                self.assertEqual(top.capture_state, "armed")
+                extra.extend(top.push_samples(2, [model.pack_iq(700, -700)] * 4, cycles=3))
+
+        top = configured_top(self.codes, model.CTRL_SEARCH_EN | model.CTRL_CAPTURE_EN)
+        log, sent = run_frames(top, self.codes, FIRST + FRAME + 300, [400, 1200], seed=2, hook=spurious_sample)
+        self.assertEqual(extra, [])
+        self.assertEqual(top.read(REG["OVERRUN"]), 4)
+        self.assertEqual(top.sample_count, top.partitions[0].count)
+        self.assertEqual([entry[2][3] for entry in kinds(log, "detect")], [FIRST + 127, FIRST + FRAME + 127])
+        self.assertEqual(top.capture_start, FIRST + 2 * FRAME)
+        start = FIRST + FRAME
+        for subarray in range(4):
+            ram = top.capture_ram[subarray >> 1]
+            self.assertEqual([ram[((subarray & 1) << 7) | index] for index in range(128)],
+                             [sent[2][start + index][subarray] for index in range(128)])
+        ref = [r for r in records(log) if r["type"] == model.RECORD_REF]
+        self.assertEqual(len(ref), 1)
+        self.assertLess(abs(model.nco_to_hz(ref[0]["f_est"]) - OFFSET_HZ), 4000)
 
     def test_second_frame_arms_the_next_capture(self):
         self.assertEqual(kinds(self.log, "detect")[1][2][3], FIRST + FRAME + 127)
@@ -511,30 +543,37 @@ class TopModel(unittest.TestCase):
         top = configured_top(self.codes, model.CTRL_SEARCH_EN | model.CTRL_CAPTURE_EN | model.CTRL_LOOP_EN,
                              refine_delay=1)
         top.write(REG["REPORT_DIV"], 1)
-        state = {"before": 0, "refine": None, "expected": [], "loads": 0}
+        state = {"before": 0, "refine": None, "expected": [], "loads": 0, "held": 0, "hold_end": 0}
 
         # The hook runs before each push, so it judges the previous push against the
         # oscillator state saved before that push, plus the rate of the ticks ahead of it.
+        # {freq, fraction} is followed as one 48-bit number.
         def follow(top, n=None, lane=None):
             base = state["before"]
             if top.last_refine is not state["refine"]:
                 state["refine"] = top.last_refine
-                base = top.last_refine[0]
+                base = top.last_refine[0] << 24
                 state["loads"] += 1
+                state["hold_end"] = top.cycle + 4096
+                self.assertEqual((top.read(REG["NCO_FREQ"]), top.freq_fraction, top.read(REG["NCO_RATE"])),
+                                 (top.last_refine[0] & model.MASK24, 0, 0))
             combined = top.last_combined
             if combined and combined[4] and combined[0] == top.selected_beam:
-                c_i, c_q = combined[1], combined[2]
-                error = max(-32768, min(32767, (c_q if c_i >= 0 else -c_q) // 4))
-                state["expected"].append(model.to_signed(base + error // 2 ** 8, 24))
-            elif base != state["before"]:
-                self.assertEqual((top.read(REG["NCO_FREQ"]), top.read(REG["NCO_RATE"])),
-                                 (base & model.MASK24, 0))
-            ticks = (top.cycle + 4) // 16 - top.cycle // 16
-            state["before"] = top.freq + ticks * model.to_signed(top.rate, 24)
+                if top.cycle < state["hold_end"]:
+                    state["held"] += 1
+                else:
+                    c_i, c_q = combined[1], combined[2]
+                    error = max(-32768, min(32767, (c_q if c_i >= 0 else -c_q) // 4))
+                    base += (error << 24) >> 8
+                    state["expected"].append(model.to_signed(base >> 24, 24))
+            self.assertEqual((top.freq << 24) | top.freq_fraction, base & (2 ** 48 - 1))
+            ticks = (top.cycle + 4) // 256 - top.cycle // 256
+            state["before"] = model.to_signed((top.freq << 24) | top.freq_fraction, 48) \
+                + ticks * model.to_signed(top.rate, 24)
 
-        log, _ = run_frames(top, self.codes, FIRST + FRAME + 160, [400, 1200], seed=2, hook=follow)
+        log, _ = run_frames(top, self.codes, FIRST + 2 * FRAME + 160, [400, 1200, 1200], seed=2, hook=follow)
         follow(top)
-        self.assertEqual(state["loads"], 1)
+        self.assertEqual(state["loads"], 2)
         loops = [r["freq"] for r in records(log) if r["type"] == model.RECORD_LOOP]
         self.assertGreater(len(loops), 2)
         self.assertEqual(loops, state["expected"])
@@ -614,16 +653,75 @@ class TopModel(unittest.TestCase):
         top._combine([(1, -4000, 1000, False)] * 4, [])
         error = -(4 * 1000) >> 2
         self.assertEqual(top.read(REG["NCO_FREQ"]), (error >> 3) & model.MASK24)
-        self.assertEqual(top.read(REG["NCO_RATE"]), (error >> 10) & model.MASK24)
+        self.assertEqual(top.freq_fraction, 0)
+        self.assertEqual(top.read(REG["NCO_RATE"]), (error << 8 >> 10) & model.MASK24)
         self.assertEqual(top.held["loop"], None)
         top._combine([(0, -4000, 1000, False)] * 4, [])
         self.assertEqual(top.read(REG["NCO_FREQ"]), (error >> 3) & model.MASK24)
         top._combine([(1, 4000, 40000, False)] * 4, [])
         self.assertEqual(top.freq, ((error >> 3) + (32767 >> 3)) & model.MASK24)
+        self.assertEqual(top.freq_fraction, 7 << 21)
         self.assertEqual(model.decode_record(top.held["loop"])["freq"], (error >> 3) + (32767 >> 3))
+        self.assertEqual(model.decode_record(top.held["loop"])["rate"], (error + 32767) << 8 >> 10)
+
+        # the fraction kept from the last step carries into the integer part
         before = top.freq
         top._combine([(1, 0, 1000, False)] + [(1, 0, 0, False)] * 3, [])
-        self.assertEqual(top.freq, (before + ((1000 >> 2) >> 3)) & model.MASK24)
+        self.assertEqual(top.freq, (before + 32) & model.MASK24)
+        self.assertEqual(top.freq_fraction, 1 << 21)
+
+    def test_rate_steps_below_one_hz_per_second(self):
+        top = model.Top()
+        top.write(REG["CTRL"], model.CTRL_LOOP_EN)
+        top.write(REG["LOOP_GAIN"], 0x0808)
+        top.seeds = [16] * 4
+        top.floor = [1] * 4
+        top._combine([(0, 4000, 4, False)] + [(0, 0, 0, False)] * 3, [])
+        self.assertEqual(model.to_signed(top.rate, 24), 1)
+        self.assertAlmostEqual(model.rate_to_hz_per_s(top.rate), 0.27200, places=5)
+        top._combine([(0, -4000, 4, False)] + [(0, 0, 0, False)] * 3, [])
+        self.assertEqual(top.rate, 0)
+
+    def test_rate_ramps_the_frequency(self):
+        # NCO_RATE = -2640 is -718 Hz/s: over 4,000 ticks of 256 cycles the frequency falls by
+        # 5.25 Hz, which the 48-bit frequency holds to a millionth of a hertz.
+        top = model.Top()
+        top.write(REG["NCO_FREQ"], model.hz_to_nco(20e3))
+        top.write(REG["NCO_RATE"], -2640 & model.MASK24)
+        start = frequency_hz(top)
+        top.advance(4000 * 256)
+        self.assertAlmostEqual(frequency_hz(top) - start, -2640 * 0.2720046 * 4000 * 256 / 140e6, places=4)
+        self.assertAlmostEqual(frequency_hz(top) - start, -5.25, places=2)
+        self.assertEqual(top.read(REG["NCO_RATE"]), -2640 & model.MASK24)
+
+    def test_phase_follows_the_frequency_fraction(self):
+        top = model.Top()
+        top.write(REG["NCO_FREQ"], 3)
+        top.freq_fraction = 0x80FFFF
+        top.advance(1000)
+        self.assertEqual(top.phase, 1000 * (3 * 256 + 0x80))
+        top.write(REG["NCO_FREQ"], 3)
+        self.assertEqual(top.freq_fraction, 0)
+
+    def test_loop_waits_after_a_frequency_write(self):
+        top = model.Top()
+        top.write(REG["CTRL"], model.CTRL_LOOP_EN)
+        top.seeds = [16] * 4
+        top.floor = [1] * 4
+        top.advance(100)
+        top.write(REG["NCO_FREQ"], 1000)
+        top.advance(4095)
+        top._combine([(0, 4000, 4000, False)] + [(0, 0, 0, False)] * 3, [])
+        self.assertEqual((top.freq, top.freq_fraction, top.rate), (1000, 0, 0))
+        top.advance(1)
+        top._combine([(0, 4000, 4000, False)] + [(0, 0, 0, False)] * 3, [])
+        self.assertEqual(top.freq, 1003)
+        self.assertEqual(model.to_signed(top.rate, 24), 1000 << 8 >> 1)
+
+        # a rate write moves no frequency, so the loop goes on at once
+        top.write(REG["NCO_RATE"], 5)
+        top._combine([(0, 4000, 4000, False)] + [(0, 0, 0, False)] * 3, [])
+        self.assertEqual(model.to_signed(top.rate, 24), 5 + (1000 << 8 >> 1))
 
     def test_stream_holding_rules(self):
         top = model.Top(stream_slots=0)
@@ -667,12 +765,150 @@ class TopModel(unittest.TestCase):
         self.assertEqual(top.read(REG["OVERRUN"]), 4)
         self.assertEqual(top.partitions[0].count[1], 0)
         self.assertEqual(top.partitions[0].count[2], 1)
+        self.assertEqual(top.sample_count, [130, 0, 1, 0])
         top.write(REG["SHIFT"], 1)
         top.push_samples(3, [0] * 4, cycles=1)
         self.assertEqual(top.read(REG["OVERRUN"]), 4)
         self.assertEqual(top.partitions[0].count[3], 1)
         top.write(REG["CLEAR"], 0)
         self.assertEqual((top.read(REG["CLIP_COUNT"]), top.read(REG["OVERRUN"])), (0, 0))
+
+
+# DOPPLER-RATE TRACKING
+
+RAMP_HZ_PER_S = -718.0          # closest approach of a 500 km pass at 2.0 GHz
+TRACK_OFFSET_HZ = 20e3
+TRACK_LAG = 64
+TRACK_SETTLE = 700000           # cycles from the loop load to the window
+TRACK_WINDOW = 1200000
+RATE_TOLERANCE = 150.0          # Hz/s, mean of the window's LOOP records
+FREQ_TOLERANCE = 2              # NCO units, every LOOP record of the window
+
+
+def bench_noise(rng, shift):
+    """One component of the bench's noise: a 12-bit random value shifted right."""
+    return model.to_signed(rng.getrandbits(12), 12) >> shift
+
+
+def track_ramp(seed, ramp_hz_per_s=RAMP_HZ_PER_S, settle=TRACK_SETTLE, window=TRACK_WINDOW):
+    """The preamble repeated back to back on beam 2 at a Doppler ramp, from detection to the end of
+    the window; returns the window's LOOP records as (cycle, freq error in NCO units, rate in Hz/s).
+
+    Only beam 2 is pushed, one sample every 16 cycles, because the loop uses its hits alone. The peak
+    search then holds 512 samples of that beam, so the capture is timed five preambles on.
+    """
+    codes = model.preamble_codes(7)
+    top = model.Top()
+    top.write(REG["LAG"], TRACK_LAG)
+    top.write(REG["SHIFT"], 18)
+    top.write(REG["THRESHOLD"], 0xFF)
+    for index, word in enumerate(model.pack_codes(model.periodic_coeff_codes_for(codes, TRACK_LAG))):
+        top.write(REG["COEFF0"] + index, word)
+    for index, word in enumerate(model.pre_words(codes)):
+        top.write(REG["PRE0"] + index, word)
+    top.write(REG["CAP_DELAY"], 6 * 128 - 127)
+    top.write(REG["REPORT_DIV"], 8)
+    top.write(REG["CTRL"], model.CTRL_SEARCH_EN | model.CTRL_CAPTURE_EN | model.CTRL_LOOP_EN)
+
+    rng = random.Random(seed)
+    turns = [complex(math.cos(a), math.sin(a)) for a in (rng.uniform(0, 2 * math.pi) for _ in range(4))]
+    load = None
+    window_records = []
+    n = 0
+    while load is None or top.cycle < load + settle + window:
+        value = model.ramp_preamble(codes, 800, TRACK_OFFSET_HZ, ramp_hz_per_s, 0.0, n, 1)[0]
+        words = [model.to_iq24(value * turn + complex(bench_noise(rng, 9), bench_noise(rng, 9))) for turn in turns]
+        events = top.push_samples(2, words, 16)
+        if any(event[0] == "detect" for event in events):
+            top.write(REG["CTRL"], model.CTRL_LOOP_EN)
+        if load is None and top.last_refine is not None:
+            load = top.cycle
+        t = n / model.BEAM_RATE_HZ
+        doppler = model.hz_to_nco(TRACK_OFFSET_HZ + ramp_hz_per_s * t)
+        for event in events:
+            if event[0] == "record" and load is not None and top.cycle >= load + settle:
+                fields = model.decode_record(event[1])
+                if fields["type"] == model.RECORD_LOOP:
+                    window_records.append((top.cycle, fields["freq"] - doppler, model.rate_to_hz_per_s(fields["rate"])))
+        n += 1
+    return window_records
+
+
+def discriminator_errors(offset_hz, noise_shift, preambles=24):
+    """e of each preamble peak on beam 2 with the oscillator held at 20 kHz and the tracking
+    run's signal at 20 kHz + offset_hz."""
+    codes = model.preamble_codes(7)
+    top = model.Top()
+    top.write(REG["LAG"], TRACK_LAG)
+    top.write(REG["SHIFT"], 18)
+    top.write(REG["THRESHOLD"], 0xFF)
+    for index, word in enumerate(model.pack_codes(model.periodic_coeff_codes_for(codes, TRACK_LAG))):
+        top.write(REG["COEFF0"] + index, word)
+    top.write(REG["NCO_FREQ"], model.hz_to_nco(TRACK_OFFSET_HZ))
+    offset_hz += model.nco_to_hz(model.hz_to_nco(TRACK_OFFSET_HZ))
+    rng = random.Random(5)
+    turns = [complex(math.cos(a), math.sin(a)) for a in (rng.uniform(0, 2 * math.pi) for _ in range(4))]
+    errors = []
+    for n in range(128 * (preambles + 2)):
+        value = model.ramp_preamble(codes, 800, offset_hz, 0.0, 0.0, n, 1)[0]
+        words = [model.to_iq24(value * turn + complex(bench_noise(rng, noise_shift), bench_noise(rng, noise_shift)))
+                 for turn in turns]
+        top.push_samples(2, words, 16)
+        combined = top.last_combined
+        if combined and combined[4]:
+            c_i, c_q = combined[1], combined[2]
+            errors.append(model.sat16((c_q if c_i >= 0 else -c_q) >> 2))
+    return errors[-preambles:]
+
+
+class DopplerRateTracking(unittest.TestCase):
+
+    def test_pass_geometry(self):
+        # overhead pass at 500 km and 2.0 GHz, range from the user at (0, R) to the satellite
+        earth, orbit = 6371e3, 6871e3
+        speed = math.sqrt(3.986004e14 / orbit)
+        turn_rate = speed / orbit
+
+        def range_at(t):
+            angle = turn_rate * t
+            return math.hypot(orbit * math.sin(angle), orbit * math.cos(angle) - earth)
+
+        def elevation_at(t):
+            angle = turn_rate * t
+            return math.degrees(math.atan2(orbit * math.cos(angle) - earth, orbit * math.sin(angle)))
+
+        scale = 2.0e9 / 299792458.0
+        step = 1e-3
+        rate = -scale * (range_at(step) - 2 * range_at(0) + range_at(-step)) / step ** 2
+        self.assertAlmostEqual(rate, RAMP_HZ_PER_S, delta=1.0)
+        self.assertAlmostEqual(rate, -scale * speed ** 2 * earth / (orbit * 500e3), delta=0.1)
+        low, high = 0.0, 600.0
+        while high - low > 1e-4:
+            low, high = (low, (low + high) / 2) if elevation_at((low + high) / 2) < 45 else ((low + high) / 2, high)
+        doppler = scale * (range_at(low + step) - range_at(low - step)) / (2 * step)
+        self.assertAlmostEqual(doppler, 33.3e3, delta=50)
+        self.assertAlmostEqual(2 * low, 127, delta=1)
+
+    def test_discriminator_gain(self):
+        # Kd = (|C|/4) 2 pi L / 8.75 MHz = 19,970 x 4.596e-5 = 0.92 e per Hz
+        low = discriminator_errors(-100.0, 9)
+        high = discriminator_errors(100.0, 9)
+        centre = discriminator_errors(0.0, 9)
+        self.assertAlmostEqual((statistics.mean(high) - statistics.mean(low)) / 200.0, 0.92, delta=0.05)
+        self.assertLess(abs(statistics.mean(centre)), 2.0)
+        for errors in (low, centre, high):
+            self.assertTrue(2.0 < statistics.pstdev(errors) < 6.0)
+
+        # without the dither the rounding of d shifts e at zero offset by several counts
+        self.assertGreater(abs(statistics.mean(discriminator_errors(0.0, 12))), 5.0)
+
+    def test_tracks_the_pass_at_closest_approach(self):
+        window = track_ramp(seed=3)
+        rates = [rate for _, _, rate in window]
+        self.assertGreater(len(rates), 60)
+        self.assertLess(abs(sum(rates) / len(rates) - RAMP_HZ_PER_S), RATE_TOLERANCE)
+        self.assertLessEqual(max(abs(error) for _, error, _ in window), FREQ_TOLERANCE)
+        self.assertGreater(window[-1][0] - window[0][0], TRACK_WINDOW - 2 * 8 * 2048)
 
 
 if __name__ == "__main__":

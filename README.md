@@ -94,8 +94,8 @@ report, a review or a failing test.
 - Weaknesses seen and left alone: after an overrun (a front end that breaks the
   four-cycle spacing) the capture's sample index counts the dropped sample while
   the partitions do not, so n_peak and the capture start drift apart by one; one
-  LSB of the loop's rate state is 73 kHz/s, which is coarse for Doppler-rate
-  tracking at the reset gains.
+  LSB of the loop's rate state is 73.0 MHz/s, far above the 718 Hz/s of a LEO
+  pass.
 - An RTL assertion in the capture SRAM wrapper fires if a simulation clocks the
   block from a random state before any reset; the top bench pulses rst_n before
   the first edge.
