@@ -163,6 +163,10 @@ class TopCase:
             self.index[beam] += 1
             self.beam = (beam + 1) & 3
 
+    def extra(self, beam, words):
+        """A spurious sample three cycles after the last, which the partitions drop."""
+        self.push(beam, words, True)
+
     def stream_to(self, beam, n):
         """Stream until beam has had n samples."""
         while self.index[beam] < n:
@@ -460,9 +464,9 @@ def case_loop():
                    extra=(("LOOP_GAIN", 0x1F09), ("REPORT_DIV", 1)))
 
     # At 68 kHz the lag-16 products turn by about 45 degrees, so every hit has a positive error
-    # of up to about 12,000 and C_Q is large. KF = 9 keeps bit 9 of the error (bit 11 of C_Q) in
-    # freq, and KR = 31 leaves rate at 0. The small frequency keeps the oscillator phase below 2^16 until the second
-    # detection, so every phasor is (2047, 0) and the model is exact.
+    # of up to about 12,000 and C_Q is large. KF = 9 adds e/512 to freq and keeps the rest in its
+    # fraction, and KR = 31 leaves rate at 0. The small frequency keeps phase[31:24] at 0 until the
+    # second detection, so every phasor is (2047, 0) and the model is exact.
     for start in (200, 200 + frame):
         case.schedule(2, start, 800, 68e3)
     case.stream_to(2, 200 + frame + 128 + 140)
@@ -474,6 +478,59 @@ def case_loop():
     updates = [event for _, event in case.records if model.decode_record(event)["type"] == model.RECORD_LOOP]
     if len(updates) < 2 or not 0 < case.top.freq < 32 or case.top.rate != 0:
         raise ValueError(f"{case.name}: expected loop updates with a small positive frequency")
+    return case
+
+
+def case_capture_overrun():
+    """A spurious sample of the armed beam between a detection and the next preamble."""
+    frame = 320
+    offset_hz = 40e3
+    case = TopCase("capture_overrun", 13, refine_delay=128)
+    case.noise = NOISE
+    case.configure(16, 18, 0xC0, model.CTRL_SEARCH_EN | model.CTRL_CAPTURE_EN, cap_delay=frame - 127)
+    for start in (200, 200 + frame):
+        case.schedule(2, start, STRONG, offset_hz)
+
+    # The partitions drop the spurious sample, and the capture must not count it either, or it
+    # starts one sample early and the refinement runs on a shifted preamble.
+    case.stream_to(2, 200 + 127 + 150)
+    if case.top.capture_state != "armed" or case.beam != 3:
+        raise ValueError(f"{case.name}: the capture is not armed where the spurious sample goes")
+    case.extra(2, case.sample_words(3, 0))
+    case.stream_to(2, 200 + frame + 180)
+    case.expect_records(drain=True)
+    case.check_refined(offset_hz, count=1)
+    case.read("OVERRUN")
+    case.read("STATUS")
+    for beam in range(4):
+        case.read(f"CORR_COUNT{beam}")
+    if case.top.read(REG["OVERRUN"]) != 4 or case.top.sample_count != case.top.partitions[0].count:
+        raise ValueError(f"{case.name}: the model's capture and partitions count different samples")
+    return case
+
+
+def case_doppler():
+    """Bench-made traffic for the tracking requirement: a Doppler ramp on a repeated preamble."""
+    lag = 64
+    case = TopCase("doppler", 83)
+    case.write("LAG", lag)
+    case.write("SHIFT", 18)
+    case.write("THRESHOLD", 0xFF)
+    for index, word in enumerate(model.pack_codes(model.periodic_coeff_codes_for(case.codes, lag))):
+        case.write(f"COEFF{index}", word)
+    for index, word in enumerate(model.pre_words(case.codes)):
+        case.write(f"PRE{index}", word)
+    case.write("CAP_DELAY", 6 * 128 - 127)
+    case.write("REPORT_DIV", 8)
+    case.write("CTRL", model.CTRL_SEARCH_EN | model.CTRL_CAPTURE_EN | model.CTRL_LOOP_EN)
+    case.preamble_words = preamble_table(case, 800, 0.0)
+
+    # noise shift of the other beams, beam, period, preamble amplitude, dither shift, Doppler at the
+    # beam's first sample (Hz), ramp (Hz/s), settling and window (cycles from the REF record), rate
+    # of the ramp and its tolerance (rate LSB), freq tolerance (NCO units)
+    ramp = -718.0
+    case.params = [1, 2, 128, 800, 9, 20000, int(ramp), 700000, 1200000, model.hz_per_s_to_rate(ramp),
+                   model.hz_per_s_to_rate(150.0), 2]
     return case
 
 
@@ -578,10 +635,12 @@ CASES = {
     "shift": case_shift,
     "stream": case_stream,
     "loop": case_loop,
+    "capture_overrun": case_capture_overrun,
     "mbist_abort": case_mbist_abort,
     "workload": case_workload,
     "mbist": case_mbist,
     "stream_loop": case_stream_loop,
+    "doppler": case_doppler,
 }
 
 README = """\
