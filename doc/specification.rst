@@ -625,9 +625,9 @@ b = 0.2720 Hz/s x 2^(8-KR) on the rate, which give::
 
 The reset gains are set for the tracking run below: the preamble repeated back to back
 (F = 128, T = 14.63 us, 68.4 kHz updates) at L = 64 and amplitude 800 with SHIFT 18, where
-each d is 156, |C| is about 80,000 and Kd = 0.92 e per Hz. KF = 8 and KR = 1 give
-a = 0.0326 Hz and b = 34.8 Hz/s per e, wn = 1,478 rad/s (235 Hz), z = 0.69 and a time
-constant 1/(z wn) of 0.98 ms. With wn T = 0.022 the continuous figures hold. A weaker
+each d is 156, C has a magnitude of about 80,000 and Kd = 0.92 e per Hz. KF = 8 and
+KR = 1 give a = 0.0326 Hz and b = 34.8 Hz/s per e, wn = 1,478 rad/s (235 Hz), z = 0.69
+and a time constant 1/(z wn) of 0.98 ms. With wn T = 0.022 the continuous figures hold. A weaker
 preamble or sparser preambles lower Kd/T, and each halving of Kd/T needs KF and KR one
 higher for the same wn and z.
 
