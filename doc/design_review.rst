@@ -162,6 +162,28 @@ Serious
        160 so that the capture start is still ahead when the capture is armed.
      - Model test of the peak hold, and top bench ``capture`` and ``workload`` with the
        exact DET records and captured preamble.
+   * - S6
+     - Found by the reference model. A 500 km pass at 2.0 GHz changes its Doppler by up to
+       718 Hz/s, while one rate LSB was 73.0 MHz/s, so the rate could hold only 0 or a
+       multiple of 73.0 MHz/s. In the model a Doppler ramp stepped it to -73 MHz/s at the
+       first negative error and the loop lost the preamble. With a finer rate but a 24-bit
+       phase increment the oscillator still moved in 8.3 Hz steps, and the hits just after
+       a load carried the old frequency and kicked the rate by up to 1.14 MHz/s.
+     - A 24-bit fraction below freq, a rate tick every 256 cycles (0.2720 Hz/s per LSB),
+       8 fraction bits in the phase add, loop steps that keep their fractions, no update
+       for 4,096 cycles after a load or an NCO_FREQ write, and reset gains KF 8 and KR 1
+       derived from the discriminator gain.
+     - Model tests DopplerRateTracking (a -718 Hz/s ramp, rate and frequency within the
+       specification's tolerances) and top bench ``doppler`` with its case.
+   * - S7
+     - Found by the reference model. A spurious sample three cycles after one of the armed
+       beam's, between a detection and the next preamble, is dropped by the partitions but
+       was counted by the capture, so the capture started one sample early and the
+       refinement gave 286 kHz for a 25 kHz preamble.
+     - The capture counts only the samples that the partitions accept, with the same
+       spacing rule, so its index and n_peak count the same samples.
+     - Model test of an overrun after a detection, and top bench case ``capture_overrun``
+       with the exact DET and REF records.
 
 Minor
 =====
