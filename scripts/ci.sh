@@ -27,9 +27,9 @@ step partition-cases python3 tests/gen_partition_cases.py --check
 step top-cases python3 tests/gen_top_cases.py --check
 step clock-budget python3 scripts/test_clock_budget.py
 
-# FUNCTION: design, bench and mutants at both levels, the partition first
-step signoff-partition signoff run signoff/subarray_corr.toml --only lock,design,bench,mutants --out "$out/signoff_partition" -j 8
-step signoff-top signoff run signoff/compass_acq.toml --only lock,design,bench,mutants --out "$out/signoff_top" -j 8
+# FUNCTION: design, bench, coverage and mutants at both levels, the partition first
+step signoff-partition signoff run signoff/subarray_corr.toml --only lock,design,bench,coverage,mutants --out "$out/signoff_partition" -j 8
+step signoff-top signoff run signoff/compass_acq.toml --only lock,design,bench,coverage,mutants --out "$out/signoff_top" -j 8
 
 # N_LANES 1 TO 4
 step lanes env LANES_OUT="$root/$out/lanes" scripts/lanes.sh

@@ -107,12 +107,16 @@ The test command of every landing is
     make ci
 
 which runs the reference model's self-tests, the generated test cases against
-their generators, `signoff run --only lock,design,bench,mutants` at both levels,
-the N_LANES job (synthesis and the partition bench at N_LANES = 1 to 4), the
+their generators, the clock budget check's test,
+`signoff run --only lock,design,bench,coverage,mutants` at both levels, the
+N_LANES job (synthesis and the partition bench at N_LANES = 1 to 4), the
 partition through placement with its floorplan and scan check, equivalence of the
 placed netlist with the RTL and the early sign-off, and the top through
 placement with its floorplan and phasor checks and the early sign-off.
-`.ci/run` calls it from a clean checkout.
+`.ci/run` calls it from a clean checkout. The last whole CI run took about 12.5
+minutes, against an aim of 20. Coverage joined the two sign-off steps after it,
+and on four threads it lengthened them from 149 to 189 s (partition) and from 719
+to 840 s (top).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, ECOs included,
 runs the whole sign-off of the partition and then of the top, and runs the
