@@ -18,3 +18,4 @@ top_signoff_2,c1b35e1,compass_acq,sign-off,0.113,,0.046,0,not run,,,,top_route_1
 part_resize_1,c1b35e1,subarray_corr N_LANES=2,final,0.255,0.000,0.091,0,0,,28692,0.542,part_resize_1.rst
 part_route_2,c1b35e1,subarray_corr N_LANES=2,sign-off,0.177,,0.080,0,0,503514,29595,0.542,part_route_2.rst
 top_route_2,c1b35e1,compass_acq,sign-off,0.305,,0.061,0,0,481966,25250,,top_route_2.rst
+part_eco_2,c1b35e1,subarray_corr N_LANES=2,sign-off,0.177,,0.080,0,0,503507,29594,0.542,part_eco_2.rst

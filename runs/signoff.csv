@@ -14,15 +14,15 @@ compass_acq,synth_cells,19940
 compass_acq,timed_endpoints,20807
 compass_acq,wire_length_um,2.48887e+06
 subarray_corr,bench_beam_msps,8.751
-subarray_corr,cell_area_um2,503514
+subarray_corr,cell_area_um2,503507
 subarray_corr,core_area_um2,1.46313e+06
 subarray_corr,die_area_um2,1.47943e+06
 subarray_corr,excepted_endpoints,0
 subarray_corr,exceptions,4
-subarray_corr,hold_slack_ns,0.079634
+subarray_corr,hold_slack_ns,0.079613
 subarray_corr,period_ns,7.1428
-subarray_corr,power_mw,46.0506
-subarray_corr,setup_slack_ns,0.177101
+subarray_corr,power_mw,46.0436
+subarray_corr,setup_slack_ns,0.177103
 subarray_corr,synth_cells,25021
 subarray_corr,timed_endpoints,17238
-subarray_corr,wire_length_um,1.61456e+06
+subarray_corr,wire_length_um,1.61465e+06
