@@ -2,188 +2,387 @@
 compass-acq integration
 =======================
 
-compass-acq is a hard macro in IHP SG13G2, planned at 3,810 x 2,540 um. The outline is
-fixed at RTL freeze, and the partition's first synthesis points to about
-4,200 x 2,800 um (compass-acq specification, Die outline). It
-takes four subarray sample buses on its west edge, sends 64-bit result records to the
-demodulator on its east edge, and has its register port, test port, clocks and resets
-on its south edge. These notes cover what the chip needs to provide around it. The
-ports and registers are defined in the compass-acq interface, and the derivations in
-the compass-acq specification.
+compass-acq is a hard macro in IHP SG13G2 that runs at 140 MHz. Its outline is
+4,020.00 x 2,680.02 um and holds four hardened ``subarray_corr`` partitions of
+1,216.32 um square and 14 SRAMs. It takes four subarray sample buses on its west
+edge, sends 64-bit result records to the demodulator from its east edge, and has its
+clocks, resets, register port and test port on its south edge. VDD and VSS enter
+at six TopMetal2 taps each on the north and south edges.
+
+These notes give what the chip must provide around the block. The behaviour of the
+ports and registers is defined in the compass-acq interface, and the derivation of
+sizes, budgets and margins in the compass-acq specification. Figures name the run
+that made them (runs/runs.csv and the run records). They come from the top's run
+top_route_2 at the frozen outline, with its partition of run part_route_2, and from
+the partition's latest run part_eco_2, unless a row says otherwise. They will be
+replaced by those of the closing runs.
+
+Outline and pins
+================
+
+The block is a rectangle with its origin at the south-west corner, built at R0.
+Pin positions are pin centres as the top's pin stage places them. The stage derives
+them from the partitions' abstract, and its script has not changed since run
+top_route_2, so they hold for every run at this outline. The hand-off LEF is the
+reference for exact shapes.
+
+=====  =====================================================  ==============  ==========================
+Edge   Ports                                                  Layers          Position
+=====  =====================================================  ==============  ==========================
+west   ``fe_sa0..3_iq``, ``_beam``, ``_valid`` (108 in),      Metal3, Metal5  y = 1,307.9 to 1,360.8 um,
+       ``fe_bsel_valid``, ``fe_bsel_beam`` (3 out)                            at the west channel
+east   ``dm_data``, ``dm_valid`` (65 out), ``dm_ready`` (in)  Metal3, Metal5  y = 1,315.4 to 1,352.4 um
+south  ``clk``                                                Metal4          x = 1,356.5 um
+south  ``tp_tck``, ``tp_tms``, ``tp_tdi``, ``tp_tdo``         Metal2          x = 2,044.8 to 2,049.6 um
+south  ``tp_trst_n``, ``rst_n``, ``tp_test_mode``,            Metal2          x = 2,090.9, 2,145.6,
+       ``rp_rst_n``, ``rp_clk``                                               2,226.2, 2,380.8, 2,399.0
+south  ``rp_*`` (75), ``tp_scan_en``                          Metal2, Metal4  x = 2,408.6 to 2,602.6 um
+south  ``tp_scan_in``, ``tp_scan_out`` (60)                   Metal2, Metal4  x = 1,376.6 to 2,683.2 um
+north  none (supply taps only)
+=====  =====================================================  ==============  ==========================
+
+Layers and keep-outs
+--------------------
+
+The block owns every routing layer over its whole outline. Its partitions route on
+Metal1 to Metal5 and use TopMetal1 for their supply straps, the top routes signals up
+to TopMetal1 outside the partitions, and TopMetal2 carries power only, in horizontal
+strap pairs of 30 um at a 100 um pitch across the whole die. The top's LEF is written
+by ``write_abstract_lef -bloat_occupied_layers`` (``flow/compass_acq/abstract.tcl``),
+which obstructs each layer that the block uses over the whole outline, pins and
+supply taps included, and ``make handoff`` fails unless each of Metal1 to TopMetal2
+has an obstruction. No chip wire may cross the block on any layer. Signal pins reach
+the die edge, and no halo is required beyond the outline. The spacing between the
+block's shapes and the chip's is left to the chip's DRC on the merged GDS.
 
 Clocks
 ======
 
-===========  ==========  ========================================  =================================
-Clock        Frequency   Use                                       Pin
-===========  ==========  ========================================  =================================
-``clk``      140 MHz     everything except the two slow ports      south edge, west side of the spine
-``rp_clk``   20 MHz      register port                             south edge, under the spine
-``tp_tck``   20 MHz      test access port and scan shift           south edge, under the spine
-===========  ==========  ========================================  =================================
+===========  ==========  ==========================================  ======================
+Clock        Frequency   Use                                         Pin
+===========  ==========  ==========================================  ======================
+``clk``      140 MHz     data path, registers, memory test           south, x = 1,356.5 um
+``rp_clk``   20 MHz      register-port side of the register port     south, x = 2,399.0 um
+``tp_tck``   20 MHz      test access port                            south, x = 2,045.8 um
+===========  ==========  ==========================================  ======================
 
-The three clocks are asynchronous to each other, and the block needs no phase relation
-between them. All crossings are inside the block. In ``shift`` mode all three run at
-20 MHz as scan clocks, and each scan chain stays in one clock's domain, so they need not
-be related in that mode either.
+The three clocks are asynchronous to each other, and every crossing is inside the
+block. In ``shift`` mode all three run at 20 MHz as scan clocks. Each scan chain stays
+in one clock's domain, so they need no relation in that mode either.
 
-Port budgets are referred to the clock at the ``clk`` pin. The block's clock tree is
-built to these insertion delays, which are the plan's budgets until the clock-tree run
-records the values reached:
+Insertion delay
+---------------
 
-==============================================  ===========  ===========
-Branch                                          slow corner  fast corner
-==============================================  ===========  ===========
-early branch to the ``fe_bsel_*`` launch flops  1.3 ns       0.6 ns
-main tree to top registers                      2.0 ns       0.9 ns
-==============================================  ===========  ===========
+One tree from the ``clk`` pin clocks the top's registers and, through the partitions'
+``clk`` pins, their registers, balanced so that both levels are clocked together. The
+port budgets below count from the mean clock arrival at the block's own registers, not
+from the ``clk`` pin (compass-acq specification, Clock tree and insertion delay). The
+chip must therefore balance its tree to the block's insertion delay, so that the
+block's registers are clocked with the chip registers that talk to them. The block's Liberty
+views carry that delay as clock-tree arcs (minimum and maximum clock-tree path) on
+each clock pin, which a chip tree builder reads as the block's own latency.
 
-The Liberty view gives the ``fe_`` and ``dm_`` timing at the pins with these insertion
-delays included, so the chip's tree needs no allowance of its own for them. The
-beam-select outputs have the tightest budget at 140 MHz, which is why their launch
-flops have their own branch.
+The recorded insertion delays of ``clk`` are:
 
-Resets
-======
+================================  =========  =========  ===========================================
+Clock pin group                   slow       fast       Run
+================================  =========  =========  ===========================================
+top's spine registers             2.14 ns               top_route_2, flow figures
+partitions' ``clk`` pins          1.05 to               top_route_2, flow figures
+                                  1.16 ns
+``fe_bsel_*`` launch flops        1.76 ns               top_route_2, flow figures
+top's registers, mean             2.181 ns   1.134 ns   top_cts_1, end of the clock tree stage,
+                                                        earlier outline of 4,201 x 2,801 um
+``fe_bsel_*`` launch flops        1.739 ns   0.968 ns   top_cts_1, as above
+================================  =========  =========  ===========================================
 
-Each reset is active low and may be asserted asynchronously. The block releases it
-synchronously in its own domain through a two-flop synchronizer, so the chip need not
-align the release with any clock.
-
-* ``rst_n`` resets the ``clk`` domain: registers, data path, oscillator, combiner,
-  capture, refinement and the memory-test controller. The four partitions are reset
-  from it inside the block.
-* ``rp_rst_n`` resets the register port's ``rp_clk`` side only. The register file is in
-  the ``clk`` domain and keeps its values.
-* ``tp_trst_n`` resets the TAP. A running memory test continues.
-
-Any reset may be applied alone, at any time. A register-port transfer in flight when
-``rst_n`` is asserted is performed once after the reset, and the port never acknowledges
-while the ``clk`` domain is in reset. The full outcome for each phase of a transfer is
-tabulated in the compass-acq interface (Register port, Reset of one domain alone).
-``rst_n`` needs ``clk`` running for two cycles to leave reset. The register port then
-needs two ``rp_clk`` edges before it accepts a request.
-
-In test mode (``tp_test_mode`` = 1) every synchronized reset is held inactive.
-
-After ``rst_n`` the block needs no initialization to run. Software should write LAG,
-SHIFT, COEFF0..7 and PRE0..7, then THRESHOLD, ALPHA and CAP_DELAY, then set CTRL. Each
-LAG, SHIFT or COEFF write restarts the warm-up, so no correlation appears until
-L + 127 samples of a beam have passed after the last of them, and no detection until a
-further 16 correlations of that beam have seeded its noise floor.
+No fast-corner figure has been recorded at the frozen outline, and no typical-corner
+figure at all. The ``fe_bsel_*`` launch flops sit on a branch of their own, held within
+0.5 ns of the mean. The insertion budgets and the project's clock check are in the
+compass-acq specification (Clock tree and insertion delay, Budgets). The check's last
+recorded result, on the layouts of part_route_2 and top_route_2, is an open item
+(``signoff/pending``, row ``clock_budget``).
 
 Port timing
 ===========
 
-The block's constraints use these external delays at every corner. The minimum delay
-is zero for every port, so the external logic must hold its outputs for at least the
-block's hold requirement after the clock edge at the pin. The block repairs its own
-input hold against a zero minimum delay.
+Every data port is constrained against its clock, with a zero minimum delay at every
+corner. The outside share is the chip's, measured from the mean clock arrival.
 
-==================================  ==========  ============  ============  ====================
-Ports                               Clock       Max input     Max output    Left inside at the
-                                                delay         delay         slow corner
-==================================  ==========  ============  ============  ====================
-``fe_sa*_*`` in, ``fe_bsel_*`` out  clk         4.643 ns      4.643 ns      2.29 ns
-``dm_ready`` in, ``dm_*`` out       clk         2.857 ns      2.857 ns      4.07 ns
-``rp_*``                            rp_clk      25 ns         25 ns         24.8 ns
-``tp_*``                            tp_tck      25 ns         25 ns         24.8 ns
-``tp_scan_*`` (``shift``)           each chain  25 ns         25 ns         24.8 ns
-==================================  ==========  ============  ============  ====================
+===================================================  ======  ====  ==============  ============  =============
+Ports                                                Clock   Dir   Outside,        Outside,      Inside at the
+                                                                   ``func``        ``shift``     slow corner
+===================================================  ======  ====  ==============  ============  =============
+``fe_sa<k>_iq``, ``_beam``, ``_valid``               clk     in    4.643 ns (65%)  25 ns         2.29 ns
+``fe_bsel_valid``, ``fe_bsel_beam``                  clk     out   4.643 ns (65%)  25 ns         2.29 ns
+``dm_ready``                                         clk     in    2.857 ns (40%)  25 ns         4.07 ns
+``dm_data``, ``dm_valid``                            clk     out   2.857 ns (40%)  25 ns         4.07 ns
+``rp_req``, ``rp_write``, ``rp_addr``, ``rp_wdata``  rp_clk  in    25 ns (50%)     25 ns         24.8 ns
+``rp_ack``, ``rp_rdata``                             rp_clk  out   25 ns (50%)     25 ns         24.8 ns
+``tp_tms``, ``tp_tdi``                               tp_tck  in    25 ns (50%)     25 ns         24.8 ns
+``tp_tdo``                                           tp_tck  out   25 ns (50%)     25 ns         24.8 ns
+``tp_scan_in[27:0]``, ``tp_scan_out[27:0]``          clk     both  3.571 ns (50%)  25 ns         3.36 ns
+``tp_scan_in[28]``, ``tp_scan_out[28]``              rp_clk  both  25 ns (50%)     25 ns         24.8 ns
+``tp_scan_in[29]``, ``tp_scan_out[29]``              tp_tck  both  25 ns (50%)     25 ns         24.8 ns
+``rst_n``, ``rp_rst_n``, ``tp_trst_n``               none    in    asynchronous    asynchronous  see Resets
+``tp_scan_en``, ``tp_test_mode``                     none    in    held at 0       held at 1     static
+===================================================  ======  ====  ==============  ============  =============
 
-The input and output drivers are modelled as ``sg13g2_buf_4`` with a 20 fF load.
-Setup uncertainty is 0.21 ns and hold uncertainty 0.05 ns. The front-end beamformer
-sits across the die, behind the RF floorplan, so the chip owns the 4.643 ns
-outside the block for the ``fe_`` buses.
+The setup uncertainty is 0.21 ns and the hold uncertainty 0.05 ns. Inputs are driven
+by ``sg13g2_buf_4`` in the block's constraints and outputs load 20 fF. The chip must
+hold each input for at least the hold requirement of the block's model after its
+clock edge, since the block repairs its own input hold against a zero minimum delay
+only. The front-end beamformer sits across the die, behind the RF floorplan, so the
+chip owns 65% of the cycle for the ``fe_`` buses. ``tp_tdo`` is launched on the rising
+edge of ``tp_tck``, and the tester samples it just before the next rising edge.
 
-``tp_tdo`` is launched on the rising edge of ``tp_tck``. The tester samples it just
-before the next rising edge, which gives it the whole 50 ns period less the block's
-clock-to-output.
+Resets
+======
 
-``rst_n``, ``rp_rst_n`` and ``tp_trst_n`` are asynchronous inputs and have no budget.
-``tp_scan_en`` and ``tp_test_mode`` are static in each mode.
+Each reset is active low, asserts asynchronously and is released inside the block over
+two edges of its own domain's clock (compass-acq specification, Clocks, resets and
+modes). The chip need not align a release with any clock, and no order among the three
+is required. Inside the block each reset pin is held to a 7 ns maximum delay to every
+flop it reaches, so an assertion takes effect within one ``clk`` period. In test mode
+(``tp_test_mode`` = 1) every synchronized reset is held inactive.
 
-Front-end and demodulator protocols
-===================================
+=============  =========================================  ==========================================
+Reset          Resets                                     Leaves alone
+=============  =========================================  ==========================================
+``rst_n``      the ``clk`` domain: registers, the four    the register port's ``rp_clk`` side and the
+               partitions, oscillator, combiner,          TAP
+               capture, refinement, loop, result stream
+               and the memory-test controller, which
+               abandons a running test
+``rp_rst_n``   the register port's ``rp_clk`` side        the register file and everything in ``clk``
+``tp_trst_n``  the TAP, to Test-Logic-Reset with IDCODE   a running memory test, which continues
+=============  =========================================  ==========================================
 
-The four sample buses must be in lockstep: the same cycle and the same beam tag on all
-four, at most one sample every four cycles. There is no backpressure. STATUS.ALIGN_ERR
-shows a lockstep fault, and OVERRUN counts samples that came too soon and were dropped.
+Any reset may be applied alone at any time. A transfer in flight is never replayed
+twice or torn, and the outcome in each phase is tabulated in the compass-acq interface
+(Register port, Reset of one domain alone, and Test access port, Memory-test
+handshake). ``rst_n`` needs ``clk`` running for two cycles to leave reset, and the
+register port then needs two ``rp_clk`` edges before it accepts a request. The TAP
+ignores ``tp_tms`` on the two ``tp_tck`` edges that release ``tp_trst_n``, so the
+tester holds ``tp_tms`` high for them.
 
-The result stream follows AXI-stream rules. ``dm_ready`` may be held low for any time.
-The block never stalls on it, and records that cannot wait are counted in DROP_DET and
-DROP_LOOP.
+After ``rst_n`` the block needs no further initialization to run. Software writes
+LAG, SHIFT, COEFF0..7 and PRE0..7, then THRESHOLD, ALPHA and CAP_DELAY, and sets CTRL
+last (compass-acq interface, Register map).
+
+Test
+====
+
+Test access port
+----------------
+
+The TAP follows the usual JTAG state machine on ``tp_tck``. Its instruction register
+has 4 bits and resets to IDCODE. Instructions and data are shifted least significant
+bit first, ``tp_tdi`` is sampled on the rising edge, and ``tp_tdo`` is 0 outside
+Shift-IR and Shift-DR.
+
+============  ================  =====  =============================================
+Code          Instruction       DR     Use
+============  ================  =====  =============================================
+0001          IDCODE            32     captures 0x1C0A5001
+1111          BYPASS            1      captures 0, as does every unlisted code
+1000          MBIST_START       1      Update-DR with 1 requests a memory-test run
+1001          MBIST_STATUS      16     [0] done, [1] busy, [15:2] fail of SRAM 0 to 13
+============  ================  =====  =============================================
+
+The SRAM numbering of the fail bits is in the compass-acq interface (Test access
+port).
+
+Memory test
+-----------
+
+The memory test runs March C- on all 14 SRAMs at once. It needs ``clk`` running and
+the ``clk`` domain out of reset. Samples may keep streaming. The correlations stop
+during the test, and the warm-up and combiner restart when it ends. A capture or
+refinement in progress is abandoned. The sequence below is the one that the netlist
+check (``make check-mbist-netlist``) drives through ``tb/checks/tap_master.sv``. The
+tester changes ``tp_tms`` and ``tp_tdi`` on the falling edge of ``tp_tck`` and strobes
+``tp_tdo`` just before the rising edge. Every step starts and ends in Run-Test/Idle.
+
+1. Release ``rst_n`` and ``tp_trst_n`` with ``tp_tms`` high, and wait 20 ``clk``
+   cycles.
+2. Reset the TAP: ``tp_tms`` 1, 1, 1, 1, 1, then 0.
+3. Load MBIST_START: ``tp_tms`` 1, 1, 0, 0 to Shift-IR, shift 1000 with ``tp_tdi``
+   0, 0, 0, 1 and ``tp_tms`` 0, 0, 0, 1, then ``tp_tms`` 1, 0.
+4. Request a run: ``tp_tms`` 1, 0, 0 to Shift-DR, shift a single 1 with ``tp_tms``
+   1, then ``tp_tms`` 1, 0. The Update-DR raises the request.
+5. Load MBIST_STATUS (1001, ``tp_tdi`` 1, 0, 0, 1) as in step 3.
+6. Poll: 50 cycles in Run-Test/Idle with ``tp_tms`` 0, then ``tp_tms`` 1, 0, 0 to
+   Shift-DR, shift 16 bits with ``tp_tms`` 1 on the last, then ``tp_tms`` 1, 0. Repeat
+   until bit 0 (done) reads 1.
+7. Wait 10 cycles and read the status once more as in step 6, because done may be
+   captured one ``clk`` cycle before busy falls. The test passes when done is 1, busy
+   is 0 and bits 15 to 2 are all 0.
+
+A run takes 2,566 ``clk`` cycles, about 18.3 us at 140 MHz (compass-acq
+specification, Memory test), after the request has crossed into ``clk``. One poll of
+step 6 is 71 ``tp_tck`` cycles, 3.55 us at 20 MHz. Done and the fail bits stay set until
+the next run starts, and a request while a run is busy is ignored. STATUS[8:6] of the
+register port show the same busy, done and any-fail.
+
+Scan
+----
+
+Every flop is a scan flop. For shift, ``tp_scan_en`` and ``tp_test_mode`` are held at
+1 and all three clocks run at 20 MHz. The block has 30 chains, each in one clock's
+domain, so no lock-up latches are needed.
+
+=====================  ======================================  ========
+Bits                   Chains                                  Clock
+=====================  ======================================  ========
+[6k+5:6k], k = 0..3    the six chains of ``u_subarray<k>``     clk
+[27:24]                the top's four ``clk`` chains           clk
+[28]                   the top's ``rp_clk`` chain              rp_clk
+[29]                   the top's ``tp_tck`` chain              tp_tck
+=====================  ======================================  ========
+
+``tp_scan_out`` uses the same map (compass-acq interface, Scan map). The chain lengths
+are traced from the routed netlists by ``make check-scan-top``, which also shifts a
+pattern through every chain. The record of the project's own checks (Scan shift) gives
+657 flops in each partition chain and 81 to 1,087 flops in the 30 chains of the top,
+on layouts before the frozen outline. No ATPG patterns are delivered.
 
 Power
 =====
 
-VDD and VSS each enter at six TopMetal2 pins from the block's core ring, three on the
-north edge and three on the south, centred at W/6, W/2 and 5W/6 of the die width W
-(635, 1,905 and 3,175 um from the west edge at the planned width). The chip must
-connect every one of the twelve pins. The
-block's grid is sized with the taps at W/2 carrying most of the current, so a missing
-W/2 tap is not covered by the margin.
+Supply taps and ring
+--------------------
 
-The block uses TopMetal2 for power only, and TopMetal1 inside the outline. A chip route
-must not cross the block on TopMetal2 or below.
+VDD and VSS each enter at six TopMetal2 pins of 30 x 30 um on the block's core ring,
+at W/6, W/2 and 5W/6 of the die width on the north and south edges. These are the
+sources of sign-off's drop analysis (``signoff/compass_acq.toml``, ``power.sources``).
+The chip must connect all six pins of each rail. Most current enters at the W/2
+taps on the spine's axis, and the grid's margin does not cover a missing tap.
 
-The IR-drop limit inside the block is 1.6% per rail at the peak workload's own power
-(2% at 1.25 times), split 0.5% inside each partition and 1.1% across the top. The drop
-up to the block's pins is the chip's and is not part of this margin. The peak-workload
-power and the drop reached are recorded with the sign-off run. Until that run, no
-figure is given here.
+=====  ======  ===========  ===========  =========  =========
+Net    Edge    x (um)       y (um)       Layer      Size
+=====  ======  ===========  ===========  =========  =========
+VDD    north   670, 2,010,  2,602.96     TopMetal2  30 x 30 um
+               3,350
+VSS    north   670, 2,010,  2,637.96     TopMetal2  30 x 30 um
+               3,350
+VDD    south   670, 2,010,  77.06        TopMetal2  30 x 30 um
+               3,350
+VSS    south   670, 2,010,  42.06        TopMetal2  30 x 30 um
+               3,350
+=====  ======  ===========  ===========  =========  =========
+
+The ring (``flow/compass_acq/pdn.tcl``) is 30 um wide per rail with 5 um between the
+rails, 10 um outside the core. Its north and south sides are TopMetal2 and its west and
+east sides TopMetal1. VSS is the outer ring, 27.06 um inside the north and south edges
+and 10.32 um inside the west and east edges, and VDD the inner one. The VDD taps
+therefore lie inside the VSS ring on the same layer. A chip strap on TopMetal2 from
+outside the outline cannot reach them without crossing the VSS ring, and the LEF
+obstructs every layer below, so how the chip joins the VDD taps must be agreed before
+the chip's power plan. This has not been checked.
+
+Peak power, drop and current density
+------------------------------------
+
+At the peak workload the block draws 206.8 mW (run top_route_2), which counts each
+partition at the 46.05 mW of its run part_route_2. The partition's latest run,
+part_eco_2, draws 46.04 mW. Sign-off computes these at the typical corner in ``func``
+from the simulated activity of the testbench's workload run on the routed netlist,
+without glitches. The drop limit inside the block is 1.6% per rail at that power (2%
+at 1.25 times), split 0.5% inside each partition and 1.1% across the top (compass-acq
+specification, IR-drop split), and current density is held to 70% of the DC limit at
+1.25 times the power. On the layouts of top_route_2 and part_route_2 the combined drop
+reached 0.54% per rail and the worst current density 18.7% of the limit at 1.25 times
+(the project's combined check). The drop from the chip's supply to the taps is the
+chip's and is not part of this margin.
+
+The figures per level, rail and layer, the workload that set them and what the grid
+would carry beyond it are in `compass-acq peak-workload IR drop and current density
+<ir_em.rst>`_, which ``scripts/ir_em_table.py`` generates from the sign-off runs. It
+holds the partition's run part_eco_2 alone until the top's closing run exists.
 
 Hand-off views
 ==============
 
-=====================  ==========================================================
-View                   Content
-=====================  ==========================================================
-GDS                    merged layout of the top with the four partitions and the
-                       SRAM macros
-LEF                    abstract with pins, the TopMetal2 supply pins and
-                       obstructions on Metal1 to TopMetal1
-Liberty                timing model of the block at the slow, typical and fast
-                       corners
-netlist                routed Verilog netlist of the top, with the partition
-                       netlists
-SPEF                   extracted parasitics of the top and of each partition
-SDC                    the block's constraints for ``func`` and ``shift``
-=====================  ==========================================================
+``make handoff`` collects the views of both levels in ``build/handoff`` (``HANDOFF``)
+from the signed-off layouts. It rebuilds no layout, and a missing input stops it with
+a pointer to ``make signoff``. The chip needs the ``compass_acq`` set and the
+partition's netlist. The rest of the ``subarray_corr`` set is there for flat timing.
 
-The views are written from the routed databases of both levels. The flow ends at
-placement so far, so none of them has been produced yet.
+===============================  ================================================================
+View                             Content and provenance
+===============================  ================================================================
+``compass_acq.gds``              the top's final GDS with the partitions' and SRAMs' layouts
+                                 merged in; ``make handoff`` checks that it holds the handed-off
+                                 partition shape for shape in all four instances
+``compass_acq.lef``              abstract from the final database with 323 signal pins, the 12
+                                 supply pins and obstructions on Metal1 to TopMetal2, checked
+                                 against the netlist's ports and sign-off's sources
+``compass_acq_MODE_CORNER.lib``  timing model per mode (``func``, ``shift``) and corner (slow
+                                 1.08 V 125 C, typical 1.20 V 25 C, fast 1.32 V -40 C), written
+                                 from the routed netlist and sign-off's SPEF of that corner, with
+                                 each partition's model of the same corner and mode
+``compass_acq.v``                routed netlist of the top (sign-off's ``layout/final.v``), which
+                                 instantiates ``subarray_corr`` four times
+``subarray_corr.v``              routed netlist of the partition
+``compass_acq_CORNER.spef``      sign-off's extraction of the top per corner, whose slow and fast
+                                 files scale the nominal capacitance by 1.12 and 0.88
+``subarray_corr_CORNER.spef``    the same for the partition, which a flat session reads at each
+                                 instance (``read_spef -path``)
+``compass_acq_MODE.sdc``         each mode's constraints as sign-off reads them
+===============================  ================================================================
 
-The SRAM macros are RM_IHPSG13_2P_256x32_c2_bm_bist (12) and
-RM_IHPSG13_1P_256x32_c2_bm_bist (2) from the PDK. Their timing views at the slow and
-fast corners come from the PDK's SRAM library, and a figure that depends on them is
-an estimate where only a typical view is used.
+The timing models are written from constraints without derates and without driving
+cells, so the chip applies its own derates once and its own drivers. The model's
+clock arcs count the block's insertion delay from the clock pin. ``make handoff``
+fails unless every model agrees with timing of the routed netlists within 20 ps for
+setup, hold and clock-to-output at every port group, at the slow and fast corners in
+both modes, undriven. The reset pins are measured there and not judged, because their
+only constraint is a maximum delay that ignores clock latency. A model's input pin
+carries the whole capacitance of the port's net, so a driving cell sees a heavier load
+than on the routed net. With a driving cell on a long input net the model was off by
+up to about 0.11 ns at ``tp_scan_in`` in the driven comparison (``make handoff-compare
+HANDOFF_COMPARE_FORM=driven``) during the hand-off's development, on top wires
+estimated from global routes; no run record holds it yet. The chip should drive every
+input with a buffer near its pin.
 
-Running the memory test over the TAP
-====================================
+The handed-off SDC names the mode (``::SIGNOFF_MODE``), sets its variables, and then
+sources ``/opt/signoff/sdc.tcl`` from the sign-off installation for the helper
+``at_mean_arrival``. That helper picks the register nearest the mean clock arrival at
+every corner and returns it as ``-reference_pin`` for each port delay. A receiver needs:
 
-The memory test runs March C- on all 14 SRAMs at once. It needs ``clk`` running and
-the ``clk`` domain out of reset. Samples may keep streaming: the correlations stop
-during the test, and the warm-up and the combiner restart when it ends. A capture or
-refinement in progress is abandoned.
+* that file at that path, or a procedure ``at_mean_arrival CLOCK`` of its own that
+  returns ``-clock CLOCK -reference_pin PIN``,
+* a timer that takes ``-reference_pin`` on port delays (OpenSTA does),
+* the routed netlists and their SPEF loaded before the SDC is read, and propagated
+  clocks, set by ``set ::clock_tree_built 1`` before ``read_sdc``. Without them the
+  helper falls back to ``-clock CLOCK`` alone, and the budgets silently count from the
+  clock pin.
 
-TMS sequences below start and end in Run-Test/Idle. Instructions and data are shifted
-least significant bit first, and ``tp_tms`` is 1 with the last bit.
+The SDC is for timing the block itself. At chip level the block is timed by its
+Liberty model under the chip's own constraints.
 
-1. Reset the TAP with ``tp_trst_n`` low, or five cycles with ``tp_tms`` high, then one
-   cycle with ``tp_tms`` low to reach Run-Test/Idle.
-2. Load MBIST_START: ``tp_tms`` 1, 1, 0, 0 to Shift-IR, shift 1000 (``tp_tdi`` 0, 0,
-   0, 1), then ``tp_tms`` 1, 0 through Update-IR to Run-Test/Idle.
-3. Request a run: ``tp_tms`` 1, 0, 0 to Shift-DR, shift a single 1 with ``tp_tms`` 1,
-   then ``tp_tms`` 1, 0. The Update-DR raises the request.
-4. Load MBIST_STATUS (1001) as in step 2.
-5. Read the status: ``tp_tms`` 1, 0, 0 to Shift-DR, shift 16 bits, then ``tp_tms`` 1,
-   0. Bit 0 is done, bit 1 busy, and bit 2 + i the fail flag of SRAM i (the numbering
-   is in the compass-acq interface, Test access port).
-6. Repeat step 5 until done is 1. The test passes when all 14 fail bits are 0.
+The SRAMs are RM_IHPSG13_2P_256x32_c2_bm_bist (12) and RM_IHPSG13_1P_256x32_c2_bm_bist
+(2) from the PDK, whose views the chip takes from the kit.
 
-Each engine makes one access per ``clk`` cycle and ten per word, so a run takes about
-2,560 cycles of ``clk`` (about 18 us at 140 MHz) after the request has crossed into
-``clk``. One status read takes about 21 ``tp_tck`` cycles (about 1 us at 20 MHz). A
-request while a run is busy is ignored. Done and the fail bits stay set until the next
-run starts. STATUS[8:6] of the register port show the same busy, done and any-fail.
+Not checked
+===========
+
+* How the chip reaches the VDD taps inside the VSS ring (see Supply taps and ring).
+* The drop from the chip's supply to the taps, dynamic drop and current density on
+  signal nets. The partitions' TopMetal1 straps carry no current in either level's
+  analysis, since they are the partition's ideal sources in its own run and a macro's
+  pins in the top's.
+* The timing models against the routed netlists at the typical corner, and with
+  driving cells, as a recorded run. The hand-off views have not yet been built from
+  the closing runs.
+* Insertion delays at the fast corner at the frozen outline and at the typical corner.
+  The clock budget check is an open item (``signoff/pending``). The SRAM inputs keep
+  their 0.1 ns hold margin on the partition of run part_eco_2, around which the top
+  has not yet been signed off.
+* The top's DRC ran with the kit's main rules only, as for any block over 10,000 cells.
+  The partitions ran with the extra rules.
+* The pin antenna figures of the LEF against a chip route.
+* The netlist simulations run without delays, and the reset run checked the
+  beam-select outputs only at their idle values.
+* Scan is checked by shifting every chain. No fault coverage or ATPG patterns exist.
