@@ -85,6 +85,20 @@ check-ir-em: $(CHECKS_OUT)/power/partition_shapes.csv $(CHECKS_OUT)/power/top_sh
 	    --partition-ir $(CHECK_PART_SIGNOFF)/ir --partition-shapes $(CHECKS_OUT)/power/partition_shapes.csv \
 	    --top-ir $(CHECK_TOP_SIGNOFF)/ir --top-shapes $(CHECKS_OUT)/power/top_shapes.csv
 
+# The peak-workload table is written from the check's output and both runs even
+# when the check fails, so that it shows the miss, and the target then fails too.
+# It needs the runs' names: make ir-em-table IR_EM_PART_RUN=... IR_EM_TOP_RUN=...
+ir-em-table: $(CHECKS_OUT)/power/partition_shapes.csv $(CHECKS_OUT)/power/top_shapes.csv
+	python3 scripts/ir_em.py --tech-lef $(CHECK_TECH_LEF) \
+	    --partition-ir $(CHECK_PART_SIGNOFF)/ir --partition-shapes $(CHECKS_OUT)/power/partition_shapes.csv \
+	    --top-ir $(CHECK_TOP_SIGNOFF)/ir --top-shapes $(CHECKS_OUT)/power/top_shapes.csv > $(CHECKS_OUT)/power/ir_em.txt; \
+	status=$$?; tail -1 $(CHECKS_OUT)/power/ir_em.txt; \
+	python3 scripts/ir_em_table.py --check $(CHECKS_OUT)/power/ir_em.txt \
+	    --partition-signoff $(CHECK_PART_SIGNOFF) --partition-run "$(IR_EM_PART_RUN)" \
+	    --top-signoff $(CHECK_TOP_SIGNOFF) --top-run "$(IR_EM_TOP_RUN)" --output doc/ir_em.rst && exit $$status
+
+.PHONY: ir-em-table
+
 # ALL
 # Every check runs, and the target fails if any of them failed.
 OWN_CHECKS = check-scan-partition check-scan-top check-reset-x check-mbist-netlist \
