@@ -80,7 +80,7 @@ from the ``clk`` pin (compass-acq specification, Clock tree and insertion delay)
 chip must therefore balance its tree to the block's insertion delay, so that the
 block's registers are clocked with the chip registers that talk to them. The block's Liberty
 views carry that delay as clock-tree arcs (minimum and maximum clock-tree path) on
-each clock pin, which a chip tree builder reads as the block's own latency.
+each clock pin, which a chip's tree builder can take as the block's own latency.
 
 The recorded insertion delays of ``clk`` are:
 
