@@ -60,7 +60,8 @@
       "+test=stream",
       "+test=tap",
       "+test=shift",
-      "+test=overrun"
+      "+test=overrun",
+      "+test=doppler"
     ]
   },
   "spec": "doc/specification.rst",

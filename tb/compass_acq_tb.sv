@@ -196,6 +196,37 @@ module compass_acq_tb;
   bit          history_on = 1'b0;
   logic [95:0] beam_history[int];         // bench-made samples of the preamble beam, by count
 
+  // A ramp replaces the preamble table with a chirped carrier plus the bench noise, shifted further
+  // down. Its phase is worked out in turns from the clk cycle of each sample, counted from the first
+  // sample of the ramp.
+  bit          ramp_on = 1'b0;
+  real         ramp_amplitude = 0.0;
+  real         ramp_freq = 0.0;           // turns per cycle at ramp_origin
+  real         ramp_rate = 0.0;           // turns per cycle per cycle
+  longint      ramp_origin = -1;
+  logic [1:0]  ramp_codes[128];
+  int          dither_shift = 9;          // noise on the ramp beam, at least noise_shift
+  real         subarray_turns[4] = '{0.0, 0.29, 0.61, 0.83};
+
+  function automatic int clip_round(input real v);
+    int r = v < 0.0 ? -int'($floor(-v + 0.5)) : int'($floor(v + 0.5));
+    return r > 2047 ? 2047 : r < -2048 ? -2048 : r;
+  endfunction
+
+  function automatic logic [95:0] ramp_word(input int symbol, input longint at, input logic [95:0] noise);
+    logic [95:0] w;
+    real         c = real'(at - ramp_origin);
+    real         turns = ramp_freq * c + 0.5 * ramp_rate * c * c;
+    turns = turns - $floor(turns) + 0.25 * real'(ramp_codes[symbol]);
+    for (int k = 0; k < 4; k++) begin
+      real angle = 2.0 * 3.14159265358979 * (turns + subarray_turns[k]);
+      real i = ramp_amplitude * $cos(angle) + real'($signed(noise[24*k+12 +: 12]) >>> (dither_shift - noise_shift));
+      real q = ramp_amplitude * $sin(angle) + real'($signed(noise[24*k +: 12]) >>> (dither_shift - noise_shift));
+      w[24*k +: 24] = {12'(clip_round(i)), 12'(clip_round(q))};
+    end
+    return w;
+  endfunction
+
   function automatic logic [31:0] xorshift(input logic [31:0] s);
     logic [31:0] x = s;
     x ^= x << 13;
@@ -242,7 +273,9 @@ module compass_acq_tb;
       s = noise_sample(noise_beam);
       if (overlay_on && noise_beam == overlay_beam && n >= overlay_first
           && (n - overlay_offset) % overlay_period < 128 && n >= overlay_offset) begin
-        s[95:0] = preamble[(n - overlay_offset) % overlay_period];
+        if (ramp_on && n == overlay_offset) ramp_origin = longint'(cycle);
+        s[95:0] = ramp_on ? ramp_word((n - overlay_offset) % overlay_period, longint'(cycle), s[95:0])
+                          : preamble[(n - overlay_offset) % overlay_period];
         if ((n - overlay_offset) % overlay_period == 127) overlay_count <= overlay_count + 1;
       end
       if (history_on && noise_beam == overlay_beam) beam_history[n] = s[95:0];
@@ -1471,6 +1504,156 @@ module compass_acq_tb;
     history_on = 1'b0;
   endtask
 
+  // DOPPLER RATE TRACKING
+  // The preamble repeats back to back on one beam with a carrier of 20 kHz - 718 Hz/s x t, the Doppler
+  // at the closest approach of a pass. After the loop is loaded from the refinement it settles, and
+  // the LOOP records of the window that follows must hold the ramp: their mean rate within the
+  // tolerance, and every freq within 2 LSB of the Doppler at the record's time.
+  task automatic test_doppler();
+    localparam real CLK_HZ = 140.0e6;
+    localparam int  MIN_RECORDS = 60;
+    real             freq_lsb_hz = CLK_HZ / 16777216.0;
+    real             rate_lsb_hz = CLK_HZ * CLK_HZ / (2.0 ** 56);
+    real             start_hz;
+    real             ramp_hz_per_s;
+    longint          settle_cycles;
+    longint          window_cycles;
+    real             ramp_lsb;
+    real             rate_tolerance;
+    real             freq_tolerance;
+    logic [31:0]     d;
+    logic [63:0]     r;
+    longint unsigned stamps[$];
+    int              first_record;
+    int              ref_at = -1;
+    longint          load_cycle = -1;
+    longint          window_start;
+    int              in_window = 0;
+    real             rate_sum = 0.0;
+    real             worst_freq = 0.0;
+    int              freq_misses = 0;
+    int              loop_records = 0;
+    int              last_loop = -1;
+    bit              stamping = 1'b1;
+
+    if (watchdog_us < 20000.0) watchdog_us = 20000.0;
+
+    // settings, with LOOP_GAIN left at reset
+    load_case("doppler");
+    write_setup("doppler");
+    for (int i = 0; i < 8; i++) reg_read(PRE0 + i, pre_words[i]);
+    for (int n = 0; n < 128; n++) ramp_codes[n] = pre_words[n / 16][2*(n % 16) +: 2];
+    reg_read(LOOP_GAIN, d);
+    $display("doppler: LOOP_GAIN 0x%04h (KF %0d, KR %0d)", d[15:0], d[4:0], d[12:8]);
+    noise_shift = int'(param(0));
+    overlay_beam = int'(param(1));
+    overlay_period = int'(param(2));
+    ramp_amplitude = real'(param(3));
+    dither_shift = int'(param(4));
+    start_hz = real'(param(5));
+    ramp_hz_per_s = real'($signed(param(6)));
+    settle_cycles = longint'(param(7));
+    window_cycles = longint'(param(8));
+    ramp_lsb = real'($signed(param(9)));
+    rate_tolerance = real'(param(10));
+    freq_tolerance = real'(param(11));
+
+    // ramp
+    overlay_offset = beam_count[overlay_beam];
+    overlay_first = overlay_offset;
+    ramp_freq = start_hz / CLK_HZ;
+    ramp_rate = ramp_hz_per_s / (CLK_HZ * CLK_HZ);
+    first_record = u_sink.records.size();
+    ramp_on = 1'b1;
+    overlay_on = 1'b1;
+    noise_on = 1'b1;
+
+    fork
+      while (stamping) begin
+        @(posedge clk);
+        while (stamps.size() < u_sink.records.size() - first_record) stamps.push_back(cycle);
+      end
+    join_none
+
+    // detection, capture and load
+    wait_records(first_record + 1, 16 * 128 * 12, "doppler: detection");
+    if (u_sink.records.size() > first_record) $display("doppler: %s", record_text(u_sink.records[first_record]));
+    reg_write(CTRL, 32'h4);
+    while (load_cycle < 0 && cycle < ramp_origin + 16 * 128 * 24) begin
+      @(posedge clk);
+      for (int i = first_record; i < u_sink.records.size(); i++)
+        if (u_sink.records[i][63:60] == RECORD_REF && load_cycle < 0) begin
+          ref_at = i;
+          load_cycle = longint'(cycle);
+        end
+    end
+    if (load_cycle < 0) begin
+      fail("doppler: no REF record, the loop was never loaded");
+      stamping = 1'b0;
+      return;
+    end
+    $display("doppler: %s at cycle %0d of the ramp, Doppler %0.1f Hz", record_text(u_sink.records[ref_at]),
+             load_cycle - ramp_origin, start_hz + ramp_hz_per_s * real'(load_cycle - ramp_origin) / CLK_HZ);
+
+    // settling and window
+    window_start = load_cycle + settle_cycles;
+    while (cycle < window_start + window_cycles) @(posedge clk);
+    wait_cycles(2);
+    stamping = 1'b0;
+    reg_read(NCO_FREQ, d);
+    $display("doppler: NCO_FREQ %0d, Doppler %0.2f LSB", $signed(d[23:0]),
+             (start_hz + ramp_hz_per_s * real'(longint'(cycle) - ramp_origin) / CLK_HZ) / freq_lsb_hz);
+    reg_read(NCO_RATE, d);
+    $display("doppler: NCO_RATE %0d (%0.1f Hz/s), ramp %0.1f LSB", $signed(d[23:0]),
+             real'($signed(d[23:0])) * rate_lsb_hz, ramp_lsb);
+    noise_on = 1'b0;
+    overlay_on = 1'b0;
+    ramp_on = 1'b0;
+    wait_queue_empty();
+
+    // window of LOOP records
+    for (int i = 0; i < stamps.size(); i++) begin
+      longint at = longint'(stamps[i]);
+      real    doppler_lsb;
+      real    miss;
+      r = u_sink.records[first_record + i];
+      if (r[63:60] == RECORD_LOOP && at >= load_cycle) begin
+        loop_records++;
+        last_loop = i;
+      end
+      if (r[63:60] != RECORD_LOOP || at < window_start || at >= window_start + window_cycles) continue;
+      in_window++;
+      rate_sum += real'($signed(r[23:0]));
+      doppler_lsb = (start_hz + ramp_hz_per_s * real'(at - ramp_origin) / CLK_HZ) / freq_lsb_hz;
+      miss = real'($signed(r[47:24])) - doppler_lsb;
+      if (miss > freq_tolerance || miss < -freq_tolerance) begin
+        freq_misses++;
+        if (freq_misses <= 4)
+          fail($sformatf("doppler: %s at cycle %0d after the load, Doppler %0.2f LSB, off by %0.2f LSB",
+                         record_text(r), at - load_cycle, doppler_lsb, miss));
+      end
+      if (miss > worst_freq || -miss > worst_freq) worst_freq = miss < 0.0 ? -miss : miss;
+    end
+    $display("doppler: %0d LOOP records after the load, the last %s at cycle %0d after it", loop_records,
+             last_loop < 0 ? "none" : record_text(u_sink.records[first_record + last_loop]),
+             last_loop < 0 ? 0 : longint'(stamps[last_loop]) - load_cycle);
+    if (freq_misses > 4)
+      fail($sformatf("doppler: %0d LOOP records of the window off the Doppler by more than %0.0f LSB", freq_misses,
+                     freq_tolerance));
+    if (in_window < MIN_RECORDS)
+      fail($sformatf("doppler: %0d LOOP records in the window, expected about 73", in_window));
+    if (in_window > 0) begin
+      real mean_lsb = rate_sum / real'(in_window);
+      $display("doppler: %0d LOOP records in the window, mean rate %0.1f LSB (%0.1f Hz/s), worst freq miss %0.2f LSB",
+               in_window, mean_lsb, mean_lsb * rate_lsb_hz, worst_freq);
+      if (mean_lsb < ramp_lsb - rate_tolerance || mean_lsb > ramp_lsb + rate_tolerance)
+        fail($sformatf("doppler: mean rate of the window %0.1f LSB (%0.1f Hz/s), ramp %0.0f LSB +-%0.0f", mean_lsb,
+                       mean_lsb * rate_lsb_hz, ramp_lsb, rate_tolerance));
+    end
+    reg_check(OVERRUN, 32'd0, "doppler: OVERRUN");
+    reg_check_masked(STATUS, ST_ALIGN_ERR, 32'd0, "doppler: STATUS.ALIGN_ERR");
+  endtask
+
   // POWER-ON RESET
   // A short rst_n pulse before the first clock edge clears the reset
   // synchronizers, so that the SRAM wrappers' assertions are not judged on the
@@ -1485,7 +1668,8 @@ module compass_acq_tb;
   // WATCHDOG
   initial begin
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
-    #(watchdog_us * 1000.0);
+    // a long run moves the deadline out from its own task
+    while ($realtime < watchdog_us * 1000.0) #(watchdog_us * 1000.0 - $realtime);
     $display("ERROR watchdog expired after %0.1f us in test %s", watchdog_us, test_name);
     $display("BENCH FAIL (watchdog)");
     $finish;
@@ -1538,6 +1722,7 @@ module compass_acq_tb;
       "tap":      test_tap();
       "shift":    test_shift();
       "overrun":  test_overrun();
+      "doppler":  test_doppler();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
