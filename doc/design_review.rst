@@ -5,11 +5,16 @@ compass-acq design review
 The plan was reviewed before design work by working concrete cases through it:
 ordinary operation, then limits, errors and mode changes, then the budgets. Only faults
 that could be shown with a failing case were kept. A second pass over the plan added
-four cases (S1 to S4), and the reference model added S5. Every finding below led to a change of the plan, and the
-specification holds the result. The last column names the testbench run, assertion or
-sign-off check that covers the finding. Bench runs are named by their ``+test`` value in
-the partition testbench and the top testbench. Whether each has passed is recorded with
-the runs, and a finding whose check has not run is still open there.
+four cases (S1 to S4), and the reference model added S5 to S7. Every finding up to S7
+and m8 led to a change of the plan, and the specification holds the result. S8 to S12
+and m9 to m13 come from a review of the oscillator's units, the loop gains and the
+capture count against the requirements before their RTL, with independent calculations,
+a trial synthesis of the oscillator update and runs of the reference model. They are
+open, and the Fix column says whether each must be fixed before the RTL. The last column
+names the testbench run, assertion or sign-off check that covers the finding. Bench runs
+are named by their ``+test`` value in the partition testbench and the top testbench.
+Whether each has passed is recorded with the runs, and a finding whose check has not run
+is still open there.
 
 Serious
 =======
@@ -184,6 +189,118 @@ Serious
        spacing rule, so its index and n_peak count the same samples.
      - Model test of an overrun after a detection, and top bench case ``capture_overrun``
        with the exact DET and REF records.
+   * - S8
+     - The requirements fix the oscillator's update in one cycle as a 24-bit add and a
+       select. The specification (Oscillator) now adds 48 bits ({freq, fraction} plus rate
+       or fstep) and 32 bits (phase plus {freq, fraction[23:16]}) in one cycle and does not
+       say that this departs from them. Timing is not the obstacle. A trial synthesis of
+       that update at the slow corner and 140 MHz, with both adds behind their selects and
+       the shifts registered as in ``track_loop``, meets the clock by the synthesis
+       estimate with 0.06 ns left after area recovery and about 1.9 ns for a speed build,
+       against 2.5 ns for the same trial at the old widths. The unplaced netlist reports
+       -0.71 ns, and -0.42 ns at the old widths, both on the 24-bit rate add built as a
+       ripple chain.
+     - Must fix before the RTL. Either every add stays at 24 bits with the carry between
+       halves passed through a register, or the requirement is changed by its owner. Split,
+       the tick adds rate to the fraction and, one cycle later, the sign of rate and the
+       carry to freq. A loop step adds its low half and then its high half with the carry,
+       and waits while a tick is in its two cycles. The phase adds fraction[23:16] to an
+       8-bit low phase whose carry enters the 24-bit phase add one cycle later, an error of
+       at most 2^-24 turn for one cycle. The units stay as specified, and the model follows
+       the same cycle rule so that it stays bit-exact.
+     - Model unit tests of a tick that carries into freq and of a loop step that borrows
+       from it, the exact units case of m10, and timing of the top's synthesis with the
+       new ``nco``.
+   * - S9
+     - Tracking loop says that each halving of Kd/T needs KF and KR one higher for the same
+       wn and z. From wn^2 = Kd b/T and 2 z wn = Kd a/T both must go one lower. At half
+       Kd/T, KF 9 and KR 2 give wn = 740 rad/s and z = 0.35, while KF 7 and KR 0 restore
+       1,478 rad/s and 0.69. Kd = N d 2 pi L / f_b, with N the aligned taps (128 back to
+       back, 128 - L for a single preamble), d growing as A^2 / 2^SHIFT and f_b the beam's
+       sample rate, so the reset gains fit L = 64 and d of about 156 only, not the reset
+       LAG of 16, and KR = 1 leaves one doubling of b. In model runs of the tracking
+       requirement at the reset gains the window mean rate misses by more than 150 Hz/s at
+       L = 16 in 2 of 3 seeds (+818, +677 Hz/s), at L = 32 in 1 of 3 (+197 Hz/s), and at
+       amplitude 400 with SHIFT 18 in 3 of 4 (+511, +841, -909 Hz/s). Amplitude 400 at
+       SHIFT 16, which brings d back to 156, passes (+18, +99 Hz/s), as does L = 16 at KF 6
+       and KR 0 (+21, -118 Hz/s). At amplitude 400 and SHIFT 18, KF 6 and KR 0 still fail
+       3 of 4, because b can only double and the rounding noise of e, about 4 counts, does
+       not shrink with the signal.
+     - Should fix. Reverse the rule to one lower per halving of Kd/T, give Kd in the terms
+       above, and state that the preamble's d is to be held near 156 with SHIFT, because
+       KR has one step left above its reset value. Give wn and z of the reset gains at the
+       reset LAG as well.
+     - DopplerRateTracking extended with a run at L = 16 and the gains that the rule
+       gives, meeting the same tolerances.
+   * - S10
+     - The reset gains and the tracking requirement rest on a preamble repeated back to
+       back with periodic coefficients, where every tap pairs preamble with preamble. In
+       framed traffic the L taps that straddle the preamble's start pair it with the data
+       before it, and no code can zero a tap, because a two-bit code is a rotation. In the
+       model (F = 1,024 with QPSK data at amplitude 800 between preambles, L = 64,
+       SHIFT 18, single-preamble coefficients, oscillator held) e at the peak has an rms
+       of 1,017 counts against 3.6 back to back, about 2.2 kHz per update at Kd = 0.46.
+       The requirement's run in that traffic at the reset gains ends with a window mean
+       rate of -94.6 kHz/s and freq 70 LSB off. After 6,000,000 cycles of settling it is
+       still -154 kHz/s and 85 LSB off, and at KF 6 and KR 0 it is -42 kHz/s and 63 LSB
+       off. At the reset THRESHOLD (0x40) the selected beam's data correlations hit as
+       well (3,050 loop updates against 111 at 0xFF). With only the noise of -4 to 3
+       between preambles, d of the noise rounds to 0 at SHIFT 18, the floor falls to 0 and
+       every nonzero correlation hits (35,477 updates).
+     - Should fix before the RTL, because the full fix changes the coefficient format. At
+       the least, Tracking loop states where the loop and its reset gains hold (a preamble
+       repeated back to back on the selected beam, THRESHOLD 0xFF, and a SHIFT at which the
+       noise gives a nonzero d) and that framed traffic is outside it. If the loop has to
+       track framed traffic, it must take its error from the detection's peak only, from a
+       correlation that leaves the straddling taps out (a zero code or a tap mask), with
+       gains set from the rms of e.
+     - If the loop is extended, a DopplerRateTracking run and a top bench case on framed
+       traffic with the requirement's tolerances. If it is limited, the limit in Tracking
+       loop, and the model run above kept with the limit it shows.
+   * - S11
+     - The hold after a load or an NCO_FREQ write is 4,096 cycles, sized from the
+       L + 128 = 192 samples of a correlation at 16 cycles per sample. The interface bounds
+       only the shortest spacing, so a front end that pauses or serves the beams unevenly
+       can give the selected beam fewer than one sample in 21.3 cycles, and correlations
+       that still hold samples derotated at the old frequency reach the loop after the
+       hold. One such hit moves the rate by up to 1.14 MHz/s. In the model the
+       requirement's run without the hold kicks the rate to +196 kHz/s, settles only after
+       about 800,000 cycles and misses by +351 and +328 Hz/s (seeds 3 and 5). The model
+       also tests the hold at the cycle of the sample, while the RTL sees the hit some 20
+       cycles later, so a hit near the end of the hold is held by one and taken by the
+       other.
+     - Should fix before the RTL. Hold by samples: after a load or an NCO_FREQ write, no
+       update is taken from a correlation of the selected beam whose index n is below
+       n0 + L + 127, where n0 is that beam's count of accepted samples when the new
+       frequency takes effect. This holds at any spacing, is a 16-bit compare against the
+       capture's count, and the model can apply it exactly. If the cycle count is kept, the
+       specification must state the spacing it assumes, the cycle at which each end is
+       measured, and that a second write restarts the hold.
+     - Model test of the hold with the selected beam at 32 cycles per sample, and a top
+       bench case with hits just before and just after the end of the hold, compared
+       exactly.
+   * - S12
+     - Capture timing makes the capture apply the partitions' admission rule, which
+       Overrun gives only as fewer than K cycles after the previous accepted sample. The
+       partition also accepts a sample that reaches its ports in the cycle of a restart
+       (with ``cfg_we``) and gives it index 0, whatever the spacing. That case occurs. The
+       register file holds a restarting write back for one cycle only, so a front end that
+       breaks its spacing can put a sample on the ports with the restart, although the
+       interface (Registers) says that a restart never meets a sample. The capture as
+       written clears its counts in that cycle without counting the sample, so an armed
+       capture would again start one sample early, as in S7. No test puts a sample on a
+       restart or a drop inside the capture window. The model keeps the window on the
+       preamble for a drop inside it (f_est 24,558 Hz for 25 kHz, as without the drop).
+     - Must fix before the RTL. Overrun states the whole rule once. A sample is accepted
+       when it comes at least K cycles after the previous accepted sample (K = 8, 4, 4
+       and 2 at N_LANES 1 to 4) or is the first since a restart, including one in the
+       restart's own cycle, which gets index 0. Samples during a memory test are neither
+       accepted nor counted. The capture counts at partition 0's ports with ``cfg_we`` as
+       the restart. The interface says that the one-cycle wait keeps a restart off a
+       sample only while the front end keeps its spacing.
+     - Top bench cases with an armed capture: two samples one cycle apart around a LAG
+       write, and a spurious sample of the armed beam and of another beam inside the
+       window, each with exact DET and REF records. Model tests of the same cases.
 
 Minor
 =====
@@ -242,3 +359,77 @@ Minor
        (some 500 wires) go round the macro.
      - The tap history sits in the lane band, so only the new d word crosses.
      - The partition's placement picture and the floorplan script.
+   * - m9
+     - Word widths still gives the NCO phase, freq and rate as 24 bits each. NCO_FREQ and
+       f_est are not called signed, though freq is a two's complement increment and a
+       negative Doppler needs it. Front end in the interface drops a sample less than four
+       cycles after the previous one, where the rule counts from the previous accepted
+       sample and K depends on N_LANES.
+     - Should fix. Phase 32, frequency 48 (freq 24 and fraction 24) and rate 24 bits in
+       Word widths, signed NCO_FREQ and f_est, and the interface sentence in the terms of
+       S12.
+     - The exact units case of m10 run with a negative rate.
+   * - m10
+     - The tracking requirement sets no least number of LOOP records in the window, so an
+       RTL that loses the preamble and stops hitting passes on an empty window (the model
+       test and the top bench each set about 60 of their own). In model runs of the
+       requirement (seed 3), a tick of 16 or 128 cycles, a phase add without the fraction
+       bits, no hold, KR 5, 6 or 8 and KF 4 fail, while KR 0 to 4 and KF 5 to 11 pass
+       (KF 11 gives z = 0.09).
+       Every run at the specified signal keeps freq within 1 LSB (-1 to 0 LSB over 32
+       seeds), so that check shows lock and little else. Over 32 seeds at the specified
+       settings the window mean rate is off by -2.3 Hz/s on average with an sd of
+       30.0 Hz/s (-64 to +54 Hz/s), so 150 Hz/s is 5 sd. No bench case checks the rate
+       step or the tick exactly, because the loop case uses KR 31.
+     - Should fix. Require at least 70 of the 73 LOOP records in the window. Add an exact
+       units case: with NCO_FREQ 0 and NCO_RATE 2^20, freq rises by one LSB every 4,096
+       cycles (16 ticks) and reads exactly on NCO_FREQ away from a step, and -2^20 makes
+       it fall in the same way. Add an exact loop step with KR at most 8 and the phasor
+       held still, as the loop case does for KF. Say that the settling time (5.1 times
+       1/(z wn)) and the tolerance come from model runs.
+     - Top bench ``doppler`` with the record count, the units case, and the loop case
+       with an exact rate step.
+   * - m11
+     - Above KR 8 the shift floors, so a small negative e steps the rate down by one LSB
+       while a small positive e does nothing. At KR 24 to 31, which should leave the rate
+       alone, each negative e still takes one LSB (0.272 Hz/s) off, so the rate cannot be
+       frozen for a frequency-only loop. The loop case relies on every e being positive.
+       The rate also wraps. At the reset KR one full-scale e moves it by 1.14 MHz/s, half
+       its range, and a third in a row takes it past +2.28 MHz/s to a negative rate. The
+       specification states neither.
+     - Should fix before the RTL. Round both shifts to nearest (add 2^(KR-9) before the
+       shift when KR > 8, and likewise for KF > 24), or make KR = 31 mean no rate step.
+       State that rate and {freq, fraction} wrap, or saturate the rate.
+     - Model unit tests of a negative e at KR 31 and KR 12 and of three full-scale steps at
+       KR 1, and the loop case with a negative e.
+   * - m12
+     - Oscillator says that the pass to 45 degrees spans the 68 kHz that the differential
+       correlation strips. Recomputed (GM 3.986e14 m^3/s^2, R 6,371 km, h 500 km,
+       2.0 GHz): v = 7,616.6 m/s, Doppler +-33.32 kHz at 45 degrees (66.6 kHz in all) and
+       +-47.11 kHz at the horizon, -717.7 Hz/s at the zenith by the formula and by a second
+       difference of the range, 126.9 s above 45 degrees. The 68 kHz of the requirements
+       is f_b/(2L) = 68.4 kHz at L = 64, the Doppler up to which the lag product's angle is
+       unambiguous, so the whole pass to the horizon fits and the 45-degree cut is not what
+       makes it fit. The loop's error, Q signed by I, reverses beyond a residual of
+       f_b/(4L) = +-34.2 kHz at L = 64 and has a second null at +-68.4 kHz. At 2.2 GHz the
+       figures grow by 10% (+-36.6 kHz, 790 Hz/s), and Earth rotation adds up to 6%. The
+       rate units keep their margin in every case (0.272 Hz/s per LSB, +-2.28 MHz/s).
+     - Should fix the text. The units stand. Give the 68 kHz as the unambiguous Doppler at
+       L = 64, the pass to the horizon, and the loop's +-34.2 kHz range at L = 64, beyond
+       which it must not run before the refinement loads it.
+     - test_pass_geometry with the horizon figures added.
+   * - m13
+     - The RTL changes in ``nco`` (an 8-bit tick counter with tick_ahead at 254, a 32-bit
+       phase with the phasor from phase[31:24], the 48-bit frequency or the split of S8,
+       write and load clearing the fraction, a 40-bit signed fstep), ``track_loop``
+       (registered steps (e x 2^24) >>> KF and (e x 2^8) >>> KR, the hold of S11 driven by
+       the load and the NCO_FREQ write, which ``compass_acq`` must route to it),
+       ``reg_file`` (KR reset 14 to 1, NCO_FREQ and the LOOP record reading freq[47:24])
+       and ``capture`` (a spacing counter of K, which needs N_LANES, and the restart rule of
+       S12). Which rate a tick adds in the cycle of an NCO_RATE write is not stated. The
+       model applies a loop update at the cycle of the sample, some 20 cycles before the
+       RTL does, so a tick in between adds a different rate, and exact LOOP comparisons
+       hold only with the phasor still, as the loop case arranges.
+     - Note. State that a tick in the cycle of an NCO_RATE write adds the old rate.
+     - Top bench ``loop``, ``doppler`` and the cases of S12 and m10 on the new RTL, and
+       the top's synthesis.
