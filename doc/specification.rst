@@ -1014,8 +1014,11 @@ SRAMs' Metal4 supply pins) and TopMetal1 vertical straps, which are the partitio
 supply pins. Metal5 straps take at most a quarter of its tracks over the SRAMs.
 
 VDD and VSS each enter the top at six TopMetal2 taps, three on the north edge and three
-on the south, at W/6, W/2 and 5W/6 (635, 1,905 and 3,175 um), from a core ring of
-TopMetal2 along the north and south and TopMetal1 along the west and east. TopMetal2
+on the south, at W/6, W/2 and 5W/6 (670, 2,010 and 3,350 um at W = 4,020 um), from a
+core ring of TopMetal2 along the north and south and TopMetal1 along the west and east.
+The VDD taps sit on the inner ring, inside the VSS ring on the same layer, so the chip
+reaches them from above (a bump or pad opening over each tap) and not by a TopMetal2
+strap from beyond the outline. TopMetal2
 runs only horizontally, in straps that alternate VDD and VSS across the whole die and
 drop through TopVia2 onto the partitions' TopMetal1 straps and the spine's grid.
 North-south current flows on TopMetal1 where the top owns it: wide vertical straps
