@@ -9,8 +9,8 @@ four cases (S1 to S4), and the reference model added S5 to S7. Every finding up 
 and m8 led to a change of the plan, and the specification holds the result. S8 to S12
 and m9 to m13 come from a review of the oscillator's units, the loop gains and the
 capture count against the requirements before their RTL, with independent calculations,
-a trial synthesis of the oscillator update and runs of the reference model. They are
-open, and the Fix column says whether each must be fixed before the RTL. The last column
+a trial synthesis of the oscillator update and runs of the reference model. The Fix
+column says whether each had to be fixed before the RTL and how it was closed. The last column
 names the testbench run, assertion or sign-off check that covers the finding. Bench runs
 are named by their ``+test`` value in the partition testbench and the top testbench.
 Whether each has passed is recorded with the runs, and a finding whose check has not run
@@ -208,9 +208,15 @@ Serious
        8-bit low phase whose carry enters the 24-bit phase add one cycle later, an error of
        at most 2^-24 turn for one cycle. The units stay as specified, and the model follows
        the same cycle rule so that it stays bit-exact.
-     - Model unit tests of a tick that carries into freq and of a loop step that borrows
-       from it, the exact units case of m10, and timing of the top's synthesis with the
-       new ``nco``.
+       Fixed in the specification (Oscillator) and the model's advance(), with the units
+       unchanged. A loop step never starts in a tick cycle and waits one cycle if it
+       would. Its first cycle may fall in the tick's second, because the fraction is
+       added to only in first cycles and freq only in second ones, so the two never
+       share an adder and a step waits at most one cycle.
+     - Model tests test_tick_carries_into_freq_one_cycle_later,
+       test_loop_step_borrows_from_freq_and_waits_for_the_tick,
+       test_phase_carry_enters_one_cycle_later and the units test of m10. The RTL and the
+       top's synthesis are recorded with the RTL change.
    * - S9
      - Tracking loop says that each halving of Kd/T needs KF and KR one higher for the same
        wn and z. From wn^2 = Kd b/T and 2 z wn = Kd a/T both must go one lower. At half
@@ -230,8 +236,11 @@ Serious
        above, and state that the preamble's d is to be held near 156 with SHIFT, because
        KR has one step left above its reset value. Give wn and z of the reset gains at the
        reset LAG as well.
-     - DopplerRateTracking extended with a run at L = 16 and the gains that the rule
-       gives, meeting the same tolerances.
+       Fixed in the specification (Tracking loop): Kd = N d 2 pi L / f_b, one lower per
+       halving, d held near 156 with SHIFT, and wn = 739 rad/s and z = 0.35 at the reset
+       LAG of 16.
+     - DopplerRateTracking, test_tracks_at_lag_16_with_the_gains_of_the_rule (L = 16,
+       KF 6, KR 0, seed 3: 73 records, window mean -694 Hz/s, freq within 1 LSB).
    * - S10
      - The reset gains and the tracking requirement rest on a preamble repeated back to
        back with periodic coefficients, where every tap pairs preamble with preamble. In
@@ -254,9 +263,10 @@ Serious
        track framed traffic, it must take its error from the detection's peak only, from a
        correlation that leaves the straddling taps out (a zero code or a tap mask), with
        gains set from the rms of e.
-     - If the loop is extended, a DopplerRateTracking run and a top bench case on framed
-       traffic with the requirement's tolerances. If it is limited, the limit in Tracking
-       loop, and the model run above kept with the limit it shows.
+       Limited: Tracking loop states where the loop and its reset gains hold and that
+       framed traffic is outside it. The coefficient format is unchanged.
+     - The limit in Tracking loop. The model run on framed traffic above is not kept as
+       a test.
    * - S11
      - The hold after a load or an NCO_FREQ write is 4,096 cycles, sized from the
        L + 128 = 192 samples of a correlation at 16 cycles per sample. The interface bounds
@@ -276,9 +286,16 @@ Serious
        capture's count, and the model can apply it exactly. If the cycle count is kept, the
        specification must state the spacing it assumes, the cycle at which each end is
        measured, and that a second write restarts the hold.
-     - Model test of the hold with the selected beam at 32 cycles per sample, and a top
-       bench case with hits just before and just after the end of the hold, compared
-       exactly.
+       Fixed in the specification (Tracking loop) and the model: the hold by samples as
+       above, with n0 counted before the cycle of the write or load. A second write or
+       load, or a detection that selects another beam, starts it again from the count
+       then. A restart ends it, and so does a count 16,384 past its end, so that the
+       16-bit compare cannot wrap.
+     - Model tests test_loop_holds_by_samples_after_a_frequency_write (32 cycles per
+       sample, the last held hit 4,576 cycles after the write),
+       test_second_write_and_a_new_beam_restart_the_hold and
+       test_hold_lapses_before_the_index_compare_can_wrap. The top bench case is not yet
+       written.
    * - S12
      - Capture timing makes the capture apply the partitions' admission rule, which
        Overrun gives only as fewer than K cycles after the previous accepted sample. The
@@ -298,9 +315,13 @@ Serious
        accepted nor counted. The capture counts at partition 0's ports with ``cfg_we`` as
        the restart. The interface says that the one-cycle wait keeps a restart off a
        sample only while the front end keeps its spacing.
-     - Top bench cases with an armed capture: two samples one cycle apart around a LAG
-       write, and a spurious sample of the armed beam and of another beam inside the
-       window, each with exact DET and REF records. Model tests of the same cases.
+       Fixed in the specification (Overrun, Capture timing), the interface (Front end,
+       Registers) and the model, which also neither accepts nor counts a sample during a
+       memory test.
+     - Model tests test_sample_that_meets_a_restart_is_the_first_of_the_run,
+       test_spurious_samples_inside_the_window_are_skipped and
+       test_samples_during_a_memory_test_are_not_counted. The top bench cases are not yet
+       written.
 
 Minor
 =====
@@ -368,7 +389,9 @@ Minor
      - Should fix. Phase 32, frequency 48 (freq 24 and fraction 24) and rate 24 bits in
        Word widths, signed NCO_FREQ and f_est, and the interface sentence in the terms of
        S12.
-     - The exact units case of m10 run with a negative rate.
+       Fixed in Word widths, Refinement, the register map and Result records.
+     - Model test test_rate_of_two_to_the_twenty_steps_freq_every_4096_cycles with
+       -2^20.
    * - m10
      - The tracking requirement sets no least number of LOOP records in the window, so an
        RTL that loses the preamble and stops hitting passes on an empty window (the model
@@ -387,8 +410,13 @@ Minor
        it fall in the same way. Add an exact loop step with KR at most 8 and the phasor
        held still, as the loop case does for KF. Say that the settling time (5.1 times
        1/(z wn)) and the tolerance come from model runs.
-     - Top bench ``doppler`` with the record count, the units case, and the loop case
-       with an exact rate step.
+       Fixed in the specification: at least 70 LOOP records in the window, the units
+       check in Oscillator, and the settling time and tolerances named as model figures.
+       The exact loop step with KR at most 8 is left to the bench.
+     - DopplerRateTracking (at least 70 records) and
+       test_rate_of_two_to_the_twenty_steps_freq_every_4096_cycles. The top bench
+       ``doppler`` checks 60 records, and the units case and the exact rate step are not
+       yet bench cases.
    * - m11
      - Above KR 8 the shift floors, so a small negative e steps the rate down by one LSB
        while a small positive e does nothing. At KR 24 to 31, which should leave the rate
@@ -400,8 +428,11 @@ Minor
      - Should fix before the RTL. Round both shifts to nearest (add 2^(KR-9) before the
        shift when KR > 8, and likewise for KF > 24), or make KR = 31 mean no rate step.
        State that rate and {freq, fraction} wrap, or saturate the rate.
-     - Model unit tests of a negative e at KR 31 and KR 12 and of three full-scale steps at
-       KR 1, and the loop case with a negative e.
+       Stated instead: Tracking loop gives the rounding down, that the rate cannot be
+       frozen by KR, and the wrap, and Oscillator gives the wrap of both states. The
+       shifts are unchanged.
+     - Model test test_shifts_round_down_and_the_rate_wraps. The loop case with a
+       negative e is not yet a bench case.
    * - m12
      - Oscillator says that the pass to 45 degrees spans the 68 kHz that the differential
        correlation strips. Recomputed (GM 3.986e14 m^3/s^2, R 6,371 km, h 500 km,
@@ -417,7 +448,8 @@ Minor
      - Should fix the text. The units stand. Give the 68 kHz as the unambiguous Doppler at
        L = 64, the pass to the horizon, and the loop's +-34.2 kHz range at L = 64, beyond
        which it must not run before the refinement loads it.
-     - test_pass_geometry with the horizon figures added.
+       Fixed in Oscillator.
+     - test_pass_geometry with the horizon Doppler (47.1 kHz).
    * - m13
      - The RTL changes in ``nco`` (an 8-bit tick counter with tick_ahead at 254, a 32-bit
        phase with the phasor from phase[31:24], the 48-bit frequency or the split of S8,
@@ -431,5 +463,6 @@ Minor
        RTL does, so a tick in between adds a different rate, and exact LOOP comparisons
        hold only with the phasor still, as the loop case arranges.
      - Note. State that a tick in the cycle of an NCO_RATE write adds the old rate.
-     - Top bench ``loop``, ``doppler`` and the cases of S12 and m10 on the new RTL, and
-       the top's synthesis.
+       Stated in Oscillator and in the interface's table of requests that meet.
+     - Model test test_rate_write_in_a_tick_cycle_leaves_the_old_rate_added. The RTL
+       runs are recorded with the RTL change.

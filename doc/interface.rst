@@ -52,11 +52,12 @@ Front end
 ---------
 
 The four sample buses run in lockstep. A valid sample arrives on all four in the same
-cycle with the same beam tag, at most once every four cycles (at N_LANES = 2). There is
-no backpressure. A sample that arrives less than four cycles after the previous one is
-dropped by every partition, so OVERRUN increases by four, and the capture does not count
-it either. Samples that arrive during a memory test are discarded in the spine and
-counted nowhere. A cycle in which the partitions' valid outputs disagree sets
+cycle with the same beam tag, at most once every K cycles (K = 4 at N_LANES = 2, 8, 4, 4
+and 2 at N_LANES = 1 to 4). There is no backpressure. A sample that arrives less than K
+cycles after the previous accepted sample is dropped by every partition, so OVERRUN
+increases by four, and the capture does not count it either, unless it is the first
+since a restart, which is always accepted. Samples that arrive during a memory test are
+discarded in the spine and counted nowhere. A cycle in which the partitions' valid outputs disagree sets
 STATUS.ALIGN_ERR.
 
 ``fe_bsel_valid`` pulses for one cycle when a detection selects a beam, and
@@ -155,7 +156,7 @@ Address    Name              Access  Reset         Fields
 0x0F       CLEAR             WO                    any write clears 0x0A to 0x0E and ALIGN_ERR
 0x10-0x17  COEFF0..7         RW      0             correlation codes, c[16i+j] at [2j+1:2j]
 0x18-0x1F  PRE0..7           RW      0             preamble codes, same packing
-0x20       NCO_FREQ          RW      0             [23:0] freq, 8.3447 Hz per LSB, a write clears
+0x20       NCO_FREQ          RW      0             [23:0] freq, signed, 8.3447 Hz per LSB, a write clears
                                                    the fraction below it, a read returns the
                                                    live value
 0x21       NCO_RATE          RW      0             [23:0] rate, signed, 0.2720 Hz/s per LSB, a
@@ -167,8 +168,9 @@ Address    Name              Access  Reset         Fields
 Writes to LAG, SHIFT and COEFF are forwarded on the partitions' cfg bus in the cycle
 after they are accepted, and each restarts the partitions' warm-up and the combiner.
 A write that stores the same value still restarts. Such a write is accepted one cycle
-later when a sample would reach the partitions in the next cycle, so a restart never
-meets a sample. Writes to THRESHOLD and ALPHA take effect at the next comparison and
+later when a sample would reach the partitions in the next cycle. This keeps a restart
+off a sample only while the front end keeps its spacing. A sample that meets a restart
+is accepted as n = 0 of the new run by the partitions and the capture alike. Writes to THRESHOLD and ALPHA take effect at the next comparison and
 restart nothing. CAP_DELAY is read when the capture is armed. PRE is read sample by
 sample while the refinement runs.
 
@@ -190,10 +192,10 @@ LOOP        3        selected beam  0        freq        rate
 * DET is offered with each accepted detection. n_peak is the beam's sample index of the
   peak correlation since the restart, counted over the samples that the partitions accept,
   modulo 2^16.
-* REF is offered when a refinement ends. f_est is in NCO units (2^24 per turn per clk
-  cycle), and S is the angle sum in 2^16 per turn.
+* REF is offered when a refinement ends. f_est is signed, in NCO units (2^24 per turn
+  per clk cycle), and S is the angle sum in 2^16 per turn.
 * LOOP is offered every REPORT_DIV loop updates, with freq and rate after the update, in
-  the units of NCO_FREQ and NCO_RATE.
+  the units of NCO_FREQ and NCO_RATE, both signed.
 
 Each type has one holding register. A DET waits until sent, and a DET offered while one
 waits is dropped and counted in DROP_DET. A REF waits until sent. A LOOP record offered
@@ -373,17 +375,24 @@ state or SRAM in one cycle, or where the order is free.
    * - NCO_FREQ or NCO_RATE write in the cycle the refinement loads the loop
      - The register write wins for the state it writes. The load still sets the other
        state (rate = 0 or freq = f_est).
-   * - NCO_FREQ or NCO_RATE write in a cycle with a loop update or a rate tick
-     - The register write wins and the update or tick is lost for that state.
-   * - Refinement load in the cycle of a loop update
-     - The load wins, and the update is lost.
-   * - Loop update in a tick cycle
-     - Cannot happen. The update waits one cycle.
-   * - Hit of the selected beam within 4,096 cycles after a refinement load or an
-       NCO_FREQ write
-     - No loop update. An NCO_RATE write holds nothing.
+   * - NCO_FREQ write or refinement load in either cycle of a loop update or a tick
+     - freq is set and the fraction cleared. The fraction add of that cycle and every
+       carry and high half still due to freq are lost. A loop step's rstep still adds
+       to rate, unless the load clears it.
+   * - NCO_RATE write in the first cycle of a loop update
+     - The write wins, and rstep is lost. The frequency part goes on.
+   * - NCO_RATE write in a tick cycle
+     - The tick adds the old rate, and the sign it passes to freq is the old one.
+   * - Loop update due in a tick cycle
+     - Cannot happen. The update starts one cycle later, in the tick's second cycle.
+   * - Hit of the selected beam whose index n lies below n0 + L + 127 after a
+       refinement load or an NCO_FREQ write (specification, Tracking loop)
+     - No loop update. A second write or load, or a detection that selects another
+       beam, starts the hold again. A restart ends it. An NCO_RATE write holds
+       nothing.
    * - NCO_FREQ read while the oscillator updates
-     - The value before the update of that cycle is returned.
+     - The value before the update of that cycle is returned. A tick or loop step
+       changes freq only in its second cycle.
    * - CLEAR in the cycle a counter increments or ALIGN_ERR is set
      - CLEAR wins. The event of that cycle is not counted and ALIGN_ERR reads 0.
    * - Several partitions pulse ``corr_clip`` or ``in_overrun`` in one cycle

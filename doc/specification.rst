@@ -152,7 +152,9 @@ correlation T_0        16 + 16          ``corr_iq``
 combined C             18 + 18          sum of four partitions
 magnitude P            32 unsigned      ((C_I >>> 2)^2 + (C_Q >>> 2)^2)
 noise floor F_b        32 unsigned
-NCO phase, freq, rate  24 each
+NCO phase              32               phasor from [31:24]
+NCO frequency          48               freq [47:24] and fraction [23:0], signed
+NCO rate               24               signed
 lag products R(m)      40 + 40          refinement
 angle sum S            19               refinement
 =====================  ===============  =============================================
@@ -181,9 +183,17 @@ The count saturates above 191, and only its low six bits (the lag write pointer)
 Overrun
 -------
 
-A sample that arrives fewer than K cycles after the previous accepted one is dropped,
-and ``in_overrun`` pulses for one cycle. K is the schedule length of the next section.
-The dropped sample does not advance n.
+A sample at the partition's ports is accepted when either of these holds:
+
+* it comes at least K cycles after the previous accepted sample, with K = 8, 4, 4 and 2
+  at N_LANES = 1, 2, 3 and 4 (the schedule length of the next section),
+* it is the first since a restart, including a sample in the restart's own cycle (the
+  cycle in which ``cfg_we`` brings an accepted write, or the first cycle after a memory
+  test), whatever its spacing.
+
+An accepted sample takes the next index n of its beam, and the first of a run takes
+n = 0. Any other sample is dropped without advancing n, and ``in_overrun`` pulses for one
+cycle. Samples during a memory test are neither accepted nor counted, and pulse nothing.
 
 Partial-sum schedule
 --------------------
@@ -379,8 +389,8 @@ Unit               Work
                    ``fe_bsel_*``, at the west channel mouth
 ``sample_fanout``  one register stage per partition in the spine, and the raw samples
                    for capture
-``nco``            phase, frequency and rate update in one cycle, phasor table and
-                   phasor register
+``nco``            phase, frequency and rate in 24-bit adds with registered carries,
+                   phasor table and phasor register
 ``phasor_fanout``  one register stage per partition, equal in all four
 ``combiner``       sum of the four correlations, magnitude, noise floor per beam,
                    threshold, peak search, beam select
@@ -427,16 +437,21 @@ zenith is v (R/r) cos(elevation), and its change is largest at the zenith::
     Doppler at 45 degrees  = f_c/c x v (R/r) cos 45  = 6.671/m x 4,994 m/s   = +-33.3 kHz
     Doppler rate at zenith = f_c/c x v^2 R/(r h)     = 6.671/m x 107.6 m/s^2 = -718 Hz/s
 
-The pass spans the 68 kHz that the differential correlation strips and lasts about 127 s
-above 45 degrees. The range of the pass computed step by step gives the same figures
-(``model/test_model.py``, test_pass_geometry). Earth rotation is neglected, because the
-user's 0.47 km/s at most changes them by up to about 6 percent. The rate state must
-therefore resolve well below 718 Hz/s and reach well above it.
+The pass lasts about 127 s above 45 degrees, and reaches +-47.1 kHz at the horizon. The
+range of the pass computed step by step gives the same figures (``model/test_model.py``,
+test_pass_geometry). Earth rotation is neglected, because the user's 0.47 km/s at most
+changes them by up to about 6 percent, and a carrier of 2.2 GHz adds 10 percent. The
+68 kHz of the requirements is f_b/(2L) = 68.4 kHz at L = 64, the Doppler up to which the
+lag product's angle is unambiguous, so the whole pass to the horizon fits. The loop's
+error reverses beyond a residual of f_b/(4L) = +-34.2 kHz at L = 64, so the loop must not
+run before the refinement has loaded it. The rate state must resolve well below 718 Hz/s
+and reach well above it.
 
 ``nco`` holds a 32-bit phase, a 48-bit frequency and a 24-bit rate. The frequency is freq
 (24 bits, the phase increment per cycle in 2^-24 turns) with a 24-bit fraction below it.
-Every cycle phase += {freq, fraction[23:16]}, and every 256th cycle counted from reset (a
-tick) {freq, fraction} += rate, sign-extended. The units are::
+The phase adds {freq, fraction[23:16]} every cycle, and every 256th cycle counted from
+reset (a tick, cycles 255, 511 and so on) {freq, fraction} adds rate, sign-extended. The
+units are::
 
     1 freq LSB            = 140 MHz / 2^24                        = 8.3447 Hz
     1 fraction LSB        = 8.3447 Hz / 2^24                      = 0.497 uHz
@@ -448,15 +463,50 @@ tick) {freq, fraction} += rate, sign-extended. The units are::
 The largest pass rate is 2,640 rate LSB. The phase add takes the top 8 fraction bits as
 well, so the oscillator's own frequency moves in 0.0326 Hz steps. With the 24-bit freq
 alone it would move in 8.3 Hz steps, one step every 12 ms at 718 Hz/s, and the loop would
-chase that staircase instead of the ramp. Both adds complete in one cycle. The frequency
-add is 48 bits wide and the phase add 32 bits, with no multiplier.
+chase that staircase instead of the ramp.
+
+The requirements fix the update at one 24-bit add and a select per cycle, so no add is
+wider than 24 bits and each carry between halves passes through a register. In terms of
+the registers at the start of a cycle, each cycle does the following:
+
+* Phase. The 8-bit low phase (phase[7:0]) adds fraction[23:16], and its carry is
+  registered. The 24-bit high phase (phase[31:8]) adds freq and the carry registered in
+  the cycle before. The phase therefore lags the exact sum by at most 2^-24 turn, for
+  one cycle.
+* Tick, first cycle. The fraction adds rate, and the carry and the sign of that rate
+  are registered.
+* Tick, second cycle. freq adds the registered sign, extended to 24 bits, and carry.
+* Loop step, first cycle. The fraction adds fstep[23:0] and rate adds rstep, and the
+  carry and fstep[47:24] are registered.
+* Loop step, second cycle. freq adds the registered fstep[47:24] and carry.
+
+The fraction is added to only in a first cycle and freq only in a second, so a loop step
+and a tick never use one adder in the same cycle as long as a step never starts in a tick
+cycle. A step that would start there waits one cycle. Its first cycle may fall in the
+tick's second cycle, and its second cycle in the tick's first, so a step waits at most
+one cycle. A tick adds the rate held at the start of its cycle, which includes a loop step
+of the cycle before and excludes an NCO_RATE write of the same cycle.
+
+A register write to NCO_FREQ, or the refinement's load, sets freq and clears the fraction
+at the end of its cycle, and drops whatever that cycle would have added to the fraction
+and every registered carry and high half into freq (of a tick or a loop step). An
+NCO_RATE write sets rate, and a loop step's rstep in the same cycle is lost. The load also
+clears rate. Reads of NCO_FREQ return freq, and the LOOP record takes freq and rate in the
+cycle after the step's second cycle, so both hold the whole step. Every add wraps:
+{freq, fraction} modulo 2^48 and rate modulo 2^24, so a rate pushed past +2^23 - 1 turns
+negative.
+
+The units can be checked exactly at the ports. After writes of NCO_FREQ = 0 and
+NCO_RATE = 2^20, each tick adds 2^20 to the fraction, so freq rises by one LSB in the
+cycle after every 16th tick and reads k from cycle 4096k + 1 counted from reset, one LSB
+every 4,096 cycles. With NCO_RATE = -2^20 each tick adds the sign and, from the second on,
+a carry, so freq falls by one LSB in the cycle after the first tick and then after every
+16th. The model gives both sequences (``model/test_model.py``,
+test_rate_of_two_to_the_twenty_steps_freq_every_4096_cycles).
 
 The phasor is round(2047 cos(2 pi a/256)) and -round(2047 sin(2 pi a/256)) with
 a = phase[31:24]. The table is generated by ``model/gen_phasor_rom.py`` and committed
-with its generator as ``rtl/phasor_rom.sv``. A register write to NCO_FREQ loads freq and
-clears the fraction, and a write to NCO_RATE loads rate. A loop update adds fstep to
-{freq, fraction} and rstep to rate. It never falls in a tick cycle and waits one cycle if
-it would.
+with its generator as ``rtl/phasor_rom.sv``.
 
 Combiner and detection
 ----------------------
@@ -516,10 +566,11 @@ beam's next preamble.
 
 The capture counts the samples of each beam that the partitions accept (16-bit index n,
 restarted with the partitions), so n is the index that the partitions and n_peak use. It
-applies the partitions' admission rule (Overrun) to partition 0's sample stream at the
-partition ports: a sample that comes fewer than K cycles after the previous accepted
-sample is dropped by the partitions, and the capture neither counts it nor writes it. The
-first sample after a restart is always accepted. When n of the armed beam equals start,
+applies the admission rule of Overrun, with the K of the partitions' N_LANES, to
+partition 0's ports, and takes the cfg bus's write strobe ``cfg_we`` as the restart and
+the top's memory-test state as the test. A sample in the cycle of ``cfg_we`` is therefore
+counted as n = 0 of the new run, as in the partitions, and a dropped sample is neither
+counted nor written. When n of the armed beam equals start,
 the capture writes that sample and the next 127 accepted samples of the beam from each
 subarray. After an overrun the window therefore still starts at the accepted sample whose
 index is start, and a sample dropped inside the window is skipped, so the window holds
@@ -555,7 +606,7 @@ and the modulation is removed from each 12-bit sample::
     R(m)   = sum over k = 0..3, n = m..127 of z_k[n] conj(z_k[n-m]),  m = 1..8  (40 bits)
     theta_m = cordic_angle(R(m))                                   (2^16 per turn)
     S      = sum of theta_m                                        (19 bits)
-    f_est  = (S*455 + 512) >>> 10                                  (24 bits)
+    f_est  = (S*455 + 512) >>> 10                                  (24 bits, signed)
 
 theta_m is the phase advance over m beam-samples, so the frequency per beam-sample is
 S / (1 + 2 + ... + 8) = S/36 in 2^16 per turn. One beam-sample is 16 cycles, so in NCO
@@ -598,38 +649,78 @@ CTRL.LOOP_EN set::
     fstep = (e x 2^24) >>> KF       (48 bits, added to {freq, fraction})
     rstep = (e x 2^8) >>> KR        (24 bits, added to rate)
 
-fstep is e x 2^-KF freq LSB and rstep is e x 2^(8-KR) rate LSB, both exact for KF up to
-24 and KR up to 8. Beyond that the shift drops bits and pulls the state down by half an
-LSB per update on average. KF and KR come from LOOP_GAIN (reset 8 and 1). Every
+KF and KR come from LOOP_GAIN (reset 8 and 1). A hit becomes a loop step in the cycle
+after it, or two cycles after it when the next cycle is a tick (Oscillator). Every
 REPORT_DIV updates (0 = never) a LOOP record is offered with the state after the update.
 
-After the refinement loads the loop, and after a write to NCO_FREQ, the loop takes no
-update for 4,096 cycles. A correlation spans L + 128 samples of its beam (at most 3,072
-cycles at four beams), so for that time, and the pipeline after it, each correlation
-still holds samples derotated at the old frequency. Its error is that of the old
-frequency, up to full scale, and one such update would move the rate by up to 1.14 MHz/s
-at the reset gains. A write to NCO_RATE does not move the frequency and holds nothing.
+fstep is e x 2^-KF freq LSB and rstep is e x 2^(8-KR) rate LSB, both exact for KF up to
+24 and KR up to 8. Above that both shifts round down, toward minus infinity, so a positive
+e smaller than one LSB adds nothing while a negative one still takes one LSB off. At KR 24
+to 31 every negative e takes 0.272 Hz/s off the rate, so the rate cannot be frozen by the
+gain, and a frequency-only loop needs a rate written back now and then. Both states wrap
+(Oscillator). At the reset gains a full-scale e moves the rate by 1.14 MHz/s, and a third
+such step in one direction wraps it.
+
+After the refinement loads the loop, and after a write to NCO_FREQ, each correlation still
+holds samples derotated at the old frequency until its window has passed. Its error is
+that of the old frequency, up to full scale. So the loop holds by samples. Let n0 be the
+number of samples of the selected beam accepted before the cycle of the write or load,
+as the capture counts them. No update is taken from a correlation of the selected beam
+whose index n (as in Combiner and detection) lies below n0 + L + 127, compared modulo
+2^16. The hold holds at any sample spacing. The following rules complete it:
+
+* A second write or load during the hold starts it again from that cycle's n0.
+* A detection that selects another beam during the hold starts it again on that beam,
+  with n0 its count in the cycle of the selection.
+* A restart (``cfg_we`` or a memory test) ends the hold, because every correlation after
+  it spans samples taken after it.
+* The hold also ends once the selected beam's count is 16,384 past n0 + L + 127, so that
+  the 16-bit compare cannot wrap.
+* A write to NCO_RATE does not move the frequency and holds nothing.
+
+A sample that reaches partition 0's ports in the cycle of the write or in the three
+after it (at most one at N_LANES = 2) is counted from n0 on but was derotated on the old
+phase ramp. It enters at most two of the 128 lag products of a window, which is
+immaterial.
 
 The loop is of type 2. Where only the peak of a preamble crosses the threshold, as in the
 run below, it updates once per preamble of the selected beam, and for a preamble every F
-beam-samples the update interval is T = 16F cycles. A residual df turns C by
-2 pi df L / 8.75 MHz, so the discriminator gain is::
+beam-samples the update interval is T = 16F cycles. A residual df turns each lag product
+by 2 pi df L / f_b, with f_b = 8.75 MHz the beam's sample rate, so the discriminator gain
+is::
 
-    Kd = (|C|/4) x 2 pi L / 8.75 MHz     e per Hz
+    Kd = N d 2 pi L / f_b     e per Hz
 
-The gains per unit of e are a = 8.3447 Hz x 2^-KF on the frequency and
-b = 0.2720 Hz/s x 2^(8-KR) on the rate, which give::
+N is the number of taps whose lag products align with the coefficients (128 for a
+preamble repeated back to back, 128 - L for a single one), and d is the magnitude of the
+preamble's lag product, which grows as A^2 / 2^SHIFT for amplitude A. The gains per unit
+of e are a = 8.3447 Hz x 2^-KF on the frequency and b = 0.2720 Hz/s x 2^(8-KR) on the
+rate, which give::
 
     wn^2     = Kd b / T
     2 z wn   = Kd a / T
 
 The reset gains are set for the tracking run below: the preamble repeated back to back
 (F = 128, T = 14.63 us, 68.4 kHz updates) at L = 64 and amplitude 800 with SHIFT 18, where
-each d is 156, C has a magnitude of about 80,000 and Kd = 0.92 e per Hz. KF = 8 and
-KR = 1 give a = 0.0326 Hz and b = 34.8 Hz/s per e, wn = 1,478 rad/s (235 Hz), z = 0.69
-and a time constant 1/(z wn) of 0.98 ms. With wn T = 0.022 the continuous figures hold. A weaker
-preamble or sparser preambles lower Kd/T, and each halving of Kd/T needs KF and KR one
-higher for the same wn and z.
+each d is 156 and Kd = 128 x 156 x 4.596e-5 = 0.92 e per Hz. KF = 8 and KR = 1 give
+a = 0.0326 Hz and b = 34.8 Hz/s per e, wn = 1,478 rad/s (235 Hz), z = 0.69 and a time
+constant 1/(z wn) of 0.98 ms. With wn T = 0.022 the continuous figures hold. At the reset
+LAG of 16 the same signal gives Kd = 0.23 e per Hz, wn = 739 rad/s (118 Hz) and z = 0.35,
+too lightly damped for the requirement below. Each halving of Kd/T needs KF and KR one
+lower for the same wn and z. KR can go one step below its reset value, so b can only
+double. SHIFT is therefore set to hold the preamble's d near 156, and at L = 16 KF 6 and
+KR 0 give wn = 1,045 rad/s and z = 0.98.
+
+The loop and its reset gains hold for a preamble repeated back to back on the selected
+beam, at THRESHOLD 0xFF and at a SHIFT at which the noise between the preambles' peaks
+still gives a nonzero d, as in the run below. Framed traffic, with data between the
+preambles, is outside it. The L taps that straddle the preamble's start then pair it with
+the data before it, and no two-bit code can zero a tap. In the model (F = 1,024, QPSK data
+at amplitude 800, L = 64, SHIFT 18, oscillator held) e at the peak has an rms of 1,017
+counts against 3.6 back to back, and the run below in that traffic does not settle. At a
+lower THRESHOLD the data correlations hit as well, and where d of the noise rounds to 0
+the floor falls to 0 and every nonzero correlation hits. Tracking framed traffic needs an
+error taken without the straddling taps, which the coefficient format cannot express.
 
 In that run e has 3.6 to 4.7 counts rms per preamble (about 4.5 Hz), mostly from
 rounding the phasor angle and d. With no noise at all on the preamble the rounding of d
@@ -653,15 +744,17 @@ Settings             LAG 64, SHIFT 18, THRESHOLD 0xFF, COEFF matched to the repe
                      CTRL = 7, and CTRL = LOOP_EN alone once the DET record is out
 Load                 the refinement of the captured preamble (the REF record)
 Settling time        700,000 cycles from the load
-Window               the next 1,200,000 cycles, about 73 LOOP records
+Window               the next 1,200,000 cycles, at least 70 LOOP records (73 at one
+                     record per 8 preambles)
 Rate                 the mean rate of the window's LOOP records within +-150 Hz/s
                      (+-551 LSB) of -718 Hz/s (-2,640 LSB)
 Frequency            the freq of every LOOP record of the window within +-2 LSB
                      (+-16.7 Hz) of the Doppler at its time
 ===================  ====================================================================
 
-The run takes about 1.95 million cycles with the detection, capture and refinement
-before the load. In 16 runs of the model's ``track_ramp`` (seeds 0 to 15, each with its
+The settling time is about 5 time constants 1/(z wn), and it and both tolerances are set
+from model runs. The run takes about 1.95 million cycles with the detection, capture and
+refinement before the load. In 16 runs of the model's ``track_ramp`` (seeds 0 to 15, each with its
 own noise and subarray phases) the window means lay within 65 Hz/s of the ramp and every
 freq within 1 LSB below the Doppler.
 

@@ -14,7 +14,7 @@ FREQ_FRACTION_BITS = 24
 PHASE_FRACTION_BITS = 8
 RATE_TICK_CYCLES = 256
 RATE_STEP_SHIFT = 8
-LOOP_HOLD_CYCLES = 4096
+HOLD_RELEASE = 1 << 14          # samples past the hold's end at which it lapses
 
 
 # WORD HELPERS
@@ -522,7 +522,9 @@ class Top:
     Each push_samples call is one lockstep beam-sample on the four buses, cycles_per_push clk
     cycles after the previous one. The model is bit-exact while NCO_FREQ and NCO_RATE are 0
     and the loop is off, so that every phasor is (2047, 0). Otherwise it is approximate,
-    because the phasor of each sample depends on the RTL's cycle alignment. Event timing is
+    because the phasor of each sample depends on the RTL's cycle alignment. The oscillator
+    itself follows the RTL's cycle rules exactly, but a loop step starts in the cycle of the
+    sample whose correlation hit, some 20 cycles before the RTL's. Event timing is
     also at beam-sample granularity: register writes, memory-test start and end, and the
     refinement result (refine_delay pushes after the 128th captured sample) fall between
     beam-samples, and stream_slots records fit between the holding registers and the pins.
@@ -551,14 +553,19 @@ class Top:
 
         # oscillator
         self.phase = 0
+        self.phase_carry = 0
         self.freq = 0
         self.freq_fraction = 0
         self.rate = 0
         self.cycle = 0
+        self.freq_high = None
+        self.loop_step = None
+        self.loop_report = None
 
         # loop
         self.loop_updates = 0
-        self.loop_hold_end = 0
+        self.hold_active = False
+        self.hold_end = 0
 
         # capture and refinement
         self.capture_state = "idle"
@@ -607,9 +614,8 @@ class Top:
             self.overrun = 0
             self.align_err = False
         elif name == "NCO_FREQ":
-            self.freq = value & MASK24
-            self.freq_fraction = 0
-            self.loop_hold_end = self.cycle + LOOP_HOLD_CYCLES
+            self._load_freq(value)
+            self._start_hold(self.selected_beam)
         elif name == "NCO_RATE":
             self.rate = value & MASK24
 
@@ -663,9 +669,10 @@ class Top:
     # RESTARTS
 
     def restart_partitions_side(self):
-        """Top side of a partition restart: the capture's sample counts and the combiner."""
+        """Top side of a partition restart: the capture's sample counts, the loop hold and the combiner."""
         self.sample_count = [0] * 4
         self.since_accepted = 1 << 30
+        self.hold_active = False
         self.restart_combiner()
 
     def restart_combiner(self):
@@ -687,6 +694,7 @@ class Top:
         for partition in self.partitions:
             partition.start_test()
         self.restart_combiner()
+        self.hold_active = False
         self.capture_state = "idle"
         self.refine_wait = 0
 
@@ -700,27 +708,81 @@ class Top:
         self.restart_partitions_side()
 
     # OSCILLATOR
+    # Writes and loads act as in the cycle before self.cycle, the last one advanced: the
+    # phase add of that cycle has used the old state, a tick in it has added the old rate,
+    # and its carry and any loop step's carry into freq are dropped with the fraction.
 
     def current_phasor(self):
         """Phasor word of the present NCO phase."""
         return PHASOR_TABLE[(self.phase >> (16 + PHASE_FRACTION_BITS)) & 0xFF]
 
-    def add_to_freq(self, step):
-        """Add a signed step in units of the lowest fraction bit to {freq, fraction}, wrapping."""
-        total = (self.freq << FREQ_FRACTION_BITS) + self.freq_fraction + step
-        self.freq = (total >> FREQ_FRACTION_BITS) & MASK24
-        self.freq_fraction = total & ((1 << FREQ_FRACTION_BITS) - 1)
+    def _load_freq(self, value):
+        """NCO_FREQ write or loop load: freq set, the fraction and a pending freq add dropped."""
+        self.freq = value & MASK24
+        self.freq_fraction = 0
+        self.freq_high = None
+
+    def _start_hold(self, beam):
+        """Loop hold from the beam's present count: updates wait for n >= n0 + L + 127."""
+        self.hold_active = True
+        self.hold_end = (self.sample_count[beam] + self.fields["LAG"] + 127) & MASK16
+
+    def _held(self, n):
+        """True when a correlation with sample index n comes before the hold's end (16-bit compare)."""
+        return self.hold_active and to_signed(n - self.hold_end, 16) < 0
+
+    def _update_hold_lapse(self):
+        """The hold lapses once the selected beam's count is HOLD_RELEASE samples past its end."""
+        if self.hold_active:
+            past = to_signed(self.sample_count[self.selected_beam] - self.hold_end, 16)
+            if past >= HOLD_RELEASE:
+                self.hold_active = False
 
     def advance(self, cycles):
-        """Run the NCO for a number of clk cycles (rate added on every 256th cycle since reset)."""
-        phase_mask = (1 << (24 + PHASE_FRACTION_BITS)) - 1
+        """Run the NCO for a number of clk cycles, one register update per cycle as in the RTL.
+
+        Cycle k (counted from reset) is a tick when k mod 256 = 255. Every cycle the 8-bit low
+        phase adds fraction[23:16], and the 24-bit high phase adds freq and the low add's carry
+        of the cycle before. A tick adds rate to the fraction, and freq takes the sign of rate
+        and the carry one cycle later. A loop step adds its low half to the fraction and its
+        rate step to rate, and its high half and carry to freq one cycle later; it never starts
+        in a tick cycle and waits one cycle if it would.
+        """
         for _ in range(cycles):
-            increment = ((self.freq << PHASE_FRACTION_BITS)
-                         | self.freq_fraction >> (FREQ_FRACTION_BITS - PHASE_FRACTION_BITS))
-            self.phase = (self.phase + increment) & phase_mask
+            k = self.cycle
+            tick = k % RATE_TICK_CYCLES == RATE_TICK_CYCLES - 1
+
+            # phase
+            low = (self.phase & 0xFF) + (self.freq_fraction >> (FREQ_FRACTION_BITS - PHASE_FRACTION_BITS))
+            high = ((self.phase >> PHASE_FRACTION_BITS) + self.freq + self.phase_carry) & MASK24
+            self.phase = (high << PHASE_FRACTION_BITS) | (low & 0xFF)
+            self.phase_carry = low >> 8
+
+            # high half of the add of the cycle before
+            if self.freq_high is not None:
+                addend, carry = self.freq_high
+                self.freq = (self.freq + addend + carry) & MASK24
+                self.freq_high = None
+            if self.loop_report is not None and self.loop_report[0] == k:
+                self._offer("loop", loop_record(self.loop_report[1], self.freq, self.rate))
+                self.loop_report = None
+
+            # low half: the tick, or a loop step due and not in a tick cycle
+            step = self.loop_step
+            if tick:
+                total = self.freq_fraction + self.rate
+                self.freq_fraction = total & MASK24
+                self.freq_high = (MASK24 if self.rate >> 23 else 0, total >> FREQ_FRACTION_BITS)
+            elif step is not None and step[0] <= k:
+                freq_step, rate_step, report_beam = step[1:]
+                total = self.freq_fraction + (freq_step & MASK24)
+                self.freq_fraction = total & MASK24
+                self.freq_high = ((freq_step >> FREQ_FRACTION_BITS) & MASK24, total >> FREQ_FRACTION_BITS)
+                self.rate = (self.rate + rate_step) & MASK24
+                self.loop_step = None
+                if report_beam is not None:
+                    self.loop_report = (k + 1, report_beam)
             self.cycle += 1
-            if self.cycle % RATE_TICK_CYCLES == 0:
-                self.add_to_freq(to_signed(self.rate, 24))
         self.since_accepted += cycles
 
     # SAMPLES
@@ -739,6 +801,10 @@ class Top:
         self.advance(self.cycles_per_push if cycles is None else cycles)
         phasor_word = self.current_phasor()
         self._refine_countdown()
+        if self.mbist_busy:
+            self.last_combined = None
+            self._advance_stream(events)
+            return events
 
         accepted = self.since_accepted >= self.partitions[0].cycles_per_sample
         outputs = [None] * 4
@@ -746,6 +812,7 @@ class Top:
             self.since_accepted = 0
             index = self.sample_count[beam]
             self.sample_count[beam] = (index + 1) & MASK16
+            self._update_hold_lapse()
             self._capture(beam, index, iq_words)
             outputs = [p.push(beam, word, phasor_word) for p, word in zip(self.partitions, iq_words)]
         else:
@@ -794,10 +861,9 @@ class Top:
         self.capture_state = "idle"
         self._offer("ref", ref_record(self.capture_beam, f_est, total))
         if self.fields["CTRL"] & CTRL_LOOP_EN:
-            self.freq = f_est & MASK24
-            self.freq_fraction = 0
+            self._load_freq(f_est)
             self.rate = 0
-            self.loop_hold_end = self.cycle + LOOP_HOLD_CYCLES
+            self._start_hold(self.selected_beam)
 
     def _combine(self, outputs, events):
         """Combiner, noise floor, track loop and peak search for one set of correlations."""
@@ -825,7 +891,7 @@ class Top:
 
         # track loop
         ctrl = self.fields["CTRL"]
-        if hit and beam == self.selected_beam and ctrl & CTRL_LOOP_EN and self.cycle >= self.loop_hold_end:
+        if hit and beam == self.selected_beam and ctrl & CTRL_LOOP_EN and not self._held(n):
             self._loop_update(c_i, c_q)
 
         # peak search, abandoned while SEARCH_EN is clear
@@ -846,19 +912,25 @@ class Top:
             self._detect(best_beam, best_power, n_peak, events)
 
     def _loop_update(self, c_i, c_q):
-        """One track-loop step from a hit of the selected beam."""
+        """One track-loop step from a hit of the selected beam, started in the present cycle.
+
+        The steps reach the oscillator through advance(), and a due LOOP record is offered there
+        once freq holds the step's high half.
+        """
         error = sat16((c_q if c_i >= 0 else -c_q) >> 2)
         gain = self.fields["LOOP_GAIN"]
-        self.add_to_freq((error << FREQ_FRACTION_BITS) >> (gain & 0x1F))
-        self.rate = (self.rate + ((error << RATE_STEP_SHIFT) >> ((gain >> 8) & 0x1F))) & MASK24
+        freq_step = (error << FREQ_FRACTION_BITS) >> (gain & 0x1F)
+        rate_step = ((error << RATE_STEP_SHIFT) >> ((gain >> 8) & 0x1F)) & MASK24
+        report_beam = None
         divider = self.fields["REPORT_DIV"]
         if divider == 0:
             self.loop_updates = 0
-            return
-        self.loop_updates += 1
-        if self.loop_updates >= divider:
-            self.loop_updates = 0
-            self._offer("loop", loop_record(self.selected_beam, self.freq, self.rate))
+        else:
+            self.loop_updates += 1
+            if self.loop_updates >= divider:
+                self.loop_updates = 0
+                report_beam = self.selected_beam
+        self.loop_step = (self.cycle, freq_step, rate_step, report_beam)
 
     def _detect(self, beam, power, n_peak, events):
         """Detection event: beam select, DET record and capture arming, or DET_IGNORED."""
@@ -868,6 +940,8 @@ class Top:
             events.append(("ignored", beam, power, n_peak))
             return
         events.append(("detect", beam, power, n_peak))
+        if self.hold_active and beam != self.selected_beam:
+            self._start_hold(beam)
         self.selected_beam = beam
         events.append(("bsel", beam))
         self._offer("det", det_record(beam, power, n_peak))

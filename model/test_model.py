@@ -478,6 +478,64 @@ class TopModel(unittest.TestCase):
         self.assertEqual(len(ref), 1)
         self.assertLess(abs(model.nco_to_hz(ref[0]["f_est"]) - OFFSET_HZ), 4000)
 
+    def test_sample_that_meets_a_restart_is_the_first_of_the_run(self):
+        # A LAG write falls between two samples one cycle apart. The second is the first of
+        # the new run in the partitions and the capture alike, and the armed start is
+        # reached counting from it.
+        restart_at = FIRST + 127 + 150
+        extra = []
+
+        def restart_with_sample(top, n, lane):
+            if n == restart_at and lane == 2:
+                self.assertEqual(top.capture_state, "armed")
+                top.write(REG["LAG"], LAG)
+                extra.append(model.pack_iq(300, -200))
+                top.push_samples(2, [extra[0]] * 4, cycles=1)
+
+        top = configured_top(self.codes, model.CTRL_SEARCH_EN | model.CTRL_CAPTURE_EN)
+        start = FIRST + FRAME
+        _, sent = run_frames(top, self.codes, restart_at + start + 130, [1200], seed=4, hook=restart_with_sample)
+        self.assertEqual(top.read(REG["OVERRUN"]), 0)
+        self.assertEqual(top.sample_count, top.partitions[0].count)
+        self.assertEqual(top.capture_start, start)
+        self.assertEqual(top.capture_state, "idle")
+        run = [[word] * 4 for word in extra] + sent[2][restart_at:]
+        for subarray in range(4):
+            self.assertEqual([top.captured[subarray][index] for index in range(128)],
+                             [run[start + index][subarray] for index in range(128)])
+
+    def test_spurious_samples_inside_the_window_are_skipped(self):
+        # One spurious sample of the armed beam and one of another beam inside the window:
+        # both are dropped, and the window holds the 128 accepted samples of the preamble.
+        def spurious(top, n, lane):
+            if lane == 3 and n in (FIRST + FRAME + 50, FIRST + FRAME + 90):
+                self.assertEqual(top.capture_state, "capturing")
+                beam = 2 if n == FIRST + FRAME + 50 else 1
+                self.assertEqual(top.push_samples(beam, [model.pack_iq(900, 900)] * 4, cycles=3), [])
+
+        top = configured_top(self.codes, model.CTRL_SEARCH_EN | model.CTRL_CAPTURE_EN)
+        log, sent = run_frames(top, self.codes, FIRST + FRAME + 300, [400, 1200], seed=2, hook=spurious)
+        self.assertEqual(top.read(REG["OVERRUN"]), 8)
+        self.assertEqual(top.sample_count, top.partitions[0].count)
+        start = FIRST + FRAME
+        for subarray in range(4):
+            self.assertEqual([top.captured[subarray][index] for index in range(128)],
+                             [sent[2][start + index][subarray] for index in range(128)])
+        ref = [r for r in records(log) if r["type"] == model.RECORD_REF]
+        self.assertEqual(len(ref), 1)
+        self.assertLess(abs(model.nco_to_hz(ref[0]["f_est"]) - OFFSET_HZ), 4000)
+
+    def test_samples_during_a_memory_test_are_not_counted(self):
+        top = model.Top()
+        top.push_samples(1, [0] * 4, cycles=16)
+        top.mbist_start()
+        for _ in range(3):
+            top.push_samples(1, [0] * 4, cycles=2)
+        top.mbist_end()
+        self.assertEqual((top.read(REG["OVERRUN"]), top.sample_count), (0, [0] * 4))
+        top.push_samples(1, [0] * 4, cycles=1)
+        self.assertEqual((top.sample_count, top.partitions[0].count), ([0, 1, 0, 0], [0, 1, 0, 0]))
+
     def test_second_frame_arms_the_next_capture(self):
         self.assertEqual(kinds(self.log, "detect")[1][2][3], FIRST + FRAME + 127)
         self.assertEqual(self.top.read(REG["STATUS"]) & 0x1F, 0x6)
@@ -543,36 +601,43 @@ class TopModel(unittest.TestCase):
         top = configured_top(self.codes, model.CTRL_SEARCH_EN | model.CTRL_CAPTURE_EN | model.CTRL_LOOP_EN,
                              refine_delay=1)
         top.write(REG["REPORT_DIV"], 1)
-        state = {"before": 0, "refine": None, "expected": [], "loads": 0, "held": 0, "hold_end": 0}
+        state = {"before": 0, "refine": None, "expected": [], "loads": 0, "held": 0}
 
-        # The hook runs before each push, so it judges the previous push against the
-        # oscillator state saved before that push, plus the rate of the ticks ahead of it.
-        # {freq, fraction} is followed as one 48-bit number.
+        # The hook runs before each push and judges the push before it against the state saved
+        # then. A step taken in a push starts in that push's cycle, so at the hook it still waits
+        # in the model; the ticks of the next four cycles add the rate before the step when the
+        # step waits for a tick, and after it otherwise. {freq, fraction} is followed as one
+        # 48-bit number.
         def follow(top, n=None, lane=None):
             base = state["before"]
             if top.last_refine is not state["refine"]:
                 state["refine"] = top.last_refine
                 base = top.last_refine[0] << 24
                 state["loads"] += 1
-                state["hold_end"] = top.cycle + 4096
                 self.assertEqual((top.read(REG["NCO_FREQ"]), top.freq_fraction, top.read(REG["NCO_RATE"])),
                                  (top.last_refine[0] & model.MASK24, 0, 0))
+                self.assertEqual(top.hold_end, (top.sample_count[2] + LAG + 127) & 0xFFFF)
             combined = top.last_combined
             if combined and combined[4] and combined[0] == top.selected_beam:
-                if top.cycle < state["hold_end"]:
+                index = (top.corr_count[combined[0]] - 1 + LAG + 127) & 0xFFFF
+                if top.hold_active and model.to_signed(index - top.hold_end, 16) < 0:
                     state["held"] += 1
+                    self.assertIsNone(top.loop_step)
                 else:
                     c_i, c_q = combined[1], combined[2]
                     error = max(-32768, min(32767, (c_q if c_i >= 0 else -c_q) // 4))
                     base += (error << 24) >> 8
                     state["expected"].append(model.to_signed(base >> 24, 24))
-            self.assertEqual((top.freq << 24) | top.freq_fraction, base & (2 ** 48 - 1))
-            ticks = (top.cycle + 4) // 256 - top.cycle // 256
-            state["before"] = model.to_signed((top.freq << 24) | top.freq_fraction, 48) \
-                + ticks * model.to_signed(top.rate, 24)
+            waiting = top.loop_step
+            value = model.to_signed((top.freq << 24) | top.freq_fraction, 48) + (waiting[1] if waiting else 0)
+            self.assertEqual(value & (2 ** 48 - 1), base & (2 ** 48 - 1))
+            for cycle in range(top.cycle, top.cycle + 4):
+                if cycle % 256 == 255:
+                    stepped = waiting is not None and cycle != top.cycle
+                    value += model.to_signed(top.rate + (waiting[2] if stepped else 0), 24)
+            state["before"] = value
 
         log, _ = run_frames(top, self.codes, FIRST + 2 * FRAME + 160, [400, 1200, 1200], seed=2, hook=follow)
-        follow(top)
         self.assertEqual(state["loads"], 2)
         loops = [r["freq"] for r in records(log) if r["type"] == model.RECORD_LOOP]
         self.assertGreater(len(loops), 2)
@@ -651,14 +716,17 @@ class TopModel(unittest.TestCase):
         top.floor = [1] * 4
         top.selected_beam = 1
         top._combine([(1, -4000, 1000, False)] * 4, [])
+        top.advance(2)
         error = -(4 * 1000) >> 2
         self.assertEqual(top.read(REG["NCO_FREQ"]), (error >> 3) & model.MASK24)
         self.assertEqual(top.freq_fraction, 0)
         self.assertEqual(top.read(REG["NCO_RATE"]), (error << 8 >> 10) & model.MASK24)
         self.assertEqual(top.held["loop"], None)
         top._combine([(0, -4000, 1000, False)] * 4, [])
+        top.advance(2)
         self.assertEqual(top.read(REG["NCO_FREQ"]), (error >> 3) & model.MASK24)
         top._combine([(1, 4000, 40000, False)] * 4, [])
+        top.advance(2)
         self.assertEqual(top.freq, ((error >> 3) + (32767 >> 3)) & model.MASK24)
         self.assertEqual(top.freq_fraction, 7 << 21)
         self.assertEqual(model.decode_record(top.held["loop"])["freq"], (error >> 3) + (32767 >> 3))
@@ -667,6 +735,7 @@ class TopModel(unittest.TestCase):
         # the fraction kept from the last step carries into the integer part
         before = top.freq
         top._combine([(1, 0, 1000, False)] + [(1, 0, 0, False)] * 3, [])
+        top.advance(2)
         self.assertEqual(top.freq, (before + 32) & model.MASK24)
         self.assertEqual(top.freq_fraction, 1 << 21)
 
@@ -677,10 +746,40 @@ class TopModel(unittest.TestCase):
         top.seeds = [16] * 4
         top.floor = [1] * 4
         top._combine([(0, 4000, 4, False)] + [(0, 0, 0, False)] * 3, [])
+        top.advance(2)
         self.assertEqual(model.to_signed(top.rate, 24), 1)
         self.assertAlmostEqual(model.rate_to_hz_per_s(top.rate), 0.27200, places=5)
         top._combine([(0, -4000, 4, False)] + [(0, 0, 0, False)] * 3, [])
+        top.advance(2)
         self.assertEqual(top.rate, 0)
+
+    def test_shifts_round_down_and_the_rate_wraps(self):
+        # Above KR 8 the shift drops bits toward minus infinity: a negative e still takes
+        # one LSB off at KR 12 and KR 31, and a positive one adds nothing.
+        for kr in (12, 31):
+            top = model.Top()
+            top.write(REG["CTRL"], model.CTRL_LOOP_EN)
+            top.write(REG["LOOP_GAIN"], (kr << 8) | 31)
+            top.seeds = [16] * 4
+            top.floor = [1] * 4
+            top._combine([(0, 4000, 40, False)] + [(0, 0, 0, False)] * 3, [])
+            top.advance(2)
+            self.assertEqual(top.rate, 0)
+            top._combine([(0, 4000, -40, False)] + [(0, 0, 0, False)] * 3, [])
+            top.advance(2)
+            self.assertEqual(model.to_signed(top.rate, 24), -1)
+
+        # three full-scale steps at KR 1 take the rate past +2^23 to a negative value
+        top = model.Top()
+        top.write(REG["CTRL"], model.CTRL_LOOP_EN)
+        top.seeds = [16] * 4
+        top.floor = [1] * 4
+        rates = []
+        for _ in range(3):
+            top._combine([(0, 100000, 100000, False)] * 4, [])
+            top.advance(4)
+            rates.append(model.to_signed(top.rate, 24))
+        self.assertEqual(rates, [32767 << 7, 2 * (32767 << 7), 3 * (32767 << 7) - 2 ** 24])
 
     def test_rate_ramps_the_frequency(self):
         # NCO_RATE = -2640 is -718 Hz/s: over 4,000 ticks of 256 cycles the frequency falls by
@@ -689,39 +788,184 @@ class TopModel(unittest.TestCase):
         top.write(REG["NCO_FREQ"], model.hz_to_nco(20e3))
         top.write(REG["NCO_RATE"], -2640 & model.MASK24)
         start = frequency_hz(top)
-        top.advance(4000 * 256)
+        top.advance(4000 * 256 + 1)
         self.assertAlmostEqual(frequency_hz(top) - start, -2640 * 0.2720046 * 4000 * 256 / 140e6, places=4)
         self.assertAlmostEqual(frequency_hz(top) - start, -5.25, places=2)
         self.assertEqual(top.read(REG["NCO_RATE"]), -2640 & model.MASK24)
 
-    def test_phase_follows_the_frequency_fraction(self):
+    def test_rate_of_two_to_the_twenty_steps_freq_every_4096_cycles(self):
+        # 16 ticks of 2^20 fill the fraction, and freq takes the carry one cycle after the
+        # 16th tick (cycle 4095), so it reads k from cycle 4096k + 1 on.
+        top = model.Top()
+        top.write(REG["NCO_RATE"], 1 << 20)
+        seen = []
+        for k in range(1, 9):
+            top.advance(4096 * k - top.cycle)
+            seen.append(top.read(REG["NCO_FREQ"]))
+            top.advance(1)
+            seen.append(top.read(REG["NCO_FREQ"]))
+        self.assertEqual(seen, [value for k in range(1, 9) for value in (k - 1, k)])
+
+        # A negative rate takes the sign at every tick and gives it back with the carry, so
+        # freq falls by one at the first tick (read from cycle 257) and then every 4,096 cycles.
+        top = model.Top()
+        top.write(REG["NCO_RATE"], -(1 << 20) & model.MASK24)
+        seen = []
+        for k in range(8):
+            top.advance(4096 * k + 256 - top.cycle)
+            seen.append(model.to_signed(top.read(REG["NCO_FREQ"]), 24))
+            top.advance(1)
+            seen.append(model.to_signed(top.read(REG["NCO_FREQ"]), 24))
+        self.assertEqual(seen, [value for k in range(8) for value in (-k, -k - 1)])
+
+    def test_tick_carries_into_freq_one_cycle_later(self):
+        top = model.Top()
+        top.write(REG["NCO_FREQ"], 5)
+        top.write(REG["NCO_RATE"], 7)
+        top.freq_fraction = model.MASK24 - 2
+        top.advance(255)
+        self.assertEqual((top.freq, top.freq_fraction), (5, model.MASK24 - 2))
+        top.advance(1)                      # the tick, cycle 255
+        self.assertEqual((top.freq, top.freq_fraction), (5, 4))
+        top.advance(1)                      # the carry
+        self.assertEqual((top.freq, top.freq_fraction), (6, 4))
+
+        # a negative rate adds its sign with the carry, here a borrow
+        top.write(REG["NCO_RATE"], -7 & model.MASK24)
+        top.advance(511 - top.cycle + 1)
+        self.assertEqual((top.freq, top.freq_fraction), (6, model.MASK24 - 2))
+        top.advance(1)
+        self.assertEqual((top.freq, top.freq_fraction), (5, model.MASK24 - 2))
+
+    def test_rate_write_in_a_tick_cycle_leaves_the_old_rate_added(self):
+        # A write acts in the cycle before the model's present one, here the tick.
+        top = model.Top()
+        top.write(REG["NCO_RATE"], 3)
+        top.advance(256)
+        top.write(REG["NCO_RATE"], 100)
+        top.advance(1)
+        self.assertEqual((top.freq_fraction, top.rate), (3, 100))
+
+    def test_loop_step_borrows_from_freq_and_waits_for_the_tick(self):
+        top = model.Top()
+        top.write(REG["CTRL"], model.CTRL_LOOP_EN)
+        top.write(REG["LOOP_GAIN"], 0x1F0C)
+        top.write(REG["NCO_FREQ"], 10)
+        top.hold_active = False
+        top.seeds = [16] * 4
+        top.floor = [1] * 4
+        top.advance(100)
+        top._combine([(0, 16, -16, False)] + [(0, 0, 0, False)] * 3, [])   # e = -4
+        top.advance(1)
+        self.assertEqual((top.freq, top.freq_fraction), (10, (-4 << 12) & model.MASK24))
+        top.advance(1)
+        self.assertEqual((top.freq, top.freq_fraction), (9, (-4 << 12) & model.MASK24))
+
+        # a step due in the tick cycle starts one cycle later, after the tick's fraction add
+        top.write(REG["NCO_RATE"], 1 << 23 | 1)
+        top.advance(255 - top.cycle)
+        fraction = top.freq_fraction
+        top._combine([(0, 16, -16, False)] + [(0, 0, 0, False)] * 3, [])
+        top.advance(1)                      # tick: rate into the fraction
+        rate_sum = fraction + ((1 << 23) | 1)
+        self.assertEqual((top.freq, top.freq_fraction), (9, rate_sum & model.MASK24))
+        top.advance(1)                      # tick's carry and sign, the step's low half
+        step_sum = (rate_sum & model.MASK24) + ((-4 << 12) & model.MASK24)
+        self.assertEqual((top.freq, top.freq_fraction),
+                         ((9 + model.MASK24 + (rate_sum >> 24)) & model.MASK24, step_sum & model.MASK24))
+        top.advance(1)                      # the step's high half and carry
+        self.assertEqual(top.freq, (9 + model.MASK24 + (rate_sum >> 24) + model.MASK24 + (step_sum >> 24))
+                         & model.MASK24)
+
+    def test_phase_carry_enters_one_cycle_later(self):
         top = model.Top()
         top.write(REG["NCO_FREQ"], 3)
         top.freq_fraction = 0x80FFFF
-        top.advance(1000)
-        self.assertEqual(top.phase, 1000 * (3 * 256 + 0x80))
+        for cycles in range(1, 9):
+            top.advance(1)
+            exact = cycles * (3 * 256 + 0x80)
+            self.assertEqual(top.phase, exact - (256 if cycles % 2 == 0 else 0))
+        top.advance(992)
+        self.assertEqual(top.phase, 1000 * (3 * 256 + 0x80) - 256)
         top.write(REG["NCO_FREQ"], 3)
         self.assertEqual(top.freq_fraction, 0)
 
-    def test_loop_waits_after_a_frequency_write(self):
+    def emulated_top(self, count):
+        """Top with beam 0 warm at count accepted samples, for hits driven through _combine."""
         top = model.Top()
         top.write(REG["CTRL"], model.CTRL_LOOP_EN)
         top.seeds = [16] * 4
         top.floor = [1] * 4
-        top.advance(100)
+        top.sample_count = [count] * 4
+        top.corr_count = [count - LAG - 127] * 4
+        return top
+
+    def emulated_sample(self, top, beam, cycles):
+        """One accepted sample of a beam whose correlation hits with e = 1000."""
+        top.advance(cycles)
+        top.sample_count[beam] += 1
+        top._update_hold_lapse()
+        top._combine([(beam, 4000, 4000, False)] + [(beam, 0, 0, False)] * 3, [])
+        top.advance(2)
+
+    def test_loop_holds_by_samples_after_a_frequency_write(self):
+        # At 32 cycles per sample the 143 samples of the hold take 4,576 cycles, and the hit
+        # of the last held sample comes after 4,096.
+        top = self.emulated_top(1000)
         top.write(REG["NCO_FREQ"], 1000)
-        top.advance(4095)
-        top._combine([(0, 4000, 4000, False)] + [(0, 0, 0, False)] * 3, [])
-        self.assertEqual((top.freq, top.freq_fraction, top.rate), (1000, 0, 0))
-        top.advance(1)
-        top._combine([(0, 4000, 4000, False)] + [(0, 0, 0, False)] * 3, [])
+        written = top.cycle
+        self.assertEqual(top.hold_end, 1000 + LAG + 127)
+        for _ in range(LAG + 127):
+            self.emulated_sample(top, 0, 32)
+            self.assertEqual((top.freq, top.freq_fraction, top.rate), (1000, 0, 0))
+        self.assertGreater(top.cycle - written, 4096)
+        self.emulated_sample(top, 0, 32)
         self.assertEqual(top.freq, 1003)
         self.assertEqual(model.to_signed(top.rate, 24), 1000 << 8 >> 1)
 
         # a rate write moves no frequency, so the loop goes on at once
         top.write(REG["NCO_RATE"], 5)
-        top._combine([(0, 4000, 4000, False)] + [(0, 0, 0, False)] * 3, [])
+        self.emulated_sample(top, 0, 32)
         self.assertEqual(model.to_signed(top.rate, 24), 5 + (1000 << 8 >> 1))
+
+    def test_second_write_and_a_new_beam_restart_the_hold(self):
+        top = self.emulated_top(500)
+        top.write(REG["NCO_FREQ"], 7)
+        for _ in range(100):
+            self.emulated_sample(top, 0, 16)
+        top.write(REG["NCO_FREQ"], 7)
+        self.assertEqual(top.hold_end, 600 + LAG + 127)
+        for _ in range(LAG + 127):
+            self.emulated_sample(top, 0, 16)
+        self.assertEqual(top.freq, 7)
+
+        # a detection that selects another beam moves the hold to that beam's count
+        top.write(REG["NCO_FREQ"], 7)
+        for _ in range(10):
+            self.emulated_sample(top, 1, 16)
+        top._detect(1, 100, 0, [])
+        self.assertEqual((top.selected_beam, top.hold_end), (1, 510 + LAG + 127))
+        for _ in range(LAG + 127):
+            self.emulated_sample(top, 1, 16)
+        self.assertEqual(top.freq, 7)
+        self.emulated_sample(top, 1, 16)
+        self.assertEqual(top.freq, 10)
+
+        # a restart ends the hold
+        top.write(REG["NCO_FREQ"], 7)
+        self.assertTrue(top.hold_active)
+        top.write(REG["SHIFT"], 8)
+        self.assertFalse(top.hold_active)
+
+    def test_hold_lapses_before_the_index_compare_can_wrap(self):
+        top = self.emulated_top(1000)
+        top.write(REG["NCO_FREQ"], 7)
+        top.sample_count[0] = (1000 + LAG + 127 + model.HOLD_RELEASE - 1) & 0xFFFF
+        top._update_hold_lapse()
+        self.assertTrue(top.hold_active)
+        top.sample_count[0] += 1
+        top._update_hold_lapse()
+        self.assertFalse(top.hold_active)
 
     def test_stream_holding_rules(self):
         top = model.Top(stream_slots=0)
@@ -790,7 +1034,8 @@ def bench_noise(rng, shift):
     return model.to_signed(rng.getrandbits(12), 12) >> shift
 
 
-def track_ramp(seed, ramp_hz_per_s=RAMP_HZ_PER_S, settle=TRACK_SETTLE, window=TRACK_WINDOW):
+def track_ramp(seed, ramp_hz_per_s=RAMP_HZ_PER_S, settle=TRACK_SETTLE, window=TRACK_WINDOW, lag=TRACK_LAG,
+               loop_gain=None):
     """The preamble repeated back to back on beam 2 at a Doppler ramp, from detection to the end of
     the window; returns the window's LOOP records as (cycle, freq error in NCO units, rate in Hz/s).
 
@@ -799,13 +1044,15 @@ def track_ramp(seed, ramp_hz_per_s=RAMP_HZ_PER_S, settle=TRACK_SETTLE, window=TR
     """
     codes = model.preamble_codes(7)
     top = model.Top()
-    top.write(REG["LAG"], TRACK_LAG)
+    top.write(REG["LAG"], lag)
     top.write(REG["SHIFT"], 18)
     top.write(REG["THRESHOLD"], 0xFF)
-    for index, word in enumerate(model.pack_codes(model.periodic_coeff_codes_for(codes, TRACK_LAG))):
+    for index, word in enumerate(model.pack_codes(model.periodic_coeff_codes_for(codes, lag))):
         top.write(REG["COEFF0"] + index, word)
     for index, word in enumerate(model.pre_words(codes)):
         top.write(REG["PRE0"] + index, word)
+    if loop_gain is not None:
+        top.write(REG["LOOP_GAIN"], loop_gain)
     top.write(REG["CAP_DELAY"], 6 * 128 - 127)
     top.write(REG["REPORT_DIV"], 8)
     top.write(REG["CTRL"], model.CTRL_SEARCH_EN | model.CTRL_CAPTURE_EN | model.CTRL_LOOP_EN)
@@ -888,6 +1135,11 @@ class DopplerRateTracking(unittest.TestCase):
         doppler = scale * (range_at(low + step) - range_at(low - step)) / (2 * step)
         self.assertAlmostEqual(doppler, 33.3e3, delta=50)
         self.assertAlmostEqual(2 * low, 127, delta=1)
+        low, high = 0.0, 600.0
+        while high - low > 1e-4:
+            low, high = (low, (low + high) / 2) if elevation_at((low + high) / 2) < 0 else ((low + high) / 2, high)
+        horizon = scale * (range_at(low + step) - range_at(low - step)) / (2 * step)
+        self.assertAlmostEqual(horizon, 47.1e3, delta=50)
 
     def test_discriminator_gain(self):
         # Kd = (|C|/4) 2 pi L / 8.75 MHz = 19,970 x 4.596e-5 = 0.92 e per Hz
@@ -909,6 +1161,15 @@ class DopplerRateTracking(unittest.TestCase):
         self.assertLess(abs(sum(rates) / len(rates) - RAMP_HZ_PER_S), RATE_TOLERANCE)
         self.assertLessEqual(max(abs(error) for _, error, _ in window), FREQ_TOLERANCE)
         self.assertGreater(window[-1][0] - window[0][0], TRACK_WINDOW - 2 * 8 * 2048)
+        self.assertGreaterEqual(len(rates), 70)
+
+    def test_tracks_at_lag_16_with_the_gains_of_the_rule(self):
+        # A quarter of Kd at L = 16 takes KF and KR two lower each; KR stops at 0.
+        window = track_ramp(seed=3, lag=16, loop_gain=0x0006)
+        rates = [rate for _, _, rate in window]
+        self.assertGreaterEqual(len(rates), 70)
+        self.assertLess(abs(sum(rates) / len(rates) - RAMP_HZ_PER_S), RATE_TOLERANCE)
+        self.assertLessEqual(max(abs(error) for _, error, _ in window), FREQ_TOLERANCE)
 
 
 if __name__ == "__main__":
