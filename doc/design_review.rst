@@ -215,8 +215,10 @@ Serious
        share an adder and a step waits at most one cycle.
      - Model tests test_tick_carries_into_freq_one_cycle_later,
        test_loop_step_borrows_from_freq_and_waits_for_the_tick,
-       test_phase_carry_enters_one_cycle_later and the units test of m10. The RTL and the
-       top's synthesis are recorded with the RTL change.
+       test_phase_carry_enters_one_cycle_later and the units test of m10. ``nco`` follows
+       the same rules. Every top bench run passes on it, and the top's synthesis meets
+       140 MHz by the estimate with 0.16 ns left (0.15 ns before), its worst path in the
+       combiner. No ``nco`` path is among the 20 worst of the unplaced netlist.
    * - S9
      - Tracking loop says that each halving of Kd/T needs KF and KR one higher for the same
        wn and z. From wn^2 = Kd b/T and 2 z wn = Kd a/T both must go one lower. At half
@@ -294,8 +296,9 @@ Serious
      - Model tests test_loop_holds_by_samples_after_a_frequency_write (32 cycles per
        sample, the last held hit 4,576 cycles after the write),
        test_second_write_and_a_new_beam_restart_the_hold and
-       test_hold_lapses_before_the_index_compare_can_wrap. The top bench case is not yet
-       written.
+       test_hold_lapses_before_the_index_compare_can_wrap. ``track_loop`` holds by the
+       hit's index against the capture's counts, and the top bench ``doppler`` passes on
+       it. The top bench case with hits at the end of the hold is not yet written.
    * - S12
      - Capture timing makes the capture apply the partitions' admission rule, which
        Overrun gives only as fewer than K cycles after the previous accepted sample. The
@@ -320,8 +323,10 @@ Serious
        memory test.
      - Model tests test_sample_that_meets_a_restart_is_the_first_of_the_run,
        test_spurious_samples_inside_the_window_are_skipped and
-       test_samples_during_a_memory_test_are_not_counted. The top bench cases are not yet
-       written.
+       test_samples_during_a_memory_test_are_not_counted. ``capture`` applies the rule
+       with K from the partitions' N_LANES, and the top bench ``overrun`` passes on it.
+       The top bench cases of a sample on a restart and of drops inside the window are
+       not yet written.
 
 Minor
 =====
@@ -464,5 +469,6 @@ Minor
        hold only with the phasor still, as the loop case arranges.
      - Note. State that a tick in the cycle of an NCO_RATE write adds the old rate.
        Stated in Oscillator and in the interface's table of requests that meet.
-     - Model test test_rate_write_in_a_tick_cycle_leaves_the_old_rate_added. The RTL
-       runs are recorded with the RTL change.
+     - Model test test_rate_write_in_a_tick_cycle_leaves_the_old_rate_added. On the new
+       RTL the top bench runs ``capture`` (with the exact loop case) and ``doppler``
+       pass.

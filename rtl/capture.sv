@@ -1,5 +1,7 @@
 // Captures 128 samples of the selected beam from each subarray into the two capture RAMs.
-module capture (
+module capture #(
+    parameter int N_LANES = 2
+) (
     input  logic             clk,
     input  logic             rst_n,
     input  logic             test_enable,
@@ -18,6 +20,7 @@ module capture (
     output logic             capturing,
     output logic             complete,          // pulse after the last write
     output logic [1:0]       beam,
+    output logic [3:0][15:0] sample_count,      // accepted samples per beam
     output logic             ram_men,           // both RAMs
     output logic             ram_wen,
     output logic             ram_ren,
@@ -25,23 +28,45 @@ module capture (
     output logic [1:0][31:0] ram_din
 );
 
-    // RAW SAMPLE INDEX
-    // Counted per beam with the same restarts as the partitions. No sample
-    // reaches the partitions in the cycle of a configuration write or during
-    // a memory test, so every restart falls between two samples.
-    logic [3:0][15:0] sample_count;
-    logic [15:0]      index_now;
-    logic             arm_beam_sample;
+    // ADMISSION AND SAMPLE INDEX
+    // The partitions' rule at partition 0's ports: a sample is accepted at
+    // least K cycles after the previous one, or as index 0 of a new run when
+    // it meets the restart. Samples during a memory test count nowhere.
+    localparam int LANES = (N_LANES == 3) ? 2 : N_LANES;
+    localparam int SLOTS = 8 / LANES;
 
-    assign index_now = sample_count[sample_beam];
+    logic [2:0]  spacing;
+    logic        accept;
+    logic [15:0] index_now;
+    logic        arm_beam_sample;
+
+    assign accept = sample_valid && !test_active && (restart || spacing == 3'd0);
+    assign index_now = restart ? 16'd0 : sample_count[sample_beam];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            spacing <= 3'd0;
+        end else if (accept) begin
+            spacing <= 3'(SLOTS - 1);
+        end else if (restart || test_active) begin
+            spacing <= 3'd0;
+        end else if (spacing != 3'd0) begin
+            spacing <= spacing - 3'd1;
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sample_count <= '0;
-        end else if (restart || test_active) begin
+        end else if (test_active) begin
             sample_count <= '0;
-        end else if (sample_valid) begin
-            sample_count[sample_beam] <= index_now + 16'd1;
+        end else begin
+            if (restart) begin
+                sample_count <= '0;
+            end
+            if (accept) begin
+                sample_count[sample_beam] <= index_now + 16'd1;
+            end
         end
     end
 
@@ -51,7 +76,7 @@ module capture (
     logic        first_write;
     logic        second_write;
 
-    assign arm_beam_sample = sample_valid && (sample_beam == beam);
+    assign arm_beam_sample = accept && (sample_beam == beam);
     assign first_write = arm_beam_sample && (capturing || (armed && index_now == start_index));
 
     always_ff @(posedge clk or negedge rst_n) begin

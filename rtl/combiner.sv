@@ -20,6 +20,7 @@ module combiner (
     output logic [3:0]       overrun_pulses,
     output logic             hit_valid,
     output logic [1:0]       hit_beam,
+    output logic [15:0]      hit_index,
     output logic             hit_i_negative,
     output logic [17:0]      hit_q,
     output logic             det_accept,
@@ -315,6 +316,7 @@ module combiner (
 
     assign hit_valid = found_valid && found_hit;
     assign hit_beam = found_beam;
+    assign hit_index = found_index;
     assign hit_i_negative = found_i_negative;
     assign hit_q = found_c_q;
 

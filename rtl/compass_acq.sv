@@ -40,6 +40,8 @@ module compass_acq (
     output logic [29:0] tp_scan_out
 );
 
+    localparam int PART_LANES = 2;                // N_LANES of the hardened partition
+
     // CLK RESET
     logic reset_n;
 
@@ -95,7 +97,7 @@ module compass_acq (
     logic             loop_load;
     logic [23:0]      f_est;
     logic             step_valid;
-    logic [23:0]      freq_step;
+    logic [47:0]      freq_step;
     logic [23:0]      rate_step;
     logic             tick_ahead;
     logic [23:0]      nco_freq;
@@ -349,6 +351,7 @@ module compass_acq (
     // DETECTION
     logic        hit_valid;
     logic [1:0]  hit_beam;
+    logic [15:0] hit_index;
     logic        hit_i_negative;
     logic [17:0] hit_q;
     logic [31:0] det_power;
@@ -376,6 +379,7 @@ module compass_acq (
         .overrun_pulses (overrun_pulses),
         .hit_valid      (hit_valid),
         .hit_beam       (hit_beam),
+        .hit_index      (hit_index),
         .hit_i_negative (hit_i_negative),
         .hit_q          (hit_q),
         .det_accept     (det_accept),
@@ -401,8 +405,13 @@ module compass_acq (
     logic             ref_valid;
     logic [1:0]       ref_beam;
     logic [15:0]      ref_sum;
+    logic [3:0][15:0] sample_count;
 
-    capture u_capture (
+    // The capture applies the partitions' admission rule, so it takes the
+    // lane count that the partitions are hardened with.
+    capture #(
+        .N_LANES (PART_LANES)
+    ) u_capture (
         .clk          (clk),
         .rst_n        (reset_n),
         .test_enable  (tp_scan_en),
@@ -421,6 +430,7 @@ module compass_acq (
         .capturing    (capturing),
         .complete     (capture_complete),
         .beam         (capture_beam),
+        .sample_count (sample_count),
         .ram_men      (ram_men),
         .ram_wen      (ram_wen),
         .ram_ren      (ram_ren),
@@ -499,9 +509,16 @@ module compass_acq (
         .loop_enable    (loop_enable),
         .hit_valid      (hit_valid),
         .hit_beam       (hit_beam),
+        .hit_index      (hit_index),
         .hit_i_negative (hit_i_negative),
         .hit_q          (hit_q),
         .selected_beam  (selected_beam),
+        .select_valid   (det_accept),
+        .select_beam    (det_beam),
+        .sample_count   (sample_count),
+        .lag            (lag),
+        .hold_start     (freq_write || loop_load),
+        .restart        (cfg_we || test_active),
         .kf             (kf),
         .kr             (kr),
         .report_div     (report_div),

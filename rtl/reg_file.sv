@@ -107,7 +107,7 @@ module reg_file (
             threshold <= 8'h40;
             alpha <= 4'd6;
             kf <= 5'd8;
-            kr <= 5'd14;
+            kr <= 5'd1;
             report_div <= 8'd16;
         end else if (write) begin
             case (access_addr)

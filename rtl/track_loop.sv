@@ -1,22 +1,63 @@
 // Frequency and rate steps of the tracking loop from hits of the selected beam.
 module track_loop (
-    input  logic        clk,
-    input  logic        rst_n,
-    input  logic        loop_enable,
-    input  logic        hit_valid,
-    input  logic [1:0]  hit_beam,
-    input  logic        hit_i_negative,
-    input  logic [17:0] hit_q,
-    input  logic [1:0]  selected_beam,
-    input  logic [4:0]  kf,
-    input  logic [4:0]  kr,
-    input  logic [7:0]  report_div,
-    input  logic        tick_ahead,
-    output logic        step_valid,
-    output logic [23:0] freq_step,
-    output logic [23:0] rate_step,
-    output logic        report
+    input  logic             clk,
+    input  logic             rst_n,
+    input  logic             loop_enable,
+    input  logic             hit_valid,
+    input  logic [1:0]       hit_beam,
+    input  logic [15:0]      hit_index,         // n of the hit's correlation
+    input  logic             hit_i_negative,
+    input  logic [17:0]      hit_q,
+    input  logic [1:0]       selected_beam,
+    input  logic             select_valid,      // a detection selects select_beam
+    input  logic [1:0]       select_beam,
+    input  logic [3:0][15:0] sample_count,      // the capture's accepted samples per beam
+    input  logic [6:0]       lag,
+    input  logic             hold_start,        // NCO_FREQ write or refinement load
+    input  logic             restart,
+    input  logic [4:0]       kf,
+    input  logic [4:0]       kr,
+    input  logic [7:0]       report_div,
+    input  logic             tick_ahead,
+    output logic             step_valid,
+    output logic [47:0]      freq_step,
+    output logic [23:0]      rate_step,
+    output logic             report
 );
+
+    // HOLD
+    // Correlations whose window still holds samples derotated at the old
+    // frequency are held back by index. The hold lapses 2^14 samples past its
+    // end so that the 16-bit compare cannot wrap.
+    logic        hold_active;
+    logic [15:0] hold_end;
+    logic [1:0]  hold_beam;
+    logic        beam_change;
+    logic [15:0] hit_margin;
+    logic [15:0] count_margin;
+    logic        held;
+    logic        lapsed;
+
+    assign hold_beam = select_valid ? select_beam : selected_beam;
+    assign beam_change = select_valid && (select_beam != selected_beam);
+    assign hit_margin = hit_index - hold_end;
+    assign count_margin = sample_count[selected_beam] - hold_end;
+    assign held = hold_active && hit_margin[15];
+    assign lapsed = !count_margin[15] && count_margin[14];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            hold_active <= 1'b0;
+            hold_end <= 16'd0;
+        end else if (restart) begin
+            hold_active <= 1'b0;
+        end else if (hold_start || (hold_active && beam_change)) begin
+            hold_active <= 1'b1;
+            hold_end <= sample_count[hold_beam] + 16'(lag) + 16'd127;
+        end else if (lapsed) begin
+            hold_active <= 1'b0;
+        end
+    end
 
     // PHASE ERROR
     logic               take;
@@ -24,7 +65,7 @@ module track_loop (
     logic signed [18:0] quarter;
     logic signed [15:0] error;
 
-    assign take = loop_enable && hit_valid && (hit_beam == selected_beam);
+    assign take = loop_enable && hit_valid && (hit_beam == selected_beam) && !held;
     assign folded = hit_i_negative ? -19'(signed'(hit_q)) : 19'(signed'(hit_q));
     assign quarter = folded >>> 2;
 
@@ -39,16 +80,19 @@ module track_loop (
     end
 
     // STEPS
-    // An update never lands in a tick cycle of the oscillator, where the
-    // frequency adder is busy with the rate. It waits one cycle instead.
-    logic signed [15:0] freq_error;
-    logic signed [15:0] rate_error;
+    // A step never starts in a tick cycle of the oscillator, where the
+    // fraction adder is busy with the rate. It waits one cycle instead.
+    logic signed [47:0] freq_error;
+    logic signed [23:0] rate_error;
     logic               deferred;
 
-    always_ff @(posedge clk) begin
-        if (take) begin
-            freq_error <= error >>> kf;
-            rate_error <= error >>> kr;
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            freq_error <= 48'sd0;
+            rate_error <= 24'sd0;
+        end else if (take) begin
+            freq_error <= (48'(error) <<< 24) >>> kf;
+            rate_error <= (24'(error) <<< 8) >>> kr;
         end
     end
 
@@ -62,21 +106,26 @@ module track_loop (
         end
     end
 
-    assign freq_step = 24'(freq_error);
-    assign rate_step = 24'(rate_error);
+    assign freq_step = freq_error;
+    assign rate_step = rate_error;
 
     // LOOP REPORTS
+    // freq takes the step's high half in the cycle after step_valid, so the
+    // report comes a cycle after that.
     logic [7:0] update_count;
     logic       report_due;
+    logic       report_next;
 
     assign report_due = (report_div != 8'd0) && (update_count + 8'd1 >= report_div);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             update_count <= 8'd0;
+            report_next <= 1'b0;
             report <= 1'b0;
         end else begin
-            report <= step_valid && report_due;
+            report_next <= step_valid && report_due;
+            report <= report_next;
             if (report_div == 8'd0) begin
                 update_count <= 8'd0;
             end else if (step_valid) begin
