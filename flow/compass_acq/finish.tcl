@@ -1,4 +1,4 @@
-set stage_in 8_route
+set stage_in 8_eco
 source [file join [file dirname [info script]] load.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)

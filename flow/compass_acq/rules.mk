@@ -48,7 +48,8 @@ $(eval $(call top_stage,5_place,place,$(TOP_OUT)/4_scan.odb,$(TOP_FLOW)/routing.
 $(eval $(call top_stage,6_cts,cts,$(TOP_OUT)/5_place.odb,$(TOP_FLOW)/routing.tcl $(PNR_HOOKS)/cts.tcl,))
 $(eval $(call top_stage,7_grt,grt,$(TOP_OUT)/6_cts.odb,$(TOP_FLOW)/routing.tcl,))
 $(eval $(call top_stage,8_route,route,$(TOP_OUT)/7_grt.odb,,))
-$(eval $(call top_stage,9_final,finish,$(TOP_OUT)/8_route.odb,$(PNR_HOOKS)/finish.tcl,))
+$(eval $(call top_stage,8_eco,eco,$(TOP_OUT)/8_route.odb,flow/common/signoff_parasitics.tcl,))
+$(eval $(call top_stage,9_final,finish,$(TOP_OUT)/8_eco.odb,$(PNR_HOOKS)/finish.tcl,))
 
 # GDS
 # The final DEF with the drawn cells, the capture RAMs and the partition's routed

@@ -1,0 +1,84 @@
+set stage_in 8_route
+source [file join [file dirname [info script]] load.tcl]
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_routing_layers -signal Metal1-TopMetal1 -clock Metal2-TopMetal1
+set block [ord::get_db_block]
+source flow/common/signoff_parasitics.tcl
+
+# SLEW AND LOAD ON THE ROUTED WIRES
+# The repair before routing sees estimated wires. A routed net can detour far
+# from its estimate (one 166 um net came out 1,486 um long, with a 3.2 ns slew
+# at sign-off's slow corner), and a long hop driven by a flop can pass its load
+# limit only at sign-off's slow capacitance. Each net over a slew or capacitance
+# limit at either corner gets a strong buffer beside its driver, so that the
+# buffer drives the routed wire.
+proc drive_faults {report} {
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set nets {}
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {[llength $pin]} {
+        lappend nets [get_full_name [get_nets -of_objects $pin]]
+      }
+    }
+  }
+  close $file
+  return [lsort -unique $nets]
+}
+
+read_signoff_parasitics $out/eco_parasitics {slow fast}
+set nets [drive_faults $out/reports/eco_drv_before.rpt]
+puts "ECO nets over a slew or load limit: [llength $nets] ($nets)"
+
+# A round that finds no fault leaves the layout as it is.
+if {[llength $nets]} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+
+  global_route -start_incremental
+  set touched {}
+  foreach name $nets {
+    set net [get_nets $name]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -buffer_name drive -net_name drive]
+    set buffer_inst [$block findInst [get_full_name $buffer]]
+    set driver_inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    $buffer_inst setLocation {*}[$driver_inst getLocation]
+    lappend touched $name [get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]]
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $out/reports/eco_drc.rpt -or_seed 1 \
+    -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 -verbose 1
+  set antennas [check_antennas -report_file $out/reports/eco_antenna.rpt]
+  puts "ECO antenna violations $antennas"
+}
+
+save_stage 8_eco
+
+# REPORTS
+# Extraction comes after the database is written, since it drops the router's
+# patches.
+read_signoff_parasitics $out/eco_parasitics {slow fast}
+set left [drive_faults $out/reports/eco_drv_after.rpt]
+puts "ECO nets left over a limit: [llength $left]"
+puts "ECO wns_ns [format %.3f [worst_slack -max]] hold_ns [format %.3f [worst_slack -min]]"
