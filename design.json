@@ -61,7 +61,9 @@
       "+test=tap",
       "+test=shift",
       "+test=overrun",
-      "+test=doppler"
+      "+test=doppler",
+      "+test=admission",
+      "+test=oscillator"
     ]
   },
   "spec": "doc/specification.rst",

@@ -177,7 +177,8 @@ module compass_acq_tb;
   // FRONT-END DRIVER
   // Samples queue up here and leave one per four cycles on all four buses together. With the queue
   // empty and noise on, the driver makes its own samples, overlaid by a preamble on one beam.
-  logic [98:0] sample_queue[$];
+  logic [99:0] sample_queue[$];
+  longint      hold_until = 0;            // the queue's head waits for this cycle
   int          presented = 0;             // queued samples presented so far
   int          sample_gap = 4;
   int          slot_wait = 0;
@@ -258,14 +259,22 @@ module compass_acq_tb;
     logic [97:0] s;
     bit          send;
     send = 1'b0;
-    // A queued sample marked early (bit 98) leaves three cycles after the previous one.
-    if (slot_wait > 1 || (slot_wait == 1 && !(sample_queue.size() > 0 && sample_queue[0][98]))) begin
-      slot_wait <= slot_wait - 1;
-    end
-    else if (sample_queue.size() > 0) begin
+    // A queued sample marked early (bit 98) leaves three cycles after the previous one, and one
+    // marked next (bit 99) in the cycle after it.
+    if (sample_queue.size() > 0 && sample_queue[0][99] && longint'(cycle) >= hold_until) begin
       s = sample_queue.pop_front()[97:0];
       send = 1'b1;
       presented <= presented + 1;
+    end
+    else if (slot_wait > 1 || (slot_wait == 1 && !(sample_queue.size() > 0 && sample_queue[0][98]))) begin
+      slot_wait <= slot_wait - 1;
+    end
+    else if (sample_queue.size() > 0) begin
+      if (longint'(cycle) >= hold_until) begin
+        s = sample_queue.pop_front()[97:0];
+        send = 1'b1;
+        presented <= presented + 1;
+      end
     end
     else if (noise_on) begin
       int n;
@@ -585,6 +594,99 @@ module compass_acq_tb;
                      v, lo, hi));
   endtask
 
+  // TIMED REGISTER ACCESS
+  // With rp_clk locked to clk, an access raised on a falling rp_clk edge is performed a fixed number
+  // of cycles later, whatever the address. Accesses here are raised on a chosen edge, named by the
+  // clk cycle counted there, and the cycles from the raise to the acknowledge must not vary.
+  longint fall_origin = -1;                 // cycle of one falling rp_clk edge
+  int     port_latency[2] = '{-1, -1};      // raise to acknowledge, reads and writes
+
+  task automatic raise_on(input longint at);
+    forever begin
+      @(negedge rp_clk);
+      if (fall_origin < 0) fall_origin = longint'(cycle);
+      if (longint'(cycle) >= at) break;
+    end
+    if (longint'(cycle) != at) fail($sformatf("no falling rp_clk edge in cycle %0d (next in %0d)", at, cycle));
+  endtask
+
+  function automatic longint next_fall(input longint from);
+    return fall_origin + 7 * ((from - fall_origin + 6) / 7);
+  endfunction
+
+  task automatic timed_access(input bit wr, input logic [7:0] a, input logic [31:0] d, input longint at,
+                              input bit timed_ack, output logic [31:0] data);
+    bit     ok;
+    int     latency;
+    raise_on(at);
+    u_rp.raise(wr, a, d);
+    u_rp.wait_ack(ok, data);
+    latency = int'(longint'(cycle) - at);
+    if (!ok) fail($sformatf("timed %s of 0x%02h raised in cycle %0d not acknowledged", wr ? "write" : "read", a, at));
+    else if (timed_ack && port_latency[wr] < 0) port_latency[wr] = latency;
+    else if (timed_ack && latency != port_latency[wr])
+      fail($sformatf("timed %s of 0x%02h acknowledged %0d cycles after its raise, earlier ones %0d",
+                     wr ? "write" : "read", a, latency, port_latency[wr]));
+    u_rp.drop();
+    u_rp.wait_ack_low(ok);
+    // two more edges, so that the old acknowledge has left the synchronizer before the next raise
+    repeat (2) @(posedge rp_clk);
+  endtask
+
+  // RESTART OFFSET
+  // A restarting write waits one cycle when a sample reaches the partitions in the next cycle, and
+  // a sample in the restart's own cycle is n = 0 of the new run. Of two samples one cycle apart the
+  // partitions therefore drop the second, unless the write waited for the first and met the second.
+  // LAG writes are raised with such a pair at each offset from the raise, and exactly one offset
+  // must leave OVERRUN unchanged. The bench then places a restart on a sample with it.
+  int restart_offset = -1;                  // cycles from the raise to the pair's first sample
+
+  task automatic restart_write(input logic [7:0] a, input logic [31:0] d);
+    logic [31:0] unused;
+    longint      at;
+    if (restart_offset < 0) begin
+      fail("restart: no offset measured, the pair is sent without one");
+      hold_until = 0;
+      reg_write(a, d);
+      return;
+    end
+    @(negedge rp_clk);
+    at = longint'(cycle) + 7;
+    hold_until = at + restart_offset;
+    timed_access(1'b1, a, d, at, 1'b0, unused);
+  endtask
+
+  task automatic measure_restart_offset(input int first, input int last);
+    logic [31:0] overrun_before;
+    logic [31:0] overrun_after;
+    int          kept = 0;
+    int          offset_kept = -1;
+    for (int offset = first; offset <= last; offset++) begin
+      reg_read(OVERRUN, overrun_before);
+      hold_until = 64'h7FFF_FFFF_FFFF_FFFF;
+      sample_queue.push_back({2'b00, 2'd0, 96'd0});
+      sample_queue.push_back({2'b10, 2'd1, 96'd0});
+      restart_offset = offset;
+      restart_write(LAG, 32'd16);
+      wait_queue_empty();
+      wait_cycles(8);
+      reg_read(OVERRUN, overrun_after);
+      if (overrun_after == overrun_before) begin
+        kept++;
+        offset_kept = offset;
+      end
+      else if (overrun_after != overrun_before + 4)
+        fail($sformatf("restart offset %0d: OVERRUN rose by %0d for two samples one cycle apart", offset,
+                       overrun_after - overrun_before));
+    end
+    restart_offset = kept == 1 ? offset_kept : -1;
+    if (kept != 1)
+      fail($sformatf("restart: %0d offsets of %0d to %0d keep both samples of the pair, expected one", kept, first,
+                     last));
+    else $display("restart: a LAG write raised in cycle c meets the second sample of a pair sent from cycle c + %0d",
+                  restart_offset);
+  endtask
+
   // SCRIPT PLAYER
   // Samples and actions run side by side. An action waits until its sample index has been presented. A
   // drained action also stops the samples there and lets the pipeline empty first, so that the model's
@@ -600,6 +702,7 @@ module compass_acq_tb;
   localparam int OP_ARM     = 9;
   localparam int OP_MBIST   = 10;
   localparam int OP_IDLE    = 11;
+  localparam int OP_RESTART = 12;
 
   localparam int DRAIN_CYCLES = 256;
 
@@ -608,7 +711,7 @@ module compass_acq_tb;
   task automatic push_samples();
     for (int i = 0; i < n_samples; i++) begin
       while (i >= gate || sample_queue.size() >= 4) @(posedge clk);
-      sample_queue.push_back(case_samples[i + 1][98:0]);
+      sample_queue.push_back(case_samples[i + 1]);
     end
   endtask
 
@@ -682,6 +785,12 @@ module compass_acq_tb;
           mbist_wait(where, 1'b1);
         end
         OP_IDLE:    wait_cycles(int'(a2));
+        OP_RESTART: begin
+          hold_until = 64'h7FFF_FFFF_FFFF_FFFF;
+          gate = next_gate(j + 1);
+          while (sample_queue.size() < 2) @(posedge clk);
+          restart_write(a0[7:0], a2);
+        end
         default:    fail($sformatf("%s: unknown operation %0d", where, op));
       endcase
       if (drain) gate = next_gate(j + 1);
@@ -1654,6 +1763,333 @@ module compass_acq_tb;
     reg_check_masked(STATUS, ST_ALIGN_ERR, 32'd0, "doppler: STATUS.ALIGN_ERR");
   endtask
 
+  // ADMISSION WITH THE CAPTURE ARMED
+  // A LAG write whose restart meets a sample of the armed beam one cycle after the sample before it,
+  // then spurious samples inside a capture window and ahead of it. The model gives every record.
+  task automatic test_admission();
+    measure_restart_offset(0, 40);
+    pulse_rst_n(20);
+    run_case("restart_pair");
+    check_clean("restart_pair");
+    pulse_rst_n(20);
+    run_case("window_overrun");
+    reg_check_masked(STATUS, ST_ALIGN_ERR, 32'd0, "window_overrun: STATUS.ALIGN_ERR");
+    pulse_rst_n(20);
+    run_case("capture_overrun");
+    reg_check_masked(STATUS, ST_ALIGN_ERR, 32'd0, "capture_overrun: STATUS.ALIGN_ERR");
+  endtask
+
+  // LOOP HOLD BY SAMPLES
+  // The case is made at eight cycles per sample, so the selected beam comes every 32 cycles.
+  task automatic test_hold();
+    load_case("loop_hold");
+    sample_gap = int'(param(0));
+    run_case("loop_hold");
+    sample_gap = 4;
+    check_clean("loop_hold");
+  endtask
+
+  // OSCILLATOR UNITS AND TICKS
+  // NCO_FREQ is read against the oscillator's cycle rules (specification, Oscillator), run here on
+  // freq, fraction and rate for each guess of the tick phase and of a one-cycle error of NCO_FREQ and
+  // NCO_RATE writes against the ticks. Cycles are those of each access's raise, so that a read and a
+  // write raised in one cycle are performed in one cycle. Reads are raised where the remaining
+  // guesses disagree most, or else just before the next change, and each read removes the guesses it
+  // contradicts. The run must end with one tick phase and writes on time.
+  localparam int MASK24 = 32'hFF_FFFF;
+
+  typedef struct {
+    bit     alive;
+    int     phase;                           // ticks in the cycles equal to phase modulo 256
+    int     freq_late;                       // cycles that an NCO_FREQ write acts after its raise
+    int     rate_late;
+    longint at;                              // the state below is that at the start of this cycle
+    int     freq;
+    int     fraction;
+    int     rate;
+    bit     due;                             // a tick's sign and carry enter freq at the end of due_at
+    longint due_at;
+    int     due_add;
+  } nco_guess_t;
+
+  nco_guess_t nco_guesses[$];
+  longint     nco_read_at[$];
+  int         nco_read_value[$];
+  bit         nco_after = 1'b0;              // the next change read just after it rather than before
+  localparam int NCO_READ_EDGES = 10;        // rp_clk edges that a read and its gap take
+
+  function automatic longint next_tick(input longint from, input int phase);
+    longint r = (longint'(phase) - from) % 256;
+    return from + (r < 0 ? r + 256 : r);
+  endfunction
+
+  function automatic nco_guess_t nco_run(input nco_guess_t g, input longint to);
+    forever begin
+      longint      tick;
+      logic [24:0] sum;
+      if (g.due && g.due_at < to) begin
+        g.freq = (g.freq + g.due_add) & MASK24;
+        g.due = 1'b0;
+      end
+      tick = next_tick(g.at, g.phase);
+      if (tick >= to) break;
+      sum = 25'(g.fraction) + 25'(g.rate);
+      g.fraction = int'(sum[23:0]);
+      g.due = 1'b1;
+      g.due_at = tick + 1;
+      g.due_add = (g.rate[23] ? MASK24 : 0) + int'(sum[24]);
+      g.at = tick + 1;
+    end
+    if (to > g.at) g.at = to;
+    return g;
+  endfunction
+
+  function automatic nco_guess_t nco_apply(input nco_guess_t g, input bit rate_reg, input longint raised,
+                                           input int value);
+    if (!rate_reg) begin
+      // the tick of the write's cycle and every carry still due are dropped
+      g = nco_run(g, raised + g.freq_late);
+      g.freq = value & MASK24;
+      g.fraction = 0;
+      g.due = 1'b0;
+      g.at = raised + g.freq_late + 1;
+    end
+    else begin
+      // a tick in the write's cycle adds the old rate
+      g = nco_run(g, raised + g.rate_late + 1);
+      g.rate = value & MASK24;
+    end
+    return g;
+  endfunction
+
+  function automatic int nco_alive();
+    int n = 0;
+    foreach (nco_guesses[i]) n += int'(nco_guesses[i].alive);
+    return n;
+  endfunction
+
+  task automatic nco_write(input bit rate_reg, input int value, input longint at);
+    logic [31:0] unused;
+    timed_access(1'b1, rate_reg ? NCO_RATE : NCO_FREQ, 32'(value), at, 1'b1, unused);
+    foreach (nco_guesses[i])
+      if (nco_guesses[i].alive) nco_guesses[i] = nco_apply(nco_guesses[i], rate_reg, at, value);
+  endtask
+
+  // index of the first live guess
+  function automatic int nco_first();
+    foreach (nco_guesses[i]) if (nco_guesses[i].alive) return i;
+    return -1;
+  endfunction
+
+  // first cycle from `from` on in which a guess reads otherwise than in `from`, at most `limit`
+  function automatic longint nco_next_change(input nco_guess_t g, input longint from, input longint limit);
+    nco_guess_t h = nco_run(g, from);
+    int         value = h.freq;
+    longint     at = from;
+    while (at < limit) begin
+      at = h.due ? h.due_at + 1 : next_tick(h.at, h.phase) + 2;
+      h = nco_run(h, at);
+      if (h.freq != value) return at;
+    end
+    return limit;
+  endfunction
+
+  task automatic nco_read();
+    longint      first_edge = next_fall(longint'(cycle) + 1);
+    longint      limit = first_edge + 7 * 600;
+    longint      at = first_edge;
+    longint      changes[$];
+    int          lead = nco_first();
+    int          lead_value = lead < 0 ? 0 : nco_run(nco_guesses[lead], first_edge).freq;
+    bit          split = 1'b0;
+    logic [31:0] data;
+    int          alive_before;
+
+    // The read goes at once when the live guesses disagree now or have changed since the last read.
+    // Otherwise it goes on the edge by which half of them have changed. When they all change
+    // together, it goes on the last edge before the change or on the first after it, in turn, with
+    // one more read ahead of the latter, so that every change is read on both sides.
+    foreach (nco_guesses[i])
+      if (nco_guesses[i].alive) begin
+        if (nco_run(nco_guesses[i], first_edge).freq != lead_value) split = 1'b1;
+        changes.push_back(nco_next_change(nco_guesses[i], first_edge, limit));
+      end
+    if (nco_read_value.size() > 0 && lead_value != nco_read_value[nco_read_value.size() - 1]) split = 1'b1;
+    if (!split && changes.size() > 0) begin
+      longint last_change;
+      changes.sort();
+      last_change = changes[changes.size() - 1];
+      at = next_fall(changes[(changes.size() - 1) / 2]);
+      if (at >= last_change) at = next_fall(changes[0]);
+      if (at >= last_change) begin
+        if (changes[0] >= limit) at = limit;
+        else if (!nco_after) begin
+          at = next_fall(changes[0]) - 7;
+          nco_after = 1'b1;
+        end
+        else if (next_fall(changes[0]) - first_edge >= 7 * NCO_READ_EDGES)
+          at = next_fall(changes[0]) - 7 * NCO_READ_EDGES;
+        else begin
+          at = next_fall(changes[0]);
+          nco_after = 1'b0;
+        end
+      end
+      if (at < first_edge) at = first_edge;
+    end
+
+    timed_access(1'b0, NCO_FREQ, 32'd0, at, 1'b1, data);
+    nco_read_at.push_back(at);
+    nco_read_value.push_back(int'(data[23:0]));
+    alive_before = nco_alive();
+    foreach (nco_guesses[i]) begin
+      if (!nco_guesses[i].alive) continue;
+      nco_guesses[i] = nco_run(nco_guesses[i], at);
+      if (nco_guesses[i].freq != int'(data[23:0])) nco_guesses[i].alive = 1'b0;
+    end
+    if (alive_before > 0 && nco_alive() == 0) begin
+      fail($sformatf("nco: NCO_FREQ reads %0d in cycle %0d, which no guess gives (the last gave %0d)",
+                     $signed(data[23:0]), at, $signed(24'(nco_run(nco_guesses[lead], at).freq))));
+      foreach (nco_guesses[i])
+        if (nco_guesses[i].phase == nco_guesses[lead].phase)
+          $display("  guess phase %0d, writes late by %0d (NCO_FREQ) and %0d (NCO_RATE): %0d", nco_guesses[i].phase,
+                   nco_guesses[i].freq_late, nco_guesses[i].rate_late, $signed(24'(nco_run(nco_guesses[i], at).freq)));
+    end
+  endtask
+
+  task automatic nco_reads_until(input longint stop);
+    while (longint'(cycle) < stop && nco_alive() > 0) nco_read();
+  endtask
+
+  // the first falling rp_clk edge from cycle `from` on that lies delta cycles after a tick of the fit
+  function automatic longint nco_probe(input longint from, input int delta, input bit carrying);
+    int     lead = nco_first();
+    longint at = next_fall(from);
+    for (int k = 0; k < 4096 && lead >= 0; k++) begin
+      longint tick = at - delta;
+      if (((tick - nco_guesses[lead].phase) % 256 + 256) % 256 == 0) begin
+        nco_guess_t g = nco_run(nco_guesses[lead], tick);
+        if (!carrying || g.fraction + g.rate >= 32'h100_0000) return at;
+      end
+      at += 7;
+    end
+    return at;
+  endfunction
+
+  task automatic nco_settle(input int rate_value);
+    nco_write(1'b1, rate_value, next_fall(longint'(cycle) + 1));
+    nco_write(1'b0, 0, next_fall(longint'(cycle) + 1));
+  endtask
+
+  // the changes of freq between reads, with the cycle of each in the fit
+  task automatic nco_transitions(input nco_guess_t start[$], input int from, input string what);
+    int     lead = nco_first();
+    longint last = -1;
+    for (int i = from + 1; i < nco_read_value.size() && lead >= 0; i++)
+      if (nco_read_value[i] != nco_read_value[i - 1]) begin
+        longint fitted = nco_next_change(start[lead], nco_read_at[i - 1], nco_read_at[i] + 1);
+        $display("nco: %s: freq %0d to %0d in cycle %0d of the fit%s, read in cycles %0d and %0d", what,
+                 $signed(24'(nco_read_value[i - 1])), $signed(24'(nco_read_value[i])), fitted,
+                 last < 0 ? "" : $sformatf(", %0d after the last", fitted - last), nco_read_at[i - 1], nco_read_at[i]);
+        last = fitted;
+      end
+  endtask
+
+  task automatic test_nco();
+    nco_guess_t start[$];
+    int     mark;
+    int     lead;
+    int     phases[$];
+    longint at;
+
+    // every tick phase, with writes early, on time and late
+    for (int phase = 0; phase < 256; phase++)
+      for (int freq_late = -1; freq_late <= 1; freq_late++)
+        for (int rate_late = -1; rate_late <= 1; rate_late++) begin
+          nco_guess_t g;
+          g.alive = 1'b1;
+          g.phase = phase;
+          g.freq_late = freq_late;
+          g.rate_late = rate_late;
+          g.at = 0;
+          g.freq = 0;
+          g.fraction = 0;
+          g.rate = 0;
+          g.due = 1'b0;
+          g.due_at = 0;
+          g.due_add = 0;
+          nco_guesses.push_back(g);
+        end
+    @(negedge rp_clk);
+    fall_origin = longint'(cycle);
+
+    // NCO_RATE = 2^20 from freq 0: one LSB every 4,096 cycles
+    nco_settle(32'h10_0000);
+    mark = nco_read_value.size();
+    start = nco_guesses;
+    nco_reads_until(longint'(cycle) + 12 * 4096 + 300);
+    nco_transitions(start, mark, "rate 2^20");
+    lead = nco_first();
+    foreach (nco_guesses[i])
+      if (nco_guesses[i].alive && (phases.size() == 0 || phases[phases.size() - 1] != nco_guesses[i].phase))
+        phases.push_back(nco_guesses[i].phase);
+    if (phases.size() != 1) begin
+      fail($sformatf("nco: %0d tick phases fit the reads of the 2^20 rate, expected one", phases.size()));
+      return;
+    end
+    $display("nco: ticks in the cycles %0d modulo 256, counted at the raise of an access", phases[0]);
+
+    // NCO_FREQ writes a cycle before, in and after a tick, at rate 2^20
+    for (int delta = -1; delta <= 1; delta++) begin
+      at = nco_probe(longint'(cycle) + 1, delta, 1'b0);
+      nco_write(1'b0, 0, at);
+      nco_reads_until(at + 4096 + 600);
+    end
+
+    // NCO_FREQ writes in a tick that carries and in the cycle after it, at rate 2^23 - 1
+    nco_settle(32'h7F_FFFF);
+    for (int delta = 0; delta <= 1; delta++) begin
+      at = nco_probe(longint'(cycle) + 1, delta, 1'b1);
+      nco_write(1'b0, 0, at);
+      nco_reads_until(at + 1200);
+    end
+
+    // NCO_RATE writes of -2^20 a cycle before, in and after a tick, from rate 0
+    for (int delta = -1; delta <= 1; delta++) begin
+      nco_settle(0);
+      at = nco_probe(longint'(cycle) + 1, delta, 1'b0);
+      nco_write(1'b1, 32'hF0_0000, at);
+      nco_reads_until(at + 700);
+    end
+
+    // a tick in an NCO_RATE write's cycle passes the old rate's sign
+    nco_settle(32'hF0_0000);
+    at = nco_probe(longint'(cycle) + 2000, 0, 1'b0);
+    nco_write(1'b1, 32'h10_0000, at);
+    nco_reads_until(at + 700);
+    at = nco_probe(longint'(cycle) + 2000, 0, 1'b0);
+    nco_write(1'b1, 32'hF0_0000, at);
+    nco_reads_until(at + 700);
+
+    // NCO_RATE = -2^20 from freq 0: one LSB down after the first tick, then every 4,096 cycles
+    nco_settle(32'hF0_0000);
+    mark = nco_read_value.size();
+    start = nco_guesses;
+    nco_reads_until(longint'(cycle) + 8 * 4096 + 300);
+    nco_transitions(start, mark, "rate -2^20");
+
+    // verdict
+    lead = nco_first();
+    $display("nco: %0d reads, %0d of %0d guesses left", nco_read_value.size(), nco_alive(), nco_guesses.size());
+    foreach (nco_guesses[i])
+      if (nco_guesses[i].alive)
+        $display("nco: guess left: ticks at %0d, NCO_FREQ writes %0d and NCO_RATE writes %0d cycles late",
+                 nco_guesses[i].phase, nco_guesses[i].freq_late, nco_guesses[i].rate_late);
+    if (nco_alive() != 1) fail($sformatf("nco: %0d guesses fit every read, expected one", nco_alive()));
+    else if (nco_guesses[lead].freq_late != 0 || nco_guesses[lead].rate_late != 0)
+      fail($sformatf("nco: the reads fit NCO_FREQ writes %0d and NCO_RATE writes %0d cycles late against the ticks",
+                     nco_guesses[lead].freq_late, nco_guesses[lead].rate_late));
+  endtask
+
   // POWER-ON RESET
   // A short rst_n pulse before the first clock edge clears the reset
   // synchronizers, so that the SRAM wrappers' assertions are not judged on the
@@ -1682,7 +2118,7 @@ module compass_acq_tb;
     void'($value$plusargs("rp_ns=%f", rp_period));
     void'($value$plusargs("tck_ns=%f", tck_period));
     if (!$value$plusargs("period_ns=%f", clk_period)) $display("note: +period_ns missing, clk at 7.1428 ns");
-    rp_locked = test_name == "workload";
+    rp_locked = test_name inside {"workload", "admission", "oscillator"};
     u_jtag.half_period = tck_period / 2.0;
     $display("test %s: clk %0.4f ns, rp_clk %0.4f ns, tp_tck %0.4f ns", test_name, clk_period,
              rp_locked ? 7.0 * clk_period : rp_period, tck_period);
@@ -1723,6 +2159,12 @@ module compass_acq_tb;
       "shift":    test_shift();
       "overrun":  test_overrun();
       "doppler":  test_doppler();
+      "admission": test_admission();
+      "oscillator": begin
+        test_nco();
+        pulse_rst_n(20);
+        test_hold();
+      end
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

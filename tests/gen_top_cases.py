@@ -31,6 +31,7 @@ OP_POLL = 8
 OP_ARM = 9
 OP_MBIST = 10
 OP_IDLE = 11
+OP_RESTART = 12
 
 DRAIN = 1
 
@@ -65,10 +66,10 @@ FULL_SCALE = 900.0              # per component, clipped to 12 bits
 class TopCase:
     """Samples, register actions and expected records of one bench case."""
 
-    def __init__(self, name, seed, refine_delay=0):
+    def __init__(self, name, seed, refine_delay=0, cycles_per_push=4):
         self.name = name
         self.rng = random.Random(seed)
-        self.top = model.Top(refine_delay=refine_delay)
+        self.top = model.Top(refine_delay=refine_delay, cycles_per_push=cycles_per_push)
         self.refine_delay = refine_delay
         self.samples = []
         self.actions = []
@@ -126,6 +127,12 @@ class TopCase:
         tone = model.tone_preamble(self.codes, amplitude, offset_hz, phase, start)
         self.scheduled.append((beam, start, tone))
 
+    def schedule_tone(self, beam, start, length, amplitude, offset_hz):
+        """A steady carrier on a beam for length samples from its sample index start."""
+        phase = self.rng.uniform(0, 2 * math.pi)
+        tone = model.tone_preamble([0] * length, amplitude, offset_hz, phase, start)
+        self.scheduled.append((beam, start, tone))
+
     def sample_words(self, beam, n):
         words = []
         for subarray in range(4):
@@ -133,16 +140,16 @@ class TopCase:
             if self.noise > 0:
                 value += model.noise_complex(self.rng, self.noise)
             for pre_beam, start, tone in self.scheduled:
-                if pre_beam == beam and start <= n < start + 128:
+                if pre_beam == beam and start <= n < start + len(tone):
                     value += tone[n - start] * complex(math.cos(self.sub_phase[subarray]),
                                                        math.sin(self.sub_phase[subarray]))
             words.append(model.to_iq24(value))
         return words
 
-    def push(self, beam, words, early=False):
-        self.samples.append((beam, words, early))
+    def push(self, beam, words, early=False, next_cycle=False):
+        self.samples.append((beam, words, int(early) | int(next_cycle) << 1))
         last_refine = self.top.last_refine
-        for event in self.top.push_samples(beam, words, 3 if early else None):
+        for event in self.top.push_samples(beam, words, 3 if early else 1 if next_cycle else None):
             if event[0] == "record":
                 self.records.append((MASK64, event[1]))
             elif event[0] == "bsel":
@@ -166,6 +173,16 @@ class TopCase:
     def extra(self, beam, words):
         """A spurious sample three cycles after the last, which the partitions drop."""
         self.push(beam, words, True)
+
+    def restart_pair(self, name, value):
+        """A restarting write between two samples one cycle apart: the restart meets the second."""
+        self.action(OP_RESTART, DRAIN, a0=REG[name], a2=value)
+        self.stream(1)
+        self.top.write(REG[name], value)
+        beam = self.beam
+        self.push(beam, self.sample_words(beam, self.index[beam]), next_cycle=True)
+        self.index[beam] += 1
+        self.beam = (beam + 1) & 3
 
     def stream_to(self, beam, n):
         """Stream until beam has had n samples."""
@@ -208,8 +225,8 @@ class TopCase:
         with open(os.path.join(folder, "samples.hex"), "w") as handle:
             handle.write(note)
             handle.write(f"{len(self.samples):025x}\n")
-            for beam, words, early in self.samples:
-                handle.write(f"{beam | early << 2:x}_" + "_".join(f"{word:06x}" for word in reversed(words)) + "\n")
+            for beam, words, flags in self.samples:
+                handle.write(f"{beam | flags << 2:x}_" + "_".join(f"{word:06x}" for word in reversed(words)) + "\n")
         with open(os.path.join(folder, "actions.hex"), "w") as handle:
             handle.write(note)
             handle.write(f"{len(self.actions):040x}\n")
@@ -509,6 +526,122 @@ def case_capture_overrun():
     return case
 
 
+def case_restart_pair():
+    """A LAG write with the capture armed, whose restart meets a sample of the armed beam."""
+    frame = 320
+    offset_hz = 40e3
+    case = TopCase("restart_pair", 19, refine_delay=128)
+    case.noise = NOISE
+    case.configure(16, 18, 0xC0, model.CTRL_SEARCH_EN | model.CTRL_CAPTURE_EN, cap_delay=frame - 127)
+    case.schedule(2, 200, STRONG, offset_hz)
+
+    # The write waits a cycle for the sample of beam 1 and then meets beam 2's, which is n = 0
+    # of the new run in the partitions and the capture alike. The armed start is reached
+    # counting from it, and the next preamble is placed there.
+    case.stream_to(2, 200 + 127 + 150)
+    while case.beam != 1:
+        case.stream(1)
+    if case.top.capture_state != "armed":
+        raise ValueError(f"{case.name}: the capture is not armed at the restart")
+    first = case.index[2]
+    case.restart_pair("LAG", 16)
+    start = case.top.capture_start
+    case.schedule(2, first + start, STRONG, offset_hz)
+    case.stream_to(2, first + start + 128 + 180)
+    case.expect_records(drain=True)
+    case.check_refined(offset_hz, count=1)
+    for name in ("OVERRUN", "DET_IGNORED", "STATUS"):
+        case.read(name)
+    for beam in range(4):
+        case.read(f"CORR_COUNT{beam}")
+
+    detections = [model.decode_record(word) for _, word in case.records]
+    detections = [fields for fields in detections if fields["type"] == model.RECORD_DET]
+    if (case.top.read(REG["OVERRUN"]) != 0 or len(detections) != 2 or detections[1]["n_peak"] != start + 127
+            or case.top.sample_count != case.top.partitions[0].count):
+        raise ValueError(f"{case.name}: the sample that meets the restart is not n = 0 of the new run")
+    return case
+
+
+def case_window_overrun():
+    """Spurious samples of the armed beam and of another beam inside the capture window."""
+    frame = 320
+    offset_hz = 40e3
+    case = TopCase("window_overrun", 29, refine_delay=128)
+    case.noise = NOISE
+    case.configure(16, 18, 0xC0, model.CTRL_SEARCH_EN | model.CTRL_CAPTURE_EN, cap_delay=frame - 127)
+    for start in (200, 200 + frame):
+        case.schedule(2, start, STRONG, offset_hz)
+
+    # Both come three cycles after a sample, so the partitions drop them, and the capture must
+    # skip them, or the window shifts by a sample from there on.
+    for at, beam in ((50, 2), (90, 1)):
+        case.stream_to(2, 200 + frame + at)
+        if case.top.capture_state != "capturing":
+            raise ValueError(f"{case.name}: the spurious sample of beam {beam} falls outside the window")
+        case.extra(beam, [model.pack_iq(900, -900)] * 4)
+    case.stream_to(2, 200 + frame + 180)
+    case.expect_records(drain=True)
+    case.check_refined(offset_hz, count=1)
+    case.read("OVERRUN")
+    case.read("STATUS")
+    for beam in range(4):
+        case.read(f"CORR_COUNT{beam}")
+    if case.top.read(REG["OVERRUN"]) != 8 or case.top.sample_count != case.top.partitions[0].count:
+        raise ValueError(f"{case.name}: the model's capture and partitions count different samples")
+    return case
+
+
+def case_loop_hold():
+    """Loop hold by samples after NCO_FREQ writes, with the selected beam at 32 cycles per sample."""
+    lag = 16
+    case = TopCase("loop_hold", 31, cycles_per_push=8)
+    case.noise = NOISE
+    for name, value in (("LAG", lag), ("SHIFT", 14), ("THRESHOLD", 0xFF), ("ALPHA", 15),
+                        ("LOOP_GAIN", 0x0C18), ("REPORT_DIV", 1)):
+        case.write(name, value)
+    case.params = [8]
+
+    # COEFF stays 0, so a steady carrier on beam 0, the selected beam, adds up in phase, and with
+    # ALPHA 15 the floor stays at the noise, so it hits from a few samples after it enters the
+    # window, with a positive error. freq = -1 keeps the phasor at angle 255 to the end, so the
+    # model is exact. KF 24 leaves freq there, and KR 12 adds e/16, rounded down, to rate.
+    case.stream(4 * 200)
+    case.write("CTRL", model.CTRL_LOOP_EN)
+    case.write("NCO_FREQ", 0xFFFFFF)
+    first = case.index[0]
+    again = first + 60
+    end = again + lag + 127
+    case.schedule_tone(0, first, end + 8 - first, 200.0, 20e3)
+    case.stream_to(0, again)
+
+    # The second write starts the hold again. Beam 0 hits just before and after its end, and
+    # a rate write after it holds nothing.
+    case.write("NCO_FREQ", 0xFFFFFF)
+    taken = {}
+    while case.index[0] < end + 200:
+        if case.index[0] == end + 30 and case.beam == 0:
+            case.write("NCO_RATE", 1000)
+        beam = case.beam
+        case.stream(1)
+        combined = case.top.last_combined
+        if beam == 0 and combined is not None and combined[4]:
+            taken[(case.top.corr_count[0] - 1 + lag + 127) & 0xFFFF] = case.top.loop_step is not None
+    case.expect_records()
+    case.read("NCO_FREQ")
+    case.read("NCO_RATE")
+    for name in ("DROP_LOOP", "OVERRUN", "CORR_COUNT0"):
+        case.read(name)
+
+    held = [n for n in taken if not taken[n]]
+    if (not held or max(held) != end - 1 or min(n for n in taken if taken[n]) != end or first + lag + 127 not in held
+            or not taken.get(end + 30)):
+        raise ValueError(f"{case.name}: no hits held up to the hold's end and taken from it")
+    if case.top.freq != 0xFFFFFF or case.top.phase >> 24 != 0xFF or case.top.freq_fraction >> 22:
+        raise ValueError(f"{case.name}: the oscillator leaves freq -1 or the phasor's angle 255")
+    return case
+
+
 def case_doppler():
     """Bench-made traffic for the tracking requirement: a Doppler ramp on a repeated preamble."""
     lag = 64
@@ -641,6 +774,9 @@ CASES = {
     "mbist": case_mbist,
     "stream_loop": case_stream_loop,
     "doppler": case_doppler,
+    "restart_pair": case_restart_pair,
+    "window_overrun": case_window_overrun,
+    "loop_hold": case_loop_hold,
 }
 
 README = """\
@@ -654,8 +790,8 @@ Each case folder holds ``samples.hex``, ``actions.hex``, ``records.hex``, ``bsel
 ``params.hex`` and ``preamble.hex``, read with ``$readmemh``. After a comment line, the first
 entry of each is the number of entries that follow. Fields are separated by underscores.
 
-Sample line: beam (plus 4 for a sample sent three cycles after the previous one), then the
-24-bit words of subarrays 3, 2, 1 and 0.
+Sample line: beam (plus 4 for a sample sent three cycles after the previous one, plus 8 for
+one sent in the cycle after it), then the 24-bit words of subarrays 3, 2, 1 and 0.
 
 Action line: sample index, operation, flags, index, a0, a1, a2. An action starts once the
 samples before its index have been presented. With flag 1 the samples stop there and the
@@ -675,6 +811,8 @@ poll       8     read register a0 until it matches a2 under mask a1, at most ind
 arm        9     load MBIST_START into the TAP's instruction register
 mbist      10    start a memory test and wait until it passes
 idle       11    wait a2 cycles
+restart    12    register a0 = a2, raised so that its restart meets the sample after the
+                 one at the action's index (the bench measures the offset first)
 =========  ====  =================================================================
 
 Record line: mask, then the expected record. Fields: 0 type, 1 beam, 2 P, 3 n_peak, 4 f_est,
