@@ -298,7 +298,10 @@ Serious
        test_second_write_and_a_new_beam_restart_the_hold and
        test_hold_lapses_before_the_index_compare_can_wrap. ``track_loop`` holds by the
        hit's index against the capture's counts, and the top bench ``doppler`` passes on
-       it. The top bench case with hits at the end of the hold is not yet written.
+       it. The top bench run ``oscillator`` (case loop_hold) holds hits up to
+       n0 + L + 126 after a second NCO_FREQ write and takes them from n0 + L + 127, with
+       all 115 LOOP records exact. The hold after a refinement load, its restart by a
+       detection of another beam, its end at a restart and its lapse have no bench case.
    * - S12
      - Capture timing makes the capture apply the partitions' admission rule, which
        Overrun gives only as fewer than K cycles after the previous accepted sample. The
@@ -325,8 +328,9 @@ Serious
        test_spurious_samples_inside_the_window_are_skipped and
        test_samples_during_a_memory_test_are_not_counted. ``capture`` applies the rule
        with K from the partitions' N_LANES, and the top bench ``overrun`` passes on it.
-       The top bench cases of a sample on a restart and of drops inside the window are
-       not yet written.
+       The top bench run ``admission`` puts a sample on a restart with the capture armed
+       (case restart_pair) and spurious samples of the armed beam and of another beam
+       inside the window (case window_overrun), with exact DET and REF records.
 
 Minor
 =====
@@ -420,8 +424,9 @@ Minor
        The exact loop step with KR at most 8 is left to the bench.
      - DopplerRateTracking (at least 70 records) and
        test_rate_of_two_to_the_twenty_steps_freq_every_4096_cycles. The top bench
-       ``doppler`` checks 60 records, and the units case and the exact rate step are not
-       yet bench cases.
+       ``doppler`` checks at least 70 records. The top bench run ``oscillator`` checks
+       the units exactly (NCO_RATE of 2^20 and -2^20, writes before, in and after a
+       tick). The exact loop step with KR at most 8 is not a bench case.
    * - m11
      - Above KR 8 the shift floors, so a small negative e steps the rate down by one LSB
        while a small positive e does nothing. At KR 24 to 31, which should leave the rate

@@ -1620,7 +1620,7 @@ module compass_acq_tb;
   // tolerance, and every freq within 2 LSB of the Doppler at the record's time.
   task automatic test_doppler();
     localparam real CLK_HZ = 140.0e6;
-    localparam int  MIN_RECORDS = 60;
+    localparam int  MIN_RECORDS = 70;
     real             freq_lsb_hz = CLK_HZ / 16777216.0;
     real             rate_lsb_hz = CLK_HZ * CLK_HZ / (2.0 ** 56);
     real             start_hz;
