@@ -19,3 +19,4 @@ part_resize_1,c1b35e1,subarray_corr N_LANES=2,final,0.255,0.000,0.091,0,0,,28692
 part_route_2,c1b35e1,subarray_corr N_LANES=2,sign-off,0.177,,0.080,0,0,503514,29595,0.542,part_route_2.rst
 top_route_2,c1b35e1,compass_acq,sign-off,0.305,,0.061,0,0,481966,25250,,top_route_2.rst
 part_eco_2,c1b35e1,subarray_corr N_LANES=2,sign-off,0.177,,0.080,0,0,503507,29594,0.542,part_eco_2.rst
+top_route_3,4fabf17,compass_acq,sign-off,0.151,,0.066,0,0,495450,,,top_route_3.rst

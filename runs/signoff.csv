@@ -1,18 +1,18 @@
 name,figure,value
 compass_acq,bench_beam_msps,8.7501
-compass_acq,cell_area_um2,481966
+compass_acq,cell_area_um2,495453
 compass_acq,core_area_um2,9.45635e+06
 compass_acq,die_area_um2,1.07737e+07
 compass_acq,excepted_endpoints,398
 compass_acq,exceptions,14
-compass_acq,hold_slack_ns,0.061292
+compass_acq,hold_slack_ns,0.065751
 compass_acq,max_delays_ns,7
 compass_acq,period_ns,7.1428
-compass_acq,power_mw,206.792
-compass_acq,setup_slack_ns,0.304814
-compass_acq,synth_cells,19940
-compass_acq,timed_endpoints,20807
-compass_acq,wire_length_um,2.48887e+06
+compass_acq,power_mw,208.089
+compass_acq,setup_slack_ns,0.151061
+compass_acq,synth_cells,20768
+compass_acq,timed_endpoints,21459
+compass_acq,wire_length_um,2.54584e+06
 subarray_corr,bench_beam_msps,8.751
 subarray_corr,cell_area_um2,503507
 subarray_corr,core_area_um2,1.46313e+06
