@@ -100,9 +100,13 @@ ir-em-table: $(CHECKS_OUT)/power/partition_shapes.csv $(CHECKS_OUT)/power/top_sh
 .PHONY: ir-em-table
 
 # ALL
-# Every check runs, and the target fails if any of them failed.
+# Every check runs, and the target fails if any of them failed. The floorplan,
+# SRAM hold, current density, phasor depth and slit checks are the flow's own
+# targets, run here on the same layouts.
 OWN_CHECKS = check-scan-partition check-scan-top check-reset-x check-mbist-netlist \
-             check-flat-timing check-clock-budget check-ir-em
+             check-flat-timing check-clock-budget check-ir-em \
+             check-floorplan check-final check-sram-hold check-current \
+             top-check-floorplan top-check-phasor top-check-slits
 
 own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check CHECK_CLOCK_AFTER= || failed="$$failed $$check"; done; \
