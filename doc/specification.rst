@@ -1187,41 +1187,43 @@ partition's timing model, not on this budget.
 Size
 ====
 
-The measured figures come from the layout runs part_route_2 and top_route_2 of the
-last signed-off build, on the RTL of commit c1b35e1 at N_LANES = 2. Placed counts
+The measured figures come from the layout runs part_eco_2 and top_route_3 at
+N_LANES = 2, the partition on the RTL of commit c1b35e1 (unchanged since) and the
+top on that of commit 4fabf17, with the top's two ECO buffers counted. Placed counts
 leave out fill and decap cells. The scan-swapped area is the floorplan's figure for
 the same netlist (Partition size).
 
 ======================  =================  ==========================================
-Item                    Plan               Measured (part_route_2, top_route_2)
+Item                    Plan               Measured (part_eco_2, top_route_3)
 ======================  =================  ==========================================
-``subarray_corr``       17,000 cells       25,021 synthesized, 29,595 placed
+``subarray_corr``       17,000 cells       25,021 synthesized, 29,594 placed
 partition cell area     350,000 um2        457,858 um2 after the scan swap,
-                                           503,514 um2 routed
-``compass_acq`` own     15,000 cells       19,940 synthesized, 25,250 placed
-unique                  32,000 cells       44,961 synthesized, 54,845 placed
-placed                  83,000 cells       143,630 (4 x 29,595 + 25,250)
+                                           503,507 um2 routed
+``compass_acq`` own     15,000 cells       20,768 synthesized, 26,274 placed
+unique                  32,000 cells       45,789 synthesized, 55,868 placed
+placed                  83,000 cells       144,650 (4 x 29,594 + 26,274)
 SRAMs                   14                 14 (12 two-port, 2 single-port)
 partition side          1,150 um           1,216.32 um die, 1,209.60 um core,
                                            54.2% routed utilization
 die                     3,810 x 2,540 um   4,020.00 x 2,680.02 um
 ======================  =================  ==========================================
 
-The block places 143,630 cells, 73% more than the plan's 83,000. Synthesis accounts
-for 120,024 of them (4 x 25,021 + 19,940) and layout for the rest.
+The block places 144,650 cells, 74% more than the plan's 83,000. Synthesis accounts
+for 120,852 of them (4 x 25,021 + 20,768) and layout for the rest.
 
 The partition's synthesis is 8,021 cells (47%) over the plan. Most of the excess is
 the tap history and the tap select, as the synthesis record part_synth_1 counts them.
 The tap history keeps 16 words of 32 bits for each of four beams in flops (2,048
 registers). The 16 taps of the current beam are chosen from the four beams' flops
-in front of the lanes (3,282 a22oi cells). The top's own synthesis is 4,940 cells (33%) over the
-plan. Its split was not recorded.
+in front of the lanes (3,282 a22oi cells). The top's own synthesis is 5,768 cells (38%) over the
+plan, 828 of them from the oscillator's fraction and the loop's hold by samples
+(commit 4fabf17). Its split was not recorded.
 
-Layout adds 4,574 cells to each partition (18%) and 5,310 to the top (27%). These
+Layout adds 4,573 cells to each partition (18%) and 5,506 to the top (27%). These
 are clock-tree buffers, buffers from design and timing repair and at the ports, hold
 buffers and delay cells, antenna diodes, and the tie cells that repair splits for
 flops without a reset. The scan swap replaces each flop with a scan flop, which
-adds area but no cells. The split of part_route_2 was not recorded.
+adds area but no cells. The split of part_eco_2 was not recorded.
 On the partition's first layout the clock tree had 680 buffers, placement repair
 added 606 tie cells, 249 hold buffers went in after the tree and at global routing,
 and the SRAM hold ECO added 63 cells (runs part_synth_1, part_route_1 and
