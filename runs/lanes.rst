@@ -3,7 +3,9 @@ N_LANES 1 to 4
 
 ``scripts/lanes.sh`` synthesizes the partition at each N_LANES and runs the eight
 partition bench runs at the spacing that N supports (K = 8, 4, 4 and 2 cycles per
-beam-sample). It ran on the RTL of commit c1b35e1.
+beam-sample). It ran on the RTL of commit c1b35e1, and again on that of commit
+4fabf17 after the top's oscillator and capture changed, with the same cell counts and
+all 32 runs passing, since the partition's RTL did not change.
 
 =======  ==  ======  =========================  ==========
 N_LANES  K   cells   bench runs                 beam rate
