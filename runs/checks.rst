@@ -19,9 +19,11 @@ check-clock-budget     insertion delays against the budgets, and skews
 check-ir-em            combined drop per rail, current density at 1.25 times power
 =====================  ==========================================================
 
-The last run used the routed partition of the partition's sign-off run
-(``layout/final.v`` with its extracted SPEF) and the top's routed database
-``9_final``, written out as a netlist. The top has no sign-off run yet.
+The sections below describe each check and the bad input that it was seen to fail
+on, with the figures of the run that first passed it. ``make own-checks`` now also
+runs the flow's floorplan, SRAM hold, current density, phasor depth and slit checks.
+The closing run close_1 ran them all on the signed-off layouts of part_close_1 and
+top_close_1, with sign-off's parasitics, and every one passed (runs/close_1.rst).
 
 Scan shift
 ----------
