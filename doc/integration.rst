@@ -12,10 +12,10 @@ at six TopMetal2 taps each on the north and south edges.
 These notes give what the chip must provide around the block. The behaviour of the
 ports and registers is defined in the compass-acq interface, and the derivation of
 sizes, budgets and margins in the compass-acq specification. Figures name the run
-that made them (runs/runs.csv and the run records). They come from the top's run
-top_route_2 at the frozen outline, with its partition of run part_route_2, and from
-the partition's latest run part_eco_2, unless a row says otherwise. They will be
-replaced by those of the closing runs.
+that made them (runs/runs.csv and the run records). They come from the closing run
+close_1, the whole sign-off of the partition (part_close_1) and of the top
+(top_close_1) with the project's own checks on the same layouts, unless a row says
+otherwise.
 
 Outline and pins
 ================
@@ -23,7 +23,7 @@ Outline and pins
 The block is a rectangle with its origin at the south-west corner, built at R0.
 Pin positions are pin centres as the top's pin stage places them. The stage derives
 them from the partitions' abstract, and its script has not changed since run
-top_route_2, so they hold for every run at this outline. The hand-off LEF is the
+top_route_2, so they hold for every run at this outline, top_close_1 included. The hand-off LEF is the
 reference for exact shapes.
 
 =====  =====================================================  ==============  ==========================
@@ -82,26 +82,26 @@ block's registers are clocked with the chip registers that talk to them. The blo
 views carry that delay as clock-tree arcs (minimum and maximum clock-tree path) on
 each clock pin, which a chip's tree builder can take as the block's own latency.
 
-The recorded insertion delays of ``clk`` are:
+The insertion delays of ``clk`` from the pin, measured flat across both levels on
+sign-off's parasitics of close_1 (latest register, midway between the derates), are:
 
 ================================  =========  =========  ===========================================
 Clock pin group                   slow       fast       Run
 ================================  =========  =========  ===========================================
-top's spine registers             2.14 ns               top_route_2, flow figures
-partitions' ``clk`` pins          1.05 to               top_route_2, flow figures
-                                  1.16 ns
-``fe_bsel_*`` launch flops        1.76 ns               top_route_2, flow figures
-top's registers, mean             2.181 ns   1.134 ns   top_cts_1, end of the clock tree stage,
-                                                        earlier outline of 4,201 x 2,801 um
-``fe_bsel_*`` launch flops        1.739 ns   0.968 ns   top_cts_1, as above
+top's own registers, latest       2.172 ns   0.956 ns   close_1, clock budget check
+top's reference register (mean)   2.009 ns   0.894 ns   close_1, as above
+partitions' ``clk`` pins, latest  1.038 ns   0.467 ns   close_1, as above
+partition's tree, pin to flop     1.086 ns   0.460 ns   close_1, as above
+``fe_bsel_*`` launch flops        0.383 ns   0.139 ns   close_1, lead on the mean
+                                  ahead      ahead
 ================================  =========  =========  ===========================================
 
-No fast-corner figure has been recorded at the frozen outline, and no typical-corner
-figure at all. The ``fe_bsel_*`` launch flops sit on a branch of their own, held within
-0.5 ns of the mean. The insertion budgets and the project's clock check are in the
-compass-acq specification (Clock tree and insertion delay, Budgets). The check's last
-recorded result, on the layouts of part_route_2 and top_route_2, is an open item
-(``signoff/pending``, row ``clock_budget``).
+No typical-corner figure is recorded. Sign-off gives the top's latency to the
+register nearest the mean as 2.109 ns at the slow corner (top_close_1). The
+``fe_bsel_*`` launch flops sit on a branch of their own, held within 0.5 ns of the
+mean. The insertion budgets, derived from the paths they protect, and the project's
+clock check are in the compass-acq specification (Clock tree and insertion delay).
+The check passed on the layouts of close_1.
 
 Port timing
 ===========
@@ -284,22 +284,21 @@ the chip's power plan. This has not been checked.
 Peak power, drop and current density
 ------------------------------------
 
-At the peak workload the block draws 206.8 mW (run top_route_2), which counts each
-partition at the 46.05 mW of its run part_route_2. The partition's latest run,
-part_eco_2, draws 46.04 mW. Sign-off computes these at the typical corner in ``func``
+At the peak workload the block draws 208.1 mW (run top_close_1), which counts each
+partition at the 46.04 mW of its run part_close_1. Sign-off computes these at the typical corner in ``func``
 from the simulated activity of the testbench's workload run on the routed netlist,
 without glitches. The drop limit inside the block is 1.6% per rail at that power (2%
 at 1.25 times), split 0.5% inside each partition and 1.1% across the top (compass-acq
 specification, IR-drop split), and current density is held to 70% of the DC limit at
-1.25 times the power. On the layouts of top_route_2 and part_route_2 the combined drop
-reached 0.54% per rail and the worst current density 18.7% of the limit at 1.25 times
+1.25 times the power. On the layouts of close_1 the combined drop reached 0.545%
+(VDD) and 0.543% (VSS), and the worst current density 18.6% of the limit at 1.25 times
 (the project's combined check). The drop from the chip's supply to the taps is the
 chip's and is not part of this margin.
 
 The figures per level, rail and layer, the workload that set them and what the grid
 would carry beyond it are in `compass-acq peak-workload IR drop and current density
-<ir_em.rst>`_, which ``scripts/ir_em_table.py`` generates from the sign-off runs. It
-holds the partition's run part_eco_2 alone until the top's closing run exists.
+<ir_em.rst>`_, which ``scripts/ir_em_table.py`` generates from the sign-off runs
+part_close_1 and top_close_1.
 
 Hand-off views
 ==============
@@ -340,11 +339,13 @@ setup, hold and clock-to-output at every port group, at the slow and fast corner
 both modes, undriven. The reset pins are measured there and not judged, because their
 only constraint is a maximum delay that ignores clock latency. A model's input pin
 carries the whole capacitance of the port's net, so a driving cell sees a heavier load
-than on the routed net. With a driving cell on a long input net the model was off by
-up to about 0.11 ns at ``tp_scan_in`` in the driven comparison (``make handoff-compare
-HANDOFF_COMPARE_FORM=driven``) during the hand-off's development, on top wires
-estimated from global routes; no run record holds it yet. The chip should drive every
-input with a buffer near its pin.
+than on the routed net. On the views of close_1 the undriven comparison agreed within
+13.7 ps (``tp_`` at the slow corner; the partition within 1.9 ps). With the SDC's
+driving cells on the data inputs (``make handoff-compare HANDOFF_COMPARE_FORM=driven``)
+the top's model was off by up to 71.9 ps at ``tp_`` and 30.9 ps at ``fe_`` at the slow
+corner (40.4 and 20.1 ps fast), while the partition's stayed within 8.4 ps. The chip
+should therefore drive every input with a buffer near its pin, or time the block's
+inputs on its netlist and SPEF.
 
 The handed-off SDC names the mode (``::SIGNOFF_MODE``), sets its variables, and then
 sources ``/opt/signoff/sdc.tcl`` from the sign-off installation for the helper
@@ -373,13 +374,10 @@ Not checked
   signal nets. The partitions' TopMetal1 straps carry no current in either level's
   analysis, since they are the partition's ideal sources in its own run and a macro's
   pins in the top's.
-* The timing models against the routed netlists at the typical corner, and with
-  driving cells, as a recorded run. The hand-off views have not yet been built from
-  the closing runs.
-* Insertion delays at the fast corner at the frozen outline and at the typical corner.
-  The clock budget check is an open item (``signoff/pending``). The SRAM inputs keep
-  their 0.1 ns hold margin on the partition of run part_eco_2, around which the top
-  has not yet been signed off.
+* The timing models against the routed netlists at the typical corner. With driving
+  cells the top's model misses the 20 ps agreement at ``fe_`` and ``tp_`` (see Hand-off
+  views).
+* Insertion delays at the typical corner.
 * The top's DRC ran with the kit's main rules only, as for any block over 10,000 cells.
   The partitions ran with the extra rules.
 * The pin antenna figures of the LEF against a chip route.
