@@ -14,91 +14,102 @@ oscillator, the combiner, capture and refinement, the loop, the result stream,
 the register port and the test access port. There are 14 SRAMs in all: three
 two-port SRAMs in each partition and two single-port capture SRAMs at the top.
 
-![routed top](runs/compass_acq_route.png)
-
-## Status
-
-The whole `signoff` runs of the partition (run part_route_2) and then of the top
-(run top_route_2) each ended in SIGNOFF PASS,
-on the RTL frozen at commit c1b35e1 and the scripts of commit 5d5f3a1, at the
-outline derived at RTL freeze (specification, Floorplan). The figures below come
-from those two runs (runs/signoff.csv, runs/signoff_reports.rst) and from the
-project's own checks on the same layouts. Two own checks, the clock insertion
-budget and the 0.1 ns hold margin at the SRAM inputs, fail and are listed under
-Open items, so the design as a whole is not yet signed off.
-
-Since those runs, commit f0c9acc raised the partition's SRAM hold ECO target from
-0.13 to 0.16 ns. The next `make` therefore reruns the partition from its ECO stage,
-and both levels must be signed off again on that layout.
-
-RTL freeze is declared at commit c1b35e1. Later RTL changes need a reason from a
-report, a review or a failing test.
+<img src="runs/compass_acq_route.png" alt="routed top" width="500">
 
 ## Targets and results
 
+The figures come from the closing run close_1 (`make signoff` from a clean checkout
+of commit fcbcbb8): the whole sign-off of the partition (run part_close_1) and of
+the top (run top_close_1), both SIGNOFF PASS, and the project's own checks on the
+same layouts (runs/close_1.rst). The layouts are those of runs part_eco_2 and
+top_route_3 with its ECO, rebuilt and equal to them.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk | 140 MHz (7.1428 ns), 0.21 ns setup and 0.05 ns hold uncertainty, 5% OCV | setup +0.177 ns (partition), +0.305 ns (top); hold +0.080 ns, +0.061 ns; both modes, all corners | part_route_2, top_route_2 |
-| Flat timing across the hierarchy | met | setup +0.177 ns (slow), hold +0.249 ns (fast) | own check, same layouts |
-| Port budgets | fe_ 65%, dm_ 40%, rp_ and tp_ 50% | met (sign-off sdc and slack) | top_route_2 |
+| clk | 140 MHz (7.1428 ns), 0.21 ns setup and 0.05 ns hold uncertainty, 5% OCV | setup +0.177 ns (partition), +0.151 ns (top); hold +0.080 ns, +0.066 ns; both modes, all corners | part_close_1, top_close_1 |
+| Flat timing across the hierarchy | met, both modes, slow and fast | setup +0.148 ns (slow), hold +0.035 ns (fast) | own check, close_1 |
+| Port budgets | fe_ 65%, dm_ 40%, rp_ and tp_ 50%, against the mean clock arrival | met (sign-off sdc, clocks and slack) | top_close_1 |
+| Clock insertion | budgets derived per path (specification, Clock tree and insertion delay) | fe_bsel flops 0.383 ns ahead of the mean at slow (limit 0.5), top registers 2.17 ns, partition pins 1.04 ns, partition tree 1.09 ns (slow) | own check, close_1 |
+| SRAM input hold | 0.1 ns at the fast corner on sign-off's parasitics | worst 0.118 ns of 303 inputs | own check, close_1 |
 | Throughput | 8.75 Msps per beam, every partition | 8.751 (partition bench), 8.7501 (top bench) | both runs |
-| Partition utilization | 54% | 54.2% | part_route_2 |
-| Outline | 3:2, square partitions, channels at most 40 um | 4,020.00 x 2,680.02 um, partitions 1,216.32 um, channel 39.9 um | top_route_2 |
-| Static IR drop | 0.5% partition, 1.1% top, 1.6% combined at peak power | 0.11%, 0.46%, 0.54% | both runs and own check |
-| Current density at 1.25x power | at most 70% of the DC limit | worst 18.7% (partition Metal1 rails) | own check |
+| Doppler-rate tracking | rate within 150 Hz/s of a -718 Hz/s ramp, freq within 2 LSB, at least 70 records | -698.2 Hz/s mean, worst 1.06 LSB, 73 records | top bench run doppler, top_close_1 |
+| Partition utilization | 54% | 54.2% | part_close_1 |
+| Outline | 3:2, square partitions, channels at most 40 um; die area at most 1,479,500 and 10,773,700 um2 | 1,216.32 um square partitions, 4,020.00 x 2,680.02 um die (10,773,680 um2), channel 39.9 um | both runs (goals) |
+| Static IR drop | 0.5% partition, 1.1% top, 1.6% combined at the peak workload's power | 0.114%, 0.459%, 0.545% | both runs and own check |
+| Current density at 1.25x power | at most 70% of the DC limit | worst 18.6% (Metal1 rails) | own check, close_1 |
 | DRC, LVS, antennas | clean | 0 markers, pass, 0 | both runs |
-| Coverage | 90% lines and branches | 99.5% / 99.3% (partition), 99.2% / 97.1% (top) | both runs |
-| Mutants | 26 of 30 and 14 of 20 | 28 and 17 (partition), 27 and 17 (top) | both runs |
-| Memory BIST of the final netlists | all 14 SRAMs pass | pass, and each planted fault fails its SRAM alone | own check |
-| Cells | partition about 17,000, top's own 15,000, 83,000 placed | 25,021 and 19,940 synthesized, 143,630 placed (4 x 29,595 + 25,250) | both runs |
-| Power at the peak workload | (no limit) | 46.1 mW a partition, 206.8 mW the block | both runs |
+| Coverage | 90% lines and branches | 99.5% / 99.3% (partition), 99.2% / 97.3% (top) | both runs |
+| Mutants | 26 of 30 and 14 of 20 | 28 and 16 (partition), 27 and 17 (top) | both runs |
+| Memory BIST of the final netlists | all 14 SRAMs pass over the TAP | pass, and each of two planted faults fails its SRAM alone | own check, close_1 (runs/mbist_netlist.rst) |
+| Cells | partition about 17,000, top's own 15,000, 83,000 placed | 25,021 and 20,768 synthesized, 144,650 placed (4 x 29,594 + 26,274) | both runs |
+| Power at the peak workload | (no limit) | 46.0 mW a partition, 208.1 mW the block | both runs |
+
+## Status
+
+The design is signed off at commit fcbcbb8. `make signoff` from a clean checkout of
+that commit (run close_1) rebuilt both levels, gave SIGNOFF PASS in the whole
+sign-off of the partition and of the top, with the record check judging both
+against runs/signoff.csv, and every own check of the project passed on the same
+layouts. signoff/pending is empty. Later commits hold records and documents only.
+
+The release runs (`signoff run signoff/NAME.toml --release`) of commit fcbcbb8 are
+under way; their verdicts will be recorded in runs/release_1.rst, and the release
+is not yet declared.
+
+RTL freeze was declared at commit c1b35e1. Two faults of the top found in review
+were fixed after it, each with a failing bench run first: the rate state could not
+hold a LEO Doppler rate (a rate LSB of 73 MHz/s, now 0.272 Hz/s with the adds split
+at 24 bits), and the capture counted samples that the partitions drop after a
+front-end overrun (specification, Oscillator, Tracking loop, Overrun and Capture
+timing; design review S6 to S12). The partition's RTL has not changed since c1b35e1.
 
 ## Open items
 
-- The clock insertion delays miss the specification's per-corner budgets by 5 to
-  21% (signoff/pending, row clock_budget). Every port and hop meets timing at
-  sign-off. The 1.3 ns budget of the fe_bsel branch conflicts with sign-off's rule
-  that port registers beside macros sit within 0.5 ns of the mean arrival, and the
-  budgets need to be set again from the routed trees.
-- On the signed-off partition 7 of 303 SRAM inputs have less than the project's
-  0.1 ns hold margin at the fast corner (worst 0.084 ns; signoff/pending, row
-  sram_hold). Sign-off's own hold check passes (+0.080 ns). The ECO aimed 0.13 ns on
-  nominal wires, and sign-off's fast corner reads up to 29 ps less; the ECO now aims
-  0.16 ns, which cleared the check on a copy of the routed database with setup
-  unchanged, but the layouts have not been rebuilt with it.
 - The block is larger than planned at N_LANES = 2: 25,021 cells a partition
-  (+47%) and 19,940 of the top's own (+33%). N_LANES = 1 comes nearest 17,000 but
-  cannot sustain 8.75 Msps per beam (runs/lanes.rst). Nothing was padded or cut.
+  (+47%) and 20,768 of the top's own (+38%), 144,650 placed against 83,000.
+  N_LANES = 1 comes nearest 17,000 but cannot sustain 8.75 Msps per beam
+  (runs/lanes.rst). Nothing was padded or cut.
 - N_LANES = 3 builds the two-lane hardware, so it gains no rate over N_LANES = 2
   (8.75 Msps per beam, the same cells). Each of the two partial-sum SRAMs has one
   read port and one write port, and a beam-sample reads and writes the seven stored
   partial sums T_1 to T_7, so no schedule takes a beam-sample in fewer than the
   four cycles that two lanes already reach (specification, Partial-sum schedule).
+- The tracking loop and its reset gains hold for a preamble repeated back to back on
+  the selected beam (specification, Tracking loop). With data between preambles the
+  taps that straddle a preamble's start pair it with the data, no coefficient code
+  can zero them, and in the model the loop does not settle (design review S10).
+  Tracking framed traffic would need a tap mask or a zero code.
 - Mutant survivors, each answered in the bench where a port-level test could
   reach it: the partition's warm-up zeroing of read data (lag_line.sv:73,
   psum_engine.sv:110) changes corr_iq only while corr_valid is low; the memory-test
   engines' background and read-enable logic (mbist_engine.sv:81, capture_mbist.sv:110,
   sram_2p_256x32.sv:19) needs a faulty memory, which the benches cannot inject; the
-  refinement's pre-shift step and first accumulate step (refine.sv:397 and 222)
-  and the partition's early finish pulse (mbist_engine.sv:104) were argued
-  unobservable at the ports but not proved.
+  refinement's pre-shift step and first accumulate step (refine.sv:397 and 222),
+  the partition's early finish pulse (mbist_engine.sv:104), the partial-sum engine's
+  start select (psum_engine.sv:79, set aside by rule in some runs and surviving in
+  others), the start arm of one
+  partition's engine (mbist_engine.sv:64) and the reset of DROP_LOOP
+  (result_stream.sv:84) were argued unobservable at the ports but not proved.
+- Bench gaps named in the design review: the loop's hold after a refinement load,
+  its restart by a detection of another beam, its end at a restart and its lapse have
+  no bench case (S11); the exact loop step with KR at most 8 is not a bench case
+  (m10); the admission run cannot tell the register file's one-cycle wait for a
+  restarting write from a slower port.
 - The top's DRC ran with the kit's main rules only, as a release does for blocks
-  over 10,000 cells; with the extra rules it ran past an hour. The partition's ran
-  with them.
-- The top bench compares the loop and oscillator with the model exactly only
-  while the oscillator phase stays small, and the refined frequency against the
-  applied offset only within a tolerance.
+  over 10,000 cells; with the extra rules it ran past an hour. The partition's whole
+  runs keep them.
 - The top's grid meets its drop share at the workload's measured 0.21 W; at the
   placement's earlier 0.75 W estimate it would drop about 1.55% on VSS, so a
-  heavier workload needs a wider ring, which must then be slotted.
-- Weaknesses seen and left alone: after an overrun (a front end that breaks the
-  four-cycle spacing) the capture's sample index counts the dropped sample while
-  the partitions do not, so n_peak and the capture start drift apart by one; one
-  LSB of the loop's rate state is 73.0 MHz/s, far above the 718 Hz/s of a LEO
-  pass.
+  heavier workload needs a wider ring, which must then be slotted. The VDD taps lie
+  inside the VSS ring on the same layer, so the chip reaches them from above.
+- The top bench compares the loop and oscillator with the model exactly only
+  in its directed runs (capture, admission, oscillator), and the refined frequency
+  against the applied offset only within a tolerance.
 - An RTL assertion in the capture SRAM wrapper fires if a simulation clocks the
   block from a random state before any reset; the top bench pulses rst_n before
   the first edge.
+- The capture's lane count is a local parameter of `compass_acq` (PART_LANES = 2),
+  because the partitions are hardened; it must follow N_LANES of the partition build.
 
 ## Building and testing
 
@@ -113,20 +124,25 @@ N_LANES job (synthesis and the partition bench at N_LANES = 1 to 4), the
 partition through placement with its floorplan and scan check, equivalence of the
 placed netlist with the RTL and the early sign-off, and the top through
 placement with its floorplan and phasor checks and the early sign-off.
-`.ci/run` calls it from a clean checkout. The last whole CI run took about 12.5
-minutes, against an aim of 20. Coverage joined the two sign-off steps after it,
-and on four threads it lengthened them from 149 to 189 s (partition) and from 719
-to 840 s (top).
+`.ci/run` calls it from a clean checkout. The last whole CI run, from a clean clone of commit 05cfd97 with an
+empty HOME, passed in 45 minutes (2,724 s), over its 20-minute aim. A whole sign-off
+ran on the same machine at the time, and the top's sign-off step took 36 minutes of
+it: the top bench now has twelve runs (49 s together, the doppler run alone 1.93
+million cycles), which the coverage and mutant checks repeat.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, ECOs included,
-runs the whole sign-off of the partition and then of the top, and runs the
-project's own checks (`make own-checks`). `make handoff` then collects the
-hand-off views of both levels in build/handoff: GDS, LEF, Liberty per corner,
-routed netlist, SPEF per corner and SDC. The block's own LEF and timing models
-come from `make top-abstract`.
+runs the whole sign-off of the partition and then of the top, and runs every own
+check of the project on those layouts (`make own-checks`, runs/checks.rst). From a
+clean checkout of fcbcbb8 it took 80 minutes (4,770 s) on 15 cores. `make handoff` then builds the
+hand-off views of both levels in build/handoff from the signed-off layouts: GDS
+(the top's with the partition merged), LEF, Liberty per corner and mode, routed
+netlists, SPEF per corner and SDC per mode, and checks the timing models against
+flat timing of the routed netlists. It took 95 s (runs/handoff_1.rst). doc/integration.rst
+describes the views, and doc/ir_em.rst gives the peak-workload drop and current
+density.
 
-The project needs the machine's `signoff` command, which is its sign-off: only
-its SIGNOFF PASS counts as signed off. It also needs the synthesis, layout,
+The project needs the machine's `signoff` command (1.6d), which is its sign-off:
+only its SIGNOFF PASS counts as signed off. It also needs the synthesis, layout,
 simulation and equivalence tools that tools/README.rst lists with their versions
 and the steps each runs, the IHP SG13G2 kit in $PDK_ROOT, and OpenROAD, KLayout
 and Verilator. build/ holds every output and is never committed.
@@ -143,5 +159,5 @@ and Verilator. build/ holds every output and is never committed.
 | tools/ | tool command lines, the synthesis script and hooks, with tools/README.rst |
 | signoff/ | sign-off configurations, the locked limits and the pending list |
 | scripts/ | the project's own checks and the CI script |
-| doc/ | specification, interface, design review table, integration notes |
+| doc/ | specification, interface, design review table, integration notes, IR and EM table |
 | runs/ | table of runs, run records, pictures and sign-off figures |
