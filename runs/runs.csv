@@ -23,3 +23,4 @@ top_route_3,4fabf17,compass_acq,sign-off,0.151,,0.066,0,0,495450,,,top_route_3.r
 part_close_1,c1b35e1,subarray_corr N_LANES=2,sign-off,0.177,,0.080,0,0,503507,29594,0.542,close_1.rst
 top_close_1,4fabf17,compass_acq,sign-off,0.151,,0.066,0,0,495500,26274,,close_1.rst
 handoff_1,fcbcbb8,compass_acq and subarray_corr,hand-off views,,,,,,,,,handoff_1.rst
+release_1,fcbcbb8,compass_acq and subarray_corr,release sign-off,0.151,,0.066,0,0,,,,release_1.rst

@@ -46,15 +46,19 @@ top_route_3 with its ECO, rebuilt and equal to them.
 
 ## Status
 
-The design is signed off at commit fcbcbb8. `make signoff` from a clean checkout of
-that commit (run close_1) rebuilt both levels, gave SIGNOFF PASS in the whole
-sign-off of the partition and of the top, with the record check judging both
+Release 1.0, built from commit fcbcbb8 and tagged v1.0. `make signoff` from a clean
+checkout of that commit (run close_1) rebuilt both levels, gave SIGNOFF PASS in the
+whole sign-off of the partition and of the top, with the record check judging both
 against runs/signoff.csv, and every own check of the project passed on the same
-layouts. signoff/pending is empty. Later commits hold records and documents only.
+layouts. The release runs of both levels (`signoff run signoff/NAME.toml --release`,
+run release_1) then gave SIGNOFF PASS on the same layouts. signoff/pending is empty.
+The commits after fcbcbb8 hold records and documents only.
 
-The release runs (`signoff run signoff/NAME.toml --release`) of commit fcbcbb8 are
-under way; their verdicts will be recorded in runs/release_1.rst, and the release
-is not yet declared.
+Closed: timing at every corner in both modes at both levels and flat across them, the
+clock budgets, the SRAM hold margin, IR drop and current density, DRC, LVS and
+antennas, coverage, mutants, the netlist memory test, throughput, Doppler-rate
+tracking, the outline goals and the hand-off views (runs/handoff_1.rst). Open: the
+items below, none of which is a sign-off miss.
 
 RTL freeze was declared at commit c1b35e1. Two faults of the top found in review
 were fixed after it, each with a failing bench run first: the rate state could not
