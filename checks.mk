@@ -99,6 +99,26 @@ ir-em-table: $(CHECKS_OUT)/power/partition_shapes.csv $(CHECKS_OUT)/power/top_sh
 
 .PHONY: ir-em-table
 
+# SUPPLY TAPS
+# A straight TopMetal2 strap from beyond the outline must land on each of the top's
+# VDD and VSS taps without meeting another net. The log stays beside the DEF. An ECO
+# layout is checked with make top-check-taps TAPS_DEF=build/flow_taps/10_taps.def,
+# and a LEF abstract can be added with TAPS_LEF.
+TAPS_DEF ?= build/flow_top/9_final.def
+TAPS_LEF ?=
+TAPS_LOG = $(dir $(TAPS_DEF))check_taps.log
+
+top-check-taps:
+	python3 scripts/check_supply_taps.py $(TAPS_DEF) $(if $(TAPS_LEF),--lef $(TAPS_LEF)) > $(TAPS_LOG) 2>&1 \
+	    || { grep -E '^(ERROR|[A-Z]+ (north|south) .*FAIL)' $(TAPS_LOG); tail -1 $(TAPS_LOG); exit 1; }
+	@tail -1 $(TAPS_LOG)
+
+# The synthetic cases must each give their expected result.
+test-check-taps:
+	tests/cases/supply_taps/run_cases.sh $(CHECKS_OUT)/supply_taps
+
+.PHONY: top-check-taps test-check-taps
+
 # ALL
 # Every check runs, and the target fails if any of them failed. The floorplan,
 # SRAM hold, current density, phasor depth and slit checks are the flow's own

@@ -1109,15 +1109,28 @@ supply pins. Metal5 straps take at most a quarter of its tracks over the SRAMs.
 VDD and VSS each enter the top at six TopMetal2 taps, three on the north edge and three
 on the south, at W/6, W/2 and 5W/6 (670, 2,010 and 3,350 um at W = 4,020 um), from a
 core ring of TopMetal2 along the north and south and TopMetal1 along the west and east.
-The VDD taps sit on the inner ring, inside the VSS ring on the same layer, so the chip
-reaches them from above (a bump or pad opening over each tap) and not by a TopMetal2
-strap from beyond the outline. TopMetal2
-runs only horizontally, in straps that alternate VDD and VSS across the whole die and
-drop through TopVia2 onto the partitions' TopMetal1 straps and the spine's grid.
+The VSS ring lies outside the VDD ring on the same layer, so the two taps at a position
+form a group VSS | VDD | VSS centred on it. The VDD tap is a TopMetal2 finger from the
+inner ring through an opening in the VSS ring, and the VSS tap is split into two halves
+at equal distance either side of the finger. All three pins reach the die edge, so a
+straight TopMetal2 strap from beyond the outline lands on each tap without crossing the
+other rail. Apart from these fingers, TopMetal2 runs only horizontally, in straps that
+alternate VDD and VSS across the whole die and drop through TopVia2 onto the partitions'
+TopMetal1 straps and the spine's grid.
 North-south current flows on TopMetal1 where the top owns it: wide vertical straps
 through the spine and the ring's west and east sides. A vertical TopMetal2 trunk is
 not possible, because over a partition it would cross the other rail's horizontal
 straps on the same layer.
+
+The supply-tap check holds the top's DEF, and its LEF abstract when one is given, to
+these taps. For each rail, edge and position, the rail's TopMetal2 pins that lie within
+150 um of the edge and reach within 60 um of the position must exist, and together they
+must be centred on the position within 0.5 um. The corridor of a straight strap as
+wide as each pin, from the outline to the pin, must not overlap or come within 2.0 um
+(the TopMetal2 minimum space) at its sides of a TopMetal2 shape of another net. These
+are the other rail's wires, vias and pins, signal wires, blockages and the LEF's
+obstructions. A pin that reaches the outline has no corridor. The LEF's TopMetal2 pins
+of each rail must equal those of the DEF.
 
 IR-drop split
 -------------
