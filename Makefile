@@ -1,6 +1,7 @@
 include tools/flow.mk
 include flow/subarray_corr/config.mk
 -include flow/compass_acq/rules.mk
+-include flow/compass_acq/taps.mk
 include checks.mk
 
 PART_OUT   = build/flow_part

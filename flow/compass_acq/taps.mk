@@ -1,0 +1,26 @@
+# SUPPLY TAPS (metal-only ECO of the top)
+# The signed-off top database stays as its own stages build it. A copy in a folder
+# of its own gets the new supply taps, its DEF and its GDS, and nothing upstream
+# changes.
+TAPS_OUT = build/flow_taps
+
+.PHONY: taps taps-gds
+
+$(TAPS_OUT)/taps.sha: $(TOP_OUT)/9_final.odb FORCE
+	$(call content_stamp,$(TOP_OUT)/9_final.odb $(TOP_FLOW)/taps.tcl flow/common/sg13g2.tcl,)
+
+$(TAPS_OUT)/10_taps.odb: $(TAPS_OUT)/taps.sha
+	TAPS_IN=$(TOP_OUT)/9_final.odb TAPS_OUT=$(TAPS_OUT)/10_taps \
+	$(PNR_RUN) $(TOP_FLOW)/taps.tcl > $(TAPS_OUT)/taps.log 2>&1 || { tail -20 $(TAPS_OUT)/taps.log; exit 1; }
+	@grep -E '^TAPS ' $(TAPS_OUT)/taps.log
+
+$(TAPS_OUT)/gds.sha: $(TAPS_OUT)/10_taps.odb FORCE
+	$(call content_stamp,$(TAPS_OUT)/10_taps.def $(TOP_PART_GDS) $(TOP_PART_LEF) $(TOP_FLOW)/gds.py,)
+
+$(TAPS_OUT)/10_taps.gds: $(TAPS_OUT)/gds.sha
+	$(TOP_GDS_PYTHON) $(TOP_FLOW)/gds.py $(TAPS_OUT)/10_taps.def $@ $(TOP_DESIGN) $(TOP_PART_LEF) $(TOP_PART_GDS) > $(TAPS_OUT)/gds.log 2>&1 \
+	    || { tail -20 $(TAPS_OUT)/gds.log; exit 1; }
+	@grep '^GDS' $(TAPS_OUT)/gds.log
+
+taps: $(TAPS_OUT)/10_taps.odb
+taps-gds: $(TAPS_OUT)/10_taps.gds
