@@ -230,8 +230,8 @@ signoff: gds abstract top-gds
 	$(MAKE) --no-print-directory own-checks
 
 # HAND-OFF VIEWS
-# GDS, LEF, Liberty per corner and mode, routed netlist, SPEF per corner and SDC by
-# mode of both levels, from the signed-off layouts and sign-off's own extraction.
+# GDS, LEF, Liberty and SDC per corner and mode, routed netlist and SPEF per corner
+# of both levels, from the signed-off layouts and sign-off's own extraction.
 # Nothing here rebuilds a layout: the inputs are copied in when their content
 # changed, and a missing one stops the target. Each timing model is written in a
 # session of its own from the handed-off netlist and SPEF of its corner, the top's
@@ -270,19 +270,49 @@ $(foreach level,$(HANDOFF_LEVELS),\
     $(eval $(call handoff_copy,$(HANDOFF)/$(level)/$(level)_$(corner).spef,$(call handoff_signoff,$(level))/parasitics/$(call handoff_spef_name,$(corner)).spef))))
 
 # CONSTRAINTS
-# Each mode as sign-off reads it: whole for the hand-off, and without driving cells
-# and derates for the views, whose arcs would otherwise take both in.
+# Each mode as sign-off reads it: whole for the sign-off sessions below, and without
+# driving cells and derates for the views, whose arcs would otherwise take both in.
 define handoff_sdc
-$(HANDOFF)/$(1)/$(1)_$(2).sdc: signoff/$(1).toml $(wildcard constraints/$(1)*.sdc) scripts/mode_sdc.py
-	@mkdir -p $$(@D)
-	python3 scripts/mode_sdc.py signoff/$(1).toml $(2) $$@
-
 $(HANDOFF_WORK)/$(1)_$(2)_%.sdc: signoff/$(1).toml $(wildcard constraints/$(1)*.sdc) scripts/mode_sdc.py
 	@mkdir -p $$(@D)
 	python3 scripts/mode_sdc.py --form $$* signoff/$(1).toml $(2) $$@
 endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(level),$(mode)))))
+
+# STAND-ALONE SDC
+# The project's constraints count port budgets from a register that the sign-off
+# helper picks in the session, the one nearest the mean clock arrival at that
+# corner. Each corner and mode is timed as sign-off times it, the top with the
+# partition's model, and the registers picked go into the handed-off SDC of that
+# corner and mode, which then reads no file. These sessions run in sign-off's own
+# timer with the LEF loaded, because the helper leaves out the blocks that it finds
+# in the database. The router's timer takes another branch of the helper, and plain
+# OpenSTA sees no blocks, so both pick other registers.
+HANDOFF_SIGNOFF_STA ?= openroad -no_init -exit
+HANDOFF_STA         ?= sta -no_init -exit
+
+# handoff_own: level, mode, corner, further inputs, further settings
+define handoff_own
+$(HANDOFF_WORK)/$(1)_$(2)_$(3)_own.log: $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_$(3).spef \
+    $(HANDOFF_WORK)/$(1)_$(2)_whole.sdc scripts/handoff_sdc_ports.tcl $(4)
+	@start=$$$$(date +%s); \
+	SDC_SIDE=signoff SDC_CORNER=$(3) SDC_DESIGN=$(1) SDC_NETLISTS=$(HANDOFF)/$(1)/$(1).v \
+	SDC_SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef SDC_FILE=$(HANDOFF_WORK)/$(1)_$(2)_whole.sdc $(5) \
+	$$(HANDOFF_SIGNOFF_STA) scripts/handoff_sdc_ports.tcl > $$@.part 2>&1 && grep -q '^PORTS done' $$@.part \
+	    || { tail -20 $$@.part; exit 1; }; \
+	mv $$@.part $$@; echo "handoff: $$@ in $$$$(( $$$$(date +%s) - start )) s"
+
+$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: $(HANDOFF_WORK)/$(1)_$(2)_$(3)_own.log signoff/$(1).toml \
+    $(wildcard constraints/$(1)*.sdc) scripts/mode_sdc.py
+	@mkdir -p $$(@D)
+	python3 scripts/mode_sdc.py --form handoff --references $$< --corner $(3) signoff/$(1).toml $(2) $$@
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_own,subarray_corr,$(mode),$(corner),,SDC_LIBS= SDC_LEFS=))\
+  $(eval $(call handoff_own,compass_acq,$(mode),$(corner),$(HANDOFF)/subarray_corr/subarray_corr_$(mode)_$(corner).lib $(HANDOFF)/subarray_corr/subarray_corr.lef,\
+    SDC_LIBS=$(HANDOFF)/subarray_corr/subarray_corr_$(mode)_$(corner).lib SDC_LEFS=$(HANDOFF)/subarray_corr/subarray_corr.lef))))
 
 # TIMING MODELS
 # handoff_lib: level, mode, corner, further inputs, further settings
@@ -318,8 +348,8 @@ $(HANDOFF)/compass_acq/compass_acq.lef: $(HANDOFF_WORK)/top_db.sha $(HANDOFF)/su
 
 HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/$(level).gds $(HANDOFF)/$(level)/$(level).lef \
                   $(HANDOFF)/$(level)/$(level).v $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/$(level)_$(corner).spef) \
-                  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level)/$(level)_$(mode).sdc \
-                    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/$(level)_$(mode)_$(corner).lib)))
+                  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+                    $(HANDOFF)/$(level)/$(level)_$(mode)_$(corner).lib $(HANDOFF)/$(level)/$(level)_$(mode)_$(corner).sdc)))
 
 handoff-views: $(HANDOFF_FILES)
 
@@ -375,6 +405,44 @@ handoff-compare-test: $(HANDOFF_COMPARE_INPUTS)
 
 .PHONY: handoff-compare-test
 
+# HANDED-OFF SDC AGAINST THE OWN CONSTRAINTS
+# The receiver's timer reads the handed-off files of each corner and mode with its
+# defaults and nothing else, and every command that reads a file stops it. Its
+# worst setup and hold slack of each port group must match the sign-off session's
+# within 1 ps, and no SDC in a level's folder may read a file or name the helper.
+HANDOFF_SDC_TOLERANCE ?= 0.001
+HANDOFF_SDC_CORNERS   ?= $(HANDOFF_CORNERS)
+HANDOFF_SDC_JOBS      ?= 3
+
+handoff_sdc_args = --level $(1) --out $(HANDOFF_WORK)/sdc_$(1) --tolerance $(HANDOFF_SDC_TOLERANCE) \
+    --timer "$(HANDOFF_STA)" --jobs $(HANDOFF_SDC_JOBS) --scan $(HANDOFF)/$(1) $(HANDOFF_GROUPS_$(1)) \
+    --netlist $(HANDOFF)/$(1)/$(1).v $(foreach corner,$(HANDOFF_SDC_CORNERS),--spef $(corner)=$(HANDOFF)/$(1)/$(1)_$(corner).spef) \
+    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),\
+      --sdc $(mode):$(corner)=$(HANDOFF)/$(1)/$(1)_$(mode)_$(corner).sdc --own $(mode):$(corner)=$(HANDOFF_WORK)/$(1)_$(mode)_$(corner)_own.log \
+      $(if $(filter compass_acq,$(1)),--lib $(mode):$(corner)=$(HANDOFF)/subarray_corr/subarray_corr_$(mode)_$(corner).lib)))
+
+HANDOFF_SDC_INPUTS = $(filter %.lib %.v %.spef %.sdc,$(HANDOFF_FILES)) \
+    $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),\
+      $(HANDOFF_WORK)/$(level)_$(mode)_$(corner)_own.log)))
+
+handoff-sdc: $(HANDOFF_SDC_INPUTS)
+	@status=0; \
+	$(foreach level,$(HANDOFF_LEVELS),python3 scripts/check_handoff_sdc.py $(call handoff_sdc_args,$(level)) \
+	    > $(HANDOFF_WORK)/sdc_$(level).txt 2>&1 || status=1; \
+	  grep '^HANDOFF-SDC ' $(HANDOFF_WORK)/sdc_$(level).txt || { echo "HANDOFF-SDC $(level) FAIL no summary"; status=1; };) \
+	exit $$status
+
+# The check must fail on the partition's own SDC that sources the helper, on a
+# handed-off SDC with the input budget 2 ps longer, on a missing session log, on a
+# line the session did not write and on a port group that the block lacks.
+handoff-sdc-test: $(HANDOFF_SDC_INPUTS) $(HANDOFF_WORK)/subarray_corr_func_whole.sdc
+	python3 scripts/test_check_handoff_sdc.py --level subarray_corr --netlist $(HANDOFF)/subarray_corr/subarray_corr.v \
+	    --spef $(HANDOFF)/subarray_corr/subarray_corr_slow.spef --sdc $(HANDOFF)/subarray_corr/subarray_corr_func_slow.sdc \
+	    --sourcing $(HANDOFF_WORK)/subarray_corr_func_whole.sdc --own $(HANDOFF_WORK)/subarray_corr_func_slow_own.log \
+	    --groups cfg,corr,in,mbist,scan --timer "$(HANDOFF_STA)" --tolerance $(HANDOFF_SDC_TOLERANCE) --out $(HANDOFF_WORK)/sdc_test
+
+.PHONY: handoff-sdc handoff-sdc-test
+
 # ABSTRACTS AND THE MERGED GDS
 # Every port of the netlist has a pin, every routing layer is obstructed, and the
 # supply pins are the partition's TopMetal1 straps and the top's six TopMetal2 taps
@@ -402,4 +470,5 @@ handoff: handoff-views
 	@status=0; \
 	$(MAKE) --no-print-directory handoff-check-layout || status=1; \
 	$(MAKE) --no-print-directory handoff-compare || status=1; \
+	$(MAKE) --no-print-directory handoff-sdc || status=1; \
 	ls -l $(HANDOFF)/subarray_corr $(HANDOFF)/compass_acq; exit $$status

@@ -328,7 +328,8 @@ View                             Content and provenance
                                  files scale the nominal capacitance by 1.12 and 0.88
 ``subarray_corr_CORNER.spef``    the same for the partition, which a flat session reads at each
                                  instance (``read_spef -path``)
-``compass_acq_MODE.sdc``         each mode's constraints as sign-off reads them
+``compass_acq_MODE_CORNER.sdc``  each mode's constraints as sign-off reads them at that corner,
+                                 with the register that every port budget counts from named
 ===============================  ================================================================
 
 The timing models are written from constraints without derates and without driving
@@ -347,18 +348,37 @@ corner (40.4 and 20.1 ps fast), while the partition's stayed within 8.4 ps. The 
 should therefore drive every input with a buffer near its pin, or time the block's
 inputs on its netlist and SPEF.
 
-The handed-off SDC names the mode (``::SIGNOFF_MODE``), sets its variables, and then
-sources ``/opt/signoff/sdc.tcl`` from the sign-off installation for the helper
-``at_mean_arrival``. That helper picks the register nearest the mean clock arrival at
-every corner and returns it as ``-reference_pin`` for each port delay. A receiver needs:
+The handed-off SDC is one file per mode and corner, six for each level
+(``compass_acq_func_slow.sdc`` and so on), and it reads no other file. It names the
+mode (``::SIGNOFF_MODE``), sets the mode's variables, propagates every clock, and
+gives each port delay a ``-reference_pin``. The project's own constraints get that
+pin from sign-off's helper ``at_mean_arrival`` in the timing session. With the
+corner's netlist and SPEF loaded, the helper takes each register's clock arrival
+midway between early and late, leaves out the SRAMs, the partitions, clock gates and
+dividers, and returns the register nearest the mean of that clock. OpenSTA then counts
+every maximum delay, input or output, from that register's late clock arrival and
+every minimum delay from its early one.
 
-* that file at that path, or a procedure ``at_mean_arrival CLOCK`` of its own that
-  returns ``-clock CLOCK -reference_pin PIN``,
-* a timer that takes ``-reference_pin`` on port delays (OpenSTA does),
-* the routed netlists and their SPEF loaded before the SDC is read, and propagated
-  clocks, set by ``set ::clock_tree_built 1`` before ``read_sdc``. Without them the
-  helper falls back to ``-clock CLOCK`` alone, and the budgets silently count from the
-  clock pin.
+``make handoff`` times the project's own constraints for each mode and corner as
+sign-off does, on the handed-off netlist and SPEF (the top with the partition's model),
+and writes the registers that the helper chose into that corner's file. On the
+layouts of close_1 they are the registers of sign-off's own sessions, and they differ
+by corner but not by mode. The names and the latencies behind them belong to the
+delivered layout, so each file is valid only with the handed-off netlist and SPEF of
+its corner. After any change of the layout, a metal-only ECO included, the files must
+be written again, and a file must never be used at another corner. A receiver needs a
+timer that takes ``-reference_pin`` on port delays (OpenSTA does) and the netlist and
+SPEF loaded. Note that OpenSTA fails some time after an input delay with a reference
+pin is replaced or removed, so other budgets must be written into the file instead.
+
+``make handoff`` then reads each handed-off SDC in OpenSTA with only the handed-off
+netlist, SPEF and Liberty and the timer's defaults, and compares it with the session
+of the project's own constraints. It fails if the worst setup or hold slack of any
+port group differs by more than 1 ps at any corner in either mode, if a session does
+not finish, or if any SDC in a level's folder reads a file, runs a program or names
+the helper (``HANDOFF-SDC``). The top's resets are measured there and not judged. On
+the views of close_1 every port group of both levels agreed exactly at all three
+corners.
 
 The SDC is for timing the block itself. At chip level the block is timed by its
 Liberty model under the chip's own constraints.
@@ -378,6 +398,8 @@ Not checked
   cells the top's model misses the 20 ps agreement at ``fe_`` and ``tp_`` (see Hand-off
   views).
 * Insertion delays at the typical corner.
+* The handed-off SDC in timers other than OpenSTA, and the top's SDC with the
+  partition's netlist and SPEF in place of its model.
 * The top's DRC ran with the kit's main rules only, as for any block over 10,000 cells.
   The partitions ran with the extra rules.
 * The pin antenna figures of the LEF against a chip route.
