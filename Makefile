@@ -220,13 +220,15 @@ ci:
 	scripts/ci.sh
 
 # SIGN-OFF
-# Both levels from a clean checkout to GDS, ECOs included, the partition's whole
-# sign-off run, then the top's, which reads the partition's report, and the
+# Both levels from a clean checkout to GDS, ECOs included, then the tap ECO on a copy
+# of the top's final database. The partition's whole sign-off run comes first, then
+# the 1.0 top's and the ECO top's, which read the partition's report, and the
 # project's own checks on the signed-off layouts.
 .PHONY: signoff handoff
-signoff: gds abstract top-gds
+signoff: gds abstract top-gds taps-gds
 	signoff run signoff/subarray_corr.toml --out build/signoff/subarray_corr_full
 	signoff run signoff/compass_acq.toml --out build/signoff/compass_acq_full
+	signoff run signoff/compass_acq_taps.toml --out build/signoff/compass_acq_taps_full
 	$(MAKE) --no-print-directory own-checks
 
 # HAND-OFF VIEWS
@@ -238,10 +240,13 @@ signoff: gds abstract top-gds
 # with the partition's model of the same corner and mode in each instance.
 HANDOFF              ?= build/handoff
 HANDOFF_PART_SIGNOFF ?= build/signoff/subarray_corr_full
-HANDOFF_TOP_SIGNOFF  ?= build/signoff/compass_acq_full
+HANDOFF_TOP_SIGNOFF  ?= build/signoff/compass_acq_taps_full
+HANDOFF_TOP_CONFIG   ?= signoff/compass_acq_taps.toml
 HANDOFF_PART_GDS     ?= $(PART_OUT)/6_final.gds
 HANDOFF_PART_LEF     ?= $(PART_VIEW_LEF)
-HANDOFF_TOP_DIR      ?= build/flow_top
+HANDOFF_TOP_DB       ?= build/flow_taps/10_taps.odb
+HANDOFF_TOP_GDS      ?= build/flow_taps/10_taps.gds
+HANDOFF_TOP_DEF      ?= build/flow_taps/10_taps.def
 HANDOFF_WORK          = $(HANDOFF)/work
 HANDOFF_LEVELS        = subarray_corr compass_acq
 HANDOFF_MODES         = func shift
@@ -263,7 +268,7 @@ endef
 
 $(eval $(call handoff_copy,$(HANDOFF)/subarray_corr/subarray_corr.gds,$(HANDOFF_PART_GDS)))
 $(eval $(call handoff_copy,$(HANDOFF)/subarray_corr/subarray_corr.lef,$(HANDOFF_PART_LEF)))
-$(eval $(call handoff_copy,$(HANDOFF)/compass_acq/compass_acq.gds,$(HANDOFF_TOP_DIR)/9_final.gds))
+$(eval $(call handoff_copy,$(HANDOFF)/compass_acq/compass_acq.gds,$(HANDOFF_TOP_GDS)))
 $(foreach level,$(HANDOFF_LEVELS),\
   $(eval $(call handoff_copy,$(HANDOFF)/$(level)/$(level).v,$(call handoff_signoff,$(level))/layout/final.v))\
   $(foreach corner,$(HANDOFF_CORNERS),\
@@ -333,17 +338,19 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_lib,compass_acq,$(mode),$(corner),$(HANDOFF)/subarray_corr/subarray_corr_$(mode)_$(corner).lib $(HANDOFF)/subarray_corr/subarray_corr.lef,\
     PART_LEF=$(HANDOFF)/subarray_corr/subarray_corr.lef VIEW_PART_LIB=$(HANDOFF)/subarray_corr/subarray_corr_$(mode)_$(corner).lib))))
 
-# The top's abstract, with its supply pins, from the final database.
-$(HANDOFF_WORK)/top_db.sha: $(HANDOFF)/subarray_corr/subarray_corr.lef FORCE
-	@test -s $(HANDOFF_TOP_DIR)/9_final.odb || { echo "missing $(HANDOFF_TOP_DIR)/9_final.odb: run make signoff first"; exit 1; }
-	$(call content_stamp,$(HANDOFF_TOP_DIR)/9_final.odb $(HANDOFF)/subarray_corr/subarray_corr.lef flow/compass_acq/abstract.tcl,)
+# The top's abstract, with its supply pins, from the tap ECO's database. Its
+# TopMetal2 obstruction is cut back from the tap pins, so that a chip strap can land
+# on each from beyond the outline.
+$(HANDOFF_WORK)/top_db.sha: FORCE
+	@test -s $(HANDOFF_TOP_DB) || { echo "missing $(HANDOFF_TOP_DB): run make signoff first"; exit 1; }
+	$(call content_stamp,$(HANDOFF_TOP_DB) flow/compass_acq/taps_lef.tcl scripts/lef_tap_obstruction.py,)
 
-$(HANDOFF)/compass_acq/compass_acq.lef: $(HANDOFF_WORK)/top_db.sha $(HANDOFF)/subarray_corr/subarray_corr.lef
+$(HANDOFF)/compass_acq/compass_acq.lef: $(HANDOFF_WORK)/top_db.sha
+	@mkdir -p $(@D)
 	@start=$$(date +%s); \
-	FLOW_OUT=$(HANDOFF_TOP_DIR) VIEW_OUT=$(@D) VIEW_CORNER=slow VIEW_LEF=$@ \
-	PART_LEF=$(HANDOFF)/subarray_corr/subarray_corr.lef \
-	$(PNR_RUN) flow/compass_acq/abstract.tcl > $(HANDOFF_WORK)/compass_acq_lef.log 2>&1 \
+	TAPS_DB=$(HANDOFF_TOP_DB) VIEW_LEF=$@ $(PNR_RUN) flow/compass_acq/taps_lef.tcl > $(HANDOFF_WORK)/compass_acq_lef.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/compass_acq_lef.log; exit 1; }; \
+	python3 scripts/lef_tap_obstruction.py $@ || { rm -f $@; exit 1; }; \
 	echo "handoff: $@ in $$(( $$(date +%s) - start )) s"
 
 HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/$(level).gds $(HANDOFF)/$(level)/$(level).lef \
@@ -445,13 +452,15 @@ handoff-sdc-test: $(HANDOFF_SDC_INPUTS) $(HANDOFF_WORK)/subarray_corr_func_whole
 
 # ABSTRACTS AND THE MERGED GDS
 # Every port of the netlist has a pin, every routing layer is obstructed, and the
-# supply pins are the partition's TopMetal1 straps and the top's six TopMetal2 taps
-# a rail at the sources that sign-off's power check uses. The top's GDS holds the
-# handed-off partition, shape for shape, in every instance.
+# supply pins are the partition's TopMetal1 straps and the top's TopMetal2 taps (six
+# VDD fingers and twelve VSS halves) at the sources that sign-off's power check uses.
+# A straight strap from beyond the outline lands on each tap (the supply-tap check,
+# with the LEF). The top's GDS holds the handed-off partition, shape for shape, in
+# every instance.
 HANDOFF_LEF_subarray_corr = --obstructed Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1 \
                             --supply VDD:TopMetal1:0 --supply VSS:TopMetal1:0
 HANDOFF_LEF_compass_acq   = --obstructed Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1,TopMetal2 \
-                            --supply VDD:TopMetal2:6 --supply VSS:TopMetal2:6 --sources signoff/compass_acq.toml
+                            --supply VDD:TopMetal2:6 --supply VSS:TopMetal2:12 --sources $(HANDOFF_TOP_CONFIG)
 
 handoff-check-layout: $(filter %.lef %.v %.gds,$(HANDOFF_FILES))
 	@mkdir -p $(HANDOFF_WORK)
@@ -462,6 +471,8 @@ handoff-check-layout: $(filter %.lef %.v %.gds,$(HANDOFF_FILES))
 	$(PART_GDS_PYTHON) scripts/check_merged_gds.py $(HANDOFF)/compass_acq/compass_acq.gds compass_acq \
 	    $(HANDOFF)/subarray_corr/subarray_corr.gds subarray_corr > $(HANDOFF_WORK)/merged_gds.txt 2>&1 || status=1; \
 	grep '^MERGED-GDS ' $(HANDOFF_WORK)/merged_gds.txt || { echo "MERGED-GDS FAIL no summary"; status=1; }; \
+	python3 scripts/check_supply_taps.py $(HANDOFF_TOP_DEF) --lef $(HANDOFF)/compass_acq/compass_acq.lef > $(HANDOFF_WORK)/taps.txt 2>&1 || status=1; \
+	tail -1 $(HANDOFF_WORK)/taps.txt; \
 	exit $$status
 
 .PHONY: handoff-check-layout

@@ -1132,6 +1132,46 @@ are the other rail's wires, vias and pins, signal wires, blockages and the LEF's
 obstructions. A pin that reaches the outline has no corridor. The LEF's TopMetal2 pins
 of each rail must equal those of the DEF.
 
+Tap geometry and sizing
+-----------------------
+
+The taps of release 1.0 sat on the inner ring, where no chip strap could reach the VDD
+ones. They were redrawn as a metal-only ECO of the signed-off top
+(``flow/compass_acq/taps.tcl``), which changes only supply shapes, TopVia2 and the
+supply pins. At each position the VSS ring is opened over 40 um, and the VDD finger,
+30 um of TopMetal2, runs from the die edge through the opening into the inner ring. The
+two VSS halves, 22 um each, run from the die edge into the outer ring 5 um either side
+of the finger, so VSS current enters the ring on both sides of the opening and little
+of it has to cross. A TopMetal1 bridge under the opening, as tall as the ring (30 um)
+and 84 um long, keeps the VSS ring whole, with a TopVia2 array of 15 x 11 cuts under
+each half. We chose the opening over a bridge under the outer ring for VDD because the
+VDD current then stays on TopMetal2, whose sheet resistance is two thirds of
+TopMetal1's, and a bridge would have added its length to every VDD path.
+
+The sizes follow from the current. At 1.25 times the workload's 208 mW each rail
+carries::
+
+    1.25 x 208 mW / 1.2 V = 217 mA
+
+We size each position's taps as if the W/2 position on one edge took half of that,
+108 mA, which is more than a static analysis gives it.
+
+==================  ==================  ================  ===========================
+Shape               Current (1.25x)     Limit (70%)       Use of the limit
+==================  ==================  ================  ===========================
+VDD finger, 30 um   108 mA, 3.6 mA/um   11.2 mA/um        32%
+VSS half, 22 um     54 mA, 2.5 mA/um    11.2 mA/um        22%
+TopVia2, 165 cuts   54 mA               1,155 mA          5%
+TopMetal1 bridge    54 mA on 30 um      10.5 mA/um        17%
+==================  ==================  ================  ===========================
+
+Every shape is at most 30 um wide, so none needs slits. The finger, the halves and
+the opening keep 5 um of TopMetal2 between the rails, the kit's space for lines wider
+than 5 um. The finger adds 35 um of 30 um TopMetal2 between its pin and the inner
+ring, about 0.017 ohm, which drops under 2 mV at 108 mA. The measured
+drop and current density are in the tap ECO's record (runs/taps_1.rst) and in
+doc/ir_em.rst.
+
 IR-drop split
 -------------
 

@@ -155,9 +155,20 @@ class Shapes:
 
     def wire_width(self, net, layer, x0, y0, x1, y1):
         bucket = (int(x0 // BUCKET), int(y0 // BUCKET))
-        widths = [min(box[2] - box[0], box[3] - box[1]) for box in self.wires.get((net, layer, bucket), [])
+        boxes = self.wires.get((net, layer, bucket), [])
+        widths = [min(box[2] - box[0], box[3] - box[1]) for box in boxes
                   if self.inside(box, x0, y0) and self.inside(box, x1, y1)]
-        return max(widths) if widths else None
+        if widths:
+            return max(widths)
+        # A segment across the joint of two shapes that touch, such as a tap finger
+        # and its ring, takes the narrower of the two.
+        ends = [box for box in boxes if self.inside(box, x0, y0)]
+        starts = [box for box in self.wires.get((net, layer, (int(x1 // BUCKET), int(y1 // BUCKET))), [])
+                  if self.inside(box, x1, y1)]
+        joined = [min(min(a[2] - a[0], a[3] - a[1]), min(b[2] - b[0], b[3] - b[1]))
+                  for a in ends for b in starts
+                  if a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]]
+        return max(joined) if joined else None
 
     def via_cuts(self, net, bottom, top, points):
         for x, y in points:

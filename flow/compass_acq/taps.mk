@@ -24,3 +24,22 @@ $(TAPS_OUT)/10_taps.gds: $(TAPS_OUT)/gds.sha
 
 taps: $(TAPS_OUT)/10_taps.odb
 taps-gds: $(TAPS_OUT)/10_taps.gds
+
+# OWN CHECKS OF THE ECO
+# The taps against the outline, the combined drop and current density from the ECO's
+# sign-off run, and the slit rule on the new TopMetal1 and TopMetal2. The 1.0 layout
+# keeps its own results in build/checks.
+TAPS_SIGNOFF ?= build/signoff/compass_acq_taps_full
+TAPS_CHECKS_OUT ?= build/checks_taps
+
+.PHONY: taps-check-taps taps-check-ir-em taps-check-slits
+
+taps-check-taps: $(TAPS_OUT)/10_taps.odb
+	$(MAKE) --no-print-directory top-check-taps TAPS_DEF=$(TAPS_OUT)/10_taps.def
+
+taps-check-ir-em: $(TAPS_OUT)/10_taps.odb
+	$(MAKE) --no-print-directory check-ir-em CHECKS_OUT=$(TAPS_CHECKS_OUT) \
+	    CHECK_TOP_DB=$(TAPS_OUT)/10_taps.odb CHECK_TOP_SIGNOFF=$(TAPS_SIGNOFF)
+
+taps-check-slits: $(TAPS_OUT)/10_taps.gds
+	$(TOP_GDS_PYTHON) scripts/check_top_slits.py $(TAPS_OUT)/10_taps.gds $(TOP_DESIGN)
