@@ -27,6 +27,7 @@ with the kit's main DRC rules.
     SIGNOFF PASS compass_acq: 31 passed; not applicable: frozen, rebuilt, faults
 
 Both runs' figures agreed with runs/signoff.csv (record). The partition's extra DRC
-rules ran in its whole run of close_1 and passed. The release is tagged v1.0; the
-design, flow, constraints and sign-off files at the tag are those of fcbcbb8, and
-the later commits hold records and documents only.
+rules ran in its whole run of close_1 and passed. Release 1.0 is named by its
+commit: it was built from fcbcbb8, whose design, flow, constraints and sign-off files
+it holds, and the commits after it up to 1fe946e hold records and documents only. No
+tag names it.
