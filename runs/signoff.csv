@@ -13,6 +13,19 @@ compass_acq,setup_slack_ns,0.151061
 compass_acq,synth_cells,20768
 compass_acq,timed_endpoints,21459
 compass_acq,wire_length_um,2.54584e+06
+compass_acq_taps,cell_area_um2,495500
+compass_acq_taps,core_area_um2,9.45635e+06
+compass_acq_taps,die_area_um2,1.07737e+07
+compass_acq_taps,excepted_endpoints,398
+compass_acq_taps,exceptions,14
+compass_acq_taps,hold_slack_ns,0.065751
+compass_acq_taps,max_delays_ns,7
+compass_acq_taps,period_ns,7.1428
+compass_acq_taps,power_mw,208.089
+compass_acq_taps,setup_slack_ns,0.151061
+compass_acq_taps,synth_cells,20768
+compass_acq_taps,timed_endpoints,21459
+compass_acq_taps,wire_length_um,2.54584e+06
 subarray_corr,bench_beam_msps,8.751
 subarray_corr,cell_area_um2,503507
 subarray_corr,core_area_um2,1.46313e+06
