@@ -29,4 +29,4 @@ took 2,625 s and used up to 2.9 GB.
 none gave a marker, in the ECO's TopMetal1 and TopMetal2 or in the 1.0 base layers.
 Nothing had to be mended. The partitions are black boxes here; their own whole runs
 (close_1, close_2) keep the extra rules. Density rules were not run, as in every run
-of the top: the block carries no fill of its own and is filled at chip level.
+of the top: the block carries no metal fill and is filled at chip level.
