@@ -253,33 +253,36 @@ Power
 Supply taps and ring
 --------------------
 
-VDD and VSS each enter at six TopMetal2 pins of 30 x 30 um on the block's core ring,
-at W/6, W/2 and 5W/6 of the die width on the north and south edges. These are the
-sources of sign-off's drop analysis (``signoff/compass_acq.toml``, ``power.sources``).
-The chip must connect all six pins of each rail. Most current enters at the W/2
-taps on the spine's axis, and the grid's margin does not cover a missing tap.
+VDD and VSS each enter at TopMetal2 pins at W/6, W/2 and 5W/6 of the die width on the
+north and south edges, in a group VSS | VDD | VSS at each position. The VDD pin is the
+end of a 30 um finger that runs from the die edge through an opening in the outer VSS
+ring into the inner VDD ring. The VSS tap is split into two 22 um halves, 5 um either
+side of the finger, which join the outer ring. Every pin reaches the die edge, so a
+straight TopMetal2 strap from beyond the outline lands on it without crossing the other
+rail. These pins are the sources of sign-off's drop analysis
+(``signoff/compass_acq_taps.toml``, ``power.sources``). The chip must connect all six
+VDD pins and all twelve VSS pins. Most current enters at the W/2 taps on the spine's
+axis, and the grid's margin does not cover a missing tap.
 
-=====  ======  ===========  ===========  =========  =========
-Net    Edge    x (um)       y (um)       Layer      Size
-=====  ======  ===========  ===========  =========  =========
-VDD    north   670, 2,010,  2,602.96     TopMetal2  30 x 30 um
-               3,350
-VSS    north   670, 2,010,  2,637.96     TopMetal2  30 x 30 um
-               3,350
-VDD    south   670, 2,010,  77.06        TopMetal2  30 x 30 um
-               3,350
-VSS    south   670, 2,010,  42.06        TopMetal2  30 x 30 um
-               3,350
-=====  ======  ===========  ===========  =========  =========
+=====  ==============  ===========================  ==================  =========
+Net    Edge            x (um)                       y (um)              Layer
+=====  ==============  ===========================  ==================  =========
+VDD    north, south    655-685, 1,995-2,025,        2,652.96-2,680.02,  TopMetal2
+                       3,335-3,365                  0-27.06
+VSS    north, south    628-650, 690-712,            2,652.96-2,680.02,  TopMetal2
+                       1,968-1,990, 2,030-2,052,    0-27.06
+                       3,308-3,330, 3,370-3,392
+=====  ==============  ===========================  ==================  =========
 
 The ring (``flow/compass_acq/pdn.tcl``) is 30 um wide per rail with 5 um between the
 rails, 10 um outside the core. Its north and south sides are TopMetal2 and its west and
 east sides TopMetal1. VSS is the outer ring, 27.06 um inside the north and south edges
-and 10.32 um inside the west and east edges, and VDD the inner one. The VDD taps
-therefore lie inside the VSS ring on the same layer. A chip strap on TopMetal2 from
-outside the outline cannot reach them without crossing the VSS ring, and the LEF
-obstructs every layer below, so how the chip joins the VDD taps must be agreed before
-the chip's power plan. This has not been checked.
+and 10.32 um inside the west and east edges, and VDD the inner one. The taps were drawn
+by a metal-only ECO of the signed-off top (``flow/compass_acq/taps.tcl``): each 40 um
+opening in the VSS ring is bridged on TopMetal1 under the finger. The LEF obstructs
+TopMetal2 everywhere but on the pins, and every layer below over the whole die. The
+supply-tap check (``make taps-check-taps``, and with the LEF in ``make handoff``) holds
+the taps to this.
 
 Peak power, drop and current density
 ------------------------------------
@@ -389,7 +392,6 @@ The SRAMs are RM_IHPSG13_2P_256x32_c2_bm_bist (12) and RM_IHPSG13_1P_256x32_c2_b
 Not checked
 ===========
 
-* How the chip reaches the VDD taps inside the VSS ring (see Supply taps and ring).
 * The drop from the chip's supply to the taps, dynamic drop and current density on
   signal nets. The partitions' TopMetal1 straps carry no current in either level's
   analysis, since they are the partition's ideal sources in its own run and a macro's
