@@ -1,7 +1,7 @@
 #!/bin/sh
-# Runs a testbench in poppy, in four states. With SIM_CELLS=1 the design is a
-# netlist: its cells come from the kit's models with specify blocks off, and the
-# SRAMs from the kit's functional models. The run fails on a missing simulator, a
+# Runs a testbench in poppy, in four states. SIM_CELLS=1 adds the kit's cell
+# models with specify blocks off and the SRAMs' functional models, for a netlist
+# or for RTL that instantiates kit cells. The run fails on a missing simulator, a
 # compile error, $error, a failed assertion or SIM_TIMEOUT seconds.
 # Environment: SIM_TOP, SIM_FILES, SIM_DEFINES, SIM_PLUSARGS (a file of plusargs),
 # SIM_CELLS, SIM_TIMEOUT (default 900).
