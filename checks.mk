@@ -119,6 +119,29 @@ test-check-taps:
 
 .PHONY: top-check-taps test-check-taps
 
+# TRACKING RUN
+# The top bench's doppler run checks the tracking requirement on the RTL. Its 1.93
+# million cycles took most of the 40 s that sign-off allows all the runs of a bench,
+# which coverage and mutants repeat, so it runs here on its own, in CI and in make
+# signoff. The run passes when its last line is BENCH PASS.
+TRACKING_OUT ?= $(CHECKS_OUT)/tracking
+TRACKING_BENCH = $(shell python3 -c 'import json; bench = json.load(open("design.json"))["bench"]; print(bench["top"], " ".join(bench["files"]))' 2>/dev/null)
+TRACKING_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+TRACKING_PERIOD = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])' 2>/dev/null)
+TRACKING_PLUSARGS ?= +test=doppler
+
+check-tracking:
+	@test -n "$(TRACKING_BENCH)" -a -n "$(TRACKING_FILES)" -a -n "$(TRACKING_PERIOD)" || { echo "TRACKING FAIL design.json not read"; exit 1; }
+	@mkdir -p $(TRACKING_OUT)
+	@printf '%s\n' $(TRACKING_PLUSARGS) +period_ns=$(TRACKING_PERIOD) > $(TRACKING_OUT)/plusargs.f
+	@SIM_TOP=$(firstword $(TRACKING_BENCH)) SIM_FILES="$(TRACKING_FILES) $(wordlist 2,99,$(TRACKING_BENCH))" SIM_CELLS=1 \
+	SIM_PLUSARGS=$(TRACKING_OUT)/plusargs.f SIM_TIMEOUT=900 tools/sim.sh > $(TRACKING_OUT)/sim.log 2>&1; \
+	status=$$?; grep -E '^(doppler|ERROR|SIM)' $(TRACKING_OUT)/sim.log; \
+	if [ $$status = 0 ] && [ "$$(tail -1 $(TRACKING_OUT)/sim.log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(TRACKING_OUT)/sim.log; \
+	then echo "TRACKING PASS"; else echo "TRACKING FAIL (status $$status), see $(TRACKING_OUT)/sim.log"; exit 1; fi
+
+.PHONY: check-tracking
+
 # ALL
 # Every check runs, and the target fails if any of them failed. The floorplan,
 # SRAM hold, current density, phasor depth and slit checks are the flow's own
@@ -126,7 +149,7 @@ test-check-taps:
 OWN_CHECKS = check-scan-partition check-scan-top check-reset-x check-mbist-netlist \
              check-flat-timing check-clock-budget check-ir-em \
              check-floorplan check-final check-sram-hold check-current \
-             top-check-floorplan top-check-phasor top-check-slits
+             top-check-floorplan top-check-phasor top-check-slits check-tracking
 
 own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check CHECK_CLOCK_AFTER= || failed="$$failed $$check"; done; \

@@ -61,7 +61,6 @@
       "+test=tap",
       "+test=shift",
       "+test=overrun",
-      "+test=doppler",
       "+test=admission",
       "+test=oscillator"
     ]

@@ -1287,3 +1287,17 @@ sustaining 8.75 Msps per beam. N_LANES = 1 cannot sustain it, and N_LANES = 3 bu
 the two-lane hardware (Partial-sum schedule). N_LANES = 2 is therefore the nearest
 setting, although it is 47% above the planned count. Nothing was padded or cut to
 reach a count.
+
+Verification
+============
+
+Sign-off runs the testbench of each level on the RTL and repeats its runs for
+coverage, for each mutant, and on the synthesized and final netlists from four starts.
+We therefore hold the runs of a bench to 40 s together.
+
+The top testbench's doppler run checks the tracking requirement (Tracking loop). Its
+settling time and window alone are 1.9 million cycles, which took most of the 40 s by
+themselves, so the run is not one of the sign-off bench's runs. It runs on the RTL in
+the simulator as one of the project's own checks, ``make check-tracking``, in every CI
+and in every ``make signoff``. The requirement is therefore not simulated on the
+netlists, which sign-off compares with the RTL by its equivalence checks.

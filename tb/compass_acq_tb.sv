@@ -1433,6 +1433,11 @@ module compass_acq_tb;
   logic [95:0] window[128];
   logic [31:0] pre_words[8];
 
+  // The CORDIC steps and the lags run to bounds held in variables, so that the compiler keeps these
+  // loops rolled. Unrolled into every call, they made up much of the bench's compiled code.
+  int          cordic_steps = 15;
+  int          refine_lags = 8;
+
   initial
     for (int i = 0; i < 15; i++)
       cordic_table[i] = int'($floor($atan(1.0 / (2.0 ** i)) * 65536.0 / (2.0 * 3.14159265358979) + 0.5));
@@ -1458,7 +1463,7 @@ module compass_acq_tb;
       y = wrap(-y, 24);
       z = 'h8000;
     end
-    for (int step = 0; step < 15; step++) begin
+    for (int step = 0; step < cordic_steps; step++) begin
       longint next_x;
       longint next_y;
       if (y >= 0) begin
@@ -1493,7 +1498,7 @@ module compass_acq_tb;
           default: begin z_i[k][n] = q; z_q[k][n] = -i; end
         endcase
       end
-    for (int m = 1; m <= 8; m++) begin
+    for (int m = 1; m <= refine_lags; m++) begin
       longint r_i = 0;
       longint r_q = 0;
       for (int k = 0; k < 4; k++)
@@ -2111,6 +2116,32 @@ module compass_acq_tb;
     $finish;
   end
 
+  // TESTS
+  // Each test is an initial block of its own, which the compiler turns into a function of its own. As
+  // items of one case statement they made a single function that took minutes to compile.
+  event tests_start;
+
+  initial begin @(tests_start); if (test_name == "workload") begin test_workload(); finish_bench(); end end
+  initial begin @(tests_start); if (test_name == "capture") begin test_capture(); finish_bench(); end end
+  initial begin @(tests_start); if (test_name == "warmup") begin test_warmup(); finish_bench(); end end
+  initial begin @(tests_start); if (test_name == "resets") begin test_resets(); finish_bench(); end end
+  initial begin @(tests_start); if (test_name == "mbist") begin test_mbist(); finish_bench(); end end
+  initial begin @(tests_start); if (test_name == "stream") begin test_stream(); finish_bench(); end end
+  initial begin @(tests_start); if (test_name == "tap") begin test_tap(); finish_bench(); end end
+  initial begin @(tests_start); if (test_name == "shift") begin test_shift(); finish_bench(); end end
+  initial begin @(tests_start); if (test_name == "overrun") begin test_overrun(); finish_bench(); end end
+  initial begin @(tests_start); if (test_name == "doppler") begin test_doppler(); finish_bench(); end end
+  initial begin @(tests_start); if (test_name == "admission") begin test_admission(); finish_bench(); end end
+  initial begin
+    @(tests_start);
+    if (test_name == "oscillator") begin
+      test_nco();
+      pulse_rst_n(20);
+      test_hold();
+      finish_bench();
+    end
+  end
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -2148,26 +2179,12 @@ module compass_acq_tb;
     join_none
 
     reset_all();
-    case (test_name)
-      "workload": test_workload();
-      "capture":  test_capture();
-      "warmup":   test_warmup();
-      "resets":   test_resets();
-      "mbist":    test_mbist();
-      "stream":   test_stream();
-      "tap":      test_tap();
-      "shift":    test_shift();
-      "overrun":  test_overrun();
-      "doppler":  test_doppler();
-      "admission": test_admission();
-      "oscillator": begin
-        test_nco();
-        pulse_rst_n(20);
-        test_hold();
-      end
-      default:    fail($sformatf("unknown test %s", test_name));
-    endcase
-    finish_bench();
+    if (!(test_name inside {"workload", "capture", "warmup", "resets", "mbist", "stream", "tap", "shift", "overrun",
+                            "doppler", "admission", "oscillator"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_bench();
+    end
+    ->tests_start;
   end
 
 endmodule

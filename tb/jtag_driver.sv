@@ -66,56 +66,79 @@ module jtag_driver (
     if (trst_n) state = next_state(state, m);
   endtask
 
+  // SEQUENCE PROCESS
+  // Every scan runs its TCK cycles in this one process, and a caller only posts the TMS and TDI bits and
+  // waits. Inlined at every call, the cycles made the bench's compiled code several times larger.
+  bit          busy = 1'b0;
+  event        job_start;
+  event        job_done;
+  int          job_length;
+  logic [79:0] job_tms;
+  logic [79:0] job_tdi;
+  logic [79:0] job_tdo;
+
+  initial forever begin
+    @(job_start);
+    for (int i = 0; i < job_length; i++) tick(job_tms[i], job_tdi[i], job_tdo[i]);
+    busy = 1'b0;
+    ->job_done;
+  end
+
+  task automatic run(input int length, input logic [79:0] m, input logic [79:0] d, output logic [79:0] sampled);
+    while (busy) @(job_done);
+    busy = 1'b1;
+    job_length = length;
+    job_tms = m;
+    job_tdi = d;
+    ->job_start;
+    @(job_done);
+    sampled = job_tdo;
+  endtask
+
   task automatic reset_tap();
-    logic unused;
-    repeat (6) tick(1'b1, 1'b0, unused);
-    tick(1'b0, 1'b0, unused);
+    logic [79:0] unused;
+    run(7, 80'b011_1111, 80'd0, unused);
   endtask
 
   // tp_trst_n is released over two tp_tck edges inside the block, so TMS stays high for those edges
   // and the next edge is the first one that the TAP acts on.
   task automatic leave_reset();
-    logic unused;
-    tick(1'b1, 1'b0, unused);
-    tick(1'b1, 1'b0, unused);
-    tick(1'b0, 1'b0, unused);
+    logic [79:0] unused;
+    run(3, 80'b011, 80'd0, unused);
   endtask
 
   task automatic idle(input int cycles);
-    logic unused;
-    repeat (cycles) tick(1'b0, 1'b0, unused);
+    logic [79:0] unused;
+    for (int done = 0; done < cycles; done += 80)
+      run(cycles - done < 80 ? cycles - done : 80, 80'd0, 80'd0, unused);
   endtask
 
   // IR SCAN FROM RUN-TEST/IDLE
+  // Select-DR, Select-IR, Capture-IR, Shift-IR, four bits with TMS on the last, Update-IR, Run-Test/Idle.
   task automatic shift_ir(input logic [3:0] code, output logic [3:0] captured);
-    logic unused;
+    logic [79:0] sampled;
     if (state != RTI) begin
       $display("ERROR %0.1f ns: tap: IR scan started outside Run-Test/Idle (%s)", $realtime, state.name());
       errors++;
     end
-    tick(1'b1, 1'b0, unused);
-    tick(1'b1, 1'b0, unused);
-    tick(1'b0, 1'b0, unused);
-    tick(1'b0, 1'b0, unused);
-    for (int i = 0; i < 4; i++) tick(i == 3, code[i], captured[i]);
-    tick(1'b1, 1'b0, unused);
-    tick(1'b0, 1'b0, unused);
+    run(10, 80'b01_1000_0011, 80'(code) << 4, sampled);
+    captured = sampled[7:4];
   endtask
 
   // DR SCAN FROM RUN-TEST/IDLE
+  // Select-DR, Capture-DR, Shift-DR, the bits with TMS on the last, Update-DR, Run-Test/Idle.
   task automatic shift_dr(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
-    logic unused;
-    data_out = '0;
+    logic [79:0] sampled;
+    logic [79:0] m = 80'b1;
     if (state != RTI) begin
       $display("ERROR %0.1f ns: tap: DR scan started outside Run-Test/Idle (%s)", $realtime, state.name());
       errors++;
     end
-    tick(1'b1, 1'b0, unused);
-    tick(1'b0, 1'b0, unused);
-    tick(1'b0, 1'b0, unused);
-    for (int i = 0; i < length; i++) tick(i == length - 1, data_in[i], data_out[i]);
-    tick(1'b1, 1'b0, unused);
-    tick(1'b0, 1'b0, unused);
+    m[length + 2] = 1'b1;
+    m[length + 3] = 1'b1;
+    run(length + 5, m, 80'(data_in) << 3, sampled);
+    data_out = '0;
+    for (int i = 0; i < length; i++) data_out[i] = sampled[i + 3];
   endtask
 
 endmodule

@@ -115,10 +115,42 @@ module rp_master (
     ok = ok_low;
   endtask
 
+  // TRANSFER PROCESS
+  // Whole transfers run in this one process, and a caller only posts its request and waits. Inlined at
+  // every call, the phases made the bench's compiled code several times larger.
+  bit          busy = 1'b0;
+  event        job_start;
+  event        job_done;
+  bit          job_write;
+  logic [7:0]  job_addr;
+  logic [31:0] job_wdata;
+  logic [31:0] job_rdata;
+  bit          job_ok;
+
+  initial forever begin
+    @(job_start);
+    access(job_write, job_addr, job_wdata, job_rdata, job_ok);
+    busy = 1'b0;
+    ->job_done;
+  end
+
+  task automatic transfer(input bit wr, input logic [7:0] a, input logic [31:0] d, output logic [31:0] data,
+                          output bit ok);
+    while (busy) @(job_done);
+    busy = 1'b1;
+    job_write = wr;
+    job_addr = a;
+    job_wdata = d;
+    ->job_start;
+    @(job_done);
+    data = job_rdata;
+    ok = job_ok;
+  endtask
+
   task automatic write_reg(input logic [7:0] a, input logic [31:0] d);
     logic [31:0] unused;
     bit ok;
-    access(1'b1, a, d, unused, ok);
+    transfer(1'b1, a, d, unused, ok);
     if (!ok) begin
       $display("ERROR %0.1f ns: rp: write 0x%02h = 0x%08h not completed", $realtime, a, d);
       errors++;
@@ -127,7 +159,7 @@ module rp_master (
 
   task automatic read_reg(input logic [7:0] a, output logic [31:0] data);
     bit ok;
-    access(1'b0, a, '0, data, ok);
+    transfer(1'b0, a, '0, data, ok);
     if (!ok) begin
       $display("ERROR %0.1f ns: rp: read 0x%02h not completed", $realtime, a);
       errors++;

@@ -616,12 +616,16 @@ def case_loop_hold():
     case.stream_to(0, again)
 
     # The second write starts the hold again. Beam 0 hits just before and after its end, and
-    # a rate write after it holds nothing.
+    # a rate write after it holds nothing. From end + 60 a LOOP record follows every third update.
     case.write("NCO_FREQ", 0xFFFFFF)
     taken = {}
+    divided = None
     while case.index[0] < end + 200:
         if case.index[0] == end + 30 and case.beam == 0:
             case.write("NCO_RATE", 1000)
+        if case.index[0] == end + 60 and case.beam == 0:
+            case.write("REPORT_DIV", 3)
+            divided = len(taken)
         beam = case.beam
         case.stream(1)
         combined = case.top.last_combined
@@ -637,6 +641,8 @@ def case_loop_hold():
     if (not held or max(held) != end - 1 or min(n for n in taken if taken[n]) != end or first + lag + 127 not in held
             or not taken.get(end + 30)):
         raise ValueError(f"{case.name}: no hits held up to the hold's end and taken from it")
+    if divided is None or sum(taken[n] for n in list(taken)[divided:]) < 9:
+        raise ValueError(f"{case.name}: fewer than nine updates at REPORT_DIV 3")
     if case.top.freq != 0xFFFFFF or case.top.phase >> 24 != 0xFF or case.top.freq_fraction >> 22:
         raise ValueError(f"{case.name}: the oscillator leaves freq -1 or the phasor's angle 255")
     return case

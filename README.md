@@ -122,17 +122,50 @@ The test command of every landing is
     make ci
 
 which runs the reference model's self-tests, the generated test cases against
-their generators, the clock budget check's test,
+their generators, the clock budget check's test, the tracking run,
 `signoff run --only lock,design,bench,coverage,mutants` at both levels, the
 N_LANES job (synthesis and the partition bench at N_LANES = 1 to 4), the
 partition through placement with its floorplan and scan check, equivalence of the
 placed netlist with the RTL and the early sign-off, and the top through
 placement with its floorplan and phasor checks and the early sign-off.
-`.ci/run` calls it from a clean checkout. The last whole CI run, from a clean clone of commit 05cfd97 with an
-empty HOME, passed in 45 minutes (2,724 s), over its 20-minute aim. A whole sign-off
-ran on the same machine at the time, and the top's sign-off step took 36 minutes of
-it: the top bench now has twelve runs (49 s together, the doppler run alone 1.93
-million cycles), which the coverage and mutant checks repeat.
+scripts/ci.sh runs these steps in four groups side by side: the top's function
+check alone, the partition's flow and then the top's (which reads the partition's
+placed views), the model and generated files and then the tracking run, and the
+partition's function check and then the N_LANES job. `.ci/run` calls it from a clean
+checkout.
+
+The top's sign-off bench has eleven runs. The doppler run of the same testbench,
+which checks the tracking requirement over 1.93 million cycles, is no longer one of
+them, because sign-off repeats every bench run for coverage, for each mutant and on
+the netlists. It runs on the RTL in the simulator as `make check-tracking` (the
+step tracking in CI, and one of the own checks in `make signoff`), and it is no
+longer simulated on the netlists (specification, Verification). The bench's
+register and TAP drivers each run their transfers in one process, each test is an
+initial block of its own, and the reference refinement keeps its loops rolled, so
+the bench compiles in about a minute rather than ten minutes. Sign-off compiles it
+for the bench, for coverage and for mutants.
+
+Two CI runs from clean clones with an empty HOME, an hour apart on the same
+machine while other layout and sign-off jobs ran (load averages over the runs):
+
+| Step | 7f293da | 787185f with the changes above |
+|---|---|---|
+| signoff-top | 1,828 s | 433 s |
+| its bench, coverage and mutant checks done after | 956, 962, 1,826 s | 61, 71, 432 s |
+| the top bench's runs together | 43.3 s (12 runs, doppler 26.0 s) | 15.7 s (11 runs) |
+| signoff-partition | 123 s (-j 8) | 170 s (-j 4) |
+| model | 98 s | 91 s |
+| top-cases | 19 s | 22 s |
+| lanes | 90 s | 104 s |
+| partition-flow | 60 s | 80 s |
+| top-flow | 80 s | 106 s |
+| tracking | (in the bench) | 64 s |
+| phasor-rom, partition-cases, clock-budget | 5 s | 6 s |
+| CI, wall clock | 2,303 s, steps in turn | 434 s, four groups |
+| load average (1 min), median and peak | 6.9, 15.2 | 9.0, 12.3 |
+
+The run before that, from a clean clone of 05cfd97 during a whole sign-off, took
+2,724 s, 2,150 s of it in the top's function check.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, ECOs included,
 runs the whole sign-off of the partition and then of the top, and runs every own
