@@ -145,11 +145,13 @@ check-tracking:
 # ALL
 # Every check runs, and the target fails if any of them failed. The floorplan,
 # SRAM hold, current density, phasor depth and slit checks are the flow's own
-# targets, run here on the same layouts.
+# targets, run here on the same layouts. The taps-check targets hold the tap ECO's
+# layout to the taps, the drop and density limits and the slit rule.
 OWN_CHECKS = check-scan-partition check-scan-top check-reset-x check-mbist-netlist \
              check-flat-timing check-clock-budget check-ir-em \
              check-floorplan check-final check-sram-hold check-current \
-             top-check-floorplan top-check-phasor top-check-slits check-tracking
+             top-check-floorplan top-check-phasor top-check-slits check-tracking \
+             taps-check-taps taps-check-ir-em taps-check-slits
 
 own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check CHECK_CLOCK_AFTER= || failed="$$failed $$check"; done; \

@@ -51,6 +51,7 @@ model_group() {
     step partition-cases python3 tests/gen_partition_cases.py --check
     step top-cases python3 tests/gen_top_cases.py --check
     step clock-budget python3 scripts/test_clock_budget.py
+    step tap-check-cases make test-check-taps CHECKS_OUT="$out"
     step tracking make check-tracking TRACKING_OUT="$out/tracking"
 }
 
@@ -67,7 +68,7 @@ model_group &
 partition_group &
 wait
 
-steps="signoff-top partition-flow top-flow model phasor-rom partition-cases top-cases clock-budget tracking
+steps="signoff-top partition-flow top-flow model phasor-rom partition-cases top-cases clock-budget tap-check-cases tracking
        signoff-partition lanes"
 failed=()
 for name in $steps; do
