@@ -13,6 +13,7 @@ compass_acq,setup_slack_ns,0.151061
 compass_acq,synth_cells,20768
 compass_acq,timed_endpoints,21459
 compass_acq,wire_length_um,2.54584e+06
+compass_acq_taps,bench_beam_msps,8.7501
 compass_acq_taps,cell_area_um2,495500
 compass_acq_taps,core_area_um2,9.45635e+06
 compass_acq_taps,die_area_um2,1.07737e+07
