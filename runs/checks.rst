@@ -1,7 +1,7 @@
 The project's own checks
 ========================
 
-Seven checks sit beside sign-off, each a script that prints one PASS or FAIL line
+Nine checks sit beside sign-off, each a script that prints one PASS or FAIL line
 and exits non-zero on a failure, a missing input or a crash. ``make own-checks``
 runs them all and names the ones that failed. The make fragment ``checks.mk``
 takes the latest stage of each level by default. Any netlist, database or
@@ -17,7 +17,12 @@ check-mbist-netlist    memory test of both netlists over the TAP, planted faults
 check-flat-timing      flat setup and hold per corner in both modes
 check-clock-budget     insertion delays against the budgets, and skews
 check-ir-em            combined drop per rail, current density at 1.25 times power
+check-tracking         the top bench's doppler run on the RTL (tracking loop)
+top-check-taps         a strap from beyond the outline lands on each supply tap
 =====================  ==========================================================
+
+The tap ECO's layout gets three of them under its own targets: ``taps-check-taps``,
+``taps-check-ir-em`` (with the ECO's sign-off run) and ``taps-check-slits``.
 
 The sections below describe each check and the bad input that it was seen to fail
 on, with the figures of the run that first passed it. ``make own-checks`` now also
@@ -210,3 +215,30 @@ Open points
   show as a lost scan bit or a memory-test failure, and none was seen on the routed
   partition or the top with its clock tree.
 - The reset run selected no beam, so the beam-select outputs were checked only idle.
+
+Tracking run
+------------
+
+The top bench's doppler run (``make check-tracking``) checks the tracking
+requirement on the RTL: the loop's rate within 150 Hz/s of a -718 Hz/s ramp, its
+frequency within 2 LSB, and at least 70 records, over 1.93 million cycles. It left the
+sign-off bench because sign-off repeats every run for coverage, each mutant and the
+netlists (specification, Verification). It passes only when the log's last line is
+BENCH PASS. Bad inputs: a missing case folder, an unknown test name, and a scratch copy
+of ``rtl/track_loop.sv`` with the rate step inverted each made it fail. A copy with the
+rate gain halved still passed (mean rate -778 Hz/s), which is within the requirement.
+
+Supply taps
+-----------
+
+``scripts/check_supply_taps.py`` reads the top's DEF, and its LEF when given. For each
+rail, edge and position (W/6, W/2, 5W/6) it needs the rail's TopMetal2 pins within
+60 um of the position and centred on it within 0.5 um, and the corridor of a straight
+strap from the outline to each pin must neither overlap nor come within 2.0 um of a
+TopMetal2 shape of another net, a blockage or an obstruction. It fails on an unread
+TopMetal2 statement or a missing file. On release 1.0 it failed all six VDD taps
+(runs/taps_0.rst), and on the tap ECO it passes all twelve (runs/taps_1.rst). Its 15
+synthetic cases (``make test-check-taps``, in CI) include an inner-ring tap, a missing
+tap, a tap off centre, a signal wire, a blockage, a via and an obstruction in a
+corridor, a corridor 1.5 um from the other rail and an unreadable pin, and each gives
+its expected result.

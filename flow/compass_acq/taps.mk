@@ -43,3 +43,10 @@ taps-check-ir-em: $(TAPS_OUT)/10_taps.odb
 
 taps-check-slits: $(TAPS_OUT)/10_taps.gds
 	$(TOP_GDS_PYTHON) scripts/check_top_slits.py $(TAPS_OUT)/10_taps.gds $(TOP_DESIGN)
+
+# PICTURE
+# The south tap group at W/2, 140 um square: TopMetal1 in blue, TopVia2 in black and
+# TopMetal2 in orange.
+runs/compass_acq_taps.png: $(TAPS_OUT)/10_taps.gds scripts/tap_picture.py
+	$(TOP_GDS_PYTHON) scripts/tap_picture.py $(TAPS_OUT)/10_taps.gds $(TOP_DESIGN) 2010 55 $(TAPS_OUT)/taps.png
+	convert $(TAPS_OUT)/taps.png -resize 420x420 -colors 16 -strip PNG8:$@
