@@ -261,8 +261,10 @@ side of the finger, which join the outer ring. Every pin reaches the die edge, s
 straight TopMetal2 strap from beyond the outline lands on it without crossing the other
 rail. These pins are the sources of sign-off's drop analysis
 (``signoff/compass_acq_taps.toml``, ``power.sources``). The chip must connect all six
-VDD pins and all twelve VSS pins. Most current enters at the W/2 taps on the spine's
-axis, and the grid's margin does not cover a missing tap.
+VDD pins and all twelve VSS pins. The LEF gives each rail's shapes as ports of one pin,
+so a chip router may join only one of them: the table below is the list that the chip's
+power plan must cover. Most current enters at the W/2 taps on the spine's axis, and the
+grid's margin does not cover a missing tap.
 
 =====  ==============  ===========================  ==================  =========
 Net    Edge            x (um)                       y (um)              Layer
@@ -317,9 +319,10 @@ View                             Content and provenance
 ``compass_acq.gds``              the top's final GDS with the partitions' and SRAMs' layouts
                                  merged in; ``make handoff`` checks that it holds the handed-off
                                  partition shape for shape in all four instances
-``compass_acq.lef``              abstract from the final database with 323 signal pins, the 12
-                                 supply pins and obstructions on Metal1 to TopMetal2, checked
-                                 against the netlist's ports and sign-off's sources
+``compass_acq.lef``              abstract from the tap ECO's database with 323 signal pins, the
+                                 18 supply pins (6 VDD, 12 VSS) and obstructions on Metal1 to
+                                 TopMetal2, TopMetal2's held 2 um from the pins, checked against
+                                 the netlist's ports, sign-off's sources and the tap rule
 ``compass_acq_MODE_CORNER.lib``  timing model per mode (``func``, ``shift``) and corner (slow
                                  1.08 V 125 C, typical 1.20 V 25 C, fast 1.32 V -40 C), written
                                  from the routed netlist and sign-off's SPEF of that corner, with

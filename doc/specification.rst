@@ -1144,7 +1144,7 @@ two VSS halves, 22 um each, run from the die edge into the outer ring 5 um eithe
 of the finger, so VSS current enters the ring on both sides of the opening and little
 of it has to cross. A TopMetal1 bridge under the opening, as tall as the ring (30 um)
 and 84 um long, keeps the VSS ring whole, with a TopVia2 array of 15 x 11 cuts under
-each half. We chose the opening over a bridge under the outer ring for VDD because the
+each end of the ring beside the opening. We chose the opening over a bridge under the outer ring for VDD because the
 VDD current then stays on TopMetal2, whose sheet resistance is two thirds of
 TopMetal1's, and a bridge would have added its length to every VDD path.
 

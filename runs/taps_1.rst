@@ -11,7 +11,7 @@ At each of W/6, W/2 and 5W/6 on the north and south sides it opens the VSS ring 
 40 um, draws a 30 um VDD finger from the die edge through the opening into the VDD
 ring, and two 22 um VSS halves from the die edge into the ring 5 um either side of the
 finger. A TopMetal1 bridge, 84 x 30 um, under the opening keeps the VSS ring whole,
-with a 15 x 11 TopVia2 array under each half. The old 30 x 30 um pins give way to six
+with a 15 x 11 TopVia2 array under each end of the ring beside the opening. The old 30 x 30 um pins give way to six
 VDD and twelve VSS pins between the die edge and the outer ring. The specification
 (Power, Tap geometry and sizing) derives the sizes.
 
@@ -24,8 +24,10 @@ VDD and twelve VSS pins between the die edge and the outer ring. The specificati
     [INFO PSM-0040] All shapes on net VSS are connected.
 
 At W/2 the opening falls over a VSS spine strap of TopMetal1, whose array to the ring
-went with it, and the east array stands 0.7 um from the next strap's array, which went
-too. Both straps merge with the bridge, so they stay joined to the ring.
+went with it. The east array's TopMetal1 overlaps the next strap's array by 0.67 um,
+with cuts 0.83 um apart against the 1.06 um of TV2.b, so that array went too. Both
+straps merge with the bridge, and the first keeps 60 cuts of the west array over it,
+so they stay joined to the ring.
 
 Sign-off run taps_1
 -------------------

@@ -439,12 +439,13 @@ def check(design, lef_pins, obstructions):
                         reasons.append(f"taps centred at {um(centre, units)}, {um(centre - x, units)} um off")
                 for box in boxes:
                     lines.append(f"  pin {text_of(box, units)}")
-                    corridor = (box[0], box[3], box[2], y1) if edge == "north" else (box[0], y0, box[2], box[1])
-                    if corridor[3] <= corridor[1]:
-                        lines.append("    corridor empty, pin reaches the outline")
-                        continue
+                    # The strap runs from the outline over the whole pin, so the pin is
+                    # held to the same rule as the corridor in front of it.
+                    corridor = (box[0], box[1], box[2], y1) if edge == "north" else (box[0], y0, box[2], box[3])
+                    if (box[3] if edge == "north" else box[1]) == (y1 if edge == "north" else y0):
+                        lines.append("    pin reaches the outline")
                     hits = [shape for shape in blockers if crosses(shape[2], corridor, SPACE * units)]
-                    lines.append(f"    corridor {text_of(corridor, units)} crosses {len(hits)} shapes")
+                    lines.append(f"    strap over the pin {text_of(corridor, units)} crosses {len(hits)} shapes")
                     lines += [f"      {label} {text_of(rect, units)}" for net, label, rect in hits]
                     if hits:
                         more = f" and {len(hits) - 1} more" if len(hits) > 1 else ""

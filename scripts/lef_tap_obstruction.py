@@ -5,6 +5,8 @@ import re
 import sys
 
 LAYER = "TopMetal2"
+SPACE = 2.0
+WIDTH = 2.0
 
 
 def main():
@@ -29,13 +31,19 @@ def main():
         sys.exit(f"{path}: no supply pins on {LAYER}")
 
     # The one obstruction on the layer must be the whole die
-    obstruction = re.search(rf"^    LAYER {LAYER} ;\n     RECT\s+(\S+) (\S+) (\S+) (\S+) ;\n", text, re.M)
-    if not obstruction:
-        sys.exit(f"{path}: no single {LAYER} obstruction to cut back")
+    obstruction = re.search(rf"^    LAYER {LAYER} ;\n     RECT\s+(\S+) (\S+) (\S+) (\S+) ;\n(?!\s+RECT)", text, re.M)
+    size = re.search(r"^  SIZE (\S+) BY (\S+) ;", text, re.M)
+    if not obstruction or not size:
+        sys.exit(f"{path}: no single {LAYER} obstruction to cut back, or no SIZE")
     x0, y0, x1, y1 = (float(value) for value in obstruction.groups())
+    if (x0, y0, x1, y1) != (0.0, 0.0, float(size.group(1)), float(size.group(2))):
+        sys.exit(f"{path}: the {LAYER} obstruction is not the whole die")
 
     # Every pin touches the south or north edge. The bands along those edges keep
-    # the obstruction between the pins, and the rest of the die keeps all of it.
+    # the obstruction between the pin groups, held the layer's minimum space of 2 um
+    # from each pin so that a strap as wide as a pin can land on it. A gap too narrow
+    # for a minimum wire and its space on both sides, such as the 5 um inside a group,
+    # stays open, and the rest of the die keeps all of the obstruction.
     south = sorted(pin for pin in pins if pin[1] == y0)
     north = sorted(pin for pin in pins if pin[3] == y1)
     if len(south) + len(north) != len(pins):
@@ -48,9 +56,9 @@ def main():
         for pin in row:
             if pin[1] != low or pin[3] != high:
                 sys.exit(f"{path}: {LAYER} pins along one edge differ in height")
-            if pin[0] > start:
-                rects.append((start, low, pin[0], high))
-            start = max(start, pin[2])
+            if pin[0] - SPACE - start >= WIDTH:
+                rects.append((start, low, pin[0] - SPACE, high))
+            start = max(start, pin[2] + SPACE)
         if start < x1:
             rects.append((start, low, x1, high))
 

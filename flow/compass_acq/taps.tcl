@@ -20,7 +20,7 @@ set vss [$block findNet VSS]
 # in the outer ring. The VSS tap is split into two 22 um halves that join the
 # outer ring on either side of the opening, so no VSS current has to cross it.
 # A TopMetal1 bridge under the opening keeps the outer ring whole, with one
-# 15 x 11 TopVia2 array under each half.
+# 15 x 11 TopVia2 array under each end of the ring beside the opening.
 set finger_width 30.0
 set opening_width 40.0
 set half_width 22.0
@@ -71,8 +71,9 @@ proc remove_vias {x0 y0 x1 y1} {
 }
 
 # Supply TopMetal1 of the other rail within 5 um of the bridge stops the stage.
-# Signal wires reach TopMetal1 only in the spine, away from the taps, and the
-# router's checker in sign-off sees any that come near.
+# Signal wires are not looked at here. In the spine some reach TopMetal1 near the
+# south edge, the nearest 200 um from the W/2 bridge, and sign-off's routing check
+# and LVS find a short with one.
 proc check_bridge_room {x0 y0 x1 y1} {
     set room [dbu 5.0]
     foreach net [list $::vdd] {

@@ -144,3 +144,8 @@ write("moved_pin.lef", lef(good_boxes, moved=("VSS", 0, 1)))
 write("unparsed_wire.def", layout(extra_special=[f"TopMetal2 2000 + SHAPE STRIPE {pt(200, 200)} {pt(210, 210)}"]))
 write("unplaced_pin.def", layout(unplaced=True))
 write("no_pins.def", layout(supply_layer="TopMetal1"))
+
+# The north pins reach the outline, so only the pins themselves can be blocked.
+write("pin_blockage.def", layout(extra_blockages=["    - LAYER TopMetal2 RECT ( 97000 390000 ) ( 103000 398000 ) ;\n"]))
+write("pin_short.def", layout(extra_special=[f"TopMetal2 2000 + SHAPE STRIPE {pt(290, 395)} {pt(310, 395)}"]))
+write("uncut.lef", lef(good_boxes, obstruction=(0, 0, WIDTH, HEIGHT)))
