@@ -477,3 +477,65 @@ Minor
      - Model test test_rate_write_in_a_tick_cycle_leaves_the_old_rate_added. On the new
        RTL the top bench runs ``capture`` (with the exact loop case) and ``doppler``
        pass.
+
+Supply taps
+===========
+
+The supply-tap ECO of release 1.1 (specification, Tap geometry and sizing) was reviewed
+after it was drawn and before its release, against the requirements, the power section
+of the plan, the ECO's script and its layout. T1 to T7 are its findings. The layout
+itself held up: positions, spacings, enclosures, slits, the sizing arithmetic and the
+joins of the two spine straps whose arrays went.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 30 35
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covered by
+   * - T1
+     - The tap check passed a LEF whose TopMetal2 obstruction covered the whole die, a
+       DEF with a blockage over the three pins at W/6 south, and a DEF with a VSS wire
+       across a VDD pin, because a pin that reaches the outline had an empty corridor
+       and was not itself checked. Medium.
+     - Fixed. The strap is held to the rule over the pin as well as in front of it.
+     - ``make test-check-taps`` cases pin_blockage, pin_short and uncut.lef; the check
+       in ``make own-checks`` and ``make handoff``.
+   * - T2
+     - The LEF cut-back rewrote only the first TopMetal2 obstruction rectangle, so a
+       second one would stay over the pins. Low.
+     - Fixed. It stops unless the layer holds one rectangle equal to the die.
+     - Seen to stop on such a LEF; the tap check with the LEF in ``make handoff``.
+   * - T3
+     - The cut-back obstruction touched every pin's sides, 0 um from a strap as wide as
+       the pin. Low.
+     - Fixed. The obstruction keeps 2 um from the pins and leaves the 5 um gaps in a
+       group open, where no wire fits.
+     - The tap check with the LEF in ``make handoff``.
+   * - T4
+     - The view table gave the LEF 12 supply pins, where it has 18; the integration
+       notes and doc/ir_em.rst gave the figures of the 1.0 layout. Low.
+     - Fixed from the ECO's runs.
+     - doc/integration.rst, doc/ir_em.rst (generated from the release's runs).
+   * - T5
+     - The via arrays were said to lie under the VSS halves; they lie under the ring's
+       ends, and the array removed at the east of W/2 was said to stand 0.7 um from its
+       neighbour, where their metal overlaps and their cuts stand 0.83 um apart (TV2.b
+       1.06 um). Low.
+     - Fixed in the specification, the script and runs/taps_1.rst.
+     - None needed.
+   * - T6
+     - The bridge's room check ignores signal wires, and its comment said none came near.
+       In the spine, signal TopMetal1 reaches the south edge, the nearest 200 um from the
+       W/2 bridge. Low.
+     - Comment corrected. A short would fail sign-off's routing check and LVS.
+     - ``routing`` and ``lvs`` of the ECO's sign-off run.
+   * - T7
+     - Each rail's LEF pin holds all its shapes as ports, so a chip router may join one
+       of them, while the margin needs all 18. Low.
+     - No change to the view is possible. The integration notes give the pins as the
+       list that the chip's power plan must cover.
+     - doc/integration.rst (Supply taps and ring).
+
