@@ -88,6 +88,9 @@ check-ir-em: $(CHECKS_OUT)/power/partition_shapes.csv $(CHECKS_OUT)/power/top_sh
 # The peak-workload table is written from the check's output and both runs even
 # when the check fails, so that it shows the miss, and the target then fails too.
 # It needs the runs' names: make ir-em-table IR_EM_PART_RUN=... IR_EM_TOP_RUN=...
+# The handed-off top is the tap ECO: give its run with CHECK_TOP_SIGNOFF, CHECK_TOP_DB
+# and IR_EM_TOP_CONFIG=signoff/compass_acq_taps.toml.
+IR_EM_TOP_CONFIG ?= signoff/compass_acq.toml
 ir-em-table: $(CHECKS_OUT)/power/partition_shapes.csv $(CHECKS_OUT)/power/top_shapes.csv
 	python3 scripts/ir_em.py --tech-lef $(CHECK_TECH_LEF) \
 	    --partition-ir $(CHECK_PART_SIGNOFF)/ir --partition-shapes $(CHECKS_OUT)/power/partition_shapes.csv \
@@ -95,7 +98,8 @@ ir-em-table: $(CHECKS_OUT)/power/partition_shapes.csv $(CHECKS_OUT)/power/top_sh
 	status=$$?; tail -1 $(CHECKS_OUT)/power/ir_em.txt; \
 	python3 scripts/ir_em_table.py --check $(CHECKS_OUT)/power/ir_em.txt \
 	    --partition-signoff $(CHECK_PART_SIGNOFF) --partition-run "$(IR_EM_PART_RUN)" \
-	    --top-signoff $(CHECK_TOP_SIGNOFF) --top-run "$(IR_EM_TOP_RUN)" --output doc/ir_em.rst && exit $$status
+	    --top-signoff $(CHECK_TOP_SIGNOFF) --top-run "$(IR_EM_TOP_RUN)" --top-config $(IR_EM_TOP_CONFIG) \
+	    --output doc/ir_em.rst && exit $$status
 
 .PHONY: ir-em-table
 

@@ -7,15 +7,17 @@ compass-acq is a hard macro in IHP SG13G2 that runs at 140 MHz. Its outline is
 1,216.32 um square and 14 SRAMs. It takes four subarray sample buses on its west
 edge, sends 64-bit result records to the demodulator from its east edge, and has its
 clocks, resets, register port and test port on its south edge. VDD and VSS enter
-at six TopMetal2 taps each on the north and south edges.
+at TopMetal2 taps at three places on each of the north and south edges.
 
 These notes give what the chip must provide around the block. The behaviour of the
 ports and registers is defined in the compass-acq interface, and the derivation of
 sizes, budgets and margins in the compass-acq specification. Figures name the run
 that made them (runs/runs.csv and the run records). They come from the closing run
-close_1, the whole sign-off of the partition (part_close_1) and of the top
-(top_close_1) with the project's own checks on the same layouts, unless a row says
-otherwise.
+close_1 of release 1.0, the whole sign-off of the partition (part_close_1) and of the
+top (top_close_1) with the project's own checks on the same layouts, unless a row says
+otherwise. Release 1.1 (run close_2) rebuilt those layouts byte for byte, and its
+supply-tap ECO changed only supply shapes on TopMetal1 and TopMetal2, so their timing
+figures hold for the handed-off top. Power and supply figures come from close_2.
 
 Outline and pins
 ================
@@ -289,21 +291,22 @@ the taps to this.
 Peak power, drop and current density
 ------------------------------------
 
-At the peak workload the block draws 208.1 mW (run top_close_1), which counts each
-partition at the 46.04 mW of its run part_close_1. Sign-off computes these at the typical corner in ``func``
+At the peak workload the block draws 208.1 mW (run taps_close_2), which counts each
+partition at the 46.04 mW of its run part_close_2. Sign-off computes these at the typical corner in ``func``
 from the simulated activity of the testbench's workload run on the routed netlist,
 without glitches. The drop limit inside the block is 1.6% per rail at that power (2%
 at 1.25 times), split 0.5% inside each partition and 1.1% across the top (compass-acq
 specification, IR-drop split), and current density is held to 70% of the DC limit at
-1.25 times the power. On the layouts of close_1 the combined drop reached 0.545%
-(VDD) and 0.543% (VSS), and the worst current density 18.6% of the limit at 1.25 times
-(the project's combined check). The drop from the chip's supply to the taps is the
+1.25 times the power. On the layouts of close_2, with the ECO's taps, the combined
+drop reached 0.657% (VDD) and 0.572% (VSS), and the worst current density 18.6% of the
+limit at 1.25 times, on a Metal1 rail (the project's combined check). The worst on
+TopMetal2 is the W/2 VDD finger at 14.2%. The drop from the chip's supply to the taps is the
 chip's and is not part of this margin.
 
 The figures per level, rail and layer, the workload that set them and what the grid
 would carry beyond it are in `compass-acq peak-workload IR drop and current density
 <ir_em.rst>`_, which ``scripts/ir_em_table.py`` generates from the sign-off runs
-part_close_1 and top_close_1.
+part_close_2 and taps_close_2.
 
 Hand-off views
 ==============

@@ -172,7 +172,8 @@ def read_run(level, folder, run, config):
         report = json.loads(read_text(path))
     except json.JSONDecodeError as error:
         raise TableError(f"{path}: {error}")
-    if report.get("name") != DESIGNS[level]:
+    # The top's run may be of its supply-tap ECO, which is the top that is handed off.
+    if report.get("name") not in (DESIGNS[level], f"{DESIGNS[level]}_taps"):
         raise TableError(f"{path}: a run of {report.get('name')}, not of the {level} {DESIGNS[level]}")
     found = {"run": run, "verdict": need(report.get("verdict"), f"{path}: no verdict")}
 
