@@ -24,3 +24,10 @@ part_close_1,c1b35e1,subarray_corr N_LANES=2,sign-off,0.177,,0.080,0,0,503507,29
 top_close_1,4fabf17,compass_acq,sign-off,0.151,,0.066,0,0,495500,26274,,close_1.rst
 handoff_1,fcbcbb8,compass_acq and subarray_corr,hand-off views,,,,,,,,,handoff_1.rst
 release_1,fcbcbb8,compass_acq and subarray_corr,release sign-off,0.151,,0.066,0,0,,,,release_1.rst
+taps_0,4fabf17,compass_acq 1.0,supply-tap check,,,,,,,,,taps_0.rst
+taps_1,4fabf17,compass_acq tap ECO,sign-off without bench,0.151,,0.066,0,0,495500,26274,,taps_1.rst
+taps_drc_1,4fabf17,compass_acq tap ECO,DRC with the extra rules,,,,,0,,,,taps_drc_1.rst
+part_close_2,c1b35e1,subarray_corr N_LANES=2,sign-off,0.177,,0.080,0,0,503507,29594,0.542,close_2.rst
+top_close_2,4fabf17,compass_acq,sign-off,0.151,,0.066,0,0,495500,26274,,close_2.rst
+taps_close_2,4fabf17,compass_acq tap ECO,sign-off,0.151,,0.066,0,0,495500,26274,,close_2.rst
+release_2,9483dab,subarray_corr and compass_acq tap ECO,release sign-off and hand-off views,0.151,,0.066,0,0,,,,release_2.rst
