@@ -266,7 +266,8 @@ Serious
        correlation that leaves the straddling taps out (a zero code or a tap mask), with
        gains set from the rms of e.
        Limited: Tracking loop states where the loop and its reset gains hold and that
-       framed traffic is outside it. The coefficient format is unchanged.
+       framed traffic is outside it. The coefficient format is unchanged. Release 1.2
+       serves framed traffic with the window and the frame gate (F1 to F5).
      - The limit in Tracking loop. The model run on framed traffic above is not kept as
        a test.
    * - S11
@@ -302,6 +303,8 @@ Serious
        n0 + L + 126 after a second NCO_FREQ write and takes them from n0 + L + 127, with
        all 115 LOOP records exact. The hold after a refinement load, its restart by a
        detection of another beam, its end at a restart and its lapse have no bench case.
+       The top bench case ``framed`` of release 1.2 is to cover the hold cases with the
+       frame gate on the patched copy.
    * - S12
      - Capture timing makes the capture apply the partitions' admission rule, which
        Overrun gives only as fewer than K cycles after the previous accepted sample. The
@@ -539,3 +542,126 @@ joins of the two spine straps whose arrays went.
        list that the chip's power plan must cover.
      - doc/integration.rst (Supply taps and ring).
 
+
+Framed correlation window (release 1.2)
+=======================================
+
+The framed window and frame gate of release 1.2 (specification, Framed window, Frame
+gate and Framed tracking) were reviewed before their RTL against the requirements, the
+plan of the change and the released specification, interface, RTL and model, with the
+cases worked by arithmetic. F1 to F5 are serious and f1 to f4 minor. R1 was found when
+the plan's registers were checked against the released register map. The coverage in
+the last column is planned. The model tests are the class FramedTracking in
+``model/test_model.py`` of the patched copy, and the bench cases run on that copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 30 35
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - L = 64, FRAMED set, THRESHOLD 0xFF (a hit is P > 15.94 F). Away from the
+       preamble the windowed T_0 is a sum of 64 random QPSK terms, so P/F is close to
+       exponential and exceeds 15.94 with a probability of about 1e-7 (1.4e-7 with the
+       floor wandering at ALPHA 6). At 8.75 million correlations a second that is about
+       one data hit a second on the selected beam, with a mean abs(e) near 3,170. One
+       such hit moves freq by about 99 LSB at KF 5 and the rate by 221 kHz/s at KR 0.
+       Roughly 8% of runs of the framed requirement would fail, and in the field the
+       loop would be kicked every second or so. Serious.
+     - A frame gate. With FRAME_LEN nonzero the loop takes an update only from a hit
+       within GATE samples of the expected peak, which follows each hit in the gate and
+       moves on by FRAME_LEN when the gate passes empty. New register FRAME (at 0x22,
+       see R1).
+     - ``make check-tracking`` (the framed requirement on the patched RTL). The
+       FramedTracking model tests, among them the run with the gate off, which must
+       show the data hits. Top bench case ``framed``: DET and loop steps over a few
+       frames, a data hit planted outside the gate that the loop does not take, and the
+       hold cases of S11 with the gate.
+   * - F2
+     - L = 64 gives N = 64 and one update per 16,384 cycles, so Kd/T is a sixteenth of
+       the back-to-back design point. The halving rule needs KR -3, and KR stops at 0.
+       The best is wn = 523 rad/s with KF 5 and KR 0 (z 0.98, 5/(z wn) 1.37 million
+       cycles). The reset gains give z 0.17. At REPORT_DIV 8, 70 records need a window
+       of 9.2 million cycles, about 10.6 million in all against 1.95 million for the
+       back-to-back run. Serious.
+     - The specification (Framed tracking) gives LOOP_GAIN for framed traffic per L
+       from wn and z, KF 5 and KR 0 at a frame of 1,024 for L = 16 to 64. The framed
+       requirement runs at REPORT_DIV 1 (70 records in 1.15 million cycles), about 2.5
+       million cycles in all.
+     - ``make check-tracking`` with both requirements on the patched RTL, in CI and in
+       ``make signoff``. The FramedTracking model tests.
+   * - F3
+     - Per-lane masks change the function of all 304 group-sum flops of the lanes.
+       Their fan-in cones run back through the tap select, the rotation terms and the
+       adders, about 8,000 of the partition's 25,021 cells, so copying the cones from a
+       fresh synthesis would need thousands of exceptions in a [frozen] placement, with
+       no timing repair after the patch. Tap 0's valid is tied to 1, so the netlist has
+       no gate there to reuse. Serious.
+     - The new logic is synthesized on its own and instantiated at the nets that the
+       RTL patch names (the lanes' tap-valid nets, tap 0 included, the loop's update
+       enable, the cfg bus and the read mux), with setup and hold repair limited to the
+       new nets. Equivalence against the resynthesized patched RTL proves the result.
+     - Sign-off's frozen (cells_added, cells_removed, cells_moved, nets_rerouted) and
+       equiv on each ECO level (``signoff/subarray_corr_framed.toml``,
+       ``signoff/compass_acq_framed.toml``).
+   * - F4
+     - The partition's ``reconfigure`` case writes the cfg LAG word 0x0000_0FB0 and
+       expects the upper bits ignored (L = 48 with bit 7 set). In release 1.2 that sets
+       FRAMED, which masks taps 80 to 127 until the next LAG write, so about 221
+       correlations change and no longer match the expected files at any N_LANES.
+       Changing the model or the cases in place would break the release 1.0 bench,
+       which ``make signoff`` still runs. Serious.
+     - The model, test-case and bench changes are patches applied to a copy. In the
+       patched copy that write has bit 7 clear, a case sets FRAMED through bit 7, and
+       the interface's cfg-bus text says that bit 7 sets FRAMED.
+     - The partition bench on the release 1.0 build, unchanged, and on the patched
+       copy, with the case ``window`` setting FRAMED through bit 7 of a cfg LAG word.
+   * - F5
+     - N_LANES = 4, L = 16, pair 1 in slot 0 (segment 3). Lane 3 holds k = 112 to 127,
+       all straddling taps. Mapping a lane's taps to k = 32 seg + j gives k = 96 to 111,
+       so none are masked and the error of S10 returns. At L = 64 the boundary falls on
+       a 32-tap edge and hides the fault, and the N_LANES job copies the unpatched RTL.
+       Serious.
+     - The mask is defined per tap by its k as each schedule assigns it (lane 2g+h of
+       pair g holds k = 32 seg + 16h + j), in the specification (Framed window) with
+       the worked case. The windowed case runs in the N_LANES job on the patched copy.
+     - Partition bench case ``window`` (L = 1, 16 and 64, and FRAMED changed in
+       mid-traffic) in the N_LANES job at N_LANES = 1 to 4 on the patched copy.
+   * - R1
+     - The plan puts FRAME at 0x20, which is NCO_FREQ in release 1.1. A FRAME write
+       would set the oscillator's frequency and start the hold, and moving NCO_FREQ
+       instead would break release 1.1's register map, which must stay exactly as it
+       was with FRAMED clear and FRAME_LEN 0. Serious.
+     - FRAME at 0x22, which release 1.1 leaves unused (it reads 0 and ignores
+       writes).
+     - Top bench case ``framed``, which writes FRAME at 0x22 during tracking, and the
+       top bench's register checks (run ``tap``) on the patched copy.
+   * - f1
+     - New flops must join chains without mixing domains (m6). Minor.
+     - Each new flop goes to the nearest chain of the same clock.
+     - The scan shift simulation through every chain on each ECO level.
+   * - f2
+     - The worst paths are the partition's complex multiply (+0.177 ns) and the top's
+       register read mux (+0.151 ns), which the new read-back bits feed. The plan named
+       neither. Minor.
+     - The plan names both. The mask stays off the multiply and the lane adders, and
+       the read mux must keep its margin.
+     - Sign-off timing on each ECO level.
+   * - f3
+     - Framed QPSK data at 800 per component would double d and halve the
+       peak-to-floor ratio. Minor.
+     - The data lie on the preamble's own four points (magnitude 800).
+     - The framed tracking requirement (``make check-tracking``, FramedTracking).
+   * - f4
+     - Software cannot tell whether the window and the gate are present. Minor.
+     - ID reads 0xC0A5_0003 in release 1.2.
+     - The top bench's register checks (run ``tap``) and the model's register tests,
+       on the patched copy.
+
+Review of the specification's release 1.2 sections
+==================================================
+
+No findings are recorded yet.

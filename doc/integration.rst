@@ -172,6 +172,27 @@ After ``rst_n`` the block needs no further initialization to run. Software write
 LAG, SHIFT, COEFF0..7 and PRE0..7, then THRESHOLD, ALPHA and CAP_DELAY, and sets CTRL
 last (compass-acq interface, Register map).
 
+Framed tracking
+===============
+
+Release 1.2 lets the loop track a preamble that is framed by data (compass-acq
+specification, Framed window, Frame gate and Framed tracking). ID reads 0xC0A5_0003
+where the window and the gate are present. To track framed traffic, software writes
+LAG with bit 7 (FRAMED) set, COEFF0..7 of a single preamble, FRAME with the frame
+length and the gate's width, THRESHOLD 0xFF and LOOP_GAIN from the specification's
+table for framed traffic (0x0005 at a frame of 1,024 samples), and sets CTRL last. It
+clears SEARCH_EN once the DET record is out. The specification gives the whole
+sequence. A FRAME write, and every restart (a LAG,
+SHIFT or COEFF write or a memory test), disarms the gate, and the loop takes no update
+until a detection arms it again. With FRAMED clear and FRAME_LEN 0 the block behaves as
+release 1.1 in every respect but ID.
+
+Note that bit 7 of a LAG write now sets FRAMED. Chip software written for release 1.1
+must write that bit as 0. The partitions' cfg bus changes in the same way: a cfg LAG
+word with bit 7 set, which release 1.1 accepted with the bit ignored, now sets FRAMED.
+Anyone driving a ``subarray_corr`` partition directly must therefore keep cfg_wdata[7]
+at 0 for the release 1.1 correlation (compass-acq interface, Partition ports).
+
 Test
 ====
 

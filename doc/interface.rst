@@ -6,6 +6,12 @@ This is what is seen at the ports and registers of ``compass_acq`` and of its pa
 ``subarray_corr``. The arithmetic behind the values, the schedules and the timing are
 in the compass-acq specification.
 
+Release 1.2 adds the framed correlation window (LAG bit 7, FRAMED) and the frame gate
+(register FRAME). With FRAMED clear and FRAME_LEN 0 every port, record and register
+apart from ID behaves exactly as in release 1.1. Note that a LAG write with bit 7 set,
+which release 1.1 accepted with that bit ignored, now sets FRAMED, at the register port
+and on the partitions' cfg bus alike.
+
 Top ports
 =========
 
@@ -96,7 +102,7 @@ Port                Dir  Width  Description
                                 in the same cycle
 ``cfg_we``          in   1      configuration write
 ``cfg_addr``        in   4      0 LAG, 1 SHIFT, 8..15 COEFF0..7
-``cfg_wdata``       in   32     write data
+``cfg_wdata``       in   32     write data, for LAG [6:0] lag and [7] FRAMED
 ``corr_valid``      out  1      one-cycle pulse per beam-sample after the warm-up
 ``corr_beam``       out  2      beam of the correlation
 ``corr_iq``         out  32     T_0, I [31:16], Q [15:0]
@@ -115,7 +121,11 @@ Port                Dir  Width  Description
 ``scan_out``        out  6      chain outputs (tied low in RTL, stitched by the flow)
 ==================  ===  =====  ===========================================================
 
-The cfg bus accepts a LAG write only when wdata[6:0] is 1 to 64. An accepted write
+The cfg bus accepts a LAG write only when wdata[6:0] is 1 to 64. An accepted LAG write
+sets the lag from wdata[6:0] and FRAMED from wdata[7], and wdata[31:8] are ignored. A
+rejected write changes neither. This is a change of the cfg bus's contract: in release
+1.1 bit 7 of a LAG word was ignored, and a master that sets it now gets the window
+(compass-acq specification, Framed window). An accepted write
 (LAG, SHIFT or COEFF) restarts the warm-up of all beams, and so does the end of a
 memory test. Other addresses and rejected LAG values are ignored and restart nothing.
 Samples still in the pipeline at a restart are discarded, and the sample in the input
@@ -130,10 +140,11 @@ read 0 and ignore writes. Unlisted bits read 0.
 =========  ================  ======  ============  =================================================
 Address    Name              Access  Reset         Fields
 =========  ================  ======  ============  =================================================
-0x00       ID                RO      0xC0A5_0002
+0x00       ID                RO      0xC0A5_0003
 0x01       CTRL              RW      0             [0] SEARCH_EN, [1] CAPTURE_EN, [2] LOOP_EN
-0x02       LAG               RW      16            [6:0], a write of 1 to 64 is accepted, any
-                                                   other write is ignored
+0x02       LAG               RW      16            [6:0] lag, [7] FRAMED. A write whose [6:0] is
+                                                   1 to 64 is accepted and sets both, any other
+                                                   write is ignored
 0x03       SHIFT             RW      8             [4:0] product rounding shift
 0x04       THRESHOLD         RW      0x40          [7:0], a hit is P > F x THRESHOLD / 16
 0x05       ALPHA             RW      6             [3:0] noise-floor shift
@@ -161,18 +172,26 @@ Address    Name              Access  Reset         Fields
                                                    live value
 0x21       NCO_RATE          RW      0             [23:0] rate, signed, 0.2720 Hz/s per LSB, a
                                                    read returns the live value
+0x22       FRAME             RW      0             [15:0] FRAME_LEN, samples of the beam from one
+                                                   preamble's peak to the next (0 = no gate),
+                                                   [19:16] GATE, half-width of the frame gate in
+                                                   samples. A write disarms the gate
 0x24-0x27  CORR_COUNT0..3    RO      0             [31:0] combined correlations of beam b
                                                    since the restart, wrapping
 =========  ================  ======  ============  =================================================
 
 Writes to LAG, SHIFT and COEFF are forwarded on the partitions' cfg bus in the cycle
 after they are accepted, and each restarts the partitions' warm-up and the combiner.
-A write that stores the same value still restarts. Such a write is accepted one cycle
-later when a sample would reach the partitions in the next cycle. This keeps a restart
-off a sample only while the front end keeps its spacing. A sample that meets a restart
-is accepted as n = 0 of the new run by the partitions and the capture alike. Writes to THRESHOLD and ALPHA take effect at the next comparison and
-restart nothing. CAP_DELAY is read when the capture is armed. PRE is read sample by
-sample while the refinement runs.
+A LAG write is forwarded as {24'b0, FRAMED, LAG[6:0]}, and a rejected one is neither
+stored nor forwarded. A write that stores the same value still restarts. Such a write
+is accepted one cycle later when a sample would reach the partitions in the next
+cycle. This keeps a restart off a sample only while the front end keeps its spacing. A
+sample that meets a restart is accepted as n = 0 of the new run by the partitions and
+the capture alike. Writes to THRESHOLD and ALPHA take effect at the next comparison and
+restart nothing. A FRAME write is not forwarded, is never held back for a sample and
+restarts nothing. It disarms the frame gate, and FRAME_LEN and GATE are in force from
+the next cycle (compass-acq specification, Frame gate). CAP_DELAY is read when the
+capture is armed. PRE is read sample by sample while the refinement runs.
 
 Result records
 ==============
@@ -390,6 +409,24 @@ state or SRAM in one cycle, or where the order is free.
      - No loop update. A second write or load, or a detection that selects another
        beam, starts the hold again. A restart ends it. An NCO_RATE write holds
        nothing.
+   * - Hit of the selected beam with FRAME_LEN nonzero (specification, Frame gate)
+     - Taken only when the gate is armed, the hit's index lies within GATE of the
+       expected peak and the hold does not hold it. A hit in the gate moves the expected
+       peak to its own index plus FRAME_LEN, taken or held. A hit outside the gate is
+       not taken, and one past the gate moves the expected peak on by FRAME_LEN, as any
+       correlation of the beam there does.
+   * - Hit of the selected beam in the cycle of a detection, a restart or a FRAME
+       write
+     - The hit is judged on FRAME and the gate as they were in that cycle. The
+       detection arms the gate, the restart or the FRAME write disarms it, and where a
+       detection meets a restart or a FRAME write the gate stays disarmed.
+   * - FRAME write
+     - Not forwarded and not held back for a sample. It restarts nothing, leaves the
+       hold alone and disarms the gate until the next detection.
+   * - FRAME write during a memory test, or while the capture is armed, capturing or
+       refining
+     - Stored. The gate is disarmed (during a test it is disarmed already), and the
+       capture and refinement are not affected.
    * - NCO_FREQ read while the oscillator updates
      - The value before the update of that cycle is returned. A tick or loop step
        changes freq only in its second cycle.
@@ -404,11 +441,15 @@ state or SRAM in one cycle, or where the order is free.
    * - LAG, SHIFT or COEFF write in the cycle a memory test ends
      - One restart.
    * - LAG write of 0 or above 64
-     - Ignored. LAG keeps its value, and nothing restarts.
+     - Ignored. LAG and FRAMED keep their values, and nothing restarts.
+   * - LAG write that changes FRAMED alone
+     - An accepted write. It is forwarded, waits for a sample like any LAG write, and
+       restarts the partitions and the combiner. The gate is disarmed.
    * - LAG, SHIFT or COEFF write while the capture is armed or running
      - The partitions and combiner restart, and so does the capture's sample index. An
        armed start is kept and is reached counting from the restart. A running capture
-       goes on, because it counts its window position apart from the index.
+       goes on, because it counts its window position apart from the index. The frame
+       gate is disarmed.
    * - Two detection events in one cycle
      - Cannot happen. The peak search gives at most one event per cycle.
    * - Detection while capture or refinement is busy or its REF waits
@@ -443,6 +484,9 @@ state or SRAM in one cycle, or where the order is free.
    * - Register access and memory-test request in the same cycle
      - Independent. The test does not touch the registers, and CTRL and the
        configuration keep their values.
+   * - Partition: cfg LAG word with bit 7 set
+     - Accepted when bits [6:0] are 1 to 64, and it sets FRAMED. In release 1.1 the bit
+       was ignored.
    * - Partition: sample in the cycle of a restart
      - The sample is accepted as the first of the new run (n = 0), whatever its spacing.
    * - Partition: samples at the end of a memory test

@@ -122,7 +122,8 @@ d[m] = 0 for m < 0 since the restart. For s = 0..7::
 Unrolled, T_0[n] is the sum of rot(c[k], d[n-k]) over k = 0..127, so c[k] pairs with
 d[n-k]. For a preamble of symbol codes pre[0..127] and lag L, the matching
 coefficients are c[k] = (pre[127-k-L] - pre[127-k]) mod 4 for 127-k >= L and 0
-otherwise, and the correlation peaks on the preamble's last sample.
+otherwise, and the correlation peaks on the preamble's last sample. With LAG's FRAMED
+bit set, the taps with k + L > 127 are left out of the sum (Framed window).
 
 Segments (N_LANES = 4). Lanes work in pairs on 32-tap segments s = 0..3 over a
 32-deep tap history::
@@ -340,6 +341,78 @@ those of the next never share a cycle on one port, and neither do the writes. An
 address is read and then written two cycles later by one beam-sample, and it is not
 touched again until the same beam's sample 16 (32 at N_LANES = 4) later.
 
+Framed window
+-------------
+
+Release 1.2 adds a window to the correlation for framed traffic, where data fill the
+time between preambles. Tap k pairs preamble symbol 127 - k with the sample L earlier,
+so the L taps k = 128 - L to 127 pair the preamble's first symbols with the data before
+it. No coefficient code can zero a tap, because every code is a rotation. Bit 7 of LAG,
+FRAMED (reset 0), leaves these taps out.
+
+A cfg LAG write is accepted, as before, when its bits [6:0] are 1 to 64. It then sets L
+from bits [6:0] and FRAMED from bit 7. A rejected write changes neither, and bits
+[31:8] are ignored. With FRAMED set, tap k contributes zero unless k + L <= 127::
+
+    w[k]   = 1 if FRAMED = 0 or k + L <= 127, else 0
+    y_s[n] = sum over j = 0..15 of w[16s+j] rot(c[16s+j], d[n-j])     (N_LANES 1 to 3)
+    y_s[n] = sum over j = 0..31 of w[32s+j] rot(c[32s+j], d[n-j])     (N_LANES = 4)
+
+The partial sums, their saturation and the warm-up are those of Arithmetic and Restart
+and warm-up, so a tap whose d comes from before the restart still counts as zero. With
+FRAMED clear every w[k] is 1 and the correlation is exactly that of release 1.1.
+
+At the preamble's last sample n, tap k holds d[n-k] = x[n-k] conj(x[n-k-L]). Its first
+sample is preamble symbol 127 - k. Its second is symbol 127 - k - L when k + L <= 127,
+and a sample before the preamble otherwise. The window therefore keeps exactly the
+128 - L lag products whose two samples both lie inside the preamble, and T_0 at the
+peak is their sum, whatever data precede the preamble. The coefficients of a single
+preamble (Arithmetic) match these taps, and the codes of the masked taps do not matter.
+Away from the preamble T_0 is a sum of 128 - L products of data, which the frame gate
+keeps away from the loop (Frame gate).
+
+FRAMED changes only with an accepted LAG write, which restarts the warm-up and the
+combiner, and every noise floor is seeded from correlations with
+the window in force. ``corr_valid``, n_peak and the warm-up's length do not change.
+
+Each lane masks its taps by their k, as its schedule assigns them (Partial-sum
+schedule). In slot c, with K cycles per beam-sample:
+
+=========  ===========================================  ==============================
+N_LANES    segment in slot c                            k of the lane's tap j (0..15)
+=========  ===========================================  ==============================
+1, 2, 3    lane l: seg = (l+1)K - 1 - c                 16 seg + j
+4          pair g (lanes 2g and 2g+1):                  32 seg + 16h + j in lane 2g+h
+           seg = (g+1)K - 1 - c
+=========  ===========================================  ==============================
+
+N_LANES = 3 builds the two-lane hardware and uses its map. If tap 0 of a lane holds
+k = B in a slot, the lane keeps its taps j < 128 - L - B there, none when that is 0 or
+less and all 16 when it is 16 or more.
+
+At N_LANES = 4 and L = 16 the window keeps k <= 111:
+
+====  =========  =================  =================  =========  =================  ===================
+slot  pair 0     lane 0             lane 1             pair 1     lane 2             lane 3
+====  =========  =================  =================  =========  =================  ===================
+0     seg 1      k 32-47, kept      k 48-63, kept      seg 3      k 96-111, kept     k 112-127, masked
+1     seg 0      k 0-15, kept       k 16-31, kept      seg 2      k 64-79, kept      k 80-95, kept
+====  =========  =================  =================  =========  =================  ===================
+
+Lane 3 masks all 16 of its taps in slot 0, where it holds the straddling taps. A map
+that took tap j of either lane of a pair as k = 32 seg + j would place lane 3 at
+k = 96 to 111 in that slot and mask nothing, and the straddling taps would stay in the
+sum. At L = 64 the boundary falls on a 32-tap edge, pair 1 is masked whole in both
+slots under either map, and the two maps give the same sums. Only a lag that is not a
+multiple of 32, such as 1 or 16, tells them apart. At L = 1 the window masks k = 127 alone, tap 15 of
+lane 3 in slot 0.
+
+The FRAMED flop sits with the LAG register. Each lane's 16-bit mask is computed one slot
+ahead from the next slot, as the lane's coefficients are, and registered in
+``psum_engine``. ``segment_lane`` ANDs it into every tap's valid, tap 0 included, whose
+valid was a constant 1 in release 1.1. The mask joins neither the complex multiply of
+``diff_product``, which is the partition's worst path, nor the lanes' adders.
+
 SRAM read margin and input hold
 -------------------------------
 
@@ -397,7 +470,8 @@ Unit               Work
 ``capture``        writes 128 samples per subarray of the selected beam into the
                    capture SRAMs
 ``refine``         phase-slope frequency estimate over lags 1 to 8
-``track_loop``     frequency and rate loop driving ``nco``, loaded from ``refine``
+``track_loop``     frequency and rate loop driving ``nco``, loaded from ``refine``,
+                   with the hold and the frame gate
 ``result_stream``  64-bit records on ``dm_*``, valid/ready slice in the spine, skid
                    buffer at the east pins
 ``reg_port``       rp_clk handshake into the clk register file
@@ -643,7 +717,7 @@ The loop's error input is the quadrature part of the selected beam's combined
 correlation, sign-corrected by its in-phase part. The differential correlation's angle
 is the residual frequency times the lag, so for small errors its Q component is a
 frequency discriminator. On each hit of the selected beam (``fe_bsel_beam``) with
-CTRL.LOOP_EN set::
+CTRL.LOOP_EN set, unless the hold below or the frame gate (Frame gate) keeps it out::
 
     e     = sat16(((C_I >= 0) ? C_Q : -C_Q) >>> 2)
     fstep = (e x 2^24) >>> KF       (48 bits, added to {freq, fraction})
@@ -713,14 +787,17 @@ KR 0 give wn = 1,045 rad/s and z = 0.98.
 
 The loop and its reset gains hold for a preamble repeated back to back on the selected
 beam, at THRESHOLD 0xFF and at a SHIFT at which the noise between the preambles' peaks
-still gives a nonzero d, as in the run below. Framed traffic, with data between the
-preambles, is outside it. The L taps that straddle the preamble's start then pair it with
-the data before it, and no two-bit code can zero a tap. In the model (F = 1,024, QPSK data
-at amplitude 800, L = 64, SHIFT 18, oscillator held) e at the peak has an rms of 1,017
-counts against 3.6 back to back, and the run below in that traffic does not settle. At a
-lower THRESHOLD the data correlations hit as well, and where d of the noise rounds to 0
-the floor falls to 0 and every nonzero correlation hits. Tracking framed traffic needs an
-error taken without the straddling taps, which the coefficient format cannot express.
+still gives a nonzero d, as in the run below. With FRAMED clear, framed traffic, with
+data between the preambles, is outside them. The L taps that straddle the preamble's
+start then pair it with the data before it, and no two-bit code can zero a tap. In the
+model (F = 1,024, QPSK data at amplitude 800, L = 64, SHIFT 18, oscillator held) e at
+the peak has an rms of 1,017 counts against 3.6 back to back, and the run below in that
+traffic does not settle. At a lower THRESHOLD the data correlations hit as well, and
+where d of the noise rounds to 0 the floor falls to 0 and every nonzero correlation
+hits. Release 1.2 therefore serves framed traffic with FRAMED, which leaves the
+straddling taps out of the sum (Framed window), and FRAME, whose gate keeps the data
+correlations that still cross the threshold away from the loop (Frame gate). Framed
+tracking gives the gains and the requirement for that traffic.
 
 In that run e has 3.6 to 4.7 counts rms per preamble (about 4.5 Hz), mostly from
 rounding the phasor angle and d. With no noise at all on the preamble the rounding of d
@@ -757,6 +834,173 @@ from model runs. The run takes about 1.95 million cycles with the detection, cap
 refinement before the load. In 16 runs of the model's ``track_ramp`` (seeds 0 to 15, each with its
 own noise and subarray phases) the window means lay within 65 Hz/s of the ramp and every
 freq within 1 LSB below the Doppler.
+
+Frame gate
+----------
+
+With FRAMED set, a correlation away from the preamble is a sum of 128 - L lag products
+of data. At L = 64, THRESHOLD 0xFF (a hit is P > 15.94 F) and QPSK data of the
+preamble's magnitude, P/F of such a correlation is close to exponential and exceeds
+15.94 with a probability of about 1e-7. The selected beam gives 8.75 million
+correlations a second, so that is about one hit a second, with a mean abs(e) near 3,170, which moves
+freq by about 99 LSB at KF 5 and the rate by 221 kHz/s at KR 0. The frame gate lets
+the loop take only the hit at the expected peak of each frame.
+
+FRAME holds FRAME_LEN [15:0], the number of the beam's samples from one preamble's peak
+to the next, and GATE [19:16] (compass-acq interface, Register map). The combiner gives
+the loop the beam and index n of every combined correlation, hit or not. The gate keeps
+two registers in ``track_loop``, ``gate_armed`` (reset 0) and ``gate_expect``, the
+expected index of the next peak (16 bits, reset 0). At each clock edge the first of
+these rules that applies sets them:
+
+1. A restart (an accepted LAG, SHIFT or COEFF write, which pulses ``cfg_we``, or a
+   memory test in progress, as for the hold) or a FRAME write clears ``gate_armed``.
+2. A detection that selects a beam (the accepted detection that pulses
+   ``fe_bsel_valid``) sets ``gate_armed`` and sets ``gate_expect`` to
+   n_peak + FRAME_LEN.
+3. While ``gate_armed`` is set, a combined correlation of the selected beam with index
+   n is compared with the gate. With diff = n - ``gate_expect``, taken modulo 2^16 and
+   read as a signed 16-bit number, the correlation is in the gate when
+   -GATE <= diff <= GATE.
+
+   * A hit in the gate sets ``gate_expect`` to n + FRAME_LEN, whether the loop takes
+     it or not.
+   * Any other correlation with diff > GATE adds FRAME_LEN to ``gate_expect``, because
+     the gate has passed without a hit.
+
+Every sum is taken modulo 2^16. The gate runs whether CTRL.LOOP_EN is set or not.
+
+A hit of the selected beam is taken by the loop when CTRL.LOOP_EN is set, the hold by
+samples does not hold it, and either FRAME_LEN is 0 or ``gate_armed`` is set and the
+hit is in the gate. The gate is judged on its registers and on FRAME as they are in
+the hit's cycle, before that cycle's edge updates them. Hits outside the gate never
+reach the loop. With FRAME_LEN nonzero and the gate disarmed (after reset, a restart,
+a memory test or a FRAME write, until the next detection) the loop takes no update.
+With FRAME_LEN 0 the gate's registers still change but are never read, so the loop is
+exactly that of release 1.1.
+
+A hit in the gate moves the expected peak a whole frame on, so the beam's next
+correlations are no longer in the gate. The loop therefore takes at most one update per
+frame, the first hit in the gate. Each hit in the gate also centres the next gate on
+itself, so a GATE above zero lets the gate follow a slow drift of the sample timing,
+and a missed preamble moves the gate on by one frame. FRAME_LEN is meant to be below
+32,768 - GATE, so that the signed compare cannot wrap. Larger values follow the rules
+above and are of no use.
+
+The gate meets the other rules of the loop as follows:
+
+* The hold by samples (Tracking loop) is unchanged, and a hit must pass both the hold
+  and the gate. A hit in the gate that the hold holds still moves ``gate_expect``.
+* A detection that selects another beam arms the gate on that beam at its n_peak
+  (rule 2), and a running hold starts again on that beam, as in release 1.1. A
+  detection of the same beam arms the gate again at its own n_peak. A detection that
+  DET_IGNORED counts selects nothing and leaves the gate as it is.
+* A restart ends the hold and disarms the gate, since every index starts again from 0.
+  This includes a LAG write that changes FRAMED alone.
+* A memory test is a restart for as long as it runs, so the gate stays disarmed until a
+  detection after the test.
+* A FRAME write disarms the gate and does nothing else. It is not forwarded to the
+  partitions, restarts nothing and leaves the hold alone. A detection in the cycle of a
+  FRAME write or a restart leaves the gate disarmed (rule 1 comes first).
+
+Framed tracking
+---------------
+
+In framed traffic the loop takes one update per frame, from the peak of the selected
+beam's preamble, so T = 16 FRAME_LEN cycles. With FRAMED set, N = 128 - L taps align at
+the peak, and the discriminator gain of Tracking loop becomes::
+
+    Kd = N d 2 pi L / f_b,   N = 128 - L      e per Hz
+    T  = 16 FRAME_LEN / 140 MHz
+
+wn and z follow from wn^2 = Kd b / T and 2 z wn = Kd a / T as before, with
+a = 8.3447 Hz x 2^-KF and b = 0.2720 Hz/s x 2^(8-KR). At FRAME_LEN 1,024 (T = 117.0 us)
+and L = 64, Kd/T is 3,921 per second, a sixteenth of the back-to-back design point
+(62,700 per second). The halving rule of Tracking loop would need KR -3, and KR stops
+at 0, so that design point cannot be reached. The gains below keep KR at 0, which gives
+the highest wn, and take the KF that brings z nearest 0.7 to 1. With d = 156
+(amplitude 800, SHIFT 18) at FRAME_LEN 1,024:
+
+====  ===  =====  ===========  ==  ==  ==========  ==========  ====  ========================
+L     N    Kd     Kd/T (1/s)   KF  KR  LOOP_GAIN   wn (rad/s)  z     1/(z wn)
+====  ===  =====  ===========  ==  ==  ==========  ==========  ====  ========================
+16    112  0.201  1,715        5   0   0x0005      346         0.65  4.47 ms (626,000 cycles)
+32    96   0.344  2,941        5   0   0x0005      453         0.85  2.61 ms (365,000 cycles)
+48    80   0.430  3,676        5   0   0x0005      506         0.95  2.09 ms (292,000 cycles)
+64    64   0.459  3,921        5   0   0x0005      523         0.98  1.96 ms (274,000 cycles)
+====  ===  =====  ===========  ==  ==  ==========  ==========  ====  ========================
+
+At L = 16, KF 4 would give z = 1.29, and KF 5 with KR 1 gives z = 0.92 at a wn of
+244 rad/s. wn T stays below 0.07, so the continuous figures hold. The reset gains
+(KF 8, KR 1) give z = 0.17 at L = 64 in this traffic and are not meant for it.
+
+Kd/T falls in proportion to FRAME_LEN. Each halving of the frame below 1,024 needs KF
+and KR one higher for the same wn and z (KF 6 and KR 1 at 512). Above 1,024 KR stays
+at 0, so each doubling lowers wn by a factor of sqrt(2), and z by the same factor at
+the same KF, while KF one lower doubles z. At L = 64, FRAME_LEN 2,048 keeps KF 5
+(wn = 369 rad/s, z = 0.69) and 4,096 takes KF 4 (wn = 261 rad/s, z = 0.98). Kd also
+grows with d, so SHIFT holds the preamble's d near 156 as in back-to-back traffic,
+because KR has no step left below 0.
+
+The framed tracking requirement, which the top testbench checks beside the
+back-to-back one, is:
+
+===================  ====================================================================
+Item                 Requirement
+===================  ====================================================================
+Doppler              20 kHz - 718 Hz/s x t on beam 2, t counted from its first sample
+Signal               the preamble (PRE) at amplitude 800 per component once every 1,024
+                     samples of beam 2, random QPSK data between on the preamble's own
+                     four points (magnitude 800), each subarray at its own constant
+                     phase, plus the noise of the back-to-back run (-4 to 3 per
+                     component); the other beams carry any noise
+Settings             LAG 64 with FRAMED set (0xC0), SHIFT 18, COEFF of a single preamble,
+                     FRAME_LEN 1,024 and GATE 2 (FRAME 0x0002_0400), THRESHOLD 0xFF,
+                     CAP_DELAY 897, LOOP_GAIN 0x0005 (KF 5, KR 0), REPORT_DIV 1, CTRL = 7,
+                     and CTRL = LOOP_EN alone once the DET record is out
+Load                 the refinement of the captured preamble (the REF record)
+Settling time        1,150,000 cycles from the load (provisional)
+Window               the next 1,150,000 cycles (provisional), at least 70 LOOP records
+                     (70 or 71 at one record per frame)
+Rate                 the mean rate of the window's LOOP records within +-150 Hz/s
+                     (+-551 LSB) of -718 Hz/s (-2,640 LSB)
+Frequency            the freq of every LOOP record of the window within +-2 LSB
+                     (+-16.7 Hz) of the Doppler at its time
+===================  ====================================================================
+
+The settling time and the window are provisional values, to be set from model runs as
+those of the back-to-back requirement were. With the detection, capture and refinement
+before the load the run takes about 2.5 million cycles. The model (``model/test_model.py``,
+FramedTracking) runs the requirement, and also runs it at L = 16 and with the gate off,
+where the data hits must reach the loop. The back-to-back requirement (Tracking loop)
+still holds with FRAMED clear and FRAME_LEN 0.
+
+Software enables framed tracking with these writes, after reset or with CTRL at 0:
+
+1. LAG with FRAMED set, L + 128 (0xC0 for L = 64). SHIFT, so that the preamble's d is
+   near 156 (18 at amplitude 800).
+2. COEFF0..7 of a single preamble, c[k] = (pre[127-k-L] - pre[127-k]) mod 4 for
+   k + L <= 127 (Arithmetic), and PRE0..7 for the refinement.
+3. FRAME, GATE x 2^16 + FRAME_LEN (0x0002_0400 for a frame of 1,024 samples and
+   GATE 2).
+4. THRESHOLD 0xFF, ALPHA, and CAP_DELAY = FRAME_LEN - 127 (Capture timing).
+5. LOOP_GAIN from the table above, and REPORT_DIV.
+6. CTRL = 7 (SEARCH_EN, CAPTURE_EN, LOOP_EN), then CTRL = LOOP_EN alone once the DET
+   record is out.
+
+The LAG, SHIFT and COEFF writes each restart the partitions, the combiner and the
+capture's count, and the gate is disarmed until the detection. The detection arms the
+gate at its n_peak, the capture takes the next preamble and the refinement loads the
+loop, which from then on takes the first hit in each gate. SEARCH_EN is cleared after
+the DET record because a later detection, which at this threshold can come from a data
+correlation, would move the gate to its own index or select another beam.
+
+A FRAME write at any time disarms the gate, and so does every restart (a LAG, SHIFT or
+COEFF write or a memory test). The FRAME write restarts nothing else. The oscillator
+then runs on with its frequency and rate, and the loop takes no update until a detection arms the
+gate again. After such a write software therefore sets SEARCH_EN again until the next
+DET record, with CAPTURE_EN clear if the loop is to keep its state rather than be
+loaded by a new refinement.
 
 Result stream
 -------------
@@ -1301,3 +1545,10 @@ themselves, so the run is not one of the sign-off bench's runs. It runs on the R
 the simulator as one of the project's own checks, ``make check-tracking``, in every CI
 and in every ``make signoff``. The requirement is therefore not simulated on the
 netlists, which sign-off compares with the RTL by its equivalence checks.
+
+Release 1.2 is a functional ECO. Its RTL, model, bench and test-case changes are
+patches that ``make`` applies to a copy, and the released sources stay as they are. On that copy ``make check-tracking`` runs both tracking requirements, the
+back-to-back one with FRAMED clear and FRAME_LEN 0 and the framed one (Framed
+tracking). The window has a partition bench case (``window``, at L = 1, 16 and 64 and
+with FRAMED changed in mid-traffic), run at N_LANES = 1 to 4, and the gate a top bench
+case (``framed``).
