@@ -664,4 +664,138 @@ the last column is planned. The model tests are the class FramedTracking in
 Review of the specification's release 1.2 sections
 ==================================================
 
-No findings are recorded yet.
+The release 1.2 sections of the specification (Framed window, Tracking loop, Frame gate
+and Framed tracking) and the interface's changes for that release were reviewed against
+the requirements and the plan of the change alone, without the RTL, the model or the
+bench. The cases were worked by arithmetic. The loop figures come from a linear model
+with one update per frame and white noise on e, scaled from the back-to-back figure of
+3.6 to 4.7 counts by the square root of 64/128, and from the same model run with the
+back-to-back settings for comparison. The window map (N_LANES 1 to 4 at L = 1, 16, 37,
+48 and 64, each keeping exactly 128 - L taps), every row of the framed gain table, the
+gate's priorities in same-cycle events, the wrap of the index modulo 2^16 and the
+release 1.1 behaviour of the cfg bus with FRAMED clear hold as written. V1 and V2 are
+serious and V3 to V9 minor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 30 35
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covered by
+   * - V1
+     - Framed requirement at L = 64, KF 5, KR 0. Here 1/(z wn) is 1.96 ms (273,900
+       cycles), so the provisional settling of 1,150,000 cycles is 4.2 time constants,
+       while the back-to-back run settles for 5.1. Because z is 0.98, the rate state
+       answers a frequency error df left by the load with about df wn^2 t e^(-wn t),
+       which is still large after 4.2 time constants. With no noise at all, a load
+       error of one freq LSB leaves a window mean rate of +158 Hz/s off the ramp
+       (loaded 8.3 Hz low) or -113 Hz/s (8.3 Hz high), against +-150 Hz/s. The
+       back-to-back settings give -13 and +57 Hz/s for the same errors. With the
+       noise on e, the spread of the window mean is 129 to 168 Hz/s, against 60 to
+       78 Hz/s for the back-to-back run in the same model, because the 70 frames of
+       the window span only 4.3/wn. Serious.
+     - Settle for 2,200,000 cycles (8 time constants) and take a window of 2,300,000
+       cycles (140 or 141 records). In the same model the load-error term then stays
+       within 20 Hz/s, and the spread falls to 62 to 81 Hz/s, as in the back-to-back
+       run. The run grows to about 4.7 million cycles. The specification states the
+       settling as a multiple of 1/(z wn) and the load error it allows for, and the
+       model's seed runs include load errors of up to one freq LSB either way.
+     - Open
+   * - V2
+     - The gate can lose the preamble for good without a trace. Take 20 kHz of Doppler
+       on a carrier near 2.2 GHz. The sample timing then moves 9.1e-6 x 1,024 = 0.0093
+       samples a frame (0.032 at 68 kHz). During a fade the gate advances by exactly
+       FRAME_LEN, so after 215 to 322 missed frames (25 to 38 ms), or 63 to 95 frames
+       (7 to 11 ms) at 68 kHz, the returning peak lies beyond GATE 2. At GATE 0 the
+       first one-sample slip, within 107 frames (12.6 ms) at 20 kHz, puts the peak at
+       diff = 1, and the gate advances past it in every later frame. The same happens
+       with a mis-set FRAME_LEN (896, the data length, for a frame of 1,024), and
+       after a first detection on a data hit, which with four beams of signal or
+       full-scale noise is up to 4 x 1,024 x 1.2e-7 = 5e-4 per acquisition. With
+       SEARCH_EN cleared as Framed tracking asks, gate_armed stays set, no hit ever
+       falls in the gate and the loop takes no update, so no LOOP record is offered.
+       No register shows the cause, and the sections give no recovery. Serious.
+     - Make gate_armed and a saturating count of consecutive empty gates readable
+       (read-only bits of FRAME), within the read mux's margin. Disarm the gate after
+       a fixed number of empty gates (8, for example), so that a detection with
+       SEARCH_EN set arms it again. Framed tracking gives the recovery sequence
+       (SEARCH_EN set and CAPTURE_EN clear until the next DET record) and states that
+       GATE 0 only suits a front end whose sample clock follows the code Doppler.
+     - Open
+   * - V3
+     - The loop takes the first hit in the gate, not the peak. At GATE 2, a frame of
+       1,024, L = 64 and THRESHOLD 0xFF the correlations at E - 2 and E - 1 are judged
+       before the peak at E, and each is a data or sidelobe correlation that hits with
+       a probability of about 1.2e-7. At 8,545 frames a second the loop therefore takes
+       such a hit instead of the peak about once in 8 minutes of tracking, and once a
+       minute at GATE 15. With a mean abs(e) of 3,170 it steps freq by 99 LSB (830 Hz)
+       and the rate by 221 kHz/s, and the records stay outside +-2 LSB for about 7 ms
+       (58 frames). The gate then centres 1 or 2 samples early, so the next peak
+       lies at its edge. A preamble whose windowed differential sidelobe at shift 1
+       or 2 crosses 15.94 F would do this in every frame. Minor.
+     - Take the correlation with the largest P in the gate, decided when the first
+       correlation with diff > GATE arrives (its C_I, C_Q and n are kept, and the step
+       comes at most 2 GATE + 1 samples late, far inside T), and centre the next gate
+       on it. Failing that, state the expected rate of such steps and require the
+       preamble's windowed differential sidelobes at shifts 1 to 15 to stay below the
+       threshold with margin.
+     - Open
+   * - V4
+     - L = 16 in the framed gain table. KF 5 and KR 0 give wn = 346 rad/s and z = 0.65,
+       outside the 0.7 to 1 that the rule aims at, with 1/(z wn) = 4.47 ms. Since
+       z wn = Kd a / 2T does not depend on KR, KF 5 with KR 1 keeps the same 4.47 ms,
+       raises z to 0.92 and lowers the noise bandwidth from 179 to 145 Hz. In the
+       model the spread of the window mean rate halves (366 to 186 Hz/s at the same
+       noise). The L = 16 model run has no settling or pass rule of its own either.
+       At 1,150,000 cycles it has settled for 1.8 time constants, where a load error of
+       8.3 Hz either way leaves +237 or -303 Hz/s. Minor.
+     - Take KR 1 at L = 16, with the rule that KR stays 0 unless no KF brings z into
+       0.7 to 1. Give the L = 16 run its own settling (at least 5 x 4.47 ms, about
+       3.2 million cycles) and criterion, or state that it only reports its figures.
+     - Open
+   * - V5
+     - Small FRAME_LEN. At FRAME_LEN 3 and GATE 2 a hit at E moves the expected peak to
+       E + 3, so the correlation at E + 1 (diff -2) is in the gate and a hit there is a
+       second update in the same frame. At FRAME_LEN 1 and GATE 2 the correlation at
+       E + 4 (diff 3) moves the expected peak to E + 2, the one at E + 5 to E + 3, and
+       so on, so diff stays at 3 and no correlation is ever in the gate again. The
+       sections name only values above 32,768 - GATE as of no use, and claim at most
+       one update per frame. Minor.
+     - State that FRAME_LEN must be at least 128 and above 2 GATE, that smaller nonzero
+       values are of no use and can stop the gate, and limit the claim of one update
+       per frame to that range.
+     - Open
+   * - V6
+     - Compatibility with release 1.1. With FRAMED clear and FRAME_LEN 0 every
+       register apart from ID is said to be that of release 1.1, but a FRAME write of
+       0x000F_0000 (GATE 15, FRAME_LEN 0) reads back 0x000F_0000 at 0x22, where
+       release 1.1 reads 0. Minor.
+     - Make the condition FRAMED clear and FRAME at 0, or list FRAME beside ID as the
+       registers that differ.
+     - Open
+   * - V7
+     - Framed tracking says that Kd/T falls in proportion to FRAME_LEN. It is
+       inversely proportional (1,715 to 3,921 per second at a frame of 1,024, half of
+       that at 2,048), as the next sentences assume. Minor.
+     - Say that Kd/T is inversely proportional to FRAME_LEN.
+     - Open
+   * - V8
+     - The window cases at L = 1, 16 and 64 make every lane keep 0, 15 or 16 of its
+       taps at every N_LANES, so no lane ever keeps 1 to 14. A mask whose compare
+       of j against 128 - L - B is wrong for those counts passes all three. Minor.
+     - Add L = 37 (the lane holding k = 80 to 95 keeps j < 11, in slot 2 at N_LANES 1
+       to 3 and in lane 3, slot 1 at N_LANES 4) and L = 48 (lane 3 masked whole in
+       slot 1 while lane 2 is kept) to the partition's window case.
+     - Open
+   * - V9
+     - The framed requirement sends a preamble every 1,024 samples with none missing,
+       so the gate never passes empty and never moves its centre. The advance by
+       FRAME_LEN and the drift following of the Frame gate rules are not exercised.
+       A planted data hit outside the gate only shows the rejection. Minor.
+     - A top bench case and a model run with frames of 1,023 and 1,025 samples
+       (the centre moves by one sample a frame), two missing preambles in a row, and
+       FRAME_LEN 1,000, which does not divide 2^16, so the expected peak crosses the
+       wrap at a new offset in every cycle of 2^16 samples.
+     - Open
