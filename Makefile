@@ -220,33 +220,42 @@ ci:
 	scripts/ci.sh
 
 # SIGN-OFF
-# Both levels from a clean checkout to GDS, ECOs included, then the tap ECO on a copy
-# of the top's final database. The partition's whole sign-off run comes first, then
-# the 1.0 top's and the ECO top's, which read the partition's report, and the
-# project's own checks on the signed-off layouts.
-.PHONY: signoff handoff
-signoff: gds abstract top-gds taps-gds
+# Release 1.2: both levels from a clean checkout to GDS, the tap ECO on a copy of
+# the top's final database, and the framed ECO on copies of the partition's final
+# database and of the tap ECO. The framed partition's whole sign-off run comes
+# first, then the framed top's, which reads the partition's report, and the
+# project's own checks on those layouts.
+.PHONY: signoff signoff-1.1 handoff
+signoff: gds abstract top-gds taps-gds framed
+	signoff run signoff/subarray_corr_framed.toml --out build/signoff/subarray_corr_framed_full
+	signoff run signoff/compass_acq_framed.toml --out build/signoff/compass_acq_framed_full
+	$(MAKE) --no-print-directory framed-own-checks
+
+# Releases 1.0 and 1.1 again: the 1.0 partition and top, and the tap ECO top, with
+# their own checks. Their RTL is the unpatched one.
+signoff-1.1: gds abstract top-gds taps-gds
 	signoff run signoff/subarray_corr.toml --out build/signoff/subarray_corr_full
 	signoff run signoff/compass_acq.toml --out build/signoff/compass_acq_full
 	signoff run signoff/compass_acq_taps.toml --out build/signoff/compass_acq_taps_full
-	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory own-checks TRACKING_DESIGN=design.json TRACKING_RUNS=doppler
 
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty and SDC per corner and mode, routed netlist and SPEF per corner
-# of both levels, from the signed-off layouts and sign-off's own extraction.
+# of both levels, from the signed-off layouts of release 1.2 (the framed ECO of
+# each level) and sign-off's own extraction.
 # Nothing here rebuilds a layout: the inputs are copied in when their content
 # changed, and a missing one stops the target. Each timing model is written in a
 # session of its own from the handed-off netlist and SPEF of its corner, the top's
 # with the partition's model of the same corner and mode in each instance.
 HANDOFF              ?= build/handoff
-HANDOFF_PART_SIGNOFF ?= build/signoff/subarray_corr_full
-HANDOFF_TOP_SIGNOFF  ?= build/signoff/compass_acq_taps_full
-HANDOFF_TOP_CONFIG   ?= signoff/compass_acq_taps.toml
-HANDOFF_PART_GDS     ?= $(PART_OUT)/6_final.gds
-HANDOFF_PART_LEF     ?= $(PART_VIEW_LEF)
-HANDOFF_TOP_DB       ?= build/flow_taps/10_taps.odb
-HANDOFF_TOP_GDS      ?= build/flow_taps/10_taps.gds
-HANDOFF_TOP_DEF      ?= build/flow_taps/10_taps.def
+HANDOFF_PART_SIGNOFF ?= build/signoff/subarray_corr_framed_full
+HANDOFF_TOP_SIGNOFF  ?= build/signoff/compass_acq_framed_full
+HANDOFF_TOP_CONFIG   ?= signoff/compass_acq_framed.toml
+HANDOFF_PART_GDS     ?= build/framed/flow_part/6_framed.gds
+HANDOFF_PART_LEF     ?= build/framed/flow_part/views/subarray_corr.lef
+HANDOFF_TOP_DB       ?= build/framed/flow_top/11_framed.odb
+HANDOFF_TOP_GDS      ?= build/framed/flow_top/11_framed.gds
+HANDOFF_TOP_DEF      ?= build/framed/flow_top/11_framed.def
 HANDOFF_WORK          = $(HANDOFF)/work
 HANDOFF_LEVELS        = subarray_corr compass_acq
 HANDOFF_MODES         = func shift
@@ -483,3 +492,7 @@ handoff: handoff-views
 	$(MAKE) --no-print-directory handoff-compare || status=1; \
 	$(MAKE) --no-print-directory handoff-sdc || status=1; \
 	ls -l $(HANDOFF)/subarray_corr $(HANDOFF)/compass_acq; exit $$status
+
+# RELEASE 1.2
+# The framed ECO reads the variables above, so it comes last.
+-include flow/framed.mk
