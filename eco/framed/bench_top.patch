@@ -654,7 +654,7 @@ diff -ruN a/tests/gen_top_cases.py b/tests/gen_top_cases.py
 +
 +    # as for doppler, then 1 for QPSK data between the preambles
 +    ramp = -718.0
-+    case.params = [1, 2, frame, 800, 9, 20000, int(ramp), 1150000, 1150000, model.hz_per_s_to_rate(ramp),
++    case.params = [1, 2, frame, 800, 9, 20000, int(ramp), 1300000, 4200000, model.hz_per_s_to_rate(ramp),
 +                   model.hz_per_s_to_rate(150.0), 2, 1]
 +    return case
 +
