@@ -123,26 +123,33 @@ test-check-taps:
 
 .PHONY: top-check-taps test-check-taps
 
-# TRACKING RUN
-# The top bench's doppler run checks the tracking requirement on the RTL. Its 1.93
-# million cycles took most of the 40 s that sign-off allows all the runs of a bench,
-# which coverage and mutants repeat, so it runs here on its own, in CI and in make
-# signoff. The run passes when its last line is BENCH PASS.
+# TRACKING RUNS
+# The top bench's doppler and framed_tracking runs check the two tracking
+# requirements (back to back, and framed) on the released RTL, the patched copy of
+# release 1.2. Each takes 2 to 2.5 million cycles, more than the 40 s that sign-off
+# allows all the runs of a bench, which coverage and mutants repeat, so they run
+# here, in CI and in make signoff. A run passes when its last line is BENCH PASS.
 TRACKING_OUT ?= $(CHECKS_OUT)/tracking
-TRACKING_BENCH = $(shell python3 -c 'import json; bench = json.load(open("design.json"))["bench"]; print(bench["top"], " ".join(bench["files"]))' 2>/dev/null)
-TRACKING_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
-TRACKING_PERIOD = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])' 2>/dev/null)
-TRACKING_PLUSARGS ?= +test=doppler
+TRACKING_DESIGN ?= build/framed/design.json
+TRACKING_RUNS ?= doppler framed_tracking
+tracking_read = $(shell python3 -c 'import json, sys; design = json.load(open("$(TRACKING_DESIGN)")); print($(1))' 2>/dev/null)
 
-check-tracking:
-	@test -n "$(TRACKING_BENCH)" -a -n "$(TRACKING_FILES)" -a -n "$(TRACKING_PERIOD)" || { echo "TRACKING FAIL design.json not read"; exit 1; }
+check-tracking: $(if $(filter build/framed/%,$(TRACKING_DESIGN)),build/framed/src.done)
+	@test -s $(TRACKING_DESIGN) || { echo "TRACKING FAIL $(TRACKING_DESIGN) missing"; exit 1; }
 	@mkdir -p $(TRACKING_OUT)
-	@printf '%s\n' $(TRACKING_PLUSARGS) +period_ns=$(TRACKING_PERIOD) > $(TRACKING_OUT)/plusargs.f
-	@SIM_TOP=$(firstword $(TRACKING_BENCH)) SIM_FILES="$(TRACKING_FILES) $(wordlist 2,99,$(TRACKING_BENCH))" SIM_CELLS=1 \
-	SIM_PLUSARGS=$(TRACKING_OUT)/plusargs.f SIM_TIMEOUT=900 tools/sim.sh > $(TRACKING_OUT)/sim.log 2>&1; \
-	status=$$?; grep -E '^(doppler|ERROR|SIM)' $(TRACKING_OUT)/sim.log; \
-	if [ $$status = 0 ] && [ "$$(tail -1 $(TRACKING_OUT)/sim.log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(TRACKING_OUT)/sim.log; \
-	then echo "TRACKING PASS"; else echo "TRACKING FAIL (status $$status), see $(TRACKING_OUT)/sim.log"; exit 1; fi
+	@status=0; \
+	top="$(call tracking_read,design["bench"]["top"])"; \
+	files="$(call tracking_read," ".join(design["files"] + design["bench"]["files"]))"; \
+	period="$(call tracking_read,design["clocks"][0]["period_ns"])"; \
+	test -n "$$top" -a -n "$$files" -a -n "$$period" || { echo "TRACKING FAIL $(TRACKING_DESIGN) not read"; exit 1; }; \
+	for run in $(TRACKING_RUNS); do \
+	  printf '%s\n' +test=$$run +period_ns=$$period > $(TRACKING_OUT)/$$run.f; \
+	  SIM_TOP=$$top SIM_FILES="$$files" SIM_CELLS=1 SIM_PLUSARGS=$(TRACKING_OUT)/$$run.f SIM_TIMEOUT=900 \
+	  tools/sim.sh > $(TRACKING_OUT)/$$run.log 2>&1; \
+	  code=$$?; grep -E "^($$run|ERROR|SIM)" $(TRACKING_OUT)/$$run.log; \
+	  if [ $$code = 0 ] && [ "$$(tail -1 $(TRACKING_OUT)/$$run.log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(TRACKING_OUT)/$$run.log; \
+	  then echo "TRACKING PASS $$run"; else echo "TRACKING FAIL $$run (status $$code), see $(TRACKING_OUT)/$$run.log"; status=1; fi; \
+	done; exit $$status
 
 .PHONY: check-tracking
 
