@@ -132,6 +132,7 @@ test-check-taps:
 TRACKING_OUT ?= $(CHECKS_OUT)/tracking
 TRACKING_DESIGN ?= build/framed/design.json
 TRACKING_RUNS ?= doppler framed_tracking
+TRACKING_CASES ?= $(patsubst %/design.json,%/src,$(filter build/framed/%,$(TRACKING_DESIGN)))$(if $(filter build/framed/%,$(TRACKING_DESIGN)),/)tests/cases/compass_acq
 tracking_read = $(shell python3 -c 'import json, sys; design = json.load(open("$(TRACKING_DESIGN)")); print($(1))' 2>/dev/null)
 
 check-tracking: $(if $(filter build/framed/%,$(TRACKING_DESIGN)),build/framed/src.done)
@@ -143,7 +144,7 @@ check-tracking: $(if $(filter build/framed/%,$(TRACKING_DESIGN)),build/framed/sr
 	period="$(call tracking_read,design["clocks"][0]["period_ns"])"; \
 	test -n "$$top" -a -n "$$files" -a -n "$$period" || { echo "TRACKING FAIL $(TRACKING_DESIGN) not read"; exit 1; }; \
 	for run in $(TRACKING_RUNS); do \
-	  printf '%s\n' +test=$$run +period_ns=$$period > $(TRACKING_OUT)/$$run.f; \
+	  printf '%s\n' +test=$$run +cases=$(TRACKING_CASES) +period_ns=$$period > $(TRACKING_OUT)/$$run.f; \
 	  SIM_TOP=$$top SIM_FILES="$$files" SIM_CELLS=1 SIM_PLUSARGS=$(TRACKING_OUT)/$$run.f SIM_TIMEOUT=900 \
 	  tools/sim.sh > $(TRACKING_OUT)/$$run.log 2>&1; \
 	  code=$$?; grep -E "^($$run|ERROR|SIM)" $(TRACKING_OUT)/$$run.log; \

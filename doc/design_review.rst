@@ -550,9 +550,14 @@ The framed window and frame gate of release 1.2 (specification, Framed window, F
 gate and Framed tracking) were reviewed before their RTL against the requirements, the
 plan of the change and the released specification, interface, RTL and model, with the
 cases worked by arithmetic. F1 to F5 are serious and f1 to f4 minor. R1 was found when
-the plan's registers were checked against the released register map. The coverage in
-the last column is planned. The model tests are the class FramedTracking in
-``model/test_model.py`` of the patched copy, and the bench cases run on that copy.
+the plan's registers were checked against the released register map, and B1 by the top
+bench's ``framed`` case. The model tests are the classes FramedTracking, FramedWindow
+and FrameGate in ``model/test_model.py`` of the patched copy, and the bench cases run
+on that copy. The model's runs corrected two figures of F1 and F2: a data hit reaches
+the selected beam's loop about once in 8 million correlations (1.2e-7 each at THRESHOLD
+0xFF), so about 2% of 2.5 million-cycle runs and 5% of the final 5.5 million-cycle run
+would fail without the gate, and the requirement needs a 4.2 million-cycle window
+(specification, Framed tracking), not the 2.5 million cycles in all first planned.
 
 .. list-table::
    :header-rows: 1
@@ -660,6 +665,20 @@ the last column is planned. The model tests are the class FramedTracking in
      - ID reads 0xC0A5_0003 in release 1.2.
      - The top bench's register checks (run ``tap``) and the model's register tests,
        on the patched copy.
+   * - B1
+     - Found by the top bench's ``framed`` case, written from the specification: a
+       detection of beam 1 during the hold of an NCO_FREQ write on beam 2 must restart
+       the hold on beam 1 (S11), and the RTL took beam 1's hit at 2,473 that the model
+       held until 2,505. ``combiner`` updates ``selected_beam`` on the same edge that
+       raises ``det_accept``, and ``track_loop`` compared the detection's beam with
+       ``selected_beam``, so the change of beam never showed and the hold never
+       restarted. Release 1.1 has the fault. Serious.
+     - ``track_loop`` compares the detection's beam with the beam selected one cycle
+       earlier (``previous_beam``). In the top's ECO the new comparison replaces the
+       old one's net, found by its function.
+     - Top bench case ``framed`` (the restart by a detection of another beam, with the
+       gate re-armed on that beam), on RTL and on the framed top's netlists, and
+       equiv on the framed top.
 
 Review of the specification's release 1.2 sections
 ==================================================
@@ -702,7 +721,13 @@ serious and V3 to V9 minor.
        run. The run grows to about 4.7 million cycles. The specification states the
        settling as a multiple of 1/(z wn) and the load error it allows for, and the
        model's seed runs include load errors of up to one freq LSB either way.
-     - Open
+     - Fixed in the specification (Framed tracking) from model runs: 1,300,000 cycles of
+       settling (about 5 time constants) and a window of 4,200,000 cycles, over which all
+       16 seeds hold (window means -619 to -826 Hz/s, every freq within 2 LSB). Over a
+       1,200,000-cycle window the seeds' means spread by 148 Hz/s and 5 to 8 seeds
+       missed, so the run takes about 5.5 million cycles instead of 2.5. Covered by the
+       FramedTracking model tests and the top bench's ``framed_tracking`` run in
+       ``make check-tracking``.
    * - V2
      - The gate can lose the preamble for good without a trace. Take 20 kHz of Doppler
        on a carrier near 2.2 GHz. The sample timing then moves 9.1e-6 x 1,024 = 0.0093
@@ -723,7 +748,11 @@ serious and V3 to V9 minor.
        SEARCH_EN set arms it again. Framed tracking gives the recovery sequence
        (SEARCH_EN set and CAPTURE_EN clear until the next DET record) and states that
        GATE 0 only suits a front end whose sample clock follows the code Doppler.
-     - Open
+     - Not fixed in the hardware: the gate keeps the detection's frame phase. The
+       specification (Framed tracking) gives the recovery: with REPORT_DIV 1 a LOOP
+       record follows every update, so software that sees none for several frames
+       writes FRAME (which disarms the gate) and sets SEARCH_EN for a new detection. No
+       test covers a lost gate; it stays open.
    * - V3
      - The loop takes the first hit in the gate, not the peak. At GATE 2, a frame of
        1,024, L = 64 and THRESHOLD 0xFF the correlations at E - 2 and E - 1 are judged
@@ -741,7 +770,8 @@ serious and V3 to V9 minor.
        on it. Failing that, state the expected rate of such steps and require the
        preamble's windowed differential sidelobes at shifts 1 to 15 to stay below the
        threshold with margin.
-     - Open
+     - Accepted and stated in the specification (Frame gate): the loop takes the first
+       hit in the gate. Not covered by a test.
    * - V4
      - L = 16 in the framed gain table. KF 5 and KR 0 give wn = 346 rad/s and z = 0.65,
        outside the 0.7 to 1 that the rule aims at, with 1/(z wn) = 4.47 ms. Since
@@ -754,7 +784,10 @@ serious and V3 to V9 minor.
      - Take KR 1 at L = 16, with the rule that KR stays 0 unless no KF brings z into
        0.7 to 1. Give the L = 16 run its own settling (at least 5 x 4.47 ms, about
        3.2 million cycles) and criterion, or state that it only reports its figures.
-     - Open
+     - The model decided it: at L = 16 KF 5 with KR 0 holds the requirement on all 16
+       seeds (3.0 million cycles of settling, 5.5 million of window), while KF 4 misses
+       the 2 LSB limit. The table keeps KF 5 and KR 0. Covered by FramedTracking,
+       test_tracks_framed_traffic_at_lag_16.
    * - V5
      - Small FRAME_LEN. At FRAME_LEN 3 and GATE 2 a hit at E moves the expected peak to
        E + 3, so the correlation at E + 1 (diff -2) is in the gate and a hit there is a
@@ -766,7 +799,8 @@ serious and V3 to V9 minor.
      - State that FRAME_LEN must be at least 128 and above 2 GATE, that smaller nonzero
        values are of no use and can stop the gate, and limit the claim of one update
        per frame to that range.
-     - Open
+     - The specification (Framed tracking) requires FRAME_LEN of at least 128 and more
+       than twice GATE. The hardware does not enforce it, and no test covers it.
    * - V6
      - Compatibility with release 1.1. With FRAMED clear and FRAME_LEN 0 every
        register apart from ID is said to be that of release 1.1, but a FRAME write of
@@ -774,13 +808,14 @@ serious and V3 to V9 minor.
        release 1.1 reads 0. Minor.
      - Make the condition FRAMED clear and FRAME at 0, or list FRAME beside ID as the
        registers that differ.
-     - Open
+     - The interface now says that FRAME is new and reads back its GATE field even with
+       FRAME_LEN 0; every register of release 1.1 apart from ID is unchanged.
    * - V7
      - Framed tracking says that Kd/T falls in proportion to FRAME_LEN. It is
        inversely proportional (1,715 to 3,921 per second at a frame of 1,024, half of
        that at 2,048), as the next sentences assume. Minor.
      - Say that Kd/T is inversely proportional to FRAME_LEN.
-     - Open
+     - Corrected in the specification (Framed tracking).
    * - V8
      - The window cases at L = 1, 16 and 64 make every lane keep 0, 15 or 16 of its
        taps at every N_LANES, so no lane ever keeps 1 to 14. A mask whose compare
@@ -788,7 +823,8 @@ serious and V3 to V9 minor.
      - Add L = 37 (the lane holding k = 80 to 95 keeps j < 11, in slot 2 at N_LANES 1
        to 3 and in lane 3, slot 1 at N_LANES 4) and L = 48 (lane 3 masked whole in
        slot 1 while lane 2 is kept) to the partition's window case.
-     - Open
+     - Open. The partition's ``window`` case runs L = 1, 16 and 64; the model's
+       FramedWindow tests hold the lane masks at those L. No case runs L = 37 or 48.
    * - V9
      - The framed requirement sends a preamble every 1,024 samples with none missing,
        so the gate never passes empty and never moves its centre. The advance by
@@ -798,4 +834,6 @@ serious and V3 to V9 minor.
        (the centre moves by one sample a frame), two missing preambles in a row, and
        FRAME_LEN 1,000, which does not divide 2^16, so the expected peak crosses the
        wrap at a new offset in every cycle of 2^16 samples.
-     - Open
+     - Partly covered: the model's FrameGate tests move the gate on when it passes
+       empty and follow a hit in it. No bench case runs drifting frames or a missing
+       preamble on the RTL; that stays open.

@@ -8,7 +8,9 @@ in the compass-acq specification.
 
 Release 1.2 adds the framed correlation window (LAG bit 7, FRAMED) and the frame gate
 (register FRAME). With FRAMED clear and FRAME_LEN 0 every port, record and register
-apart from ID behaves exactly as in release 1.1. Note that a LAG write with bit 7 set,
+of release 1.1 apart from ID behaves exactly as in release 1.1. FRAME itself is new:
+it reads back its GATE field even with FRAME_LEN 0, where release 1.1 read 0 at 0x22.
+Note that a LAG write with bit 7 set,
 which release 1.1 accepted with that bit ignored, now sets FRAMED, at the register port
 and on the partitions' cfg bus alike.
 

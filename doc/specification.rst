@@ -931,10 +931,14 @@ L     N    Kd     Kd/T (1/s)   KF  KR  LOOP_GAIN   wn (rad/s)  z     1/(z wn)
 ====  ===  =====  ===========  ==  ==  ==========  ==========  ====  ========================
 
 At L = 16, KF 4 would give z = 1.29, and KF 5 with KR 1 gives z = 0.92 at a wn of
-244 rad/s. wn T stays below 0.07, so the continuous figures hold. The reset gains
-(KF 8, KR 1) give z = 0.17 at L = 64 in this traffic and are not meant for it.
+244 rad/s. In the model KF 4 misses the 2 LSB frequency limit at L = 16 (worst -3 LSB),
+and KF 5 with KR 0 holds it on all 16 seeds, so the table keeps KF 5 and KR 0. wn T
+stays below 0.07, so the continuous figures hold. The reset gains (KF 8, KR 1) give
+z = 0.17 at L = 64 in this traffic and are not meant for it. In the model the measured
+Kd on framed traffic at L = 64 is 0.464 e per Hz (0.459 by the formula), and the rms of
+e at the peak is 3.8 to 4.9 counts with FRAMED set against 1,040 with it clear.
 
-Kd/T falls in proportion to FRAME_LEN. Each halving of the frame below 1,024 needs KF
+Kd/T is inversely proportional to FRAME_LEN. Each halving of the frame below 1,024 needs KF
 and KR one higher for the same wn and z (KF 6 and KR 1 at 512). Above 1,024 KR stays
 at 0, so each doubling lowers wn by a factor of sqrt(2), and z by the same factor at
 the same KF, while KF one lower doubles z. At L = 64, FRAME_LEN 2,048 keeps KF 5
@@ -959,21 +963,35 @@ Settings             LAG 64 with FRAMED set (0xC0), SHIFT 18, COEFF of a single 
                      CAP_DELAY 897, LOOP_GAIN 0x0005 (KF 5, KR 0), REPORT_DIV 1, CTRL = 7,
                      and CTRL = LOOP_EN alone once the DET record is out
 Load                 the refinement of the captured preamble (the REF record)
-Settling time        1,150,000 cycles from the load (provisional)
-Window               the next 1,150,000 cycles (provisional), at least 70 LOOP records
-                     (70 or 71 at one record per frame)
+Settling time        1,300,000 cycles from the load (about 5 time constants)
+Window               the next 4,200,000 cycles, at least 70 LOOP records (256 at one
+                     record per frame)
 Rate                 the mean rate of the window's LOOP records within +-150 Hz/s
                      (+-551 LSB) of -718 Hz/s (-2,640 LSB)
 Frequency            the freq of every LOOP record of the window within +-2 LSB
                      (+-16.7 Hz) of the Doppler at its time
 ===================  ====================================================================
 
-The settling time and the window are provisional values, to be set from model runs as
-those of the back-to-back requirement were. With the detection, capture and refinement
-before the load the run takes about 2.5 million cycles. The model (``model/test_model.py``,
-FramedTracking) runs the requirement, and also runs it at L = 16 and with the gate off,
-where the data hits must reach the loop. The back-to-back requirement (Tracking loop)
-still holds with FRAMED clear and FRAME_LEN 0.
+The settling time and the window are set from model runs (``model/test_model.py`` of
+the patched copy, FramedTracking, seeds 0 to 15). With one update per frame the window's
+mean rate is noisy: over a window of 1.2 million cycles the 16 seeds' means spread with
+a standard deviation of 148 Hz/s, and 5 to 8 seeds missed the tolerance at every
+settling time from 0.9 to 2.0 million cycles. A window of 4.2 million cycles after 1.3
+million of settling holds on every seed: the means lay between -619 and -826 Hz/s (the
+worst 108 Hz/s from the ramp) and every freq within 2 LSB. The run therefore takes
+about 5.5 million cycles with the 34,816 cycles of detection, capture and refinement,
+more than the 2.5 million first estimated, and the tolerances are unchanged. At L = 16
+(same gains) the requirement holds with 3.0 million cycles of settling and a 5.5
+million-cycle window: the means lay between -617 and -824 Hz/s and every freq within
+2 LSB. With the gate off (FRAME_LEN 0, FRAMED set) one of the 16 seeds (seed 6) meets a
+data hit at index 19,710, the loop takes it and freq goes 5 LSB off, while with the gate
+on the same run holds. The release 1.1 design (FRAMED clear, FRAME_LEN 0) on the same
+traffic ends with a window mean of -4,684 Hz/s and freq 145 LSB off. The back-to-back
+requirement (Tracking loop) still holds with FRAMED clear and FRAME_LEN 0.
+
+FRAME_LEN must be at least 128, the length of a preamble, and more than twice GATE.
+With a shorter frame two gates overlap and the loop can take two updates in one frame,
+and at FRAME_LEN 1 the expected peak never moves on.
 
 Software enables framed tracking with these writes, after reset or with CTRL at 0:
 
@@ -994,6 +1012,14 @@ gate at its n_peak, the capture takes the next preamble and the refinement loads
 loop, which from then on takes the first hit in each gate. SEARCH_EN is cleared after
 the DET record because a later detection, which at this threshold can come from a data
 correlation, would move the gate to its own index or select another beam.
+
+The gate keeps the frame phase of the detection that armed it. It takes the first hit
+in the gate, not the largest, and it follows a drift of the sample timing only within
+GATE samples a frame. A fade longer than the drift allows, a wrong FRAME_LEN or a
+first detection on a data correlation leaves it expecting peaks where none come, and
+the loop then takes no update. With REPORT_DIV 1 every update gives a LOOP record, so
+software that sees no LOOP record for several frames (eight, say) writes FRAME and sets
+SEARCH_EN for a new detection, as below.
 
 A FRAME write at any time disarms the gate, and so does every restart (a LAG, SHIFT or
 COEFF write or a memory test). The FRAME write restarts nothing else. The oscillator
