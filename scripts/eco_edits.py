@@ -132,3 +132,33 @@ def roomy_place(room, units, bin_um, near, need, usable=0.5, reach=2):
         raise ValueError(f"no room for {need} square microns")
     return (int((best[1] + 0.5) * bin_um * units), int((best[2] + 0.5) * bin_um * units))
 
+
+
+def spread(room, units, bin_um, near, cells, usable=0.4):
+    """Places cells (name, area in square microns), given in an order that keeps
+    connected cells together, into the free room around near: bins ring by ring
+    and, within a ring, by angle, so that cells next in the order land in the same
+    bin or the next. Each bin takes up to the given share of its free room, which
+    is then used up. Returns name -> place in database units."""
+    import math
+    x, y = near[0] / units, near[1] / units
+
+    def key(item):
+        dx, dy = (item[0] + 0.5) * bin_um - x, (item[1] + 0.5) * bin_um - y
+        return (round(math.hypot(dx, dy) / bin_um), math.atan2(dy, dx))
+
+    order = sorted(room, key=key)
+    places = {}
+    position = 0
+    left = room[order[0]] * usable
+    for name, area in cells:
+        while left < area:
+            position += 1
+            if position >= len(order):
+                raise ValueError("no room left for the new cells")
+            left = room[order[position]] * usable
+        left -= area
+        room[order[position]] -= area
+        bx, by = order[position]
+        places[name] = (int((bx + 0.5) * bin_um * units), int((by + 0.5) * bin_um * units))
+    return places

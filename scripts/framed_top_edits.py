@@ -6,7 +6,7 @@ import random
 import re
 import sys
 
-from eco_edits import GROUP, SCAN_TWIN, Edits, centroid, clusters, free_room, lef_sizes, roomy_place
+from eco_edits import GROUP, SCAN_TWIN, Edits, centroid, clusters, free_room, lef_sizes, spread
 from netlist_graph import Evaluator, Netlist, NetlistError, def_placement, holds_complement, pin_directions, verilog_to_def
 
 VECTORS = 600
@@ -285,19 +285,45 @@ def main():
         else:
             groups["take"].append(name)
 
-    # Each group starts at one point, the centre of the free room nearest to its
-    # anchor, and legalizing spreads it around that point. Cells scattered over
-    # the free room in advance were spread over too wide an area: their wires
-    # slowed the gate's sums by a factor of five.
+    # Each group fills the free room around its anchor. Dropped at one point, 700
+    # cells crowded the router (10,000 faults, slow to clear), and scattered in
+    # the netlist's order they left the gate's sums with wires five times too slow.
     lefs = [f"{PLATFORM}/lef/sg13g2_stdcell.lef", f"{KIT}/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef", args.part_lef]
     room, units, bin_um = free_room(args.def_file, lefs)
     sizes = lef_sizes(lefs[:1])
+    # The cells go in depth-first order from the group's outputs and registers, so
+    # that each cone stays together, into the free room around the anchor.
+    order = []
+    seen = set()
+
+    def visit(cell):
+        if cell in seen:
+            return
+        seen.add(cell)
+        master, pins = eco.cells[cell]
+        if master not in SCAN_TWIN:
+            for pin, net in pins.items():
+                driver = eco.drivers.get(net)
+                if eco.directions[master].get(pin) == "input" and driver:
+                    visit(driver[0])
+        order.append(cell)
+
+    for name, (master, pins) in eco.cells.items():
+        if master in SCAN_TWIN or master.startswith("sg13g2_slgcp"):
+            for pin, net in pins.items():
+                if eco.directions[master].get(pin) == "input" and net in eco.drivers:
+                    visit(eco.drivers[net][0])
+            visit(name)
+    for net in ("gate_open", "beam_change", "cfg_framed") + tuple(f"read_extra[{bit}]" for bit in range(20)):
+        if net in eco.drivers:
+            visit(eco.drivers[net][0])
+    for name in eco.cells:
+        visit(name)
     where = {}
     for anchor in ("take", "u_reg_file.", "read", "cfg"):
-        area = sum(sizes[SCAN_TWIN.get(eco.master(name), eco.master(name))][0] * 3.78 for name in groups[anchor])
-        centre = roomy_place(room, units, bin_um, anchors[anchor], area, reach=3) if area else anchors[anchor]
-        for name in groups[anchor]:
-            where[name] = centre
+        members = set(groups[anchor])
+        areas = [(name, sizes[SCAN_TWIN.get(eco.master(name), eco.master(name))][0] * 3.78) for name in order if name in members]
+        where.update(spread(room, units, bin_um, anchors[anchor], areas))
 
     flops = []
     clocked = []
@@ -338,33 +364,64 @@ def main():
     edits.move(cfg_flop, "D", "framed_cfg_wdata_7")
 
     # CLOCKS, RESETS AND SCAN ENABLE
-    # Flops and clock gates on clk take the nearest leaf of the tree with room;
-    # each clock gate's output feeds its flops through a buffer per eight.
+    # Flops on clk take the nearest leaf of the tree with room. A clock gate with
+    # more than eight flops is split into copies of eight, each on the net one level
+    # above the leaves and driving its flops itself, so that the gated flops are
+    # clocked about as the leaves are: a buffer behind a gate on a leaf clocked
+    # them 0.8 ns late, which the loop's update enable could not spare.
     leaves_free = {net: GROUP - len(sinks) for net, sinks in netlist.sinks.items()
                    if net.startswith("clknet_leaf") and net.endswith("_clk") and len(sinks) < GROUP}
     leaf_places = {net: centroid(edits.place_of(sink) for sink, _ in netlist.sinks[net]) for net in leaves_free}
-    gated = collections.defaultdict(list)
-    for cell, pin, net in clocked:
-        if pin != "CLK":
+    parents = {}
+    for net in netlist.sinks:
+        if not (net.startswith("clknet_leaf") and net.endswith("_clk")):
             continue
-        x, y = edits.place_of(cell)
-        pool, places_of = leaves_free, leaf_places
-        best = min((leaf for leaf, room in pool.items() if room > 0),
-                   key=lambda leaf: (places_of[leaf][0] - x) ** 2 + (places_of[leaf][1] - y) ** 2)
+        driver = netlist.drivers.get(net)
+        if driver and netlist.master(driver[0]).startswith("sg13g2_buf"):
+            parent = netlist.pins(driver[0])["A"]
+            if len(netlist.sinks[parent]) < GROUP:
+                parents[parent] = GROUP - len(netlist.sinks[parent])
+    # Two levels up where there is room: the gate's own delay then stands in for
+    # the two buffers below it.
+    upper = {}
+    for net in list(parents):
+        driver = netlist.drivers.get(net)
+        if driver and netlist.master(driver[0]).startswith("sg13g2_buf"):
+            above = netlist.pins(driver[0])["A"]
+            if len(netlist.sinks[above]) < GROUP:
+                upper[above] = GROUP - len(netlist.sinks[above])
+    if upper:
+        parents = upper
+    parent_places = {net: centroid(edits.place_of(sink) for sink, _ in netlist.sinks[net]) for net in parents}
+
+    def nearest(pool, places_of, where_cell):
+        x, y = where_cell
+        best = min((net for net, room in pool.items() if room > 0),
+                   key=lambda net: (places_of[net][0] - x) ** 2 + (places_of[net][1] - y) ** 2)
         pool[best] -= 1
-        edits.connect(cell, "CLK", best)
+        return best
+
+    gates = {cell_name(name) for name, (master, _) in eco.cells.items() if master.startswith("sg13g2_slgcp")}
+    scan_pins_extra = []
+    for cell, pin, net in clocked:
+        if pin == "CLK" and cell not in gates:
+            edits.connect(cell, "CLK", nearest(leaves_free, leaf_places, edits.place_of(cell)))
     for name, (master, pins) in eco.cells.items():
-        if master.startswith("sg13g2_slgcp"):
-            clock = net_name(pins["GCLK"])
-            gated[clock] = [cell_name(sink) for sink, pin in eco.sinks[pins["GCLK"]]]
-    for clock, sinks in gated.items():
+        if not master.startswith("sg13g2_slgcp"):
+            continue
+        gate = cell_name(name)
+        sinks = [cell_name(sink) for sink, pin in eco.sinks[pins["GCLK"]]]
         for index, group in enumerate(clusters(sinks, edits.place_of)):
-            buffer = f"{clock}_buffer_{index}"
-            edits.inst("sg13g2_buf_4", buffer, centroid(edits.place_of(sink) for sink in group))
-            edits.connect(buffer, "A", clock)
-            edits.connect(buffer, "X", buffer)
+            copy = gate if index == 0 else f"{gate}_{index}"
+            where_copy = centroid(edits.place_of(sink) for sink in group)
+            if index:
+                edits.inst(master, copy, where_copy)
+                edits.connect(copy, "GATE", net_name(pins["GATE"]))
+                scan_pins_extra.append((copy, "SCE"))
+            edits.connect(copy, "CLK", nearest(parents, parent_places, where_copy))
+            edits.connect(copy, "GCLK", f"{copy}_clock")
             for sink in group:
-                edits.connect(sink, "CLK", buffer)
+                edits.connect(sink, "CLK", f"{copy}_clock")
 
     def fan(port, sample_pin, pattern, cells):
         """A pin of every new cell on a net like that of a nearby standing register, through buffers."""
@@ -387,7 +444,8 @@ def main():
                 edits.connect(cell, pin, buffer)
 
     fan("reset", "RESET_B", r"^\\u_track_loop\.hold_end\[", [(cell, pin) for cell, pin, net in clocked if net == "rst_n"])
-    scan_pins = [(cell, "SCE") for cell in flops] + [(cell, pin) for cell, pin, net in clocked if net == "test_enable"]
+    scan_pins = [(cell, "SCE") for cell in flops] + [(cell, pin) for cell, pin, net in clocked if net == "test_enable"] \
+        + scan_pins_extra
     fan("scan_enable", "SCE", r"^\\u_track_loop\.hold_end\[", scan_pins)
 
     # SCAN CHAIN

@@ -150,6 +150,75 @@ global_route -end_incremental
 set route_args [list -or_seed 1 -bottom_routing_layer Metal1 -top_routing_layer $framed_top_layer -verbose 1]
 detailed_route -output_drc $out/reports/framed_drc.rpt {*}$route_args
 
+# REPAIR ON THE ROUTED WIRES
+# The estimate before routing reads the new logic faster than it is once routed.
+# Up to two more rounds on the extracted wires size and buffer the new cells again,
+# with the standing cells held and locked as before, and reroute the nets that they
+# changed.
+tool_hook extract
+puts "FRAMED routed wns_ns [format %.3f [worst_slack -max]] hold_ns [format %.3f [worst_slack -min]]"
+for {set round 2} {$round <= 3 && ([worst_slack -max] < 0 || [worst_slack -min] < 0)} {incr round} {
+  set masters {}
+  set nets_before {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  foreach net [$block getNets] {
+    dict set nets_before [$net getName] 1
+  }
+  foreach name $standing {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  global_route -start_incremental
+  # The gates sized by hand are free here: the routed wires now show their load.
+  set_dont_touch [get_cells $standing]
+  set_dont_touch [get_nets *]
+  set round_nets $new_nets
+  foreach net [$block getNets] {
+    if {![dict exists $before [$net getName]]} {
+      lappend round_nets [$net getName]
+    }
+  }
+  unset_dont_touch [get_nets [lsort -unique $round_nets]]
+  repair_timing -setup -setup_margin 0.05 -skip_pin_swap
+  repair_timing -hold -hold_margin 0.02 -skip_pin_swap
+  detailed_placement
+  unset_dont_touch [get_cells $standing]
+  unset_dont_touch [get_nets *]
+  set rerouted 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr rerouted
+        }
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {![dict exists $nets_before [$net getName]] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  foreach name $standing {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  puts "FRAMED round $round nets rerouted $rerouted"
+  global_route -end_incremental
+  detailed_route -output_drc $out/reports/framed_drc_round$round.rpt {*}$route_args
+  tool_hook extract
+  puts "FRAMED round $round wns_ns [format %.3f [worst_slack -max]] hold_ns [format %.3f [worst_slack -min]]"
+}
+
 # ANTENNAS
 # Rerouted nets can break the antenna rule where the router took a long Metal1 or
 # Metal2 run; diodes go only where the check finds one.
