@@ -6,7 +6,7 @@ import random
 import re
 import sys
 
-from eco_edits import GROUP, SCAN_TWIN, Edits, centroid, clusters, free_room, lef_sizes, spread
+from eco_edits import GROUP, SCAN_TWIN, Edits, centroid, clusters, free_room, lef_sizes, roomy_place, spread
 from netlist_graph import Evaluator, Netlist, NetlistError, def_placement, holds_complement, pin_directions, verilog_to_def
 
 VECTORS = 600
@@ -209,10 +209,21 @@ def main():
             inputs[name] = net
     isolated = {}
     for port, net in sorted(inputs.items()):
+        # Where a register's output already drives a buffer, the new logic taps
+        # that buffer's output, so the register's own net keeps its pins and its
+        # route (one more pin there cost the read data 25 fF).
+        copies = [sink for sink, pin in netlist.sinks.get(net, []) if re.match(r"sg13g2_buf_\d+$", netlist.master(sink))
+                  and len(netlist.sinks.get(netlist.output_net(sink), [])) < GROUP]
+        if copies:
+            net = netlist.output_net(copies[0])
         buffer = "framed_in_" + sanitize(port)
-        # The combiner's registers sit far from the loop: a strong buffer drives that wire.
-        strong = re.match(r"(found_|det_|selected_beam)", port)
-        edits.inst("sg13g2_buf_4" if strong else "sg13g2_buf_2", buffer, edits.place_of(netlist.drivers[net][0]))
+        # The gate's sums read found_index and det_index over a long wire, which a
+        # strong buffer drives. Every other input takes the smallest buffer: the
+        # register port's address and the selected beam feed standing paths (the
+        # read data, hold_end) with little margin, and 14 fF more on access_addr
+        # cost the read data 0.3 ns.
+        strong = re.match(r"(found_index|det_index)", port)
+        edits.inst("sg13g2_buf_4" if strong else "sg13g2_buf_1", buffer, edits.place_of(netlist.drivers[net][0]))
         edits.connect(buffer, "A", net)
         edits.connect(buffer, "X", buffer)
         isolated[port] = buffer
@@ -290,6 +301,15 @@ def main():
     # the netlist's order they left the gate's sums with wires five times too slow.
     lefs = [f"{PLATFORM}/lef/sg13g2_stdcell.lef", f"{KIT}/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef", args.part_lef]
     room, units, bin_um = free_room(args.def_file, lefs)
+    read_path_bins = set()
+    for bit in range(32):
+        flop = netlist.only(rf"^\\u_reg_port\.read_hold\[{bit}\]\$")
+        for net in cone(netlist, evaluator, netlist.pins(flop)["D"], 6):
+            driver = netlist.drivers.get(net)
+            if driver:
+                x, y = edits.place_of(driver[0])
+                bx, by = int(x / units // bin_um), int(y / units // bin_um)
+                read_path_bins.update((bx + dx, by + dy) for dx in (-1, 0, 1) for dy in (-1, 0, 1))
     sizes = lef_sizes(lefs[:1])
     # The cells go in depth-first order from the group's outputs and registers, so
     # that each cone stays together, into the free room around the anchor.
@@ -323,7 +343,18 @@ def main():
     for anchor in ("take", "u_reg_file.", "read", "cfg"):
         members = set(groups[anchor])
         areas = [(name, sizes[SCAN_TWIN.get(eco.master(name), eco.master(name))][0] * 3.78) for name in order if name in members]
-        where.update(spread(room, units, bin_um, anchors[anchor], areas))
+        centre = anchors[anchor]
+        if anchor == "take":
+            # The gate's group goes to the nearest room at least 60% free, away from
+            # the register port's read data: new cells among its wires made the router
+            # push them aside, 0.9 ns more on the read data and on hold_end.
+            allowed = {key: free for key, free in room.items() if key not in read_path_bins}
+            centre = roomy_place(allowed, units, bin_um, centre, 3 * sum(area for _, area in areas), usable=1.0, reach=2)
+            placed = spread(allowed, units, bin_um, centre, areas)
+            room.update(allowed)
+            where.update(placed)
+            continue
+        where.update(spread(room, units, bin_um, centre, areas))
 
     flops = []
     clocked = []
@@ -350,14 +381,16 @@ def main():
     edits.connect("framed_take", "X", "framed_take")
     for bit, (flop, net) in read_inputs.items():
         gate = f"framed_read_{bit}"
-        edits.inst("sg13g2_or2_2", gate, edits.place_of(flop))
+        # Beside the old input's driver: that cell then drives a short wire, and the
+        # new gate the long one to the register.
+        edits.inst("sg13g2_or2_2", gate, edits.place_of(netlist.drivers[net][0]))
         edits.connect(gate, "A", net)
         edits.connect(gate, "B", net_name(f"read_extra[{bit}]"))
         edits.connect(gate, "X", gate)
         edits.move(flop, "D", gate)
     for sink, pin in netlist.sinks[change_net]:
         edits.move(sink, pin, net_name("beam_change"))
-    edits.inst("sg13g2_or2_1", "framed_cfg_wdata_7", edits.place_of(cfg_flop))
+    edits.inst("sg13g2_or2_1", "framed_cfg_wdata_7", edits.place_of(netlist.drivers[cfg_d][0]))
     edits.connect("framed_cfg_wdata_7", "A", cfg_d)
     edits.connect("framed_cfg_wdata_7", "B", net_name("cfg_framed"))
     edits.connect("framed_cfg_wdata_7", "X", "framed_cfg_wdata_7")

@@ -157,7 +157,7 @@ detailed_route -output_drc $out/reports/framed_drc.rpt {*}$route_args
 # changed.
 tool_hook extract
 puts "FRAMED routed wns_ns [format %.3f [worst_slack -max]] hold_ns [format %.3f [worst_slack -min]]"
-for {set round 2} {$round <= 3 && ([worst_slack -max] < 0 || [worst_slack -min] < 0)} {incr round} {
+for {set round 2} {$round <= 3 && ([worst_slack -max] < 0.35 || [worst_slack -min] < 0)} {incr round} {
   set masters {}
   set nets_before {}
   foreach inst [$block getInsts] {
@@ -183,7 +183,8 @@ for {set round 2} {$round <= 3 && ([worst_slack -max] < 0 || [worst_slack -min] 
     }
   }
   unset_dont_touch [get_nets [lsort -unique $round_nets]]
-  repair_timing -setup -setup_margin 0.05 -skip_pin_swap
+  # The router's extraction reads these paths 0.3 to 0.4 ns faster than sign-off's.
+  repair_timing -setup -setup_margin 0.35 -skip_pin_swap
   repair_timing -hold -hold_margin 0.02 -skip_pin_swap
   detailed_placement
   unset_dont_touch [get_cells $standing]
