@@ -314,27 +314,68 @@ def main():
         for flop in group:
             edits.connect(flop, "RESET_B", tie)
 
-    # The new flops form one segment, placed into the chain at the existing flop
-    # nearest to their middle: its scan output now enters the segment, and the
-    # segment's end drives the flop that it fed.
+    # SCAN CHAINS
+    # The new flops are shared out over the six chains, five or six to a chain, so
+    # that the chains stay within one flop of each other. Each share is a segment
+    # placed into its chain at the chain's flop nearest to the share: that flop's
+    # scan output enters the segment behind a buffer of its own (so hold repair can
+    # pad the shift path without touching the standing net), and the segment's end
+    # drives the flop that it fed.
     order = sorted(eco_flops, key=lambda flop: edits.place_of(flop))
     middle = centroid(edits.place_of(flop) for flop in order)
     scan_flops = [name for name, (master, _) in netlist.cells.items() if master.startswith("sg13g2_sdf")]
+    q_of = {netlist.pins(name)["Q"]: name for name in scan_flops}
+
+    def source(net):
+        while net not in q_of:
+            driver = netlist.drivers.get(net)
+            if driver is None or not re.match(r"sg13g2_(buf|inv|dlygate\w*)_\d+$", netlist.master(driver[0])):
+                return net
+            net = netlist.pins(driver[0])["A"]
+        return q_of[net]
+
+    previous_of = {name: source(netlist.pins(name)["SCD"]) for name in scan_flops}
+    chain_of = {}
+
+    def chain(name):
+        seen = []
+        while name in previous_of and name not in chain_of:
+            seen.append(name)
+            name = previous_of[name]
+        head = chain_of.get(name, name)
+        for member in seen:
+            chain_of[member] = head
+        return head
+
+    for name in scan_flops:
+        chain(name)
+    chains = sorted(set(chain_of.values()))
+    if len(chains) != 6:
+        raise NetlistError(f"{len(chains)} scan chains found, expected 6")
     chain_next = {}
     for name in scan_flops:
         chain_next.setdefault(netlist.pins(name)["SCD"], []).append(name)
     candidates = [name for name in scan_flops if len(chain_next.get(netlist.pins(name)["Q"], [])) == 1]
-    entry = min(candidates, key=lambda name: (places[verilog_to_def(name)][0] - middle[0]) ** 2
-                + (places[verilog_to_def(name)][1] - middle[1]) ** 2)
-    after = chain_next[netlist.pins(entry)["Q"]][0]
-    # The segment starts behind a buffer of its own, so that hold repair can pad
-    # the shift path without touching the standing net.
-    edits.inst("sg13g2_buf_1", "framed_scan_in", edits.place_of(entry))
-    edits.connect("framed_scan_in", "A", netlist.pins(entry)["Q"])
-    edits.connect("framed_scan_in", "X", "framed_scan_in")
-    previous = "framed_scan_in"
-    # The segment's scan enable comes through one buffer on the enable net with the
-    # most room near the middle, and fans out through a buffer per group.
+    shares = []
+    start = 0
+    for index in range(len(chains)):
+        size = len(order) // len(chains) + (1 if index < len(order) % len(chains) else 0)
+        shares.append(order[start:start + size])
+        start += size
+    used = set()
+    segments = []
+    for share in shares:
+        if not share:
+            continue
+        centre = centroid(edits.place_of(flop) for flop in share)
+        entry = min((name for name in candidates if chain_of[name] not in used),
+                    key=lambda name: (places[verilog_to_def(name)][0] - centre[0]) ** 2
+                    + (places[verilog_to_def(name)][1] - centre[1]) ** 2)
+        used.add(chain_of[entry])
+        segments.append((entry, share))
+
+    # The new flops' scan enable comes through one buffer on the enable net with
+    # the most room near their middle, and fans out through a buffer per group.
     enables = {netlist.pins(name)["SCE"] for name in scan_flops}
     roomy = [net for net in enables if len(netlist.sinks[net]) < GROUP]
     enable = min(roomy, key=lambda net: sum((a - b) ** 2 for a, b in zip(
@@ -349,16 +390,27 @@ def main():
         edits.connect(buffer, "X", buffer)
         for flop in group:
             edits.connect(flop, "SCE", buffer)
-    for flop in order:
-        edits.connect(flop, "SCD", previous)
-        previous = flop_outputs[flop]
-    edits.move(after, "SCD", previous)
+
+    entries = []
+    for index, (entry, share) in enumerate(segments):
+        after = chain_next[netlist.pins(entry)["Q"]][0]
+        head = f"framed_scan_in_{index}"
+        edits.inst("sg13g2_buf_1", head, edits.place_of(entry))
+        edits.connect(head, "A", netlist.pins(entry)["Q"])
+        edits.connect(head, "X", head)
+        previous = head
+        for flop in share:
+            edits.connect(flop, "SCD", previous)
+            previous = flop_outputs[flop]
+        edits.move(after, "SCD", previous)
+        entries.append(verilog_to_def(entry))
+    entry = ", ".join(entries)
 
     with open(args.out, "w") as handle:
         handle.write("# Generated by scripts/framed_partition_edits.py from the start netlist and the window logic.\n")
         handle.write("\n".join(edits.lines) + "\n")
     print(f"EDITS {len(edits.created)} cells added, {len(edits.removed)} removed, {edits.moved} pins moved, "
-          f"{len(eco_flops)} flops into the chain after {entry.strip(chr(92))}")
+          f"{len(eco_flops)} flops into {len(segments)} chains after {entry}")
     for cell in edits.removed:
         print(f"REMOVED {verilog_to_def(cell)}")
 
