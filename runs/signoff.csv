@@ -41,15 +41,15 @@ subarray_corr,synth_cells,25021
 subarray_corr,timed_endpoints,17238
 subarray_corr,wire_length_um,1.61465e+06
 subarray_corr_framed,bench_beam_msps,8.751
-subarray_corr_framed,cell_area_um2,509277
+subarray_corr_framed,cell_area_um2,509055
 subarray_corr_framed,core_area_um2,1.46313e+06
 subarray_corr_framed,die_area_um2,1.47943e+06
 subarray_corr_framed,excepted_endpoints,0
 subarray_corr_framed,exceptions,4
-subarray_corr_framed,hold_slack_ns,0.081311
+subarray_corr_framed,hold_slack_ns,0.080556
 subarray_corr_framed,period_ns,7.1428
-subarray_corr_framed,power_mw,46.4368
-subarray_corr_framed,setup_slack_ns,0.120972
+subarray_corr_framed,power_mw,46.4389
+subarray_corr_framed,setup_slack_ns,0.100877
 subarray_corr_framed,synth_cells,25212
 subarray_corr_framed,timed_endpoints,17372
-subarray_corr_framed,wire_length_um,1.68179e+06
+subarray_corr_framed,wire_length_um,1.68339e+06
