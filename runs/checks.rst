@@ -17,12 +17,21 @@ check-mbist-netlist    memory test of both netlists over the TAP, planted faults
 check-flat-timing      flat setup and hold per corner in both modes
 check-clock-budget     insertion delays against the budgets, and skews
 check-ir-em            combined drop per rail, current density at 1.25 times power
-check-tracking         the top bench's doppler run on the RTL (tracking loop)
+check-tracking         the top bench's doppler and framed_tracking runs on the RTL
 top-check-taps         a strap from beyond the outline lands on each supply tap
 =====================  ==========================================================
 
 The tap ECO's layout gets three of them under its own targets: ``taps-check-taps``,
 ``taps-check-ir-em`` (with the ECO's sign-off run) and ``taps-check-slits``.
+
+Release 1.2's layouts, the framed ECO of each level, get them all under
+``make framed-own-checks``, which ``make signoff`` runs: the shared checks with the
+framed netlists, databases and sign-off runs given on the command line
+(``FRAMED_CHECK_VARS`` in ``flow/framed.mk``), and framed variants of the flow's
+floorplan, SRAM hold, current density, reset, tap, slit and phasor checks. Their
+results go to build/checks_framed. ``check-tracking`` runs both tracking requirements,
+the doppler and framed_tracking runs, on the patched copy's RTL; ``make signoff-1.1``
+runs the doppler run alone on the unpatched RTL.
 
 The sections below describe each check and the bad input that it was seen to fail
 on, with the figures of the run that first passed it. ``make own-checks`` now also
