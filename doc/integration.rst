@@ -16,8 +16,11 @@ that made them (runs/runs.csv and the run records). They come from the closing r
 close_1 of release 1.0, the whole sign-off of the partition (part_close_1) and of the
 top (top_close_1) with the project's own checks on the same layouts, unless a row says
 otherwise. Release 1.1 (run close_2) rebuilt those layouts byte for byte, and its
-supply-tap ECO changed only supply shapes on TopMetal1 and TopMetal2, so their timing
-figures hold for the handed-off top. Power and supply figures come from close_2.
+supply-tap ECO changed only supply shapes on TopMetal1 and TopMetal2. Release 1.2 (run
+close_3) hands off the framed ECO of both levels, which adds the window and the frame
+gate to those layouts without moving a standing cell, pin or the outline
+(runs/framed_1.rst). Its timing and power figures in the README come from close_3; the
+port budgets, pins, outline and supply taps below are unchanged.
 
 Outline and pins
 ================
@@ -343,7 +346,7 @@ View                             Content and provenance
 ``compass_acq.gds``              the top's final GDS with the partitions' and SRAMs' layouts
                                  merged in; ``make handoff`` checks that it holds the handed-off
                                  partition shape for shape in all four instances
-``compass_acq.lef``              abstract from the tap ECO's database with 323 signal pins, the
+``compass_acq.lef``              abstract from the framed ECO's database with 323 signal pins, the
                                  18 supply pins (6 VDD, 12 VSS) and obstructions on Metal1 to
                                  TopMetal2, TopMetal2's held 2 um from the pins, checked against
                                  the netlist's ports, sign-off's sources and the tap rule

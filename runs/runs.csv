@@ -31,3 +31,11 @@ part_close_2,c1b35e1,subarray_corr N_LANES=2,sign-off,0.177,,0.080,0,0,503507,29
 top_close_2,4fabf17,compass_acq,sign-off,0.151,,0.066,0,0,495500,26274,,close_2.rst
 taps_close_2,4fabf17,compass_acq tap ECO,sign-off,0.151,,0.066,0,0,495500,26274,,close_2.rst
 release_2,9483dab,subarray_corr and compass_acq tap ECO,release sign-off and hand-off views,0.151,,0.066,0,0,,,,release_2.rst
+part_framed_1,aca7c08,subarray_corr framed ECO,ECO routed (router's extraction),-2.058,-30.590,0.092,0,0,,,,framed_1.rst
+part_framed_2,aca7c08,subarray_corr framed ECO,ECO routed (router's extraction),0.215,0,0.092,0,0,,,,framed_1.rst
+part_framed_signoff,aca7c08,subarray_corr framed ECO,sign-off,0.101,,0.081,0,0,509055,29911,0.545,framed_1.rst
+top_framed_1,aca7c08,compass_acq framed ECO,ECO routed (router's extraction),-4.637,-179.931,-0.054,0,0,,,,framed_1.rst
+top_framed_3,aca7c08,compass_acq framed ECO,ECO routed (router's extraction),-1.760,-93.745,0.050,0,0,,,,framed_1.rst
+top_framed_7,aca7c08,compass_acq framed ECO,slack in sign-off,-0.318,,0.066,0,0,,,,framed_1.rst
+top_framed_8,aca7c08,compass_acq framed ECO,slack in sign-off,-0.180,,0.066,0,0,,,,framed_1.rst
+top_framed_9,aca7c08,compass_acq framed ECO,slack in sign-off,0.004,,0.066,0,0,,,,framed_1.rst

@@ -398,10 +398,10 @@ def main():
 
     # CLOCKS, RESETS AND SCAN ENABLE
     # Flops on clk take the nearest leaf of the tree with room. A clock gate with
-    # more than eight flops is split into copies of eight, each on the net one level
-    # above the leaves and driving its flops itself, so that the gated flops are
-    # clocked about as the leaves are: a buffer behind a gate on a leaf clocked
-    # them 0.8 ns late, which the loop's update enable could not spare.
+    # more than eight flops is split into copies of eight, each on the net two levels
+    # above the leaves with a clock buffer behind it, so that the gated flops are
+    # clocked about as the leaves are: a gate and buffer on a leaf clocked them 0.8 ns
+    # late, which the loop's update enable could not spare.
     leaves_free = {net: GROUP - len(sinks) for net, sinks in netlist.sinks.items()
                    if net.startswith("clknet_leaf") and net.endswith("_clk") and len(sinks) < GROUP}
     leaf_places = {net: centroid(edits.place_of(sink) for sink, _ in netlist.sinks[net]) for net in leaves_free}
@@ -423,6 +423,8 @@ def main():
             above = netlist.pins(driver[0])["A"]
             if len(netlist.sinks[above]) < GROUP:
                 upper[above] = GROUP - len(netlist.sinks[above])
+    one_level = dict(parents)
+    one_level_places = {net: centroid(edits.place_of(sink) for sink, _ in netlist.sinks[net]) for net in one_level}
     if upper:
         parents = upper
     parent_places = {net: centroid(edits.place_of(sink) for sink, _ in netlist.sinks[net]) for net in parents}
@@ -436,9 +438,17 @@ def main():
 
     gates = {cell_name(name) for name, (master, _) in eco.cells.items() if master.startswith("sg13g2_slgcp")}
     scan_pins_extra = []
-    for cell, pin, net in clocked:
-        if pin == "CLK" and cell not in gates:
-            edits.connect(cell, "CLK", nearest(leaves_free, leaf_places, edits.place_of(cell)))
+    # The flops on clk get leaf buffers of their own one level above the leaves,
+    # since one more sink on a standing leaf took its slew over the limit.
+    free_flops = [cell for cell, pin, net in clocked if pin == "CLK" and cell not in gates]
+    for index, group in enumerate(clusters(free_flops, edits.place_of)):
+        where_leaf = centroid(edits.place_of(cell) for cell in group)
+        leaf = f"framed_clock_leaf_{index}"
+        edits.inst("sg13g2_buf_8", leaf, where_leaf)
+        edits.connect(leaf, "A", nearest(one_level, one_level_places, where_leaf))
+        edits.connect(leaf, "X", leaf)
+        for cell in group:
+            edits.connect(cell, "CLK", leaf)
     for name, (master, pins) in eco.cells.items():
         if not master.startswith("sg13g2_slgcp"):
             continue
@@ -453,8 +463,14 @@ def main():
                 scan_pins_extra.append((copy, "SCE"))
             edits.connect(copy, "CLK", nearest(parents, parent_places, where_copy))
             edits.connect(copy, "GCLK", f"{copy}_clock")
+            # The gate's own output is too weak for eight flops (290 ps of slew at
+            # the typical corner against 150): a clock buffer drives them.
+            driver = f"{copy}_buffer"
+            edits.inst("sg13g2_buf_8", driver, where_copy)
+            edits.connect(driver, "A", f"{copy}_clock")
+            edits.connect(driver, "X", driver)
             for sink in group:
-                edits.connect(sink, "CLK", f"{copy}_clock")
+                edits.connect(sink, "CLK", driver)
 
     def fan(port, sample_pin, pattern, cells):
         """A pin of every new cell on a net like that of a nearby standing register, through buffers."""

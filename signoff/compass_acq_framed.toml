@@ -112,10 +112,12 @@ extra_rules = false
 start = "build/flow_taps/10_taps.def"
 keep = ["outline", "pins", "pin_order", "placement", "clock_tree"]
 except = ["u_reg_file.framed*", "u_reg_file.frame_*", "u_reg_file.u_frame_gate*",
-          "u_track_loop.gate_*", "u_track_loop.previous_beam*", "u_track_loop.u_expect_gate*"]
+          "u_track_loop.gate_*", "u_track_loop.previous_beam*", "u_track_loop.u_expect_gate*",
+          "framed_clock_leaf*"]
 reason = """The new registers are new clock sinks: FRAMED, gate_armed and previous_beam on \
-leaves of the tree with room under the fanout limit, FRAME and the expected peak behind \
-their clock gates, whose copies of eight flops each hang one level above the leaves."""
+a leaf buffer of their own one level above the leaves, FRAME and the expected peak \
+behind copies of their clock gates, eight flops each, two levels above the leaves with \
+a clock buffer behind each copy."""
 
 [files]
 synth = "build/framed/synth_top/synth.v"

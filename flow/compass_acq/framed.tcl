@@ -25,5 +25,5 @@ set block [ord::get_db_block]
 set framed_stage 11_framed
 set framed_top_layer TopMetal1
 set framed_sized {framed_take framed_read_* framed_cfg_wdata_7 framed_in_*}
-set framed_nets {framed* u_reg_file.fram* u_track_loop.gate*}
+set framed_nets {framed* u_reg_file.fram* u_track_loop.gate* u_track_loop.previous_beam*}
 source flow/common/framed_eco.tcl
