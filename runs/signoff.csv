@@ -13,6 +13,20 @@ compass_acq,setup_slack_ns,0.151061
 compass_acq,synth_cells,20768
 compass_acq,timed_endpoints,21459
 compass_acq,wire_length_um,2.54584e+06
+compass_acq_framed,bench_beam_msps,8.7501
+compass_acq_framed,cell_area_um2,509389
+compass_acq_framed,core_area_um2,9.45635e+06
+compass_acq_framed,die_area_um2,1.07737e+07
+compass_acq_framed,excepted_endpoints,398
+compass_acq_framed,exceptions,14
+compass_acq_framed,hold_slack_ns,0.065751
+compass_acq_framed,max_delays_ns,7
+compass_acq_framed,period_ns,7.1428
+compass_acq_framed,power_mw,209.872
+compass_acq_framed,setup_slack_ns,0.024552
+compass_acq_framed,synth_cells,21263
+compass_acq_framed,timed_endpoints,21669
+compass_acq_framed,wire_length_um,2.7062e+06
 compass_acq_taps,bench_beam_msps,8.7501
 compass_acq_taps,cell_area_um2,495500
 compass_acq_taps,core_area_um2,9.45635e+06
