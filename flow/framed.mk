@@ -194,3 +194,10 @@ framed-own-checks:
 	done; \
 	for check in $(FRAMED_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "FRAMED-OWN-CHECKS FAIL$$failed"; exit 1; fi; echo "FRAMED-OWN-CHECKS PASS"
+
+# PICTURE
+# The framed top without the grid's wires, for the run records.
+runs/compass_acq_framed.png: $(FRAMED_TOP)/11_framed.odb $(TOP_FLOW)/picture.tcl
+	PART_LEF=$(FRAMED_PART_VIEWS)/subarray_corr.lef PICTURE_DEF=$(FRAMED_TOP)/11_framed.def PICTURE_PNG=$(FRAMED_TOP)/route.png \
+	$(IMAGE_RUN) $(TOP_FLOW)/picture.tcl > $(FRAMED_TOP)/picture.log 2>&1 || { tail -20 $(FRAMED_TOP)/picture.log; exit 1; }
+	convert $(FRAMED_TOP)/route.png -resize 1000x -colors 16 -strip $@
