@@ -654,7 +654,12 @@ would fail without the gate, and the requirement needs a 4.2 million-cycle windo
        neither. Minor.
      - The plan names both. The mask stays off the multiply and the lane adders, and
        the read mux must keep its margin.
-     - Sign-off timing on each ECO level.
+     - Sign-off timing on each ECO level (runs/framed_1.rst). The partition's setup
+       fell from +0.177 to +0.101 ns on the valid of tap 1 through its lane's new gate
+       (the multiply stays at +0.177 ns); the top's from +0.151 to +0.025 ns on the
+       read data (read_hold[28]), a standing path whose wires the router pushed aside
+       among the new cells. Hold (+0.081 and +0.066 ns) and the SRAM input hold
+       (0.118 ns) are unchanged.
    * - f3
      - Framed QPSK data at 800 per component would double d and halve the
        peak-to-floor ratio. Minor.
