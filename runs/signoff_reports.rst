@@ -45,3 +45,41 @@ compass_acq::
 
 The project's own checks on the same layouts (``make own-checks``) all passed; run
 record close_1 lists them.
+
+Release 1.2
+-----------
+
+The framed partition from the closing run close_3 (``make signoff`` from a clean checkout
+of commit b1fb9c5), with the record check judging it against the run of record; the
+framed top from its run of record (top_framed_rec) on the same commit's layouts, which
+close_3 rebuilt byte for byte (runs/close_3.rst).
+
+subarray_corr_framed (close_3)::
+
+    PASS  slack        42 of 42 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  mutants      2 of 2 items passed
+            survivors: lag_line.sv:73, psum_engine.sv:112 (all); mbist_engine.sv:81 (twice),
+            mbist_engine.sv:104 (control)
+    PASS  frozen       6 of 6 items passed
+            note: placement: frozen.except allows 208 changes
+            note: clock_tree: frozen.except allows 33 changes
+    PASS  lvs          10 of 10 items passed
+    PASS  drc          3 of 3 items passed, 1652 s
+    PASS  record       15 of 15 items passed
+    SIGNOFF PASS subarray_corr_framed: 31 passed; not applicable: rebuilt, levels, faults
+
+compass_acq_framed (top_framed_rec)::
+
+    PASS  equiv        6 of 6 items passed
+    PASS  frozen       6 of 6 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       22 of 22 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          11 of 11 items passed
+    PASS  drc          3 of 3 items passed, 2127 s
+    PASS  mutants      2 of 2 items passed
+            survivors: refine.sv:397, capture_mbist.sv:110, sram_2p_256x32.sv:19 (all);
+            reg_file.sv:118, refine.sv:222, mbist_engine.sv:64 (control)
+    PASS  levels       1 of 1 items passed
+    SIGNOFF PASS compass_acq_framed: 31 passed; not applicable: rebuilt, faults, record
