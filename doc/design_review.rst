@@ -828,8 +828,13 @@ serious and V3 to V9 minor.
      - Add L = 37 (the lane holding k = 80 to 95 keeps j < 11, in slot 2 at N_LANES 1
        to 3 and in lane 3, slot 1 at N_LANES 4) and L = 48 (lane 3 masked whole in
        slot 1 while lane 2 is kept) to the partition's window case.
-     - Open. The partition's ``window`` case runs L = 1, 16 and 64; the model's
-       FramedWindow tests hold the lane masks at those L. No case runs L = 37 or 48.
+     - Partition bench case ``window``, which now runs L = 37 and 48 after L = 1, 16
+       and 64 and the FRAMED changes in mid-traffic, checked bit-exact against the
+       model at N_LANES = 1 to 4 on the patched copy. On a scratch copy of the RTL, a
+       mask that keeps tap j = 128 - L - B of a lane keeping 1 to 14 taps passed the
+       case without L = 37 and 48 and failed it at L = 37 at every N_LANES. A map that
+       placed lane 3 at k = 64 to 79 in slot 1 passed it too and failed at L = 37 and
+       48 at N_LANES = 4.
    * - V9
      - The framed requirement sends a preamble every 1,024 samples with none missing,
        so the gate never passes empty and never moves its centre. The advance by

@@ -1,6 +1,6 @@
 diff -ruN a/designs/subarray_corr.json b/designs/subarray_corr.json
---- a/designs/subarray_corr.json	2026-12-20 23:58:48.510803658 +0000
-+++ b/designs/subarray_corr.json	2026-12-20 23:58:48.539906753 +0000
+--- a/designs/subarray_corr.json	2026-12-21 04:52:44.730669143 +0000
++++ b/designs/subarray_corr.json	2026-12-21 04:52:44.734516537 +0000
 @@ -32,7 +32,8 @@
        "+test=memory_test",
        "+test=clip_peak",
@@ -12,8 +12,8 @@ diff -ruN a/designs/subarray_corr.json b/designs/subarray_corr.json
    },
    "spec": "doc/specification.rst",
 diff -ruN a/tests/gen_partition_cases.py b/tests/gen_partition_cases.py
---- a/tests/gen_partition_cases.py	2026-12-20 23:58:48.507423947 +0000
-+++ b/tests/gen_partition_cases.py	2026-12-20 23:58:48.536429807 +0000
+--- a/tests/gen_partition_cases.py	2026-12-21 04:52:44.734669142 +0000
++++ b/tests/gen_partition_cases.py	2026-12-21 04:52:49.006671883 +0000
 @@ -39,6 +39,7 @@
  EXPECT_FILES = {"expect.hex": 2, "expect_lanes4.hex": 4}
  
@@ -99,7 +99,7 @@ diff -ruN a/tests/gen_partition_cases.py b/tests/gen_partition_cases.py
      # shift change in mid-traffic, upper bits ignored
      case.cfg(ADDR_SHIFT, 0xFFFF_FFEA, delay=1)
      case.samples(4 * 190)
-@@ -407,6 +437,64 @@
+@@ -407,6 +437,72 @@
      return case
  
  
@@ -122,8 +122,7 @@ diff -ruN a/tests/gen_partition_cases.py b/tests/gen_partition_cases.py
 +    case.compare_unwindowed()
 +    case.reset()
 +
-+    # FRAMED at each lag, a preamble in QPSK data on two beams after the warm-up
-+    for lag, beams in ((1, (1, 3)), (16, (2, 0)), (64, (3, 1))):
++    def framed_run(lag, beams):
 +        case.configure(lag | LAG_FRAMED, shift, model.coeff_words_for(codes, lag), delay=2)
 +        case.restart_positions()
 +        first = lag + 127 + 20
@@ -132,7 +131,11 @@ diff -ruN a/tests/gen_partition_cases.py b/tests/gen_partition_cases.py
 +            starts = [first + 20 * index for index, preamble_beam in enumerate(beams) if preamble_beam == beam]
 +            lay_out(case, beam, starts, end, codes, amplitude)
 +        case.samples(4 * end)
-+    position = end
++        return end
++
++    # FRAMED at each lag, a preamble in QPSK data on two beams after the warm-up
++    for lag, beams in ((1, (1, 3)), (16, (2, 0)), (64, (3, 1))):
++        position = framed_run(lag, beams)
 +
 +    # FRAMED toggled in mid-traffic at L 64: cleared, set again with the upper bits ignored, kept
 +    # by a rejected write, and cleared by a write that meets a sample. A preamble follows each
@@ -158,13 +161,18 @@ diff -ruN a/tests/gen_partition_cases.py b/tests/gen_partition_cases.py
 +    case.samples(4 * (toggles[3] - toggles[2]))
 +    case.sample(early=2, write=(ADDR_LAG, 64))
 +    case.samples(4 * (end - toggles[3]) - 1)
++
++    # FRAMED at L 37, where the lane holding k = 80 to 95 keeps taps 0 to 10, and at L 48,
++    # where lane 3 at 4 lanes is masked whole in slot 1 while lane 2 is kept
++    for lag, beams in ((37, (0, 2)), (48, (1, 3))):
++        framed_run(lag, beams)
 +    return case
 +
 +
  CASES = {
      "workload": case_workload,
      "lag_limits": case_lag_limits,
-@@ -416,6 +504,7 @@
+@@ -416,6 +512,7 @@
      "clip_peak": case_clip_peak,
      "overrun": case_overrun,
      "first_cycle": case_first_cycle,
@@ -172,7 +180,7 @@ diff -ruN a/tests/gen_partition_cases.py b/tests/gen_partition_cases.py
  }
  
  
-@@ -475,6 +564,10 @@
+@@ -475,6 +572,10 @@
          ratio = peak_ratio(case)
          note = "" if ratio is None else f", weakest peak {ratio:.1f} times the strongest other"
          print(f"{name}: {ops} operations, {outputs} correlations, {clipped} clipped{note}")
