@@ -633,8 +633,8 @@ would fail without the gate, and the requirement needs a 4.2 million-cycle windo
      - The mask is defined per tap by its k as each schedule assigns it (lane 2g+h of
        pair g holds k = 32 seg + 16h + j), in the specification (Framed window) with
        the worked case. The windowed case runs in the N_LANES job on the patched copy.
-     - Partition bench case ``window`` (L = 1, 16 and 64, and FRAMED changed in
-       mid-traffic) in the N_LANES job at N_LANES = 1 to 4 on the patched copy.
+     - Partition bench case ``window`` (L = 1, 16, 64, 37 and 48, and FRAMED changed
+       in mid-traffic) in the N_LANES job at N_LANES = 1 to 4 on the patched copy.
    * - R1
      - The plan puts FRAME at 0x20, which is NCO_FREQ in release 1.1. A FRAME write
        would set the oscillator's frequency and start the hold, and moving NCO_FREQ

@@ -1575,6 +1575,6 @@ netlists, which sign-off compares with the RTL by its equivalence checks.
 Release 1.2 is a functional ECO. Its RTL, model, bench and test-case changes are
 patches that ``make`` applies to a copy, and the released sources stay as they are. On that copy ``make check-tracking`` runs both tracking requirements, the
 back-to-back one with FRAMED clear and FRAME_LEN 0 and the framed one (Framed
-tracking). The window has a partition bench case (``window``, at L = 1, 16 and 64 and
-with FRAMED changed in mid-traffic), run at N_LANES = 1 to 4, and the gate a top bench
+tracking). The window has a partition bench case (``window``, at L = 1, 16, 64, 37 and
+48 and with FRAMED changed in mid-traffic), run at N_LANES = 1 to 4, and the gate a top bench
 case (``framed``).
