@@ -756,8 +756,13 @@ serious and V3 to V9 minor.
      - Not fixed in the hardware: the gate keeps the detection's frame phase. The
        specification (Framed tracking) gives the recovery: with REPORT_DIV 1 a LOOP
        record follows every update, so software that sees none for several frames
-       writes FRAME (which disarms the gate) and sets SEARCH_EN for a new detection. No
-       test covers a lost gate; it stays open.
+       writes FRAME (which disarms the gate) and sets SEARCH_EN for a new detection.
+       Top bench case ``framed_lost`` (run ``framed``) on the patched copy: the timing
+       slips three samples past GATE 2, three peaks are not taken, then a FRAME write
+       and SEARCH_EN give a detection whose peak is not taken and after which the next
+       two are, every record and register against the model. A scratch gate that
+       neither disarms on a FRAME write nor reloads on a detection while armed fails
+       it. The hardware still gives no sign of a lost gate.
    * - V3
      - The loop takes the first hit in the gate, not the peak. At GATE 2, a frame of
        1,024, L = 64 and THRESHOLD 0xFF the correlations at E - 2 and E - 1 are judged
@@ -844,6 +849,14 @@ serious and V3 to V9 minor.
        (the centre moves by one sample a frame), two missing preambles in a row, and
        FRAME_LEN 1,000, which does not divide 2^16, so the expected peak crosses the
        wrap at a new offset in every cycle of 2^16 samples.
-     - Partly covered: the model's FrameGate tests move the gate on when it passes
-       empty and follow a hit in it. No bench case runs drifting frames or a missing
-       preamble on the RTL; that stays open.
+     - Top bench case ``framed_drift`` (run ``framed``) on the patched copy: at
+       FRAME_LEN 1,024 and GATE 2 three frames of 1,023 and three of 1,025 samples, each
+       peak taken, then two missing preambles and a peak on the third frame taken.
+       After a FRAME write of FRAME_LEN 1,000 and a new detection the gate passes empty
+       up to a peak at 63,103, which is taken, then passes empty at 64,103 and 65,103,
+       which moves the expected peak across the wrap to 567, and the peaks at 566 and
+       1,567 are taken. The DET and LOOP records and the registers are checked against
+       the model. Every step in the case moves the rate by 3 LSB, so the records tell
+       the updates apart by their number and order, not by their error. Scratch
+       gates that do not advance when empty or do not follow a hit fail it. The
+       model's FrameGate tests cover the same rules.

@@ -1,6 +1,6 @@
 diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-20 23:58:48.520502871 +0000
-+++ b/design.json	2026-12-20 23:58:48.549301095 +0000
+--- a/design.json	2026-12-21 04:56:23.022659723 +0000
++++ b/design.json	2026-12-21 04:56:23.027660316 +0000
 @@ -62,7 +62,8 @@
        "+test=shift",
        "+test=overrun",
@@ -12,8 +12,8 @@ diff -ruN a/design.json b/design.json
    },
    "spec": "doc/specification.rst",
 diff -ruN a/tb/compass_acq_tb.sv b/tb/compass_acq_tb.sv
---- a/tb/compass_acq_tb.sv	2026-12-20 23:58:48.514006167 +0000
-+++ b/tb/compass_acq_tb.sv	2026-12-20 23:58:48.543076615 +0000
+--- a/tb/compass_acq_tb.sv	2026-12-21 04:56:23.030659723 +0000
++++ b/tb/compass_acq_tb.sv	2026-12-21 04:56:23.036818599 +0000
 @@ -22,9 +22,10 @@
    localparam logic [7:0] PRE0        = 8'h18;
    localparam logic [7:0] NCO_FREQ    = 8'h20;
@@ -157,7 +157,54 @@ diff -ruN a/tb/compass_acq_tb.sv b/tb/compass_acq_tb.sv
  
      // read-only and unlisted addresses
      reg_write(ID, 32'h0);
-@@ -932,6 +967,7 @@
+@@ -924,6 +959,46 @@
+       reg_check(unlisted[i], 32'h0, "unlisted address after a write");
+     end
+ 
++    // reads with the last write's data left on rp_wdata
++    begin
++      logic [7:0]  held[26];
++      logic [31:0] written[26];
++      logic [31:0] expected[26];
++      logic [31:0] d;
++      bit          ok;
++
++      held[0] = CTRL;        written[0] = 32'h0000_0002;
++      held[1] = LAG;         written[1] = 32'h0000_00A0;
++      held[2] = SHIFT;       written[2] = 32'h0000_0013;
++      held[3] = THRESHOLD;   written[3] = 32'h0000_0033;
++      held[4] = ALPHA;       written[4] = 32'h0000_0009;
++      held[5] = CAP_DELAY;   written[5] = 32'h0000_0321;
++      held[6] = LOOP_GAIN;   written[6] = 32'h0000_0A05;
++      held[7] = REPORT_DIV;  written[7] = 32'h0000_0024;
++      for (int i = 0; i < 8; i++) begin
++        held[8 + i] = COEFF0 + i;
++        written[8 + i] = 32'h1F35_6A40 + 32'h0101_0101 * i;
++        held[16 + i] = PRE0 + i;
++        written[16 + i] = 32'hC2E4_0618 - 32'h0203_0405 * i;
++      end
++      held[24] = NCO_FREQ;   written[24] = 32'h0000_4D2B;
++      held[25] = FRAME;      written[25] = 32'h0005_0311;
++      foreach (held[i]) reg_read(held[i], expected[i]);
++      foreach (held[i]) begin
++        reg_write(held[i], written[i]);
++        expected[i] = written[i];
++        foreach (held[j]) begin
++          u_rp.transfer(1'b0, held[j], written[i], d, ok);
++          if (!ok) fail($sformatf("read 0x%02h with 0x%08h on rp_wdata not completed", held[j], written[i]));
++          else if (d !== expected[j])
++            fail($sformatf("register 0x%02h reads 0x%08h after reads with 0x%08h on rp_wdata, expected 0x%08h",
++                           held[j], d, written[i], expected[j]));
++        end
++      end
++    end
++    reg_write(NCO_FREQ, 32'h0);
++    reg_write(CTRL, 32'h0);
++
+     // restore
+     reg_write(LAG, 32'd16);
+     reg_write(SHIFT, 32'd8);
+@@ -932,6 +1007,7 @@
      reg_write(CAP_DELAY, 32'h1000);
      reg_write(LOOP_GAIN, 32'h0108);
      reg_write(REPORT_DIV, 32'd16);
@@ -165,7 +212,7 @@ diff -ruN a/tb/compass_acq_tb.sv b/tb/compass_acq_tb.sv
      for (int i = 0; i < 8; i++) reg_write(COEFF0 + i, 32'h0);
      for (int i = 0; i < 8; i++) reg_write(PRE0 + i, 32'h0);
    endtask
-@@ -1619,11 +1655,12 @@
+@@ -1619,11 +1695,12 @@
    endtask
  
    // DOPPLER RATE TRACKING
@@ -183,7 +230,7 @@ diff -ruN a/tb/compass_acq_tb.sv b/tb/compass_acq_tb.sv
      localparam real CLK_HZ = 140.0e6;
      localparam int  MIN_RECORDS = 70;
      real             freq_lsb_hz = CLK_HZ / 16777216.0;
-@@ -1649,16 +1686,16 @@
+@@ -1649,16 +1726,16 @@
      int              loop_records = 0;
      int              last_loop = -1;
      bit              stamping = 1'b1;
@@ -206,7 +253,7 @@ diff -ruN a/tb/compass_acq_tb.sv b/tb/compass_acq_tb.sv
      noise_shift = int'(param(0));
      overlay_beam = int'(param(1));
      overlay_period = int'(param(2));
-@@ -1671,6 +1708,11 @@
+@@ -1671,6 +1748,11 @@
      ramp_lsb = real'($signed(param(9)));
      rate_tolerance = real'(param(10));
      freq_tolerance = real'(param(11));
@@ -218,7 +265,7 @@ diff -ruN a/tb/compass_acq_tb.sv b/tb/compass_acq_tb.sv
  
      // ramp
      overlay_offset = beam_count[overlay_beam];
-@@ -1690,10 +1732,10 @@
+@@ -1690,10 +1772,10 @@
      join_none
  
      // detection, capture and load
@@ -232,7 +279,7 @@ diff -ruN a/tb/compass_acq_tb.sv b/tb/compass_acq_tb.sv
        @(posedge clk);
        for (int i = first_record; i < u_sink.records.size(); i++)
          if (u_sink.records[i][63:60] == RECORD_REF && load_cycle < 0) begin
-@@ -1702,11 +1744,11 @@
+@@ -1702,11 +1784,11 @@
          end
      end
      if (load_cycle < 0) begin
@@ -246,7 +293,7 @@ diff -ruN a/tb/compass_acq_tb.sv b/tb/compass_acq_tb.sv
               load_cycle - ramp_origin, start_hz + ramp_hz_per_s * real'(load_cycle - ramp_origin) / CLK_HZ);
  
      // settling and window
-@@ -1715,14 +1757,15 @@
+@@ -1715,14 +1797,15 @@
      wait_cycles(2);
      stamping = 1'b0;
      reg_read(NCO_FREQ, d);
@@ -264,7 +311,7 @@ diff -ruN a/tb/compass_acq_tb.sv b/tb/compass_acq_tb.sv
      wait_queue_empty();
  
      // window of LOOP records
-@@ -1743,29 +1786,37 @@
+@@ -1743,29 +1826,43 @@
        if (miss > freq_tolerance || miss < -freq_tolerance) begin
          freq_misses++;
          if (freq_misses <= 4)
@@ -308,10 +355,16 @@ diff -ruN a/tb/compass_acq_tb.sv b/tb/compass_acq_tb.sv
 +  task automatic test_framed();
 +    run_case("framed");
 +    check_clean("framed");
++    pulse_rst_n(20);
++    run_case("framed_drift");
++    check_clean("framed_drift");
++    pulse_rst_n(20);
++    run_case("framed_lost");
++    check_clean("framed_lost");
    endtask
  
    // ADMISSION WITH THE CAPTURE ARMED
-@@ -2130,7 +2181,15 @@
+@@ -2130,7 +2227,15 @@
    initial begin @(tests_start); if (test_name == "tap") begin test_tap(); finish_bench(); end end
    initial begin @(tests_start); if (test_name == "shift") begin test_shift(); finish_bench(); end end
    initial begin @(tests_start); if (test_name == "overrun") begin test_overrun(); finish_bench(); end end
@@ -328,7 +381,7 @@ diff -ruN a/tb/compass_acq_tb.sv b/tb/compass_acq_tb.sv
    initial begin @(tests_start); if (test_name == "admission") begin test_admission(); finish_bench(); end end
    initial begin
      @(tests_start);
-@@ -2180,7 +2239,7 @@
+@@ -2180,7 +2285,7 @@
  
      reset_all();
      if (!(test_name inside {"workload", "capture", "warmup", "resets", "mbist", "stream", "tap", "shift", "overrun",
@@ -338,8 +391,8 @@ diff -ruN a/tb/compass_acq_tb.sv b/tb/compass_acq_tb.sv
        finish_bench();
      end
 diff -ruN a/tests/gen_top_cases.py b/tests/gen_top_cases.py
---- a/tests/gen_top_cases.py	2026-12-20 23:58:48.517281922 +0000
-+++ b/tests/gen_top_cases.py	2026-12-20 23:58:48.546278255 +0000
+--- a/tests/gen_top_cases.py	2026-12-21 04:56:23.038659723 +0000
++++ b/tests/gen_top_cases.py	2026-12-21 04:56:23.045382419 +0000
 @@ -1,5 +1,6 @@
  #!/usr/bin/env python3
  import argparse
@@ -485,7 +538,7 @@ diff -ruN a/tests/gen_top_cases.py b/tests/gen_top_cases.py
  def preamble_table(case, amplitude, offset_hz):
      """Noise-free preamble words for the bench's own traffic, one phase per subarray."""
      tone = model.tone_preamble(case.codes, amplitude, offset_hz, case.rng.uniform(0, 2 * math.pi))
-@@ -673,6 +743,176 @@
+@@ -673,6 +743,304 @@
      return case
  
  
@@ -633,6 +686,134 @@ diff -ruN a/tests/gen_top_cases.py b/tests/gen_top_cases.py
 +    return case
 +
 +
++def framed_setup(case, frame_word, ctrl):
++    """Framed traffic at L = 64 with the loop gains of the framed case, which hold freq at 0."""
++    lag = 64
++    case.data = 800.0
++    case.write("LAG", model.LAG_FRAMED | lag)
++    case.write("SHIFT", 18)
++    case.write("THRESHOLD", 0xFF)
++    for index, word in enumerate(model.coeff_words_for(case.codes, lag)):
++        case.write(f"COEFF{index}", word)
++    for index, word in enumerate(model.pre_words(case.codes)):
++        case.write(f"PRE{index}", word)
++    for name, value in (("LOOP_GAIN", 0x1218), ("REPORT_DIV", 1), ("FRAME", frame_word), ("CTRL", ctrl)):
++        case.write(name, value)
++    case.steady = True
++
++
++def stream_peaks(case, beam, peaks, past, offset_hz=6e3):
++    """Preambles of one beam peaking at the given indices, that beam's samples alone up to past the last."""
++    for peak in peaks:
++        case.schedule(beam, peak - 127, STRONG, offset_hz)
++    case.stream_beam(beam, peaks[-1] + past - case.index[beam])
++
++
++def detect(case, beam, peak):
++    """The DET record of a preamble peaking at peak, then LOOP_EN alone."""
++    stream_peaks(case, beam, [peak], 600)
++    case.expect_records()
++    det = [model.decode_record(word) for _, word in case.records][-1]
++    if det["type"] != model.RECORD_DET or det["n_peak"] != peak & 0xFFFF:
++        raise ValueError(f"{case.name}: the detection at {peak} gives {det}")
++    case.write("CTRL", model.CTRL_LOOP_EN)
++
++
++def case_framed_drift():
++    """Frame gate following frames of 1,023 and 1,025 samples, moving on over missing preambles, and
++    crossing the 2^16 index wrap at FRAME_LEN 1,000."""
++    beam = 2
++    frame = 1024
++    case = TopCase("framed_drift", 61)
++    framed_setup(case, 2 << 16 | frame, model.CTRL_SEARCH_EN | model.CTRL_LOOP_EN)
++
++    # detection arms the gate, which then follows the drift
++    first = 387
++    detect(case, beam, first)
++    check_loop(case, beam, first, False, "gate disarmed until the detection")
++    peaks = [first]
++    for length in (1023, 1023, 1023, 1025, 1025, 1025):
++        peaks.append(peaks[-1] + length)
++    stream_peaks(case, beam, peaks[1:], 40)
++    for peak in peaks[1:]:
++        check_loop(case, beam, peak, True, "drift within the gate")
++
++    # two missing preambles, then one on the third frame
++    resumed = peaks[-1] + 3 * frame
++    stream_peaks(case, beam, [resumed], 40)
++    check_loop(case, beam, resumed, True, "after two empty gates")
++    case.expect_records()
++
++    # FRAME_LEN 1,000 from a new detection, then empty gates up to the wrap
++    frame = 1000
++    case.write("FRAME", 2 << 16 | frame)
++    case.write("CTRL", model.CTRL_SEARCH_EN | model.CTRL_LOOP_EN)
++    second = resumed + 1500
++    detect(case, beam, second)
++    expected = second + frame
++    while expected + 3 * frame < 0x10000:
++        expected += frame
++    block_start = len(case.samples)
++    case.stream_beam(beam, frame)
++    case.fill(block_start, frame, expected - 200 - case.index[beam])
++    case.index[beam] = expected - 200
++    if case.top.gate_expect != expected:
++        raise ValueError(f"{case.name}: the gate expects {case.top.gate_expect}, not {expected}")
++
++    # taken before the wrap, two empty gates across it, then taken after it
++    last = expected + 3 * frame - 1
++    if not last > 0x10000 > expected + frame:
++        raise ValueError(f"{case.name}: the empty gates do not cross the wrap ({expected}, {last})")
++    stream_peaks(case, beam, [expected, last, last + 1001], 40)
++    check_loop(case, beam, expected, True, "before the wrap")
++    check_loop(case, beam, last & 0xFFFF, True, "after two empty gates across the wrap")
++    check_loop(case, beam, (last + 1001) & 0xFFFF, True, "following a drift after the wrap")
++    case.expect_records(drain=True)
++    for name in ("NCO_FREQ", "NCO_RATE", "DROP_LOOP", "FRAME", "CORR_COUNT2"):
++        case.read(name)
++    case.steady = False
++    return case
++
++
++def case_framed_lost():
++    """A preamble that drifts out of the gate for good, and the recovery by a FRAME write and a new detection."""
++    beam = 2
++    frame = 1024
++    frame_word = 2 << 16 | frame
++    case = TopCase("framed_lost", 67)
++    framed_setup(case, frame_word, model.CTRL_SEARCH_EN | model.CTRL_LOOP_EN)
++
++    first = 387
++    detect(case, beam, first)
++    kept = first + frame
++    stream_peaks(case, beam, [kept], 40)
++    check_loop(case, beam, kept, True, "in the gate")
++
++    # The timing slips three samples, then keeps the frame, so every later peak lies past the gate.
++    lost = [kept + frame + 3, kept + 2 * frame + 3, kept + 3 * frame + 3]
++    stream_peaks(case, beam, lost, 40)
++    for peak in lost:
++        check_loop(case, beam, peak, False, "past the gate")
++    case.expect_records()
++    case.read("FRAME")
++
++    # recovery: FRAME disarms the gate and SEARCH_EN finds the preamble again
++    case.write("FRAME", frame_word)
++    case.write("CTRL", model.CTRL_SEARCH_EN | model.CTRL_LOOP_EN)
++    found = lost[-1] + frame
++    detect(case, beam, found)
++    check_loop(case, beam, found, False, "gate armed only by its detection")
++    resumed = [found + frame, found + 2 * frame]
++    stream_peaks(case, beam, resumed, 40)
++    for peak in resumed:
++        check_loop(case, beam, peak, True, "gate armed again")
++    case.expect_records(drain=True)
++    for name in ("NCO_FREQ", "NCO_RATE", "FRAME", "CTRL"):
++        case.read(name)
++    case.steady = False
++    return case
++
++
 +def case_framed_tracking():
 +    """Bench-made traffic for the framed tracking requirement: the Doppler ramp on framed traffic."""
 +    lag = 64
@@ -662,16 +843,18 @@ diff -ruN a/tests/gen_top_cases.py b/tests/gen_top_cases.py
  def case_mbist_abort():
      """A memory test in the capture and in the refinement gives no REF and no loop load."""
      frame = 400
-@@ -783,6 +1023,8 @@
+@@ -783,6 +1151,10 @@
      "restart_pair": case_restart_pair,
      "window_overrun": case_window_overrun,
      "loop_hold": case_loop_hold,
 +    "framed": case_framed,
++    "framed_drift": case_framed_drift,
++    "framed_lost": case_framed_lost,
 +    "framed_tracking": case_framed_tracking,
  }
  
  README = """\
-@@ -819,6 +1061,8 @@
+@@ -819,6 +1191,8 @@
  idle       11    wait a2 cycles
  restart    12    register a0 = a2, raised so that its restart meets the sample after the
                   one at the action's index (the bench measures the offset first)
