@@ -16,10 +16,10 @@ that made them (runs/runs.csv and the run records). They come from the closing r
 close_1 of release 1.0, the whole sign-off of the partition (part_close_1) and of the
 top (top_close_1) with the project's own checks on the same layouts, unless a row says
 otherwise. Release 1.1 (run close_2) rebuilt those layouts byte for byte, and its
-supply-tap ECO changed only supply shapes on TopMetal1 and TopMetal2. Release 1.2 (run
-close_3) hands off the framed ECO of both levels, which adds the window and the frame
+supply-tap ECO changed only supply shapes on TopMetal1 and TopMetal2. Release 1.2 (runs
+close_4 and release_3) hands off the framed ECO of both levels, which adds the window and the frame
 gate to those layouts without moving a standing cell, pin or the outline
-(runs/framed_1.rst). Its timing and power figures in the README come from close_3; the
+(runs/framed_1.rst). Its timing and power figures in the README come from close_4; the
 port budgets, pins, outline and supply taps below are unchanged.
 
 Outline and pins

@@ -39,3 +39,9 @@ top_framed_3,aca7c08,compass_acq framed ECO,ECO routed (router's extraction),-1.
 top_framed_7,aca7c08,compass_acq framed ECO,slack in sign-off,-0.318,,0.066,0,0,,,,framed_1.rst
 top_framed_8,aca7c08,compass_acq framed ECO,slack in sign-off,-0.180,,0.066,0,0,,,,framed_1.rst
 top_framed_9,aca7c08,compass_acq framed ECO,slack in sign-off,0.004,,0.066,0,0,,,,framed_1.rst
+framed_drc_1,b1fb9c5,compass_acq framed ECO,DRC with the extra rules,,,,,0,,,,close_4.rst
+part_close_3,b1fb9c5,subarray_corr framed ECO,sign-off,0.101,,0.081,0,0,509055,29911,0.545,close_3.rst
+top_close_3,b1fb9c5,compass_acq framed ECO,sign-off,0.025,,0.066,0,0,509389,27365,,close_3.rst
+part_close_4,d81d16e,subarray_corr framed ECO,sign-off,0.101,,0.081,0,0,509055,29911,0.545,close_4.rst
+top_close_4,d81d16e,compass_acq framed ECO,sign-off,0.025,,0.066,0,0,509389,27365,,close_4.rst
+release_3,d81d16e,subarray_corr and compass_acq framed ECO,release sign-off and hand-off views,0.025,,0.066,0,0,,,,release_3.rst
