@@ -429,7 +429,10 @@ Minor
        test_rate_of_two_to_the_twenty_steps_freq_every_4096_cycles. The top bench
        ``doppler`` checks at least 70 records. The top bench run ``oscillator`` checks
        the units exactly (NCO_RATE of 2^20 and -2^20, writes before, in and after a
-       tick). The exact loop step with KR at most 8 is not a bench case.
+       tick). Top bench case ``loop_rate`` (run ``capture``) on the patched copy of
+       release 1.2 takes four loop steps of both signs at KF 9 and KR 6 with the phasor
+       held at (2047, 0), and compares freq and rate of each LOOP record and of
+       NCO_RATE exactly with the model. A rate step one place short fails it.
    * - m11
      - Above KR 8 the shift floors, so a small negative e steps the rate down by one LSB
        while a small positive e does nothing. At KR 24 to 31, which should leave the rate

@@ -1,6 +1,6 @@
 diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-21 04:56:23.022659723 +0000
-+++ b/design.json	2026-12-21 04:56:23.027660316 +0000
+--- a/design.json	2026-12-21 08:07:57.666163728 +0000
++++ b/design.json	2026-12-21 08:07:57.673718496 +0000
 @@ -62,7 +62,8 @@
        "+test=shift",
        "+test=overrun",
@@ -12,8 +12,8 @@ diff -ruN a/design.json b/design.json
    },
    "spec": "doc/specification.rst",
 diff -ruN a/tb/compass_acq_tb.sv b/tb/compass_acq_tb.sv
---- a/tb/compass_acq_tb.sv	2026-12-21 04:56:23.030659723 +0000
-+++ b/tb/compass_acq_tb.sv	2026-12-21 04:56:23.036818599 +0000
+--- a/tb/compass_acq_tb.sv	2026-12-21 08:07:57.678163728 +0000
++++ b/tb/compass_acq_tb.sv	2026-12-21 08:07:59.706764066 +0000
 @@ -22,9 +22,10 @@
    localparam logic [7:0] PRE0        = 8'h18;
    localparam logic [7:0] NCO_FREQ    = 8'h20;
@@ -212,7 +212,19 @@ diff -ruN a/tb/compass_acq_tb.sv b/tb/compass_acq_tb.sv
      for (int i = 0; i < 8; i++) reg_write(COEFF0 + i, 32'h0);
      for (int i = 0; i < 8; i++) reg_write(PRE0 + i, 32'h0);
    endtask
-@@ -1619,11 +1695,12 @@
+@@ -1292,6 +1368,11 @@
+     run_case("loop");
+     check_clean("loop");
+ 
++    // exact rate steps at KR 6, from reset
++    pulse_rst_n(20);
++    run_case("loop_rate");
++    check_clean("loop_rate");
++
+     // the loop leaves the oscillator running, and the capture case starts from reset
+     pulse_rst_n(20);
+     run_case("capture");
+@@ -1619,11 +1700,12 @@
    endtask
  
    // DOPPLER RATE TRACKING
@@ -230,7 +242,7 @@ diff -ruN a/tb/compass_acq_tb.sv b/tb/compass_acq_tb.sv
      localparam real CLK_HZ = 140.0e6;
      localparam int  MIN_RECORDS = 70;
      real             freq_lsb_hz = CLK_HZ / 16777216.0;
-@@ -1649,16 +1726,16 @@
+@@ -1649,16 +1731,16 @@
      int              loop_records = 0;
      int              last_loop = -1;
      bit              stamping = 1'b1;
@@ -253,7 +265,7 @@ diff -ruN a/tb/compass_acq_tb.sv b/tb/compass_acq_tb.sv
      noise_shift = int'(param(0));
      overlay_beam = int'(param(1));
      overlay_period = int'(param(2));
-@@ -1671,6 +1748,11 @@
+@@ -1671,6 +1753,11 @@
      ramp_lsb = real'($signed(param(9)));
      rate_tolerance = real'(param(10));
      freq_tolerance = real'(param(11));
@@ -265,7 +277,7 @@ diff -ruN a/tb/compass_acq_tb.sv b/tb/compass_acq_tb.sv
  
      // ramp
      overlay_offset = beam_count[overlay_beam];
-@@ -1690,10 +1772,10 @@
+@@ -1690,10 +1777,10 @@
      join_none
  
      // detection, capture and load
@@ -279,7 +291,7 @@ diff -ruN a/tb/compass_acq_tb.sv b/tb/compass_acq_tb.sv
        @(posedge clk);
        for (int i = first_record; i < u_sink.records.size(); i++)
          if (u_sink.records[i][63:60] == RECORD_REF && load_cycle < 0) begin
-@@ -1702,11 +1784,11 @@
+@@ -1702,11 +1789,11 @@
          end
      end
      if (load_cycle < 0) begin
@@ -293,7 +305,7 @@ diff -ruN a/tb/compass_acq_tb.sv b/tb/compass_acq_tb.sv
               load_cycle - ramp_origin, start_hz + ramp_hz_per_s * real'(load_cycle - ramp_origin) / CLK_HZ);
  
      // settling and window
-@@ -1715,14 +1797,15 @@
+@@ -1715,14 +1802,15 @@
      wait_cycles(2);
      stamping = 1'b0;
      reg_read(NCO_FREQ, d);
@@ -311,7 +323,7 @@ diff -ruN a/tb/compass_acq_tb.sv b/tb/compass_acq_tb.sv
      wait_queue_empty();
  
      // window of LOOP records
-@@ -1743,29 +1826,43 @@
+@@ -1743,29 +1831,43 @@
        if (miss > freq_tolerance || miss < -freq_tolerance) begin
          freq_misses++;
          if (freq_misses <= 4)
@@ -364,7 +376,7 @@ diff -ruN a/tb/compass_acq_tb.sv b/tb/compass_acq_tb.sv
    endtask
  
    // ADMISSION WITH THE CAPTURE ARMED
-@@ -2130,7 +2227,15 @@
+@@ -2130,7 +2232,15 @@
    initial begin @(tests_start); if (test_name == "tap") begin test_tap(); finish_bench(); end end
    initial begin @(tests_start); if (test_name == "shift") begin test_shift(); finish_bench(); end end
    initial begin @(tests_start); if (test_name == "overrun") begin test_overrun(); finish_bench(); end end
@@ -381,7 +393,7 @@ diff -ruN a/tb/compass_acq_tb.sv b/tb/compass_acq_tb.sv
    initial begin @(tests_start); if (test_name == "admission") begin test_admission(); finish_bench(); end end
    initial begin
      @(tests_start);
-@@ -2180,7 +2285,7 @@
+@@ -2180,7 +2290,7 @@
  
      reset_all();
      if (!(test_name inside {"workload", "capture", "warmup", "resets", "mbist", "stream", "tap", "shift", "overrun",
@@ -391,8 +403,8 @@ diff -ruN a/tb/compass_acq_tb.sv b/tb/compass_acq_tb.sv
        finish_bench();
      end
 diff -ruN a/tests/gen_top_cases.py b/tests/gen_top_cases.py
---- a/tests/gen_top_cases.py	2026-12-21 04:56:23.038659723 +0000
-+++ b/tests/gen_top_cases.py	2026-12-21 04:56:23.045382419 +0000
+--- a/tests/gen_top_cases.py	2026-12-21 08:07:57.690163727 +0000
++++ b/tests/gen_top_cases.py	2026-12-21 08:07:57.698589566 +0000
 @@ -1,5 +1,6 @@
  #!/usr/bin/env python3
  import argparse
@@ -538,7 +550,52 @@ diff -ruN a/tests/gen_top_cases.py b/tests/gen_top_cases.py
  def preamble_table(case, amplitude, offset_hz):
      """Noise-free preamble words for the bench's own traffic, one phase per subarray."""
      tone = model.tone_preamble(case.codes, amplitude, offset_hz, case.rng.uniform(0, 2 * math.pi))
-@@ -673,6 +743,304 @@
+@@ -498,6 +568,44 @@
+     return case
+ 
+ 
++def case_loop_rate():
++    """Loop rate steps at KR = 6 from the hits of a turned preamble, compared exactly."""
++    frame = 320
++    case = TopCase("loop_rate", 100)
++    case.noise = NOISE
++    case.configure(16, 18, 0xFF, model.CTRL_SEARCH_EN | model.CTRL_LOOP_EN,
++                   extra=(("LOOP_GAIN", 0x0609), ("REPORT_DIV", 1)))
++
++    # KR = 6 adds exactly 4e to rate at each step, of either sign, and the rate reaches freq only
++    # through the ticks, at well under one LSB over the case. Phase[31:24] must stay at 0, so that
++    # every phasor is (2047, 0), and the model's phasor reads are watched for that.
++    phasors = set()
++    current_phasor = case.top.current_phasor
++
++    def watched_phasor():
++        word = current_phasor()
++        phasors.add(word)
++        return word
++
++    case.top.current_phasor = watched_phasor
++    for start in (200, 200 + frame):
++        case.schedule(2, start, 800, 68e3)
++    case.stream_to(2, 200 + frame + 128 + 140)
++    case.expect_records()
++    case.read("NCO_FREQ")
++    case.read("NCO_RATE")
++    case.read("DROP_LOOP")
++
++    rates = [0] + [model.decode_record(event)["rate"] for _, event in case.records
++                   if model.decode_record(event)["type"] == model.RECORD_LOOP]
++    steps = [after - before for before, after in zip(rates, rates[1:])]
++    if len(steps) < 2 or any(step == 0 or step % 4 for step in steps) or case.top.rate != rates[-1] & model.MASK24:
++        raise ValueError(f"{case.name}: expected rate steps of 4e, got {steps}")
++    if phasors != {model.pack_iq(2047, 0)}:
++        raise ValueError(f"{case.name}: the phasor moved")
++    return case
++
++
+ def case_capture_overrun():
+     """A spurious sample of the armed beam between a detection and the next preamble."""
+     frame = 320
+@@ -673,6 +781,304 @@
      return case
  
  
@@ -843,7 +900,15 @@ diff -ruN a/tests/gen_top_cases.py b/tests/gen_top_cases.py
  def case_mbist_abort():
      """A memory test in the capture and in the refinement gives no REF and no loop load."""
      frame = 400
-@@ -783,6 +1151,10 @@
+@@ -774,6 +1180,7 @@
+     "shift": case_shift,
+     "stream": case_stream,
+     "loop": case_loop,
++    "loop_rate": case_loop_rate,
+     "capture_overrun": case_capture_overrun,
+     "mbist_abort": case_mbist_abort,
+     "workload": case_workload,
+@@ -783,6 +1190,10 @@
      "restart_pair": case_restart_pair,
      "window_overrun": case_window_overrun,
      "loop_hold": case_loop_hold,
@@ -854,7 +919,7 @@ diff -ruN a/tests/gen_top_cases.py b/tests/gen_top_cases.py
  }
  
  README = """\
-@@ -819,6 +1191,8 @@
+@@ -819,6 +1230,8 @@
  idle       11    wait a2 cycles
  restart    12    register a0 = a2, raised so that its restart meets the sample after the
                   one at the action's index (the bench measures the offset first)
