@@ -115,7 +115,7 @@ def param(value, bits=32):
 # REGISTER PAIRS
 # Each register of the original is paired by name with the mutant's, and a pair
 # starts equal.
-def pairs(flat_json, out_json, unpaired):
+def pairs(flat_json, out_json, unpaired, expansions):
     design = json.load(open(flat_json))
     module = design["modules"]["miter"]
     cells = module["cells"]
@@ -278,11 +278,95 @@ def pairs(flat_json, out_json, unpaired):
     for net in netnames.values():
         net["bits"] = [substitute.get(bit, bit) for bit in net["bits"]]
 
+    for expansion in expansions:
+        expand(cells, netnames, expansion, new_bits, binary)
+
     print(f"MITER {shared} register pairs merged with equal next states, {separate} kept apart from an "
           f"equal start, {len(left)} not paired")
     for wire in left:
         print(f"MITER not paired: {wire}")
     json.dump(design, open(out_json, "w"))
+
+
+# SPLIT ON A CONDITION
+# WIRE[LOW:HIGH]@CONDITION[BIT] splits the logic that reads those bits of the
+# mutant's wire: every register fed through it takes, while the original's
+# condition bit is high, the same logic fed from the original's wire instead.
+# An invariant must assert the two wires equal under the condition, and the
+# proof holds the miter to it. Where the copies are alike the duplicate merges
+# with the original's logic.
+def expand(cells, netnames, expansion, new_bits, binary):
+    match = re.fullmatch(r"(.+)\[(\d+):(\d+)\]@(.+)\[(\d+)\]", expansion)
+    if not match:
+        fail(f"cannot read the split {expansion}")
+    wire, low, high, condition, bit = match.groups()
+    source = netnames["gate." + wire]["bits"][int(low):int(high)]
+    target = netnames["gold." + wire]["bits"][int(low):int(high)]
+    select = [netnames["gold." + condition]["bits"][int(bit)]]
+    if source == target:
+        fail(f"{wire} is merged, nothing to split")
+
+    readers = {}
+    for name, cell in cells.items():
+        for port_name, bits in cell["connections"].items():
+            if cell["port_directions"].get(port_name) == "input":
+                for position, value in enumerate(bits):
+                    readers.setdefault(value, []).append((name, port_name, position))
+
+    stateful = ("$dff", "$adff", "$dffe", "$adffe")
+    formal = ("$assert", "$assume", "$initstate")
+    copied = dict(zip(source, target))
+    cone = []
+    pending = list(source)
+    while pending:
+        value = pending.pop()
+        for name, port_name, _ in readers.get(value, []):
+            cell = cells[name]
+            if cell["type"] in stateful or cell["type"] in formal or name in cone:
+                continue
+            cone.append(name)
+            for port_name, bits in cell["connections"].items():
+                if cell["port_directions"][port_name] == "output":
+                    for output in bits:
+                        if output not in copied:
+                            copied[output] = None
+                            pending.append(output)
+
+    for name in cone:
+        for port_name, bits in cells[name]["connections"].items():
+            if cells[name]["port_directions"][port_name] == "output":
+                duplicate = new_bits(len(bits))
+                for output, new in zip(bits, duplicate):
+                    copied[output] = new
+    for name in cone:
+        cell = cells[name]
+        twin = json.loads(json.dumps(cell))
+        for port_name, bits in cell["connections"].items():
+            twin["connections"][port_name] = [copied.get(value, value) if isinstance(value, int) else value
+                                              for value in bits]
+        cells[name + "$split"] = twin
+
+    registers = 0
+    for name, cell in list(cells.items()):
+        if cell["type"] not in stateful:
+            continue
+        for port_name in ("D", "EN"):
+            bits = cell["connections"].get(port_name, [])
+            if not any(value in copied for value in bits):
+                continue
+            alternative = [copied.get(value, value) for value in bits]
+            chosen = new_bits(len(bits))
+            cells[f"{name}${port_name}$split"] = {
+                "hide_name": 1, "type": "$mux", "parameters": {"WIDTH": param(len(bits))}, "attributes": {},
+                "port_directions": {"A": "input", "B": "input", "S": "input", "Y": "output"},
+                "connections": {"A": bits, "B": alternative, "S": select, "Y": chosen}}
+            cell["connections"][port_name] = chosen
+            registers += 1
+        for port_name in ("CLK", "ARST"):
+            if any(value in copied for value in cell["connections"].get(port_name, [])):
+                fail(f"{name} takes {port_name} from {wire}")
+    print(f"MITER {wire}[{low}:{high}] split on {condition}[{bit}]: {len(cone)} cells copied, "
+          f"{registers} register inputs chosen")
 
 
 # COUNTEREXAMPLE
@@ -332,7 +416,8 @@ if __name__ == "__main__":
     if sys.argv[1] == "top":
         miter_top(sys.argv[2], sys.argv[3], sys.argv[4:])
     elif sys.argv[1] == "pairs":
-        pairs(sys.argv[2], sys.argv[3], sys.argv[4:])
+        pairs(sys.argv[2], sys.argv[3], [word for word in sys.argv[4:] if "@" not in word],
+              [word for word in sys.argv[4:] if "@" in word])
     elif sys.argv[1] == "trace":
         trace(sys.argv[2])
     else:

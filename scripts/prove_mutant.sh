@@ -22,6 +22,7 @@ fail() {
 # the edit.
 expose=""
 unpaired=""
+splits=""
 invariants=-
 case $mutant in
     diff_product_123)
@@ -37,6 +38,7 @@ case $mutant in
         expose="u_psum_engine.active u_psum_engine.slot u_psum_engine.beam u_psum_engine.result lane_sum_i lane_sum_q
                 product_valid product_beam g_lane?0?.u_lane.group_* g_lane?1?.u_lane.group_*"
         unpaired="u_psum_engine.beam u_psum_engine.ram?_*_addr u_psum_engine.result *u_lane.group_* *u_lane.sum_*"
+        splits="u_psum_engine.beam[0:2]@u_psum_engine.active[0]"
         invariants=$root/scripts/mutant_invariants/psum_engine_81.sv
         ;;
     psum_engine_252)
@@ -94,7 +96,7 @@ yosys -q -l "$out/miter.log" -p "$cells
     hierarchy -top miter
     proc; flatten; chformal -lower; delete t:\$scopeinfo; opt_clean
     write_json $out/flat.json" > /dev/null || fail "miter not built, see $out/miter.log"
-python3 "$root/scripts/mutant_miter.py" pairs "$out/flat.json" "$out/miter.json" $unpaired > "$out/pairs.log" \
+python3 "$root/scripts/mutant_miter.py" pairs "$out/flat.json" "$out/miter.json" $unpaired $splits > "$out/pairs.log" \
     || fail "register pairs not made: $(cat "$out/pairs.log")"
 grep '^MITER [0-9]' "$out/pairs.log"
 
