@@ -195,6 +195,24 @@ framed-own-checks:
 	for check in $(FRAMED_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "FRAMED-OWN-CHECKS FAIL$$failed"; exit 1; fi; echo "FRAMED-OWN-CHECKS PASS"
 
+# MUTANT PROOFS
+# Port equivalence of the partition's control mutants that sign-off leaves alive
+# in the patched copy, then a mutant that the bench catches, which must end in a
+# counterexample.
+MUTANT_PROOFS ?= diff_product_123 psum_engine_81
+MUTANT_CAUGHT  = psum_engine_252
+MUTANT_OUT     = $(FRAMED_CHECKS_OUT)/mutants
+
+.PHONY: prove-mutants
+prove-mutants: $(FRAMED)/src.done
+	@failed=""; \
+	for mutant in $(MUTANT_PROOFS); do \
+	  scripts/prove_mutant.sh $$mutant $(MUTANT_OUT)/$$mutant $(FRAMED_SRC)/rtl || failed="$$failed $$mutant"; \
+	done; \
+	PROVE_MODE=bmc PROVE_DEPTH=24 scripts/prove_mutant.sh $(MUTANT_CAUGHT) $(MUTANT_OUT)/$(MUTANT_CAUGHT) $(FRAMED_SRC)/rtl; \
+	[ $$? = 2 ] || failed="$$failed $(MUTANT_CAUGHT)"; \
+	if [ -n "$$failed" ]; then echo "MUTANT-PROOFS FAIL$$failed"; exit 1; fi; echo "MUTANT-PROOFS PASS"
+
 # PICTURE
 # The framed top without the grid's wires, for the run records.
 runs/compass_acq_framed.png: $(FRAMED_TOP)/11_framed.odb $(TOP_FLOW)/picture.tcl
