@@ -23,7 +23,7 @@ def width(bits):
 # MITER TOP
 # Both copies take the same ports and the same free SRAM read data. Every
 # output and every SRAM pin that the macro acts on must agree.
-def miter_top(side_json, invariants, ties):
+def miter_top(side_json, invariants):
     ports = json.load(open(side_json))["modules"]["gold"]["ports"]
     macros = {}
     for name in ports:
@@ -54,11 +54,6 @@ def miter_top(side_json, invariants, ties):
     lines.append("")
     lines.append("    // RESET IN THE FIRST CYCLE")
     lines.append("    always @* if ($initstate) assume (!rst_n);")
-    for tie in ties:
-        name, value = tie.split("=")
-        if name not in ports or ports[name]["direction"] != "input":
-            fail(f"no input {name} to tie")
-        lines.append(f"    assume property ({local(name)} == {value});")
 
     lines.append("")
     lines.append("    // PARTITION OUTPUTS")
@@ -191,14 +186,14 @@ def pairs(flat_json, out_json, unpaired, expansions):
     flops = {name: cell for name, cell in cells.items()
              if cell["type"] in ("$dff", "$adff", "$dffe", "$adffe")}
     other_state = [name for name, cell in cells.items()
-                   if cell["type"] not in flops and re.search(r"ff|latch|mem", cell["type"]) and name not in flops]
+                   if name not in flops and re.search(r"ff|latch|mem", cell["type"])]
     if other_state:
         fail(f"state elements the pairing does not handle: {other_state[:5]}")
 
-    gate_q = {}
+    flop_of = {}
     for name, cell in flops.items():
         for bit in cell["connections"]["Q"]:
-            gate_q[bit] = name
+            flop_of[bit] = name
 
     initstate = new_bits(1)
     add_cell("$miter$initstate", "$initstate", {}, {"Y": "output"}, {"Y": initstate})
@@ -240,14 +235,14 @@ def pairs(flat_json, out_json, unpaired, expansions):
         gate_bits = []
         for hide, wire, index in public:
             bit = by_name.get(("gate." + wire[len("gold."):], index))
-            gate_bits.append(bit if bit in gate_q else None)
+            gate_bits.append(bit if bit in flop_of else None)
         if None in gate_bits:
             left.append(public[0][1])
             continue
         wires = sorted({wire[len("gold."):] for bit in gold_bits for hide, wire, _ in names[bit]
                         if not hide and wire.startswith("gold.")})
         label = f"{shared + separate}_{local(wires[0])}"
-        twin_name = gate_q[gate_bits[0]]
+        twin_name = flop_of[gate_bits[0]]
         twin = flops[twin_name]
         alike = (twin["connections"]["Q"] == gate_bits and twin["type"] == cell["type"]
                  and twin["parameters"] == cell["parameters"]
@@ -279,7 +274,7 @@ def pairs(flat_json, out_json, unpaired, expansions):
         net["bits"] = [substitute.get(bit, bit) for bit in net["bits"]]
 
     for expansion in expansions:
-        expand(cells, netnames, expansion, new_bits, binary)
+        expand(cells, netnames, expansion, new_bits)
 
     print(f"MITER {shared} register pairs merged with equal next states, {separate} kept apart from an "
           f"equal start, {len(left)} not paired")
@@ -295,7 +290,7 @@ def pairs(flat_json, out_json, unpaired, expansions):
 # An invariant must assert the two wires equal under the condition, and the
 # proof holds the miter to it. Where the copies are alike the duplicate merges
 # with the original's logic.
-def expand(cells, netnames, expansion, new_bits, binary):
+def expand(cells, netnames, expansion, new_bits):
     match = re.fullmatch(r"(.+)\[(\d+):(\d+)\]@(.+)\[(\d+)\]", expansion)
     if not match:
         fail(f"cannot read the split {expansion}")
@@ -414,7 +409,7 @@ def trace(vcd_path):
 
 if __name__ == "__main__":
     if sys.argv[1] == "top":
-        miter_top(sys.argv[2], sys.argv[3], sys.argv[4:])
+        miter_top(sys.argv[2], sys.argv[3])
     elif sys.argv[1] == "pairs":
         pairs(sys.argv[2], sys.argv[3], [word for word in sys.argv[4:] if "@" not in word],
               [word for word in sys.argv[4:] if "@" in word])

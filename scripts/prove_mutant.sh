@@ -9,7 +9,7 @@ engine=${PROVE_ENGINE:-smtbmc yices}
 mode=${PROVE_MODE:-prove}
 depth=${PROVE_DEPTH:-1}
 timeout=${PROVE_TIMEOUT:-3600}
-ties=${PROVE_TIES:-}
+pdk_root=${PDK_ROOT:-/opt/pdk}
 
 fail() {
     echo "MUTANT-PROOF $mutant FAIL $*"
@@ -70,7 +70,7 @@ diff "$out/gold/$file" "$out/gate/$file" > "$out/mutant.diff"
 # Each copy is flattened with the SRAMs cut out at their pins and the kit's
 # clock gates left as boxes, and the miter joins the two.
 macro=RM_IHPSG13_2P_256x32_c2_bm_bist
-cells="read_verilog -sv -lib $root/tb/cells/sg13g2_slgcp_1.sv; read_verilog -lib -DFUNCTIONAL $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$macro.v"
+cells="read_verilog -sv -lib $root/tb/cells/sg13g2_slgcp_1.sv; read_verilog -lib -DFUNCTIONAL $pdk_root/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$macro.v"
 for side in gold gate; do
     sources=$(for name in $files; do printf '%s ' "$out/$side/$name"; done)
     exposed=$(for name in $expose; do printf 'w:%s ' "$name"; done)
@@ -87,7 +87,7 @@ for side in gold gate; do
         write_json $out/$side.json" > /dev/null || fail "elaboration of $side failed, see $out/$side.log"
 done
 
-python3 "$root/scripts/mutant_miter.py" top "$out/gold.json" "$invariants" $ties > "$out/miter.sv" \
+python3 "$root/scripts/mutant_miter.py" top "$out/gold.json" "$invariants" > "$out/miter.sv" \
     || fail "miter top not written"
 yosys -q -l "$out/miter.log" -p "$cells
     read_json $out/gold.json
@@ -98,7 +98,7 @@ yosys -q -l "$out/miter.log" -p "$cells
     write_json $out/flat.json" > /dev/null || fail "miter not built, see $out/miter.log"
 python3 "$root/scripts/mutant_miter.py" pairs "$out/flat.json" "$out/miter.json" $unpaired $splits > "$out/pairs.log" \
     || fail "register pairs not made: $(cat "$out/pairs.log")"
-grep '^MITER [0-9]' "$out/pairs.log"
+grep '^MITER' "$out/pairs.log"
 
 # PROOF
 cat > "$out/prove.sby" <<EOF
