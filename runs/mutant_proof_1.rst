@@ -92,22 +92,22 @@ Results
 =========================  ===============  ==============================  =========
 Mutant                     Verdict          Method                          Time
 =========================  ===============  ==============================  =========
-99, diff_product.sv:123    proved           k-induction (smtbmc, yices), 1  50 s
+99, diff_product.sv:123    proved           k-induction (smtbmc, yices), 1  57 s
                                             step; 200 pairs merged, 1 apart
 105, psum_engine.sv:81     proved           k-induction (smtbmc, yices), 1  8 s
                                             step; 183 pairs merged, 18
                                             apart, 260 cells split
-252, psum_engine.sv:252    counterexample   bounded check, 24 cycles        17 s
+252, psum_engine.sv:252    counterexample   bounded check, 24 cycles        20 s
 =========================  ===============  ==============================  =========
 
 ::
 
-    MUTANT-PROOF diff_product_123 PROVED equivalent at the ports with smtbmc yices in 50 s
+    MUTANT-PROOF diff_product_123 PROVED equivalent at the ports with smtbmc yices in 57 s
     MUTANT-PROOF psum_engine_81 PROVED equivalent at the ports with smtbmc yices in 8 s
-    MUTANT-PROOF psum_engine_252 COUNTEREXAMPLE in 17 s, trace .../psum_engine_252/prove/engine_0/trace.vcd
+    MUTANT-PROOF psum_engine_252 COUNTEREXAMPLE in 20 s, trace .../psum_engine_252/prove/engine_0/trace.vcd
     MUTANT-PROOFS PASS
 
-The whole target took 156 s, about 60 s of it to rebuild the patched copy. The same miters
+The whole target took 171 s, about 60 s of it to rebuild the patched copy. The same miters
 passed with sby's ``abc pdr`` as a cross-check (PROVE_ENGINE): 14 s for 99 and 91 s
 for 105. The script exits 0 only on sby's PASS in prove mode, 2 on a counterexample,
 and 1 on anything else, a time-out or an undecided induction among them.
@@ -135,7 +135,7 @@ in a counterexample:
     failed assertion miter.sram_u_psum_ram1_u_macro_B_write ... step 18
     step 1: cfg_wdata=1 cfg_we=1 in_valid=1 rst_n=1 test_mode=1 ...
     step 5: cfg_wdata=0x80882c04 in_beam=0 in_iq=0xe144f in_phasor=0xba17a2 in_valid=1 ...
-    MUTANT-PROOF psum_engine_252 COUNTEREXAMPLE in 17 s
+    MUTANT-PROOF psum_engine_252 COUNTEREXAMPLE in 20 s
 
 In cycle 18 the copies write ram1 with different partial sums. As a second check on the split, an observable variant of 105
 (``start ? in_beam : ~beam[0]``) with the same invariants and split failed the
