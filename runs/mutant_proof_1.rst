@@ -169,4 +169,7 @@ Not checked
   compared as pins, not modelled.
 - Clock gates are taken as enables, which the latch in each gate provides when its
   GATE and SCE settle before the rising edge. Glitches are not checked here.
-- Why sign-off's verdict on these mutants changes from run to run was not looked into.
+- Why sign-off's verdict on these mutants changes from run to run was not tested.
+  Sign-off's function help says that a mutant whose proof is still undecided after
+  about a minute stays a survivor, and close_4 ran beside a CI run. Mutant 99 took
+  57 s here.
