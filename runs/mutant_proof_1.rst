@@ -34,7 +34,7 @@ Reset                      ``rst_n`` low in the first cycle, free after it
 Scan and test inputs       Free (functional and test modes both covered)
 Registers                  Any power-up value, the same in both copies
 Kit clock gates            Taken as the enable (GATE or SCE) of the flops behind them
-SRAM macros                Cut at their pins; both copies read the same free read data
+SRAM macros                Cut at their pins, with the same free read data for both copies
 Asserted every cycle       Every output port equal; every SRAM pin that the macro acts on
                            equal (below); the invariants of each mutant
 =========================  =================================================================
@@ -93,9 +93,9 @@ Results
 Mutant                     Verdict          Method                          Time
 =========================  ===============  ==============================  =========
 99, diff_product.sv:123    proved           k-induction (smtbmc, yices), 1  57 s
-                                            step; 200 pairs merged, 1 apart
+                                            step, 200 pairs merged, 1 apart
 105, psum_engine.sv:81     proved           k-induction (smtbmc, yices), 1  8 s
-                                            step; 183 pairs merged, 18
+                                            step, 183 pairs merged, 18
                                             apart, 260 cells split
 252, psum_engine.sv:252    counterexample   bounded check, 24 cycles        20 s
 =========================  ===============  ==============================  =========
