@@ -19,8 +19,8 @@ otherwise. Release 1.1 (run close_2) rebuilt those layouts byte for byte, and it
 supply-tap ECO changed only supply shapes on TopMetal1 and TopMetal2. Release 1.2 (runs
 close_4 and release_3) hands off the framed ECO of both levels, which adds the window and the frame
 gate to those layouts without moving a standing cell, pin or the outline
-(runs/framed_1.rst). Its timing and power figures in the README come from close_4; the
-port budgets, pins, outline and supply taps below are unchanged.
+(runs/framed_1.rst). Its timing and power figures in the README come from close_5, which
+equal those of close_4; the port budgets, pins, outline and supply taps below are unchanged.
 
 Outline and pins
 ================

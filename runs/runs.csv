@@ -45,3 +45,6 @@ top_close_3,b1fb9c5,compass_acq framed ECO,sign-off,0.025,,0.066,0,0,509389,2736
 part_close_4,d81d16e,subarray_corr framed ECO,sign-off,0.101,,0.081,0,0,509055,29911,0.545,close_4.rst
 top_close_4,d81d16e,compass_acq framed ECO,sign-off,0.025,,0.066,0,0,509389,27365,,close_4.rst
 release_3,d81d16e,subarray_corr and compass_acq framed ECO,release sign-off and hand-off views,0.025,,0.066,0,0,,,,release_3.rst
+part_close_5,4c6f04e,subarray_corr framed ECO,sign-off,0.101,,0.081,0,0,509055,29911,0.545,close_5.rst
+top_close_5,4c6f04e,compass_acq framed ECO,sign-off,0.025,,0.066,0,0,509389,27365,,close_5.rst
+mutant_proof_1,d81d16e,subarray_corr framed RTL,port proofs of mutants 99 and 105,,,,,,,,,mutant_proof_1.rst

@@ -18,37 +18,39 @@ two-port SRAMs in each partition and two single-port capture SRAMs at the top.
 
 ## Targets and results
 
-Release 1.2. The figures come from the closing run close_4: `make signoff` from a clean
-checkout of commit d81d16e with an empty HOME gave SIGNOFF PASS for the framed partition
+Release 1.2. The figures come from the closing run close_5: `make signoff` from a clean
+checkout of commit 4c6f04e with an empty HOME gave SIGNOFF PASS for the framed partition
 and the framed top, each with its record check, and every own check passed (`make
-framed-own-checks`, runs/close_4.rst). The release runs on the same build
-(`signoff run ... --release`) gave SIGNOFF PASS for both levels (runs/release_3.rst).
+framed-own-checks`, runs/close_5.rst). Commit 4c6f04e adds one top bench case to the
+release commit d81d16e, and every figure but the bench's equals that of close_4 on
+d81d16e, whose build the release runs (`signoff run ... --release`) signed off for both
+levels (runs/release_3.rst).
 The framed layouts are a functional ECO on copies of the signed-off layouts of release
 1.1 (the 1.0 partition and the tap ECO top), which `make signoff` rebuilds first, and
 they are byte for byte those of the runs of record and of close_3.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk | 140 MHz (7.1428 ns), 0.21 ns setup and 0.05 ns hold uncertainty, 5% OCV | setup +0.101 ns (partition), +0.025 ns (top); hold +0.081 ns, +0.066 ns; both modes, all corners | close_4 |
-| Flat timing across the hierarchy | met, both modes, slow and fast | setup +0.022 ns (slow), hold +0.022 ns (fast) | own check, close_4 |
-| Port budgets | fe_ 65%, dm_ 40%, rp_ and tp_ 50%, against the mean clock arrival | met (sign-off sdc, clocks and slack) | close_4 |
-| Clock insertion | budgets derived per path (specification, Clock tree and insertion delay) | fe_bsel flops 0.404 ns ahead of the mean at slow (limit 0.5), top registers 2.28 ns, partition pins 1.04 ns, partition tree 1.12 ns (slow) | own check, close_4 |
-| SRAM input hold | 0.1 ns at the fast corner on sign-off's parasitics | worst 0.118 ns of 303 inputs | own check, close_4 |
-| Throughput | 8.75 Msps per beam, every partition | 8.751 (partition bench), 8.7501 (top bench) | close_4 |
-| Doppler-rate tracking, back to back | rate within 150 Hz/s of a -718 Hz/s ramp, freq within 2 LSB, at least 70 records | -698.2 Hz/s mean, worst 1.06 LSB, 73 records | own check (tracking runs), close_4 |
-| Doppler-rate tracking, framed | the same on a preamble every 1,024 samples with QPSK data between, FRAMED set, FRAME_LEN 1,024, GATE 2, LOOP_GAIN 0x0005, REPORT_DIV 1 | -695.2 Hz/s mean, worst 1.78 LSB, 256 records | own check (tracking runs), close_4 |
-| Supply taps | VDD and VSS each at W/6, W/2 and 5W/6 of the north and south edges, reachable from beyond the outline | all 12 reached by a straight TopMetal2 strap | own check, close_4 |
-| Partition utilization | 54% | 54.5% | close_4 |
+| clk | 140 MHz (7.1428 ns), 0.21 ns setup and 0.05 ns hold uncertainty, 5% OCV | setup +0.101 ns (partition), +0.025 ns (top); hold +0.081 ns, +0.066 ns; both modes, all corners | close_5 |
+| Flat timing across the hierarchy | met, both modes, slow and fast | setup +0.022 ns (slow), hold +0.022 ns (fast) | own check, close_5 |
+| Port budgets | fe_ 65%, dm_ 40%, rp_ and tp_ 50%, against the mean clock arrival | met (sign-off sdc, clocks and slack) | close_5 |
+| Clock insertion | budgets derived per path (specification, Clock tree and insertion delay) | fe_bsel flops 0.404 ns ahead of the mean at slow (limit 0.5), top registers 2.28 ns, partition pins 1.04 ns, partition tree 1.12 ns (slow) | own check, close_5 |
+| SRAM input hold | 0.1 ns at the fast corner on sign-off's parasitics | worst 0.118 ns of 303 inputs | own check, close_5 |
+| Throughput | 8.75 Msps per beam, every partition | 8.751 (partition bench), 8.7501 (top bench) | close_5 |
+| Doppler-rate tracking, back to back | rate within 150 Hz/s of a -718 Hz/s ramp, freq within 2 LSB, at least 70 records | -698.2 Hz/s mean, worst 1.06 LSB, 73 records | own check (tracking runs), close_5 |
+| Doppler-rate tracking, framed | the same on a preamble every 1,024 samples with QPSK data between, FRAMED set, FRAME_LEN 1,024, GATE 2, LOOP_GAIN 0x0005, REPORT_DIV 1 | -695.2 Hz/s mean, worst 1.78 LSB, 256 records | own check (tracking runs), close_5 |
+| Supply taps | VDD and VSS each at W/6, W/2 and 5W/6 of the north and south edges, reachable from beyond the outline | all 12 reached by a straight TopMetal2 strap | own check, close_5 |
+| Partition utilization | 54% | 54.5% | close_5 |
 | Outline | 3:2, square partitions, channels at most 40 um | unchanged from 1.0: 1,216.32 um square partitions, 4,020.00 x 2,680.02 um die | both levels (goals, frozen outline) |
-| Static IR drop | 0.5% partition, 1.1% top, 1.6% combined at the peak workload's power | 0.091%, 0.547%, 0.638% (VDD; VSS 0.080%, 0.493%, 0.572%) | close_4, own check |
-| Current density at 1.25x power | at most 70% of the DC limit | worst 18.7% (Metal1 rails); TopMetal2 14.3% (W/2 VDD finger) | own check, close_4 |
-| DRC, LVS, antennas | clean | 0 markers, pass, 0 at both levels | close_4 |
-| Functional ECO | start outline, pins, pin order, placement and clock tree kept, every exception listed | partition 525 cells added, 208 repeaters left without loads removed, 0 moved or resized, 1,078 nets rerouted; top 1,091 added, 0 removed, moved or resized, 1,390 nets rerouted; equivalence with the resynthesized patched RTL proved at both levels | close_4 (frozen, equiv) |
-| Coverage | 90% lines and branches | 99.5% / 99.3% (partition), 99.3% / 97.4% (top) | close_4 |
-| Mutants | 26 of 30 and 14 of 20 | 28 and 15 (partition), 27 and 18 (top); release runs 28 and 16, 27 and 18; no survivor in the new logic | close_4 |
-| Memory BIST of the final netlists | all 14 SRAMs pass over the TAP | pass, and each of two planted faults fails its SRAM alone | own check, close_4 |
+| Static IR drop | 0.5% partition, 1.1% top, 1.6% combined at the peak workload's power | 0.091%, 0.547%, 0.638% (VDD; VSS 0.080%, 0.493%, 0.572%) | close_5, own check |
+| Current density at 1.25x power | at most 70% of the DC limit | worst 18.7% (Metal1 rails); TopMetal2 14.3% (W/2 VDD finger) | own check, close_5 |
+| DRC, LVS, antennas | clean | 0 markers, pass, 0 at both levels | close_5 |
+| Functional ECO | start outline, pins, pin order, placement and clock tree kept, every exception listed | partition 525 cells added, 208 repeaters left without loads removed, 0 moved or resized, 1,078 nets rerouted; top 1,091 added, 0 removed, moved or resized, 1,390 nets rerouted; equivalence with the resynthesized patched RTL proved at both levels | close_5 (frozen, equiv) |
+| Coverage | 90% lines and branches | 99.5% / 99.3% (partition), 99.3% / 97.4% (top) | close_5 |
+| Mutants | 26 of 30 and 14 of 20 | 28 and 17 (partition), 27 and 18 (top); release runs 28 and 16, 27 and 18; no survivor in the new logic | close_5 |
+| Memory BIST of the final netlists | all 14 SRAMs pass over the TAP | pass, and each of two planted faults fails its SRAM alone | own check, close_5 |
 | Cells | partition about 17,000, top's own 15,000, 83,000 placed | 25,212 and 21,263 synthesized (patched RTL), 147,009 placed (4 x 29,911 + 27,365) | both levels |
-| Power at the peak workload | (no limit) | 46.4 mW a partition, 209.9 mW the block | close_4 |
+| Power at the peak workload | (no limit) | 46.4 mW a partition, 209.9 mW the block | close_5 |
 
 Against release 1.1 the partition's setup slack fell from +0.177 to +0.101 ns: its worst
 path is now the valid of tap 1 into lane 1's group sum, through the lane's new gate
@@ -61,10 +63,12 @@ among the new cells. The loop's update enable, which the frame gate now ends, ha
 ## Status
 
 Release 1.2 is built from commit d81d16e on release 1.1 (commit 9483dab) and release 1.0
-(commit fcbcbb8). Its layouts were first built at commit b1fb9c5; d81d16e adds bench
-cases only, and the later commits hold records and documents. Both levels are signed off
-in close_4 with every own check passing, their release runs gave SIGNOFF PASS, and
-the hand-off views are built from the framed layouts and checked (295 s). The 1.0
+(commit fcbcbb8). Its layouts were first built at commit b1fb9c5, and d81d16e adds bench
+cases only. The later commits hold records, documents, one more top bench case
+(loop_rate, 4c6f04e) and the mutant proofs, none of which changes a layout. Both levels
+are signed off with every own check passing in close_4 and again, with the new case, in
+close_5. Their release runs gave SIGNOFF PASS, and the hand-off views are built from the
+framed layouts and checked (295 s). The 1.0
 RTL, testbenches, test cases, model, flow scripts and make targets are unchanged: `make`
 still builds release 1.0 and the 1.1 tap ECO, and `make signoff-1.1` signs them off
 again. Every change of release 1.2 is a patch in eco/framed that `make framed-src`
@@ -107,12 +111,12 @@ tolerances are unchanged.
   (specification, Framed tracking). It takes the first hit in the gate, not the largest
   (design review V2, V3). FRAME_LEN below 128 or at most twice GATE is not refused by
   the hardware (V5).
-- The exact loop step with KR at most 8 is still not a bench case (m10). The gate's
-  drift following, missing preambles, the wrap at FRAME_LEN 1,000 and the recovery of a
+- The gate's drift following, missing preambles, the wrap at FRAME_LEN 1,000 and the recovery of a
   lost gate are top bench cases now (framed_drift and framed_lost in run framed, design
   review V9 and V2), and the window case runs L = 37 and 48 as well (V8), but every step
   in framed_drift moves the rate by the same 3 LSB, so its LOOP records tell updates
-  apart by number and order only.
+  apart by number and order only. The exact loop step with KR at most 8 (m10) is top
+  bench case loop_rate now, with the phasor held still.
 - Mutant survivors, each answered in the bench where a port-level test could reach it:
   the partition's warm-up zeroing of read data (lag_line.sv:73 and psum_engine.sv:112 of
   the patched copy) changes corr_iq only while corr_valid is low; the memory-test
@@ -126,9 +130,11 @@ tolerances are unchanged.
   every writable register with the last write's data held on rp_wdata. No mutant of the
   new logic survives. Sign-off's verdict on some control mutants changes from run to
   run: the partition's mutants 99 (diff_product.sv:123) and 105 (psum_engine.sv:81),
-  which only change the beam label of a sample that is not valid, were proved
-  equivalent (99) and set aside by rule (105) in close_3 and survived in close_4, which
-  ran beside a CI run (runs/close_4.rst). We have not proved them unobservable ourselves.
+  which only change the beam label of a sample that is not valid, survived in close_4
+  and were proved or set aside in close_3 and close_5. `make prove-mutants` proves both
+  equivalent to the original at the partition's ports, on the patched RTL with the scan
+  inputs free, by k-induction on a miter (runs/mutant_proof_1.rst); it does not cover
+  the netlist or four-state values.
 - The top's whole and release runs take the kit's main DRC rules only, as a release does
   for blocks over 10,000 cells. The extra rules ran once on the framed top's GDS
   (signoff/compass_acq_framed_drc.toml, --only drc) on the layouts of b1fb9c5: 862
@@ -152,6 +158,10 @@ tolerances are unchanged.
 - An RTL assertion in the capture SRAM wrapper fires if a simulation clocks the block
   from a random state before any reset; the top bench pulses rst_n before the first
   edge.
+- The top bench's twelve runs take 27.0 s of simulator time (close_5), and their wall
+  times summed 40.3 s while sign-off ran them side by side, against the 40 s that the
+  specification allows a bench (Verification). A further top case needs time taken from
+  another.
 - The capture's lane count is a local parameter of `compass_acq` (PART_LANES = 2),
   because the partitions are hardened; it must follow N_LANES of the partition build.
 
@@ -200,19 +210,23 @@ The model's step is the longest: its framed tracking runs take 5.5 million cycle
 copy of the top's final database, the patched copy, and the framed ECO on copies of the
 partition's final database and of the tap ECO (build/framed), then runs the whole
 sign-off of the framed partition and the framed top and every own check on those
-layouts (`make framed-own-checks`, runs/checks.rst). From a clean checkout of d81d16e the
-build to the framed top's GDS took 17 minutes, and the two whole sign-offs with the own
-checks 4,159 s (runs/close_4.rst). `make signoff-1.1`
+layouts (`make framed-own-checks`, runs/checks.rst). From a clean checkout of 4c6f04e the
+build to the framed top's GDS took 910 s, and the two whole sign-offs with the own
+checks 4,031 s (runs/close_5.rst). `make signoff-1.1`
 signs off the 1.0 partition, the 1.0 top and the tap ECO top again, with their own
 checks. `make handoff` builds the hand-off views of both levels in build/handoff from
 the framed layouts: GDS (the top's with the partition merged), LEF, Liberty and SDC per
 corner and mode, routed netlists and SPEF per corner, with their checks.
-doc/integration.rst describes the views and the framed tracking sequence.
+doc/integration.rst describes the views and the framed tracking sequence. `make
+prove-mutants` proves the partition's mutants 99 and 105 equivalent at the ports and
+must find a counterexample for a mutant that the bench catches (about 3 minutes,
+runs/mutant_proof_1.rst); it runs in neither CI nor `make signoff`.
 
 The project needs the machine's `signoff` command (1.6d), which is its sign-off: only
 its SIGNOFF PASS counts as signed off. It also needs the synthesis, layout, simulation
 and equivalence tools that tools/README.rst lists with their versions and the steps each
-runs, the IHP SG13G2 kit in $PDK_ROOT, and OpenROAD, KLayout, Yosys and Verilator.
+runs, the IHP SG13G2 kit in $PDK_ROOT, and OpenROAD, KLayout, Yosys and Verilator, and
+for the mutant proofs SymbiYosys with Yices.
 build/ holds every output and is never committed.
 
 ## Repository
