@@ -48,3 +48,4 @@ release_3,d81d16e,subarray_corr and compass_acq framed ECO,release sign-off and 
 part_close_5,4c6f04e,subarray_corr framed ECO,sign-off,0.101,,0.081,0,0,509055,29911,0.545,close_5.rst
 top_close_5,4c6f04e,compass_acq framed ECO,sign-off,0.025,,0.066,0,0,509389,27365,,close_5.rst
 mutant_proof_1,d81d16e,subarray_corr framed RTL,port proofs of mutants 99 and 105,,,,,,,,,mutant_proof_1.rst
+framed_model_1,d81d16e,compass_acq model,framed tracking before and after the window and gate,,,,,,,,,framed_model_1.rst
