@@ -189,20 +189,20 @@ by the patched generators), then runs four groups side by side:
   patched RTL).
 
 Release 1.0's own function checks (its benches, coverage and mutants on the unpatched
-RTL) left CI; they run in `make signoff-1.1`. CI from a clean clone of commit d81d16e
-with an empty HOME passed in 702 s (12 minutes), within its 20-minute aim, while the
-build of close_4 and its first sign-off shared the machine:
+RTL) left CI; they run in `make signoff-1.1`. CI from a clean clone of commit c9bd741
+with an empty HOME passed in 702 s (12 minutes), within its 20-minute aim, while five
+model runs of runs/framed_model_1.rst shared the machine for its first four minutes:
 
 | Step | Time |
 |---|---|
-| framed-src (the patched copy and its cases) | 63 s |
-| model (the patched copy's tests, four long framed runs among them) | 598 s |
-| signoff-top (bench, coverage, mutants of the framed top) | 473 s |
-| signoff-partition | 189 s |
-| tracking (doppler and framed_tracking on the patched RTL) | 236 s |
-| lanes (N_LANES 1 to 4) | 98 s |
-| partition-flow, top-flow | 93 s, 109 s |
-| top-cases, tap-check-cases, partition-cases, clock-budget, phasor-rom | 40 s |
+| framed-src (the patched copy and its cases) | 67 s |
+| model (the patched copy's tests, four long framed runs among them) | 607 s |
+| signoff-top (bench, coverage, mutants of the framed top) | 532 s |
+| signoff-partition | 208 s |
+| tracking (doppler and framed_tracking on the patched RTL) | 251 s |
+| lanes (N_LANES 1 to 4) | 121 s |
+| partition-flow, top-flow | 112 s, 128 s |
+| top-cases, tap-check-cases, partition-cases, clock-budget, phasor-rom | 28 s |
 
 The model's step is the longest: its framed tracking runs take 5.5 million cycles each.
 
