@@ -95,7 +95,8 @@ With FRAMED clear and FRAME_LEN 0 every port, record and register of release 1.1
 behaves as before. The framed tracking requirement holds over 16 seeds in the model only
 with a 4.2 million-cycle window after 1.3 million cycles of settling, about 5.5 million
 cycles in all, not the 2.5 million first planned (specification, Framed tracking). The
-tolerances are unchanged.
+tolerances are unchanged. The model's runs of release 1.1 and of the gate left off, which
+fail it, are recorded in runs/framed_model_1.rst.
 
 ## Open items
 
