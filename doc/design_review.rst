@@ -863,3 +863,108 @@ serious and V3 to V9 minor.
        the updates apart by their number and order, not by their error. Scratch
        gates that do not advance when empty or do not follow a hit fail it. The
        model's FrameGate tests cover the same rules.
+
+Power recovery (release 1.3)
+============================
+
+The plan of release 1.3 (compass-acq power at the peak workload, Plan of release 1.3)
+was reviewed before its RTL from the requirements, the specification and the plan
+alone. The plan was changed where the Fix column says so. The last column names the
+run or check that covers each finding, and the runs record whether it passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 30 35
+
+   * - ID
+     - Finding
+     - Fix
+     - Covered by
+   * - P-R1
+     - The partition's estimated margin of 0.6 mW leaves out the power of a shut
+       register, of the new gates and their enables, and of the rebuilt tree, and
+       the SRAM baseline counted seven writes for eight.
+     - The SRAM figure is corrected to 16.6 mW and the gates are charged. The tap
+       history written in place (P9) is added to widen the margin.
+     - The lp sign-off runs' power goal on the routed 1.3 partition, with the tables
+       by unit before and after each layout attempt.
+   * - P-R2
+     - Disabling reads during warm-up saves only 0.12 to 0.17 mW a restart, nothing at
+       a peak without restarts, and the zero-replaced range is n < 32 at N_LANES = 4.
+     - P7 is kept with its smaller estimate. Its read enable is decided a cycle ahead,
+       apart from the select that zeroes the data.
+     - Partition bench runs ``reset_warmup`` and ``reconfigure`` and the window case at
+       N_LANES = 1 to 4 (the N_LANES job).
+   * - P-R3
+     - The registers at the ports can only be gated by a port (``in_valid``,
+       ``cfg_we``, ``fe_sa<k>_valid``), which puts port-to-latch paths into tight
+       budgets and into the timing model.
+     - P1 is dropped, and the top's pocket registers stay free. Gating starts at the
+       second stage.
+     - Sign-off timing and clocks at both levels (port budgets).
+   * - P-R4
+     - Pulse registers and registered carries load a new value after every pulse
+       (``in_overrun``, ``corr_valid``, ``fe_bsel_valid``, the oscillator's carries,
+       ``tp_tdo``).
+     - They stay free-running.
+     - Partition bench ``overrun``, top bench ``overrun``, ``oscillator`` and ``tap``,
+       and the tracking runs.
+   * - P-R5
+     - A plain valid misses the restart at the end of a memory test, the sample in the
+       last busy cycle, dropped samples and the combiner's clears.
+     - Each gate opens on the register's own load condition, restarts and clears
+       included, and the logic behind it is unchanged.
+     - Partition bench ``reset_warmup``, ``memory_test``, ``overrun`` and the window
+       case; top bench ``warmup``, ``resets``, ``mbist`` and ``framed``.
+   * - P-R6
+     - The memory test reads through the lag read-data register, its engine must start
+       behind a gate, and a read disable after the test mux would stop the test's reads.
+     - The read-data gates also open for the test's reads, the engine's gate opens on
+       the start request, and P7 acts on the functional enable only.
+     - Partition bench ``memory_test``, top bench ``mbist`` and the memory test of the
+       1.3 netlists over the TAP (own check, planted faults included).
+   * - P-R7
+     - Gated registers at the SRAM pins change the read margin and the SRAM input hold.
+     - The SRAM hold ECO of the flow runs on the new layout.
+     - Sign-off timing at both corners and the SRAM input hold check.
+   * - P-R8
+     - Gates higher in the tree lose enable time, and some load conditions are long
+       decodes.
+     - Long conditions keep their hold mux behind a coarser gate.
+     - Sign-off timing with the gates' checks at the slow corner.
+   * - P-R9
+     - The fe_bsel launch flops must keep their early branch and the port windows.
+     - They stay ungated on their own branch.
+     - Sign-off clocks check, the clock budget check and flat timing.
+   * - P-R10
+     - The phasor fan-out has no load condition, and gating it risks the equal phasor
+       latency.
+     - It stays free-running.
+     - Top bench ``oscillator`` and ``admission``, phasor depth check.
+   * - P-R11
+     - Gating the register port's and test port's registers reaches the synchronizers
+       and reset releases.
+     - T4 is dropped.
+     - Sign-off crossings, top bench ``resets`` and ``tap``.
+   * - P-R12
+     - The top's estimates for 20 MHz registers were too high, and the top workload
+       holds no capture or refinement, so the capture SRAMs draw 0.03 mW.
+     - T4 is dropped. The power figure is the locked workload's, as the lp
+       configurations set it, and the record says what it contains.
+     - The tables by unit of each run.
+   * - P-R13
+     - With the scan enable alone on a gate's test input, capture uses the functional
+       enables, and gated and free flops sit in one chain.
+     - The new gates take the level's test enable as the existing gates do.
+     - Sign-off scan and shift-mode hold, and the own scan-shift simulation of both
+       netlists.
+   * - P-R14
+     - An enable stuck open cannot be seen at the ports, and nothing shows that 1.3
+       equals 1.2.
+     - Survivors are listed, not hidden. A port-level check of the 1.3 RTL against the
+       1.2 RTL is added.
+     - Sign-off mutants, and the lp equivalence run (runs/lp_equiv_1.rst).
+   * - P-R15
+     - Registers without reset behind a shut gate keep X until the gate opens.
+     - Every enable comes from registers with reset.
+     - The four-state reset check on the 1.3 RTL, and sign-off's gate-level runs.

@@ -49,3 +49,5 @@ part_close_5,4c6f04e,subarray_corr framed ECO,sign-off,0.101,,0.081,0,0,509055,2
 top_close_5,4c6f04e,compass_acq framed ECO,sign-off,0.025,,0.066,0,0,509389,27365,,close_5.rst
 mutant_proof_1,d81d16e,subarray_corr framed RTL,port proofs of mutants 99 and 105,,,,,,,,,mutant_proof_1.rst
 framed_model_1,d81d16e,compass_acq model,framed tracking before and after the window and gate,,,,,,,,,framed_model_1.rst
+lp_r12_part,4c6f04e,subarray_corr framed (release 1.2),power goal,,,,,,,,,lp_power_1.rst
+lp_r12_top,4c6f04e,compass_acq framed (release 1.2),power goal,,,,,,,,,lp_power_1.rst
