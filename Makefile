@@ -496,3 +496,4 @@ handoff: handoff-views
 # RELEASE 1.2
 # The framed ECO reads the variables above, so it comes last.
 -include flow/framed.mk
+-include flow/lp.mk

@@ -125,17 +125,18 @@ test-check-taps:
 
 # TRACKING RUNS
 # The top bench's doppler and framed_tracking runs check the two tracking
-# requirements (back to back, and framed) on the released RTL, the patched copy of
-# release 1.2. Each takes 2 to 2.5 million cycles, more than the 40 s that sign-off
-# allows all the runs of a bench, which coverage and mutants repeat, so they run
-# here, in CI and in make signoff. A run passes when its last line is BENCH PASS.
+# requirements (back to back, and framed) on the released RTL, the sources of
+# release 1.2 or 1.3 under build/. Each takes 2 to 2.5 million cycles, more than
+# the 40 s that sign-off allows all the runs of a bench, which coverage and mutants
+# repeat, so they run here, in CI and in make signoff. A run passes when its last
+# line is BENCH PASS.
 TRACKING_OUT ?= $(CHECKS_OUT)/tracking
 TRACKING_DESIGN ?= build/framed/design.json
 TRACKING_RUNS ?= doppler framed_tracking
-TRACKING_CASES ?= $(patsubst %/design.json,%/src,$(filter build/framed/%,$(TRACKING_DESIGN)))$(if $(filter build/framed/%,$(TRACKING_DESIGN)),/)tests/cases/compass_acq
+TRACKING_CASES ?= $(patsubst %/design.json,%/src,$(filter build/%,$(TRACKING_DESIGN)))$(if $(filter build/%,$(TRACKING_DESIGN)),/)tests/cases/compass_acq
 tracking_read = $(shell python3 -c 'import json, sys; design = json.load(open("$(TRACKING_DESIGN)")); print($(1))' 2>/dev/null)
 
-check-tracking: $(if $(filter build/framed/%,$(TRACKING_DESIGN)),build/framed/src.done)
+check-tracking: $(if $(filter build/%,$(TRACKING_DESIGN)),$(dir $(TRACKING_DESIGN))src.done)
 	@test -s $(TRACKING_DESIGN) || { echo "TRACKING FAIL $(TRACKING_DESIGN) missing"; exit 1; }
 	@mkdir -p $(TRACKING_OUT)
 	@status=0; \

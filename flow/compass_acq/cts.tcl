@@ -69,6 +69,7 @@ foreach flop $bsel_flops {
 
 set net $leaf_net
 set placed 0
+set delays {}
 while {!$placed} {
     set driver ""
     foreach iterm [$net getITerms] {
@@ -77,21 +78,49 @@ while {!$placed} {
     if {$driver eq ""} { error "fe_bsel branch: no tap on the path to the clock root fits" }
     set net [[$driver findITerm A] getNet]
     if {[llength [$net getITerms]] >= 8} continue
-    [$branch_buffer findITerm A] disconnect
-    [$branch_buffer findITerm A] connect $net
-    $branch_buffer setLocation {*}[$driver getLocation]
-    $branch_buffer setPlacementStatus PLACED
-    foreach size {16 8 4 2} {
-        $branch_buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_$size]
-        estimate_parasitics -placement
-        set early_slow [expr {$mean_slow - [arrival [[lindex $bsel_flops 0] getName]/CLK slow]}]
-        set early_fast [expr {$mean_fast - [arrival [[lindex $bsel_flops 0] getName]/CLK fast]}]
-        puts "fe_bsel tap [$net getName], buf_$size: [format %.3f $early_slow] ns early at slow, [format %.3f $early_fast] ns at fast"
-        if {$early_slow < [lindex $bsel_early 0]} break
-        if {$early_slow <= [lindex $bsel_early 1] && $early_fast <= $bsel_early_fast_max} {
-            set placed 1
-            break
+
+    # Where the tap is too early even with the smallest buffer, buffers in series
+    # ahead of the branch buffer take the difference, up to three of them.
+    for {set stages 0} {$stages <= 3 && !$placed} {incr stages} {
+        foreach cell $delays {
+            set delay_net [[$cell findITerm X] getNet]
+            odb::dbInst_destroy $cell
+            odb::dbNet_destroy $delay_net
         }
+        set delays {}
+        set feed $net
+        for {set stage 0} {$stage < $stages} {incr stage} {
+            set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] fe_bsel_delay$stage]
+            set delay_net [odb::dbNet_create $block fe_bsel_delay_clk$stage]
+            $delay_net setSigType CLOCK
+            [$cell findITerm A] connect $feed
+            [$cell findITerm X] connect $delay_net
+            $cell setLocation {*}[$driver getLocation]
+            $cell setPlacementStatus PLACED
+            lappend delays $cell
+            set feed $delay_net
+        }
+        [$branch_buffer findITerm A] disconnect
+        [$branch_buffer findITerm A] connect $feed
+        $branch_buffer setLocation {*}[$driver getLocation]
+        $branch_buffer setPlacementStatus PLACED
+        set late 0
+        foreach size {16 8 4 2} {
+            $branch_buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_$size]
+            estimate_parasitics -placement
+            set early_slow [expr {$mean_slow - [arrival [[lindex $bsel_flops 0] getName]/CLK slow]}]
+            set early_fast [expr {$mean_fast - [arrival [[lindex $bsel_flops 0] getName]/CLK fast]}]
+            puts "fe_bsel tap [$net getName], $stages in series, buf_$size: [format %.3f $early_slow] ns early at slow, [format %.3f $early_fast] ns at fast"
+            if {$early_slow < [lindex $bsel_early 0]} {
+                set late 1
+                break
+            }
+            if {$early_slow <= [lindex $bsel_early 1] && $early_fast <= $bsel_early_fast_max} {
+                set placed 1
+                break
+            }
+        }
+        if {$late} break
     }
 }
 connect_kit_supplies

@@ -1,0 +1,1 @@
+# Applied in this order by scripts/lp_src.sh, on release 1.2's patched sources

@@ -1,0 +1,97 @@
+# RELEASE 1.3: POWER RECOVERY
+# Release 1.2's function with clock gates and fewer SRAM reads, laid out anew from
+# its RTL by the same flow, floorplan and settings as release 1.0, into folders of
+# its own. The sources are a copy of release 1.2's patched sources with the
+# patches of eco/lp applied.
+LP          = build/lp
+LP_SRC      = $(LP)/src
+LP_PART     = $(LP)/flow_part
+LP_TOP      = $(LP)/flow_top
+LP_TAPS     = $(LP)/flow_taps
+LP_PATCHES  = $(wildcard eco/lp/*.patch) eco/lp/series
+lp_files    = python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); print(" ".join(f for f in design["files"] if not f.endswith(sys.argv[2])))'
+
+.PHONY: lp-src lp-part lp-top lp lp-own-checks
+
+# SOURCES
+$(LP)/src.sha: $(FRAMED)/src.done FORCE
+	$(call content_stamp,$(LP_PATCHES) scripts/lp_src.sh $(FRAMED)/src.sha,)
+
+$(LP)/src.done: $(LP)/src.sha
+	LP_SRC=$(LP_SRC) scripts/lp_src.sh > $(LP)/src.log 2>&1 || { tail -20 $(LP)/src.log; exit 1; }
+	@tail -1 $(LP)/src.log
+	@touch $@
+
+lp-src: $(LP)/src.done
+
+# LAYOUT
+# Each level runs its own stages with the release 1.0 rules, pointed at the new
+# sources and folders. The top buffers every input beside its pin, so that its
+# timing model holds with a driving cell on each input.
+LP_PART_VARS = PART_OUT=$(LP_PART) PART_VIEWS=$(LP_PART)/views
+LP_TOP_VARS  = TOP_OUT=$(LP_TOP) TAPS_OUT=$(LP_TAPS) TOP_PART_VIEWS=$(LP_PART)/views TOP_PART_GDS=$(LP_PART)/6_final.gds \
+               TOP_INPUT_BUFFERS=pins
+
+lp-part: $(LP)/src.done
+	$(MAKE) --no-print-directory gds abstract $(LP_PART_VARS) PART_RTL="$$($(lp_files) $(LP)/subarray_corr.json /none)"
+
+lp-top: lp-part
+	$(MAKE) --no-print-directory taps-gds $(LP_TOP_VARS) TOP_RTL="$$($(lp_files) $(LP)/design.json /subarray_corr.sv)"
+
+lp: lp-top
+
+# OWN CHECKS OF RELEASE 1.3
+# The checks of release 1.2, on the new layouts, their sign-off runs and the new RTL.
+LP_CHECKS_OUT   ?= build/checks_lp
+LP_PART_SIGNOFF ?= build/signoff/subarray_corr_lp_full
+LP_TOP_SIGNOFF  ?= build/signoff/compass_acq_lp_full
+LP_CHECK_VARS = CHECKS_OUT=$(LP_CHECKS_OUT) CHECK_PART_DIR=$(LP_PART) CHECK_PART_NETLIST=$(LP_PART)/6_final.v \
+    CHECK_PART_DB=$(LP_PART)/6_final.odb CHECK_TOP_DB=$(LP_TAPS)/10_taps.odb \
+    CHECK_PART_SIGNOFF=$(LP_PART_SIGNOFF) CHECK_TOP_SIGNOFF=$(LP_TOP_SIGNOFF)
+
+.PHONY: lp-check-final lp-check-sram-hold lp-check-current lp-check-reset-x lp-check-taps lp-check-slits \
+        lp-check-phasor lp-check-floorplan lp-check-tracking
+
+lp-check-final:
+	CHECK_DESIGN=$(LP_PART)/6_final.odb $(PNR_RUN) scripts/check_floorplan.tcl > $(LP_PART)/check_final.log 2>&1; \
+	status=$$?; grep -E '^(ok|FAIL|CHECK|Error)' $(LP_PART)/check_final.log; exit $$status
+
+lp-check-sram-hold:
+	CHECK_DESIGN=$(LP_PART)/6_final.odb CHECK_SPEF=$(LP_PART_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
+	CHECK_MARGIN=$(PART_SRAM_HOLD) $(PNR_RUN) scripts/check_sram_hold.tcl > $(LP_PART)/check_sram_hold.log 2>&1; \
+	status=$$?; grep -E '^(ok|FAIL|CHECK|Error|     )' $(LP_PART)/check_sram_hold.log; exit $$status
+
+lp-check-current:
+	CHECK_DESIGN=$(LP_PART)/6_final.def CHECK_CURRENTS=$(LP_PART_SIGNOFF)/ir \
+	$(PNR_RUN) scripts/check_current_density.tcl > $(LP_PART)/check_current.log 2>&1; \
+	status=$$?; grep -E '^(ok|FAIL|CHECK|Error|     )' $(LP_PART)/check_current.log; exit $$status
+
+lp-check-reset-x: $(LP)/src.done
+	scripts/reset_x.sh $(LP_CHECKS_OUT)/reset_x $(CURDIR)/$(LP_SRC)/rtl
+
+lp-check-taps:
+	$(MAKE) --no-print-directory top-check-taps TAPS_DEF=$(LP_TAPS)/10_taps.def
+
+lp-check-slits:
+	$(TOP_GDS_PYTHON) scripts/check_top_slits.py $(LP_TAPS)/10_taps.gds $(TOP_DESIGN)
+
+lp-check-phasor:
+	python3 scripts/check_phasor_depth.py $(LP_TOP)/9_final.v 2 $(subst $(TOP_PART_SLOW),$(LP_PART)/views/subarray_corr_slow.lib,$(TOP_CHECK_LIBS))
+
+lp-check-floorplan:
+	python3 scripts/check_top_floorplan.py $(LP_TOP)/5_place.def $(LP_PART)/views/subarray_corr.lef $(TOP_FLOW)/routing.tcl
+
+lp-check-tracking: $(LP)/src.done
+	$(MAKE) --no-print-directory check-tracking TRACKING_DESIGN=$(LP)/design.json TRACKING_OUT=$(LP_CHECKS_OUT)/tracking
+
+LP_SHARED_CHECKS = check-scan-partition check-scan-top check-mbist-netlist check-flat-timing check-clock-budget check-ir-em
+LP_OWN_CHECKS = lp-check-final lp-check-sram-hold lp-check-current lp-check-reset-x lp-check-taps lp-check-slits \
+                lp-check-phasor lp-check-floorplan lp-check-tracking
+
+lp-own-checks:
+	@failed=""; \
+	for check in $(LP_SHARED_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check $(LP_CHECK_VARS) CHECK_CLOCK_AFTER= || failed="$$failed $$check"; \
+	done; \
+	for check in $(LP_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "LP-OWN-CHECKS FAIL$$failed"; exit 1; fi; echo "LP-OWN-CHECKS PASS"
