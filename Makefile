@@ -63,7 +63,8 @@ place: $(PART_OUT)/3_place.odb
 # stops the flow when its result should not go on: an overflow or a setup miss
 # on the global routes stops before detailed routing. The ECO stage pads the SRAM
 # inputs that extraction finds short of hold, before fill.
-PART_STAGE_ENV = FLOW_OUT=$(PART_OUT) SDC=$(PART_SDC) ROUTE_SEED=$(PART_ROUTE_SEED) CLOCK_SKEW=$(PART_CLOCK_SKEW)
+PART_STAGE_ENV = FLOW_OUT=$(PART_OUT) SDC=$(PART_SDC) ROUTE_SEED=$(PART_ROUTE_SEED) CLOCK_SKEW=$(PART_CLOCK_SKEW) \
+                 CTS_LEAF_BUFFER=$(PART_CTS_LEAF)
 
 define part_stage
 $(PART_OUT)/$(1).sha: $(PART_OUT)/$(2).odb FORCE
@@ -74,7 +75,7 @@ $(PART_OUT)/$(5).odb: $(PART_OUT)/$(1).sha
 	@grep -E '^(CTS|GRT|ROUTE|ECO|FINAL) ' $(PART_OUT)/$(3).log || true
 endef
 
-$(eval $(call part_stage,cts,3_place,cts,skew=$(PART_CLOCK_SKEW),4_cts))
+$(eval $(call part_stage,cts,3_place,cts,skew=$(PART_CLOCK_SKEW)$(if $(PART_CTS_LEAF), leaf=$(PART_CTS_LEAF)),4_cts))
 $(eval $(call part_stage,grt,4_cts,grt,,5_1_grt))
 $(eval $(call part_stage,route,5_1_grt,route,seed=$(PART_ROUTE_SEED),5_2_route))
 
@@ -220,13 +221,19 @@ ci:
 	scripts/ci.sh
 
 # SIGN-OFF
-# Release 1.2: both levels from a clean checkout to GDS, the tap ECO on a copy of
-# the top's final database, and the framed ECO on copies of the partition's final
-# database and of the tap ECO. The framed partition's whole sign-off run comes
-# first, then the framed top's, which reads the partition's report, and the
-# project's own checks on those layouts.
-.PHONY: signoff signoff-1.1 handoff
-signoff: gds abstract top-gds taps-gds framed
+# Release 1.3: both levels laid out anew from the 1.3 sources (flow/lp.mk), the
+# partition's whole sign-off run first, then the top's, which reads the partition's
+# report, and the project's own checks on those layouts.
+.PHONY: signoff signoff-1.2 signoff-1.1 handoff
+signoff: lp
+	signoff run signoff/subarray_corr_lp.toml --out build/signoff/subarray_corr_lp_full
+	signoff run signoff/compass_acq_lp.toml --out build/signoff/compass_acq_lp_full
+	$(MAKE) --no-print-directory lp-own-checks
+
+# Release 1.2 again: release 1.0 to GDS, the tap ECO of 1.1 on a copy of the top's
+# final database, and the framed ECO on copies of the partition's final database
+# and of the tap ECO, with their own checks.
+signoff-1.2: gds abstract top-gds taps-gds framed
 	signoff run signoff/subarray_corr_framed.toml --out build/signoff/subarray_corr_framed_full
 	signoff run signoff/compass_acq_framed.toml --out build/signoff/compass_acq_framed_full
 	$(MAKE) --no-print-directory framed-own-checks
@@ -241,21 +248,21 @@ signoff-1.1: gds abstract top-gds taps-gds
 
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty and SDC per corner and mode, routed netlist and SPEF per corner
-# of both levels, from the signed-off layouts of release 1.2 (the framed ECO of
-# each level) and sign-off's own extraction.
+# of both levels, from the signed-off layouts of release 1.3 and sign-off's own
+# extraction.
 # Nothing here rebuilds a layout: the inputs are copied in when their content
 # changed, and a missing one stops the target. Each timing model is written in a
 # session of its own from the handed-off netlist and SPEF of its corner, the top's
 # with the partition's model of the same corner and mode in each instance.
 HANDOFF              ?= build/handoff
-HANDOFF_PART_SIGNOFF ?= build/signoff/subarray_corr_framed_full
-HANDOFF_TOP_SIGNOFF  ?= build/signoff/compass_acq_framed_full
-HANDOFF_TOP_CONFIG   ?= signoff/compass_acq_framed.toml
-HANDOFF_PART_GDS     ?= build/framed/flow_part/6_framed.gds
-HANDOFF_PART_LEF     ?= build/framed/flow_part/views/subarray_corr.lef
-HANDOFF_TOP_DB       ?= build/framed/flow_top/11_framed.odb
-HANDOFF_TOP_GDS      ?= build/framed/flow_top/11_framed.gds
-HANDOFF_TOP_DEF      ?= build/framed/flow_top/11_framed.def
+HANDOFF_PART_SIGNOFF ?= build/signoff/subarray_corr_lp_full
+HANDOFF_TOP_SIGNOFF  ?= build/signoff/compass_acq_lp_full
+HANDOFF_TOP_CONFIG   ?= signoff/compass_acq_lp.toml
+HANDOFF_PART_GDS     ?= build/lp/flow_part/6_final.gds
+HANDOFF_PART_LEF     ?= build/lp/flow_part/views/subarray_corr.lef
+HANDOFF_TOP_DB       ?= build/lp/flow_taps/10_taps.odb
+HANDOFF_TOP_GDS      ?= build/lp/flow_taps/10_taps.gds
+HANDOFF_TOP_DEF      ?= build/lp/flow_taps/10_taps.def
 HANDOFF_WORK          = $(HANDOFF)/work
 HANDOFF_LEVELS        = subarray_corr compass_acq
 HANDOFF_MODES         = func shift

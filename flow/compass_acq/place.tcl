@@ -32,6 +32,49 @@ foreach group_name {fe_pocket dm_pocket} {
     odb::dbRegion_destroy $region
 }
 
+# INPUT BUFFERS AT THE PINS
+# A timing model lumps an input's whole net onto its pin, so a driving cell outside
+# sees more load than on the routed net unless the net ends at a buffer beside the
+# pin. Each input's port buffer is fixed at its pin before the timing-driven
+# placement, and the port nets are then left alone by later repairs.
+if {[info exists ::env(TOP_INPUT_BUFFERS)] && $::env(TOP_INPUT_BUFFERS) eq "pins"} {
+    set core [$block getCoreArea]
+    set dbu [$block getDbUnitsPerMicron]
+    set inset 4.0
+    set moved 0
+    set inserted 0
+    set pin_buffers {}
+    foreach port [get_ports -filter "direction == input"] {
+        set name [get_full_name $port]
+        if {$name in {clk rp_clk tp_tck}} continue
+        set bterm [$block findBTerm $name]
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getITermCount] == 0} continue
+        set box [$bterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        set x [expr {min(max($x, [$core xMin] / double($dbu) + $inset), [$core xMax] / double($dbu) - $inset)}]
+        set y [expr {min(max($y, [$core yMin] / double($dbu) + $inset), [$core yMax] / double($dbu) - $inset)}]
+        set loads [$net getITerms]
+        set only [lindex $loads 0]
+        if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[$only getInst] getMaster] getName]]} {
+            set buffer [$only getInst]
+            incr moved
+        } else {
+            set buffer [$block findInst [get_full_name [insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] -buffer_name pin_buffer]]]
+            incr inserted
+        }
+        $buffer setPlacementStatus PLACED
+        $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $net setDoNotTouch 1
+        $buffer setDoNotTouch 1
+        lappend pin_buffers $buffer
+    }
+    detailed_placement
+    foreach buffer $pin_buffers { $buffer setPlacementStatus FIRM }
+    puts "PLACE input buffers at pins: $moved port buffers moved, $inserted added"
+}
+
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -density 0.6 -random_seed 7
 estimate_parasitics -placement
@@ -41,37 +84,6 @@ estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp
 detailed_placement
 check_placement
-
-# INPUT BUFFERS AT THE PINS
-# A timing model lumps an input's whole net onto its pin, so a driving cell outside
-# sees more load than on the routed net unless the net ends at a buffer beside the
-# pin. The port nets are then left alone by later repairs.
-if {[info exists ::env(TOP_INPUT_BUFFERS)] && $::env(TOP_INPUT_BUFFERS) eq "pins"} {
-    set core [$block getCoreArea]
-    set inset 4.0
-    set clock_ports [get_ports -quiet {clk rp_clk tp_tck}]
-    set pin_buffers {}
-    foreach port [get_ports -filter "direction == input"] {
-        if {[lsearch -exact $clock_ports $port] >= 0} continue
-        set bterm [$block findBTerm [get_full_name $port]]
-        set net [$bterm getNet]
-        if {$net eq "NULL" || [$net getITermCount] == 0} continue
-        set box [$bterm getBBox]
-        set dbu [$block getDbUnitsPerMicron]
-        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-        set x [expr {min(max($x, [$core xMin] / double($dbu) + $inset), [$core xMax] / double($dbu) - $inset)}]
-        set y [expr {min(max($y, [$core yMin] / double($dbu) + $inset), [$core yMax] / double($dbu) - $inset)}]
-        lappend pin_buffers [insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] -location [list $x $y] -buffer_name pin_buffer]
-        set_dont_touch [$net getName]
-    }
-    detailed_placement
-    foreach name $pin_buffers {
-        [$block findInst [get_full_name $name]] setPlacementStatus FIRM
-    }
-    check_placement
-    puts "PLACE input buffers at pins [llength $pin_buffers]"
-}
 
 # REPORTS
 estimate_parasitics -placement

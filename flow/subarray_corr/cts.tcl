@@ -17,6 +17,9 @@ estimate_parasitics -placement
 # inside the 2% of the period that the port budgets allow around the mean.
 set clock_skew_limit $::env(CLOCK_SKEW)
 set cts_args {-sink_clustering_size 8 -apply_ndr half}
+if {[info exists ::env(CTS_LEAF_BUFFER)] && $::env(CTS_LEAF_BUFFER) ne ""} {
+  lappend cts_args -sink_clustering_buffer $::env(CTS_LEAF_BUFFER)
+}
 tool_hook cts
 clock_tree_synthesis {*}$cts_args
 file mkdir $out/reports
