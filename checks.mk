@@ -123,6 +123,13 @@ test-check-taps:
 
 .PHONY: top-check-taps test-check-taps
 
+# PORT TRACE CASES
+# Synthetic records that the port-trace comparison must pass or fail as listed.
+test-port-trace:
+	tests/port_trace/run_cases.sh $(CHECKS_OUT)/port_trace_cases
+
+.PHONY: test-port-trace
+
 # TRACKING RUNS
 # The top bench's doppler and framed_tracking runs check the two tracking
 # requirements (back to back, and framed) on the released RTL, the sources of

@@ -63,6 +63,7 @@ model_group() {
     step top-cases python3 tests/gen_top_cases.py --check
     step clock-budget python3 scripts/test_clock_budget.py
     step tap-check-cases make test-check-taps CHECKS_OUT="$out"
+    step port-trace-cases make test-port-trace CHECKS_OUT="$out"
 }
 
 # FUNCTION OF THE PARTITION, N_LANES 1 TO 4, THE TRACKING RUNS
@@ -87,7 +88,7 @@ model_group &
 partition_group &
 wait
 
-steps="lp-src signoff-top partition-flow top-flow model phasor-rom partition-cases top-cases clock-budget tap-check-cases tracking
+steps="lp-src signoff-top partition-flow top-flow model phasor-rom partition-cases top-cases clock-budget tap-check-cases port-trace-cases tracking
        signoff-partition lanes"
 failed=()
 for name in $steps; do

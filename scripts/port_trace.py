@@ -1,0 +1,183 @@
+#!/usr/bin/env python3
+import argparse
+import itertools
+import os
+import re
+import sys
+
+
+# PORT LISTS
+def strip_comments(text):
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    return re.sub(r"//[^\n]*", " ", text)
+
+
+def balanced(text, start):
+    depth = 0
+    for index in range(start, len(text)):
+        if text[index] == "(":
+            depth += 1
+        elif text[index] == ")":
+            depth -= 1
+            if depth == 0:
+                return index
+    raise ValueError("unbalanced parentheses")
+
+
+def module_ports(module, files):
+    found = []
+    for path in files:
+        text = strip_comments(open(path).read())
+        for match in re.finditer(rf"\bmodule\s+{module}\b", text):
+            found.append((path, text, match.end()))
+    if len(found) != 1:
+        raise ValueError(f"module {module} found {len(found)} times")
+    path, text, position = found[0]
+
+    position = len(text) - len(text[position:].lstrip())
+    if text.startswith("#", position):
+        position = balanced(text, text.index("(", position)) + 1
+    header = text[text.index("(", position) + 1:balanced(text, text.index("(", position))]
+    header = re.sub(r"\[[^\]]*\]", " ", header)
+
+    names = []
+    for piece in header.split(","):
+        words = re.findall(r"[A-Za-z_]\w*", piece)
+        if not words:
+            raise ValueError(f"{path}: port list of {module} not read")
+        names.append(words[-1])
+    return names
+
+
+def ports(args):
+    try:
+        names = module_ports(args.module, args.files)
+    except (OSError, ValueError) as error:
+        print(f"ports: {error}")
+        return 1
+    print("\n".join(names))
+    return 0
+
+
+# RECORDS
+UNKNOWN = re.compile("[xXzZ]")
+
+
+def fields(line, names, where):
+    values = line.split()
+    if len(values) != len(names):
+        raise ValueError(f"{where}: {len(values)} fields where the header has {len(names)}")
+    return values
+
+
+def compare_pair(path_a, path_b, name, port_lists):
+    with open(path_a) as file_a, open(path_b) as file_b:
+        header_a = file_a.readline().split()
+        header_b = file_b.readline().split()
+        if header_a[:2] != ["cycle", "time_ns"] or header_a[2:] not in port_lists:
+            raise ValueError(f"{name}: header names no module's ports in order")
+        if header_a != header_b:
+            raise ValueError(f"{name}: headers differ")
+
+        cycles = 0
+        first = None
+        known = None
+        differing = 0
+        for number, (line_a, line_b) in enumerate(itertools.zip_longest(file_a, file_b), start=2):
+            if line_a is None or line_b is None:
+                short = "A" if line_a is None else "B"
+                raise ValueError(f"{name}: design {short}'s record ends after {cycles} cycles, the other goes on")
+            cycles += 1
+            values_a = fields(line_a, header_a, f"{name} line {number} of A")
+            if line_a == line_b:
+                continue
+            values_b = fields(line_b, header_b, f"{name} line {number} of B")
+            differing += 1
+            changed = [(port, a, b) for port, a, b in zip(header_a, values_a, values_b) if a != b]
+            if first is None:
+                first = (int(values_a[0]), values_a[1], changed)
+            if known is None:
+                changed = [(port, a, b) for port, a, b in changed if not UNKNOWN.search(a + b)]
+                if changed:
+                    known = (int(values_a[0]), values_a[1], changed)
+        if cycles == 0:
+            raise ValueError(f"{name}: empty record")
+    return cycles, first, known, differing
+
+
+def compare(args):
+    port_lists = []
+    for path in args.ports:
+        with open(path) as handle:
+            port_lists.append(handle.read().split())
+
+    # RECORD FILES
+    names_a = sorted(name for name in os.listdir(args.folder_a) if name.endswith(".trace"))
+    names_b = sorted(name for name in os.listdir(args.folder_b) if name.endswith(".trace"))
+    if not names_a:
+        print(f"{args.run}: no records from design A")
+        return 1
+    if names_a != names_b:
+        only_a = " ".join(sorted(set(names_a) - set(names_b))) or "-"
+        only_b = " ".join(sorted(set(names_b) - set(names_a))) or "-"
+        print(f"{args.run}: records differ, only A: {only_a}, only B: {only_b}")
+        return 1
+
+    # EDGE BY EDGE
+    results = {}
+    for name in names_a:
+        try:
+            results[name[:-6]] = compare_pair(os.path.join(args.folder_a, name), os.path.join(args.folder_b, name),
+                                              name, port_lists)
+        except (ValueError, UnicodeDecodeError) as error:
+            print(f"{args.run}: {error}")
+            return 1
+
+    # The DUT's own record has the shortest path, since the instances are below it.
+    dut = min(results, key=len)
+    cycles = results[dut][0]
+    if any(result[0] != cycles for result in results.values()):
+        listing = ", ".join(f"{name} {result[0]}" for name, result in results.items())
+        print(f"{args.run}: records of different length ({listing})")
+        return 1
+
+    differing = {name: result for name, result in results.items() if result[1] is not None}
+    if not differing:
+        plural = "" if len(results) == 1 else "s"
+        print(f"{args.run}: {cycles} cycles, {len(results)} record{plural} identical")
+        return 0
+
+    # The first difference of the run, then each differing record. Where the first
+    # difference is between unknown values alone, the first between known values follows.
+    earliest = min(differing, key=lambda name: (differing[name][1][0], name))
+    _, first, known, _ = differing[earliest]
+    reports = [("first difference", first)]
+    if known is not None and known[0] != first[0]:
+        reports.append(("first difference between known values", known))
+    for label, (cycle, time, changed) in reports:
+        for port, value_a, value_b in changed:
+            print(f"{args.run}: {label} at cycle {cycle} ({time} ns), {earliest} {port}: A {value_a}, B {value_b}")
+    for name, (_, first, _, count) in sorted(differing.items()):
+        print(f"{args.run}: {name} differs in {count} of {cycles} cycles from cycle {first[0]}")
+    return 1
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+    command = commands.add_parser("ports")
+    command.add_argument("module")
+    command.add_argument("files", nargs="+")
+    command.set_defaults(action=ports)
+    command = commands.add_parser("compare")
+    command.add_argument("run")
+    command.add_argument("folder_a")
+    command.add_argument("folder_b")
+    command.add_argument("--ports", nargs="+", required=True)
+    command.set_defaults(action=compare)
+    args = parser.parse_args()
+    return args.action(args)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
