@@ -131,6 +131,17 @@ lp-check-floorplan:
 lp-check-tracking: $(LP)/src.done
 	$(MAKE) --no-print-directory check-tracking TRACKING_DESIGN=$(LP)/design.json TRACKING_OUT=$(LP_CHECKS_OUT)/tracking
 
+# PORTS AGAINST RELEASE 1.2
+# Each level's bench runs on release 1.2's RTL and on this release's, with every
+# port recorded at each rising edge of clk. The two records of a run must be equal.
+lp-check-ports: $(LP)/src.done
+	@status=0; \
+	scripts/port_trace.sh $(LP_CHECKS_OUT)/ports/subarray_corr $(FRAMED)/subarray_corr.json $(LP)/subarray_corr.json || status=1; \
+	scripts/port_trace.sh $(LP_CHECKS_OUT)/ports/compass_acq $(FRAMED)/design.json $(LP)/design.json || status=1; \
+	exit $$status
+
+.PHONY: lp-check-ports
+
 LP_SHARED_CHECKS = check-scan-partition check-scan-top check-mbist-netlist check-flat-timing check-clock-budget check-ir-em
 LP_OWN_CHECKS = lp-check-final lp-check-sram-hold lp-check-current lp-check-reset-x lp-check-taps lp-check-slits \
                 lp-check-phasor lp-check-floorplan lp-check-tracking
