@@ -251,3 +251,22 @@ synthetic cases (``make test-check-taps``, in CI) include an inner-ring tap, a m
 tap, a tap off centre, a signal wire, a blockage, a via and an obstruction in a
 corridor, a corridor 1.5 um from the other rail and an unreadable pin, and each gives
 its expected result.
+
+Ports against release 1.2
+-------------------------
+
+``make lp-check-ports`` runs every bench run of each level, the tracking runs aside,
+on release 1.2's RTL and on release 1.3's. A probe bound into the DUT, and at the top
+into each subarray_corr instance too, records every port at each rising edge of clk.
+``scripts/port_trace.sh`` compares the records line by line and fails with the first
+differing cycle, port and values. It also fails on a run that does not end in BENCH
+PASS, a missing, empty or short record, an unparsed line, and a port list that differs
+between the designs or from the probe's. Unknown values are compared as written and no
+port is masked. With no patch of release 1.3 yet, run lp_ports_1 compared release 1.2
+with itself and passed 9 partition runs (169,942 cycles) and 12 top runs (1,377,055
+cycles).
+
+Bad inputs: copies of release 1.2 that hold ``corr_iq`` while ``corr_valid`` is low,
+load ``dm_data`` while ``dm_valid`` is low, or delay ``in_overrun`` by a cycle pass every
+bench run and fail the port trace at their first differing cycle. Eleven synthetic
+cases (``make test-port-trace``, in CI) cover the comparison's own failures.

@@ -51,3 +51,4 @@ mutant_proof_1,d81d16e,subarray_corr framed RTL,port proofs of mutants 99 and 10
 framed_model_1,d81d16e,compass_acq model,framed tracking before and after the window and gate,,,,,,,,,framed_model_1.rst
 lp_r12_part,4c6f04e,subarray_corr framed (release 1.2),power goal,,,,,,,,,lp_power_1.rst
 lp_r12_top,4c6f04e,compass_acq framed (release 1.2),power goal,,,,,,,,,lp_power_1.rst
+lp_ports_1,93f91dc,subarray_corr and compass_acq RTL (release 1.2 against build/lp),port trace against release 1.2,,,,,,,,,lp_ports_1.rst
