@@ -144,7 +144,7 @@ lp-check-ports: $(LP)/src.done
 
 LP_SHARED_CHECKS = check-scan-partition check-scan-top check-mbist-netlist check-flat-timing check-clock-budget check-ir-em
 LP_OWN_CHECKS = lp-check-final lp-check-sram-hold lp-check-current lp-check-reset-x lp-check-taps lp-check-slits \
-                lp-check-phasor lp-check-floorplan lp-check-tracking
+                lp-check-phasor lp-check-floorplan lp-check-tracking lp-check-ports
 
 lp-own-checks:
 	@failed=""; \
