@@ -166,7 +166,7 @@ diff -ru a/rtl/diff_product.sv b/rtl/diff_product.sv
      end
 diff -ru a/rtl/lag_line.sv b/rtl/lag_line.sv
 --- a/rtl/lag_line.sv	2026-12-21 10:28:44.315857326 +0000
-+++ b/rtl/lag_line.sv	2026-12-21 10:29:48.713926687 +0000
++++ b/rtl/lag_line.sv	2026-12-21 10:58:20.768758887 +0000
 @@ -2,8 +2,10 @@
  module lag_line (
      input  logic        clk,
@@ -186,7 +186,7 @@ diff -ru a/rtl/lag_line.sv b/rtl/lag_line.sv
      output logic        out_valid,      // four cycles after in_valid
      output logic [1:0]  out_beam,
      output logic [7:0]  out_count,
-@@ -38,30 +41,65 @@
+@@ -38,43 +41,85 @@
          end
      end
  
@@ -260,13 +260,20 @@ diff -ru a/rtl/lag_line.sv b/rtl/lag_line.sv
          write_addr <= {beam[3], count[3][5:0]};
      end
  
-@@ -70,11 +108,12 @@
+     assign write_data = sample;
+ 
      // ALIGNED PAIR
++    // lag_unwritten selects the zero of all 32 lagged bits at the head of the
++    // differential product's complex multiply, the partition's worst path. It
++    // stays on the free clock, whose edge comes before those behind a gate.
      logic lag_unwritten;
  
 -    always_ff @(posedge clk) begin
 +    always_ff @(posedge stage_clk[5]) begin
          out_current <= sample;
++    end
++
++    always_ff @(posedge clk) begin
          lag_unwritten <= count[4] < {1'b0, lag};
      end
  
