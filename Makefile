@@ -64,7 +64,8 @@ place: $(PART_OUT)/3_place.odb
 # on the global routes stops before detailed routing. The ECO stage pads the SRAM
 # inputs that extraction finds short of hold, before fill.
 PART_STAGE_ENV = FLOW_OUT=$(PART_OUT) SDC=$(PART_SDC) ROUTE_SEED=$(PART_ROUTE_SEED) CLOCK_SKEW=$(PART_CLOCK_SKEW) \
-                 CTS_LEAF_BUFFER=$(PART_CTS_LEAF)
+                 CTS_LEAF_BUFFER=$(PART_CTS_LEAF) RECOVER_POWER_MARGIN=$(PART_RECOVER_POWER) \
+                 CTS_SETUP_MARGIN=$(PART_CTS_MARGIN) GRT_SETUP_MARGIN=$(PART_GRT_MARGIN)
 
 define part_stage
 $(PART_OUT)/$(1).sha: $(PART_OUT)/$(2).odb FORCE
@@ -75,8 +76,8 @@ $(PART_OUT)/$(5).odb: $(PART_OUT)/$(1).sha
 	@grep -E '^(CTS|GRT|ROUTE|ECO|FINAL) ' $(PART_OUT)/$(3).log || true
 endef
 
-$(eval $(call part_stage,cts,3_place,cts,skew=$(PART_CLOCK_SKEW)$(if $(PART_CTS_LEAF), leaf=$(PART_CTS_LEAF)),4_cts))
-$(eval $(call part_stage,grt,4_cts,grt,,5_1_grt))
+$(eval $(call part_stage,cts,3_place,cts,skew=$(PART_CLOCK_SKEW)$(if $(PART_CTS_LEAF), leaf=$(PART_CTS_LEAF))$(if $(PART_CTS_MARGIN), margin=$(PART_CTS_MARGIN)),4_cts))
+$(eval $(call part_stage,grt,4_cts,grt,$(if $(PART_RECOVER_POWER),recover=$(PART_RECOVER_POWER))$(if $(PART_GRT_MARGIN), margin=$(PART_GRT_MARGIN)),5_1_grt))
 $(eval $(call part_stage,route,5_1_grt,route,seed=$(PART_ROUTE_SEED),5_2_route))
 
 # Two rounds of the SRAM hold ECO, each in a session of its own, because a pin

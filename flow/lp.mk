@@ -28,7 +28,7 @@ lp-src: $(LP)/src.done
 # Each level runs its own stages with the release 1.0 rules, pointed at the new
 # sources and folders. The top buffers every input beside its pin, so that its
 # timing model holds with a driving cell on each input.
-LP_PART_VARS = PART_OUT=$(LP_PART) PART_VIEWS=$(LP_PART)/views
+LP_PART_VARS = PART_OUT=$(LP_PART) PART_VIEWS=$(LP_PART)/views PART_CTS_LEAF=sg13g2_buf_4 PART_CTS_MARGIN=0.2 PART_GRT_MARGIN=0.15
 LP_TOP_VARS  = TOP_OUT=$(LP_TOP) TAPS_OUT=$(LP_TAPS) TOP_PART_VIEWS=$(LP_PART)/views TOP_PART_GDS=$(LP_PART)/6_final.gds \
                TOP_INPUT_BUFFERS=pins
 

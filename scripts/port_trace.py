@@ -41,11 +41,16 @@ def module_ports(module, files):
     header = re.sub(r"\[[^\]]*\]", " ", header)
 
     names = []
+    direction = None
     for piece in header.split(","):
         words = re.findall(r"[A-Za-z_]\w*", piece)
         if not words:
             raise ValueError(f"{path}: port list of {module} not read")
-        names.append(words[-1])
+        if words[0] in ("input", "output", "inout"):
+            direction = words[0]
+        if direction is None:
+            raise ValueError(f"{path}: port {words[-1]} of {module} has no direction")
+        names.append((words[-1], direction))
     return names
 
 
@@ -55,7 +60,7 @@ def ports(args):
     except (OSError, ValueError) as error:
         print(f"ports: {error}")
         return 1
-    print("\n".join(names))
+    print("\n".join(name for name, direction in names if not args.outputs or direction == "output"))
     return 0
 
 
@@ -70,7 +75,7 @@ def fields(line, names, where):
     return values
 
 
-def compare_pair(path_a, path_b, name, port_lists):
+def compare_pair(path_a, path_b, name, port_lists, judged=None):
     with open(path_a) as file_a, open(path_b) as file_b:
         header_a = file_a.readline().split()
         header_b = file_b.readline().split()
@@ -92,8 +97,11 @@ def compare_pair(path_a, path_b, name, port_lists):
             if line_a == line_b:
                 continue
             values_b = fields(line_b, header_b, f"{name} line {number} of B")
+            changed = [(port, a, b) for port, a, b in zip(header_a, values_a, values_b)
+                       if a != b and (judged is None or port in judged)]
+            if not changed:
+                continue
             differing += 1
-            changed = [(port, a, b) for port, a, b in zip(header_a, values_a, values_b) if a != b]
             if first is None:
                 first = (int(values_a[0]), values_a[1], changed)
             if known is None:
@@ -124,17 +132,27 @@ def compare(args):
         return 1
 
     # EDGE BY EDGE
+    # Below the DUT, an instance's inputs are nets of the design that its drivers
+    # may leave anywhere while their valid is low, and its outputs are compared.
+    # The instance's own level compares its inputs as well, in its own bench.
+    outputs = set()
+    for path in args.outputs or []:
+        with open(path) as handle:
+            outputs.update(handle.read().split())
+    dut = min((name[:-6] for name in names_a), key=len)
     results = {}
     for name in names_a:
+        nested = name[:-6] != dut
+        if nested and not args.outputs:
+            print(f"{args.run}: record {name} lies below the DUT, and no output list was given")
+            return 1
         try:
             results[name[:-6]] = compare_pair(os.path.join(args.folder_a, name), os.path.join(args.folder_b, name),
-                                              name, port_lists)
+                                              name, port_lists, outputs | {"cycle", "time_ns"} if nested else None)
         except (ValueError, UnicodeDecodeError) as error:
             print(f"{args.run}: {error}")
             return 1
 
-    # The DUT's own record has the shortest path, since the instances are below it.
-    dut = min(results, key=len)
     cycles = results[dut][0]
     if any(result[0] != cycles for result in results.values()):
         listing = ", ".join(f"{name} {result[0]}" for name, result in results.items())
@@ -168,12 +186,14 @@ def main():
     command = commands.add_parser("ports")
     command.add_argument("module")
     command.add_argument("files", nargs="+")
+    command.add_argument("--outputs", action="store_true", help="list the output ports alone")
     command.set_defaults(action=ports)
     command = commands.add_parser("compare")
     command.add_argument("run")
     command.add_argument("folder_a")
     command.add_argument("folder_b")
     command.add_argument("--ports", nargs="+", required=True)
+    command.add_argument("--outputs", nargs="+", help="output lists of the modules below the DUT")
     command.set_defaults(action=compare)
     args = parser.parse_args()
     return args.action(args)

@@ -85,6 +85,7 @@ esac
 mkdir -p "$out/ports"
 probes=""
 port_lists=""
+output_lists=""
 for module in $modules; do
     probe=tests/port_trace/${module}_ports.sv
     probes="$probes $probe"
@@ -97,6 +98,11 @@ for module in $modules; do
         || stop "$(cat "$out/ports/$module.probe.txt")"
     cmp -s "$out/ports/$module.txt" "$out/ports/$module.b.txt" || stop "ports of $module differ between the designs"
     cmp -s "$out/ports/$module.txt" "$out/ports/$module.probe.txt" || stop "$probe does not record the ports of $module"
+    if [ "$module" != "$level" ]; then
+        python3 scripts/port_trace.py ports --outputs "$module" $files_a > "$out/ports/$module.outputs.txt" \
+            || stop "$(cat "$out/ports/$module.outputs.txt") in $design_a"
+        output_lists="$output_lists $out/ports/$module.outputs.txt"
+    fi
 done
 
 # BENCH RUNS AND COMPARISON
@@ -122,7 +128,8 @@ for run in "${runs[@]}"; do
         fi
     done
 
-    result=$(python3 scripts/port_trace.py compare "$run" "$out/$run/a" "$out/$run/b" --ports $port_lists)
+    result=$(python3 scripts/port_trace.py compare "$run" "$out/$run/a" "$out/$run/b" --ports $port_lists \
+        ${output_lists:+--outputs $output_lists})
     code=$?
     echo "$result"
     if [ $code = 0 ] && [[ $result =~ ^$run:\ ([0-9]+)\ cycles,\ [0-9]+\ records?\ identical$ ]]; then

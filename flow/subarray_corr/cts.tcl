@@ -33,7 +33,9 @@ estimate_parasitics -placement
 report_clock_skew -digits 3 > $out/reports/cts_skew.rpt
 
 # SETUP
-repair_timing -setup -setup_margin 0.05
+# A flow can aim higher where sign-off's extraction reads lower than the router's.
+set setup_margin [expr {[info exists ::env(CTS_SETUP_MARGIN)] && $::env(CTS_SETUP_MARGIN) ne "" ? $::env(CTS_SETUP_MARGIN) : 0.05}]
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 
 # HOLD

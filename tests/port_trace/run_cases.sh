@@ -7,6 +7,7 @@ out=$1
 rm -rf "$out"
 mkdir -p "$out/ports"
 printf '%s\n' clk rst_n in_valid corr_iq > "$out/ports/part.txt"
+printf '%s\n' corr_iq > "$out/ports/part.outputs.txt"
 total=0
 missed=0
 
@@ -25,7 +26,10 @@ case_unknown()   { record > a/dut.trace
                    record | sed -e 's/^2 11.713 1 1 1 xxxxxxxx/2 11.713 1 1 1 00000000/' \
                                 -e 's/^4 25.997 1 1 0 0000abcd/4 25.997 1 1 0 0000abce/' > b/dut.trace; }
 case_instance()  { record > a/dut.trace; record > b/dut.trace; record > a/dut.u0.trace
+                   record | sed 's/^4 25.997 1 1 0 0000abcd/4 25.997 1 1 0 0000abce/' > b/dut.u0.trace; }
+case_input()     { record > a/dut.trace; record > b/dut.trace; record > a/dut.u0.trace
                    record | sed 's/^4 25.997 1 1 0 0000abcd/4 25.997 1 1 1 0000abcd/' > b/dut.u0.trace; }
+case_dut_input() { record > a/dut.trace; record | sed 's/^4 25.997 1 1 0 0000abcd/4 25.997 1 1 1 0000abcd/' > b/dut.trace; }
 case_short()     { record > a/dut.trace; record | head -4 > b/dut.trace; }
 case_empty()     { record | head -1 > a/dut.trace; record | head -1 > b/dut.trace; }
 case_missing()   { record > a/dut.trace; record > b/dut.trace; record > a/dut.u0.trace; }
@@ -37,7 +41,8 @@ while read -r name status pattern; do
     total=$((total + 1))
     mkdir -p "$out/$name/a" "$out/$name/b"
     (cd "$out/$name" && "case_$name")
-    $compare "$name" "$out/$name/a" "$out/$name/b" --ports "$out/ports/part.txt" > "$out/$name.log" 2>&1
+    $compare "$name" "$out/$name/a" "$out/$name/b" --ports "$out/ports/part.txt" \
+        --outputs "$out/ports/part.outputs.txt" > "$out/$name.log" 2>&1
     got=$?
     if [ "$got" != "$status" ] || ! grep -Eq -- "$pattern" "$out/$name.log"; then
         echo "MISS $name: exit $got, $(head -1 "$out/$name.log")"
@@ -51,6 +56,8 @@ value     1 first difference at cycle 3 \(18.855 ns\), dut corr_iq: A 0000abcd, 
 x         1 first difference at cycle 2 \(11.713 ns\), dut corr_iq: A xxxxxxxx, B 00000000$
 unknown   1 first difference between known values at cycle 4 \(25.997 ns\), dut corr_iq: A 0000abcd, B 0000abce$
 instance  1 dut.u0 differs in 1 of 4 cycles from cycle 4$
+input     0 ^input: 4 cycles, 2 records identical$
+dut_input 1 first difference at cycle 4 \(25.997 ns\), dut in_valid: A 0, B 1$
 short     1 design B's record ends after 3 cycles
 empty     1 empty record$
 missing   1 records differ, only A: dut.u0.trace, only B: -$
