@@ -85,7 +85,7 @@ $(eval $(call part_stage,route,5_1_grt,route,seed=$(PART_ROUTE_SEED),5_2_route))
 # is routed again.
 define part_eco
 $(PART_OUT)/eco_$(1).sha: $(PART_OUT)/$(2).odb FORCE
-	$$(call content_stamp,$(PART_OUT)/$(2).odb $(PART_SDC) $(FLOW_COMMON) flow/common/signoff_parasitics.tcl flow/subarray_corr/eco.tcl,seed=$(PART_ROUTE_SEED))
+	$$(call content_stamp,$(PART_OUT)/$(2).odb $(PART_SDC) $(FLOW_COMMON) flow/common/signoff_parasitics.tcl flow/common/drive_faults.tcl flow/subarray_corr/eco.tcl,seed=$(PART_ROUTE_SEED))
 
 $(PART_OUT)/$(3).odb: $(PART_OUT)/eco_$(1).sha
 	$(PART_STAGE_ENV) ECO_IN=$(2) ECO_OUT=$(3) ECO_ROUND=$(1) $(PNR_RUN) flow/subarray_corr/eco.tcl > $(PART_OUT)/eco_$(1).log 2>&1 \

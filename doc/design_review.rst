@@ -899,9 +899,13 @@ run or check that covers each finding, and the runs record whether it passed.
      - The registers at the ports can only be gated by a port (``in_valid``,
        ``cfg_we``, ``fe_sa<k>_valid``), which puts port-to-latch paths into tight
        budgets and into the timing model.
-     - P1 is dropped, and the top's pocket registers stay free. Gating starts at the
-       second stage.
-     - Sign-off timing and clocks at both levels (port budgets).
+     - The top's pocket registers stay free. P1 was dropped from the reviewed plan and
+       taken up again when the partition missed its goal by 0.45 mW (runs/lp_layout_1.rst,
+       attempt 3): the gates of the partition's sample and configuration registers open
+       on ``in_valid`` and ``cfg_we`` at the pins, within the partition's 40% share of
+       the cycle.
+     - Sign-off timing and clocks at both levels (port budgets), and the top's timing on
+       the partition's new models.
    * - P-R4
      - Pulse registers and registered carries load a new value after every pulse
        (``in_overrun``, ``corr_valid``, ``fe_bsel_valid``, the oscillator's carries,
@@ -961,9 +965,10 @@ run or check that covers each finding, and the runs record whether it passed.
    * - P-R14
      - An enable stuck open cannot be seen at the ports, and nothing shows that 1.3
        equals 1.2.
-     - Survivors are listed, not hidden. A port-level check of the 1.3 RTL against the
-       1.2 RTL is added.
-     - Sign-off mutants, and the lp equivalence run (runs/lp_equiv_1.rst).
+     - Survivors are listed, not hidden. Every bench run of both levels is run on the
+       1.2 and the 1.3 RTL and every port compared at every clock edge.
+     - Sign-off mutants, and the port traces (``make lp-check-ports``,
+       runs/lp_ports_1.rst), in CI and in the own checks of ``make signoff``.
    * - P-R15
      - Registers without reset behind a shut gate keep X until the gate opens.
      - Every enable comes from registers with reset.

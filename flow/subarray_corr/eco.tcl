@@ -45,8 +45,13 @@ foreach entry $padded {
 }
 puts "ECO SRAM inputs under $hold_target ns hold: [llength $padded] ($cells)"
 
-# A round that finds every input at its target leaves the layout as it is.
-if {[llength $padded]} {
+source flow/common/drive_faults.tcl
+set faults [drive_faults $out/reports/eco_$::env(ECO_ROUND)_drv_before.rpt]
+puts "ECO nets over a slew or load limit: [llength $faults] ($faults)"
+
+# A round that finds every input at its target and no net over a limit leaves the
+# layout as it is.
+if {[llength $padded] || [llength $faults]} {
   # Cells that stand stay where they are, so that only the new buffers are placed.
   set locked {}
   foreach inst [$block getInsts] {
@@ -65,6 +70,9 @@ if {[llength $padded]} {
     lappend touched [get_full_name $net]
     set buffer [insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name sram_hold -net_name sram_hold]
     lappend touched [get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]]
+  }
+  foreach name $faults {
+    lappend touched $name [drive_buffer $block $name]
   }
   detailed_placement
   foreach inst $locked {
@@ -98,4 +106,5 @@ foreach pin [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "di
   }
 }
 puts "ECO SRAM input hold_ns [format %.3f $worst]"
+puts "ECO nets left over a limit: [llength [drive_faults $out/reports/eco_$::env(ECO_ROUND)_drv_after.rpt]]"
 puts "ECO wns_ns [format %.3f [worst_slack -max]] hold_ns [format %.3f [worst_slack -min]]"

@@ -1,0 +1,95 @@
+Layouts of release 1.3
+======================
+
+Both levels of release 1.3 are laid out anew from their RTL by the release 1.0 flow on
+the same floorplan (``make lp``, flow/lp.mk), with the partition's views feeding the
+top. Power is sign-off's figure at the peak workload (``--only power,goals`` of the lp
+configurations), setup and hold are sign-off's (``--only slack,clocks``) unless the
+flow's own final figure is named (FINAL, the router's extraction). The flow repeats
+exactly at its fixed thread count: the partition of attempt 3, rebuilt in build/lp,
+is byte-identical to its trial build (x2).
+
+Release 1.2's RTL laid out anew
+-------------------------------
+
+To separate the layout from the RTL, release 1.2's RTL went through the new flow first
+(lp0). The partition read 46.91 mW against 46.44 mW for the ECO layout, with setup
++0.323 ns and hold +0.077 ns at sign-off. The top read +0.164 ns and +0.085 ns, once
+its input buffers stood at their pins. Its first build with a second buffer inserted
+at each pin after placement ended at -0.002 ns (FINAL), so the flow moves the port
+buffers that placement made to the pins instead, before timing-driven placement (188
+moved, none added). With leaf clock buffers of buf_4, the same partition read
+46.48 mW (clock 5.08 to 4.74 mW) and lost 0.23 ns of FINAL setup.
+
+Attempt 1: clock gates (P2 to P8) and the top's gates (T1, T2)
+--------------------------------------------------------------
+
+The partition's derotator, lag line, differential product, warm-up counts, window,
+partial-sum count and memory-test engine are clocked only when they load, and the
+partial-sum and lag reads whose data is replaced by zero are left out. The top gates
+its sample fan-out, its combiner pipeline and every register bank that loads rarely
+(design review, Power recovery). The partition fell to 42.35 mW, 0.55 mW over the
+goal, with setup +0.202 ns. The free-running registers fell from 1,545 to 756, of
+which 620 change in every cycle: the lanes' group and segment sums, the lane
+coefficients, the partial sums and the SRAM read data, which the full-rate workload
+keeps busy. The top's own logic fell from 24.60 to 14.07 mW (same flow, release 1.2's
+RTL against 1.3's).
+
+Two flow settings were tried on this RTL and dropped:
+
+- Placement and repair priced by the workload's port activity (a window of 2,048 cycles
+  of the bench's workload run): 42.32 mW. The repair put in 485 cells that hold early
+  inputs back, against glitches that sign-off's zero-delay activity does not count.
+- Power recovery at global route (``repair_timing -recover_power`` above 0.3 ns of
+  setup): 42.26 mW, and 0.11 ns of FINAL setup lost.
+
+Attempt 2: tap history written in place (P9)
+--------------------------------------------
+
+Each beam's taps were written in place, one word a beam-sample, with the lanes'
+coefficients, windows and valids rotated to match, in place of shifting 16 words. The
+tap history fell from 1.56 to 0.61 mW, but the rotation added 0.6 mW to the lanes and
+0.2 mW to the partial-sum engine, for 42.12 mW (setup +0.341 ns) and 3.8% more
+synthesized area. In four-state simulation its corr_iq was unknown in cycles with
+corr_valid high, where release 1.2's was known (port traces, runs/lp_ports_1.rst), and
+the two-state benches passed. Whether that is the simulator's pessimism or a
+dependence on the power-up state was not settled, so P9 was dropped.
+
+Attempt 3: input registers and the partition's clock tree
+---------------------------------------------------------
+
+The partition's sample and configuration registers are now clocked only with their
+valid at the pins (P1, which the first plan had dropped for timing, design review
+P-R3). Their gate's enable comes from the port, with 2.9 ns of the cycle inside the
+partition. On the partition's flow:
+
+=====  ===========================================  ========  ==========  ==========
+Run    Flow setting                                 Power     Setup       FINAL
+=====  ===========================================  ========  ==========  ==========
+w1     as release 1.0                               42.13 mW  +0.050 ns   +0.172 ns
+w2     leaf buffers buf_4                           41.60 mW  +0.097 ns   +0.272 ns
+w3     w2 with power recovery above 0.2 ns          41.55 mW  +0.035 ns   +0.194 ns
+x1     repair margins 0.2 and 0.15 ns               42.06 mW  -0.218 ns   +0.124 ns
+x2     leaf buffers buf_4, margins 0.2 and 0.15 ns  41.67 mW  +0.183 ns   +0.428 ns
+=====  ===========================================  ========  ==========  ==========
+
+Leaf clusters of at most eight registers do not need buf_8 leaves, which the tree
+builder chose for 338 of the gated leaves and 13 free ones, so buf_4 leaves cut the
+clock network from 3.81 to 3.42 mW. The worst path of w1 runs from the differential
+product's first multiplier stage to its sum (u_diff_product.ii_low[0] to
+full_i[32]), launched and captured behind two different gates. Sign-off read 0.12 ns
+less than the router's final figure there, and the repair aimed at 0.05 and 0.02 ns,
+so the flow now aims at 0.2 ns after the tree and 0.15 ns on global routes. Setup
+moves by up to 0.3 ns between these runs without a change on the worst path, which is
+the layout noise that the margin has to cover. x2 is the layout of release 1.3.
+
+=====================  ==============  ==============  ==============
+Partition              release 1.2     lp0 (1.2 RTL)   attempt 3 (x2)
+=====================  ==============  ==============  ==============
+power                  46.44 mW        46.91 mW        41.67 mW
+clock network          4.97 mW         5.08 mW         3.43 mW
+sequential             14.11 mW        14.14 mW        11.00 mW
+combinational          10.36 mW        10.67 mW        10.36 mW
+macros (SRAMs)         16.99 mW        17.02 mW        16.88 mW
+setup, hold            +0.101, +0.081  +0.323, +0.077  +0.183, +0.077
+=====================  ==============  ==============  ==============
