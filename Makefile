@@ -6,7 +6,7 @@ include checks.mk
 
 PART_OUT   = build/flow_part
 SYNTH_OUT  = $(PART_OUT)/synth
-FLOW_COMMON = flow/common/sg13g2.tcl
+FLOW_COMMON = flow/common/sg13g2.tcl flow/subarray_corr/lane_band.tcl
 
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := ci-partition
@@ -48,10 +48,10 @@ floorplan: $(PART_OUT)/2_floorplan.odb
 
 # PLACEMENT: first placement, scan chains, timing-driven placement, repair
 $(PART_OUT)/place.sha: $(PART_OUT)/2_floorplan.odb FORCE
-	$(call content_stamp,$(PART_OUT)/2_floorplan.odb $(PART_SDC) $(FLOW_COMMON) flow/subarray_corr/place.tcl,seed=$(PART_SEED))
+	$(call content_stamp,$(PART_OUT)/2_floorplan.odb $(PART_SDC) $(FLOW_COMMON) flow/subarray_corr/place.tcl,seed=$(PART_SEED)$(if $(PART_KEEP_TAPS), taps=$(PART_KEEP_TAPS))$(if $(PART_DENSITY), density=$(PART_DENSITY)))
 
 $(PART_OUT)/3_place.odb: $(PART_OUT)/place.sha
-	FLOW_OUT=$(PART_OUT) SDC=$(PART_SDC) PLACE_SEED=$(PART_SEED) \
+	FLOW_OUT=$(PART_OUT) SDC=$(PART_SDC) PLACE_SEED=$(PART_SEED) KEEP_TAPS=$(PART_KEEP_TAPS) PLACE_DENSITY=$(PART_DENSITY) \
 	$(PNR_RUN) flow/subarray_corr/place.tcl > $(PART_OUT)/place.log 2>&1 || { tail -20 $(PART_OUT)/place.log; exit 1; }
 	@grep '^PLACE' $(PART_OUT)/place.log
 	@cat $(PART_OUT)/reports/place_summary.txt
@@ -65,7 +65,9 @@ place: $(PART_OUT)/3_place.odb
 # inputs that extraction finds short of hold, before fill.
 PART_STAGE_ENV = FLOW_OUT=$(PART_OUT) SDC=$(PART_SDC) ROUTE_SEED=$(PART_ROUTE_SEED) CLOCK_SKEW=$(PART_CLOCK_SKEW) \
                  CTS_LEAF_BUFFER=$(PART_CTS_LEAF) RECOVER_POWER_MARGIN=$(PART_RECOVER_POWER) \
-                 CTS_SETUP_MARGIN=$(PART_CTS_MARGIN) GRT_SETUP_MARGIN=$(PART_GRT_MARGIN)
+                 CTS_SETUP_MARGIN=$(PART_CTS_MARGIN) GRT_SETUP_MARGIN=$(PART_GRT_MARGIN) \
+                 KEEP_TAPS=$(PART_KEEP_TAPS) ECO_DRIVE_FAULTS=$(PART_DRIVE_FAULTS) HOLD_MARGIN=$(PART_HOLD_MARGIN) \
+                 CTS_MAX_SLEW=$(PART_CTS_SLEW)
 
 define part_stage
 $(PART_OUT)/$(1).sha: $(PART_OUT)/$(2).odb FORCE
@@ -76,8 +78,8 @@ $(PART_OUT)/$(5).odb: $(PART_OUT)/$(1).sha
 	@grep -E '^(CTS|GRT|ROUTE|ECO|FINAL) ' $(PART_OUT)/$(3).log || true
 endef
 
-$(eval $(call part_stage,cts,3_place,cts,skew=$(PART_CLOCK_SKEW)$(if $(PART_CTS_LEAF), leaf=$(PART_CTS_LEAF))$(if $(PART_CTS_MARGIN), margin=$(PART_CTS_MARGIN)),4_cts))
-$(eval $(call part_stage,grt,4_cts,grt,$(if $(PART_RECOVER_POWER),recover=$(PART_RECOVER_POWER))$(if $(PART_GRT_MARGIN), margin=$(PART_GRT_MARGIN)),5_1_grt))
+$(eval $(call part_stage,cts,3_place,cts,skew=$(PART_CLOCK_SKEW)$(if $(PART_CTS_LEAF), leaf=$(PART_CTS_LEAF))$(if $(PART_CTS_MARGIN), margin=$(PART_CTS_MARGIN))$(if $(PART_KEEP_TAPS), taps=$(PART_KEEP_TAPS))$(if $(PART_HOLD_MARGIN), hold=$(PART_HOLD_MARGIN))$(if $(PART_CTS_SLEW), slew=$(PART_CTS_SLEW)),4_cts))
+$(eval $(call part_stage,grt,4_cts,grt,$(if $(PART_RECOVER_POWER),recover=$(PART_RECOVER_POWER))$(if $(PART_GRT_MARGIN), margin=$(PART_GRT_MARGIN))$(if $(PART_KEEP_TAPS), taps=$(PART_KEEP_TAPS))$(if $(PART_HOLD_MARGIN), hold=$(PART_HOLD_MARGIN)),5_1_grt))
 $(eval $(call part_stage,route,5_1_grt,route,seed=$(PART_ROUTE_SEED),5_2_route))
 
 # Two rounds of the SRAM hold ECO, each in a session of its own, because a pin
@@ -85,7 +87,7 @@ $(eval $(call part_stage,route,5_1_grt,route,seed=$(PART_ROUTE_SEED),5_2_route))
 # is routed again.
 define part_eco
 $(PART_OUT)/eco_$(1).sha: $(PART_OUT)/$(2).odb FORCE
-	$$(call content_stamp,$(PART_OUT)/$(2).odb $(PART_SDC) $(FLOW_COMMON) flow/common/signoff_parasitics.tcl flow/common/drive_faults.tcl flow/subarray_corr/eco.tcl,seed=$(PART_ROUTE_SEED))
+	$$(call content_stamp,$(PART_OUT)/$(2).odb $(PART_SDC) $(FLOW_COMMON) flow/common/signoff_parasitics.tcl flow/common/drive_faults.tcl flow/subarray_corr/eco.tcl,seed=$(PART_ROUTE_SEED)$(if $(PART_DRIVE_FAULTS), drive=$(PART_DRIVE_FAULTS)))
 
 $(PART_OUT)/$(3).odb: $(PART_OUT)/eco_$(1).sha
 	$(PART_STAGE_ENV) ECO_IN=$(2) ECO_OUT=$(3) ECO_ROUND=$(1) $(PNR_RUN) flow/subarray_corr/eco.tcl > $(PART_OUT)/eco_$(1).log 2>&1 \

@@ -26,9 +26,15 @@ lp-src: $(LP)/src.done
 
 # LAYOUT
 # Each level runs its own stages with the release 1.0 rules, pointed at the new
-# sources and folders. The top buffers every input beside its pin, so that its
-# timing model holds with a driving cell on each input.
-LP_PART_VARS = PART_OUT=$(LP_PART) PART_VIEWS=$(LP_PART)/views PART_CTS_LEAF=sg13g2_buf_4 PART_CTS_MARGIN=0.2 PART_GRT_MARGIN=0.15
+# sources and folders. The partition places at a density of 0.78 for shorter wires,
+# keeps its tap registers in the lane band, builds its clock leaves of buf_4, aims
+# its repair 0.2 ns over setup after the tree and 0.15 ns on global routes, and
+# buffers routed nets over a slew or load limit (runs/lp_layout_1.rst). The top
+# buffers every input beside its pin, so that its timing model holds with a driving
+# cell on each input.
+LP_PLACE_VARS = PART_KEEP_TAPS=1 PART_DENSITY=0.78
+LP_PART_VARS  = PART_OUT=$(LP_PART) PART_VIEWS=$(LP_PART)/views $(LP_PLACE_VARS) \
+                PART_CTS_LEAF=sg13g2_buf_4 PART_CTS_MARGIN=0.2 PART_GRT_MARGIN=0.15 PART_DRIVE_FAULTS=1
 LP_TOP_VARS  = TOP_OUT=$(LP_TOP) TAPS_OUT=$(LP_TAPS) TOP_PART_VIEWS=$(LP_PART)/views TOP_PART_GDS=$(LP_PART)/6_final.gds \
                TOP_INPUT_BUFFERS=pins
 
@@ -47,10 +53,10 @@ lp: lp-top
 # 1.3 sources and in folders of their own.
 .PHONY: lp-ci-partition lp-ci-top
 lp-ci-partition: $(LP)/src.done
-	$(MAKE) --no-print-directory ci-partition PART_OUT=$(LP)/ci_part PART_RTL="$$($(lp_files) $(LP)/subarray_corr.json /none)"
+	$(MAKE) --no-print-directory ci-partition PART_OUT=$(LP)/ci_part $(LP_PLACE_VARS) PART_RTL="$$($(lp_files) $(LP)/subarray_corr.json /none)"
 
 lp-ci-top: lp-ci-partition
-	$(MAKE) --no-print-directory ci-top PART_OUT=$(LP)/ci_part PART_RTL="$$($(lp_files) $(LP)/subarray_corr.json /none)" \
+	$(MAKE) --no-print-directory ci-top PART_OUT=$(LP)/ci_part $(LP_PLACE_VARS) PART_RTL="$$($(lp_files) $(LP)/subarray_corr.json /none)" \
 	    TOP_OUT=$(LP)/ci_top TOP_INPUT_BUFFERS=pins TOP_RTL="$$($(lp_files) $(LP)/design.json /subarray_corr.sv)"
 
 # POWER OF EACH STAGE

@@ -55,41 +55,62 @@ corr_valid high, where release 1.2's was known (port traces, runs/lp_ports_1.rst
 the two-state benches passed. Whether that is the simulator's pessimism or a
 dependence on the power-up state was not settled, so P9 was dropped.
 
-Attempt 3: input registers and the partition's clock tree
----------------------------------------------------------
+Attempt 3: input registers and the partition's clock tree and placement
+-----------------------------------------------------------------------
 
 The partition's sample and configuration registers are now clocked only with their
-valid at the pins (P1, which the first plan had dropped for timing, design review
+valid at the pins (P1, which the reviewed plan had dropped for timing, design review
 P-R3). Their gate's enable comes from the port, with 2.9 ns of the cycle inside the
-partition. On the partition's flow:
+partition. Then the partition's flow was changed where the tables by unit pointed:
 
-=====  ===========================================  ========  ==========  ==========
-Run    Flow setting                                 Power     Setup       FINAL
-=====  ===========================================  ========  ==========  ==========
-w1     as release 1.0                               42.13 mW  +0.050 ns   +0.172 ns
-w2     leaf buffers buf_4                           41.60 mW  +0.097 ns   +0.272 ns
-w3     w2 with power recovery above 0.2 ns          41.55 mW  +0.035 ns   +0.194 ns
-x1     repair margins 0.2 and 0.15 ns               42.06 mW  -0.218 ns   +0.124 ns
-x2     leaf buffers buf_4, margins 0.2 and 0.15 ns  41.67 mW  +0.183 ns   +0.428 ns
-=====  ===========================================  ========  ==========  ==========
+=====  ===================================================  ========  ==========  ==========
+Run    Flow setting                                         Power     Setup       FINAL
+=====  ===================================================  ========  ==========  ==========
+w1     as release 1.0                                       42.13 mW  +0.050 ns   +0.172 ns
+w2     leaf buffers buf_4                                   41.60 mW  +0.097 ns   +0.272 ns
+w3     w2 with power recovery above 0.2 ns                  41.55 mW  +0.035 ns   +0.194 ns
+x1     repair margins 0.2 and 0.15 ns                       42.06 mW  -0.218 ns   +0.124 ns
+x2     leaf buffers buf_4, margins 0.2 and 0.15 ns          41.67 mW  +0.183 ns   +0.428 ns
+lp5    x2, taps kept in the lane band, routed slews mended  41.83 mW  +0.184 ns   +0.363 ns
+y1     lp5 with a hold margin of 0.05 ns                    41.94 mW  +0.210 ns   +0.328 ns
+y2     y1 with power recovery above 0.3 ns                  41.78 mW  -0.056 ns   +0.086 ns
+z1     lp5 with leaves aimed at 120 ps of slew              41.67 mW  +0.072 ns   +0.222 ns
+z2     lp5 with leaves aimed at 150 ps of slew              41.92 mW  +0.312 ns   +0.517 ns
+d1     lp5 placed at a density of 0.70                      41.39 mW  +0.237 ns   +0.351 ns
+d2     lp5 placed at a density of 0.78                      41.21 mW  +0.203 ns   +0.332 ns
+=====  ===================================================  ========  ==========  ==========
 
-Leaf clusters of at most eight registers do not need buf_8 leaves, which the tree
-builder chose for 338 of the gated leaves and 13 free ones, so buf_4 leaves cut the
-clock network from 3.81 to 3.42 mW. The worst path of w1 runs from the differential
-product's first multiplier stage to its sum (u_diff_product.ii_low[0] to
-full_i[32]), launched and captured behind two different gates. Sign-off read 0.12 ns
-less than the router's final figure there, and the repair aimed at 0.05 and 0.02 ns,
-so the flow now aims at 0.2 ns after the tree and 0.15 ns on global routes. Setup
-moves by up to 0.3 ns between these runs without a change on the worst path, which is
-the layout noise that the margin has to cover. x2 is the layout of release 1.3.
+- Leaf clusters of at most eight registers do not need buf_8 leaves, which the tree
+  builder had chosen for most of them, so buf_4 leaves cut the clock network from 3.81
+  to 3.42 mW (w1 to w2).
+- The worst path of w1 runs from the differential product's first multiplier stage to
+  its sum (u_diff_product.ii_low[0] to full_i[32]), launched and captured behind two
+  different gates. Sign-off read 0.12 ns less than the router's final figure there,
+  and the repair aimed at 0.05 and 0.02 ns, so the flow now aims at 0.2 ns after the
+  tree and 0.15 ns on global routes (x2).
+- x2 failed two own checks: three tap registers sat at the corner south-east of
+  psum_ram1 (the floorplan check's front band), and five routed nets of the
+  differential product's sums had 2.5 to 2.8 ns of slew at the slow corner (sign-off's
+  electrical check). The flow now moves such tap registers east of the SRAM's keep-out
+  before each legalization, and the ECO rounds buffer routed nets over a slew or load
+  limit, as the top's ECO stage does (lp5). Two cells moved and the tree came out with
+  27 more buffers, for 0.15 mW more in the clock network.
+- Between these layouts the clock network alone moves by up to 0.15 mW and setup by up
+  to 0.3 ns with no change on the worst path: a placement that differs by a few cells
+  gives another tree. Hold margin and the leaves' slew aim (y1, z1, z2) moved power
+  within that spread, so they were not taken.
+- Placement spreads the cells over the core at a target density of 0.62 before the
+  repair, and switching power follows the wire. At 0.78 the wire and the clock tree
+  shrink (d2), and the placement, routing and floorplan checks still pass. d2 is the
+  layout of release 1.3: the flow's settings are in flow/lp.mk.
 
 =====================  ==============  ==============  ==============
-Partition              release 1.2     lp0 (1.2 RTL)   attempt 3 (x2)
+Partition              release 1.2     lp0 (1.2 RTL)   attempt 3 (d2)
 =====================  ==============  ==============  ==============
-power                  46.44 mW        46.91 mW        41.67 mW
-clock network          4.97 mW         5.08 mW         3.43 mW
-sequential             14.11 mW        14.14 mW        11.00 mW
-combinational          10.36 mW        10.67 mW        10.36 mW
+power                  46.44 mW        46.91 mW        41.21 mW
+clock network          4.97 mW         5.08 mW         3.46 mW
+sequential             14.11 mW        14.14 mW        10.82 mW
+combinational          10.36 mW        10.67 mW        10.05 mW
 macros (SRAMs)         16.99 mW        17.02 mW        16.88 mW
-setup, hold            +0.101, +0.081  +0.323, +0.077  +0.183, +0.077
+setup, hold            +0.101, +0.081  +0.323, +0.077  +0.203, +0.076
 =====================  ==============  ==============  ==============

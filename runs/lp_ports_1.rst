@@ -166,3 +166,33 @@ Not checked
   both probes lint clean with ``-Wall``, and the partition bench's workload run and the
   top bench's capture run, built with the probes, wrote records equal to the
   simulator's except at X, which the two-state Verilator writes as 0.
+
+Release 1.3 against release 1.2
+-------------------------------
+
+Inside the top, a partition's inputs are nets of the block. Release 1.3's sample
+fan-out holds the last sample on ``in_iq`` and ``in_beam`` while ``in_valid`` is low,
+where release 1.2's followed the pocket registers, and the partition reads them only
+with ``in_valid``. The comparison therefore judges every port of the DUT's own record,
+and only the outputs of the instances below it (``port_trace.py ports --outputs``).
+The partition's own bench judges its inputs as well. Two more synthetic cases show
+the rule: an input of an instance that differs passes, and an input of the DUT that
+differs fails (``make test-port-trace``, 13 cases).
+
+=================================  ===========================  ==========================
+Sources (eco/lp/series)            subarray_corr                compass_acq
+=================================  ===========================  ==========================
+P2 to P8                           9 runs identical             not run
+P2 to P9 (tap history in place)    workload differs             not run
+P2 to P8, P1                       9 runs, 169,942 cycles       not run
+                                   identical
+P2 to P8, P1, top                  (as above)                   12 runs, 1,377,055 cycles
+                                                                identical
+=================================  ===========================  ==========================
+
+With the tap history in place, ``corr_iq`` and ``corr_clip`` were unknown in 3,028
+cycles of the workload run with ``corr_valid`` high, where release 1.2's were known,
+while every bench run passed: the bench's comparison does not catch an unknown
+value. That layout was not taken (runs/lp_layout_1.rst). Before the outputs-only rule,
+the top's runs failed at the partitions' ``in_iq`` and ``in_beam`` in 1,077 to 72,133
+cycles a run, and at no other port.

@@ -20,6 +20,12 @@ set cts_args {-sink_clustering_size 8 -apply_ndr half}
 if {[info exists ::env(CTS_LEAF_BUFFER)] && $::env(CTS_LEAF_BUFFER) ne ""} {
   lappend cts_args -sink_clustering_buffer $::env(CTS_LEAF_BUFFER)
 }
+
+# The leaves aim at a register slew that the libraries suggest, which stops most
+# clusters short of eight registers. Sign-off allows 150 ps at the typical corner.
+if {[info exists ::env(CTS_MAX_SLEW)] && $::env(CTS_MAX_SLEW) ne ""} {
+  lappend cts_args -max_slew $::env(CTS_MAX_SLEW)
+}
 tool_hook cts
 clock_tree_synthesis {*}$cts_args
 file mkdir $out/reports
@@ -42,7 +48,10 @@ detailed_placement
 # Hold is repaired with both corners loaded. The SRAM data, address and enable
 # inputs need the larger margin: 0.1 ns, since a smaller one left misses there.
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 0.1
+set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] && $::env(HOLD_MARGIN) ne "" ? $::env(HOLD_MARGIN) : 0.1}]
+repair_timing -hold -hold_margin $hold_margin
+source flow/subarray_corr/lane_band.tcl
+puts "CTS tap registers moved into the lane band: [keep_taps_in_lane_band]"
 detailed_placement
 check_placement -verbose
 

@@ -45,8 +45,12 @@ foreach entry $padded {
 }
 puts "ECO SRAM inputs under $hold_target ns hold: [llength $padded] ($cells)"
 
+# Release 1.0's flow leaves the slew and load repair out (ECO_DRIVE_FAULTS).
 source flow/common/drive_faults.tcl
-set faults [drive_faults $out/reports/eco_$::env(ECO_ROUND)_drv_before.rpt]
+set faults {}
+if {[info exists ::env(ECO_DRIVE_FAULTS)] && $::env(ECO_DRIVE_FAULTS) eq "1"} {
+  set faults [drive_faults $out/reports/eco_$::env(ECO_ROUND)_drv_before.rpt]
+}
 puts "ECO nets over a slew or load limit: [llength $faults] ($faults)"
 
 # A round that finds every input at its target and no net over a limit leaves the
@@ -106,5 +110,7 @@ foreach pin [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "di
   }
 }
 puts "ECO SRAM input hold_ns [format %.3f $worst]"
-puts "ECO nets left over a limit: [llength [drive_faults $out/reports/eco_$::env(ECO_ROUND)_drv_after.rpt]]"
+if {[info exists ::env(ECO_DRIVE_FAULTS)] && $::env(ECO_DRIVE_FAULTS) eq "1"} {
+  puts "ECO nets left over a limit: [llength [drive_faults $out/reports/eco_$::env(ECO_ROUND)_drv_after.rpt]]"
+}
 puts "ECO wns_ns [format %.3f [worst_slack -max]] hold_ns [format %.3f [worst_slack -min]]"

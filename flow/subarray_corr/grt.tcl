@@ -24,15 +24,18 @@ puts "GRT routed wns_ns [format %.3f [worst_slack -max]] hold_ns [format %.3f [w
 repair_design
 set setup_margin [expr {[info exists ::env(GRT_SETUP_MARGIN)] && $::env(GRT_SETUP_MARGIN) ne "" ? $::env(GRT_SETUP_MARGIN) : 0.02}]
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin 0.1
+set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] && $::env(HOLD_MARGIN) ne "" ? $::env(HOLD_MARGIN) : 0.1}]
+repair_timing -hold -hold_margin $hold_margin
 
 # POWER RECOVERY
 # Where a margin is given, setup slack above it goes to smaller cells and fewer
 # repeaters, and hold is repaired again behind it.
 if {[info exists ::env(RECOVER_POWER_MARGIN)] && $::env(RECOVER_POWER_MARGIN) ne ""} {
   repair_timing -recover_power 100 -setup_margin $::env(RECOVER_POWER_MARGIN)
-  repair_timing -hold -hold_margin 0.1
+  repair_timing -hold -hold_margin $hold_margin
 }
+source flow/subarray_corr/lane_band.tcl
+puts "GRT tap registers moved into the lane band: [keep_taps_in_lane_band]"
 detailed_placement
 check_placement -verbose
 global_route -congestion_iterations 100 -congestion_report_file $out/reports/grt_congestion.rpt

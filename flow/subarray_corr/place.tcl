@@ -12,7 +12,7 @@ set_kit_layer_adjustments
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-set density 0.62
+set density [expr {[info exists ::env(PLACE_DENSITY)] && $::env(PLACE_DENSITY) ne "" ? $::env(PLACE_DENSITY) : 0.62}]
 
 # FIRST PLACEMENT
 # Wire length alone, to learn where the flops sit before the chains join them.
@@ -100,6 +100,8 @@ write_def $out/3_1_global.def
 # REPAIR
 estimate_parasitics -placement
 repair_design
+source flow/subarray_corr/lane_band.tcl
+puts "PLACE tap registers moved into the lane band: [keep_taps_in_lane_band]"
 detailed_placement
 
 # CHECKS
