@@ -159,3 +159,15 @@ lp-own-checks:
 	done; \
 	for check in $(LP_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "LP-OWN-CHECKS FAIL$$failed"; exit 1; fi; echo "LP-OWN-CHECKS PASS"
+
+# PICTURES
+# The routed levels of release 1.3 without the grid's wires, for the run records.
+runs/compass_acq_lp.png: $(LP_TAPS)/10_taps.odb $(TOP_FLOW)/picture.tcl
+	PART_LEF=$(LP_PART)/views/subarray_corr.lef PICTURE_DEF=$(LP_TAPS)/10_taps.def PICTURE_PNG=$(LP_TAPS)/route.png \
+	$(IMAGE_RUN) $(TOP_FLOW)/picture.tcl > $(LP_TAPS)/picture.log 2>&1 || { tail -20 $(LP_TAPS)/picture.log; exit 1; }
+	convert $(LP_TAPS)/route.png -resize 1000x -colors 16 -strip $@
+
+runs/subarray_corr_lp.png: $(LP_PART)/6_final.odb flow/subarray_corr/image.tcl
+	IMAGE_DEF=$(LP_PART)/6_final.def IMAGE_PNG=$(LP_PART)/route.png IMAGE_RESOLUTION=2.0 \
+	$(IMAGE_RUN) flow/subarray_corr/image.tcl > $(LP_PART)/image_route.log 2>&1 || { tail -20 $(LP_PART)/image_route.log; exit 1; }
+	convert $(LP_PART)/route.png -resize 560x560 -colors 32 PNG8:$@
