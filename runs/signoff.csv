@@ -27,6 +27,19 @@ compass_acq_framed,setup_slack_ns,0.024552
 compass_acq_framed,synth_cells,21263
 compass_acq_framed,timed_endpoints,21669
 compass_acq_framed,wire_length_um,2.7062e+06
+compass_acq_lp,bench_beam_msps,8.7501
+compass_acq_lp,cell_area_um2,505009
+compass_acq_lp,core_area_um2,9.45635e+06
+compass_acq_lp,die_area_um2,1.07737e+07
+compass_acq_lp,excepted_endpoints,398
+compass_acq_lp,exceptions,14
+compass_acq_lp,hold_slack_ns,0.087759
+compass_acq_lp,max_delays_ns,7
+compass_acq_lp,period_ns,7.1428
+compass_acq_lp,setup_slack_ns,0.308615
+compass_acq_lp,synth_cells,21108
+compass_acq_lp,timed_endpoints,21695
+compass_acq_lp,wire_length_um,2.53106e+06
 compass_acq_taps,bench_beam_msps,8.7501
 compass_acq_taps,cell_area_um2,495500
 compass_acq_taps,core_area_um2,9.45635e+06
@@ -67,3 +80,16 @@ subarray_corr_framed,setup_slack_ns,0.100877
 subarray_corr_framed,synth_cells,25212
 subarray_corr_framed,timed_endpoints,17372
 subarray_corr_framed,wire_length_um,1.68339e+06
+subarray_corr_lp,bench_beam_msps,8.751
+subarray_corr_lp,cell_area_um2,507651
+subarray_corr_lp,core_area_um2,1.46313e+06
+subarray_corr_lp,die_area_um2,1.47943e+06
+subarray_corr_lp,excepted_endpoints,0
+subarray_corr_lp,exceptions,4
+subarray_corr_lp,hold_slack_ns,0.076327
+subarray_corr_lp,period_ns,7.1428
+subarray_corr_lp,power_mw,41.2127
+subarray_corr_lp,setup_slack_ns,0.202721
+subarray_corr_lp,synth_cells,25545
+subarray_corr_lp,timed_endpoints,17438
+subarray_corr_lp,wire_length_um,1.50126e+06
