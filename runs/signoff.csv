@@ -36,6 +36,7 @@ compass_acq_lp,exceptions,14
 compass_acq_lp,hold_slack_ns,0.087759
 compass_acq_lp,max_delays_ns,7
 compass_acq_lp,period_ns,7.1428
+compass_acq_lp,power_mw,179.065
 compass_acq_lp,setup_slack_ns,0.308615
 compass_acq_lp,synth_cells,21108
 compass_acq_lp,timed_endpoints,21695
