@@ -870,7 +870,12 @@ Power recovery (release 1.3)
 The plan of release 1.3 (compass-acq power at the peak workload, Plan of release 1.3)
 was reviewed before its RTL from the requirements, the specification and the plan
 alone. The plan was changed where the Fix column says so. The last column names the
-run or check that covers each finding, and the runs record whether it passed.
+run or check that covers each finding, and the runs record whether it passed. In the
+closing run lp_close_1 every sign-off check and own check named there passed on the
+1.3 layouts (runs/lp_close_1.rst). The N_LANES job (P-R2) ran in CI on commit a974793,
+whose sources lp_close_1 builds. Mutants of the new clock gates' enables survive as
+P-R14 expects: the top's draw kept the window gate's enable in a partition
+(psum_engine.sv:191).
 
 .. list-table::
    :header-rows: 1

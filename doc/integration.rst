@@ -21,6 +21,10 @@ close_4 and release_3) hands off the framed ECO of both levels, which adds the w
 gate to those layouts without moving a standing cell, pin or the outline
 (runs/framed_1.rst). Its timing and power figures in the README come from close_5, which
 equal those of close_4; the port budgets, pins, outline and supply taps below are unchanged.
+Release 1.3 (runs lp_close_1 and lp_release_1) lays both levels out anew from its RTL
+on the same outline, partition places, pins, pin order, grid and supply taps, with
+release 1.2's function at every port; its clock insertion delays and hand-off
+comparisons below are its own.
 
 Outline and pins
 ================
@@ -88,25 +92,26 @@ views carry that delay as clock-tree arcs (minimum and maximum clock-tree path) 
 each clock pin, which a chip's tree builder can take as the block's own latency.
 
 The insertion delays of ``clk`` from the pin, measured flat across both levels on
-sign-off's parasitics of close_1 (latest register, midway between the derates), are:
+sign-off's parasitics of release 1.3's closing run lp_close_1 (latest register, midway
+between the derates), are:
 
 ================================  =========  =========  ===========================================
 Clock pin group                   slow       fast       Run
 ================================  =========  =========  ===========================================
-top's own registers, latest       2.172 ns   0.956 ns   close_1, clock budget check
-top's reference register (mean)   2.009 ns   0.894 ns   close_1, as above
-partitions' ``clk`` pins, latest  1.038 ns   0.467 ns   close_1, as above
-partition's tree, pin to flop     1.086 ns   0.460 ns   close_1, as above
-``fe_bsel_*`` launch flops        0.383 ns   0.139 ns   close_1, lead on the mean
+top's own registers, latest       2.204 ns   0.988 ns   lp_close_1, clock budget check
+top's mean arrival                2.097 ns   0.919 ns   lp_close_1, as above
+partitions' ``clk`` pins, latest  0.791 ns   0.405 ns   lp_close_1, as above
+partition's tree, pin to flop     1.327 ns   0.566 ns   lp_close_1, as above
+``fe_bsel_*`` launch flops        0.362 ns   0.125 ns   lp_close_1, lead on the mean
                                   ahead      ahead
 ================================  =========  =========  ===========================================
 
-No typical-corner figure is recorded. Sign-off gives the top's latency to the
-register nearest the mean as 2.109 ns at the slow corner (top_close_1). The
+No typical-corner figure is recorded. Sign-off gives the top's clock arrival as
+2.097 ns at the slow corner (lp_close_1; 2.109 ns in release 1.0's top_close_1). The
 ``fe_bsel_*`` launch flops sit on a branch of their own, held within 0.5 ns of the
 mean. The insertion budgets, derived from the paths they protect, and the project's
 clock check are in the compass-acq specification (Clock tree and insertion delay).
-The check passed on the layouts of close_1.
+The check passed on the layouts of close_1 and of lp_close_1.
 
 Port timing
 ===========
@@ -373,13 +378,13 @@ setup, hold and clock-to-output at every port group, at the slow and fast corner
 both modes, undriven. The reset pins are measured there and not judged, because their
 only constraint is a maximum delay that ignores clock latency. A model's input pin
 carries the whole capacitance of the port's net, so a driving cell sees a heavier load
-than on the routed net. On the views of close_1 the undriven comparison agreed within
-13.7 ps (``tp_`` at the slow corner; the partition within 1.9 ps). With the SDC's
-driving cells on the data inputs (``make handoff-compare HANDOFF_COMPARE_FORM=driven``)
-the top's model was off by up to 71.9 ps at ``tp_`` and 30.9 ps at ``fe_`` at the slow
-corner (40.4 and 20.1 ps fast), while the partition's stayed within 8.4 ps. The chip
-should therefore drive every input with a buffer near its pin, or time the block's
-inputs on its netlist and SPEF.
+than on the routed net. In release 1.2 the top's model was therefore off by up to
+71.9 ps at ``tp_`` and 30.9 ps at ``fe_`` at the slow corner with the SDC's driving
+cells on the data inputs (``make handoff-compare HANDOFF_COMPARE_FORM=driven``). Release
+1.3 buffers every top input beside its pin, so the port's net is short. On its views
+(run lp_release_1) the undriven comparison agrees within 4.3 ps (``tp_`` at the slow
+corner; the partition within 3.3 ps), and the driven one within 5.5 ps at the top
+(``tp_``, slow) and 8.0 ps in the partition (``mbist_``, slow).
 
 The handed-off SDC is one file per mode and corner, six for each level
 (``compass_acq_func_slow.sdc`` and so on), and it reads no other file. It names the
@@ -426,9 +431,8 @@ Not checked
   signal nets. The partitions' TopMetal1 straps carry no current in either level's
   analysis, since they are the partition's ideal sources in its own run and a macro's
   pins in the top's.
-* The timing models against the routed netlists at the typical corner. With driving
-  cells the top's model misses the 20 ps agreement at ``fe_`` and ``tp_`` (see Hand-off
-  views).
+* The timing models against the routed netlists at the typical corner. The driven
+  comparison is run by hand (see Hand-off views), not by ``make handoff``.
 * Insertion delays at the typical corner.
 * The handed-off SDC in timers other than OpenSTA, and the top's SDC with the
   partition's netlist and SPEF in place of its model.

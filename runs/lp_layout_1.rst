@@ -113,4 +113,53 @@ sequential             14.11 mW        14.14 mW        10.82 mW
 combinational          10.36 mW        10.67 mW        10.05 mW
 macros (SRAMs)         16.99 mW        17.02 mW        16.88 mW
 setup, hold            +0.101, +0.081  +0.323, +0.077  +0.203, +0.076
+cells, synthesized     25,212          25,212          25,545
+cells, placed          29,911          not recorded    30,125
+utilization (own)      54.5%           not recorded    54.4%
 =====================  ==============  ==============  ==============
+
+The top, on the layouts of each release (release 1.2: close_5; release 1.3: the
+closing run lp_close_1, runs/lp_close_1.rst). Its macro group holds the four
+partitions at their own figure:
+
+=====================  ==============  ==============
+Top                    release 1.2     release 1.3
+=====================  ==============  ==============
+power                  209.87 mW       179.07 mW
+own logic              24.1 mW         14.2 mW
+clock network          7.63 mW         4.82 mW
+sequential             14.58 mW        7.53 mW
+combinational          1.87 mW         1.82 mW
+macros                 185.79 mW       164.88 mW
+setup, hold            +0.025, +0.066  +0.309, +0.088
+cells, synthesized     21,263          21,108
+cells, placed          27,365          26,594
+=====================  ==============  ==============
+
+Power of each stage's database
+------------------------------
+
+``make lp-stage-power`` reads every stage's database at the typical corner, with wires
+estimated from the placement and the activity of the level's whole sign-off run of
+lp_close_1, so it runs lower than sign-off's figure on extracted wires:
+
+::
+
+    Stage                    total  sequential  combinational  clock  macro (mW)
+    subarray_corr 3_place    35.60        8.39           9.91   0.40  16.91
+    subarray_corr 4_cts      38.82        8.34          10.02   3.57  16.90
+    subarray_corr 5_1_grt    38.85        8.34          10.05   3.57  16.90
+    subarray_corr 5_2_route  38.85        8.34          10.05   3.57  16.90
+    subarray_corr 6_final    38.90        8.34          10.10   3.57  16.90
+    compass_acq   5_place     7.20        4.90           1.71   0.39   0.20
+    compass_acq   6_cts      11.53        4.87           1.73   4.73   0.20
+    compass_acq   7_grt      11.57        4.87           1.76   4.73   0.21
+    compass_acq   9_final    11.57        4.87           1.76   4.73   0.21
+    compass_acq   10_taps    11.57        4.87           1.76   4.73   0.21
+
+The placed databases have ideal clocks, so their clock column holds only the clock
+gates. The top's figures are its own logic: the partitions' Liberty views carry no
+power, which is why sign-off counts each partition at its own run's figure. Against
+sign-off's 41.21 mW and 14.2 mW on extracted wires, the estimate reads 2.3 and
+2.6 mW low. The clock tree is the largest step at both levels (3.2 and 4.3 mW); the
+repeaters of global and detailed routing and the ECO rounds add less than 0.1 mW.

@@ -52,3 +52,7 @@ framed_model_1,d81d16e,compass_acq model,framed tracking before and after the wi
 lp_r12_part,4c6f04e,subarray_corr framed (release 1.2),power goal,,,,,,,,,lp_power_1.rst
 lp_r12_top,4c6f04e,compass_acq framed (release 1.2),power goal,,,,,,,,,lp_power_1.rst
 lp_ports_1,93f91dc,subarray_corr and compass_acq RTL (release 1.2 against build/lp),port trace against release 1.2,,,,,,,,,lp_ports_1.rst
+lp_layout_1,a974793,subarray_corr and compass_acq 1.3 layout attempts,layout attempts with power by group,,,,,,,,,lp_layout_1.rst
+part_lp_close_1,ac9c1b4,subarray_corr 1.3,sign-off,0.203,,0.076,0,0,507651,30125,0.544,lp_close_1.rst
+top_lp_close_1,ac9c1b4,compass_acq 1.3,sign-off,0.309,,0.088,0,0,505009,26594,,lp_close_1.rst
+lp_release_1,ac9c1b4,subarray_corr and compass_acq 1.3,release sign-off and hand-off views,0.203,,0.076,0,0,,,,lp_release_1.rst

@@ -14,94 +14,113 @@ oscillator, the combiner, capture and refinement, the loop, the result stream,
 the register port and the test access port. There are 14 SRAMs in all: three
 two-port SRAMs in each partition and two single-port capture SRAMs at the top.
 
-<img src="runs/compass_acq_framed.png" alt="routed framed top of release 1.2" width="500">
+<img src="runs/compass_acq_lp.png" alt="routed top of release 1.3" width="500">
 
 ## Targets and results
 
-Release 1.2. The figures come from the closing run close_5: `make signoff` from a clean
-checkout of commit 4c6f04e with an empty HOME gave SIGNOFF PASS for the framed partition
-and the framed top, each with its record check, and every own check passed (`make
-framed-own-checks`, runs/close_5.rst). Commit 4c6f04e adds one top bench case to the
-release commit d81d16e, and every figure but the bench's equals that of close_4 on
-d81d16e, whose build the release runs (`signoff run ... --release`) signed off for both
-levels (runs/release_3.rst).
-The framed layouts are a functional ECO on copies of the signed-off layouts of release
-1.1 (the 1.0 partition and the tap ECO top), which `make signoff` rebuilds first, and
-they are byte for byte those of the runs of record and of close_3.
+Release 1.3. The figures come from the closing run lp_close_1: `make signoff` from a
+clean checkout of commit ac9c1b4 with an empty HOME laid out both levels anew from
+the 1.3 sources (those of commit a974793), gave SIGNOFF PASS for the partition and the top, power goals included,
+and every own check passed (`make lp-own-checks`, runs/lp_close_1.rst). The release
+runs (`signoff run ... --release`) on that build are recorded in runs/lp_release_1.rst.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk | 140 MHz (7.1428 ns), 0.21 ns setup and 0.05 ns hold uncertainty, 5% OCV | setup +0.101 ns (partition), +0.025 ns (top); hold +0.081 ns, +0.066 ns; both modes, all corners | close_5 |
-| Flat timing across the hierarchy | met, both modes, slow and fast | setup +0.022 ns (slow), hold +0.022 ns (fast) | own check, close_5 |
-| Port budgets | fe_ 65%, dm_ 40%, rp_ and tp_ 50%, against the mean clock arrival | met (sign-off sdc, clocks and slack) | close_5 |
-| Clock insertion | budgets derived per path (specification, Clock tree and insertion delay) | fe_bsel flops 0.404 ns ahead of the mean at slow (limit 0.5), top registers 2.28 ns, partition pins 1.04 ns, partition tree 1.12 ns (slow) | own check, close_5 |
-| SRAM input hold | 0.1 ns at the fast corner on sign-off's parasitics | worst 0.118 ns of 303 inputs | own check, close_5 |
-| Throughput | 8.75 Msps per beam, every partition | 8.751 (partition bench), 8.7501 (top bench) | close_5 |
-| Doppler-rate tracking, back to back | rate within 150 Hz/s of a -718 Hz/s ramp, freq within 2 LSB, at least 70 records | -698.2 Hz/s mean, worst 1.06 LSB, 73 records | own check (tracking runs), close_5 |
-| Doppler-rate tracking, framed | the same on a preamble every 1,024 samples with QPSK data between, FRAMED set, FRAME_LEN 1,024, GATE 2, LOOP_GAIN 0x0005, REPORT_DIV 1 | -695.2 Hz/s mean, worst 1.78 LSB, 256 records | own check (tracking runs), close_5 |
-| Supply taps | VDD and VSS each at W/6, W/2 and 5W/6 of the north and south edges, reachable from beyond the outline | all 12 reached by a straight TopMetal2 strap | own check, close_5 |
-| Partition utilization | 54% | 54.5% | close_5 |
-| Outline | 3:2, square partitions, channels at most 40 um | unchanged from 1.0: 1,216.32 um square partitions, 4,020.00 x 2,680.02 um die | both levels (goals, frozen outline) |
-| Static IR drop | 0.5% partition, 1.1% top, 1.6% combined at the peak workload's power | 0.091%, 0.547%, 0.638% (VDD; VSS 0.080%, 0.493%, 0.572%) | close_5, own check |
-| Current density at 1.25x power | at most 70% of the DC limit | worst 18.7% (Metal1 rails); TopMetal2 14.3% (W/2 VDD finger) | own check, close_5 |
-| DRC, LVS, antennas | clean | 0 markers, pass, 0 at both levels | close_5 |
-| Functional ECO | start outline, pins, pin order, placement and clock tree kept, every exception listed | partition 525 cells added, 208 repeaters left without loads removed, 0 moved or resized, 1,078 nets rerouted; top 1,091 added, 0 removed, moved or resized, 1,390 nets rerouted; equivalence with the resynthesized patched RTL proved at both levels | close_5 (frozen, equiv) |
-| Coverage | 90% lines and branches | 99.5% / 99.3% (partition), 99.3% / 97.4% (top) | close_5 |
-| Mutants | 26 of 30 and 14 of 20 | 28 and 17 (partition), 27 and 18 (top); release runs 28 and 16, 27 and 18; no survivor in the new logic | close_5 |
-| Memory BIST of the final netlists | all 14 SRAMs pass over the TAP | pass, and each of two planted faults fails its SRAM alone | own check, close_5 |
-| Cells | partition about 17,000, top's own 15,000, 83,000 placed | 25,212 and 21,263 synthesized (patched RTL), 147,009 placed (4 x 29,911 + 27,365) | both levels |
-| Power at the peak workload | (no limit) | 46.4 mW a partition, 209.9 mW the block | close_5 |
+| clk | 140 MHz (7.1428 ns), 0.21 ns setup and 0.05 ns hold uncertainty, 5% OCV | setup +0.203 ns (partition), +0.309 ns (top); hold +0.076 ns, +0.088 ns; both modes, all corners | lp_close_1 |
+| Setup against earlier releases | at least release 1.2's (+0.101 ns, +0.025 ns), aiming at release 1.1's (+0.177 ns, +0.151 ns) | +0.203 ns and +0.309 ns, above both | lp_close_1 |
+| Power at the peak workload | at most 41.8 mW a partition, 188.8 mW the block (lp goals) | 41.21 mW a partition, 179.07 mW the block | lp_close_1 |
+| Flat timing across the hierarchy | met, both modes, slow and fast | setup +0.202 ns (slow), hold +0.088 ns (fast) | own check, lp_close_1 |
+| Port budgets | fe_ 65%, dm_ 40%, rp_ and tp_ 50%, against the mean clock arrival | met (sign-off sdc, clocks and slack) | lp_close_1 |
+| Clock insertion | budgets derived per path (specification, Clock tree and insertion delay) | fe_bsel flops 0.362 ns ahead of the mean at slow (limit 0.5), top registers 2.20 ns, partition pins 0.79 ns, partition tree 1.33 ns (slow) | own check, lp_close_1 |
+| SRAM input hold | 0.1 ns at the fast corner on sign-off's parasitics | worst 0.112 ns of 303 inputs | own check, lp_close_1 |
+| Throughput | 8.75 Msps per beam, every partition | 8.751 (partition bench), 8.7501 (top bench) | lp_close_1 |
+| Doppler-rate tracking, back to back | rate within 150 Hz/s of a -718 Hz/s ramp, freq within 2 LSB, at least 70 records | -698.2 Hz/s mean, worst 1.06 LSB, 73 records | own check (tracking runs), lp_close_1 |
+| Doppler-rate tracking, framed | the same on a preamble every 1,024 samples with QPSK data between, FRAMED set, FRAME_LEN 1,024, GATE 2, LOOP_GAIN 0x0005, REPORT_DIV 1 | -695.2 Hz/s mean, worst 1.78 LSB, 256 records | own check (tracking runs), lp_close_1 |
+| Function of release 1.2 | the same ports, registers, records and cycles | every port of both levels equal to release 1.2's at every clock edge of every bench run (9 and 12 runs, 169,942 and 1,377,055 cycles) | own check (port traces), lp_close_1 |
+| Supply taps | VDD and VSS each at W/6, W/2 and 5W/6 of the north and south edges, reachable from beyond the outline | all 12 reached by a straight TopMetal2 strap | own check, lp_close_1 |
+| Partition utilization | 54% (53% to 55% keeps the outline) | 54.4% (own measure and sign-off's) | lp_close_1 |
+| Outline | 3:2, square partitions, channels at most 40 um | unchanged from 1.0: 1,216.32 um square partitions, 4,020.00 x 2,680.02 um die | both levels (goals) |
+| Static IR drop | 0.5% partition, 1.1% top, 1.6% combined at the peak workload's power | 0.086%, 0.474%, 0.560% (VDD; VSS 0.081%, 0.423%, 0.504%) | lp_close_1, own check |
+| Current density at 1.25x power | at most 70% of the DC limit | worst 17.4% (Metal1 rails at the top); TopMetal2 12.1% | own check, lp_close_1 |
+| DRC, LVS, antennas | clean | 0 markers, pass, 0 at both levels | lp_close_1 |
+| Scan | every flop on a chain, shifted in shift mode | 6 chains of 663 to 664 flops (partition), 30 chains of 81 to 1,128 at the top, shifted and measured on the final netlists | lp_close_1, own check |
+| Coverage | 90% lines and branches | 99.5% / 98.7% (partition), 99.3% / 97.0% (top) | lp_close_1 |
+| Mutants | 26 of 30 and 14 of 20 | 29 and 17 (partition), 26 and 17 (top) | lp_close_1 |
+| Memory BIST of the final netlists | all 14 SRAMs pass over the TAP | pass, and each of two planted faults fails its SRAM alone | own check, lp_close_1 |
+| Cells | partition about 17,000, top's own 15,000, 83,000 placed | 25,545 and 21,108 synthesized, 147,094 placed (4 x 30,125 + 26,594) | both levels |
 
-Against release 1.1 the partition's setup slack fell from +0.177 to +0.101 ns: its worst
-path is now the valid of tap 1 into lane 1's group sum, through the lane's new gate
-(runs/framed_1.rst); the complex multiply stays at +0.177 ns. The top's fell from
-+0.151 to +0.025 ns on the register port's read data (read_hold[28]), a standing path
-with no new cell on it: the router's incremental pass pushed two of its wires aside
-among the new cells. The loop's update enable, which the frame gate now ends, has
-+0.091 ns. Hold is unchanged at both levels, and so is the SRAM input hold.
+## Power
+
+Sign-off's power at the peak workload (typical corner, each level's workload run),
+release 1.2's layouts (run lp_r12, runs/lp_power_1.rst) against release 1.3's
+(lp_close_1). The top's figure holds its four partitions at the partition's own
+figure. Where it goes by unit and what the function needs are in the power note
+(doc/power.rst), and the layout attempts in runs/lp_layout_1.rst.
+
+| Group | Partition 1.2 | Partition 1.3 | Top 1.2 | Top 1.3 |
+|---|---|---|---|---|
+| internal | 35.31 mW | 31.20 mW | 17.78 mW (own) | 9.42 mW (own) |
+| switching | 11.13 mW | 10.00 mW | 6.32 mW (own) | 4.79 mW (own) |
+| leakage | 0.007 mW | 0.008 mW | 0.006 mW (own) | 0.006 mW (own) |
+| clock network | 4.97 mW | 3.46 mW | 7.63 mW | 4.82 mW |
+| sequential | 14.11 mW | 10.82 mW | 14.58 mW | 7.53 mW |
+| combinational | 10.36 mW | 10.05 mW | 1.87 mW | 1.82 mW |
+| macros (SRAMs; at the top the partitions too) | 16.99 mW | 16.88 mW | 185.79 mW | 164.88 mW |
+| total | 46.44 mW | 41.21 mW | 209.87 mW | 179.07 mW |
+| goal | | 41.8 mW | | 188.8 mW |
+
+The partition falls by 5.23 mW (11.3%), the block by 30.80 mW (14.7%), and the top's
+own logic from 24.1 to 14.2 mW.
 
 ## Status
 
-Release 1.2 is built from commit d81d16e on release 1.1 (commit 9483dab) and release 1.0
-(commit fcbcbb8). Its layouts were first built at commit b1fb9c5, and d81d16e adds bench
-cases only. The later commits hold records, documents, one more top bench case
-(loop_rate, 4c6f04e) and the mutant proofs, none of which changes a layout. Both levels
-are signed off with every own check passing in close_4 and again, with the new case, in
-close_5. Their release runs gave SIGNOFF PASS, and the hand-off views are built from the
-framed layouts and checked (295 s). The 1.0
-RTL, testbenches, test cases, model, flow scripts and make targets are unchanged: `make`
-still builds release 1.0 and the 1.1 tap ECO, and `make signoff-1.1` signs them off
-again. Every change of release 1.2 is a patch in eco/framed that `make framed-src`
-applies to a copy under build/framed/src, and the layouts are a functional ECO on copies
-of the signed-off databases (runs/framed_1.rst).
+Release 1.3 is built from commit ac9c1b4 on release 1.2 (commit d81d16e), release 1.1
+(commit 9483dab) and release 1.0 (commit fcbcbb8). Its RTL is release 1.2's with the
+patch series of eco/lp applied after eco/framed (eco/lp/series: rtl_partition.patch,
+rtl_partition_inputs.patch, rtl_top.patch), which `make lp-src` applies to a copy under
+build/lp/src. Both levels are laid out anew from that RTL by the release 1.0 flow on the
+same outline, partition places, pins and pin order, grid, supply-tap groups and channels,
+with the settings of flow/lp.mk. The bench, its cases and the model are release 1.2's,
+and the lock compares them.
 
-What changed from 1.1 (specification, Framed window, Frame gate and Framed tracking;
-interface, Register map):
+What changed from 1.2 (power note, Plan of release 1.3 and Outcome; design review, Power
+recovery):
 
-- The window. LAG bit 7 (FRAMED) makes tap k count only while k + L <= 127, by each
-  N_LANES schedule's k, so the correlation leaves out the taps that straddle a
-  preamble's start. The partition's cfg bus carries bit 7 too: a cfg LAG word with bit 7
-  set now sets FRAMED, where release 1.1 ignored it.
-- The gate. FRAME (0x22) holds FRAME_LEN and GATE. With FRAME_LEN nonzero the loop takes
-  an update only from a hit within GATE samples of the expected peak, which follows the
-  detection, each hit in the gate and each frame that passes empty. FRAME sits at 0x22
-  and not at 0x20, which is NCO_FREQ (design review R1).
-- ID reads 0xC0A5_0003.
-- The loop's hold by samples now restarts on a detection of another beam (design review
-  B1). Release 1.1 compared the detection's beam with a selected beam that had already
-  taken it, so the hold never restarted.
+- Clock gates, each the project's clock-gate wrapper with the level's test enable, on
+  every register bank that loads less than once a cycle: the partition's input and
+  configuration registers, derotator, lag line, differential product, warm-up counts,
+  window, partial-sum count and memory-test engine, and the top's sample fan-out,
+  combiner pipeline, oscillator settings, capture, refinement, loop and register-file
+  registers and memory-test control. Pulse registers, carries, synchronizers, the
+  fe_bsel launch flops, the phasor fan-out and the register and test ports' registers
+  stay on the free clock.
+- Partial-sum reads whose data the engine replaces by zero (n < 16, n < 32 at
+  N_LANES = 4) and lag reads for n < L are left out.
+- The partition's flow places at a density of 0.78, builds its clock leaves of buf_4,
+  aims its repair at 0.2 ns of setup after the tree and 0.15 ns on global routes, keeps
+  the tap registers in the lane band and buffers routed nets over a slew or load limit.
+- The top's inputs are buffered at their pins, so that its timing model meets flat
+  timing with driving cells on every input (release 1.2 missed by 72 ps at tp_).
+- The partition's utilization by the project's own measure is 54.4%, within 53% to
+  55%, so the outline stays.
 
-With FRAMED clear and FRAME_LEN 0 every port, record and register of release 1.1 but ID
-behaves as before. The framed tracking requirement holds over 16 seeds in the model only
-with a 4.2 million-cycle window after 1.3 million cycles of settling, about 5.5 million
-cycles in all, not the 2.5 million first planned (specification, Framed tracking). The
-tolerances are unchanged. The model's runs of release 1.1 and of the gate left off, which
-fail it, are recorded in runs/framed_model_1.rst.
+Every port of both levels carries release 1.2's value at every clock edge of every bench
+run (port traces, runs/lp_ports_1.rst), and the tracking runs give release 1.2's
+figures. Inside the block the partitions' sample inputs now hold their last sample while
+their valid is low.
 
 ## Open items
 
-- The block is larger than planned at N_LANES = 2: 25,212 cells a partition (+48%) and
-  21,263 of the top's own (+42%) with the patched RTL, 147,009 placed against 83,000.
+- The partition's power goal is met by 0.59 mW (41.21 mW against 41.8 mW). Between
+  layouts that differ only by a few cells, the clock network alone moved by up to
+  0.15 mW and setup by up to 0.3 ns (runs/lp_layout_1.rst), so the margin is about four
+  times that spread. The lanes, the partial-sum engine and the three SRAMs, which the
+  full-rate workload keeps busy in every cycle, draw 31.4 mW of the 41.21 mW.
+- The tap history written in place (P9) saved 0.21 mW, and its corr_iq was unknown in
+  four-state runs where release 1.2's was known, while every bench run passed. It was
+  dropped without settling whether that was the simulator's pessimism.
+- The block is larger than planned at N_LANES = 2: 25,545 cells a partition (+50%) and
+  21,108 of the top's own (+41%) with the 1.3 RTL, 147,094 placed against 83,000.
   N_LANES = 1 comes nearest 17,000 but cannot sustain 8.75 Msps per beam
   (runs/lanes.rst). Nothing was padded or cut.
 - N_LANES = 3 builds the two-lane hardware, so it gains no rate over N_LANES = 2
@@ -118,24 +137,29 @@ fail it, are recorded in runs/framed_model_1.rst.
   in framed_drift moves the rate by the same 3 LSB, so its LOOP records tell updates
   apart by number and order only. The exact loop step with KR at most 8 (m10) is top
   bench case loop_rate now, with the phasor held still.
-- Mutant survivors, each answered in the bench where a port-level test could reach it:
-  the partition's warm-up zeroing of read data (lag_line.sv:73 and psum_engine.sv:112 of
-  the patched copy) changes corr_iq only while corr_valid is low; the memory-test
-  engines' background and read-enable logic (mbist_engine.sv:81, capture_mbist.sv:110,
-  sram_2p_256x32.sv:19) needs a faulty memory, which the benches cannot inject; the
-  refinement's pre-shift and first accumulate steps (refine.sv:397 and 222), the
-  partition's early finish pulse (mbist_engine.sv:104) and the start arm of one
-  partition's engine (mbist_engine.sv:64) were argued unobservable at the ports but not
-  proved. The patched top drew a new survivor, reg_file.sv:118 (write stuck at 1 in
-  the control registers' case, seen in FRAMED), which run tap now catches: it reads
-  every writable register with the last write's data held on rp_wdata. No mutant of the
-  new logic survives. Sign-off's verdict on some control mutants changes from run to
-  run: the partition's mutants 99 (diff_product.sv:123) and 105 (psum_engine.sv:81),
-  which only change the beam label of a sample that is not valid, survived in close_4
-  and were proved or set aside in close_3 and close_5. `make prove-mutants` proves both
-  equivalent to the original at the partition's ports, on the patched RTL with the scan
-  inputs free, by k-induction on a miter (runs/mutant_proof_1.rst); it does not cover
-  the netlist or four-state values.
+- Mutant survivors of lp_close_1. The bench is locked in release 1.3, so none of them
+  could get a better test here. In the partition's draw: the warm-up validity of the
+  older taps (psum_engine.sv:143, release 1.2's psum_engine.sv:112, stuck at 1), argued
+  to change corr_iq only before the first result that corr_valid emits; the memory-test
+  engine's read enable in its last march element (mbist_engine.sv:102, two control
+  mutants), which needs a faulty memory that the benches cannot inject; and its finish
+  pulse (mbist_engine.sv:67, control), which release 1.3 moved to the free clock and
+  which was argued unobservable at the ports in release 1.2 too (mbist_engine.sv:104
+  there). In the top's draw: the window gate's enable in a partition
+  (psum_engine.sv:191, window_reload inverted), new in 1.3, which opens the gate one
+  cycle late after FRAMED clears and stays open otherwise, so only a sample in that
+  cycle could see it; the refinement's pre-shift and accumulate step (refine.sv:408
+  and 233, release 1.2's 397 and 222); the capture engine's data background
+  (capture_mbist.sv:126) and a partition SRAM's test read enable
+  (sram_2p_256x32.sv:19), which need a faulty memory; and the partition engines'
+  finish pulse and start arm (mbist_engine.sv:67 and 85). None was proved equivalent.
+  The counts meet the bars (29 and 17 of the partition, 26 and 17 of the top, against
+  26 and 14), and the draw differs between runs: an earlier run of the 1.3 top, before the
+  partition's input gates (P1), drew 27 and 18. An enable of a new clock gate stuck open only costs power,
+  so such a mutant survives every port-level test (design review P-R14). `make
+  prove-mutants` proves release 1.2's partition mutants 99 (diff_product.sv:123) and
+  105 (psum_engine.sv:81) equivalent at the ports, by k-induction on a miter
+  (runs/mutant_proof_1.rst); it does not cover the netlist or four-state values.
 - The top's whole and release runs take the kit's main DRC rules only, as a release does
   for blocks over 10,000 cells. The extra rules ran once on the framed top's GDS
   (signoff/compass_acq_framed_drc.toml, --only drc) on the layouts of b1fb9c5: 862
@@ -146,9 +170,12 @@ fail it, are recorded in runs/framed_model_1.rst.
 - Current density on cut layers reads the technology LEF's DCCURRENTDENSITY as mA per
   cut. Read per square micron, the partitions' Via1 stacks would reach about 90% of the
   limit at 1.25 times the power; the kit's documents here did not settle the unit.
-- With driving cells on its inputs, the top's timing model misses flat timing by up to
-  72 ps at tp_ (runs/handoff_1.rst); the integration notes ask for a buffer near each
-  pin.
+- `make handoff` judges the timing models undriven. With the SDC's driving cells on
+  every data input (`make handoff-compare HANDOFF_COMPARE_FORM=driven`, run by hand
+  and in no make target that CI or `make signoff` runs) the 1.3 models agree with the
+  routed netlists within 5.5 ps (tp_ at the slow corner), where release 1.2's top
+  missed by 71.9 ps; the inputs' buffers at their pins mended that
+  (runs/lp_release_1.rst).
 - The tracking requirements run on the RTL (`make check-tracking`) and not on the
   netlists, which sign-off proves equal to the RTL. The loop's hold lapse
   (track_loop.sv:57), which only the tracking runs reach, does not count in sign-off's
@@ -159,10 +186,13 @@ fail it, are recorded in runs/framed_model_1.rst.
 - An RTL assertion in the capture SRAM wrapper fires if a simulation clocks the block
   from a random state before any reset; the top bench pulses rst_n before the first
   edge.
-- The top bench's twelve runs take 27.0 s of simulator time (close_5), and their wall
-  times summed 40.3 s while sign-off ran them side by side, against the 40 s that the
-  specification allows a bench (Verification). A further top case needs time taken from
-  another.
+- The top bench's twelve runs take 24.4 s of simulator time on the 1.3 RTL (lp_close_1,
+  27.0 s in release 1.2), against the 40 s that the specification allows a bench
+  (Verification). A further top case needs time taken from another.
+- The port traces found tolerances of the locked benches: the partition bench takes
+  ``in_overrun`` up to eight cycles late, no run checks ``corr_iq``, ``corr_beam`` or
+  ``dm_data`` while their valid is low, and a comparison with an unknown value passes.
+  The port traces cover these cycles for release 1.3 (runs/lp_ports_1.rst).
 - The capture's lane count is a local parameter of `compass_acq` (PART_LANES = 2),
   because the partitions are hardened; it must follow N_LANES of the partition build.
 
@@ -193,12 +223,29 @@ side:
   RTL).
 
 Release 1.2's function checks left CI and run in `make signoff-1.2`, as release 1.0's run
-in `make signoff-1.1`. CI_RESULT
+in `make signoff-1.1`. CI from a clean clone of commit a974793 with an empty HOME passed in
+919 s (15 minutes), within its 20-minute aim, while the closing run lp_close_1 built its
+layouts on the same machine:
+
+| Step | Time |
+|---|---|
+| lp-src (release 1.2's patched copy, its cases and the 1.3 patches) | 65 s |
+| model (the patched copy's tests, four long framed runs among them) | 598 s |
+| signoff-top (bench, coverage, mutants of the 1.3 top) | 555 s |
+| tracking (doppler and framed_tracking on the 1.3 RTL) | 447 s |
+| ports (port traces of both levels, 1.3 against 1.2) | 218 s |
+| signoff-partition | 184 s |
+| lanes (N_LANES 1 to 4) | 107 s |
+| partition-flow, top-flow | 103 s, 175 s |
+| top-cases, tap-check-cases, port-trace-cases, partition-cases, clock-budget, phasor-rom | 38 s |
+
+The model's group is the longest, with the port traces after its framed tracking runs.
 
 `make signoff` builds both levels of release 1.3 from a clean checkout to GDS (`make
 lp`, flow/lp.mk, into build/lp), runs the whole sign-off of the partition and then of
 the top, which reads the partition's report, and every own check on those layouts
-(`make lp-own-checks`). CLOSE_RESULT `make signoff-1.2` rebuilds release 1.0, the tap
+(`make lp-own-checks`). In lp_close_1 it took 2,927 s (49 minutes) from a clean
+clone of ac9c1b4 with an empty HOME, layouts included (runs/lp_close_1.rst). `make signoff-1.2` rebuilds release 1.0, the tap
 ECO of 1.1 and the framed ECO of 1.2 and signs off the framed levels with their own
 checks, and `make signoff-1.1` signs off release 1.0 and the tap ECO top. `make handoff`
 builds the hand-off views of both levels of release 1.3 in build/handoff: GDS (the top's
