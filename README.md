@@ -223,21 +223,21 @@ side:
   RTL).
 
 Release 1.2's function checks left CI and run in `make signoff-1.2`, as release 1.0's run
-in `make signoff-1.1`. CI from a clean clone of commit a974793 with an empty HOME passed in
-919 s (15 minutes), within its 20-minute aim, while the closing run lp_close_1 built its
-layouts on the same machine:
+in `make signoff-1.1`. CI (`.ci/run`) from a clean clone of commit 5f187a8 with an empty
+HOME passed in 662 s (11 minutes), within its 20-minute aim, while a DRC run of the 1.3
+top with the extra rules shared the machine:
 
 | Step | Time |
 |---|---|
-| lp-src (release 1.2's patched copy, its cases and the 1.3 patches) | 65 s |
-| model (the patched copy's tests, four long framed runs among them) | 598 s |
-| signoff-top (bench, coverage, mutants of the 1.3 top) | 555 s |
-| tracking (doppler and framed_tracking on the 1.3 RTL) | 447 s |
-| ports (port traces of both levels, 1.3 against 1.2) | 218 s |
-| signoff-partition | 184 s |
-| lanes (N_LANES 1 to 4) | 107 s |
-| partition-flow, top-flow | 103 s, 175 s |
-| top-cases, tap-check-cases, port-trace-cases, partition-cases, clock-budget, phasor-rom | 38 s |
+| lp-src (release 1.2's patched copy, its cases and the 1.3 patches) | 45 s |
+| model (the patched copy's tests, four long framed runs among them) | 441 s |
+| signoff-top (bench, coverage, mutants of the 1.3 top) | 467 s |
+| tracking (doppler and framed_tracking on the 1.3 RTL) | 310 s |
+| ports (port traces of both levels, 1.3 against 1.2) | 151 s |
+| signoff-partition | 152 s |
+| lanes (N_LANES 1 to 4) | 81 s |
+| partition-flow, top-flow | 79 s, 125 s |
+| top-cases, tap-check-cases, port-trace-cases, partition-cases, clock-budget, phasor-rom | 24 s |
 
 The model's group is the longest, with the port traces after its framed tracking runs.
 
