@@ -118,6 +118,33 @@ cells, placed          29,911          not recorded    30,125
 utilization (own)      54.5%           not recorded    54.4%
 =====================  ==============  ==============  ==============
 
+The partition of each attempt was built again from its commit, in a clean clone with
+an empty build folder (``make lp-part``, then ``signoff run
+signoff/subarray_corr_lp.toml --only size,placement,slack,power -j 3``), so that every
+attempt has its power by group, slack, cells and utilization from sign-off:
+
+=========  ======================  ========  ======  ==========  =============  ======  ==========  ========  ======  ===========
+Commit     Attempt                 Power     Clock   Sequential  Combinational  Macros  Setup       Hold      Placed  Utilization
+=========  ======================  ========  ======  ==========  =============  ======  ==========  ========  ======  ===========
+8d3f2b5    1, P2 to P8             42.35     3.71    11.31       10.46          16.88   +0.243 ns   +0.081    29,934  54.7%
+7a1458a    2, P9 (dropped)         42.12     3.89    10.74       10.62          16.87   +0.341 ns   +0.089    32,597  54.2%
+60d6285    3, P1 and x2            41.67     3.43    11.00       10.36          16.88   +0.183 ns   +0.077    30,468  54.8%
+d1e3680    3, x2 with slews        41.67     3.43    11.00       10.36          16.88   +0.436 ns   +0.077    30,473  54.8%
+           mended
+a974793    3, d2 (release 1.3)     41.21     3.46    10.82       10.05          16.88   +0.203 ns   +0.076    30,125  54.4%
+=========  ======================  ========  ======  ==========  =============  ======  ==========  ========  ======  ===========
+
+Power in mW, placed cells; synthesized cells 25,315, 27,631 and 25,545 (P1 onward). The rebuilt
+power equals the figures of the attempts above. Attempt 1's setup reads +0.243 ns
+here against the +0.202 ns recorded when it was first built; the cause of that
+difference was not found. P9's larger cell area took the partition's utilization
+out of its band, so its outline followed the cells (1,246.6 um in place of
+1,216.32 um; die area 1.554 against 1.479 mm2), one more reason it was not kept.
+The ECO rounds of d1e3680, which buffer nets over a slew or load limit, left power
+unchanged and setup at +0.436 ns; why setup rose that much was not traced. The other
+runs of the table above (w1 to x1, lp5, y1 to d1) were trial builds without a commit of
+their own.
+
 The top, on the layouts of each release (release 1.2: close_5; release 1.3: the
 closing run lp_close_1, runs/lp_close_1.rst). Its macro group holds the four
 partitions at their own figure:

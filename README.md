@@ -81,7 +81,11 @@ rtl_partition_inputs.patch, rtl_top.patch), which `make lp-src` applies to a cop
 build/lp/src. Both levels are laid out anew from that RTL by the release 1.0 flow on the
 same outline, partition places, pins and pin order, grid, supply-tap groups and channels,
 with the settings of flow/lp.mk. The bench, its cases and the model are release 1.2's,
-and the lock compares them.
+and the lock compares them. Commit ac9c1b4 holds the sources and flow of a974793 and
+the sign-off record rows; the later commits hold records, documents and a DRC
+configuration, none of which changes a layout. Both release runs gave SIGNOFF PASS on
+the build of lp_close_1, and `make handoff` built and checked the views of the 1.3
+layouts (runs/lp_release_1.rst).
 
 What changed from 1.2 (power note, Plan of release 1.3 and Outcome; design review, Power
 recovery):
@@ -100,7 +104,8 @@ recovery):
   aims its repair at 0.2 ns of setup after the tree and 0.15 ns on global routes, keeps
   the tap registers in the lane band and buffers routed nets over a slew or load limit.
 - The top's inputs are buffered at their pins, so that its timing model meets flat
-  timing with driving cells on every input (release 1.2 missed by 72 ps at tp_).
+  timing with driving cells on every input: release 1.2 missed by 72 ps at tp_, release
+  1.3 agrees within 5.5 ps.
 - The partition's utilization by the project's own measure is 54.4%, within 53% to
   55%, so the outline stays.
 
