@@ -99,7 +99,8 @@ What ran and what did not
 
 - Both whole runs take the kit's main DRC rules. The partition's whole run ran the
   extra rules too, as for its earlier releases; the top's run left them out, as for
-  any block over 10,000 cells, and they did not run on the 1.3 top.
+  any block over 10,000 cells. They ran once on the same top GDS afterwards
+  (runs/lp_release_1.rst): 862 rules, 0 markers.
 - The rtl check of both levels rests 714 and 312 compare points on 20,000 random
   cycles, not on a proof (sign-off's note); the equiv check proved the netlists.
 - Power is sign-off's zero-delay activity, without glitches (sign-off's note).

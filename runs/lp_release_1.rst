@@ -41,8 +41,15 @@ DRC, LVS              0 markers, pass                 0 markers, pass
 
 The mutant survivors are those of lp_close_1, at both levels (README, Open items). As
 at any release of over 10,000 cells the extra DRC rules were left out. They ran in the
-partition's whole run of lp_close_1; on the 1.3 top they did not run. Both runs'
-figures agreed with runs/signoff.csv (record).
+partition's whole run of lp_close_1, and once on the top's GDS of the same build
+(run lp_drc_1, commit 998b5a0, while CI, ``make signoff-1.2`` and the attempts' rebuilds
+shared the machine)::
+
+    signoff run signoff/compass_acq_lp_drc.toml --only drc --out build/signoff/compass_acq_lp_drc
+    PASS  drc          3 of 3 items passed, 2360 s
+            (ran 862 KLayout rules; 0 markers; the partitions and the capture SRAMs black boxes)
+
+Both release runs' figures agreed with runs/signoff.csv (record).
 
 Hand-off
 --------

@@ -166,10 +166,11 @@ their valid is low.
   105 (psum_engine.sv:81) equivalent at the ports, by k-induction on a miter
   (runs/mutant_proof_1.rst); it does not cover the netlist or four-state values.
 - The top's whole and release runs take the kit's main DRC rules only, as a release does
-  for blocks over 10,000 cells. The extra rules ran once on the framed top's GDS
-  (signoff/compass_acq_framed_drc.toml, --only drc) on the layouts of b1fb9c5: 862
-  rules, 0 markers, in 9,927 s, so nothing in the ECO had to be mended. Density is left
-  to the whole runs, and the partitions are checked inside in their own runs.
+  for blocks over 10,000 cells. The extra rules ran once on the 1.3 top's GDS
+  (signoff/compass_acq_lp_drc.toml, --only drc) on the layouts of lp_close_1: 862
+  rules, 0 markers, in 2,360 s (runs/lp_release_1.rst). Density is left to the whole
+  runs, and the partitions are checked inside in their own runs, whose whole runs take
+  the extra rules.
 - The LEF gives each rail's tap shapes as ports of one pin, so a chip router may join
   only one of them, while the margin needs all 18 (design review T7).
 - Current density on cut layers reads the technology LEF's DCCURRENTDENSITY as mA per
