@@ -94,6 +94,25 @@ capture_mbist.sv:126 and sram_2p_256x32.sv:19 (all), and mbist_engine.sv:67,
 refine.sv:233 and mbist_engine.sv:85 (control). The top's mutants count 26 of 30, at
 its bar. The partition's control draw set 104 and 106 aside by rule.
 
+Release 1.2 from the same commits
+---------------------------------
+
+Release 1.2's function checks left CI for ``make signoff-1.2``. Run r12_check_1 is
+``make signoff-1.2`` from a clean clone of commit 6c05cdd with an empty HOME and an
+empty build folder: it rebuilt release 1.0, the tap ECO and the framed ECO and signed
+off the framed levels with their own checks in 3,010 s, while the extra-rule DRC of
+the 1.3 top and four partition rebuilds shared the machine::
+
+    SIGNOFF PASS subarray_corr_framed: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS compass_acq_framed: 32 passed; not applicable: rebuilt, faults
+    FLAT slow func all setup 0.022 u_reg_port.access_addr[1]$_DFF_P_ -> u_reg_port.read_hold[28]$_DFF_P_
+    FLAT fast func all hold 0.022 tp_scan_in[26] -> u_reg_file.g_word[8].word_value[29]$_DFF_PP0_
+    TRACKING PASS doppler
+    TRACKING PASS framed_tracking
+    FRAMED-OWN-CHECKS PASS
+
+Both record checks found release 1.2's figures of runs/signoff.csv again.
+
 What ran and what did not
 -------------------------
 

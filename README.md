@@ -251,9 +251,13 @@ The model's group is the longest, with the port traces after its framed tracking
 lp`, flow/lp.mk, into build/lp), runs the whole sign-off of the partition and then of
 the top, which reads the partition's report, and every own check on those layouts
 (`make lp-own-checks`). In lp_close_1 it took 2,927 s (49 minutes) from a clean
-clone of ac9c1b4 with an empty HOME, layouts included (runs/lp_close_1.rst). `make signoff-1.2` rebuilds release 1.0, the tap
-ECO of 1.1 and the framed ECO of 1.2 and signs off the framed levels with their own
-checks, and `make signoff-1.1` signs off release 1.0 and the tap ECO top. `make handoff`
+clone of ac9c1b4 with an empty HOME, layouts included (runs/lp_close_1.rst).
+`make signoff-1.2` rebuilds release 1.0, the tap ECO of 1.1 and the framed ECO of 1.2
+and signs off the framed levels with their own checks, which now hold release 1.2's
+function checks: from a clean clone of 6c05cdd with an empty HOME it gave SIGNOFF PASS
+for both framed levels, record included, and FRAMED-OWN-CHECKS PASS in 3,010 s (run
+r12_check_1, runs/lp_close_1.rst). `make signoff-1.1` signs off release 1.0 and the tap
+ECO top; it did not run in release 1.3. `make handoff`
 builds the hand-off views of both levels of release 1.3 in build/handoff: GDS (the top's
 with the partition merged), LEF, Liberty and SDC per corner and mode, routed netlists and
 SPEF per corner, with their checks. doc/integration.rst describes the views and the
