@@ -507,3 +507,4 @@ handoff: handoff-views
 # The framed ECO reads the variables above, so it comes last.
 -include flow/framed.mk
 -include flow/lp.mk
+-include flow/area.mk
