@@ -978,3 +978,127 @@ P-R14 expects: the top's draw kept the window gate's enable in a partition
      - Registers without reset behind a shut gate keep X until the gate opens.
      - Every enable comes from registers with reset.
      - The four-state reset check on the 1.3 RTL, and sign-off's gate-level runs.
+
+Area recovery (release 1.4)
+===========================
+
+The plan of release 1.4 (compass-acq cell area, Plan of release 1.4) was reviewed from
+the requirements, the specification and the plan alone, with nothing of the RTL. Where
+the plan did not say enough, the finding was settled against the 1.4 RTL and the Fix
+column says how. The last column names the run or check that covers each finding, and
+the runs record whether it passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 30 35
+
+   * - ID
+     - Finding
+     - Fix
+     - Covered by
+   * - A-R1
+     - The plan relies on a restart dropping every earlier beam-sample, which the
+       specification did not state; at K = 8 a later sample also meets an earlier one
+       in the product register and on the partial-sum ports.
+     - Release 1.3's rule is written into Restart and warm-up: a restart (and a memory
+       test's start) drops every beam-sample accepted before it. The 1.4 RTL keeps
+       release 1.3's flush in every stage.
+     - The release comparison at both levels with restarts at every offset after a
+       sample (runs/area_compare_1.rst), and the port traces of every bench run.
+   * - A-R2
+     - With d[n] loaded a cycle later, the beam, index and clip flag could come from
+       the next sample's tags.
+     - The tags keep their own register, loaded at the end of cycle 8 as in release
+       1.3, from the lag line's output tags, which hold with the operands; the clip
+       flag is taken in cycle 9 with the tags. N_LANES = 4 keeps release 1.3's tag
+       stages.
+     - Partition bench runs (workload with four beams, overrun, first_cycle), the
+       release comparison with beams out of rotation, the N_LANES job.
+   * - A-R3
+     - A sample that is dropped could take the derotator's multiplier from an accepted
+       one in its second step.
+     - The derotator starts only on an accepted sample and keeps its operands; a
+       dropped one never reaches the multiplier.
+     - Partition bench run ``overrun``; release comparison with gaps of one to three
+       cycles.
+   * - A-R4
+     - Tap 0 lies outside the cleared history, and a history write after the last slot
+       could land after a restart.
+     - The history takes d[n] only at the last slot of a beam-sample that no flush has
+       dropped, and tap 0 is always d[n] of the sample in its slots. Taps before the
+       restart stay masked by the warm-up valid.
+     - Release comparison with restarts in every slot; bench runs ``reconfigure`` and
+       ``reset_warmup``.
+   * - A-R5
+     - SHIFT is read in cycle 9 instead of 7.
+     - A SHIFT write is a restart, which drops every sample in flight.
+     - Release comparison with SHIFT writes at every offset.
+   * - A-R6
+     - A reset or a memory test in the middle of a step could leave a phantom step or
+       history write.
+     - Every control flop of the new steps has the asynchronous reset, and the memory
+       test's start flushes.
+     - Release comparison with ``rst_n`` and a memory-test start in mid-traffic; the
+       memory test on the final netlists (own check).
+   * - A-R7
+     - The new single-cycle paths (a step of the running sum; shift, round and saturate
+       in one cycle; the derotator's steps behind the accept) had no timing figure.
+     - Taken from the routed partition.
+     - Sign-off slack of the partition at every corner.
+   * - A-R8
+     - Tap 0 crosses ``u_psum_ram1`` inside a cycle with logic.
+     - Taken from the routed partition.
+     - Sign-off slack; the worst paths are named in the layout record.
+   * - A-R9
+     - 38 steps is the only legal outline and leaves 5,200 to 9,500 um2 of routed
+       headroom under 55%.
+     - Recorded with each attempt.
+     - Utilization of each attempt (runs/area_layout_1.rst) and sign-off's goals.
+   * - A-R10
+     - The lane band is not replanned and may become denser.
+     - The floorplan keeps release 1.3's order of bands, scaled to the new side.
+     - Placement density and global-route overflow of each attempt.
+   * - A-R11
+     - Serial multipliers that switch in every cycle of four may raise power, and the
+       partition's margin was 0.59 mW.
+     - Measured.
+     - Sign-off's power goals at both levels, with the power by unit before and after.
+   * - A-R12
+     - IR drop, current density and the supply taps on the smaller die.
+     - The grid and the taps are derived anew from the new die by the same rules.
+     - Sign-off's IR check, the own IR/EM and current-density checks at 1.25 times the
+       new power, and the supply-tap check.
+   * - A-R13
+     - Tap 0's window mask and warm-up valid must move with it.
+     - Tap 0 keeps index 0 of the taps, so its mask and valid are unchanged.
+     - Partition bench run ``window``; release comparison with FRAMED in mid-traffic.
+   * - A-R14
+     - Signed high slices and unsigned low slices must give bit-exact results.
+     - The high nibble and the high six bits are sign-extended, the others
+       zero-extended, and every partial sum keeps its full width.
+     - Every partition bench run against the model; the N_LANES job at 1, 2 and 4.
+   * - A-R15
+     - No check was named for every port keeping its value.
+     - A comparison of the two releases in lockstep on stimulus of our own, besides
+       the port traces of the bench runs.
+     - runs/area_compare_1.rst; the port traces in the own checks.
+   * - A-R16
+     - The flush and priority must follow the accepted-write decode, not ``cfg_we``.
+     - Unchanged from release 1.3: the restart is the accepted write.
+     - Release comparison with LAG writes of 0 and 65.
+   * - A-R17
+     - New registers need clock gates with the test enable and must join the chains.
+     - Every new gate is the project's wrapper with the level's test enable; the
+       layout stitches all flops.
+     - Scan check of the final netlists (own check) and sign-off's structure check.
+   * - A-R18
+     - Specification text must follow the plan; release 1.3's product register does not
+       hold d[n] through slot 3 at K = 4.
+     - Data path, Segments, Access cycles, Phasor broadcast, Restart and warm-up,
+       Partition size, Die outline, Power and Size are brought up to date, and the
+       area note no longer says that release 1.3's register held d[n].
+     - This document's sections as committed with release 1.4.
+   * - A-R19
+     - The layout growth of release 1.3 did not add up as the plan listed it.
+     - The area note gives the growth by kind from the tables.
+     - doc/area_units.rst.

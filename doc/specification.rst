@@ -59,10 +59,14 @@ boundary and every output comes straight from a register.
 Stage                  Unit                         Work
 =====================  ===========================  ====================================
 input registers        port boundary                sample, beam, valid, phasor, cfg bus
-derotator              ``derotator``                sample times phasor, one 32-bit word
+derotator              ``derotator``                sample times phasor, one 32-bit word,
+                                                    on one multiplier over two cycles
 lag line               ``lag_line``, ``u_lag_ram``  read x[n-L], then write x[n]
-differential product   ``diff_product``             d[n] = x[n] conj(x[n-L]), shifted
-tap history            ``tap_history``              last 16 d per beam (32 at N_LANES = 4)
+differential product   ``diff_product``             d[n] = x[n] conj(x[n-L]), shifted, on
+                                                    one multiplier over four cycles
+                                                    (parallel at N_LANES = 4)
+tap history            ``tap_history``              the 15 d before d[n] per beam (31 at
+                                                    N_LANES = 4); d[n] is tap 0
 segment lanes          ``segment_lane`` x N_LANES   one segment sum per lane per cycle
 partial sums           ``psum_engine``,             T_s[n] = y_s[n] + T_s+1[n-16]
                        ``u_psum_ram0/1``
@@ -111,8 +115,11 @@ c[16i+j]. The code rotates d by a multiple of 90 degrees::
     rot(2, d) = (-d_I, -d_Q)
     rot(3, d) = ( d_Q, -d_I)
 
-Segments (N_LANES 1 to 3). The tap history holds the last 16 d of each beam, with
-d[m] = 0 for m < 0 since the restart. For s = 0..7::
+Segments (N_LANES 1 to 3). The lanes read the last 16 d of the sample's beam, with
+d[m] = 0 for m < 0 since the restart. Tap 0, d[n] itself, comes from the differential
+product's output register, which holds it through every slot of its beam-sample. The
+tap history holds d[n-1] to d[n-15] of each beam and takes d[n] after the last slot.
+For s = 0..7::
 
     y_s[n] = sum over j = 0..15 of rot(c[16s+j], d[n-j])        (21 bits)
     T_8    = 0
@@ -172,7 +179,10 @@ partition restarts every beam's sample index n on any of these events:
   above 64 is ignored and restarts nothing),
 * the end of a memory test.
 
-A restart sets n to 0 for all four beams and clears the tap history. Until a beam has
+A restart sets n to 0 for all four beams and clears the tap history. It also drops
+every beam-sample accepted before it: none of them raises ``corr_valid`` after the
+restart's cycle, and nothing that they still write is read as data of the new run. A
+memory test's start drops them the same way. Until a beam has
 written L lag words, its lag reads return zero. Until it has written 16 partial sums
 per segment (32 at N_LANES = 4), its partial-sum reads return zero. This is the same
 as starting from cleared memories, and it keeps unknown SRAM contents out of every
@@ -228,10 +238,10 @@ The schedules for every N_LANES:
 ========  ==  ===================================  ================  =============  ============
 N_LANES   K   segments per slot c                  reads per sample  rate per beam  tap history
 ========  ==  ===================================  ================  =============  ============
-1         8   lane 0: s = 7-c                      7                 4.375 Msps     16
-2         4   lane 0: s = 3-c, lane 1: s = 7-c     7                 8.75 Msps      16
-3         4   as N_LANES = 2                       7                 8.75 Msps      16
-4         2   pair 0: s = 1-c, pair 1: s = 3-c     3                 17.5 Msps      32
+1         8   lane 0: s = 7-c                      7                 4.375 Msps     1 + 15
+2         4   lane 0: s = 3-c, lane 1: s = 7-c     7                 8.75 Msps      1 + 15
+3         4   as N_LANES = 2                       7                 8.75 Msps      1 + 15
+4         2   pair 0: s = 1-c, pair 1: s = 3-c     3                 17.5 Msps      1 + 31
 ========  ==  ===================================  ================  =============  ============
 
 * N_LANES = 1 reads T_7 to T_1 in slots 1 to 7 and takes one beam-sample per eight
@@ -264,13 +274,14 @@ Event                                             Cycle
 ================================================  =====
 input register (sample, phasor)                   1
 ``in_overrun`` for a dropped sample               2
-first multiplier stage                            2
-second multiplier stage                           3
+derotator's first step (high phasor bits)        2
+derotated-sample register                         3
 ``u_lag_ram`` read x[n-L] at {beam, n-L mod 64}   3
-derotated-sample register                         4
 ``u_lag_ram`` write x[n] at {beam, n mod 64}      4
-d[n] register                                     9
+differential product's steps (one nibble each)    6 to 9
+d[n] register (tap 0)                             10 to 9 + K
 first slot (c = 0)                                10
+history takes d[n] (end of the last slot)         9 + K
 ================================================  =====
 
 In general, segment s of lane group g runs in slot c = (g+1)K - 1 - s, reads T_s+1 in
@@ -486,15 +497,16 @@ Phasor broadcast
 The four partitions must see one phasor at one latency, or the beams would not add
 coherently in the combiner. Equal latency comes from equal register counts, not from
 equal wires. From the NCO's phasor register to the derotated-sample register there
-are five cycles in every partition:
+are four cycles in every partition:
 
 1. the top's broadcast register in ``phasor_fanout``,
 2. the partition's input register,
-3. the first multiplier stage,
-4. the second multiplier stage,
-5. the derotated-sample register.
+3. the derotator's first step,
+4. the derotated-sample register.
 
-The limit is seven. The sample takes two stages from the ``fe_`` pins to the partition
+The limit is seven. Release 1.3 took five, with a second multiplier stage; the derotated
+word is not used before the lag write in cycle 4, so the ports do not see the
+difference. The sample takes two stages from the ``fe_`` pins to the partition
 pins (``fe_pocket``, ``sample_fanout``), and the phasor takes two from the NCO's phase
 register (the phasor register and ``phasor_fanout``). A sample on the ``fe_`` pins in
 cycle t is therefore derotated with the phasor of the NCO phase held in cycle t, in all

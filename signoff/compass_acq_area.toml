@@ -103,12 +103,12 @@ reason = "read data is held in clk flops from before the acknowledge rises; rp_c
 # VDD finger at W/6, W/2 and 5W/6 of the north and south sides, and a VSS half on
 # either side of it.
 [power]
-sources.VDD = [["TopMetal2", 670.00, 13.53], ["TopMetal2", 2010.00, 13.53], ["TopMetal2", 3350.00, 13.53],
-               ["TopMetal2", 670.00, 2666.49], ["TopMetal2", 2010.00, 2666.49], ["TopMetal2", 3350.00, 2666.49]]
-sources.VSS = [["TopMetal2", 639.00, 13.53], ["TopMetal2", 701.00, 13.53], ["TopMetal2", 1979.00, 13.53],
-               ["TopMetal2", 2041.00, 13.53], ["TopMetal2", 3319.00, 13.53], ["TopMetal2", 3381.00, 13.53],
-               ["TopMetal2", 639.00, 2666.49], ["TopMetal2", 701.00, 2666.49], ["TopMetal2", 1979.00, 2666.49],
-               ["TopMetal2", 2041.00, 2666.49], ["TopMetal2", 3319.00, 2666.49], ["TopMetal2", 3381.00, 2666.49]]
+sources.VDD = [["TopMetal2", 639.76, 13.53], ["TopMetal2", 1919.28, 13.53], ["TopMetal2", 3198.80, 13.53],
+               ["TopMetal2", 639.76, 2545.53], ["TopMetal2", 1919.28, 2545.53], ["TopMetal2", 3198.80, 2545.53]]
+sources.VSS = [["TopMetal2", 608.76, 13.53], ["TopMetal2", 670.76, 13.53], ["TopMetal2", 1888.28, 13.53],
+               ["TopMetal2", 1950.28, 13.53], ["TopMetal2", 3167.80, 13.53], ["TopMetal2", 3229.80, 13.53],
+               ["TopMetal2", 608.76, 2545.53], ["TopMetal2", 670.76, 2545.53], ["TopMetal2", 1888.28, 2545.53],
+               ["TopMetal2", 1950.28, 2545.53], ["TopMetal2", 3167.80, 2545.53], ["TopMetal2", 3229.80, 2545.53]]
 
 # DECKS
 # Main rules here; the extra rules run once on this layout with
