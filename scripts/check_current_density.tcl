@@ -149,7 +149,9 @@ proc find_shapes {kind layer x y} {
 # Each row of the solver's file is a resistor between two nodes, with its current
 # in amperes. On one layer it is a piece of wire, and its width is that of the
 # widest shape that holds both ends across their direction. Between layers it
-# is a via, whose current is shared by its cuts.
+# is a via, whose current is shared by its cuts. The solver splits a large via
+# array into several resistors without their cuts, so an array's current is
+# summed over them before it is shared.
 foreach net_name {VDD VSS} {
   set path [file join $currents $net_name.current.csv]
   if {![file exists $path]} {
@@ -170,6 +172,7 @@ foreach net_name {VDD VSS} {
     continue
   }
   set worst {}
+  set arrays {}
   set rows 0
   set unmatched 0
   set into_cells 0
@@ -226,8 +229,12 @@ foreach net_name {VDD VSS} {
         incr unmatched
         continue
       }
-      lassign [lindex $found 0 4] layer cuts
-      set load [expr {$milliamperes / $cuts}]
+      set array [lindex $found 0]
+      if {[dict exists $arrays $array]} {
+        set milliamperes [expr {$milliamperes + [dict get $arrays $array]}]
+      }
+      dict set arrays $array $milliamperes
+      continue
     }
     if {![dict exists $limits $layer]} {
       fail "$layer carries current but the LEF gives it no DCCURRENTDENSITY"
@@ -244,6 +251,22 @@ foreach net_name {VDD VSS} {
   close $handle
   if {$rows == 0} {
     fail "$path holds no segments"
+  }
+
+  # VIA ARRAYS
+  dict for {array milliamperes} $arrays {
+    lassign $array x0 y0 - - extra
+    lassign $extra layer cuts
+    if {![dict exists $limits $layer]} {
+      fail "$layer carries current but has no limit"
+      dict set limits $layer 0
+    }
+    set limit [dict get $limits $layer]
+    if {$limit <= 0} continue
+    set share [expr {$milliamperes / $cuts / $limit}]
+    if {![dict exists $worst $layer] || $share > [lindex [dict get $worst $layer] 0]} {
+      dict set worst $layer [list $share $x0 $y0]
+    }
   }
   if {$unmatched} {
     fail "$net_name: $unmatched of $rows segments match no shape of the layout"

@@ -170,13 +170,14 @@ class Shapes:
                   if a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]]
         return max(joined) if joined else None
 
-    def via_cuts(self, net, bottom, top, points):
+    def via_array(self, net, bottom, top, points):
+        """The via arrays that hold the first point held by any, and their cuts."""
         for x, y in points:
             bucket = (int(x // BUCKET), int(y // BUCKET))
-            found = [cuts for box, cuts in self.vias.get((net, bottom, top, bucket), []) if self.inside(box, x, y)]
+            found = [(box, cuts) for box, cuts in self.vias.get((net, bottom, top, bucket), []) if self.inside(box, x, y)]
             if found:
-                return sum(found)
-        return None
+                return tuple(sorted(box for box, _ in found)), sum(cuts for _, cuts in found)
+        return None, None
 
     def pad_width(self, net, layer, x0, y0, x1, y1):
         """Width of the metal pad of a via stack that holds the segment, or None."""
@@ -195,6 +196,7 @@ def densities(ir_dir, net, shapes, layers, scale):
     by_name = {layer["name"]: layer for layer in layers}
     order = [layer["name"] for layer in layers]
     worst = {}
+    arrays = defaultdict(float)    # (cut layer, boxes, cuts) -> mA
     segments = 0
     in_macros = 0
     cell_pins = 0
@@ -229,20 +231,29 @@ def densities(ir_dir, net, shapes, layers, scale):
             if cut["limit"] is None:
                 raise CheckError(f"no DCCURRENTDENSITY for {cut['name']}")
             bottom, top = sorted((row[0], row[3]), key=order.index)
-            cuts = shapes.via_cuts(net, bottom, top, [(x0, y0), (x1, y1)])
+            boxes, cuts = shapes.via_array(net, bottom, top, [(x0, y0), (x1, y1)])
             if cuts is None:
                 if shapes.in_macro(x0, y0) or shapes.in_macro(x1, y1):
                     in_macros += 1
                     continue
                 raise CheckError(f"{path}:{line}: no {cut['name']} via at ({x0}, {y0})")
-            ratio = milliamps / cuts / cut["limit"]
-            layer = cut
-            place = f"{cut['name']} array of {cuts} cuts at ({x0}, {y0})"
+            # The solver splits a large array into several resistors whose cuts it does
+            # not report, so the current of an array is summed over them first.
+            arrays[(cut["name"], boxes, cuts)] += milliamps
+            continue
         name = layer["name"]
         if name not in worst or ratio > worst[name][0]:
             worst[name] = (ratio, place)
     if not segments:
         raise CheckError(f"{path}: no segments")
+
+    # VIA ARRAYS
+    for (name, boxes, cuts), milliamps in arrays.items():
+        ratio = milliamps / cuts / by_name[name]["limit"]
+        left, bottom = boxes[0][:2]
+        place = f"{name} array of {cuts} cuts at ({left}, {bottom})"
+        if name not in worst or ratio > worst[name][0]:
+            worst[name] = (ratio, place)
     return worst, segments, in_macros, cell_pins
 
 
