@@ -29,18 +29,44 @@ set handle [open $tech_lef]
 set lef [read $handle]
 close $handle
 set limits {}
+set cut_layers {}
 set layer ""
 foreach line [split $lef \n] {
   if {[regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
     set layer $name
   } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
     set layer ""
+  } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+    lappend cut_layers $layer
   } elseif {$layer ne "" && [regexp {^\s*DCCURRENTDENSITY\s+AVERAGE\s+([0-9.eE+-]+)} $line -> value]} {
     dict set limits $layer $value
   }
 }
 if {[dict size $limits] == 0} {
   fail "no DCCURRENTDENSITY in $tech_lef"
+  stop
+}
+
+# The process specification gives the vias' limits in mA a via, and every via
+# of the kit is one cut of fixed width (SG13G2 Process Specification, 2.15
+# Maximum Current Densities). The LEF repeats these figures without a unit, so
+# other figures there stop the check.
+set via_limits {Cont 0.3 Via1 0.4 Via2 0.4 Via3 0.4 Via4 0.4 TopVia1 1.4 TopVia2 10.0}
+foreach layer $cut_layers {
+  if {![dict exists $via_limits $layer]} {
+    if {[dict exists $limits $layer]} {
+      fail "cut layer $layer has a DCCURRENTDENSITY but no limit in the process specification"
+    }
+    continue
+  }
+  set spec [dict get $via_limits $layer]
+  if {![dict exists $limits $layer]} {
+    dict set limits $layer $spec
+  } elseif {abs([dict get $limits $layer] - $spec) > 1e-9 * $spec} {
+    fail "$layer has DCCURRENTDENSITY [dict get $limits $layer] in $tech_lef, where the process specification gives $spec mA a via"
+  }
+}
+if {$failures} {
   stop
 }
 

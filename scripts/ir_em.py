@@ -14,6 +14,10 @@ BUCKET = 20.0        # um, side of the search grid
 TOLERANCE = 0.01     # um, for a node on the edge of a shape
 RAILS = ("VDD", "VSS")
 
+# DC limit of one via in mA (SG13G2 Process Specification, 2.15 Maximum Current
+# Densities, 11 years at 105 C). Every via of the kit is one cut of fixed width.
+VIA_LIMITS = {"Cont": 0.3, "Via1": 0.4, "Via2": 0.4, "Via3": 0.4, "Via4": 0.4, "TopVia1": 1.4, "TopVia2": 10.0}
+
 
 class CheckError(Exception):
     pass
@@ -43,6 +47,23 @@ def read_limits(path):
             current["limit"] = float(words[2])
     if not layers:
         raise CheckError(f"{path}: no layers read")
+
+    # The LEF repeats the specification's figures for the cut layers without a unit,
+    # where its format would read mA/um2 of cut. They are applied a cut, and other
+    # figures stop the check, because their unit would be unknown.
+    for layer in layers:
+        if layer["type"] != "CUT":
+            continue
+        spec = VIA_LIMITS.get(layer["name"])
+        if spec is None:
+            if layer["limit"] is not None:
+                raise CheckError(f"{path}: cut layer {layer['name']} has a DCCURRENTDENSITY but no limit in the "
+                                 f"process specification")
+        elif layer["limit"] is None:
+            layer["limit"] = spec
+        elif not math.isclose(layer["limit"], spec):
+            raise CheckError(f"{path}: {layer['name']} has DCCURRENTDENSITY {layer['limit']:g}, where the process "
+                             f"specification gives {spec:g} mA a via")
     return layers
 
 
