@@ -89,7 +89,9 @@ check-ir-em: $(CHECKS_OUT)/power/partition_shapes.csv $(CHECKS_OUT)/power/top_sh
 # when the check fails, so that it shows the miss, and the target then fails too.
 # It needs the runs' names: make ir-em-table IR_EM_PART_RUN=... IR_EM_TOP_RUN=...
 # The handed-off top is the tap ECO: give its run with CHECK_TOP_SIGNOFF, CHECK_TOP_DB
-# and IR_EM_TOP_CONFIG=signoff/compass_acq_taps.toml.
+# and IR_EM_TOP_CONFIG=signoff/compass_acq_taps.toml. Release 1.3's table is
+# make lp-ir-em-table.
+IR_EM_PART_CONFIG ?= signoff/subarray_corr.toml
 IR_EM_TOP_CONFIG ?= signoff/compass_acq.toml
 ir-em-table: $(CHECKS_OUT)/power/partition_shapes.csv $(CHECKS_OUT)/power/top_shapes.csv
 	python3 scripts/ir_em.py --tech-lef $(CHECK_TECH_LEF) \
@@ -97,7 +99,7 @@ ir-em-table: $(CHECKS_OUT)/power/partition_shapes.csv $(CHECKS_OUT)/power/top_sh
 	    --top-ir $(CHECK_TOP_SIGNOFF)/ir --top-shapes $(CHECKS_OUT)/power/top_shapes.csv > $(CHECKS_OUT)/power/ir_em.txt; \
 	status=$$?; tail -1 $(CHECKS_OUT)/power/ir_em.txt; \
 	python3 scripts/ir_em_table.py --check $(CHECKS_OUT)/power/ir_em.txt \
-	    --partition-signoff $(CHECK_PART_SIGNOFF) --partition-run "$(IR_EM_PART_RUN)" \
+	    --partition-signoff $(CHECK_PART_SIGNOFF) --partition-run "$(IR_EM_PART_RUN)" --partition-config $(IR_EM_PART_CONFIG) \
 	    --top-signoff $(CHECK_TOP_SIGNOFF) --top-run "$(IR_EM_TOP_RUN)" --top-config $(IR_EM_TOP_CONFIG) \
 	    --output doc/ir_em.rst && exit $$status
 

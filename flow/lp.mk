@@ -148,6 +148,15 @@ lp-check-ports: $(LP)/src.done
 
 .PHONY: lp-check-ports
 
+# The peak-workload table of doc/ir_em.rst, from release 1.3's closing runs.
+LP_IR_EM_RUNS ?= IR_EM_PART_RUN=part_lp_close_1 IR_EM_TOP_RUN=top_lp_close_1
+
+lp-ir-em-table:
+	$(MAKE) --no-print-directory ir-em-table $(LP_CHECK_VARS) $(LP_IR_EM_RUNS) \
+	    IR_EM_PART_CONFIG=signoff/subarray_corr_lp.toml IR_EM_TOP_CONFIG=signoff/compass_acq_lp.toml
+
+.PHONY: lp-ir-em-table
+
 LP_SHARED_CHECKS = check-scan-partition check-scan-top check-mbist-netlist check-flat-timing check-clock-budget check-ir-em
 LP_OWN_CHECKS = lp-check-final lp-check-sram-hold lp-check-current lp-check-reset-x lp-check-taps lp-check-slits \
                 lp-check-phasor lp-check-floorplan lp-check-tracking lp-check-ports
