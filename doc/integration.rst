@@ -326,16 +326,17 @@ from the simulated activity of the testbench's workload run on the routed netlis
 without glitches. The drop limit inside the block is 1.6% per rail at that power (2%
 at 1.25 times), split 0.5% inside each partition and 1.1% across the top (compass-acq
 specification, IR-drop split), and current density is held to 70% of the DC limit at
-1.25 times the power. On the layouts of close_2, with the ECO's taps, the combined
-drop reached 0.657% (VDD) and 0.572% (VSS), and the worst current density 18.6% of the
-limit at 1.25 times, on a Metal1 rail (the project's combined check). The worst on
-TopMetal2 is the W/2 VDD finger at 14.2%. The drop from the chip's supply to the taps is the
-chip's and is not part of this margin.
+1.25 times the power. On release 1.3's layouts (lp_close_1) the combined drop reached
+0.560% (VDD) and 0.504% (VSS), and the worst current density 17.4% of the limit at
+1.25 times, on a Metal1 rail (the project's combined check). The worst on TopMetal2 is
+the W/2 VDD finger at 12.1%, and the worst via 3.7% of its limit a cut (TopVia1 in a
+partition). The drop from the chip's supply to the taps is the chip's and is not part
+of this margin.
 
 The figures per level, rail and layer, the workload that set them and what the grid
 would carry beyond it are in `compass-acq peak-workload IR drop and current density
 <ir_em.rst>`_, which ``scripts/ir_em_table.py`` generates from the sign-off runs
-part_close_2 and taps_close_2.
+part_lp_close_1 and top_lp_close_1 (``make lp-ir-em-table``).
 
 Hand-off views
 ==============

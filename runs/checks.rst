@@ -184,10 +184,12 @@ Combined IR drop and current density
 drop per rail is the top's worst drop at the partitions' pins plus the partition's
 own worst drop. For current density, each segment is matched to the strap or via
 array of the supply net in the level's database (``scripts/pg_shapes.tcl``), scaled
-to 1.25 times the power, and divided by the strap width or the cut count. The limit
-is DCCURRENTDENSITY from the technology LEF. Segments inside the cells' Metal1 pins
-and on the SRAMs' own pins are counted and left out. An unknown header, an unparsed
-field, a segment on no strap and a missing file fail the check.
+to 1.25 times the power, and divided by the strap width or, summed over the array,
+by the cut count. The limit is DCCURRENTDENSITY from the technology LEF, which on
+the cut layers must equal the process specification's limit a via. Segments inside
+the cells' Metal1 pins and on the SRAMs' own pins are counted and left out. An
+unknown header, an unparsed field, a segment on no strap and a missing file fail the
+check.
 
 The check fails today because the top has no sign-off run::
 

@@ -173,9 +173,10 @@ their valid is low.
   the extra rules.
 - The LEF gives each rail's tap shapes as ports of one pin, so a chip router may join
   only one of them, while the margin needs all 18 (design review T7).
-- Current density on cut layers reads the technology LEF's DCCURRENTDENSITY as mA per
-  cut. Read per square micron, the partitions' Via1 stacks would reach about 90% of the
-  limit at 1.25 times the power; the kit's documents here did not settle the unit.
+- Current density on cut layers is judged per cut, as the kit's process specification
+  gives the vias' limits in mA a via (doc/ir_em.rst, Limits of the cut layers). The
+  solver does not resolve the cuts of an array, so the check takes them to share its
+  current evenly.
 - `make handoff` judges the timing models undriven. With the SDC's driving cells on
   every data input (`make handoff-compare HANDOFF_COMPARE_FORM=driven`, run by hand
   and in no make target that CI or `make signoff` runs) the 1.3 models agree with the
