@@ -29,18 +29,44 @@ set handle [open $tech_lef]
 set lef [read $handle]
 close $handle
 set limits {}
+set cut_layers {}
 set layer ""
 foreach line [split $lef \n] {
   if {[regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
     set layer $name
   } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
     set layer ""
+  } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+    lappend cut_layers $layer
   } elseif {$layer ne "" && [regexp {^\s*DCCURRENTDENSITY\s+AVERAGE\s+([0-9.eE+-]+)} $line -> value]} {
     dict set limits $layer $value
   }
 }
 if {[dict size $limits] == 0} {
   fail "no DCCURRENTDENSITY in $tech_lef"
+  stop
+}
+
+# The process specification gives the vias' limits in mA a via, and every via
+# of the kit is one cut of fixed width (SG13G2 Process Specification, 2.15
+# Maximum Current Densities). The LEF repeats these figures without a unit, so
+# other figures there stop the check.
+set via_limits {Cont 0.3 Via1 0.4 Via2 0.4 Via3 0.4 Via4 0.4 TopVia1 1.4 TopVia2 10.0}
+foreach layer $cut_layers {
+  if {![dict exists $via_limits $layer]} {
+    if {[dict exists $limits $layer]} {
+      fail "cut layer $layer has a DCCURRENTDENSITY but no limit in the process specification"
+    }
+    continue
+  }
+  set spec [dict get $via_limits $layer]
+  if {![dict exists $limits $layer]} {
+    dict set limits $layer $spec
+  } elseif {abs([dict get $limits $layer] - $spec) > 1e-9 * $spec} {
+    fail "$layer has DCCURRENTDENSITY [dict get $limits $layer] in $tech_lef, where the process specification gives $spec mA a via"
+  }
+}
+if {$failures} {
   stop
 }
 
@@ -149,7 +175,9 @@ proc find_shapes {kind layer x y} {
 # Each row of the solver's file is a resistor between two nodes, with its current
 # in amperes. On one layer it is a piece of wire, and its width is that of the
 # widest shape that holds both ends across their direction. Between layers it
-# is a via, whose current is shared by its cuts.
+# is a via, whose current is shared by its cuts. The solver splits a large via
+# array into several resistors without their cuts, so an array's current is
+# summed over them before it is shared.
 foreach net_name {VDD VSS} {
   set path [file join $currents $net_name.current.csv]
   if {![file exists $path]} {
@@ -170,6 +198,7 @@ foreach net_name {VDD VSS} {
     continue
   }
   set worst {}
+  set arrays {}
   set rows 0
   set unmatched 0
   set into_cells 0
@@ -226,8 +255,12 @@ foreach net_name {VDD VSS} {
         incr unmatched
         continue
       }
-      lassign [lindex $found 0 4] layer cuts
-      set load [expr {$milliamperes / $cuts}]
+      set array [lindex $found 0]
+      if {[dict exists $arrays $array]} {
+        set milliamperes [expr {$milliamperes + [dict get $arrays $array]}]
+      }
+      dict set arrays $array $milliamperes
+      continue
     }
     if {![dict exists $limits $layer]} {
       fail "$layer carries current but the LEF gives it no DCCURRENTDENSITY"
@@ -244,6 +277,22 @@ foreach net_name {VDD VSS} {
   close $handle
   if {$rows == 0} {
     fail "$path holds no segments"
+  }
+
+  # VIA ARRAYS
+  dict for {array milliamperes} $arrays {
+    lassign $array x0 y0 - - extra
+    lassign $extra layer cuts
+    if {![dict exists $limits $layer]} {
+      fail "$layer carries current but has no limit"
+      dict set limits $layer 0
+    }
+    set limit [dict get $limits $layer]
+    if {$limit <= 0} continue
+    set share [expr {$milliamperes / $cuts / $limit}]
+    if {![dict exists $worst $layer] || $share > [lindex [dict get $worst $layer] 0]} {
+      dict set worst $layer [list $share $x0 $y0]
+    }
   }
   if {$unmatched} {
     fail "$net_name: $unmatched of $rows segments match no shape of the layout"

@@ -14,6 +14,10 @@ BUCKET = 20.0        # um, side of the search grid
 TOLERANCE = 0.01     # um, for a node on the edge of a shape
 RAILS = ("VDD", "VSS")
 
+# DC limit of one via in mA (SG13G2 Process Specification, 2.15 Maximum Current
+# Densities, 11 years at 105 C). Every via of the kit is one cut of fixed width.
+VIA_LIMITS = {"Cont": 0.3, "Via1": 0.4, "Via2": 0.4, "Via3": 0.4, "Via4": 0.4, "TopVia1": 1.4, "TopVia2": 10.0}
+
 
 class CheckError(Exception):
     pass
@@ -43,6 +47,23 @@ def read_limits(path):
             current["limit"] = float(words[2])
     if not layers:
         raise CheckError(f"{path}: no layers read")
+
+    # The LEF repeats the specification's figures for the cut layers without a unit,
+    # where its format would read mA/um2 of cut. They are applied a cut, and other
+    # figures stop the check, because their unit would be unknown.
+    for layer in layers:
+        if layer["type"] != "CUT":
+            continue
+        spec = VIA_LIMITS.get(layer["name"])
+        if spec is None:
+            if layer["limit"] is not None:
+                raise CheckError(f"{path}: cut layer {layer['name']} has a DCCURRENTDENSITY but no limit in the "
+                                 f"process specification")
+        elif layer["limit"] is None:
+            layer["limit"] = spec
+        elif not math.isclose(layer["limit"], spec):
+            raise CheckError(f"{path}: {layer['name']} has DCCURRENTDENSITY {layer['limit']:g}, where the process "
+                             f"specification gives {spec:g} mA a via")
     return layers
 
 
@@ -170,13 +191,14 @@ class Shapes:
                   if a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]]
         return max(joined) if joined else None
 
-    def via_cuts(self, net, bottom, top, points):
+    def via_array(self, net, bottom, top, points):
+        """The via arrays that hold the first point held by any, and their cuts."""
         for x, y in points:
             bucket = (int(x // BUCKET), int(y // BUCKET))
-            found = [cuts for box, cuts in self.vias.get((net, bottom, top, bucket), []) if self.inside(box, x, y)]
+            found = [(box, cuts) for box, cuts in self.vias.get((net, bottom, top, bucket), []) if self.inside(box, x, y)]
             if found:
-                return sum(found)
-        return None
+                return tuple(sorted(box for box, _ in found)), sum(cuts for _, cuts in found)
+        return None, None
 
     def pad_width(self, net, layer, x0, y0, x1, y1):
         """Width of the metal pad of a via stack that holds the segment, or None."""
@@ -195,6 +217,7 @@ def densities(ir_dir, net, shapes, layers, scale):
     by_name = {layer["name"]: layer for layer in layers}
     order = [layer["name"] for layer in layers]
     worst = {}
+    arrays = defaultdict(float)    # (cut layer, boxes, cuts) -> mA
     segments = 0
     in_macros = 0
     cell_pins = 0
@@ -229,20 +252,29 @@ def densities(ir_dir, net, shapes, layers, scale):
             if cut["limit"] is None:
                 raise CheckError(f"no DCCURRENTDENSITY for {cut['name']}")
             bottom, top = sorted((row[0], row[3]), key=order.index)
-            cuts = shapes.via_cuts(net, bottom, top, [(x0, y0), (x1, y1)])
+            boxes, cuts = shapes.via_array(net, bottom, top, [(x0, y0), (x1, y1)])
             if cuts is None:
                 if shapes.in_macro(x0, y0) or shapes.in_macro(x1, y1):
                     in_macros += 1
                     continue
                 raise CheckError(f"{path}:{line}: no {cut['name']} via at ({x0}, {y0})")
-            ratio = milliamps / cuts / cut["limit"]
-            layer = cut
-            place = f"{cut['name']} array of {cuts} cuts at ({x0}, {y0})"
+            # The solver splits a large array into several resistors whose cuts it does
+            # not report, so the current of an array is summed over them first.
+            arrays[(cut["name"], boxes, cuts)] += milliamps
+            continue
         name = layer["name"]
         if name not in worst or ratio > worst[name][0]:
             worst[name] = (ratio, place)
     if not segments:
         raise CheckError(f"{path}: no segments")
+
+    # VIA ARRAYS
+    for (name, boxes, cuts), milliamps in arrays.items():
+        ratio = milliamps / cuts / by_name[name]["limit"]
+        left, bottom = boxes[0][:2]
+        place = f"{name} array of {cuts} cuts at ({left}, {bottom})"
+        if name not in worst or ratio > worst[name][0]:
+            worst[name] = (ratio, place)
     return worst, segments, in_macros, cell_pins
 
 
