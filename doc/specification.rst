@@ -1310,6 +1310,20 @@ utilization by about 2.6 points. With 3.36 um margins on the west and east the
 partition is 1,216.32 um square, and the routed partition at this outline reaches
 54.2% (run part_route_2).
 
+Release 1.4 shares the multipliers of the derotator and the differential product over
+the cycles between samples and takes tap 0 from the product register. The same
+derivation on its synthesis (run area_layout_1, 3,454 flops, 393,090 um2 after the scan
+swap) gives::
+
+    core area = (1.10 x 393,090 + 288,800) / 0.54 = 1,335,550 um2
+    side P    = 1,155.7 um, nearest 30.24 um step = 1,149.12 um (38 steps)
+
+With the same margins the partition is 1,155.84 um square, 1,335,966 um2, and the
+routed partition at this outline reaches 54.9% (436,138 um2 of cells and 288,800 um2
+of SRAMs on a 1,320,477 um2 core, a growth of 1.11 from the scan-swapped synthesis).
+The next step up, 39 steps, would give a 1,186.08 um die of 1,406,786 um2, and the next
+step down 57% utilization. The bands keep their order and their share of the side.
+
 Inside the partition (drawn at R0, pins east), the three SRAMs stand against the west
 edge with their long side horizontal:
 
@@ -1354,7 +1368,9 @@ ring and the pin access::
 
 The floorplan script takes P from the partition's abstract and rounds H to whole rows
 and W to whole sites. With the frozen partition of 1,216.32 um the same rule gives a
-die of 4,020.00 x 2,680.02 um and a spine of about 1,380 um.
+die of 4,020.00 x 2,680.02 um and a spine of about 1,380 um. Release 1.4's partition
+of 1,155.84 um gives 623 core rows, a die of 3,838.56 x 2,559.06 um (9,823,105 um2)
+and a spine of 1,326 um, with the same channels and margins.
 
 The spine holds the top's own logic (planned 15,000 cells) and the two capture SRAMs
 (416.64 x 118.78 um each), well below its area. The mirrored placements put every
