@@ -1,0 +1,210 @@
+#!/bin/bash
+# Usage: compare_releases.sh [--out DIR] [--level part|top|all] [--seed N] [--cases "NAME..."]
+#                            [--mutant NAME --expect "NAME..."]
+set -uo pipefail
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+
+out=build/area/compare
+level=all
+seed=1
+cases=""
+mutant=""
+expect=""
+while [ $# -gt 0 ]; do
+    case $1 in
+        --out)    out=$2; shift 2 ;;
+        --level)  level=$2; shift 2 ;;
+        --seed)   seed=$2; shift 2 ;;
+        --cases)  cases=$2; shift 2 ;;
+        --mutant) mutant=$2; shift 2 ;;
+        --expect) expect=$2; shift 2 ;;
+        *) echo "COMPARE FAIL unknown option $1"; exit 2 ;;
+    esac
+done
+
+stop() {
+    echo "COMPARE FAIL $*"
+    exit 1
+}
+
+case $level in part|top|all) ;; *) stop "no level $level" ;; esac
+[ -z "$expect" ] || [ -n "$mutant" ] || stop "--expect needs --mutant"
+for done_file in build/lp/src.done build/area/src.done; do
+    test -f "$done_file" || stop "$done_file missing, run make lp-src area-src first"
+done
+mkdir -p "$out"
+
+# RENAMED COPIES
+# Both releases use one set of module names, so each copy takes a prefix.
+python3 scripts/compare_rename.py build/lp/design.json r13_ "$out/r13" > "$out/rename.log" || stop "$(tail -1 "$out/rename.log")"
+new=$out/r14
+if [ -n "$mutant" ]; then
+    new=$out/mutant_$mutant
+    rm -rf "$new"
+    mkdir -p "$new"
+    cp -r build/area/src/rtl "$new/rtl"
+    # Each mutant is one small edit that must match its text exactly.
+    python3 - "$new/rtl" "$mutant" <<'PY' || stop "mutant $mutant not applied"
+import sys
+folder, name = sys.argv[1:]
+mutants = {
+    # The earlier sample's second step keeps the multiplier when a new sample
+    # arrives in the next cycle, which happens only after a restart.
+    "derotator_priority": ("derotator.sv", "= in_valid ?", "= (in_valid & ~second) ?", 4),
+    # The tap history also takes d[n] of a beam-sample that a flush dropped.
+    "tap_shift_flush": ("psum_engine.sv", "(slot[0] == 3'(SLOTS - 1)) & ~flush;", "(slot[0] == 3'(SLOTS - 1));", 1),
+}
+if name not in mutants:
+    sys.exit(f"no mutant {name}, only {' '.join(mutants)}")
+file, old, replacement, count = mutants[name]
+path = f"{folder}/{file}"
+text = open(path).read()
+if text.count(old) != count:
+    sys.exit(f"{path}: '{old}' found {text.count(old)} times, not {count}")
+open(path, "w").write(text.replace(old, replacement))
+print(f"MUTANT {name}: {count} edits in {file}")
+PY
+    python3 scripts/compare_rename.py build/area/design.json r14_ "$new/r14" --source "$new/rtl" >> "$out/rename.log" \
+        || stop "$(tail -1 "$out/rename.log")"
+    new=$new/r14
+else
+    python3 scripts/compare_rename.py build/area/design.json r14_ "$new" >> "$out/rename.log" || stop "$(tail -1 "$out/rename.log")"
+fi
+old_files=$(tr '\n' ' ' < "$out/r13/files.txt")
+new_files=$(tr '\n' ' ' < "$new/files.txt")
+part_files() {
+    for file in $1; do
+        case $(basename "$file") in
+            clock_gate.sv|sram_2p_256x32.sv|derotator.sv|lag_line.sv|diff_product.sv|tap_history.sv|segment_lane.sv|\
+            psum_engine.sv|coeff_store.sv|warmup_ctrl.sv|mbist_engine.sv|subarray_corr.sv) printf '%s ' "$file" ;;
+        esac
+    done
+}
+
+# OUTPUT PORTS
+# The harness must compare exactly the outputs that each release's RTL declares.
+mkdir -p "$out/ports"
+lp_rtl=$(python3 -c 'import json; print(" ".join(json.load(open("build/lp/design.json"))["files"]))')
+area_rtl=$(python3 -c 'import json; print(" ".join(json.load(open("build/area/design.json"))["files"]))')
+for module in subarray_corr compass_acq; do
+    python3 scripts/port_trace.py ports --outputs $module $lp_rtl > "$out/ports/$module.txt" || stop "ports of $module not read"
+    python3 scripts/port_trace.py ports --outputs $module $area_rtl > "$out/ports/$module.new.txt" || stop "ports of $module not read"
+    cmp -s "$out/ports/$module.txt" "$out/ports/$module.new.txt" || stop "outputs of $module differ between the releases"
+done
+
+check_ports() {
+    local log=$1 module=$2
+    diff <(grep -m1 '^COMPARE PORTS' "$log" | cut -d' ' -f3- | tr ' ' '\n' | sort) <(sort "$out/ports/$module.txt") > /dev/null
+}
+
+# CASES
+if [ -n "$cases" ]; then
+    part_cases=""
+    top_cases=""
+    for name in $cases; do
+        case $name in top_*) top_cases="$top_cases $name" ;; *) part_cases="$part_cases $name" ;; esac
+    done
+else
+    part_cases=$(python3 tests/area_compare/stimulus.py list part | cut -d' ' -f1)
+    top_cases=$(python3 tests/area_compare/stimulus.py list top | cut -d' ' -f1)
+fi
+[ $level = top ] && part_cases=""
+[ $level = part ] && top_cases=""
+[ -n "$part_cases$top_cases" ] || stop "no cases"
+
+failed=""
+part_run=0
+top_run=0
+part_cycles=0
+clk_edges=0
+rp_edges=0
+tck_edges=0
+start=$SECONDS
+run_dir=$out/runs${mutant:+_$mutant}
+rm -rf "$run_dir"
+mkdir -p "$run_dir"
+
+for name in $part_cases; do
+    lanes=$(python3 tests/area_compare/stimulus.py list part --all | awk -v name="$name" '$1 == name {print $2}')
+    [ -n "$lanes" ] || { echo "$name: no such partition case"; failed="$failed $name"; continue; }
+    python3 tests/area_compare/stimulus.py part "$name" "$run_dir/$name.txt" --seed "$seed" \
+        || { echo "$name: stimulus not written"; failed="$failed $name"; continue; }
+    printf '%s\n' "+stimulus=$run_dir/$name.txt" "+case=$name" > "$run_dir/$name.f"
+    SIM_TOP=part_compare_tb SIM_DEFINES="COMPARE_LANES=$lanes" SIM_CELLS=1 SIM_PLUSARGS="$run_dir/$name.f" \
+        SIM_FILES="$(part_files "$old_files")$(part_files "$new_files")tests/area_compare/part_compare_tb.sv" \
+        SIM_TIMEOUT=${COMPARE_TIMEOUT:-300} tools/sim.sh > "$run_dir/$name.log" 2>&1
+    code=$?
+    part_run=$((part_run + 1))
+    summary=$(grep -E "^PART-COMPARE $name: [0-9]+ cycles" "$run_dir/$name.log" | tail -1)
+    echo "${summary:-$name: no summary} (N_LANES=$lanes)"
+    pass=$(grep -E "^PART-COMPARE PASS $name [0-9]+ cycles$" "$run_dir/$name.log")
+    correlations=$(sed -nE "s/^PART-COMPARE $name: [0-9]+ cycles, ([0-9]+) correlations.*/\1/p" "$run_dir/$name.log")
+    if [ $code = 0 ] && [ -n "$pass" ] && ! grep -q 'FAIL' "$run_dir/$name.log" && [ "${correlations:-0}" -gt 0 ] \
+        && check_ports "$run_dir/$name.log" subarray_corr; then
+        part_cycles=$((part_cycles + $(echo "$pass" | awk '{print $4}')))
+    else
+        grep -E 'FAIL|ERROR' "$run_dir/$name.log" | head -4
+        [ "${correlations:-0}" -gt 0 ] || echo "$name: no correlation compared"
+        check_ports "$run_dir/$name.log" subarray_corr || echo "$name: compared ports are not the outputs of subarray_corr"
+        echo "$name: did not pass (status $code), see $run_dir/$name.log"
+        failed="$failed $name"
+    fi
+done
+
+for name in $top_cases; do
+    python3 tests/area_compare/stimulus.py top "$name" "$run_dir/$name" --seed "$seed" \
+        || { echo "$name: stimulus not written"; failed="$failed $name"; continue; }
+    echo "+case=$name" >> "$run_dir/$name.f"
+    SIM_TOP=top_compare_tb SIM_CELLS=1 SIM_PLUSARGS="$run_dir/$name.f" \
+        SIM_FILES="$old_files $new_files tests/area_compare/top_compare_tb.sv" \
+        SIM_TIMEOUT=${COMPARE_TIMEOUT:-300} tools/sim.sh > "$run_dir/$name.log" 2>&1
+    code=$?
+    top_run=$((top_run + 1))
+    summary=$(grep -E "^TOP-COMPARE $name: [0-9]+ clk" "$run_dir/$name.log" | tail -1)
+    echo "${summary:-$name: no summary}"
+    pass=$(grep -E "^TOP-COMPARE PASS $name [0-9]+ [0-9]+ [0-9]+ edges$" "$run_dir/$name.log")
+    correlations=$(sed -nE "s/^TOP-COMPARE $name: .* edges, ([0-9]+) correlations.*/\1/p" "$run_dir/$name.log")
+    if [ $code = 0 ] && [ -n "$pass" ] && ! grep -q 'FAIL' "$run_dir/$name.log" && [ "${correlations:-0}" -gt 0 ] \
+        && check_ports "$run_dir/$name.log" compass_acq; then
+        read -r clk rp tck <<< "$(echo "$pass" | awk '{print $4, $5, $6}')"
+        clk_edges=$((clk_edges + clk))
+        rp_edges=$((rp_edges + rp))
+        tck_edges=$((tck_edges + tck))
+    else
+        grep -E 'FAIL|ERROR' "$run_dir/$name.log" | head -4
+        [ "${correlations:-0}" -gt 0 ] || echo "$name: no correlation compared"
+        check_ports "$run_dir/$name.log" compass_acq || echo "$name: compared ports are not the outputs of compass_acq"
+        echo "$name: did not pass (status $code), see $run_dir/$name.log"
+        failed="$failed $name"
+    fi
+done
+
+# RESULT
+seconds=$((SECONDS - start))
+label="release 1.3 against ${mutant:+mutant $mutant of }release 1.4, seed $seed"
+if [ -n "$failed" ]; then
+    echo "COMPARE FAIL $label: $(wc -w <<< "$failed") of $((part_run + top_run)) cases differ or did not run:$failed ($seconds s)"
+    status=1
+else
+    echo "COMPARE PASS $label: $part_run partition cases, $part_cycles cycles; $top_run top cases, $clk_edges clk, $rp_edges rp_clk and $tck_edges tp_tck edges compared ($seconds s)"
+    status=0
+fi
+
+# MUTANT
+# A mutant must make exactly the expected cases fail, each with a first difference.
+if [ -n "$expect" ]; then
+    got=$(tr ' ' '\n' <<< "$failed" | sed '/^$/d' | sort | tr '\n' ' ')
+    want=$(tr ' ' '\n' <<< "$expect" | sed '/^$/d' | sort | tr '\n' ' ')
+    missing_difference=""
+    for name in $want; do
+        grep -qE "COMPARE FAIL $name: first difference" "$run_dir/$name.log" 2>/dev/null || missing_difference="$missing_difference $name"
+    done
+    if [ "$got" = "$want" ] && [ -z "$missing_difference" ]; then
+        echo "MUTANT CAUGHT $mutant by exactly: $got"
+        exit 0
+    fi
+    echo "MUTANT NOT CAUGHT AS EXPECTED $mutant: failed ${got:-none}, expected $want${missing_difference:+, no first difference in$missing_difference}"
+    exit 1
+fi
+exit $status
