@@ -126,6 +126,7 @@ rm -rf "$run_dir"
 mkdir -p "$run_dir"
 
 for name in $part_cases; do
+    part_run=$((part_run + 1))
     lanes=$(python3 tests/area_compare/stimulus.py list part --all | awk -v name="$name" '$1 == name {print $2}')
     [ -n "$lanes" ] || { echo "$name: no such partition case"; failed="$failed $name"; continue; }
     python3 tests/area_compare/stimulus.py part "$name" "$run_dir/$name.txt" --seed "$seed" \
@@ -135,7 +136,6 @@ for name in $part_cases; do
         SIM_FILES="$(part_files "$old_files")$(part_files "$new_files")tests/area_compare/part_compare_tb.sv" \
         SIM_TIMEOUT=${COMPARE_TIMEOUT:-300} tools/sim.sh > "$run_dir/$name.log" 2>&1
     code=$?
-    part_run=$((part_run + 1))
     summary=$(grep -E "^PART-COMPARE $name: [0-9]+ cycles" "$run_dir/$name.log" | tail -1)
     echo "${summary:-$name: no summary} (N_LANES=$lanes)"
     pass=$(grep -E "^PART-COMPARE PASS $name [0-9]+ cycles$" "$run_dir/$name.log")
@@ -153,6 +153,7 @@ for name in $part_cases; do
 done
 
 for name in $top_cases; do
+    top_run=$((top_run + 1))
     python3 tests/area_compare/stimulus.py top "$name" "$run_dir/$name" --seed "$seed" \
         || { echo "$name: stimulus not written"; failed="$failed $name"; continue; }
     echo "+case=$name" >> "$run_dir/$name.f"
@@ -160,7 +161,6 @@ for name in $top_cases; do
         SIM_FILES="$old_files $new_files tests/area_compare/top_compare_tb.sv" \
         SIM_TIMEOUT=${COMPARE_TIMEOUT:-300} tools/sim.sh > "$run_dir/$name.log" 2>&1
     code=$?
-    top_run=$((top_run + 1))
     summary=$(grep -E "^TOP-COMPARE $name: [0-9]+ clk" "$run_dir/$name.log" | tail -1)
     echo "${summary:-$name: no summary}"
     pass=$(grep -E "^TOP-COMPARE PASS $name [0-9]+ [0-9]+ [0-9]+ edges$" "$run_dir/$name.log")

@@ -76,6 +76,7 @@ module part_compare_tb;
     longint  overrun_count = 0;
     longint  clip_count = 0;
     longint  test_count = 0;
+    longint  unknown_count = 0;
     int      hold = 0;
     bit      ended = 1'b0;
 
@@ -168,12 +169,14 @@ module part_compare_tb;
             overrun_count += (old_in_overrun === 1'b1);
             clip_count += (old_corr_valid === 1'b1 && old_corr_clip === 1'b1);
             test_count += (old_mbist_busy === 1'b1);
+            unknown_count += $isunknown({old_corr_valid, old_corr_beam, old_corr_iq, old_corr_clip, old_in_overrun,
+                                         old_mbist_busy, old_mbist_done, old_mbist_fail, old_scan_out});
         end
     end
 
     function automatic void report();
-        $display("PART-COMPARE %s: %0d cycles, %0d correlations, %0d clipped, %0d overruns, %0d test cycles",
-                 case_name, cycle, corr_count, clip_count, overrun_count, test_count);
+        $display("PART-COMPARE %s: %0d cycles, %0d correlations, %0d clipped, %0d overruns, %0d test cycles, %0d cycles with an unknown output",
+                 case_name, cycle, corr_count, clip_count, overrun_count, test_count, unknown_count);
     endfunction
 
     task automatic finish_run();

@@ -606,6 +606,8 @@ def top_start(top, frame=0):
     top.reset(0, 30)
     top.rp_resets.append((1, 6))
     top.tap_reset(4)
+    top.instruction(IR_IDCODE)
+    top.data([0] * 32)
     top.now = 60
     top.setup(top.now + 200, frame)
     top.traffic(4000, top.gap)
