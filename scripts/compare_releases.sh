@@ -145,7 +145,7 @@ for name in $part_cases; do
         part_cycles=$((part_cycles + $(echo "$pass" | awk '{print $4}')))
     else
         grep -E 'FAIL|ERROR' "$run_dir/$name.log" | head -4
-        [ "${correlations:-0}" -gt 0 ] || echo "$name: no correlation compared"
+        [ "${correlations:-0}" -gt 0 ] || grep -q 'first difference' "$run_dir/$name.log" || echo "$name: no correlation compared"
         check_ports "$run_dir/$name.log" subarray_corr || echo "$name: compared ports are not the outputs of subarray_corr"
         echo "$name: did not pass (status $code), see $run_dir/$name.log"
         failed="$failed $name"
@@ -173,7 +173,7 @@ for name in $top_cases; do
         tck_edges=$((tck_edges + tck))
     else
         grep -E 'FAIL|ERROR' "$run_dir/$name.log" | head -4
-        [ "${correlations:-0}" -gt 0 ] || echo "$name: no correlation compared"
+        [ "${correlations:-0}" -gt 0 ] || grep -q 'first difference' "$run_dir/$name.log" || echo "$name: no correlation compared"
         check_ports "$run_dir/$name.log" compass_acq || echo "$name: compared ports are not the outputs of compass_acq"
         echo "$name: did not pass (status $code), see $run_dir/$name.log"
         failed="$failed $name"
