@@ -68,6 +68,19 @@ subarray_corr,setup_slack_ns,0.177103
 subarray_corr,synth_cells,25021
 subarray_corr,timed_endpoints,17238
 subarray_corr,wire_length_um,1.61465e+06
+subarray_corr_area,bench_beam_msps,8.751
+subarray_corr_area,cell_area_um2,436138
+subarray_corr_area,core_area_um2,1.32048e+06
+subarray_corr_area,die_area_um2,1.33597e+06
+subarray_corr_area,excepted_endpoints,0
+subarray_corr_area,exceptions,4
+subarray_corr_area,hold_slack_ns,0.098804
+subarray_corr_area,period_ns,7.1428
+subarray_corr_area,power_mw,40.9156
+subarray_corr_area,setup_slack_ns,0.291594
+subarray_corr_area,synth_cells,21094
+subarray_corr_area,timed_endpoints,15326
+subarray_corr_area,wire_length_um,1.31239e+06
 subarray_corr_framed,bench_beam_msps,8.751
 subarray_corr_framed,cell_area_um2,509055
 subarray_corr_framed,core_area_um2,1.46313e+06
