@@ -508,3 +508,4 @@ handoff: handoff-views
 -include flow/framed.mk
 -include flow/lp.mk
 -include flow/area.mk
+-include flow/area_compare.mk

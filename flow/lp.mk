@@ -66,32 +66,37 @@ lp-ci-top: lp-ci-partition
 LP_PART_STAGES = 3_place 4_cts 5_1_grt 5_2_route 6_final
 LP_TOP_STAGES  = flow_top/5_place flow_top/6_cts flow_top/7_grt flow_top/9_final flow_taps/10_taps
 
-.PHONY: lp-stage-power
-lp-stage-power:
-	@mkdir -p $(LP_CHECKS_OUT)/stage_power
+# stage_power: results folder, release folder, partition folder, partition run, top run
+define stage_power
+	@mkdir -p $(1)/stage_power
 	@for stage in $(LP_PART_STAGES); do \
-	  STAGE_MACROS="$(PART_MACROS)" STAGE_DB=$(LP_PART)/$$stage.odb STAGE_SDC=$(PART_SDC) \
+	  STAGE_MACROS="$(PART_MACROS)" STAGE_DB=$(3)/$$stage.odb STAGE_SDC=$(PART_SDC) \
 	  STAGE_CLOCKED=$$(case $$stage in 3_*) echo 0;; *) echo 1;; esac) \
-	  STAGE_ACTIVITY=$(LP_PART_SIGNOFF)/activity/activity.tcl STAGE_REPORT=$(LP_CHECKS_OUT)/stage_power/part_$$stage.rpt \
-	  $(PNR_RUN) scripts/stage_power.tcl > $(LP_CHECKS_OUT)/stage_power/part_$$stage.log 2>&1 \
-	    || { tail -5 $(LP_CHECKS_OUT)/stage_power/part_$$stage.log; exit 1; }; \
-	  total=$$(grep -E '^Total' $(LP_CHECKS_OUT)/stage_power/part_$$stage.rpt | awk '{print $$5}'); \
+	  STAGE_ACTIVITY=$(4)/activity/activity.tcl STAGE_REPORT=$(1)/stage_power/part_$$stage.rpt \
+	  $(PNR_RUN) scripts/stage_power.tcl > $(1)/stage_power/part_$$stage.log 2>&1 \
+	    || { tail -5 $(1)/stage_power/part_$$stage.log; exit 1; }; \
+	  total=$$(grep -E '^Total' $(1)/stage_power/part_$$stage.rpt | awk '{print $$5}'); \
 	  test -n "$$total" || { echo "STAGE-POWER FAIL subarray_corr $$stage: no total"; exit 1; }; \
 	  printf 'STAGE-POWER subarray_corr %-10s %s %s\n' $$stage $$total \
-	    "$$(grep -E '^(Clock|Sequential|Combinational|Macro)' $(LP_CHECKS_OUT)/stage_power/part_$$stage.rpt | awk '{printf "%s %s ", $$1, $$5}')"; \
+	    "$$(grep -E '^(Clock|Sequential|Combinational|Macro)' $(1)/stage_power/part_$$stage.rpt | awk '{printf "%s %s ", $$1, $$5}')"; \
 	done
 	@for stage in $(LP_TOP_STAGES); do \
 	  name=$$(basename $$stage); \
-	  STAGE_MACROS="$(TOP_SRAM)" STAGE_LIBS=$(LP_PART)/views/subarray_corr_typical.lib STAGE_DB=$(LP)/$$stage.odb STAGE_SDC=$(TOP_SDC) \
+	  STAGE_MACROS="$(TOP_SRAM)" STAGE_LIBS=$(3)/views/subarray_corr_typical.lib STAGE_DB=$(2)/$$stage.odb STAGE_SDC=$(TOP_SDC) \
 	  STAGE_CLOCKED=$$(case $$name in 5_*) echo 0;; *) echo 1;; esac) \
-	  STAGE_ACTIVITY=$(LP_TOP_SIGNOFF)/activity/activity.tcl STAGE_REPORT=$(LP_CHECKS_OUT)/stage_power/top_$$name.rpt \
-	  $(PNR_RUN) scripts/stage_power.tcl > $(LP_CHECKS_OUT)/stage_power/top_$$name.log 2>&1 \
-	    || { tail -5 $(LP_CHECKS_OUT)/stage_power/top_$$name.log; exit 1; }; \
-	  total=$$(grep -E '^Total' $(LP_CHECKS_OUT)/stage_power/top_$$name.rpt | awk '{print $$5}'); \
+	  STAGE_ACTIVITY=$(5)/activity/activity.tcl STAGE_REPORT=$(1)/stage_power/top_$$name.rpt \
+	  $(PNR_RUN) scripts/stage_power.tcl > $(1)/stage_power/top_$$name.log 2>&1 \
+	    || { tail -5 $(1)/stage_power/top_$$name.log; exit 1; }; \
+	  total=$$(grep -E '^Total' $(1)/stage_power/top_$$name.rpt | awk '{print $$5}'); \
 	  test -n "$$total" || { echo "STAGE-POWER FAIL compass_acq $$name: no total"; exit 1; }; \
 	  printf 'STAGE-POWER compass_acq   %-10s %s %s\n' $$name $$total \
-	    "$$(grep -E '^(Clock|Sequential|Combinational|Macro)' $(LP_CHECKS_OUT)/stage_power/top_$$name.rpt | awk '{printf "%s %s ", $$1, $$5}')"; \
+	    "$$(grep -E '^(Clock|Sequential|Combinational|Macro)' $(1)/stage_power/top_$$name.rpt | awk '{printf "%s %s ", $$1, $$5}')"; \
 	done
+endef
+
+.PHONY: lp-stage-power
+lp-stage-power:
+	$(call stage_power,$(LP_CHECKS_OUT),$(LP),$(LP_PART),$(LP_PART_SIGNOFF),$(LP_TOP_SIGNOFF))
 
 # OWN CHECKS OF RELEASE 1.3
 # The checks of release 1.2, on the new layouts, their sign-off runs and the new RTL.
