@@ -223,15 +223,35 @@ equiv-partition: $(PART_OUT)/3_place_function.v
 ci:
 	scripts/ci.sh
 
+# N_LANES JOB
+# Synthesis and the partition bench at N_LANES 1 to 4 on a release's sources:
+# release 1.4's for CI, release 1.3's for make signoff-1.3.
+LANES_OUT ?= build/lanes
+
+lanes: area-src
+	LANES_SRC=$(AREA_SRC) LANES_OUT=$(LANES_OUT) scripts/lanes.sh
+
+lanes-1.3: lp-src
+	LANES_SRC=$(LP_SRC) LANES_OUT=build/lanes_lp scripts/lanes.sh
+
 # SIGN-OFF
-# Release 1.3: both levels laid out anew from the 1.3 sources (flow/lp.mk), the
+# Release 1.4: both levels laid out anew from the 1.4 sources (flow/area.mk), the
 # partition's whole sign-off run first, then the top's, which reads the partition's
 # report, and the project's own checks on those layouts.
-.PHONY: signoff signoff-1.2 signoff-1.1 handoff
-signoff: lp
+.PHONY: signoff signoff-1.3 signoff-1.2 signoff-1.1 handoff lanes lanes-1.3
+signoff: area
+	signoff run signoff/subarray_corr_area.toml --out build/signoff/subarray_corr_area_full
+	signoff run signoff/compass_acq_area.toml --out build/signoff/compass_acq_area_full
+	$(MAKE) --no-print-directory area-own-checks
+
+# Release 1.3 again: both levels laid out anew from the 1.3 sources (flow/lp.mk), with
+# their whole sign-off runs and own checks, then its N_LANES job, which left CI for
+# release 1.4's.
+signoff-1.3: lp
 	signoff run signoff/subarray_corr_lp.toml --out build/signoff/subarray_corr_lp_full
 	signoff run signoff/compass_acq_lp.toml --out build/signoff/compass_acq_lp_full
 	$(MAKE) --no-print-directory lp-own-checks
+	$(MAKE) --no-print-directory lanes-1.3
 
 # Release 1.2 again: release 1.0 to GDS, the tap ECO of 1.1 on a copy of the top's
 # final database, and the framed ECO on copies of the partition's final database
