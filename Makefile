@@ -271,21 +271,22 @@ signoff-1.1: gds abstract top-gds taps-gds
 
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty and SDC per corner and mode, routed netlist and SPEF per corner
-# of both levels, from the signed-off layouts of release 1.3 and sign-off's own
-# extraction.
+# of both levels, from the signed-off layouts of release 1.4 and sign-off's own
+# extraction. Release 1.3's views are built with HANDOFF_* pointed at build/lp and
+# its runs.
 # Nothing here rebuilds a layout: the inputs are copied in when their content
 # changed, and a missing one stops the target. Each timing model is written in a
 # session of its own from the handed-off netlist and SPEF of its corner, the top's
 # with the partition's model of the same corner and mode in each instance.
 HANDOFF              ?= build/handoff
-HANDOFF_PART_SIGNOFF ?= build/signoff/subarray_corr_lp_full
-HANDOFF_TOP_SIGNOFF  ?= build/signoff/compass_acq_lp_full
-HANDOFF_TOP_CONFIG   ?= signoff/compass_acq_lp.toml
-HANDOFF_PART_GDS     ?= build/lp/flow_part/6_final.gds
-HANDOFF_PART_LEF     ?= build/lp/flow_part/views/subarray_corr.lef
-HANDOFF_TOP_DB       ?= build/lp/flow_taps/10_taps.odb
-HANDOFF_TOP_GDS      ?= build/lp/flow_taps/10_taps.gds
-HANDOFF_TOP_DEF      ?= build/lp/flow_taps/10_taps.def
+HANDOFF_PART_SIGNOFF ?= build/signoff/subarray_corr_area_full
+HANDOFF_TOP_SIGNOFF  ?= build/signoff/compass_acq_area_full
+HANDOFF_TOP_CONFIG   ?= signoff/compass_acq_area.toml
+HANDOFF_PART_GDS     ?= build/area/flow_part/6_final.gds
+HANDOFF_PART_LEF     ?= build/area/flow_part/views/subarray_corr.lef
+HANDOFF_TOP_DB       ?= build/area/flow_taps/10_taps.odb
+HANDOFF_TOP_GDS      ?= build/area/flow_taps/10_taps.gds
+HANDOFF_TOP_DEF      ?= build/area/flow_taps/10_taps.def
 HANDOFF_WORK          = $(HANDOFF)/work
 HANDOFF_LEVELS        = subarray_corr compass_acq
 HANDOFF_MODES         = func shift
@@ -402,9 +403,10 @@ handoff-views: $(HANDOFF_FILES)
 # MODELS AGAINST THE ROUTED NETLISTS
 # Setup, hold and clock-to-output at every port, from each level's models and from
 # its routed netlists with their SPEF, under the views' constraints on both sides,
-# at the slow and fast corners in both modes. HANDOFF_COMPARE_FORM=driven puts the
-# driving cells back on the data inputs, where a model's input pin, a lumped
-# capacitance, loads the driver more than the routed net does.
+# at the slow and fast corners in both modes. The driven form puts the driving
+# cells back on the data inputs, where a model's input pin, a lumped capacitance,
+# loads the driver more than the routed net does. make handoff judges both forms;
+# handoff-compare takes its form from HANDOFF_COMPARE_FORM.
 # The tolerance of 20 ps is a tenth of the 0.21 ns setup uncertainty and under half
 # the 0.05 ns hold uncertainty, so a model within it moves no sign-off margin.
 # The top's resets are measured and not judged: their only constraint is a max
@@ -418,38 +420,60 @@ HANDOFF_GROUPS_subarray_corr = $(foreach mode,$(HANDOFF_MODES),--groups $(mode)=
 HANDOFF_GROUPS_compass_acq   = $(foreach mode,$(HANDOFF_MODES),--groups $(mode)=fe,dm,rp,tp) \
                                --unjudged rst_n --unjudged rp_rst_n --unjudged tp_trst_n
 
-handoff_compare_args = --level $(1) --out $(HANDOFF_WORK)/compare_$(1) --tolerance $(HANDOFF_TOLERANCE) \
+# handoff_compare_args: level, form
+handoff_compare_args = --level $(1) --out $(HANDOFF_WORK)/compare_$(2)_$(1) --tolerance $(HANDOFF_TOLERANCE) \
     $(foreach corner,$(HANDOFF_COMPARE_CORNERS),--corner $(corner)) $(HANDOFF_GROUPS_$(1)) \
-    $(foreach mode,$(HANDOFF_MODES),--sdc $(mode)=$(HANDOFF_WORK)/$(1)_$(mode)_$(HANDOFF_COMPARE_FORM).sdc \
+    $(foreach mode,$(HANDOFF_MODES),--sdc $(mode)=$(HANDOFF_WORK)/$(1)_$(mode)_$(2).sdc \
       $(foreach corner,$(HANDOFF_COMPARE_CORNERS),--model $(corner):$(mode)=$(HANDOFF)/$(1)/$(1)_$(mode)_$(corner).lib)) \
     $(foreach corner,$(HANDOFF_COMPARE_CORNERS),--spef $(corner)=$(HANDOFF)/$(1)/$(1)_$(corner).spef) \
     $(if $(HANDOFF_ESTIMATE_$(1)),--estimate "$(HANDOFF_ESTIMATE_$(1))")
 
-HANDOFF_COMPARE_INPUTS = $(filter %.lib %.v %.spef,$(HANDOFF_FILES)) \
-    $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(level)_$(mode)_$(HANDOFF_COMPARE_FORM).sdc))
+# handoff_compare_inputs: form
+handoff_compare_inputs = $(filter %.lib %.v %.spef,$(HANDOFF_FILES)) \
+    $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(level)_$(mode)_$(1).sdc))
 
-handoff-compare: $(HANDOFF_COMPARE_INPUTS)
+# handoff_compare: form
+define handoff_compare
 	@status=0; \
-	PNR_RUN="$(PNR_RUN)" python3 scripts/compare_timing_model.py $(call handoff_compare_args,subarray_corr) \
-	    --netlist $(HANDOFF)/subarray_corr/subarray_corr.v > $(HANDOFF_WORK)/compare_subarray_corr.txt 2>&1 || status=1; \
-	PNR_RUN="$(PNR_RUN)" python3 scripts/compare_timing_model.py $(call handoff_compare_args,compass_acq) \
+	PNR_RUN="$(PNR_RUN)" python3 scripts/compare_timing_model.py $(call handoff_compare_args,subarray_corr,$(1)) \
+	    --netlist $(HANDOFF)/subarray_corr/subarray_corr.v > $(HANDOFF_WORK)/compare_$(1)_subarray_corr.txt 2>&1 || status=1; \
+	PNR_RUN="$(PNR_RUN)" python3 scripts/compare_timing_model.py $(call handoff_compare_args,compass_acq,$(1)) \
 	    --netlist $(HANDOFF)/subarray_corr/subarray_corr.v --netlist $(HANDOFF)/compass_acq/compass_acq.v \
 	    --part-cell subarray_corr $(foreach corner,$(HANDOFF_COMPARE_CORNERS),--part-spef $(corner)=$(HANDOFF)/subarray_corr/subarray_corr_$(corner).spef) \
-	    > $(HANDOFF_WORK)/compare_compass_acq.txt 2>&1 || status=1; \
+	    > $(HANDOFF_WORK)/compare_$(1)_compass_acq.txt 2>&1 || status=1; \
 	for level in $(HANDOFF_LEVELS); do \
-	  grep '^TIMING-MODEL ' $(HANDOFF_WORK)/compare_$$level.txt || { echo "TIMING-MODEL $$level FAIL no summary in $(HANDOFF_WORK)/compare_$$level.txt"; status=1; }; \
+	  printf '$(1): '; grep '^TIMING-MODEL ' $(HANDOFF_WORK)/compare_$(1)_$$level.txt \
+	    || { echo "TIMING-MODEL $$level FAIL no summary in $(HANDOFF_WORK)/compare_$(1)_$$level.txt"; status=1; }; \
 	done; exit $$status
+endef
+
+HANDOFF_COMPARE_INPUTS = $(call handoff_compare_inputs,$(HANDOFF_COMPARE_FORM))
+
+handoff-compare: $(HANDOFF_COMPARE_INPUTS)
+	$(call handoff_compare,$(HANDOFF_COMPARE_FORM))
+
+handoff-compare-driven: $(call handoff_compare_inputs,driven)
+	$(call handoff_compare,driven)
 
 # The comparison must fail on the partition's slow model with one clock-to-output
 # table scaled by 1.05, on a missing model, on a line the session did not write
-# and on a port group that the block lacks.
-handoff-compare-test: $(HANDOFF_COMPARE_INPUTS)
-	PNR_RUN="$(PNR_RUN)" python3 scripts/test_compare_timing_model.py --level subarray_corr \
-	    --netlist $(HANDOFF)/subarray_corr/subarray_corr.v --spef $(HANDOFF)/subarray_corr/subarray_corr_slow.spef \
-	    --model $(HANDOFF)/subarray_corr/subarray_corr_func_slow.lib --sdc $(HANDOFF_WORK)/subarray_corr_func_$(HANDOFF_COMPARE_FORM).sdc \
-	    --groups cfg,corr,in,mbist,scan --pin 'corr_iq[3]' --tolerance $(HANDOFF_TOLERANCE) --out $(HANDOFF_WORK)/compare_test
+# and on a port group that the block lacks. The driven test runs the same cases
+# under the driven constraints, and two more on in_valid: its setup tables 30 ps
+# later, and its pin capacitance twenty times the model's, which only a driving
+# cell turns into delay.
+handoff_compare_test_args = --level subarray_corr \
+    --netlist $(HANDOFF)/subarray_corr/subarray_corr.v --spef $(HANDOFF)/subarray_corr/subarray_corr_slow.spef \
+    --model $(HANDOFF)/subarray_corr/subarray_corr_func_slow.lib --sdc $(HANDOFF_WORK)/subarray_corr_func_$(1).sdc \
+    --groups cfg,corr,in,mbist,scan --pin 'corr_iq[3]' --tolerance $(HANDOFF_TOLERANCE) --out $(HANDOFF_WORK)/compare_test_$(1)
 
-.PHONY: handoff-compare-test
+handoff-compare-test: $(HANDOFF_COMPARE_INPUTS)
+	PNR_RUN="$(PNR_RUN)" python3 scripts/test_compare_timing_model.py $(call handoff_compare_test_args,$(HANDOFF_COMPARE_FORM))
+
+handoff-compare-driven-test: $(call handoff_compare_inputs,driven)
+	PNR_RUN="$(PNR_RUN)" python3 scripts/test_compare_timing_model.py $(call handoff_compare_test_args,driven) \
+	    --driven-pin in_valid --shift 0.030 --capacitance 20
+
+.PHONY: handoff-compare-test handoff-compare-driven handoff-compare-driven-test
 
 # HANDED-OFF SDC AGAINST THE OWN CONSTRAINTS
 # The receiver's timer reads the handed-off files of each corner and mode with its
@@ -519,7 +543,8 @@ handoff-check-layout: $(filter %.lef %.v %.gds,$(HANDOFF_FILES))
 handoff: handoff-views
 	@status=0; \
 	$(MAKE) --no-print-directory handoff-check-layout || status=1; \
-	$(MAKE) --no-print-directory handoff-compare || status=1; \
+	$(MAKE) --no-print-directory handoff-compare HANDOFF_COMPARE_FORM=views || status=1; \
+	$(MAKE) --no-print-directory handoff-compare-driven || status=1; \
 	$(MAKE) --no-print-directory handoff-sdc || status=1; \
 	ls -l $(HANDOFF)/subarray_corr $(HANDOFF)/compass_acq; exit $$status
 

@@ -51,6 +51,59 @@ def scale_arc(source, target, pin, factor):
         handle.write(text[:position] + group + text[close:])
 
 
+def pin_group(text, pin, source):
+    head = text.find(f'pin("{pin}")')
+    if head < 0:
+        raise ValueError(f"{source} has no pin {pin}")
+    return head, group_end(text, head)
+
+
+def shift_setup(source, target, pin, shift):
+    """Copy a Liberty model with every value of the input's setup tables moved by shift."""
+    with open(source) as handle:
+        text = handle.read()
+    head, end = pin_group(text, pin, source)
+    group = text[head:end]
+    changed = 0
+    position = 0
+    while True:
+        position = group.find("timing()", position)
+        if position < 0:
+            break
+        close = group_end(group, position)
+        arc = group[position:close]
+        if "timing_type : setup_rising" in arc:
+            arc = re.sub(r"values\(([^;]*)\);",
+                         lambda match: "values(" + re.sub(r"-?\d+(\.\d+)?",
+                                                          lambda number: f"{float(number.group()) + shift:.5f}",
+                                                          match.group(1)) + ");", arc)
+            group = group[:position] + arc + group[close:]
+            changed += 1
+            close = position + len(arc)
+        position = close
+    if not changed:
+        raise ValueError(f"{pin} has no setup arc")
+    with open(target, "w") as handle:
+        handle.write(text[:head] + group + text[end:])
+
+
+def scale_capacitance(source, target, pin, factor):
+    """Copy a Liberty model with the input's pin capacitance scaled."""
+    with open(source) as handle:
+        text = handle.read()
+    head, end = pin_group(text, pin, source)
+    group = text[head:end]
+    nested = group.find("timing()")
+    own = group[:nested if nested > 0 else len(group)]
+    scaled, count = re.subn(r"((?:rise_|fall_)?capacitance(?:_range)?\s*[:(]\s*)([^;]*)",
+                            lambda match: match.group(1) + re.sub(r"\d+\.\d+", lambda number: f"{float(number.group()) * factor:.6f}",
+                                                                  match.group(2)), own)
+    if not count:
+        raise ValueError(f"{pin} states no capacitance")
+    with open(target, "w") as handle:
+        handle.write(text[:head] + scaled + group[len(own):] + text[end:])
+
+
 def run(label, arguments, env, expect):
     """Run the comparison and check its exit status and that its output holds the expected words."""
     result = subprocess.run([sys.executable, os.path.join(HERE, "compare_timing_model.py"), *arguments],
@@ -79,6 +132,10 @@ def main():
     parser.add_argument("--groups", required=True, help="PREFIX,... port groups of the mode")
     parser.add_argument("--pin", required=True, help="output whose clock-to-output arc is scaled")
     parser.add_argument("--factor", type=float, default=1.05)
+    parser.add_argument("--driven-pin", help="input whose setup tables and capacitance are changed, "
+                                              "for constraints with driving cells")
+    parser.add_argument("--shift", type=float, default=0.030, help="ns added to the input's setup tables")
+    parser.add_argument("--capacitance", type=float, default=20.0, help="factor on the input's capacitance")
     parser.add_argument("--tolerance", default="0.020")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -111,6 +168,18 @@ def main():
         run("a port group the block lacks", arguments("group", groups=args.groups + ",absent"), os.environ,
             r"no timed port in group absent"),
     ]
+    if args.driven_pin:
+        driven = re.escape(args.driven_pin)
+        later = os.path.join(args.out, f"setup_{os.path.basename(args.model)}")
+        shift_setup(args.model, later, args.driven_pin, args.shift)
+        loaded = os.path.join(args.out, f"load_{os.path.basename(args.model)}")
+        scale_capacitance(args.model, loaded, args.driven_pin, args.capacitance)
+        results += [
+            run(f"{args.driven_pin} setup {args.shift * 1000:+.0f} ps", arguments("setup", model=later), os.environ,
+                rf"^FAIL .* setup +[-+][\d.]+ ps  {driven} (rise|fall)$"),
+            run(f"{args.driven_pin} capacitance times {args.capacitance:g}", arguments("load", model=loaded), os.environ,
+                rf"^FAIL .* ps  {driven} (rise|fall)$"),
+        ]
     wrong = results.count(False)
     print(f"COMPARE-TEST {args.level} {'FAIL ' + str(wrong) + ' cases wrong' if wrong else 'PASS'}")
     return 1 if wrong else 0
