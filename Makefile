@@ -15,11 +15,13 @@ FLOW_COMMON = flow/common/sg13g2.tcl flow/subarray_corr/lane_band.tcl
 
 # CONTENT STAMPS
 # A stage runs again when the content of its inputs changes, not their dates. The
-# stamp is rewritten only when the hash of the inputs and settings differs.
+# stamp is rewritten only when the hash of the inputs and settings differs. Each
+# shell hashes into a file of its own, because CI's groups stamp the same sources
+# side by side.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@F) changed"; fi
+	@{ sha256sum $(1); echo '$(2)'; } > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; echo "inputs of $(@F) changed"; fi
 endef
 
 # SYNTHESIS
