@@ -58,3 +58,4 @@ top_lp_close_1,ac9c1b4,compass_acq 1.3,sign-off,0.309,,0.088,0,0,505009,26594,,l
 lp_release_1,ac9c1b4,subarray_corr and compass_acq 1.3,release sign-off and hand-off views,0.203,,0.076,0,0,,,,lp_release_1.rst
 lp_drc_1,998b5a0,compass_acq 1.3,DRC with the kit's extra rules,,,,,0,,,,lp_release_1.rst
 r12_check_1,6c05cdd,subarray_corr and compass_acq framed (release 1.2),make signoff-1.2 from a clean clone,0.025,,0.066,0,0,,,,lp_close_1.rst
+area_flow_1,7d5c188,subarray_corr and compass_acq 1.3 layouts with the 1.4 RTL,own checks hand-off N_LANES and CI of release 1.4's targets,,,,,,,,,area_flow_1.rst
