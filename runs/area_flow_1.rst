@@ -92,7 +92,10 @@ SRAM hold                   not run: no sign-off parasitics
 ==========================  ==================================================================
 
 The hold miss is on estimated parasitics of that first layout; the sign-off runs of
-the final layouts decide it. The pictures' rules (runs/subarray_corr_area.png,
+the final layouts decide it. That top's die is 3,838.56 x 2,559.06 um, while
+signoff/compass_acq_area.toml still names release 1.3's supply sources, whose north taps
+lie at y = 2,666.49 um, beyond it. The top's sign-off power check and the hand-off's LEF
+check read those sources, so they must follow the 1.4 outline before either can pass. The pictures' rules (runs/subarray_corr_area.png,
 runs/compass_acq_area.png) drew both levels of this layout in 8 s; the pictures were
 not committed, because the layout is not the signed-off one.
 
