@@ -75,6 +75,38 @@ if {[info exists ::env(TOP_INPUT_BUFFERS)] && $::env(TOP_INPUT_BUFFERS) eq "pins
     puts "PLACE input buffers at pins: $moved port buffers moved, $inserted added"
 }
 
+# PARTITION RESETS
+# The partitions' rst_n pins otherwise hang at the far ends of the reset net, whose
+# repair threads it through the spine's registers first; release 1.4's top had some
+# twenty buffers in series ahead of u_subarray0/rst_n. A buffer beside the net's
+# driver gives the four pins a branch of their own.
+if {[info exists ::env(TOP_PARTITION_RESET)] && $::env(TOP_PARTITION_RESET) eq "branch"} {
+    set reset_net [[[$block findInst u_subarray0] findITerm rst_n] getNet]
+    foreach index {1 2 3} {
+        if {[[[$block findInst u_subarray$index] findITerm rst_n] getNet] ne $reset_net} {
+            error "u_subarray$index/rst_n is not on the net of u_subarray0/rst_n"
+        }
+    }
+    set driver [lindex [lmap iterm [$reset_net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+    if {$driver eq ""} {
+        error "no cell drives [$reset_net getName]"
+    }
+    set branch_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] partition_reset]
+    set branch_net [odb::dbNet_create $block partition_reset]
+    [$branch_buffer findITerm A] connect $reset_net
+    [$branch_buffer findITerm X] connect $branch_net
+    foreach index {0 1 2 3} {
+        set pin [[$block findInst u_subarray$index] findITerm rst_n]
+        $pin disconnect
+        $pin connect $branch_net
+    }
+    lassign [[$driver getInst] getLocation] x y
+    $branch_buffer setLocation $x $y
+    $branch_buffer setPlacementStatus PLACED
+    detailed_placement
+    puts "PLACE partition resets on their own branch from [[$driver getInst] getName]"
+}
+
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -density 0.6 -random_seed 7
 estimate_parasitics -placement
