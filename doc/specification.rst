@@ -1322,7 +1322,7 @@ With the same margins the partition is 1,155.84 um square, 1,335,966 um2, and th
 routed partition at this outline reaches 54.9% (436,138 um2 of cells and 288,800 um2
 of SRAMs on a 1,320,477 um2 core, a growth of 1.11 from the scan-swapped synthesis).
 The next step up, 39 steps, would give a 1,186.08 um die of 1,406,786 um2, and the next
-step down 57% utilization. The bands keep their order and their share of the side.
+step down 58% utilization. The bands keep their order and their share of the side.
 
 Inside the partition (drawn at R0, pins east), the three SRAMs stand against the west
 edge with their long side horizontal:
@@ -1405,7 +1405,8 @@ SRAMs' Metal4 supply pins) and TopMetal1 vertical straps, which are the partitio
 supply pins. Metal5 straps take at most a quarter of its tracks over the SRAMs.
 
 VDD and VSS each enter the top at six TopMetal2 taps, three on the north edge and three
-on the south, at W/6, W/2 and 5W/6 (670, 2,010 and 3,350 um at W = 4,020 um), from a
+on the south, at W/6, W/2 and 5W/6 (639.76, 1,919.28 and 3,198.80 um at W = 3,838.56 um in
+release 1.4, and 670, 2,010 and 3,350 um at W = 4,020 um before), from a
 core ring of TopMetal2 along the north and south and TopMetal1 along the west and east.
 The VSS ring lies outside the VDD ring on the same layer, so the two taps at a position
 form a group VSS | VDD | VSS centred on it. The VDD tap is a TopMetal2 finger from the
@@ -1429,6 +1430,27 @@ wide as each pin, from the outline to the pin, must not overlap or come within 2
 are the other rail's wires, vias and pins, signal wires, blockages and the LEF's
 obstructions. A pin that reaches the outline has no corridor. The LEF's TopMetal2 pins
 of each rail must equal those of the DEF.
+
+Grid of release 1.4
+-------------------
+
+The grid is drawn by the same rules on the smaller outline, and each rule still holds:
+
+* Partition. The TopMetal1 straps keep their 75.6 um pitch, because a rail's drop
+  between straps depends only on that pitch and on the current of a row, not on the
+  side. The 1,149.12 um core holds 15 strap pairs (16 before). The Metal5 straps over
+  the SRAMs are unchanged, since the SRAMs are.
+* Top. The spine, now 1,326 um wide, keeps twenty 22 um TopMetal1 straps a rail, 66% of
+  its TopMetal1 (64% before), under the layer's 70% density. The TopMetal2 pairs keep
+  their 100 um pitch, about twelve a rail over each partition (thirteen before), and the
+  ring keeps its 30 um.
+* Current. At 1.25 times the block's 178.15 mW each rail carries 186 mA, under the
+  217 mA for which the taps were sized, so the tap shapes are kept and redrawn at the
+  new positions.
+
+The routed levels drop 0.092% (partition), 0.462% (top) and 0.554% combined on VDD, and
+the worst current density at 1.25 times is 21.2% of the limit on the partition's Metal1
+rails and 11.9% on the W/2 VDD finger (run area_close_1, doc/ir_em.rst).
 
 Tap geometry and sizing
 -----------------------
@@ -1538,52 +1560,49 @@ partition's timing model, not on this budget.
 Size
 ====
 
-The measured figures come from the layout runs part_eco_2 and top_route_3 at
-N_LANES = 2, the partition on the RTL of commit c1b35e1 (unchanged since) and the
-top on that of commit 4fabf17, with the top's two ECO buffers counted. Placed counts
-leave out fill and decap cells. The scan-swapped area is the floorplan's figure for
-the same netlist (Partition size).
+The measured figures come from release 1.4's closing run area_close_1 at N_LANES = 2.
+Placed counts leave out fill and decap cells, and areas are those of
+scripts/area_by_unit.py (doc/area_units.rst).
 
 ======================  =================  ==========================================
-Item                    Plan               Measured (part_eco_2, top_route_3)
+Item                    Plan               Measured (area_close_1)
 ======================  =================  ==========================================
-``subarray_corr``       17,000 cells       25,021 synthesized, 29,594 placed
-partition cell area     350,000 um2        457,858 um2 after the scan swap,
-                                           503,507 um2 routed
-``compass_acq`` own     15,000 cells       20,768 synthesized, 26,274 placed
-unique                  32,000 cells       45,789 synthesized, 55,868 placed
-placed                  83,000 cells       144,650 (4 x 29,594 + 26,274)
+``subarray_corr``       17,000 cells       21,094 synthesized, 25,762 placed
+partition cell area     350,000 um2        393,090 um2 after the scan swap,
+                                           436,138 um2 routed
+``compass_acq`` own     15,000 cells       21,160 synthesized, 27,004 placed
+unique                  32,000 cells       42,254 synthesized, 52,766 placed
+placed                  83,000 cells       130,052 (4 x 25,762 + 27,004)
 SRAMs                   14                 14 (12 two-port, 2 single-port)
-partition side          1,150 um           1,216.32 um die, 1,209.60 um core,
-                                           54.2% routed utilization
-die                     3,810 x 2,540 um   4,020.00 x 2,680.02 um
+partition side          1,150 um           1,155.84 um die, 1,149.12 um core,
+                                           54.9% routed utilization
+die                     3,810 x 2,540 um   3,838.56 x 2,559.06 um
 ======================  =================  ==========================================
 
-The block places 144,650 cells, 74% more than the plan's 83,000. Synthesis accounts
-for 120,852 of them (4 x 25,021 + 20,768) and layout for the rest.
+The block places 130,052 cells, 57% more than the plan's 83,000, on a die 1.5% larger
+than planned. Release 1.0 placed 144,650 on a 4,020.00 x 2,680.02 um die, and release 1.3
+147,094 on the same die.
 
-The partition's synthesis is 8,021 cells (47%) over the plan. Most of the excess is
-the tap history and the tap select, as the synthesis record part_synth_1 counts them.
-The tap history keeps 16 words of 32 bits for each of four beams in flops (2,048
-registers). The 16 taps of the current beam are chosen from the four beams' flops
-in front of the lanes (3,282 a22oi cells). The top's own synthesis is 5,768 cells (38%) over the
-plan, 828 of them from the oscillator's fraction and the loop's hold by samples
-(commit 4fabf17). Its split was not recorded.
+The partition's synthesis is 4,094 cells (24%) over the plan. Its routed cell area,
+which sets the outline, is 436,138 um2, 4% over the 420,000 um2 that the plan's factor
+of 1.2 gives.
+Half of the partition's cell area is its 3,454 scan flops, 1,920 of them the tap
+history, which must hold the 15 words before d[n] of each of four beams. The 16 taps of
+the current beam are chosen from the four beams' flops in front of the lanes, because
+beams may come in any order. Release 1.4 took out the multipliers that were idle three
+cycles in four and the history's copy of d[n] (the area note, Plan of release 1.4).
 
-Layout adds 4,573 cells to each partition (18%) and 5,506 to the top (27%). These
-are clock-tree buffers, buffers from design and timing repair and at the ports, hold
-buffers and delay cells, antenna diodes, and the tie cells that repair splits for
-flops without a reset. The scan swap replaces each flop with a scan flop, which
-adds area but no cells. The split of part_eco_2 was not recorded.
-On the partition's first layout the clock tree had 680 buffers, placement repair
-added 606 tie cells, 249 hold buffers went in after the tree and at global routing,
-and the SRAM hold ECO added 63 cells (runs part_synth_1, part_route_1 and
-part_eco_1).
+The top's own synthesis is 6,160 cells (41%) over the plan, 828 of them from the
+oscillator's fraction and the loop's hold by samples (commit 4fabf17), and layout adds
+5,844 cells to it (28%) and 4,668 to each partition (22%): clock-tree buffers, buffers
+from design and timing repair and at the ports, hold buffers and delay cells, antenna
+diodes, and the tie cells that repair splits for flops without a reset. The scan swap
+replaces each flop with a scan flop, which adds area but no cells.
 
 N_LANES is set within 1 to 4 to come nearest the partition's planned size while
 sustaining 8.75 Msps per beam. N_LANES = 1 cannot sustain it, and N_LANES = 3 builds
 the two-lane hardware (Partial-sum schedule). N_LANES = 2 is therefore the nearest
-setting, although it is 47% above the planned count. Nothing was padded or cut to
+setting, although it is 24% above the planned count. Nothing was padded or cut to
 reach a count.
 
 Verification

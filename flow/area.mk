@@ -134,6 +134,16 @@ AREA_SHARED_CHECKS = check-scan-partition check-scan-top check-mbist-netlist che
 AREA_OWN_CHECKS = area-check-final area-check-sram-hold area-check-current area-check-reset-x area-check-taps area-check-slits \
                   area-check-phasor area-check-floorplan area-check-tracking area-check-ports
 
+# IR AND EM TABLE
+# doc/ir_em.rst from release 1.4's whole runs, named as in runs/runs.csv.
+AREA_IR_EM_RUNS ?= IR_EM_PART_RUN=part_area_close_1 IR_EM_TOP_RUN=top_area_close_1
+
+area-ir-em-table:
+	$(MAKE) --no-print-directory ir-em-table $(AREA_CHECK_VARS) $(AREA_IR_EM_RUNS) \
+	    IR_EM_PART_CONFIG=signoff/subarray_corr_area.toml IR_EM_TOP_CONFIG=signoff/compass_acq_area.toml
+
+.PHONY: area-ir-em-table
+
 area-own-checks:
 	@failed=""; \
 	for check in $(AREA_SHARED_CHECKS); do \

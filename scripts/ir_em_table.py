@@ -192,8 +192,9 @@ def read_run(level, folder, run, config):
     except json.JSONDecodeError as error:
         raise TableError(f"{path}: {error}")
     # The top's run may be of its supply-tap ECO, which is the top that is handed off,
-    # and a level of release 1.3 has its own configuration.
-    if report.get("name") not in (DESIGNS[level], f"{DESIGNS[level]}_taps", f"{DESIGNS[level]}_lp"):
+    # and a level of release 1.3 or 1.4 has its own configuration.
+    if report.get("name") not in (DESIGNS[level], f"{DESIGNS[level]}_taps", f"{DESIGNS[level]}_lp",
+                                  f"{DESIGNS[level]}_area"):
         raise TableError(f"{path}: a run of {report.get('name')}, not of the {level} {DESIGNS[level]}")
     found = {"run": run, "design": release_name(run_design(run)), "folder": folder.name,
              "verdict": need(report.get("verdict"), f"{path}: no verdict")}
