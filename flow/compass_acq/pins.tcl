@@ -35,4 +35,44 @@ set_io_pin_constraint -pin_names $south_ports -region bottom:[expr {$spine_x0 + 
 
 place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -min_distance 2 -min_distance_in_tracks
 
+# PIN ORDER
+# A smaller die moves the pins, and the pin placer then picks another order. With an
+# order file each edge keeps the slots that the placer chose, and the ports take them
+# in the listed order, so that the chip's routes keep their order across releases.
+if {[info exists ::env(TOP_PIN_ORDER)] && $::env(TOP_PIN_ORDER) ne ""} {
+    set order [dict create]
+    set file [open $::env(TOP_PIN_ORDER)]
+    foreach line [split [read $file] "\n"] {
+        if {[string trim $line] eq "" || [string match "#*" $line]} continue
+        lassign $line edge name
+        dict lappend order $edge $name
+    }
+    close $file
+    set moved 0
+    dict for {edge names} $order {
+        set slots {}
+        foreach name $names {
+            set bterm [$block findBTerm $name]
+            if {$bterm eq "NULL"} {
+                error "pin order: no port $name"
+            }
+            set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set along [expr {$edge in {west east} ? $y : $x}]
+            lappend slots [list $along [[$box getTechLayer] getName] $x $y \
+                [expr {[$box xMax] - [$box xMin]}] [expr {[$box yMax] - [$box yMin]}]]
+        }
+        # Where two layers share a place the lower one counts first, as in the file.
+        set slots [lsort -integer -index 0 [lsort -ascii -index 1 $slots]]
+        foreach name $names slot $slots {
+            lassign $slot - layer x y width height
+            place_pin -pin_name $name -layer $layer -location [list [um $x] [um $y]] \
+                -pin_size [list [um $width] [um $height]] -force_to_die_boundary
+            incr moved
+        }
+    }
+    puts "PINS $moved pins in the order of $::env(TOP_PIN_ORDER)"
+}
+
 save_stage 2_pins

@@ -41,7 +41,7 @@ $(TOP_OUT)/$(1).odb: $(TOP_OUT)/$(1).sha
 endef
 
 $(eval $(call top_stage,1_floorplan,floorplan,$(TOP_SYNTH_OUT)/synth.v,,))
-$(eval $(call top_stage,2_pins,pins,$(TOP_OUT)/1_floorplan.odb,,))
+$(eval $(call top_stage,2_pins,pins,$(TOP_OUT)/1_floorplan.odb,$(TOP_PIN_ORDER),$(if $(TOP_PIN_ORDER),order=$(TOP_PIN_ORDER))))
 $(eval $(call top_stage,3_pdn,pdn,$(TOP_OUT)/2_pins.odb,,))
 $(eval $(call top_stage,4_scan,scan,$(TOP_OUT)/3_pdn.odb,,))
 $(eval $(call top_stage,5_place,place,$(TOP_OUT)/4_scan.odb,$(TOP_FLOW)/routing.tcl,$(strip $(if $(TOP_INPUT_BUFFERS),inputs=$(TOP_INPUT_BUFFERS)) $(if $(TOP_PARTITION_RESET),resets=$(TOP_PARTITION_RESET)))))
