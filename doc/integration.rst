@@ -3,8 +3,8 @@ compass-acq integration
 =======================
 
 compass-acq is a hard macro in IHP SG13G2 that runs at 140 MHz. Its outline is
-4,020.00 x 2,680.02 um and holds four hardened ``subarray_corr`` partitions of
-1,216.32 um square and 14 SRAMs. It takes four subarray sample buses on its west
+3,838.56 x 2,559.06 um and holds four hardened ``subarray_corr`` partitions of
+1,155.84 um square and 14 SRAMs. It takes four subarray sample buses on its west
 edge, sends 64-bit result records to the demodulator from its east edge, and has its
 clocks, resets, register port and test port on its south edge. VDD and VSS enter
 at TopMetal2 taps at three places on each of the north and south edges.
@@ -12,43 +12,65 @@ at TopMetal2 taps at three places on each of the north and south edges.
 These notes give what the chip must provide around the block. The behaviour of the
 ports and registers is defined in the compass-acq interface, and the derivation of
 sizes, budgets and margins in the compass-acq specification. Figures name the run
-that made them (runs/runs.csv and the run records). They come from the closing run
-close_1 of release 1.0, the whole sign-off of the partition (part_close_1) and of the
-top (top_close_1) with the project's own checks on the same layouts, unless a row says
-otherwise. Release 1.1 (run close_2) rebuilt those layouts byte for byte, and its
-supply-tap ECO changed only supply shapes on TopMetal1 and TopMetal2. Release 1.2 (runs
-close_4 and release_3) hands off the framed ECO of both levels, which adds the window and the frame
-gate to those layouts without moving a standing cell, pin or the outline
-(runs/framed_1.rst). Its timing and power figures in the README come from close_5, which
-equal those of close_4; the port budgets, pins, outline and supply taps below are unchanged.
-Release 1.3 (runs lp_close_1 and lp_release_1) lays both levels out anew from its RTL
-on the same outline, partition places, pins, pin order, grid and supply taps, with
-release 1.2's function at every port; its clock insertion delays and hand-off
-comparisons below are its own.
+that made them (runs/runs.csv and the run records). They come from release 1.4's
+closing run area_close_1 (``make signoff`` from commit a707bcd), the whole sign-off of
+the partition (part_area_close_1) and of the top (top_area_close_1), and the project's
+own checks on the same layouts, unless a row says otherwise.
+
+Releases 1.0 to 1.2 (closing runs close_1 to close_5) share one layout, to which
+release 1.1 added the supply taps and release 1.2 the framed ECO (runs/framed_1.rst).
+Release 1.3 (runs lp_close_1 and lp_release_1) laid both levels out anew from its RTL
+on that outline, with release 1.2's function at every port. Release 1.4 (runs
+area_close_1 and area_release_1) lays both levels out anew from its RTL on a smaller
+outline derived from its cells, with release 1.3's function at every port. Its
+outline, pin places, supply taps, clock insertion delays and drop below are its own,
+and so are its hand-off comparisons, which are recorded with area_release_1 (see
+Hand-off views).
 
 Outline and pins
 ================
 
 The block is a rectangle with its origin at the south-west corner, built at R0.
-Pin positions are pin centres as the top's pin stage places them. The stage derives
-them from the partitions' abstract, and its script has not changed since run
-top_route_2, so they hold for every run at this outline, top_close_1 included. The hand-off LEF is the
+Pin positions are pin centres in the handed-off top of area_close_1 (the tap stage's
+``10_taps.def``). The top's pin stage derives them from the partitions' abstract, so
+they belong to release 1.4's layout and hold for no other. The hand-off LEF is the
 reference for exact shapes.
 
 =====  =====================================================  ==============  ==========================
 Edge   Ports                                                  Layers          Position
 =====  =====================================================  ==============  ==========================
-west   ``fe_sa0..3_iq``, ``_beam``, ``_valid`` (108 in),      Metal3, Metal5  y = 1,307.9 to 1,360.8 um,
-       ``fe_bsel_valid``, ``fe_bsel_beam`` (3 out)                            at the west channel
-east   ``dm_data``, ``dm_valid`` (65 out), ``dm_ready`` (in)  Metal3, Metal5  y = 1,315.4 to 1,352.4 um
-south  ``clk``                                                Metal4          x = 1,356.5 um
-south  ``tp_tck``, ``tp_tms``, ``tp_tdi``, ``tp_tdo``         Metal2          x = 2,044.8 to 2,049.6 um
-south  ``tp_trst_n``, ``rst_n``, ``tp_test_mode``,            Metal2          x = 2,090.9, 2,145.6,
-       ``rp_rst_n``, ``rp_clk``                                               2,226.2, 2,380.8, 2,399.0
-south  ``rp_*`` (75), ``tp_scan_en``                          Metal2, Metal4  x = 2,408.6 to 2,602.6 um
-south  ``tp_scan_in``, ``tp_scan_out`` (60)                   Metal2, Metal4  x = 1,376.6 to 2,683.2 um
+west   ``fe_sa0..3_iq``, ``_beam``, ``_valid`` (108 in),      Metal3, Metal5  y = 1,185.2 to 1,301.2 um,
+       ``fe_bsel_valid``, ``fe_bsel_beam`` (3 out)                            around the west channel
+east   ``dm_data``, ``dm_valid`` (65 out), ``dm_ready`` (in)  Metal3, Metal5  y = 1,260.0 to 1,296.1 um
+south  ``clk``                                                Metal4          x = 1,296.0 um
+south  ``tp_tck``, ``tp_tms``, ``tp_tdi``, ``tp_tdo``         Metal2          x = 1,841.3 to 1,854.7 um
+south  ``tp_trst_n``, ``rst_n``, ``tp_test_mode``,            Metal2          x = 1,861.4, 1,969.0,
+       ``rp_rst_n``, ``rp_clk``                                               2,080.3, 2,232.0, 2,249.3
+south  ``rp_*`` (75), ``tp_scan_en``                          Metal2, Metal4  x = 2,248.3 to 2,351.0 um
+south  ``tp_scan_in``, ``tp_scan_out`` (60)                   Metal2, Metal4  x = 1,316.2 to 2,562.2 um
 north  none (supply taps only)
 =====  =====================================================  ==============  ==========================
+
+The west channel between the partitions lies at y = 1,257.9 to 1,297.8 um, and
+``fe_bsel_beam`` sits 73 um south of it. Every port is on the edge it had in release
+1.3 (lp_close_1), but the pin order is not release 1.3's throughout. Along the south
+edge the groups still follow each other from west to east as before: ``clk``, 30 scan
+pins, the TAP pins, ``rst_n``, ``tp_test_mode``, ``rp_rst_n``, the register port and
+the last 24 scan pins. The two runs of scan pins keep release 1.3's order and layers
+exactly. Within the other groups the router placed the pins anew:
+
+* The bits of the ``fe_`` buses on the west edge and of ``dm_data`` on the east edge
+  lie in another order and many change between Metal3 and Metal5. ``fe_bsel_beam``
+  stays at the south end of the west pins, and ``dm_valid`` and ``dm_ready`` at the
+  north end of the east pins.
+* ``tp_trst_n`` now lies east of ``tp_tdo`` (between ``tp_tck`` and ``tp_tms`` in
+  release 1.3), and ``tp_scan_out[29:24]`` all lie east of the TAP pins.
+* ``tp_scan_en`` and ``rp_clk`` lie at the west end of the register port, and
+  ``rp_clk`` is on Metal2 (Metal4 in release 1.3). The order of the ``rp_`` bits and
+  the layer of many of them differ.
+
+A chip floorplan drawn for release 1.3's pins must therefore be routed again to
+release 1.4's LEF.
 
 Layers and keep-outs
 --------------------
@@ -57,7 +79,7 @@ The block owns every routing layer over its whole outline. Its partitions route 
 Metal1 to Metal5 and use TopMetal1 for their supply straps, the top routes signals up
 to TopMetal1 outside the partitions, and TopMetal2 carries power only, in horizontal
 strap pairs of 30 um at a 100 um pitch across the whole die. The top's LEF is written
-by ``write_abstract_lef -bloat_occupied_layers`` (``flow/compass_acq/abstract.tcl``),
+by ``write_abstract_lef -bloat_occupied_layers`` (``flow/compass_acq/taps_lef.tcl``),
 which obstructs each layer that the block uses over the whole outline, pins and
 supply taps included, and ``make handoff`` fails unless each of Metal1 to TopMetal2
 has an obstruction. No chip wire may cross the block on any layer. Signal pins reach
@@ -70,9 +92,9 @@ Clocks
 ===========  ==========  ==========================================  ======================
 Clock        Frequency   Use                                         Pin
 ===========  ==========  ==========================================  ======================
-``clk``      140 MHz     data path, registers, memory test           south, x = 1,356.5 um
-``rp_clk``   20 MHz      register-port side of the register port     south, x = 2,399.0 um
-``tp_tck``   20 MHz      test access port                            south, x = 2,045.8 um
+``clk``      140 MHz     data path, registers, memory test           south, x = 1,296.0 um
+``rp_clk``   20 MHz      register-port side of the register port     south, x = 2,249.3 um
+``tp_tck``   20 MHz      test access port                            south, x = 1,848.0 um
 ===========  ==========  ==========================================  ======================
 
 The three clocks are asynchronous to each other, and every crossing is inside the
@@ -92,26 +114,28 @@ views carry that delay as clock-tree arcs (minimum and maximum clock-tree path) 
 each clock pin, which a chip's tree builder can take as the block's own latency.
 
 The insertion delays of ``clk`` from the pin, measured flat across both levels on
-sign-off's parasitics of release 1.3's closing run lp_close_1 (latest register, midway
-between the derates), are:
+sign-off's parasitics of release 1.4's closing run area_close_1 (latest register,
+midway between the derates), are:
 
 ================================  =========  =========  ===========================================
 Clock pin group                   slow       fast       Run
 ================================  =========  =========  ===========================================
-top's own registers, latest       2.204 ns   0.988 ns   lp_close_1, clock budget check
-top's mean arrival                2.097 ns   0.919 ns   lp_close_1, as above
-partitions' ``clk`` pins, latest  0.791 ns   0.405 ns   lp_close_1, as above
-partition's tree, pin to flop     1.327 ns   0.566 ns   lp_close_1, as above
-``fe_bsel_*`` launch flops        0.362 ns   0.125 ns   lp_close_1, lead on the mean
+top's own registers, latest       2.243 ns   1.009 ns   area_close_1, clock budget check
+top's mean arrival                2.089 ns   0.922 ns   area_close_1, as above
+partitions' ``clk`` pins, latest  1.009 ns   0.459 ns   area_close_1, as above
+partition's tree, pin to flop     1.117 ns   0.468 ns   area_close_1, as above
+``fe_bsel_*`` launch flops        0.480 ns   0.170 ns   area_close_1, lead on the mean
                                   ahead      ahead
 ================================  =========  =========  ===========================================
 
 No typical-corner figure is recorded. Sign-off gives the top's clock arrival as
-2.097 ns at the slow corner (lp_close_1; 2.109 ns in release 1.0's top_close_1). The
-``fe_bsel_*`` launch flops sit on a branch of their own, held within 0.5 ns of the
-mean. The insertion budgets, derived from the paths they protect, and the project's
-clock check are in the compass-acq specification (Clock tree and insertion delay).
-The check passed on the layouts of close_1 and of lp_close_1.
+2.089 ns at the slow corner (top_area_close_1; 2.097 ns in release 1.3's
+top_lp_close_1). The ``fe_bsel_*`` launch flops sit on a branch of their own, held
+within 0.5 ns of the mean. Their slow-corner lead of 0.480 ns leaves 20 ps of that
+window, against 138 ps in release 1.3 (0.362 ns, lp_close_1). The insertion budgets,
+derived from the paths they protect, and the project's clock check are in the
+compass-acq specification (Clock tree and insertion delay). The check passed on the
+layouts of close_1, lp_close_1 and area_close_1.
 
 Port timing
 ===========
@@ -274,9 +298,9 @@ Bits                   Chains                                  Clock
 
 ``tp_scan_out`` uses the same map (compass-acq interface, Scan map). The chain lengths
 are traced from the routed netlists by ``make check-scan-top``, which also shifts a
-pattern through every chain. The record of the project's own checks (Scan shift) gives
-657 flops in each partition chain and 81 to 1,087 flops in the 30 chains of the top,
-on layouts before the frozen outline. No ATPG patterns are delivered.
+pattern through every chain. On the layouts of area_close_1 the scan checks give 575
+to 576 flops in each partition chain and 81 to 1,128 flops in the 30 chains of the
+top. No ATPG patterns are delivered.
 
 Power
 =====
@@ -291,8 +315,9 @@ ring into the inner VDD ring. The VSS tap is split into two 22 um halves, 5 um e
 side of the finger, which join the outer ring. Every pin reaches the die edge, so a
 straight TopMetal2 strap from beyond the outline lands on it without crossing the other
 rail. These pins are the sources of sign-off's drop analysis
-(``signoff/compass_acq_taps.toml``, ``power.sources``). The chip must connect all six
-VDD pins and all twelve VSS pins. The LEF gives each rail's shapes as ports of one pin,
+(``signoff/compass_acq_area.toml``, ``power.sources``), whose points are the pins'
+centres. The chip must connect all six VDD pins and all twelve VSS pins. The LEF
+gives each rail's shapes as ports of one pin,
 so a chip router may join only one of them: the table below is the list that the chip's
 power plan must cover. Most current enters at the W/2 taps on the spine's axis, and the
 grid's margin does not cover a missing tap.
@@ -300,43 +325,49 @@ grid's margin does not cover a missing tap.
 =====  ==============  ===========================  ==================  =========
 Net    Edge            x (um)                       y (um)              Layer
 =====  ==============  ===========================  ==================  =========
-VDD    north, south    655-685, 1,995-2,025,        2,652.96-2,680.02,  TopMetal2
-                       3,335-3,365                  0-27.06
-VSS    north, south    628-650, 690-712,            2,652.96-2,680.02,  TopMetal2
-                       1,968-1,990, 2,030-2,052,    0-27.06
-                       3,308-3,330, 3,370-3,392
+VDD    north, south    624.76-654.76,               2,532.00-2,559.06,  TopMetal2
+                       1,904.28-1,934.28,           0-27.06
+                       3,183.80-3,213.80
+VSS    north, south    597.76-619.76,               2,532.00-2,559.06,  TopMetal2
+                       659.76-681.76,               0-27.06
+                       1,877.28-1,899.28,
+                       1,939.28-1,961.28,
+                       3,156.80-3,178.80,
+                       3,218.80-3,240.80
 =====  ==============  ===========================  ==================  =========
 
 The ring (``flow/compass_acq/pdn.tcl``) is 30 um wide per rail with 5 um between the
 rails, 10 um outside the core. Its north and south sides are TopMetal2 and its west and
 east sides TopMetal1. VSS is the outer ring, 27.06 um inside the north and south edges
-and 10.32 um inside the west and east edges, and VDD the inner one. The taps were drawn
-by a metal-only ECO of the signed-off top (``flow/compass_acq/taps.tcl``): each 40 um
-opening in the VSS ring is bridged on TopMetal1 under the finger. The LEF obstructs
-TopMetal2 everywhere but on the pins, and every layer below over the whole die. The
-supply-tap check (``make taps-check-taps``, and with the LEF in ``make handoff``) holds
-the taps to this.
+and 25.32 um inside the west and east edges, and VDD the inner one (area_close_1's
+``10_taps.def``). The taps are drawn by a metal-only ECO of the routed top
+(``flow/compass_acq/taps.tcl``) ahead of sign-off, and each 40 um opening in the VSS
+ring is bridged on TopMetal1 under the finger. The LEF obstructs TopMetal2 everywhere
+but on the pins, and every layer below over the whole die. The supply-tap check
+(``make area-check-taps``, and with the LEF in ``make handoff``) holds the taps to
+this.
 
 Peak power, drop and current density
 ------------------------------------
 
-At the peak workload the block draws 208.1 mW (run taps_close_2), which counts each
-partition at the 46.04 mW of its run part_close_2. Sign-off computes these at the typical corner in ``func``
-from the simulated activity of the testbench's workload run on the routed netlist,
-without glitches. The drop limit inside the block is 1.6% per rail at that power (2%
+At the peak workload the block draws 178.15 mW (run top_area_close_1), which counts
+each partition at the 40.92 mW of its run part_area_close_1. Sign-off computes these
+at the typical corner in ``func`` from the simulated activity of the testbench's
+workload run on the routed netlist, without glitches. The drop limit inside the block is 1.6% per rail at that power (2%
 at 1.25 times), split 0.5% inside each partition and 1.1% across the top (compass-acq
 specification, IR-drop split), and current density is held to 70% of the DC limit at
-1.25 times the power. On release 1.3's layouts (lp_close_1) the combined drop reached
-0.560% (VDD) and 0.504% (VSS), and the worst current density 17.4% of the limit at
-1.25 times, on a Metal1 rail (the project's combined check). The worst on TopMetal2 is
-the W/2 VDD finger at 12.1%, and the worst via 3.7% of its limit a cut (TopVia1 in a
-partition). The drop from the chip's supply to the taps is the chip's and is not part
-of this margin.
+1.25 times the power. On release 1.4's layouts (area_close_1) the combined drop
+reached 0.554% (VDD) and 0.502% (VSS), against 0.560% and 0.504% in release 1.3
+(lp_close_1). The worst current density is 21.2% of the limit at 1.25 times, on a
+VSS Metal1 rail in the partition (the project's combined check). The worst on
+TopMetal2 is the W/2 VDD finger at 11.9%, and the worst via 3.7% of its limit a cut
+(TopVia1 in a partition). The drop from the chip's supply to the taps is the chip's
+and is not part of this margin.
 
 The figures per level, rail and layer, the workload that set them and what the grid
 would carry beyond it are in `compass-acq peak-workload IR drop and current density
 <ir_em.rst>`_, which ``scripts/ir_em_table.py`` generates from the sign-off runs
-part_lp_close_1 and top_lp_close_1 (``make lp-ir-em-table``).
+part_area_close_1 and top_area_close_1 (``make area-ir-em-table``).
 
 Hand-off views
 ==============
@@ -352,7 +383,7 @@ View                             Content and provenance
 ``compass_acq.gds``              the top's final GDS with the partitions' and SRAMs' layouts
                                  merged in; ``make handoff`` checks that it holds the handed-off
                                  partition shape for shape in all four instances
-``compass_acq.lef``              abstract from the framed ECO's database with 323 signal pins, the
+``compass_acq.lef``              abstract from the tap stage's database with 323 signal pins, the
                                  18 supply pins (6 VDD, 12 VSS) and obstructions on Metal1 to
                                  TopMetal2, TopMetal2's held 2 um from the pins, checked against
                                  the netlist's ports, sign-off's sources and the tap rule
@@ -376,16 +407,20 @@ cells, so the chip applies its own derates once and its own drivers. The model's
 clock arcs count the block's insertion delay from the clock pin. ``make handoff``
 fails unless every model agrees with timing of the routed netlists within 20 ps for
 setup, hold and clock-to-output at every port group, at the slow and fast corners in
-both modes, undriven. The reset pins are measured there and not judged, because their
-only constraint is a maximum delay that ignores clock latency. A model's input pin
-carries the whole capacitance of the port's net, so a driving cell sees a heavier load
-than on the routed net. In release 1.2 the top's model was therefore off by up to
-71.9 ps at ``tp_`` and 30.9 ps at ``fe_`` at the slow corner with the SDC's driving
-cells on the data inputs (``make handoff-compare HANDOFF_COMPARE_FORM=driven``). Release
-1.3 buffers every top input beside its pin, so the port's net is short. On its views
-(run lp_release_1) the undriven comparison agrees within 4.3 ps (``tp_`` at the slow
-corner; the partition within 3.3 ps), and the driven one within 5.5 ps at the top
-(``tp_``, slow) and 8.0 ps in the partition (``mbist_``, slow).
+both modes. It judges each model twice: undriven, and with the SDC's driving cells on
+every data input (``make handoff-compare-driven``). The reset pins are measured there
+and not judged, because their only constraint is a maximum delay that ignores clock
+latency. A model's input pin carries the whole capacitance of the port's net, so a
+driving cell sees a heavier load than on the routed net. In release 1.2 the top's
+model was therefore off by up to 71.9 ps at ``tp_`` and 30.9 ps at ``fe_`` at the slow
+corner in the driven form. Since release 1.3 every top input is buffered beside its
+pin, so the port's net is short.
+
+Release 1.4's hand-off figures are in runs/area_release_1.rst, and they are not
+repeated here. The figures in this paragraph are release 1.3's (run lp_release_1). Its
+undriven comparison agreed within 4.3 ps at the top (``tp_`` at the slow corner) and
+3.3 ps in the partition, and its driven one within 5.5 ps at the top (``tp_``, slow)
+and 8.0 ps in the partition (``mbist_``, slow).
 
 The handed-off SDC is one file per mode and corner, six for each level
 (``compass_acq_func_slow.sdc`` and so on), and it reads no other file. It names the
@@ -400,10 +435,10 @@ every minimum delay from its early one.
 
 ``make handoff`` times the project's own constraints for each mode and corner as
 sign-off does, on the handed-off netlist and SPEF (the top with the partition's model),
-and writes the registers that the helper chose into that corner's file. On the
-layouts of close_1 they are the registers of sign-off's own sessions, and they differ
-by corner but not by mode. The names and the latencies behind them belong to the
-delivered layout, so each file is valid only with the handed-off netlist and SPEF of
+and writes the registers that the helper chose into that corner's file. On release
+1.0's layouts (close_1) they were the registers of sign-off's own sessions, and they
+differed by corner but not by mode. The names and the latencies behind them belong to
+the delivered layout, so each file is valid only with the handed-off netlist and SPEF of
 its corner. After any change of the layout, a metal-only ECO included, the files must
 be written again, and a file must never be used at another corner. A receiver needs a
 timer that takes ``-reference_pin`` on port delays (OpenSTA does) and the netlist and
@@ -416,8 +451,8 @@ of the project's own constraints. It fails if the worst setup or hold slack of a
 port group differs by more than 1 ps at any corner in either mode, if a session does
 not finish, or if any SDC in a level's folder reads a file, runs a program or names
 the helper (``HANDOFF-SDC``). The top's resets are measured there and not judged. On
-the views of close_1 every port group of both levels agreed exactly at all three
-corners.
+the views of release 1.0 (close_1) and of release 1.3 (lp_release_1) every port group
+of both levels agreed exactly at all three corners.
 
 The SDC is for timing the block itself. At chip level the block is timed by its
 Liberty model under the chip's own constraints.
@@ -432,8 +467,7 @@ Not checked
   signal nets. The partitions' TopMetal1 straps carry no current in either level's
   analysis, since they are the partition's ideal sources in its own run and a macro's
   pins in the top's.
-* The timing models against the routed netlists at the typical corner. The driven
-  comparison is run by hand (see Hand-off views), not by ``make handoff``.
+* The timing models against the routed netlists at the typical corner.
 * Insertion delays at the typical corner.
 * The handed-off SDC in timers other than OpenSTA, and the top's SDC with the
   partition's netlist and SPEF in place of its model.
