@@ -58,7 +58,8 @@ area-ci-partition: $(AREA)/src.done
 
 area-ci-top: area-ci-partition
 	$(MAKE) --no-print-directory ci-top PART_OUT=$(AREA)/ci_part $(AREA_PLACE_VARS) PART_RTL="$(AREA_PART_RTL)" \
-	    TOP_OUT=$(AREA)/ci_top TOP_INPUT_BUFFERS=pins TOP_RTL="$(AREA_TOP_RTL)"
+	    TOP_OUT=$(AREA)/ci_top TOP_INPUT_BUFFERS=pins TOP_PARTITION_RESET=branch \
+	    TOP_PIN_ORDER=flow/compass_acq/pin_order.txt TOP_RTL="$(AREA_TOP_RTL)"
 
 # OWN CHECKS OF RELEASE 1.4
 # The checks of release 1.3 on the new layouts, their sign-off runs and the new
