@@ -43,34 +43,26 @@ west   ``fe_sa0..3_iq``, ``_beam``, ``_valid`` (108 in),      Metal3, Metal5  y 
        ``fe_bsel_valid``, ``fe_bsel_beam`` (3 out)                            around the west channel
 east   ``dm_data``, ``dm_valid`` (65 out), ``dm_ready`` (in)  Metal3, Metal5  y = 1,260.0 to 1,296.1 um
 south  ``clk``                                                Metal4          x = 1,296.0 um
-south  ``tp_tck``, ``tp_tms``, ``tp_tdi``, ``tp_tdo``         Metal2          x = 1,841.3 to 1,854.7 um
-south  ``tp_trst_n``, ``rst_n``, ``tp_test_mode``,            Metal2          x = 1,861.4, 1,969.0,
-       ``rp_rst_n``, ``rp_clk``                                               2,080.3, 2,232.0, 2,249.3
-south  ``rp_*`` (75), ``tp_scan_en``                          Metal2, Metal4  x = 2,248.3 to 2,351.0 um
+south  ``tp_tdi``, ``tp_tck``, ``tp_trst_n``, ``tp_tms``,     Metal2          x = 1,854.7 to 1,918.1 um
+       ``tp_tdo``
+south  ``rst_n``, ``tp_test_mode``, ``rp_rst_n``              Metal2          x = 1,969.0, 2,080.3,
+                                                                              2,232.0 um
+south  ``rp_*`` (76, ``rp_clk`` among them), ``tp_scan_en``   Metal2, Metal4  x = 2,248.3 to 2,351.0 um
 south  ``tp_scan_in``, ``tp_scan_out`` (60)                   Metal2, Metal4  x = 1,316.2 to 2,562.2 um
 north  none (supply taps only)
 =====  =====================================================  ==============  ==========================
 
-The west channel between the partitions lies at y = 1,257.9 to 1,297.8 um, and
-``fe_bsel_beam`` sits 73 um south of it. Every port is on the edge it had in release
-1.3 (lp_close_1), but the pin order is not release 1.3's throughout. Along the south
-edge the groups still follow each other from west to east as before: ``clk``, 30 scan
-pins, the TAP pins, ``rst_n``, ``tp_test_mode``, ``rp_rst_n``, the register port and
-the last 24 scan pins. The two runs of scan pins keep release 1.3's order and layers
-exactly. Within the other groups the router placed the pins anew:
-
-* The bits of the ``fe_`` buses on the west edge and of ``dm_data`` on the east edge
-  lie in another order and many change between Metal3 and Metal5. ``fe_bsel_beam``
-  stays at the south end of the west pins, and ``dm_valid`` and ``dm_ready`` at the
-  north end of the east pins.
-* ``tp_trst_n`` now lies east of ``tp_tdo`` (between ``tp_tck`` and ``tp_tms`` in
-  release 1.3), and ``tp_scan_out[29:24]`` all lie east of the TAP pins.
-* ``tp_scan_en`` and ``rp_clk`` lie at the west end of the register port, and
-  ``rp_clk`` is on Metal2 (Metal4 in release 1.3). The order of the ``rp_`` bits and
-  the layer of many of them differ.
-
-A chip floorplan drawn for release 1.3's pins must therefore be routed again to
-release 1.4's LEF.
+The west channel between the partitions lies at y = 1,257.9 to 1,297.8 um. Every port
+is on the edge that it had in release 1.3 (lp_close_1), and on each edge the ports come
+in release 1.3's order: the pin stage keeps the slots that its placer chose for the
+smaller die and gives them to the ports in the order of
+``flow/compass_acq/pin_order.txt``, which ``scripts/pin_order.py`` generated from release
+1.3's top, and the own check ``make area-check-pin-order`` holds the handed-off top to
+that order. Where two pins share a place on Metal3 and Metal5 (or Metal2 and Metal4),
+the lower layer counts first. A pin's layer is that of its slot, so some pins changed
+between Metal3 and Metal5 (or Metal2 and Metal4) against release 1.3, and the positions
+are the smaller die's. A chip floorplan drawn for release 1.3's pins keeps its route
+order but must be routed again to release 1.4's LEF.
 
 Layers and keep-outs
 --------------------

@@ -269,12 +269,12 @@ cycle t has its enable and address at the SRAM pins during cycle t and is taken 
 macro at the edge that ends cycle t. Read data is in the output register from cycle
 t+2. These cycles hold for every N_LANES:
 
-================================================  =====
+================================================  ===========
 Event                                             Cycle
-================================================  =====
+================================================  ===========
 input register (sample, phasor)                   1
 ``in_overrun`` for a dropped sample               2
-derotator's first step (high phasor bits)        2
+derotator's first step (high phasor bits)         2
 derotated-sample register                         3
 ``u_lag_ram`` read x[n-L] at {beam, n-L mod 64}   3
 ``u_lag_ram`` write x[n] at {beam, n mod 64}      4
@@ -282,7 +282,7 @@ differential product's steps (one nibble each)    6 to 9
 d[n] register (tap 0)                             10 to 9 + K
 first slot (c = 0)                                10
 history takes d[n] (end of the last slot)         9 + K
-================================================  =====
+================================================  ===========
 
 In general, segment s of lane group g runs in slot c = (g+1)K - 1 - s, reads T_s+1 in
 cycle 10 + c and writes T_s[n] (s >= 1) in cycle 13 + c. ``corr_valid`` is high in
