@@ -14,19 +14,19 @@ compass_acq,synth_cells,20768
 compass_acq,timed_endpoints,21459
 compass_acq,wire_length_um,2.54584e+06
 compass_acq_area,bench_beam_msps,8.7501
-compass_acq_area,cell_area_um2,508966
+compass_acq_area,cell_area_um2,506459
 compass_acq_area,core_area_um2,8.56708e+06
 compass_acq_area,die_area_um2,9.82311e+06
 compass_acq_area,excepted_endpoints,398
 compass_acq_area,exceptions,14
-compass_acq_area,hold_slack_ns,0.022531
+compass_acq_area,hold_slack_ns,0.074739
 compass_acq_area,max_delays_ns,7
 compass_acq_area,period_ns,7.1428
-compass_acq_area,power_mw,178.15
-compass_acq_area,setup_slack_ns,0.192606
+compass_acq_area,power_mw,177.881
+compass_acq_area,setup_slack_ns,0.218444
 compass_acq_area,synth_cells,21160
 compass_acq_area,timed_endpoints,21695
-compass_acq_area,wire_length_um,2.6664e+06
+compass_acq_area,wire_length_um,2.80326e+06
 compass_acq_framed,bench_beam_msps,8.7501
 compass_acq_framed,cell_area_um2,509389
 compass_acq_framed,core_area_um2,9.45635e+06
