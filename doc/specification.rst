@@ -1444,7 +1444,7 @@ The grid is drawn by the same rules on the smaller outline, and each rule still 
   its TopMetal1 (64% before), under the layer's 70% density. The TopMetal2 pairs keep
   their 100 um pitch, about twelve a rail over each partition (thirteen before), and the
   ring keeps its 30 um.
-* Current. At 1.25 times the block's 178.15 mW each rail carries 186 mA, under the
+* Current. At 1.25 times the block's 177.88 mW each rail carries 185 mA, under the
   217 mA for which the taps were sized, so the tap shapes are kept and redrawn at the
   new positions.
 
@@ -1570,16 +1570,16 @@ Item                    Plan               Measured (area_close_1)
 ``subarray_corr``       17,000 cells       21,094 synthesized, 25,762 placed
 partition cell area     350,000 um2        393,090 um2 after the scan swap,
                                            436,138 um2 routed
-``compass_acq`` own     15,000 cells       21,160 synthesized, 27,004 placed
-unique                  32,000 cells       42,254 synthesized, 52,766 placed
-placed                  83,000 cells       130,052 (4 x 25,762 + 27,004)
+``compass_acq`` own     15,000 cells       21,160 synthesized, 26,915 placed
+unique                  32,000 cells       42,254 synthesized, 52,677 placed
+placed                  83,000 cells       129,963 (4 x 25,762 + 26,915)
 SRAMs                   14                 14 (12 two-port, 2 single-port)
 partition side          1,150 um           1,155.84 um die, 1,149.12 um core,
                                            54.9% routed utilization
 die                     3,810 x 2,540 um   3,838.56 x 2,559.06 um
 ======================  =================  ==========================================
 
-The block places 130,052 cells, 57% more than the plan's 83,000, on a die 1.5% larger
+The block places 129,963 cells, 57% more than the plan's 83,000, on a die 1.5% larger
 than planned. Release 1.0 placed 144,650 on a 4,020.00 x 2,680.02 um die, and release 1.3
 147,094 on the same die.
 
@@ -1594,7 +1594,7 @@ cycles in four and the history's copy of d[n] (the area note, Plan of release 1.
 
 The top's own synthesis is 6,160 cells (41%) over the plan, 828 of them from the
 oscillator's fraction and the loop's hold by samples (commit 4fabf17), and layout adds
-5,844 cells to it (28%) and 4,668 to each partition (22%): clock-tree buffers, buffers
+5,755 cells to it (27%) and 4,668 to each partition (22%): clock-tree buffers, buffers
 from design and timing repair and at the ports, hold buffers and delay cells, antenna
 diodes, and the tie cells that repair splits for flops without a reset. The scan swap
 replaces each flop with a scan flop, which adds area but no cells.

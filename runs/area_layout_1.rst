@@ -87,29 +87,44 @@ PASS with setup +0.193 ns, on an ``fe_`` input whose hold repair put a delay cel
 ``u_fe_pocket.sample_beam[3]``), and hold +0.023 ns in the refinement
 (``u_refine.current_q[1]`` to ``u_refine.operand_a_i[1]``).
 
-==============================  ==================  ==================  ==================
-compass_acq                     1.3 (lp_close_1)    1.4 attempt 1       1.4 attempt 2
-==============================  ==================  ==================  ==================
-placed cells of its own         26,594              26,620              27,004
-standard cells                  505,009 um2         508,892 um2         508,966 um2
-clock tree                      14,628 um2          18,808 um2          15,317 um2
-repeaters                       33,312 um2          32,578 um2          34,254 um2
-hold and delay cells            3,857 um2           4,962 um2           5,632 um2
-die area (goal 9,840,000 um2)   10,773,680 um2      9,823,105 um2       9,823,105 um2
-wire length                     2,531,061 um        2,662,529 um        2,666,397 um
-setup (slow)                    +0.309 ns           +0.160 ns           +0.193 ns
-hold (fast)                     +0.088 ns           +0.068 ns           +0.023 ns
-power (goal 188.8 mW)           179.07 mW           178.56 mW           178.15 mW
-clock network                   4.82 mW             5.46 mW             5.01 mW
-partitions                      164.85 mW           163.66 mW           163.66 mW
-==============================  ==================  ==================  ==================
+Top, attempt 3 (commit ab1ca20)
+-------------------------------
 
-Attempt 2 is release 1.4's top. Both attempts meet every target, setup at least
-+0.10 ns included, but neither reaches release 1.3's +0.309 ns, which was the aim. The
-spine is 54 um narrower and 121 um shorter, the partitions' pins lie closer together,
-and the ``fe_`` inputs now set the top's setup through their hold repair, against the
-mean clock arrival of the pocket registers. The hold margin of +0.023 ns is a third of
-release 1.3's.
+The pin placer had chosen another order of the pins on every edge for the smaller die
+(108 of 111 west, 64 of 66 east and 88 of 146 south pins off their release 1.3 places in
+the sequence), which release 1.4 must keep. The pin stage now keeps the slots that the
+placer chose and gives them to the ports in release 1.3's order
+(flow/compass_acq/pin_order.txt, ``PINS 323 pins in the order of
+flow/compass_acq/pin_order.txt``), and ``make area-check-pin-order`` holds the top to
+it. The buses now cross to their pocket registers in release 1.3's order, which is not
+the order that suits the new positions, and the wire length rose by 5%. The closing
+run's record check failed on that figure against attempt 2's row (``fail
+wire_length_um: 2.8033e+06, recorded as 2.6664e+06``), so the top's row was recorded
+again from a whole run of this layout and the closing run repeated (runs/area_close_1.rst).
+Every other check passed, setup improved to +0.218 ns on an ``fe_`` input
+(``fe_sa3_valid`` to ``u_fe_pocket.sample_valid[3]``) and hold to +0.075 ns on another
+(``fe_sa2_iq[16]`` to ``u_fe_pocket.sample_iq[64]``).
 
-Not run on these attempts: the own checks, which ran on attempt 2 with the closing run
-(runs/area_close_1.rst).
+==============================  ==================  ==================  ==================  ==================
+compass_acq                     1.3 (lp_close_1)    1.4 attempt 1       1.4 attempt 2       1.4 attempt 3
+==============================  ==================  ==================  ==================  ==================
+placed cells of its own         26,594              26,620              27,004              26,915
+standard cells                  505,009 um2         508,892 um2         508,966 um2         506,459 um2
+clock tree                      14,628 um2          18,808 um2          15,317 um2          14,107 um2
+repeaters                       33,312 um2          32,578 um2          34,254 um2          32,899 um2
+hold and delay cells            3,857 um2           4,962 um2           5,632 um2           6,857 um2
+die area (goal 9,840,000 um2)   10,773,680 um2      9,823,105 um2       9,823,105 um2       9,823,105 um2
+wire length                     2,531,061 um        2,662,529 um        2,666,397 um        2,803,260 um
+setup (slow)                    +0.309 ns           +0.160 ns           +0.193 ns           +0.218 ns
+hold (fast)                     +0.088 ns           +0.068 ns           +0.023 ns           +0.075 ns
+power (goal 188.8 mW)           179.07 mW           178.56 mW           178.15 mW           177.88 mW
+clock network                   4.82 mW             5.46 mW             5.01 mW             4.73 mW
+partitions                      164.85 mW           163.66 mW           163.66 mW           163.66 mW
+==============================  ==================  ==================  ==================  ==================
+
+Attempt 3 is release 1.4's top. All three attempts meet every target, setup of at
+least +0.10 ns included, but none reaches release 1.3's +0.309 ns, which was the aim.
+The spine is 54 um narrower and 121 um shorter, and the ``fe_`` inputs now set the top's
+setup through their hold repair, which puts delay cells of up to 0.8 ns ahead of the
+pocket registers against the mean clock arrival. Attempts 1 and 2 broke the pin order
+and are not releasable.

@@ -60,3 +60,11 @@ lp_drc_1,998b5a0,compass_acq 1.3,DRC with the kit's extra rules,,,,,0,,,,lp_rele
 r12_check_1,6c05cdd,subarray_corr and compass_acq framed (release 1.2),make signoff-1.2 from a clean clone,0.025,,0.066,0,0,,,,lp_close_1.rst
 via_em_1,ac9c1b4,subarray_corr and compass_acq 1.3,current density of the vias per cut,,,,,,,,,via_em_1.rst
 area_flow_1,7d5c188,subarray_corr and compass_acq 1.3 layouts with the 1.4 RTL,own checks hand-off N_LANES and CI of release 1.4's targets,,,,,,,,,area_flow_1.rst
+area_r13,ac9c1b4,subarray_corr and compass_acq 1.3 layouts,area goals (failing),,,,,,,,,area_1.rst
+area_compare_1,136b5ef,subarray_corr and compass_acq 1.4 against 1.3,release comparison on own stimulus,,,,,,,,,area_compare_1.rst
+part_area_layout_1,5edf134,subarray_corr 1.4 attempt 1,sign-off,0.292,,0.099,0,0,436138,25762,0.549,area_layout_1.rst
+top_area_layout_1,5edf134,compass_acq 1.4 attempt 1,sign-off,0.160,,0.068,0,0,508892,26620,,area_layout_1.rst
+top_area_layout_2,a707bcd,compass_acq 1.4 attempt 2,sign-off,0.193,,0.023,0,0,508966,27004,,area_layout_1.rst
+part_area_close_1,0bb3db2,subarray_corr 1.4,sign-off,0.292,,0.099,0,0,436138,25762,0.549,area_close_1.rst
+top_area_layout_3,ab1ca20,compass_acq 1.4 attempt 3,sign-off,0.218,,0.075,0,0,506459,26915,,area_layout_1.rst
+top_area_close_1,0bb3db2,compass_acq 1.4,sign-off,0.218,,0.075,0,0,506459,26915,,area_close_1.rst
