@@ -13,7 +13,7 @@ These notes give what the chip must provide around the block. The behaviour of t
 ports and registers is defined in the compass-acq interface, and the derivation of
 sizes, budgets and margins in the compass-acq specification. Figures name the run
 that made them (runs/runs.csv and the run records). They come from release 1.4's
-closing run area_close_1 (``make signoff`` from commit a707bcd), the whole sign-off of
+closing run area_close_1 (``make signoff`` from commit 0bb3db2), the whole sign-off of
 the partition (part_area_close_1) and of the top (top_area_close_1), and the project's
 own checks on the same layouts, unless a row says otherwise.
 
@@ -112,18 +112,18 @@ midway between the derates), are:
 ================================  =========  =========  ===========================================
 Clock pin group                   slow       fast       Run
 ================================  =========  =========  ===========================================
-top's own registers, latest       2.243 ns   1.009 ns   area_close_1, clock budget check
-top's mean arrival                2.089 ns   0.922 ns   area_close_1, as above
-partitions' ``clk`` pins, latest  1.009 ns   0.459 ns   area_close_1, as above
-partition's tree, pin to flop     1.117 ns   0.468 ns   area_close_1, as above
-``fe_bsel_*`` launch flops        0.480 ns   0.170 ns   area_close_1, lead on the mean
+top's own registers, latest       2.340 ns   0.976 ns   area_close_1, clock budget check
+top's mean arrival                2.136 ns   0.906 ns   area_close_1, as above
+partitions' ``clk`` pins, latest  0.981 ns   0.423 ns   area_close_1, as above
+partition's tree, pin to flop     1.106 ns   0.462 ns   area_close_1, as above
+``fe_bsel_*`` launch flops        0.405 ns   0.162 ns   area_close_1, lead on the mean
                                   ahead      ahead
 ================================  =========  =========  ===========================================
 
 No typical-corner figure is recorded. Sign-off gives the top's clock arrival as
-2.089 ns at the slow corner (top_area_close_1; 2.097 ns in release 1.3's
+2.136 ns at the slow corner (top_area_close_1; 2.097 ns in release 1.3's
 top_lp_close_1). The ``fe_bsel_*`` launch flops sit on a branch of their own, held
-within 0.5 ns of the mean. Their slow-corner lead of 0.480 ns leaves 20 ps of that
+within 0.5 ns of the mean. Their slow-corner lead of 0.405 ns leaves 95 ps of that
 window, against 138 ps in release 1.3 (0.362 ns, lp_close_1). The insertion budgets,
 derived from the paths they protect, and the project's clock check are in the
 compass-acq specification (Clock tree and insertion delay). The check passed on the
@@ -342,14 +342,14 @@ this.
 Peak power, drop and current density
 ------------------------------------
 
-At the peak workload the block draws 178.15 mW (run top_area_close_1), which counts
+At the peak workload the block draws 177.88 mW (run top_area_close_1), which counts
 each partition at the 40.92 mW of its run part_area_close_1. Sign-off computes these
 at the typical corner in ``func`` from the simulated activity of the testbench's
 workload run on the routed netlist, without glitches. The drop limit inside the block is 1.6% per rail at that power (2%
 at 1.25 times), split 0.5% inside each partition and 1.1% across the top (compass-acq
 specification, IR-drop split), and current density is held to 70% of the DC limit at
 1.25 times the power. On release 1.4's layouts (area_close_1) the combined drop
-reached 0.554% (VDD) and 0.502% (VSS), against 0.560% and 0.504% in release 1.3
+reached 0.554% (VDD) and 0.501% (VSS), against 0.560% and 0.504% in release 1.3
 (lp_close_1). The worst current density is 21.2% of the limit at 1.25 times, on a
 VSS Metal1 rail in the partition (the project's combined check). The worst on
 TopMetal2 is the W/2 VDD finger at 11.9%, and the worst via 3.7% of its limit a cut

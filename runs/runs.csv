@@ -68,3 +68,6 @@ top_area_layout_2,a707bcd,compass_acq 1.4 attempt 2,sign-off,0.193,,0.023,0,0,50
 part_area_close_1,0bb3db2,subarray_corr 1.4,sign-off,0.292,,0.099,0,0,436138,25762,0.549,area_close_1.rst
 top_area_layout_3,ab1ca20,compass_acq 1.4 attempt 3,sign-off,0.218,,0.075,0,0,506459,26915,,area_layout_1.rst
 top_area_close_1,0bb3db2,compass_acq 1.4,sign-off,0.218,,0.075,0,0,506459,26915,,area_close_1.rst
+area_release_1,0bb3db2,subarray_corr and compass_acq 1.4,release sign-off and hand-off views,0.218,,0.075,0,0,,,,area_release_1.rst
+area_drc_1,ab1ca20,compass_acq 1.4,DRC with the kit's extra rules,,,,,0,,,,area_release_1.rst
+r13_check_2,3d39b42,subarray_corr and compass_acq 1.3,make signoff-1.3 from a clean clone,0.203,,0.076,0,0,,,,area_close_1.rst
