@@ -5,7 +5,9 @@ The area configurations (signoff/subarray_corr_area.toml, signoff/compass_acq_ar
 were run on the layouts of release 1.3's closing run lp_close_1 (commit ac9c1b4, build of
 ``make signoff``), with ``-D build=build/lp`` and the synthesized netlists and partition
 report of that build, and ``--only bench,placement,power,goals``, each with its own
-``--out``. Both fail on the die area alone.
+``--out``. Both fail on the die area alone. A run with ``--only goals`` alone
+measures no figure and fails every goal as unmeasured, so the checks that measure the
+goals' figures ran with it.
 
 ::
 
