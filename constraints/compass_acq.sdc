@@ -8,7 +8,13 @@ if {[info exists ::SIGNOFF_MODE]} {
 }
 
 # CLOCKS
-set clk_period [expr {$mode eq "shift" ? 50.0 : 7.1428}]
+# A speed grade sets clk_func_period before this file is read (a sign-off
+# configuration's vars) or CLK_PERIOD in the environment (the flow). Without
+# either, clk runs at release 1.4's 140 MHz.
+if {![info exists clk_func_period]} {
+    set clk_func_period [expr {[info exists ::env(CLK_PERIOD)] ? $::env(CLK_PERIOD) : 7.1428}]
+}
+set clk_period [expr {$mode eq "shift" ? 50.0 : $clk_func_period}]
 set slow_period 50.0
 
 create_clock -name clk -period $clk_period [get_ports clk]
