@@ -71,3 +71,4 @@ top_area_close_1,0bb3db2,compass_acq 1.4,sign-off,0.218,,0.075,0,0,506459,26915,
 area_release_1,0bb3db2,subarray_corr and compass_acq 1.4,release sign-off and hand-off views,0.218,,0.075,0,0,,,,area_release_1.rst
 area_drc_1,ab1ca20,compass_acq 1.4,DRC with the kit's extra rules,,,,,0,,,,area_release_1.rst
 r13_check_2,3d39b42,subarray_corr and compass_acq 1.3,make signoff-1.3 from a clean clone,0.203,,0.076,0,0,,,,area_close_1.rst
+g160_r14,0bb3db2,subarray_corr and compass_acq 1.4 layouts,160 MHz grade (failing),-0.6012 / -0.6598,-59.68 / -54.88,0.0988 / 0.0747,,,436138 / 506459,,,g160_1.rst
