@@ -556,3 +556,4 @@ handoff: handoff-views
 -include flow/lp.mk
 -include flow/area.mk
 -include flow/area_compare.mk
+-include flow/g160.mk

@@ -8,17 +8,23 @@ if {[info exists ::SIGNOFF_MODE]} {
 }
 
 # CLOCKS
-# A speed grade sets clk_func_period before this file is read (a sign-off
-# configuration's vars) or CLK_PERIOD in the environment (the flow). Without
-# either, clk runs at release 1.4's 140 MHz.
+# A speed grade sets clk_func_period and rp_func_period before this file is
+# read: a sign-off configuration through its vars, the flow through the grade's
+# copy of this file (scripts/grade_sdc.py). Without them, clk runs at release
+# 1.4's 140 MHz and rp_clk at 20 MHz. The bench's workload makes rp_clk from clk,
+# seven clk periods to one, so a faster grade times rp_clk at that period in func.
 if {![info exists clk_func_period]} {
-    set clk_func_period [expr {[info exists ::env(CLK_PERIOD)] ? $::env(CLK_PERIOD) : 7.1428}]
+    set clk_func_period 7.1428
+}
+if {![info exists rp_func_period]} {
+    set rp_func_period 50.0
 }
 set clk_period [expr {$mode eq "shift" ? 50.0 : $clk_func_period}]
 set slow_period 50.0
+set rp_period [expr {$mode eq "shift" ? 50.0 : $rp_func_period}]
 
 create_clock -name clk -period $clk_period [get_ports clk]
-create_clock -name rp_clk -period $slow_period [get_ports rp_clk]
+create_clock -name rp_clk -period $rp_period [get_ports rp_clk]
 create_clock -name tp_tck -period $slow_period [get_ports tp_tck]
 
 set_clock_uncertainty -setup 0.21 [all_clocks]
@@ -74,6 +80,8 @@ set_output_delay {*}$clk_ref -min 0.0 [get_ports {dm_data[*] dm_valid}]
 # REGISTER PORT (rp_clk, south edge)
 set rp_in [get_ports {rp_req rp_write rp_addr[*] rp_wdata[*]}]
 set rp_out [get_ports {rp_ack rp_rdata[*]}]
+# The outside keeps half of 50 ns when rp_clk is timed faster, which leaves the
+# inside less than the specification's half.
 set slow_outside [expr {$slow_period * 0.50}]
 set_input_delay {*}$rp_ref -max $slow_outside $rp_in
 set_input_delay {*}$rp_ref -min 0.0 $rp_in

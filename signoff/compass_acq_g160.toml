@@ -22,7 +22,7 @@ part_report = "build/signoff/subarray_corr_g160_full/report.json"
 [[mode]]
 name = "func"
 sdc = ["constraints/compass_acq.sdc"]
-vars = { clk_func_period = "6.25" }
+vars = { clk_func_period = "6.25", rp_func_period = "43.75" }
 
 [[mode]]
 name = "shift"
