@@ -65,8 +65,12 @@ estimate_parasitics -global_routing
 puts "GRT routed wns_ns [format %.3f [worst_slack -max]] hold_ns [format %.3f [worst_slack -min]]"
 
 # REPAIR
+# A faster grade asks for more margin and more rounds (GRT_SETUP_MARGIN,
+# GRT_REPAIR_ROUNDS), since each new global route can lengthen a repaired net.
+set setup_margin [expr {[info exists ::env(GRT_SETUP_MARGIN)] && $::env(GRT_SETUP_MARGIN) ne "" ? $::env(GRT_SETUP_MARGIN) : 0.02}]
+set repair_rounds [expr {[info exists ::env(GRT_REPAIR_ROUNDS)] && $::env(GRT_REPAIR_ROUNDS) ne "" ? $::env(GRT_REPAIR_ROUNDS) : 1}]
 repair_design
-repair_timing -setup -setup_margin 0.02
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement -verbose
@@ -83,9 +87,10 @@ global_route -congestion_iterations 100 -congestion_report_file $congestion_repo
 # The diodes and the new routes can leave a long read-mux net with a weak driver
 # short of setup (one such path lost 0.15 ns here), so setup is repaired once more
 # on the final global routes.
-estimate_parasitics -global_routing
-if {[worst_slack -max] < 0.02} {
-  repair_timing -setup -setup_margin 0.02
+for {set round 0} {$round < $repair_rounds} {incr round} {
+  estimate_parasitics -global_routing
+  if {[worst_slack -max] >= $setup_margin} break
+  repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin 0.1
   detailed_placement
   check_placement -verbose
