@@ -69,7 +69,7 @@ PART_STAGE_ENV = FLOW_OUT=$(PART_OUT) SDC=$(PART_SDC) ROUTE_SEED=$(PART_ROUTE_SE
                  CTS_LEAF_BUFFER=$(PART_CTS_LEAF) RECOVER_POWER_MARGIN=$(PART_RECOVER_POWER) \
                  CTS_SETUP_MARGIN=$(PART_CTS_MARGIN) GRT_SETUP_MARGIN=$(PART_GRT_MARGIN) \
                  KEEP_TAPS=$(PART_KEEP_TAPS) ECO_DRIVE_FAULTS=$(PART_DRIVE_FAULTS) HOLD_MARGIN=$(PART_HOLD_MARGIN) \
-                 CTS_MAX_SLEW=$(PART_CTS_SLEW)
+                 CTS_MAX_SLEW=$(PART_CTS_SLEW) ECO_SETUP_MARGIN=$(PART_ECO_SETUP)
 
 define part_stage
 $(PART_OUT)/$(1).sha: $(PART_OUT)/$(2).odb FORCE
@@ -89,7 +89,7 @@ $(eval $(call part_stage,route,5_1_grt,route,seed=$(PART_ROUTE_SEED),5_2_route))
 # is routed again.
 define part_eco
 $(PART_OUT)/eco_$(1).sha: $(PART_OUT)/$(2).odb FORCE
-	$$(call content_stamp,$(PART_OUT)/$(2).odb $(PART_SDC) $(FLOW_COMMON) flow/common/signoff_parasitics.tcl flow/common/drive_faults.tcl flow/subarray_corr/eco.tcl,seed=$(PART_ROUTE_SEED)$(if $(PART_DRIVE_FAULTS), drive=$(PART_DRIVE_FAULTS)))
+	$$(call content_stamp,$(PART_OUT)/$(2).odb $(PART_SDC) $(FLOW_COMMON) flow/common/signoff_parasitics.tcl flow/common/drive_faults.tcl flow/subarray_corr/eco.tcl,seed=$(PART_ROUTE_SEED)$(if $(PART_DRIVE_FAULTS), drive=$(PART_DRIVE_FAULTS))$(if $(PART_ECO_SETUP), setup=$(PART_ECO_SETUP)))
 
 $(PART_OUT)/$(3).odb: $(PART_OUT)/eco_$(1).sha
 	$(PART_STAGE_ENV) ECO_IN=$(2) ECO_OUT=$(3) ECO_ROUND=$(1) $(PNR_RUN) flow/subarray_corr/eco.tcl > $(PART_OUT)/eco_$(1).log 2>&1 \

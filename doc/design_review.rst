@@ -1105,3 +1105,102 @@ runs/area_compare_1.rst), and the N_LANES job passed in CI on the 1.4 sources.
      - The layout growth of release 1.3 did not add up as the plan listed it.
      - The area note gives the growth by kind from the tables.
      - doc/area_units.rst.
+
+160 MHz grade (release 1.5)
+===========================
+
+The plan of the grade (compass-acq 160 MHz grade, with the timing analysis of release
+1.4's layouts at 6.25 ns) was reviewed from the requirements, the specification and the
+plan alone, before any change of the RTL. The findings are worked from the figures in
+those documents. The last column names the run or check that covers each finding, and
+the runs record whether it passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 30 35
+
+   * - ID
+     - Finding
+     - Fix
+     - Covered by
+   * - G-R1
+     - Adding each class's estimated gain to its 140 MHz slack leaves several classes
+       under the +0.05 ns floor, two classes of the analysis (combiner to loop, partial
+       sums at +0.025 ns) are missing from the plan's table, and the first layout's
+       figures are not given.
+     - Each class is judged on the 1.5 layouts with sign-off's extraction, not on
+       estimated gains, and every class of the analysis is tabulated for each attempt.
+     - The class tables of each layout attempt (runs/g160_layout_1.rst) and sign-off's
+       slack check at both levels.
+   * - G-R2
+     - The plan has no fallback for a class that does not close, and a register stage
+       would break port cycles or the restart rule in the worst classes (configuration
+       to the derotator, the lanes' beam select, the oscillator, the resets).
+     - No register stage is added. A class that misses is mended by the layout (repair
+       on sign-off's parasitics after routing), and a stage would be listed with its
+       port offsets and cases before it is made.
+     - The port comparison with release 1.4 on every bench run and on the release
+       comparison's stimulus, which allows no offset.
+   * - G-R3
+     - The oscillator's units scale with clk: at 160 MHz one freq LSB is 9.537 Hz and one
+       rate LSB 0.3553 Hz/s, so the bench's ramp of -2,640 LSB is -938 Hz/s, not
+       -718 Hz/s, and +-2 LSB is +-19.1 Hz.
+     - The grade's section of the specification states the units at 160 MHz. The locked
+       bench applies its ramp per sample, so the tracking runs at 10 Msps apply
+       -938 Hz/s; release 1.4's -718 Hz/s cannot be applied and stays pending with the
+       ramp that is applied.
+     - The tracking runs on the 1.5 design file at 6.25 ns (own checks), with the ramp
+       and mean rate stated in Hz/s at 10 Msps.
+   * - G-R4
+     - The utilization band has almost no room at 39 steps (53.0% measured, 52.95% by
+       the derivation), 38 steps gives 55.8%, and the top outline is not stated.
+     - The routed utilization is quoted to 0.01% from the project's measure and never
+       padded; a value under 53.00% is recorded as pending. The grade's section gives
+       the top outline.
+     - The utilization check of the final partition (own checks) and sign-off's area
+       goals at both levels.
+   * - G-R5
+     - The analysis gives the register port 23.375 ns of slack, which is impossible with
+       rp_clk at 43.75 ns and a 25 ns outside budget; the analysis was timed with rp_clk
+       at 50 ns.
+     - The analysis of the 1.4 layouts ran before the grade's constraints set rp_clk;
+       the 1.5 layouts are timed with rp_clk at 43.75 ns in func, and the 25 ns outside
+       budget is kept on purpose and stated in the grade's section.
+     - Sign-off's sdc, slack and power checks of the 1.5 top in func mode.
+   * - G-R6
+     - The fe_ inputs have 1.98 ns inside after the setup uncertainty, and their delay
+       cells are set by hold at the fast corner, not by the budget.
+     - The fe_ inputs keep their buffers at the pins, and hold repair adds only what
+       the fast corner needs; the grade's section gives the window.
+     - Sign-off's setup at the slow corner and hold at the fast corner on every fe_
+       endpoint, and the flat timing check.
+   * - G-R7
+     - The clock-budget table of the specification was derived at 7.1428 ns, and at
+       6.25 ns the same formula gives tighter budgets.
+     - The grade's section derives the budgets at 6.25 ns and the clock-budget check
+       of the grade reads the grade's period.
+     - The clock-budget check of the 1.5 layouts (own checks).
+   * - G-R8
+     - The two-port read path's 0.41 ns is a best case; with the clock derate and the
+       macro's slowest output the wire and skew keep about 0.15 ns.
+     - The capture registers stay at the pins with no buffer between, which the class
+       analysis of each attempt shows (depth 0).
+     - The SRAM-output class of each attempt's analysis and sign-off's setup and
+       min-period checks at the slow corner.
+   * - G-R9
+     - Two classes end at clock gates and look limited by clock arrival or fanout, not
+       by depth.
+     - Judged on the 1.5 layouts, where the top's configuration and dm_ classes are
+       timed with their own tree.
+     - The class analysis of the 1.5 top and sign-off's clock-gating checks.
+   * - G-R10
+     - At 1.25 times the goal of 215.8 mW the rails carry 225 mA, and the grid text
+       quotes release 1.4's 177.88 mW.
+     - The grid and taps are checked again at 1.25 times the grade's measured peak.
+     - Sign-off's ir check and the combined IR and current-density check of the 1.5
+       layouts (own checks).
+   * - G-R11
+     - Much of the specification states 140 MHz figures (clocks, budgets, SRAM read
+       margin, oscillator units, frame period, throughput).
+     - A section of the specification gives every period-derived figure of the grade.
+     - The bench's workload run (FIGURE beam_msps 10.0) and the grade's sign-off runs.

@@ -1625,3 +1625,110 @@ back-to-back one with FRAMED clear and FRAME_LEN 0 and the framed one (Framed
 tracking). The window has a partition bench case (``window``, at L = 1, 16, 64, 37 and
 48 and with FRAMED changed in mid-traffic), run at N_LANES = 1 to 4, and the gate a top bench
 case (``framed``).
+
+160 MHz grade
+=============
+
+Release 1.5 is the 160 MHz grade of release 1.4: the same ports, registers, records and
+cycles, with ``clk`` at 6.25 ns. A beam-sample still takes four cycles, so each beam
+runs at 10 Msps (one sample every 16 cycles, ``FIGURE beam_msps 10.0`` in the workload
+runs). Release 1.4 stays the 140 MHz grade. Every figure of this specification that
+follows from the period takes the values below in this grade, and every other figure
+stands.
+
+Clocks and ports
+----------------
+
+==================================  ==================  ===================================
+Item                                140 MHz grade       160 MHz grade
+==================================  ==================  ===================================
+``clk`` period                      7.1428 ns           6.25 ns
+beam rate                           8.75 Msps           10.0 Msps
+``fe_`` outside budget (65%)        4.643 ns            4.063 ns
+``fe_`` left inside                 2.29 ns             6.25 - 4.063 - 0.21 = 1.98 ns
+``dm_`` outside budget (40%)        2.857 ns            2.50 ns
+``dm_`` left inside                 4.07 ns             6.25 - 2.50 - 0.21 = 3.54 ns
+partition ports outside (60%)       4.286 ns            3.75 ns
+partition ports left inside         2.65 ns             6.25 - 3.75 - 0.21 = 2.29 ns
+SRAM read path for wire and skew    1.37 ns             6.25 - 0.21 - 5.25 x 1.05 = 0.53 ns
+(two-port, before register setup)
+``rp_clk`` in func                  50 ns               43.75 ns (seven ``clk`` periods)
+``rp_``, ``tp_`` outside budget     25 ns               25 ns
+==================================  ==================  ===================================
+
+The testbench's workload makes ``rp_clk`` from ``clk``, seven ``clk`` periods to one
+``rp_clk`` period, which is 50.0 ns at 140 MHz and 43.75 ns at 160 MHz. Sign-off's
+power check times no clock of the workload faster than the constraints do, so the
+grade's func mode times ``rp_clk`` at 43.75 ns and keeps the register port's outside
+budget at 25 ns, half of 50 ns. Both sides of the port are then held tighter than at
+20 MHz. Scan shift, the register port elsewhere and the test clock stay at 20 MHz, and
+``tp_tck`` runs at 50 ns in every test.
+
+Every SRAM output enters a register at the macro's pins with nothing between, as at
+140 MHz. At 160 MHz the two-port macro's read path keeps about 0.4 ns after the
+register's setup, and about 0.15 ns with the slowest output and the clock derate, for
+the wire and the skew between macro and register.
+
+Oscillator units
+----------------
+
+The oscillator's units follow ``clk``::
+
+    1 freq LSB            = 160 MHz / 2^24                        = 9.5367 Hz
+    1 rate LSB            = (160 MHz)^2 / 2^56                    = 0.3553 Hz/s
+
+The testbench and its cases are those of release 1.4 and apply the Doppler per sample,
+so in this grade the tracking runs apply a ramp of -2,640 rate LSB, which is -938 Hz/s at
+10 Msps, and check the window mean within +-551 LSB (+-196 Hz/s) and every frequency
+within +-2 LSB (+-19.1 Hz). Release 1.4's ramp of -718 Hz/s would be -2,021 LSB here,
+which the locked cases cannot apply. The loop gains of Tracking loop and Framed tracking
+hold per sample and per frame, so z is unchanged, and wn and the settling times in
+seconds scale with the rate (T = 16 FRAME_LEN / 160 MHz in framed traffic).
+
+Clock budgets
+-------------
+
+The derivation of Clock tree and insertion delay at T = 6.25 ns, with the same path
+figures:
+
+=================================  ==  ================================  =====  ======  ======
+Path                               L   S at the slow corner              h      L fast  L slow
+=================================  ==  ================================  =====  ======  ======
+``fe_sa*`` into the pocket         M   1.978 - 0.529 = 1.449             0.095  3.59    7.90
+``dm_ready`` into the skid buffer  M   3.540 - 0.529 = 3.011             0.095  6.92    15.23
+skid buffer to ``dm_*``            M   3.540 - 1.006 = 2.534             0.301  7.00    15.40
+spine to partition                 P   0.6 T - 0.364 - 1.2 = 2.186       0.149  5.45    11.99
+partition to spine                 P   0.6 T - 1.2 - 0.314 = 2.236       0.083  5.21    11.46
+partition pin to its register      I   0.4 T - 0.21 - 0.639 = 1.651      0.095  4.03    8.85
+=================================  ==  ================================  =====  ======  ======
+
+==============================  ============  ======================  ==========================
+Budget                          slow corner   fast corner             Binding path
+==============================  ============  ======================  ==========================
+``fe_bsel_*`` flops ahead of M  0.50 ns       (0.301 - 0.1 M) / 0.95  sign-off window (slow),
+                                                                      ``fe_bsel_*`` hold (fast)
+``fe_bsel_*`` flops behind M    0.50 ns       0.50 ns                 sign-off window
+top's own registers             7.9 ns        3.5 ns                  ``fe_sa*`` into the pocket
+main tree to the partitions'    11.4 ns       5.2 ns                  partition to spine
+``clk`` pins
+partition's own tree (pin to    8.8 ns        4.0 ns                  partition pin to its
+register)                                                             register
+==============================  ============  ======================  ==========================
+
+The ``fe_bsel_*`` setup now allows the branch to lag the mean by
+(0.35 T - 0.21 - 1.006 - 0.1 M) / 1.05 = 0.72 ns at M = 2.2 ns, so the sign-off window
+still binds.
+
+Size, power and supply
+----------------------
+
+Synthesis at 6.25 ns gives 406,984 um2 of cells after the scan swap. The derivation of
+Partition size gives a core of (1.10 x 406,984 + 288,800) / 0.54 = 1,363,800 um2, a side
+of 1,167.8 um and, as the nearest step, 39 steps (1,179.36 um core, 1,186.08 um die,
+1,406,786 um2), one step more than release 1.4, which the grade's area goal allows.
+The top's die follows from it as in Die outline.
+
+The power goals are release 1.4's at 160/140 of its clock, the same energy a sample:
+47.8 mW a partition and 215.8 mW the block. The supply taps, the grid and the IR-drop
+split stand, and the static drop and the current density are judged at 1.25 times the
+grade's own peak power.

@@ -33,12 +33,16 @@ g160-src: $(G160)/src.done
 G160_PLACE_VARS  = PART_KEEP_TAPS=1 PART_DENSITY=0.78
 G160_CTS_MARGIN ?= 0.2
 G160_GRT_MARGIN ?= 0.15
+G160_ECO_SETUP  ?= 0.1
+G160_TOP_GRT_MARGIN ?= 0.1
+G160_TOP_ECO_SETUP  ?=
 G160_PART_VARS   = PART_OUT=$(G160_PART) PART_VIEWS=$(G160_PART)/views PART_SDC=$(G160_PART_SDC) $(G160_PLACE_VARS) \
                    PART_CTS_LEAF=sg13g2_buf_4 PART_CTS_MARGIN=$(G160_CTS_MARGIN) PART_GRT_MARGIN=$(G160_GRT_MARGIN) \
-                   PART_DRIVE_FAULTS=1
+                   PART_DRIVE_FAULTS=1 PART_ECO_SETUP=$(G160_ECO_SETUP)
 G160_TOP_VARS   = TOP_OUT=$(G160_TOP) TAPS_OUT=$(G160_TAPS) TOP_PART_VIEWS=$(G160_PART)/views TOP_SDC=$(G160_TOP_SDC) \
                   TOP_PART_GDS=$(G160_PART)/6_final.gds TOP_INPUT_BUFFERS=pins TOP_PARTITION_RESET=branch \
-                  TOP_PIN_ORDER=flow/compass_acq/pin_order.txt
+                  TOP_PIN_ORDER=flow/compass_acq/pin_order.txt TOP_PLACE_ROUTABILITY=1 \
+                  TOP_GRT_MARGIN=$(G160_TOP_GRT_MARGIN) TOP_GRT_ROUNDS=3 TOP_ECO_SETUP=$(G160_TOP_ECO_SETUP)
 G160_PART_RTL = $$($(lp_files) $(G160)/subarray_corr.json /none)
 G160_TOP_RTL  = $$($(lp_files) $(G160)/design.json /subarray_corr.sv)
 

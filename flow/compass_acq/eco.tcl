@@ -30,14 +30,37 @@ proc drive_faults {report} {
 }
 
 read_signoff_parasitics $out/eco_parasitics {slow fast}
+
+# SETUP
+# With ECO_SETUP_MARGIN set, as a faster grade sets it, the routed database is
+# repaired once more on sign-off's parasitics. Cells that the repair adds or
+# resizes are placed again, and their nets are routed anew below.
+set placed_before {}
+foreach inst [$block getInsts] {
+  dict set placed_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set repaired {}
+if {[info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne ""} {
+  puts "ECO setup before repair wns_ns [format %.3f [worst_slack -max]]"
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed_before $name]
+        || [dict get $placed_before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      lappend repaired $inst
+    }
+  }
+  puts "ECO setup cells added or resized: [llength $repaired]"
+}
+
 set nets [drive_faults $out/reports/eco_drv_before.rpt]
 puts "ECO nets over a slew or load limit: [llength $nets] ($nets)"
 
 # A round that finds no fault leaves the layout as it is.
-if {[llength $nets]} {
+if {[llength $nets] || [llength $repaired]} {
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $repaired $inst] < 0} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -45,6 +68,14 @@ if {[llength $nets]} {
 
   global_route -start_incremental
   set touched {}
+  foreach inst $repaired {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        lappend touched [$net getName]
+      }
+    }
+  }
   foreach name $nets {
     set net [get_nets $name]
     set driver [get_pins -of_objects $net -filter "direction == output"]

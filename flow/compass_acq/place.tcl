@@ -108,7 +108,13 @@ if {[info exists ::env(TOP_PARTITION_RESET)] && $::env(TOP_PARTITION_RESET) eq "
 }
 
 # TIMING-DRIVEN PLACEMENT
-global_placement -timing_driven -density 0.6 -random_seed 7
+# A faster grade repairs more, and the new cells crowd the spine until global
+# routes detour round them, so PLACE_ROUTABILITY adds routability to the placement.
+set placement_modes {-timing_driven}
+if {[info exists ::env(PLACE_ROUTABILITY)] && $::env(PLACE_ROUTABILITY) eq "1"} {
+    lappend placement_modes -routability_driven
+}
+global_placement {*}$placement_modes -density 0.6 -random_seed 7
 estimate_parasitics -placement
 repair_design
 detailed_placement

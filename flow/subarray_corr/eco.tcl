@@ -14,6 +14,29 @@ source flow/common/signoff_parasitics.tcl
 read_signoff_parasitics $out/eco_$::env(ECO_ROUND)_parasitics {slow fast}
 set block [ord::get_db_block]
 
+# SETUP
+# A faster grade leaves less room than the gap between the router's extraction and
+# sign-off's slow corner, so with ECO_SETUP_MARGIN set the routed database is
+# repaired once more on sign-off's parasitics. Cells that the repair adds or resizes
+# are placed again, and their nets are routed anew below.
+set placed_before {}
+foreach inst [$block getInsts] {
+  dict set placed_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set repaired {}
+if {[info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne ""} {
+  puts "ECO setup before repair wns_ns [format %.3f [worst_slack -max]]"
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed_before $name]
+        || [dict get $placed_before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      lappend repaired $inst
+    }
+  }
+  puts "ECO setup cells added or resized: [llength $repaired]"
+}
+
 # SRAM INPUT HOLD
 # Hold into the SRAMs is held to 0.1 ns at the fast corner on sign-off's
 # parasitics, and the repair before routing aims at that on estimated wires.
@@ -55,11 +78,12 @@ puts "ECO nets over a slew or load limit: [llength $faults] ($faults)"
 
 # A round that finds every input at its target and no net over a limit leaves the
 # layout as it is.
-if {[llength $padded] || [llength $faults]} {
-  # Cells that stand stay where they are, so that only the new buffers are placed.
+if {[llength $padded] || [llength $faults] || [llength $repaired]} {
+  # Cells that stand stay where they are, so that only the new buffers and the
+  # cells that the setup repair changed are placed.
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $repaired $inst] < 0} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -67,6 +91,14 @@ if {[llength $padded] || [llength $faults]} {
 
   global_route -start_incremental
   set touched {}
+  foreach inst $repaired {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        lappend touched [$net getName]
+      }
+    }
+  }
   foreach entry $padded {
     lassign $entry name cell
     set pin [get_pins $name]
