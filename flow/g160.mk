@@ -70,3 +70,15 @@ g160-part-to: $(G160)/src.done
 g160-top-to: $(G160)/src.done
 	$(MAKE) --no-print-directory top-$(STAGE) $(G160_TOP_VARS) TOP_OUT=$(G160)/$(G160_TRY)_top \
 	    TOP_PART_VIEWS=$(G160_TRY_VIEWS) TOP_RTL="$(G160_TOP_RTL)"
+
+# PICTURES
+# The routed levels of release 1.5 without the grid's wires, for the run records.
+runs/compass_acq_g160.png: $(G160_TAPS)/10_taps.odb $(TOP_FLOW)/picture.tcl
+	PART_LEF=$(G160_PART)/views/subarray_corr.lef PICTURE_DEF=$(G160_TAPS)/10_taps.def PICTURE_PNG=$(G160_TAPS)/route.png \
+	$(IMAGE_RUN) $(TOP_FLOW)/picture.tcl > $(G160_TAPS)/picture.log 2>&1 || { tail -20 $(G160_TAPS)/picture.log; exit 1; }
+	convert $(G160_TAPS)/route.png -resize 1000x -colors 16 -strip $@
+
+runs/subarray_corr_g160.png: $(G160_PART)/6_final.odb flow/subarray_corr/image.tcl
+	IMAGE_DEF=$(G160_PART)/6_final.def IMAGE_PNG=$(G160_PART)/route.png IMAGE_RESOLUTION=2.0 \
+	$(IMAGE_RUN) flow/subarray_corr/image.tcl > $(G160_PART)/image_route.log 2>&1 || { tail -20 $(G160_PART)/image_route.log; exit 1; }
+	convert $(G160_PART)/route.png -resize 560x560 -colors 32 PNG8:$@

@@ -22,6 +22,7 @@ read_spef $::env(CLASS_SPEF)
 set ::SIGNOFF_MODE func
 set clk_period $::env(CLASS_PERIOD)
 set clk_func_period $::env(CLASS_PERIOD)
+set rp_func_period [expr {7 * $::env(CLASS_PERIOD)}]
 # The port budgets count from the tree's mean arrival, which needs propagated
 # clocks: read the constraints, propagate, and read them again.
 read_sdc $::env(CLASS_SDC)
