@@ -42,7 +42,8 @@ G160_PART_VARS   = PART_OUT=$(G160_PART) PART_VIEWS=$(G160_PART)/views PART_SDC=
 G160_TOP_VARS   = TOP_OUT=$(G160_TOP) TAPS_OUT=$(G160_TAPS) TOP_PART_VIEWS=$(G160_PART)/views TOP_SDC=$(G160_TOP_SDC) \
                   TOP_PART_GDS=$(G160_PART)/6_final.gds TOP_INPUT_BUFFERS=pins TOP_PARTITION_RESET=branch \
                   TOP_PIN_ORDER=flow/compass_acq/pin_order.txt TOP_PLACE_ROUTABILITY=1 \
-                  TOP_GRT_MARGIN=$(G160_TOP_GRT_MARGIN) TOP_GRT_ROUNDS=3 TOP_ECO_SETUP=$(G160_TOP_ECO_SETUP)
+                  TOP_GRT_MARGIN=$(G160_TOP_GRT_MARGIN) TOP_GRT_ROUNDS=3 TOP_ECO_SETUP=$(G160_TOP_ECO_SETUP) \
+                  TOP_ECO_ANTENNA=1
 G160_PART_RTL = $$($(lp_files) $(G160)/subarray_corr.json /none)
 G160_TOP_RTL  = $$($(lp_files) $(G160)/design.json /subarray_corr.sv)
 

@@ -107,12 +107,12 @@ reason = "read data is held in clk flops from before the acknowledge rises; rp_c
 # VDD finger at W/6, W/2 and 5W/6 of the north and south sides, and a VSS half on
 # either side of it.
 [power]
-sources.VDD = [["TopMetal2", 639.76, 13.53], ["TopMetal2", 1919.28, 13.53], ["TopMetal2", 3198.80, 13.53],
-               ["TopMetal2", 639.76, 2545.53], ["TopMetal2", 1919.28, 2545.53], ["TopMetal2", 3198.80, 2545.53]]
-sources.VSS = [["TopMetal2", 608.76, 13.53], ["TopMetal2", 670.76, 13.53], ["TopMetal2", 1888.28, 13.53],
-               ["TopMetal2", 1950.28, 13.53], ["TopMetal2", 3167.80, 13.53], ["TopMetal2", 3229.80, 13.53],
-               ["TopMetal2", 608.76, 2545.53], ["TopMetal2", 670.76, 2545.53], ["TopMetal2", 1888.28, 2545.53],
-               ["TopMetal2", 1950.28, 2545.53], ["TopMetal2", 3167.80, 2545.53], ["TopMetal2", 3229.80, 2545.53]]
+sources.VDD = [["TopMetal2", 654.88, 13.53], ["TopMetal2", 1964.64, 13.53], ["TopMetal2", 3274.40, 13.53],
+               ["TopMetal2", 654.88, 2606.01], ["TopMetal2", 1964.64, 2606.01], ["TopMetal2", 3274.40, 2606.01]]
+sources.VSS = [["TopMetal2", 623.88, 13.53], ["TopMetal2", 685.88, 13.53], ["TopMetal2", 1933.64, 13.53],
+               ["TopMetal2", 1995.64, 13.53], ["TopMetal2", 3243.40, 13.53], ["TopMetal2", 3305.40, 13.53],
+               ["TopMetal2", 623.88, 2606.01], ["TopMetal2", 685.88, 2606.01], ["TopMetal2", 1933.64, 2606.01],
+               ["TopMetal2", 1995.64, 2606.01], ["TopMetal2", 3243.40, 2606.01], ["TopMetal2", 3305.40, 2606.01]]
 
 # DECKS
 # Main rules here; the extra rules run once on this layout with

@@ -53,6 +53,65 @@ if {[info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne ""} {
   puts "ECO setup cells added or resized: [llength $repaired]"
 }
 
+# ANTENNAS
+# The router's own check credits a gate with the driver's diffusion even where only
+# a higher metal joins them, so a long Metal1 island on a gate passes it. The open
+# tool's check does not, as sign-off's does not. With ECO_ANTENNA_CHECK set, the
+# routed DEF is checked by the open tool and each gate it names gets a diode beside it.
+proc open_antenna_pins {def report} {
+  global tech_lef cell_lef kit_dir sram_master
+  set ::env(ANTENNA_TECH_LEF) $tech_lef
+  set ::env(ANTENNA_LEFS) [list $cell_lef $kit_dir/sg13g2_sram/lef/$sram_master.lef $::env(PART_LEF)]
+  set ::env(ANTENNA_DEF) $def
+  set ::env(ANTENNA_REPORT) $report
+  file delete $report
+  exec openroad -no_splash -no_init -threads 4 -exit flow/common/antenna_check.tcl > $report.log 2>@1
+  if {![file exists $report]} {
+    error "the open tool wrote no antenna report, see $report.log"
+  }
+  set pins {}
+  set net ""
+  set pin ""
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^Net: (\S+)} $line -> net]} {
+      set net [string map {\\ ""} $net]
+    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+    } elseif {[string match *VIOLATED* $line] && $pin ne ""} {
+      lappend pins [list $net $pin]
+    }
+  }
+  close $file
+  return [lsort -unique $pins]
+}
+
+set antenna_pins {}
+if {[info exists ::env(ECO_ANTENNA_CHECK)] && $::env(ECO_ANTENNA_CHECK) eq "1"} {
+  write_def $out/reports/eco_antenna_in.def
+  set antenna_pins [open_antenna_pins $out/reports/eco_antenna_in.def $out/reports/eco_open_antenna_before.rpt]
+  puts "ECO open-tool antenna violations before: [llength $antenna_pins] ($antenna_pins)"
+}
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes {}
+foreach entry $antenna_pins {
+  lassign $entry net_name pin_name
+  set inst_name [join [lrange [split $pin_name /] 0 end-1] /]
+  set gate [$block findInst $inst_name]
+  set net [$block findNet $net_name]
+  if {$gate eq "NULL" || $net eq "NULL"} {
+    error "antenna pin $pin_name on $net_name is not in the database"
+  }
+  set diode [odb::dbInst_create $block $diode_master "antenna_eco_[llength $diodes]"]
+  $diode setLocation {*}[$gate getLocation]
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+  lappend diodes $diode
+  lappend repaired $diode
+}
+if {[llength $diodes]} {
+  connect_kit_supplies
+}
+
 set nets [drive_faults $out/reports/eco_drv_before.rpt]
 puts "ECO nets over a slew or load limit: [llength $nets] ($nets)"
 
@@ -102,6 +161,11 @@ if {[llength $nets] || [llength $repaired]} {
     -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 -verbose 1
   set antennas [check_antennas -report_file $out/reports/eco_antenna.rpt]
   puts "ECO antenna violations $antennas"
+}
+if {[info exists ::env(ECO_ANTENNA_CHECK)] && $::env(ECO_ANTENNA_CHECK) eq "1"} {
+  write_def $out/reports/eco_antenna_out.def
+  set left [open_antenna_pins $out/reports/eco_antenna_out.def $out/reports/eco_open_antenna_after.rpt]
+  puts "ECO open-tool antenna violations after: [llength $left] ($left)"
 }
 
 save_stage 8_eco
