@@ -218,33 +218,57 @@ equiv-partition: $(PART_OUT)/3_place_function.v
 	EQUIV_REMOVE_PORTS=scan_out EQUIV_CONSTANTS='{scan_en: 0}' $(EQUIV_RUN)
 
 # CONTINUOUS INTEGRATION
-# The test command of a landing: model, benches and mutants at both levels, the
-# N_LANES job, the partition through placement with its checks and the top's
-# placement with its early sign-off.
+# The test command of a landing, on release 1.5's sources: model, benches and
+# mutants at both levels, the N_LANES job, the partition through placement with its
+# checks and the top's placement with its early sign-off (flow/g160_ci.mk).
 .PHONY: ci
 ci:
 	scripts/ci.sh
 
 # N_LANES JOB
-# Synthesis and the partition bench at N_LANES 1 to 4 on a release's sources:
-# release 1.4's for CI, release 1.3's for make signoff-1.3.
+# Synthesis and the partition bench at N_LANES 1 to 4 on a release's sources, with
+# its clk period and partition constraints: release 1.5's for CI, release 1.4's for
+# make signoff-1.4 and release 1.3's for make signoff-1.3. Releases 1.3 and 1.4 run
+# clk at 140 MHz with the committed constraints.
 LANES_OUT ?= build/lanes
+LANES_PERIOD_140MHZ = 7.1428
 
-lanes: area-src
-	LANES_SRC=$(AREA_SRC) LANES_OUT=$(LANES_OUT) scripts/lanes.sh
+lanes: g160-src
+	LANES_SRC=$(G160_SRC) LANES_OUT=$(LANES_OUT) LANES_PERIOD=$(G160_PERIOD) LANES_SDC=$(G160_PART_SDC) scripts/lanes.sh
+
+lanes-1.4: area-src
+	LANES_SRC=$(AREA_SRC) LANES_OUT=build/lanes_area LANES_PERIOD=$(LANES_PERIOD_140MHZ) LANES_SDC=constraints/subarray_corr.sdc \
+	scripts/lanes.sh
 
 lanes-1.3: lp-src
-	LANES_SRC=$(LP_SRC) LANES_OUT=build/lanes_lp scripts/lanes.sh
+	LANES_SRC=$(LP_SRC) LANES_OUT=build/lanes_lp LANES_PERIOD=$(LANES_PERIOD_140MHZ) LANES_SDC=constraints/subarray_corr.sdc \
+	scripts/lanes.sh
 
 # SIGN-OFF
-# Release 1.4: both levels laid out anew from the 1.4 sources (flow/area.mk), the
-# partition's whole sign-off run first, then the top's, which reads the partition's
-# report, and the project's own checks on those layouts.
-.PHONY: signoff signoff-1.3 signoff-1.2 signoff-1.1 handoff lanes lanes-1.3
-signoff: area
+# Release 1.5, the 160 MHz grade: both levels laid out anew from the 1.5 sources
+# (flow/g160.mk), the partition's whole sign-off run first, then the top's, which
+# reads the partition's report, and the grade's own checks on those layouts. The
+# own checks come from flow/g160_checks.mk. While that file is missing the target
+# fails, so that a run without them never passes.
+.PHONY: signoff signoff-1.4 signoff-1.3 signoff-1.2 signoff-1.1 handoff lanes lanes-1.4 lanes-1.3
+signoff: g160
+	signoff run signoff/subarray_corr_g160.toml --out build/signoff/subarray_corr_g160_full
+	signoff run signoff/compass_acq_g160.toml --out build/signoff/compass_acq_g160_full
+	@if [ -f flow/g160_checks.mk ]; then \
+	  $(MAKE) --no-print-directory g160-own-checks; \
+	else \
+	  echo "G160-OWN-CHECKS FAIL not run: flow/g160_checks.mk is missing"; exit 1; \
+	fi
+
+# Release 1.4 again: both levels laid out anew from the 1.4 sources (flow/area.mk),
+# with their whole sign-off runs and own checks, then its N_LANES job, which left CI
+# for release 1.5's. The whole runs hold the function checks of both levels, and the
+# own checks hold the port traces against release 1.3 and the tracking runs.
+signoff-1.4: area
 	signoff run signoff/subarray_corr_area.toml --out build/signoff/subarray_corr_area_full
 	signoff run signoff/compass_acq_area.toml --out build/signoff/compass_acq_area_full
 	$(MAKE) --no-print-directory area-own-checks
+	$(MAKE) --no-print-directory lanes-1.4
 
 # Release 1.3 again: both levels laid out anew from the 1.3 sources (flow/lp.mk), with
 # their whole sign-off runs and own checks, then its N_LANES job, which left CI for

@@ -1,8 +1,10 @@
 #!/bin/bash
 # Elaborates, synthesizes and simulates subarray_corr at every N_LANES, each at the
 # sample spacing it supports (K cycles per beam-sample). LANES_SRC is a release's
-# source copy (build/area/src after make area-src), whose RTL, partition bench and
-# bench cases are used. LANES_LIST picks pairs of N_LANES and K, such as "2:4".
+# source copy (build/g160/src after make g160-src), whose RTL, partition bench and
+# bench cases are used. LANES_PERIOD is the release's clk period in ns and
+# LANES_SDC its partition constraints, relative to the project's root. LANES_LIST
+# picks pairs of N_LANES and K, such as "2:4".
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=${LANES_OUT:-$root/build/lanes}
@@ -10,8 +12,8 @@ tests="workload lag_limits reset_warmup reconfigure memory_test clip_peak overru
 sram_model=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 status=0
 
-src=$(cd "${LANES_SRC:-$root/build/area/src}" 2> /dev/null && pwd) \
-    || { echo "LANES FAIL no source copy ${LANES_SRC:-$root/build/area/src}: run make area-src"; exit 1; }
+src=$(cd "${LANES_SRC:-$root/build/g160/src}" 2> /dev/null && pwd) \
+    || { echo "LANES FAIL no source copy ${LANES_SRC:-$root/build/g160/src}: run make g160-src"; exit 1; }
 mkdir -p "$out" && out=$(cd "$out" && pwd) || { echo "LANES FAIL cannot make $out"; exit 1; }
 
 # The list above is release 1.0's, and release 1.2's patch series extends it in its
@@ -22,6 +24,13 @@ if [ -d "$src/tests/cases/subarray_corr/window" ] && [[ " $tests " != *" window 
 fi
 tests=${LANES_TESTS:-$tests}
 
+# The period and the constraints have no default, because the releases differ
+# in both and a wrong pair would pass unnoticed.
+period=${LANES_PERIOD:-}
+sdc=${LANES_SDC:-}
+[[ $period =~ ^[0-9]+(\.[0-9]+)?$ ]] || { echo "LANES FAIL LANES_PERIOD '$period' is not a period in ns"; exit 1; }
+(cd "$root" && test -s "$sdc") || { echo "LANES FAIL no constraints '$sdc' below $root"; exit 1; }
+
 # SOURCES
 for path in designs/subarray_corr.json tb/subarray_corr_tb.sv tb/cells/sg13g2_slgcp_1.sv; do
     test -s "$src/$path" || { echo "LANES FAIL $src/$path missing"; exit 1; }
@@ -29,7 +38,7 @@ done
 for test in $tests; do
     test -d "$src/tests/cases/subarray_corr/$test" || { echo "LANES FAIL no bench case $test in $src/tests/cases/subarray_corr"; exit 1; }
 done
-echo "sources: $src"
+echo "sources: $src, clk at $period ns, constraints $sdc"
 
 for pair in ${LANES_LIST:-1:8 2:4 3:4 4:2}; do
     lanes=${pair%:*}
@@ -52,7 +61,7 @@ for pair in ${LANES_LIST:-1:8 2:4 3:4 4:2}; do
         "$dir/rtl" "$src/designs/subarray_corr.json")
 
     # SYNTHESIS
-    if make -s -C "$root" synth PART_LANES=$lanes PART_OUT="$dir/flow" PART_RTL="$files" > "$dir/synth.log" 2>&1; then
+    if make -s -C "$root" synth PART_LANES=$lanes PART_OUT="$dir/flow" PART_RTL="$files" PART_SDC="$sdc" > "$dir/synth.log" 2>&1; then
         cells=$(awk '$NF == "cells" {print $1; exit}' "$dir/flow/synth/cells.rpt")
         echo "ok   N_LANES=$lanes synthesized (${cells:-?} cells)"
     else
@@ -72,7 +81,7 @@ for pair in ${LANES_LIST:-1:8 2:4 3:4 4:2}; do
         continue
     fi
     for test in $tests; do
-        (cd "$src" && "$dir/tb" +test=$test +interval=$interval +lanes=$lanes +period_ns=7.1428) > "$dir/$test.log" 2>&1
+        (cd "$src" && "$dir/tb" +test=$test +interval=$interval +lanes=$lanes +period_ns=$period) > "$dir/$test.log" 2>&1
         last=$(grep -v "^- " "$dir/$test.log" | tail -1)
         if [ "$last" = "BENCH PASS" ]; then
             echo "ok   N_LANES=$lanes K=$interval $test"
