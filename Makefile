@@ -231,17 +231,17 @@ ci:
 # make signoff-1.4 and release 1.3's for make signoff-1.3. Releases 1.3 and 1.4 run
 # clk at 140 MHz with the committed constraints.
 LANES_OUT ?= build/lanes
-LANES_PERIOD_140MHZ = 7.1428
+PERIOD_140MHZ = 7.1428
 
 lanes: g160-src
 	LANES_SRC=$(G160_SRC) LANES_OUT=$(LANES_OUT) LANES_PERIOD=$(G160_PERIOD) LANES_SDC=$(G160_PART_SDC) scripts/lanes.sh
 
 lanes-1.4: area-src
-	LANES_SRC=$(AREA_SRC) LANES_OUT=build/lanes_area LANES_PERIOD=$(LANES_PERIOD_140MHZ) LANES_SDC=constraints/subarray_corr.sdc \
+	LANES_SRC=$(AREA_SRC) LANES_OUT=build/lanes_area LANES_PERIOD=$(PERIOD_140MHZ) LANES_SDC=constraints/subarray_corr.sdc \
 	scripts/lanes.sh
 
 lanes-1.3: lp-src
-	LANES_SRC=$(LP_SRC) LANES_OUT=build/lanes_lp LANES_PERIOD=$(LANES_PERIOD_140MHZ) LANES_SDC=constraints/subarray_corr.sdc \
+	LANES_SRC=$(LP_SRC) LANES_OUT=build/lanes_lp LANES_PERIOD=$(PERIOD_140MHZ) LANES_SDC=constraints/subarray_corr.sdc \
 	scripts/lanes.sh
 
 # SIGN-OFF
@@ -297,22 +297,42 @@ signoff-1.1: gds abstract top-gds taps-gds
 
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty and SDC per corner and mode, routed netlist and SPEF per corner
-# of both levels, from the signed-off layouts of release 1.4 and sign-off's own
-# extraction. Release 1.3's views are built with HANDOFF_* pointed at build/lp and
-# its runs.
+# of both levels, from the signed-off layouts of release 1.5 and sign-off's own
+# extraction. Every SDC, and every timing model with it, is written from the modes
+# of the release's own sign-off configurations, whose vars set the grade's clk
+# period, and is held to that period as it is written. An earlier release's views
+# are built into a folder of their own by naming it, for example
+# make handoff HANDOFF_RELEASE=1.4 (build/area, its whole runs and configurations,
+# clk at 140 MHz, into build/handoff_area); each HANDOFF_* below can still be set
+# on its own.
 # Nothing here rebuilds a layout: the inputs are copied in when their content
 # changed, and a missing one stops the target. Each timing model is written in a
 # session of its own from the handed-off netlist and SPEF of its corner, the top's
 # with the partition's model of the same corner and mode in each instance.
-HANDOFF              ?= build/handoff
-HANDOFF_PART_SIGNOFF ?= build/signoff/subarray_corr_area_full
-HANDOFF_TOP_SIGNOFF  ?= build/signoff/compass_acq_area_full
-HANDOFF_TOP_CONFIG   ?= signoff/compass_acq_area.toml
-HANDOFF_PART_GDS     ?= build/area/flow_part/6_final.gds
-HANDOFF_PART_LEF     ?= build/area/flow_part/views/subarray_corr.lef
-HANDOFF_TOP_DB       ?= build/area/flow_taps/10_taps.odb
-HANDOFF_TOP_GDS      ?= build/area/flow_taps/10_taps.gds
-HANDOFF_TOP_DEF      ?= build/area/flow_taps/10_taps.def
+HANDOFF_RELEASE ?= 1.5
+handoff_name_1.5    = g160
+handoff_name_1.4    = area
+handoff_name_1.3    = lp
+handoff_period_1.5  = $(G160_PERIOD)
+handoff_period_1.4  = $(PERIOD_140MHZ)
+handoff_period_1.3  = $(PERIOD_140MHZ)
+handoff_folder_1.5  = build/handoff
+handoff_signoff_1.5 = make signoff
+HANDOFF_NAME = $(or $(handoff_name_$(HANDOFF_RELEASE)),$(error HANDOFF_RELEASE is $(HANDOFF_RELEASE), not 1.5, 1.4 or 1.3))
+
+HANDOFF              ?= $(or $(handoff_folder_$(HANDOFF_RELEASE)),build/handoff_$(HANDOFF_NAME))
+HANDOFF_PART_SIGNOFF ?= build/signoff/subarray_corr_$(HANDOFF_NAME)_full
+HANDOFF_TOP_SIGNOFF  ?= build/signoff/compass_acq_$(HANDOFF_NAME)_full
+HANDOFF_PART_CONFIG  ?= signoff/subarray_corr_$(HANDOFF_NAME).toml
+HANDOFF_TOP_CONFIG   ?= signoff/compass_acq_$(HANDOFF_NAME).toml
+HANDOFF_PART_GDS     ?= build/$(HANDOFF_NAME)/flow_part/6_final.gds
+HANDOFF_PART_LEF     ?= build/$(HANDOFF_NAME)/flow_part/views/subarray_corr.lef
+HANDOFF_TOP_DB       ?= build/$(HANDOFF_NAME)/flow_taps/10_taps.odb
+HANDOFF_TOP_GDS      ?= build/$(HANDOFF_NAME)/flow_taps/10_taps.gds
+HANDOFF_TOP_DEF      ?= build/$(HANDOFF_NAME)/flow_taps/10_taps.def
+HANDOFF_PERIOD       ?= $(handoff_period_$(HANDOFF_RELEASE))
+HANDOFF_PERIOD_func   = $(HANDOFF_PERIOD)
+HANDOFF_PERIOD_shift  = 50.0
 HANDOFF_WORK          = $(HANDOFF)/work
 HANDOFF_LEVELS        = subarray_corr compass_acq
 HANDOFF_MODES         = func shift
@@ -320,6 +340,8 @@ HANDOFF_CORNERS       = slow typical fast
 HANDOFF_SPEF_NAMES    = slow:slow_1p08V_125C typical:typ_1p20V_25C fast:fast_1p32V_m40C
 handoff_spef_name     = $(patsubst $(1):%,%,$(filter $(1):%,$(HANDOFF_SPEF_NAMES)))
 handoff_signoff       = $(if $(filter compass_acq,$(1)),$(HANDOFF_TOP_SIGNOFF),$(HANDOFF_PART_SIGNOFF))
+handoff_config        = $(if $(filter compass_acq,$(1)),$(HANDOFF_TOP_CONFIG),$(HANDOFF_PART_CONFIG))
+handoff_missing       = run $(or $(handoff_signoff_$(HANDOFF_RELEASE)),make signoff-$(HANDOFF_RELEASE)) first
 
 .PHONY: handoff-views handoff-compare
 
@@ -327,7 +349,7 @@ handoff_signoff       = $(if $(filter compass_acq,$(1)),$(HANDOFF_TOP_SIGNOFF),$
 # handoff_copy: target, source
 define handoff_copy
 $(1): FORCE
-	@test -s $(2) || { echo "missing $(2): run make signoff first"; exit 1; }
+	@test -s $(2) || { echo "missing $(2): $(handoff_missing)"; exit 1; }
 	@mkdir -p $$(@D)
 	@cmp -s $(2) $$@ || { cp $(2) $$@; echo "handoff: $$@ from $(2)"; }
 endef
@@ -343,13 +365,46 @@ $(foreach level,$(HANDOFF_LEVELS),\
 # CONSTRAINTS
 # Each mode as sign-off reads it: whole for the sign-off sessions below, and without
 # driving cells and derates for the views, whose arcs would otherwise take both in.
+# The stamp follows the names and content of the configurations, so that views of
+# another release in the same folder are not taken for current. An SDC whose clk
+# period is not the release's is deleted again and stops the target.
+$(HANDOFF_WORK)/configs.sha: FORCE
+	$(call content_stamp,$(HANDOFF_PART_CONFIG) $(HANDOFF_TOP_CONFIG),$(HANDOFF_PART_CONFIG) $(HANDOFF_TOP_CONFIG) period=$(HANDOFF_PERIOD))
+
+# handoff_period: mode
+handoff_period = out=$$$$(python3 scripts/check_sdc_period.py --clock clk --period $$(HANDOFF_PERIOD_$(1)) $$@ 2>&1) \
+    || { echo "$$$$out"; rm -f $$@; exit 1; }
+
 define handoff_sdc
-$(HANDOFF_WORK)/$(1)_$(2)_%.sdc: signoff/$(1).toml $(wildcard constraints/$(1)*.sdc) scripts/mode_sdc.py
+$(HANDOFF_WORK)/$(1)_$(2)_%.sdc: $(HANDOFF_WORK)/configs.sha $(call handoff_config,$(1)) $(wildcard constraints/$(1)*.sdc) \
+    scripts/mode_sdc.py scripts/check_sdc_period.py scripts/sdc_clocks.tcl
 	@mkdir -p $$(@D)
-	python3 scripts/mode_sdc.py --form $$* signoff/$(1).toml $(2) $$@
+	python3 scripts/mode_sdc.py --form $$* $(call handoff_config,$(1)) $(2) $$@
+	@$(call handoff_period,$(2))
 endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(level),$(mode)))))
+
+# The period check must pass the grade's func mode, and fail release 1.4's, a
+# missing file and an SDC that creates no clk.
+SDC_PERIOD_TEST = $(CHECKS_OUT)/sdc_period
+
+test-sdc-period:
+	@mkdir -p $(SDC_PERIOD_TEST)
+	python3 scripts/mode_sdc.py --form views signoff/subarray_corr_g160.toml func $(SDC_PERIOD_TEST)/grade.sdc
+	python3 scripts/mode_sdc.py --form views signoff/subarray_corr_area.toml func $(SDC_PERIOD_TEST)/release_1.4.sdc
+	grep -v create_clock $(SDC_PERIOD_TEST)/grade.sdc > $(SDC_PERIOD_TEST)/no_clock.sdc
+	python3 scripts/check_sdc_period.py --clock clk --period $(G160_PERIOD) $(SDC_PERIOD_TEST)/grade.sdc
+	@for case in "release_1.4:clk at 7.1428 ns, not $(G160_PERIOD) ns" "missing:missing file" "no_clock:no clock clk"; do \
+	  file=$(SDC_PERIOD_TEST)/$${case%%:*}.sdc; \
+	  if python3 scripts/check_sdc_period.py --clock clk --period $(G160_PERIOD) $$file > $$file.txt 2>&1; then \
+	    echo "SDC-PERIOD TEST FAIL $$file passed"; exit 1; \
+	  fi; \
+	  grep -qF "$${case#*:}" $$file.txt || { echo "SDC-PERIOD TEST FAIL $$file failed otherwise:"; cat $$file.txt; exit 1; }; \
+	  echo "ok   $$file fails: $${case#*:}"; \
+	done; echo "SDC-PERIOD TEST PASS"
+
+.PHONY: test-sdc-period
 
 # STAND-ALONE SDC
 # The project's constraints count port budgets from a register that the sign-off
@@ -374,10 +429,11 @@ $(HANDOFF_WORK)/$(1)_$(2)_$(3)_own.log: $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$
 	    || { tail -20 $$@.part; exit 1; }; \
 	mv $$@.part $$@; echo "handoff: $$@ in $$$$(( $$$$(date +%s) - start )) s"
 
-$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: $(HANDOFF_WORK)/$(1)_$(2)_$(3)_own.log signoff/$(1).toml \
-    $(wildcard constraints/$(1)*.sdc) scripts/mode_sdc.py
+$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: $(HANDOFF_WORK)/$(1)_$(2)_$(3)_own.log $(HANDOFF_WORK)/configs.sha $(call handoff_config,$(1)) \
+    $(wildcard constraints/$(1)*.sdc) scripts/mode_sdc.py scripts/check_sdc_period.py scripts/sdc_clocks.tcl
 	@mkdir -p $$(@D)
-	python3 scripts/mode_sdc.py --form handoff --references $$< --corner $(3) signoff/$(1).toml $(2) $$@
+	python3 scripts/mode_sdc.py --form handoff --references $$< --corner $(3) $(call handoff_config,$(1)) $(2) $$@
+	@$(call handoff_period,$(2))
 endef
 
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
@@ -408,7 +464,7 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 # TopMetal2 obstruction is cut back from the tap pins, so that a chip strap can land
 # on each from beyond the outline.
 $(HANDOFF_WORK)/top_db.sha: FORCE
-	@test -s $(HANDOFF_TOP_DB) || { echo "missing $(HANDOFF_TOP_DB): run make signoff first"; exit 1; }
+	@test -s $(HANDOFF_TOP_DB) || { echo "missing $(HANDOFF_TOP_DB): $(handoff_missing)"; exit 1; }
 	$(call content_stamp,$(HANDOFF_TOP_DB) flow/compass_acq/taps_lef.tcl scripts/lef_tap_obstruction.py,)
 
 $(HANDOFF)/compass_acq/compass_acq.lef: $(HANDOFF_WORK)/top_db.sha
