@@ -637,3 +637,5 @@ handoff: handoff-views
 -include flow/area.mk
 -include flow/area_compare.mk
 -include flow/g160.mk
+-include flow/g160_ci.mk
+-include flow/g160_checks.mk
