@@ -18,11 +18,12 @@ g160-ci-partition: $(G160)/src.done
 	$(MAKE) --no-print-directory place check-floorplan equiv-partition $(G160_CI_PART_VARS)
 	signoff run signoff/subarray_corr_g160.toml --early $(G160_CI_PART)/3_place.def --out $(G160_CI)/signoff_early_part -j 4
 
-# The top reads the partition's views of its placed database. The early run of the
-# top points the configuration's build at these folders, so that the paths into and
-# out of the partitions are judged against those views.
-g160-ci-top: g160-ci-partition
-	$(MAKE) --no-print-directory abstract $(G160_CI_PART_VARS) PART_VIEW_STAGE=3_place
+# The top reads the partition's views of its placed database. It needs the
+# placement only, so it still runs when a check of the partition fails. The early
+# run of the top points the configuration's build at these folders, so that the
+# paths into and out of the partitions are judged against those views.
+g160-ci-top: $(G160)/src.done
+	$(MAKE) --no-print-directory place abstract $(G160_CI_PART_VARS) PART_VIEW_STAGE=3_place
 	$(MAKE) --no-print-directory top-check-floorplan $(G160_CI_TOP_VARS)
 	python3 scripts/check_phasor_depth.py $(G160_CI_TOP)/synth/synth.v 2 \
 	    $(filter-out $(TOP_PART_SLOW),$(TOP_CHECK_LIBS)) $(G160_CI_PART)/views/subarray_corr_slow.lib
