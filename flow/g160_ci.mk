@@ -12,10 +12,18 @@ G160_CI_TOP_VARS  = TOP_OUT=$(G160_CI_TOP) TOP_PART_VIEWS=$(G160_CI_PART)/views 
                     TOP_INPUT_BUFFERS=pins TOP_PARTITION_RESET=branch TOP_PIN_ORDER=flow/compass_acq/pin_order.txt \
                     TOP_RTL="$(G160_TOP_RTL)"
 
-.PHONY: g160-ci-partition g160-ci-top
+.PHONY: g160-ci-partition g160-ci-top g160-early-partition
 
+# Each check runs when another fails, and the target fails if any did.
 g160-ci-partition: $(G160)/src.done
-	$(MAKE) --no-print-directory place check-floorplan equiv-partition $(G160_CI_PART_VARS)
+	$(MAKE) --no-print-directory place $(G160_CI_PART_VARS)
+	@status=0; \
+	$(MAKE) --no-print-directory check-floorplan $(G160_CI_PART_VARS) || status=1; \
+	$(MAKE) --no-print-directory equiv-partition $(G160_CI_PART_VARS) || status=1; \
+	$(MAKE) --no-print-directory g160-early-partition || status=1; \
+	exit $$status
+
+g160-early-partition:
 	signoff run signoff/subarray_corr_g160.toml --early $(G160_CI_PART)/3_place.def --out $(G160_CI)/signoff_early_part -j 4
 
 # The top reads the partition's views of its placed database. It needs the
