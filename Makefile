@@ -145,7 +145,7 @@ abstract: $(PART_VIEW_LIBS) $(PART_VIEW_LEF)
 # The placed partition against the floorplan and scan targets, and the early
 # sign-off run of its constraints on the placed DEF.
 check-floorplan: $(PART_OUT)/3_place.odb
-	CHECK_DESIGN=$(PART_OUT)/3_place.odb $(PNR_RUN) scripts/check_floorplan.tcl > $(PART_OUT)/check_floorplan.log 2>&1; \
+	CHECK_DESIGN=$(PART_OUT)/3_place.odb CHECK_STAGE=placed $(PNR_RUN) scripts/check_floorplan.tcl > $(PART_OUT)/check_floorplan.log 2>&1; \
 	status=$$?; grep -E '^(ok|FAIL|CHECK|Error)' $(PART_OUT)/check_floorplan.log; exit $$status
 
 # The routed partition against the same floorplan targets, utilization counted

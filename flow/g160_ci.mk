@@ -10,7 +10,7 @@ G160_CI_PART_VARS = PART_OUT=$(G160_CI_PART) PART_VIEWS=$(G160_CI_PART)/views PA
                     $(G160_PLACE_VARS) PART_RTL="$(G160_PART_RTL)"
 G160_CI_TOP_VARS  = TOP_OUT=$(G160_CI_TOP) TOP_PART_VIEWS=$(G160_CI_PART)/views TOP_SDC=$(G160_TOP_SDC) \
                     TOP_INPUT_BUFFERS=pins TOP_PARTITION_RESET=branch TOP_PIN_ORDER=flow/compass_acq/pin_order.txt \
-                    TOP_RTL="$(G160_TOP_RTL)"
+                    TOP_PLACE_ROUTABILITY=1 TOP_RTL="$(G160_TOP_RTL)"
 
 .PHONY: g160-ci-partition g160-ci-top g160-early-partition
 

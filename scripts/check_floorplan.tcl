@@ -71,8 +71,14 @@ foreach inst $srams {
   set sram_area [expr {$sram_area + [um [$box dx]] * [um [$box dy]]}]
 }
 set utilization [expr {($cell_area + $sram_area) / ([um [$core dx]] * [um [$core dy]])}]
-if {$utilization > 0.55 || $utilization < 0.53} {
+# A placed partition has no tree, repair or hold cells yet, and they only add area,
+# so at placement (CHECK_STAGE placed) only the upper bound can be judged. The
+# routed partition is held to both.
+set placed [expr {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "placed"}]
+if {$utilization > 0.55 || (!$placed && $utilization < 0.53)} {
   fail [format "utilization %.3f outside 0.530 to 0.550" $utilization]
+} elseif {$placed} {
+  pass [format "utilization %.3f placed, at most 0.550 (the routed partition must reach 0.530), cells %.0f um2 and SRAMs %.0f um2, %d fill, decap and tap cells left out" $utilization $cell_area $sram_area $spacers]
 } else {
   pass [format "utilization %.3f, cells %.0f um2 and SRAMs %.0f um2, %d fill, decap and tap cells left out" $utilization $cell_area $sram_area $spacers]
 }
