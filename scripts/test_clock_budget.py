@@ -30,9 +30,10 @@ GOOD = {
 }
 
 
-def write_log(path, corner, groups, extra=()):
+def write_log(path, corner, groups, extra=(), period="7.1428"):
     with open(path, "w") as handle:
-        handle.write(f"FLAT {corner} func clk_period 7.1428\n")
+        if period is not None:
+            handle.write(f"FLAT {corner} func clk_period {period}\n")
         for name, (pins, early, late, middle, spread) in groups.items():
             handle.write(f"CLOCK {corner} {name} pins {pins} early {early:.4f} late {late:.4f} "
                          f"middle {middle:.4f} spread {spread:.4f}\n")
@@ -53,6 +54,14 @@ def drop(corner, name):
     def apply(trees):
         del trees[corner][name]
     return apply
+
+
+class Period:
+    """The check judged at a given clk period, on logs that state the period timed (None for no line)."""
+
+    def __init__(self, judged, timed):
+        self.judged = judged
+        self.timed = timed
 
 
 # CASES
@@ -80,18 +89,39 @@ CASES = [
      "FAIL", "two lines for top_tree"),
     ("logs of the wrong corner", ["swap"], {}, "FAIL", "figures of the fast corner where slow was expected"),
     ("missing log", ["missing"], {}, "FAIL", "No such file"),
+
+    # At the 6.25 ns grade the budgets shrink to 7.9, 11.4 and 8.8 ns at the slow corner and
+    # 3.5, 5.2 and 4.0 ns at the fast one. Each tree below is within the 7.1428 ns table.
+    ("within every budget at 6.25 ns", [Period(6.25, "6.250000")], {}, "PASS", "of clk at 6.25 ns"),
+    ("top registers over at slow, 6.25 ns", [Period(6.25, "6.25"), change("slow", "top_tree", late=8.30, middle=8.00)],
+     {}, "FAIL", "slow top's own registers, latest 8.000 ns over 7.900 ns"),
+    ("top registers at slow, 7.1428 ns", [change("slow", "top_tree", late=8.30, middle=8.00)], {}, "PASS",
+     "CLOCK-BUDGET PASS"),
+    ("partition clk pin over at fast, 6.25 ns", [Period(6.25, "6.25"), change("fast", "u_subarray0/clk", late=5.60, middle=5.40),
+                                                 change("fast", "u_subarray0/registers", late=6.60, middle=6.40)], {},
+     "FAIL", "fast partitions' clk pins, latest 5.400 ns over 5.200 ns"),
+    ("partition own tree over at slow, 6.25 ns", [Period(6.25, "6.25"),
+                                                  change("slow", "u_subarray2/registers", late=10.30, middle=10.00)], {},
+     "FAIL", "slow partition's own tree, pin to register 8.950 ns over 8.800 ns"),
+    ("logs timed at 7.1428 ns judged at 6.25 ns", [Period(6.25, "7.142800")], {}, "FAIL",
+     "timed at clk_period 7.142800 ns, 6.25 ns expected"),
+    ("logs without a period judged at 6.25 ns", [Period(6.25, None)], {}, "FAIL", "0 func clk_period lines"),
+    ("period that is no number", [Period("fast", "6.25")], {}, "FAIL", "is not a positive number"),
 ]
 
 
 def run_case(folder, edits, extra):
     trees = copy.deepcopy(GOOD)
     paths = {corner: os.path.join(folder, f"{corner}.log") for corner in trees}
+    period = next((edit for edit in edits if isinstance(edit, Period)), None)
     for edit in edits:
         if callable(edit):
             edit(trees)
     for corner, groups in trees.items():
-        write_log(paths[corner], corner, groups, extra.get(corner, ()))
+        write_log(paths[corner], corner, groups, extra.get(corner, ()), period.timed if period else "7.1428")
     arguments = [paths["slow"], paths["fast"]]
+    if period:
+        arguments = ["--period", str(period.judged)] + arguments
     if "swap" in edits:
         arguments.reverse()
     if "missing" in edits:
@@ -102,6 +132,17 @@ def run_case(folder, edits, extra):
 
 def main():
     misses = []
+
+    # The budgets worked out at 7.1428 ns must be the specification's table.
+    sys.path.insert(0, os.path.dirname(SCRIPT))
+    import clock_budget
+    derived = clock_budget.limits_at(7.1428)
+    good = derived == clock_budget.LIMITS
+    print(f"{'ok  ' if good else 'MISS'}  budgets derived at 7.1428 ns: "
+          + ", ".join(f"{slow}/{fast}" for slow, fast in derived.values()))
+    if not good:
+        misses.append("budgets derived at 7.1428 ns")
+
     for name, edits, extra, expected, reason in CASES:
         with tempfile.TemporaryDirectory() as folder:
             status, output = run_case(folder, edits, extra)
@@ -112,9 +153,9 @@ def main():
         if not good:
             misses.append(name)
     if misses:
-        print(f"TEST-CLOCK-BUDGET FAIL {len(misses)} of {len(CASES)} cases: {', '.join(misses)}")
+        print(f"TEST-CLOCK-BUDGET FAIL {len(misses)} of {len(CASES) + 1} cases: {', '.join(misses)}")
         return 1
-    print(f"TEST-CLOCK-BUDGET PASS {len(CASES)} cases, the good trees pass and every bad one fails for its reason")
+    print(f"TEST-CLOCK-BUDGET PASS {len(CASES) + 1} cases, the good trees pass and every bad one fails for its reason")
     return 0
 
 
