@@ -2,7 +2,8 @@
 # Usage: scripts/flat_timing.sh OUT_DIR PART_NETLIST PART_PARASITICS TOP_NETLIST TOP_PARASITICS
 # A PARASITICS argument is either a sign-off parasitics folder, with one SPEF per
 # corner, or a layout database, from which the wires are estimated. PNR_RUN is the
-# layout tool's command line.
+# layout tool's command line. FLAT_SDC names the top's constraints (a speed grade's
+# copy, for example), and FLAT_PERIOD the clk period in ns that func must then time.
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=$1
@@ -19,6 +20,8 @@ fail() {
 }
 
 [ -n "${PNR_RUN:-}" ] || fail "PNR_RUN does not name the layout tool"
+sdc=${FLAT_SDC:-$root/constraints/compass_acq.sdc}
+[ -f "$sdc" ] || fail "no constraints $sdc"
 mkdir -p "$out" || fail "cannot make $out"
 for file in "$part_netlist" "$top_netlist"; do
     [ -f "$file" ] || fail "no netlist $file"
@@ -59,13 +62,18 @@ for corner in $corners; do
     echo "$corner: top parasitics $top_kind ($top_spef)"
 
     log=$out/$corner.log
-    FLAT_CORNER=$corner FLAT_REPORTS=$out/$corner FLAT_SDC=$root/constraints/compass_acq.sdc \
+    FLAT_CORNER=$corner FLAT_REPORTS=$out/$corner FLAT_SDC=$sdc \
     FLAT_PART_NETLIST=$part_netlist FLAT_PART_SPEF=$part_spef FLAT_PART_SPEF_KIND="$part_kind" \
     FLAT_TOP_NETLIST=$top_netlist FLAT_TOP_SPEF=$top_spef FLAT_TOP_SPEF_KIND="$top_kind" \
     timeout 1800 env $PNR_RUN "$root/scripts/flat_timing.tcl" > "$log" 2>&1
     status=$?
     grep -E '^(FLAT|CLOCK) ' "$log"
     [ $status = 0 ] || fail "the $corner session ended with status $status, see $log"
+    if [ -n "${FLAT_PERIOD:-}" ]; then
+        timed=$(sed -nE "s/^FLAT $corner func clk_period (\S+)$/\1/p" "$log")
+        awk -v timed="$timed" -v wanted="$FLAT_PERIOD" 'BEGIN { exit !(timed != "" && timed - wanted < 1e-4 && wanted - timed < 1e-4) }' \
+            || fail "func timed clk at '${timed:-no period}' ns at $corner, not $FLAT_PERIOD ns"
+    fi
 
     # Twelve slacks per corner: two modes, three path sets, setup and hold.
     lines=$(grep -cE "^FLAT $corner (func|shift) (all|into_partitions|out_of_partitions) (setup|hold) " "$log")
@@ -82,4 +90,4 @@ for corner in $corners; do
 done
 
 [ $failures = 0 ] || fail "$failures negative worst slacks (reports in $out/<corner>)"
-echo "FLAT-TIMING PASS setup and hold met at the slow and fast corners in func and shift, across the partition boundary too"
+echo "FLAT-TIMING PASS setup and hold met at the slow and fast corners in func${FLAT_PERIOD:+ (clk $FLAT_PERIOD ns)} and shift, across the partition boundary too"
