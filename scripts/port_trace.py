@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import collections
 import itertools
 import os
 import re
@@ -75,7 +76,7 @@ def fields(line, names, where):
     return values
 
 
-def compare_pair(path_a, path_b, name, port_lists, judged=None):
+def compare_pair(path_a, path_b, name, port_lists, judged=None, offsets=None):
     with open(path_a) as file_a, open(path_b) as file_b:
         header_a = file_a.readline().split()
         header_b = file_b.readline().split()
@@ -83,6 +84,15 @@ def compare_pair(path_a, path_b, name, port_lists, judged=None):
             raise ValueError(f"{name}: header names no module's ports in order")
         if header_a != header_b:
             raise ValueError(f"{name}: headers differ")
+
+        # OFFSETS
+        # A port with an offset of k cycles is compared as B at cycle n against A at
+        # cycle n - k. Its first k cycles in B (or last -k in A) have no partner.
+        shifted = {header_a.index(port): cycles for port, cycles in (offsets or {}).items()
+                   if port in header_a and (judged is None or port in judged)}
+        depth = max((abs(cycles) for cycles in shifted.values()), default=0)
+        history_a = collections.deque(maxlen=depth + 1)
+        history_b = collections.deque(maxlen=depth + 1)
 
         cycles = 0
         first = None
@@ -94,11 +104,21 @@ def compare_pair(path_a, path_b, name, port_lists, judged=None):
                 raise ValueError(f"{name}: design {short}'s record ends after {cycles} cycles, the other goes on")
             cycles += 1
             values_a = fields(line_a, header_a, f"{name} line {number} of A")
-            if line_a == line_b:
+            if line_a == line_b and not shifted:
                 continue
             values_b = fields(line_b, header_b, f"{name} line {number} of B")
-            changed = [(port, a, b) for port, a, b in zip(header_a, values_a, values_b)
-                       if a != b and (judged is None or port in judged)]
+            changed = [(port, a, b) for index, (port, a, b) in enumerate(zip(header_a, values_a, values_b))
+                       if a != b and index not in shifted and (judged is None or port in judged)]
+            if shifted:
+                history_a.append(values_a)
+                history_b.append(values_b)
+                for index, offset in shifted.items():
+                    if len(history_a) <= abs(offset):
+                        continue
+                    a = history_a[-1 - offset][index] if offset > 0 else values_a[index]
+                    b = history_b[-1 + offset][index] if offset < 0 else values_b[index]
+                    if a != b:
+                        changed.append((header_a[index], a, b))
             if not changed:
                 continue
             differing += 1
@@ -139,6 +159,19 @@ def compare(args):
     for path in args.outputs or []:
         with open(path) as handle:
             outputs.update(handle.read().split())
+    offsets = {}
+    for entry in args.offsets or []:
+        match = re.fullmatch(r"([A-Za-z_]\w*):(-?\d+)", entry)
+        if not match or match.group(1) in offsets:
+            print(f"{args.run}: offset '{entry}' is not one port:cycles entry")
+            return 1
+        offsets[match.group(1)] = int(match.group(2))
+    listed = set(itertools.chain.from_iterable(port_lists))
+    unknown = sorted(port for port in offsets if port not in listed)
+    if unknown:
+        print(f"{args.run}: offset of {' '.join(unknown)}, which no record holds")
+        return 1
+
     dut = min((name[:-6] for name in names_a), key=len)
     results = {}
     for name in names_a:
@@ -148,7 +181,8 @@ def compare(args):
             return 1
         try:
             results[name[:-6]] = compare_pair(os.path.join(args.folder_a, name), os.path.join(args.folder_b, name),
-                                              name, port_lists, outputs | {"cycle", "time_ns"} if nested else None)
+                                              name, port_lists, outputs | {"cycle", "time_ns"} if nested else None,
+                                              offsets)
         except (ValueError, UnicodeDecodeError) as error:
             print(f"{args.run}: {error}")
             return 1
@@ -162,7 +196,8 @@ def compare(args):
     differing = {name: result for name, result in results.items() if result[1] is not None}
     if not differing:
         plural = "" if len(results) == 1 else "s"
-        print(f"{args.run}: {cycles} cycles, {len(results)} record{plural} identical")
+        shifts = ", offsets " + " ".join(args.offsets) if offsets else ""
+        print(f"{args.run}: {cycles} cycles, {len(results)} record{plural} identical{shifts}")
         return 0
 
     # The first difference of the run, then each differing record. Where the first
@@ -194,6 +229,7 @@ def main():
     command.add_argument("folder_b")
     command.add_argument("--ports", nargs="+", required=True)
     command.add_argument("--outputs", nargs="+", help="output lists of the modules below the DUT")
+    command.add_argument("--offsets", nargs="*", help="port:cycles, B's port that many cycles behind A's")
     command.set_defaults(action=compare)
     args = parser.parse_args()
     return args.action(args)

@@ -1,5 +1,7 @@
 #!/bin/bash
 # Usage: port_trace.sh OUT_DIR DESIGN_A.json DESIGN_B.json [RUN...]
+# PORT_TRACE_OFFSETS lists port:cycles entries, each a port that design B may give
+# that many cycles after design A.
 set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
@@ -129,10 +131,10 @@ for run in "${runs[@]}"; do
     done
 
     result=$(python3 scripts/port_trace.py compare "$run" "$out/$run/a" "$out/$run/b" --ports $port_lists \
-        ${output_lists:+--outputs $output_lists})
+        ${output_lists:+--outputs $output_lists} ${PORT_TRACE_OFFSETS:+--offsets $PORT_TRACE_OFFSETS})
     code=$?
     echo "$result"
-    if [ $code = 0 ] && [[ $result =~ ^$run:\ ([0-9]+)\ cycles,\ [0-9]+\ records?\ identical$ ]]; then
+    if [ $code = 0 ] && [[ $result =~ ^$run:\ ([0-9]+)\ cycles,\ [0-9]+\ records?\ identical(,\ offsets\ .+)?$ ]]; then
         cycles=$((cycles + BASH_REMATCH[1]))
         # Identical records are removed, since the top's fill about 1.3 GB over all runs.
         [ "${PORT_TRACE_KEEP:-0}" = 1 ] || rm -f "$out/$run"/[ab]/*.trace
@@ -146,4 +148,4 @@ if [ -n "$failed" ]; then
     echo "PORT-TRACE FAIL $level: $(wc -w <<< "$failed") of ${#runs[@]} runs differ or did not run:$failed"
     exit 1
 fi
-echo "PORT-TRACE PASS $level: ${#runs[@]} runs, $cycles cycles compared"
+echo "PORT-TRACE PASS $level: ${#runs[@]} runs, $cycles cycles compared${PORT_TRACE_OFFSETS:+, offsets $PORT_TRACE_OFFSETS}"
