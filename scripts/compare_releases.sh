@@ -1,6 +1,9 @@
 #!/bin/bash
 # Usage: compare_releases.sh [--out DIR] [--level part|top|all] [--seed N] [--cases "NAME..."]
-#                            [--mutant NAME --expect "NAME..."]
+#                            [--mutant NAME --expect "NAME..."] [--period NS]
+#                            [--old DIR --old-release X.Y] [--new DIR --new-release X.Y]
+# A release's DIR holds its sources (src.done, src/rtl) and its design.json. The
+# default compares release 1.3 (build/lp) with release 1.4 (build/area).
 set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
@@ -11,14 +14,24 @@ seed=1
 cases=""
 mutant=""
 expect=""
+period=""
+old_dir=build/lp
+old_release=1.3
+new_dir=build/area
+new_release=1.4
 while [ $# -gt 0 ]; do
     case $1 in
-        --out)    out=$2; shift 2 ;;
-        --level)  level=$2; shift 2 ;;
-        --seed)   seed=$2; shift 2 ;;
-        --cases)  cases=$2; shift 2 ;;
-        --mutant) mutant=$2; shift 2 ;;
-        --expect) expect=$2; shift 2 ;;
+        --out)         out=$2; shift 2 ;;
+        --level)       level=$2; shift 2 ;;
+        --seed)        seed=$2; shift 2 ;;
+        --cases)       cases=$2; shift 2 ;;
+        --mutant)      mutant=$2; shift 2 ;;
+        --expect)      expect=$2; shift 2 ;;
+        --period)      period=$2; shift 2 ;;
+        --old)         old_dir=$2; shift 2 ;;
+        --old-release) old_release=$2; shift 2 ;;
+        --new)         new_dir=$2; shift 2 ;;
+        --new-release) new_release=$2; shift 2 ;;
         *) echo "COMPARE FAIL unknown option $1"; exit 2 ;;
     esac
 done
@@ -30,20 +43,28 @@ stop() {
 
 case $level in part|top|all) ;; *) stop "no level $level" ;; esac
 [ -z "$expect" ] || [ -n "$mutant" ] || stop "--expect needs --mutant"
-for done_file in build/lp/src.done build/area/src.done; do
-    test -f "$done_file" || stop "$done_file missing, run make lp-src area-src first"
+[[ $period =~ ^([0-9]+(\.[0-9]*)?)?$ ]] || stop "period '$period' is not a number of ns"
+for release in "$old_release" "$new_release"; do
+    [[ $release =~ ^[0-9]+\.[0-9]+$ ]] || stop "release '$release' is not X.Y"
+done
+old_tag=r${old_release/./}
+new_tag=r${new_release/./}
+[ "$old_tag" != "$new_tag" ] || stop "both releases are $old_release"
+for done_file in "$old_dir/src.done" "$new_dir/src.done" "$old_dir/design.json" "$new_dir/design.json"; do
+    test -f "$done_file" || stop "$done_file missing, build that release's sources first"
 done
 mkdir -p "$out"
 
 # RENAMED COPIES
 # Both releases use one set of module names, so each copy takes a prefix.
-python3 scripts/compare_rename.py build/lp/design.json r13_ "$out/r13" > "$out/rename.log" || stop "$(tail -1 "$out/rename.log")"
-new=$out/r14
+python3 scripts/compare_rename.py "$old_dir/design.json" ${old_tag}_ "$out/$old_tag" > "$out/rename.log" \
+    || stop "$(tail -1 "$out/rename.log")"
+new=$out/$new_tag
 if [ -n "$mutant" ]; then
     new=$out/mutant_$mutant
     rm -rf "$new"
     mkdir -p "$new"
-    cp -r build/area/src/rtl "$new/rtl"
+    cp -r "$new_dir/src/rtl" "$new/rtl"
     # Each mutant is one small edit that must match its text exactly.
     python3 - "$new/rtl" "$mutant" <<'PY' || stop "mutant $mutant not applied"
 import sys
@@ -65,13 +86,14 @@ if text.count(old) != count:
 open(path, "w").write(text.replace(old, replacement))
 print(f"MUTANT {name}: {count} edits in {file}")
 PY
-    python3 scripts/compare_rename.py build/area/design.json r14_ "$new/r14" --source "$new/rtl" >> "$out/rename.log" \
-        || stop "$(tail -1 "$out/rename.log")"
-    new=$new/r14
+    python3 scripts/compare_rename.py "$new_dir/design.json" ${new_tag}_ "$new/$new_tag" --source "$new/rtl" \
+        >> "$out/rename.log" || stop "$(tail -1 "$out/rename.log")"
+    new=$new/$new_tag
 else
-    python3 scripts/compare_rename.py build/area/design.json r14_ "$new" >> "$out/rename.log" || stop "$(tail -1 "$out/rename.log")"
+    python3 scripts/compare_rename.py "$new_dir/design.json" ${new_tag}_ "$new" >> "$out/rename.log" \
+        || stop "$(tail -1 "$out/rename.log")"
 fi
-old_files=$(tr '\n' ' ' < "$out/r13/files.txt")
+old_files=$(tr '\n' ' ' < "$out/$old_tag/files.txt")
 new_files=$(tr '\n' ' ' < "$new/files.txt")
 part_files() {
     for file in $1; do
@@ -85,11 +107,12 @@ part_files() {
 # OUTPUT PORTS
 # The harness must compare exactly the outputs that each release's RTL declares.
 mkdir -p "$out/ports"
-lp_rtl=$(python3 -c 'import json; print(" ".join(json.load(open("build/lp/design.json"))["files"]))')
-area_rtl=$(python3 -c 'import json; print(" ".join(json.load(open("build/area/design.json"))["files"]))')
+read_files='import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))'
+old_rtl=$(python3 -c "$read_files" "$old_dir/design.json") || stop "$old_dir/design.json not read"
+new_rtl=$(python3 -c "$read_files" "$new_dir/design.json") || stop "$new_dir/design.json not read"
 for module in subarray_corr compass_acq; do
-    python3 scripts/port_trace.py ports --outputs $module $lp_rtl > "$out/ports/$module.txt" || stop "ports of $module not read"
-    python3 scripts/port_trace.py ports --outputs $module $area_rtl > "$out/ports/$module.new.txt" || stop "ports of $module not read"
+    python3 scripts/port_trace.py ports --outputs $module $old_rtl > "$out/ports/$module.txt" || stop "ports of $module not read"
+    python3 scripts/port_trace.py ports --outputs $module $new_rtl > "$out/ports/$module.new.txt" || stop "ports of $module not read"
     cmp -s "$out/ports/$module.txt" "$out/ports/$module.new.txt" || stop "outputs of $module differ between the releases"
 done
 
@@ -113,6 +136,11 @@ fi
 [ $level = part ] && top_cases=""
 [ -n "$part_cases$top_cases" ] || stop "no cases"
 
+# Both benches take the release names for their messages. A given clk period goes
+# to the partition's bench, and to the top's stimulus, which times its register-port
+# and TAP commands from it and hands it to the top's bench.
+release_args="+old_release=$old_release +new_release=$new_release"
+
 failed=""
 part_run=0
 top_run=0
@@ -131,8 +159,9 @@ for name in $part_cases; do
     [ -n "$lanes" ] || { echo "$name: no such partition case"; failed="$failed $name"; continue; }
     python3 tests/area_compare/stimulus.py part "$name" "$run_dir/$name.txt" --seed "$seed" \
         || { echo "$name: stimulus not written"; failed="$failed $name"; continue; }
-    printf '%s\n' "+stimulus=$run_dir/$name.txt" "+case=$name" > "$run_dir/$name.f"
-    SIM_TOP=part_compare_tb SIM_DEFINES="COMPARE_LANES=$lanes" SIM_CELLS=1 SIM_PLUSARGS="$run_dir/$name.f" \
+    printf '%s\n' "+stimulus=$run_dir/$name.txt" "+case=$name" $release_args ${period:+"+clk_period=$period"} > "$run_dir/$name.f"
+    SIM_TOP=part_compare_tb SIM_CELLS=1 SIM_PLUSARGS="$run_dir/$name.f" \
+        SIM_DEFINES="COMPARE_LANES=$lanes COMPARE_OLD_PART=${old_tag}_subarray_corr COMPARE_NEW_PART=${new_tag}_subarray_corr" \
         SIM_FILES="$(part_files "$old_files")$(part_files "$new_files")tests/area_compare/part_compare_tb.sv" \
         SIM_TIMEOUT=${COMPARE_TIMEOUT:-300} tools/sim.sh > "$run_dir/$name.log" 2>&1
     code=$?
@@ -154,10 +183,11 @@ done
 
 for name in $top_cases; do
     top_run=$((top_run + 1))
-    python3 tests/area_compare/stimulus.py top "$name" "$run_dir/$name" --seed "$seed" \
+    python3 tests/area_compare/stimulus.py top "$name" "$run_dir/$name" --seed "$seed" ${period:+--clk-ns "$period"} \
         || { echo "$name: stimulus not written"; failed="$failed $name"; continue; }
-    echo "+case=$name" >> "$run_dir/$name.f"
+    printf '%s\n' "+case=$name" $release_args >> "$run_dir/$name.f"
     SIM_TOP=top_compare_tb SIM_CELLS=1 SIM_PLUSARGS="$run_dir/$name.f" \
+        SIM_DEFINES="COMPARE_OLD_TOP=${old_tag}_compass_acq COMPARE_NEW_TOP=${new_tag}_compass_acq" \
         SIM_FILES="$old_files $new_files tests/area_compare/top_compare_tb.sv" \
         SIM_TIMEOUT=${COMPARE_TIMEOUT:-300} tools/sim.sh > "$run_dir/$name.log" 2>&1
     code=$?
@@ -182,7 +212,7 @@ done
 
 # RESULT
 seconds=$((SECONDS - start))
-label="release 1.3 against ${mutant:+mutant $mutant of }release 1.4, seed $seed"
+label="release $old_release against ${mutant:+mutant $mutant of }release $new_release, seed $seed${period:+, clk $period ns}"
 if [ -n "$failed" ]; then
     echo "COMPARE FAIL $label: $(wc -w <<< "$failed") of $((part_run + top_run)) cases differ or did not run:$failed ($seconds s)"
     status=1

@@ -1,14 +1,22 @@
-// Release 1.3 and release 1.4 of subarray_corr side by side on one stimulus file.
+// Two releases of subarray_corr side by side on one stimulus file.
 `timescale 1ns/1ps
 
 `ifndef COMPARE_LANES
 `define COMPARE_LANES 2
 `endif
+`ifndef COMPARE_OLD_PART
+`define COMPARE_OLD_PART r13_subarray_corr
+`endif
+`ifndef COMPARE_NEW_PART
+`define COMPARE_NEW_PART r14_subarray_corr
+`endif
 
 module part_compare_tb;
 
     localparam int N_LANES = `COMPARE_LANES;
-    localparam realtime PERIOD = 7.1428;
+    realtime period = 7.1428;
+    string   old_release = "1.3";
+    string   new_release = "1.4";
 
     // INPUTS
     logic        clk = 1'b0;
@@ -36,7 +44,7 @@ module part_compare_tb;
     logic [2:0]  old_mbist_fail, new_mbist_fail;
     logic [5:0]  old_scan_out, new_scan_out;
 
-    r13_subarray_corr #(.N_LANES(N_LANES)) u_old (
+    `COMPARE_OLD_PART #(.N_LANES(N_LANES)) u_old (
         .clk, .rst_n, .in_valid, .in_beam, .in_iq, .in_phasor, .cfg_we, .cfg_addr, .cfg_wdata,
         .corr_valid  (old_corr_valid),
         .corr_beam   (old_corr_beam),
@@ -51,7 +59,7 @@ module part_compare_tb;
         .scan_out    (old_scan_out)
     );
 
-    r14_subarray_corr #(.N_LANES(N_LANES)) u_new (
+    `COMPARE_NEW_PART #(.N_LANES(N_LANES)) u_new (
         .clk, .rst_n, .in_valid, .in_beam, .in_iq, .in_phasor, .cfg_we, .cfg_addr, .cfg_wdata,
         .corr_valid  (new_corr_valid),
         .corr_beam   (new_corr_beam),
@@ -85,6 +93,9 @@ module part_compare_tb;
             $fatal(1, "PART-COMPARE FAIL no +stimulus=FILE");
         if (!$value$plusargs("case=%s", case_name))
             case_name = path;
+        void'($value$plusargs("clk_period=%f", period));
+        void'($value$plusargs("old_release=%s", old_release));
+        void'($value$plusargs("new_release=%s", new_release));
         file = $fopen(path, "r");
         if (file == 0)
             $fatal(1, "PART-COMPARE FAIL cannot read %s", path);
@@ -93,7 +104,7 @@ module part_compare_tb;
         #0.5;
         rst_n = 1'b0;
         #0.5;
-        forever #(PERIOD / 2.0) clk = ~clk;
+        forever #(period / 2.0) clk = ~clk;
     end
 
     always @(negedge clk) begin
@@ -139,8 +150,8 @@ module part_compare_tb;
     `define COMPARE_PORT(name) \
         if (old_``name !== new_``name) begin \
             if (!differences.exists(`"name`")) begin \
-                $display("PART-COMPARE FAIL %s: first difference at cycle %0d (%0.3f ns), port %s: 1.3 %h, 1.4 %h", \
-                         case_name, cycle, $realtime, `"name`", old_``name, new_``name); \
+                $display("PART-COMPARE FAIL %s: first difference at cycle %0d (%0.3f ns), port %s: %s %h, %s %h", \
+                         case_name, cycle, $realtime, `"name`", old_release, old_``name, new_release, new_``name); \
                 differences[`"name`"] = 0; \
             end \
             differences[`"name`"]++; \

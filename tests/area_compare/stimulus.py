@@ -379,9 +379,10 @@ class Top:
     """Inputs of compass_acq: a line per clk cycle, register-port commands, rp_rst_n
     pulses and a line per tp_tck cycle."""
 
-    def __init__(self, seed):
+    def __init__(self, seed, clk_ns=CLK_NS):
         self.rng = random.Random(seed)
         self.source = Source(self.rng)
+        self.clk_period = clk_ns
         self.rp_period = self.rng.choice([50.0, 49.7, 50.3, 51.1])
         self.tck_period = self.rng.choice([50.0, 48.9, 50.6])
         self.rp_phase = round(self.rng.uniform(1.0, 40.0), 3)
@@ -398,7 +399,7 @@ class Top:
 
     # TIME
     def clk_ns(self, cycle):
-        return 1.0 + cycle * CLK_NS
+        return 1.0 + cycle * self.clk_period
 
     def rp_cycle(self, cycle):
         return int((self.clk_ns(cycle) - self.rp_phase) / self.rp_period) + 1
@@ -597,8 +598,8 @@ class Top:
             for name in ("clk", "rp", "tck"):
                 handle.write("+%s_file=%s.%s\n" % (name, stem, name))
             handle.write("+reset_file=%s.rst\n" % stem)
-            handle.write("+rp_period=%s\n+tck_period=%s\n+rp_phase=%s\n+tck_phase=%s\n" % (
-                self.rp_period, self.tck_period, self.rp_phase, self.tck_phase))
+            handle.write("+clk_period=%s\n+rp_period=%s\n+tck_period=%s\n+rp_phase=%s\n+tck_phase=%s\n" % (
+                self.clk_period, self.rp_period, self.tck_period, self.rp_phase, self.tck_phase))
 
 
 def top_start(top, frame=0):
@@ -745,6 +746,7 @@ def main():
     command.add_argument("case", choices=sorted(TOP_CASES))
     command.add_argument("stem", help="path and stem of the files .clk, .rp, .rst, .tck and .f")
     command.add_argument("--seed", type=int, default=1)
+    command.add_argument("--clk-ns", type=float, default=CLK_NS, help="clk period that times the other clocks' commands")
     args = parser.parse_args()
 
     if args.command == "list":
@@ -757,7 +759,7 @@ def main():
 
     if args.command == "top":
         function, _ = TOP_CASES[args.case]
-        top = Top(case_seed(args.seed, args.case))
+        top = Top(case_seed(args.seed, args.case), args.clk_ns)
         function(top)
         top.write_files(args.stem)
         return 0

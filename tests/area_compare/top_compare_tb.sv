@@ -1,5 +1,12 @@
-// Release 1.3 and release 1.4 of compass_acq side by side on one stimulus, one file per clock.
+// Two releases of compass_acq side by side on one stimulus, one file per clock.
 `timescale 1ns/1ps
+
+`ifndef COMPARE_OLD_TOP
+`define COMPARE_OLD_TOP r13_compass_acq
+`endif
+`ifndef COMPARE_NEW_TOP
+`define COMPARE_NEW_TOP r14_compass_acq
+`endif
 
 module top_compare_tb;
 
@@ -53,11 +60,13 @@ module top_compare_tb;
         .tp_tms, .tp_tdi, .tp_tdo (side``_tp_tdo), .tp_scan_en, .tp_test_mode, .tp_scan_in, \
         .tp_scan_out (side``_tp_scan_out)
 
-    r13_compass_acq u_old (`TOP_PORTS(old));
-    r14_compass_acq u_new (`TOP_PORTS(new));
+    `COMPARE_OLD_TOP u_old (`TOP_PORTS(old));
+    `COMPARE_NEW_TOP u_new (`TOP_PORTS(new));
 
     // RUN SETTINGS
     string case_name;
+    string old_release = "1.3";
+    string new_release = "1.4";
     string clk_path;
     string rp_path;
     string reset_path;
@@ -82,6 +91,9 @@ module top_compare_tb;
         if (!$value$plusargs("clk_file=%s", clk_path) || !$value$plusargs("rp_file=%s", rp_path)
             || !$value$plusargs("reset_file=%s", reset_path) || !$value$plusargs("tck_file=%s", tck_path))
             $fatal(1, "TOP-COMPARE FAIL %s: +clk_file, +rp_file, +reset_file and +tck_file are needed", case_name);
+        void'($value$plusargs("clk_period=%f", clk_period));
+        void'($value$plusargs("old_release=%s", old_release));
+        void'($value$plusargs("new_release=%s", new_release));
         void'($value$plusargs("rp_period=%f", rp_period));
         void'($value$plusargs("tck_period=%f", tck_period));
         void'($value$plusargs("rp_phase=%f", rp_phase));
@@ -91,8 +103,8 @@ module top_compare_tb;
         reset_file = open_file("rp_rst_n", reset_path);
         tck_file = open_file("tp_tck", tck_path);
         $display("COMPARE PORTS fe_bsel_valid fe_bsel_beam dm_data dm_valid rp_ack rp_rdata tp_tdo tp_scan_out");
-        $display("TOP-COMPARE %s: rp_clk %0.3f ns from %0.3f ns, tp_tck %0.3f ns from %0.3f ns", case_name,
-                 rp_period, rp_phase, tck_period, tck_phase);
+        $display("TOP-COMPARE %s: clk %0.4f ns, rp_clk %0.3f ns from %0.3f ns, tp_tck %0.3f ns from %0.3f ns",
+                 case_name, clk_period, rp_period, rp_phase, tck_period, tck_phase);
     end
 
     // Every reset falls before the first clock edge, so that no register of either
@@ -183,7 +195,7 @@ module top_compare_tb;
 
     // REGISTER PORT MASTER
     // Commands (first rp_clk cycle, write, address, data) run one after another with
-    // the four-phase handshake on release 1.3's rp_ack, each from its cycle on. rp_rst_n comes from its own
+    // the four-phase handshake on the older release's rp_ack, each from its cycle on. rp_rst_n comes from its own
     // list of (first rp_clk cycle, length) and may fall inside a transfer, which the
     // master then forgets and repeats after the reset, as a reset master does.
     typedef enum {IDLE, REQUEST, RELEASE} rp_state_t;
@@ -287,9 +299,9 @@ module top_compare_tb;
     task automatic differ(input string clock, input string port, input logic [63:0] old_value,
                           input logic [63:0] new_value);
         if (!differences.exists(port)) begin
-            $display("TOP-COMPARE FAIL %s: first difference at %s edge %0d (%0.3f ns), port %s: 1.3 %h, 1.4 %h",
+            $display("TOP-COMPARE FAIL %s: first difference at %s edge %0d (%0.3f ns), port %s: %s %h, %s %h",
                      case_name, clock, clock == "clk" ? clk_edges : clock == "rp_clk" ? rp_edges : tck_edges,
-                     $realtime, port, old_value, new_value);
+                     $realtime, port, old_release, old_value, new_release, new_value);
             differences[port] = 0;
         end
         differences[port]++;
