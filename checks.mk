@@ -145,6 +145,35 @@ TRACKING_RUNS ?= doppler framed_tracking
 TRACKING_CASES ?= $(patsubst %/design.json,%/src,$(filter build/%,$(TRACKING_DESIGN)))$(if $(filter build/%,$(TRACKING_DESIGN)),/)tests/cases/compass_acq
 tracking_read = $(shell python3 -c 'import json, sys; design = json.load(open("$(TRACKING_DESIGN)")); print($(1))' 2>/dev/null)
 
+# RATES AT ANOTHER CLOCK
+# With TRACKING_CLK_MHZ set, each run also gives its ramp and its window's mean rate
+# in Hz/s at that clk, a beam-sample every 16 cycles. The bench works the ramp out in
+# turns per clk cycle from its case's Hz figures at a fixed 140 MHz, so at another
+# clk the same ramp is another one in Hz/s, by the square of the clock ratio, as is
+# the rate LSB (clk^2 / 2^56 Hz/s).
+TRACKING_CLK_MHZ ?=
+
+define TRACKING_RATES
+import re, sys
+run, params, log, mhz = sys.argv[1], sys.argv[2], sys.argv[3], float(sys.argv[4])
+words = [line.split("//")[0].strip() for line in open(params)]
+words = [int(word, 16) for word in words if word]
+signed = lambda word: word - (1 << 32) if word & (1 << 31) else word
+start_hz, ramp_hz, ramp_lsb, tolerance = words[6], signed(words[7]), signed(words[10]), words[11]
+text = open(log).read()
+mean = re.findall(rf"^{run}: \d+ LOOP records in the window, mean rate (-?[\d.]+) LSB \((-?[\d.]+) Hz/s\)", text, re.M)
+if len(mean) != 1:
+    sys.exit(f"TRACKING FAIL {run}: no single window mean rate in {log}")
+ratio = mhz / 140.0
+lsb = (mhz * 1e6) ** 2 / 2 ** 56
+msps = mhz / 16
+print(f"{run}: ramp at {mhz:g} MHz ({msps:g} Msps): {start_hz * ratio:.1f} Hz {ramp_hz * ratio ** 2:+.1f} Hz/s x t, "
+      f"{ramp_hz / (140e6 ** 2 / 2 ** 56):.1f} LSB of {lsb:.4f} Hz/s")
+print(f"{run}: window mean rate at {msps:g} Msps {float(mean[0][0]) * lsb:.1f} Hz/s ({mean[0][1]} Hz/s at 8.75 Msps, "
+      f"{mean[0][0]} LSB), bench limit {ramp_lsb * lsb:.1f} +-{tolerance * lsb:.1f} Hz/s ({ramp_lsb} +-{tolerance} LSB)")
+endef
+export TRACKING_RATES
+
 check-tracking: $(if $(filter build/%,$(TRACKING_DESIGN)),$(dir $(TRACKING_DESIGN))src.done)
 	@test -s $(TRACKING_DESIGN) || { echo "TRACKING FAIL $(TRACKING_DESIGN) missing"; exit 1; }
 	@mkdir -p $(TRACKING_OUT)
@@ -160,6 +189,10 @@ check-tracking: $(if $(filter build/%,$(TRACKING_DESIGN)),$(dir $(TRACKING_DESIG
 	  code=$$?; grep -E "^($$run|ERROR|SIM)" $(TRACKING_OUT)/$$run.log; \
 	  if [ $$code = 0 ] && [ "$$(tail -1 $(TRACKING_OUT)/$$run.log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(TRACKING_OUT)/$$run.log; \
 	  then echo "TRACKING PASS $$run"; else echo "TRACKING FAIL $$run (status $$code), see $(TRACKING_OUT)/$$run.log"; status=1; fi; \
+	  if [ -n "$(TRACKING_CLK_MHZ)" ]; then \
+	    python3 -c "$$TRACKING_RATES" $$run $(TRACKING_CASES)/$$run/params.hex $(TRACKING_OUT)/$$run.log $(TRACKING_CLK_MHZ) \
+	      || { echo "TRACKING FAIL $$run: rates at $(TRACKING_CLK_MHZ) MHz not worked out"; status=1; }; \
+	  fi; \
 	done; exit $$status
 
 .PHONY: check-tracking
