@@ -174,7 +174,11 @@ print(f"{run}: window mean rate at {msps:g} Msps {float(mean[0][0]) * lsb:.1f} H
 endef
 export TRACKING_RATES
 
-check-tracking: $(if $(filter build/%,$(TRACKING_DESIGN)),$(dir $(TRACKING_DESIGN))src.done)
+# The sources are built first unless TRACKING_SOURCES is set empty, in which case
+# they must be there already.
+TRACKING_SOURCES ?= $(if $(filter build/%,$(TRACKING_DESIGN)),$(dir $(TRACKING_DESIGN))src.done)
+
+check-tracking: $(TRACKING_SOURCES)
 	@test -s $(TRACKING_DESIGN) || { echo "TRACKING FAIL $(TRACKING_DESIGN) missing"; exit 1; }
 	@mkdir -p $(TRACKING_OUT)
 	@status=0; \
