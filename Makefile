@@ -557,3 +557,4 @@ handoff: handoff-views
 -include flow/area.mk
 -include flow/area_compare.mk
 -include flow/g160.mk
+-include flow/g160_checks.mk
