@@ -22,8 +22,9 @@ G160_CHECK_VARS = CHECKS_OUT=$(G160_CHECKS_OUT) CHECK_PART_DIR=$(G160_CHECK_PART
 g160_inputs = @for file in $(2); do test -s $$file || { echo "$(1) FAIL missing $$file"; exit 1; }; done; \
               mkdir -p $(G160_CHECKS_OUT)
 
-# g160_sources: name of the check
-g160_sources = @test -f $(G160)/src.done || { echo "$(1) FAIL the sources of release 1.5 are not built (make g160-src)"; exit 1; }
+# g160_sources: name of the check, releases whose sources it reads
+g160_sources = @for release in $(or $(2),$(G160)); do test -f $$release/src.done \
+                   || { echo "$(1) FAIL the sources in $$release are not built"; exit 1; }; done
 
 .PHONY: g160-check-scan-partition g160-check-scan-top g160-check-mbist-netlist g160-check-flat-timing \
         g160-check-clock-budget g160-check-clock-budget-test g160-check-ir-em g160-check-final g160-check-sram-hold \
@@ -234,9 +235,9 @@ g160_r14_designs = @mkdir -p $(G160_R14) && for level in design subarray_corr; d
     || { echo "PORT-TRACE FAIL release 1.4's design files not graded"; exit 1; }; done
 
 g160-check-ports:
-	$(call g160_sources,PORT-TRACE)
-	$(call g160_inputs,PORT-TRACE,$(AREA)/src.done $(AREA)/design.json $(AREA)/subarray_corr.json \
-	    $(G160)/design.json $(G160)/subarray_corr.json)
+	$(call g160_sources,PORT-TRACE,$(AREA) $(G160))
+	$(call g160_inputs,PORT-TRACE,$(AREA)/design.json $(AREA)/subarray_corr.json $(G160)/design.json \
+	    $(G160)/subarray_corr.json)
 	$(g160_r14_designs)
 	@status=0; \
 	PORT_TRACE_OFFSETS="$(G160_PORT_OFFSETS)" scripts/port_trace.sh $(G160_CHECKS_OUT)/ports/subarray_corr \
@@ -264,7 +265,7 @@ endef
 export G160_CASES_COPY
 
 g160-check-ports-test:
-	$(call g160_sources,PORTS-TEST)
+	$(call g160_sources,PORTS-TEST,$(AREA) $(G160))
 	$(call g160_inputs,PORTS-TEST,$(AREA)/subarray_corr.json $(G160)/subarray_corr.json \
 	    $(G160_SRC)/tests/cases/subarray_corr/overrun/stimulus.hex)
 	$(g160_r14_designs)
@@ -329,9 +330,11 @@ G160_COMPARE_ARGS = --out $(G160_COMPARE_OUT) --seed $(G160_COMPARE_SEED) --old 
                     --new $(G160) --new-release 1.5 --period $(G160_PERIOD)
 
 g160-check-compare:
+	$(call g160_sources,COMPARE,$(AREA) $(G160))
 	scripts/compare_releases.sh $(G160_COMPARE_ARGS)
 
 g160-check-compare-mutant:
+	$(call g160_sources,COMPARE,$(AREA) $(G160))
 	scripts/compare_releases.sh $(G160_COMPARE_ARGS)
 	scripts/compare_releases.sh $(G160_COMPARE_ARGS) --mutant $(G160_COMPARE_MUTANT) --expect "$(G160_COMPARE_CAUGHT)"
 
