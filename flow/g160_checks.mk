@@ -27,7 +27,7 @@ g160_sources = @for release in $(or $(2),$(G160)); do test -f $$release/src.done
                    || { echo "$(1) FAIL the sources in $$release are not built"; exit 1; }; done
 
 .PHONY: g160-check-scan-partition g160-check-scan-top g160-check-mbist-netlist g160-check-flat-timing \
-        g160-check-clock-budget g160-check-clock-budget-test g160-check-ir-em g160-check-final g160-check-sram-hold \
+        g160-check-clock-budget g160-check-clock-budget-test g160-check-ir-em g160-check-grade-run-test g160-check-final g160-check-sram-hold \
         g160-check-current g160-check-reset-x g160-check-taps g160-check-slits g160-check-phasor g160-check-floorplan \
         g160-check-pin-order g160-check-tracking g160-check-grade-design g160-check-grade-design-test g160-check-ports \
         g160-check-ports-test g160-check-port-offsets-test g160-check-compare g160-check-compare-mutant g160-own-checks
@@ -102,6 +102,44 @@ g160-check-ir-em:
 	@python3 -c "$$G160_GRADE_RUN" $(G160_PART_SIGNOFF) $(G160_PERIOD)
 	@python3 -c "$$G160_GRADE_RUN" $(G160_TOP_SIGNOFF) $(G160_PERIOD)
 	$(MAKE) --no-print-directory check-ir-em $(G160_CHECK_VARS)
+
+# Copies of the partition's run: as it is, with the report's power 10% higher, timed
+# at release 1.4's period, and without the VSS solution. Only the first may pass.
+G160_GRADE_RUN_TEST = $(G160_OWN_OUT)/checks/grade_run
+
+define G160_GRADE_RUN_COPIES
+import json, os, shutil, sys
+source, folder = sys.argv[1:]
+changes = {
+    "exact": lambda figures: None,
+    "power": lambda figures: figures.update(power_mw=1.1 * figures["power_mw"]),
+    "period": lambda figures: figures.update(period_clk_ns=7.1428),
+    "no_vss": lambda figures: None,
+}
+for name, change in changes.items():
+    os.makedirs(f"{folder}/{name}/ir")
+    report = json.load(open(f"{source}/report.json"))
+    change(report["figures"])
+    json.dump(report, open(f"{folder}/{name}/report.json", "w"))
+    for net in ("VDD", "VSS") if name != "no_vss" else ("VDD",):
+        shutil.copy(f"{source}/ir/{net}.log", f"{folder}/{name}/ir/{net}.log")
+endef
+export G160_GRADE_RUN_COPIES
+
+g160-check-grade-run-test:
+	$(call g160_inputs,GRADE-RUN-TEST,$(G160_PART_SIGNOFF)/report.json $(G160_PART_SIGNOFF)/ir/VDD.log \
+	    $(G160_PART_SIGNOFF)/ir/VSS.log)
+	@rm -rf $(G160_GRADE_RUN_TEST) && python3 -c "$$G160_GRADE_RUN_COPIES" $(G160_PART_SIGNOFF) $(G160_GRADE_RUN_TEST) \
+	    || { echo "GRADE-RUN-TEST FAIL copies not written"; exit 1; }
+	@misses=0; \
+	for name in exact power period no_vss; do \
+	  python3 -c "$$G160_GRADE_RUN" $(G160_GRADE_RUN_TEST)/$$name $(G160_PERIOD) > $(G160_GRADE_RUN_TEST)/$$name.log 2>&1; \
+	  code=$$?; want=1; [ $$name = exact ] && want=0; \
+	  if [ $$code = $$want ]; then echo "ok   $$name: $$(cat $(G160_GRADE_RUN_TEST)/$$name.log)"; \
+	  else echo "MISS $$name: exit $$code, $$(cat $(G160_GRADE_RUN_TEST)/$$name.log)"; misses=$$((misses + 1)); fi; \
+	done; \
+	[ $$misses = 0 ] || { echo "GRADE-RUN-TEST FAIL $$misses of 4 copies"; exit 1; }; \
+	echo "GRADE-RUN-TEST PASS the run as it is passes, and each of 3 changed copies fails"
 
 g160-check-current:
 	$(call g160_inputs,CHECK CURRENT DENSITY,$(G160_CHECK_PART)/6_final.def $(G160_PART_SIGNOFF)/ir)
@@ -345,6 +383,7 @@ G160_CHECK_TIMEOUT ?= 5400
 G160_OWN_CHECKS = g160-check-grade-design g160-check-grade-design-test \
                   g160-check-scan-partition g160-check-scan-top g160-check-mbist-netlist \
                   g160-check-flat-timing g160-check-clock-budget g160-check-clock-budget-test g160-check-ir-em \
+                  g160-check-grade-run-test \
                   g160-check-final g160-check-sram-hold g160-check-current g160-check-reset-x \
                   g160-check-taps g160-check-slits g160-check-phasor g160-check-floorplan g160-check-pin-order \
                   g160-check-tracking g160-check-ports g160-check-ports-test g160-check-port-offsets-test \
