@@ -27,10 +27,11 @@ g160_sources = @for release in $(or $(2),$(G160)); do test -f $$release/src.done
                    || { echo "$(1) FAIL the sources in $$release are not built"; exit 1; }; done
 
 .PHONY: g160-check-scan-partition g160-check-scan-top g160-check-mbist-netlist g160-check-flat-timing \
-        g160-check-clock-budget g160-check-clock-budget-test g160-check-ir-em g160-check-grade-run-test g160-check-final g160-check-sram-hold \
-        g160-check-current g160-check-reset-x g160-check-taps g160-check-slits g160-check-phasor g160-check-floorplan \
-        g160-check-pin-order g160-check-tracking g160-check-grade-design g160-check-grade-design-test g160-check-ports \
-        g160-check-ports-test g160-check-port-offsets-test g160-check-compare g160-check-compare-mutant g160-own-checks
+        g160-check-clock-budget g160-check-clock-budget-test g160-check-ir-em g160-check-grade-run-test \
+        g160-check-current g160-check-final g160-check-sram-hold g160-check-reset-x g160-check-taps g160-check-slits \
+        g160-check-phasor g160-check-floorplan g160-check-pin-order g160-check-tracking g160-check-grade-design \
+        g160-check-grade-design-test g160-check-ports g160-check-ports-test g160-check-port-offsets-test \
+        g160-check-compare g160-check-compare-mutant g160-own-checks
 
 # SCAN AND MEMORY TEST OF THE NETLISTS
 g160-check-scan-partition:
@@ -47,12 +48,18 @@ g160-check-mbist-netlist:
 
 # FLAT TIMING AND CLOCK TREE
 # Both levels in one session per corner with the grade's constraints of the top,
-# whose func mode must time clk at the grade's period. The logs of an earlier run
-# are removed first, so that the clock check never reads them.
+# whose func mode must time clk at the grade's period. The wires are those that
+# both sign-off runs extracted. A trial before the runs may take wires estimated
+# from the databases with G160_FLAT_WIRES=estimate. The logs of an earlier run are
+# removed first, so that the clock check never reads them.
+G160_FLAT_WIRES ?= signoff
+g160_flat_spef = $(if $(filter estimate,$(G160_FLAT_WIRES)),,$(foreach run,$(G160_PART_SIGNOFF) $(G160_TOP_SIGNOFF), \
+                     $(run)/parasitics/slow_1p08V_125C.spef $(run)/parasitics/fast_1p32V_m40C.spef))
+
 g160-check-flat-timing:
 	@rm -f $(G160_CHECKS_OUT)/flat/slow.log $(G160_CHECKS_OUT)/flat/fast.log
 	$(call g160_inputs,FLAT-TIMING,$(G160_TOP_SDC) $(G160_CHECK_PART)/6_final.v $(G160_CHECK_PART)/6_final.odb \
-	    $(G160_CHECK_TAPS)/10_taps.odb)
+	    $(G160_CHECK_TAPS)/10_taps.odb $(g160_flat_spef))
 	$(MAKE) --no-print-directory check-flat-timing $(G160_CHECK_VARS) FLAT_SDC=$(CURDIR)/$(G160_TOP_SDC) \
 	    FLAT_PERIOD=$(G160_PERIOD)
 
