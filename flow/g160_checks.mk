@@ -2,7 +2,7 @@
 # Release 1.4's own checks on the grade's layouts, sign-off runs and RTL, judged at
 # the grade's clk period, with every result under one folder. No target here names
 # a layout or a source build as a prerequisite, so that a check never starts a
-# layout stage or rebuilds a shared source tree, and a missing input fails the
+# layout stage or rebuilds the sources of a release, and a missing input fails the
 # check that needs it. Other layouts are checked by naming their folders, such as
 # make g160-own-checks G160_CHECK_PART=build/g160/a1_part G160_PART_SIGNOFF=build/signoff/g160_a1_part
 G160_CHECKS_OUT   ?= $(G160)/checks
