@@ -72,3 +72,9 @@ area_release_1,0bb3db2,subarray_corr and compass_acq 1.4,release sign-off and ha
 area_drc_1,ab1ca20,compass_acq 1.4,DRC with the kit's extra rules,,,,,0,,,,area_release_1.rst
 r13_check_2,3d39b42,subarray_corr and compass_acq 1.3,make signoff-1.3 from a clean clone,0.203,,0.076,0,0,,,,area_close_1.rst
 g160_r14,0bb3db2,subarray_corr and compass_acq 1.4 layouts,160 MHz grade (failing),-0.6012 / -0.6598,-59.68 / -54.88,0.0988 / 0.0747,,,436138 / 506459,,,g160_1.rst
+part_g160_a1,394c8d7,subarray_corr 1.5 at 6.25 ns,final (sign-off timing and power),0.015,,0.088,0,,448760,,0.530,g160_layout_1.rst
+part_g160_a2,394c8d7,subarray_corr 1.5 at 6.25 ns,global route (stopped),-0.124,,,,,,,,g160_layout_1.rst
+part_g160_a3,707c656,subarray_corr 1.5 at 6.25 ns,final (sign-off timing and power),0.172,,0.088,0,,448860,,0.530,g160_layout_1.rst
+top_g160_a1,394c8d7,compass_acq 1.5 at 6.25 ns,global route (stopped),-0.229,,,,,,,,g160_layout_1.rst
+top_g160_a2,707c656,compass_acq 1.5 at 6.25 ns,global route (stopped),-0.203,,,,,,,,g160_layout_1.rst
+top_g160_a3,89386d9,compass_acq 1.5 at 6.25 ns,final (sign-off timing),0.171,,0.080,0,,510950,,,g160_layout_1.rst
