@@ -117,7 +117,8 @@ foreach {first last clock period ref} [list \
 # Each reset asserts asynchronously into its own two-flop synchronizer and into the
 # peer domains' reset-state synchronizers, so it has no clock. The bound keeps
 # assertion within one clk period everywhere, and hold is meaningless without a clock.
-set async_bound 7.0
+# At 140 MHz the bound is 7.0 ns, just under the period; a faster grade takes its period.
+set async_bound [expr {min(7.0, $clk_func_period)}]
 set resets [get_ports {rst_n rp_rst_n tp_trst_n}]
 set_max_delay $async_bound -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets

@@ -1654,6 +1654,7 @@ SRAM read path for wire and skew    1.37 ns             6.25 - 0.21 - 5.25 x 1.0
 (two-port, before register setup)
 ``rp_clk`` in func                  50 ns               43.75 ns (seven ``clk`` periods)
 ``rp_``, ``tp_`` outside budget     25 ns               25 ns
+reset and crossing bound            7.0 ns              6.25 ns (one ``clk`` period)
 ==================================  ==================  ===================================
 
 The testbench's workload makes ``rp_clk`` from ``clk``, seven ``clk`` periods to one
