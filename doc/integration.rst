@@ -2,20 +2,47 @@
 compass-acq integration
 =======================
 
-compass-acq is a hard macro in IHP SG13G2 that runs at 140 MHz. Its outline is
-3,838.56 x 2,559.06 um and holds four hardened ``subarray_corr`` partitions of
-1,155.84 um square and 14 SRAMs. It takes four subarray sample buses on its west
-edge, sends 64-bit result records to the demodulator from its east edge, and has its
-clocks, resets, register port and test port on its south edge. VDD and VSS enter
-at TopMetal2 taps at three places on each of the north and south edges.
+compass-acq is a hard macro in IHP SG13G2 that holds four hardened ``subarray_corr``
+partitions and 14 SRAMs. It takes four subarray sample buses on its west edge, sends
+64-bit result records to the demodulator from its east edge, and has its clocks, resets,
+register port and test port on its south edge. VDD and VSS enter at TopMetal2 taps at
+three places on each of the north and south edges.
+
+The block comes in two speed grades of one function. Release 1.5 runs ``clk`` at
+160 MHz and release 1.4 at 140 MHz. Every port, register, record and port cycle of
+release 1.5 is release 1.4's, and a beam-sample still takes four ``clk`` cycles, so each
+beam runs at 10 Msps in release 1.5 and 8.75 Msps in release 1.4. Each release has a
+layout of its own, so its outline, pin places, supply taps, insertion delays, drop and
+hand-off views belong to it alone.
+
+=========================================  ============================  ============================
+Item                                       Release 1.5, 160 MHz          Release 1.4, 140 MHz
+=========================================  ============================  ============================
+``clk`` period                             6.25 ns                       7.1428 ns
+beam rate                                  10.0 Msps                     8.75 Msps
+outline                                    3,929.28 x 2,619.54 um        3,838.56 x 2,559.06 um
+partition                                  1,186.08 um square            1,155.84 um square
+                                           (39 steps of 30.24 um)        (38 steps)
+supply taps, x of each group               654.88, 1,964.64, 3,274.40    639.76, 1,919.28, 3,198.80
+                                           um                            um
+insertion delay, top's registers, latest   2.205 ns slow, 0.983 ns fast  2.340 ns slow, 0.976 ns fast
+peak power of a partition                  47.11 mW                      40.92 mW
+peak power of the block                    204.05 mW                     177.88 mW
+combined drop, VDD and VSS                 0.631% and 0.607%             0.554% and 0.501%
+closing run                                g160_close_1                  area_close_1
+=========================================  ============================  ============================
 
 These notes give what the chip must provide around the block. The behaviour of the
 ports and registers is defined in the compass-acq interface, and the derivation of
-sizes, budgets and margins in the compass-acq specification. Figures name the run
-that made them (runs/runs.csv and the run records). They come from release 1.4's
-closing run area_close_1 (``make signoff`` from commit 0bb3db2), the whole sign-off of
-the partition (part_area_close_1) and of the top (top_area_close_1), and the project's
-own checks on the same layouts, unless a row says otherwise.
+sizes, budgets and margins in the compass-acq specification, whose section 160 MHz
+grade gives the figures that change with the period. Figures name the run that made
+them (runs/runs.csv and the run records). Release 1.5's come from its closing run
+g160_close_1, the whole sign-off of the partition (part_g160_close_1) and of the top
+(top_g160_close_1), and the project's own checks on the same layouts (``make
+g160-own-checks``). Release 1.4's come from its closing run area_close_1 (``make
+signoff`` from commit 0bb3db2), part_area_close_1, top_area_close_1 and the own checks
+on those layouts. Where a section gives one set of figures, they are release 1.5's, and
+everything that names no release holds for both.
 
 Releases 1.0 to 1.2 (closing runs close_1 to close_5) share one layout, to which
 release 1.1 added the supply taps and release 1.2 the framed ECO (runs/framed_1.rst).
@@ -23,46 +50,84 @@ Release 1.3 (runs lp_close_1 and lp_release_1) laid both levels out anew from it
 on that outline, with release 1.2's function at every port. Release 1.4 (runs
 area_close_1 and area_release_1) lays both levels out anew from its RTL on a smaller
 outline derived from its cells, with release 1.3's function at every port. Its
-outline, pin places, supply taps, clock insertion delays and drop below are its own,
-and so are its hand-off comparisons, which are recorded with area_release_1 (see
-Hand-off views).
+hand-off comparisons are recorded with area_release_1.
+
+Layout of release 1.5
+=====================
+
+Release 1.5 is release 1.4's RTL, synthesized and laid out anew at ``clk`` 6.25 ns.
+Its one patch (``eco/g160``) changes only the simulation checks of the two-port SRAM
+wrapper, which now start with the first reset. Synthesis at 6.25 ns needs 3.5% more
+cell area than release 1.4, so the partition's derivation gives 39 steps of 30.24 um,
+one more than release 1.4, which makes a core of 1,179.36 um and a die of 1,186.08 um.
+The top's die follows from it, 3,929.28 x 2,619.54 um, with the same margins and ring
+as release 1.4. The partitions' origins are at x = 100.32 and 2,642.88 um and
+y = 102.06 and 1,328.04 um, with ``u_subarray0`` and ``u_subarray2`` in the north row.
+
+The partition routes to 53.0% utilization (448,861 um2 of cells and 288,800 um2 of
+SRAMs), and it closes with a setup repair on sign-off's parasitics after routing. The
+top places with routability as well as timing and repairs setup at global route in up
+to three rounds. Its routed ECO adds an antenna diode at the one gate that the open
+antenna check names (on ``u_combiner.in_iq[36]``), and the tap stage draws the supply
+taps as in release 1.4. Sign-off gives these slacks
+at 6.25 ns:
+
+======================  ============  ===========  ==========================================
+Level                   Setup, slow   Hold, fast   Run
+======================  ============  ===========  ==========================================
+``subarray_corr``       +0.172 ns     +0.088 ns    part_g160_close_1
+``compass_acq``         +0.171 ns     +0.080 ns    top_g160_close_1
+across both levels      +0.171 ns     +0.080 ns    g160_close_1, flat timing check
+======================  ============  ===========  ==========================================
+
+The attempts that led to these settings, and the classes of path behind each slack,
+are recorded in Layout attempts of release 1.5 at 160 MHz.
 
 Outline and pins
 ================
 
 The block is a rectangle with its origin at the south-west corner, built at R0.
-Pin positions are pin centres in the handed-off top of area_close_1 (the tap stage's
-``10_taps.def``). The top's pin stage derives them from the partitions' abstract, so
-they belong to release 1.4's layout and hold for no other. The hand-off LEF is the
-reference for exact shapes.
+Pin positions are pin centres in each release's top after the tap stage
+(``10_taps.def`` of g160_close_1 and of area_close_1). The top's pin stage derives
+them from the partitions' abstract, so they belong to one layout and hold for no other.
+The hand-off LEF is the reference for exact shapes.
 
-=====  =====================================================  ==============  ==========================
-Edge   Ports                                                  Layers          Position
-=====  =====================================================  ==============  ==========================
-west   ``fe_sa0..3_iq``, ``_beam``, ``_valid`` (108 in),      Metal3, Metal5  y = 1,185.2 to 1,301.2 um,
-       ``fe_bsel_valid``, ``fe_bsel_beam`` (3 out)                            around the west channel
-east   ``dm_data``, ``dm_valid`` (65 out), ``dm_ready`` (in)  Metal3, Metal5  y = 1,260.0 to 1,296.1 um
-south  ``clk``                                                Metal4          x = 1,296.0 um
-south  ``tp_tdi``, ``tp_tck``, ``tp_trst_n``, ``tp_tms``,     Metal2          x = 1,854.7 to 1,918.1 um
+=====  =====================================================  ==============  ============================  ==========================
+Edge   Ports                                                  Layers (1.5)    Position, release 1.5         Position, release 1.4
+=====  =====================================================  ==============  ============================  ==========================
+west   ``fe_sa0..3_iq``, ``_beam``, ``_valid`` (108 in),      Metal3, Metal5  y = 1,234.0 to 1,331.4 um,    y = 1,185.2 to 1,301.2 um,
+       ``fe_bsel_valid``, ``fe_bsel_beam`` (3 out)                            around the west channel       around the west channel
+east   ``dm_data``, ``dm_valid`` (65 out), ``dm_ready`` (in)  Metal3, Metal5  y = 1,290.2 to 1,322.2 um     y = 1,260.0 to 1,296.1 um
+south  ``clk``                                                Metal4          x = 1,326.2 um                x = 1,296.0 um
+south  ``tp_tdi``, ``tp_tck``, ``tp_trst_n``, ``tp_tms``,     Metal2, Metal4  x = 1,951.7 to 1,996.8 um     x = 1,854.7 to 1,918.1 um
        ``tp_tdo``
-south  ``rst_n``, ``tp_test_mode``, ``rp_rst_n``              Metal2          x = 1,969.0, 2,080.3,
-                                                                              2,232.0 um
-south  ``rp_*`` (76, ``rp_clk`` among them), ``tp_scan_en``   Metal2, Metal4  x = 2,248.3 to 2,351.0 um
-south  ``tp_scan_in``, ``tp_scan_out`` (60)                   Metal2, Metal4  x = 1,316.2 to 2,562.2 um
+south  ``rst_n``, ``tp_test_mode``, ``rp_rst_n``              Metal2, Metal4  x = 2,294.4, 2,294.4,         x = 1,969.0, 2,080.3,
+                                                                              2,295.4 um                    2,232.0 um
+south  ``rp_*`` (76, ``rp_clk`` among them), ``tp_scan_en``   Metal2, Metal4  x = 2,296.3 to 2,429.8 um,    x = 2,248.3 to 2,351.0 um
+                                                                              and 2,589.1 um for
+                                                                              ``rp_rdata[15]``, ``[18]``
+south  ``tp_scan_in``, ``tp_scan_out`` (60)                   Metal2, Metal4  x = 1,346.9 to 2,622.7 um     x = 1,316.2 to 2,562.2 um
 north  none (supply taps only)
-=====  =====================================================  ==============  ==========================
+=====  =====================================================  ==============  ============================  ==========================
 
-The west channel between the partitions lies at y = 1,257.9 to 1,297.8 um. Every port
-is on the edge that it had in release 1.3 (lp_close_1), and on each edge the ports come
-in release 1.3's order: the pin stage keeps the slots that its placer chose for the
-smaller die and gives them to the ports in the order of
-``flow/compass_acq/pin_order.txt``, which ``scripts/pin_order.py`` generated from release
-1.3's top, and the own check ``make area-check-pin-order`` holds the handed-off top to
-that order. Where two pins share a place on Metal3 and Metal5 (or Metal2 and Metal4),
-the lower layer counts first. A pin's layer is that of its slot, so some pins changed
-between Metal3 and Metal5 (or Metal2 and Metal4) against release 1.3, and the positions
-are the smaller die's. A chip floorplan drawn for release 1.3's pins keeps its route
-order but must be routed again to release 1.4's LEF.
+The west channel between the partitions lies at y = 1,288.1 to 1,328.0 um in release
+1.5 (1,257.9 to 1,297.8 um in release 1.4). Release 1.4 has the ``tp_`` and reset pins
+on Metal2 alone. In release 1.5 ``rst_n`` and ``tp_test_mode`` share a place on Metal2
+and Metal4, as do ``tp_trst_n`` and ``tp_tms``, and ``rp_rdata[15]`` and
+``rp_rdata[18]`` stand 160 um east of the rest of the register port, so a chip route
+must reach out to them.
+
+Every port is on the edge that it had in release 1.3 (lp_close_1), and on each edge the
+ports come in release 1.4's order, which is release 1.3's. The pin stage keeps the slots
+that its placer chose for the die and gives them to the ports in the order of
+``flow/compass_acq/pin_order.txt``, which ``scripts/pin_order.py`` generated from
+release 1.3's top. The own check holds the handed-off top to that order (``make
+g160-check-pin-order``, PIN-ORDER PASS 323 pins in g160_close_1, and ``make
+area-check-pin-order`` in area_close_1). Where two pins share a place on Metal3 and
+Metal5 (or Metal2 and Metal4), the lower layer counts first. A pin's layer is that of
+its slot, so some pins change between Metal3 and Metal5 (or Metal2 and Metal4) from one
+release to the next. A chip floorplan drawn for release 1.4's pins keeps its route
+order but must be routed again to release 1.5's LEF.
 
 Layers and keep-outs
 --------------------
@@ -81,17 +146,32 @@ block's shapes and the chip's is left to the chip's DRC on the merged GDS.
 Clocks
 ======
 
-===========  ==========  ==========================================  ======================
-Clock        Frequency   Use                                         Pin
-===========  ==========  ==========================================  ======================
-``clk``      140 MHz     data path, registers, memory test           south, x = 1,296.0 um
-``rp_clk``   20 MHz      register-port side of the register port     south, x = 2,249.3 um
-``tp_tck``   20 MHz      test access port                            south, x = 1,848.0 um
-===========  ==========  ==========================================  ======================
+===========  =============  =============  ====================================  ===============  ===============
+Clock        Release 1.5    Release 1.4    Use                                   Pin, 1.5         Pin, 1.4
+===========  =============  =============  ====================================  ===============  ===============
+``clk``      160 MHz        140 MHz        data path, registers, memory test     x = 1,326.2 um   x = 1,296.0 um
+``rp_clk``   20 MHz         20 MHz         register-port side of the register    x = 2,312.6 um   x = 2,267.5 um
+                                           port
+``tp_tck``   20 MHz         20 MHz         test access port                      x = 1,964.2 um   x = 1,861.4 um
+===========  =============  =============  ====================================  ===============  ===============
 
 The three clocks are asynchronous to each other, and every crossing is inside the
 block. In ``shift`` mode all three run at 20 MHz as scan clocks. Each scan chain stays
 in one clock's domain, so they need no relation in that mode either.
+
+Release 1.5 times ``rp_clk`` at 43.75 ns in ``func`` mode, seven ``clk`` periods, and
+keeps the register port's outside budget at 25 ns. The locked testbench makes
+``rp_clk`` from ``clk`` at seven ``clk`` periods in its workload run, and sign-off's
+power check times no clock of the workload faster than the constraints do. Both sides
+of the port are held tighter than at 20 MHz, so a chip that runs ``rp_clk`` at 20 MHz,
+as with release 1.4, stays within what was signed off (compass-acq specification,
+160 MHz grade).
+
+The oscillator's units follow ``clk``. One NCO_FREQ LSB is 9.5367 Hz and one NCO_RATE
+LSB 0.3553 Hz/s in release 1.5, against the 8.3447 Hz and 0.2720 Hz/s of release 1.4
+that the register map of the compass-acq interface gives. Software that converts these
+registers to Hz must therefore take the grade's clock (compass-acq specification,
+160 MHz grade, Oscillator units).
 
 Insertion delay
 ---------------
@@ -105,62 +185,70 @@ block's registers are clocked with the chip registers that talk to them. The blo
 views carry that delay as clock-tree arcs (minimum and maximum clock-tree path) on
 each clock pin, which a chip's tree builder can take as the block's own latency.
 
-The insertion delays of ``clk`` from the pin, measured flat across both levels on
-sign-off's parasitics of release 1.4's closing run area_close_1 (latest register,
-midway between the derates), are:
+The insertion delays of ``clk`` from the pin are measured flat across both levels on
+sign-off's parasitics (latest register, midway between the derates), by the clock
+budget check of g160_close_1 for release 1.5 and of area_close_1 for release 1.4. The
+budgets are the specification's at each period (6.25 ns and 7.1428 ns):
 
-================================  =========  =========  ===========================================
-Clock pin group                   slow       fast       Run
-================================  =========  =========  ===========================================
-top's own registers, latest       2.340 ns   0.976 ns   area_close_1, clock budget check
-top's mean arrival                2.136 ns   0.906 ns   area_close_1, as above
-partitions' ``clk`` pins, latest  0.981 ns   0.423 ns   area_close_1, as above
-partition's tree, pin to flop     1.106 ns   0.462 ns   area_close_1, as above
-``fe_bsel_*`` launch flops        0.405 ns   0.162 ns   area_close_1, lead on the mean
-                                  ahead      ahead
-================================  =========  =========  ===========================================
+================================  =========  =========  ==============  =========  =========  ==============
+Clock pin group                   1.5 slow   1.5 fast   1.5 budget      1.4 slow   1.4 fast   1.4 budget
+================================  =========  =========  ==============  =========  =========  ==============
+top's own registers, latest       2.205 ns   0.983 ns   7.9 / 3.5 ns    2.340 ns   0.976 ns   9.3 / 4.2 ns
+top's mean arrival                1.996 ns   0.885 ns                   2.136 ns   0.906 ns
+partitions' ``clk`` pins, latest  0.861 ns   0.451 ns   11.4 / 5.2 ns   0.981 ns   0.423 ns   13.9 / 6.3 ns
+partition's tree, pin to flop     1.230 ns   0.544 ns   8.8 / 4.0 ns    1.106 ns   0.462 ns   10.5 / 4.7 ns
+``fe_bsel_*`` launch flops,       0.480 ns   0.181 ns   0.5 ns          0.405 ns   0.162 ns   0.5 ns
+lead on the mean
+================================  =========  =========  ==============  =========  =========  ==============
 
 No typical-corner figure is recorded. Sign-off gives the top's clock arrival as
-2.136 ns at the slow corner (top_area_close_1; 2.097 ns in release 1.3's
-top_lp_close_1). The ``fe_bsel_*`` launch flops sit on a branch of their own, held
-within 0.5 ns of the mean. Their slow-corner lead of 0.405 ns leaves 95 ps of that
-window, against 138 ps in release 1.3 (0.362 ns, lp_close_1). The insertion budgets,
-derived from the paths they protect, and the project's clock check are in the
-compass-acq specification (Clock tree and insertion delay). The check passed on the
-layouts of close_1, lp_close_1 and area_close_1.
+1.996 ns at the slow corner in release 1.5 (top_g160_close_1), 2.136 ns in release 1.4
+(top_area_close_1) and 2.097 ns in release 1.3 (top_lp_close_1). The ``fe_bsel_*``
+launch flops sit on a branch of their own, held within 0.5 ns of the mean. Their
+slow-corner lead of 0.480 ns in release 1.5 leaves 20 ps of that window, against 95 ps
+in release 1.4 and 138 ps in release 1.3 (0.362 ns, lp_close_1). At the fast corner the
+late mean less the early branch is 0.261 ns in release 1.5, under the 0.301 ns that
+the ``fe_bsel_*`` hold allows. The derivation of the budgets and the project's clock
+check are in the compass-acq specification (Clock tree and insertion delay, and 160 MHz
+grade, Clock budgets). The check passed on the layouts of close_1, lp_close_1 and
+area_close_1 at 7.1428 ns and on those of g160_close_1 at 6.25 ns (CLOCK-BUDGET PASS).
 
 Port timing
 ===========
 
 Every data port is constrained against its clock, with a zero minimum delay at every
-corner. The outside share is the chip's, measured from the mean clock arrival.
+corner. The outside share is the chip's, measured from the mean clock arrival. The
+inside share is what the block keeps at the slow corner after the setup uncertainty.
 
-===================================================  ======  ====  ==============  ============  =============
-Ports                                                Clock   Dir   Outside,        Outside,      Inside at the
-                                                                   ``func``        ``shift``     slow corner
-===================================================  ======  ====  ==============  ============  =============
-``fe_sa<k>_iq``, ``_beam``, ``_valid``               clk     in    4.643 ns (65%)  25 ns         2.29 ns
-``fe_bsel_valid``, ``fe_bsel_beam``                  clk     out   4.643 ns (65%)  25 ns         2.29 ns
-``dm_ready``                                         clk     in    2.857 ns (40%)  25 ns         4.07 ns
-``dm_data``, ``dm_valid``                            clk     out   2.857 ns (40%)  25 ns         4.07 ns
-``rp_req``, ``rp_write``, ``rp_addr``, ``rp_wdata``  rp_clk  in    25 ns (50%)     25 ns         24.8 ns
-``rp_ack``, ``rp_rdata``                             rp_clk  out   25 ns (50%)     25 ns         24.8 ns
-``tp_tms``, ``tp_tdi``                               tp_tck  in    25 ns (50%)     25 ns         24.8 ns
-``tp_tdo``                                           tp_tck  out   25 ns (50%)     25 ns         24.8 ns
-``tp_scan_in[27:0]``, ``tp_scan_out[27:0]``          clk     both  3.571 ns (50%)  25 ns         3.36 ns
-``tp_scan_in[28]``, ``tp_scan_out[28]``              rp_clk  both  25 ns (50%)     25 ns         24.8 ns
-``tp_scan_in[29]``, ``tp_scan_out[29]``              tp_tck  both  25 ns (50%)     25 ns         24.8 ns
-``rst_n``, ``rp_rst_n``, ``tp_trst_n``               none    in    asynchronous    asynchronous  see Resets
-``tp_scan_en``, ``tp_test_mode``                     none    in    held at 0       held at 1     static
-===================================================  ======  ====  ==============  ============  =============
+===================================================  ======  ====  ================  =======  ================  =======  =========
+Ports                                                Clock   Dir   Outside,          Inside,  Outside,          Inside,  Outside,
+                                                                   ``func``, 1.5     1.5      ``func``, 1.4     1.4      ``shift``
+===================================================  ======  ====  ================  =======  ================  =======  =========
+``fe_sa<k>_iq``, ``_beam``, ``_valid``               clk     in    4.063 ns (65%)    1.98 ns  4.643 ns (65%)    2.29 ns  25 ns
+``fe_bsel_valid``, ``fe_bsel_beam``                  clk     out   4.063 ns (65%)    1.98 ns  4.643 ns (65%)    2.29 ns  25 ns
+``dm_ready``                                         clk     in    2.500 ns (40%)    3.54 ns  2.857 ns (40%)    4.07 ns  25 ns
+``dm_data``, ``dm_valid``                            clk     out   2.500 ns (40%)    3.54 ns  2.857 ns (40%)    4.07 ns  25 ns
+``rp_req``, ``rp_write``, ``rp_addr``, ``rp_wdata``  rp_clk  in    25 ns             18.5 ns  25 ns (50%)       24.8 ns  25 ns
+``rp_ack``, ``rp_rdata``                             rp_clk  out   25 ns             18.5 ns  25 ns (50%)       24.8 ns  25 ns
+``tp_tms``, ``tp_tdi``                               tp_tck  in    25 ns (50%)       24.8 ns  25 ns (50%)       24.8 ns  25 ns
+``tp_tdo``                                           tp_tck  out   25 ns (50%)       24.8 ns  25 ns (50%)       24.8 ns  25 ns
+``tp_scan_in[27:0]``, ``tp_scan_out[27:0]``          clk     both  3.125 ns (50%)    2.92 ns  3.571 ns (50%)    3.36 ns  25 ns
+``tp_scan_in[28]``, ``tp_scan_out[28]``              rp_clk  both  25 ns             18.5 ns  25 ns (50%)       24.8 ns  25 ns
+``tp_scan_in[29]``, ``tp_scan_out[29]``              tp_tck  both  25 ns (50%)       24.8 ns  25 ns (50%)       24.8 ns  25 ns
+``rst_n``, ``rp_rst_n``, ``tp_trst_n``               none    in    asynchronous                                          asynchronous
+``tp_scan_en``, ``tp_test_mode``                     none    in    held at 0                                             held at 1
+===================================================  ======  ====  ================  =======  ================  =======  =========
 
-The setup uncertainty is 0.21 ns and the hold uncertainty 0.05 ns. Inputs are driven
-by ``sg13g2_buf_4`` in the block's constraints and outputs load 20 fF. The chip must
-hold each input for at least the hold requirement of the block's model after its
-clock edge, since the block repairs its own input hold against a zero minimum delay
-only. The front-end beamformer sits across the die, behind the RF floorplan, so the
-chip owns 65% of the cycle for the ``fe_`` buses. ``tp_tdo`` is launched on the rising
-edge of ``tp_tck``, and the tester samples it just before the next rising edge.
+The ``rp_clk`` rows of release 1.5 are timed at 43.75 ns in ``func``, so 25 ns outside
+leaves 18.5 ns inside, and at 50 ns in ``shift``. The resets are described under
+Resets. The setup uncertainty is 0.21 ns and the hold uncertainty 0.05 ns in both
+releases. Inputs are driven by ``sg13g2_buf_4`` in the block's constraints and outputs
+load 20 fF. The chip must hold each input for at least the hold requirement of the
+block's model after its clock edge, since the block repairs its own input hold against
+a zero minimum delay only. The front-end beamformer sits across the die, behind the RF
+floorplan, so the chip owns 65% of the cycle for the ``fe_`` buses. ``tp_tdo`` is
+launched on the rising edge of ``tp_tck``, and the tester samples it just before the
+next rising edge.
 
 Resets
 ======
@@ -169,7 +257,8 @@ Each reset is active low, asserts asynchronously and is released inside the bloc
 two edges of its own domain's clock (compass-acq specification, Clocks, resets and
 modes). The chip need not align a release with any clock, and no order among the three
 is required. Inside the block each reset pin is held to a 7 ns maximum delay to every
-flop it reaches, so an assertion takes effect within one ``clk`` period. In test mode
+flop it reaches in both releases. An assertion therefore takes effect within one ``clk``
+period in release 1.4 and within 1.12 periods in release 1.5. In test mode
 (``tp_test_mode`` = 1) every synchronized reset is held inactive.
 
 =============  =========================================  ==========================================
@@ -266,11 +355,11 @@ tester changes ``tp_tms`` and ``tp_tdi`` on the falling edge of ``tp_tck`` and s
    captured one ``clk`` cycle before busy falls. The test passes when done is 1, busy
    is 0 and bits 15 to 2 are all 0.
 
-A run takes 2,566 ``clk`` cycles, about 18.3 us at 140 MHz (compass-acq
-specification, Memory test), after the request has crossed into ``clk``. One poll of
-step 6 is 71 ``tp_tck`` cycles, 3.55 us at 20 MHz. Done and the fail bits stay set until
-the next run starts, and a request while a run is busy is ignored. STATUS[8:6] of the
-register port show the same busy, done and any-fail.
+A run takes 2,566 ``clk`` cycles, about 16.0 us at 160 MHz and 18.3 us at 140 MHz
+(compass-acq specification, Memory test), after the request has crossed into ``clk``.
+One poll of step 6 is 71 ``tp_tck`` cycles, 3.55 us at 20 MHz. Done and the fail bits
+stay set until the next run starts, and a request while a run is busy is ignored.
+STATUS[8:6] of the register port show the same busy, done and any-fail.
 
 Scan
 ----
@@ -290,9 +379,9 @@ Bits                   Chains                                  Clock
 
 ``tp_scan_out`` uses the same map (compass-acq interface, Scan map). The chain lengths
 are traced from the routed netlists by ``make check-scan-top``, which also shifts a
-pattern through every chain. On the layouts of area_close_1 the scan checks give 575
-to 576 flops in each partition chain and 81 to 1,128 flops in the 30 chains of the
-top. No ATPG patterns are delivered.
+pattern through every chain. On the layouts of g160_close_1 and of area_close_1 alike
+the scan checks give 575 to 576 flops in each partition chain and 81 to 1,128 flops in
+the 30 chains of the top. No ATPG patterns are delivered.
 
 Power
 =====
@@ -306,68 +395,98 @@ end of a 30 um finger that runs from the die edge through an opening in the oute
 ring into the inner VDD ring. The VSS tap is split into two 22 um halves, 5 um either
 side of the finger, which join the outer ring. Every pin reaches the die edge, so a
 straight TopMetal2 strap from beyond the outline lands on it without crossing the other
-rail. These pins are the sources of sign-off's drop analysis
-(``signoff/compass_acq_area.toml``, ``power.sources``), whose points are the pins'
-centres. The chip must connect all six VDD pins and all twelve VSS pins. The LEF
-gives each rail's shapes as ports of one pin,
-so a chip router may join only one of them: the table below is the list that the chip's
-power plan must cover. Most current enters at the W/2 taps on the spine's axis, and the
-grid's margin does not cover a missing tap.
+rail. These pins are the sources of sign-off's drop analysis (``power.sources`` in
+``signoff/compass_acq_g160.toml`` and ``signoff/compass_acq_area.toml``), whose points
+are the pins' centres. The chip must connect all six VDD pins and all twelve VSS pins.
+The LEF gives each rail's shapes as ports of one pin, so a chip router may join only
+one of them, and the table below is the list that the chip's power plan must cover.
+Most current enters at the W/2 taps on the spine's axis, and the grid's margin does not
+cover a missing tap.
 
-=====  ==============  ===========================  ==================  =========
-Net    Edge            x (um)                       y (um)              Layer
-=====  ==============  ===========================  ==================  =========
-VDD    north, south    624.76-654.76,               2,532.00-2,559.06,  TopMetal2
-                       1,904.28-1,934.28,           0-27.06
-                       3,183.80-3,213.80
-VSS    north, south    597.76-619.76,               2,532.00-2,559.06,  TopMetal2
-                       659.76-681.76,               0-27.06
-                       1,877.28-1,899.28,
-                       1,939.28-1,961.28,
-                       3,156.80-3,178.80,
-                       3,218.80-3,240.80
-=====  ==============  ===========================  ==================  =========
+Every tap pin runs 27.06 um in from the die edge, at y = 0 to 27.06 um on the south
+edge and y = 2,592.48 to 2,619.54 um on the north edge in release 1.5 (2,532.00 to
+2,559.06 um in release 1.4). The x ranges are those of each release's ``10_taps.def``
+and of the tap stage's log (``TAPS north`` and ``TAPS south`` lines of g160_close_1).
+
+=====  ===========================  ===========================  =========
+Net    x, release 1.5 (um)          x, release 1.4 (um)          Layer
+=====  ===========================  ===========================  =========
+VDD    639.88-669.88,               624.76-654.76,               TopMetal2
+       1,949.64-1,979.64,           1,904.28-1,934.28,
+       3,259.40-3,289.40            3,183.80-3,213.80
+VSS    612.88-634.88,               597.76-619.76,               TopMetal2
+       674.88-696.88,               659.76-681.76,
+       1,922.64-1,944.64,           1,877.28-1,899.28,
+       1,984.64-2,006.64,           1,939.28-1,961.28,
+       3,232.40-3,254.40,           3,156.80-3,178.80,
+       3,294.40-3,316.40            3,218.80-3,240.80
+=====  ===========================  ===========================  =========
 
 The ring (``flow/compass_acq/pdn.tcl``) is 30 um wide per rail with 5 um between the
 rails, 10 um outside the core. Its north and south sides are TopMetal2 and its west and
 east sides TopMetal1. VSS is the outer ring, 27.06 um inside the north and south edges
-and 25.32 um inside the west and east edges, and VDD the inner one (area_close_1's
-``10_taps.def``). The taps are drawn by a metal-only ECO of the routed top
-(``flow/compass_acq/taps.tcl``) ahead of sign-off, and each 40 um opening in the VSS
-ring is bridged on TopMetal1 under the finger. The LEF obstructs TopMetal2 everywhere
-but on the pins, and every layer below over the whole die. The supply-tap check
-(``make area-check-taps``, and with the LEF in ``make handoff``) holds the taps to
-this.
+and 25.32 um inside the west and east edges, and VDD the inner one, in both releases
+(``10_taps.def`` of g160_close_1 and of area_close_1). The taps are drawn by a
+metal-only ECO of the routed top (``flow/compass_acq/taps.tcl``) ahead of sign-off,
+and each 40 um opening in the VSS ring is bridged on TopMetal1 under the finger. The
+LEF obstructs TopMetal2 everywhere but on the pins, and every layer below over the
+whole die. The supply-tap check holds the taps to this (``make g160-check-taps``,
+SUPPLY-TAPS PASS 12 taps in g160_close_1, ``make area-check-taps`` in area_close_1, and
+with the LEF in ``make handoff``).
 
 Peak power, drop and current density
 ------------------------------------
 
-At the peak workload the block draws 177.88 mW (run top_area_close_1), which counts
-each partition at the 40.92 mW of its run part_area_close_1. Sign-off computes these
-at the typical corner in ``func`` from the simulated activity of the testbench's
-workload run on the routed netlist, without glitches. The drop limit inside the block is 1.6% per rail at that power (2%
-at 1.25 times), split 0.5% inside each partition and 1.1% across the top (compass-acq
-specification, IR-drop split), and current density is held to 70% of the DC limit at
-1.25 times the power. On release 1.4's layouts (area_close_1) the combined drop
-reached 0.554% (VDD) and 0.501% (VSS), against 0.560% and 0.504% in release 1.3
-(lp_close_1). The worst current density is 21.2% of the limit at 1.25 times, on a
-VSS Metal1 rail in the partition (the project's combined check). The worst on
-TopMetal2 is the W/2 VDD finger at 11.9%, and the worst via 3.7% of its limit a cut
-(TopVia1 in a partition). The drop from the chip's supply to the taps is the chip's
-and is not part of this margin.
+Sign-off computes the peak power at the typical corner in ``func`` from the simulated
+activity of the testbench's workload run on the routed netlist, without glitches. The
+top's figure counts each partition at the power of its own run. The drop limit inside
+the block is 1.6% per rail at that power (2% at 1.25 times), split 0.5% inside each
+partition and 1.1% across the top (compass-acq specification, IR-drop split), and
+current density is held to 70% of the DC limit at 1.25 times the power. Each release
+is judged at its own peak power, and the grid and the taps are the same in both.
 
-The figures per level, rail and layer, the workload that set them and what the grid
-would carry beyond it are in `compass-acq peak-workload IR drop and current density
+=================================  =================================  =================================
+Figure                             Release 1.5 (g160_close_1)         Release 1.4 (area_close_1)
+=================================  =================================  =================================
+peak power of a partition          47.11 mW (part_g160_close_1)       40.92 mW (part_area_close_1)
+peak power of the block            204.05 mW (top_g160_close_1)       177.88 mW (top_area_close_1)
+drop in a partition, VDD and VSS   1.34 mV and 1.50 mV                1.10 mV and 1.03 mV
+drop across the top, VDD and VSS   6.23 mV and 5.78 mV                5.54 mV and 4.98 mV
+combined drop, VDD and VSS         0.631% and 0.607%                  0.554% and 0.501%
+worst current density at 1.25x     30.8%, VDD Metal1 in the           21.2%, VSS Metal1 in the
+                                   partition                          partition
+worst on TopMetal2 at 1.25x        13.5%, W/2 VDD finger (south)      11.9%, W/2 VDD finger
+worst via at 1.25x                 4.2% a cut, TopVia1 in a           3.7% a cut, TopVia1 in a
+                                   partition                          partition
+=================================  =================================  =================================
+
+The drops and densities are those of the project's combined check (``scripts/ir_em.py``,
+``make g160-check-ir-em`` in release 1.5) on the ``ir/`` outputs of the whole runs. The
+check first confirms that each 1.5 run is timed at 6.25 ns and was solved at its own
+peak power, and judges it at 58.9 mW and 255.1 mW. Release 1.3 reached 0.560% and 0.504%
+(lp_close_1). In release 1.5 the partition uses 0.13% of its 0.5% share and the top
+0.52% of its 1.1%. The drop from the chip's supply to the taps is the chip's and is not
+part of this margin.
+
+Release 1.4's figures per level, rail and layer, the workload that set them and what the
+grid would carry beyond it are in `compass-acq peak-workload IR drop and current density
 <ir_em.rst>`_, which ``scripts/ir_em_table.py`` generates from the sign-off runs
-part_area_close_1 and top_area_close_1 (``make area-ir-em-table``).
+part_area_close_1 and top_area_close_1 (``make area-ir-em-table``). That page has not
+been generated for release 1.5.
 
 Hand-off views
 ==============
 
-``make handoff`` collects the views of both levels in ``build/handoff`` (``HANDOFF``)
-from the signed-off layouts. It rebuilds no layout, and a missing input stops it with
-a pointer to ``make signoff``. The chip needs the ``compass_acq`` set and the
-partition's netlist. The rest of the ``subarray_corr`` set is there for flat timing.
+``make handoff`` collects the views of both levels of release 1.5 in ``build/handoff``
+(``HANDOFF``) from the signed-off layouts and whole runs of the 160 MHz grade. ``make
+handoff HANDOFF_RELEASE=1.4`` collects release 1.4's views instead, from its layouts and
+whole runs at 140 MHz, into ``build/handoff_area``. Neither rebuilds a layout, and a
+missing input stops the target with a pointer to ``make signoff`` (``make signoff-1.4``
+for release 1.4).
+Every SDC, and every timing model with it, is written from the release's own sign-off
+configurations, and an SDC whose ``clk`` period is not the release's stops the target.
+The chip needs the ``compass_acq`` set and the partition's netlist. The rest of the
+``subarray_corr`` set is there for flat timing.
 
 ===============================  ================================================================
 View                             Content and provenance
@@ -408,11 +527,35 @@ model was therefore off by up to 71.9 ps at ``tp_`` and 30.9 ps at ``fe_`` at th
 corner in the driven form. Since release 1.3 every top input is buffered beside its
 pin, so the port's net is short.
 
-Release 1.4's hand-off figures are in runs/area_release_1.rst, and they are not
-repeated here. The figures in this paragraph are release 1.3's (run lp_release_1). Its
-undriven comparison agreed within 4.3 ps at the top (``tp_`` at the slow corner) and
-3.3 ps in the partition, and its driven one within 5.5 ps at the top (``tp_``, slow)
-and 8.0 ps in the partition (``mbist_``, slow).
+The worst differences at the slow corner were these. Release 1.5's come from ``make
+handoff`` on the layouts and whole runs of g160_close_1, and release 1.4's are recorded
+in Release runs and hand-off of release 1.4.
+
+====================  ======================  ======================  ======================
+Timing model, worst   Release 1.3             Release 1.4             Release 1.5
+(slow corner)         (lp_release_1)          (area_release_1)        (g160_close_1)
+====================  ======================  ======================  ======================
+partition, undriven   3.3 ps                  2.1 ps                  2.2 ps (``corr_``)
+partition, driven     8.0 ps (``mbist_``)     5.0 ps (``scan_``)      4.0 ps (``mbist_``)
+top, undriven         4.3 ps (``tp_``)        16.8 ps (``tp_``)       6.0 ps (``tp_``)
+top, driven           5.5 ps (``tp_``)        16.8 ps (``tp_``)       6.0 ps (``tp_``)
+====================  ======================  ======================  ======================
+
+Release 1.4's ``tp_`` group came within 3.2 ps of the limit, at the partitions' scan
+ports (``tp_scan_out[16]``, maximum clock-to-output). The cause lies in the partition's
+clock input. In release 1.4 the partition's clock root buffer stands about 457 um in
+from its ``clk`` pin, and the partition's slow timing model lumps that wire as
+0.0704 pF at the pin (0.0153 pF in release 1.3). Inside the top's model the clock into
+every partition therefore arrives about 11 ps later than in the routed netlists, which
+moves setup and hold at the partitions' scan inputs by 11.7 ps, and the top model's late
+clock-to-output tables add about 6 ps more at the scan outputs.
+
+Release 1.5 does not have this offset. Its partition's root buffer stands beside the
+``clk`` pin, about 46 um of wire away, and the handed-off models lump 0.0156 pF (slow),
+0.0157 pF (typical) and 0.0160 pF (fast) at the pin, close to release 1.3's figure.
+Setup and hold at the scan inputs agree within 1.6 ps, and the worst of the ``tp_``
+group is a minimum clock-to-output of 6.0 ps (``tp_scan_out[1]``). At the fast corner
+the top's ``tp_`` group agrees within 2.6 ps in release 1.5 and 8.2 ps in release 1.4.
 
 The handed-off SDC is one file per mode and corner, six for each level
 (``compass_acq_func_slow.sdc`` and so on), and it reads no other file. It names the
@@ -443,8 +586,8 @@ of the project's own constraints. It fails if the worst setup or hold slack of a
 port group differs by more than 1 ps at any corner in either mode, if a session does
 not finish, or if any SDC in a level's folder reads a file, runs a program or names
 the helper (``HANDOFF-SDC``). The top's resets are measured there and not judged. On
-the views of release 1.0 (close_1) and of release 1.3 (lp_release_1) every port group
-of both levels agreed exactly at all three corners.
+the views of release 1.0 (close_1), of release 1.3 (lp_release_1) and of release 1.5
+(g160_close_1) every port group of both levels agreed exactly at all three corners.
 
 The SDC is for timing the block itself. At chip level the block is timed by its
 Liberty model under the chip's own constraints.
@@ -464,7 +607,12 @@ Not checked
 * The handed-off SDC in timers other than OpenSTA, and the top's SDC with the
   partition's netlist and SPEF in place of its model.
 * The top's DRC ran with the kit's main rules only, as for any block over 10,000 cells.
-  The partitions ran with the extra rules.
+  The partitions ran with the extra rules. Release 1.4's top went through the extra
+  rules once (area_drc_1). Release 1.5's top has not, although its configuration for
+  them (``signoff/compass_acq_g160_drc.toml``) is in place.
+* The 7 ns bound on the reset pins and on the clock crossings was set for 140 MHz and
+  is kept in release 1.5, where it is 1.12 ``clk`` periods. It has not been derived
+  again for 160 MHz.
 * The pin antenna figures of the LEF against a chip route.
 * The netlist simulations run without delays, and the reset run checked the
   beam-select outputs only at their idle values.
