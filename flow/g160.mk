@@ -43,7 +43,7 @@ G160_TOP_VARS   = TOP_OUT=$(G160_TOP) TAPS_OUT=$(G160_TAPS) TOP_PART_VIEWS=$(G16
                   TOP_PART_GDS=$(G160_PART)/6_final.gds TOP_INPUT_BUFFERS=pins TOP_PARTITION_RESET=branch \
                   TOP_PIN_ORDER=flow/compass_acq/pin_order.txt TOP_PLACE_ROUTABILITY=1 \
                   TOP_GRT_MARGIN=$(G160_TOP_GRT_MARGIN) TOP_GRT_ROUNDS=3 TOP_ECO_SETUP=$(G160_TOP_ECO_SETUP) \
-                  TOP_ECO_ANTENNA=1
+                  TOP_ECO_ANTENNA=1 TOP_PIN_BUFFER_CELL=sg13g2_buf_4
 G160_PART_RTL = $$($(lp_files) $(G160)/subarray_corr.json /none)
 G160_TOP_RTL  = $$($(lp_files) $(G160)/design.json /subarray_corr.sv)
 

@@ -42,19 +42,19 @@ compass_acq_framed,synth_cells,21263
 compass_acq_framed,timed_endpoints,21669
 compass_acq_framed,wire_length_um,2.7062e+06
 compass_acq_g160,bench_beam_msps,10
-compass_acq_g160,cell_area_um2,510953
+compass_acq_g160,cell_area_um2,511973
 compass_acq_g160,core_area_um2,9.00623e+06
 compass_acq_g160,die_area_um2,1.02929e+07
 compass_acq_g160,excepted_endpoints,398
 compass_acq_g160,exceptions,14
-compass_acq_g160,hold_slack_ns,0.079627
-compass_acq_g160,max_delays_ns,7
+compass_acq_g160,hold_slack_ns,0.077494
+compass_acq_g160,max_delays_ns,6.25
 compass_acq_g160,period_ns,6.25
-compass_acq_g160,power_mw,204.049
-compass_acq_g160,setup_slack_ns,0.17149
-compass_acq_g160,synth_cells,21598
+compass_acq_g160,power_mw,204.251
+compass_acq_g160,setup_slack_ns,0.148643
+compass_acq_g160,synth_cells,21563
 compass_acq_g160,timed_endpoints,21695
-compass_acq_g160,wire_length_um,2.623e+06
+compass_acq_g160,wire_length_um,2.67164e+06
 compass_acq_lp,bench_beam_msps,8.7501
 compass_acq_lp,cell_area_um2,505009
 compass_acq_lp,core_area_um2,9.45635e+06

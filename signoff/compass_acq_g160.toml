@@ -27,6 +27,7 @@ vars = { clk_func_period = "6.25", rp_func_period = "43.75" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/compass_acq.sdc"]
+vars = { clk_func_period = "6.25" }
 
 # MACROS
 # The capture RAMs are the top's own; the partitions' RAMs are listed because they

@@ -87,17 +87,37 @@ global_route -congestion_iterations 100 -congestion_report_file $congestion_repo
 # The diodes and the new routes can leave a long read-mux net with a weak driver
 # short of setup (one such path lost 0.15 ns here), so setup is repaired once more
 # on the final global routes.
-for {set round 0} {$round < $repair_rounds} {incr round} {
-  estimate_parasitics -global_routing
-  if {[worst_slack -max] >= $setup_margin} break
-  repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin 0.1
-  detailed_placement
-  check_placement -verbose
-  connect_kit_supplies
-  global_route -congestion_iterations 100 -congestion_report_file $congestion_report
+# With GRT_REPAIR_ROUNDS set, each round routes only the nets that its repair
+# touched, and the routes that the last round checked are the ones that detailed
+# routing follows. A full global route after a repair routes every net anew, and a
+# long read-mux net lost 0.6 ns that way.
+if {[info exists ::env(GRT_REPAIR_ROUNDS)] && $::env(GRT_REPAIR_ROUNDS) ne ""} {
+  for {set round 0} {$round <= $repair_rounds} {incr round} {
+    estimate_parasitics -global_routing
+    puts "GRT round $round wns_ns [format %.3f [worst_slack -max]]"
+    if {[worst_slack -max] >= $setup_margin || $round == $repair_rounds} break
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin 0.1
+    detailed_placement
+    check_placement -verbose
+    connect_kit_supplies
+    global_route -end_incremental -congestion_report_file $congestion_report
+  }
+  write_guides $out/reports/grt.guide
+} else {
+  for {set round 0} {$round < $repair_rounds} {incr round} {
+    estimate_parasitics -global_routing
+    if {[worst_slack -max] >= $setup_margin} break
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin 0.1
+    detailed_placement
+    check_placement -verbose
+    connect_kit_supplies
+    global_route -congestion_iterations 100 -congestion_report_file $congestion_report
+  }
+  global_route -congestion_iterations 100 -congestion_report_file $congestion_report -guide_file $out/reports/grt.guide
 }
-global_route -congestion_iterations 100 -congestion_report_file $congestion_report -guide_file $out/reports/grt.guide
 
 # REPORTS
 estimate_parasitics -global_routing

@@ -64,6 +64,11 @@ if {[info exists ::env(TOP_INPUT_BUFFERS)] && $::env(TOP_INPUT_BUFFERS) eq "pins
             set buffer [$block findInst [get_full_name [insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] -buffer_name pin_buffer]]]
             incr inserted
         }
+        # A faster grade gives the fixed buffers the strength for the wire to their
+        # registers (PIN_BUFFER_CELL), since no later repair may size them.
+        if {[info exists ::env(PIN_BUFFER_CELL)] && $::env(PIN_BUFFER_CELL) ne ""} {
+            $buffer swapMaster [[ord::get_db] findMaster $::env(PIN_BUFFER_CELL)]
+        }
         $buffer setPlacementStatus PLACED
         $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
         $net setDoNotTouch 1
