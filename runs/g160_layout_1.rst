@@ -6,7 +6,7 @@ grade's constraints (flow/g160.mk). The 1.5 RTL is release 1.4's, so each attemp
 changes the flow alone. Each partition attempt ran to GDS and was judged by sign-off's
 timing, power, placement, bench and goals checks on its own layout; the top's first two
 attempts stopped at global route, where the flow stops a layout whose setup misses by
-more than 0.05 ns. Every attempt ran at four threads, from commits 394c8d7 to 89386d9.
+more than 0.05 ns. Every attempt ran at four threads, from commits 394c8d7 to 481b4b4.
 
 Partition
 ---------
@@ -100,5 +100,66 @@ capture                    -0.355    +1.420
 The phasor broadcast's slack fell from 3.6 ns to 1.2 ns with the routability-driven
 placement, which spreads the spine; it keeps its two registers and its equal latency
 to the four partitions.
+
+Top, after the grade's crossing bound
+-------------------------------------
+
+A3's constraints kept release 1.4's 7.0 ns bound on the resets and the clock
+crossings, which is not derived from the period. With the bound at one clk period
+(6.25 ns, commit dbb9b49), synthesis mapped the top a little differently (21,569 cells
+against 21,604), and the same flow no longer closed. The attempts from there, each on
+the partition of a3:
+
+=========  ==============================================================  ==================================
+Attempt    Change                                                          Result
+=========  ==============================================================  ==================================
+b2         a3's flow with the derived bound                                global route -0.462 ns, 116 misses
+b3         the repair rounds keep the routes that they checked             rounds -0.163, -0.092, -0.286,
+           (no further global route after the last round)                  -0.088 ns: stopped
+b4         each round reroutes only the nets that its repair touched       rounds -0.163, +0.059, -0.041,
+           (incremental global route)                                      +0.146 ns; routed top +0.054 ns
+                                                                           in the flow, -0.099 ns on
+                                                                           sign-off's extraction
+b5         b4 with setup repair on sign-off's parasitics after routing     sign-off -0.073 ns (3 endpoints),
+           (33 cells resized)                                              the ECO's own reading fell to
+                                                                           -0.138 ns
+b6         b4 with the input buffers fixed at the pins as sg13g2_buf_4,    global route +0.263 ns, sign-off
+           and no setup repair after routing                               setup +0.149 ns, hold +0.077 ns
+=========  ==============================================================  ==================================
+
+B2's misses were the register read path, ``u_reg_port.access_addr`` to
+``u_reg_port.read_hold``, a read mux over every register whose leaves drove up to
+94 fF with minimum cells (an a22oi_1 took 1.06 ns and a nand4_1 1.21 ns). The repair
+had met the path in its last round, and the flow's final global route, which routed
+every net again to write the guides, lost it. B3 keeps the checked routes, but every
+round still routed all nets again and moved the misses about. B4 routes only the
+repaired nets, and the rounds converge. The routed b4 then missed at sign-off on the
+fe_ inputs, where the buffer that the flow fixes at each input pin (and that no repair
+may size) was a buf_1 driving 112 fF to the pocket in 0.71 ns ahead of a hold delay
+cell. Repair after routing did not mend it (b5), because the buffer is not the
+repair's to size and the rerouted nets of its other changes read worse. B6 fixes the
+pin buffers as buf_4 and is the top of release 1.5.
+
+=========================  ========  ========  ========
+Class (worst setup, ns)    1.4       a3        b6
+=========================  ========  ========  ========
+refinement and loop        -0.660    +0.171    +0.148
+combiner and detection     -0.381    +0.200    +0.255
+configuration              -0.590    +0.195    +0.271
+front-end crossing         -0.093    +0.292    +0.296
+SRAM outputs               -0.112    +0.353    +0.321
+other (combiner to loop)   -0.223    +0.901    +0.378
+oscillator                 -0.593    +0.419    +0.421
+memory test                +0.480    +0.899    +0.670
+capture                    -0.355    +1.420    +0.933
+resets                     -0.131    +0.864    +1.157
+dm_ stream                 +0.646    +1.142    +1.262
+partition pins             +1.073    +1.729    +1.564
+phasor broadcast           +3.611    +1.165    +2.008
+=========================  ========  ========  ========
+
+The 1.4 column is release 1.4's layout timed at 6.25 ns (run g160_r14). B6's figures
+come from sign-off's extraction of its own run (commit 481b4b4); the closing run
+rebuilds the same layout.
 
 Not judged here: the whole sign-off of each level, which the closing run records.

@@ -78,3 +78,8 @@ part_g160_a3,707c656,subarray_corr 1.5 at 6.25 ns,final (sign-off timing and pow
 top_g160_a1,394c8d7,compass_acq 1.5 at 6.25 ns,global route (stopped),-0.229,,,,,,,,g160_layout_1.rst
 top_g160_a2,707c656,compass_acq 1.5 at 6.25 ns,global route (stopped),-0.203,,,,,,,,g160_layout_1.rst
 top_g160_a3,89386d9,compass_acq 1.5 at 6.25 ns,final (sign-off timing),0.171,,0.080,0,,510950,,,g160_layout_1.rst
+top_g160_b2,dbb9b49,compass_acq 1.5 at 6.25 ns,global route (stopped),-0.462,-1.155,,,,,,,g160_layout_1.rst
+top_g160_b3,dbb9b49,compass_acq 1.5 at 6.25 ns,global route (stopped),-0.088,-0.198,,,,,,,g160_layout_1.rst
+top_g160_b4,dbb9b49,compass_acq 1.5 at 6.25 ns,final (flow),0.054,,0.082,0,,,,,g160_layout_1.rst
+top_g160_b5,dbb9b49,compass_acq 1.5 at 6.25 ns,final (sign-off timing),-0.073,-0.123,0.072,0,,,,,g160_layout_1.rst
+top_g160_b6,481b4b4,compass_acq 1.5 at 6.25 ns,final (sign-off timing and power),0.149,,0.077,0,,511973,,,g160_layout_1.rst
