@@ -106,3 +106,17 @@ No port cycle moves, and no register stage is added, so the comparison of every 
 with release 1.4 allows no offset. The 1.5 RTL is release 1.4's, an empty patch
 series after eco/area, unless a layout attempt shows a stage is needed; then the
 stage, its port cycles and the report that required it are listed here.
+
+Outcome
+-------
+
+The partition closed as planned once its ECO rounds also repair setup on sign-off's
+parasitics after routing, and the SRAM read data kept its register at the pins. The
+top needed more than the plan gave it. Its global routes after each repair moved long
+read-mux nets (the refinement's preamble-code select, the register read path), so the
+repair rounds now reroute only the nets they touched and keep the routes they checked,
+and the placement spreads the crowded spine with routability. The input buffers that
+the flow fixes at the pins, which no repair may size, became buf_4 after a buf_1 cost an
+fe_ input its margin. The reset and crossing bound follows the period. No register stage
+was added and no port cycle moved. The attempts and their figures are in the layout
+record of release 1.5 (runs/g160_layout_1.rst).
