@@ -25,10 +25,10 @@ partition                                  1,186.08 um square            1,155.8
                                            (39 steps of 30.24 um)        (38 steps)
 supply taps, x of each group               654.88, 1,964.64, 3,274.40    639.76, 1,919.28, 3,198.80
                                            um                            um
-insertion delay, top's registers, latest   2.205 ns slow, 0.983 ns fast  2.340 ns slow, 0.976 ns fast
+insertion delay, top's registers, latest   2.085 ns slow, 0.922 ns fast  2.340 ns slow, 0.976 ns fast
 peak power of a partition                  47.11 mW                      40.92 mW
-peak power of the block                    204.05 mW                     177.88 mW
-combined drop, VDD and VSS                 0.631% and 0.607%             0.554% and 0.501%
+peak power of the block                    204.25 mW                     177.88 mW
+combined drop, VDD and VSS                 0.630% and 0.608%             0.554% and 0.501%
 closing run                                g160_close_1                  area_close_1
 =========================================  ============================  ============================
 
@@ -37,9 +37,10 @@ ports and registers is defined in the compass-acq interface, and the derivation 
 sizes, budgets and margins in the compass-acq specification, whose section 160 MHz
 grade gives the figures that change with the period. Figures name the run that made
 them (runs/runs.csv and the run records). Release 1.5's come from its closing run
-g160_close_1, the whole sign-off of the partition (part_g160_close_1) and of the top
-(top_g160_close_1), and the project's own checks on the same layouts (``make
-g160-own-checks``). Release 1.4's come from its closing run area_close_1 (``make
+g160_close_1 (``make signoff`` from commit cbdb927), the whole sign-off of the partition
+(part_g160_close_1) and of the top (top_g160_close_1), the project's own checks on the
+same layouts (``make g160-own-checks``), and ``make handoff`` on that build
+(g160_release_1). Release 1.4's come from its closing run area_close_1 (``make
 signoff`` from commit 0bb3db2), part_area_close_1, top_area_close_1 and the own checks
 on those layouts. Where a section gives one set of figures, they are release 1.5's, and
 everything that names no release holds for both.
@@ -67,8 +68,9 @@ y = 102.06 and 1,328.04 um, with ``u_subarray0`` and ``u_subarray2`` in the nort
 The partition routes to 53.0% utilization (448,861 um2 of cells and 288,800 um2 of
 SRAMs), and it closes with a setup repair on sign-off's parasitics after routing. The
 top places with routability as well as timing and repairs setup at global route in up
-to three rounds. Its routed ECO adds an antenna diode at the one gate that the open
-antenna check names (on ``u_combiner.in_iq[36]``), and the tap stage draws the supply
+to three rounds. Its routed ECO repairs the two nets that routing left over the 0.30 pF
+load limit (0.32 pF and just over 0.30 pF, each driven by a repair buffer). The open
+antenna check names no gate before or after the ECO, and the tap stage draws the supply
 taps as in release 1.4. Sign-off gives these slacks
 at 6.25 ns:
 
@@ -76,9 +78,15 @@ at 6.25 ns:
 Level                   Setup, slow   Hold, fast   Run
 ======================  ============  ===========  ==========================================
 ``subarray_corr``       +0.172 ns     +0.088 ns    part_g160_close_1
-``compass_acq``         +0.171 ns     +0.080 ns    top_g160_close_1
-across both levels      +0.171 ns     +0.080 ns    g160_close_1, flat timing check
+``compass_acq``         +0.149 ns     +0.077 ns    top_g160_close_1
+across both levels      +0.148 ns     +0.060 ns    g160_close_1, flat timing check
 ======================  ============  ===========  ==========================================
+
+The flat check's worst hold is at an input (``tp_scan_in[26]`` into the register
+file). Its session counts that port's minimum delay from a register inside
+``u_subarray2`` (early clock at 0.790 ns, fast corner), whereas the top's sign-off
+counts it from a top register (``u_combiner.power[12]``) and gives the same path
++0.085 ns.
 
 The attempts that led to these settings, and the classes of path behind each slack,
 are recorded in Layout attempts of release 1.5 at 160 MHz.
@@ -95,15 +103,15 @@ The hand-off LEF is the reference for exact shapes.
 =====  =====================================================  ==============  ============================  ==========================
 Edge   Ports                                                  Layers (1.5)    Position, release 1.5         Position, release 1.4
 =====  =====================================================  ==============  ============================  ==========================
-west   ``fe_sa0..3_iq``, ``_beam``, ``_valid`` (108 in),      Metal3, Metal5  y = 1,234.0 to 1,331.4 um,    y = 1,185.2 to 1,301.2 um,
+west   ``fe_sa0..3_iq``, ``_beam``, ``_valid`` (108 in),      Metal3, Metal5  y = 1,278.5 to 1,331.4 um,    y = 1,185.2 to 1,301.2 um,
        ``fe_bsel_valid``, ``fe_bsel_beam`` (3 out)                            around the west channel       around the west channel
 east   ``dm_data``, ``dm_valid`` (65 out), ``dm_ready`` (in)  Metal3, Metal5  y = 1,290.2 to 1,322.2 um     y = 1,260.0 to 1,296.1 um
 south  ``clk``                                                Metal4          x = 1,326.2 um                x = 1,296.0 um
-south  ``tp_tdi``, ``tp_tck``, ``tp_trst_n``, ``tp_tms``,     Metal2, Metal4  x = 1,951.7 to 1,996.8 um     x = 1,854.7 to 1,918.1 um
+south  ``tp_tdi``, ``tp_tck``, ``tp_trst_n``, ``tp_tms``,     Metal2          x = 2,001.6 to 2,179.2 um     x = 1,854.7 to 1,918.1 um
        ``tp_tdo``
-south  ``rst_n``, ``tp_test_mode``, ``rp_rst_n``              Metal2, Metal4  x = 2,294.4, 2,294.4,         x = 1,969.0, 2,080.3,
-                                                                              2,295.4 um                    2,232.0 um
-south  ``rp_*`` (76, ``rp_clk`` among them), ``tp_scan_en``   Metal2, Metal4  x = 2,296.3 to 2,429.8 um,    x = 2,248.3 to 2,351.0 um
+south  ``rst_n``, ``tp_test_mode``, ``rp_rst_n``              Metal2          x = 2,270.4, 2,286.7,         x = 1,969.0, 2,080.3,
+                                                                              2,294.4 um                    2,232.0 um
+south  ``rp_*`` (76, ``rp_clk`` among them), ``tp_scan_en``   Metal2, Metal4  x = 2,294.4 to 2,413.4 um,    x = 2,248.3 to 2,351.0 um
                                                                               and 2,589.1 um for
                                                                               ``rp_rdata[15]``, ``[18]``
 south  ``tp_scan_in``, ``tp_scan_out`` (60)                   Metal2, Metal4  x = 1,346.9 to 2,622.7 um     x = 1,316.2 to 2,562.2 um
@@ -111,11 +119,9 @@ north  none (supply taps only)
 =====  =====================================================  ==============  ============================  ==========================
 
 The west channel between the partitions lies at y = 1,288.1 to 1,328.0 um in release
-1.5 (1,257.9 to 1,297.8 um in release 1.4). Release 1.4 has the ``tp_`` and reset pins
-on Metal2 alone. In release 1.5 ``rst_n`` and ``tp_test_mode`` share a place on Metal2
-and Metal4, as do ``tp_trst_n`` and ``tp_tms``, and ``rp_rdata[15]`` and
-``rp_rdata[18]`` stand 160 um east of the rest of the register port, so a chip route
-must reach out to them.
+1.5 (1,257.9 to 1,297.8 um in release 1.4). Both releases have the ``tp_`` and reset
+pins on Metal2 alone. In release 1.5 ``rp_rdata[15]`` and ``rp_rdata[18]`` stand about
+176 um east of the rest of the register port, so a chip route must reach out to them.
 
 Every port is on the edge that it had in release 1.3 (lp_close_1), and on each edge the
 ports come in release 1.4's order, which is release 1.3's. The pin stage keeps the slots
@@ -150,9 +156,9 @@ Clocks
 Clock        Release 1.5    Release 1.4    Use                                   Pin, 1.5         Pin, 1.4
 ===========  =============  =============  ====================================  ===============  ===============
 ``clk``      160 MHz        140 MHz        data path, registers, memory test     x = 1,326.2 um   x = 1,296.0 um
-``rp_clk``   20 MHz         20 MHz         register-port side of the register    x = 2,312.6 um   x = 2,267.5 um
+``rp_clk``   20 MHz         20 MHz         register-port side of the register    x = 2,305.9 um   x = 2,267.5 um
                                            port
-``tp_tck``   20 MHz         20 MHz         test access port                      x = 1,964.2 um   x = 1,861.4 um
+``tp_tck``   20 MHz         20 MHz         test access port                      x = 2,159.0 um   x = 1,861.4 um
 ===========  =============  =============  ====================================  ===============  ===============
 
 The three clocks are asynchronous to each other, and every crossing is inside the
@@ -193,21 +199,21 @@ budgets are the specification's at each period (6.25 ns and 7.1428 ns):
 ================================  =========  =========  ==============  =========  =========  ==============
 Clock pin group                   1.5 slow   1.5 fast   1.5 budget      1.4 slow   1.4 fast   1.4 budget
 ================================  =========  =========  ==============  =========  =========  ==============
-top's own registers, latest       2.205 ns   0.983 ns   7.9 / 3.5 ns    2.340 ns   0.976 ns   9.3 / 4.2 ns
-top's mean arrival                1.996 ns   0.885 ns                   2.136 ns   0.906 ns
-partitions' ``clk`` pins, latest  0.861 ns   0.451 ns   11.4 / 5.2 ns   0.981 ns   0.423 ns   13.9 / 6.3 ns
-partition's tree, pin to flop     1.230 ns   0.544 ns   8.8 / 4.0 ns    1.106 ns   0.462 ns   10.5 / 4.7 ns
-``fe_bsel_*`` launch flops,       0.480 ns   0.181 ns   0.5 ns          0.405 ns   0.162 ns   0.5 ns
+top's own registers, latest       2.085 ns   0.922 ns   7.9 / 3.5 ns    2.340 ns   0.976 ns   9.3 / 4.2 ns
+top's mean arrival                1.963 ns   0.858 ns                   2.136 ns   0.906 ns
+partitions' ``clk`` pins, latest  0.733 ns   0.353 ns   11.4 / 5.2 ns   0.981 ns   0.423 ns   13.9 / 6.3 ns
+partition's tree, pin to flop     1.219 ns   0.540 ns   8.8 / 4.0 ns    1.106 ns   0.462 ns   10.5 / 4.7 ns
+``fe_bsel_*`` launch flops,       0.367 ns   0.119 ns   0.5 ns          0.405 ns   0.162 ns   0.5 ns
 lead on the mean
 ================================  =========  =========  ==============  =========  =========  ==============
 
 No typical-corner figure is recorded. Sign-off gives the top's clock arrival as
-1.996 ns at the slow corner in release 1.5 (top_g160_close_1), 2.136 ns in release 1.4
+1.963 ns at the slow corner in release 1.5 (top_g160_close_1), 2.136 ns in release 1.4
 (top_area_close_1) and 2.097 ns in release 1.3 (top_lp_close_1). The ``fe_bsel_*``
 launch flops sit on a branch of their own, held within 0.5 ns of the mean. Their
-slow-corner lead of 0.480 ns in release 1.5 leaves 20 ps of that window, against 95 ps
+slow-corner lead of 0.367 ns in release 1.5 leaves 133 ps of that window, against 95 ps
 in release 1.4 and 138 ps in release 1.3 (0.362 ns, lp_close_1). At the fast corner the
-late mean less the early branch is 0.261 ns in release 1.5, under the 0.301 ns that
+late mean less the early branch is 0.199 ns in release 1.5, under the 0.301 ns that
 the ``fe_bsel_*`` hold allows. The derivation of the budgets and the project's clock
 check are in the compass-acq specification (Clock tree and insertion delay, and 160 MHz
 grade, Clock budgets). The check passed on the layouts of close_1, lp_close_1 and
@@ -256,10 +262,10 @@ Resets
 Each reset is active low, asserts asynchronously and is released inside the block over
 two edges of its own domain's clock (compass-acq specification, Clocks, resets and
 modes). The chip need not align a release with any clock, and no order among the three
-is required. Inside the block each reset pin is held to a 7 ns maximum delay to every
-flop it reaches in both releases. An assertion therefore takes effect within one ``clk``
-period in release 1.4 and within 1.12 periods in release 1.5. In test mode
-(``tp_test_mode`` = 1) every synchronized reset is held inactive.
+is required. Inside the block each reset pin is held to a maximum delay to every flop
+it reaches, 6.25 ns (one ``clk`` period) in release 1.5 and 7 ns in release 1.4. An
+assertion therefore takes effect within one ``clk`` period in both releases. In test
+mode (``tp_test_mode`` = 1) every synchronized reset is held inactive.
 
 =============  =========================================  ==========================================
 Reset          Resets                                     Leaves alone
@@ -449,10 +455,10 @@ is judged at its own peak power, and the grid and the taps are the same in both.
 Figure                             Release 1.5 (g160_close_1)         Release 1.4 (area_close_1)
 =================================  =================================  =================================
 peak power of a partition          47.11 mW (part_g160_close_1)       40.92 mW (part_area_close_1)
-peak power of the block            204.05 mW (top_g160_close_1)       177.88 mW (top_area_close_1)
+peak power of the block            204.25 mW (top_g160_close_1)       177.88 mW (top_area_close_1)
 drop in a partition, VDD and VSS   1.34 mV and 1.50 mV                1.10 mV and 1.03 mV
-drop across the top, VDD and VSS   6.23 mV and 5.78 mV                5.54 mV and 4.98 mV
-combined drop, VDD and VSS         0.631% and 0.607%                  0.554% and 0.501%
+drop across the top, VDD and VSS   6.23 mV and 5.79 mV                5.54 mV and 4.98 mV
+combined drop, VDD and VSS         0.630% and 0.608%                  0.554% and 0.501%
 worst current density at 1.25x     30.8%, VDD Metal1 in the           21.2%, VSS Metal1 in the
                                    partition                          partition
 worst on TopMetal2 at 1.25x        13.5%, W/2 VDD finger (south)      11.9%, W/2 VDD finger
@@ -463,7 +469,7 @@ worst via at 1.25x                 4.2% a cut, TopVia1 in a           3.7% a cut
 The drops and densities are those of the project's combined check (``scripts/ir_em.py``,
 ``make g160-check-ir-em`` in release 1.5) on the ``ir/`` outputs of the whole runs. The
 check first confirms that each 1.5 run is timed at 6.25 ns and was solved at its own
-peak power, and judges it at 58.9 mW and 255.1 mW. Release 1.3 reached 0.560% and 0.504%
+peak power, and judges it at 58.9 mW and 255.3 mW. Release 1.3 reached 0.560% and 0.504%
 (lp_close_1). In release 1.5 the partition uses 0.13% of its 0.5% share and the top
 0.52% of its 1.1%. The drop from the chip's supply to the taps is the chip's and is not
 part of this margin.
@@ -528,17 +534,17 @@ corner in the driven form. Since release 1.3 every top input is buffered beside 
 pin, so the port's net is short.
 
 The worst differences at the slow corner were these. Release 1.5's come from ``make
-handoff`` on the layouts and whole runs of g160_close_1, and release 1.4's are recorded
-in Release runs and hand-off of release 1.4.
+handoff`` on the layouts and whole runs of g160_close_1 (g160_release_1), and release
+1.4's are recorded in Release runs and hand-off of release 1.4.
 
 ====================  ======================  ======================  ======================
 Timing model, worst   Release 1.3             Release 1.4             Release 1.5
-(slow corner)         (lp_release_1)          (area_release_1)        (g160_close_1)
+(slow corner)         (lp_release_1)          (area_release_1)        (g160_release_1)
 ====================  ======================  ======================  ======================
 partition, undriven   3.3 ps                  2.1 ps                  2.2 ps (``corr_``)
 partition, driven     8.0 ps (``mbist_``)     5.0 ps (``scan_``)      4.0 ps (``mbist_``)
-top, undriven         4.3 ps (``tp_``)        16.8 ps (``tp_``)       6.0 ps (``tp_``)
-top, driven           5.5 ps (``tp_``)        16.8 ps (``tp_``)       6.0 ps (``tp_``)
+top, undriven         4.3 ps (``tp_``)        16.8 ps (``tp_``)       5.3 ps (``tp_``)
+top, driven           5.5 ps (``tp_``)        16.8 ps (``tp_``)       8.8 ps (``fe_``)
 ====================  ======================  ======================  ======================
 
 Release 1.4's ``tp_`` group came within 3.2 ps of the limit, at the partitions' scan
@@ -553,9 +559,11 @@ clock-to-output tables add about 6 ps more at the scan outputs.
 Release 1.5 does not have this offset. Its partition's root buffer stands beside the
 ``clk`` pin, about 46 um of wire away, and the handed-off models lump 0.0156 pF (slow),
 0.0157 pF (typical) and 0.0160 pF (fast) at the pin, close to release 1.3's figure.
-Setup and hold at the scan inputs agree within 1.6 ps, and the worst of the ``tp_``
-group is a minimum clock-to-output of 6.0 ps (``tp_scan_out[1]``). At the fast corner
-the top's ``tp_`` group agrees within 2.6 ps in release 1.5 and 8.2 ps in release 1.4.
+Setup and hold at the scan inputs agree within 2.1 ps, and the worst of the ``tp_``
+group is a minimum clock-to-output of 5.3 ps (``tp_scan_out[13]``). At the fast corner
+the top's ``tp_`` group agrees within 2.8 ps in release 1.5 and 8.2 ps in release 1.4.
+The top's driven worst in release 1.5 is setup and hold at ``fe_sa1_iq[9]``, where the
+undriven model agrees within 0.1 ps.
 
 The handed-off SDC is one file per mode and corner, six for each level
 (``compass_acq_func_slow.sdc`` and so on), and it reads no other file. It names the
@@ -587,7 +595,7 @@ port group differs by more than 1 ps at any corner in either mode, if a session 
 not finish, or if any SDC in a level's folder reads a file, runs a program or names
 the helper (``HANDOFF-SDC``). The top's resets are measured there and not judged. On
 the views of release 1.0 (close_1), of release 1.3 (lp_release_1) and of release 1.5
-(g160_close_1) every port group of both levels agreed exactly at all three corners.
+(g160_release_1) every port group of both levels agreed exactly at all three corners.
 
 The SDC is for timing the block itself. At chip level the block is timed by its
 Liberty model under the chip's own constraints.
@@ -610,9 +618,6 @@ Not checked
   The partitions ran with the extra rules. Release 1.4's top went through the extra
   rules once (area_drc_1). Release 1.5's top has not, although its configuration for
   them (``signoff/compass_acq_g160_drc.toml``) is in place.
-* The 7 ns bound on the reset pins and on the clock crossings was set for 140 MHz and
-  is kept in release 1.5, where it is 1.12 ``clk`` periods. It has not been derived
-  again for 160 MHz.
 * The pin antenna figures of the LEF against a chip route.
 * The netlist simulations run without delays, and the reset run checked the
   beam-select outputs only at their idle values.
