@@ -63,6 +63,9 @@ well as the bench's in LSB. The figures differ from release 1.4's runs at 7.1428
 because rp_clk and tp_tck keep their own periods in these runs and the register
 accesses then fall on other clk cycles.
 
+The closing run of release 1.5 (g160_close_1, commit cbdb927), whose only RTL patch
+touches checks that synthesis leaves out, repeated both runs with the same figures.
+
 Not shown
 =========
 

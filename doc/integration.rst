@@ -614,10 +614,10 @@ Not checked
 * Insertion delays at the typical corner.
 * The handed-off SDC in timers other than OpenSTA, and the top's SDC with the
   partition's netlist and SPEF in place of its model.
-* The top's DRC ran with the kit's main rules only, as for any block over 10,000 cells.
-  The partitions ran with the extra rules. Release 1.4's top went through the extra
-  rules once (area_drc_1). Release 1.5's top has not, although its configuration for
-  them (``signoff/compass_acq_g160_drc.toml``) is in place.
+* The top's whole and release runs take the kit's main DRC rules only, as for any block
+  over 10,000 cells. The partitions ran with the extra rules. Each top went through the
+  extra rules once: release 1.4's in area_drc_1 and release 1.5's in g160_drc_1
+  (``signoff/compass_acq_g160_drc.toml``, 862 rules, no marker).
 * The pin antenna figures of the LEF against a chip route.
 * The netlist simulations run without delays, and the reset run checked the
   beam-select outputs only at their idle values.

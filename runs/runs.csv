@@ -83,3 +83,9 @@ top_g160_b3,dbb9b49,compass_acq 1.5 at 6.25 ns,global route (stopped),-0.088,-0.
 top_g160_b4,dbb9b49,compass_acq 1.5 at 6.25 ns,final (flow),0.054,,0.082,0,,,,,g160_layout_1.rst
 top_g160_b5,dbb9b49,compass_acq 1.5 at 6.25 ns,final (sign-off timing),-0.073,-0.123,0.072,0,,,,,g160_layout_1.rst
 top_g160_b6,481b4b4,compass_acq 1.5 at 6.25 ns,final (sign-off timing and power),0.149,,0.077,0,,511973,,,g160_layout_1.rst
+g160_close_1,cbdb927,subarray_corr and compass_acq 1.5,make signoff from a clean clone,0.172 / 0.149,,0.088 / 0.077,0,0,448861 / 511973,26994 / 27802,0.530,g160_close_1.rst
+r14_check_1,25ca987,subarray_corr and compass_acq 1.4,make signoff-1.4 from a clean clone,0.292 / 0.218,,0.099 / 0.075,0,0,,,,g160_close_1.rst
+r14_check_2,481b4b4,subarray_corr and compass_acq 1.4,make signoff-1.4 from a clean clone,0.292 / 0.218,,0.099 / 0.075,0,0,,,,g160_close_1.rst
+r11_check_1,25ca987,subarray_corr and compass_acq 1.0 and the tap ECO,make signoff-1.1 from a clean clone,,,,0,0,,,,g160_close_1.rst
+g160_release_1,cbdb927,subarray_corr and compass_acq 1.5,release runs and make handoff,0.172 / 0.149,,0.088 / 0.077,0,0,,,,g160_release_1.rst
+g160_drc_1,cbdb927,compass_acq 1.5,DRC with the kit's extra rules,,,,,0,,,,g160_release_1.rst

@@ -7,18 +7,245 @@ against the 128-symbol handover preamble and combined across the subarrays. The
 block detects the peak and selects the beam, captures the next preamble, refines
 its frequency, and tracks it with a phase, frequency and Doppler-rate loop.
 
-The block is built in IHP SG13G2 at 140 MHz in two levels. The partition
-`subarray_corr` serves one subarray and is hardened once and placed four times
-(u_subarray0 to u_subarray3). The top `compass_acq` holds the four copies, the
-oscillator, the combiner, capture and refinement, the loop, the result stream,
-the register port and the test access port. There are 14 SRAMs in all: three
-two-port SRAMs in each partition and two single-port capture SRAMs at the top.
+The block is built in IHP SG13G2 in two levels and two speed grades: release 1.5 at
+160 MHz (10 Msps a beam) and release 1.4 at 140 MHz (8.75 Msps a beam), with the same
+function, ports and registers. The partition `subarray_corr` serves one subarray and is
+hardened once and placed four times (u_subarray0 to u_subarray3). The top `compass_acq`
+holds the four copies, the oscillator, the combiner, capture and refinement, the loop,
+the result stream, the register port and the test access port. There are 14 SRAMs in
+all: three two-port SRAMs in each partition and two single-port capture SRAMs at the top.
 
-<img src="runs/compass_acq_area.png" alt="routed top of release 1.4" width="500">
+<img src="runs/compass_acq_g160.png" alt="routed top of release 1.5" width="500">
 
 ## Targets and results
 
-Release 1.4. The figures come from the closing run area_close_1: `make signoff` from a
+Release 1.5, 160 MHz grade. The figures come from the closing run g160_close_1: `make
+signoff` from a clean checkout of commit cbdb927 with an empty HOME laid out both
+levels anew from the 1.5 sources, gave SIGNOFF PASS for the partition and the top,
+throughput, power and area goals included, and every own check passed (`make
+g160-own-checks`, runs/g160_close_1.rst). Its layouts equal the development build's
+byte for byte. The release runs, `make handoff` and the extra DRC rules on that build
+are recorded in runs/g160_release_1.rst.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| clk | 160 MHz (6.25 ns), 0.21 ns setup and 0.05 ns hold uncertainty, 5% OCV | setup +0.172 ns (partition), +0.149 ns (top); hold +0.088 ns, +0.077 ns; both modes, all corners | g160_close_1 |
+| Setup margin | at least +0.05 ns at each level, aiming at +0.10 ns | both above the aim | g160_close_1 |
+| Throughput | 10.0 Msps per beam, every partition | 10.0 (partition bench), 10.0 (top bench) | g160_close_1 |
+| Power at the peak workload (grade goals) | at most 47.8 mW a partition, 215.8 mW the block | 47.11 mW a partition, 204.25 mW the block | g160_close_1 |
+| Die area (grade goals) | at most 1,407,000 um2 a partition, 10,300,000 um2 the top | 1,406,786 um2 (1,186.08 um square, 39 steps), 10,292,906 um2 (3,929.28 x 2,619.54 um) | g160_close_1 |
+| Partition utilization | 53% to 55% | 53.03% on a 1,179.36 um core (own measure and sign-off's) | g160_close_1 |
+| Outline | 3:2, square partitions, taps at W/6, W/2, 5W/6, pins on release 1.4's edges in its order | taps at 654.88, 1,964.64 and 3,274.40 um, pins in release 1.4's order | own checks (top floorplan, pin order, supply taps) |
+| Port budgets | fe_ 65%, dm_ 40%, rp_ and tp_ 50%, partition ports 60% outside, from the one period | met; rp_clk timed at the workload's 43.75 ns in func with a 25 ns outside budget (specification, 160 MHz grade) | g160_close_1 |
+| Flat timing across the hierarchy | met, both modes, slow and fast | setup +0.148 ns (slow), hold +0.060 ns (fast), func at 6.25 ns and shift | own check |
+| Clock insertion | budgets derived at 6.25 ns (specification, 160 MHz grade) | fe_bsel flops 0.367 ns ahead of the mean at slow (limit 0.5), top registers 2.085 ns, partition pins 0.733 ns, partition tree 1.219 ns (slow), all within the 6.25 ns budgets | own check |
+| SRAM input hold | 0.1 ns at the fast corner on sign-off's parasitics | worst 0.115 ns of 303 inputs | own check |
+| Static IR drop and current density | 0.5%, 1.1%, 1.6% combined; 70% of the DC limit at 1.25x the grade's power | combined drop 0.630% (VDD) and 0.608% (VSS) of 1.6%; worst current density 30.8% of the DC limit (Metal1 rails in the partition), vias at most 4.3% of their limit a cut | g160_close_1, own check |
+| DRC, LVS, antennas | clean | 0 markers, pass, 0 at both levels; the top's extra rules 0 markers (862 rules) | g160_close_1, g160_drc_1 |
+| Scan, memory test | every flop on a chain; all 14 SRAMs over the TAP on the final netlists | 6 chains of 575 to 576 flops (partition), 30 chains of 81 to 1,128 at the top, shifted and measured on the final netlists; all 14 SRAMs pass over the TAP, and each of two planted faults fails its SRAM alone | own checks |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.5% / 98.9% (partition), 99.3% / 97.0% (top); mutants 28 and 15 (partition), 26 and 17 (top, at the bar of 26) | g160_close_1 |
+| Function of release 1.4 | the same ports, registers, records and cycles | every port of both levels equal to release 1.4's at every clock edge of every bench run at 6.25 ns (9 and 12 runs, 169,942 and 1,386,257 cycles), and on our own stimulus (1,544,319 partition cycles, 381,457 top clk edges); no port offset | own checks (port traces, release comparison) |
+| Doppler-rate tracking | both requirements, ramp stated in Hz/s at 10 Msps | the bench applies -937.8 Hz/s at 10 Msps (-2,640 LSB); window means -918.2 Hz/s (73 records, worst freq 1.06 LSB) and -987.7 Hz/s framed (256 records, 1.17 LSB), within the bench's -937.9 +-195.8 Hz/s; release 1.4's -718 Hz/s is pending (Open items) | own check (tracking runs) |
+| Timing models | within 20 ps of the routed netlists, undriven and driven | partition within 2.2 ps undriven and 4.0 ps driven; top within 5.3 ps undriven (tp_) and 8.8 ps driven (fe_) | make handoff, g160_release_1 |
+| Cells | partition about 17,000, top's own 15,000, 83,000 placed | 22,254 and 21,563 synthesized, 135,778 placed (4 x 26,994 + 27,802) | both levels |
+
+## Release 1.4 against 1.5
+
+Release 1.4's figures come from its closing run area_close_1 at 140 MHz, release 1.5's
+from g160_close_1 at 160 MHz. Worst setup by class is the slow corner in func mode on each
+run's own extraction, sorted by scripts/timing_classes.py (runs/g160_timing_1.rst,
+runs/g160_layout_1.rst).
+
+| Class (worst setup) | Partition 1.4 | Partition 1.5 | Class (worst setup) | Top 1.4 | Top 1.5 |
+|---|---|---|---|---|---|
+| SRAM outputs | +0.638 ns | +0.186 ns | SRAM outputs | +0.781 ns | +0.321 ns |
+| configuration | +0.291 ns | +0.201 ns | refinement and loop | +0.233 ns | +0.148 ns |
+| lanes' beam select | +0.293 ns | +0.172 ns | configuration | +0.303 ns | +0.271 ns |
+| shared multipliers | +0.703 ns | +0.250 ns | combiner and detection | +0.512 ns | +0.255 ns |
+| partial sums | +0.918 ns | +0.578 ns | front-end crossing | +0.219 ns | +0.296 ns |
+| resets | +0.712 ns | +0.532 ns | oscillator | +0.299 ns | +0.421 ns |
+| memory test | +1.022 ns | +0.565 ns | resets | +0.762 ns | +1.157 ns |
+| partition pins | +1.174 ns | +0.818 ns | memory test | +1.373 ns | +0.670 ns |
+| scan ports | +1.125 ns | +0.798 ns | phasor broadcast | +4.504 ns | +2.008 ns |
+| | | | dm_ stream | +1.182 ns | +1.262 ns |
+| | | | partition pins | +1.965 ns | +1.564 ns |
+| | | | capture | +0.538 ns | +0.933 ns |
+
+Cell area by kind from the routed netlists (scripts/area_by_unit.py, doc/area_units.rst),
+fill and decap cells left out; the top's figures are its own cells.
+
+| Kind | Partition 1.4 | Partition 1.5 | Top 1.4 | Top 1.5 |
+|---|---|---|---|---|
+| scan flops | 219,484 um2 | 219,510 um2 | 297,331 um2 | 297,485 um2 |
+| clock gates | 1,727 um2 | 1,727 um2 | 1,851 um2 | 1,851 um2 |
+| clock tree | 10,926 um2 | 11,443 um2 | 14,107 um2 | 14,107 um2 |
+| logic | 168,021 um2 | 178,577 um2 | 149,129 um2 | 150,695 um2 |
+| repeaters and timing repair | 26,537 um2 | 28,199 um2 | 32,899 um2 | 38,512 um2 |
+| hold and delay cells | 5,015 um2 | 4,988 um2 | 6,857 um2 | 5,031 um2 |
+| tie and antenna cells | 4,427 um2 | 4,416 um2 | 4,285 um2 | 4,291 um2 |
+| standard cells | 436,138 um2 | 448,861 um2 | 506,459 um2 | 511,973 um2 |
+| synthesized cells | 21,094 | 22,254 | 21,160 | 21,563 |
+| placed cells | 25,762 | 26,994 | 26,915 | 27,802 |
+| core or die | 1,149.12 um core (38 steps) | 1,179.36 um core (39 steps) | 3,838.56 x 2,559.06 um | 3,929.28 x 2,619.54 um |
+| die area | 1,335,966 um2 | 1,406,786 um2 | 9,823,105 um2 | 10,292,906 um2 |
+| utilization | 54.9% | 53.03% | | |
+
+Power at the peak workload (typical corner, each level's workload run at its own clock).
+The top's figure holds its four partitions at the partition's own figure.
+
+| Group | Partition 1.4 | Partition 1.5 | Top 1.4 | Top 1.5 |
+|---|---|---|---|---|
+| clock network | 3.07 mW | 3.74 mW | 4.73 mW | 4.99 mW |
+| sequential | 10.05 mW | 11.56 mW | 7.60 mW | 8.67 mW |
+| combinational | 10.91 mW | 12.56 mW | 1.85 mW | 2.13 mW |
+| macros (SRAMs; at the top the partitions too) | 16.88 mW | 19.25 mW | 163.70 mW | 188.46 mW |
+| total | 40.92 mW | 47.11 mW | 177.88 mW | 204.25 mW |
+| goal | 41.8 mW | 47.8 mW | 188.8 mW | 215.8 mW |
+
+Energy a beam-sample rises by 0.7% in the partition (47.11/10 against 40.92/8.75 mW per
+Msps) and by 0.5% at the top: the larger core's clock wires and the repair cells.
+
+## Status
+
+Release 1.5 is built from commit cbdb927 on release 1.4 (commit 0bb3db2), release
+1.3 (ac9c1b4), release 1.2 (d81d16e), release 1.1 (9483dab) and release 1.0 (fcbcbb8).
+Its sources are release 1.4's with the patch series of eco/g160 applied after
+eco/framed, eco/lp and eco/area (eco/g160/series: sram_checks.patch), which `make
+g160-src` applies to a copy under build/g160/src, with the grade's design files made by
+scripts/grade_design.py (clk's period and target alone changed, checked by
+`make g160-check-grade-design`) and the flow's constraints by scripts/grade_sdc.py. The
+one patch touches only the access checks of the two-port SRAM wrapper, which synthesis
+leaves out: the synthesized netlists equal those without it. Both levels are laid out
+anew by the project's flow with the grade's settings (flow/g160.mk). The bench, its
+cases and the model are release 1.4's, and the lock compares them.
+
+Changes from release 1.4, each with the report that caused it (plan: the 160 MHz grade
+note; review: design review, 160 MHz grade, G-R1 to G-R11):
+
+- Synthesis and the whole flow run at 6.25 ns (the failing run g160_r14: every class but
+  the SRAM read data was logic mapped for 7.14 ns, runs/g160_timing_1.rst). The
+  partition's outline follows from the new cells by the specification's derivation: 39
+  steps, one more than release 1.4.
+- The partition's ECO rounds repair setup once more on sign-off's parasitics after
+  routing (attempt a1: sign-off +0.015 ns, the ECO's own extraction -0.046 ns;
+  runs/g160_layout_1.rst).
+- The top places with routability as well as timing, fixes its input buffers at the
+  pins as sg13g2_buf_4, and repairs setup at global route to 0.1 ns in up to three
+  rounds, each rerouting only the nets that it touched and keeping the routes that it
+  checked (attempts a1, a2, b2 to b5 stopped or missed, runs/g160_layout_1.rst: the
+  refinement's preamble-code select and the register read mux lost their repair to
+  new global routes, and a buf_1 at an fe_ pin drove 112 fF to the pocket).
+- The bound on the resets and the clock crossings is one clk period in the grade
+  (6.25 ns; 7.0 ns at 140 MHz), derived from the period like every other budget.
+- The top's ECO runs the open tool's antenna check on the routed DEF and adds a diode
+  beside each gate that it names (the first whole top run, on attempt a3, failed
+  antenna on u_combiner.in_iq[36], ratio 352 on Metal1, which the router's own check
+  passes because it credits the driver's diffusion through higher metal; the final
+  layout needed no diode).
+- The two-port SRAM wrapper's access checks start once rst_n has been low at four clock
+  edges (whole top runs failed gatesim from one random start: the top bench clocks the
+  block for 170 ns before its reset, a random reset synchronizer pulls the partitions'
+  rst_n low for a cycle or two on its own, and a random lag-line state tripped the
+  collision check). The checks are not synthesized.
+- The grade's func mode times rp_clk at 43.75 ns, seven clk periods, as the locked
+  bench's workload runs it, keeping the 25 ns outside budget (the failing run's power
+  check: the workload ran rp_clk faster than the constraints timed it).
+- The supply sources of the top's configuration sit at the new die's taps (the first
+  whole top run found the 1.4 positions on no wire).
+
+No port cycle moved: no register stage was added, and every port of both levels carries
+release 1.4's value at every clock edge (every port of both levels equal to release 1.4's at every clock edge of every bench run at 6.25 ns (9 and 12 runs, 169,942 and 1,386,257 cycles), and on our own stimulus (1,544,319 partition cycles, 381,457 top clk edges); no port offset_SHORT).
+
+## Open items
+
+- Tracking ramp at 10 Msps. The locked bench applies its Doppler per sample, so at
+  160 MHz its cases apply -2,640 rate LSB, which is -938 Hz/s at 10 Msps, not release
+  1.4's -718 Hz/s (-2,021 LSB at this clock), and judge the window mean within
+  +-551 LSB (+-196 Hz/s). Release 1.4's ramp cannot be applied by the locked cases, so
+  the requirement at -718 Hz/s stays pending (signoff/pending) with the ramp that is
+  applied; the runs and their figures are in doc/g160_tracking.rst.
+- The partition's utilization is 53.03%, 489 um2 of cells over the 53% floor: 39 steps
+  is the derivation's nearest step, 38 steps would be 55.8% full, and the die is 214 um2
+  under its goal (design review G-R4). A change that removes cells from the partition
+  must be checked against the floor.
+- Release 1.4's top timing model agreed with its routed netlist within 16.8 ps at tp_
+  (release 1.3: 4.3 ps). The cause, traced in this release, is the partition's clock
+  input: in release 1.4 its clock root stands about 457 um in from the clk pin, and the
+  partition's timing view lumps that wire as 0.070 pF at the pin (0.015 pF in 1.3), so
+  inside the top the clock into every partition arrives about 11 ps later than in the
+  routed netlists, and the top model's late clock-to-output tables add about 6 ps more.
+  In release 1.5 the root stands about 46 um from the pin, the view lumps 0.016 pF, and
+  the top model agrees within 5.3 ps at tp_ (8.8 ps driven at fe_; runs/g160_release_1.rst).
+  A clock buffer at the partition's clk pin would keep the view's pin load small on any
+  layout; it was not tried.
+- The flow's own antenna check misses a Metal1 island on a gate that only a higher
+  metal joins to its driver. The top's ECO now runs the open tool's check and adds
+  diodes; the partition passed sign-off's check without it.
+- The block is larger than planned at N_LANES = 2: 22,254 cells a partition and 21,598
+  of the top's own, 135,898 placed against 83,000. Nothing was padded or cut.
+- Release 1.4's two-port SRAM wrapper keeps the access checks that trip from a random
+  start before reset; its sign-off passes at its own seeds, and `make signoff-1.4`
+  rebuilds it unchanged.
+- The top's whole and release runs take the kit's main DRC rules only, as a release does
+  for blocks over 10,000 cells. The extra rules ran once on the 1.5 top's GDS
+  (signoff/compass_acq_g160_drc.toml, --only drc, run g160_drc_1, runs/g160_release_1.rst).
+- Mutant survivors of g160_close_1, the same as release 1.4's. The bench is locked, so
+  none of them could get a better test here. In the partition's draw (28 and 15 against
+  26 and 14): the lag read data gate's enable stuck open (subarray_corr.sv:328), the lag
+  read enable stuck at 1 (lag_line.sv:93), the warm-up validity of the older taps
+  (psum_engine.sv:144), the slot beam's start select stuck at 1 (psum_engine.sv:83) and
+  the memory-test engine's read enable in its last march element and its finish pulse
+  (mbist_engine.sv:102, two mutants, and 67). In the top's draw (26 and 17, at the bar
+  of 26): the window gate's enable in a partition (psum_engine.sv:196), the refinement's
+  pre-shift and accumulate step (refine.sv:408 and 233), the capture engine's data
+  background (capture_mbist.sv:126), a partition SRAM's test read enable
+  (sram_2p_256x32.sv:19) and the partition engines' finish pulse and start arm
+  (mbist_engine.sv:67 and 85). None was proved equivalent.
+- N_LANES = 3 builds the two-lane hardware, so it gains no rate over N_LANES = 2
+  (specification, Partial-sum schedule). At N_LANES = 4 the differential product keeps
+  release 1.3's parallel multipliers, because its samples come two cycles apart.
+- Release 1.4's comparison with release 1.3 found one difference outside the specified function: with
+  ``test_mode`` high and ``scan_en`` low every clock gate is open, and releases 1.3 and
+  1.4 then differ at ``corr_beam`` and ``corr_valid``; release 1.3 in that state also
+  differs from itself in function mode. The case is kept out of the suite
+  (``scripts/compare_releases.sh --cases test_mode`` reproduces it). The comparison runs
+  the top at N_LANES = 2 only, with its four sample buses in step, drives no phasor
+  component of -2048, never sees a failing SRAM and does not compare scan shifting
+  (runs/area_compare_1.rst).
+- The frame gate keeps the frame phase of the detection that armed it. A fade longer
+  than GATE samples of drift allow, a wrong FRAME_LEN or a first detection on a data
+  correlation leave it waiting for peaks that do not come; software must then re-arm it
+  (specification, Framed tracking). It takes the first hit in the gate, not the largest
+  (design review V2, V3). FRAME_LEN below 128 or at most twice GATE is not refused by
+  the hardware (V5).
+- Every step in the top bench's framed_drift case moves the rate by the same 3 LSB, so
+  its LOOP records tell updates apart by number and order only.
+- The LEF gives each rail's tap shapes as ports of one pin, so a chip router may join
+  only one of them, while the margin needs all 18 (design review T7).
+- Current density on cut layers is judged per cut, as the kit's process specification
+  gives the vias' limits in mA a via (doc/ir_em.rst, Limits of the cut layers). The
+  solver does not resolve the cuts of an array, so the check takes them to share its
+  current evenly.
+- The tracking requirements run on the RTL (`make g160-check-tracking`) and not on the
+  netlists, which sign-off proves equal to the RTL. The loop's hold lapse
+  (track_loop.sv:57), which only the tracking runs reach, does not count in sign-off's
+  coverage.
+- The top bench compares the loop and oscillator with the model exactly only in its
+  directed runs, and the refined frequency against the applied offset only within a
+  tolerance. Correlation values reach the top's own ports only through the peak power
+  of DET records, which is why the release comparison also compares the four
+  partitions' outputs inside the top.
+- The port traces found tolerances of the locked benches: the partition bench takes
+  ``in_overrun`` up to eight cycles late, no run checks ``corr_iq``, ``corr_beam`` or
+  ``dm_data`` while their valid is low, and a comparison with an unknown value passes.
+  The port traces and the release comparison cover these cycles.
+- The capture's lane count is a local parameter of `compass_acq` (PART_LANES = 2),
+  because the partitions are hardened; it must follow N_LANES of the partition build.
+- The tap history written in place (P9 of release 1.3) was not taken up again.
+
+## Release 1.4, 140 MHz grade
+
+Release 1.4 stays the 140 MHz grade. The figures come from the closing run area_close_1: `make signoff` from a
 clean checkout of commit 0bb3db2 with an empty HOME laid out both levels anew from the
 1.4 sources on the derived outline, gave SIGNOFF PASS for the partition and the top,
 area and power goals included, and every own check passed (`make area-own-checks`,
@@ -52,181 +279,9 @@ in runs/area_release_1.rst.
 | Timing models | agree with the routed netlists within 20 ps, undriven and with driving cells on every data input | partition within 2.1 ps undriven and 5.0 ps driven; top within 16.8 ps in both forms (tp_, slow) | make handoff, area_release_1 |
 | Cells | partition about 17,000, top's own 15,000, 83,000 placed | 21,094 and 21,160 synthesized, 129,963 placed (4 x 25,762 + 26,915) | both levels |
 
-## Area
-
-Cell area by kind from the routed netlists (scripts/area_by_unit.py, doc/area_units.rst),
-fill and decap cells left out. The top's figures are its own cells. Release 1.3's come
-from lp_close_1, release 1.4's from area_close_1. Where the area goes by unit, what the
-function needs and the plan are in the area note (doc/area.rst), and the layout attempts
-in runs/area_layout_1.rst.
-
-| Kind | Partition 1.3 | Partition 1.4 | Top 1.3 | Top 1.4 |
-|---|---|---|---|---|
-| scan flops | 252,835 um2 | 219,484 um2 | 297,504 um2 | 297,331 um2 |
-| clock gates | 1,820 um2 | 1,727 um2 | 1,851 um2 | 1,851 um2 |
-| clock tree | 12,733 um2 | 10,926 um2 | 14,628 um2 | 14,107 um2 |
-| logic | 202,670 um2 | 168,021 um2 | 149,577 um2 | 149,129 um2 |
-| repeaters and timing repair | 28,027 um2 | 26,537 um2 | 33,312 um2 | 32,899 um2 |
-| hold and delay cells | 5,138 um2 | 5,015 um2 | 3,857 um2 | 6,857 um2 |
-| tie and antenna cells | 4,427 um2 | 4,427 um2 | 4,280 um2 | 4,285 um2 |
-| standard cells | 507,651 um2 | 436,138 um2 | 505,009 um2 | 506,459 um2 |
-| SRAMs | 288,800 um2 | 288,800 um2 | 98,977 um2 | 98,977 um2 |
-| core side or die | 1,209.60 um core | 1,149.12 um core | 4,020.00 x 2,680.02 um | 3,838.56 x 2,559.06 um |
-| die area | 1,479,434 um2 | 1,335,966 um2 | 10,773,680 um2 | 9,823,105 um2 |
-
-Against the plan (specification, Size):
-
-| Item | Plan | Release 1.3 | Release 1.4 |
-|---|---|---|---|
-| partition cells | 17,000 | 25,545 synthesized, 30,125 placed | 21,094 synthesized, 25,762 placed |
-| top's own cells | 15,000 | 21,108 synthesized, 26,594 placed | 21,160 synthesized, 26,915 placed |
-| placed cells | 83,000 | 147,094 | 129,963 |
-| partition side | 1,150 um | 1,216.32 um die | 1,155.84 um die, 1,149.12 um core |
-| die | 3,810 x 2,540 um | 4,020.00 x 2,680.02 um | 3,838.56 x 2,559.06 um |
-
-The partition's standard cells fall by 71,513 um2 (14.1%), and its outline by two steps.
-The top's own cells are unchanged in kind; its die shrinks with the partitions.
-
-## Power
-
-Sign-off's power at the peak workload (typical corner, each level's workload run),
-release 1.3's layouts (lp_close_1) against release 1.4's (area_close_1). The top's
-figure holds its four partitions at the partition's own figure.
-
-| Group | Partition 1.3 | Partition 1.4 | Top 1.3 | Top 1.4 |
-|---|---|---|---|---|
-| clock network | 3.46 mW | 3.07 mW | 4.82 mW | 4.73 mW |
-| sequential | 10.82 mW | 10.05 mW | 7.53 mW | 7.60 mW |
-| combinational | 10.05 mW | 10.91 mW | 1.82 mW | 1.85 mW |
-| macros (SRAMs; at the top the partitions too) | 16.88 mW | 16.88 mW | 164.88 mW | 163.70 mW |
-| total | 41.21 mW | 40.92 mW | 179.07 mW | 177.88 mW |
-| goal | 41.8 mW | 41.8 mW | 188.8 mW | 188.8 mW |
-
-The shared multipliers draw no more than the parallel ones did: the differential product
-fell from 2.14 to 1.99 mW and the derotator from 1.09 to 1.06 mW (runs/area_layout_1.rst).
-
-## Status
-
-Release 1.4 is built from commit 0bb3db2 on release 1.3 (commit ac9c1b4), release 1.2
-(commit d81d16e), release 1.1 (commit 9483dab) and release 1.0 (commit fcbcbb8). Its RTL
-is release 1.3's with the patch series of eco/area applied after eco/framed and eco/lp
-(eco/area/series: rtl_partition.patch), which `make area-src` applies to a copy under
-build/area/src. Both levels are laid out anew from that RTL by the project's flow with
-release 1.3's settings (flow/area.mk) on an outline derived from the new cells. The
-bench, its cases and the model are release 1.3's, and the lock compares them. The
-commits after 0bb3db2 hold records and documents, none of which changes a layout.
-
-What changed from 1.3 (area note, Plan of release 1.4; design review, Area recovery):
-
-- The differential product runs on one multiplier over the four cycles between samples:
-  each cycle adds the products of one nibble of the lagged sample, high nibble first,
-  to the running sum shifted by four bits, and the shift, rounding and saturation
-  follow in the next cycle. At N_LANES = 4 (two cycles between samples) it keeps
-  release 1.3's parallel multipliers.
-- The derotator runs on one multiplier over two cycles, on the high and then the low six
-  bits of the phasor, with the second step's operands kept, since the input register
-  may take a dropped sample in between.
-- Tap 0 is the product register itself, which now loads one cycle later and holds
-  through every slot; each beam's history keeps 15 words and takes d[n] after the last
-  slot. The product's tags come from the lag line's output tags, which hold with its
-  operands.
-- The partition's floorplan derives a 1,149.12 um core (38 steps) from the new cells,
-  and the top's die, grid and supply taps follow from the partition's abstract.
-- The top gives the partitions' rst_n pins a branch of their own from the reset net's
-  driver, which took a chain of some twenty buffers off the top's worst path.
-- The top's pins keep release 1.3's order on every edge: the pin stage gives the slots
-  that its placer chose for the smaller die to the ports in the order of
-  flow/compass_acq/pin_order.txt, and `make area-check-pin-order` holds the top to it.
-
-Every port of both levels carries release 1.3's value at every clock edge of every bench
-run and of our own comparison stimulus (runs/area_compare_1.rst), and the tracking runs
-give release 1.3's figures. Inside the partition the derotated word is ready a cycle
-earlier and d[n] a cycle later, and no SRAM access moves (specification, Access cycles).
-
-## Open items
-
-- The top's setup is +0.218 ns, above the +0.10 ns that release 1.4 must keep but below
-  release 1.3's +0.309 ns, which was the aim. Its worst paths are the ``fe_`` inputs,
-  whose hold repair puts delay cells of up to 0.8 ns ahead of the pocket registers on
-  the smaller die, and its hold margin is +0.075 ns (release 1.3: +0.088 ns). Three top
-  attempts were made (runs/area_layout_1.rst): without the partitions' reset branch
-  +0.160 ns, with it +0.193 ns, and with release 1.3's pin order +0.218 ns, whose
-  wires are 5% longer than those of the pin placer's own order. Flat timing's hold is
-  +0.034 ns at the fast corner on an ``fe_`` input, and the fe_bsel flops lead the
-  top's mean clock arrival by 0.405 ns against the 0.5 ns window (release 1.3: 0.362 ns).
-- The top's timing model agrees with its routed netlist within 16.8 ps at ``tp_`` (slow
-  corner), in both forms, against the 20 ps limit of `make handoff`; release 1.3's agreed
-  within 4.3 and 5.5 ps. The cause was not traced (runs/area_release_1.rst).
-- The partition's utilization is 54.9%, 1,324 um2 of cells under the 55% that keeps a
-  38-step outline, and 38 steps is the only legal one: 37 steps would be 58% full and 39
-  steps would miss the area goal (design review A-R9). A later change that adds cells to
-  the partition must take as many out.
-- The block is still larger than planned at N_LANES = 2: 21,094 cells a partition (+24%)
-  and 21,160 of the top's own (+41%), 129,963 placed against 83,000, and the die is
-  3,838.56 x 2,559.06 um against 3,810 x 2,540 um. N_LANES = 1 comes nearest 17,000 but
-  cannot sustain 8.75 Msps per beam. Nothing was padded or cut.
-- N_LANES = 3 builds the two-lane hardware, so it gains no rate over N_LANES = 2
-  (specification, Partial-sum schedule). At N_LANES = 4 the differential product keeps
-  release 1.3's parallel multipliers, because its samples come two cycles apart.
-- The release comparison found one difference outside the specified function: with
-  ``test_mode`` high and ``scan_en`` low every clock gate is open, and releases 1.3 and
-  1.4 then differ at ``corr_beam`` and ``corr_valid``; release 1.3 in that state also
-  differs from itself in function mode. The case is kept out of the suite
-  (``scripts/compare_releases.sh --cases test_mode`` reproduces it). The comparison runs
-  the top at N_LANES = 2 only, with its four sample buses in step, drives no phasor
-  component of -2048, never sees a failing SRAM and does not compare scan shifting
-  (runs/area_compare_1.rst).
-- Mutant survivors of area_close_1. The bench is locked, so none of them could get a
-  better test here. In the partition's draw (28 and 15 against 26 and 14): the lag read
-  data gate's enable stuck open (subarray_corr.sv:328) and the lag read enable stuck at 1
-  (lag_line.sv:93), which only cost power, since the SRAM's output holds between reads
-  and a read for n < L is replaced by zero; the warm-up validity of the older taps
-  (psum_engine.sv:144, release 1.3's 143); the slot beam's start select stuck at 1
-  (psum_engine.sv:83), which the product register's beam tag makes equal while samples
-  keep their spacing; and the memory-test engine's read enable in its last march
-  element and its finish pulse (mbist_engine.sv:102, two mutants, and 67), which need a
-  faulty memory. In the top's draw (26 and 17, at the bar of 26): the window gate's
-  enable in a partition (psum_engine.sv:196, release 1.3's 191), the refinement's
-  pre-shift and accumulate step (refine.sv:408 and 233), the capture engine's data
-  background (capture_mbist.sv:126), a partition SRAM's test read enable
-  (sram_2p_256x32.sv:19) and the partition engines' finish pulse and start arm
-  (mbist_engine.sv:67 and 85), all as in release 1.3. None was proved equivalent.
-- The frame gate keeps the frame phase of the detection that armed it. A fade longer
-  than GATE samples of drift allow, a wrong FRAME_LEN or a first detection on a data
-  correlation leave it waiting for peaks that do not come; software must then re-arm it
-  (specification, Framed tracking). It takes the first hit in the gate, not the largest
-  (design review V2, V3). FRAME_LEN below 128 or at most twice GATE is not refused by
-  the hardware (V5).
-- Every step in the top bench's framed_drift case moves the rate by the same 3 LSB, so
-  its LOOP records tell updates apart by number and order only.
-- The top's whole and release runs take the kit's main DRC rules only, as a release does
-  for blocks over 10,000 cells. The extra rules ran once on the 1.4 top's GDS
-  (signoff/compass_acq_area_drc.toml, --only drc, run area_drc_1, runs/area_release_1.rst).
-- The LEF gives each rail's tap shapes as ports of one pin, so a chip router may join
-  only one of them, while the margin needs all 18 (design review T7).
-- Current density on cut layers is judged per cut, as the kit's process specification
-  gives the vias' limits in mA a via (doc/ir_em.rst, Limits of the cut layers). The
-  solver does not resolve the cuts of an array, so the check takes them to share its
-  current evenly.
-- The tracking requirements run on the RTL (`make area-check-tracking`) and not on the
-  netlists, which sign-off proves equal to the RTL. The loop's hold lapse
-  (track_loop.sv:57), which only the tracking runs reach, does not count in sign-off's
-  coverage.
-- The top bench compares the loop and oscillator with the model exactly only in its
-  directed runs, and the refined frequency against the applied offset only within a
-  tolerance. Correlation values reach the top's own ports only through the peak power
-  of DET records, which is why the release comparison also compares the four
-  partitions' outputs inside the top.
-- An RTL assertion in the capture SRAM wrapper fires if a simulation clocks the block
-  from a random state before any reset; the top bench pulses rst_n before the first
-  edge.
-- The port traces found tolerances of the locked benches: the partition bench takes
-  ``in_overrun`` up to eight cycles late, no run checks ``corr_iq``, ``corr_beam`` or
-  ``dm_data`` while their valid is low, and a comparison with an unknown value passes.
-  The port traces and the release comparison cover these cycles.
-- The capture's lane count is a local parameter of `compass_acq` (PART_LANES = 2),
-  because the partitions are hardened; it must follow N_LANES of the partition build.
-- The tap history written in place (P9 of release 1.3) was not taken up again.
+Release 1.4's area and power against release 1.3, its changes and its layout attempts
+are in runs/area_close_1.rst, runs/area_layout_1.rst and the area note (doc/area.rst).
+`make signoff-1.4` rebuilt it in this release with layouts equal to area_close_1's byte for byte (r14_check_2, from commit 481b4b4).
 
 ## Building and testing
 
@@ -234,89 +289,68 @@ The test command of every landing is
 
     make ci
 
-scripts/ci.sh first builds the sources of release 1.4 (`make area-src`: release 1.2's
+scripts/ci.sh first builds the sources of release 1.5 (`make g160-src`: release 1.2's
 patched copy with the patches of eco/framed applied and the bench cases generated by the
-patched generators, then the patches of eco/lp, then those of eco/area), then runs four
-groups side by side:
+patched generators, then the patches of eco/lp, eco/area and eco/g160, with the grade's
+design files and constraints), then runs four groups side by side:
 
-- the top's function check on the 1.4 sources, the lock included, `signoff run
-  signoff/compass_acq_area.toml --only lock,design,bench,coverage,mutants`;
+- the top's function check on the 1.5 sources at 6.25 ns, the lock included, `signoff
+  run signoff/compass_acq_g160.toml --only lock,design,bench,coverage,mutants`;
 - the partition through placement with its floorplan and scan check, equivalence of the
   placed netlist with the RTL and the early sign-off, then the top through placement
-  with its floorplan and phasor checks and the early sign-off (`make area-ci-partition
-  area-ci-top`);
-- the model's tests (release 1.2's model, which 1.3 and 1.4 keep), release 1.0's
-  generated cases against their generators, the tests of the clock budget, supply-tap
-  and port-trace checks, and the port traces of every bench run of both levels, release
-  1.4 against release 1.3 (`make area-check-ports`);
-- the partition's function check on the 1.4 sources, the N_LANES job (`make lanes`:
-  synthesis and the partition bench at N_LANES = 1 to 4 on build/area/src, the window
-  case included) and the tracking runs (`make area-check-tracking`: the top bench's
-  doppler and framed_tracking runs on the 1.4 RTL).
+  with its floorplan and phasor checks and the early sign-off, all with the grade's
+  constraints (`make g160-ci-partition g160-ci-top`, flow/g160_ci.mk);
+- the model's tests (release 1.2's model, which later releases keep), release 1.0's
+  generated cases against their generators, the tests of the clock budget, supply-tap,
+  port-trace and constraint-period checks, and the port traces of every bench run of
+  both levels, release 1.5 against release 1.4 at 6.25 ns (`make g160-check-ports`);
+- the partition's function check on the 1.5 sources, the N_LANES job (`make lanes`:
+  synthesis and the partition bench at N_LANES = 1 to 4 on build/g160/src at 6.25 ns)
+  and the tracking runs at 6.25 ns (`make check-tracking` on build/g160/design.json).
 
-Release 1.3's function checks left CI and run in `make signoff-1.3`, release 1.2's in
-`make signoff-1.2` and release 1.0's in `make signoff-1.1`. CI (`.ci/run`) from a clean
-clone of commit 572346a with an empty HOME passed in 779 s (13 minutes), within its
-20-minute aim, while the closing run area_close_1 shared the machine (at commit 3d39b42
-it took 619 s):
+Release 1.4's function checks left CI and run in `make signoff-1.4`, release 1.3's in
+`make signoff-1.3`, release 1.2's in `make signoff-1.2` and release 1.0's in `make
+signoff-1.1`. CI (`.ci/run`) from a clean clone of commit 62889f1 with an empty HOME passed in 618 s (10 minutes), within its 20-minute aim, while other runs shared the machine.
 
-| Step | Time |
-|---|---|
-| area-src (release 1.2's patched copy, its cases, the 1.3 and 1.4 patches) | 58 s |
-| model (the 1.4 copy's tests, four long framed runs among them) | 528 s |
-| signoff-top (lock, design, bench, coverage, mutants of the 1.4 top) | 497 s |
-| tracking (doppler and framed_tracking on the 1.4 RTL) | 316 s |
-| ports (port traces of both levels, 1.4 against 1.3) | 167 s |
-| signoff-partition | 165 s |
-| top-flow, partition-flow | 148 s, 89 s |
-| lanes (N_LANES 1 to 4 on the 1.4 sources) | 100 s |
-| top-cases, partition-cases, tap-check-cases, port-trace-cases, clock-budget, phasor-rom | 26 s |
-
-The model's tests and the top's function check are the longest groups.
-
-`make signoff` builds both levels of release 1.4 from a clean checkout to GDS (`make
-area`, flow/area.mk, into build/area), runs the whole sign-off of the partition and then
+`make signoff` builds both levels of release 1.5 from a clean checkout to GDS (`make
+g160`, flow/g160.mk, into build/g160), runs the whole sign-off of the partition and then
 of the top, which reads the partition's report, and every own check on those layouts
-(`make area-own-checks`, results in build/checks_area): release 1.3's own checks on the
-1.4 layouts, runs and RTL, the pin order of the top, the port traces of 1.4 against 1.3
-and the comparison of the two releases on our own stimulus (flow/area_compare.mk). In
-area_close_1 it took 3,154 s (53 minutes) from a clean clone of 0bb3db2 with an empty
-HOME, layouts included (runs/area_close_1.rst). `make signoff-1.3` rebuilds release 1.3
-from its sources and signs it off as `make signoff` did in lp_close_1, then runs its
-N_LANES job (`make lanes-1.3`): from a clean clone of 3d39b42 with an empty HOME it gave
-SIGNOFF PASS for both 1.3 levels, record included, LP-OWN-CHECKS PASS and LANES PASS in
-2,335 s, with layouts equal to lp_close_1's (run r13_check_2). `make signoff-1.2`
-rebuilds release 1.0, the tap ECO of 1.1 and the framed ECO of 1.2 and signs off the
-framed levels with their own checks; it last ran in release 1.3, from a clean clone of
-6c05cdd (run r12_check_1, SIGNOFF PASS for both framed levels and FRAMED-OWN-CHECKS PASS
-in 3,010 s). `make signoff-1.1` signs off release 1.0 and the tap ECO top; its recipe
-last ran as release 1.1's closing run close_2 (commit 9483dab), and it has not run under
-this name.
+(`make g160-own-checks`, flow/g160_checks.mk, results in build/g160/checks): release
+1.4's own checks on the 1.5 layouts, runs and RTL at the grade's period (flat timing,
+clock budgets at 6.25 ns, scan, memory test, SRAM hold, IR drop and current density at
+1.25 times the grade's own power, taps, slits, phasor depth, floorplan, pin order), the
+grade's design files and their test on bad copies, the port traces of 1.5 against 1.4
+and the comparison of the two releases on our own stimulus at 6.25 ns with its mutant,
+and the tracking runs with their rates in Hz/s at 10 Msps. In g160_close_1 it took 2,338 s (39 minutes) from a clean clone of cbdb927 with an empty HOME, layouts included (runs/g160_close_1.rst).
 
-`make handoff` builds the hand-off views of both levels of release 1.4 in build/handoff:
-GDS (the top's with the partition merged), LEF, Liberty and SDC per corner and mode,
-routed netlists and SPEF per corner, with their checks. It judges the timing models
-against the routed netlists twice, with the views' constraints and with the SDC's
-driving cells on every data input (`make handoff-compare-driven`), both within 20 ps.
-`make handoff-compare-test` and `make handoff-compare-driven-test` show that the
-comparison fails on changed models; the driven test adds an input whose setup tables are
-30 ps later and one whose capacitance is twenty times larger, which only the driven form
-catches. Release 1.3's views are built with the HANDOFF_* variables pointed at build/lp
-and its runs. doc/integration.rst describes the views and the framed tracking sequence.
-`make area-stage-power` (and `make lp-stage-power` for 1.3) reads the power of every
-stage's database of both levels, at the typical corner with estimated wires and the
-activity of the level's whole sign-off run. `make prove-mutants` proves the partition's
-mutants 99 and 105 of release 1.2 equivalent at the ports and must find a counterexample
-for a mutant that the bench catches (about 3 minutes, runs/mutant_proof_1.rst); it runs
-in neither CI nor `make signoff`. runs/area_flow_1.rst records how these targets were
-tried.
+`make signoff-1.4` rebuilds release 1.4 from its sources and signs it off as `make
+signoff` did in area_close_1, then runs its N_LANES job. From clean clones with an empty HOME it rebuilt release 1.4 at commit 25ca987 and again at 481b4b4 (after the last change to the flow scripts that both grades share): SIGNOFF PASS for both 1.4 levels, record included, AREA-OWN-CHECKS PASS and LANES PASS, with layouts equal to area_close_1's byte for byte (runs r14_check_1 and r14_check_2, runs/g160_close_1.rst; the first clone stood outside the project's folder, so its lock check had nothing to compare). `make signoff-1.3`
+rebuilds release 1.3 and signs it off with its own checks and N_LANES job; it last ran
+in release 1.4 (r13_check_2, from a clean clone of 3d39b42: SIGNOFF PASS for both
+levels, LP-OWN-CHECKS PASS, LANES PASS). `make signoff-1.2` rebuilds release 1.0, the
+tap ECO of 1.1 and the framed ECO of 1.2 and signs off the framed levels with their own
+checks; it last ran in release 1.3 (r12_check_1, from a clean clone of 6c05cdd).
+`make signoff-1.1` signs off release 1.0 and the tap ECO top with their own checks.
+It ran under this name for the first time in this release, from a clean clone of 25ca987 with an empty HOME (run r11_check_1, 3,949 s): SIGNOFF PASS for the 1.0 partition, the 1.0 top and the tap ECO top, record included, and OWN-CHECKS PASS. That clone stood outside the project's folder, so the lock check reported N/A there; the files of release 1.1's closing run close_2 were not kept by hash, so the layouts are compared by the record check's figures only.
+
+`make handoff` builds the hand-off views of both levels of release 1.5 in
+build/handoff: GDS (the top's with the partition merged), LEF, Liberty and SDC per
+corner and mode at 6.25 ns, routed netlists and SPEF per corner, with their checks. Each
+SDC is written from the release's own configuration and held to its clk period as it is
+written. It judges the timing models against the routed netlists twice, with the views'
+constraints and with the SDC's driving cells on every data input, both within 20 ps.
+`make handoff HANDOFF_RELEASE=1.4` (or 1.3) builds an earlier release's views.
+doc/integration.rst describes the views of both grades. `make prove-mutants` proves the
+partition's mutants 99 and 105 of release 1.2 equivalent at the ports (about 3 minutes,
+runs/mutant_proof_1.rst); it runs in neither CI nor `make signoff`, and did not run in
+this release.
 
 The project needs the machine's `signoff` command (1.6d), which is its sign-off: only
 its SIGNOFF PASS counts as signed off. It also needs the synthesis, layout, simulation
 and equivalence tools that tools/README.rst lists with their versions and the steps each
 runs, the IHP SG13G2 kit in $PDK_ROOT, and OpenROAD, KLayout, Yosys and Verilator, and
-for the mutant proofs SymbiYosys with Yices.
-build/ holds every output and is never committed.
+for the mutant proofs SymbiYosys with Yices. The top's ECO runs OpenROAD's antenna check
+on the routed DEF. build/ holds every output and is never committed.
 
 ## Repository
 
@@ -324,14 +358,13 @@ build/ holds every output and is never committed.
 |---|---|
 | rtl/ | SystemVerilog, one module per file (release 1.0) |
 | eco/framed/ | release 1.2: patches of the RTL, model, benches and cases, and the ECO's new logic |
-| eco/lp/ | release 1.3: patches of the RTL on release 1.2's sources, in the order of eco/lp/series |
-| eco/area/ | release 1.4: patches of the RTL on release 1.3's sources, in the order of eco/area/series |
+| eco/lp/, eco/area/, eco/g160/ | releases 1.3, 1.4 and 1.5: patches of the RTL, each on the release before, in the order of its series file |
 | model/ | bit-accurate reference model and its self-tests, the phasor table generator |
-| tb/, tests/ | testbenches of both levels, generated test cases and their generators; tests/area_compare: the harnesses and stimulus that compare release 1.3 with 1.4 |
-| constraints/ | SDC by level and mode |
-| flow/ | floorplan, grid, scan, placement, clock tree, routing, ECO and view scripts |
+| tb/, tests/ | testbenches of both levels, generated test cases and their generators; tests/area_compare: the harnesses and stimulus that compare two releases |
+| constraints/ | SDC by level and mode, with the clk period of a grade as a variable |
+| flow/ | floorplan, grid, scan, placement, clock tree, routing, ECO and view scripts; one make file per release |
 | tools/ | tool command lines, the synthesis script and hooks, with tools/README.rst |
 | signoff/ | sign-off configurations, the locked limits and the pending list |
-| scripts/ | the project's own checks and the CI script |
-| doc/ | specification, interface, design review table, integration notes, power note, area note, IR and EM table |
+| scripts/ | the project's own checks, the grade's generators and the CI script |
+| doc/ | specification, interface, design review table, integration notes, power, area, grade and tracking notes, IR and EM table |
 | runs/ | table of runs, run records, pictures and sign-off figures |
