@@ -154,7 +154,9 @@ note; review: design review, 160 MHz grade, G-R1 to G-R11):
   whole top run found the 1.4 positions on no wire).
 
 No port cycle moved: no register stage was added, and every port of both levels carries
-release 1.4's value at every clock edge (every port of both levels equal to release 1.4's at every clock edge of every bench run at 6.25 ns (9 and 12 runs, 169,942 and 1,386,257 cycles), and on our own stimulus (1,544,319 partition cycles, 381,457 top clk edges); no port offset_SHORT).
+release 1.4's value at every clock edge, with no offset allowed (the own checks of
+g160_close_1: the port traces of every bench run and the release comparison on our own
+stimulus).
 
 ## Open items
 
@@ -178,11 +180,21 @@ release 1.4's value at every clock edge (every port of both levels equal to rele
   the top model agrees within 5.3 ps at tp_ (8.8 ps driven at fe_; runs/g160_release_1.rst).
   A clock buffer at the partition's clk pin would keep the view's pin load small on any
   layout; it was not tried.
+- The top's closure at 160 MHz rests on the repair at global route and is sensitive to
+  small changes upstream: the derived crossing bound changed the top's synthesis by 35
+  cells and moved its global-route slack from +0.199 ns to -0.462 ns (attempt b2) before
+  the repair rounds were made incremental. The released top keeps +0.149 ns of setup
+  and +0.077 ns of hold at sign-off. The flow can also repair the top's setup on
+  sign-off's parasitics after routing (TOP_ECO_SETUP), but on attempt b5 that made the
+  routed top worse, and the grade leaves it off.
+- doc/ir_em.rst and doc/area_units.rst are generated from release 1.4's closing runs and
+  were not regenerated for release 1.5; the grade's drop, current density and area by
+  kind are in runs/g160_close_1.rst and the tables above.
 - The flow's own antenna check misses a Metal1 island on a gate that only a higher
   metal joins to its driver. The top's ECO now runs the open tool's check and adds
   diodes; the partition passed sign-off's check without it.
-- The block is larger than planned at N_LANES = 2: 22,254 cells a partition and 21,598
-  of the top's own, 135,898 placed against 83,000. Nothing was padded or cut.
+- The block is larger than planned at N_LANES = 2: 22,254 cells a partition and 21,563
+  of the top's own, 135,778 placed against 83,000. Nothing was padded or cut.
 - Release 1.4's two-port SRAM wrapper keeps the access checks that trip from a random
   start before reset; its sign-off passes at its own seeds, and `make signoff-1.4`
   rebuilds it unchanged.
@@ -310,7 +322,7 @@ design files and constraints), then runs four groups side by side:
 
 Release 1.4's function checks left CI and run in `make signoff-1.4`, release 1.3's in
 `make signoff-1.3`, release 1.2's in `make signoff-1.2` and release 1.0's in `make
-signoff-1.1`. CI (`.ci/run`) from a clean clone of commit 62889f1 with an empty HOME passed in 618 s (10 minutes), within its 20-minute aim, while other runs shared the machine.
+signoff-1.1`. CI (`.ci/run`) from a clean clone of commit 52ddde6 with an empty HOME passed in 424 s (7 minutes), within its 20-minute aim (at 62889f1 it took 618 s while layout runs shared the machine); its longest steps were the model's tests, the top's function check and the tracking runs.
 
 `make signoff` builds both levels of release 1.5 from a clean checkout to GDS (`make
 g160`, flow/g160.mk, into build/g160), runs the whole sign-off of the partition and then
