@@ -881,12 +881,12 @@ class Top:
             if self.seeds[beam] == 0:
                 self.floor[beam] = power
             else:
-                self.floor[beam] += (power - self.floor[beam]) >> 4
+                self.floor[beam] += (power - self.floor[beam] + 8) >> 4
             self.seeds[beam] += 1
         else:
-            hit = power * 16 > self.floor[beam] * self.fields["THRESHOLD"]
+            hit = power * 16 > max(self.floor[beam], 1) * self.fields["THRESHOLD"]
             if not hit:
-                self.floor[beam] += (power - self.floor[beam]) >> self.fields["ALPHA"]
+                self.floor[beam] += (power - self.floor[beam] + (1 << self.fields["ALPHA"] >> 1)) >> self.fields["ALPHA"]
         self.last_combined = (beam, c_i, c_q, power, hit)
 
         # track loop

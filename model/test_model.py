@@ -591,11 +591,27 @@ class TopModel(unittest.TestCase):
             if index == 0:
                 floor = power
             elif index < 16:
-                floor = floor + ((power - floor) >> 4)
-            elif not power * 16 > floor * 32:
-                floor = floor + ((power - floor) >> 2)
+                floor = floor + ((power - floor + 8) >> 4)
+            elif not power * 16 > max(floor, 1) * 32:
+                floor = floor + ((power - floor + 2) >> 2)
         self.assertEqual(top.floor[0], floor)
         self.assertEqual(top.seeds[0], 16)
+
+    def test_floor_holds_on_weak_noise(self):
+        # Correlations of noise with a mean power of about 45, as weak noise gives at SHIFT 18,
+        # must keep a floor above 0 and stay far below the threshold of 0xFF.
+        top = model.Top()
+        top.write(REG["THRESHOLD"], 0xFF)
+        top.write(REG["ALPHA"], 6)
+        rng = random.Random(7)
+        hits = 0
+        for _ in range(20000):
+            c_i = int(round(rng.gauss(0, 19)))
+            c_q = int(round(rng.gauss(0, 19)))
+            top._combine([(0, c_i, c_q, False)] + [(0, 0, 0, False)] * 3, [])
+            hits += top.last_combined[4]
+        self.assertGreater(top.floor[0], 0)
+        self.assertLessEqual(hits, 3)
 
     def test_loop_loads_the_refined_frequency_and_steps(self):
         top = configured_top(self.codes, model.CTRL_SEARCH_EN | model.CTRL_CAPTURE_EN | model.CTRL_LOOP_EN,

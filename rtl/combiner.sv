@@ -179,6 +179,7 @@ module combiner (
     logic [3:0][31:0]   floors;
     logic [3:0][4:0]    seeds;
     logic [31:0]        floor_now;
+    logic [31:0]        compare_floor;
     logic [4:0]         seeds_now;
     logic [31:0]        count_now;
     logic [31:0]        count_next;
@@ -195,6 +196,7 @@ module combiner (
     logic signed [17:0] check_c_q;
 
     assign floor_now = floors[power_beam];
+    assign compare_floor = {floor_now[31:1], floor_now[0] | ~|floor_now[31:1]};   // max(F, 1)
     assign seeds_now = seeds[power_beam];
     assign count_now = corr_count[power_beam];
     assign count_next = clearing ? 32'd0 : count_now + 32'd1;
@@ -206,8 +208,8 @@ module combiner (
         check_seeds <= seeds_now;
         check_index <= count_now[15:0] + 16'(lag) + 16'd127;
         check_diff <= signed'({1'b0, power}) - signed'({1'b0, floor_now});
-        check_scaled_low <= floor_now * threshold[3:0];
-        check_scaled_high <= floor_now * threshold[7:4];
+        check_scaled_low <= compare_floor * threshold[3:0];
+        check_scaled_high <= compare_floor * threshold[7:4];
         check_i_negative <= power_i_negative;
         check_c_q <= power_c_q;
     end
@@ -251,13 +253,16 @@ module combiner (
     // verilator lint_off UNUSEDSIGNAL
     logic signed [32:0] floor_step;             // the new floor lies between F and P
     // verilator lint_on UNUSEDSIGNAL
+    logic               round_up;               // the bit below the shift: round to nearest
     logic [31:0]        floor_next;
 
     assign scaled_floor = 40'(check_scaled_low) + {check_scaled_high, 4'b0000};
     assign seeded = check_seeds[4];
     assign hit = seeded && (40'({check_power, 4'b0000}) > scaled_floor);
     assign floor_step = seeded ? (check_diff >>> alpha) : (check_diff >>> 4);
-    assign floor_next = (check_seeds == 5'd0) ? check_power : check_floor + floor_step[31:0];
+    assign round_up = seeded ? (alpha != 4'd0 && check_diff[alpha - 4'd1]) : check_diff[3];
+    assign floor_next = (check_seeds == 5'd0) ? check_power
+                                              : check_floor + floor_step[31:0] + 32'(round_up);
 
     for (genvar b = 0; b < 4; b++) begin : g_floor
         logic floor_clk;

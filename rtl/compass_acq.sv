@@ -283,7 +283,7 @@ module compass_acq (
     reg_port u_reg_port (
         .clk          (clk),
         .rst_n        (reset_n),
-        .clk_reset_n  (rst_n),
+        .clk_reset_n  (reset_n),
         .test_mode    (tp_test_mode),
         .test_enable  (tp_scan_en),
         .rp_clk       (rp_clk),
@@ -561,7 +561,7 @@ module compass_acq (
     tap_ctrl u_tap_ctrl (
         .tp_tck            (tp_tck),
         .tp_trst_n         (tp_trst_n),
-        .clk_reset_n       (rst_n),
+        .clk_reset_n       (reset_n),
         .test_mode         (tp_test_mode),
         .tp_tms            (tp_tms),
         .tp_tdi            (tp_tdi),

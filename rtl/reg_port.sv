@@ -2,7 +2,7 @@
 module reg_port (
     input  logic        clk,
     input  logic        rst_n,              // clk domain, synchronized
-    input  logic        clk_reset_n,        // clk domain reset pin
+    input  logic        clk_reset_n,        // clk domain, synchronized, from the top
     input  logic        test_mode,
     input  logic        test_enable,
     input  logic        rp_clk,
@@ -22,8 +22,10 @@ module reg_port (
 );
 
     // RESETS OF THE RP_CLK SIDE
-    // clk_up follows the clk domain's reset pin asynchronously, so that even
-    // a reset shorter than an rp_clk period withdraws the request.
+    // clk_up is cleared at once by the clk domain's synchronized reset, so even
+    // a reset shorter than an rp_clk period withdraws the request, and is set
+    // only after the clk domain has left reset, so no request meets a clk side
+    // in reset.
     logic rp_reset_n;
     logic clk_up;
 

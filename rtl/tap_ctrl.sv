@@ -2,7 +2,7 @@
 module tap_ctrl (
     input  logic        tp_tck,
     input  logic        tp_trst_n,
-    input  logic        clk_reset_n,        // clk domain reset pin
+    input  logic        clk_reset_n,        // clk domain, synchronized, from the top
     input  logic        test_mode,
     input  logic        tp_tms,
     input  logic        tp_tdi,
@@ -48,7 +48,8 @@ module tap_ctrl (
         .rst_n     (tap_reset_n)
     );
 
-    // A clk reset clears clk_up at once, also while tp_tck is stopped.
+    // A clk reset clears clk_up at once, also while tp_tck is stopped; it is set
+    // again only after the clk domain has left reset.
     reset_sync u_clk_up (
         .clk       (tp_tck),
         .arst_n    (clk_reset_n),

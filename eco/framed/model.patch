@@ -178,7 +178,7 @@ diff -ruN a/model/compass_model.py b/model/compass_model.py
          self.refine_wait = 0
  
 @@ -889,10 +943,14 @@
-                 self.floor[beam] += (power - self.floor[beam]) >> self.fields["ALPHA"]
+                 self.floor[beam] += (power - self.floor[beam] + (1 << self.fields["ALPHA"] >> 1)) >> self.fields["ALPHA"]
          self.last_combined = (beam, c_i, c_q, power, hit)
  
 -        # track loop

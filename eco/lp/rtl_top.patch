@@ -208,14 +208,15 @@
          power_beam <= square_beam;
          power <= power_sum;
          power_i_negative <= square_i_negative;
-@@ -194,13 +220,21 @@
+@@ -195,6 +221,7 @@
      logic [35:0]        check_scaled_high;
      logic               check_i_negative;
      logic signed [17:0] check_c_q;
 +    logic               check_clk;
  
      assign floor_now = floors[power_beam];
-     assign seeds_now = seeds[power_beam];
+     assign compare_floor = {floor_now[31:1], floor_now[0] | ~|floor_now[31:1]};   // max(F, 1)
+@@ -202,7 +229,14 @@
      assign count_now = corr_count[power_beam];
      assign count_next = clearing ? 32'd0 : count_now + 32'd1;
  
@@ -231,7 +232,7 @@
          check_beam <= power_beam;
          check_power <= power;
          check_floor <= floor_now;
-@@ -296,8 +330,16 @@
+@@ -301,8 +335,16 @@
      logic [15:0]        found_index;
      logic               found_i_negative;
      logic signed [17:0] found_c_q;
