@@ -114,9 +114,10 @@ foreach {first last clock period ref} [list \
 }
 
 # RESETS
-# Each reset asserts asynchronously into its own two-flop synchronizer and into the
-# peer domains' reset-state synchronizers, so it has no clock. The bound keeps
-# assertion within one clk period everywhere, and hold is meaningless without a clock.
+# Each reset pin asserts asynchronously into its own two-flop synchronizer, so it has
+# no clock. The bound keeps assertion within one clk period everywhere, and hold is
+# meaningless without a clock. The clk domain's synchronized reset clears the register
+# port's and the TAP's reset-state synchronizers, which the clk crossings below bound.
 # At 140 MHz the bound is 7.0 ns, just under the period; a faster grade takes its period.
 set async_bound [expr {min(7.0, $clk_func_period)}]
 set resets [get_ports {rst_n rp_rst_n tp_trst_n}]

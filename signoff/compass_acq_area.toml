@@ -58,9 +58,16 @@ reason = "the top's scan chains are stitched after placement"
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_reset.stage", "u_reg_port.u_clk_up.stage", "u_tap_ctrl.u_clk_up.stage"]
+to = ["u_reset.stage"]
 modes = ["func"]
-reason = "clk domain reset pin, synchronized into clk and into the register port's and the TAP's reset-state synchronizers"
+reason = "clk domain reset pin, synchronized into clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset.stage"]
+to = ["u_reg_port.u_clk_up.stage", "u_tap_ctrl.u_clk_up.stage"]
+modes = ["func"]
+reason = "clk domain reset from its synchronizer, asserted with rst_n and released after the clk domain leaves reset, synchronized into the register port's and the TAP's reset-state synchronizers"
 
 [[crossing]]
 scheme = "reset"
