@@ -53,6 +53,52 @@ if {[info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne ""} {
   puts "ECO setup cells added or resized: [llength $repaired]"
 }
 
+# DELAY CELLS ON SETUP MISSES
+# Hold repair runs in every round at global route on estimated wires, and it can
+# stack delay cells on a path that the routed wires no longer need (on the 1.5 top,
+# up to four on an fe_ input with 0.4 ns of hold to spare at the fast corner, and
+# 0.24 ns short of setup). With ECO_HOLD_TRIM set, each delay cell on a path short
+# of that setup slack steps down to a faster cell, as long as every hold path
+# through it keeps that slack too. The cells only shrink, so they keep their places.
+set faster_cell {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1
+                 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
+if {[info exists ::env(ECO_HOLD_TRIM)] && $::env(ECO_HOLD_TRIM) ne ""} {
+  set trim_margin $::env(ECO_HOLD_TRIM)
+  puts "ECO hold trim before wns_ns [format %.3f [worst_slack -max]] hold_ns [format %.3f [worst_slack -min]]"
+  set trimmed {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                      -slack_max $trim_margin -sort_by_slack] {
+    set end_pin [$path_end pin]
+    set cells {}
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set inst [$pin instance]
+      if {[dict exists $faster_cell [get_name [$inst cell]]]} {
+        lappend cells [list $inst $pin]
+      }
+    }
+    foreach entry $cells {
+      lassign $entry inst pin
+      while {[get_property $end_pin slack_max] < $trim_margin} {
+        set master [get_name [$inst cell]]
+        if {![dict exists $faster_cell $master]} break
+        replace_cell [get_full_name $inst] [dict get $faster_cell $master]
+        if {[get_property $pin slack_min] < $trim_margin} {
+          replace_cell [get_full_name $inst] $master
+          break
+        }
+        lappend trimmed [get_full_name $inst]
+      }
+    }
+  }
+  foreach name [lsort -unique $trimmed] {
+    lappend repaired [$block findInst $name]
+  }
+  puts "ECO hold trim cells: [llength [lsort -unique $trimmed]] ([lsort -unique $trimmed])"
+  puts "ECO hold trim after wns_ns [format %.3f [worst_slack -max]] hold_ns [format %.3f [worst_slack -min]]"
+}
+
 # ANTENNAS
 # The router's own check credits a gate with the driver's diffusion even where only
 # a higher metal joins them, so a long Metal1 island on a gate passes it. The open

@@ -8,7 +8,8 @@ TOP_FLOW      = flow/compass_acq
 TOP_ENV = FLOW_OUT=$(TOP_OUT) TOP_NETLIST=$(TOP_SYNTH_OUT)/synth.v TOP_SDC=$(TOP_SDC) \
           PART_LEF=$(TOP_PART_LEF) PART_LIB_SLOW=$(TOP_PART_SLOW) PART_LIB_FAST=$(TOP_PART_FAST) \
           GRT_SETUP_MARGIN=$(TOP_GRT_MARGIN) GRT_REPAIR_ROUNDS=$(TOP_GRT_ROUNDS) PLACE_ROUTABILITY=$(TOP_PLACE_ROUTABILITY) \
-          ECO_SETUP_MARGIN=$(TOP_ECO_SETUP) ECO_ANTENNA_CHECK=$(TOP_ECO_ANTENNA) PIN_BUFFER_CELL=$(TOP_PIN_BUFFER_CELL)
+          ECO_SETUP_MARGIN=$(TOP_ECO_SETUP) ECO_HOLD_TRIM=$(TOP_ECO_HOLD_TRIM) ECO_ANTENNA_CHECK=$(TOP_ECO_ANTENNA) \
+          PIN_BUFFER_CELL=$(TOP_PIN_BUFFER_CELL)
 
 .PHONY: top-synth top-place top-cts top-grt top-route top-final top-gds top-image top-check-floorplan top-early clean-top \
         top-check-phasor top-check-slits top-congestion top-route-image ci-top
@@ -50,7 +51,7 @@ $(eval $(call top_stage,5_place,place,$(TOP_OUT)/4_scan.odb,$(TOP_FLOW)/routing.
 $(eval $(call top_stage,6_cts,cts,$(TOP_OUT)/5_place.odb,$(TOP_FLOW)/routing.tcl $(PNR_HOOKS)/cts.tcl,))
 $(eval $(call top_stage,7_grt,grt,$(TOP_OUT)/6_cts.odb,$(TOP_FLOW)/routing.tcl,$(strip $(if $(TOP_GRT_MARGIN),margin=$(TOP_GRT_MARGIN)) $(if $(TOP_GRT_ROUNDS),rounds=$(TOP_GRT_ROUNDS)))))
 $(eval $(call top_stage,8_route,route,$(TOP_OUT)/7_grt.odb,,))
-$(eval $(call top_stage,8_eco,eco,$(TOP_OUT)/8_route.odb,flow/common/signoff_parasitics.tcl flow/common/antenna_check.tcl,$(strip $(if $(TOP_ECO_SETUP),setup=$(TOP_ECO_SETUP)) $(if $(TOP_ECO_ANTENNA),antenna=$(TOP_ECO_ANTENNA)))))
+$(eval $(call top_stage,8_eco,eco,$(TOP_OUT)/8_route.odb,flow/common/signoff_parasitics.tcl flow/common/antenna_check.tcl,$(strip $(if $(TOP_ECO_SETUP),setup=$(TOP_ECO_SETUP)) $(if $(TOP_ECO_HOLD_TRIM),trim=$(TOP_ECO_HOLD_TRIM)) $(if $(TOP_ECO_ANTENNA),antenna=$(TOP_ECO_ANTENNA)))))
 $(eval $(call top_stage,9_final,finish,$(TOP_OUT)/8_eco.odb,$(PNR_HOOKS)/finish.tcl,))
 
 # GDS
