@@ -365,7 +365,8 @@ def write_doc(settings, recorded, tables, runs, length, command, seconds):
             f"settled floor between {min(entry['median'] for entry in at_every):.2f} and",
             f"{max(entry['median'] for entry in at_every):.2f} of the mean P.",
         ]
-    lines += paragraph(*summary, f"The run took {seconds:.0f} s of wall time.")
+    lines += paragraph(*summary, f"The run that made these figures (``{command}``) took",
+                       f"{seconds:.0f} s of wall time.")
 
     rows = []
     for index, ((_, noise, shift, alpha, silent), result, (mean, table)) in enumerate(
