@@ -16,8 +16,8 @@ module clk_stop_reset_tb;
   realtime rp_period = 50.0;
   realtime tck_period = 50.0;
   int      seed = 1;
-  int      rp_trials = 6;
-  int      mbist_trials = 3;
+  int      rp_trials = 12;
+  int      mbist_trials = 6;
   int      ack_limit = 60;          // rp_clk cycles after clk starts
   int      mbist_limit = 6000;      // clk cycles after clk starts
   int      errors = 0;
