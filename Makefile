@@ -639,3 +639,4 @@ handoff: handoff-views
 -include flow/g160.mk
 -include flow/g160_ci.mk
 -include flow/g160_checks.mk
+include flow/directed.mk

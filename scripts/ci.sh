@@ -39,10 +39,12 @@ source_step() {
     step g160-src make g160-src
 }
 
-# FUNCTION OF THE TOP: lock, design, bench, coverage and mutants
-# The longest step, so it starts first and keeps eight jobs.
+# FUNCTION OF THE TOP: lock, design, bench, coverage and mutants, then the directed benches
+# The longest step, so it starts first and keeps eight jobs. The directed benches
+# (flow/directed.mk) take about 15 s after it, on the 1.5 copy at 6.25 ns.
 top_group() {
     step signoff-top signoff run signoff/compass_acq_g160.toml --only lock,design,bench,coverage,mutants --out "$out/signoff_top" -j 8
+    step directed make check-directed DIRECTED_OUT="$out/directed"
 }
 
 # PARTITION THROUGH GLOBAL PLACEMENT, THEN THE TOP
@@ -97,7 +99,7 @@ model_group &
 partition_group &
 wait
 
-steps="g160-src signoff-top partition-flow top-flow model phasor-rom partition-cases top-cases clock-budget tap-check-cases port-trace-cases
+steps="g160-src signoff-top directed partition-flow top-flow model phasor-rom partition-cases top-cases clock-budget tap-check-cases port-trace-cases
        sdc-period-cases ports signoff-partition lanes tracking"
 failed=()
 for name in $steps; do
