@@ -260,14 +260,15 @@ signoff: g160
 	  echo "G160-OWN-CHECKS FAIL not run: flow/g160_checks.mk is missing"; exit 1; \
 	fi
 
-# Release 1.4 again: both levels laid out anew from the 1.4 sources (flow/area.mk),
-# with their whole sign-off runs and own checks, then its N_LANES job, which left CI
-# for release 1.5's. The whole runs hold the function checks of both levels, and the
+# The 140 MHz grade again: both levels laid out anew from the 1.4 sources (flow/area.mk),
+# with their whole sign-off runs, own checks and the directed benches of the top, then
+# its N_LANES job, which left CI for release 1.5's. The whole runs hold the function checks of both levels, and the
 # own checks hold the port traces against release 1.3 and the tracking runs.
 signoff-1.4: area
 	signoff run signoff/subarray_corr_area.toml --out build/signoff/subarray_corr_area_full
 	signoff run signoff/compass_acq_area.toml --out build/signoff/compass_acq_area_full
 	$(MAKE) --no-print-directory area-own-checks
+	$(MAKE) --no-print-directory check-directed DIRECTED_SRC=$(AREA_SRC) DIRECTED_OUT=build/checks/directed_1.4
 	$(MAKE) --no-print-directory lanes-1.4
 
 # Release 1.3 again: both levels laid out anew from the 1.3 sources (flow/lp.mk), with

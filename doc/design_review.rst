@@ -119,9 +119,11 @@ Serious
        withdrawn, and after the reset the clk side waits to see it low while the port
        waits for an acknowledge. The port hangs until ``rp_rst_n``. With ``tp_tck``
        stopped, the memory-test handshake misses a reset of any length.
-     - Each domain's reset clears its reset-state synchronizer in the other domain
-       asynchronously, and the flag is released over two edges of that domain's clock.
-       The request is then always withdrawn before it is raised again.
+     - Each domain's synchronized reset clears its reset-state synchronizer in the
+       other domain asynchronously, and the flag is released over two edges of that
+       domain's clock after the domain has left reset. The request is then always
+       withdrawn before it is raised again, and never raised while the other side is
+       still in reset.
      - Top bench ``resets``: a 15 ns ``rst_n`` pulse between two rp_clk edges during a
        register write, and a ``rst_n`` pulse while ``tp_tck`` is stopped in each phase
        of a memory-test request. Each checks that the transfer completes once.

@@ -283,7 +283,9 @@ Any reset may be applied alone at any time. A transfer in flight is never replay
 twice or torn, and the outcome in each phase is tabulated in the compass-acq interface
 (Register port, Reset of one domain alone, and Test access port, Memory-test
 handshake). ``rst_n`` needs ``clk`` running for two cycles to leave reset, and the
-register port then needs two ``rp_clk`` edges before it accepts a request. The TAP
+register port then needs two ``rp_clk`` edges before it accepts a request. If ``clk`` is
+stopped when ``rst_n`` rises, a register access or memory-test request raised meanwhile
+waits and is performed once after ``clk`` runs. The TAP
 ignores ``tp_tms`` on the two ``tp_tck`` edges that release ``tp_trst_n``, so the
 tester holds ``tp_tms`` high for them.
 

@@ -96,7 +96,8 @@ the ``clk`` domain.
 Port                Dir  Width  Description
 ==================  ===  =====  ===========================================================
 ``clk``             in   1      clock
-``rst_n``           in   1      reset, already synchronized by the top
+``rst_n``           in   1      reset, asserts asynchronously, released synchronously
+                                by the top
 ``in_valid``        in   1      one beam-sample
 ``in_beam``         in   2      beam tag
 ``in_iq``           in   24     sample, I [23:12], Q [11:0]
@@ -104,7 +105,8 @@ Port                Dir  Width  Description
                                 in the same cycle
 ``cfg_we``          in   1      configuration write
 ``cfg_addr``        in   4      0 LAG, 1 SHIFT, 8..15 COEFF0..7
-``cfg_wdata``       in   32     write data, for LAG [6:0] lag and [7] FRAMED
+``cfg_wdata``       in   32     write data: LAG [6:0] lag and [7] FRAMED, SHIFT [4:0],
+                                COEFF [31:0]; other bits are ignored
 ``corr_valid``      out  1      one-cycle pulse per beam-sample after the warm-up
 ``corr_beam``       out  2      beam of the correlation
 ``corr_iq``         out  32     T_0, I [31:16], Q [15:0]
@@ -216,7 +218,9 @@ LOOP        3        selected beam  0        freq        rate
 * REF is offered when a refinement ends. f_est is signed, in NCO units (2^24 per turn
   per clk cycle), and S is the angle sum in 2^16 per turn.
 * LOOP is offered every REPORT_DIV loop updates, with freq and rate after the update, in
-  the units of NCO_FREQ and NCO_RATE, both signed.
+  the units of NCO_FREQ and NCO_RATE, both signed. Its beam is the beam selected when the
+  record is offered, because a detection can select another beam between the update and
+  the offer.
 
 Each type has one holding register. A DET waits until sent, and a DET offered while one
 waits is dropped and counted in DROP_DET. A REF waits until sent. A LOOP record offered
@@ -240,8 +244,9 @@ Inside, an rp_clk flop (the internal request) follows ``rp_req`` and is synchron
 into ``clk``. On the edge that raises it, the port also captures ``rp_addr``,
 ``rp_write`` and ``rp_wdata`` in rp_clk flops, so only flops cross into ``clk``. The clk side performs the access, then raises its acknowledge, which is
 synchronized back into ``rp_clk``. A flop ``clk_up`` in the rp_clk domain is cleared
-asynchronously by the clk domain's reset and set on the second rp_clk edge after that
-reset ends. The internal request is held low while ``clk_up`` is low or while an
+asynchronously by the clk domain's synchronized reset, which falls with ``rst_n`` and
+rises on the second ``clk`` edge after ``rst_n`` rises, and is set on the second rp_clk
+edge after that. The internal request is held low while ``clk_up`` is low or while an
 acknowledge is still seen, and ``rp_ack`` is low while ``clk_up`` is low. The clk side
 acts only on a request that it has seen low since its own reset ended, once per request
 high phase.
@@ -279,10 +284,10 @@ The master is taken to run on ``rp_clk`` and to be reset with ``rp_rst_n``.
      - The access has been performed. The clk side drops its acknowledge when it sees
        the request low, and ``rp_ack`` stays low.
    * - ``rp_ack`` high, ``rp_req`` still high
-     - ``rp_ack`` falls at once. If ``rp_req`` is low by the time ``clk_up`` is set
-       again, the transfer ends there, and a write is undone by the reset. If
-       ``rp_req`` is still high then, the transfer is performed once more after the
-       reset and ``rp_ack`` rises again.
+     - ``rp_ack`` falls at once. If ``rp_req`` is low on the first rp_clk edge after
+       ``clk_up`` is set again, the transfer ends there, and a write is undone by the
+       reset. If it is still high on that edge, the transfer is performed once more
+       after the reset and ``rp_ack`` rises again.
      - ``rp_ack`` falls. The transfer is complete.
    * - release (``rp_req`` low, ``rp_ack`` high)
      - ``rp_ack`` falls. Nothing is replayed.
@@ -290,14 +295,17 @@ The master is taken to run on ``rp_clk`` and to be reset with ``rp_rst_n``.
 
 After ``rp_rst_n`` ends, a request is first held until the clk side has dropped any
 acknowledge left from before the reset, so an old acknowledge is never taken for a new
-one. A master that was reset cannot know whether its last transfer was performed and
+one while ``clk`` runs. With ``clk`` stopped, an access that the clk side has already
+started is acknowledged once ``clk`` runs again, and that acknowledge ends the master's
+first transfer after the reset, so that transfer repeats the last one. A master that was reset cannot know whether its last transfer was performed and
 repeats it. Every register write can be repeated with the same result, and a read has
 no side effect, so the repeat is safe.
 
 After ``rst_n`` ends, the first request is performed once ``clk_up`` is set again, which
 takes two ``rp_clk`` edges after the clk domain leaves reset. An access raised in the
 first rp_clk cycle after either reset ends is therefore delayed, never lost and never
-doubled.
+doubled. If ``clk`` is stopped when ``rst_n`` rises, the clk domain stays in reset until
+``clk`` has run two cycles, and a request raised meanwhile waits for it.
 
 Test access port
 ================
@@ -343,8 +351,8 @@ An Update-DR of MBIST_START with 1 raises a request in the ``tp_tck`` domain. It
 synchronized into ``clk``, where ``mbist_ctrl`` starts one run of all 14 engines and
 acknowledges, and the TAP side drops the request when it sees the acknowledge. The
 scheme is the register port's, with ``tp_tck`` in place of ``rp_clk``: a flag in the
-``tp_tck`` domain is cleared asynchronously by the clk domain's reset and set over two
-``tp_tck`` edges, and the clk side acts only on a request it has seen low since its own
+``tp_tck`` domain is cleared asynchronously by the clk domain's synchronized reset and
+set over two ``tp_tck`` edges after the clk domain leaves reset, and the clk side acts only on a request it has seen low since its own
 reset ended. Done, busy and the 14 fail bits cross into ``tp_tck`` through
 synchronizers and are captured by MBIST_STATUS. They are static while read, except at
 the end of a run. The fail bits settle one ``clk`` cycle before done rises, so a status
@@ -379,7 +387,9 @@ request and raises it again when the clk domain is back.
      - The run continues. Status is read as usual once the TAP is out of reset.
 
 If ``tp_tck`` is stopped while ``rst_n`` pulses, the flag is still cleared, and the
-request is withdrawn and raised again once ``tp_tck`` runs.
+request is withdrawn and raised again once ``tp_tck`` runs. If ``clk`` is stopped when
+``rst_n`` rises, a run requested meanwhile starts once ``clk`` has run and the clk domain
+has left reset.
 
 Requests that meet
 ==================
@@ -481,6 +491,8 @@ state or SRAM in one cycle, or where the order is free.
    * - PRE write during a refinement
      - The order is free. The estimate may use old or new codes, so PRE is written only
        while STATUS[4:2] is 0.
+   * - CTRL.CAPTURE_EN cleared while the capture is armed or capturing
+     - The capture and its refinement go on. CAPTURE_EN is read only at a detection.
    * - CTRL.LOOP_EN cleared while a refinement runs
      - The loop is loaded only if LOOP_EN is set in the cycle the refinement ends.
    * - Register access and memory-test request in the same cycle
@@ -491,6 +503,10 @@ state or SRAM in one cycle, or where the order is free.
        was ignored.
    * - Partition: sample in the cycle of a restart
      - The sample is accepted as the first of the new run (n = 0), whatever its spacing.
+   * - Partition: sample in the cycle of ``mbist_start``
+     - Admitted or dropped by the spacing rule, so ``in_overrun`` may pulse, and then
+       discarded. Samples presented from the next cycle until the end of the test are
+       ignored and pulse nothing.
    * - Partition: samples at the end of a memory test
      - The restart falls in the first cycle in which ``mbist_busy`` is low. The sample in
        the input register then was presented one cycle earlier, so a sample presented in

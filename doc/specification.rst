@@ -536,7 +536,8 @@ and reach well above it.
 ``nco`` holds a 32-bit phase, a 48-bit frequency and a 24-bit rate. The frequency is freq
 (24 bits, the phase increment per cycle in 2^-24 turns) with a 24-bit fraction below it.
 The phase adds {freq, fraction[23:16]} every cycle, and every 256th cycle counted from
-reset (a tick, cycles 255, 511 and so on) {freq, fraction} adds rate, sign-extended. The
+reset (cycle 0 begins on the second clk edge after rst_n rises; a tick, cycles 255,
+511 and so on) {freq, fraction} adds rate, sign-extended. The
 units are::
 
     1 freq LSB            = 140 MHz / 2^24                        = 8.3447 Hz
@@ -608,12 +609,25 @@ Each beam b keeps a noise floor F_b (32 bits) and a seed count S_b (0 to 16). Th
 16 valid correlations of a beam seed the floor and can never be a detection, so a floor
 of zero never fires::
 
-    if S_b < 16:  F_b = (S_b == 0) ? P : F_b + ((P - F_b) >>> 4);  S_b += 1
-    else:         hit = P*16 > F_b*THRESHOLD                       (40-bit compare)
-                  if not hit: F_b = F_b + ((P - F_b) >>> ALPHA)
+    if S_b < 16:  F_b = (S_b == 0) ? P : F_b + ((P - F_b + 8) >>> 4);  S_b += 1
+    else:         hit = P*16 > max(F_b, 1)*THRESHOLD                         (40-bit compare)
+                  if not hit: F_b = F_b + ((P - F_b + r) >>> ALPHA)
+                  r = 2^(ALPHA-1), and 0 at ALPHA 0
 
 The difference P - F_b is signed and the shift arithmetic, so the floor moves both ways.
-A hit does not update the floor.
+The term 8 or r rounds each step to the nearest integer. A shift alone would round
+toward minus infinity, so noise whose P lies a few LSB around the floor would walk it
+down to 0. The compare takes a floor of 0 as 1, so a floor seeded on silence lets any P
+above THRESHOLD/16 hit. A hit does not update the floor.
+
+Because hits are left out, a low THRESHOLD drains the floor on noise alone. In the
+reference model the floor holds (it settles at half the noise's mean P or above and no
+longer falls) from THRESHOLD 0x2C up, for noise of -45 to 44 up to -1000 to 999 per
+component and ALPHA 4 to 8. Below about 0x2A it drains toward 0, and at 0x20 81% to 91%
+of the noise correlations hit (65% at ALPHA 8). The boundary moves by one step with the noise, so 0x30
+leaves a margin. A floor seeded on silence stays at 0 at ALPHA 6 until the next restart,
+because a P that does not hit is then at most 15 and moves it by less than half a step.
+The figures and their definitions are in the compass-acq noise floor threshold note.
 
 The combiner restarts (every F_b and S_b cleared, peak search idle, hits disarmed) on
 every restart of the partitions (reset, accepted LAG, SHIFT or COEFF write, end of a
@@ -738,6 +752,9 @@ CTRL.LOOP_EN set, unless the hold below or the frame gate (Frame gate) keeps it 
 KF and KR come from LOOP_GAIN (reset 8 and 1). A hit becomes a loop step in the cycle
 after it, or two cycles after it when the next cycle is a tick (Oscillator). Every
 REPORT_DIV updates (0 = never) a LOOP record is offered with the state after the update.
+The update that brings the count of updates since the last record to REPORT_DIV or above
+offers a record and clears the count. A REPORT_DIV write leaves the count alone, and
+REPORT_DIV 0 holds it at 0.
 
 fstep is e x 2^-KF freq LSB and rstep is e x 2^(8-KR) rate LSB, both exact for KF up to
 24 and KR up to 8. Above that both shifts round down, toward minus infinity, so a positive
@@ -805,8 +822,8 @@ start then pair it with the data before it, and no two-bit code can zero a tap. 
 model (F = 1,024, QPSK data at amplitude 800, L = 64, SHIFT 18, oscillator held) e at
 the peak has an rms of 1,017 counts against 3.6 back to back, and the run below in that
 traffic does not settle. At a lower THRESHOLD the data correlations hit as well, and
-where d of the noise rounds to 0 the floor falls to 0 and every nonzero correlation
-hits. Release 1.2 therefore serves framed traffic with FRAMED, which leaves the
+where d of the noise rounds to 0 the floor falls to 2^(ALPHA-1) or below, and
+correlations far weaker than the preamble's hit. Release 1.2 therefore serves framed traffic with FRAMED, which leaves the
 straddling taps out of the sum (Framed window), and FRAME, whose gate keeps the data
 correlations that still cross the threshold away from the loop (Frame gate). Framed
 tracking gives the gains and the requirement for that traffic.
@@ -1085,10 +1102,13 @@ Each reset asserts asynchronously and releases synchronously in its own domain t
 
 A reset of one side alone must not replay or tear a transfer, and no port accepts a
 transfer while the logic behind it is in reset. The rp side holds a flag ``clk_up`` in a
-reset synchronizer of its own domain. The clk domain's reset clears it asynchronously,
-and it is released over two rp_clk edges. Because the clear is asynchronous, even a
-reset shorter than an rp_clk period, or one that comes while the TAP clock is stopped,
-is seen by the other side. The rp side's internal request is ``rp_req`` gated by
+reset synchronizer of its own domain. The clk domain's synchronized reset clears it
+asynchronously, so it falls with ``rst_n``, and it is released over two rp_clk edges
+after the clk domain has left reset. Because the clear is asynchronous, even a reset
+shorter than an rp_clk period, or one that comes while the TAP clock is stopped, is seen
+by the other side. Because the release follows the clk domain's own, no request is
+raised while the clk side is still in reset, even when ``clk`` is stopped as ``rst_n``
+rises. The rp side's internal request is ``rp_req`` gated by
 ``clk_up``, so it is always withdrawn before it is raised again. The clk side acts only
 on a request that it has seen low since its own reset ended, once per request high
 phase. A transfer in flight when the clk domain is reset is therefore performed once,
