@@ -1206,3 +1206,43 @@ the runs record whether it passed.
        margin, oscillator units, frame period, throughput).
      - A section of the specification gives every period-derived figure of the grade.
      - The bench's workload run (FIGURE beam_msps 10.0) and the grade's sign-off runs.
+
+Defects of the top after release 1.5
+====================================
+
+Two defects of the top were found in releases 1.4 and 1.5 by cases that no review row
+or bench run had worked through. Both are mended in the RTL of every release, and the
+last column names the bench runs that now cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 30 35
+
+   * - ID
+     - Finding
+     - Fix
+     - Covered by
+   * - D1
+     - ``rst_n`` pulses and is released while ``clk`` is stopped. The register port's
+       and the TAP's ``clk_up`` took the ``rst_n`` pin and were set two rp_clk
+       (tp_tck) edges after it rose, with the clk domain still in reset. The rp side
+       raised its request, the clk side left reset with the request already high and
+       never acknowledged it, and both handshakes hung until their own resets.
+     - ``clk_up`` takes the clk domain's synchronized reset, so it is set only after
+       that domain has left reset. Sign-off's crossing entries name ``u_reset`` as
+       the source of the reset into both ``clk_up`` synchronizers.
+     - Directed bench ``clk_stop_reset``: a register read and an MBIST_START raised
+       while ``clk`` is stopped after ``rst_n`` ends, each performed exactly once once
+       ``clk`` runs, and later transfers served. Sign-off's crossing check.
+   * - D2
+     - On weak noise the floor update, a shift of P - F that rounds toward minus
+       infinity, walked F down to 0, and at F = 0 every nonzero P hit while hits
+       never update the floor. Noise alone at THRESHOLD 0xFF gave one detection every
+       3,300 to 3,700 cycles, and a noise hit on another beam could take the framed
+       tracking requirement's capture.
+     - Both floor updates round to nearest and the compare takes max(F, 1). The
+       specification states the lowest THRESHOLD at which the floor holds (0x2C, from
+       the noise floor threshold note).
+     - Directed bench ``noise_floor``: four beams of noise alone (-45 to 44 and -100
+       to 99) at THRESHOLD 0xFF with no detection, then a preamble that is detected.
+       The model's weak-noise test and the floor threshold check (CI).
