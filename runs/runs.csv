@@ -89,3 +89,6 @@ r14_check_2,481b4b4,subarray_corr and compass_acq 1.4,make signoff-1.4 from a cl
 r11_check_1,25ca987,subarray_corr and compass_acq 1.0 and the tap ECO,make signoff-1.1 from a clean clone,,,,0,0,,,,g160_close_1.rst
 g160_release_1,cbdb927,subarray_corr and compass_acq 1.5,release runs and make handoff,0.172 / 0.149,,0.088 / 0.077,0,0,,,,g160_release_1.rst
 g160_drc_1,cbdb927,compass_acq 1.5,DRC with the kit's extra rules,,,,,0,,,,g160_release_1.rst
+top_mend_m1,2dd80d0,compass_acq 1.5.1 at 6.25 ns,final (sign-off timing),-0.204,-0.495,0.048,0,,,,,mend_layout_1.rst
+top_mend_m2,eda8f9b,compass_acq 1.5.1 at 6.25 ns,final (sign-off timing) after the ECO's hold trim,0.105,,0.048,0,,,,,mend_layout_1.rst
+top140_mend_m1,2dd80d0,compass_acq 1.4.1 at 7.1428 ns,final (sign-off timing),0.287,,0.082,0,,,,,mend_layout_1.rst
