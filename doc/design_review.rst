@@ -1245,4 +1245,6 @@ last column names the bench runs that now cover them.
        the noise floor threshold note).
      - Directed bench ``noise_floor``: four beams of noise alone (-45 to 44 and -100
        to 99) at THRESHOLD 0xFF with no detection, then a preamble that is detected.
-       The model's weak-noise test and the floor threshold check (CI).
+       The top bench's framed tracking run with the other beams carrying -128 to 127
+       and -64 to 63 (``make check-noisy-tracking``). The model's weak-noise test and
+       the floor threshold check (CI).
