@@ -143,8 +143,8 @@ AREA_OWN_CHECKS = area-check-final area-check-sram-hold area-check-current area-
                   area-check-phasor area-check-floorplan area-check-pin-order area-check-tracking area-check-ports
 
 # IR AND EM TABLE
-# doc/ir_em.rst from release 1.4's whole runs, named as in runs/runs.csv.
-AREA_IR_EM_RUNS ?= IR_EM_PART_RUN=part_area_close_1 IR_EM_TOP_RUN=top_area_close_1
+# doc/ir_em.rst from release 1.4.1's whole runs, named as in runs/runs.csv.
+AREA_IR_EM_RUNS ?= IR_EM_PART_RUN=part_r141_close_1 IR_EM_TOP_RUN=top_r141_close_1
 
 area-ir-em-table:
 	$(MAKE) --no-print-directory ir-em-table $(AREA_CHECK_VARS) $(AREA_IR_EM_RUNS) \

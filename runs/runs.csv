@@ -92,3 +92,14 @@ g160_drc_1,cbdb927,compass_acq 1.5,DRC with the kit's extra rules,,,,,0,,,,g160_
 top_mend_m1,2dd80d0,compass_acq 1.5.1 at 6.25 ns,final (sign-off timing),-0.204,-0.495,0.048,0,,,,,mend_layout_1.rst
 top_mend_m2,eda8f9b,compass_acq 1.5.1 at 6.25 ns,final (sign-off timing) after the ECO's hold trim,0.105,,0.048,0,,,,,mend_layout_1.rst
 top140_mend_m1,2dd80d0,compass_acq 1.4.1 at 7.1428 ns,final (sign-off timing),0.287,,0.082,0,,,,,mend_layout_1.rst
+part_r151_close_1,d41b821,subarray_corr 1.5.1,sign-off,0.172,,0.088,0,0,448861,26994,0.530,mend_close_1.rst
+top_r151_close_1,d41b821,compass_acq 1.5.1,sign-off,0.105,,0.048,0,0,520809,27998,,mend_close_1.rst
+r151_close_1,d41b821,subarray_corr and compass_acq 1.5.1,make signoff from a clean clone,0.172 / 0.105,,0.088 / 0.048,0,0,448861 / 520809,26994 / 27998,0.530,mend_close_1.rst
+part_r141_close_1,d41b821,subarray_corr 1.4.1,sign-off,0.292,,0.099,0,0,436138,25762,0.549,mend_close_1.rst
+top_r141_close_1,d41b821,compass_acq 1.4.1,sign-off,0.287,,0.082,0,0,513003,27276,,mend_close_1.rst
+r141_close_1,d41b821,subarray_corr and compass_acq 1.4.1,make signoff-1.4 from a clean clone,0.292 / 0.287,,0.099 / 0.082,0,0,436138 / 513003,25762 / 27276,0.549,mend_close_1.rst
+r151_release_1,d41b821,subarray_corr and compass_acq 1.5.1,release runs and make handoff,0.172 / 0.105,,0.088 / 0.048,0,0,,,,mend_close_1.rst
+r141_release_1,d41b821,subarray_corr and compass_acq 1.4.1,release runs and make handoff HANDOFF_RELEASE=1.4,0.292 / 0.287,,0.099 / 0.082,0,0,,,,mend_close_1.rst
+noisy_1,3d82fa4,compass_acq 1.5.1 and 1.4.1 RTL,framed tracking with weak noise on the other beams (and release 1.5 at 160 MHz),,,,,,,,,mend_close_1.rst
+r151_drc_1,d41b821,compass_acq 1.5.1,DRC with the kit's extra rules,,,,,0,,,,mend_close_1.rst
+r141_drc_1,d41b821,compass_acq 1.4.1,DRC with the kit's extra rules,,,,,0,,,,mend_close_1.rst

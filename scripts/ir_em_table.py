@@ -180,7 +180,7 @@ def run_design(run, path="runs/runs.csv"):
 
 def release_name(design):
     """'subarray_corr 1.3' as release 1.3's subarray_corr, other designs as given."""
-    match = re.fullmatch(r"(\S+) (\d+\.\d+)", design)
+    match = re.fullmatch(r"(\S+) (\d+\.\d+(?:\.\d+)?)", design)
     return f"release {match[2]}'s {match[1]}" if match else design
 
 
