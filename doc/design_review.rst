@@ -1170,11 +1170,11 @@ the runs record whether it passed.
        budget is kept on purpose and stated in the grade's section.
      - Sign-off's sdc, slack and power checks of the 1.5 top in func mode.
    * - G-R6
-     - The fe_ inputs have 1.98 ns inside after the setup uncertainty, and their delay
+     - The ``fe_`` inputs have 1.98 ns inside after the setup uncertainty, and their delay
        cells are set by hold at the fast corner, not by the budget.
-     - The fe_ inputs keep their buffers at the pins, and hold repair adds only what
+     - The ``fe_`` inputs keep their buffers at the pins, and hold repair adds only what
        the fast corner needs; the grade's section gives the window.
-     - Sign-off's setup at the slow corner and hold at the fast corner on every fe_
+     - Sign-off's setup at the slow corner and hold at the fast corner on every ``fe_``
        endpoint, and the flat timing check.
    * - G-R7
      - The clock-budget table of the specification was derived at 7.1428 ns, and at
@@ -1192,7 +1192,7 @@ the runs record whether it passed.
    * - G-R9
      - Two classes end at clock gates and look limited by clock arrival or fanout, not
        by depth.
-     - Judged on the 1.5 layouts, where the top's configuration and dm_ classes are
+     - Judged on the 1.5 layouts, where the top's configuration and ``dm_`` classes are
        timed with their own tree.
      - The class analysis of the 1.5 top and sign-off's clock-gating checks.
    * - G-R10

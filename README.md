@@ -7,52 +7,104 @@ against the 128-symbol handover preamble and combined across the subarrays. The
 block detects the peak and selects the beam, captures the next preamble, refines
 its frequency, and tracks it with a phase, frequency and Doppler-rate loop.
 
-The block is built in IHP SG13G2 in two levels and two speed grades: release 1.5 at
-160 MHz (10 Msps a beam) and release 1.4 at 140 MHz (8.75 Msps a beam), with the same
-function, ports and registers. The partition `subarray_corr` serves one subarray and is
+The block is built in IHP SG13G2 in two levels and two speed grades: release 1.5.1 at
+160 MHz (10 Msps a beam) and release 1.4.1 at 140 MHz (8.75 Msps a beam), with the same
+function, ports and registers. They are releases 1.5 and 1.4 with two faults of the top
+mended (Releases 1.5.1 and 1.4.1, below). The partition `subarray_corr` serves one subarray and is
 hardened once and placed four times (u_subarray0 to u_subarray3). The top `compass_acq`
 holds the four copies, the oscillator, the combiner, capture and refinement, the loop,
 the result stream, the register port and the test access port. There are 14 SRAMs in
 all: three two-port SRAMs in each partition and two single-port capture SRAMs at the top.
 
-<img src="runs/compass_acq_g160.png" alt="routed top of release 1.5" width="500">
+<img src="runs/compass_acq_g160.png" alt="routed top of release 1.5.1" width="500">
 
 ## Targets and results
 
-Release 1.5, 160 MHz grade. The figures come from the closing run g160_close_1: `make
-signoff` from a clean checkout of commit cbdb927 with an empty HOME laid out both
-levels anew from the 1.5 sources, gave SIGNOFF PASS for the partition and the top,
+Release 1.5.1, 160 MHz grade. The figures come from the closing run r151_close_1: `make
+signoff` from a clean checkout of commit d41b821 with an empty HOME laid out both
+levels anew from the 1.5.1 sources, gave SIGNOFF PASS for the partition and the top,
 throughput, power and area goals included, and every own check passed (`make
-g160-own-checks`, runs/g160_close_1.rst). Its layouts equal the development build's
-byte for byte. The release runs, `make handoff` and the extra DRC rules on that build
-are recorded in runs/g160_release_1.rst.
+g160-own-checks`, runs/mend_close_1.rst). Its layouts equal the development build's
+byte for byte, and the partition's equal release 1.5's. The release runs, `make
+handoff` and the extra DRC rules on that build are recorded in runs/mend_close_1.rst,
+and release 1.5's figures in runs/g160_close_1.rst.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk | 160 MHz (6.25 ns), 0.21 ns setup and 0.05 ns hold uncertainty, 5% OCV | setup +0.172 ns (partition), +0.149 ns (top); hold +0.088 ns, +0.077 ns; both modes, all corners | g160_close_1 |
-| Setup margin | at least +0.05 ns at each level, aiming at +0.10 ns | both above the aim | g160_close_1 |
-| Throughput | 10.0 Msps per beam, every partition | 10.0 (partition bench), 10.0 (top bench) | g160_close_1 |
-| Power at the peak workload (grade goals) | at most 47.8 mW a partition, 215.8 mW the block | 47.11 mW a partition, 204.25 mW the block | g160_close_1 |
-| Die area (grade goals) | at most 1,407,000 um2 a partition, 10,300,000 um2 the top | 1,406,786 um2 (1,186.08 um square, 39 steps), 10,292,906 um2 (3,929.28 x 2,619.54 um) | g160_close_1 |
-| Partition utilization | 53% to 55% | 53.03% on a 1,179.36 um core (own measure and sign-off's) | g160_close_1 |
+| clk | 160 MHz (6.25 ns), 0.21 ns setup and 0.05 ns hold uncertainty, 5% OCV | setup +0.172 ns (partition), +0.105 ns (top); hold +0.088 ns, +0.048 ns; both modes, all corners | r151_close_1 |
+| Setup margin | at least +0.05 ns at each level, aiming at +0.10 ns | both above the aim, the top by 5 ps (Open items) | r151_close_1 |
+| Throughput | 10.0 Msps per beam, every partition | 10.0 (partition bench), 10.0 (top bench) | r151_close_1 |
+| Power at the peak workload (grade goals) | at most 47.8 mW a partition, 215.8 mW the block | 47.11 mW a partition, 205.05 mW the block | r151_close_1 |
+| Die area (grade goals) | at most 1,407,000 um2 a partition, 10,300,000 um2 the top | 1,406,786 um2 (1,186.08 um square, 39 steps), 10,292,906 um2 (3,929.28 x 2,619.54 um) | r151_close_1 |
+| Partition utilization | 53% to 55% | 53.03% on a 1,179.36 um core (own measure and sign-off's) | r151_close_1 |
 | Outline | 3:2, square partitions, taps at W/6, W/2, 5W/6, pins on release 1.4's edges in its order | taps at 654.88, 1,964.64 and 3,274.40 um, pins in release 1.4's order | own checks (top floorplan, pin order, supply taps) |
-| Port budgets | fe_ 65%, dm_ 40%, rp_ and tp_ 50%, partition ports 60% outside, from the one period | met; rp_clk timed at the workload's 43.75 ns in func with a 25 ns outside budget (specification, 160 MHz grade) | g160_close_1 |
-| Flat timing across the hierarchy | met, both modes, slow and fast | setup +0.148 ns (slow), hold +0.060 ns (fast), func at 6.25 ns and shift | own check |
-| Clock insertion | budgets derived at 6.25 ns (specification, 160 MHz grade) | fe_bsel flops 0.367 ns ahead of the mean at slow (limit 0.5), top registers 2.085 ns, partition pins 0.733 ns, partition tree 1.219 ns (slow), all within the 6.25 ns budgets | own check |
+| Port budgets | fe_ 65%, dm_ 40%, rp_ and tp_ 50%, partition ports 60% outside, from the one period | met; rp_clk timed at the workload's 43.75 ns in func with a 25 ns outside budget (specification, 160 MHz grade) | r151_close_1 |
+| Flat timing across the hierarchy | met, both modes, slow and fast | setup +0.105 ns (slow), hold +0.048 ns (fast), func at 6.25 ns and shift | own check |
+| Clock insertion | budgets derived at 6.25 ns (specification, 160 MHz grade) | fe_bsel flops 0.494 ns ahead of the mean at slow (limit 0.5, Open items), top registers 2.247 ns, partition pins 0.874 ns, partition tree 1.224 ns (slow), all within the 6.25 ns budgets | own check |
 | SRAM input hold | 0.1 ns at the fast corner on sign-off's parasitics | worst 0.115 ns of 303 inputs | own check |
-| Static IR drop and current density | 0.5%, 1.1%, 1.6% combined; 70% of the DC limit at 1.25x the grade's power | combined drop 0.630% (VDD) and 0.608% (VSS) of 1.6%; worst current density 30.8% of the DC limit (Metal1 rails in the partition), vias at most 4.3% of their limit a cut | g160_close_1, own check |
-| DRC, LVS, antennas | clean | 0 markers, pass, 0 at both levels; the top's extra rules 0 markers (862 rules) | g160_close_1, g160_drc_1 |
+| Static IR drop and current density | 0.5%, 1.1%, 1.6% combined; 70% of the DC limit at 1.25x the grade's power | combined drop 0.633% (VDD) and 0.609% (VSS) of 1.6%; worst current density 30.8% of the DC limit (Metal1 rails in the partition), vias at most 4.2% of their limit a cut | r151_close_1, own check |
+| DRC, LVS, antennas | clean | 0 markers, pass, 0 at both levels; the top's extra rules 0 markers (862 rules) | r151_close_1, r151_drc_1 |
 | Scan, memory test | every flop on a chain; all 14 SRAMs over the TAP on the final netlists | 6 chains of 575 to 576 flops (partition), 30 chains of 81 to 1,128 at the top, shifted and measured on the final netlists; all 14 SRAMs pass over the TAP, and each of two planted faults fails its SRAM alone | own checks |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.5% / 98.9% (partition), 99.3% / 97.0% (top); mutants 28 and 15 (partition), 26 and 17 (top, at the bar of 26) | g160_close_1 |
-| Function of release 1.4 | the same ports, registers, records and cycles | every port of both levels equal to release 1.4's at every clock edge of every bench run at 6.25 ns (9 and 12 runs, 169,942 and 1,386,257 cycles), and on our own stimulus (1,544,319 partition cycles, 381,457 top clk edges); no port offset | own checks (port traces, release comparison) |
-| Doppler-rate tracking | both requirements, ramp stated in Hz/s at 10 Msps | the bench applies -937.8 Hz/s at 10 Msps (-2,640 LSB); window means -918.2 Hz/s (73 records, worst freq 1.06 LSB) and -987.7 Hz/s framed (256 records, 1.17 LSB), within the bench's -937.9 +-195.8 Hz/s; release 1.4's -718 Hz/s is pending (Open items) | own check (tracking runs) |
-| Timing models | within 20 ps of the routed netlists, undriven and driven | partition within 2.2 ps undriven and 4.0 ps driven; top within 5.3 ps undriven (tp_) and 8.8 ps driven (fe_) | make handoff, g160_release_1 |
-| Cells | partition about 17,000, top's own 15,000, 83,000 placed | 22,254 and 21,563 synthesized, 135,778 placed (4 x 26,994 + 27,802) | both levels |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.5% / 98.9% (partition), 99.3% / 97.0% (top); mutants 28 and 15 (partition), 26 and 17 (top, at the bar of 26) | r151_close_1 |
+| Function of release 1.4.1 | the same ports, registers, records and cycles | every port of both levels equal to release 1.4.1's at every clock edge of every bench run at 6.25 ns (9 and 12 runs, 169,942 and 1,386,265 cycles), and on our own stimulus (1,544,319 partition cycles, 381,457 top clk edges); no port offset | own checks (port traces, release comparison) |
+| Doppler-rate tracking | both requirements, ramp stated in Hz/s at 10 Msps | the bench applies -937.8 Hz/s at 10 Msps (-2,640 LSB); window means -918.2 Hz/s (73 records, worst freq 1.06 LSB) and -987.7 Hz/s framed (256 records, 1.17 LSB), within the bench's -937.9 +-195.8 Hz/s, framed also with the other beams at -128 to 127 and -64 to 63; release 1.4's -718 Hz/s is pending (Open items) | own checks (tracking runs, check-noisy-tracking) |
+| Timing models | within 20 ps of the routed netlists, undriven and driven | partition within 2.2 ps undriven and 4.0 ps driven; top within 6.3 ps undriven (tp_) and 8.0 ps driven (fe_) | make handoff, r151_release_1 |
+| Cells | partition about 17,000, top's own 15,000, 83,000 placed | 22,254 and 21,618 synthesized, 135,974 placed (4 x 26,994 + 27,998) | both levels |
+
+## Releases 1.5.1 and 1.4.1
+
+Releases 1.5.1 and 1.4.1 mend two faults of the top in both grades, in release 1.0's RTL
+(commit 41492e6), so that every patched release carries the mend. The partitions did not
+change, and their layouts equal releases 1.5's and 1.4's byte for byte.
+
+- With `clk` stopped across a release of `rst_n`, the register port and the memory-test
+  request hung until their own resets. The `clk_up` synchronizers of `u_reg_port` and
+  `u_tap_ctrl` took the `rst_n` pin and were set two rp_clk (tp_tck) edges after it rose,
+  while the clk domain was still in reset. They now take the clk domain's synchronized
+  reset from `u_reset`, which clears them with the pin and releases them only after the
+  clk domain has left reset (design review D1). Sign-off's reset crossings now run from
+  `rst_n` to `u_reset` and from `u_reset` to both `clk_up` synchronizers; with the old
+  entries the crossing check fails on the mended top (runs/mend_layout_1.rst).
+- On weak noise the noise floor fell to 0, and beams of noise alone kept firing (51 and
+  63 detections in 200,000 cycles of noise of -100 to 99 and -45 to 44 at THRESHOLD 0xFF,
+  runs/directed_1.rst), and a noise hit on another beam could take the framed tracking
+  requirement's capture. Both floor updates now round to nearest, and the compare takes
+  max(F, 1) (design review D2). The reference model, its test and the framed model
+  patch carry the same arithmetic. On noise alone the floor holds from THRESHOLD 0x2C
+  (specification, Combiner and detection; doc/floor_threshold.rst, made by
+  scripts/floor_threshold.py, whose check runs in CI).
+
+Two directed testbenches beside the locked top bench (tb/directed, `make check-directed`,
+run in CI on the 160 MHz sources and by `make signoff-1.4` on the 140 MHz ones) fail on
+every seed before the mend and pass after it (runs/directed_1.rst): a register read and
+an MBIST_START raised while `clk` is stopped after `rst_n` ends are each served exactly
+once when `clk` runs, and four beams of noise alone at THRESHOLD 0xFF give no detection
+while a preamble still does. `make check-directed` then runs the top bench's framed
+tracking case on copies whose beams of noise alone carry -128 to 127 and -64 to 63 a
+component instead of the case's -1,024 to 1,023 (scripts/noisy_cases.py, `make
+check-noisy-tracking`). Before the mend the second copy failed at 160 MHz: the first
+detection was a noise hit on beam 0 (P 58), and the window's mean rate came out at
+-17,246 LSB against -2,640 +-551. After it both pass at both grades with the figures of
+the unchanged case (runs/mend_close_1.rst).
+
+The layouts needed two changes beyond the RTL (runs/mend_layout_1.rst):
+
+- The 160 MHz top missed setup after routing on four fe_ inputs (-0.204 ns), which carried
+  two to four delay cells from the hold repair of successive global-route rounds while
+  sign-off's parasitics left 0.41 to 0.48 ns of hold at the fast corner. The ECO stage now
+  steps such delay cells down to faster ones while hold through them keeps 0.1 ns
+  (ECO_HOLD_TRIM, set at this grade). Eight cells were trimmed.
+- The 140 MHz grade's first closing run failed gatesim from seed 2 on the two-port SRAM
+  wrapper's collision check, the fault that release 1.5 had mended for its own grade. The
+  wrapper's checks now start after a real reset in both grades (eco/area/sram_checks.patch,
+  moved from eco/g160). They are not synthesized.
 
 ## Release 1.4 against 1.5
 
-Release 1.4's figures come from its closing run area_close_1 at 140 MHz, release 1.5's
-from g160_close_1 at 160 MHz. Worst setup by class is the slow corner in func mode on each
+This section compares releases 1.4 and 1.5, before the mend; the partitions' figures
+hold for 1.4.1 and 1.5.1 as well, and the mended tops' are in the tables above and in
+runs/mend_close_1.rst. Release 1.4's figures come from its closing run area_close_1 at
+140 MHz, release 1.5's from g160_close_1 at 160 MHz. Worst setup by class is the slow corner in func mode on each
 run's own extraction, sorted by scripts/timing_classes.py (runs/g160_timing_1.rst,
 runs/g160_layout_1.rst).
 
@@ -107,19 +159,23 @@ Msps) and by 0.5% at the top: the larger core's clock wires and the repair cells
 
 ## Status
 
-Release 1.5 is built from commit cbdb927 on release 1.4 (commit 0bb3db2), release
-1.3 (ac9c1b4), release 1.2 (d81d16e), release 1.1 (9483dab) and release 1.0 (fcbcbb8).
-Its sources are release 1.4's with the patch series of eco/g160 applied after
-eco/framed, eco/lp and eco/area (eco/g160/series: sram_checks.patch), which `make
-g160-src` applies to a copy under build/g160/src, with the grade's design files made by
-scripts/grade_design.py (clk's period and target alone changed, checked by
-`make g160-check-grade-design`) and the flow's constraints by scripts/grade_sdc.py. The
-one patch touches only the access checks of the two-port SRAM wrapper, which synthesis
-leaves out: the synthesized netlists equal those without it. Both levels are laid out
-anew by the project's flow with the grade's settings (flow/g160.mk). The bench, its
-cases and the model are release 1.4's, and the lock compares them.
+Release 1.5.1 is built from commit d41b821 on release 1.5 (commit cbdb927), release 1.4
+(0bb3db2), release 1.3 (ac9c1b4), release 1.2 (d81d16e), release 1.1 (9483dab) and
+release 1.0 (fcbcbb8); the commits after d41b821 add the weak-noise tracking runs
+(3d82fa4) and documents, and change neither layout. Its sources are release 1.4.1's,
+`make g160-src` copies them to
+build/g160/src, and the series of eco/g160 adds no patch of its own. The grade's design
+files are made by scripts/grade_design.py (clk's period and target alone changed,
+checked by `make g160-check-grade-design`) and the flow's constraints by
+scripts/grade_sdc.py. Release 1.4.1's sources are release 1.0's RTL, which carries the
+mend, with the patch series of eco/framed, eco/lp and eco/area applied in turn (the last
+of them, sram_checks.patch, touches only the access checks of the two-port SRAM wrapper,
+which synthesis leaves out). Both levels of each grade are laid out anew by the project's
+flow with the grade's settings (flow/g160.mk, flow/area.mk). The bench and its cases are
+release 1.4's, and the model is release 1.4's with the mended floor arithmetic, as the
+lock gives it.
 
-Changes from release 1.4, each with the report that caused it (plan: the 160 MHz grade
+Release 1.5's changes from release 1.4, each with the report that caused it (plan: the 160 MHz grade
 note; review: design review, 160 MHz grade, G-R1 to G-R11):
 
 - Synthesis and the whole flow run at 6.25 ns (the failing run g160_r14: every class but
@@ -155,8 +211,8 @@ note; review: design review, 160 MHz grade, G-R1 to G-R11):
 
 No port cycle moved: no register stage was added, and every port of both levels carries
 release 1.4's value at every clock edge, with no offset allowed (the own checks of
-g160_close_1: the port traces of every bench run and the release comparison on our own
-stimulus).
+g160_close_1, and of r151_close_1 against release 1.4.1: the port traces of every bench
+run and the release comparison on our own stimulus).
 
 ## Open items
 
@@ -171,37 +227,67 @@ stimulus).
   under its goal (design review G-R4). A change that removes cells from the partition
   must be checked against the floor.
 - Release 1.4's top timing model agreed with its routed netlist within 16.8 ps at tp_
-  (release 1.3: 4.3 ps). The cause, traced in this release, is the partition's clock
+  (release 1.3: 4.3 ps), and release 1.4.1's within 15.9 ps (runs/mend_close_1.rst). The
+  cause, traced in release 1.5, is the partition's clock
   input: in release 1.4 its clock root stands about 457 um in from the clk pin, and the
   partition's timing view lumps that wire as 0.070 pF at the pin (0.015 pF in 1.3), so
   inside the top the clock into every partition arrives about 11 ps later than in the
   routed netlists, and the top model's late clock-to-output tables add about 6 ps more.
-  In release 1.5 the root stands about 46 um from the pin, the view lumps 0.016 pF, and
-  the top model agrees within 5.3 ps at tp_ (8.8 ps driven at fe_; runs/g160_release_1.rst).
+  In the 160 MHz grade the root stands about 46 um from the pin, the view lumps 0.016 pF,
+  and release 1.5.1's top model agrees within 6.3 ps at tp_ (8.0 ps driven at fe_;
+  runs/mend_close_1.rst).
   A clock buffer at the partition's clk pin would keep the view's pin load small on any
   layout; it was not tried.
 - The top's closure at 160 MHz rests on the repair at global route and is sensitive to
   small changes upstream: the derived crossing bound changed the top's synthesis by 35
   cells and moved its global-route slack from +0.199 ns to -0.462 ns (attempt b2) before
-  the repair rounds were made incremental. The released top keeps +0.149 ns of setup
-  and +0.077 ns of hold at sign-off. The flow can also repair the top's setup on
-  sign-off's parasitics after routing (TOP_ECO_SETUP), but on attempt b5 that made the
-  routed top worse, and the grade leaves it off.
-- doc/ir_em.rst and doc/area_units.rst are generated from release 1.4's closing runs and
-  were not regenerated for release 1.5; the grade's drop, current density and area by
-  kind are in runs/g160_close_1.rst and the tables above.
+  the repair rounds were made incremental, and after the mend four fe_ inputs were left
+  with stacked delay cells from successive hold repairs, which missed setup by 0.204 ns
+  after routing until the ECO trimmed them (runs/mend_layout_1.rst). Why each round at
+  global route still read a hold miss on those inputs was not traced. The released top
+  keeps +0.105 ns of setup and +0.048 ns of hold at sign-off (release 1.5: +0.149 and
+  +0.077 ns). The flow can also repair the top's setup on sign-off's parasitics after
+  routing (TOP_ECO_SETUP), but on attempt b5 that made the routed top worse, and the
+  grade leaves it off.
+- The fe_bsel launch flops lead the top's mean clock arrival by 0.494 ns at the slow
+  corner in release 1.5.1 and 0.452 ns in release 1.4.1, against sign-off's 0.5 ns
+  window (release 1.5: 0.367 ns). The clock stage places their branch 0.30 to 0.45 ns
+  ahead on placement's estimates (0.413 ns in 1.5.1), and the routed tree moved the
+  mean 0.134 ns later than in release 1.5. Both pass sign-off and the clock budget check;
+  a window for the branch that allows for the routed tree was not tried
+  (doc/integration.rst, Insertion delay).
+- The noise floor holds on noise alone from THRESHOLD 0x2C (doc/floor_threshold.rst):
+  nine settings of the reference model, 8 runs each from one noise seed, so the figure
+  has no margin for other seeds or noise shapes. A floor seeded on silence stays at 0,
+  and then every P above THRESHOLD/16 hits and the floor never rises at ALPHA 6 for any
+  THRESHOLD (setting S8); the search must start on live samples.
+- The directed benches do not cover a register write raised while `clk` is stopped
+  (the read is the case that hung), a request raised in the first two rp_clk cycles
+  after the release, or gate-level netlists, and they read MBIST_STATUS by polling
+  every 21 tp_tck cycles, so busy and done are timed to about 150 clk cycles
+  (runs/directed_1.rst).
+- `make signoff-1.1`, `signoff-1.2` and `signoff-1.3` now build releases 1.0 to 1.3 from
+  the mended RTL (release 1.0's rtl/ carries the mend, and every later release patches
+  it). None of them ran after the mend; their last runs were r11_check_1 (25ca987),
+  r12_check_1 (6c05cdd) and r13_check_2 (3d39b42), on the RTL before it. `make
+  prove-mutants` did not run either.
+- doc/ir_em.rst is generated from release 1.4.1's whole runs (r141_close_1) and
+  doc/area_units.rst from release 1.4's (area_close_1); neither was generated for the
+  160 MHz grade, whose drop, current density and area by kind are in
+  runs/mend_close_1.rst, runs/g160_close_1.rst and the tables above. The tables of
+  Release 1.4 against 1.5 compare releases 1.4 and 1.5, before the mend.
 - The flow's own antenna check misses a Metal1 island on a gate that only a higher
   metal joins to its driver. The top's ECO now runs the open tool's check and adds
   diodes; the partition passed sign-off's check without it.
-- The block is larger than planned at N_LANES = 2: 22,254 cells a partition and 21,563
-  of the top's own, 135,778 placed against 83,000. Nothing was padded or cut.
-- Release 1.4's two-port SRAM wrapper keeps the access checks that trip from a random
-  start before reset; its sign-off passes at its own seeds, and `make signoff-1.4`
-  rebuilds it unchanged.
+- The block is larger than planned at N_LANES = 2: 22,254 cells a partition and 21,618
+  of the top's own, 135,974 placed against 83,000 (release 1.5.1; release 1.4.1: 130,324).
+  Nothing was padded or cut.
 - The top's whole and release runs take the kit's main DRC rules only, as a release does
-  for blocks over 10,000 cells. The extra rules ran once on the 1.5 top's GDS
-  (signoff/compass_acq_g160_drc.toml, --only drc, run g160_drc_1, runs/g160_release_1.rst).
-- Mutant survivors of g160_close_1, the same as release 1.4's. The bench is locked, so
+  for blocks over 10,000 cells. The extra rules ran on the tops' GDS by themselves
+  (signoff/compass_acq_g160_drc.toml and compass_acq_area_drc.toml, --only drc): on
+  release 1.5's in g160_drc_1 (runs/g160_release_1.rst) and on releases 1.5.1's and
+  1.4.1's in r151_drc_1 and r141_drc_1 (runs/mend_close_1.rst).
+- Mutant survivors of g160_close_1, r151_close_1 and r141_close_1, the same as release 1.4's. The bench is locked, so
   none of them could get a better test here. In the partition's draw (28 and 15 against
   26 and 14): the lag read data gate's enable stuck open (subarray_corr.sv:328), the lag
   read enable stuck at 1 (lag_line.sv:93), the warm-up validity of the older taps
@@ -255,45 +341,47 @@ stimulus).
   because the partitions are hardened; it must follow N_LANES of the partition build.
 - The tap history written in place (P9 of release 1.3) was not taken up again.
 
-## Release 1.4, 140 MHz grade
+## Release 1.4.1, 140 MHz grade
 
-Release 1.4 stays the 140 MHz grade. The figures come from the closing run area_close_1: `make signoff` from a
-clean checkout of commit 0bb3db2 with an empty HOME laid out both levels anew from the
-1.4 sources on the derived outline, gave SIGNOFF PASS for the partition and the top,
-area and power goals included, and every own check passed (`make area-own-checks`,
-runs/area_close_1.rst). Its layouts equal the development build's byte for byte. The
-release runs (`signoff run ... --release`) and `make handoff` on that build are recorded
-in runs/area_release_1.rst.
+Release 1.4.1 is the 140 MHz grade. The figures come from the closing run r141_close_1:
+`make signoff-1.4` from a clean checkout of commit d41b821 with an empty HOME laid out
+both levels anew from the 1.4.1 sources on release 1.4's outline, gave SIGNOFF PASS for
+the partition and the top, area and power goals included, and every own check, the
+directed benches and the N_LANES job passed (runs/mend_close_1.rst). Its layouts equal
+the development build's byte for byte, and the partition's equal release 1.4's
+(area_close_1). The release runs, `make handoff HANDOFF_RELEASE=1.4` and the extra DRC
+rules on that build are recorded in runs/mend_close_1.rst. Where a row names
+area_close_1 or area_release_1, the figure is the partition's or the function's, which
+did not change.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk | 140 MHz (7.1428 ns), 0.21 ns setup and 0.05 ns hold uncertainty, 5% OCV | setup +0.292 ns (partition), +0.218 ns (top); hold +0.099 ns, +0.075 ns; both modes, all corners | area_close_1 |
-| Setup against release 1.3 | at least +0.10 ns, aiming at release 1.3's (+0.203 ns, +0.309 ns) | +0.292 ns above the partition's aim; +0.218 ns below the top's (runs/area_layout_1.rst) | area_close_1 |
-| Die area (area goals) | at most 1,338,000 um2 a partition, 9,840,000 um2 the top | 1,335,966 um2 (1,155.84 um square), 9,823,105 um2 (3,838.56 x 2,559.06 um) | area_close_1 |
-| Power at the peak workload (lp goals) | at most 41.8 mW a partition, 188.8 mW the block | 40.92 mW a partition, 177.88 mW the block | area_close_1 |
-| Partition utilization | 54% (53% to 55%) | 54.9% on a 1,149.12 um core, 38 steps of 30.24 um (own measure and sign-off's) | area_close_1 |
-| Outline | 3:2, square partitions, channels at most 40 um, taps at W/6, W/2, 5W/6, every interface on its edge in the same order | 3:2 die with channels of 39.9 um, taps at 639.76, 1,919.28 and 3,198.80 um, pins in release 1.3's order | own checks (top floorplan, pin order, supply taps), area_close_1 |
-| Flat timing across the hierarchy | met, both modes, slow and fast | setup +0.233 ns (slow), hold +0.034 ns (fast) | own check, area_close_1 |
-| Port budgets | fe_ 65%, dm_ 40%, rp_ and tp_ 50%, against the mean clock arrival | met (sign-off sdc, clocks and slack) | area_close_1 |
-| Clock insertion | budgets derived per path (specification, Clock tree and insertion delay) | fe_bsel flops 0.405 ns ahead of the mean at slow (limit 0.5), top registers 2.34 ns, partition pins 0.98 ns, partition tree 1.11 ns (slow) | own check, area_close_1 |
-| SRAM input hold | 0.1 ns at the fast corner on sign-off's parasitics | worst 0.115 ns of 303 inputs | own check, area_close_1 |
-| Throughput | 8.75 Msps per beam, every partition | 8.751 (partition bench), 8.7501 (top bench) | area_close_1 |
-| Doppler-rate tracking, back to back | rate within 150 Hz/s of a -718 Hz/s ramp, freq within 2 LSB, at least 70 records | -698.2 Hz/s mean, worst 1.06 LSB, 73 records | own check (tracking runs), area_close_1 |
-| Doppler-rate tracking, framed | the same on a preamble every 1,024 samples with QPSK data between, FRAMED set, FRAME_LEN 1,024, GATE 2, LOOP_GAIN 0x0005, REPORT_DIV 1 | -695.2 Hz/s mean, worst 1.78 LSB, 256 records | own check (tracking runs), area_close_1 |
-| Function of release 1.3 | the same ports, registers, records and cycles | every port of both levels equal to release 1.3's at every clock edge of every bench run (9 and 12 runs, 169,942 and 1,377,055 cycles), and on our own stimulus of every order, gap, mid-traffic write and reset (1,544,319 partition cycles, 381,457 top clk edges) | own checks (port traces, release comparison), area_close_1 |
-| Static IR drop | 0.5% partition, 1.1% top, 1.6% combined at the peak workload's power | 0.092%, 0.462%, 0.554% (VDD; VSS 0.086%, 0.415%, 0.501%) | area_close_1, own check |
-| Current density at 1.25x power | at most 70% of the DC limit, vias per cut | worst 21.2% (Metal1 rails in the partition); TopMetal2 11.9%; vias at most 3.7% of their limit a cut | own check, area_close_1 |
-| DRC, LVS, antennas | clean | 0 markers, pass, 0 at both levels; the top's extra rules 0 markers (862 rules) | area_close_1, area_drc_1 |
-| Scan | every flop on a chain, shifted in shift mode | 6 chains of 575 to 576 flops (partition), 30 chains of 81 to 1,128 at the top, shifted and measured on the final netlists | area_close_1, own check |
-| Coverage | 90% lines and branches | 99.5% / 98.8% (partition), 99.3% / 97.0% (top) | area_close_1 |
-| Mutants | 26 of 30 and 14 of 20 | 28 and 15 (partition), 26 and 17 (top) | area_close_1 |
-| Memory BIST of the final netlists | all 14 SRAMs pass over the TAP | pass, and each of two planted faults fails its SRAM alone | own check, area_close_1 |
-| Timing models | agree with the routed netlists within 20 ps, undriven and with driving cells on every data input | partition within 2.1 ps undriven and 5.0 ps driven; top within 16.8 ps in both forms (tp_, slow) | make handoff, area_release_1 |
-| Cells | partition about 17,000, top's own 15,000, 83,000 placed | 21,094 and 21,160 synthesized, 129,963 placed (4 x 25,762 + 26,915) | both levels |
+| clk | 140 MHz (7.1428 ns), 0.21 ns setup and 0.05 ns hold uncertainty, 5% OCV | setup +0.292 ns (partition), +0.287 ns (top); hold +0.099 ns, +0.082 ns; both modes, all corners | r141_close_1 |
+| Setup against release 1.3 | at least +0.10 ns, aiming at release 1.3's (+0.203 ns, +0.309 ns) | +0.292 ns above the partition's aim; +0.287 ns below the top's by 22 ps (release 1.4: +0.218 ns, runs/area_layout_1.rst) | r141_close_1 |
+| Die area (area goals) | at most 1,338,000 um2 a partition, 9,840,000 um2 the top | 1,335,966 um2 (1,155.84 um square), 9,823,105 um2 (3,838.56 x 2,559.06 um) | r141_close_1 |
+| Power at the peak workload (lp goals) | at most 41.8 mW a partition, 188.8 mW the block | 40.92 mW a partition, 178.11 mW the block | r141_close_1 |
+| Partition utilization | 54% (53% to 55%) | 54.9% on a 1,149.12 um core, 38 steps of 30.24 um (own measure and sign-off's) | r141_close_1 |
+| Outline | 3:2, square partitions, channels at most 40 um, taps at W/6, W/2, 5W/6, every interface on its edge in the same order | 3:2 die with channels of 39.9 um, taps at 639.76, 1,919.28 and 3,198.80 um, pins in release 1.3's order | own checks (top floorplan, pin order, supply taps), r141_close_1 |
+| Flat timing across the hierarchy | met, both modes, slow and fast | setup +0.291 ns (slow), hold +0.082 ns (fast) | own check, r141_close_1 |
+| Port budgets | fe_ 65%, dm_ 40%, rp_ and tp_ 50%, against the mean clock arrival | met (sign-off sdc, clocks and slack) | r141_close_1 |
+| Clock insertion | budgets derived per path (specification, Clock tree and insertion delay) | fe_bsel flops 0.452 ns ahead of the mean at slow (limit 0.5), top registers 2.400 ns, partition pins 1.195 ns, partition tree 1.108 ns (slow) | own check, r141_close_1 |
+| SRAM input hold | 0.1 ns at the fast corner on sign-off's parasitics | worst 0.115 ns of 303 inputs | own check, r141_close_1 |
+| Throughput | 8.75 Msps per beam, every partition | 8.751 (partition bench), 8.7501 (top bench) | r141_close_1 |
+| Doppler-rate tracking, back to back | rate within 150 Hz/s of a -718 Hz/s ramp, freq within 2 LSB, at least 70 records | -698.2 Hz/s mean, worst 1.06 LSB, 73 records | own check (tracking runs), r141_close_1 |
+| Doppler-rate tracking, framed | the same on a preamble every 1,024 samples with QPSK data between, FRAMED set, FRAME_LEN 1,024, GATE 2, LOOP_GAIN 0x0005, REPORT_DIV 1 | -695.2 Hz/s mean, worst 1.78 LSB, 256 records; the same with the other beams at -128 to 127 and -64 to 63 | own checks (tracking runs, check-noisy-tracking) |
+| Function of release 1.3 | the same ports, registers, records and cycles | every port of both levels equal to release 1.3's at every clock edge of every bench run (9 and 12 runs, 169,942 and 1,377,062 cycles), and on our own stimulus of every order, gap, mid-traffic write and reset (1,544,319 partition cycles, 381,457 top clk edges); release 1.3 here is rebuilt with the mend | own checks (port traces, release comparison), r141_close_1 |
+| Static IR drop | 0.5% partition, 1.1% top, 1.6% combined at the peak workload's power | 0.092%, 0.462%, 0.554% (VDD; VSS 0.086%, 0.417%, 0.502%) | r141_close_1, own check |
+| Current density at 1.25x power | at most 70% of the DC limit, vias per cut | worst 21.3% (Metal1 rails at the top); TopMetal2 11.9%; vias at most 3.7% of their limit a cut | own check, r141_close_1 |
+| DRC, LVS, antennas | clean | 0 markers, pass, 0 at both levels; the top's extra rules 0 markers (862 rules) | r141_close_1, r141_drc_1 |
+| Scan | every flop on a chain, shifted in shift mode | 6 chains of 575 to 576 flops (partition), 30 chains of 81 to 1,128 at the top, shifted and measured on the final netlists | r141_close_1, own check |
+| Coverage | 90% lines and branches | 99.5% / 98.9% (partition), 99.3% / 97.0% (top) | r141_close_1 |
+| Mutants | 26 of 30 and 14 of 20 | 28 and 15 (partition), 26 and 17 (top) | r141_close_1 |
+| Memory BIST of the final netlists | all 14 SRAMs pass over the TAP | pass, and each of two planted faults fails its SRAM alone | own check, r141_close_1 |
+| Timing models | agree with the routed netlists within 20 ps, undriven and with driving cells on every data input | partition within 2.1 ps undriven and 5.0 ps driven; top within 15.9 ps in both forms (tp_, slow) | make handoff, r141_release_1 |
+| Cells | partition about 17,000, top's own 15,000, 83,000 placed | 21,094 and 21,156 synthesized, 130,324 placed (4 x 25,762 + 27,276) | both levels |
 
 Release 1.4's area and power against release 1.3, its changes and its layout attempts
 are in runs/area_close_1.rst, runs/area_layout_1.rst and the area note (doc/area.rst).
-`make signoff-1.4` rebuilt it in this release with layouts equal to area_close_1's byte for byte (r14_check_2, from commit 481b4b4).
 
 ## Building and testing
 
@@ -301,61 +389,72 @@ The test command of every landing is
 
     make ci
 
-scripts/ci.sh first builds the sources of release 1.5 (`make g160-src`: release 1.2's
+scripts/ci.sh first builds the sources of release 1.5.1 (`make g160-src`: release 1.2's
 patched copy with the patches of eco/framed applied and the bench cases generated by the
 patched generators, then the patches of eco/lp, eco/area and eco/g160, with the grade's
 design files and constraints), then runs four groups side by side:
 
-- the top's function check on the 1.5 sources at 6.25 ns, the lock included, `signoff
-  run signoff/compass_acq_g160.toml --only lock,design,bench,coverage,mutants`;
+- the top's function check on the 1.5.1 sources at 6.25 ns, the lock included, `signoff
+  run signoff/compass_acq_g160.toml --only lock,design,bench,coverage,mutants`, then the
+  directed benches of tb/directed and the framed tracking runs with weak noise on the
+  other beams (`make check-directed`);
 - the partition through placement with its floorplan and scan check, equivalence of the
   placed netlist with the RTL and the early sign-off, then the top through placement
   with its floorplan and phasor checks and the early sign-off, all with the grade's
   constraints (`make g160-ci-partition g160-ci-top`, flow/g160_ci.mk);
-- the model's tests (release 1.2's model, which later releases keep), release 1.0's
-  generated cases against their generators, the tests of the clock budget, supply-tap,
+- the model's tests (release 1.2's model with the mended floor arithmetic), the check of
+  the floor threshold study (`python3 scripts/floor_threshold.py --check`), release
+  1.0's generated cases against their generators, the tests of the clock budget, supply-tap,
   port-trace and constraint-period checks, and the port traces of every bench run of
-  both levels, release 1.5 against release 1.4 at 6.25 ns (`make g160-check-ports`);
-- the partition's function check on the 1.5 sources, the N_LANES job (`make lanes`:
+  both levels, release 1.5.1 against release 1.4.1 at 6.25 ns (`make g160-check-ports`);
+- the partition's function check on the 1.5.1 sources, the N_LANES job (`make lanes`:
   synthesis and the partition bench at N_LANES = 1 to 4 on build/g160/src at 6.25 ns)
   and the tracking runs at 6.25 ns (`make check-tracking` on build/g160/design.json).
 
-Release 1.4's function checks left CI and run in `make signoff-1.4`, release 1.3's in
+Release 1.4.1's function checks left CI and run in `make signoff-1.4`, release 1.3's in
 `make signoff-1.3`, release 1.2's in `make signoff-1.2` and release 1.0's in `make
 signoff-1.1`. CI (`.ci/run`) from a clean clone of commit 52ddde6 with an empty HOME passed in 424 s (7 minutes), within its 20-minute aim (at 62889f1 it took 618 s while layout runs shared the machine); its longest steps were the model's tests, the top's function check and the tracking runs.
 
-`make signoff` builds both levels of release 1.5 from a clean checkout to GDS (`make
+`make signoff` builds both levels of release 1.5.1 from a clean checkout to GDS (`make
 g160`, flow/g160.mk, into build/g160), runs the whole sign-off of the partition and then
 of the top, which reads the partition's report, and every own check on those layouts
 (`make g160-own-checks`, flow/g160_checks.mk, results in build/g160/checks): release
-1.4's own checks on the 1.5 layouts, runs and RTL at the grade's period (flat timing,
+1.4's own checks on the 1.5.1 layouts, runs and RTL at the grade's period (flat timing,
 clock budgets at 6.25 ns, scan, memory test, SRAM hold, IR drop and current density at
 1.25 times the grade's own power, taps, slits, phasor depth, floorplan, pin order), the
-grade's design files and their test on bad copies, the port traces of 1.5 against 1.4
-and the comparison of the two releases on our own stimulus at 6.25 ns with its mutant,
-and the tracking runs with their rates in Hz/s at 10 Msps. In g160_close_1 it took 2,338 s (39 minutes) from a clean clone of cbdb927 with an empty HOME, layouts included (runs/g160_close_1.rst).
+grade's design files and their test on bad copies, the port traces of 1.5.1 against
+1.4.1 and the comparison of the two releases on our own stimulus at 6.25 ns with its
+mutant, and the tracking runs with their rates in Hz/s at 10 Msps. In r151_close_1 it
+took 2,236 s (37 minutes) from a clean clone of d41b821 with an empty HOME, layouts
+included, with `make signoff-1.4` sharing the machine (runs/mend_close_1.rst).
 
-`make signoff-1.4` rebuilds release 1.4 from its sources and signs it off as `make
-signoff` did in area_close_1, then runs its N_LANES job. From clean clones with an empty HOME it rebuilt release 1.4 at commit 25ca987 and again at 481b4b4 (after the last change to the flow scripts that both grades share): SIGNOFF PASS for both 1.4 levels, record included, AREA-OWN-CHECKS PASS and LANES PASS, with layouts equal to area_close_1's byte for byte (runs r14_check_1 and r14_check_2, runs/g160_close_1.rst; the first clone stood outside the project's folder, so its lock check had nothing to compare). `make signoff-1.3`
-rebuilds release 1.3 and signs it off with its own checks and N_LANES job; it last ran
-in release 1.4 (r13_check_2, from a clean clone of 3d39b42: SIGNOFF PASS for both
+`make signoff-1.4` builds both levels of release 1.4.1 from its sources and signs it off
+with its own checks (`make area-own-checks`), then runs the directed benches and the
+weak-noise tracking runs on the 1.4.1 sources at 7.1428 ns (`make check-directed`) and
+its N_LANES job. In r141_close_1 it took 2,135 s (36 minutes) from a clean clone of
+d41b821 with an empty HOME: SIGNOFF PASS for both levels, record included,
+AREA-OWN-CHECKS PASS, DIRECTED PASS and LANES PASS, with the partition's layout equal to
+release 1.4's (area_close_1) byte for byte; the weak-noise tracking runs were added
+after it and ran on their own (noisy_1). `make signoff-1.3`
+rebuilds release 1.3 and signs it off with its own checks and N_LANES job; it last ran,
+before the mend, in release 1.4 (r13_check_2, from a clean clone of 3d39b42: SIGNOFF PASS for both
 levels, LP-OWN-CHECKS PASS, LANES PASS). `make signoff-1.2` rebuilds release 1.0, the
 tap ECO of 1.1 and the framed ECO of 1.2 and signs off the framed levels with their own
 checks; it last ran in release 1.3 (r12_check_1, from a clean clone of 6c05cdd).
 `make signoff-1.1` signs off release 1.0 and the tap ECO top with their own checks.
-It ran under this name for the first time in this release, from a clean clone of 25ca987 with an empty HOME (run r11_check_1, 3,949 s): SIGNOFF PASS for the 1.0 partition, the 1.0 top and the tap ECO top, record included, and OWN-CHECKS PASS. That clone stood outside the project's folder, so the lock check reported N/A there; the files of release 1.1's closing run close_2 were not kept by hash, so the layouts are compared by the record check's figures only.
+It ran under this name for the first time in release 1.5, before the mend, from a clean clone of 25ca987 with an empty HOME (run r11_check_1, 3,949 s): SIGNOFF PASS for the 1.0 partition, the 1.0 top and the tap ECO top, record included, and OWN-CHECKS PASS. That clone stood outside the project's folder, so the lock check reported N/A there; the files of release 1.1's closing run close_2 were not kept by hash, so the layouts are compared by the record check's figures only.
 
-`make handoff` builds the hand-off views of both levels of release 1.5 in
+`make handoff` builds the hand-off views of both levels of release 1.5.1 in
 build/handoff: GDS (the top's with the partition merged), LEF, Liberty and SDC per
 corner and mode at 6.25 ns, routed netlists and SPEF per corner, with their checks. Each
 SDC is written from the release's own configuration and held to its clk period as it is
 written. It judges the timing models against the routed netlists twice, with the views'
 constraints and with the SDC's driving cells on every data input, both within 20 ps.
-`make handoff HANDOFF_RELEASE=1.4` (or 1.3) builds an earlier release's views.
+`make handoff HANDOFF_RELEASE=1.4` builds release 1.4.1's views (1.3, release 1.3's).
 doc/integration.rst describes the views of both grades. `make prove-mutants` proves the
 partition's mutants 99 and 105 of release 1.2 equivalent at the ports (about 3 minutes,
 runs/mutant_proof_1.rst); it runs in neither CI nor `make signoff`, and did not run in
-this release.
+releases 1.5 and 1.5.1.
 
 The project needs the machine's `signoff` command (1.6d), which is its sign-off: only
 its SIGNOFF PASS counts as signed off. It also needs the synthesis, layout, simulation
@@ -370,9 +469,9 @@ on the routed DEF. build/ holds every output and is never committed.
 |---|---|
 | rtl/ | SystemVerilog, one module per file (release 1.0) |
 | eco/framed/ | release 1.2: patches of the RTL, model, benches and cases, and the ECO's new logic |
-| eco/lp/, eco/area/, eco/g160/ | releases 1.3, 1.4 and 1.5: patches of the RTL, each on the release before, in the order of its series file |
+| eco/lp/, eco/area/, eco/g160/ | releases 1.3, 1.4 and 1.5: patches of the RTL, each on the release before, in the order of its series file (eco/g160 has none of its own since release 1.5.1) |
 | model/ | bit-accurate reference model and its self-tests, the phasor table generator |
-| tb/, tests/ | testbenches of both levels, generated test cases and their generators; tests/area_compare: the harnesses and stimulus that compare two releases |
+| tb/, tests/ | testbenches of both levels, generated test cases and their generators; tb/directed: the top's directed testbenches; tests/area_compare: the harnesses and stimulus that compare two releases |
 | constraints/ | SDC by level and mode, with the clk period of a grade as a variable |
 | flow/ | floorplan, grid, scan, placement, clock tree, routing, ECO and view scripts; one make file per release |
 | tools/ | tool command lines, the synthesis script and hooks, with tools/README.rst |
