@@ -413,7 +413,10 @@ design files and constraints), then runs four groups side by side:
 
 Release 1.4.1's function checks left CI and run in `make signoff-1.4`, release 1.3's in
 `make signoff-1.3`, release 1.2's in `make signoff-1.2` and release 1.0's in `make
-signoff-1.1`. CI (`.ci/run`) from a clean clone of commit 52ddde6 with an empty HOME passed in 424 s (7 minutes), within its 20-minute aim (at 62889f1 it took 618 s while layout runs shared the machine); its longest steps were the model's tests, the top's function check and the tracking runs.
+signoff-1.1`. CI (`.ci/run`) from a clean clone of commit 857a0ef with an empty HOME passed
+in 606 s (10 minutes), within its 20-minute aim; its longest steps were the top's
+function check (320 s), the directed benches with the weak-noise tracking runs (259 s)
+and the model's tests (242 s).
 
 `make signoff` builds both levels of release 1.5.1 from a clean checkout to GDS (`make
 g160`, flow/g160.mk, into build/g160), runs the whole sign-off of the partition and then
