@@ -271,8 +271,28 @@ case's figures exactly (-987.7 Hz/s at 10 Msps and -695.2 Hz/s at 8.75 Msps). Th
 whose noise shift is not the generator's 1, and a shift outside 2 to 11, each seen to
 fail.
 
+Release 1.3 on the mended RTL (r13_mend_1)
+------------------------------------------
+
+``make signoff-1.3`` from a clean clone of commit cccd821 with an empty HOME rebuilt
+release 1.3 from the mended RTL and laid out both of its levels anew (1,685 s, alone
+on the machine)::
+
+    SIGNOFF PASS subarray_corr_lp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    FAIL  record       15 of 16 items passed
+            fail wire_length_um: 2.6039e+06, recorded as 2.5311e+06 (within 5.06e+04)
+    figures: bench_beam_msps=8.7501 synth_cells=21226 die_area_um2=1.0774e+07 core_area_um2=9.4564e+06
+             cell_area_um2=5.0465e+05 wire_length_um=2.6039e+06 power_mw=178.88 period_ns=7.1428
+             setup_slack_ns=0.17177 hold_slack_ns=0.046679 max_delays_ns=7
+    SIGNOFF FAIL compass_acq_lp (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, faults
+
+Every other check of the 1.3 top passed; release 1.3's own top had +0.309 ns of setup
+and +0.076 ns of hold (lp_close_1). The make stopped at the failure, so release 1.3's
+own checks and N_LANES job did not run. Release 1.3 is not delivered again, and its
+record was not changed.
+
 Not run
 -------
 
-``make signoff-1.1``, ``signoff-1.2`` and ``signoff-1.3`` were not run after the mend,
-which their RTL now carries, nor ``make prove-mutants``.
+``make signoff-1.1`` and ``signoff-1.2``, which build release 1.0 and its tap and framed
+ECOs from the mended RTL, and ``make prove-mutants``.

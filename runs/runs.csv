@@ -103,3 +103,4 @@ r141_release_1,d41b821,subarray_corr and compass_acq 1.4.1,release runs and make
 noisy_1,3d82fa4,compass_acq 1.5.1 and 1.4.1 RTL,framed tracking with weak noise on the other beams (and release 1.5 at 160 MHz),,,,,,,,,mend_close_1.rst
 r151_drc_1,d41b821,compass_acq 1.5.1,DRC with the kit's extra rules,,,,,0,,,,mend_close_1.rst
 r141_drc_1,d41b821,compass_acq 1.4.1,DRC with the kit's extra rules,,,,,0,,,,mend_close_1.rst
+r13_mend_1,cccd821,subarray_corr and compass_acq 1.3 on the mended RTL,make signoff-1.3 from a clean clone (top failed record: wire length),0.203 / 0.172,,0.076 / 0.047,0,0,,,,mend_close_1.rst

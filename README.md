@@ -268,9 +268,17 @@ run and the release comparison on our own stimulus).
   (runs/directed_1.rst).
 - `make signoff-1.1`, `signoff-1.2` and `signoff-1.3` now build releases 1.0 to 1.3 from
   the mended RTL (release 1.0's rtl/ carries the mend, and every later release patches
-  it). None of them ran after the mend; their last runs were r11_check_1 (25ca987),
-  r12_check_1 (6c05cdd) and r13_check_2 (3d39b42), on the RTL before it. `make
-  prove-mutants` did not run either.
+  it). The tap ECO of release 1.1 and the framed ECO of release 1.2 edit release 1.0's
+  layout and netlist; the grades' layouts do not use them, and they stay in the tree
+  outside the grades' builds and CI. Their last runs were r11_check_1 (`make
+  signoff-1.1` at 25ca987), r12_check_1 (`make signoff-1.2` at 6c05cdd) and r13_check_2
+  (`make signoff-1.3` at 3d39b42), all on the RTL before the mend. On the mended RTL only
+  `make signoff-1.3` ran (r13_mend_1, a clean clone of cccd821, runs/mend_close_1.rst):
+  the partition gave SIGNOFF PASS, and the top passed every check but the record, whose
+  wire length came out at 2.6039e6 um against release 1.3's recorded 2.5311e6 (within
+  2%), with setup +0.172 ns and hold +0.047 ns. The make stopped there, so release 1.3's
+  own checks and N_LANES job did not run, and release 1.3's record was left as it is.
+  `make signoff-1.1`, `make signoff-1.2` and `make prove-mutants` did not run.
 - doc/ir_em.rst is generated from release 1.4.1's whole runs (r141_close_1) and
   doc/area_units.rst from release 1.4's (area_close_1); neither was generated for the
   160 MHz grade, whose drop, current density and area by kind are in
@@ -350,9 +358,8 @@ the partition and the top, area and power goals included, and every own check, t
 directed benches and the N_LANES job passed (runs/mend_close_1.rst). Its layouts equal
 the development build's byte for byte, and the partition's equal release 1.4's
 (area_close_1). The release runs, `make handoff HANDOFF_RELEASE=1.4` and the extra DRC
-rules on that build are recorded in runs/mend_close_1.rst. Where a row names
-area_close_1 or area_release_1, the figure is the partition's or the function's, which
-did not change.
+rules on that build are recorded in runs/mend_close_1.rst, and release 1.4's figures in
+runs/area_close_1.rst.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -439,8 +446,9 @@ d41b821 with an empty HOME: SIGNOFF PASS for both levels, record included,
 AREA-OWN-CHECKS PASS, DIRECTED PASS and LANES PASS, with the partition's layout equal to
 release 1.4's (area_close_1) byte for byte; the weak-noise tracking runs were added
 after it and ran on their own (noisy_1). `make signoff-1.3`
-rebuilds release 1.3 and signs it off with its own checks and N_LANES job; it last ran,
-before the mend, in release 1.4 (r13_check_2, from a clean clone of 3d39b42: SIGNOFF PASS for both
+rebuilds release 1.3 and signs it off with its own checks and N_LANES job; on the
+mended RTL its top fails the record check only (r13_mend_1, Open items), and it last
+passed, before the mend, in release 1.4 (r13_check_2, from a clean clone of 3d39b42: SIGNOFF PASS for both
 levels, LP-OWN-CHECKS PASS, LANES PASS). `make signoff-1.2` rebuilds release 1.0, the
 tap ECO of 1.1 and the framed ECO of 1.2 and signs off the framed levels with their own
 checks; it last ran in release 1.3 (r12_check_1, from a clean clone of 6c05cdd).
