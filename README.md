@@ -423,7 +423,8 @@ Release 1.4.1's function checks left CI and run in `make signoff-1.4`, release 1
 signoff-1.1`. CI (`.ci/run`) from a clean clone of commit 857a0ef with an empty HOME passed
 in 606 s (10 minutes), within its 20-minute aim; its longest steps were the top's
 function check (320 s), the directed benches with the weak-noise tracking runs (259 s)
-and the model's tests (242 s).
+and the model's tests (242 s). The commits after 857a0ef change documents and run records
+only.
 
 `make signoff` builds both levels of release 1.5.1 from a clean checkout to GDS (`make
 g160`, flow/g160.mk, into build/g160), runs the whole sign-off of the partition and then
