@@ -18,6 +18,8 @@ module clk_stop_reset_tb;
   int      seed = 1;
   int      rp_trials = 12;
   int      mbist_trials = 6;
+  int      wr_trials = 12;
+  int      early_trials = 16;       // the eight kinds of early request, twice each
   int      ack_limit = 60;          // rp_clk cycles after clk starts
   int      mbist_limit = 6000;      // clk cycles after clk starts
   int      errors = 0;
@@ -420,6 +422,257 @@ module clk_stop_reset_tb;
     end
   endtask
 
+  // SHARED BY CASES C AND D
+  // The release of rst_n, and the rp_clk edges counted from it. The edge that
+  // first samples rp_ack high is numbered 1 for the first edge after the release.
+  longint unsigned release_edges;
+
+  // rst_n pulsed as in stop_clk_and_reset, with clk left running.
+  task automatic reset_with_clk_running();
+    repeat (2) @(posedge rp_clk);
+    #(real'(pick(1, 45)));
+    rst_n = 1'b0;
+    reset_cycles = pick(1, 4);
+    repeat (reset_cycles) @(posedge rp_clk);
+    #(real'(pick(1, 45)) + real'(pick(0, 999)) / 1000.0);
+    rst_n = 1'b1;
+  endtask
+
+  // A random THRESHOLD value: nonzero, not the reset value 0x40 and not avoid.
+  function automatic logic [31:0] pick_threshold(input logic [31:0] avoid);
+    logic [31:0] value;
+    do value = 32'(pick(1, 255));
+    while (value == THRESHOLD_RESET || value == avoid);
+    return value;
+  endfunction
+
+  // Waits up to ack_limit rp_clk cycles for rp_ack with rp_req high, sampled on
+  // the rising edge as the master samples it.
+  task automatic wait_first_ack(output bit acked, output int waited, output longint edge_after_release,
+                                output logic [31:0] data);
+    acked = 1'b0;
+    waited = 0;
+    edge_after_release = -1;
+    data = 'x;
+    while (waited < ack_limit) begin
+      @(posedge rp_clk);
+      waited++;
+      if (rp_ack === 1'b1) begin
+        acked = 1'b1;
+        data = rp_rdata;
+        // rp_cycle counts this edge only once its nonblocking update is done
+        edge_after_release = longint'(rp_cycle) + 1 - longint'(release_edges);
+        return;
+      end
+    end
+  endtask
+
+  // Ends an acknowledged transfer: rp_req stays up a few more cycles and must
+  // keep rp_ack, then falls, rp_ack must fall, and from rises_before on exactly
+  // one acknowledge may have risen.
+  task automatic end_transfer(input string what, input int rises_before, output int rises);
+    bit ok;
+    repeat (pick(0, 6)) @(posedge rp_clk);
+    if (rp_ack !== 1'b1) fail({what, ": rp_ack fell while rp_req was still high"});
+    u_rp.drop();
+    u_rp.wait_ack_low(ok);
+    if (!ok) fail({what, ": rp_ack did not fall after rp_req"});
+    repeat (12) @(posedge rp_clk);
+    rises = ack_rises - rises_before;
+    if (rises != 1) fail($sformatf("%s: %0d acknowledges for one request", what, rises));
+  endtask
+
+  // A lost request leaves the port stuck until its own reset, which lets the
+  // next trials run.
+  task automatic recover_port();
+    rp_rst_n = 1'b0;
+    repeat (2) @(posedge rp_clk);
+    rp_rst_n = 1'b1;
+    repeat (4) @(posedge rp_clk);
+  endtask
+
+  // Later transfers: a write of another value, held 20 rp_clk cycles before it
+  // is read back, so that a late repeat of the trial's write would show, and
+  // ALPHA at its reset value.
+  task automatic later_transfers(input string what, input logic [31:0] avoid);
+    logic [31:0] value = pick_threshold(avoid);
+    u_rp.write_reg(THRESHOLD, value);
+    repeat (20) @(posedge rp_clk);
+    u_rp.check_reg(THRESHOLD, 32'hFFFF_FFFF, value, {what, ": write after the trial"});
+    u_rp.check_reg(ALPHA, 32'hF, ALPHA_RESET, {what, ": ALPHA after the reset"});
+  endtask
+
+  // CASE C: REGISTER WRITE RAISED WHILE CLK IS STOPPED
+  // THRESHOLD is at its reset value 0x40, clk stops and rst_n pulses, then a
+  // write of a random value other than 0x40 is raised 6 to 30 rp_clk cycles
+  // after the release and held until rp_ack, and clk starts 20 to 60 rp_clk
+  // cycles later. The write must be acknowledged once after clk starts, never
+  // while clk is stopped, and THRESHOLD must then read the value written.
+  int wr_served = 0;
+  int wr_ack_min = 1 << 30;
+  int wr_ack_max = -1;
+
+  task automatic wr_trial(input int trial);
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [31:0] readback;
+    int          raise_after;
+    int          start_after;
+    int          waited;
+    int          rises_before;
+    int          rises;
+    int          errors_before;
+    longint      edge_after_release;
+    bit          acked;
+    string       what = $sformatf("write trial %0d", trial);
+
+    u_rp.write_reg(THRESHOLD, THRESHOLD_RESET);
+    u_rp.check_reg(THRESHOLD, 32'hFFFF_FFFF, THRESHOLD_RESET, {what, ": THRESHOLD before the reset"});
+    u_rp.check_reg(ALPHA, 32'hF, ALPHA_RESET, {what, ": ALPHA before the reset"});
+    errors_before = total_errors();
+    value = pick_threshold(THRESHOLD_RESET);
+
+    rises_before = ack_rises;
+    stop_clk_and_reset();
+    release_edges = rp_cycle;
+    raise_after = pick(6, 30);
+    repeat (raise_after) @(posedge rp_clk);
+    u_rp.raise(1'b1, THRESHOLD, value);
+
+    start_after = pick(20, 60);
+    repeat (start_after) @(posedge rp_clk);
+    #(real'(pick(0, 49)));
+    start_clk();
+
+    wait_first_ack(acked, waited, edge_after_release, data);
+    if (!acked) begin
+      fail($sformatf("%s: write of THRESHOLD not acknowledged within %0d rp_clk cycles of clk starting", what,
+                     ack_limit));
+      recover_port();
+      u_rp.read_reg(THRESHOLD, readback);
+      $display("%s: clk stopped, rst_n low %0d rp_clk cycles, write 0x%08h raised %0d cycles after the release, clk started %0d cycles later: no rp_ack within %0d rp_clk cycles, THRESHOLD reads 0x%08h after rp_rst_n",
+               what, reset_cycles, value, raise_after, start_after, ack_limit, readback);
+      return;
+    end
+
+    end_transfer(what, rises_before, rises);
+    u_rp.read_reg(THRESHOLD, readback);
+    if (readback !== value)
+      fail($sformatf("%s: THRESHOLD reads 0x%08h after the write, expected 0x%08h%s", what, readback, value,
+                     readback === THRESHOLD_RESET ? " (the write was lost or undone by the reset)" : ""));
+    $display("%s: clk stopped, rst_n low %0d rp_clk cycles, write 0x%08h raised %0d cycles after the release, clk started %0d cycles later: rp_ack %0d rp_clk cycles after clk started, %0d acknowledge%s, THRESHOLD reads 0x%08h",
+             what, reset_cycles, value, raise_after, start_after, waited, rises, rises == 1 ? "" : "s", readback);
+    later_transfers(what, value);
+
+    if (waited < wr_ack_min) wr_ack_min = waited;
+    if (waited > wr_ack_max) wr_ack_max = waited;
+    if (total_errors() == errors_before) wr_served++;
+  endtask
+
+  // CASE D: REQUEST RAISED IN THE FIRST TWO RP_CLK CYCLES AFTER THE RELEASE
+  // THRESHOLD holds 0x22, rst_n pulses with clk running or stopped, and a read
+  // of THRESHOLD or a write of a random value is raised 0 or 1 rp_clk cycles
+  // after rst_n rises, so that the port sees it first on the first or second
+  // rp_clk edge after the release. With clk stopped, clk starts 20 to 60 rp_clk
+  // cycles after the request. The access must be acknowledged once within the
+  // limit, and not on the first three rp_clk edges after the release (rp_ack is
+  // low while clk_up is low, and clk_up is set on the second rp_clk edge after
+  // the clk domain leaves reset); a read must return 0x40 and a write must read
+  // back.
+  localparam logic [31:0] EARLY_BEFORE = 32'h22;
+
+  int early_served = 0;
+  int early_running_min = 1 << 30;
+  int early_running_max = -1;
+  int early_stopped_min = 1 << 30;
+  int early_stopped_max = -1;
+  int early_edge_min = 1 << 30;
+
+  task automatic early_trial(input int trial);
+    bit          stopped = trial[0];
+    bit          write = trial[1];
+    int          raise_after = trial[2];
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [31:0] readback;
+    logic [31:0] expected;
+    int          start_after = 0;
+    int          waited;
+    int          rises_before;
+    int          rises;
+    int          errors_before;
+    longint      edge_after_release;
+    bit          acked;
+    string       what = $sformatf("early trial %0d", trial);
+    string       setting;
+    string       outcome;
+
+    u_rp.write_reg(THRESHOLD, EARLY_BEFORE);
+    u_rp.check_reg(THRESHOLD, 32'hFFFF_FFFF, EARLY_BEFORE, {what, ": THRESHOLD before the reset"});
+    errors_before = total_errors();
+    value = write ? pick_threshold(EARLY_BEFORE) : 32'd0;
+    expected = write ? value : THRESHOLD_RESET;
+
+    rises_before = ack_rises;
+    if (stopped) stop_clk_and_reset();
+    else reset_with_clk_running();
+    release_edges = rp_cycle;
+    // raise() waits for rp_clk low, so the request is up before the first edge
+    // after the release, or after one edge before the second
+    repeat (raise_after) @(posedge rp_clk);
+    u_rp.raise(write, THRESHOLD, value);
+
+    if (stopped) begin
+      start_after = pick(20, 60);
+      repeat (start_after) @(posedge rp_clk);
+      #(real'(pick(0, 49)));
+      start_clk();
+    end
+
+    wait_first_ack(acked, waited, edge_after_release, data);
+    setting = $sformatf("%s: clk %s, rst_n low %0d rp_clk cycles, %s raised %0d cycle%s after the release%s", what,
+                        stopped ? "stopped" : "running", reset_cycles,
+                        write ? $sformatf("write 0x%08h", value) : "read", raise_after, raise_after == 1 ? "" : "s",
+                        stopped ? $sformatf(", clk started %0d cycles later", start_after) : "");
+    if (!acked) begin
+      fail($sformatf("%s: %s of THRESHOLD not acknowledged within %0d rp_clk cycles of %s", what,
+                     write ? "write" : "read", ack_limit, stopped ? "clk starting" : "the request"));
+      recover_port();
+      u_rp.read_reg(THRESHOLD, readback);
+      $display("%s: no rp_ack within %0d rp_clk cycles, THRESHOLD reads 0x%08h after rp_rst_n", setting, ack_limit,
+               readback);
+      return;
+    end
+
+    if (edge_after_release < 4)
+      fail($sformatf("%s: rp_ack seen on rp_clk edge %0d after the release, before clk_up can be set again", what,
+                     edge_after_release));
+    if (!write && data !== THRESHOLD_RESET)
+      fail($sformatf("%s: read returned 0x%08h, expected THRESHOLD's reset value 0x%08h", what, data,
+                     THRESHOLD_RESET));
+    end_transfer(what, rises_before, rises);
+    u_rp.read_reg(THRESHOLD, readback);
+    if (readback !== expected)
+      fail($sformatf("%s: THRESHOLD reads 0x%08h after the %s, expected 0x%08h", what, readback,
+                     write ? "write" : "read", expected));
+    outcome = $sformatf("rp_ack %0d rp_clk cycles after %s (edge %0d after the release)", waited,
+                        stopped ? "clk started" : "the request", edge_after_release);
+    if (!write) outcome = {outcome, $sformatf(", rp_rdata 0x%08h", data)};
+    $display("%s: %s, %0d acknowledge%s, THRESHOLD reads 0x%08h", setting, outcome, rises, rises == 1 ? "" : "s",
+             readback);
+    later_transfers(what, expected);
+
+    if (stopped) begin
+      if (waited < early_stopped_min) early_stopped_min = waited;
+      if (waited > early_stopped_max) early_stopped_max = waited;
+    end else begin
+      if (waited < early_running_min) early_running_min = waited;
+      if (waited > early_running_max) early_running_max = waited;
+    end
+    if (int'(edge_after_release) < early_edge_min) early_edge_min = int'(edge_after_release);
+    if (total_errors() == errors_before) early_served++;
+  endtask
+
   // WATCHDOG
   initial begin
     #(20_000_000.0);
@@ -437,11 +690,14 @@ module clk_stop_reset_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("rp_trials=%d", rp_trials));
     void'($value$plusargs("mbist_trials=%d", mbist_trials));
+    void'($value$plusargs("wr_trials=%d", wr_trials));
+    void'($value$plusargs("early_trials=%d", early_trials));
     random_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h85EB_CA6B);
     if (random_state == 0) random_state = 32'h1;
     u_jtag.half_period = tck_period / 2.0;
     $display("clk_stop_reset seed %0d: clk %0.4f ns, rp_clk %0.4f ns, tp_tck %0.4f ns, %0d register-port and %0d memory-test trials",
              seed, clk_period, rp_period, tck_period, rp_trials, mbist_trials);
+    $display("clk_stop_reset seed %0d: %0d write trials and %0d early-request trials", seed, wr_trials, early_trials);
 
     fork
       begin
@@ -465,9 +721,22 @@ module clk_stop_reset_tb;
     $display("clk_stop_reset: memory test served %0d of %0d requests, runs %0d to %0d clk cycles from busy to done",
              mbist_served, mbist_trials, mbist_served > 0 ? run_cycles_min : -1, run_cycles_max);
 
+    for (int trial = 0; trial < wr_trials; trial++) wr_trial(trial);
+    $display("clk_stop_reset: register port served %0d of %0d writes, rp_ack %0d to %0d rp_clk cycles after clk started",
+             wr_served, wr_trials, wr_served > 0 ? wr_ack_min : -1, wr_ack_max);
+
+    for (int trial = 0; trial < early_trials; trial++) early_trial(trial);
+    $display("clk_stop_reset: register port served %0d of %0d early requests, rp_ack %0d to %0d rp_clk cycles after the request with clk running and %0d to %0d after clk started, first on rp_clk edge %0d after the release",
+             early_served, early_trials, early_running_max >= 0 ? early_running_min : -1, early_running_max,
+             early_stopped_max >= 0 ? early_stopped_min : -1, early_stopped_max,
+             early_served > 0 ? early_edge_min : -1);
+
     if (rp_served != rp_trials) fail($sformatf("%0d of %0d register-port trials failed", rp_trials - rp_served, rp_trials));
     if (mbist_served != mbist_trials)
       fail($sformatf("%0d of %0d memory-test trials failed", mbist_trials - mbist_served, mbist_trials));
+    if (wr_served != wr_trials) fail($sformatf("%0d of %0d write trials failed", wr_trials - wr_served, wr_trials));
+    if (early_served != early_trials)
+      fail($sformatf("%0d of %0d early-request trials failed", early_trials - early_served, early_trials));
     n = total_errors();
     $display("cycles %0d, rp_clk cycles %0d", cycle, rp_cycle);
     if (n == 0) begin
