@@ -508,6 +508,8 @@ module clk_stop_reset_tb;
   // after the release and held until rp_ack, and clk starts 20 to 60 rp_clk
   // cycles later. The write must be acknowledged once after clk starts, never
   // while clk is stopped, and THRESHOLD must then read the value written.
+  // A trial counts as served only if it raised no error; the rp_ack range
+  // covers every acknowledged trial.
   int wr_served = 0;
   int wr_ack_min = 1 << 30;
   int wr_ack_max = -1;
@@ -723,13 +725,13 @@ module clk_stop_reset_tb;
 
     for (int trial = 0; trial < wr_trials; trial++) wr_trial(trial);
     $display("clk_stop_reset: register port served %0d of %0d writes, rp_ack %0d to %0d rp_clk cycles after clk started",
-             wr_served, wr_trials, wr_served > 0 ? wr_ack_min : -1, wr_ack_max);
+             wr_served, wr_trials, wr_ack_max >= 0 ? wr_ack_min : -1, wr_ack_max);
 
     for (int trial = 0; trial < early_trials; trial++) early_trial(trial);
     $display("clk_stop_reset: register port served %0d of %0d early requests, rp_ack %0d to %0d rp_clk cycles after the request with clk running and %0d to %0d after clk started, first on rp_clk edge %0d after the release",
              early_served, early_trials, early_running_max >= 0 ? early_running_min : -1, early_running_max,
              early_stopped_max >= 0 ? early_stopped_min : -1, early_stopped_max,
-             early_served > 0 ? early_edge_min : -1);
+             early_edge_min < (1 << 30) ? early_edge_min : -1);
 
     if (rp_served != rp_trials) fail($sformatf("%0d of %0d register-port trials failed", rp_trials - rp_served, rp_trials));
     if (mbist_served != mbist_trials)
