@@ -104,3 +104,4 @@ noisy_1,3d82fa4,compass_acq 1.5.1 and 1.4.1 RTL,framed tracking with weak noise 
 r151_drc_1,d41b821,compass_acq 1.5.1,DRC with the kit's extra rules,,,,,0,,,,mend_close_1.rst
 r141_drc_1,d41b821,compass_acq 1.4.1,DRC with the kit's extra rules,,,,,0,,,,mend_close_1.rst
 r13_mend_1,cccd821,subarray_corr and compass_acq 1.3 on the mended RTL,make signoff-1.3 from a clean clone (top failed record: wire length),0.203 / 0.172,,0.076 / 0.047,0,0,,,,mend_close_1.rst
+directed_2,0747ab4,compass_acq 1.5.1 and 1.4.1 RTL (and release 1.5 at 160 MHz),clk_stop_reset_tb with write and early-request trials: passes on both mended grades and fails before the mend,,,,,,,,,directed_2.rst
