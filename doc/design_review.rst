@@ -1231,9 +1231,10 @@ last column names the bench runs that now cover them.
      - ``clk_up`` takes the clk domain's synchronized reset, so it is set only after
        that domain has left reset. Sign-off's crossing entries name ``u_reset`` as
        the source of the reset into both ``clk_up`` synchronizers.
-     - Directed bench ``clk_stop_reset``: a register read and an MBIST_START raised
-       while ``clk`` is stopped after ``rst_n`` ends, each performed exactly once once
-       ``clk`` runs, and later transfers served. Sign-off's crossing check.
+     - Directed bench ``clk_stop_reset``: a register read, a register write and an
+       MBIST_START raised while ``clk`` is stopped after ``rst_n`` ends, each served once
+       once ``clk`` runs, a read or write raised 0 or 1 rp_clk cycles after ``rst_n``
+       rises, and later transfers served. Sign-off's crossing check.
    * - D2
      - On weak noise the floor update, a shift of P - F that rounds toward minus
        infinity, walked F down to 0, and at F = 0 every nonzero P hit while hits

@@ -76,10 +76,12 @@ change, and their layouts equal releases 1.5's and 1.4's byte for byte.
 
 Two directed testbenches beside the locked top bench (tb/directed, `make check-directed`,
 run in CI on the 160 MHz sources and by `make signoff-1.4` on the 140 MHz ones) fail on
-every seed before the mend and pass after it (runs/directed_1.rst): a register read and
-an MBIST_START raised while `clk` is stopped after `rst_n` ends are each served exactly
-once when `clk` runs, and four beams of noise alone at THRESHOLD 0xFF give no detection
-while a preamble still does. `make check-directed` then runs the top bench's framed
+every seed before the mend and pass after it (runs/directed_1.rst, runs/directed_2.rst):
+a register read, a register write and an MBIST_START raised while `clk` is stopped after
+`rst_n` ends are each served once when `clk` runs, a read or write raised 0 or 1 rp_clk
+cycles after `rst_n` rises is served once, with `clk` running or stopped (with `clk`
+running these trials pass before the mend too), and four beams of noise alone at
+THRESHOLD 0xFF give no detection while a preamble still does. `make check-directed` then runs the top bench's framed
 tracking case on copies whose beams of noise alone carry -128 to 127 and -64 to 63 a
 component instead of the case's -1,024 to 1,023 (scripts/noisy_cases.py, `make
 check-noisy-tracking`). Before the mend the second copy failed at 160 MHz: the first
@@ -261,11 +263,13 @@ run and the release comparison on our own stimulus).
   has no margin for other seeds or noise shapes. A floor seeded on silence stays at 0,
   and then every P above THRESHOLD/16 hits and the floor never rises at ALPHA 6 for any
   THRESHOLD (setting S8); the search must start on live samples.
-- The directed benches do not cover a register write raised while `clk` is stopped
-  (the read is the case that hung), a request raised in the first two rp_clk cycles
-  after the release, or gate-level netlists, and they read MBIST_STATUS by polling
-  every 21 tp_tck cycles, so busy and done are timed to about 150 clk cycles
-  (runs/directed_1.rst).
+- The directed benches judge the top at its ports, so a register access performed twice
+  before the master's next transfer cannot be told from one performed once. They do not
+  cover a request raised just after `rp_rst_n` or while `rst_n` is still low, a reset
+  that meets a transfer in flight, an early MBIST_START, a 140 MHz tree before the mend
+  or the gate-level netlists, and they read MBIST_STATUS by polling every 21 tp_tck
+  cycles, so busy and done are timed to about 150 clk cycles (runs/directed_1.rst,
+  runs/directed_2.rst).
 - `make signoff-1.1`, `signoff-1.2` and `signoff-1.3` now build releases 1.0 to 1.3 from
   the mended RTL (release 1.0's rtl/ carries the mend, and every later release patches
   it). The tap ECO of release 1.1 and the framed ECO of release 1.2 edit release 1.0's
