@@ -291,8 +291,30 @@ and +0.076 ns of hold (lp_close_1). The make stopped at the failure, so release 
 own checks and N_LANES job did not run. Release 1.3 is not delivered again, and its
 record was not changed.
 
+Release 1.2 on the mended RTL (r12_mend_1)
+------------------------------------------
+
+``make signoff-1.2`` from a clean clone of commit f73751b with an empty HOME rebuilt
+release 1.0 from the mended RTL, drew the tap ECO and the framed ECO on it and signed
+off the framed levels (2,036 s, beside the directed bench's runs and a CI run)::
+
+    SIGNOFF PASS subarray_corr_framed: 31 passed; not applicable: rebuilt, levels, faults
+    FAIL  rtl          4 of 6 items passed
+            fail registers: 73 of 4677 registers' next states differ from the RTL: u_track_loop.deferred, ...
+            fail clocks: 13 of 4677 registers' clocks and edges differ from the RTL: u_reg_file.frame_gate[2], ...
+    FAIL  gatesim      22 of 24 items passed
+            fail final/test=tap: FRAME fields: register 0x22 reads 0x000303e0, expected 0x000fffff
+    SIGNOFF FAIL compass_acq_framed (not signed off): 25 passed; failed: gatesim, equiv, rtl, crossings, slack, clocks, record
+
+The framed ECO edits release 1.0's routed top by name, and the mended RTL gives that
+top another netlist, so the edits no longer land where the framed RTL needs them: the
+frame gate's and the loop's registers take the wrong clocks and next states. The
+framed ECO is not used by either grade, whose tops are synthesized from the framed
+sources. It stays in the tree, and release 1.2 is built as recorded at 6c05cdd
+(r12_check_1).
+
 Not run
 -------
 
-``make signoff-1.1`` and ``signoff-1.2``, which build release 1.0 and its tap and framed
-ECOs from the mended RTL, and ``make prove-mutants``.
+``make signoff-1.1``, which builds release 1.0 and its tap ECO from the mended RTL, and
+``make prove-mutants``.

@@ -282,7 +282,12 @@ run and the release comparison on our own stimulus).
   wire length came out at 2.6039e6 um against release 1.3's recorded 2.5311e6 (within
   2%), with setup +0.172 ns and hold +0.047 ns. The make stopped there, so release 1.3's
   own checks and N_LANES job did not run, and release 1.3's record was left as it is.
-  `make signoff-1.1`, `make signoff-1.2` and `make prove-mutants` did not run.
+  `make signoff-1.2` on the mended RTL (r12_mend_1, a clean clone of f73751b) signed off
+  the framed partition, but the framed ECO, written for release 1.0's netlist before the
+  mend, no longer fits the mended top: its sign-off failed crossings, slack, clocks,
+  gatesim, equivalence, rtl and record (13 registers' clocks and 73 next states differ
+  from the RTL). Releases 1.1 and 1.2 are therefore built as recorded at 25ca987 and
+  6c05cdd. `make signoff-1.1` and `make prove-mutants` did not run.
 - doc/ir_em.rst is generated from release 1.4.1's whole runs (r141_close_1) and
   doc/area_units.rst from release 1.4's (area_close_1); neither was generated for the
   160 MHz grade, whose drop, current density and area by kind are in
@@ -424,11 +429,11 @@ design files and constraints), then runs four groups side by side:
 
 Release 1.4.1's function checks left CI and run in `make signoff-1.4`, release 1.3's in
 `make signoff-1.3`, release 1.2's in `make signoff-1.2` and release 1.0's in `make
-signoff-1.1`. CI (`.ci/run`) from a clean clone of commit 857a0ef with an empty HOME passed
-in 606 s (10 minutes), within its 20-minute aim; its longest steps were the top's
-function check (320 s), the directed benches with the weak-noise tracking runs (259 s)
-and the model's tests (242 s). The commits after 857a0ef change documents and run records
-only.
+signoff-1.1`. CI (`.ci/run`) from a clean clone of commit 1dc1eaf with an empty HOME passed
+in 835 s (14 minutes), within its 20-minute aim, while a layout run shared the machine
+(606 s alone at 857a0ef); its longest steps were the top's function check (512 s), the
+directed benches with the weak-noise tracking runs (294 s) and the model's tests. The
+commits after 1dc1eaf change documents and run records only.
 
 `make signoff` builds both levels of release 1.5.1 from a clean checkout to GDS (`make
 g160`, flow/g160.mk, into build/g160), runs the whole sign-off of the partition and then
@@ -456,7 +461,8 @@ mended RTL its top fails the record check only (r13_mend_1, Open items), and it 
 passed, before the mend, in release 1.4 (r13_check_2, from a clean clone of 3d39b42: SIGNOFF PASS for both
 levels, LP-OWN-CHECKS PASS, LANES PASS). `make signoff-1.2` rebuilds release 1.0, the
 tap ECO of 1.1 and the framed ECO of 1.2 and signs off the framed levels with their own
-checks; it last ran in release 1.3 (r12_check_1, from a clean clone of 6c05cdd).
+checks; it last passed in release 1.3 (r12_check_1, from a clean clone of 6c05cdd), and
+on the mended RTL the framed ECO no longer fits the 1.0 top (r12_mend_1, Open items).
 `make signoff-1.1` signs off release 1.0 and the tap ECO top with their own checks.
 It ran under this name for the first time in release 1.5, before the mend, from a clean clone of 25ca987 with an empty HOME (run r11_check_1, 3,949 s): SIGNOFF PASS for the 1.0 partition, the 1.0 top and the tap ECO top, record included, and OWN-CHECKS PASS. That clone stood outside the project's folder, so the lock check reported N/A there; the files of release 1.1's closing run close_2 were not kept by hash, so the layouts are compared by the record check's figures only.
 
