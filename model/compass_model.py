@@ -678,6 +678,7 @@ class Top:
     def restart_combiner(self):
         """Combiner restart: floors, seed counts, peak search and correlation counts."""
         self.floor = [0] * 4
+        self.floor_fraction = [0] * 4
         self.seeds = [0] * 4
         self.corr_count = [0] * 4
         self.peak = None
@@ -875,18 +876,23 @@ class Top:
         n = (self.corr_count[beam] + self.fields["LAG"] + 127) & MASK16
         self.corr_count[beam] = (self.corr_count[beam] + 1) & MASK32
 
-        # noise floor and threshold
+        # noise floor and threshold, the floor with 16 fraction bits; a hit counts as its P capped
+        # at max(F, 1) x THRESHOLD / 16
         hit = False
+        floor = (self.floor[beam] << 16) | self.floor_fraction[beam]
         if self.seeds[beam] < 16:
             if self.seeds[beam] == 0:
-                self.floor[beam] = power
+                floor = power << 16
             else:
-                self.floor[beam] += (power - self.floor[beam] + 8) >> 4
+                floor += ((power << 16) - floor) >> 4
             self.seeds[beam] += 1
         else:
-            hit = power * 16 > max(self.floor[beam], 1) * self.fields["THRESHOLD"]
-            if not hit:
-                self.floor[beam] += (power - self.floor[beam] + (1 << self.fields["ALPHA"] >> 1)) >> self.fields["ALPHA"]
+            scaled = max(self.floor[beam], 1) * self.fields["THRESHOLD"]
+            hit = power * 16 > scaled
+            target = scaled << 12 if hit else power << 16
+            floor += (target - floor) >> self.fields["ALPHA"]
+        self.floor[beam] = floor >> 16
+        self.floor_fraction[beam] = floor & 0xFFFF
         self.last_combined = (beam, c_i, c_q, power, hit)
 
         # track loop

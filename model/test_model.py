@@ -582,19 +582,29 @@ class TopModel(unittest.TestCase):
         top = model.Top()
         top.write(REG["ALPHA"], 2)
         top.write(REG["THRESHOLD"], 32)
-        powers = [1000, 3000, 500] + [800] * 13 + [1599, 1601, 100]
+        powers = [1000, 3000, 500] + [800] * 13 + [1599, 1601, 100000, 100]
+        hits = []
         for power in powers:
             c_i = 4 * math.isqrt(power)
             top._combine([(0, c_i, 0, False)] + [(0, 0, 0, False)] * 3, [])
-        floor = 0
+            hits.append(top.last_combined[4])
+        floor = 0  # in units of 2^-16
+        expected = []
         for index, power in enumerate([math.isqrt(p) ** 2 for p in powers]):
+            hit = False
             if index == 0:
-                floor = power
+                floor = power << 16
             elif index < 16:
-                floor = floor + ((power - floor + 8) >> 4)
-            elif not power * 16 > max(floor, 1) * 32:
-                floor = floor + ((power - floor + 2) >> 2)
-        self.assertEqual(top.floor[0], floor)
+                floor += ((power << 16) - floor) >> 4
+            else:
+                scaled = max(floor >> 16, 1) * 32
+                hit = power * 16 > scaled
+                floor += ((scaled << 12 if hit else power << 16) - floor) >> 2
+            expected.append(hit)
+        self.assertEqual(hits, expected)
+        self.assertIn(True, expected)
+        self.assertEqual(top.floor[0], floor >> 16)
+        self.assertEqual(top.floor_fraction[0], floor & 0xFFFF)
         self.assertEqual(top.seeds[0], 16)
 
     def test_floor_holds_on_weak_noise(self):
@@ -612,6 +622,32 @@ class TopModel(unittest.TestCase):
             hits += top.last_combined[4]
         self.assertGreater(top.floor[0], 0)
         self.assertLessEqual(hits, 3)
+
+    def test_floor_rises_to_the_noise_after_a_low_seed(self):
+        # A floor seeded on silence, or on noise with a mean power near 1.5, must rise to noise with a
+        # mean power of about 3,400 that follows, and then hold it at the threshold of 0xFF.
+        for seed_sigma in (0, 3.5):
+            top = model.Top()
+            top.write(REG["THRESHOLD"], 0xFF)
+            top.write(REG["ALPHA"], 6)
+            rng = random.Random(11)
+            for _ in range(16):
+                c_i = int(round(rng.gauss(0, seed_sigma)))
+                c_q = int(round(rng.gauss(0, seed_sigma)))
+                top._combine([(0, c_i, c_q, False)] + [(0, 0, 0, False)] * 3, [])
+            self.assertLess(top.floor[0], 3)
+            for _ in range(1000):
+                c_i = int(round(rng.gauss(0, 166)))
+                c_q = int(round(rng.gauss(0, 166)))
+                top._combine([(0, c_i, c_q, False)] + [(0, 0, 0, False)] * 3, [])
+            hits = 0
+            for _ in range(20000):
+                c_i = int(round(rng.gauss(0, 166)))
+                c_q = int(round(rng.gauss(0, 166)))
+                top._combine([(0, c_i, c_q, False)] + [(0, 0, 0, False)] * 3, [])
+                hits += top.last_combined[4]
+            self.assertGreater(top.floor[0], 1700)
+            self.assertLessEqual(hits, 3)
 
     def test_loop_loads_the_refined_frequency_and_steps(self):
         top = configured_top(self.codes, model.CTRL_SEARCH_EN | model.CTRL_CAPTURE_EN | model.CTRL_LOOP_EN,
@@ -653,7 +689,7 @@ class TopModel(unittest.TestCase):
                     value += model.to_signed(top.rate + (waiting[2] if stepped else 0), 24)
             state["before"] = value
 
-        log, _ = run_frames(top, self.codes, FIRST + 2 * FRAME + 160, [400, 1200, 1200], seed=2, hook=follow)
+        log, _ = run_frames(top, self.codes, FIRST + 2 * FRAME + 160, [400, 1200, 1200], seed=10, hook=follow)
         self.assertEqual(state["loads"], 2)
         loops = [r["freq"] for r in records(log) if r["type"] == model.RECORD_LOOP]
         self.assertGreater(len(loops), 2)

@@ -176,9 +176,12 @@ module combiner (
     end
 
     // FLOOR READ
-    logic [3:0][31:0]   floors;
+    // A floor is updated two cycles after its read. Correlations leave the
+    // partitions at least K = 4 cycles apart, so the next read of a beam always
+    // sees the update before it.
+    logic [3:0][47:0]   floors;                 // 16 fraction bits
     logic [3:0][4:0]    seeds;
-    logic [31:0]        floor_now;
+    logic [47:0]        floor_now;
     logic [31:0]        compare_floor;
     logic [4:0]         seeds_now;
     logic [31:0]        count_now;
@@ -186,17 +189,17 @@ module combiner (
     logic               check_valid;
     logic [1:0]         check_beam;
     logic [31:0]        check_power;
-    logic [31:0]        check_floor;
+    logic [47:0]        check_floor;
     logic [4:0]         check_seeds;
     logic [15:0]        check_index;
-    logic signed [32:0] check_diff;
+    logic signed [48:0] check_diff;             // P - F in units of 2^-16
     logic [35:0]        check_scaled_low;
     logic [35:0]        check_scaled_high;
     logic               check_i_negative;
     logic signed [17:0] check_c_q;
 
     assign floor_now = floors[power_beam];
-    assign compare_floor = {floor_now[31:1], floor_now[0] | ~|floor_now[31:1]};   // max(F, 1)
+    assign compare_floor = {floor_now[47:17], floor_now[16] | ~|floor_now[47:17]};   // max(F, 1)
     assign seeds_now = seeds[power_beam];
     assign count_now = corr_count[power_beam];
     assign count_next = clearing ? 32'd0 : count_now + 32'd1;
@@ -207,7 +210,7 @@ module combiner (
         check_floor <= floor_now;
         check_seeds <= seeds_now;
         check_index <= count_now[15:0] + 16'(lag) + 16'd127;
-        check_diff <= signed'({1'b0, power}) - signed'({1'b0, floor_now});
+        check_diff <= signed'({1'b0, power, 16'd0}) - signed'({1'b0, floor_now});
         check_scaled_low <= compare_floor * threshold[3:0];
         check_scaled_high <= compare_floor * threshold[7:4];
         check_i_negative <= power_i_negative;
@@ -247,34 +250,72 @@ module combiner (
     end
 
     // THRESHOLD AND FLOOR UPDATE
+    // Every correlation moves its floor, a hit toward max(F, 1) x THRESHOLD / 16
+    // and any other toward P, so a floor far below the noise still rises.
     logic [39:0]        scaled_floor;
     logic               seeded;
     logic               hit;
-    // verilator lint_off UNUSEDSIGNAL
-    logic signed [32:0] floor_step;             // the new floor lies between F and P
-    // verilator lint_on UNUSEDSIGNAL
-    logic               round_up;               // the bit below the shift: round to nearest
-    logic [31:0]        floor_next;
+    logic signed [48:0] scaled_diff;            // T/16 - F, used only on a hit, where T/16 < P
 
     assign scaled_floor = 40'(check_scaled_low) + {check_scaled_high, 4'b0000};
     assign seeded = check_seeds[4];
     assign hit = seeded && (40'({check_power, 4'b0000}) > scaled_floor);
-    assign floor_step = seeded ? (check_diff >>> alpha) : (check_diff >>> 4);
-    assign round_up = seeded ? (alpha != 4'd0 && check_diff[alpha - 4'd1]) : check_diff[3];
-    assign floor_next = (check_seeds == 5'd0) ? check_power
-                                              : check_floor + floor_step[31:0] + 32'(round_up);
+    assign scaled_diff = signed'({1'b0, scaled_floor[35:0], 12'd0}) - signed'({1'b0, check_floor});
+
+    logic               update_valid;
+    logic [1:0]         update_beam;
+    logic [47:0]        update_floor;
+    logic signed [48:0] update_diff;
+    logic [3:0]         update_shift;
+    // verilator lint_off UNUSEDSIGNAL
+    logic signed [48:0] floor_step;             // the new floor lies between F and its target
+    // verilator lint_on UNUSEDSIGNAL
+    logic [47:0]        floor_next;
+
+    // The first seed loads P as a step of the whole difference from 0.
+    always_ff @(posedge clk) begin
+        update_beam <= check_beam;
+        if (check_seeds == 5'd0) begin
+            update_floor <= 48'd0;
+            update_diff <= signed'({1'b0, check_power, 16'd0});
+            update_shift <= 4'd0;
+        end else begin
+            update_floor <= check_floor;
+            update_diff <= hit ? scaled_diff : check_diff;
+            update_shift <= seeded ? alpha : 4'd4;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            update_valid <= 1'b0;
+        end else begin
+            update_valid <= check_valid && !clearing;
+        end
+    end
+
+    // A read of a floor whose update is still in flight would miss it.
+    always_ff @(posedge clk) begin
+        if (rst_n) begin
+            floor_read_after_update : assert (!(power_valid && ((check_valid && check_beam == power_beam)
+                                                               || (update_valid && update_beam == power_beam))));
+        end
+    end
+
+    assign floor_step = update_diff >>> update_shift;
+    assign floor_next = update_floor + floor_step[47:0];
 
     for (genvar b = 0; b < 4; b++) begin : g_floor
         logic floor_clk;
 
         clock_gate u_floor_gate (
             .clk         (clk),
-            .enable      (check_valid && !hit && check_beam == 2'(b)),
+            .enable      (update_valid && update_beam == 2'(b)),
             .test_enable (test_enable),
             .gated_clk   (floor_clk)
         );
 
-        logic [31:0] floor_value;
+        logic [47:0] floor_value;
 
         always_ff @(posedge floor_clk) begin
             floor_value <= floor_next;

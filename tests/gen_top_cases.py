@@ -478,15 +478,17 @@ def case_loop():
     case = TopCase("loop", 89)
     case.noise = NOISE
     case.configure(16, 18, 0xFF, model.CTRL_SEARCH_EN | model.CTRL_LOOP_EN,
-                   extra=(("LOOP_GAIN", 0x1F09), ("REPORT_DIV", 1)))
+                   extra=(("LOOP_GAIN", 0x1F0B), ("REPORT_DIV", 1)))
 
     # At 68 kHz the lag-16 products turn by about 45 degrees, so every hit has a positive error
-    # of up to about 12,000 and C_Q is large. KF = 9 adds e/512 to freq and keeps the rest in its
-    # fraction, and KR = 31 leaves rate at 0. The small frequency keeps phase[31:24] at 0 until the
-    # second detection, so every phasor is (2047, 0) and the model is exact.
-    for start in (200, 200 + frame):
+    # of up to about 12,000 and C_Q is large. The first preamble's detection selects beam 2, and
+    # the peaks of the next two give the updates, because every hit raises the floor and the
+    # weaker hits around a peak then fall below it. KF = 11 adds e/2048 to freq and keeps the rest
+    # in its fraction, and KR = 31 leaves rate at 0. The small frequency keeps phase[31:24] at 0,
+    # so every phasor is (2047, 0) and the model is exact.
+    for start in (200, 200 + frame, 200 + 2 * frame):
         case.schedule(2, start, 800, 68e3)
-    case.stream_to(2, 200 + frame + 128 + 140)
+    case.stream_to(2, 200 + 2 * frame + 128 + 140)
     case.expect_records()
     case.read("NCO_FREQ")
     case.read("NCO_RATE")

@@ -550,7 +550,7 @@ diff -ruN a/tests/gen_top_cases.py b/tests/gen_top_cases.py
  def preamble_table(case, amplitude, offset_hz):
      """Noise-free preamble words for the bench's own traffic, one phase per subarray."""
      tone = model.tone_preamble(case.codes, amplitude, offset_hz, case.rng.uniform(0, 2 * math.pi))
-@@ -498,6 +568,44 @@
+@@ -500,6 +570,45 @@
      return case
  
  
@@ -560,11 +560,12 @@ diff -ruN a/tests/gen_top_cases.py b/tests/gen_top_cases.py
 +    case = TopCase("loop_rate", 100)
 +    case.noise = NOISE
 +    case.configure(16, 18, 0xFF, model.CTRL_SEARCH_EN | model.CTRL_LOOP_EN,
-+                   extra=(("LOOP_GAIN", 0x0609), ("REPORT_DIV", 1)))
++                   extra=(("LOOP_GAIN", 0x060B), ("REPORT_DIV", 1)))
 +
-+    # KR = 6 adds exactly 4e to rate at each step, of either sign, and the rate reaches freq only
-+    # through the ticks, at well under one LSB over the case. Phase[31:24] must stay at 0, so that
-+    # every phasor is (2047, 0), and the model's phasor reads are watched for that.
++    # The peaks of the second and third preambles give the steps, as in case_loop. KR = 6 adds
++    # exactly 4e to rate at each step, of either sign, and the rate reaches freq only through the
++    # ticks, at well under one LSB over the case. Phase[31:24] must stay at 0, so that every phasor
++    # is (2047, 0), and the model's phasor reads are watched for that.
 +    phasors = set()
 +    current_phasor = case.top.current_phasor
 +
@@ -574,9 +575,9 @@ diff -ruN a/tests/gen_top_cases.py b/tests/gen_top_cases.py
 +        return word
 +
 +    case.top.current_phasor = watched_phasor
-+    for start in (200, 200 + frame):
++    for start in (200, 200 + frame, 200 + 2 * frame):
 +        case.schedule(2, start, 800, 68e3)
-+    case.stream_to(2, 200 + frame + 128 + 140)
++    case.stream_to(2, 200 + 2 * frame + 128 + 140)
 +    case.expect_records()
 +    case.read("NCO_FREQ")
 +    case.read("NCO_RATE")
@@ -595,7 +596,7 @@ diff -ruN a/tests/gen_top_cases.py b/tests/gen_top_cases.py
  def case_capture_overrun():
      """A spurious sample of the armed beam between a detection and the next preamble."""
      frame = 320
-@@ -673,6 +781,304 @@
+@@ -675,6 +784,304 @@
      return case
  
  
@@ -900,7 +901,7 @@ diff -ruN a/tests/gen_top_cases.py b/tests/gen_top_cases.py
  def case_mbist_abort():
      """A memory test in the capture and in the refinement gives no REF and no loop load."""
      frame = 400
-@@ -774,6 +1180,7 @@
+@@ -776,6 +1183,7 @@
      "shift": case_shift,
      "stream": case_stream,
      "loop": case_loop,
@@ -908,7 +909,7 @@ diff -ruN a/tests/gen_top_cases.py b/tests/gen_top_cases.py
      "capture_overrun": case_capture_overrun,
      "mbist_abort": case_mbist_abort,
      "workload": case_workload,
-@@ -783,6 +1190,10 @@
+@@ -785,6 +1193,10 @@
      "restart_pair": case_restart_pair,
      "window_overrun": case_window_overrun,
      "loop_hold": case_loop_hold,
@@ -919,7 +920,7 @@ diff -ruN a/tests/gen_top_cases.py b/tests/gen_top_cases.py
  }
  
  README = """\
-@@ -819,6 +1230,8 @@
+@@ -821,6 +1233,8 @@
  idle       11    wait a2 cycles
  restart    12    register a0 = a2, raised so that its restart meets the sample after the
                   one at the action's index (the bench measures the offset first)

@@ -169,7 +169,7 @@ diff -ruN a/model/compass_model.py b/model/compass_model.py
          self.restart_combiner()
  
      def restart_combiner(self):
-@@ -695,6 +748,7 @@
+@@ -696,6 +749,7 @@
              partition.start_test()
          self.restart_combiner()
          self.hold_active = False
@@ -177,8 +177,8 @@ diff -ruN a/model/compass_model.py b/model/compass_model.py
          self.capture_state = "idle"
          self.refine_wait = 0
  
-@@ -889,10 +943,14 @@
-                 self.floor[beam] += (power - self.floor[beam] + (1 << self.fields["ALPHA"] >> 1)) >> self.fields["ALPHA"]
+@@ -895,10 +949,14 @@
+         self.floor_fraction[beam] = floor & 0xFFFF
          self.last_combined = (beam, c_i, c_q, power, hit)
  
 -        # track loop
@@ -194,7 +194,7 @@ diff -ruN a/model/compass_model.py b/model/compass_model.py
  
          # peak search, abandoned while SEARCH_EN is clear
          if not ctrl & CTRL_SEARCH_EN:
-@@ -911,6 +969,20 @@
+@@ -917,6 +975,20 @@
              self.peak = None
              self._detect(best_beam, best_power, n_peak, events)
  
@@ -215,7 +215,7 @@ diff -ruN a/model/compass_model.py b/model/compass_model.py
      def _loop_update(self, c_i, c_q):
          """One track-loop step from a hit of the selected beam, started in the present cycle.
  
-@@ -943,6 +1015,8 @@
+@@ -949,6 +1021,8 @@
          if self.hold_active and beam != self.selected_beam:
              self._start_hold(beam)
          self.selected_beam = beam
@@ -263,7 +263,7 @@ diff -ruN a/model/test_model.py b/model/test_model.py
          top.write(REG["NCO_FREQ"], 0x1234567)
          self.assertEqual(top.read(REG["NCO_FREQ"]), 0x234567)
  
-@@ -1172,5 +1174,448 @@
+@@ -1224,5 +1226,448 @@
          self.assertLessEqual(max(abs(error) for _, error, _ in window), FREQ_TOLERANCE)
  
  
@@ -639,7 +639,7 @@ diff -ruN a/model/test_model.py b/model/test_model.py
 +            top.write(REG["REPORT_DIV"], 1)
 +            if frame is not None:
 +                top.write(REG["FRAME"], frame)
-+            log, _ = run_frames(top, codes, FIRST + 2 * FRAME + 160, [400, 1200, 1200], seed=2)
++            log, _ = run_frames(top, codes, FIRST + 2 * FRAME + 160, [400, 1200, 1200], seed=10)
 +            runs.append(records(log))
 +        self.assertEqual(runs[0], runs[1])
 +        self.assertGreater(len([r for r in runs[0] if r["type"] == model.RECORD_LOOP]), 2)

@@ -208,15 +208,15 @@
          power_beam <= square_beam;
          power <= power_sum;
          power_i_negative <= square_i_negative;
-@@ -195,6 +221,7 @@
+@@ -198,6 +224,7 @@
      logic [35:0]        check_scaled_high;
      logic               check_i_negative;
      logic signed [17:0] check_c_q;
 +    logic               check_clk;
  
      assign floor_now = floors[power_beam];
-     assign compare_floor = {floor_now[31:1], floor_now[0] | ~|floor_now[31:1]};   // max(F, 1)
-@@ -202,7 +229,14 @@
+     assign compare_floor = {floor_now[47:17], floor_now[16] | ~|floor_now[47:17]};   // max(F, 1)
+@@ -205,7 +232,14 @@
      assign count_now = corr_count[power_beam];
      assign count_next = clearing ? 32'd0 : count_now + 32'd1;
  
@@ -232,20 +232,39 @@
          check_beam <= power_beam;
          check_power <= power;
          check_floor <= floor_now;
-@@ -301,8 +335,16 @@
+@@ -272,9 +306,17 @@
+     logic signed [48:0] floor_step;             // the new floor lies between F and its target
+     // verilator lint_on UNUSEDSIGNAL
+     logic [47:0]        floor_next;
++    logic               update_clk;
++
++    clock_gate u_update_gate (
++        .clk         (clk),
++        .enable      (check_valid),
++        .test_enable (test_enable),
++        .gated_clk   (update_clk)
++    );
+ 
+     // The first seed loads P as a step of the whole difference from 0.
+-    always_ff @(posedge clk) begin
++    always_ff @(posedge update_clk) begin
+         update_beam <= check_beam;
+         if (check_seeds == 5'd0) begin
+             update_floor <= 48'd0;
+@@ -342,8 +384,16 @@
      logic [15:0]        found_index;
      logic               found_i_negative;
      logic signed [17:0] found_c_q;
 +    logic               found_clk;
-+
+ 
+-    always_ff @(posedge clk) begin
 +    clock_gate u_found_gate (
 +        .clk         (clk),
 +        .enable      (check_valid),
 +        .test_enable (test_enable),
 +        .gated_clk   (found_clk)
 +    );
- 
--    always_ff @(posedge clk) begin
++
 +    always_ff @(posedge found_clk) begin
          found_beam <= check_beam;
          found_power <= check_power;
