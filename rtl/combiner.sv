@@ -155,6 +155,8 @@ module combiner (
     logic [31:0]        power;
     logic               power_i_negative;
     logic signed [17:0] power_c_q;
+    logic [3:0][47:0]   floors;                 // 16 fraction bits
+    logic [47:0]        power_floor;
 
     // The sum is at most 2^31, so it is formed modulo 2^32.
     assign power_sum = (32'(high_high_i) << 16) + (32'(high_low_i) << 9) + 32'(low_low_i)
@@ -163,6 +165,7 @@ module combiner (
     always_ff @(posedge clk) begin
         power_beam <= square_beam;
         power <= power_sum;
+        power_floor <= floors[square_beam];
         power_i_negative <= square_i_negative;
         power_c_q <= square_c_q;
     end
@@ -176,10 +179,9 @@ module combiner (
     end
 
     // FLOOR READ
-    // A floor is updated two cycles after its read. Correlations leave the
-    // partitions at least K = 4 cycles apart, so the next read of a beam always
-    // sees the update before it.
-    logic [3:0][47:0]   floors;                 // 16 fraction bits
+    // A floor is read with the square stage and written three cycles later.
+    // Correlations leave the partitions at least K = 4 cycles apart, so the
+    // next read of a beam always sees the update before it.
     logic [3:0][4:0]    seeds;
     logic [47:0]        floor_now;
     logic [31:0]        compare_floor;
@@ -192,13 +194,12 @@ module combiner (
     logic [47:0]        check_floor;
     logic [4:0]         check_seeds;
     logic [15:0]        check_index;
-    logic signed [48:0] check_diff;             // P - F in units of 2^-16
     logic [35:0]        check_scaled_low;
     logic [35:0]        check_scaled_high;
     logic               check_i_negative;
     logic signed [17:0] check_c_q;
 
-    assign floor_now = floors[power_beam];
+    assign floor_now = power_floor;
     assign compare_floor = {floor_now[47:17], floor_now[16] | ~|floor_now[47:17]};   // max(F, 1)
     assign seeds_now = seeds[power_beam];
     assign count_now = corr_count[power_beam];
@@ -210,7 +211,6 @@ module combiner (
         check_floor <= floor_now;
         check_seeds <= seeds_now;
         check_index <= count_now[15:0] + 16'(lag) + 16'd127;
-        check_diff <= signed'({1'b0, power, 16'd0}) - signed'({1'b0, floor_now});
         check_scaled_low <= compare_floor * threshold[3:0];
         check_scaled_high <= compare_floor * threshold[7:4];
         check_i_negative <= power_i_negative;
@@ -255,12 +255,16 @@ module combiner (
     logic [39:0]        scaled_floor;
     logic               seeded;
     logic               hit;
+    logic signed [48:0] power_diff;             // P - F in units of 2^-16
     logic signed [48:0] scaled_diff;            // T/16 - F, used only on a hit, where T/16 < P
 
     assign scaled_floor = 40'(check_scaled_low) + {check_scaled_high, 4'b0000};
     assign seeded = check_seeds[4];
     assign hit = seeded && (40'({check_power, 4'b0000}) > scaled_floor);
-    assign scaled_diff = signed'({1'b0, scaled_floor[35:0], 12'd0}) - signed'({1'b0, check_floor});
+    assign power_diff = signed'({1'b0, check_power, 16'd0}) - signed'({1'b0, check_floor});
+    // Formed as one sum modulo 2^49, so the partial products are not added twice
+    // in series. On a hit it is exact.
+    assign scaled_diff = 49'({check_scaled_low, 12'd0}) + 49'({check_scaled_high, 16'd0}) - 49'(check_floor);
 
     logic               update_valid;
     logic [1:0]         update_beam;
@@ -281,7 +285,7 @@ module combiner (
             update_shift <= 4'd0;
         end else begin
             update_floor <= check_floor;
-            update_diff <= hit ? scaled_diff : check_diff;
+            update_diff <= hit ? scaled_diff : power_diff;
             update_shift <= seeded ? alpha : 4'd4;
         end
     end
@@ -297,8 +301,9 @@ module combiner (
     // A read of a floor whose update is still in flight would miss it.
     always_ff @(posedge clk) begin
         if (rst_n) begin
-            floor_read_after_update : assert (!(power_valid && ((check_valid && check_beam == power_beam)
-                                                               || (update_valid && update_beam == power_beam))));
+            floor_read_after_update : assert (!(square_valid && ((power_valid && power_beam == square_beam)
+                                                                || (check_valid && check_beam == square_beam)
+                                                                || (update_valid && update_beam == square_beam))));
         end
     end
 

@@ -186,10 +186,10 @@
          square_beam <= sum_beam;
          square_i_negative <= sum_i[15];
          square_c_q <= sum_q;
-@@ -156,12 +174,20 @@
-     logic [31:0]        power;
-     logic               power_i_negative;
+@@ -158,12 +176,20 @@
      logic signed [17:0] power_c_q;
+     logic [3:0][47:0]   floors;                 // 16 fraction bits
+     logic [47:0]        power_floor;
 +    logic               power_clk;
  
      // The sum is at most 2^31, so it is formed modulo 2^32.
@@ -207,16 +207,16 @@
 +    always_ff @(posedge power_clk) begin
          power_beam <= square_beam;
          power <= power_sum;
-         power_i_negative <= square_i_negative;
-@@ -198,6 +224,7 @@
+         power_floor <= floors[square_beam];
+@@ -199,6 +225,7 @@
      logic [35:0]        check_scaled_high;
      logic               check_i_negative;
      logic signed [17:0] check_c_q;
 +    logic               check_clk;
  
-     assign floor_now = floors[power_beam];
+     assign floor_now = power_floor;
      assign compare_floor = {floor_now[47:17], floor_now[16] | ~|floor_now[47:17]};   // max(F, 1)
-@@ -205,7 +232,14 @@
+@@ -206,7 +233,14 @@
      assign count_now = corr_count[power_beam];
      assign count_next = clearing ? 32'd0 : count_now + 32'd1;
  
@@ -232,7 +232,7 @@
          check_beam <= power_beam;
          check_power <= power;
          check_floor <= floor_now;
-@@ -272,9 +306,17 @@
+@@ -276,9 +310,17 @@
      logic signed [48:0] floor_step;             // the new floor lies between F and its target
      // verilator lint_on UNUSEDSIGNAL
      logic [47:0]        floor_next;
@@ -251,7 +251,7 @@
          update_beam <= check_beam;
          if (check_seeds == 5'd0) begin
              update_floor <= 48'd0;
-@@ -342,8 +384,16 @@
+@@ -347,8 +389,16 @@
      logic [15:0]        found_index;
      logic               found_i_negative;
      logic signed [17:0] found_c_q;
