@@ -1,10 +1,10 @@
 # DIRECTED BENCHES OF THE TOP
 # The benches of tb/directed on one release's sources, each with three seeds:
 # rst_n released while clk is stopped (register port and memory-test request),
-# and the noise floor on weak noise; then check-noisy-tracking below. A tree
-# under build/ is built first, and any other tree must be there already. The clk
-# period is DIRECTED_CLK_NS, or else that of the release's design file beside the
-# tree.
+# the noise floor on weak noise, and the floor's rise from silence or weak noise
+# to noise of -300 to 299; then check-noisy-tracking below. A tree under build/
+# is built first, and any other tree must be there already. The clk period is
+# DIRECTED_CLK_NS, or else that of the release's design file beside the tree.
 DIRECTED_SRC     ?= build/g160/src
 DIRECTED_OUT     ?= build/checks/directed
 DIRECTED_CLK_NS  ?=

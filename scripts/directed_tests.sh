@@ -47,7 +47,7 @@ fi
 # pass line and no error line.
 failed=()
 count=0
-for bench in clk_stop_reset noise_floor; do
+for bench in clk_stop_reset noise_floor floor_rise; do
     for seed in $seeds; do
         run=$bench.seed$seed
         count=$((count + 1))
@@ -56,7 +56,7 @@ for bench in clk_stop_reset noise_floor; do
         SIM_TOP=${bench}_tb SIM_FILES="$(echo $files) $helpers $root/tb/directed/${bench}_tb.sv" SIM_CELLS=1 \
         SIM_PLUSARGS="$out/$run.f" SIM_TIMEOUT=${DIRECTED_TIMEOUT:-600} "$root/tools/sim.sh" > "$out/$run.log" 2>&1
         status=$?
-        grep -E "^($bench:|noise |preamble |rp trial|mbist trial|reference run|write trial|early trial|ERROR|SIM FAIL|DIRECTED)|: error:" "$out/$run.log" \
+        grep -E "^($bench:|noise |seeded on |preamble |rp trial|mbist trial|reference run|write trial|early trial|ERROR|SIM FAIL|DIRECTED)|: error:" "$out/$run.log" \
             | head -150
         if [ $status = 0 ] && grep -qx "DIRECTED PASS $bench seed $seed" "$out/$run.log" \
             && ! grep -qE '^(ERROR|SIM FAIL|DIRECTED FAIL)' "$out/$run.log"; then
