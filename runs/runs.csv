@@ -106,3 +106,4 @@ r141_drc_1,d41b821,compass_acq 1.4.1,DRC with the kit's extra rules,,,,,0,,,,men
 r13_mend_1,cccd821,subarray_corr and compass_acq 1.3 on the mended RTL,make signoff-1.3 from a clean clone (top failed record: wire length),0.203 / 0.172,,0.076 / 0.047,0,0,,,,mend_close_1.rst
 directed_2,0747ab4,compass_acq 1.5.1 and 1.4.1 RTL (and release 1.5 at 160 MHz),clk_stop_reset_tb with write and early-request trials: passes on both mended grades and fails before the mend,,,,,,,,,directed_2.rst
 r12_mend_1,f73751b,subarray_corr and compass_acq framed (release 1.2) on the mended RTL,make signoff-1.2 from a clean clone (framed top failed: the framed ECO no longer fits),0.101 / -0.180,,0.081 / 0.087,0,0,,,,mend_close_1.rst
+directed_3,9ee835d,compass_acq RTL at 160 and 140 MHz from f9689b1 (and from 8fe71e2 before the floor mend),floor_rise_tb (floor seeded on zeros or weak noise then noise of -300 to 299): no detection in the window on both mended grades and 24 to 31 a variant before the mend,,,,,,,,,directed_3.rst
