@@ -34,7 +34,7 @@ AREA_PART_VARS  = PART_OUT=$(AREA_PART) PART_VIEWS=$(AREA_PART)/views $(AREA_PLA
                   PART_CTS_LEAF=sg13g2_buf_4 PART_CTS_MARGIN=0.2 PART_GRT_MARGIN=0.15 PART_DRIVE_FAULTS=1
 AREA_TOP_VARS   = TOP_OUT=$(AREA_TOP) TAPS_OUT=$(AREA_TAPS) TOP_PART_VIEWS=$(AREA_PART)/views \
                   TOP_PART_GDS=$(AREA_PART)/6_final.gds TOP_INPUT_BUFFERS=pins TOP_PARTITION_RESET=branch \
-                  TOP_PIN_ORDER=flow/compass_acq/pin_order.txt
+                  TOP_PIN_ORDER=flow/compass_acq/pin_order.txt TOP_GRT_MARGIN=0.1 TOP_GRT_ROUNDS=3 TOP_GRT_MAX_SLEW=0.8
 
 area-part: $(AREA)/src.done
 	$(MAKE) --no-print-directory gds abstract $(AREA_PART_VARS) PART_RTL="$$($(lp_files) $(AREA)/subarray_corr.json /none)"

@@ -69,6 +69,14 @@ puts "GRT routed wns_ns [format %.3f [worst_slack -max]] hold_ns [format %.3f [w
 # GRT_REPAIR_ROUNDS), since each new global route can lengthen a repaired net.
 set setup_margin [expr {[info exists ::env(GRT_SETUP_MARGIN)] && $::env(GRT_SETUP_MARGIN) ne "" ? $::env(GRT_SETUP_MARGIN) : 0.02}]
 set repair_rounds [expr {[info exists ::env(GRT_REPAIR_ROUNDS)] && $::env(GRT_REPAIR_ROUNDS) ne "" ? $::env(GRT_REPAIR_ROUNDS) : 1}]
+
+# A minimum cell on a long read-mux or write-decode net passes the library's slew
+# limit on these estimates, yet at sign-off's slow corner it reached a 1.5 ns slew
+# and took 0.2 to 0.3 ns more than estimated. With GRT_MAX_SLEW set, repair holds
+# every signal net to that slew instead.
+if {[info exists ::env(GRT_MAX_SLEW)] && $::env(GRT_MAX_SLEW) ne ""} {
+  set_max_transition $::env(GRT_MAX_SLEW) [current_design]
+}
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin 0.1

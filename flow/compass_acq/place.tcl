@@ -108,6 +108,10 @@ if {[info exists ::env(TOP_PARTITION_RESET)] && $::env(TOP_PARTITION_RESET) eq "
     lassign [[$driver getInst] getLocation] x y
     $branch_buffer setLocation $x $y
     $branch_buffer setPlacementStatus PLACED
+
+    # The repair below removes buffers that it does not need for timing, and took
+    # this one out with the branch, so the buffer is kept from it.
+    $branch_buffer setDoNotTouch 1
     detailed_placement
     puts "PLACE partition resets on their own branch from [[$driver getInst] getName]"
 }
@@ -127,6 +131,32 @@ estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp
 detailed_placement
 check_placement
+
+# The repair may buffer the branch, but every partition's rst_n must still reach
+# partition_reset through buffers and inverters alone.
+if {[info exists ::env(TOP_PARTITION_RESET)] && $::env(TOP_PARTITION_RESET) eq "branch"} {
+    foreach index {0 1 2 3} {
+        set iterm [[$block findInst u_subarray$index] findITerm rst_n]
+        set chain {}
+        set on_branch 0
+        while {[llength $chain] < 20} {
+            set driver [lindex [lmap pin [[$iterm getNet] getITerms] { expr {[$pin isOutputSignal] ? $pin : [continue]} }] 0]
+            if {$driver eq ""} break
+            set inst [$driver getInst]
+            lappend chain "[$inst getName] ([[$inst getMaster] getName])"
+            if {[$inst getName] eq "partition_reset"} {
+                set on_branch 1
+                break
+            }
+            if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} break
+            set iterm [$inst findITerm A]
+        }
+        if {!$on_branch} {
+            error "u_subarray$index/rst_n is not on the branch of partition_reset: [join $chain { < }]"
+        }
+        puts "PLACE u_subarray$index/rst_n branch: [join $chain { < }]"
+    }
+}
 
 # REPORTS
 estimate_parasitics -placement

@@ -7,7 +7,7 @@ TOP_FLOW      = flow/compass_acq
 
 TOP_ENV = FLOW_OUT=$(TOP_OUT) TOP_NETLIST=$(TOP_SYNTH_OUT)/synth.v TOP_SDC=$(TOP_SDC) \
           PART_LEF=$(TOP_PART_LEF) PART_LIB_SLOW=$(TOP_PART_SLOW) PART_LIB_FAST=$(TOP_PART_FAST) \
-          GRT_SETUP_MARGIN=$(TOP_GRT_MARGIN) GRT_REPAIR_ROUNDS=$(TOP_GRT_ROUNDS) PLACE_ROUTABILITY=$(TOP_PLACE_ROUTABILITY) \
+          GRT_SETUP_MARGIN=$(TOP_GRT_MARGIN) GRT_REPAIR_ROUNDS=$(TOP_GRT_ROUNDS) GRT_MAX_SLEW=$(TOP_GRT_MAX_SLEW) PLACE_ROUTABILITY=$(TOP_PLACE_ROUTABILITY) \
           ECO_SETUP_MARGIN=$(TOP_ECO_SETUP) ECO_HOLD_TRIM=$(TOP_ECO_HOLD_TRIM) ECO_ANTENNA_CHECK=$(TOP_ECO_ANTENNA) \
           PIN_BUFFER_CELL=$(TOP_PIN_BUFFER_CELL)
 
@@ -49,7 +49,7 @@ $(eval $(call top_stage,3_pdn,pdn,$(TOP_OUT)/2_pins.odb,,))
 $(eval $(call top_stage,4_scan,scan,$(TOP_OUT)/3_pdn.odb,,))
 $(eval $(call top_stage,5_place,place,$(TOP_OUT)/4_scan.odb,$(TOP_FLOW)/routing.tcl,$(strip $(if $(TOP_INPUT_BUFFERS),inputs=$(TOP_INPUT_BUFFERS)) $(if $(TOP_PARTITION_RESET),resets=$(TOP_PARTITION_RESET)) $(if $(TOP_PLACE_ROUTABILITY),routability=$(TOP_PLACE_ROUTABILITY)) $(if $(TOP_PIN_BUFFER_CELL),pin_buffer=$(TOP_PIN_BUFFER_CELL)))))
 $(eval $(call top_stage,6_cts,cts,$(TOP_OUT)/5_place.odb,$(TOP_FLOW)/routing.tcl $(PNR_HOOKS)/cts.tcl,))
-$(eval $(call top_stage,7_grt,grt,$(TOP_OUT)/6_cts.odb,$(TOP_FLOW)/routing.tcl,$(strip $(if $(TOP_GRT_MARGIN),margin=$(TOP_GRT_MARGIN)) $(if $(TOP_GRT_ROUNDS),rounds=$(TOP_GRT_ROUNDS)))))
+$(eval $(call top_stage,7_grt,grt,$(TOP_OUT)/6_cts.odb,$(TOP_FLOW)/routing.tcl,$(strip $(if $(TOP_GRT_MARGIN),margin=$(TOP_GRT_MARGIN)) $(if $(TOP_GRT_ROUNDS),rounds=$(TOP_GRT_ROUNDS)) $(if $(TOP_GRT_MAX_SLEW),slew=$(TOP_GRT_MAX_SLEW)))))
 $(eval $(call top_stage,8_route,route,$(TOP_OUT)/7_grt.odb,,))
 $(eval $(call top_stage,8_eco,eco,$(TOP_OUT)/8_route.odb,flow/common/signoff_parasitics.tcl flow/common/antenna_check.tcl,$(strip $(if $(TOP_ECO_SETUP),setup=$(TOP_ECO_SETUP)) $(if $(TOP_ECO_HOLD_TRIM),trim=$(TOP_ECO_HOLD_TRIM)) $(if $(TOP_ECO_ANTENNA),antenna=$(TOP_ECO_ANTENNA)))))
 $(eval $(call top_stage,9_final,finish,$(TOP_OUT)/8_eco.odb,$(PNR_HOOKS)/finish.tcl,))
