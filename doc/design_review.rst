@@ -1210,8 +1210,8 @@ the runs record whether it passed.
 Defects of the top after release 1.5
 ====================================
 
-Two defects of the top were found in releases 1.4 and 1.5 by cases that no review row
-or bench run had worked through. Both are mended in the RTL of every release, and the
+Three defects of the top were found in releases 1.4 and 1.5 by cases that no review row
+or bench run had worked through. All are mended in the RTL of every release, and the
 last column names the bench runs that now cover them.
 
 .. list-table::
@@ -1241,11 +1241,23 @@ last column names the bench runs that now cover them.
        never update the floor. Noise alone at THRESHOLD 0xFF gave one detection every
        3,300 to 3,700 cycles, and a noise hit on another beam could take the framed
        tracking requirement's capture.
-     - Both floor updates round to nearest and the compare takes max(F, 1). The
-       specification states the lowest THRESHOLD at which the floor holds (0x2C, from
-       the noise floor threshold note).
+     - The floor keeps 16 fraction bits, so a small step is not lost, and the compare
+       takes max(F, 1). The specification states the lowest THRESHOLD at which the floor
+       holds, from the noise floor threshold note.
      - Directed bench ``noise_floor``: four beams of noise alone (-45 to 44 and -100
        to 99) at THRESHOLD 0xFF with no detection, then a preamble that is detected.
        The top bench's framed tracking run with the other beams carrying -128 to 127
        and -64 to 63 (``make check-noisy-tracking``). The model's weak-noise test and
        the floor threshold check (CI).
+   * - D3
+     - Only a correlation that did not hit moved the floor, so a floor seeded on silence
+       or on weak noise stayed far below a later, stronger noise and nearly every
+       correlation hit. A floor seeded on zeros before noise of -300 to 299 gave 24 to
+       31 detections in 100,000 cycles at THRESHOLD 0xFF, until the next restart.
+     - Every correlation after seeding moves the floor, a hit toward
+       max(F, 1) x THRESHOLD / 16. The specification states how many correlations the
+       floor takes to come to a new noise level (400 at ALPHA 6 and THRESHOLD 0xFF).
+     - Directed bench ``floor_rise``: floors seeded on zeros and on noise of -45 to 44,
+       then noise of -300 to 299 on every beam, with no detection once the stated
+       settling time has passed, then a preamble that is detected. The model's test of
+       the rise after a low seed and the floor threshold check (CI).

@@ -150,7 +150,8 @@ Address    Name              Access  Reset         Fields
                                                    1 to 64 is accepted and sets both, any other
                                                    write is ignored
 0x03       SHIFT             RW      8             [4:0] product rounding shift
-0x04       THRESHOLD         RW      0x40          [7:0], a hit is P > max(F, 1) x THRESHOLD / 16
+0x04       THRESHOLD         RW      0x40          [7:0], a hit is P > max(int(F), 1) x THRESHOLD
+                                                   / 16, at least 0x21
 0x05       ALPHA             RW      6             [3:0] noise-floor shift
 0x06       CAP_DELAY         RW      0x1000        [15:0] capture start after the peak, in
                                                    samples of the beam, at least 160

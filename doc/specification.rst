@@ -159,7 +159,7 @@ partial sum T_s        16 + 16          saturated, one SRAM word
 correlation T_0        16 + 16          ``corr_iq``
 combined C             18 + 18          sum of four partitions
 magnitude P            32 unsigned      ((C_I >>> 2)^2 + (C_Q >>> 2)^2)
-noise floor F_b        32 unsigned
+noise floor F_b        32 + 16          unsigned, integer and fraction
 NCO phase              32               phasor from [31:24]
 NCO frequency          48               freq [47:24] and fraction [23:0], signed
 NCO rate               24               signed
@@ -605,29 +605,43 @@ until CLEAR. For each combined correlation::
     C = sum over k of corr_k                         (18-bit I and Q)
     P = (C_I >>> 2)^2 + (C_Q >>> 2)^2                (32-bit unsigned)
 
-Each beam b keeps a noise floor F_b (32 bits) and a seed count S_b (0 to 16). The first
-16 valid correlations of a beam seed the floor and can never be a detection, so a floor
-of zero never fires::
+Each beam b keeps a noise floor F_b (32 integer and 16 fraction bits) and a seed count S_b
+(0 to 16). The first 16 valid correlations of a beam seed the floor and can never be a
+detection. After that every valid correlation moves the floor, and a hit counts as its
+P capped at the threshold. In units of 2^-16, with every shift arithmetic::
 
-    if S_b < 16:  F_b = (S_b == 0) ? P : F_b + ((P - F_b + 8) >>> 4);  S_b += 1
-    else:         hit = P*16 > max(F_b, 1)*THRESHOLD                         (40-bit compare)
-                  if not hit: F_b = F_b + ((P - F_b + r) >>> ALPHA)
-                  r = 2^(ALPHA-1), and 0 at ALPHA 0
+    if S_b < 16:  F_b = (S_b == 0) ? P : F_b + ((P - F_b) >>> 4);  S_b += 1
+    else:         T   = max(int(F_b), 1) * THRESHOLD                         (40 bits)
+                  hit = P*16 > T
+                  F_b = F_b + (((hit ? T/16 : P) - F_b) >>> ALPHA)
 
-The difference P - F_b is signed and the shift arithmetic, so the floor moves both ways.
-The term 8 or r rounds each step to the nearest integer. A shift alone would round
-toward minus infinity, so noise whose P lies a few LSB around the floor would walk it
-down to 0. The compare takes a floor of 0 as 1, so a floor seeded on silence lets any P
-above THRESHOLD/16 hit. A hit does not update the floor.
+P is taken as P x 2^16 and T/16 as T x 2^12, which is exact. The compare uses the integer
+part of F_b, and a floor below 1 compares as 1. The shift truncates toward minus
+infinity, and the 16 fraction bits keep the steps small, so the floor follows noise
+whose mean P lies below 2^ALPHA.
 
-Because hits are left out, a low THRESHOLD drains the floor on noise alone. In the
-reference model the floor holds (it settles at half the noise's mean P or above and no
-longer falls) from THRESHOLD 0x2C up, for noise of -45 to 44 up to -1000 to 999 per
-component and ALPHA 4 to 8. Below about 0x2A it drains toward 0, and at 0x20 81% to 91%
-of the noise correlations hit (65% at ALPHA 8). The boundary moves by one step with the noise, so 0x30
-leaves a margin. A floor seeded on silence stays at 0 at ALPHA 6 until the next restart,
-because a P that does not hit is then at most 15 and moves it by less than half a step.
-The figures and their definitions are in the compass-acq noise floor threshold note.
+A hit raises its beam's floor by up to (THRESHOLD/16 - 1)/2^ALPHA of it (23% at 0xFF and
+ALPHA 6). A floor far below the noise, as one seeded on silence or on weak noise, therefore
+climbs to a stronger noise, and a floor above the noise falls toward it by 1/2^ALPHA of
+the difference per correlation. Around a strong peak the first hit raises the floor, so
+most of the weaker hits that follow it fall below.
+
+At the reset ALPHA of 6 and THRESHOLD 0xFF a floor rises to 0.9 of its settled level on
+a stronger noise within 600 correlations of its beam, counted from the first correlation
+that takes a sample of the new noise. With four beams in turn at one beam-sample every
+four cycles that is 9,600 clk cycles. Until then a beam of noise alone can hit, and a
+rise from silence to noise of -300 to 299 typically gives one detection. A fall is
+slower, because no correlation hits: it takes up to 1,100 correlations to come within
+1.1 of the new level when P falls by a factor of 500 (noise of -1,000 to 999 followed by
+-45 to 44).
+
+On steady noise the floor holds (it settles at half the noise's mean P or above) from
+THRESHOLD 0x18 up. A floor whose integer part is k rises past k + 1 only when k x
+THRESHOLD > 16 (k + 1), so a floor seeded on silence, or settled on noise too weak for
+it, follows a stronger noise only from THRESHOLD 0x21 up. THRESHOLD must therefore be at
+least 0x21, and 0x30 leaves a margin. At 0xFF the settled floor is the noise's mean P,
+and at 0x40 0.93 to 0.98 of it. The figures and their definitions are in the compass-acq
+noise floor threshold note.
 
 The combiner restarts (every F_b and S_b cleared, peak search idle, hits disarmed) on
 every restart of the partitions (reset, accepted LAG, SHIFT or COEFF write, end of a
@@ -822,8 +836,8 @@ start then pair it with the data before it, and no two-bit code can zero a tap. 
 model (F = 1,024, QPSK data at amplitude 800, L = 64, SHIFT 18, oscillator held) e at
 the peak has an rms of 1,017 counts against 3.6 back to back, and the run below in that
 traffic does not settle. At a lower THRESHOLD the data correlations hit as well, and
-where d of the noise rounds to 0 the floor falls to 2^(ALPHA-1) or below, and
-correlations far weaker than the preamble's hit. Release 1.2 therefore serves framed traffic with FRAMED, which leaves the
+where d of the noise rounds to 0 the floor falls toward 0, and correlations far weaker
+than the preamble's hit. Release 1.2 therefore serves framed traffic with FRAMED, which leaves the
 straddling taps out of the sum (Framed window), and FRAME, whose gate keeps the data
 correlations that still cross the threshold away from the loop (Frame gate). Framed
 tracking gives the gains and the requirement for that traffic.

@@ -7,8 +7,8 @@ moved the floor, so a floor seeded on silence or on weak noise could not follow 
 stronger noise: nearly every correlation hit, and the detector fired every few thousand
 cycles. Since f9689b1 every correlation after seeding moves the floor, a hit toward
 max(int(F), 1) x THRESHOLD / 16, and the floor keeps 16 fraction bits. At the reset
-ALPHA of 6 and THRESHOLD 0xFF a floor must reach a new noise level within 400
-correlations of its beam (6,400 clk cycles with four beams in turn). The directed
+ALPHA of 6 and THRESHOLD 0xFF a floor must rise to a new noise level within 600
+correlations of its beam (9,600 clk cycles with four beams in turn). The directed
 testbench ``floor_rise_tb`` judges this at the top's ports. It was added at 36e0f84 and
 joined to ``scripts/directed_tests.sh`` and ``make check-directed`` at 9ee835d.
 
@@ -48,9 +48,9 @@ before it can still come out as a detection, and is held open for 100,000 cycles
     open  = switch + 16 x settle + 2,048 + 32
     close = open + 100,000
 
-- ``settle`` is the plusarg ``+settle_correlations`` (default 400), in correlations of
-  a beam. The 400th sample of a beam after the switch reaches the pins no later than
-  16 x 400 cycles after it.
+- ``settle`` is the plusarg ``+settle_correlations`` (default 600), in correlations of
+  a beam. The 600th sample of a beam after the switch reaches the pins no later than
+  16 x 600 cycles after it.
 - A search ends 512 combined correlations (2,048 cycles) after the hit that last
   replaced the best.
 - The pipeline margin of 32 cycles covers 29 cycles of the RTL: a sample reaches
@@ -60,8 +60,12 @@ before it can still come out as a detection, and is held open for 100,000 cycles
   checks this bound on every run: its fe_bsel_valid came 2,075 cycles and its DET record
   2,077 cycles after the preamble's last sample, at both grades and on every seed.
 
-At the default the window runs from 8,480 to 108,480 cycles after the switch (16,480 to
-116,480 after the CTRL write), in which each beam gives about 6,250 correlations.
+At the default the window runs from 11,680 to 111,680 cycles after the switch (19,680 to
+119,680 after the CTRL write), in which each beam gives about 6,250 correlations. The
+runs below were made with a settling count of 400, the figure first planned, which opens
+the window 3,200 cycles earlier. The noise floor threshold note found rises of up to 558
+correlations in the reference model, so the specification states 600 and the bench's
+default follows it; the closing runs of the grades run the bench at that default.
 
 Runs
 ----
@@ -169,7 +173,7 @@ Not checked
 - A false-alarm rate. Each window holds about 25,000 correlations, so the check
   catches a floor that stays low, not a rate near the 1e-7 per correlation that the
   compass-acq specification (Frame gate) gives for data.
-- That 400 correlations is the limit. Seed 1 passed with 120, so the bench shows the
+- That 600 correlations is the limit. Seed 1 passed with 120, so the bench shows the
   figure holds with margin but does not find the smallest value.
 - A fall from strong to weak noise, other ALPHA and THRESHOLD values, a restart by a
   LAG write between the variants (a pulse of rst_n is used), CAPTURE_EN or LOOP_EN set,

@@ -96,7 +96,7 @@ if {[info exists ::env(TOP_PARTITION_RESET)] && $::env(TOP_PARTITION_RESET) eq "
     if {$driver eq ""} {
         error "no cell drives [$reset_net getName]"
     }
-    set branch_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] partition_reset]
+    set branch_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] partition_reset_buffer]
     set branch_net [odb::dbNet_create $block partition_reset]
     [$branch_buffer findITerm A] connect $reset_net
     [$branch_buffer findITerm X] connect $branch_net
@@ -133,7 +133,7 @@ detailed_placement
 check_placement
 
 # The repair may buffer the branch, but every partition's rst_n must still reach
-# partition_reset through buffers and inverters alone.
+# partition_reset_buffer through buffers and inverters alone.
 if {[info exists ::env(TOP_PARTITION_RESET)] && $::env(TOP_PARTITION_RESET) eq "branch"} {
     foreach index {0 1 2 3} {
         set iterm [[$block findInst u_subarray$index] findITerm rst_n]
@@ -144,7 +144,7 @@ if {[info exists ::env(TOP_PARTITION_RESET)] && $::env(TOP_PARTITION_RESET) eq "
             if {$driver eq ""} break
             set inst [$driver getInst]
             lappend chain "[$inst getName] ([[$inst getMaster] getName])"
-            if {[$inst getName] eq "partition_reset"} {
+            if {[$inst getName] eq "partition_reset_buffer"} {
                 set on_branch 1
                 break
             }
@@ -152,7 +152,7 @@ if {[info exists ::env(TOP_PARTITION_RESET)] && $::env(TOP_PARTITION_RESET) eq "
             set iterm [$inst findITerm A]
         }
         if {!$on_branch} {
-            error "u_subarray$index/rst_n is not on the branch of partition_reset: [join $chain { < }]"
+            error "u_subarray$index/rst_n is not on the branch of partition_reset_buffer: [join $chain { < }]"
         }
         puts "PLACE u_subarray$index/rst_n branch: [join $chain { < }]"
     }

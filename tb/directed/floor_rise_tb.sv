@@ -39,7 +39,7 @@ module floor_rise_tb;
   realtime rp_period = 50.0;
   realtime tck_period = 50.0;
   int      seed = 1;
-  int      settle_correlations = 400;   // correlations of a beam for the floor to reach a new noise level
+  int      settle_correlations = 600;   // correlations of a beam for the floor to reach a new noise level
   int      switch_cycles = 8000;        // clk cycles from the CTRL write to the stronger noise
   int      window_cycles = 100000;
   int      seed_span[2] = '{0, 90};     // -span/2 .. span/2 - 1 while the floor seeds
