@@ -83,8 +83,10 @@ if {[info exists ::env(TOP_INPUT_BUFFERS)] && $::env(TOP_INPUT_BUFFERS) eq "pins
 # PARTITION RESETS
 # The partitions' rst_n pins otherwise hang at the far ends of the reset net, whose
 # repair threads it through the spine's registers first; release 1.4's top had some
-# twenty buffers in series ahead of u_subarray0/rst_n. A buffer beside the net's
-# driver gives the four pins a branch of their own.
+# twenty buffers in series ahead of u_subarray0/rst_n. A copy of the net's driving
+# gate, beside it, feeds a strong buffer that gives the four pins a branch of their
+# own across the die. A buffer on the net itself ended up behind fifteen of the
+# repair's buffers.
 if {[info exists ::env(TOP_PARTITION_RESET)] && $::env(TOP_PARTITION_RESET) eq "branch"} {
     set reset_net [[[$block findInst u_subarray0] findITerm rst_n] getNet]
     foreach index {1 2 3} {
@@ -96,24 +98,37 @@ if {[info exists ::env(TOP_PARTITION_RESET)] && $::env(TOP_PARTITION_RESET) eq "
     if {$driver eq ""} {
         error "no cell drives [$reset_net getName]"
     }
-    set branch_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] partition_reset_buffer]
+    set driver_inst [$driver getInst]
+    set branch_gate [odb::dbInst_create $block [$driver_inst getMaster] partition_reset_gate]
+    foreach iterm [$driver_inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            [$branch_gate findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+    }
+    set source_net [odb::dbNet_create $block partition_reset_source]
+    [$branch_gate findITerm [[$driver getMTerm] getName]] connect $source_net
+
+    set branch_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] partition_reset_buffer]
     set branch_net [odb::dbNet_create $block partition_reset]
-    [$branch_buffer findITerm A] connect $reset_net
+    [$branch_buffer findITerm A] connect $source_net
     [$branch_buffer findITerm X] connect $branch_net
     foreach index {0 1 2 3} {
         set pin [[$block findInst u_subarray$index] findITerm rst_n]
         $pin disconnect
         $pin connect $branch_net
     }
-    lassign [[$driver getInst] getLocation] x y
-    $branch_buffer setLocation $x $y
-    $branch_buffer setPlacementStatus PLACED
+    lassign [$driver_inst getLocation] x y
+    foreach inst [list $branch_gate $branch_buffer] {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
 
     # The repair below removes buffers that it does not need for timing, and took
-    # this one out with the branch, so the buffer is kept from it.
+    # the branch buffer out with the branch, so both cells are kept from it.
+    $branch_gate setDoNotTouch 1
     $branch_buffer setDoNotTouch 1
     detailed_placement
-    puts "PLACE partition resets on their own branch from [[$driver getInst] getName]"
+    puts "PLACE partition resets on their own branch from a copy of [$driver_inst getName] ([[$driver_inst getMaster] getName])"
 }
 
 # TIMING-DRIVEN PLACEMENT
@@ -133,7 +148,8 @@ detailed_placement
 check_placement
 
 # The repair may buffer the branch, but every partition's rst_n must still reach
-# partition_reset_buffer through buffers and inverters alone.
+# partition_reset_buffer through buffers and inverters alone, and that buffer must
+# still take the copy of the driving gate.
 if {[info exists ::env(TOP_PARTITION_RESET)] && $::env(TOP_PARTITION_RESET) eq "branch"} {
     foreach index {0 1 2 3} {
         set iterm [[$block findInst u_subarray$index] findITerm rst_n]
@@ -145,7 +161,8 @@ if {[info exists ::env(TOP_PARTITION_RESET)] && $::env(TOP_PARTITION_RESET) eq "
             set inst [$driver getInst]
             lappend chain "[$inst getName] ([[$inst getMaster] getName])"
             if {[$inst getName] eq "partition_reset_buffer"} {
-                set on_branch 1
+                set source [lindex [lmap pin [[[$inst findITerm A] getNet] getITerms] { expr {[$pin isOutputSignal] ? $pin : [continue]} }] 0]
+                set on_branch [expr {$source ne "" && [[$source getInst] getName] eq "partition_reset_gate"}]
                 break
             }
             if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} break
