@@ -14,19 +14,19 @@ compass_acq,synth_cells,20768
 compass_acq,timed_endpoints,21459
 compass_acq,wire_length_um,2.54584e+06
 compass_acq_area,bench_beam_msps,8.7501
-compass_acq_area,cell_area_um2,513003
+compass_acq_area,cell_area_um2,535246
 compass_acq_area,core_area_um2,8.56708e+06
 compass_acq_area,die_area_um2,9.82311e+06
 compass_acq_area,excepted_endpoints,398
 compass_acq_area,exceptions,14
-compass_acq_area,hold_slack_ns,0.0824
+compass_acq_area,hold_slack_ns,0.088232
 compass_acq_area,max_delays_ns,7
 compass_acq_area,period_ns,7.1428
-compass_acq_area,power_mw,178.112
-compass_acq_area,setup_slack_ns,0.286656
-compass_acq_area,synth_cells,21156
-compass_acq_area,timed_endpoints,21695
-compass_acq_area,wire_length_um,2.71233e+06
+compass_acq_area,power_mw,178.492
+compass_acq_area,setup_slack_ns,0.183425
+compass_acq_area,synth_cells,22085
+compass_acq_area,timed_endpoints,22510
+compass_acq_area,wire_length_um,2.7083e+06
 compass_acq_framed,bench_beam_msps,8.7501
 compass_acq_framed,cell_area_um2,509389
 compass_acq_framed,core_area_um2,9.45635e+06
@@ -42,19 +42,19 @@ compass_acq_framed,synth_cells,21263
 compass_acq_framed,timed_endpoints,21669
 compass_acq_framed,wire_length_um,2.7062e+06
 compass_acq_g160,bench_beam_msps,10
-compass_acq_g160,cell_area_um2,520809
+compass_acq_g160,cell_area_um2,536003
 compass_acq_g160,core_area_um2,9.00623e+06
 compass_acq_g160,die_area_um2,1.02929e+07
 compass_acq_g160,excepted_endpoints,398
 compass_acq_g160,exceptions,14
-compass_acq_g160,hold_slack_ns,0.047982
+compass_acq_g160,hold_slack_ns,0.069786
 compass_acq_g160,max_delays_ns,6.25
 compass_acq_g160,period_ns,6.25
-compass_acq_g160,power_mw,205.054
-compass_acq_g160,setup_slack_ns,0.105171
-compass_acq_g160,synth_cells,21618
-compass_acq_g160,timed_endpoints,21695
-compass_acq_g160,wire_length_um,2.75106e+06
+compass_acq_g160,power_mw,205.083
+compass_acq_g160,setup_slack_ns,0.153088
+compass_acq_g160,synth_cells,22490
+compass_acq_g160,timed_endpoints,22510
+compass_acq_g160,wire_length_um,2.77793e+06
 compass_acq_lp,bench_beam_msps,8.7501
 compass_acq_lp,cell_area_um2,505009
 compass_acq_lp,core_area_um2,9.45635e+06
