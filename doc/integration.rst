@@ -8,20 +8,20 @@ partitions and 14 SRAMs. It takes four subarray sample buses on its west edge, s
 register port and test port on its south edge. VDD and VSS enter at TopMetal2 taps at
 three places on each of the north and south edges.
 
-The block comes in two speed grades of one function. Release 1.5.1 runs ``clk`` at
-160 MHz and release 1.4.1 at 140 MHz. Every port, register, record and port cycle of
-release 1.5.1 is release 1.4.1's, and a beam-sample still takes four ``clk`` cycles, so
-each beam runs at 10 Msps in release 1.5.1 and 8.75 Msps in release 1.4.1. Each release
+The block comes in two speed grades of one function. Release 1.5.2 runs ``clk`` at
+160 MHz and release 1.4.2 at 140 MHz. Every port, register, record and port cycle of
+release 1.5.2 is release 1.4.2's, and a beam-sample still takes four ``clk`` cycles, so
+each beam runs at 10 Msps in release 1.5.2 and 8.75 Msps in release 1.4.2. Each release
 has a layout of its own, so its outline, pin places, supply taps, insertion delays, drop
-and hand-off views belong to it alone. Releases 1.5.1 and 1.4.1 are releases 1.5 and 1.4
-with two faults of the top mended (Resets, and the compass-acq specification, Combiner
+and hand-off views belong to it alone. Releases 1.5.2 and 1.4.2 are releases 1.5 and 1.4
+with three faults of the top mended (Resets, and the compass-acq specification, Combiner
 and detection). Their partitions are those of releases 1.5 and 1.4, byte for byte, and
 their tops were laid out anew. Where a figure below names release 1.5 or 1.4 alone, it
-is a partition's, which holds for 1.5.1 and 1.4.1 too, or a step of how the grade's
+is a partition's, which holds for 1.5.2 and 1.4.2 too, or a step of how the grade's
 layout was reached.
 
 =========================================  ============================  ============================
-Item                                       Release 1.5.1, 160 MHz        Release 1.4.1, 140 MHz
+Item                                       Release 1.5.2, 160 MHz        Release 1.4.2, 140 MHz
 =========================================  ============================  ============================
 ``clk`` period                             6.25 ns                       7.1428 ns
 beam rate                                  10.0 Msps                     8.75 Msps
@@ -30,26 +30,26 @@ partition                                  1,186.08 um square            1,155.8
                                            (39 steps of 30.24 um)        (38 steps)
 supply taps, x of each group               654.88, 1,964.64, 3,274.40    639.76, 1,919.28, 3,198.80
                                            um                            um
-insertion delay, top's registers, latest   2.247 ns slow, 1.024 ns fast  2.400 ns slow, 1.032 ns fast
+insertion delay, top's registers, latest   2.108 ns slow, 0.908 ns fast  2.170 ns slow, 0.972 ns fast
 peak power of a partition                  47.11 mW                      40.92 mW
-peak power of the block                    205.05 mW                     178.11 mW
-combined drop, VDD and VSS                 0.633% and 0.609%             0.554% and 0.502%
-closing run                                r151_close_1                  r141_close_1
+peak power of the block                    205.08 mW                     178.49 mW
+combined drop, VDD and VSS                 0.633% and 0.609%             0.555% and 0.502%
+closing run                                r152_close_1                  r142_close_1
 =========================================  ============================  ============================
 
 These notes give what the chip must provide around the block. The behaviour of the
 ports and registers is defined in the compass-acq interface, and the derivation of
 sizes, budgets and margins in the compass-acq specification, whose section 160 MHz
 grade gives the figures that change with the period. Figures name the run that made
-them (runs/runs.csv and the run records). Release 1.5.1's come from its closing run
-r151_close_1 (``make signoff`` from commit d41b821), the whole sign-off of the partition
-(part_r151_close_1) and of the top (top_r151_close_1), the project's own checks on the
+them (runs/runs.csv and the run records). Release 1.5.2's come from its closing run
+r152_close_1 (``make signoff`` from commit 515aa6b), the whole sign-off of the partition
+(part_r152_close_1) and of the top (top_r152_close_1), the project's own checks on the
 same layouts (``make g160-own-checks``), and ``make handoff`` on that build
-(r151_release_1). Release 1.4.1's come from its closing run r141_close_1 (``make
-signoff-1.4`` from the same commit), part_r141_close_1, top_r141_close_1, the own checks
-on those layouts and ``make handoff HANDOFF_RELEASE=1.4`` on that build (r141_release_1;
-runs/mend_close_1.rst). Where a section gives one set of figures, they are release
-1.5.1's, and everything that names no release holds for both.
+(r152_release_1). Release 1.4.2's come from its closing run r142_close_1 (``make
+signoff-1.4`` from the same commit), part_r142_close_1, top_r142_close_1, the own checks
+on those layouts and ``make handoff HANDOFF_RELEASE=1.4`` on that build (r142_release_1;
+runs/floor_close_1.rst). Where a section gives one set of figures, they are release
+1.5.2's, and everything that names no release holds for both.
 
 Releases 1.0 to 1.2 (closing runs close_1 to close_5) share one layout, to which
 release 1.1 added the supply taps and release 1.2 the framed ECO (runs/framed_1.rst).
@@ -74,55 +74,56 @@ y = 102.06 and 1,328.04 um, with ``u_subarray0`` and ``u_subarray2`` in the nort
 The partition routes to 53.0% utilization (448,861 um2 of cells and 288,800 um2 of
 SRAMs), and it closes with a setup repair on sign-off's parasitics after routing. The
 top places with routability as well as timing and repairs setup at global route in up
-to three rounds. In release 1.5.1 the mended top closed at global route after one
-round (+0.135 ns in the flow's timing). Its routed ECO steps down eight delay cells that
-the hold repair of successive rounds had stacked on four ``fe_`` inputs, where setup
-fell short after routing while sign-off's parasitics left 0.41 to 0.48 ns of hold
-(``ECO_HOLD_TRIM``, 0.1 ns of hold kept). No net is over a load or slew limit, the open
-antenna check names no gate, and the tap stage draws the supply taps as in release 1.4.
-Sign-off gives these slacks at 6.25 ns:
+to three rounds, with every signal net held to a 0.8 ns slew there. The partitions'
+``rst_n`` pins take a branch of their own from a copy of the reset's driving gate. In
+release 1.5.2 the top closed at global route before the first round (+0.154 ns in the
+flow's timing). Its routed ECO may step down delay cells that the hold repair stacked
+on a path short of setup (``ECO_HOLD_TRIM``, 0.1 ns of hold kept). No net is over a
+load or slew limit, the open antenna check names no gate, and the tap stage draws the
+supply taps as in release 1.4. Sign-off gives these slacks at 6.25 ns:
 
 ======================  ============  ===========  ==========================================
 Level                   Setup, slow   Hold, fast   Run
 ======================  ============  ===========  ==========================================
-``subarray_corr``       +0.172 ns     +0.088 ns    part_r151_close_1
-``compass_acq``         +0.105 ns     +0.048 ns    top_r151_close_1
-across both levels      +0.105 ns     +0.048 ns    r151_close_1, flat timing check
+``subarray_corr``       +0.172 ns     +0.088 ns    part_r152_close_1
+``compass_acq``         +0.153 ns     +0.070 ns    top_r152_close_1
+across both levels      +0.152 ns     +0.057 ns    r152_close_1, flat timing check
 ======================  ============  ===========  ==========================================
 
-The worst setup path is inside the refinement (``u_refine.operand_b_i[11]`` to
-``u_refine.ii_high[17]``) and the worst hold path inside the result stream
-(``u_result_stream.skid_data[31]`` to ``skid_valid[0]``), at both levels' checks alike.
-Release 1.5's top had +0.149 ns and +0.077 ns (top_g160_close_1). At 140 MHz release
-1.4.1's top gives +0.287 ns and +0.082 ns (top_r141_close_1; release 1.4: +0.218 and
-+0.075 ns), and the flat check +0.291 ns and +0.082 ns.
+The worst setup path is inside the refinement (``u_refine.iteration[1]`` to
+``u_refine.work_y[21]``) and the worst hold path a scan input (``tp_scan_in[26]`` into
+the register file), at both levels' checks alike. Release 1.5's top had +0.149 ns and
++0.077 ns (top_g160_close_1) and release 1.5.1's +0.105 ns and +0.048 ns
+(top_r151_close_1). At 140 MHz release 1.4.2's top gives +0.183 ns and +0.088 ns
+(top_r142_close_1; release 1.4: +0.218 and +0.075 ns, release 1.4.1: +0.287 and
++0.082 ns), and the flat check +0.279 ns and +0.088 ns.
 
 The attempts that led to these settings, and the classes of path behind each slack,
 are recorded in Layout attempts of release 1.5 at 160 MHz and, for the mended tops, in
-Layouts of the mended top.
+Layouts of the mended top and Layouts of the top with the mended noise floor.
 
 Outline and pins
 ================
 
 The block is a rectangle with its origin at the south-west corner, built at R0.
 Pin positions are pin centres in each release's top after the tap stage
-(``10_taps.def`` of r151_close_1 and of r141_close_1). The top's pin stage derives
+(``10_taps.def`` of r152_close_1 and of r142_close_1). The top's pin stage derives
 them from the partitions' abstract and the placement, so they belong to one layout and
-hold for no other: the mended tops moved some of them from releases 1.5 and 1.4.
+hold for no other: each mended top moved some of them from the release before.
 The hand-off LEF is the reference for exact shapes.
 
 =====  =====================================================  ==============  ============================  ==========================
-Edge   Ports                                                  Layers (1.5.1)  Position, release 1.5.1       Position, release 1.4.1
+Edge   Ports                                                  Layers (1.5.2)  Position, release 1.5.2       Position, release 1.4.2
 =====  =====================================================  ==============  ============================  ==========================
-west   ``fe_sa0..3_iq``, ``_beam``, ``_valid`` (108 in),      Metal3, Metal5  y = 1,278.5 to 1,331.4 um,    y = 1,185.2 to 1,301.2 um,
+west   ``fe_sa0..3_iq``, ``_beam``, ``_valid`` (108 in),      Metal3, Metal5  y = 1,242.4 to 1,331.4 um,    y = 1,247.4 to 1,301.2 um,
        ``fe_bsel_valid``, ``fe_bsel_beam`` (3 out)                            around the west channel       around the west channel
-east   ``dm_data``, ``dm_valid`` (65 out), ``dm_ready`` (in)  Metal3, Metal5  y = 1,290.2 to 1,323.8 um     y = 1,260.8 to 1,291.9 um
+east   ``dm_data``, ``dm_valid`` (65 out), ``dm_ready`` (in)  Metal3, Metal5  y = 1,285.2 to 1,322.2 um     y = 1,260.0 to 1,290.2 um
 south  ``clk``                                                Metal4          x = 1,326.2 um                x = 1,296.0 um
-south  ``tp_tdi``, ``tp_tck``, ``tp_trst_n``, ``tp_tms``,     Metal2          x = 2,001.6 to 2,170.6 um     x = 1,886.4 to 1,911.4 um
+south  ``tp_tdi``, ``tp_tck``, ``tp_trst_n``, ``tp_tms``,     Metal2          x = 1,999.7 to 2,153.3 um     x = 1,890.2 to 2,092.8 um
        ``tp_tdo``
-south  ``rst_n``, ``tp_test_mode``, ``rp_rst_n``              Metal2          x = 2,292.5, 2,295.4,         x = 1,977.6, 2,103.4,
-                                                                              2,304.0 um                    2,251.2 um
-south  ``rp_*`` (76, ``rp_clk`` among them), ``tp_scan_en``   Metal2, Metal4  x = 2,305.9 to 2,458.6 um,    x = 2,251.2 to 2,358.7 um
+south  ``rst_n``, ``tp_test_mode``, ``rp_rst_n``              Metal2          x = 2,225.3, 2,289.6,         x = 2,160.0, 2,168.6,
+                                                                              2,299.2 um                    2,210.9 um
+south  ``rp_*`` (76, ``rp_clk`` among them), ``tp_scan_en``   Metal2, Metal4  x = 2,305.9 to 2,405.8 um,    x = 2,258.9 to 2,383.7 um
                                                                               and 2,589.1 um for
                                                                               ``rp_rdata[15]``, ``[18]``
 south  ``tp_scan_in``, ``tp_scan_out`` (60)                   Metal2, Metal4  x = 1,346.9 to 2,622.7 um     x = 1,316.2 to 2,562.2 um
@@ -130,22 +131,23 @@ north  none (supply taps only)
 =====  =====================================================  ==============  ============================  ==========================
 
 The west channel between the partitions lies at y = 1,288.1 to 1,328.0 um in release
-1.5.1 (1,257.9 to 1,297.8 um in release 1.4.1). The reset pins and, in release 1.5.1,
-the five JTAG pins are on Metal2 alone; in release 1.4.1 ``tp_tck`` is on Metal4. In
-release 1.5.1 ``rp_rdata[15]`` and ``rp_rdata[18]`` stand about 131 um east of the rest
-of the register port, so a chip route must reach out to them.
+1.5.2 (1,257.9 to 1,297.8 um in release 1.4.2). The two ``fe_bsel_beam`` pins stand
+below it in both releases (y = 1,242.4 and 1,245.7 um in release 1.5.2). The reset pins
+and the five JTAG pins are on Metal2 alone. In release 1.5.2 ``rp_rdata[15]`` and
+``rp_rdata[18]`` stand about 183 um east of the rest of the register port, so a chip
+route must reach out to them.
 
 Every port is on the edge that it had in release 1.3 (lp_close_1), and on each edge the
 ports come in release 1.4's order, which is release 1.3's. The pin stage keeps the slots
 that its placer chose for the die and gives them to the ports in the order of
 ``flow/compass_acq/pin_order.txt``, which ``scripts/pin_order.py`` generated from
 release 1.3's top. The own check holds the handed-off top to that order (``make
-g160-check-pin-order``, PIN-ORDER PASS 323 pins in r151_close_1, and ``make
-area-check-pin-order`` in r141_close_1). Where two pins share a place on Metal3 and
+g160-check-pin-order``, PIN-ORDER PASS 323 pins in r152_close_1, and ``make
+area-check-pin-order`` in r142_close_1). Where two pins share a place on Metal3 and
 Metal5 (or Metal2 and Metal4), the lower layer counts first. A pin's layer is that of
 its slot, so some pins change between Metal3 and Metal5 (or Metal2 and Metal4) from one
 release to the next. A chip floorplan drawn for release 1.4's or 1.5's pins keeps its
-route order but must be routed again to release 1.4.1's or 1.5.1's LEF.
+route order but must be routed again to release 1.4.2's or 1.5.2's LEF.
 
 Layers and keep-outs
 --------------------
@@ -165,12 +167,12 @@ Clocks
 ======
 
 ===========  =============  =============  ====================================  ===============  ===============
-Clock        Release 1.5.1  Release 1.4.1  Use                                   Pin, 1.5.1       Pin, 1.4.1
+Clock        Release 1.5.2  Release 1.4.2  Use                                   Pin, 1.5.2       Pin, 1.4.2
 ===========  =============  =============  ====================================  ===============  ===============
 ``clk``      160 MHz        140 MHz        data path, registers, memory test     x = 1,326.2 um   x = 1,296.0 um
-``rp_clk``   20 MHz         20 MHz         register-port side of the register    x = 2,316.5 um   x = 2,263.7 um
+``rp_clk``   20 MHz         20 MHz         register-port side of the register    x = 2,313.6 um   x = 2,279.0 um
                                            port
-``tp_tck``   20 MHz         20 MHz         test access port                      x = 2,149.4 um   x = 1,886.4 um
+``tp_tck``   20 MHz         20 MHz         test access port                      x = 2,131.2 um   x = 1,891.2 um
 ===========  =============  =============  ====================================  ===============  ===============
 
 The three clocks are asynchronous to each other, and every crossing is inside the
@@ -205,36 +207,36 @@ each clock pin, which a chip's tree builder can take as the block's own latency.
 
 The insertion delays of ``clk`` from the pin are measured flat across both levels on
 sign-off's parasitics (latest register, midway between the derates), by the clock
-budget check of r151_close_1 for release 1.5.1 and of r141_close_1 for release 1.4.1.
+budget check of r152_close_1 for release 1.5.2 and of r142_close_1 for release 1.4.2.
 The budgets are the specification's at each period (6.25 ns and 7.1428 ns):
 
 ================================  =========  =========  ==============  =========  =========  ==============
-Clock pin group                   1.5.1      1.5.1      1.5.1           1.4.1      1.4.1      1.4.1
+Clock pin group                   1.5.2      1.5.2      1.5.2           1.4.2      1.4.2      1.4.2
                                   slow       fast       budget          slow       fast       budget
 ================================  =========  =========  ==============  =========  =========  ==============
-top's own registers, latest       2.247 ns   1.024 ns   7.9 / 3.5 ns    2.400 ns   1.032 ns   9.3 / 4.2 ns
-top's mean arrival                2.097 ns   0.932 ns                   2.280 ns   0.966 ns
-partitions' ``clk`` pins, latest  0.874 ns   0.436 ns   11.4 / 5.2 ns   1.195 ns   0.510 ns   13.9 / 6.3 ns
-partition's tree, pin to flop     1.224 ns   0.541 ns   8.8 / 4.0 ns    1.108 ns   0.463 ns   10.5 / 4.7 ns
-``fe_bsel_*`` launch flops,       0.494 ns   0.179 ns   0.5 ns          0.452 ns   0.154 ns   0.5 ns
+top's own registers, latest       2.108 ns   0.908 ns   7.9 / 3.5 ns    2.170 ns   0.972 ns   9.3 / 4.2 ns
+top's mean arrival                1.922 ns   0.826 ns                   2.036 ns   0.871 ns
+partitions' ``clk`` pins, latest  0.694 ns   0.336 ns   11.4 / 5.2 ns   0.886 ns   0.409 ns   13.9 / 6.3 ns
+partition's tree, pin to flop     1.217 ns   0.540 ns   8.8 / 4.0 ns    1.111 ns   0.469 ns   10.5 / 4.7 ns
+``fe_bsel_*`` launch flops,       0.414 ns   0.191 ns   0.5 ns          0.389 ns   0.171 ns   0.5 ns
 lead on the mean
 ================================  =========  =========  ==============  =========  =========  ==============
 
 No typical-corner figure is recorded. The flat session gives the top's mean clock
-arrival as 2.097 ns at the slow corner in release 1.5.1 (r151_close_1) and 2.280 ns in
-release 1.4.1 (r141_close_1), against 1.963 ns in release 1.5 and 2.136 ns in release
+arrival as 1.922 ns at the slow corner in release 1.5.2 (r152_close_1) and 2.036 ns in
+release 1.4.2 (r142_close_1), against 1.963 ns in release 1.5 and 2.136 ns in release
 1.4. The ``fe_bsel_*`` launch flops sit on a branch of their own, held within 0.5 ns of
 the mean. The clock stage places the branch to lead the mean by 0.30 to 0.45 ns at the
-slow corner on placement's estimates (0.413 ns in release 1.5.1), and on sign-off's
-parasitics the routed tree moves the mean later: the slow-corner lead of 0.494 ns in
-release 1.5.1 leaves 6 ps of that window, and 0.452 ns in release 1.4.1 leaves 48 ps
-(release 1.5: 133 ps, release 1.4: 95 ps, release 1.3: 138 ps). At the fast corner the
-late mean less the early branch is 0.264 ns in release 1.5.1 and 0.243 ns in release
-1.4.1, under the 0.301 ns that the ``fe_bsel_*`` hold allows. The derivation of the budgets and the project's clock
+slow corner on placement's estimates (0.375 ns in release 1.5.2), and on sign-off's
+parasitics the routed tree moves the mean later: the slow-corner lead of 0.414 ns in
+release 1.5.2 leaves 86 ps of that window, and 0.389 ns in release 1.4.2 leaves 111 ps
+(release 1.5.1: 6 ps, release 1.4.1: 48 ps, release 1.5: 133 ps, release 1.4: 95 ps).
+At the fast corner the late mean less the early branch is 0.264 ns in release 1.5.2 and
+0.250 ns in release 1.4.2, under the 0.301 ns that the ``fe_bsel_*`` hold allows. The derivation of the budgets and the project's clock
 check are in the compass-acq specification (Clock tree and insertion delay, and 160 MHz
 grade, Clock budgets). The check passed on the layouts of close_1, lp_close_1,
-area_close_1 and r141_close_1 at 7.1428 ns and on those of g160_close_1 and r151_close_1
-at 6.25 ns (CLOCK-BUDGET PASS).
+area_close_1, r141_close_1 and r142_close_1 at 7.1428 ns and on those of g160_close_1,
+r151_close_1 and r152_close_1 at 6.25 ns (CLOCK-BUDGET PASS).
 
 Port timing
 ===========
@@ -404,9 +406,9 @@ Bits                   Chains                                  Clock
 
 ``tp_scan_out`` uses the same map (compass-acq interface, Scan map). The chain lengths
 are traced from the routed netlists by ``make check-scan-top``, which also shifts a
-pattern through every chain. On the layouts of r151_close_1 and of r141_close_1 alike
-the scan checks give 575 to 576 flops in each partition chain and 81 to 1,128 flops in
-the 30 chains of the top. No ATPG patterns are delivered.
+pattern through every chain. On the layouts of r152_close_1 and of r142_close_1 the
+scan checks give 575 to 576 flops in each partition chain and 81 to 1,179 flops in the
+30 chains of the top (both grades). No ATPG patterns are delivered.
 
 Power
 =====
@@ -429,13 +431,13 @@ Most current enters at the W/2 taps on the spine's axis, and the grid's margin d
 cover a missing tap.
 
 Every tap pin runs 27.06 um in from the die edge, at y = 0 to 27.06 um on the south
-edge and y = 2,592.48 to 2,619.54 um on the north edge in release 1.5.1 (2,532.00 to
-2,559.06 um in release 1.4.1). The x ranges are those of each release's ``10_taps.def``
-and of the tap stage's log (``TAPS north`` and ``TAPS south`` lines of r151_close_1 and
-r141_close_1). They are releases 1.5's and 1.4's.
+edge and y = 2,592.48 to 2,619.54 um on the north edge in release 1.5.2 (2,532.00 to
+2,559.06 um in release 1.4.2). The x ranges are those of each release's ``10_taps.def``
+and of the tap stage's log (``TAPS north`` and ``TAPS south`` lines of r152_close_1 and
+r142_close_1). They are releases 1.5's and 1.4's.
 
 =====  ===========================  ===========================  =========
-Net    x, release 1.5.1 (um)        x, release 1.4.1 (um)        Layer
+Net    x, release 1.5.2 (um)        x, release 1.4.2 (um)        Layer
 =====  ===========================  ===========================  =========
 VDD    639.88-669.88,               624.76-654.76,               TopMetal2
        1,949.64-1,979.64,           1,904.28-1,934.28,
@@ -452,12 +454,12 @@ The ring (``flow/compass_acq/pdn.tcl``) is 30 um wide per rail with 5 um between
 rails, 10 um outside the core. Its north and south sides are TopMetal2 and its west and
 east sides TopMetal1. VSS is the outer ring, 27.06 um inside the north and south edges
 and 25.32 um inside the west and east edges, and VDD the inner one, in both releases
-(``10_taps.def`` of r151_close_1 and of r141_close_1). The taps are drawn by a
+(``10_taps.def`` of r152_close_1 and of r142_close_1). The taps are drawn by a
 metal-only ECO of the routed top (``flow/compass_acq/taps.tcl``) ahead of sign-off,
 and each 40 um opening in the VSS ring is bridged on TopMetal1 under the finger. The
 LEF obstructs TopMetal2 everywhere but on the pins, and every layer below over the
 whole die. The supply-tap check holds the taps to this (``make g160-check-taps``,
-SUPPLY-TAPS PASS 12 taps in r151_close_1, ``make area-check-taps`` in r141_close_1, and
+SUPPLY-TAPS PASS 12 taps in r152_close_1, ``make area-check-taps`` in r142_close_1, and
 with the LEF in ``make handoff``).
 
 Peak power, drop and current density
@@ -472,45 +474,44 @@ current density is held to 70% of the DC limit at 1.25 times the power. Each rel
 is judged at its own peak power, and the grid and the taps are the same in both.
 
 =================================  =================================  =================================
-Figure                             Release 1.5.1 (r151_close_1)       Release 1.4.1 (r141_close_1)
+Figure                             Release 1.5.2 (r152_close_1)       Release 1.4.2 (r142_close_1)
 =================================  =================================  =================================
-peak power of a partition          47.11 mW (part_r151_close_1)       40.92 mW (part_r141_close_1)
-peak power of the block            205.05 mW (top_r151_close_1)       178.11 mW (top_r141_close_1)
+peak power of a partition          47.11 mW (part_r152_close_1)       40.92 mW (part_r142_close_1)
+peak power of the block            205.08 mW (top_r152_close_1)       178.49 mW (top_r142_close_1)
 drop in a partition, VDD and VSS   1.34 mV and 1.50 mV                1.10 mV and 1.03 mV
-drop across the top, VDD and VSS   6.25 mV and 5.80 mV                5.54 mV and 5.00 mV
-combined drop, VDD and VSS         0.633% and 0.609%                  0.554% and 0.502%
-worst current density at 1.25x     30.8%, VDD Metal1 in the           21.3%, VDD Metal1 at the top
-                                   partition                          (21.2%, VSS Metal1 in the
-                                                                      partition)
-worst on TopMetal2 at 1.25x        13.6%, W/2 VDD finger (south)      11.9%, W/2 VDD finger
+drop across the top, VDD and VSS   6.26 mV and 5.80 mV                5.55 mV and 5.00 mV
+combined drop, VDD and VSS         0.633% and 0.609%                  0.555% and 0.502%
+worst current density at 1.25x     30.8%, VDD Metal1 in the           21.2%, VSS Metal1 in the
+                                   partition                          partition
+worst on TopMetal2 at 1.25x        13.5%, W/2 VDD finger (south)      11.9%, W/2 VDD finger
 worst via at 1.25x                 4.2% a cut, TopVia1 in a           3.7% a cut, TopVia1 in a
                                    partition                          partition
 =================================  =================================  =================================
 
 The drops and densities are those of the project's combined check (``scripts/ir_em.py``,
 ``make g160-check-ir-em`` at 160 MHz) on the ``ir/`` outputs of the whole runs. The
-check first confirms that each 1.5.1 run is timed at 6.25 ns and was solved at its own
+check first confirms that each 1.5.2 run is timed at 6.25 ns and was solved at its own
 peak power, and judges it at 58.9 mW and 256.3 mW. Release 1.5 reached 0.630% and 0.608%
 (g160_close_1), release 1.4 0.554% and 0.501% (area_close_1) and release 1.3 0.560% and
-0.504% (lp_close_1). In release 1.5.1 the partition uses 0.13% of its 0.5% share and the
+0.504% (lp_close_1). In release 1.5.2 the partition uses 0.13% of its 0.5% share and the
 top 0.52% of its 1.1%. The drop from the chip's supply to the taps is the chip's and is not
 part of this margin.
 
-Release 1.4.1's figures per level, rail and layer, the workload that set them and what
+Release 1.4.2's figures per level, rail and layer, the workload that set them and what
 the grid would carry beyond it are in `compass-acq peak-workload IR drop and current
 density <ir_em.rst>`_, which ``scripts/ir_em_table.py`` generates from the sign-off runs
-part_r141_close_1 and top_r141_close_1 (``make area-ir-em-table``). That page has not
+part_r142_close_1 and top_r142_close_1 (``make area-ir-em-table``). That page has not
 been generated for the 160 MHz grade.
 
 Hand-off views
 ==============
 
-``make handoff`` collects the views of both levels of release 1.5.1 in ``build/handoff``
+``make handoff`` collects the views of both levels of release 1.5.2 in ``build/handoff``
 (``HANDOFF``) from the signed-off layouts and whole runs of the 160 MHz grade. ``make
-handoff HANDOFF_RELEASE=1.4`` collects release 1.4.1's views instead, from its layouts
+handoff HANDOFF_RELEASE=1.4`` collects release 1.4.2's views instead, from its layouts
 and whole runs at 140 MHz, into ``build/handoff_area``. Neither rebuilds a layout, and a
 missing input stops the target with a pointer to ``make signoff`` (``make signoff-1.4``
-for release 1.4.1).
+for release 1.4.2).
 Every SDC, and every timing model with it, is written from the release's own sign-off
 configurations, and an SDC whose ``clk`` period is not the release's stops the target.
 The chip needs the ``compass_acq`` set and the partition's netlist. The rest of the
@@ -555,25 +556,25 @@ model was therefore off by up to 71.9 ps at ``tp_`` and 30.9 ps at ``fe_`` at th
 corner in the driven form. Since release 1.3 every top input is buffered beside its
 pin, so the port's net is short.
 
-The worst differences at the slow corner were these. Releases 1.5.1's and 1.4.1's come
+The worst differences at the slow corner were these. Releases 1.5.2's and 1.4.2's come
 from ``make handoff`` and ``make handoff HANDOFF_RELEASE=1.4`` on the layouts and whole
-runs of r151_close_1 and r141_close_1 (r151_release_1 and r141_release_1), release 1.5's
+runs of r152_close_1 and r142_close_1 (r152_release_1 and r142_release_1), release 1.5's
 from g160_release_1, and release 1.4's are recorded in Release runs and hand-off of
 release 1.4. The partitions' models are those of releases 1.5 and 1.4.
 
 ====================  ===================  ===================  ===================  ===================  ===================
-Timing model, worst   Release 1.3          Release 1.4          Release 1.5          Release 1.4.1        Release 1.5.1
-(slow corner)         (lp_release_1)       (area_release_1)     (g160_release_1)     (r141_release_1)     (r151_release_1)
+Timing model, worst   Release 1.3          Release 1.4          Release 1.5          Release 1.4.2        Release 1.5.2
+(slow corner)         (lp_release_1)       (area_release_1)     (g160_release_1)     (r142_release_1)     (r152_release_1)
 ====================  ===================  ===================  ===================  ===================  ===================
 partition, undriven   3.3 ps               2.1 ps               2.2 ps (``corr_``)   2.1 ps (``corr_``)   2.2 ps (``corr_``)
 partition, driven     8.0 ps (``mbist_``)  5.0 ps (``scan_``)   4.0 ps (``mbist_``)  5.0 ps (``scan_``)   4.0 ps (``mbist_``)
-top, undriven         4.3 ps (``tp_``)     16.8 ps (``tp_``)    5.3 ps (``tp_``)     15.9 ps (``tp_``)    6.3 ps (``tp_``)
-top, driven           5.5 ps (``tp_``)     16.8 ps (``tp_``)    8.8 ps (``fe_``)     15.9 ps (``tp_``)    8.0 ps (``fe_``)
+top, undriven         4.3 ps (``tp_``)     16.8 ps (``tp_``)    5.3 ps (``tp_``)     11.6 ps (``tp_``)              6.8 ps (``tp_``)
+top, driven           5.5 ps (``tp_``)     16.8 ps (``tp_``)    8.8 ps (``fe_``)     11.6 ps (``tp_``)              8.5 ps (``fe_``)
 ====================  ===================  ===================  ===================  ===================  ===================
 
 Release 1.4's ``tp_`` group came within 3.2 ps of the limit, at the partitions' scan
-ports (``tp_scan_out[16]``, maximum clock-to-output), and release 1.4.1's within 4.1 ps
-(``tp_scan_out[14]``, 15.9 ps). The cause lies in the partition's
+ports (``tp_scan_out[16]``, maximum clock-to-output), release 1.4.1's within 4.1 ps
+(``tp_scan_out[14]``, 15.9 ps) and release 1.4.2's within 8.4 ps (``tp_scan_out[13]``, 11.6 ps). The cause lies in the partition's
 clock input. In release 1.4 the partition's clock root buffer stands about 457 um in
 from its ``clk`` pin, and the partition's slow timing model lumps that wire as
 0.0704 pF at the pin (0.0153 pF in release 1.3). Inside the top's model the clock into
@@ -584,11 +585,11 @@ clock-to-output tables add about 6 ps more at the scan outputs.
 The 160 MHz grade does not have this offset. Its partition's root buffer stands beside
 the ``clk`` pin, about 46 um of wire away, and the handed-off models lump 0.0156 pF
 (slow), 0.0157 pF (typical) and 0.0160 pF (fast) at the pin, close to release 1.3's
-figure. In release 1.5.1 setup and hold at the scan inputs agree within 1.9 ps, and the
-worst of the ``tp_`` group is a minimum clock-to-output of 6.3 ps (``tp_scan_out[1]``).
-At the fast corner the top's ``tp_`` group agrees within 2.3 ps in release 1.5.1 and
-8.5 ps in release 1.4.1. The top's driven worst in release 1.5.1 is setup and hold at
-``fe_sa0_iq[0]`` (8.0 ps), where the undriven model agrees within 0.1 ps, as at every
+figure. In release 1.5.2 setup and hold at the scan inputs agree within 1.9 ps, and the
+worst of the ``tp_`` group is a maximum clock-to-output of 6.8 ps (``tp_scan_out[4]``).
+At the fast corner the top's ``tp_`` group agrees within 2.2 ps in release 1.5.2 and
+3.6 ps in release 1.4.2. The top's driven worst in release 1.5.2 is setup and hold at
+``fe_sa0_iq[6]`` (8.5 ps), where the undriven model agrees within 0.1 ps, as at every
 ``fe_`` input.
 
 The handed-off SDC is one file per mode and corner, six for each level
@@ -621,7 +622,8 @@ port group differs by more than 1 ps at any corner in either mode, if a session 
 not finish, or if any SDC in a level's folder reads a file, runs a program or names
 the helper (``HANDOFF-SDC``). The top's resets are measured there and not judged. On
 the views of release 1.0 (close_1), of release 1.3 (lp_release_1), of release 1.5
-(g160_release_1) and of releases 1.5.1 and 1.4.1 (r151_release_1, r141_release_1) every
+(g160_release_1), of releases 1.5.1 and 1.4.1 (r151_release_1, r141_release_1) and of
+releases 1.5.2 and 1.4.2 (r152_release_1, r142_release_1) every
 port group of both levels agreed exactly at all three corners.
 
 The SDC is for timing the block itself. At chip level the block is timed by its

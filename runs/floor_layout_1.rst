@@ -21,17 +21,17 @@ Attempts
 ======  ==========================================  ===============  ===============
 Name    Change                                      160 MHz top      140 MHz top
 ======  ==========================================  ===============  ===============
-f1      RTL of f9689b1, flows of releases 1.5.1      +0.066 / +0.066  -0.035 / +0.048
+f1      RTL of f9689b1, flows of releases 1.5.1     +0.066 / +0.066  -0.035 / +0.048
         and 1.4.1
-f2      f1 with a 0.8 ns slew limit at global        +0.091 / +0.040  +0.197 / +0.093
+f2      f1 with a 0.8 ns slew limit at global       +0.091 / +0.040  +0.197 / +0.093
         route (both grades) and the 160 MHz
         grade's repair rounds at 140 MHz
-f3      f2 with the RTL of 6ca827a                   +0.006 / +0.078  +0.277 / +0.082
-f4      f3 with the partitions' reset branch kept    +0.043 / +0.046  +0.449 / +0.034
-        (commits 2627539 and bf6e4ee)                (+0.137 alone)
-f5      f4 with the branch fed by a copy of the      +0.153 / +0.070  +0.183 / +0.088
+f3      f2 with the RTL of 6ca827a                  +0.006 / +0.078  +0.277 / +0.082
+f4      f3 with the partitions' reset branch kept   +0.043 / +0.046  +0.449 / +0.034
+        (commits 2627539 and bf6e4ee)               (+0.137 alone)
+f5      f4 with the branch fed by a copy of the     +0.153 / +0.070  +0.183 / +0.088
         reset's driving gate
-f6      f5 with buf_4 pin buffers at 140 MHz         as f5            +0.098 / +0.080
+f6      f5 with buf_4 pin buffers at 140 MHz        as f5            +0.098 / +0.080
 ======  ==========================================  ===============  ===============
 
 Each figure is sign-off's worst setup / hold slack in ns over both modes and every
@@ -106,7 +106,7 @@ the same or2 on the same inputs, beside it), which feeds a buf_16 branch buffer.
 are dont-touch, and placement checks that each partition's ``rst_n`` reaches the buffer
 through buffers and inverters alone and that the buffer takes the copy. At 160 MHz the
 partitions' resets left the worst paths (the refinement's ``work_y``, +0.153 ns, is
-now the worst). At 140 MHz the fe_ inputs limited the top, each with a buf_1 pin buffer
+now the worst). At 140 MHz the ``fe_`` inputs limited the top, each with a buf_1 pin buffer
 driving 120 fF at a 0.76 ns slew ahead of a 0.95 ns delay cell, the cause that release
 1.5 had mended at its own grade::
 
@@ -117,7 +117,7 @@ driving 120 fF at a 0.76 ns slew ahead of a 0.95 ns delay cell, the cause that r
 f6. With its pin buffers fixed as sg13g2_buf_4 as well (``TOP_PIN_BUFFER_CELL``), the
 140 MHz top placed differently, and the floor's T/16 - F came in at +0.098 ns, a
 35-cell chain of the grade's area-mapped adders with an xor2_1 and an a22oi_1 each
-driving some 50 fF. The fe_ inputs then had more than +0.19 ns. The change was taken
+driving some 50 fF. The ``fe_`` inputs then had more than +0.19 ns. The change was taken
 back, so the 140 MHz top is f5, with +0.183 ns against the grade's bar of +0.10 ns and
 below release 1.3's +0.309 ns, which release 1.4.1 had also missed (+0.287 ns).
 

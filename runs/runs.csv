@@ -107,3 +107,14 @@ r13_mend_1,cccd821,subarray_corr and compass_acq 1.3 on the mended RTL,make sign
 directed_2,0747ab4,compass_acq 1.5.1 and 1.4.1 RTL (and release 1.5 at 160 MHz),clk_stop_reset_tb with write and early-request trials: passes on both mended grades and fails before the mend,,,,,,,,,directed_2.rst
 r12_mend_1,f73751b,subarray_corr and compass_acq framed (release 1.2) on the mended RTL,make signoff-1.2 from a clean clone (framed top failed: the framed ECO no longer fits),0.101 / -0.180,,0.081 / 0.087,0,0,,,,mend_close_1.rst
 directed_3,9ee835d,compass_acq RTL at 160 and 140 MHz from f9689b1 (and from 8fe71e2 before the floor mend),floor_rise_tb (floor seeded on zeros or weak noise then noise of -300 to 299): no detection in the window on both mended grades and 24 to 31 a variant before the mend,,,,,,,,,directed_3.rst
+top_floor_f1,f9689b1,compass_acq 1.5.2 at 6.25 ns,final (sign-off slack alone),0.066,,0.066,0,,,,,floor_layout_1.rst
+top140_floor_f1,f9689b1,compass_acq 1.4.2 at 7.1428 ns,final (sign-off slack alone),-0.035,,0.048,0,,,,,floor_layout_1.rst
+top_floor_f2,f9689b1,compass_acq 1.5.2 at 6.25 ns,final (sign-off slack alone) with the slew limit at global route,0.091,,0.040,0,,,,,floor_layout_1.rst
+top140_floor_f2,f9689b1,compass_acq 1.4.2 at 7.1428 ns,final (sign-off slack alone) with the slew limit and repair rounds,0.197,,0.093,0,,,,,floor_layout_1.rst
+top_floor_f3,6ca827a,compass_acq 1.5.2 at 6.25 ns,final (sign-off slack alone),0.006,,0.078,0,,,,,floor_layout_1.rst
+top140_floor_f3,6ca827a,compass_acq 1.4.2 at 7.1428 ns,final (sign-off slack alone),0.277,,0.082,0,,,,,floor_layout_1.rst
+top_floor_f4,bf6e4ee,compass_acq 1.5.2 at 6.25 ns,whole sign-off with the reset branch kept (slack alone +0.137),0.043,,0.046,0,0,,,,floor_layout_1.rst
+top140_floor_f4,bf6e4ee,compass_acq 1.4.2 at 7.1428 ns,final (sign-off slack alone) with the reset branch kept,0.449,,0.034,0,,,,,floor_layout_1.rst
+top_floor_f5,5bed9ee,compass_acq 1.5.2 at 6.25 ns,whole sign-off with the branch from a copy of the reset gate,0.153,,0.070,0,0,536003,28638,,floor_layout_1.rst
+top140_floor_f5,5bed9ee,compass_acq 1.4.2 at 7.1428 ns,whole sign-off with the branch from a copy of the reset gate,0.183,,0.088,0,0,,,,floor_layout_1.rst
+top140_floor_f6,5bed9ee,compass_acq 1.4.2 at 7.1428 ns,sign-off parasitics and slack with buf_4 pin buffers (taken back),0.098,,0.080,0,,,,,floor_layout_1.rst

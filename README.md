@@ -7,105 +7,116 @@ against the 128-symbol handover preamble and combined across the subarrays. The
 block detects the peak and selects the beam, captures the next preamble, refines
 its frequency, and tracks it with a phase, frequency and Doppler-rate loop.
 
-The block is built in IHP SG13G2 in two levels and two speed grades: release 1.5.1 at
-160 MHz (10 Msps a beam) and release 1.4.1 at 140 MHz (8.75 Msps a beam), with the same
-function, ports and registers. They are releases 1.5 and 1.4 with two faults of the top
-mended (Releases 1.5.1 and 1.4.1, below). The partition `subarray_corr` serves one subarray and is
+The block is built in IHP SG13G2 in two levels and two speed grades: release 1.5.2 at
+160 MHz (10 Msps a beam) and release 1.4.2 at 140 MHz (8.75 Msps a beam), with the same
+function, ports and registers. They are releases 1.5 and 1.4 with three faults of the
+top mended (Releases 1.5.2 and 1.4.2, below). The partition `subarray_corr` serves one subarray and is
 hardened once and placed four times (u_subarray0 to u_subarray3). The top `compass_acq`
 holds the four copies, the oscillator, the combiner, capture and refinement, the loop,
 the result stream, the register port and the test access port. There are 14 SRAMs in
 all: three two-port SRAMs in each partition and two single-port capture SRAMs at the top.
 
-<img src="runs/compass_acq_g160.png" alt="routed top of release 1.5.1" width="500">
+<img src="runs/compass_acq_g160.png" alt="routed top of release 1.5.2" width="500">
 
 ## Targets and results
 
-Release 1.5.1, 160 MHz grade. The figures come from the closing run r151_close_1: `make
-signoff` from a clean checkout of commit d41b821 with an empty HOME laid out both
-levels anew from the 1.5.1 sources, gave SIGNOFF PASS for the partition and the top,
-throughput, power and area goals included, and every own check passed (`make
-g160-own-checks`, runs/mend_close_1.rst). Its layouts equal the development build's
+Release 1.5.2, 160 MHz grade. The figures come from the closing run r152_close_1: `make
+signoff` from a clean checkout of commit 515aa6b with an empty HOME laid out both
+levels anew from the 1.5.2 sources, gave SIGNOFF PASS for the partition and the top,
+record, throughput, power and area goals included, and every own check passed (`make
+g160-own-checks`, runs/floor_close_1.rst). Its layouts equal the development build's
 byte for byte, and the partition's equal release 1.5's. The release runs, `make
-handoff` and the extra DRC rules on that build are recorded in runs/mend_close_1.rst,
+handoff` and the extra DRC rules on that build are recorded in runs/floor_close_1.rst,
 and release 1.5's figures in runs/g160_close_1.rst.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk | 160 MHz (6.25 ns), 0.21 ns setup and 0.05 ns hold uncertainty, 5% OCV | setup +0.172 ns (partition), +0.105 ns (top); hold +0.088 ns, +0.048 ns; both modes, all corners | r151_close_1 |
-| Setup margin | at least +0.05 ns at each level, aiming at +0.10 ns | both above the aim, the top by 5 ps (Open items) | r151_close_1 |
-| Throughput | 10.0 Msps per beam, every partition | 10.0 (partition bench), 10.0 (top bench) | r151_close_1 |
-| Power at the peak workload (grade goals) | at most 47.8 mW a partition, 215.8 mW the block | 47.11 mW a partition, 205.05 mW the block | r151_close_1 |
-| Die area (grade goals) | at most 1,407,000 um2 a partition, 10,300,000 um2 the top | 1,406,786 um2 (1,186.08 um square, 39 steps), 10,292,906 um2 (3,929.28 x 2,619.54 um) | r151_close_1 |
-| Partition utilization | 53% to 55% | 53.03% on a 1,179.36 um core (own measure and sign-off's) | r151_close_1 |
+| clk | 160 MHz (6.25 ns), 0.21 ns setup and 0.05 ns hold uncertainty, 5% OCV | setup +0.172 ns (partition), +0.153 ns (top); hold +0.088 ns, +0.070 ns; both modes, all corners | r152_close_1 |
+| Setup margin | at least +0.05 ns at each level, aiming at +0.10 ns | both above the aim | r152_close_1 |
+| Throughput | 10.0 Msps per beam, every partition | 10.0 (partition bench), 10.0 (top bench) | r152_close_1 |
+| Power at the peak workload (grade goals) | at most 47.8 mW a partition, 215.8 mW the block | 47.11 mW a partition, 205.08 mW the block | r152_close_1 |
+| Die area (grade goals) | at most 1,407,000 um2 a partition, 10,300,000 um2 the top | 1,406,786 um2 (1,186.08 um square, 39 steps), 10,292,906 um2 (3,929.28 x 2,619.54 um) | r152_close_1 |
+| Partition utilization | 53% to 55% | 53.03% on a 1,179.36 um core (own measure and sign-off's) | r152_close_1 |
 | Outline | 3:2, square partitions, taps at W/6, W/2, 5W/6, pins on release 1.4's edges in its order | taps at 654.88, 1,964.64 and 3,274.40 um, pins in release 1.4's order | own checks (top floorplan, pin order, supply taps) |
-| Port budgets | fe_ 65%, dm_ 40%, rp_ and tp_ 50%, partition ports 60% outside, from the one period | met; rp_clk timed at the workload's 43.75 ns in func with a 25 ns outside budget (specification, 160 MHz grade) | r151_close_1 |
-| Flat timing across the hierarchy | met, both modes, slow and fast | setup +0.105 ns (slow), hold +0.048 ns (fast), func at 6.25 ns and shift | own check |
-| Clock insertion | budgets derived at 6.25 ns (specification, 160 MHz grade) | fe_bsel flops 0.494 ns ahead of the mean at slow (limit 0.5, Open items), top registers 2.247 ns, partition pins 0.874 ns, partition tree 1.224 ns (slow), all within the 6.25 ns budgets | own check |
+| Port budgets | fe_ 65%, dm_ 40%, rp_ and tp_ 50%, partition ports 60% outside, from the one period | met; rp_clk timed at the workload's 43.75 ns in func with a 25 ns outside budget (specification, 160 MHz grade) | r152_close_1 |
+| Flat timing across the hierarchy | met, both modes, slow and fast | setup +0.152 ns (slow), hold +0.057 ns (fast), func at 6.25 ns and shift | own check |
+| Clock insertion | budgets derived at 6.25 ns (specification, 160 MHz grade) | fe_bsel flops 0.414 ns ahead of the mean at slow (limit 0.5), top registers 2.108 ns, partition pins 0.694 ns, partition tree 1.217 ns (slow), all within the 6.25 ns budgets | own check |
 | SRAM input hold | 0.1 ns at the fast corner on sign-off's parasitics | worst 0.115 ns of 303 inputs | own check |
-| Static IR drop and current density | 0.5%, 1.1%, 1.6% combined; 70% of the DC limit at 1.25x the grade's power | combined drop 0.633% (VDD) and 0.609% (VSS) of 1.6%; worst current density 30.8% of the DC limit (Metal1 rails in the partition), vias at most 4.2% of their limit a cut | r151_close_1, own check |
-| DRC, LVS, antennas | clean | 0 markers, pass, 0 at both levels; the top's extra rules 0 markers (862 rules) | r151_close_1, r151_drc_1 |
-| Scan, memory test | every flop on a chain; all 14 SRAMs over the TAP on the final netlists | 6 chains of 575 to 576 flops (partition), 30 chains of 81 to 1,128 at the top, shifted and measured on the final netlists; all 14 SRAMs pass over the TAP, and each of two planted faults fails its SRAM alone | own checks |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.5% / 98.9% (partition), 99.3% / 97.0% (top); mutants 28 and 15 (partition), 26 and 17 (top, at the bar of 26) | r151_close_1 |
-| Function of release 1.4.1 | the same ports, registers, records and cycles | every port of both levels equal to release 1.4.1's at every clock edge of every bench run at 6.25 ns (9 and 12 runs, 169,942 and 1,386,265 cycles), and on our own stimulus (1,544,319 partition cycles, 381,457 top clk edges); no port offset | own checks (port traces, release comparison) |
+| Static IR drop and current density | 0.5%, 1.1%, 1.6% combined; 70% of the DC limit at 1.25x the grade's power | combined drop 0.633% (VDD) and 0.609% (VSS) of 1.6%; worst current density 30.8% of the DC limit (Metal1 rails in the partition), vias at most 4.2% of their limit a cut | r152_close_1, own check |
+| DRC, LVS, antennas | clean | 0 markers, pass, 0 at both levels; the top's extra rules 0 markers (862 rules) | r152_close_1, r152_drc_1 |
+| Scan, memory test | every flop on a chain; all 14 SRAMs over the TAP on the final netlists | 6 chains of 575 to 576 flops (partition), 30 chains of 81 to 1,179 at the top, shifted and measured on the final netlists; all 14 SRAMs pass over the TAP, and each of two planted faults fails its SRAM alone | own checks |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.5% / 98.9% (partition), 99.0% / 96.9% (top); mutants 28 and 15 (partition), 26 and 17 (top, at the bar of 26) | r152_close_1 |
+| Function of release 1.4.2 | the same ports, registers, records and cycles | every port of both levels equal to release 1.4.2's at every clock edge of every bench run at 6.25 ns (9 and 12 runs, 169,942 and 1,392,945 cycles), and on our own stimulus (1,544,319 partition cycles, 381,457 top clk edges); no port offset | own checks (port traces, release comparison) |
 | Doppler-rate tracking | both requirements, ramp stated in Hz/s at 10 Msps | the bench applies -937.8 Hz/s at 10 Msps (-2,640 LSB); window means -918.2 Hz/s (73 records, worst freq 1.06 LSB) and -987.7 Hz/s framed (256 records, 1.17 LSB), within the bench's -937.9 +-195.8 Hz/s, framed also with the other beams at -128 to 127 and -64 to 63; release 1.4's -718 Hz/s is pending (Open items) | own checks (tracking runs, check-noisy-tracking) |
-| Timing models | within 20 ps of the routed netlists, undriven and driven | partition within 2.2 ps undriven and 4.0 ps driven; top within 6.3 ps undriven (tp_) and 8.0 ps driven (fe_) | make handoff, r151_release_1 |
-| Cells | partition about 17,000, top's own 15,000, 83,000 placed | 22,254 and 21,618 synthesized, 135,974 placed (4 x 26,994 + 27,998) | both levels |
+| Timing models | within 20 ps of the routed netlists, undriven and driven | partition within 2.2 ps undriven and 4.0 ps driven; top within 6.8 ps undriven (tp_) and 8.5 ps driven (fe_) | make handoff, r152_release_1 |
+| Cells | partition about 17,000, top's own 15,000, 83,000 placed | 22,254 and 22,490 synthesized, 136,614 placed (4 x 26,994 + 28,638) | both levels |
 
-## Releases 1.5.1 and 1.4.1
+## Releases 1.5.2 and 1.4.2
 
-Releases 1.5.1 and 1.4.1 mend two faults of the top in both grades, in release 1.0's RTL
-(commit 41492e6), so that every patched release carries the mend. The partitions did not
+Releases 1.5.2 and 1.4.2 are releases 1.5 and 1.4 with three faults of the top mended
+in both grades (design review, Defects of the top after release 1.5). The mend is made
+in release 1.0's RTL, so every patched release carries it. The partitions did not
 change, and their layouts equal releases 1.5's and 1.4's byte for byte.
 
-- With `clk` stopped across a release of `rst_n`, the register port and the memory-test
-  request hung until their own resets. The `clk_up` synchronizers of `u_reg_port` and
-  `u_tap_ctrl` took the `rst_n` pin and were set two rp_clk (tp_tck) edges after it rose,
-  while the clk domain was still in reset. They now take the clk domain's synchronized
-  reset from `u_reset`, which clears them with the pin and releases them only after the
-  clk domain has left reset (design review D1). Sign-off's reset crossings now run from
-  `rst_n` to `u_reset` and from `u_reset` to both `clk_up` synchronizers; with the old
-  entries the crossing check fails on the mended top (runs/mend_layout_1.rst).
-- On weak noise the noise floor fell to 0, and beams of noise alone kept firing (51 and
-  63 detections in 200,000 cycles of noise of -100 to 99 and -45 to 44 at THRESHOLD 0xFF,
-  runs/directed_1.rst), and a noise hit on another beam could take the framed tracking
-  requirement's capture. Both floor updates now round to nearest, and the compare takes
-  max(F, 1) (design review D2). The reference model, its test and the framed model
-  patch carry the same arithmetic. On noise alone the floor holds from THRESHOLD 0x2C
-  (specification, Combiner and detection; doc/floor_threshold.rst, made by
-  scripts/floor_threshold.py, whose check runs in CI).
+- The `clk_up` synchronizers of `u_reg_port` and `u_tap_ctrl` take the clk domain's
+  synchronized reset from `u_reset`, so a register access or MBIST_START raised while
+  `clk` is stopped after `rst_n` ends is served once `clk` runs (D1). Sign-off's reset
+  crossings run from `rst_n` to `u_reset` and from `u_reset` to both `clk_up`
+  synchronizers.
+- Each noise floor keeps 16 fraction bits, and every correlation after seeding moves
+  it, a hit toward max(F, 1) x THRESHOLD / 16 (D2, D3). At ALPHA 6 and THRESHOLD 0xFF a
+  floor rises to a stronger noise within 600 correlations of its beam, whatever it was
+  seeded on, and THRESHOLD must be at least 0x21 (specification, Combiner and
+  detection; doc/floor_threshold.rst, made by scripts/floor_threshold.py, whose check
+  runs in CI). The combiner reads the floor with its square stage and has one register
+  stage between the compare and the floor's adder. The reference model, its tests, the
+  framed model patch and the case generators carry the same arithmetic, as the lock
+  gives them.
+- The two-port SRAM wrapper's access checks start once `rst_n` has been low at four
+  clock edges in both grades (eco/area/sram_checks.patch). They are not synthesized.
 
-Two directed testbenches beside the locked top bench (tb/directed, `make check-directed`,
-run in CI on the 160 MHz sources and by `make signoff-1.4` on the 140 MHz ones) fail on
-every seed before the mend and pass after it (runs/directed_1.rst, runs/directed_2.rst):
-a register read, a register write and an MBIST_START raised while `clk` is stopped after
-`rst_n` ends are each served once when `clk` runs, a read or write raised 0 or 1 rp_clk
-cycles after `rst_n` rises is served once, with `clk` running or stopped (with `clk`
-running these trials pass before the mend too), and four beams of noise alone at
-THRESHOLD 0xFF give no detection while a preamble still does. `make check-directed` then runs the top bench's framed
-tracking case on copies whose beams of noise alone carry -128 to 127 and -64 to 63 a
-component instead of the case's -1,024 to 1,023 (scripts/noisy_cases.py, `make
-check-noisy-tracking`). Before the mend the second copy failed at 160 MHz: the first
-detection was a noise hit on beam 0 (P 58), and the window's mean rate came out at
--17,246 LSB against -2,640 +-551. After it both pass at both grades with the figures of
-the unchanged case (runs/mend_close_1.rst).
+The new register stage lies on the floor's update alone, so a correlation's hit is
+judged in the same cycle as before.
 
-The layouts needed two changes beyond the RTL (runs/mend_layout_1.rst):
+Four directed testbenches beside the locked top bench (tb/directed, `make
+check-directed`, in CI on the 1.5.2 sources and in `make signoff-1.4` on the 1.4.2
+ones) check the mended behaviour at the top's ports, three seeds each:
 
-- The 160 MHz top missed setup after routing on four fe_ inputs (-0.204 ns), which carried
-  two to four delay cells from the hold repair of successive global-route rounds while
-  sign-off's parasitics left 0.41 to 0.48 ns of hold at the fast corner. The ECO stage now
-  steps such delay cells down to faster ones while hold through them keeps 0.1 ns
-  (ECO_HOLD_TRIM, set at this grade). Eight cells were trimmed.
-- The 140 MHz grade's first closing run failed gatesim from seed 2 on the two-port SRAM
-  wrapper's collision check, the fault that release 1.5 had mended for its own grade. The
-  wrapper's checks now start after a real reset in both grades (eco/area/sram_checks.patch,
-  moved from eco/g160). They are not synthesized.
+- `clk_stop_reset`: a register read, a register write and an MBIST_START raised while
+  `clk` is stopped after `rst_n` ends are each served once when `clk` runs, and a read or
+  write raised 0 or 1 rp_clk cycles after `rst_n` rises is served once, with `clk`
+  running or stopped.
+- `noise_floor`: four beams of noise alone (-45 to 44 and -100 to 99) at THRESHOLD 0xFF
+  give no detection, and a preamble still does.
+- `floor_rise`: floors seeded on zeros and on noise of -45 to 44, then noise of -300 to
+  299 on every beam, give no detection from 600 correlations after the change (plus
+  the search's 2,048 cycles) for 100,000 cycles, and a preamble is then detected.
+- `make check-noisy-tracking`: the top bench's framed tracking case with the beams of
+  noise alone at -128 to 127 and -64 to 63 instead of -1,024 to 1,023.
+
+Each failed before its mend and passes after it, at both grades. The cases, the runs
+before and after and the figures are in runs/directed_1.rst, runs/directed_2.rst and
+runs/directed_3.rst, the layouts of the mended tops in runs/mend_layout_1.rst and
+runs/floor_layout_1.rst, and the closing runs in runs/mend_close_1.rst and
+runs/floor_close_1.rst.
+
+The tops' layouts changed with the mend in these ways (flow/compass_acq, flow/g160.mk,
+flow/area.mk):
+
+- The partitions' `rst_n` pins take a branch of their own from a copy of the reset's
+  driving gate and a buf_16, both kept from the repair, and placement stops unless each
+  pin still reaches that buffer through buffers and inverters alone.
+- The repair at global route holds every signal net to a 0.8 ns slew (GRT_MAX_SLEW)
+  at both grades, and the 140 MHz top repairs to 0.1 ns in up to three incremental
+  rounds, as the 160 MHz top does.
+- At 160 MHz the ECO stage steps delay cells on a path short of 0.1 ns of setup down to
+  faster ones while hold through them keeps 0.1 ns (ECO_HOLD_TRIM).
 
 ## Release 1.4 against 1.5
 
 This section compares releases 1.4 and 1.5, before the mend; the partitions' figures
-hold for 1.4.1 and 1.5.1 as well, and the mended tops' are in the tables above and in
-runs/mend_close_1.rst. Release 1.4's figures come from its closing run area_close_1 at
+hold for 1.4.2 and 1.5.2 as well, and the mended tops' are in the tables above and in
+runs/floor_close_1.rst. Release 1.4's figures come from its closing run area_close_1 at
 140 MHz, release 1.5's from g160_close_1 at 160 MHz. Worst setup by class is the slow corner in func mode on each
 run's own extraction, sorted by scripts/timing_classes.py (runs/g160_timing_1.rst,
 runs/g160_layout_1.rst).
@@ -161,21 +172,20 @@ Msps) and by 0.5% at the top: the larger core's clock wires and the repair cells
 
 ## Status
 
-Release 1.5.1 is built from commit d41b821 on release 1.5 (commit cbdb927), release 1.4
+Release 1.5.2 is built from commit 515aa6b on release 1.5 (commit cbdb927), release 1.4
 (0bb3db2), release 1.3 (ac9c1b4), release 1.2 (d81d16e), release 1.1 (9483dab) and
-release 1.0 (fcbcbb8); the commits after d41b821 add the weak-noise tracking runs
-(3d82fa4) and documents, and change neither layout. Its sources are release 1.4.1's,
-`make g160-src` copies them to
-build/g160/src, and the series of eco/g160 adds no patch of its own. The grade's design
+release 1.0 (fcbcbb8); the commits after 515aa6b change documents and run records
+only, and neither layout. Its sources are release 1.4.2's, `make g160-src` copies them
+to build/g160/src, and the series of eco/g160 adds no patch of its own. The grade's design
 files are made by scripts/grade_design.py (clk's period and target alone changed,
 checked by `make g160-check-grade-design`) and the flow's constraints by
-scripts/grade_sdc.py. Release 1.4.1's sources are release 1.0's RTL, which carries the
+scripts/grade_sdc.py. Release 1.4.2's sources are release 1.0's RTL, which carries the
 mend, with the patch series of eco/framed, eco/lp and eco/area applied in turn (the last
 of them, sram_checks.patch, touches only the access checks of the two-port SRAM wrapper,
 which synthesis leaves out). Both levels of each grade are laid out anew by the project's
 flow with the grade's settings (flow/g160.mk, flow/area.mk). The bench and its cases are
-release 1.4's, and the model is release 1.4's with the mended floor arithmetic, as the
-lock gives it.
+release 1.4's with the cases that the mended floor changes, and the model is release
+1.4's with the mended floor arithmetic, as the lock gives them.
 
 Release 1.5's changes from release 1.4, each with the report that caused it (plan: the 160 MHz grade
 note; review: design review, 160 MHz grade, G-R1 to G-R11):
@@ -211,10 +221,11 @@ note; review: design review, 160 MHz grade, G-R1 to G-R11):
 - The supply sources of the top's configuration sit at the new die's taps (the first
   whole top run found the 1.4 positions on no wire).
 
-No port cycle moved: no register stage was added, and every port of both levels carries
-release 1.4's value at every clock edge, with no offset allowed (the own checks of
-g160_close_1, and of r151_close_1 against release 1.4.1: the port traces of every bench
-run and the release comparison on our own stimulus).
+No port cycle moved against release 1.4: no register stage was added on a port's
+path, and every port of both levels carried release 1.4's value at every clock edge,
+with no offset allowed (the own checks of g160_close_1: the port traces of every bench
+run and the release comparison on our own stimulus). Releases 1.5.2 and 1.4.2 carry the
+same mends, and the own checks of r152_close_1 hold 1.5.2 to 1.4.2 in the same way.
 
 ## Open items
 
@@ -229,82 +240,97 @@ run and the release comparison on our own stimulus).
   under its goal (design review G-R4). A change that removes cells from the partition
   must be checked against the floor.
 - Release 1.4's top timing model agreed with its routed netlist within 16.8 ps at tp_
-  (release 1.3: 4.3 ps), and release 1.4.1's within 15.9 ps (runs/mend_close_1.rst). The
+  (release 1.3: 4.3 ps), release 1.4.1's within 15.9 ps and release 1.4.2's within 11.6 ps
+  (runs/floor_close_1.rst). The
   cause, traced in release 1.5, is the partition's clock
   input: in release 1.4 its clock root stands about 457 um in from the clk pin, and the
   partition's timing view lumps that wire as 0.070 pF at the pin (0.015 pF in 1.3), so
   inside the top the clock into every partition arrives about 11 ps later than in the
   routed netlists, and the top model's late clock-to-output tables add about 6 ps more.
   In the 160 MHz grade the root stands about 46 um from the pin, the view lumps 0.016 pF,
-  and release 1.5.1's top model agrees within 6.3 ps at tp_ (8.0 ps driven at fe_;
-  runs/mend_close_1.rst).
+  and release 1.5.2's top model agrees within 6.8 ps at tp_ (8.5 ps driven at fe_;
+  runs/floor_close_1.rst).
   A clock buffer at the partition's clk pin would keep the view's pin load small on any
   layout; it was not tried.
-- The top's closure at 160 MHz rests on the repair at global route and is sensitive to
-  small changes upstream: the derived crossing bound changed the top's synthesis by 35
-  cells and moved its global-route slack from +0.199 ns to -0.462 ns (attempt b2) before
-  the repair rounds were made incremental, and after the mend four fe_ inputs were left
-  with stacked delay cells from successive hold repairs, which missed setup by 0.204 ns
-  after routing until the ECO trimmed them (runs/mend_layout_1.rst). Why each round at
-  global route still read a hold miss on those inputs was not traced. The released top
-  keeps +0.105 ns of setup and +0.048 ns of hold at sign-off (release 1.5: +0.149 and
-  +0.077 ns). The flow can also repair the top's setup on sign-off's parasitics after
-  routing (TOP_ECO_SETUP), but on attempt b5 that made the routed top worse, and the
-  grade leaves it off.
-- The fe_bsel launch flops lead the top's mean clock arrival by 0.494 ns at the slow
-  corner in release 1.5.1 and 0.452 ns in release 1.4.1, against sign-off's 0.5 ns
-  window (release 1.5: 0.367 ns). The clock stage places their branch 0.30 to 0.45 ns
-  ahead on placement's estimates (0.413 ns in 1.5.1), and the routed tree moved the
-  mean 0.134 ns later than in release 1.5. Both pass sign-off and the clock budget check;
-  a window for the branch that allows for the routed tree was not tried
-  (doc/integration.rst, Insertion delay).
-- The noise floor holds on noise alone from THRESHOLD 0x2C (doc/floor_threshold.rst):
-  nine settings of the reference model, 8 runs each from one noise seed, so the figure
-  has no margin for other seeds or noise shapes. A floor seeded on silence stays at 0,
-  and then every P above THRESHOLD/16 hits and the floor never rises at ALPHA 6 for any
-  THRESHOLD (setting S8); the search must start on live samples.
+- The tops' closure rests on the repair at global route and is sensitive to small
+  changes upstream. In release 1.5 the derived crossing bound changed the top's
+  synthesis by 35 cells and moved its global-route slack from +0.199 ns to -0.462 ns
+  (attempt b2) before the repair rounds were made incremental. In release 1.5.1 four
+  fe_ inputs were left with stacked delay cells from successive hold repairs, which
+  missed setup by 0.204 ns until the ECO trimmed them (runs/mend_layout_1.rst); why each
+  round still read a hold miss there was not traced. With the floor mend, each of six
+  attempts moved the limit to another class (register ports, the floor's paths, the
+  partitions' resets, the fe_ inputs), with setup from -0.035 to +0.449 ns
+  (runs/floor_layout_1.rst). The released tops keep +0.153 ns (160 MHz) and +0.183 ns
+  (140 MHz) of setup at sign-off, the latter under release 1.3's +0.309 ns that the
+  grade aims at. The flow can also repair the top's setup on sign-off's parasitics after
+  routing (TOP_ECO_SETUP), but on attempt b5 that made the routed top worse, and neither
+  grade sets it.
+- Sign-off's slack check run alone (`--only slack`) timed the partitions' `rst_n` pins
+  more leniently than with its parasitics check or in the whole run (+0.137 against
+  +0.043 ns on attempt f4 at 160 MHz). Attempts are judged with `--only
+  parasitics,slack` since.
+- The fe_bsel launch flops lead the top's mean clock arrival by 0.414 ns at the slow
+  corner in release 1.5.2 and 0.389 ns in release 1.4.2, against sign-off's 0.5 ns
+  window (release 1.5.1: 0.494 ns). The clock stage places their branch 0.30 to 0.45 ns
+  ahead on placement's estimates, and the routed tree moves the mean later by an amount
+  that changes from layout to layout; a window for the branch that allows for the
+  routed tree was not tried (doc/integration.rst, Insertion delay).
+- A floor rises to a stronger noise within 600 correlations at ALPHA 6 and THRESHOLD
+  0xFF. The figure covers the slowest of 512 rises in the reference model (558
+  correlations; 99% within 423), from one noise seed per setting and uniform noise
+  only, so it has little margin for other noise shapes. During a rise a beam of noise
+  alone can still hit: in the floor_rise runs every rise from silence or weak noise to
+  noise of -300 to 299 gave one detection, which selects a beam and, with CAPTURE_EN
+  set, would arm a capture on noise (runs/directed_3.rst). THRESHOLD must be at least
+  0x21 for a floor seeded on silence to rise at all (doc/floor_threshold.rst), and the
+  hardware does not refuse a lower value.
 - The directed benches judge the top at its ports, so a register access performed twice
   before the master's next transfer cannot be told from one performed once. They do not
   cover a request raised just after `rp_rst_n` or while `rst_n` is still low, a reset
   that meets a transfer in flight, an early MBIST_START, a 140 MHz tree before the mend
   or the gate-level netlists, and they read MBIST_STATUS by polling every 21 tp_tck
   cycles, so busy and done are timed to about 150 clk cycles (runs/directed_1.rst,
-  runs/directed_2.rst).
-- `make signoff-1.1`, `signoff-1.2` and `signoff-1.3` now build releases 1.0 to 1.3 from
+  runs/directed_2.rst). floor_rise judges the floor only through detections: it does
+  not test a fall from strong to weak noise, other ALPHA or THRESHOLD values, a restart
+  by a LAG write, CAPTURE_EN or LOOP_EN set, or a false-alarm rate, and its window of
+  about 25,000 correlations catches a floor that stays low, not one slightly low
+  (runs/directed_3.rst).
+- `make signoff-1.1`, `signoff-1.2` and `signoff-1.3` build releases 1.0 to 1.3 from
   the mended RTL (release 1.0's rtl/ carries the mend, and every later release patches
-  it). The tap ECO of release 1.1 and the framed ECO of release 1.2 edit release 1.0's
-  layout and netlist; the grades' layouts do not use them, and they stay in the tree
-  outside the grades' builds and CI. Their last runs were r11_check_1 (`make
-  signoff-1.1` at 25ca987), r12_check_1 (`make signoff-1.2` at 6c05cdd) and r13_check_2
-  (`make signoff-1.3` at 3d39b42), all on the RTL before the mend. On the mended RTL only
-  `make signoff-1.3` ran (r13_mend_1, a clean clone of cccd821, runs/mend_close_1.rst):
-  the partition gave SIGNOFF PASS, and the top passed every check but the record, whose
-  wire length came out at 2.6039e6 um against release 1.3's recorded 2.5311e6 (within
-  2%), with setup +0.172 ns and hold +0.047 ns. The make stopped there, so release 1.3's
-  own checks and N_LANES job did not run, and release 1.3's record was left as it is.
-  `make signoff-1.2` on the mended RTL (r12_mend_1, a clean clone of f73751b) signed off
-  the framed partition, but the framed ECO, written for release 1.0's netlist before the
-  mend, no longer fits the mended top: its sign-off failed crossings, slack, clocks,
-  gatesim, equivalence, rtl and record (13 registers' clocks and 73 next states differ
-  from the RTL). Releases 1.1 and 1.2 are therefore built as recorded at 25ca987 and
-  6c05cdd. `make signoff-1.1` and `make prove-mutants` did not run.
-- doc/ir_em.rst is generated from release 1.4.1's whole runs (r141_close_1) and
+  it). None of them ran on the RTL with the floor mend (commit 6ca827a and later). On
+  the RTL with the first mend only (commits 41492e6 to f9689b1) `make signoff-1.3` gave
+  SIGNOFF PASS for the partition and failed the top's record alone, on wire length
+  (r13_mend_1 at cccd821), and `make signoff-1.2` failed the framed top, because the
+  framed ECO edits release 1.0's netlist before the mend by name (r12_mend_1 at
+  f73751b; runs/mend_close_1.rst). The tap ECO of release 1.1 and the framed ECO of
+  release 1.2 stay in the tree outside the grades' builds and CI. Releases 1.1 to 1.3
+  last signed off, before any mend, at 25ca987 (r11_check_1), 6c05cdd (r12_check_1) and
+  3d39b42 (r13_check_2), and those are the commits at which their ECOs run. Release
+  1.3's record was left as it is, and `make prove-mutants` did not run.
+- doc/ir_em.rst is generated from release 1.4.1's whole runs (r141_close_1) and was
+  not generated again for release 1.4.2, whose top drops 5.55 and 5.00 mV against 5.54
+  and 5.00 mV (the partitions are unchanged; runs/floor_close_1.rst);
   doc/area_units.rst from release 1.4's (area_close_1); neither was generated for the
   160 MHz grade, whose drop, current density and area by kind are in
-  runs/mend_close_1.rst, runs/g160_close_1.rst and the tables above. The tables of
+  runs/floor_close_1.rst, runs/g160_close_1.rst and the tables above. The tables of
   Release 1.4 against 1.5 compare releases 1.4 and 1.5, before the mend.
 - The flow's own antenna check misses a Metal1 island on a gate that only a higher
   metal joins to its driver. The top's ECO now runs the open tool's check and adds
   diodes; the partition passed sign-off's check without it.
-- The block is larger than planned at N_LANES = 2: 22,254 cells a partition and 21,618
-  of the top's own, 135,974 placed against 83,000 (release 1.5.1; release 1.4.1: 130,324).
+- The block is larger than planned at N_LANES = 2: 22,254 cells a partition and 22,490
+  of the top's own, 136,614 placed against 83,000 (release 1.5.2; release 1.4.2: 131,760).
   Nothing was padded or cut.
 - The top's whole and release runs take the kit's main DRC rules only, as a release does
   for blocks over 10,000 cells. The extra rules ran on the tops' GDS by themselves
   (signoff/compass_acq_g160_drc.toml and compass_acq_area_drc.toml, --only drc): on
-  release 1.5's in g160_drc_1 (runs/g160_release_1.rst) and on releases 1.5.1's and
-  1.4.1's in r151_drc_1 and r141_drc_1 (runs/mend_close_1.rst).
-- Mutant survivors of g160_close_1, r151_close_1 and r141_close_1, the same as release 1.4's. The bench is locked, so
+  release 1.5's in g160_drc_1 (runs/g160_release_1.rst), on releases 1.5.1's and
+  1.4.1's in r151_drc_1 and r141_drc_1 (runs/mend_close_1.rst), and on release 1.5.2's
+  in r152_drc_1 (862 rules, no marker, runs/floor_close_1.rst). They were not run on
+  release 1.4.2's top, and the release run of release 1.4.2's partition did not run
+  either (its layout is release 1.4.1's byte for byte, whose release run passed).
+- Mutant survivors of g160_close_1, r151_close_1, r141_close_1, r152_close_1 and
+  r142_close_1, the same as release 1.4's. The bench is locked, so
   none of them could get a better test here. In the partition's draw (28 and 15 against
   26 and 14): the lag read data gate's enable stuck open (subarray_corr.sv:328), the lag
   read enable stuck at 1 (lag_line.sv:93), the warm-up validity of the older taps
@@ -358,43 +384,43 @@ run and the release comparison on our own stimulus).
   because the partitions are hardened; it must follow N_LANES of the partition build.
 - The tap history written in place (P9 of release 1.3) was not taken up again.
 
-## Release 1.4.1, 140 MHz grade
+## Release 1.4.2, 140 MHz grade
 
-Release 1.4.1 is the 140 MHz grade. The figures come from the closing run r141_close_1:
-`make signoff-1.4` from a clean checkout of commit d41b821 with an empty HOME laid out
-both levels anew from the 1.4.1 sources on release 1.4's outline, gave SIGNOFF PASS for
+Release 1.4.2 is the 140 MHz grade. The figures come from the closing run r142_close_1:
+`make signoff-1.4` from a clean checkout of commit 515aa6b with an empty HOME laid out
+both levels anew from the 1.4.2 sources on release 1.4's outline, gave SIGNOFF PASS for
 the partition and the top, area and power goals included, and every own check, the
-directed benches and the N_LANES job passed (runs/mend_close_1.rst). Its layouts equal
+directed benches and the N_LANES job passed (runs/floor_close_1.rst). Its layouts equal
 the development build's byte for byte, and the partition's equal release 1.4's
 (area_close_1). The release runs, `make handoff HANDOFF_RELEASE=1.4` and the extra DRC
-rules on that build are recorded in runs/mend_close_1.rst, and release 1.4's figures in
+rules on that build are recorded in runs/floor_close_1.rst, and release 1.4's figures in
 runs/area_close_1.rst.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk | 140 MHz (7.1428 ns), 0.21 ns setup and 0.05 ns hold uncertainty, 5% OCV | setup +0.292 ns (partition), +0.287 ns (top); hold +0.099 ns, +0.082 ns; both modes, all corners | r141_close_1 |
-| Setup against release 1.3 | at least +0.10 ns, aiming at release 1.3's (+0.203 ns, +0.309 ns) | +0.292 ns above the partition's aim; +0.287 ns below the top's by 22 ps (release 1.4: +0.218 ns, runs/area_layout_1.rst) | r141_close_1 |
-| Die area (area goals) | at most 1,338,000 um2 a partition, 9,840,000 um2 the top | 1,335,966 um2 (1,155.84 um square), 9,823,105 um2 (3,838.56 x 2,559.06 um) | r141_close_1 |
-| Power at the peak workload (lp goals) | at most 41.8 mW a partition, 188.8 mW the block | 40.92 mW a partition, 178.11 mW the block | r141_close_1 |
-| Partition utilization | 54% (53% to 55%) | 54.9% on a 1,149.12 um core, 38 steps of 30.24 um (own measure and sign-off's) | r141_close_1 |
-| Outline | 3:2, square partitions, channels at most 40 um, taps at W/6, W/2, 5W/6, every interface on its edge in the same order | 3:2 die with channels of 39.9 um, taps at 639.76, 1,919.28 and 3,198.80 um, pins in release 1.3's order | own checks (top floorplan, pin order, supply taps), r141_close_1 |
-| Flat timing across the hierarchy | met, both modes, slow and fast | setup +0.291 ns (slow), hold +0.082 ns (fast) | own check, r141_close_1 |
-| Port budgets | fe_ 65%, dm_ 40%, rp_ and tp_ 50%, against the mean clock arrival | met (sign-off sdc, clocks and slack) | r141_close_1 |
-| Clock insertion | budgets derived per path (specification, Clock tree and insertion delay) | fe_bsel flops 0.452 ns ahead of the mean at slow (limit 0.5), top registers 2.400 ns, partition pins 1.195 ns, partition tree 1.108 ns (slow) | own check, r141_close_1 |
-| SRAM input hold | 0.1 ns at the fast corner on sign-off's parasitics | worst 0.115 ns of 303 inputs | own check, r141_close_1 |
-| Throughput | 8.75 Msps per beam, every partition | 8.751 (partition bench), 8.7501 (top bench) | r141_close_1 |
-| Doppler-rate tracking, back to back | rate within 150 Hz/s of a -718 Hz/s ramp, freq within 2 LSB, at least 70 records | -698.2 Hz/s mean, worst 1.06 LSB, 73 records | own check (tracking runs), r141_close_1 |
+| clk | 140 MHz (7.1428 ns), 0.21 ns setup and 0.05 ns hold uncertainty, 5% OCV | setup +0.292 ns (partition), +0.183 ns (top); hold +0.099 ns, +0.088 ns; both modes, all corners | r142_close_1 |
+| Setup against release 1.3 | at least +0.10 ns, aiming at release 1.3's (+0.203 ns, +0.309 ns) | +0.292 ns above the partition's aim; +0.183 ns below the top's by 126 ps (release 1.4: +0.218 ns, 1.4.1: +0.287 ns; runs/floor_layout_1.rst) | r142_close_1 |
+| Die area (area goals) | at most 1,338,000 um2 a partition, 9,840,000 um2 the top | 1,335,966 um2 (1,155.84 um square), 9,823,105 um2 (3,838.56 x 2,559.06 um) | r142_close_1 |
+| Power at the peak workload (lp goals) | at most 41.8 mW a partition, 188.8 mW the block | 40.92 mW a partition, 178.49 mW the block | r142_close_1 |
+| Partition utilization | 54% (53% to 55%) | 54.9% on a 1,149.12 um core, 38 steps of 30.24 um (own measure and sign-off's) | r142_close_1 |
+| Outline | 3:2, square partitions, channels at most 40 um, taps at W/6, W/2, 5W/6, every interface on its edge in the same order | 3:2 die with channels of 39.9 um, taps at 639.76, 1,919.28 and 3,198.80 um, pins in release 1.3's order | own checks (top floorplan, pin order, supply taps), r142_close_1 |
+| Flat timing across the hierarchy | met, both modes, slow and fast | setup +0.279 ns (slow), hold +0.088 ns (fast) | own check, r142_close_1 |
+| Port budgets | fe_ 65%, dm_ 40%, rp_ and tp_ 50%, against the mean clock arrival | met (sign-off sdc, clocks and slack) | r142_close_1 |
+| Clock insertion | budgets derived per path (specification, Clock tree and insertion delay) | fe_bsel flops 0.389 ns ahead of the mean at slow (limit 0.5), top registers 2.170 ns, partition pins 0.886 ns, partition tree 1.111 ns (slow) | own check, r142_close_1 |
+| SRAM input hold | 0.1 ns at the fast corner on sign-off's parasitics | worst 0.115 ns of 303 inputs | own check, r142_close_1 |
+| Throughput | 8.75 Msps per beam, every partition | 8.751 (partition bench), 8.7501 (top bench) | r142_close_1 |
+| Doppler-rate tracking, back to back | rate within 150 Hz/s of a -718 Hz/s ramp, freq within 2 LSB, at least 70 records | -698.2 Hz/s mean, worst 1.06 LSB, 73 records | own check (tracking runs), r142_close_1 |
 | Doppler-rate tracking, framed | the same on a preamble every 1,024 samples with QPSK data between, FRAMED set, FRAME_LEN 1,024, GATE 2, LOOP_GAIN 0x0005, REPORT_DIV 1 | -695.2 Hz/s mean, worst 1.78 LSB, 256 records; the same with the other beams at -128 to 127 and -64 to 63 | own checks (tracking runs, check-noisy-tracking) |
-| Function of release 1.3 | the same ports, registers, records and cycles | every port of both levels equal to release 1.3's at every clock edge of every bench run (9 and 12 runs, 169,942 and 1,377,062 cycles), and on our own stimulus of every order, gap, mid-traffic write and reset (1,544,319 partition cycles, 381,457 top clk edges); release 1.3 here is rebuilt with the mend | own checks (port traces, release comparison), r141_close_1 |
-| Static IR drop | 0.5% partition, 1.1% top, 1.6% combined at the peak workload's power | 0.092%, 0.462%, 0.554% (VDD; VSS 0.086%, 0.417%, 0.502%) | r141_close_1, own check |
-| Current density at 1.25x power | at most 70% of the DC limit, vias per cut | worst 21.3% (Metal1 rails at the top); TopMetal2 11.9%; vias at most 3.7% of their limit a cut | own check, r141_close_1 |
-| DRC, LVS, antennas | clean | 0 markers, pass, 0 at both levels; the top's extra rules 0 markers (862 rules) | r141_close_1, r141_drc_1 |
-| Scan | every flop on a chain, shifted in shift mode | 6 chains of 575 to 576 flops (partition), 30 chains of 81 to 1,128 at the top, shifted and measured on the final netlists | r141_close_1, own check |
-| Coverage | 90% lines and branches | 99.5% / 98.9% (partition), 99.3% / 97.0% (top) | r141_close_1 |
-| Mutants | 26 of 30 and 14 of 20 | 28 and 15 (partition), 26 and 17 (top) | r141_close_1 |
-| Memory BIST of the final netlists | all 14 SRAMs pass over the TAP | pass, and each of two planted faults fails its SRAM alone | own check, r141_close_1 |
-| Timing models | agree with the routed netlists within 20 ps, undriven and with driving cells on every data input | partition within 2.1 ps undriven and 5.0 ps driven; top within 15.9 ps in both forms (tp_, slow) | make handoff, r141_release_1 |
-| Cells | partition about 17,000, top's own 15,000, 83,000 placed | 21,094 and 21,156 synthesized, 130,324 placed (4 x 25,762 + 27,276) | both levels |
+| Function of release 1.3 | the same ports, registers, records and cycles | every port of both levels equal to release 1.3's at every clock edge of every bench run (9 and 12 runs, 169,942 and 1,383,719 cycles), and on our own stimulus of every order, gap, mid-traffic write and reset (1,544,319 partition cycles, 381,457 top clk edges); release 1.3 here is rebuilt with the mends | own checks (port traces, release comparison), r142_close_1 |
+| Static IR drop | 0.5% partition, 1.1% top, 1.6% combined at the peak workload's power | 0.092%, 0.463%, 0.555% (VDD; VSS 0.086%, 0.417%, 0.502%) | r142_close_1, own check |
+| Current density at 1.25x power | at most 70% of the DC limit, vias per cut | worst 21.2% (Metal1 rails in the partition; 18.1% at the top); TopMetal2 11.9%; vias at most 3.7% of their limit a cut | own check, r142_close_1 |
+| DRC, LVS, antennas | clean | 0 markers, pass, 0 at both levels; the top's extra rules not run on this layout (Open items) | r142_close_1 |
+| Scan | every flop on a chain, shifted in shift mode | 6 chains of 575 to 576 flops (partition), 30 chains of 81 to 1,179 at the top, shifted and measured on the final netlists | r142_close_1, own check |
+| Coverage | 90% lines and branches | 99.5% / 98.9% (partition), 99.0% / 96.9% (top) | r142_close_1 |
+| Mutants | 26 of 30 and 14 of 20 | 28 and 15 (partition), 26 and 17 (top) | r142_close_1 |
+| Memory BIST of the final netlists | all 14 SRAMs pass over the TAP | pass, and each of two planted faults fails its SRAM alone | own check, r142_close_1 |
+| Timing models | agree with the routed netlists within 20 ps, undriven and with driving cells on every data input | partition within 2.1 ps undriven and 5.0 ps driven; top within 11.6 ps in both forms (tp_, slow) | make handoff, r142_release_1 |
+| Cells | partition about 17,000, top's own 15,000, 83,000 placed | 21,094 and 22,085 synthesized, 131,760 placed (4 x 25,762 + 28,712) | both levels |
 
 Release 1.4's area and power against release 1.3, its changes and its layout attempts
 are in runs/area_close_1.rst, runs/area_layout_1.rst and the area note (doc/area.rst).
@@ -405,12 +431,12 @@ The test command of every landing is
 
     make ci
 
-scripts/ci.sh first builds the sources of release 1.5.1 (`make g160-src`: release 1.2's
+scripts/ci.sh first builds the sources of release 1.5.2 (`make g160-src`: release 1.2's
 patched copy with the patches of eco/framed applied and the bench cases generated by the
 patched generators, then the patches of eco/lp, eco/area and eco/g160, with the grade's
 design files and constraints), then runs four groups side by side:
 
-- the top's function check on the 1.5.1 sources at 6.25 ns, the lock included, `signoff
+- the top's function check on the 1.5.2 sources at 6.25 ns, the lock included, `signoff
   run signoff/compass_acq_g160.toml --only lock,design,bench,coverage,mutants`, then the
   directed benches of tb/directed and the framed tracking runs with weak noise on the
   other beams (`make check-directed`);
@@ -422,61 +448,61 @@ design files and constraints), then runs four groups side by side:
   the floor threshold study (`python3 scripts/floor_threshold.py --check`), release
   1.0's generated cases against their generators, the tests of the clock budget, supply-tap,
   port-trace and constraint-period checks, and the port traces of every bench run of
-  both levels, release 1.5.1 against release 1.4.1 at 6.25 ns (`make g160-check-ports`);
-- the partition's function check on the 1.5.1 sources, the N_LANES job (`make lanes`:
+  both levels, release 1.5.2 against release 1.4.2 at 6.25 ns (`make g160-check-ports`);
+- the partition's function check on the 1.5.2 sources, the N_LANES job (`make lanes`:
   synthesis and the partition bench at N_LANES = 1 to 4 on build/g160/src at 6.25 ns)
   and the tracking runs at 6.25 ns (`make check-tracking` on build/g160/design.json).
 
-Release 1.4.1's function checks left CI and run in `make signoff-1.4`, release 1.3's in
+Release 1.4.2's function checks left CI and run in `make signoff-1.4`, release 1.3's in
 `make signoff-1.3`, release 1.2's in `make signoff-1.2` and release 1.0's in `make
-signoff-1.1`. CI (`.ci/run`) from a clean clone of commit 1dc1eaf with an empty HOME passed
-in 835 s (14 minutes), within its 20-minute aim, while a layout run shared the machine
-(606 s alone at 857a0ef); its longest steps were the top's function check (512 s), the
-directed benches with the weak-noise tracking runs (294 s) and the model's tests. The
-commits after 1dc1eaf change documents and run records only.
+signoff-1.1`. CI (`.ci/run`) from a clean clone of commit 515aa6b with an empty HOME passed
+in 617 s (10 minutes), within its 20-minute aim, while the closing run r152_close_1
+shared the machine; its longest steps were the top's function check (320 s), the
+directed benches with the weak-noise tracking runs (269 s) and the model's tests
+(239 s). The commits after 515aa6b change documents and run records only.
 
-`make signoff` builds both levels of release 1.5.1 from a clean checkout to GDS (`make
+`make signoff` builds both levels of release 1.5.2 from a clean checkout to GDS (`make
 g160`, flow/g160.mk, into build/g160), runs the whole sign-off of the partition and then
 of the top, which reads the partition's report, and every own check on those layouts
 (`make g160-own-checks`, flow/g160_checks.mk, results in build/g160/checks): release
-1.4's own checks on the 1.5.1 layouts, runs and RTL at the grade's period (flat timing,
+1.4's own checks on the 1.5.2 layouts, runs and RTL at the grade's period (flat timing,
 clock budgets at 6.25 ns, scan, memory test, SRAM hold, IR drop and current density at
 1.25 times the grade's own power, taps, slits, phasor depth, floorplan, pin order), the
-grade's design files and their test on bad copies, the port traces of 1.5.1 against
-1.4.1 and the comparison of the two releases on our own stimulus at 6.25 ns with its
-mutant, and the tracking runs with their rates in Hz/s at 10 Msps. In r151_close_1 it
-took 2,236 s (37 minutes) from a clean clone of d41b821 with an empty HOME, layouts
-included, with `make signoff-1.4` sharing the machine (runs/mend_close_1.rst).
+grade's design files and their test on bad copies, the port traces of 1.5.2 against
+1.4.2 and the comparison of the two releases on our own stimulus at 6.25 ns with its
+mutant, and the tracking runs with their rates in Hz/s at 10 Msps. In r152_close_1 it
+took 1,821 s (30 minutes) from a clean clone of 515aa6b with an empty HOME, layouts
+included, with CI sharing the machine (runs/floor_close_1.rst).
 
-`make signoff-1.4` builds both levels of release 1.4.1 from its sources and signs it off
+`make signoff-1.4` builds both levels of release 1.4.2 from its sources and signs it off
 with its own checks (`make area-own-checks`), then runs the directed benches and the
-weak-noise tracking runs on the 1.4.1 sources at 7.1428 ns (`make check-directed`) and
-its N_LANES job. In r141_close_1 it took 2,135 s (36 minutes) from a clean clone of
-d41b821 with an empty HOME: SIGNOFF PASS for both levels, record included,
-AREA-OWN-CHECKS PASS, DIRECTED PASS and LANES PASS, with the partition's layout equal to
-release 1.4's (area_close_1) byte for byte; the weak-noise tracking runs were added
-after it and ran on their own (noisy_1). `make signoff-1.3`
-rebuilds release 1.3 and signs it off with its own checks and N_LANES job; on the
-mended RTL its top fails the record check only (r13_mend_1, Open items), and it last
-passed, before the mend, in release 1.4 (r13_check_2, from a clean clone of 3d39b42: SIGNOFF PASS for both
+weak-noise tracking runs on the 1.4.2 sources at 7.1428 ns (`make check-directed`) and
+its N_LANES job. In r142_close_1 it took 2,016 s (34 minutes) from a clean clone of 515aa6b with
+an empty HOME: SIGNOFF PASS for both levels, record included, AREA-OWN-CHECKS PASS,
+DIRECTED PASS, NOISY-TRACKING PASS and LANES PASS, with the partition's layout equal to
+release 1.4's (area_close_1) byte for byte. `make signoff-1.3`
+rebuilds release 1.3 and signs it off with its own checks and N_LANES job; on the RTL
+with the first mend its top failed the record check only (r13_mend_1, Open items), and
+it last passed, before any mend, in release 1.4 (r13_check_2, from a clean clone of 3d39b42: SIGNOFF PASS for both
 levels, LP-OWN-CHECKS PASS, LANES PASS). `make signoff-1.2` rebuilds release 1.0, the
 tap ECO of 1.1 and the framed ECO of 1.2 and signs off the framed levels with their own
 checks; it last passed in release 1.3 (r12_check_1, from a clean clone of 6c05cdd), and
 on the mended RTL the framed ECO no longer fits the 1.0 top (r12_mend_1, Open items).
+Neither ran on the RTL with the floor mend.
 `make signoff-1.1` signs off release 1.0 and the tap ECO top with their own checks.
 It ran under this name for the first time in release 1.5, before the mend, from a clean clone of 25ca987 with an empty HOME (run r11_check_1, 3,949 s): SIGNOFF PASS for the 1.0 partition, the 1.0 top and the tap ECO top, record included, and OWN-CHECKS PASS. That clone stood outside the project's folder, so the lock check reported N/A there; the files of release 1.1's closing run close_2 were not kept by hash, so the layouts are compared by the record check's figures only.
 
-`make handoff` builds the hand-off views of both levels of release 1.5.1 in
+`make handoff` builds the hand-off views of both levels of release 1.5.2 in
 build/handoff: GDS (the top's with the partition merged), LEF, Liberty and SDC per
 corner and mode at 6.25 ns, routed netlists and SPEF per corner, with their checks. Each
 SDC is written from the release's own configuration and held to its clk period as it is
 written. It judges the timing models against the routed netlists twice, with the views'
 constraints and with the SDC's driving cells on every data input, both within 20 ps.
-`make handoff HANDOFF_RELEASE=1.4` builds release 1.4.1's views (1.3, release 1.3's).
+`make handoff HANDOFF_RELEASE=1.4` builds release 1.4.2's views (1.3, release 1.3's).
 doc/integration.rst describes the views of both grades. `make prove-mutants` proves the
 partition's mutants 99 and 105 of release 1.2 equivalent at the ports (about 3 minutes,
 runs/mutant_proof_1.rst); it runs in neither CI nor `make signoff`, and did not run in
-releases 1.5 and 1.5.1.
+releases 1.5, 1.5.1 and 1.5.2.
 
 The project needs the machine's `signoff` command (1.6d), which is its sign-off: only
 its SIGNOFF PASS counts as signed off. It also needs the synthesis, layout, simulation
