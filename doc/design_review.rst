@@ -1256,7 +1256,7 @@ last column names the bench runs that now cover them.
        31 detections in 100,000 cycles at THRESHOLD 0xFF, until the next restart.
      - Every correlation after seeding moves the floor, a hit toward
        max(F, 1) x THRESHOLD / 16. The specification states how many correlations the
-       floor takes to come to a new noise level (400 at ALPHA 6 and THRESHOLD 0xFF).
+       floor takes to come to a new noise level (600 at ALPHA 6 and THRESHOLD 0xFF).
      - Directed bench ``floor_rise``: floors seeded on zeros and on noise of -45 to 44,
        then noise of -300 to 299 on every beam, with no detection once the stated
        settling time has passed, then a preamble that is detected. The model's test of

@@ -151,7 +151,8 @@ Address    Name              Access  Reset         Fields
                                                    write is ignored
 0x03       SHIFT             RW      8             [4:0] product rounding shift
 0x04       THRESHOLD         RW      0x40          [7:0], a hit is P > max(int(F), 1) x THRESHOLD
-                                                   / 16, at least 0x21
+                                                   / 16, at least 0x21 (0x22, 0x24
+                                                   and 0x28 at ALPHA 13, 14 and 15)
 0x05       ALPHA             RW      6             [3:0] noise-floor shift
 0x06       CAP_DELAY         RW      0x1000        [15:0] capture start after the peak, in
                                                    samples of the beam, at least 160

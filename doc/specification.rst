@@ -636,10 +636,13 @@ slower, because no correlation hits: it takes up to 1,100 correlations to come w
 -45 to 44).
 
 On steady noise the floor holds (it settles at half the noise's mean P or above) from
-THRESHOLD 0x18 up. A floor whose integer part is k rises past k + 1 only when k x
-THRESHOLD > 16 (k + 1), so a floor seeded on silence, or settled on noise too weak for
-it, follows a stronger noise only from THRESHOLD 0x21 up. THRESHOLD must therefore be at
-least 0x21, and 0x30 leaves a margin. At 0xFF the settled floor is the noise's mean P,
+THRESHOLD 0x18 up. A hit moves a floor whose integer part is k toward k x THRESHOLD / 16,
+and the truncated step stops it up to 2^(ALPHA - 16) short of that target. The floor
+therefore rises past k + 1 only when k x THRESHOLD x 2^12 >= 2^16 (k + 1) + 2^ALPHA - 1,
+and k = 1 gives the tightest bound. A floor seeded on silence, or settled on noise too
+weak for it, follows a stronger noise only above that bound. THRESHOLD must therefore be
+at least 0x21, and at least 0x22, 0x24 and 0x28 at ALPHA 13, 14 and 15. 0x30 leaves a
+margin at every ALPHA. At 0xFF the settled floor is the noise's mean P,
 and at 0x40 0.93 to 0.98 of it. The figures and their definitions are in the compass-acq
 noise floor threshold note.
 

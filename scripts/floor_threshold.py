@@ -708,7 +708,8 @@ def write_doc(recorded, tables, settling, settle_thresholds, args, command, seco
             "part is k, a hit pulls it toward k x THRESHOLD/16, and the floor climbs by a factor of",
             "about 1 + (THRESHOLD/16 - 1)/2^ALPHA for every hit until the noise stops hitting. A",
             "truncating step leaves the floor short of its target, so it passes k + 1 only where",
-            "k x THRESHOLD > 16 (k + 1). For k = 1 that needs THRESHOLD 0x21 or more. At 0x20 and",
+            "k x THRESHOLD > 16 (k + 1). For k = 1 that needs THRESHOLD 0x21 or more up to ALPHA 12.",
+            "At 0x20 and",
             f"below the floor stays below 2 and {100 * trap_table[0x20]['late_hit_rate']:.1f}% of the correlations",
             f"of {short[trap]} hit at 0x20. The floor rises to the noise and holds from",
             (f"{hexa(lowest[trap])} up in both" if len({lowest[index] for index in silent}) == 1
