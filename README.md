@@ -66,7 +66,8 @@ change, and their layouts equal releases 1.5's and 1.4's byte for byte.
 - Each noise floor keeps 16 fraction bits, and every correlation after seeding moves
   it, a hit toward max(F, 1) x THRESHOLD / 16 (D2, D3). At ALPHA 6 and THRESHOLD 0xFF a
   floor rises to a stronger noise within 600 correlations of its beam, whatever it was
-  seeded on, and THRESHOLD must be at least 0x21 (specification, Combiner and
+  seeded on, and THRESHOLD must be at least 0x21, and 0x22, 0x24 and 0x28 at ALPHA 13,
+  14 and 15 (specification, Combiner and
   detection; doc/floor_threshold.rst, made by scripts/floor_threshold.py, whose check
   runs in CI). The combiner reads the floor with its square stage and has one register
   stage between the compare and the floor's adder. The reference model, its tests, the
@@ -283,8 +284,9 @@ same mends, and the own checks of r152_close_1 hold 1.5.2 to 1.4.2 in the same w
   alone can still hit: in the floor_rise runs every rise from silence or weak noise to
   noise of -300 to 299 gave one detection, which selects a beam and, with CAPTURE_EN
   set, would arm a capture on noise (runs/directed_3.rst). THRESHOLD must be at least
-  0x21 for a floor seeded on silence to rise at all (doc/floor_threshold.rst), and the
-  hardware does not refuse a lower value.
+  0x21 (0x22, 0x24 and 0x28 at ALPHA 13, 14 and 15) for a floor seeded on silence to rise
+  at all (specification, Combiner and detection), and the hardware does not refuse a
+  lower value.
 - The directed benches judge the top at its ports, so a register access performed twice
   before the master's next transfer cannot be told from one performed once. They do not
   cover a request raised just after `rp_rst_n` or while `rst_n` is still low, a reset
