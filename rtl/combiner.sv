@@ -1,5 +1,7 @@
 // Combines the four partitions' correlations, keeps the noise floors and finds the peak.
-module combiner (
+module combiner #(
+    parameter int N_LANES = 2                   // of the partitions
+) (
     input  logic             clk,
     input  logic             rst_n,
     input  logic             test_enable,
@@ -179,9 +181,6 @@ module combiner (
     end
 
     // FLOOR READ
-    // A floor is read with the square stage and written three cycles later.
-    // Correlations leave the partitions at least K = 4 cycles apart, so the
-    // next read of a beam always sees the update before it.
     logic [3:0][4:0]    seeds;
     logic [47:0]        floor_now;
     logic [31:0]        compare_floor;
@@ -199,7 +198,6 @@ module combiner (
     logic               check_i_negative;
     logic signed [17:0] check_c_q;
 
-    assign floor_now = power_floor;
     assign compare_floor = {floor_now[47:17], floor_now[16] | ~|floor_now[47:17]};   // max(F, 1)
     assign seeds_now = seeds[power_beam];
     assign count_now = corr_count[power_beam];
@@ -298,17 +296,37 @@ module combiner (
         end
     end
 
-    // A read of a floor whose update is still in flight would miss it.
-    always_ff @(posedge clk) begin
-        if (rst_n) begin
-            floor_read_after_update : assert (!(square_valid && ((power_valid && power_beam == square_beam)
-                                                                || (check_valid && check_beam == square_beam)
-                                                                || (update_valid && update_beam == square_beam))));
-        end
-    end
-
     assign floor_step = update_diff >>> update_shift;
     assign floor_next = update_floor + floor_step[47:0];
+
+    // FLOOR FORWARD
+    // A floor is written three cycles after the square stage of its correlation.
+    // From K = 4 the next correlation of the beam reaches the square stage after
+    // that, so the floor is read there. Below K = 4 the next one can be in the power
+    // stage while the update is in flight, so the floor is read in the power stage
+    // and the update stage's result is forwarded. A correlation one cycle behind the
+    // previous one of its beam would miss it, which the assertion catches.
+    localparam int SPACING = (N_LANES == 1) ? 8 : (N_LANES == 4) ? 2 : 4;   // K
+
+    if (SPACING < 4) begin : g_floor_read
+        assign floor_now = (update_valid && update_beam == power_beam) ? floor_next : floors[power_beam];
+
+        always_ff @(posedge clk) begin
+            if (rst_n) begin
+                floor_read_after_update : assert (!(power_valid && check_valid && check_beam == power_beam));
+            end
+        end
+    end else begin : g_floor_read
+        assign floor_now = power_floor;
+
+        always_ff @(posedge clk) begin
+            if (rst_n) begin
+                floor_read_after_update : assert (!(square_valid && ((power_valid && power_beam == square_beam)
+                                                                    || (check_valid && check_beam == square_beam)
+                                                                    || (update_valid && update_beam == square_beam))));
+            end
+        end
+    end
 
     for (genvar b = 0; b < 4; b++) begin : g_floor
         logic floor_clk;

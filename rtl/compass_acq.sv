@@ -358,7 +358,9 @@ module compass_acq (
     logic [15:0] det_index;
     logic        ref_waiting;
 
-    combiner u_combiner (
+    combiner #(
+        .N_LANES (PART_LANES)
+    ) u_combiner (
         .clk            (clk),
         .rst_n          (reset_n),
         .test_enable    (tp_scan_en),

@@ -137,7 +137,7 @@
              endcase
 --- a/rtl/combiner.sv
 +++ b/rtl/combiner.sv
-@@ -81,6 +81,7 @@
+@@ -83,6 +83,7 @@
      logic signed [17:0] sum_q;
      logic signed [17:0] total_i;
      logic signed [17:0] total_q;
@@ -145,7 +145,7 @@
  
      always_comb begin
          total_i = 18'sd0;
-@@ -91,7 +92,16 @@
+@@ -93,7 +94,16 @@
          end
      end
  
@@ -163,7 +163,7 @@
          sum_beam <= in_beam;
          sum_i <= total_i[17:2];
          sum_q <= total_q;
-@@ -124,13 +134,21 @@
+@@ -126,13 +136,21 @@
      logic signed [16:0] high_low_q;
      logic        [15:0] low_low_i;
      logic        [15:0] low_low_q;
@@ -186,7 +186,7 @@
          square_beam <= sum_beam;
          square_i_negative <= sum_i[15];
          square_c_q <= sum_q;
-@@ -158,12 +176,20 @@
+@@ -160,12 +178,20 @@
      logic signed [17:0] power_c_q;
      logic [3:0][47:0]   floors;                 // 16 fraction bits
      logic [47:0]        power_floor;
@@ -208,15 +208,14 @@
          power_beam <= square_beam;
          power <= power_sum;
          power_floor <= floors[square_beam];
-@@ -199,6 +225,7 @@
+@@ -198,13 +224,21 @@
      logic [35:0]        check_scaled_high;
      logic               check_i_negative;
      logic signed [17:0] check_c_q;
 +    logic               check_clk;
  
-     assign floor_now = power_floor;
      assign compare_floor = {floor_now[47:17], floor_now[16] | ~|floor_now[47:17]};   // max(F, 1)
-@@ -206,7 +233,14 @@
+     assign seeds_now = seeds[power_beam];
      assign count_now = corr_count[power_beam];
      assign count_next = clearing ? 32'd0 : count_now + 32'd1;
  
@@ -232,7 +231,7 @@
          check_beam <= power_beam;
          check_power <= power;
          check_floor <= floor_now;
-@@ -276,9 +310,17 @@
+@@ -274,9 +308,17 @@
      logic signed [48:0] floor_step;             // the new floor lies between F and its target
      // verilator lint_on UNUSEDSIGNAL
      logic [47:0]        floor_next;
@@ -251,20 +250,20 @@
          update_beam <= check_beam;
          if (check_seeds == 5'd0) begin
              update_floor <= 48'd0;
-@@ -347,8 +389,16 @@
+@@ -364,8 +406,16 @@
      logic [15:0]        found_index;
      logic               found_i_negative;
      logic signed [17:0] found_c_q;
 +    logic               found_clk;
- 
--    always_ff @(posedge clk) begin
++
 +    clock_gate u_found_gate (
 +        .clk         (clk),
 +        .enable      (check_valid),
 +        .test_enable (test_enable),
 +        .gated_clk   (found_clk)
 +    );
-+
+ 
+-    always_ff @(posedge clk) begin
 +    always_ff @(posedge found_clk) begin
          found_beam <= check_beam;
          found_power <= check_power;
