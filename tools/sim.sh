@@ -4,12 +4,14 @@
 # or for RTL that instantiates kit cells. The run fails on a missing simulator, a
 # compile error, $error, a failed assertion or SIM_TIMEOUT seconds.
 # Environment: SIM_TOP, SIM_FILES, SIM_DEFINES, SIM_PLUSARGS (a file of plusargs),
-# SIM_CELLS, SIM_TIMEOUT (default 900).
+# SIM_CELLS, SIM_TIMEOUT (default 900), SIM_ASSERT (0 drops every assertion, for
+# diagnostic runs only).
 set -u
 command -v poppy > /dev/null || { echo "SIM FAIL poppy not found"; exit 127; }
 
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 args="--threads 4 --top $SIM_TOP"
+[ "${SIM_ASSERT:-1}" = 0 ] && args="$args --no-assert"
 for define in ${SIM_DEFINES:-}; do
     args="$args +define+$define"
 done
