@@ -109,9 +109,10 @@ def main():
         beams.append(beam)
 
     # PREAMBLES
-    # Each starts at a random sample after every beam's warm-up and seeding, on a
-    # random beam, and takes that beam's next 128 samples. A quarter of the run
-    # separates two starts, so each is judged on its own.
+    # The samples after the first 8 x 207 (twice what the four beams take on
+    # average to warm up and seed) are split into one span per preamble. Each
+    # preamble takes the next 128 samples of a random beam from a random start in
+    # its span, early enough that it and its search end inside the span.
     first = 8 * (LAG + 127 + SEED_CORRELATIONS)
     span = (len(spacings) - first) // PREAMBLES
     if span < 4 * 128 * 4:
