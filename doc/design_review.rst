@@ -1210,9 +1210,9 @@ the runs record whether it passed.
 Defects of the top after release 1.5
 ====================================
 
-Three defects of the top were found in releases 1.4 and 1.5 by cases that no review row
-or bench run had worked through. All are mended in the RTL of every release, and the
-last column names the bench runs that now cover them.
+The defects below were found in the top after releases 1.4 and 1.5 by cases that no
+review row or bench run had worked through. All are mended in the RTL of every release,
+and the last column names the bench runs that now cover them.
 
 .. list-table::
    :header-rows: 1
@@ -1261,3 +1261,18 @@ last column names the bench runs that now cover them.
        then noise of -300 to 299 on every beam, with no detection once the stated
        settling time has passed, then a preamble that is detected. The model's test of
        the rise after a low seed and the floor threshold check (CI).
+   * - D4
+     - At N_LANES = 4 (K = 2) two correlations of one beam can reach the combiner 2 or 3
+       cycles apart. The floor was read with the square stage, three cycles before the
+       first one's update was written, so the second was compared and updated against
+       the older floor and its write dropped the first one's update.
+     - Where K is below 4 the combiner reads the floor in the power stage and forwards
+       the result of the update stage when that holds the same beam. The forward is
+       built only there (the combiner takes N_LANES from PART_LANES), so the N_LANES = 2
+       logic is unchanged.
+     - Directed bench ``beam_order``: the top with N_LANES = 4 partitions, a random beam
+       tag for every sample at 2 cycles and at 2 or 3 cycles, noise of -300 to 299 and
+       four preambles, every detection, correlation sum and counter against the
+       reference model with the combiner's assertion on, plus three controls at 4
+       cycles apart for every beam (CI). Sign-off's rtl check of the RTL against both
+       signed-off N_LANES = 2 top netlists.

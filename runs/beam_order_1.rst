@@ -9,9 +9,9 @@ RTL's assertion ``floor_read_after_update`` in ``u_combiner`` marks that case. T
 released tops build their partitions at N_LANES 2 (K = 4), where it cannot occur.
 
 The directed testbench ``beam_order_tb`` drives the top with its partitions at N_LANES
-4 and judges every detection against the reference model. It fails on the present RTL,
-and it is meant to pass once the combiner is mended. It was added at 0161d15 and runs
-last in ``make check-directed``.
+4 and judges every detection against the reference model. It failed on the RTL of
+e888c6e and passes on the mended RTL of 642d4f9 (After the mend, below). It was added at
+0161d15 and runs last in ``make check-directed``.
 
 The case
 --------
@@ -201,5 +201,70 @@ Not checked
   read by hierarchical name, so the bench runs on RTL only.
 - Spacing of exactly 3 cycles alone. It occurs only mixed with 2 in the second variant.
 - The 1 to 64 cycle window is the bench's, and the specification gives no figure.
-- Until the combiner is mended, ``make check-directed`` and with it CI's directed step
-  fail on this bench.
+- The assertion of the forward (a correlation one cycle behind the last of its beam)
+  cannot be reached from the ports, because the partitions drop a sample that comes
+  early. No run has seen it fire.
+
+After the mend
+--------------
+
+Below K = 4 the combiner now reads the floor in the power stage and takes the update
+stage's result when that holds the same beam. One cycle later the write has landed, so
+the register is read. The forward is a generate branch on N_LANES, which the combiner
+takes from PART_LANES, so at N_LANES = 2 the square-stage read of releases 1.5.2 and
+1.4.2 is built as before (commit 642d4f9, design review D4).
+
+The same bench on the mended RTL, at 642d4f9 with the bench of 22f0bc5::
+
+    make check-beam-order DIRECTED_OUT=build/checks/beam_order_2
+    scripts/beam_order.sh build/checks/beam_order_2_area build/area/src
+
+=========================  ====  ======  ===================  ==================  ===================
+Variant                    Seed  Pairs   Before (e888c6e)     After, 1.5.2 tree   After, 1.4.2 tree
+=========================  ====  ======  ===================  ==================  ===================
+lanes4_spacing2            1     18,651  FAIL, 18,670 fired   77 of 77, 0 fired   77 of 77, 0 fired
+lanes4_spacing2            2     18,610  FAIL, 18,630 fired   71 of 71, 0 fired   71 of 71, 0 fired
+lanes4_spacing2            3     18,622  FAIL, 18,639 fired   81 of 81, 0 fired   81 of 81, 0 fired
+lanes4_spacing2or3         1     14,786  FAIL, 14,804 fired   62 of 62, 0 fired   62 of 62, 0 fired
+lanes4_spacing2or3         2     14,836  FAIL, 14,847 fired   66 of 66, 0 fired   66 of 66, 0 fired
+lanes4_spacing2or3         3     14,801  FAIL, 14,814 fired   61 of 61, 0 fired   61 of 61, 0 fired
+=========================  ====  ======  ===================  ==================  ===================
+
+"77 of 77" counts the DET records and fe_bsel_valid pulses equal to the model's. Both
+trees gave ``BEAM-ORDER PASS 15 runs`` (95 s and 96 s), the nine controls included, with
+every detection 25 to 27 cycles (27 to 29 at N_LANES 2) after its sample.
+
+The N_LANES = 2 tops
+--------------------
+
+The forward is not built at N_LANES = 2, and two checks show that the tops did not
+change:
+
+- Sign-off's rtl check of the RTL at 642d4f9 against the signed-off top netlists of
+  r152_close_1 and r142_close_1 (``signoff run ... --only rtl``, with the closing runs'
+  layouts and the new sources' design files) passed in 143 s and 142 s. As in the
+  closing runs, 4,775 of 4,880 registers' next states are proved, and the other 105
+  (product registers of the combiner and the refinement) rest on 64 random runs of
+  20,000 cycles with no difference. The list of unproved points is the same file, byte
+  for byte, as the closing runs'.
+- The top's synthesis from the new sources, with the closing runs' partition views and
+  constraints, wrote netlists equal byte for byte to those of r152_close_1 (22,496
+  cells) and r142_close_1 (22,091 cells).
+
+Timing of the forward
+---------------------
+
+No top has been synthesized or laid out at N_LANES = 4. The combiner alone, synthesized
+at 6.25 ns with 0.5 ns of input and output delay, gives these layout estimates:
+
+=======  =====  =========  ================================================  ==========
+N_LANES  Cells  Registers  Latest path                                       Slack (ns)
+=======  =====  =========  ================================================  ==========
+2        6,041  1,182      check_scaled_low through the compare into         +0.066
+                           update_diff
+4        6,599  1,134      update_shift through the floor's adder and the    +0.023
+                           forward into check_scaled_high
+=======  =====  =========  ================================================  ==========
+
+At N_LANES = 4 the 48 power_floor registers are unused and removed. The forward path is
+met by the estimate alone, with little margin at 160 MHz.

@@ -119,3 +119,6 @@ top_floor_f5,5bed9ee,compass_acq 1.5.2 at 6.25 ns,whole sign-off with the branch
 top140_floor_f5,5bed9ee,compass_acq 1.4.2 at 7.1428 ns,whole sign-off with the branch from a copy of the reset gate,0.183,,0.088,0,0,,,,floor_layout_1.rst
 top140_floor_f6,5bed9ee,compass_acq 1.4.2 at 7.1428 ns,sign-off parasitics and slack with buf_4 pin buffers (taken back),0.098,,0.080,0,,,,,floor_layout_1.rst
 beam_order_1,0161d15,compass_acq 1.5.2 and 1.4.2 RTL of e888c6e with the partitions at N_LANES 4,beam_order_tb (random beam tags at 2 and at 2 or 3 cycles against the model): fails on 6 of 15 runs a tree through floor_read_after_update and differing detections; the controls at 4-cycle beam spacing pass,,,,,,,,,beam_order_1.rst
+beam_order_2,642d4f9,compass_acq 1.5.2 and 1.4.2 RTL with the floor forward and the partitions at N_LANES 4,beam_order_tb: 15 of 15 runs pass on each tree with no assertion fired,,,,,,,,,beam_order_1.rst
+comb_lanes4_synth,642d4f9,combiner N_LANES=4 alone at 6.25 ns,synthesis (layout estimate) with the floor forward,0.023,,,,,107945,6599,,beam_order_1.rst
+comb_lanes2_synth,642d4f9,combiner N_LANES=2 alone at 6.25 ns,synthesis (layout estimate),0.066,,,,,104778,6041,,beam_order_1.rst

@@ -67,19 +67,25 @@ change, and their layouts equal releases 1.5's and 1.4's byte for byte.
   it, a hit toward max(F, 1) x THRESHOLD / 16 (D2, D3). At ALPHA 6 and THRESHOLD 0xFF a
   floor rises to a stronger noise within 600 correlations of its beam, whatever it was
   seeded on, and THRESHOLD must be at least 0x21, and 0x22, 0x24 and 0x28 at ALPHA 13,
-  14 and 15 (specification, Combiner and
-  detection; doc/floor_threshold.rst, made by scripts/floor_threshold.py, whose check
-  runs in CI). The combiner reads the floor with its square stage and has one register
-  stage between the compare and the floor's adder. The reference model, its tests, the
-  framed model patch and the case generators carry the same arithmetic, as the lock
-  gives them.
+  14 and 15 (specification, Combiner and detection; doc/floor_threshold.rst, made by
+  scripts/floor_threshold.py, whose check runs in CI). The combiner reads the floor
+  with its square stage and has one register stage between the compare and the
+  floor's adder. The reference model, its tests, the framed model patch and the case
+  generators carry the same arithmetic, as the lock gives them.
+- With partitions built at N_LANES = 4 (K = 2) the combiner reads the floor in its
+  power stage instead and forwards an update still in flight, so a correlation that
+  follows the last one of its beam by 2 or 3 cycles sees its update (D4). The forward
+  is built only below K = 4, from PART_LANES, and is not in the N_LANES = 2 tops.
 - The two-port SRAM wrapper's access checks start once `rst_n` has been low at four
   clock edges in both grades (eco/area/sram_checks.patch). They are not synthesized.
 
 The new register stage lies on the floor's update alone, so a correlation's hit is
-judged in the same cycle as before.
+judged in the same cycle as before. The forward of D4 leaves the N_LANES = 2 tops as
+they were: sign-off's rtl check proves the RTL of 642d4f9 equal to the signed-off top
+netlists of r152_close_1 and r142_close_1, and the top's synthesis from it writes their
+netlists byte for byte (runs/beam_order_1.rst).
 
-Four directed testbenches beside the locked top bench (tb/directed, `make
+Five directed testbenches beside the locked top bench (tb/directed, `make
 check-directed`, in CI on the 1.5.2 sources and in `make signoff-1.4` on the 1.4.2
 ones) check the mended behaviour at the top's ports, three seeds each:
 
@@ -94,10 +100,15 @@ ones) check the mended behaviour at the top's ports, three seeds each:
   the search's 2,048 cycles) for 100,000 cycles, and a preamble is then detected.
 - `make check-noisy-tracking`: the top bench's framed tracking case with the beams of
   noise alone at -128 to 127 and -64 to 63 instead of -1,024 to 1,023.
+- `beam_order` (`make check-beam-order`): the top with its partitions at N_LANES = 4,
+  a random beam tag for every sample 2 cycles apart and 2 or 3 cycles apart, noise of
+  -300 to 299 and four preambles. Every DET record, beam selection, combined
+  correlation and counter must equal the reference model's, with no assertion fired.
+  Three controls keep every beam's samples at least 4 cycles apart.
 
 Each failed before its mend and passes after it, at both grades. The cases, the runs
-before and after and the figures are in runs/directed_1.rst, runs/directed_2.rst and
-runs/directed_3.rst, the layouts of the mended tops in runs/mend_layout_1.rst and
+before and after and the figures are in runs/directed_1.rst, runs/directed_2.rst,
+runs/directed_3.rst and runs/beam_order_1.rst, the layouts of the mended tops in runs/mend_layout_1.rst and
 runs/floor_layout_1.rst, and the closing runs in runs/mend_close_1.rst and
 runs/floor_close_1.rst.
 
@@ -382,8 +393,16 @@ same mends, and the own checks of r152_close_1 hold 1.5.2 to 1.4.2 in the same w
   ``in_overrun`` up to eight cycles late, no run checks ``corr_iq``, ``corr_beam`` or
   ``dm_data`` while their valid is low, and a comparison with an unknown value passes.
   The port traces and the release comparison cover these cycles.
-- The capture's lane count is a local parameter of `compass_acq` (PART_LANES = 2),
-  because the partitions are hardened; it must follow N_LANES of the partition build.
+- The capture and the combiner take their lane count from a local parameter of
+  `compass_acq` (PART_LANES = 2), because the partitions are hardened; it must follow
+  N_LANES of the partition build, which the partition's own default sets.
+- No top has been synthesized or laid out at N_LANES = 4. The combiner alone,
+  synthesized at 6.25 ns, meets the layout estimate with +0.023 ns on the floor forward
+  (+0.066 ns for its latest path at N_LANES = 2, runs/beam_order_1.rst). The beam_order
+  bench runs on the RTL only, judges the floor through detections, and does not cover
+  CAPTURE_EN, LOOP_EN, other THRESHOLD, ALPHA or LAG values, dm_ready held low or
+  writes during traffic. The forward's assertion (a correlation one cycle behind the
+  last of its beam) cannot be reached from the ports and has not been seen to fire.
 - The tap history written in place (P9 of release 1.3) was not taken up again.
 
 ## Release 1.4.2, 140 MHz grade
