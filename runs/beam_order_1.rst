@@ -268,3 +268,24 @@ N_LANES  Cells  Registers  Latest path                                       Sla
 
 At N_LANES = 4 the 48 power_floor registers are unused and removed. The forward path is
 met by the estimate alone, with little margin at 160 MHz.
+
+Closing runs
+------------
+
+From clean clones of 1d89336 with an empty HOME, one after the other:
+
+==============  ======================  =======  ==============================================
+Run             Command                 Time     Result
+==============  ======================  =======  ==============================================
+r152_close_2    ``make signoff``        1,934 s  SIGNOFF PASS at both levels, G160-OWN-CHECKS
+                                                 PASS
+r142_close_2    ``make signoff-1.4``    2,191 s  SIGNOFF PASS at both levels, AREA-OWN-CHECKS
+                                                 PASS, DIRECTED PASS, NOISY-TRACKING PASS,
+                                                 BEAM-ORDER PASS, LANES PASS
+ci_1d89336      ``.ci/run``             761 s    CI PASS, beam_order 15 of 15 in 96 s
+==============  ======================  =======  ==============================================
+
+The top's synthesized netlist, its final DEF and GDS and the partition's GDS of both runs
+equal those of r152_close_1 and r142_close_1 byte for byte, and the sign-off figures are
+the same (top power 205.08 mW and 178.49 mW). The release runs, the hand-offs and the
+extra DRC rules were not run again, because the layouts did not change.

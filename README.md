@@ -27,7 +27,10 @@ record, throughput, power and area goals included, and every own check passed (`
 g160-own-checks`, runs/floor_close_1.rst). Its layouts equal the development build's
 byte for byte, and the partition's equal release 1.5's. The release runs, `make
 handoff` and the extra DRC rules on that build are recorded in runs/floor_close_1.rst,
-and release 1.5's figures in runs/g160_close_1.rst.
+and release 1.5's figures in runs/g160_close_1.rst. The closing run r152_close_2, `make
+signoff` from a clean checkout of commit 1d89336 (the RTL with the forward of D4, built
+only at N_LANES = 4), laid out both levels to the same GDS byte for byte, with the same
+sign-off figures, and passed every own check (runs/beam_order_1.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -186,8 +189,9 @@ Msps) and by 0.5% at the top: the larger core's clock wires and the repair cells
 
 Release 1.5.2 is built from commit 515aa6b on release 1.5 (commit cbdb927), release 1.4
 (0bb3db2), release 1.3 (ac9c1b4), release 1.2 (d81d16e), release 1.1 (9483dab) and
-release 1.0 (fcbcbb8); the commits after 515aa6b change documents and run records
-only, and neither layout. Its sources are release 1.4.2's, `make g160-src` copies them
+release 1.0 (fcbcbb8). The commits after 515aa6b change the RTL only where it is built
+at N_LANES = 4 (642d4f9, D4), which leaves both layouts as they were (r152_close_2 and
+r142_close_2 from 1d89336), and documents, benches and run records. Its sources are release 1.4.2's, `make g160-src` copies them
 to build/g160/src, and the series of eco/g160 adds no patch of its own. The grade's design
 files are made by scripts/grade_design.py (clk's period and target alone changed,
 checked by `make g160-check-grade-design`) and the flow's constraints by
@@ -415,7 +419,10 @@ directed benches and the N_LANES job passed (runs/floor_close_1.rst). Its layout
 the development build's byte for byte, and the partition's equal release 1.4's
 (area_close_1). The release runs, `make handoff HANDOFF_RELEASE=1.4` and the extra DRC
 rules on that build are recorded in runs/floor_close_1.rst, and release 1.4's figures in
-runs/area_close_1.rst.
+runs/area_close_1.rst. The closing run r142_close_2, `make signoff-1.4` from a clean
+checkout of commit 1d89336, laid out both levels to the same GDS byte for byte, with the
+same sign-off figures, and passed every own check, the directed benches with beam_order
+and the N_LANES job (runs/beam_order_1.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -476,11 +483,11 @@ design files and constraints), then runs four groups side by side:
 
 Release 1.4.2's function checks left CI and run in `make signoff-1.4`, release 1.3's in
 `make signoff-1.3`, release 1.2's in `make signoff-1.2` and release 1.0's in `make
-signoff-1.1`. CI (`.ci/run`) from a clean clone of commit 515aa6b with an empty HOME passed
-in 617 s (10 minutes), within its 20-minute aim, while the closing run r152_close_1
-shared the machine; its longest steps were the top's function check (320 s), the
-directed benches with the weak-noise tracking runs (269 s) and the model's tests
-(239 s). The commits after 515aa6b change documents and run records only.
+signoff-1.1`. CI (`.ci/run`) from a clean clone of commit 1d89336 with an empty HOME passed
+in 761 s (13 minutes), within its 20-minute aim, while the closing run r152_close_2
+shared the machine; its longest steps were the top's function check (372 s), the
+directed benches with the weak-noise tracking runs and beam_order (361 s) and the
+model's tests (250 s).
 
 `make signoff` builds both levels of release 1.5.2 from a clean checkout to GDS (`make
 g160`, flow/g160.mk, into build/g160), runs the whole sign-off of the partition and then
@@ -493,7 +500,8 @@ grade's design files and their test on bad copies, the port traces of 1.5.2 agai
 1.4.2 and the comparison of the two releases on our own stimulus at 6.25 ns with its
 mutant, and the tracking runs with their rates in Hz/s at 10 Msps. In r152_close_1 it
 took 1,821 s (30 minutes) from a clean clone of 515aa6b with an empty HOME, layouts
-included, with CI sharing the machine (runs/floor_close_1.rst).
+included, with CI sharing the machine (runs/floor_close_1.rst), and in r152_close_2 from
+1d89336 it took 1,934 s.
 
 `make signoff-1.4` builds both levels of release 1.4.2 from its sources and signs it off
 with its own checks (`make area-own-checks`), then runs the directed benches and the
@@ -501,7 +509,9 @@ weak-noise tracking runs on the 1.4.2 sources at 7.1428 ns (`make check-directed
 its N_LANES job. In r142_close_1 it took 2,016 s (34 minutes) from a clean clone of 515aa6b with
 an empty HOME: SIGNOFF PASS for both levels, record included, AREA-OWN-CHECKS PASS,
 DIRECTED PASS, NOISY-TRACKING PASS and LANES PASS, with the partition's layout equal to
-release 1.4's (area_close_1) byte for byte. `make signoff-1.3`
+release 1.4's (area_close_1) byte for byte. In r142_close_2 from 1d89336, with
+beam_order among the directed benches, it took 2,191 s with the same results.
+`make signoff-1.3`
 rebuilds release 1.3 and signs it off with its own checks and N_LANES job; on the RTL
 with the first mend its top failed the record check only (r13_mend_1, Open items), and
 it last passed, before any mend, in release 1.4 (r13_check_2, from a clean clone of 3d39b42: SIGNOFF PASS for both
