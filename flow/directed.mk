@@ -1,8 +1,10 @@
 # DIRECTED BENCHES OF THE TOP
 # The benches of tb/directed on one release's sources, each with three seeds:
 # rst_n released while clk is stopped (register port and memory-test request),
-# the noise floor on weak noise, and the floor's rise from silence or weak noise
-# to noise of -300 to 299; then check-noisy-tracking and check-beam-order below.
+# the noise floor on weak noise, the floor's rise from silence or weak noise to
+# noise of -300 to 299, and the loop's steps against the tick and the report
+# divider from reset (loop_step); then check-noisy-tracking and check-beam-order
+# below.
 # A tree under build/ is built first, and any other tree must be there already.
 # The clk period is DIRECTED_CLK_NS, or else that of the release's design file
 # beside the tree.

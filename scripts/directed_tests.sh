@@ -43,11 +43,11 @@ else
 fi
 
 # RUNS
-# Every bench runs once per seed. A run passes only with exit status 0, its own
-# pass line and no error line.
+# Every bench runs once per seed, and DIRECTED_BENCHES can name a subset. A run
+# passes only with exit status 0, its own pass line and no error line.
 failed=()
 count=0
-for bench in clk_stop_reset noise_floor floor_rise; do
+for bench in ${DIRECTED_BENCHES:-clk_stop_reset noise_floor floor_rise loop_step}; do
     for seed in $seeds; do
         run=$bench.seed$seed
         count=$((count + 1))
@@ -56,7 +56,7 @@ for bench in clk_stop_reset noise_floor floor_rise; do
         SIM_TOP=${bench}_tb SIM_FILES="$(echo $files) $helpers $root/tb/directed/${bench}_tb.sv" SIM_CELLS=1 \
         SIM_PLUSARGS="$out/$run.f" SIM_TIMEOUT=${DIRECTED_TIMEOUT:-600} "$root/tools/sim.sh" > "$out/$run.log" 2>&1
         status=$?
-        grep -E "^($bench:|noise |seeded on |preamble |rp trial|mbist trial|reference run|write trial|early trial|ERROR|SIM FAIL|DIRECTED)|: error:" "$out/$run.log" \
+        grep -E "^($bench:|noise |seeded on |preamble |rp trial|mbist trial|reference run|write trial|early trial|run [ABC]:|step bound:|hit phases:|big steps:|ERROR|SIM FAIL|DIRECTED)|: error:" "$out/$run.log" \
             | head -150
         if [ $status = 0 ] && grep -qx "DIRECTED PASS $bench seed $seed" "$out/$run.log" \
             && ! grep -qE '^(ERROR|SIM FAIL|DIRECTED FAIL)' "$out/$run.log"; then
