@@ -124,3 +124,4 @@ comb_lanes4_synth,642d4f9,combiner N_LANES=4 alone at 6.25 ns,synthesis (layout 
 comb_lanes2_synth,642d4f9,combiner N_LANES=2 alone at 6.25 ns,synthesis (layout estimate),0.066,,,,,104778,6041,,beam_order_1.rst
 r152_close_2,1d89336,compass_acq 1.5.2 and subarray_corr at 6.25 ns,make signoff from a clean clone (layouts equal r152_close_1),0.153,,0.070,0,0,536003,28638,,beam_order_1.rst
 r142_close_2,1d89336,compass_acq 1.4.2 and subarray_corr at 7.1428 ns,make signoff-1.4 from a clean clone (layouts equal r142_close_1),0.183,,0.088,0,0,,,,beam_order_1.rst
+loop_step_1,b360537,compass_acq 1.5.2 and 1.4.2 RTL,loop_step_tb: 3 of 3 seeds pass on each tree and every seed fails on each of the two loop faults,,,,,,,,,loop_step_1.rst

@@ -88,7 +88,7 @@ they were: sign-off's rtl check proves the RTL of 642d4f9 equal to the signed-of
 netlists of r152_close_1 and r142_close_1, and the top's synthesis from it writes their
 netlists byte for byte (runs/beam_order_1.rst).
 
-Five directed testbenches beside the locked top bench (tb/directed, `make
+Six directed testbenches beside the locked top bench (tb/directed, `make
 check-directed`, in CI on the 1.5.2 sources and in `make signoff-1.4` on the 1.4.2
 ones) check the mended behaviour at the top's ports, three seeds each:
 
@@ -108,8 +108,16 @@ ones) check the mended behaviour at the top's ports, three seeds each:
   -300 to 299 and four preambles. Every DET record, beam selection, combined
   correlation and counter must equal the reference model's, with no assertion fired.
   Three controls keep every beam's samples at least 4 cycles apart.
+- `loop_step`: beam 0 alone, a sample every 5 cycles so that hits fall on every phase
+  of the rate tick, LOOP_EN, KF 8 and KR 16. At REPORT_DIV 1 every LOOP record's freq
+  change must equal its rate change within -3 to 3 LSB, so no step may lose its
+  frequency part in a tick, and only the hits before a tick may wait a cycle. Runs at
+  REPORT_DIV 16 from reset and 3 must give every 16th and 3rd of those records, in the
+  same cycles. It passes on the RTL and fails on every seed with tick_ahead raised in
+  the wrong cycles or with the loop's deferral reset to 1, at both grades
+  (runs/loop_step_1.rst, `scripts/loop_step_faults.sh`, which runs by hand).
 
-Each failed before its mend and passes after it, at both grades. The cases, the runs
+The first five failed before their mends and pass after them, at both grades. The cases, the runs
 before and after and the figures are in runs/directed_1.rst, runs/directed_2.rst,
 runs/directed_3.rst and runs/beam_order_1.rst, the layouts of the mended tops in runs/mend_layout_1.rst and
 runs/floor_layout_1.rst, and the closing runs in runs/mend_close_1.rst and
@@ -245,6 +253,10 @@ same mends, and the own checks of r152_close_1 hold 1.5.2 to 1.4.2 in the same w
 
 ## Open items
 
+- loop_step runs on RTL only, on one beam, with the frame gate off, no refinement load,
+  no NCO_FREQ or NCO_RATE write during updates and dm_ready high, and does not see the
+  oscillator's phase. `scripts/loop_step_faults.sh` is run by hand, not in CI, and the
+  release 1.0 tree is not run (runs/loop_step_1.rst).
 - Tracking ramp at 10 Msps. The locked bench applies its Doppler per sample, so at
   160 MHz its cases apply -2,640 rate LSB, which is -938 Hz/s at 10 Msps, not release
   1.4's -718 Hz/s (-2,021 LSB at this clock), and judge the window mean within
