@@ -96,3 +96,6 @@ Not checked
   not see the phase of the oscillator.
 - The release 1.0 tree (rtl/) is not run, because ``make check-directed`` runs on the
   1.5.2 and 1.4.2 trees.
+
+CI from a clean clone of 2de9411 with an empty HOME passed in 1,473 s, with the directed
+step (loop_step included) at 771 s.
