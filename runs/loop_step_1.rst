@@ -94,6 +94,16 @@ Not checked
   no NCO_FREQ or NCO_RATE write during updates and dm_ready held high.
 - It judges the deferral by the record's cycle and the step by freq and rate, and does
   not see the phase of the oscillator.
+- A lost fstep shows only with a rate change of 8 or more. With the tick_ahead fault,
+  80 to 84 of about 92 lost steps per seed were flagged.
+- The bound allows -3 to 3 where d stayed in 0 to 1, since a tick's carry may be on its
+  way on either side of a record.
+- The hit phases are placed from the record's cycle, on the assumption that the latency
+  from sample to record is fixed. The specification does not give that latency, so
+  the waiting phase is not placed against the tick itself, and a latency that is not
+  fixed makes the bench fail.
+- The deferred fault is caught only by runs B and C. Run A and the record counts do
+  not show it.
 - The release 1.0 tree (rtl/) is not run, because ``make check-directed`` runs on the
   1.5.2 and 1.4.2 trees.
 
